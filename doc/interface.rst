@@ -1,0 +1,468 @@
+Aquifer-DCF interface
+=====================
+
+Aquifer-DCF sits between the fracture-and-sort stage and the shot formatter of the mask writer. You feed it
+shots sorted by x on the west link, and it returns checked and repaired shots on the east link. Shots that it
+cannot fully repair are also reported on the violation stream to the north. You set the limits through the
+APB slave, also on the north edge.
+
+This page gives everything that can be seen at the ports and registers. The plan gives the inside.
+
+Ports
+-----
+
+Every port is a plain digital input or output. Inputs are sampled on the rising edge of their clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - Core clock, 120 MHz (125 MHz after the clock raise)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, asserted asynchronously and released through a synchronizer
+   * - ``pclk``
+     - in
+     - 1
+     - 
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low, asserted asynchronously and released through a synchronizer
+   * - ``in_valid``
+     - in
+     - 1
+     - clk
+     - A shot is offered on ``in_data``
+   * - ``in_ready``
+     - out
+     - 1
+     - clk
+     - The block takes the offered shot at this edge
+   * - ``in_data``
+     - in
+     - 80
+     - clk
+     - Shot record
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     - A shot record is offered on ``out_data``
+   * - ``out_ready``
+     - in
+     - 1
+     - clk
+     - The formatter takes the offered record at this edge
+   * - ``out_data``
+     - out
+     - 80
+     - clk
+     - Shot record
+   * - ``viol_valid``
+     - out
+     - 1
+     - clk
+     - A violation record is offered on ``viol_data``
+   * - ``viol_ready``
+     - in
+     - 1
+     - clk
+     - The violation buffer takes the record at this edge
+   * - ``viol_data``
+     - out
+     - 32
+     - clk
+     - Violation record
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - pclk
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - Byte address; bits 1 to 0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - Read data, valid in the access phase
+   * - ``apb_pready``
+     - out
+     - 1
+     - pclk
+     - Always high; every access takes two ``pclk`` cycles
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - Error response, valid in the access phase
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - Scan shift enable; 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - 
+     - Test mode; opens clock gates and bypasses reset synchronizers; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - 
+     - Scan chain inputs; chains 0 to 6 on ``clk``, chain 7 on ``pclk``
+   * - ``scan_out``
+     - out
+     - 8
+     - 
+     - Scan chain outputs
+
+All three links use the same valid/ready rule. A transfer happens on a rising edge where valid and ready are
+both high. Once the sender raises valid, it must hold valid and the data unchanged until the transfer. The
+receiver may raise and lower ready at will. The block never makes ``in_ready`` depend combinationally on
+``in_valid`` or ``in_data``, and never makes ``out_valid`` or ``viol_valid`` depend on the ready that
+returns.
+
+Shot record
+-----------
+
+The same 80-bit record is used on ``in_data`` and ``out_data``. Coordinates are in grid units of the writer.
+A shot covers the grid cells from x to x + width - 1 and from y to y + height - 1, so its far edges are
+stored inclusive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 79:60
+     - x
+     - Left edge
+   * - 59:40
+     - y
+     - Bottom edge
+   * - 39:28
+     - width
+     - Width in grid units
+   * - 27:16
+     - height
+     - Height in grid units
+   * - 15:13
+     - shape
+     - 0 rectangle; 1 to 4 a 45-degree right triangle whose right angle is at the lower left, lower right,
+       upper left or upper right corner of its bounding box; 5 to 7 are not defined
+   * - 12:5
+     - dose
+     - Dose class of the shot
+   * - 4:3
+     - user
+     - Passed through unchanged
+   * - 2
+     - reported
+     - Output only: a violation record was issued for this shot (set on its first record)
+   * - 1
+     - piece
+     - Output only: a deferred record, that is a further piece of a cut or split shot
+   * - 0
+     - more
+     - Output only: further pieces of this shot follow (set on the first record of a shot with more than
+       one piece)
+
+The block ignores bits 2 to 0 of an input record and takes them as zero.
+
+A triangle is checked by its bounding box. A 45-degree triangle has equal legs, so its width and height must
+be equal.
+
+Shot order
+~~~~~~~~~~
+
+Shots must arrive with x never decreasing. A shot whose x is smaller than that of the shot before it starts a
+new field: the block first finishes every earlier shot, then forgets the whole window, so that no shot of
+the new field is checked against a shot of the old one. ``in_ready`` stays low meanwhile.
+
+Violation record
+----------------
+
+At most one violation record is issued for each shot, and only when at least one reason bit is set. The
+records leave in the order in which their shots were accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:24
+     - reasons
+     - One bit for each reason in the table below
+   * - 23:12
+     - sequence
+     - Sequence number of the shot: the count of shots accepted since ``rst_n`` was released, modulo 4096,
+       starting at 0
+   * - 11:8
+     - neighbors
+     - Number of stored pieces that overlap the shot (0 to 8), or 15 when the shot was not dose-checked
+   * - 7:0
+     - dose
+     - Largest summed dose over the overlaps of the shot, saturated at 255; 0 when there is no overlap or
+       the shot was not dose-checked
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Bit
+     - Reason
+     - Set when
+   * - 24
+     - UNDERSIZE
+     - width or height is below its minimum, or is 0
+   * - 25
+     - OVERSIZE
+     - a triangle is wider or taller than the aperture, so it cannot be split
+   * - 26
+     - MALFORMED
+     - the shape code is 5 to 7, a triangle has unequal legs, or x + width or y + height exceeds 2\ :sup:`20`
+   * - 27
+     - OVERDOSE
+     - at least one overdosed overlap was left in the output (see the rules below)
+   * - 28
+     - NEIGHBORS
+     - the shot overlaps more than eight stored pieces, or its search met more candidates than the search
+       can hold; the shot was not dose-checked
+   * - 29
+     - WINDOW_FULL
+     - the shot, or one of its cut pieces, found no free slot and was not stored
+   * - 30
+     - LATE
+     - the dose check could not finish within the latency bound; the shot was not dose-checked
+   * - 31
+     - (none)
+     - Always 0
+
+What happens to a shot
+----------------------
+
+Each accepted shot is handled by the rules below, in this order. The limits are the register values in force
+for that shot (see `Limit updates`_).
+
+#. A malformed shot is passed on unchanged, is not stored and is not dose-checked.
+#. An undersize shot is reported and otherwise handled like any other shot.
+#. A rectangle wider than MAX_WIDTH is split into two columns, the left one ceil(width/2) wide and the right
+   one floor(width/2). A rectangle taller than MAX_HEIGHT is split into two rows in the same way, the lower
+   one ceil(height/2) high. Because the aperture is at least 2048, each piece fits. The pieces leave column by
+   column, the lower piece first. A triangle over the aperture is passed on whole and reported as OVERSIZE.
+#. The shot is stored in the window, whole, unless the window is full (WINDOW_FULL).
+#. The shot is dose-checked against the stored pieces that overlap it. A stored piece is what an earlier shot
+   of the same field left in the window: a whole shot, or the pieces of a cut. A triangle counts as its
+   bounding box. The overlap of two boxes is the box of the cells that both cover, and its area is
+   its width times its height. A pair is overdosed when dose + neighbor's dose exceeds DOSE_LIMIT and the
+   overlap area is at least MIN_OVERLAP.
+#. If more than eight stored pieces overlap the shot, the shot is not dose-checked (NEIGHBORS). It is
+   treated as if the check had found nothing, and is still split if it is over the aperture.
+#. If no pair is overdosed, the shot leaves as it came (or as its split pieces).
+#. Otherwise the overlap to cut is that of the overdosed pair with the largest area. Ties go to the
+   neighbor with the smaller x, then the smaller y, then the smaller width, then the smaller height. The
+   shot is cut when all of these hold: CUT_ENABLE is 1, the shot is a rectangle, it was not split, removing
+   the overlap leaves one to three rectangles, and each of them is at least MIN_WIDTH wide and MIN_HEIGHT
+   high. Otherwise the shot leaves unchanged and OVERDOSE is reported.
+#. A cut shot leaves as the rectangles that remain, in this order, each only where it is not empty: the
+   strip below the overlap over the whole width, the strip above it over the whole width, the part left of
+   the overlap and the part right of it, both at the overlap's height. If more than one pair was
+   overdosed, OVERDOSE is reported as well, because the other overlaps may remain.
+#. A cut shot's window entry is replaced by its pieces. Later shots see the pieces, never the whole shot.
+   The first piece takes the shot's slot, and each further piece needs a free slot of its own; a piece that
+   finds none is not stored (WINDOW_FULL). A shot that was not stored stores none of its pieces.
+
+Every piece of a shot carries the shot's dose and flags, and shape 0 (rectangle). A split or cut never
+leaves a shot with no record.
+
+Expiry cannot change this outcome, because a stored piece is freed only once no current or later shot can
+overlap it. The window is full only when about 512 pieces can still overlap coming shots.
+
+Record order and timing
+-----------------------
+
+Each shot gives exactly one first record: the shot itself or its first piece. Further pieces are deferred
+records, marked with the piece bit.
+
+- First records leave in the order in which the shots were accepted.
+- Deferred records leave in the order of their shots, and in piece order within a shot, never before their
+  own shot's first record.
+- A first record may leave before the deferred records of earlier shots. Apart from that, the
+  interleaving of first and deferred records is free.
+- Violation records leave in shot order on their own link. Their timing relative to the east link is free.
+
+While ``out_ready`` and ``viol_ready`` are high, the first record of each shot leaves at most 36 ``clk``
+cycles after the edge that accepted it. The block keeps this bound by dropping the dose check of a shot that
+would miss it, and reports such a shot as LATE. With the workload's traffic no shot is LATE.
+
+The block accepts one shot every two cycles at most. In steady state with every neighbor cached it takes one
+shot every two cycles. ``in_ready`` is low:
+
+- while ``rst_n`` is asserted, and after its release until the core holds the current limits;
+- while a limit update is being taken (see `Limit updates`_);
+- while a shot that starts a new field waits for the earlier shots to finish;
+- in the cycle after each accepted shot, and while no shot has been offered for a full cycle (the block looks
+  at each offered shot for one cycle before it takes it);
+- while the output queue holds any record, that is after ``out_ready`` was low, until the queue is empty;
+- while the violation queue or the deferred records could not hold what the shots in flight may produce;
+- while the search or the window reads of earlier shots hold the pipeline.
+
+Registers
+---------
+
+The APB slave has no wait states. Addresses are byte addresses, and every register is 32 bits wide. An
+access to an address not in the table answers with ``apb_pslverr`` high, returns 0 and changes nothing. A
+write to a read-only register also answers with ``apb_pslverr`` and changes nothing. Reserved bits read as 0
+and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 22 42
+
+   * - Offset
+     - Register
+     - Access
+     - Reset value
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x41444346
+     - Block identifier
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x00000001
+     - [0] CUT_ENABLE: cut overdosed overlaps; when 0 they are only reported
+   * - 0x008
+     - MIN_SIZE
+     - RW
+     - 0x00040004
+     - [11:0] MIN_WIDTH, [27:16] MIN_HEIGHT
+   * - 0x00C
+     - APERTURE
+     - RW
+     - 0x0FFF0FFF
+     - [11:0] MAX_WIDTH, [27:16] MAX_HEIGHT; bits 11 and 27 always read 1, so each limit lies between
+       2048 and 4095
+   * - 0x010
+     - DOSE_LIMIT
+     - RW
+     - 0x00000100
+     - [8:0] largest summed dose that is not overdosed
+   * - 0x014
+     - MIN_OVERLAP
+     - RW
+     - 0x00000001
+     - [23:0] smallest overlap area that counts as overdosed
+   * - 0x018
+     - STATUS
+     - RO
+     - 0x00000000
+     - [0] READY: the core holds the current limits. [1] WINDOW_FULL_SEEN: a shot or piece found the window
+       full since ``rst_n`` was released
+   * - 0x01C
+     - SHOT_COUNT
+     - RO
+     - 0x00000000
+     - Shots accepted since ``rst_n`` was released
+   * - 0x020
+     - VIOLATION_COUNT
+     - RO
+     - 0x00000000
+     - Violation records issued since ``rst_n`` was released
+
+CONTROL to MIN_OVERLAP are the limits. STATUS, SHOT_COUNT and VIOLATION_COUNT come from the core. They are
+copied into the ``pclk`` domain continually, so a read returns a value that is a few cycles old. While
+``rst_n`` is asserted, a read of any of these three answers with ``apb_pslverr`` and returns 0.
+
+Limit updates
+~~~~~~~~~~~~~
+
+A write to a limit register takes effect in the register at once, and an APB read returns the new value. The
+APB side then sends all limits to the core together. Writes that arrive while a transfer is in flight are
+gathered into the next transfer. When the core receives a set of limits it lowers ``in_ready``, lets every
+accepted shot finish with the old set, takes the new set and raises ``in_ready`` again. So each shot is
+handled entirely with one set of limits. Which of the shots accepted around a write see the new set is free,
+but once a shot has seen it, every later shot sees it too.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Case
+     - Core (``rst_n``)
+     - APB side (``presetn``)
+   * - While asserted
+     - ``in_ready``, ``out_valid`` and ``viol_valid`` are low. Shots in flight, the window, the queues and
+       the counters are lost. APB reads of STATUS, SHOT_COUNT and VIOLATION_COUNT answer with
+       ``apb_pslverr``. Limit registers keep their values.
+     - Registers return to their reset values. The core keeps the limits that it last took, ignores the
+       crossing and goes on with its traffic.
+   * - After release
+     - The core starts with the reset values of the limits, the APB side sends it all current limits, and
+       ``in_ready`` rises once the core holds them. The sequence number restarts at 0.
+     - The APB side sends all limits, now at their reset values, to the core, which takes them as in
+       `Limit updates`_.
+   * - First cycle after release
+     - A shot offered in the first cycle waits until ``in_ready`` rises.
+     - An access in the first ``pclk`` cycle after release is served normally.
+
+A reset of one domain alone never disturbs the other. In particular, an APB reset asserted while a limit
+transfer is in flight never leaves the core with a half-written or cleared set of limits: the core commits a
+received set only when the APB side was still out of reset three ``clk`` cycles after the set arrived.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - An APB write to a limit while shots flow
+     - As in `Limit updates`_: each shot sees one whole set, and the change takes effect between two shots.
+   * - Two writes to limits in quick succession
+     - The core ends up with the values of the last write. It may or may not take the first set on its own.
+   * - An APB read of SHOT_COUNT while shots are accepted
+     - Returns a count between the values before and after the read, a few cycles old.
+   * - A slot freed by expiry and given to a new shot while the slot is cached
+     - The new shot's window write replaces the cached copy at once, so no later shot sees the old shot.
+   * - Two shots in a row that insert into the same tree node
+     - The second sees the first's update through forwarding. The outcome is as if the shots were handled one
+       at a time.
+   * - A shot that lies inside the part cut from the shot just ahead
+     - The shot sees only the pieces of the cut shot, as the rules above say, although those pieces may not
+       yet be in the window when it is checked.
+   * - ``rst_n`` and ``presetn`` released in the same cycle
+     - Both sides start from reset values and the core takes the reset values of the limits.
