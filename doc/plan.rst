@@ -1,0 +1,494 @@
+Aquifer-DCF plan
+================
+
+Aquifer-DCF checks and repairs the dose of every shot on its way from the fracture-and-sort stage to the shot
+formatter of a variable-shaped-beam mask writer. It is one flat block in IHP SG13G2 with eight single-port
+SRAMs, signed off at 120 MHz and then raised to 125 MHz by a timing ECO on the routed database. This plan is
+the specification of the block's inside. What the ports and registers show, and the rules by which a shot is
+checked, cut and split, are in the interface specification, which you should read first.
+
+Data flow
+---------
+
+A shot passes these units in order. Every unit is an elastic pipeline stage with a valid/ready handshake, so
+a unit that needs more cycles for one shot holds the units behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - What it does
+   * - ``shot_input``
+     - Looks at each offered shot for one cycle, then takes it into its register. Stamps it with a sequence
+       number and the low six bits of a free-running cycle counter.
+   * - ``rule_checker``
+     - Computes the far edges and the rule flags: undersize, oversize, malformed, split in columns or rows.
+   * - ``window_manager``
+     - Allocates a slot in y order, writes the shot into the window, keeps the valid bit and right-edge tag
+       of each slot, expires slots, and stores the pieces of cut shots.
+   * - ``interval_tree``
+     - Inserts the shot into its slot and searches for the slots whose shots may overlap it.
+   * - ``neighbor_cache``
+     - Looks the candidate slots up in an eight-entry cache, reads the misses from the window, keeps the true
+       neighbors and feeds them to the lanes, LANES at a time.
+   * - ``overlap_lane`` x LANES
+     - Overlap box, area and summed dose of the shot with one neighbor.
+   * - ``dose_checker``
+     - Collects the pairs of a shot, corrects those with shots whose cuts are still on their way to the
+       window, counts neighbors and picks the overlap to cut.
+   * - ``refracture``
+     - Splits oversize shots, cuts the chosen overlap, stores the pieces, and issues the output and
+       violation records.
+   * - ``output_buffer``
+     - Sends first records at once and deferred pieces in idle cycles, and queues both in the SRAM pair
+       while the east link is held up.
+   * - ``violation_stream``
+     - Queues violation records toward the north link.
+   * - ``apb_registers``, ``config_crossing``
+     - Limit registers in the ``pclk`` domain, and the handshakes that carry limits in and status out.
+
+The nominal timeline of a shot whose neighbors all hit the cache is below. Ages count ``clk`` cycles from the
+edge that accepted the shot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Step
+     - Age
+     - Cycles
+   * - Input register and rule check
+     - 0 to 2
+     - 2
+   * - Slot allocation and window write
+     - 2 to 4
+     - 2
+   * - Tree levels 0 to 4 in flops
+     - 4 to 9
+     - 5, one a level
+   * - Tree levels 5 to 8 in SRAM
+     - 9 to 17
+     - 8, two a level
+   * - Transfer from the tree corner to the core
+     - 17 to 19
+     - 2
+   * - Cache lookup and overlap test
+     - 19 to 20
+     - 1
+   * - Lanes
+     - 20 to 23
+     - 3 (two beats and a multiplier stage)
+   * - Dose check
+     - 23 to 24
+     - 1
+   * - Re-fracture
+     - 24 to 25
+     - 1
+   * - Output register
+     - 25 to 26
+     - 1
+
+That leaves 10 of the 36 cycles for eight window reads of missed neighbors (one a cycle, plus one cycle of
+read latency) and a third lane beat. Any further delay makes the shot LATE, as described under `Latency
+bound`_.
+
+Formats
+-------
+
+Window words
+~~~~~~~~~~~~
+
+Slot s holds a stored piece in word s of both window macros. The main word holds the geometry and the side
+word the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Macro
+     - Bits
+     - Field
+   * - main (512x64)
+     - 63:44, 43:24, 23:12, 11:0
+     - x, y, width, height
+   * - side (512x16)
+     - 15:13, 12:5, 4:0
+     - shape, dose, 0
+
+A window record is the 80-bit shot record with the user flags cleared, rebuilt from the two words.
+
+Tree nodes
+~~~~~~~~~~
+
+The tree has nine levels over the 512 slots. Node n of level L (0 to 8) covers slots n x 2\ :sup:`9-L` to
+(n + 1) x 2\ :sup:`9-L` - 1, so a level-8 node covers two slots and the root all 512. Each node holds the
+bounds of the pieces that were inserted under it since its subtree was last empty.
+
+No node keeps a smallest x. Shots arrive in x order, so every stored piece starts at or left of the shot
+being searched, and the largest far x edge alone decides overlap in x.
+
+Levels 0 to 4 (31 nodes) are flops, 64 bits a node: the largest far x edge in bits 59:40, the smallest y in
+39:20 and the largest far y edge in 19:0, all exact.
+
+Levels 5 to 8 are in the macros. Each macro word holds the two children of one node of the level above, 32
+bits each, so that one read gives both nodes that a live parent leads to. Word p of the level-L macro holds
+nodes 2p (bits 31:0) and 2p + 1 (bits 63:32) of level L. Level 5 uses words 0 to 15 of one 64x64 macro,
+level 6 words 0 to 31 of the other, level 7 words 0 to 63 of one 256x64 macro and level 8 words 0 to 127 of
+the other. A node in a macro word is rounded outward:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:20
+     - x_far
+     - Bits 15 to 4 of the largest far x edge, rounded up to a multiple of 16
+   * - 19:10
+     - y_low
+     - Bits 19 to 10 of the smallest y, rounded down
+   * - 9:0
+     - y_far
+     - Bits 19 to 10 of the largest far y edge, rounded up
+
+x_far is compared modulo 2\ :sup:`16`: a node overlaps the shot in x when x_far minus bits 15 to 4 of the
+shot's x, modulo 4096, is below 2048. A stored piece reaches at most 4,095 units right of the newest shot, so
+a true overlap is never missed. A node whose last insertion lies more than 32,768 units behind may look live
+by wrap-around. Rounding and wrap-around only add candidates, which the cache then tests exactly against the
+window records. The macros hold the bounds twice as coarsely as a 64-bit node would, for half the reads.
+
+Each node also has an occupancy bit in flops: set when a piece is inserted under it, cleared in the cycle
+after every slot under it has become free. A node whose occupancy bit is clear is empty, and its bounds are
+never read.
+
+Stored pieces and slots
+-----------------------
+
+Allocation in y order
+~~~~~~~~~~~~~~~~~~~~~
+
+The home slot of a piece is bits 19 to 11 of its y. The window manager gives the piece the first free slot at
+or above its home slot, wrapping from 511 to 0. Pieces that are close in y therefore sit in nearby slots,
+under the same tree nodes, and a search usually follows one path. A slot is free when its valid bit is
+clear. The valid bit is set at allocation, together with the window write and the right-edge tag.
+
+Expiry
+~~~~~~
+
+Each slot keeps a right-edge tag in flops: bits 19 to 12 of the far x edge of its piece. The sweep is the x
+of the oldest shot that was accepted and has not yet left the re-fracture unit, or, when there is none, the x
+of the shot that waits at the input. A slot expires when its tag is below bits 19 to 12 of the sweep, that
+is when its far x edge lies left of the sweep's 4096-unit column. The window manager compares 32 tags a cycle
+with the sweep and clears the valid bit of each expired slot, so every slot is looked at once every 16
+cycles. An expiry changes flops only: no macro is written.
+
+The sweep never passes a shot that still needs its neighbors, its own slot or its cut. A piece whose far x
+edge is left of the oldest shot in flight can overlap no shot in flight and no later shot. So expiry never
+changes a result: it only makes room.
+
+The tags cost 4,096 flops. Scanning the window in the spare port cycles, as first planned, would find an
+expired piece about 256 shots late on average, and a window holding 300 live shots would then need about 550
+slots.
+
+New field
+~~~~~~~~~
+
+A shot whose x is smaller than the x of the shot accepted before it starts a new field. It waits at the
+input until every earlier shot has left the re-fracture unit and the tree holds no operation. The window
+manager then clears every valid bit and tag, the tree clears its occupancy bits, and the shot is taken.
+
+Window port
+~~~~~~~~~~~
+
+The window macros have one port. Writes go first: the write of a newly allocated shot and the writes of a
+cut's pieces. Reads of cache misses use the remaining cycles. At one shot every two cycles the port has one
+spare cycle a shot.
+
+Cuts
+~~~~
+
+The re-fracture unit sends each cut to the window manager as a store request with up to three pieces. The
+window manager rewrites the shot's own slot with the first piece and allocates a slot for each further
+piece, in y order, writing it and its tag. It then issues one tree insertion for each further piece, ahead of
+any new shot: a piece's bounds lie inside its shot's, so the first piece needs no insertion. It answers with
+the slots it gave and whether each piece found one. A counter, the cut mark, counts store requests whose
+insertions have all been issued to the tree. Each shot carries the value of the cut mark at the moment its
+own tree operation was issued.
+
+The interval tree
+-----------------
+
+Insertion
+~~~~~~~~~
+
+An insertion of a piece into slot s passes levels 0 to 8 in order and updates the node on the path to s at
+each level. If the node is empty, its bounds are written fresh from the piece. Otherwise they are widened to
+take in the piece. The node's occupancy bit is then set. Bounds are never narrowed: after an expiry they stay
+as wide as they were until the subtree empties and a new insertion rewrites them.
+
+At a flop level the node is read, compared and written in one cycle. At an SRAM level the node is read at one
+edge, captured in flops at the macro pins at the next, and the widened node is written at the edge after
+that. The next operation at the same level reads its node one cycle before that write lands. When both
+operations address the same node, the second one takes the first one's write data through the forwarding
+mux instead of the stale read data. This read-compare-forward path, from the flops at the macro's read data
+through the bound compare and the forwarding mux to the write-data register, is one cycle by design, and is
+the tree's critical path.
+
+Search
+~~~~~~
+
+A node is live for a shot when it is occupied and its bounds overlap the shot: x_far is at least the shot's
+x, y_low is at most the shot's far y edge, and y_far is at least the shot's y. The search finds the live
+nodes of each level among the occupied children of the live nodes of the level above. Levels 0 to 4 are
+searched from the flops. At each SRAM level the search reads the word of every live parent, which holds both
+children. The insertion reads and writes the word of its path parent. When the path parent is live, as it
+usually is because neighbors in y sit in nearby slots, one read serves both, and the shot costs one read and
+one write a level: one shot every two cycles. Each further word costs one more read cycle at that level,
+and holds the levels above meanwhile.
+
+A search reads at most eight words at each SRAM level. A shot with more live parents at some level stops its
+search there and is reported as NEIGHBORS. The candidate slots of a shot are the valid slots under its live
+level-8 nodes. With more than eight live level-8 nodes the shot is reported as NEIGHBORS, so there are at
+most 16 candidate slots.
+
+The search of each shot sees every insertion issued before it, because operations pass the levels in order
+and the forwarding mux covers the one that is still being written.
+
+Search and insertion take the same pass. A piece insertion from a cut does no search. A shot that was not
+stored (malformed, or window full) searches without inserting. A malformed shot neither searches nor inserts.
+
+Neighbor cache and lanes
+------------------------
+
+The cache has eight entries, each holding a slot number and the window record of that slot. Every window
+write updates the entry of its slot, or, if the slot is not cached, replaces the least recently used entry
+that no shot in the lookup or lane stages holds. So the newest shots, which are the most common neighbors,
+are always cached.
+
+For each shot the cache looks up its candidate slots. A hit is tested for overlap with the shot at once. A
+miss is read from the window, one read a cycle, tested and, if it overlaps, written into the cache and held
+for the shot. The true neighbors of the shot are the candidates whose boxes overlap it with positive area.
+With more than eight the shot is reported as NEIGHBORS and not dose-checked.
+
+The cache then sends the neighbors to the lanes, LANES a cycle. Each lane computes the overlap box, its width
+and height (at most 4,095 each), the area through a 12x12 multiplier, and the summed dose. With four lanes a
+shot with up to eight neighbors takes two beats. With three lanes, a shot with seven or eight neighbors takes
+a third beat.
+
+Dose check and correction
+-------------------------
+
+The dose checker collects all pairs of a shot. It marks a pair as overdosed when the summed dose exceeds
+DOSE_LIMIT and the area is at least MIN_OVERLAP, and picks the overdosed pair to cut by the order of the
+interface specification.
+
+A shot that is cut rewrites the window with its pieces only a few cycles before it leaves, and the shots
+behind it were searched and looked up before that. The dose checker therefore keeps the last four cuts in a
+table: the cut mark of each, its shot's slot and the slots of its further pieces, and the pieces. A shot
+whose own cut mark is below a table entry's mark was searched before that cut's pieces were in the window.
+For such a shot the dose checker drops every pair with a slot of that entry and computes the pairs with the
+entry's pieces instead, one piece a cycle with a multiplier of its own. The shot then sees the cut shot as
+its pieces, as if the pieces had been in the window all along. An entry leaves the table once a shot with a
+mark at or above its own has passed the dose checker. While the table is full, ``in_ready`` is low.
+
+Re-fracture and output
+----------------------
+
+The re-fracture unit applies the rules of the interface specification: split, cut, or pass. For a cut it
+sends the store request, waits for the slots, writes the table entry of the dose checker, and only then
+issues the records, so that the table is always current for the next shot. It issues the first record to the
+output buffer, the further pieces to the deferred path, and at most one violation record.
+
+The output buffer sends a first record at once when the link is free. Deferred pieces go out in cycles that
+no first record needs. Four deferred pieces are held in flops. The 256-entry SRAM pair holds two queues: the
+first records that could not leave while ``out_ready`` was low, and the deferred pieces beyond the four in
+flops. While the first-record queue is not empty, ``in_ready`` is low, so that the queue drains. The queue's
+single port alternates a read and a write while both are needed.
+
+At most 20 shots are in flight. With at most three deferred pieces and one first record for each, the queues
+can always take what the shots in flight produce, and the violation queue needs one entry a shot.
+
+Latency bound
+~~~~~~~~~~~~~
+
+Three steps take a varying number of cycles: the extra reads of the search, the window reads of cache misses
+and the corrections of the dose checker. Each of them gives up on a shot whose age has passed its own
+deadline, after which the rest of the pipeline takes a fixed number of cycles. The shot is then passed on
+without a dose check and reported as LATE. Every earlier shot is older and met its own deadline first, so a
+shot never waits for another beyond that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step
+     - Last age at which it may start a cycle of work for a shot
+   * - Extra candidate read at an SRAM level
+     - 19
+   * - Window read of a cache miss
+     - 29
+   * - Correction of a pair
+     - 31
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 20 16 32
+
+   * - Clock
+     - Functional
+     - After the ECO
+     - Scan shift
+     - Domain
+   * - ``clk``
+     - 8.333 ns (120 MHz)
+     - 8.000 ns (125 MHz)
+     - 40 ns
+     - Everything but the APB slave
+   * - ``pclk``
+     - 20 ns (50 MHz)
+     - 20 ns
+     - 40 ns
+     - APB slave and its half of the crossing
+
+Both resets are asserted asynchronously and released through ``reset_sync``. In the ``shift`` mode
+``scan_en`` and ``test_mode`` are 1, both clocks run at 25 MHz, the clock gates are open and the reset
+synchronizers are bypassed. In ``func`` both are 0.
+
+Limits and status cross between the domains by four-phase request and acknowledge handshakes, each signal
+through ``sync_bit``. A four-phase handshake leaves both sides in a known state after a reset of either side,
+which the toggle handshake of the first plan does not. The received limits are committed only while the
+synchronized ``presetn`` has stayed high for three ``clk`` cycles after they arrived, so that an APB reset
+during a transfer never loads cleared limits. The core then drains its pipeline and commits, as the interface
+specification describes.
+
+Timing constraints
+~~~~~~~~~~~~~~~~~~
+
+Setup uncertainty is 3% of each period (0.25 ns on ``clk``, 0.24 ns after the ECO, 0.6 ns on ``pclk`` and
+1.2 ns in shift) and hold uncertainty is 50 ps. Timing is signed off at slow_1p08V_125C with 5% OCV, and hold
+at fast_1p32V_m40C as well. Port budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Interface
+     - Edge
+     - Budget in ``func``
+   * - Shot input
+     - west
+     - input 40%, output 45% of the ``clk`` period
+   * - Shot output
+     - east
+     - input 40%, output 45%
+   * - Violations
+     - north
+     - input and output 55%
+   * - APB
+     - north
+     - 9 ns each way
+   * - ``pclk``, ``presetn``
+     - north
+     - clock, and asynchronous reset
+   * - ``clk``, ``rst_n``, scan
+     - south
+     - in ``shift`` 40% of 40 ns each way on every port
+
+In ``func`` every crossing and both reset inputs have ``set_max_delay 8.0`` with ``set_false_path -hold``,
+and the reset inputs have no input delay. In ``shift`` the reset inputs are timed like other ports, with
+recovery and removal at 40 ns. Every input is driven by sg13g2_buf_2 and every output drives 15 fF.
+
+Scan
+~~~~
+
+Every flip-flop is a scan flop (sg13g2_sdfrbpq_1) in one of eight chains: chains 0 to 6 on ``clk`` and chain
+7 on ``pclk``, so no chain crosses a clock domain. The scan ports are in the RTL, with ``scan_out`` tied low
+until the flow stitches the chains by location after the first global placement. No chain ends on the first
+stage of a synchronizer. Memory enables are held off while ``scan_en`` is high.
+
+Floorplan
+---------
+
+The block is flat, so there is one sign-off level. Every macro sits in a corner of the core, unrotated (R0 or
+MX), with its pin edge toward its logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Place
+     - Macros
+     - Pins face
+   * - North-west corner
+     - Tree level 8 on the edge, level 7 one channel below it
+     - The west tree channel between them
+   * - North-east corner
+     - Tree level 6 on the edge, level 5 one channel below it
+     - The east tree channel between them
+   * - North edge, middle
+     - Gap
+     - APB and violation pins
+   * - South-west corner
+     - Window main on the edge, window side one channel above its west end
+     - The pocket between them, and the core
+   * - South-east corner
+     - Output main on the edge, output side one channel above its east end
+     - The pocket between them, and the core
+   * - South edge, middle
+     - Gap
+     - Clock, reset and scan pins
+
+The tree's path runs from the flop levels in the upper middle of the core into the east channel (levels 5 and
+6), across to the west channel (levels 7 and 8), and down the west side to the window. Shots enter on the
+west edge above the window side. The cache, lanes, dose checker and re-fracture follow eastward through the
+middle of the core to the output corner, and the output pins sit on the east edge above the output side.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The eight macros cover 604,060 um\ :sup:`2`. Two 784.48 um macros side by side with a 130 um gap need
+1,699 um of width. The core is sized so that the standard cells of the scan netlist fill 52% of the core area
+outside the macros, with the width held at least at 1,700 um and the aspect ratio between 1.55 and 1.65. The
+figures of the first synthesis and of the placed core are in the run records.
+
+A channel that two pin edges face is at least 80 um high. The SRAM data pins need hold repair of about
+1.05 ns on A_DIN and 0.85 ns on A_ADDR at the slow corner, so about 420 delay cells are reserved in the
+channels beside the macros.
+
+Power
+~~~~~
+
+VDD and VSS run as Metal1 rails along the rows, horizontal Metal5 straps and vertical TopMetal1 straps. The
+TopMetal1 straps are the block's supply pins. TopMetal2 belongs to the chip, which drops its straps onto
+them. Metal5 straps cross each SRAM's Metal4 supply pins (VDD!, VDDARRAY!, VSS!). Signals use Metal1 to
+Metal5. The static drop may reach 3% of the supply on each rail (36 mV at 1.2 V) at the power of the
+sustained workload.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the middle of the south edge. The tree reaches every sink, the SRAM clock pins included,
+within 2.7 ns of insertion delay at the slow corner, and all sinks of ``clk`` lie within 0.6 ns of each other
+at every corner. The SRAMs hang on the register tree and may be clocked up to 0.3 ns early inside that skew,
+which shortens their read paths and eases their input hold.
+
+Size
+----
+
+The first synthesis counts the cells, and LANES (3 or 4) is then set to the value that comes nearest 31,000
+cells. The right-edge tags add about 4,096 flops to the planned 7,500. The count and the choice are in the
+run records.
+
+Verification
+------------
+
+The reference model in ``model/`` implements the rules of the interface specification at transaction level,
+and counts cycles with the nominal timeline above, so that throughput and latency are known before the RTL.
+The self-checking testbench in ``tb/`` is written from the interface specification, separately from the
+RTL, and keeps its own scoreboard. Its runs are listed with the design review, in the review table.
