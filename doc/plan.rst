@@ -492,3 +492,34 @@ The reference model in ``model/`` implements the rules of the interface specific
 and counts cycles with the nominal timeline above, so that throughput and latency are known before the RTL.
 The self-checking testbench in ``tb/`` is written from the interface specification, separately from the
 RTL, and keeps its own scoreboard. Its runs are listed with the design review, in the review table.
+
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+The sustained workload is one field of 4,000 shots drawn by a 32-bit xorshift generator (shift left 13,
+right 17, left 5) from the seed 0x2545F491. Each shot takes four draws r1 to r4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Value
+   * - x
+     - the previous shot's x plus bits 4:0 of r1; the first shot starts at x = 1000
+   * - y
+     - (bits 5:0 of r2) x 16384 + bits 15:6 of r2, so shots fall into 64 bands with 1,023 units of jitter
+   * - width, height
+     - 128 + bits 8:0 of r3, and 128 + bits 17:9 of r3
+   * - dose
+     - 80 + bits 5:0 of r4
+   * - shape
+     - when bits 9:6 of r4 are 0, a triangle with code 1 + bits 11:10 of r4 and height equal to width;
+       otherwise a rectangle
+   * - user flags
+     - bits 13:12 of r4
+
+The shot is offered in every cycle that ``in_ready`` allows, both readies stay high, and the limits keep
+their reset values. About 300 shots are live at a time, each overlaps about one stored piece, and a few
+percent are overdosed and cut. The figures are cycles per 1,000 accepted shots, counted from the first
+acceptance to the last, and the largest latency of a first record.
