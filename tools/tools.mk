@@ -1,0 +1,21 @@
+# Aquifer-DCF tools
+
+# Tools
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+OPENROAD := openroad
+
+# Threads for any one run
+THREADS := 8
+
+# Command lines
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+PNR = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
+OPENROAD_RUN = $(OPENROAD) -threads $(THREADS) -no_splash -exit
+OPENROAD_GUI = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui
+SIM = $(SIM_TOOL) sim
+EQUIV = $(EQUIV_TOOL) --config
+TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
