@@ -1,0 +1,68 @@
+# Aquifer-DCF stage checks
+
+# Read the constraints, stopping on any that match nothing or leave logic untimed
+proc read_checked_constraints {} {
+    tee -variable sdc_log [list read_sdc $::env(SDC_FILE)]
+    foreach line [split $sdc_log "\n"] {
+        if {[regexp {not found|matches nothing|matched nothing|no objects} $line]} {
+            error "constraint matches nothing: $line"
+        }
+    }
+    tee -variable setup_log {check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops}
+    if {[string trim $setup_log] ne ""} {
+        error "constraints leave logic untimed: [string trim $setup_log]"
+    }
+    puts "check: constraints match and cover every endpoint"
+}
+
+# Stop on a macro that is unplaced, off the grid, rotated, outside the core or on another macro
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set grid [$tech getManufacturingGrid]
+    set core [$block getCoreArea]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            error "macro $name is [$inst getPlacementStatus]"
+        }
+        if {[$inst getOrient] ni {R0 MX}} {
+            error "macro $name is rotated to [$inst getOrient]"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            error "macro $name lies off the manufacturing grid"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name leaves the core"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] && [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+                error "macro $name overlaps $other"
+            }
+        }
+        lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    puts "check: [expr {[llength $boxes] / 2}] macros placed legally"
+}
+
+# Stop on any supply pin or shape that does not reach the grid
+proc check_supplies {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+            }
+        }
+    }
+    foreach net {VDD VSS} {
+        tee -variable grid_log [list check_power_grid -net $net]
+        if {![regexp {All shapes on net \S+ are connected} $grid_log]} {
+            error "supply $net is not connected in one piece: [string trim $grid_log]"
+        }
+    }
+    puts "check: every supply pin reaches the grid"
+}

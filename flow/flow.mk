@@ -1,0 +1,120 @@
+# Aquifer-DCF flow
+
+TOP := aquifer_dcf
+FUNC_SDC := constraints/func.sdc
+SYNTH_BUILD := $(BUILD)/synth
+FLOW_BUILD := $(BUILD)/flow
+SUMS := $(FLOW_BUILD)/sums
+FLOW_REPORTS := $(FLOW_BUILD)/reports
+NETLIST := $(SYNTH_BUILD)/$(TOP).v
+PLACED_DEF := $(FLOW_BUILD)/placed.def
+PICTURE := doc/images/placed.png
+PICTURE_WIDTH := 800
+RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.v))
+export FLOW_REPORTS
+
+.PHONY: synth floorplan place placed-def picture check-floorplan check-floorplan-faults FORCE
+synth: $(NETLIST)
+floorplan: $(FLOW_BUILD)/grid.odb
+place: $(FLOW_BUILD)/placed.odb
+placed-def: $(PLACED_DEF)
+picture: $(PICTURE)
+
+# Stage inputs: a stage reruns only when the sum of these contents changes
+STAGE_COMMON := flow/load.tcl flow/checks.tcl flow/settings.tcl $(TOOL_FILES)
+INPUTS_synth := $(RTL_FILES) $(FUNC_SDC) $(TOOL_FILES)
+INPUTS_floorplan := $(NETLIST) flow/floorplan.tcl flow/checks.tcl $(FUNC_SDC) $(STAGE_COMMON)
+INPUTS_scan_swap := $(FLOW_BUILD)/floorplan.odb flow/scan_swap.tcl $(STAGE_COMMON)
+INPUTS_power_grid := $(FLOW_BUILD)/scan.odb flow/power_grid.tcl $(STAGE_COMMON)
+INPUTS_global_place := $(FLOW_BUILD)/grid.odb flow/global_place.tcl flow/checks.tcl $(FUNC_SDC) $(STAGE_COMMON)
+INPUTS_scan_stitch := $(FLOW_BUILD)/global.odb flow/scan_stitch.tcl $(STAGE_COMMON)
+INPUTS_place := $(FLOW_BUILD)/stitched.odb flow/place.tcl flow/checks.tcl $(FUNC_SDC) $(STAGE_COMMON)
+
+# Settings sections that each stage reads, beside the kit
+SECTION_floorplan := Floorplan
+SECTION_scan_swap := Scan
+SECTION_power_grid := Power grid
+SECTION_global_place := Global placement
+SECTION_scan_stitch := Scan
+SECTION_place := Detailed placement
+SECTION_HEADINGS := Kit|Floorplan|Scan|Power grid|Global placement|Detailed placement
+
+# Write a stage's sum of inputs, and touch it only when the sum changes
+.SECONDEXPANSION:
+$(SUMS)/%.sum: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@{ for file in $(filter-out flow/settings.tcl,$(INPUTS_$*)); do sha256sum < $$file; done; \
+	   awk -v stage="$(SECTION_$*)" '/^# / && $$0 ~ "^# ($(SECTION_HEADINGS))$$" { keep = ($$0 == "# Kit" || $$0 == "# " stage) } keep' flow/settings.tcl; \
+	   echo $(INPUTS_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
+
+# Run one layout stage from the previous stage's database
+define run_stage
+	@mkdir -p $(FLOW_REPORTS)
+	@echo "flow: $(1) started"
+	@STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) STAGE_DEF=$(4) NETLIST=$(NETLIST) TOP=$(TOP) SDC_FILE=$(FUNC_SDC) \
+	  /usr/bin/time -f "flow: $(1) took %e s, %M KB" $(PNR) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/$(1).log; echo "flow: $(1) failed, see $(FLOW_BUILD)/$(1).log"; rm -f $(3); exit 1; }
+	@grep -h "^flow: \|^floorplan: \|^scan: \|^check: \|^worst slack\|^tns" $(FLOW_BUILD)/$(1).log || true
+endef
+
+# Synthesis
+$(NETLIST): $(SUMS)/synth.sum
+	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files"; exit 1; }
+	@mkdir -p $(SYNTH_BUILD)
+	@echo "flow: synthesis of $(words $(RTL_FILES)) files started"
+	@/usr/bin/time -f "flow: synthesis took %e s, %M KB" $(SYNTH) $(SYNTH_BUILD) $(TOP) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_BUILD)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_BUILD)/synth.log; echo "flow: synthesis failed, see $(SYNTH_BUILD)/synth.log"; rm -f $@; exit 1; }
+	@grep -h "FLOW-040\|flow: synthesis took" $(SYNTH_BUILD)/synth.log || true
+
+# Layout stages
+$(FLOW_BUILD)/floorplan.odb: $(SUMS)/floorplan.sum
+	$(call run_stage,floorplan,,$@,)
+$(FLOW_BUILD)/scan.odb: $(SUMS)/scan_swap.sum
+	$(call run_stage,scan_swap,$(FLOW_BUILD)/floorplan.odb,$@,)
+$(FLOW_BUILD)/grid.odb: $(SUMS)/power_grid.sum
+	$(call run_stage,power_grid,$(FLOW_BUILD)/scan.odb,$@,)
+$(FLOW_BUILD)/global.odb: $(SUMS)/global_place.sum
+	$(call run_stage,global_place,$(FLOW_BUILD)/grid.odb,$@,)
+$(FLOW_BUILD)/stitched.odb: $(SUMS)/scan_stitch.sum
+	$(call run_stage,scan_stitch,$(FLOW_BUILD)/global.odb,$@,)
+$(FLOW_BUILD)/placed.odb: $(SUMS)/place.sum
+	$(call run_stage,place,$(FLOW_BUILD)/stitched.odb,$@,$(PLACED_DEF))
+$(PLACED_DEF): $(FLOW_BUILD)/placed.odb
+
+# Picture of the placed layout
+$(PICTURE): $(PLACED_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	@PICTURE_DEF=$(PLACED_DEF) PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD_GUI) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+	@test -s $@ || { echo "flow: no picture written, see $(FLOW_BUILD)/picture.log"; exit 1; }
+	@echo "flow: picture $@"
+
+# Floorplan and scan check of the placed design
+FLOORPLAN_CHECK = FLOW_SETTINGS=$(1) CHECK_DEF=$(2) $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(3) 2>&1
+check-floorplan: $(PLACED_DEF)
+	@$(call FLOORPLAN_CHECK,flow/settings.tcl,$(PLACED_DEF),$(FLOW_BUILD)/check_floorplan.log); status=$$?; \
+	  grep "^check_floorplan:" $(FLOW_BUILD)/check_floorplan.log; \
+	  test $$status -eq 0 && grep -q "^check_floorplan: PASS" $(FLOW_BUILD)/check_floorplan.log
+
+# Plant each fault of tests/cases in turn, and see the check fail on it
+FAULTS := $(FLOW_BUILD)/faults
+check-floorplan-faults: $(PLACED_DEF)
+	@mkdir -p $(FAULTS)
+	@for fault in tests/cases/floorplan_*.sed; do \
+	  name=$$(basename $$fault .sed); \
+	  sed -f $$fault $(PLACED_DEF) > $(FAULTS)/$$name.def; \
+	  if cmp -s $(FAULTS)/$$name.def $(PLACED_DEF); then echo "check_floorplan: $$name planted nothing"; exit 1; fi; \
+	  if $(call FLOORPLAN_CHECK,flow/settings.tcl,$(FAULTS)/$$name.def,$(FAULTS)/$$name.log); then \
+	    echo "check_floorplan: $$name passed"; exit 1; fi; \
+	  echo "check_floorplan: $$name caught, $$(grep -m1 'FAIL ' $(FAULTS)/$$name.log)"; \
+	done
+	@for fault in tests/cases/floorplan_*.tcl; do \
+	  name=$$(basename $$fault .tcl); \
+	  if $(call FLOORPLAN_CHECK,$$fault,$(PLACED_DEF),$(FAULTS)/$$name.log); then \
+	    echo "check_floorplan: $$name passed"; exit 1; fi; \
+	  echo "check_floorplan: $$name caught, $$(grep -m1 'FAIL ' $(FAULTS)/$$name.log)"; \
+	done
+	@if $(call FLOORPLAN_CHECK,flow/settings.tcl,$(FAULTS)/missing.def,$(FAULTS)/missing.log); then \
+	  echo "check_floorplan: a missing layout passed"; exit 1; fi
+	@echo "check_floorplan: missing layout caught, $$(grep -m1 'FAIL ' $(FAULTS)/missing.log)"

@@ -1,0 +1,25 @@
+# Aquifer-DCF layout picture
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Read the layout
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_1P_*.lef] {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Show cells, macros and the supply straps
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/Metal5" visible true
+gui::set_display_controls "Layers/TopMetal1" visible true
+gui::set_display_controls "Instances/*" visible true
+
+# Save the whole die at a fixed width
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set width [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+save_image -area [list 0 0 $width $height] -resolution [expr {$width / $::env(PICTURE_WIDTH)}] $::env(PICTURE)
+exit

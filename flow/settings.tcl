@@ -1,0 +1,98 @@
+# Aquifer-DCF flow settings
+
+# Kit
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corner slow_1p08V_125C
+set site CoreSite
+set rc_settings $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set macro_masters {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_512x16_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set scan_master sg13g2_sdfrbpq_1
+
+# Floorplan
+set utilization 0.52
+set aspect_least 1.55
+set aspect_most 1.65
+set aspect_target 1.60
+set middle_gap 130.0
+set channel 80.0
+set core_space_x 10.08
+set core_space_y 11.34
+set macro_halo 4.8
+set channel_density 60
+
+# Macro places: instance pattern, master, corner, place in the corner's stack, orientation
+set macro_plan {
+    {u_tree.u_level8_ram.*u_macro   RM_IHPSG13_1P_256x64_c2_bm_bist north_west edge  R0}
+    {u_tree.u_level7_ram.*u_macro   RM_IHPSG13_1P_256x64_c2_bm_bist north_west inner MX}
+    {u_tree.u_level6_ram.*u_macro   RM_IHPSG13_1P_64x64_c2_bm_bist  north_east edge  R0}
+    {u_tree.u_level5_ram.*u_macro   RM_IHPSG13_1P_64x64_c2_bm_bist  north_east inner MX}
+    {u_window.u_main_ram.*u_macro   RM_IHPSG13_1P_512x64_c2_bm_bist south_west edge  MX}
+    {u_window.u_side_ram.*u_macro   RM_IHPSG13_1P_512x16_c2_bm_bist south_west inner R0}
+    {u_outbuf.u_main_ram.*u_macro   RM_IHPSG13_1P_256x64_c2_bm_bist south_east edge  MX}
+    {u_outbuf.u_side_ram.*u_macro   RM_IHPSG13_1P_256x16_c2_bm_bist south_east inner R0}
+}
+
+# Pins by edge
+set pin_plan {
+    {west  {in_*}}
+    {east  {out_*}}
+    {north {apb_* viol_* pclk presetn}}
+    {south {clk rst_n scan_* test_mode}}
+}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set pin_margin 5.0
+
+# Tracks on the cells' grid, and routing layers
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# Scan
+set flop_masters {sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set scan_enable_port scan_en
+set scan_chains {
+    clk  {0 1 2 3 4 5 6}
+    pclk {7}
+}
+set synchronizer_first_stages {*.stage_first*}
+set scan_strip 40.0
+
+# Power grid
+set rail_width 0.44
+set strap_layer Metal5
+set strap_width 2.2
+set strap_pitch 75.6
+# Metal5 straps lie midway between two rails, so that the via stacks from the rails to TopMetal1 pass beside them
+set strap_offset 20.79
+set supply_layer TopMetal1
+set supply_width 2.2
+set supply_pitch 75.6
+set supply_offset 13.6
+set supply_track_offset 1.46
+set supply_track_pitch 2.28
+set macro_strap_width 1.6
+set macro_strap_pitch 12.6
+set macro_strap_offset 3.15
+
+# The SRAM grid stops inside the rows' keep-out, so that the rails beside a macro still reach a TopMetal1 strap
+set grid_halo 1.0
+
+# Global placement
+set place_density 0.62
+set timing_driven 1
+
+# Detailed placement
+set max_wire_length 400
+set slew_margin 10
+set cap_margin 10
+set path_count 20
