@@ -4,21 +4,26 @@
 
 lassign $argv output top sdc
 set sources [lrange $argv 3 end]
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner slow_1p08V_125C
 
 # Pin threads
 set_thread_count 8
 
-# Read the slow cells, then the five SRAM views
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+# Read the slow cells, then the five SRAM views, from the views that the layout uses
+read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 foreach macro {512x64 512x16 256x64 256x16 64x64} {
-    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_$corner.lib
+    set liberty $platform/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_$corner.lib
+    if {![file exists $liberty]} {
+        set liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_$corner.lib
+    }
+    read_liberty $liberty
 }
 
 # Estimate wires from the technology instead of a wire load model
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef -library $platform/lef/sg13g2_stdcell.lef
 
 # Keep every flop swappable to sg13g2_sdfrbpq_1 and keep logic cells out of test and delay use
 set_dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlygate* sg13g2_antennanp}
