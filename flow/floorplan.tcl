@@ -4,10 +4,10 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
 # Read the netlist
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach master $macro_masters {
-    read_lef $kit/sg13g2_sram/lef/$master.lef
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
 }
 read_verilog $::env(NETLIST)
 link_design $::env(TOP)

@@ -2,9 +2,9 @@
 
 # Settings and views
 source [file join [file dirname [info script]] settings.tcl]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach master $macro_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_$corner.lib
+read_liberty $cell_liberty
+foreach liberty $macro_liberties {
+    read_liberty $liberty
 }
 
 # Previous stage and wire estimates

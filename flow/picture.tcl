@@ -1,11 +1,11 @@
 # Aquifer-DCF layout picture
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file join [file dirname [info script]] settings.tcl]
 
 # Read the layout
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_1P_*.lef] {
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)

@@ -1,10 +1,9 @@
 # Aquifer-DCF flow settings
 
 # Kit
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner slow_1p08V_125C
 set site CoreSite
-set rc_settings $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set scan_master sg13g2_sdfrbpq_1
 set macro_masters {
     RM_IHPSG13_1P_512x64_c2_bm_bist
     RM_IHPSG13_1P_512x16_c2_bm_bist
@@ -12,7 +11,25 @@ set macro_masters {
     RM_IHPSG13_1P_256x16_c2_bm_bist
     RM_IHPSG13_1P_64x64_c2_bm_bist
 }
-set scan_master sg13g2_sdfrbpq_1
+
+# Take the views that sign-off reads, from the layout platform, and the two 16-bit SRAMs, which it lacks, from the kit
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set rc_settings $platform/setRC.tcl
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set cell_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+set macro_lefs {}
+set macro_liberties {}
+foreach master $macro_masters {
+    if {[file exists $platform/lef/$master.lef]} {
+        lappend macro_lefs $platform/lef/$master.lef
+        lappend macro_liberties $platform/lib/${master}_$corner.lib
+    } else {
+        lappend macro_lefs $kit/sg13g2_sram/lef/$master.lef
+        lappend macro_liberties $kit/sg13g2_sram/lib/${master}_$corner.lib
+    }
+}
 
 # Floorplan
 set utilization 0.52

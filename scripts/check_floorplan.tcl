@@ -18,11 +18,11 @@ foreach name {FLOW_SETTINGS CHECK_DEF} {
     }
 }
 source $::env(FLOW_SETTINGS)
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach master $macro_masters {
-    read_lef $kit/sg13g2_sram/lef/$master.lef
+read_liberty $cell_liberty
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
 }
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
