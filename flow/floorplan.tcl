@@ -136,24 +136,26 @@ foreach {inst entry} $macros {
 # Keep cells off the macros and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Hold the channels between facing pin edges below full density, since their wires reach both macros
-foreach vertical {north south} {
-    foreach side {west east} {
-        foreach {inst entry} $macros {
-            if {[lindex $entry 2] eq "${vertical}_$side"} {
-                set [lindex $entry 3] [$inst getBBox]
+# Hold the channels between facing pin edges below full density, where the settings ask for it
+if {$channel_density < 100} {
+    foreach vertical {north south} {
+        foreach side {west east} {
+            foreach {inst entry} $macros {
+                if {[lindex $entry 2] eq "${vertical}_$side"} {
+                    set [lindex $entry 3] [$inst getBBox]
+                }
             }
+            set x_low [expr {max([$edge xMin], [$inner xMin]) / double($dbu)}]
+            set x_high [expr {min([$edge xMax], [$inner xMax]) / double($dbu)}]
+            if {$vertical eq "south"} {
+                set y_low [expr {[$edge yMax] / double($dbu) + $macro_halo}]
+                set y_high [expr {[$inner yMin] / double($dbu) - $macro_halo}]
+            } else {
+                set y_low [expr {[$inner yMax] / double($dbu) + $macro_halo}]
+                set y_high [expr {[$edge yMin] / double($dbu) - $macro_halo}]
+            }
+            create_blockage -region [list $x_low $y_low $x_high $y_high] -max_density $channel_density
         }
-        set x_low [expr {max([$edge xMin], [$inner xMin]) / double($dbu)}]
-        set x_high [expr {min([$edge xMax], [$inner xMax]) / double($dbu)}]
-        if {$vertical eq "south"} {
-            set y_low [expr {[$edge yMax] / double($dbu) + $macro_halo}]
-            set y_high [expr {[$inner yMin] / double($dbu) - $macro_halo}]
-        } else {
-            set y_low [expr {[$inner yMax] / double($dbu) + $macro_halo}]
-            set y_high [expr {[$edge yMin] / double($dbu) - $macro_halo}]
-        }
-        create_blockage -region [list $x_low $y_low $x_high $y_high] -max_density $channel_density
     }
 }
 

@@ -41,7 +41,10 @@ set channel 80.0
 set core_space_x 10.08
 set core_space_y 11.34
 set macro_halo 4.8
-set channel_density 60
+
+# A partial blockage of 60% in the channels made legalization push the SRAM read flops up to 250 um away from
+# their macros' pins, so the channels stay open until routing shows them congested
+set channel_density 100
 
 # Macro places: instance pattern, master, corner, place in the corner's stack, orientation
 set macro_plan {
