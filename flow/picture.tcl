@@ -10,9 +10,8 @@ foreach lef $macro_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells, macros and the supply straps
+# Show cells, macros and the TopMetal1 supply straps
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/Metal5" visible true
 gui::set_display_controls "Layers/TopMetal1" visible true
 gui::set_display_controls "Instances/*" visible true
 
