@@ -18,4 +18,4 @@ help:
 	@echo "make model      reference model runs"
 
 include tools/tools.mk
-include $(wildcard flow/flow.mk tb/bench.mk model/model.mk)
+include $(wildcard flow/flow.mk tb/bench.mk tb/unit/*.mk model/model.mk)

@@ -153,6 +153,6 @@ Second review
      - When ``presetn`` falls alone in mid-traffic, the core may see the request change before it sees the
        reset, and take cleared limits.
      - high
-     - The core commits a received set only if the synchronized ``presetn`` has stayed high for three
-       ``clk`` cycles after the set arrived.
+     - The core commits a received set only if the synchronized ``presetn`` and the request have stayed
+       high for four ``clk`` cycles after the set arrived.
      - ``reset_apb`` at varied moments, and the crossing's unit bench with randomized clock phases

@@ -111,7 +111,8 @@ Every port is a plain digital input or output. Inputs are sampled on the rising 
      - out
      - 1
      - pclk
-     - Always high; every access takes two ``pclk`` cycles
+     - Low while ``presetn`` is asserted and for about two ``pclk`` cycles after its release, so that an
+       access that starts meanwhile waits; high otherwise, so that every access takes two ``pclk`` cycles
    * - ``apb_pslverr``
      - out
      - 1
@@ -336,7 +337,7 @@ shot every two cycles. ``in_ready`` is low:
 Registers
 ---------
 
-The APB slave has no wait states. Addresses are byte addresses, and every register is 32 bits wide. An
+The APB slave has no wait states, except right after ``presetn`` is released. Addresses are byte addresses, and every register is 32 bits wide. An
 access to an address not in the table answers with ``apb_pslverr`` high, returns 0 and changes nothing. A
 write to a read-only register also answers with ``apb_pslverr`` and changes nothing. Reserved bits read as 0
 and ignore writes.
@@ -385,7 +386,8 @@ and ignore writes.
      - STATUS
      - RO
      - 0x00000000
-     - [0] READY: the core holds the current limits. [1] WINDOW_FULL_SEEN: a shot or piece found the window
+     - [0] READY: the core holds the current limits; 0 from a limit write until the core has taken that
+       set. [1] WINDOW_FULL_SEEN: a shot or piece found the window
        full since ``rst_n`` was released
    * - 0x01C
      - SHOT_COUNT
@@ -400,7 +402,8 @@ and ignore writes.
 
 CONTROL to MIN_OVERLAP are the limits. STATUS, SHOT_COUNT and VIOLATION_COUNT come from the core. They are
 copied into the ``pclk`` domain continually, so a read returns a value that is a few cycles old. While
-``rst_n`` is asserted, a read of any of these three answers with ``apb_pslverr`` and returns 0.
+``rst_n`` is asserted, and for a few cycles after its release while that news crosses to the ``pclk``
+domain, a read of any of these three answers with ``apb_pslverr`` and returns 0.
 
 Limit updates
 ~~~~~~~~~~~~~
@@ -429,17 +432,20 @@ Resets
      - Registers return to their reset values. The core keeps the limits that it last took, ignores the
        crossing and goes on with its traffic.
    * - After release
-     - The core starts with the reset values of the limits, the APB side sends it all current limits, and
-       ``in_ready`` rises once the core holds them. The sequence number restarts at 0.
+     - The core starts with the reset values of the limits. The APB side sees that the core holds no
+       limits and sends it all current limits, and ``in_ready`` rises once the core holds them. The
+       sequence number restarts at 0.
      - The APB side sends all limits, now at their reset values, to the core, which takes them as in
        `Limit updates`_.
    * - First cycle after release
      - A shot offered in the first cycle waits until ``in_ready`` rises.
-     - An access in the first ``pclk`` cycle after release is served normally.
+     - An access in the first ``pclk`` cycle after release waits for ``apb_pready`` and is then served
+       normally.
 
 A reset of one domain alone never disturbs the other. In particular, an APB reset asserted while a limit
 transfer is in flight never leaves the core with a half-written or cleared set of limits: the core commits a
-received set only when the APB side was still out of reset three ``clk`` cycles after the set arrived.
+received set only when the APB side was still out of reset, and the request still raised, four ``clk``
+cycles after the set arrived.
 
 Requests that meet
 ------------------

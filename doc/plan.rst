@@ -362,9 +362,11 @@ synchronizers are bypassed. In ``func`` both are 0.
 
 Limits and status cross between the domains by four-phase request and acknowledge handshakes, each signal
 through ``sync_bit``. A four-phase handshake leaves both sides in a known state after a reset of either side,
-which the toggle handshake of the first plan does not. The received limits are committed only while the
-synchronized ``presetn`` has stayed high for three ``clk`` cycles after they arrived, so that an APB reset
-during a transfer never loads cleared limits. The core then drains its pipeline and commits, as the interface
+which the toggle handshake of the first plan does not. The received limits are committed only when the
+synchronized ``presetn`` and the request have stayed high for four ``clk`` cycles after they arrived, so that
+an APB reset during a transfer never loads cleared limits. Four cycles cover two synchronizer stages and one
+cycle of path delay under the 8.0 ns bound. The APB side sends all limits whenever the core reports that it
+holds none and no transfer is in flight, which also covers a core reset shorter than a ``pclk`` period. The core then drains its pipeline and commits, as the interface
 specification describes.
 
 Timing constraints
