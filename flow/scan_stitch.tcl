@@ -38,6 +38,42 @@ proc clock_port {iterm} {
     return ""
 }
 
+# Remove a net that nothing reads, with the cells that drove only it
+proc remove_unread {net} {
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set drivers {}
+        set read 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            } else {
+                set read 1
+            }
+        }
+        if {$read} continue
+        foreach inst $drivers {
+            set outputs 0
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    incr outputs
+                } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend inputs [$iterm getNet]
+                }
+            }
+            if {$outputs > 1} continue
+            odb::dbInst_destroy $inst
+            lappend pending {*}$inputs
+        }
+        if {[llength [$net getITerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
 # Sort the flops of each clock by domain
 set flops {}
 foreach inst [$block getInsts] {
@@ -105,29 +141,11 @@ dict for {port chains} $scan_chains {
             set previous [[$inst findITerm Q] getNet]
         }
 
-        # Take the tie-off of scan_out away
+        # Move scan_out from its tie-off to the chain's end, and remove the tie-off
         set tied [$scan_out getNet]
         $scan_out disconnect
         $scan_out connect $previous
-        if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-            foreach iterm [$tied getITerms] {
-                set tie [$iterm getInst]
-                if {[llength [$tie getITerms]] > 0 && [string match *tie* [[$tie getMaster] getName]]} {
-                    set others 0
-                    foreach other [$tie getITerms] {
-                        if {[$other isOutputSignal] && [$other getNet] ne $tied} {
-                            incr others
-                        }
-                    }
-                    if {!$others} {
-                        odb::dbInst_destroy $tie
-                    }
-                }
-            }
-            if {[llength [$tied getITerms]] == 0} {
-                odb::dbNet_destroy $tied
-            }
-        }
+        remove_unread $tied
 
         puts $report [format "chain %d clock %s flops %d first %s last %s" $chain $port [llength $members] \
             [[lindex $members 0] getName] [[lindex $members end] getName]]
