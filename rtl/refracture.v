@@ -1,0 +1,428 @@
+// Re-fracture unit
+module refracture (
+    input clk,
+    input rst_n,
+    input [5:0] cycle_count,
+    input limit_cut_enable,
+    input [11:0] limit_min_width,
+    input [11:0] limit_min_height,
+
+    // decisions
+    input dc_valid,
+    output dc_ready,
+    input [11:0] dc_seq,
+    input [5:0] dc_stamp,
+    input [79:0] dc_data,
+    input [19:0] dc_x_far,
+    input [19:0] dc_y_far,
+    input dc_undersize,
+    input dc_oversize,
+    input dc_malformed,
+    input dc_split_columns,
+    input dc_split_rows,
+    input dc_stored,
+    input [8:0] dc_slot,
+    input dc_checked,
+    input dc_neighbors,
+    input dc_late,
+    input [3:0] dc_neighbor_count,
+    input [7:0] dc_max_dose,
+    input [3:0] dc_overdosed_count,
+    input dc_cut_valid,
+    input [19:0] dc_cut_x0,
+    input [19:0] dc_cut_y0,
+    input [19:0] dc_cut_x1,
+    input [19:0] dc_cut_y1,
+
+    // store request to the window manager
+    output store_valid,
+    input store_ready,
+    output reg [8:0] store_slot,
+    output reg [1:0] store_count,
+    output reg [63:0] store_piece0,
+    output reg [63:0] store_piece1,
+    output reg [63:0] store_piece2,
+    output [15:0] store_side,
+    input store_done,
+    input [8:0] store_slot1,
+    input [8:0] store_slot2,
+    input store_stored1,
+    input store_stored2,
+
+    // cut table of the dose checker
+    output table_write,
+    output reg [3:0] table_mark,
+    output [8:0] table_slot0,
+    output [8:0] table_slot1,
+    output [8:0] table_slot2,
+    output table_valid1,
+    output table_valid2,
+    output [1:0] table_count,
+    output [63:0] table_piece0,
+    output [63:0] table_piece1,
+    output [63:0] table_piece2,
+    output [7:0] table_dose,
+    output [19:0] table_x,
+    output [19:0] table_y,
+    output reg [19:0] table_x_far,
+    output reg [19:0] table_y_far,
+    input table_full,
+    output table_wait,
+
+    // records
+    output reg first_valid,
+    input first_ready,
+    output reg [79:0] first_data,
+    output deferred_valid,
+    input deferred_ready,
+    output [79:0] deferred_data,
+    output reg violation_valid,
+    input violation_ready,
+    output reg [31:0] violation_data,
+    output reg finished,
+    output reg violation_issued
+);
+
+    // last age at which a cut may still wait for a free table entry
+    localparam [5:0] DEADLINE = 6'd31;
+
+    localparam [2:0] IDLE = 3'd0;
+    localparam [2:0] WAIT_TABLE = 3'd1;
+    localparam [2:0] REQUEST = 3'd2;
+    localparam [2:0] WAIT_DONE = 3'd3;
+    localparam [2:0] LOAD = 3'd4;
+
+    reg [2:0] state;
+
+    // outcome of the offered decision
+
+    wire [19:0] shot_x = dc_data[79:60];
+    wire [19:0] shot_y = dc_data[59:40];
+    wire [11:0] shot_width = dc_data[39:28];
+    wire [11:0] shot_height = dc_data[27:16];
+    wire rectangle = dc_data[15:13] == 3'd0;
+
+    wire feasible;
+    wire [1:0] cut_count;
+    wire [63:0] cut_piece0;
+    wire [63:0] cut_piece1;
+    wire [63:0] cut_piece2;
+
+    cut_planner u_planner (
+        .shot_x(shot_x),
+        .shot_y(shot_y),
+        .shot_width(shot_width),
+        .shot_x_far_low(dc_x_far[11:0]),
+        .shot_y_far_low(dc_y_far[11:0]),
+        .cut_x0_low(dc_cut_x0[11:0]),
+        .cut_y0(dc_cut_y0),
+        .cut_x1(dc_cut_x1),
+        .cut_y1(dc_cut_y1),
+        .min_width(limit_min_width),
+        .min_height(limit_min_height),
+        .feasible(feasible),
+        .count(cut_count),
+        .piece0(cut_piece0),
+        .piece1(cut_piece1),
+        .piece2(cut_piece2)
+    );
+
+    wire split = ~dc_malformed & rectangle & (dc_split_columns | dc_split_rows);
+    wire cut = dc_cut_valid & limit_cut_enable & rectangle & ~split & feasible;
+    wire cut_store = cut & dc_stored;
+    wire overdose = dc_cut_valid & (~cut | (dc_overdosed_count > 4'd1));
+    wire window_full = ~dc_stored & ~dc_malformed;
+
+    // reason bits 24 to 30 of the violation record
+    wire [6:0] reasons = {dc_late, window_full, dc_neighbors, overdose, dc_malformed, dc_oversize, dc_undersize};
+    wire [3:0] neighbor_field = dc_checked ? dc_neighbor_count : 4'd15;
+    wire [7:0] dose_field = dc_checked ? dc_max_dose : 8'd0;
+
+    // split pieces, column by column, lower piece first
+    wire [11:0] right_width = {1'b0, shot_width[11:1]};
+    wire [11:0] high_height = {1'b0, shot_height[11:1]};
+    wire [11:0] left_width = dc_split_columns ? right_width + {11'd0, shot_width[0]} : shot_width;
+    wire [11:0] low_height = dc_split_rows ? high_height + {11'd0, shot_height[0]} : shot_height;
+    wire [19:0] right_x = shot_x + {8'd0, left_width};
+    wire [19:0] high_y = shot_y + {8'd0, low_height};
+
+    wire [63:0] split_first = {shot_x, shot_y, left_width, low_height};
+    wire [63:0] split_second = {right_x, shot_y, right_width, low_height};
+    wire [63:0] split_above = {shot_x, high_y, left_width, high_height};
+    wire [63:0] split_last = {right_x, high_y, right_width, high_height};
+
+    // records that leave at once
+    reg [63:0] now_first_geometry;
+    reg [2:0] now_first_shape;
+    reg [63:0] now_deferred0;
+    reg [63:0] now_deferred1;
+    reg [63:0] now_deferred2;
+    reg [1:0] now_deferred_count;
+    always @(*) begin
+        now_first_geometry = dc_data[79:16];
+        now_first_shape = dc_data[15:13];
+        now_deferred0 = cut_piece1;
+        now_deferred1 = cut_piece2;
+        now_deferred2 = split_last;
+        now_deferred_count = 2'd0;
+        if (cut) begin
+            now_first_geometry = cut_piece0;
+            now_first_shape = 3'd0;
+            now_deferred_count = cut_count - 2'd1;
+        end else if (split) begin
+            now_first_geometry = split_first;
+            now_deferred0 = dc_split_rows ? split_above : split_second;
+            now_deferred1 = split_second;
+            now_deferred_count = (dc_split_columns & dc_split_rows) ? 2'd3 : 2'd1;
+        end
+    end
+
+    // output registers and the deferred pieces
+
+    reg [1:0] deferred_count;
+    reg [63:0] deferred_piece0;
+    reg [63:0] deferred_piece1;
+    reg [63:0] deferred_piece2;
+    reg [9:0] deferred_dose_user;
+    reg deferred_after_first;
+    reg deferred_of_group;
+
+    wire first_handshake = first_valid & first_ready;
+    wire violation_handshake = violation_valid & violation_ready;
+    wire deferred_handshake = deferred_valid & deferred_ready;
+    wire first_free = ~first_valid | first_ready;
+    wire violation_free = ~violation_valid | violation_ready;
+    wire deferred_empty = deferred_count == 2'd0;
+
+    assign deferred_valid = ~deferred_empty & ~deferred_after_first;
+    assign deferred_data = {deferred_piece0, 3'd0, deferred_dose_user, 3'b010};
+
+    wire maybe_deferred = dc_split_columns | dc_split_rows | (dc_cut_valid & ~dc_stored);
+    assign dc_ready = (state == IDLE) & first_free & violation_free & (deferred_empty | ~maybe_deferred);
+    wire handover = dc_valid & dc_ready;
+
+    // cut of a stored shot
+
+    reg [76:0] saved_record;
+    reg [11:0] saved_seq;
+    reg [5:0] saved_stamp;
+    reg [6:0] saved_reasons;
+    reg [3:0] saved_neighbor_field;
+    reg [7:0] saved_dose_field;
+    reg saved_pieces_full;
+    reg giving_up;
+
+    wire [5:0] saved_age = cycle_count - saved_stamp;
+    wire store_handshake = store_valid & store_ready;
+    wire store_answer = (state == WAIT_DONE) & store_done;
+
+    assign store_valid = state == REQUEST;
+    assign store_side = {3'd0, saved_record[9:2], 5'd0};
+    assign table_wait = (state == WAIT_TABLE) | (state == REQUEST) | (state == WAIT_DONE);
+
+    assign table_write = store_answer;
+    assign table_slot0 = store_slot;
+    assign table_slot1 = store_slot1;
+    assign table_slot2 = store_slot2;
+    assign table_valid1 = store_stored1;
+    assign table_valid2 = store_stored2;
+    assign table_count = store_count;
+    assign table_piece0 = store_piece0;
+    assign table_piece1 = store_piece1;
+    assign table_piece2 = store_piece2;
+    assign table_dose = saved_record[9:2];
+    assign table_x = saved_record[76:57];
+    assign table_y = saved_record[56:37];
+
+    // pieces that found no slot
+    wire answer_pieces_full = ((store_count >= 2'd2) & ~store_stored1) | ((store_count == 2'd3) & ~store_stored2);
+    wire pieces_full = (state == WAIT_DONE) ? answer_pieces_full : saved_pieces_full;
+
+    // records of a stored cut, or of one given up for lack of a table entry
+    wire [6:0] late_reasons = {1'b1, 4'd0, saved_reasons[1:0]};
+    wire [6:0] cut_reasons = saved_reasons | {1'b0, pieces_full, 5'd0};
+    wire [6:0] stored_reasons = giving_up ? late_reasons : cut_reasons;
+    wire [79:0] stored_first = giving_up ? {saved_record, 3'b100}
+                             : {store_piece0, 3'd0, saved_record[9:0], |cut_reasons, 1'b0, store_count != 2'd1};
+    wire [31:0] stored_violation = giving_up ? {1'b0, late_reasons, saved_seq, 4'd15, 8'd0}
+                                 : {1'b0, cut_reasons, saved_seq, saved_neighbor_field, saved_dose_field};
+    wire [1:0] stored_deferred_count = giving_up ? 2'd0 : store_count - 2'd1;
+
+    wire room = first_free & violation_free & (deferred_empty | (stored_deferred_count == 2'd0));
+    wire load_stored = ((state == LOAD) | store_answer) & room;
+    wire load_now = handover & ~cut_store;
+
+    // sequence
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            giving_up <= 1'b0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (handover & cut_store) begin
+                        state <= table_full ? WAIT_TABLE : REQUEST;
+                        giving_up <= 1'b0;
+                    end
+                end
+                WAIT_TABLE: begin
+                    if (!table_full) begin
+                        state <= REQUEST;
+                    end else if (saved_age > DEADLINE) begin
+                        state <= LOAD;
+                        giving_up <= 1'b1;
+                    end
+                end
+                REQUEST: begin
+                    if (store_handshake) begin
+                        state <= WAIT_DONE;
+                    end
+                end
+                WAIT_DONE: begin
+                    if (store_done) begin
+                        state <= room ? IDLE : LOAD;
+                    end
+                end
+                default: begin
+                    if (room) begin
+                        state <= IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // store numbers: the n-th store request, counted from 0, carries mark n + 1
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_mark <= 4'd0;
+        end else if (store_handshake) begin
+            table_mark <= table_mark + 4'd1;
+        end
+    end
+
+    // saved cut
+    always @(posedge clk) begin
+        if (handover & cut_store) begin
+            saved_record <= dc_data[79:3];
+            saved_seq <= dc_seq;
+            saved_stamp <= dc_stamp;
+            saved_reasons <= reasons;
+            saved_neighbor_field <= neighbor_field;
+            saved_dose_field <= dose_field;
+            store_slot <= dc_slot;
+            store_count <= cut_count;
+            store_piece0 <= cut_piece0;
+            store_piece1 <= cut_piece1;
+            store_piece2 <= cut_piece2;
+            table_x_far <= dc_x_far;
+            table_y_far <= dc_y_far;
+        end
+        if (store_answer) begin
+            saved_pieces_full <= answer_pieces_full;
+        end
+    end
+
+    // first and violation records
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_valid <= 1'b0;
+            violation_valid <= 1'b0;
+        end else begin
+            if (load_now | load_stored) begin
+                first_valid <= 1'b1;
+            end else if (first_handshake) begin
+                first_valid <= 1'b0;
+            end
+            if (load_now) begin
+                violation_valid <= |reasons;
+            end else if (load_stored) begin
+                violation_valid <= |stored_reasons;
+            end else if (violation_handshake) begin
+                violation_valid <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load_now) begin
+            first_data <= {now_first_geometry, now_first_shape, dc_data[12:3], |reasons, 1'b0,
+                           now_deferred_count != 2'd0};
+            violation_data <= {1'b0, reasons, dc_seq, neighbor_field, dose_field};
+        end else if (load_stored) begin
+            first_data <= stored_first;
+            violation_data <= stored_violation;
+        end
+    end
+
+    // deferred pieces
+    wire load_deferred_now = load_now & (now_deferred_count != 2'd0);
+    wire load_deferred_stored = load_stored & (stored_deferred_count != 2'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            deferred_count <= 2'd0;
+            deferred_after_first <= 1'b0;
+        end else begin
+            if (load_deferred_now) begin
+                deferred_count <= now_deferred_count;
+            end else if (load_deferred_stored) begin
+                deferred_count <= stored_deferred_count;
+            end else if (deferred_handshake) begin
+                deferred_count <= deferred_count - 2'd1;
+            end
+            if (load_deferred_now | load_deferred_stored) begin
+                deferred_after_first <= 1'b1;
+            end else if (first_handshake) begin
+                deferred_after_first <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load_deferred_now) begin
+            deferred_piece0 <= now_deferred0;
+            deferred_piece1 <= now_deferred1;
+            deferred_piece2 <= now_deferred2;
+            deferred_dose_user <= dc_data[12:3];
+        end else if (load_deferred_stored) begin
+            deferred_piece0 <= store_piece1;
+            deferred_piece1 <= store_piece2;
+            deferred_dose_user <= saved_record[9:0];
+        end else if (deferred_handshake) begin
+            deferred_piece0 <= deferred_piece1;
+            deferred_piece1 <= deferred_piece2;
+        end
+    end
+
+    // shots handed over completely
+
+    // The first and violation registers always hold records of one shot, the group. The deferred pieces
+    // belong either to the group or to an older shot whose group is already out.
+    wire group_pending = first_valid | violation_valid;
+    wire group_done = group_pending & first_free & violation_free;
+    wire deferred_done = deferred_handshake & (deferred_count == 2'd1);
+    wire finish_group = group_done & (~deferred_of_group | deferred_done);
+    wire finish_older = deferred_done & ~deferred_of_group;
+    reg [1:0] owed;
+    wire [2:0] owed_total = {1'b0, owed} + {2'd0, finish_group} + {2'd0, finish_older};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            deferred_of_group <= 1'b0;
+            owed <= 2'd0;
+            finished <= 1'b0;
+            violation_issued <= 1'b0;
+        end else begin
+            if (load_now | load_stored) begin
+                deferred_of_group <= load_deferred_now | load_deferred_stored;
+            end else if (group_done | deferred_done) begin
+                deferred_of_group <= 1'b0;
+            end
+            finished <= owed_total != 3'd0;
+            owed <= (owed_total == 3'd0) ? 2'd0 : owed_total[1:0] - 2'd1;
+            violation_issued <= violation_handshake;
+        end
+    end
+
+endmodule
