@@ -1,0 +1,12 @@
+# Reference model targets
+
+MODEL_DIR := $(BUILD)/model
+
+.PHONY: model model-test
+
+model:
+	mkdir -p $(MODEL_DIR)
+	cd model && python3 workload_report.py --out $(abspath $(MODEL_DIR))/workload_report.txt
+
+model-test:
+	cd model && python3 -m unittest -v test_model
