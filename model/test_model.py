@@ -1,0 +1,320 @@
+"""Directed cases for the reference model"""
+
+import atexit
+import unittest
+
+import directed
+from aquifer_model import run
+from records import (
+    LATE, MALFORMED, NEIGHBORS, NOT_CHECKED, OVERDOSE, OVERSIZE, UNDERSIZE, WINDOW_FULL,
+    Limits, Shot,
+)
+
+LATENCY_BOUND = 36
+NOMINAL_LATENCY = 26
+TALLY = {"passed": 0, "failed": 0}
+
+
+def print_tally():
+    print("%d passed, %d failed" % (TALLY["passed"], TALLY["failed"]))
+
+
+atexit.register(print_tally)
+
+
+class ModelCase(unittest.TestCase):
+    """Counts each test once, whatever the runner"""
+
+    def run(self, result=None):
+        before = (len(result.failures), len(result.errors)) if result is not None else None
+        outcome = super().run(result)
+        if result is not None:
+            failed = (len(result.failures), len(result.errors)) != before
+            TALLY["failed" if failed else "passed"] += 1
+        return outcome
+
+    def boxes(self, records):
+        return [record.shot.box() for record in records]
+
+    def deferred_of(self, result, sequence):
+        return [record for record in result.deferred_records if record.sequence == sequence]
+
+
+class ShotRules(ModelCase):
+    def test_lone_shot(self):
+        shot = Shot(1000, 2000, 300, 200, 0, 90, 2)
+        result = run([shot])
+        self.assertEqual([record.pack() for record in result.first_records], [shot.pack()])
+        self.assertEqual(result.deferred_records, [])
+        self.assertEqual(result.violations, [])
+        self.assertEqual(result.latency, [NOMINAL_LATENCY])
+
+    def test_cut_shapes(self):
+        for name, (neighbor, expected) in directed.CUT_SHAPES.items():
+            with self.subTest(shape=name):
+                result = run(directed.cut_shape(neighbor))
+                outcome = result.outcomes[1]
+                self.assertTrue(outcome.cut)
+                self.assertEqual([piece.box() for piece in outcome.pieces], expected)
+                self.assertEqual(result.violations, [])
+                first = result.first_records[1]
+                self.assertEqual(first.shot.box(), expected[0])
+                self.assertEqual(first.more, len(expected) > 1)
+                self.assertFalse(first.reported)
+                deferred = self.deferred_of(result, 1)
+                self.assertEqual(self.boxes(deferred), expected[1:])
+                self.assertTrue(all(record.piece and record.shot.shape == 0 for record in deferred))
+                self.assertTrue(all(record.shot.dose == directed.LOW_DOSE for record in deferred))
+
+    def test_cut_leaves_left_and_right(self):
+        result = run(directed.left_and_right())
+        self.assertEqual([piece.box() for piece in result.outcomes[1].pieces], [(100, 0, 150, 1000)])
+        outcome = result.outcomes[2]
+        self.assertTrue(outcome.cut)
+        self.assertEqual([piece.box() for piece in outcome.pieces], [(60, 200, 40, 100), (250, 200, 110, 100)])
+        self.assertEqual(outcome.reasons, OVERDOSE)
+        self.assertEqual(result.violations[0].neighbors, 2)
+
+    def test_four_pieces_refused(self):
+        shots, limits = directed.four_pieces()
+        result = run(shots, limits)
+        self.assertEqual([piece.box() for piece in result.outcomes[1].pieces], [(100, 100, 150, 100)])
+        self.assertEqual(result.outcomes[1].reasons, 0)
+        outcome = result.outcomes[2]
+        self.assertFalse(outcome.cut)
+        self.assertEqual(outcome.pieces, [shots[2]])
+        self.assertEqual(len(result.violations), 1)
+        violation = result.violations[0]
+        self.assertEqual((violation.reasons, violation.sequence, violation.neighbors, violation.dose),
+                         (OVERDOSE, 2, 2, 120))
+        self.assertEqual(violation.pack(), 0x08002278)
+        self.assertTrue(result.first_records[2].reported)
+
+    def test_covered_refused(self):
+        result = run([directed.rectangle(0, 0, 400, 400, dose=directed.HIGH_DOSE), directed.rectangle(50, 50, 100, 100)])
+        self.assertFalse(result.outcomes[1].cut)
+        self.assertEqual(result.outcomes[1].reasons, OVERDOSE)
+
+    def test_small_piece_refused(self):
+        shots = [directed.rectangle(0, 100, 100, 100, dose=directed.HIGH_DOSE), directed.rectangle(50, 100, 52, 100)]
+        result = run(shots)
+        self.assertFalse(result.outcomes[1].cut)
+        self.assertEqual(result.outcomes[1].pieces, [shots[1]])
+        self.assertEqual(result.outcomes[1].reasons, OVERDOSE)
+        wider = run(shots[:1] + [directed.rectangle(50, 100, 54, 100)])
+        self.assertTrue(wider.outcomes[1].cut)
+
+    def test_cut_disabled(self):
+        shots = directed.cut_shape(directed.CUT_SHAPES["notch"][0])
+        result = run(shots, Limits(cut_enable=0))
+        self.assertFalse(result.outcomes[1].cut)
+        self.assertEqual(result.outcomes[1].pieces, [shots[1]])
+        self.assertEqual(result.violations[0].reasons, OVERDOSE)
+
+    def test_min_overlap(self):
+        shots = directed.cut_shape(directed.CUT_SHAPES["notch"][0])
+        above = run(shots, Limits(min_overlap=2501)).outcomes[1]
+        self.assertEqual((above.reasons, above.cut, above.neighbors), (0, False, 1))
+        self.assertTrue(run(shots, Limits(min_overlap=2500)).outcomes[1].cut)
+
+    def test_triangles(self):
+        triangle = Shot(0, 0, 100, 100, 1, directed.HIGH_DOSE)
+        corner = directed.rectangle(95, 95, 100, 10)
+        result = run([triangle, corner])
+        self.assertEqual(result.outcomes[1].neighbors, 1)
+        self.assertTrue(result.outcomes[1].cut)
+        late_triangle = Shot(50, 0, 100, 100, 2, directed.LOW_DOSE)
+        result = run([triangle, late_triangle])
+        self.assertFalse(result.outcomes[1].cut)
+        self.assertEqual(result.outcomes[1].pieces, [late_triangle])
+        self.assertEqual(result.violations[0].reasons, OVERDOSE)
+        self.assertEqual(result.first_records[1].shot.shape, 2)
+
+    def test_splits(self):
+        limits = Limits(max_width=2048, max_height=2048)
+        wide = directed.rectangle(0, 0, 3001, 100)
+        tall = directed.rectangle(10000, 0, 100, 2501)
+        both = directed.rectangle(20000, 100000, 3001, 2501)
+        result = run([wide, tall, both], limits)
+        self.assertEqual([piece.box() for piece in result.outcomes[0].pieces], [(0, 0, 1501, 100), (1501, 0, 1500, 100)])
+        self.assertEqual([piece.box() for piece in result.outcomes[1].pieces], [(10000, 0, 100, 1251), (10000, 1251, 100, 1250)])
+        self.assertEqual([piece.box() for piece in result.outcomes[2].pieces], [
+            (20000, 100000, 1501, 1251), (20000, 101251, 1501, 1250),
+            (21501, 100000, 1500, 1251), (21501, 101251, 1500, 1250),
+        ])
+        self.assertEqual(result.violations, [])
+        self.assertTrue(all(result.outcomes[index].split for index in range(3)))
+        self.assertTrue(all(record.more for record in result.first_records))
+        self.assertEqual(len(result.deferred_records), 5)
+
+    def test_split_stored_whole_and_not_cut(self):
+        limits = Limits(max_width=2048)
+        neighbor = directed.rectangle(0, 0, 100, 100, dose=directed.HIGH_DOSE)
+        wide = directed.rectangle(50, 0, 3000, 100)
+        later = directed.rectangle(1500, 50, 100, 100, dose=directed.HIGH_DOSE)
+        result = run([neighbor, wide, later], limits)
+        self.assertFalse(result.outcomes[1].cut)
+        self.assertEqual(len(result.outcomes[1].pieces), 2)
+        self.assertEqual(result.outcomes[1].reasons, OVERDOSE)
+        self.assertEqual(result.outcomes[2].neighbors, 1)
+        self.assertTrue(result.outcomes[2].cut)
+
+    def test_triangle_over_aperture(self):
+        limits = Limits(max_width=2048, max_height=2048)
+        triangle = Shot(0, 0, 3000, 3000, 1, 90)
+        result = run([triangle], limits)
+        self.assertEqual(result.outcomes[0].pieces, [triangle])
+        self.assertEqual(result.violations[0].reasons, OVERSIZE)
+        self.assertEqual(result.violations[0].neighbors, 0)
+
+    def test_malformed(self):
+        cases = [Shot(0, 0, 100, 100, 5, 90), Shot(0, 0, 100, 90, 1, 90), Shot(1048500, 0, 100, 100, 0, 90)]
+        for shot in cases:
+            with self.subTest(shot=shot):
+                later = directed.rectangle(shot.x + 10, 10, 50, 50, dose=directed.HIGH_DOSE)
+                result = run([shot, later])
+                self.assertEqual(result.outcomes[0].pieces, [shot])
+                violation = result.violations[0]
+                self.assertEqual((violation.reasons, violation.neighbors, violation.dose), (MALFORMED, NOT_CHECKED, 0))
+                self.assertEqual(result.outcomes[1].neighbors, 0)
+
+    def test_undersize(self):
+        small = directed.rectangle(0, 0, 3, 100, dose=directed.HIGH_DOSE)
+        later = directed.rectangle(1, 10, 50, 50)
+        result = run([small, later])
+        self.assertEqual(result.violations[0].reasons, UNDERSIZE)
+        self.assertEqual(result.violations[0].neighbors, 0)
+        self.assertEqual(result.outcomes[1].neighbors, 1)
+        self.assertEqual(result.outcomes[1].dose, 255)
+
+    def test_tie_break(self):
+        cases = {
+            "x": ((50, 100, 100, 50), (60, 250, 90, 50), [(100, 150, 200, 150), (150, 100, 150, 50)]),
+            "y": ((60, 250, 90, 50), (60, 100, 90, 50), [(100, 150, 200, 150), (150, 100, 150, 50)]),
+            "width": ((60, 100, 300, 50), (60, 100, 140, 100), [(100, 200, 200, 100), (200, 100, 100, 100)]),
+        }
+        for name, (first, second, expected) in cases.items():
+            with self.subTest(tie=name):
+                result = run(directed.tie(first, second))
+                outcome = result.outcomes[2]
+                self.assertEqual([piece.box() for piece in outcome.pieces], expected)
+                self.assertEqual(outcome.reasons, OVERDOSE)
+
+    def test_more_than_eight_neighbors(self):
+        result = run(directed.crowd(9), Limits(max_width=2048))
+        outcome = result.outcomes[9]
+        self.assertEqual(outcome.reasons, NEIGHBORS)
+        self.assertEqual(len(outcome.pieces), 2)
+        violation = result.violations[0]
+        self.assertEqual((violation.neighbors, violation.dose), (NOT_CHECKED, 0))
+
+    def test_eight_neighbors_checked(self):
+        result = run(directed.crowd(8))
+        outcome = result.outcomes[8]
+        self.assertEqual(outcome.neighbors, 8)
+        self.assertTrue(outcome.cut)
+        self.assertEqual([piece.box() for piece in outcome.pieces], [(50, 120, 3001, 300), (100, 100, 2951, 20)])
+        self.assertEqual(outcome.reasons, OVERDOSE)
+
+    def test_inside_cut_part(self):
+        shots, limits = directed.inside_cut_part()
+        result = run(shots, limits)
+        self.assertTrue(result.outcomes[1].cut)
+        self.assertEqual(result.outcomes[2].neighbors, 1)
+        self.assertEqual(result.outcomes[2].pieces, [shots[2]])
+        self.assertEqual(result.violations, [])
+
+    def test_new_field(self):
+        first = directed.rectangle(100, 0, 100, 100, dose=directed.HIGH_DOSE)
+        second = directed.rectangle(50, 0, 100, 100, dose=directed.HIGH_DOSE)
+        third = directed.rectangle(60, 50, 100, 100)
+        result = run([first, second, third])
+        self.assertEqual(result.outcomes[1].neighbors, 0)
+        self.assertEqual(result.outcomes[2].neighbors, 1)
+        self.assertTrue(result.outcomes[2].cut)
+        self.assertEqual(result.stats["new_fields"], 1)
+        self.assertGreaterEqual(result.accepted[1], result.accepted[0] + NOMINAL_LATENCY - 1)
+
+    def test_full_window(self):
+        shots = directed.full_window(600)
+        result = run(shots)
+        self.assertEqual(len(result.first_records), 600)
+        self.assertEqual([record.sequence for record in result.first_records], list(range(600)))
+        self.assertEqual(sum(outcome.stored for outcome in result.outcomes), 512)
+        self.assertEqual([violation.sequence for violation in result.violations], list(range(512, 600)))
+        self.assertTrue(all(violation.reasons == WINDOW_FULL for violation in result.violations))
+        self.assertTrue(all(violation.neighbors == 0 for violation in result.violations))
+
+    def test_expiry_and_slot_reuse(self):
+        shots = directed.expiry_reuse()
+        result = run(shots)
+        self.assertEqual(result.slots[-2], result.slots[0])
+        self.assertEqual(result.outcomes[-1].neighbors, 1)
+        self.assertTrue(result.outcomes[-1].cut)
+
+    def test_sequence_wraps(self):
+        shots = [directed.rectangle(250 * index, (index % 400) * 2048, 50, 50) for index in range(4097)]
+        shots.append(Shot(250 * 4097, 0, 50, 50, 6, 90))
+        result = run(shots)
+        self.assertEqual(len(result.violations), 1)
+        self.assertEqual(result.violations[0].sequence, 1)
+
+    def test_record_order(self):
+        result = run(directed.notch_cuts(4), correction_entries=8)
+        firsts = [record.sequence for record in result.first_records]
+        self.assertEqual(firsts, list(range(8)))
+        deferred = [record.sequence for record in result.deferred_records]
+        self.assertEqual(deferred, sorted(deferred))
+        first_edge = {record.sequence: edge for edge, record in result.link if not record.piece}
+        for edge, record in result.link:
+            if record.piece:
+                self.assertGreater(edge, first_edge[record.sequence])
+
+
+class Timing(ModelCase):
+    def test_two_cycles_a_shot(self):
+        result = run(directed.separate(200))
+        gaps = {later - earlier for earlier, later in zip(result.accepted, result.accepted[1:])}
+        self.assertEqual(gaps, {2})
+        self.assertEqual(set(result.latency), {NOMINAL_LATENCY})
+
+    def test_eight_uncached_neighbors(self):
+        for lanes in (3, 4):
+            with self.subTest(lanes=lanes):
+                result = run(directed.uncached_neighbors(1), lanes=lanes)
+                outcome = result.outcomes[-1]
+                self.assertEqual(result.stats.get("hits", 0), 0)
+                self.assertLessEqual(result.latency[-1], LATENCY_BOUND)
+                self.assertFalse(outcome.reasons & LATE)
+                self.assertEqual(outcome.neighbors, 8)
+
+    def test_eight_in_a_row(self):
+        for lanes in (3, 4):
+            with self.subTest(lanes=lanes):
+                result = run(directed.uncached_neighbors(8), lanes=lanes)
+                tested = result.outcomes[-8:]
+                self.assertLessEqual(max(result.latency), LATENCY_BOUND)
+                self.assertTrue(any(outcome.reasons & LATE for outcome in tested))
+                for outcome in tested:
+                    if not outcome.reasons & LATE:
+                        self.assertEqual(outcome.neighbors, 8)
+
+    def test_three_rectangle_run(self):
+        for lanes in (3, 4):
+            with self.subTest(lanes=lanes):
+                shots = directed.notch_cuts(10)
+                result = run(shots, lanes=lanes)
+                self.assertLessEqual(max(result.latency), LATENCY_BOUND)
+                for index in range(10, 20):
+                    outcome = result.outcomes[index]
+                    if outcome.reasons & LATE:
+                        self.assertEqual(len(self.deferred_of(result, index)), 0)
+                        continue
+                    self.assertTrue(outcome.cut)
+                    self.assertEqual(self.boxes(self.deferred_of(result, index)), [piece.box() for piece in outcome.pieces[1:]])
+                    self.assertEqual(len(outcome.pieces), 3)
+                self.assertTrue(any(outcome.cut for outcome in result.outcomes[10:]))
+
+
+if __name__ == "__main__":
+    unittest.main()
