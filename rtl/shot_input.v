@@ -17,7 +17,6 @@ module shot_input (
     output [19:0] accepted_x,
     output reg waiting_valid,
     output reg [19:0] waiting_x,
-    output reg field_start,
     output reg field_clear
 );
 
@@ -56,7 +55,6 @@ module shot_input (
         if (!rst_n) begin
             in_ready <= 1'b0;
             waiting_valid <= 1'b0;
-            field_start <= 1'b0;
             field_clear <= 1'b0;
             field_cleared <= 1'b0;
             last_x <= 20'd0;
@@ -64,7 +62,6 @@ module shot_input (
         end else begin
             in_ready <= in_ready_next;
             waiting_valid <= offered_pending;
-            field_start <= offered_pending & offered_new_field;
             field_clear <= field_clear_next;
             field_cleared <= field_cleared_next;
             if (accepted) begin

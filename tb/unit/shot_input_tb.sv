@@ -23,7 +23,6 @@ module shot_input_tb;
     wire [19:0] accepted_x;
     wire waiting_valid;
     wire [19:0] waiting_x;
-    wire field_start;
     wire field_clear;
 
     shot_input dut (
@@ -44,7 +43,6 @@ module shot_input_tb;
         .accepted_x(accepted_x),
         .waiting_valid(waiting_valid),
         .waiting_x(waiting_x),
-        .field_start(field_start),
         .field_clear(field_clear)
     );
 
@@ -196,9 +194,6 @@ module shot_input_tb;
                 end
                 clear_seen = 1'b1;
             end
-            if (field_start != (previous_valid && !previous_accepted && previous_new_field)) begin
-                fail("field_start does not follow the waiting shot");
-            end
             if (accepted && new_field_offered && !clear_seen) begin
                 fail("new field taken before field_clear");
             end
@@ -259,8 +254,8 @@ module shot_input_tb;
                 end
             end
 
-            // Hold the pipeline busy now and then after a field start appears
-            if (field_start && busy_hold == 0 && ($urandom % 8) == 0) begin
+            // Hold the pipeline busy now and then while a field start waits
+            if (new_field_offered && busy_hold == 0 && ($urandom % 8) == 0) begin
                 busy_hold = $urandom % 20;
             end
 
