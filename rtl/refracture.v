@@ -95,7 +95,6 @@ module refracture (
     reg [2:0] state;
 
     // outcome of the offered decision
-
     wire [19:0] shot_x = dc_data[79:60];
     wire [19:0] shot_y = dc_data[59:40];
     wire [11:0] shot_width = dc_data[39:28];
@@ -178,7 +177,6 @@ module refracture (
     end
 
     // output registers and the deferred pieces
-
     reg [1:0] deferred_count;
     reg [63:0] deferred_piece0;
     reg [63:0] deferred_piece1;
@@ -202,7 +200,6 @@ module refracture (
     wire handover = dc_valid & dc_ready;
 
     // cut of a stored shot
-
     reg [76:0] saved_record;
     reg [11:0] saved_seq;
     reg [5:0] saved_stamp;
@@ -396,7 +393,6 @@ module refracture (
     end
 
     // shots handed over completely
-
     // The first and violation registers always hold records of one shot, the group. The deferred pieces
     // belong either to the group or to an older shot whose group is already out.
     wire group_pending = first_valid | violation_valid;
