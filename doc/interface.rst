@@ -271,7 +271,8 @@ What happens to a shot
 Each accepted shot is handled by the rules below, in this order. The limits are the register values in force
 for that shot (see `Limit updates`_).
 
-#. A malformed shot is passed on unchanged, is not stored and is not dose-checked.
+#. A malformed shot is passed on unchanged, is not stored and is not dose-checked. It is reported as
+   MALFORMED alone, with neighbors 15 and dose 0.
 #. An undersize shot is reported and otherwise handled like any other shot.
 #. A rectangle wider than MAX_WIDTH is split into two columns, the left one ceil(width/2) wide and the right
    one floor(width/2). A rectangle taller than MAX_HEIGHT is split into two rows in the same way, the lower
@@ -303,7 +304,10 @@ Every piece of a shot carries the shot's dose and flags, and shape 0 (rectangle)
 leaves a shot with no record.
 
 Expiry cannot change this outcome, because a stored piece is freed only once no current or later shot can
-overlap it. The window is full only when about 512 pieces can still overlap coming shots.
+overlap it: when bits 19 to 10 of its far x edge are below bits 19 to 10 of the x of the oldest shot in
+flight (or, with none in flight, of the shot waiting at the input). So a piece stays stored for up to 1,024
+units beyond its far edge, and for up to 32 cycles more. The window is full only when 512 pieces are stored
+by that rule.
 
 Record order and timing
 -----------------------
@@ -320,7 +324,8 @@ records, marked with the piece bit.
 
 While ``out_ready`` and ``viol_ready`` are high, the first record of each shot leaves at most 36 ``clk``
 cycles after the edge that accepted it. The block keeps this bound by dropping the dose check of a shot that
-would miss it, and reports such a shot as LATE. With the workload's traffic no shot is LATE.
+would miss it, and reports such a shot as LATE. On the sustained workload of the plan a few shots in a
+thousand are LATE.
 
 The block accepts one shot every two cycles at most. In steady state with every neighbor cached it takes one
 shot every two cycles. ``in_ready`` is low:
@@ -331,6 +336,8 @@ shot every two cycles. ``in_ready`` is low:
 - in the cycle after each accepted shot, and while no shot has been offered for a full cycle (the block looks
   at each offered shot for one cycle before it takes it);
 - while the output queue holds any record, that is after ``out_ready`` was low, until the queue is empty;
+- while ten shots are between acceptance and the end of their neighbor lookup;
+- while the insertions of a cut's further pieces wait for the tree;
 - while the violation queue or the deferred records could not hold what the shots in flight may produce;
 - while the search or the window reads of earlier shots hold the pipeline.
 
@@ -402,8 +409,9 @@ and ignore writes.
 
 CONTROL to MIN_OVERLAP are the limits. STATUS, SHOT_COUNT and VIOLATION_COUNT come from the core. They are
 copied into the ``pclk`` domain continually, so a read returns a value that is a few cycles old. While
-``rst_n`` is asserted, and for a few cycles after its release while that news crosses to the ``pclk``
-domain, a read of any of these three answers with ``apb_pslverr`` and returns 0.
+``rst_n`` is asserted, a read of any of these three answers with ``apb_pslverr`` and returns 0. The news of
+the reset crosses to the ``pclk`` domain, so this starts up to three ``pclk`` cycles after ``rst_n`` falls
+and ends a few cycles after its release.
 
 Limit updates
 ~~~~~~~~~~~~~

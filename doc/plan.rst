@@ -135,7 +135,7 @@ Levels 5 to 8 are in the macros. Each macro word holds the two children of one n
 bits each, so that one read gives both nodes that a live parent leads to. Word p of the level-L macro holds
 nodes 2p (bits 31:0) and 2p + 1 (bits 63:32) of level L. Level 5 uses words 0 to 15 of one 64x64 macro,
 level 6 words 0 to 31 of the other, level 7 words 0 to 63 of one 256x64 macro and level 8 words 0 to 127 of
-the other. A node in a macro word is rounded outward:
+the other. A node in a macro word keeps the top bits of its edges:
 
 .. list-table::
    :header-rows: 1
@@ -146,19 +146,23 @@ the other. A node in a macro word is rounded outward:
      - Meaning
    * - 31:20
      - x_far
-     - Bits 15 to 4 of the largest far x edge, rounded up to a multiple of 16
+     - Bits 15 to 4 of the largest far x edge
    * - 19:10
      - y_low
-     - Bits 19 to 10 of the smallest y, rounded down
+     - Bits 19 to 10 of the smallest y
    * - 9:0
      - y_far
-     - Bits 19 to 10 of the largest far y edge, rounded up
+     - Bits 19 to 10 of the largest far y edge
+
+Each field keeps the top bits of its edge, and the shot's edges are cut to the same bits before the compare.
+Whenever an edge is at least another, its top bits are too, so the cut never hides an overlap. Rounding up
+would gain nothing and would overflow at the top of the field.
 
 x_far is compared modulo 2\ :sup:`16`: a node overlaps the shot in x when x_far minus bits 15 to 4 of the
 shot's x, modulo 4096, is below 2048. A stored piece reaches at most 4,095 units right of the newest shot, so
 a true overlap is never missed. A node whose last insertion lies more than 32,768 units behind may look live
-by wrap-around. Rounding and wrap-around only add candidates, which the cache then tests exactly against the
-window records. The macros hold the bounds twice as coarsely as a 64-bit node would, for half the reads.
+by wrap-around. The cut bits and wrap-around only add candidates, which the cache then tests exactly against
+the window records. The macros hold the bounds more coarsely than a 64-bit node would, for half the reads.
 
 Each node also has an occupancy bit in flops: set when a piece is inserted under it, cleared in the cycle
 after every slot under it has become free. A node whose occupancy bit is clear is empty, and its bounds are
@@ -172,51 +176,64 @@ Allocation in y order
 
 The home slot of a piece is bits 19 to 11 of its y. The window manager gives the piece the first free slot at
 or above its home slot, wrapping from 511 to 0. Pieces that are close in y therefore sit in nearby slots,
-under the same tree nodes, and a search usually follows one path. A slot is free when its valid bit is
-clear. The valid bit is set at allocation, together with the window write and the right-edge tag.
+under the same tree nodes, and a search usually follows one path. A slot is free when its valid bit and its
+draining bit (see `Expiry`_) are both clear. The valid bit is set at allocation, together with the window
+write and the right-edge tag.
 
 Expiry
 ~~~~~~
 
-Each slot keeps a right-edge tag in flops: bits 19 to 12 of the far x edge of its piece. The sweep is the x
+Each slot keeps a right-edge tag in flops: bits 19 to 10 of the far x edge of its piece. The sweep is the x
 of the oldest shot that was accepted and has not yet left the re-fracture unit, or, when there is none, the x
-of the shot that waits at the input. A slot expires when its tag is below bits 19 to 12 of the sweep, that
-is when its far x edge lies left of the sweep's 4096-unit column. The window manager compares 32 tags a cycle
-with the sweep and clears the valid bit of each expired slot, so every slot is looked at once every 16
-cycles. An expiry changes flops only: no macro is written.
+of the shot that waits at the input. A slot expires when its tag is below bits 19 to 10 of the sweep, that
+is when its far x edge lies left of the sweep's 1024-unit column. The window manager compares 32 tags a cycle
+with the sweep, so every slot is looked at once every 16 cycles. An expiry changes flops only: no macro is
+written.
+
+An expired slot first drains: its valid bit clears, so no later search finds it, and its draining bit is
+set, so no allocation takes it yet. The next visit of the scan, 16 cycles later, clears the draining bit. A
+shot that named the slot as a candidate before it expired reads it from the window at most 11 cycles later
+(its level-8 step ends at age 17 at the earliest and its last read starts at age 27 at the latest), so it
+never reads a newer shot's record there.
 
 The sweep never passes a shot that still needs its neighbors, its own slot or its cut. A piece whose far x
 edge is left of the oldest shot in flight can overlap no shot in flight and no later shot. So expiry never
 changes a result: it only makes room.
 
-The tags cost 4,096 flops. Scanning the window in the spare port cycles, as first planned, would find an
-expired piece about 256 shots late on average, and a window holding 300 live shots would then need about 550
-slots.
+The tags cost 5,120 flops and the draining bits 512. Scanning the window in the spare port cycles, as first
+planned, would find an expired piece about 256 shots late on average, and a window holding 300 live shots
+would then need about 550 slots. Tags of 4096-unit columns kept the window about twice as full as needed,
+and left subtrees occupied, and so live, long after their pieces could overlap anything.
 
 New field
 ~~~~~~~~~
 
 A shot whose x is smaller than the x of the shot accepted before it starts a new field. It waits at the
 input until every earlier shot has left the re-fracture unit and the tree holds no operation. The window
-manager then clears every valid bit and tag, the tree clears its occupancy bits, and the shot is taken.
+manager then clears every valid bit, draining bit and tag, the tree clears its occupancy and inserted bits,
+and the shot is taken.
 
 Window port
 ~~~~~~~~~~~
 
-The window macros have one port. Writes go first: the write of a newly allocated shot and the writes of a
-cut's pieces. Reads of cache misses use the remaining cycles. At one shot every two cycles the port has one
-spare cycle a shot.
+The window macros have one port. The write of a newly allocated shot goes first, then the writes of a cut's
+pieces, and reads of cache misses use the remaining cycles. At one shot every two cycles the port has one
+spare cycle a shot. When a slot is written while a read of it is still on its way to the cache, the read
+returns the written record instead, so that a miss can never bring a shot back into the cache whole after
+its cut was written.
 
 Cuts
 ~~~~
 
-The re-fracture unit sends each cut to the window manager as a store request with up to three pieces. The
-window manager rewrites the shot's own slot with the first piece and allocates a slot for each further
-piece, in y order, writing it and its tag. It then issues one tree insertion for each further piece, ahead of
-any new shot: a piece's bounds lie inside its shot's, so the first piece needs no insertion. It answers with
-the slots it gave and whether each piece found one. A counter, the cut mark, counts store requests whose
-insertions have all been issued to the tree. Each shot carries the value of the cut mark at the moment its
-own tree operation was issued.
+The re-fracture unit sends each cut of a stored shot to the window manager as a store request with up to
+three pieces. The window manager rewrites the shot's own slot with the first piece and allocates a slot for
+each further piece, in y order, writing it and its tag. It answers with the slots it gave and whether each
+piece found one. It then issues one tree insertion for each further piece that found a slot: a piece's
+bounds lie inside its shot's, so the first piece needs no insertion. A piece insertion enters the tree only
+while no shot is in levels 0 to 4, and ``in_ready`` is low while piece insertions wait, so that the gap
+comes soon and no accepted shot is held up. A counter, the cut mark, counts store requests whose insertions
+have all been issued to the tree. Each shot carries the value of the cut mark at the moment its own tree
+operation was issued.
 
 The interval tree
 -----------------
@@ -250,9 +267,12 @@ one write a level: one shot every two cycles. Each further word costs one more r
 and holds the levels above meanwhile.
 
 A search reads at most eight words at each SRAM level. A shot with more live parents at some level stops its
-search there and is reported as NEIGHBORS. The candidate slots of a shot are the valid slots under its live
-level-8 nodes. With more than eight live level-8 nodes the shot is reported as NEIGHBORS, so there are at
-most 16 candidate slots.
+search there and is reported as NEIGHBORS. The candidate slots of a shot are the slots under its live
+level-8 nodes that are inserted, other than its own slot. The tree keeps an inserted bit for each slot, set
+when the slot's insertion passes level 8 and cleared when the slot's valid bit clears. Operations pass level 8
+in order, so a slot allocated by a later shot, whose valid bit may already be set, is never a candidate, and
+neither is the shot's own slot. With more than eight live level-8 nodes the shot is reported as NEIGHBORS, so
+there are at most 16 candidate slots.
 
 The search of each shot sees every insertion issued before it, because operations pass the levels in order
 and the forwarding mux covers the one that is still being written.
@@ -263,10 +283,12 @@ stored (malformed, or window full) searches without inserting. A malformed shot 
 Neighbor cache and lanes
 ------------------------
 
-The cache has eight entries, each holding a slot number and the window record of that slot. Every window
-write updates the entry of its slot, or, if the slot is not cached, replaces the least recently used entry
-that no shot in the lookup or lane stages holds. So the newest shots, which are the most common neighbors,
-are always cached.
+The cache has eight entries, each holding a slot number and the window record of that slot. Each shot that
+was stored installs its own record when it leaves the lookup step, in the least recently used entry that no
+shot in the lookup or lane steps holds. A window write only updates the entry of its slot if the slot is
+cached. So the cache holds the shots just ahead of the one being looked up, which are the most common
+neighbors. Had the window writes filled it, the nine or so shots accepted after a shot would have pushed its
+own predecessors out before its lookup.
 
 For each shot the cache looks up its candidate slots. A hit is tested for overlap with the shot at once. A
 miss is read from the window, one read a cycle, tested and, if it overlaps, written into the cache and held
@@ -286,21 +308,30 @@ DOSE_LIMIT and the area is at least MIN_OVERLAP, and picks the overdosed pair to
 interface specification.
 
 A shot that is cut rewrites the window with its pieces only a few cycles before it leaves, and the shots
-behind it were searched and looked up before that. The dose checker therefore keeps the last four cuts in a
-table: the cut mark of each, its shot's slot and the slots of its further pieces, and the pieces. A shot
-whose own cut mark is below a table entry's mark was searched before that cut's pieces were in the window.
-For such a shot the dose checker drops every pair with a slot of that entry and computes the pairs with the
-entry's pieces instead, one piece a cycle with a multiplier of its own. The shot then sees the cut shot as
-its pieces, as if the pieces had been in the window all along. An entry leaves the table once a shot with a
-mark at or above its own has passed the dose checker. While the table is full, ``in_ready`` is low.
+behind it were searched and looked up before that. The dose checker therefore keeps the recent cuts in a
+table of twelve entries: the cut mark of each, its shot's box and slot, the slots of its further pieces,
+and the pieces that were stored. It writes an entry as soon as it decides a cut, and the slots of the
+further pieces when the window manager gives them. A cut of a shot that was not stored writes no entry.
+
+A shot whose own cut mark is below an entry's mark was searched before that cut's pieces were in the window.
+If the shot's box also overlaps the entry's shot box, the dose checker drops every pair with a slot of that
+entry and computes the pairs with the entry's stored pieces instead, one piece a cycle with a multiplier of
+its own. The shot then sees the cut shot as its pieces, as if the pieces had been in the window all along. A
+shot that needs an entry whose slots are not known yet waits for them. The neighbor count that decides
+NEIGHBORS is taken after the correction.
+
+An entry leaves the table once no shot with a lower mark remains before or in the dose checker, also when no
+shot is in flight at all. Twelve entries always suffice: an entry is live only while a shot issued to the
+tree before its cut is still on its way to the dose checker, and at most ten shots are between acceptance
+and the end of their lookup (see `Latency bound`_), plus two in the lanes and the dose checker.
 
 Re-fracture and output
 ----------------------
 
-The re-fracture unit applies the rules of the interface specification: split, cut, or pass. For a cut it
-sends the store request, waits for the slots, writes the table entry of the dose checker, and only then
-issues the records, so that the table is always current for the next shot. It issues the first record to the
-output buffer, the further pieces to the deferred path, and at most one violation record.
+The re-fracture unit applies the rules of the interface specification: split, cut, or pass. It issues the
+first record to the output buffer at once, the further pieces to the deferred path, and at most one
+violation record. For a cut it sends the store request to the window manager, which works in the background
+and passes the slots it gave to the dose checker's table.
 
 The output buffer sends a first record at once when the link is free. Deferred pieces go out in cycles that
 no first record needs. Four deferred pieces are held in flops. The 256-entry SRAM pair holds two queues: the
@@ -317,8 +348,12 @@ Latency bound
 Three steps take a varying number of cycles: the extra reads of the search, the window reads of cache misses
 and the corrections of the dose checker. Each of them gives up on a shot whose age has passed its own
 deadline, after which the rest of the pipeline takes a fixed number of cycles. The shot is then passed on
-without a dose check and reported as LATE. Every earlier shot is older and met its own deadline first, so a
-shot never waits for another beyond that.
+without a dose check and reported as LATE.
+
+Deadlines alone do not bound the wait ahead of the tree. At the full input rate, every stall of the tree
+would leave the shots in front of it older, and the backlog would never drain. ``in_ready`` is therefore low
+while ten shots are between acceptance and the end of their cache lookup. With that limit, the reference
+model's workload run keeps every first record within 36 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +364,8 @@ shot never waits for another beyond that.
    * - Extra candidate read at an SRAM level
      - 19
    * - Window read of a cache miss
-     - 29
+     - 27 with four lanes, 26 with three (the last read returns at 28, then overlap test, two or three lane
+       beats, multiplier, dose check, re-fracture and output register)
    * - Correction of a pair
      - 31
 
@@ -484,7 +520,8 @@ Size
 ----
 
 The first synthesis counts the cells, and LANES (3 or 4) is then set to the value that comes nearest 31,000
-cells. The right-edge tags add about 4,096 flops to the planned 7,500. The count and the choice are in the
+cells. The right-edge tags and draining bits add about 5,600 flops to the planned 7,500, the correction table
+about 2,400. The count and the choice are in the
 run records.
 
 Verification
@@ -521,7 +558,9 @@ right 17, left 5) from the seed 0x2545F491. Each shot takes four draws r1 to r4:
    * - user flags
      - bits 13:12 of r4
 
-The shot is offered in every cycle that ``in_ready`` allows, both readies stay high, and the limits keep
-their reset values. About 300 shots are live at a time, each overlaps about one stored piece, and a few
-percent are overdosed and cut. The figures are cycles per 1,000 accepted shots, counted from the first
-acceptance to the last, and the largest latency of a first record.
+The first shot is at x = 1000, and its r1 is drawn but not used. The shot is offered in every cycle that
+``in_ready`` allows, both readies stay high, and the limits keep their reset values. The reference model
+gives about 70 live shots on average and 120 at most, 0.23 neighbors a shot and about 2% of shots cut. The
+figures are the cycles from the first acceptance to the last, times 1,000, divided by the number of shots
+less one, and the largest latency of a first record. A few shots in a thousand are LATE on this workload,
+because almost every neighbor misses the cache.
