@@ -156,3 +156,109 @@ Second review
      - The core commits a received set only if the synchronized ``presetn`` and the request have stayed
        high for four ``clk`` cycles after the set arrived.
      - ``reset_apb`` at varied moments, and the crossing's unit bench with randomized clock phases
+
+Third review
+------------
+
+The revised plan was reviewed again, and the reference model ran the plan's own workload and directed cases
+against it before the RTL was complete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The four-entry correction table locks up: after four cuts just before a pause no shot with a higher
+       mark ever comes, and five cuts in a row leave the fifth waiting for an entry that only a later shot
+       could free.
+     - high
+     - Twelve entries, which the admission limit makes enough. An entry leaves once no shot with a lower
+       mark is before or in the dose checker, also with nothing in flight.
+     - ``cuts`` (a run of consecutive three-rectangle cuts, and cuts just before a pause)
+   * - 19
+     - A shot's candidates include its own slot, which overlaps itself at twice its dose, and slots of
+       later shots whose valid bits were set before its level-8 step (148 false overdoses in the model's
+       workload).
+     - high
+     - The tree keeps an inserted bit for each slot, set as its insertion passes level 8, and a shot's own
+       slot is never its candidate.
+     - ``workload`` and ``random`` against the scoreboard; the tree's unit bench
+   * - 20
+     - Bounds that never narrow, with 4096-unit tags, keep two level-4 nodes live for a band's shots, and
+       the extra reads give 2,840 cycles per 1,000 shots.
+     - high
+     - Tags of 1024-unit columns, so subtrees empty sooner.
+     - ``workload`` (the model gives 2,267)
+   * - 21
+     - The next shot is dose-checked before the cut's table entry exists, so it sees the whole cut shot.
+     - high
+     - The dose checker writes the entry when it decides the cut, and the slots of further pieces when the
+       window manager gives them. A shot that needs an entry without slots waits.
+     - ``cuts`` (a shot inside the part cut from the shot just ahead)
+   * - 22
+     - A miss read at age 29 leaves the first record at 37, or 38 with three lanes.
+     - high
+     - The last miss read starts at 27 with four lanes and 26 with three.
+     - ``neighbors`` (one shot with eight uncached neighbors)
+   * - 23
+     - The cut path waits for the store answer before the records go out, about four cycles more than the
+       one budgeted.
+     - high
+     - The first record goes out at once, and the store works in the background.
+     - ``cuts`` (consecutive three-rectangle cuts within 36 cycles)
+   * - 24
+     - At the full input rate every stall of the tree leaves the shots in front of it older, and the
+       backlog never drains: 1,595 of 4,000 shots over 36 cycles in the model.
+     - high
+     - ``in_ready`` is low while ten shots are between acceptance and the end of their lookup. Piece
+       insertions enter the tree only in gaps, and ``in_ready`` is low while they wait.
+     - ``workload`` (largest latency 35 in the model)
+   * - 25
+     - A slot that expires after a shot named it as a candidate can be given to a new shot before that
+       shot reads it, which then reads the newer record.
+     - high
+     - An expired slot drains for one scan period, 16 cycles, before it can be allocated, longer than the
+       11 cycles between a shot's level-8 step and its last read.
+     - The window manager's unit bench; ``window`` (expiry and reuse)
+   * - 26
+     - A cache filled by window writes holds only the shots after the one being looked up, so its
+       predecessors always miss.
+     - medium
+     - Each stored shot installs its own record as it leaves the lookup. Window writes only update cached
+       slots.
+     - ``workload`` (hit rate); ``neighbors``
+   * - 27
+     - A miss read issued just before a cut rewrites the slot brings the whole shot back into the cache.
+     - medium
+     - A read of a slot written while the read is on its way returns the written record.
+     - The window manager's unit bench
+   * - 28
+     - 4096-unit tags keep every piece of the first 4,096 units stored, so a dense start fills the window.
+     - medium
+     - 1024-unit tags, and the expiry rule stated in the interface so that WINDOW_FULL can be checked.
+     - ``window``
+   * - 29
+     - y_far rounded up overflows to 0 at the top of the field, so a piece there is never found.
+     - medium
+     - Node fields keep the top bits of their edges, with no rounding.
+     - The tree's unit bench (a piece at the top of the field)
+   * - 30
+     - A correction adds pieces that found no slot, which later shots never see.
+     - low
+     - Table entries hold only the pieces that were stored.
+     - The dose checker's unit bench
+   * - 31
+     - Reads of core status still answer normally for up to two ``pclk`` cycles after ``rst_n`` falls.
+     - low
+     - The interface states that window.
+     - ``registers``
+   * - 32
+     - With three lanes, one shot with eight uncached neighbors leaves at 37 cycles.
+     - medium
+     - With three lanes such a shot is LATE; with four it leaves at 36. LANES is chosen with this in view.
+     - ``neighbors``
