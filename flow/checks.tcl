@@ -8,9 +8,21 @@ proc read_checked_constraints {} {
             error "constraint matches nothing: $line"
         }
     }
-    tee -variable setup_log {check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops}
-    if {[string trim $setup_log] ne ""} {
-        error "constraints leave logic untimed: [string trim $setup_log]"
+    tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
+
+    # An endpoint that only a set_max_delay bounds is listed too, so look for a timed path to each one
+    set untimed {}
+    foreach line [split $setup_log "\n"] {
+        if {[regexp {^\s+(\S+/\S+)$} $line -> pin] && [llength [get_pins -quiet $pin]] == 1} {
+            tee -variable path_log -quiet [list report_checks -to [get_pins $pin] -format end]
+            if {[regexp {slack|MET|VIOLATED} $path_log]} continue
+        }
+        if {[string trim $line] ne "" && ![regexp {unconstrained endpoint} $line]} {
+            lappend untimed [string trim $line]
+        }
+    }
+    if {[llength $untimed]} {
+        error "constraints leave logic untimed: [join $untimed {, }]"
     }
     puts "check: constraints match and cover every endpoint"
 }

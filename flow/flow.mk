@@ -10,7 +10,7 @@ NETLIST := $(SYNTH_BUILD)/$(TOP).v
 PLACED_DEF := $(FLOW_BUILD)/placed.def
 PICTURE := doc/images/placed.png
 PICTURE_WIDTH := 800
-RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.v))
+RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(shell cat rtl/files.f 2>/dev/null))
 export FLOW_REPORTS
 
 .PHONY: synth floorplan place placed-def picture check-floorplan check-floorplan-faults FORCE

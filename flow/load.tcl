@@ -6,6 +6,7 @@ read_liberty $cell_liberty
 foreach liberty $macro_liberties {
     read_liberty $liberty
 }
+set_dont_use $dont_use
 
 # Previous stage and wire estimates
 if {[info exists ::env(STAGE_INPUT)] && $::env(STAGE_INPUT) ne ""} {

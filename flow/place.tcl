@@ -8,8 +8,17 @@ read_checked_constraints
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 
-# Legalize
+# Legalize, repair setup on the placed wires and legalize again
 detailed_placement
+if {$repair_setup} {
+    estimate_parasitics -placement
+    set options [list -setup -setup_margin $setup_margin -repair_tns $repair_tns]
+    if {$keep_logic} {
+        lappend options -skip_pin_swap
+    }
+    repair_timing {*}$options
+    detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -4,6 +4,13 @@
 set corner slow_1p08V_125C
 set site CoreSite
 set scan_master sg13g2_sdfrbpq_1
+
+# Keep repairs off every flop but the scan flop, and off latches, clock gates and three-state cells
+set dont_use {
+    sg13g2_sdfrbpq_2 sg13g2_sdfrbp_* sg13g2_sdfbbp_1 sg13g2_dfrbp*
+    sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+    sg13g2_ebufn_* sg13g2_einvn_*
+}
 set macro_masters {
     RM_IHPSG13_1P_512x64_c2_bm_bist
     RM_IHPSG13_1P_512x16_c2_bm_bist
@@ -115,4 +122,11 @@ set timing_driven 1
 set max_wire_length 400
 set slew_margin 10
 set cap_margin 10
+set repair_setup 1
+set setup_margin 0.0
+set repair_tns 100
+
+# Repair keeps the synthesized logic and only sizes and buffers, so that equivalence stays quick. Rebuilding
+# logic gained 0.07 ns of worst slack on the first full netlist, and left scan paths behind shared inverters.
+set keep_logic 1
 set path_count 20
