@@ -353,26 +353,31 @@ proc clock_port {iterm} {
     return ""
 }
 
-# Follow a scan net through repair buffers to the next scan data pins and ports
+# Follow a scan net through repair buffers and inverters to the next scan data pins and ports, with the count of
+# inversions on the way
 proc scan_loads {net} {
     set loads {}
-    set pending [list $net]
+    set pending [list $net 0]
+    set seen {}
     while {[llength $pending]} {
-        set pending [lassign $pending net]
+        set pending [lassign $pending net inverted]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
         foreach bterm [$net getBTerms] {
             if {[string match {scan_out*} [$bterm getName]]} {
-                lappend loads $bterm
+                lappend loads [list $bterm $inverted]
             }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
+            set master [[[$iterm getInst] getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
-                lappend loads $iterm
-            } elseif {[string match sg13g2_buf_* [$master getName]]} {
+                lappend loads [list $iterm $inverted]
+            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                set flip [expr {[string match sg13g2_inv_* $master] ? !$inverted : $inverted}]
                 foreach output [[$iterm getInst] getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
+                        lappend pending [$output getNet] $flip
                     }
                 }
             }
@@ -412,7 +417,10 @@ dict for {port chains} $scan_chains {
                 fail "chain $chain splits or stops after $length flops at [$net getName] ([llength $loads] scan loads)"
                 break
             }
-            set load [lindex $loads 0]
+            lassign [lindex $loads 0] load inverted
+            if {$inverted} {
+                fail "chain $chain inverts after $length flops"
+            }
             if {[string match *dbBTerm* $load]} {
                 if {[$load getName] ne "scan_out\[$chain\]"} {
                     fail "chain $chain ends on [$load getName]"
