@@ -1,0 +1,429 @@
+// Interval tree level held in an SRAM macro
+module tree_sram_level #(
+    parameter LEVEL = 5,
+    parameter WORD_BITS = LEVEL - 1,
+    parameter ENTRY_BITS = (LEVEL == 8) ? LEVEL + 2 : LEVEL,
+    parameter KEEP_BITS = (LEVEL == 8) ? 512 : 1 << LEVEL
+) (
+    input clk,
+    input rst_n,
+    input test_mode,
+    input field_clear,
+    input [5:0] cycle_count,
+    input read_cycle,
+    input write_cycle,
+    input extra_cycle,
+    input advance,
+    input in_valid,
+    input in_insert,
+    input in_search,
+    input in_overflow,
+    input in_late,
+    input [8:0] in_path_slot,
+    input [11:0] in_x_block,
+    input [9:0] in_y_block,
+    input [11:0] in_x_far_block,
+    input [9:0] in_y_far_block,
+    input [5:0] stamp,
+    input parent_live,
+    input [4:0] parent_count,
+    input parent_pending,
+    input [WORD_BITS-1:0] parent_word,
+    output parent_take,
+    input [KEEP_BITS-1:0] keep_occupied,
+    output ram_enable,
+    output ram_write,
+    output [WORD_BITS-1:0] ram_address,
+    output [63:0] ram_write_data,
+    input [63:0] ram_read_data,
+    output out_valid,
+    output out_insert,
+    output out_search,
+    output out_overflow,
+    output out_late,
+    output [8:0] out_path_slot,
+    output [11:0] out_x_block,
+    output [9:0] out_y_block,
+    output [11:0] out_x_far_block,
+    output [9:0] out_y_far_block,
+    output reg path_live,
+    output wants_extra,
+    output in_flight_moved,
+    output append_valid,
+    output append_moved,
+    output append_two,
+    output [ENTRY_BITS-1:0] append_first,
+    output [ENTRY_BITS-1:0] append_second
+);
+
+    // A node in a word holds the far x block (modulo 4096) in 31:20, low y block in 19:10 and far y block in 9:0
+    function node_overlaps;
+        input [31:0] node;
+        input [11:0] x_back;
+        input [9:0] y_block;
+        input [9:0] y_far_block;
+        reg [11:0] lead;
+        begin
+            lead = node[31:20] + x_back;
+            node_overlaps = ~lead[11] & (node[19:10] <= y_far_block) & (node[9:0] >= y_block);
+        end
+    endfunction
+
+    // The stored far x is kept only within 257 blocks of the piece's x, as far as a piece can
+    // reach. A value outside that window is stale and may have wrapped, so the piece's far x
+    // replaces it rather than lose the piece to a modulo compare.
+    function [31:0] node_widened;
+        input [31:0] node;
+        input occupied;
+        input [11:0] x_window;
+        input [11:0] far_back;
+        input [11:0] x_far_block;
+        input [9:0] y_block;
+        input [9:0] y_far_block;
+        reg [11:0] reach;
+        reg [11:0] beyond;
+        reg keep_x_far;
+        begin
+            reach = node[31:20] + x_window;
+            beyond = node[31:20] + far_back;
+            keep_x_far = occupied & (reach <= 12'd514) & ~beyond[11];
+            node_widened[31:20] = keep_x_far ? node[31:20] : x_far_block;
+            node_widened[19:10] = (occupied & (node[19:10] < y_block)) ? node[19:10] : y_block;
+            node_widened[9:0] = (occupied & (node[9:0] > y_far_block)) ? node[9:0] : y_far_block;
+        end
+    endfunction
+
+    // Op at this level
+    reg stage_valid;
+    reg stage_insert;
+    reg stage_search;
+    reg stage_overflow;
+    reg stage_late;
+    reg [8:0] stage_path_slot;
+    reg [11:0] stage_x_block;
+    reg [9:0] stage_y_block;
+    reg [11:0] stage_x_far_block;
+    reg [9:0] stage_y_far_block;
+
+    // Operands of the op's reads, held until its last word is compared
+    reg compute_insert;
+    reg compute_search;
+    reg [8:0] compute_path_slot;
+    reg [11:0] compute_x_back;
+    reg [11:0] compute_x_window;
+    reg [11:0] compute_far_back;
+    reg [11:0] compute_x_far_block;
+    reg [9:0] compute_y_block;
+    reg [9:0] compute_y_far_block;
+
+    // Read pipeline from the sampled address to the compare of the captured word
+    reg lookup_valid;
+    reg lookup_first;
+    reg lookup_moved;
+    reg [WORD_BITS-1:0] lookup_word;
+    reg compute_valid;
+    reg compute_first;
+    reg compute_moved;
+    reg [3:0] compute_forward;
+    reg [WORD_BITS-1:0] compute_word;
+    reg [63:0] captured;
+
+    // Path parent's liveness, held for the compare of the path word
+    reg parent_live_held;
+
+    // Node word waiting for its write slot
+    reg [63:0] write_data;
+    reg [WORD_BITS-1:0] write_address;
+    reg write_pending;
+
+    // Stop the search past eight live parents, or once the shot is too old for another read
+    wire [4:0] live_parents = parent_count + {4'd0, parent_live};
+    wire overflow_now = write_cycle & stage_valid & stage_search & (live_parents > 5'd8);
+    wire search_now = stage_search & ~overflow_now;
+    wire [5:0] age = cycle_count - stamp;
+    wire in_time = age <= 6'd19;
+    assign wants_extra = stage_valid & search_now & parent_pending;
+    wire extra_read = extra_cycle & wants_extra & in_time;
+    wire too_late = extra_cycle & wants_extra & ~in_time;
+    assign parent_take = extra_read;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_valid <= 1'b0;
+            stage_insert <= 1'b0;
+            stage_search <= 1'b0;
+            stage_overflow <= 1'b0;
+            stage_late <= 1'b0;
+        end else if (advance) begin
+            stage_valid <= in_valid;
+            stage_insert <= in_insert;
+            stage_search <= in_search;
+            stage_overflow <= in_overflow;
+            stage_late <= in_late;
+        end else if (overflow_now) begin
+            stage_search <= 1'b0;
+            stage_overflow <= 1'b1;
+        end else if (too_late) begin
+            stage_search <= 1'b0;
+            stage_late <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (advance) begin
+            stage_path_slot <= in_path_slot;
+            stage_x_block <= in_x_block;
+            stage_y_block <= in_y_block;
+            stage_x_far_block <= in_x_far_block;
+            stage_y_far_block <= in_y_far_block;
+        end
+    end
+
+    assign out_valid = stage_valid;
+    assign out_insert = stage_insert;
+    assign out_search = search_now;
+    assign out_overflow = stage_overflow | overflow_now;
+    assign out_late = stage_late;
+    assign out_path_slot = stage_path_slot;
+    assign out_x_block = stage_x_block;
+    assign out_y_block = stage_y_block;
+    assign out_x_far_block = stage_x_far_block;
+    assign out_y_far_block = stage_y_far_block;
+
+    // Path word in the read cycle, pending node word in the write cycle, extra words after
+    wire [WORD_BITS-1:0] path_word = stage_path_slot[8 -: WORD_BITS];
+    wire path_read = read_cycle & stage_valid & (stage_insert | stage_search);
+    wire write_now = write_cycle & write_pending;
+    wire read_now = path_read | extra_read;
+
+    assign ram_enable = read_now | write_now;
+    assign ram_write = write_now;
+    assign ram_address = write_cycle ? write_address : (read_cycle ? path_word : parent_word);
+    assign ram_write_data = write_data;
+
+    // Take the op's operands with its path read
+    always @(posedge clk) begin
+        if (read_cycle) begin
+            compute_insert <= stage_valid & stage_insert;
+            compute_search <= stage_valid & stage_search;
+            compute_path_slot <= stage_path_slot;
+            compute_x_back <= 12'd0 - stage_x_block;
+            compute_x_window <= 12'd257 - stage_x_block;
+            compute_far_back <= 12'd0 - stage_x_far_block;
+            compute_x_far_block <= stage_x_far_block;
+            compute_y_block <= stage_y_block;
+            compute_y_far_block <= stage_y_far_block;
+        end
+    end
+
+    // Track each read to its compare, and whether its op has moved down meanwhile
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lookup_valid <= 1'b0;
+            compute_valid <= 1'b0;
+        end else begin
+            lookup_valid <= read_now;
+            compute_valid <= lookup_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        lookup_first <= path_read;
+        lookup_moved <= advance;
+        lookup_word <= ram_address;
+        compute_first <= lookup_first;
+        compute_moved <= lookup_moved | advance;
+        compute_word <= lookup_word;
+        compute_forward <= {4{lookup_first & (lookup_word == write_address)}};
+    end
+
+    always @(posedge clk) begin
+        parent_live_held <= parent_live;
+    end
+
+    // Capture the macro's read data with nothing in between
+    always @(posedge clk) begin
+        captured <= ram_read_data;
+    end
+
+    // A path read sampled before the previous op's write takes that write's data. The select is
+    // held in four copies, one per quarter word, to keep its fan-out off the compare path.
+    wire [63:0] node_word = {
+        compute_forward[3] ? write_data[63:48] : captured[63:48],
+        compute_forward[2] ? write_data[47:32] : captured[47:32],
+        compute_forward[1] ? write_data[31:16] : captured[31:16],
+        compute_forward[0] ? write_data[15:0] : captured[15:0]
+    };
+    wire [31:0] low_node = node_word[31:0];
+    wire [31:0] high_node = node_word[63:32];
+    wire path_high = compute_path_slot[9 - LEVEL];
+    wire [1:0] node_occupied;
+
+    // Live children of the word
+    wire searching = compute_valid & compute_search & (~compute_first | parent_live_held);
+    wire low_live = searching & node_occupied[0]
+        & node_overlaps(low_node, compute_x_back, compute_y_block, compute_y_far_block);
+    wire high_live = searching & node_occupied[1]
+        & node_overlaps(high_node, compute_x_back, compute_y_block, compute_y_far_block);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            path_live <= 1'b0;
+        end else if (compute_valid & compute_first) begin
+            path_live <= path_high ? high_live : low_live;
+        end
+    end
+
+    // Updated path word for the next write slot
+    wire [31:0] low_widened = node_widened(low_node, node_occupied[0], compute_x_window, compute_far_back,
+        compute_x_far_block, compute_y_block, compute_y_far_block);
+    wire [31:0] high_widened = node_widened(high_node, node_occupied[1], compute_x_window, compute_far_back,
+        compute_x_far_block, compute_y_block, compute_y_far_block);
+    wire [63:0] next_write_data = path_high ? {high_widened, low_node} : {high_node, low_widened};
+    wire write_load = compute_valid & compute_first & compute_insert;
+    wire write_clk;
+
+    clock_gate u_write_gate (
+        .clk(clk),
+        .enable(write_load),
+        .test_enable(test_mode),
+        .gated_clk(write_clk)
+    );
+
+    always @(posedge write_clk) begin
+        write_data <= next_write_data;
+    end
+
+    always @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_address <= {WORD_BITS{1'b0}};
+        end else begin
+            write_address <= compute_word;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pending <= 1'b0;
+        end else begin
+            write_pending <= write_load | (write_pending & ~write_cycle);
+        end
+    end
+
+    // Occupancy and the live children to hand down
+    wire append_low;
+    wire append_high;
+    wire [ENTRY_BITS-1:0] low_entry;
+    wire [ENTRY_BITS-1:0] high_entry;
+
+    genvar index;
+    generate
+        if (LEVEL == 8) begin : g_slots
+            // A slot counts once its piece has passed this level, until the slot is freed
+            reg [511:0] inserted;
+            reg [3:0] compute_slots;
+            wire [511:0] inserted_now;
+
+            for (index = 0; index < 512; index = index + 1) begin : g_set
+                assign inserted_now[index] = write_load & (compute_path_slot == index);
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    inserted <= 512'd0;
+                end else if (field_clear) begin
+                    inserted <= 512'd0;
+                end else begin
+                    inserted <= (inserted & keep_occupied) | inserted_now;
+                end
+            end
+
+            always @(posedge clk) begin
+                compute_slots <= inserted[lookup_word*4 +: 4];
+            end
+
+            // Both nodes of the word are candidates, the path node included
+            assign node_occupied = {|compute_slots[3:2], |compute_slots[1:0]};
+            assign append_low = low_live;
+            assign append_high = high_live;
+            assign low_entry = {compute_slots[1:0], compute_word, 1'b0};
+            assign high_entry = {compute_slots[3:2], compute_word, 1'b1};
+        end else begin : g_nodes
+            reg [KEEP_BITS-1:0] occupied;
+            reg [1:0] compute_occupied;
+            wire [LEVEL-1:0] path_node = {compute_word, path_high};
+            wire [KEEP_BITS-1:0] occupied_now;
+
+            for (index = 0; index < KEEP_BITS; index = index + 1) begin : g_set
+                assign occupied_now[index] = write_load & (path_node == index);
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    occupied <= {KEEP_BITS{1'b0}};
+                end else if (field_clear) begin
+                    occupied <= {KEEP_BITS{1'b0}};
+                end else begin
+                    occupied <= (occupied & keep_occupied) | occupied_now;
+                end
+            end
+
+            always @(posedge clk) begin
+                compute_occupied <= occupied[lookup_word*2 +: 2];
+            end
+
+            // The path child goes down as the path, so only its sibling joins the list
+            assign node_occupied = compute_occupied;
+            assign append_low = low_live & ~(compute_first & ~path_high);
+            assign append_high = high_live & ~(compute_first & path_high);
+            assign low_entry = {compute_word, 1'b0};
+            assign high_entry = {compute_word, 1'b1};
+        end
+    endgenerate
+
+    wire found_valid = append_low | append_high;
+    wire found_two = append_low & append_high;
+    wire [ENTRY_BITS-1:0] found_first = append_low ? low_entry : high_entry;
+
+    generate
+        if (LEVEL == 8) begin : g_direct
+            // Candidates go straight into the list beside this macro
+            assign append_valid = found_valid;
+            assign append_moved = compute_moved;
+            assign append_two = found_two;
+            assign append_first = found_first;
+            assign append_second = high_entry;
+        end else begin : g_registered
+            // The next level's list may lie across the core, so hand the result over from flops
+            reg result_valid;
+            reg result_moved;
+            reg result_two;
+            reg [ENTRY_BITS-1:0] result_first;
+            reg [ENTRY_BITS-1:0] result_second;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    result_valid <= 1'b0;
+                end else begin
+                    result_valid <= found_valid;
+                end
+            end
+
+            always @(posedge clk) begin
+                result_moved <= compute_moved | advance;
+                result_two <= found_two;
+                result_first <= found_first;
+                result_second <= high_entry;
+            end
+
+            assign append_valid = result_valid;
+            assign append_moved = result_moved;
+            assign append_two = result_two;
+            assign append_first = result_first;
+            assign append_second = result_second;
+        end
+    endgenerate
+
+    assign in_flight_moved = (lookup_valid & lookup_moved) | (compute_valid & compute_moved);
+
+endmodule
