@@ -246,6 +246,12 @@ each level. If the node is empty, its bounds are written fresh from the piece. O
 take in the piece. The node's occupancy bit is then set. Bounds are never narrowed: after an expiry they stay
 as wide as they were until the subtree empties and a new insertion rewrites them.
 
+In a macro node, x_far holds only bits 15 to 4 and is widened with care. The stored value is kept when it
+lies at or beyond the piece's far x and less than 257 blocks of 16 units beyond the piece's x, as far as any
+piece can reach. Otherwise the piece's far x replaces it: a stored value outside that window is stale and
+may have wrapped, and the piece's far x is then the true largest. A plain modulo maximum would lose a live
+piece after a jump in x of more than 32,768 units.
+
 At a flop level the node is read, compared and written in one cycle. At an SRAM level the node is read at one
 edge, captured in flops at the macro pins at the next, and the widened node is written at the edge after
 that. The next operation at the same level reads its node one cycle before that write lands. When both
