@@ -97,6 +97,17 @@ module dose_checker #(
         end
     endfunction
 
+    // lane pairs i < j, numbered in order
+    localparam PAIRS = LANES * (LANES - 1) / 2;
+
+    function integer pair;
+        input integer first;
+        input integer second;
+        begin
+            pair = first * LANES - first * (first + 1) / 2 + second - first - 1;
+        end
+    endfunction
+
     integer i;
     integer j;
     integer k;
@@ -126,7 +137,7 @@ module dose_checker #(
     reg [LANES*8-1:0] b_lane_dose;
     reg [LANES*9-1:0] b_lane_slot;
     reg [CONTEXT-1:0] b_context;
-    reg [LANES*LANES-1:0] b_key_before;
+    reg [PAIRS-1:0] b_key_before;
 
     assign advance = ~b_valid | beat_take;
     assign nb_ready = advance;
@@ -141,17 +152,13 @@ module dose_checker #(
         end
     end
 
-    // Key order for equal areas: for two lanes of one beat, lane i comes before lane j when its neighbor
-    // key (x, y, width, height) is smaller, or equal and i < j.
-    reg [LANES*LANES-1:0] key_before;
+    // Key order for equal areas: for two lanes i < j of one beat, lane i comes first when its neighbor key
+    // (x, y, width, height) is smaller or equal.
+    reg [PAIRS-1:0] key_before;
     always @(*) begin
         for (i = 0; i < LANES; i = i + 1) begin
-            for (j = 0; j < LANES; j = j + 1) begin
-                if (i < j) begin
-                    key_before[i * LANES + j] = a_lane_key[i * 64 +: 64] <= a_lane_key[j * 64 +: 64];
-                end else begin
-                    key_before[i * LANES + j] = a_lane_key[i * 64 +: 64] < a_lane_key[j * 64 +: 64];
-                end
+            for (j = i + 1; j < LANES; j = j + 1) begin
+                key_before[pair(i, j)] = a_lane_key[i * 64 +: 64] <= a_lane_key[j * 64 +: 64];
             end
         end
     end
@@ -498,14 +505,9 @@ module dose_checker #(
     wire [8:0] base_max_dose = new_shot ? 9'd0 : dec_max_dose;
     wire [3:0] base_od_count = new_shot ? 4'd0 : dec_od_count;
 
-    // overdosed pairs and their order
+    // overdosed pairs
     reg [LANES-1:0] overdosed;
     reg [LANES-1:0] beats_best;
-    reg [LANES-1:0] lane_best;
-    reg [LANES-1:0] take;
-    reg area_greater;
-    reg area_equal;
-    reg key_first;
     always @(*) begin
         for (i = 0; i < LANES; i = i + 1) begin
             overdosed[i] = candidate_valid[i] & (candidate_dose[9 * i +: 9] > limit_dose)
@@ -513,14 +515,33 @@ module dose_checker #(
             beats_best[i] = overdosed[i] & (~base_best_valid | (candidate_area[24 * i +: 24] > best_area)
                           | ((candidate_area[24 * i +: 24] == best_area) & (candidate_key[64 * i +: 64] < best_key)));
         end
+    end
+
+    // order of two lanes: larger area, then the key order; each pair is compared once
+    reg [LANES*LANES-1:0] lane_first;
+    reg area_greater;
+    reg area_equal;
+    always @(*) begin
+        lane_first = {(LANES * LANES){1'b0}};
+        for (i = 0; i < LANES; i = i + 1) begin
+            for (j = i + 1; j < LANES; j = j + 1) begin
+                area_greater = candidate_area[24 * i +: 24] > candidate_area[24 * j +: 24];
+                area_equal = candidate_area[24 * i +: 24] == candidate_area[24 * j +: 24];
+                lane_first[i * LANES + j] = area_greater | (area_equal & b_key_before[pair(i, j)]);
+                lane_first[j * LANES + i] = ~lane_first[i * LANES + j];
+            end
+        end
+    end
+
+    // best overdosed lane, taken when it also beats the running best
+    reg [LANES-1:0] lane_best;
+    reg [LANES-1:0] take;
+    always @(*) begin
         for (i = 0; i < LANES; i = i + 1) begin
             lane_best[i] = overdosed[i];
             for (j = 0; j < LANES; j = j + 1) begin
                 if (j != i) begin
-                    area_greater = candidate_area[24 * i +: 24] > candidate_area[24 * j +: 24];
-                    area_equal = candidate_area[24 * i +: 24] == candidate_area[24 * j +: 24];
-                    key_first = b_key_before[i * LANES + j];
-                    lane_best[i] = lane_best[i] & (~overdosed[j] | area_greater | (area_equal & key_first));
+                    lane_best[i] = lane_best[i] & (~overdosed[j] | lane_first[i * LANES + j]);
                 end
             end
             take[i] = lane_best[i] & beats_best[i];
@@ -546,20 +567,24 @@ module dose_checker #(
         end
     end
 
-    // largest summed dose, chosen in parallel
+    // largest summed dose, chosen in parallel; of equal doses the lower lane wins
+    reg [LANES*LANES-1:0] dose_first;
     reg [LANES-1:0] dose_wins;
     reg [8:0] merged_max_dose;
     always @(*) begin
+        dose_first = {(LANES * LANES){1'b0}};
+        for (i = 0; i < LANES; i = i + 1) begin
+            for (j = i + 1; j < LANES; j = j + 1) begin
+                dose_first[i * LANES + j] = candidate_dose[9 * i +: 9] >= candidate_dose[9 * j +: 9];
+                dose_first[j * LANES + i] = ~dose_first[i * LANES + j];
+            end
+        end
         merged_max_dose = base_max_dose;
         for (i = 0; i < LANES; i = i + 1) begin
             dose_wins[i] = candidate_valid[i] & (candidate_dose[9 * i +: 9] > base_max_dose);
             for (j = 0; j < LANES; j = j + 1) begin
-                if (j < i) begin
-                    dose_wins[i] = dose_wins[i]
-                                 & (~candidate_valid[j] | (candidate_dose[9 * i +: 9] > candidate_dose[9 * j +: 9]));
-                end else if (j > i) begin
-                    dose_wins[i] = dose_wins[i]
-                                 & (~candidate_valid[j] | (candidate_dose[9 * i +: 9] >= candidate_dose[9 * j +: 9]));
+                if (j != i) begin
+                    dose_wins[i] = dose_wins[i] & (~candidate_valid[j] | dose_first[i * LANES + j]);
                 end
             end
         end
