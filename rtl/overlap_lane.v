@@ -91,7 +91,7 @@ module overlap_lane (
         end
     end
 
-    // stage 2: area
+    // Stage 2: area. The outputs hold the pair that was presented two enabled edges earlier.
     always @(posedge clk) begin
         if (enable) begin
             overlap_x0 <= box_x0;
