@@ -9,7 +9,7 @@ FLOW_REPORTS := $(FLOW_BUILD)/reports
 NETLIST := $(SYNTH_BUILD)/$(TOP).v
 PLACED_DEF := $(FLOW_BUILD)/placed.def
 PICTURE := doc/images/placed.png
-PICTURE_WIDTH := 800
+PICTURE_WIDTH := 560
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(shell cat rtl/files.f 2>/dev/null))
 export FLOW_REPORTS
 

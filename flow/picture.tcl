@@ -10,10 +10,12 @@ foreach lef $macro_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells, macros and the TopMetal1 supply straps
+# Show macros and the cells' placement density
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/TopMetal1" visible true
 gui::set_display_controls "Instances/*" visible true
+gui::set_heatmap Placement GridX 25
+gui::set_heatmap Placement GridY 25
+gui::set_display_controls "Heat Maps/Placement Density" visible true
 
 # Save the whole die at a fixed width
 set die [[ord::get_db_block] getDieArea]
