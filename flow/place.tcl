@@ -33,7 +33,8 @@ set report $::env(FLOW_REPORTS)/place_timing.rpt
 report_checks -path_delay max -group_path_count $path_count -endpoint_path_count 1 -format end -digits 3 > $report
 report_checks -path_delay max -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $report
-report_wns -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
 report_tns -digits 3 >> $report
 report_worst_slack -max -digits 3
 report_tns -digits 3
