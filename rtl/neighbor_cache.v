@@ -1,0 +1,630 @@
+// Neighbor cache
+module neighbor_cache #(
+    parameter LANES = 4,
+    parameter LAST_READ_AGE = 29
+) (
+    input clk,
+    input rst_n,
+    input [5:0] cycle_count,
+
+    // candidates from the tree
+    input cand_valid,
+    output cand_ready,
+    input [143:0] cand_slots,
+    input [15:0] cand_mask,
+    input cand_overflow,
+    input cand_late,
+    input [11:0] cand_seq,
+    input [5:0] cand_stamp,
+    input [79:0] cand_data,
+    input [19:0] cand_x_far,
+    input [19:0] cand_y_far,
+    input cand_undersize,
+    input cand_oversize,
+    input cand_malformed,
+    input cand_split_columns,
+    input cand_split_rows,
+    input cand_stored,
+    input [8:0] cand_slot,
+    input [3:0] cand_mark,
+
+    // window writes
+    input write_valid,
+    input [8:0] write_slot,
+    input [79:0] write_data,
+
+    // window reads
+    output read_valid,
+    output reg [8:0] read_slot,
+    input read_ready,
+    input read_data_valid,
+    input [8:0] read_data_slot,
+    input [79:0] read_data,
+
+    // neighbors to the dose checker
+    output nb_valid,
+    input nb_ready,
+    output reg nb_first,
+    output reg nb_last,
+    output reg [LANES-1:0] nb_lane_valid,
+    output reg [LANES*80-1:0] nb_lane_data,
+    output reg [LANES*9-1:0] nb_lane_slot,
+    output reg [11:0] nb_seq,
+    output reg [5:0] nb_stamp,
+    output reg [79:0] nb_data,
+    output reg [19:0] nb_x_far,
+    output reg [19:0] nb_y_far,
+    output reg nb_undersize,
+    output reg nb_oversize,
+    output reg nb_malformed,
+    output reg nb_split_columns,
+    output reg nb_split_rows,
+    output reg nb_stored,
+    output reg [8:0] nb_slot,
+    output reg [3:0] nb_mark,
+    output reg nb_late,
+    output reg nb_overflow
+);
+
+    localparam [5:0] MOST_AGE = LAST_READ_AGE;
+    localparam [3:0] LANE_COUNT = LANES;
+
+    // Entries: slot tag and window record without its zero low bits
+    reg [7:0] entry_valid;
+    reg [8:0] entry_slot [0:7];
+    reg [74:0] entry_record [0:7];
+    reg [27:0] entry_newer;
+
+    // Lookup stage
+    reg lookup_valid;
+    reg lookup_first;
+    reg lookup_skip;
+    reg [11:0] lookup_seq;
+    reg [5:0] lookup_stamp;
+    reg [79:0] lookup_data;
+    reg [19:0] lookup_x_far;
+    reg [19:0] lookup_y_far;
+    reg lookup_undersize;
+    reg lookup_oversize;
+    reg lookup_malformed;
+    reg lookup_split_columns;
+    reg lookup_split_rows;
+    reg lookup_stored;
+    reg [8:0] lookup_slot;
+    reg [3:0] lookup_mark;
+    reg lookup_tree_late;
+    reg lookup_tree_overflow;
+    reg lookup_nonempty;
+    reg [8:0] candidate_slot [0:15];
+    reg [15:0] pending;
+    reg [15:0] written;
+    reg [7:0] kept;
+    reg [7:0] reserved;
+    reg lookup_overflow;
+    reg lookup_late;
+    reg may_read;
+
+    // Read request and reads in flight
+    reg request_valid;
+    reg [3:0] request_candidate;
+    reg [7:0] request_entry;
+    reg flight_valid;
+    reg [3:0] flight_candidate;
+    reg [7:0] flight_entry;
+    reg [3:0] arrival_candidate;
+    reg [7:0] arrival_entry;
+
+    // Lane stage
+    reg lane_valid;
+    reg [LANES*8-1:0] lane_select;
+    reg [7:0] lane_rest;
+    reg [7:0] lane_hold;
+
+    //--------------------------------------------------------------------------------------------------------
+    // Helpers
+
+    // True when a stored box and the shot share a cell
+    function overlaps;
+        input [63:0] geometry;
+        input [19:0] shot_x;
+        input [19:0] shot_y;
+        input [19:0] shot_x_far;
+        input [19:0] shot_y_far;
+        input shot_nonempty;
+        reg [19:0] record_x;
+        reg [19:0] record_y;
+        reg [11:0] record_width;
+        reg [11:0] record_height;
+        begin
+            record_x = geometry[63:44];
+            record_y = geometry[43:24];
+            record_width = geometry[23:12];
+            record_height = geometry[11:0];
+            overlaps = shot_nonempty & (record_width != 12'd0) & (record_height != 12'd0)
+                     & (record_x <= shot_x_far) & ({1'b0, shot_x} < {1'b0, record_x} + {9'd0, record_width})
+                     & (record_y <= shot_y_far) & ({1'b0, shot_y} < {1'b0, record_y} + {9'd0, record_height});
+        end
+    endfunction
+
+    // Lowest set bit
+    function [15:0] first_of_16;
+        input [15:0] bits;
+        reg [15:0] below;
+        integer step;
+        begin
+            below = bits << 1;
+            for (step = 1; step < 16; step = step * 2)
+                below = below | (below << step);
+            first_of_16 = bits & ~below;
+        end
+    endfunction
+
+    function [7:0] first_of_8;
+        input [7:0] bits;
+        reg [7:0] below;
+        integer step;
+        begin
+            below = bits << 1;
+            for (step = 1; step < 8; step = step * 2)
+                below = below | (below << step);
+            first_of_8 = bits & ~below;
+        end
+    endfunction
+
+    function [3:0] index_of_16;
+        input [15:0] onehot;
+        integer bit_index;
+        begin
+            index_of_16 = 4'd0;
+            for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1)
+                if (onehot[bit_index])
+                    index_of_16 = index_of_16 | bit_index[3:0];
+        end
+    endfunction
+
+    // Entry a was used more recently than entry b
+    function newer;
+        input [27:0] order;
+        input integer a;
+        input integer b;
+        integer low;
+        integer high;
+        begin
+            low = (a < b) ? a : b;
+            high = (a < b) ? b : a;
+            newer = order[low * (15 - low) / 2 + high - low - 1] ^ (a > b);
+        end
+    endfunction
+
+    // Split a neighbor mask into the lanes of one beat and the rest
+    function [LANES*8+7:0] beat_of;
+        input [7:0] mask;
+        reg [3:0] rank;
+        integer position;
+        integer slot_lane;
+        begin
+            beat_of = {(LANES*8+8){1'b0}};
+            for (position = 0; position < 8; position = position + 1) begin
+                rank = 4'd0;
+                for (slot_lane = 0; slot_lane < position; slot_lane = slot_lane + 1)
+                    rank = rank + {3'd0, mask[slot_lane]};
+                for (slot_lane = 0; slot_lane < LANES; slot_lane = slot_lane + 1)
+                    beat_of[8 + slot_lane * 8 + position] = mask[position] & (rank == slot_lane[3:0]);
+                beat_of[position] = mask[position] & (rank >= LANE_COUNT);
+            end
+        end
+    endfunction
+
+    //--------------------------------------------------------------------------------------------------------
+    // Lookup of the hits, in the first cycle of a shot
+
+    reg [7:0] hit_entry;
+    reg [15:0] hit_candidate;
+    reg [7:0] entry_overlaps;
+    wire [7:0] hit_neighbors;
+    wire [15:0] missing;
+
+    always @(*) begin : lookup_hits
+        integer entry;
+        integer candidate;
+        hit_entry = 8'd0;
+        hit_candidate = 16'd0;
+        for (entry = 0; entry < 8; entry = entry + 1) begin
+            entry_overlaps[entry] = overlaps(entry_record[entry][74:11], lookup_data[79:60], lookup_data[59:40],
+                                             lookup_x_far, lookup_y_far, lookup_nonempty);
+            for (candidate = 0; candidate < 16; candidate = candidate + 1) begin
+                if (lookup_first & ~lookup_skip & entry_valid[entry] & pending[candidate]
+                    & (entry_slot[entry] == candidate_slot[candidate])) begin
+                    hit_entry[entry] = 1'b1;
+                    hit_candidate[candidate] = 1'b1;
+                end
+            end
+        end
+    end
+
+    assign hit_neighbors = hit_entry & entry_overlaps;
+    assign missing = pending & ~hit_candidate;
+
+    //--------------------------------------------------------------------------------------------------------
+    // Read results
+
+    wire arrival_overlaps;
+    wire arrival_written;
+    wire [7:0] kept_before;
+    wire kept_full;
+    wire arrival_keep;
+    wire arrival_overflow;
+    wire [7:0] kept_next;
+    wire overflow_next;
+
+    assign arrival_overlaps = overlaps(read_data[79:16], lookup_data[79:60], lookup_data[59:40],
+                                       lookup_x_far, lookup_y_far, lookup_nonempty);
+
+    // A window write since the lookup may have put this slot in another entry, so keep the copy untagged
+    assign arrival_written = written[arrival_candidate] | (write_valid & (write_slot == read_data_slot));
+
+    assign kept_before = kept | hit_neighbors;
+    assign kept_full = &kept_before;
+    assign arrival_keep = read_data_valid & arrival_overlaps & ~lookup_overflow & ~kept_full;
+    assign arrival_overflow = read_data_valid & arrival_overlaps & ~lookup_overflow & kept_full;
+    assign kept_next = kept_before | (arrival_keep ? arrival_entry : 8'd0);
+    assign overflow_next = lookup_overflow | arrival_overflow;
+
+    //--------------------------------------------------------------------------------------------------------
+    // Victims: an unheld entry, an empty one first, else the least recently used
+
+    reg [7:0] held;
+    reg [7:0] write_match;
+    wire write_update;
+    wire write_orphan;
+    wire [7:0] write_update_entry;
+    wire [7:0] write_alloc_entry;
+    wire write_alloc;
+    wire reserve_available;
+    reg [7:0] write_candidates;
+    reg [7:0] reserve_candidates;
+    reg [7:0] write_victim;
+    reg [7:0] reserve_victim;
+
+    always @(*) begin : write_lookup
+        integer entry;
+        held = kept | reserved | lane_hold;
+        for (entry = 0; entry < 8; entry = entry + 1)
+            write_match[entry] = entry_valid[entry] & (entry_slot[entry] == write_slot);
+    end
+
+    assign write_update = write_valid & |(write_match & ~held);
+    assign write_orphan = write_valid & |(write_match & held);
+    assign write_update_entry = write_update ? write_match : 8'd0;
+
+    always @(*) begin : write_victim_pick
+        integer entry;
+        integer other;
+        write_candidates = ~held & ~hit_entry;
+        write_victim = 8'd0;
+        if (|(write_candidates & ~entry_valid)) begin
+            write_victim = first_of_8(write_candidates & ~entry_valid);
+        end else begin
+            for (entry = 0; entry < 8; entry = entry + 1) begin
+                write_victim[entry] = write_candidates[entry];
+                for (other = 0; other < 8; other = other + 1)
+                    if (other != entry)
+                        write_victim[entry] = write_victim[entry]
+                                            & (~write_candidates[other] | newer(entry_newer, other, entry));
+            end
+        end
+    end
+
+    assign write_alloc = write_valid & ~write_update & |write_candidates;
+    assign write_alloc_entry = write_alloc ? write_victim : 8'd0;
+
+    always @(*) begin : reserve_victim_pick
+        integer entry;
+        integer other;
+        reserve_candidates = ~held & ~hit_entry & ~write_alloc_entry & ~write_update_entry;
+        reserve_victim = 8'd0;
+        if (|(reserve_candidates & ~entry_valid)) begin
+            reserve_victim = first_of_8(reserve_candidates & ~entry_valid);
+        end else begin
+            for (entry = 0; entry < 8; entry = entry + 1) begin
+                reserve_victim[entry] = reserve_candidates[entry];
+                for (other = 0; other < 8; other = other + 1)
+                    if (other != entry)
+                        reserve_victim[entry] = reserve_victim[entry]
+                                              & (~reserve_candidates[other] | newer(entry_newer, other, entry));
+            end
+        end
+    end
+
+    assign reserve_available = |reserve_candidates;
+
+    //--------------------------------------------------------------------------------------------------------
+    // Reads of the misses, one a cycle while the shot is young enough
+
+    wire [5:0] age_next;
+    wire may_read_next;
+    wire issue_now;
+    wire request_cancel;
+    wire request_free;
+    wire request_wanted;
+    wire need_reserve;
+    wire request_load;
+    wire [15:0] request_pick;
+    wire [15:0] pending_next;
+    wire request_stays;
+    wire request_valid_next;
+    wire work_left;
+    wire late_next;
+    wire reads_in_flight;
+    wire lookup_done;
+    wire lane_free;
+    wire move;
+    wire move_empty;
+    wire [7:0] move_mask;
+    wire beat_transfer;
+    wire [LANES*8+7:0] move_beat;
+    wire [LANES*8+7:0] next_beat;
+
+    // Age of the shot in the next cycle
+    assign age_next = cycle_count + 6'd1 - ((cand_valid & cand_ready) ? cand_stamp : lookup_stamp);
+    assign may_read_next = age_next <= MOST_AGE;
+
+    assign read_valid = request_valid & may_read;
+    assign issue_now = read_valid & read_ready;
+    assign request_cancel = request_valid & ~issue_now & (~may_read | overflow_next);
+    assign request_free = ~request_valid | issue_now | request_cancel;
+
+    assign request_wanted = lookup_valid & ~lookup_skip & |missing & ~overflow_next & ~lookup_late & may_read_next;
+    assign need_reserve = ~&kept_next;
+    assign request_load = request_free & request_wanted & (~need_reserve | reserve_available);
+    assign request_pick = first_of_16(missing);
+    assign pending_next = missing & ~(request_load ? request_pick : 16'd0);
+    assign request_stays = request_valid & ~issue_now & ~request_cancel;
+    assign request_valid_next = request_stays | request_load;
+
+    // A miss left is either still pending or in the request, whichever way the request goes
+    assign work_left = |missing | request_stays;
+
+    // Give up once no read may start and work is left
+    assign late_next = lookup_late
+                     | (lookup_valid & ~lookup_skip & ~overflow_next & ~may_read_next & work_left);
+
+    // Done when nothing is left to read and nothing is on its way
+    assign reads_in_flight = flight_valid | issue_now;
+    assign lookup_done = lookup_valid
+                       & (lookup_skip | (~reads_in_flight & (~work_left | overflow_next | late_next)));
+
+    //--------------------------------------------------------------------------------------------------------
+    // Hand-over to the lane stage
+
+    assign beat_transfer = lane_valid & nb_ready;
+    assign lane_free = ~lane_valid | (nb_ready & nb_last);
+    assign move = lookup_done & lane_free;
+    // Split the beats before the flags are known, and drop them at the register
+    assign move_empty = lookup_skip | overflow_next | late_next;
+    assign move_mask = move_empty ? 8'd0 : kept_next;
+    assign move_beat = beat_of(kept_next);
+    assign next_beat = beat_of(lane_rest);
+    assign cand_ready = ~lookup_valid;
+
+    //--------------------------------------------------------------------------------------------------------
+    // Lookup stage registers
+
+    always @(posedge clk or negedge rst_n) begin : lookup_control
+        integer candidate;
+        if (!rst_n) begin
+            lookup_valid <= 1'b0;
+            lookup_first <= 1'b0;
+            pending <= 16'd0;
+            kept <= 8'd0;
+            reserved <= 8'd0;
+            lookup_overflow <= 1'b0;
+            lookup_late <= 1'b0;
+            may_read <= 1'b0;
+            request_valid <= 1'b0;
+            flight_valid <= 1'b0;
+        end else begin
+            may_read <= may_read_next;
+            flight_valid <= issue_now;
+            request_valid <= request_valid_next & ~move;
+            if (cand_valid & cand_ready) begin
+                lookup_valid <= 1'b1;
+                lookup_first <= 1'b1;
+                for (candidate = 0; candidate < 16; candidate = candidate + 1)
+                    pending[candidate] <= cand_mask[candidate]
+                                        & ~(cand_stored & (cand_slots[9 * candidate +: 9] == cand_slot));
+                lookup_overflow <= 1'b0;
+                lookup_late <= 1'b0;
+            end else begin
+                lookup_first <= 1'b0;
+                pending <= pending_next;
+                lookup_overflow <= overflow_next;
+                lookup_late <= late_next;
+                if (move) begin
+                    lookup_valid <= 1'b0;
+                    kept <= 8'd0;
+                    reserved <= 8'd0;
+                end else begin
+                    kept <= kept_next;
+                    reserved <= (reserved & ~(read_data_valid ? arrival_entry : 8'd0)
+                                          & ~(request_cancel ? request_entry : 8'd0))
+                              | ((request_load & need_reserve) ? reserve_victim : 8'd0);
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin : lookup_context
+        integer candidate;
+        if (cand_valid & cand_ready) begin
+            lookup_skip <= cand_malformed | cand_overflow | cand_late;
+            lookup_seq <= cand_seq;
+            lookup_stamp <= cand_stamp;
+            lookup_data <= cand_data;
+            lookup_x_far <= cand_x_far;
+            lookup_y_far <= cand_y_far;
+            lookup_undersize <= cand_undersize;
+            lookup_oversize <= cand_oversize;
+            lookup_malformed <= cand_malformed;
+            lookup_split_columns <= cand_split_columns;
+            lookup_split_rows <= cand_split_rows;
+            lookup_stored <= cand_stored;
+            lookup_slot <= cand_slot;
+            lookup_mark <= cand_mark;
+            lookup_tree_late <= cand_late;
+            lookup_tree_overflow <= cand_overflow;
+            lookup_nonempty <= (cand_data[39:28] != 12'd0) & (cand_data[27:16] != 12'd0);
+            for (candidate = 0; candidate < 16; candidate = candidate + 1)
+                candidate_slot[candidate] <= cand_slots[9 * candidate +: 9];
+        end
+    end
+
+    // Note every window write to a candidate
+    always @(posedge clk) begin : candidate_writes
+        integer candidate;
+        for (candidate = 0; candidate < 16; candidate = candidate + 1)
+            written[candidate] <= ~(cand_valid & cand_ready)
+                                & (written[candidate] | (write_valid & (write_slot == candidate_slot[candidate])));
+    end
+
+    // Read request
+    always @(posedge clk) begin
+        if (request_load) begin
+            read_slot <= candidate_slot[index_of_16(request_pick)];
+            request_candidate <= index_of_16(request_pick);
+            request_entry <= need_reserve ? reserve_victim : 8'd0;
+        end
+        flight_candidate <= request_candidate;
+        flight_entry <= request_entry;
+        arrival_candidate <= flight_candidate;
+        arrival_entry <= flight_valid ? flight_entry : 8'd0;
+    end
+
+    //--------------------------------------------------------------------------------------------------------
+    // Entries
+
+    wire [7:0] arrival_fill;
+    wire [7:0] entry_use;
+
+    assign arrival_fill = read_data_valid ? arrival_entry : 8'd0;
+    assign entry_use = hit_entry | write_update_entry | write_alloc_entry | arrival_fill;
+
+    always @(posedge clk or negedge rst_n) begin : entry_tags
+        integer entry;
+        if (!rst_n) begin
+            entry_valid <= 8'd0;
+        end else begin
+            for (entry = 0; entry < 8; entry = entry + 1) begin
+                if (request_load & need_reserve & reserve_victim[entry])
+                    entry_valid[entry] <= 1'b0;
+                else if (arrival_fill[entry])
+                    entry_valid[entry] <= ~arrival_written;
+                else if (write_alloc_entry[entry])
+                    entry_valid[entry] <= 1'b1;
+                else if (write_orphan & write_match[entry])
+                    entry_valid[entry] <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin : entry_records
+        integer entry;
+        for (entry = 0; entry < 8; entry = entry + 1) begin
+            if (arrival_fill[entry]) begin
+                entry_slot[entry] <= read_data_slot;
+                entry_record[entry] <= read_data[79:5];
+            end else if (write_alloc_entry[entry] | write_update_entry[entry]) begin
+                entry_slot[entry] <= write_slot;
+                entry_record[entry] <= write_data[79:5];
+            end
+        end
+    end
+
+    // Keep the use order: entries used this cycle become newer than the others
+    always @(posedge clk or negedge rst_n) begin : use_order
+        integer entry;
+        integer other;
+        if (!rst_n) begin
+            entry_newer <= {28{1'b1}};
+        end else begin
+            for (entry = 0; entry < 8; entry = entry + 1)
+                for (other = entry + 1; other < 8; other = other + 1)
+                    if (entry_use[entry] != entry_use[other])
+                        entry_newer[entry * (15 - entry) / 2 + other - entry - 1] <= entry_use[entry];
+        end
+    end
+
+    //--------------------------------------------------------------------------------------------------------
+    // Lane stage: neighbors leave LANES a beat and stay held until the last beat is taken
+
+    assign nb_valid = lane_valid;
+
+    always @(posedge clk or negedge rst_n) begin : lane_control
+        integer lane;
+        if (!rst_n) begin
+            lane_valid <= 1'b0;
+            lane_hold <= 8'd0;
+            nb_first <= 1'b0;
+            nb_last <= 1'b0;
+            nb_lane_valid <= {LANES{1'b0}};
+        end else if (move) begin
+            lane_valid <= 1'b1;
+            lane_hold <= move_mask;
+            nb_first <= 1'b1;
+            nb_last <= move_empty | (move_beat[7:0] == 8'd0);
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                nb_lane_valid[lane] <= ~move_empty & |move_beat[8 + lane * 8 +: 8];
+        end else if (beat_transfer) begin
+            if (nb_last) begin
+                lane_valid <= 1'b0;
+                lane_hold <= 8'd0;
+            end
+            nb_first <= 1'b0;
+            nb_last <= next_beat[7:0] == 8'd0;
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                nb_lane_valid[lane] <= |next_beat[8 + lane * 8 +: 8];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (move) begin
+            lane_select <= move_beat[LANES*8+7:8] & {(LANES*8){~move_empty}};
+            lane_rest <= move_beat[7:0] & {8{~move_empty}};
+            nb_seq <= lookup_seq;
+            nb_stamp <= lookup_stamp;
+            nb_data <= lookup_data;
+            nb_x_far <= lookup_x_far;
+            nb_y_far <= lookup_y_far;
+            nb_undersize <= lookup_undersize;
+            nb_oversize <= lookup_oversize;
+            nb_malformed <= lookup_malformed;
+            nb_split_columns <= lookup_split_columns;
+            nb_split_rows <= lookup_split_rows;
+            nb_stored <= lookup_stored;
+            nb_slot <= lookup_slot;
+            nb_mark <= lookup_mark;
+            nb_late <= lookup_tree_late | (~lookup_skip & ~overflow_next & late_next);
+            nb_overflow <= lookup_tree_overflow | (~lookup_skip & overflow_next);
+        end else if (beat_transfer) begin
+            lane_select <= next_beat[LANES*8+7:8];
+            lane_rest <= next_beat[7:0];
+        end
+    end
+
+    // Lane data from the held entries
+    always @(*) begin : lane_data
+        integer lane;
+        integer entry;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            nb_lane_data[lane * 80 +: 80] = 80'd0;
+            nb_lane_slot[lane * 9 +: 9] = 9'd0;
+            for (entry = 0; entry < 8; entry = entry + 1) begin
+                nb_lane_data[lane * 80 +: 80] = nb_lane_data[lane * 80 +: 80]
+                                              | ({80{lane_select[lane * 8 + entry]}} & {entry_record[entry], 5'd0});
+                nb_lane_slot[lane * 9 +: 9] = nb_lane_slot[lane * 9 +: 9]
+                                            | ({9{lane_select[lane * 8 + entry]}} & entry_slot[entry]);
+            end
+        end
+    end
+
+endmodule
