@@ -298,6 +298,14 @@ module neighbor_cache_tb;
 
     always @(posedge clk) begin
         if (rst_n) begin
+            // Control outputs are known from reset on
+            if ($isunknown({cand_ready, read_valid, nb_valid}))
+                fail("control output unknown");
+            if (nb_valid && $isunknown({nb_first, nb_last, nb_lane_valid, nb_late, nb_overflow, nb_lane_slot}))
+                fail("beat flags unknown");
+            if (read_valid && $isunknown(read_slot))
+                fail("read slot unknown");
+
             // Take the shot into the cache
             if (cand_valid && cand_ready) begin
                 shot_t shot;

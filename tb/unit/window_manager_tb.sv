@@ -395,6 +395,13 @@ module window_manager_tb;
             bit epoch_end;
             int count_now;
 
+            // Control outputs are known from reset on
+            if ($isunknown({rule_ready, store_ready, store_done, op_valid, read_ready, read_data_valid, write_valid,
+                            idle, window_full_seen, slot_valid}))
+                fail("control output unknown");
+            if (op_valid && $isunknown({op_search, op_insert, op_piece, op_slot, op_mark}))
+                fail("operation flags unknown");
+
             // Allocations of the last cycle show as a new operation and a window write now
             new_op = op_valid && !op_valid_last;
             if (new_op && !op_piece) begin
