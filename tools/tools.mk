@@ -19,3 +19,4 @@ OPENROAD_GUI = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui
 SIM = $(SIM_TOOL) sim
 EQUIV = $(EQUIV_TOOL) --config
 TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
+-include tools/equiv.mk
