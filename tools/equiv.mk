@@ -1,0 +1,83 @@
+# Equivalence of the netlists with the RTL
+
+EQUIV_BUILD := $(BUILD)/equiv
+EQUIV_TOP := aquifer_dcf
+EQUIV_RTL = $(shell cat rtl/files.f 2>/dev/null)
+EQUIV_JOB := tools/equiv.yaml
+EQUIV_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+EQUIV_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+EQUIV_MACROS := \
+	RM_IHPSG13_1P_512x64_c2_bm_bist \
+	RM_IHPSG13_1P_512x16_c2_bm_bist \
+	RM_IHPSG13_1P_256x64_c2_bm_bist \
+	RM_IHPSG13_1P_256x16_c2_bm_bist \
+	RM_IHPSG13_1P_64x64_c2_bm_bist
+EQUIV_REFERENCE := $(EQUIV_BUILD)/reference/ref.v
+EQUIV_SYNTH_NETLIST := $(BUILD)/synth/$(EQUIV_TOP).v
+EQUIV_PLACED_DB := $(BUILD)/flow/placed.odb
+EQUIV_PLACED_NETLIST := $(EQUIV_BUILD)/placed.v
+EQUIV_SWAPPED_NETLIST := $(EQUIV_BUILD)/swapped_gate.v
+
+.PHONY: equiv equiv-synth equiv-place equiv-fault
+
+# The last netlist of the flow is the placed one
+equiv: equiv-place
+
+equiv-synth: $(EQUIV_REFERENCE) $(EQUIV_SYNTH_NETLIST)
+	$(call equiv_run,synth,$(EQUIV_SYNTH_NETLIST))
+
+equiv-place: $(EQUIV_REFERENCE) $(EQUIV_PLACED_NETLIST)
+	$(call equiv_run,place,$(EQUIV_PLACED_NETLIST))
+
+# Must fail: the synthesized netlist with its first two-input NAND made a NOR
+equiv-fault: $(EQUIV_REFERENCE) $(EQUIV_SYNTH_NETLIST)
+	@mkdir -p $(EQUIV_BUILD)
+	@sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' $(EQUIV_SYNTH_NETLIST) > $(EQUIV_SWAPPED_NETLIST)
+	@if cmp -s $(EQUIV_SYNTH_NETLIST) $(EQUIV_SWAPPED_NETLIST); then echo "equiv: FAIL fault: no gate was swapped"; exit 1; fi
+	@echo "equiv: fault: instance $$(diff $(EQUIV_SYNTH_NETLIST) $(EQUIV_SWAPPED_NETLIST) | awk '/^>/ { print $$3 }') is sg13g2_nor2_1 in place of sg13g2_nand2_1"
+	$(call equiv_run,fault,$(EQUIV_SWAPPED_NETLIST))
+
+# Write the reference from the RTL, with the SRAM macros as boxes
+$(EQUIV_REFERENCE): $(EQUIV_RTL) rtl/files.f tools/equiv.mk
+	@test -n "$(EQUIV_RTL)" || { echo "equiv: FAIL no RTL files in rtl/files.f"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "equiv: reference from $(words $(EQUIV_RTL)) RTL files"
+	@gatesyn ref --top $(EQUIV_TOP) --lib $(EQUIV_CELLS) \
+	  $(foreach macro,$(EQUIV_MACROS),--blackbox $(macro)) --remove-port scan_out \
+	  --findings $(@D)/findings.txt -o $@ \
+	  $(foreach macro,$(EQUIV_MACROS),$(EQUIV_SRAM_MODELS)/$(macro).v) $(EQUIV_RTL) > $(@D)/ref.log 2>&1 \
+	  || { tail -20 $(@D)/ref.log; echo "equiv: FAIL the reference was not written, see $(@D)/ref.log"; rm -f $@; exit 1; }
+	@test -s $@.boxes || { echo "equiv: FAIL no boxes file beside the reference"; rm -f $@; exit 1; }
+	@echo "equiv: reference findings: $$(awk '$$1 !~ /^(wire|file|module|memory)$$/ { count[$$1]++ } END { for (kind in count) printf "%s %d, ", kind, count[kind] }' $(@D)/findings.txt)boxes $$(grep -c '^module' $@.boxes)"
+
+# Write the placed netlist from the router's database
+$(EQUIV_PLACED_NETLIST): $(EQUIV_PLACED_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	@NETLIST_DATABASE=$< NETLIST_OUTPUT=$@ $(PNR) scripts/write_netlist.tcl > $(EQUIV_BUILD)/placed_netlist.log 2>&1 \
+	  || { tail -20 $(EQUIV_BUILD)/placed_netlist.log; echo "equiv: FAIL no netlist from $<"; rm -f $@; exit 1; }
+	@echo "equiv: placed netlist $@"
+
+# Prove one netlist in a run folder of its own; only exit 0 passes
+define equiv_run
+	@rm -rf $(EQUIV_BUILD)/$(1)
+	@mkdir -p $(EQUIV_BUILD)/$(1)/in
+	@cp $(EQUIV_REFERENCE) $(EQUIV_REFERENCE).boxes $(EQUIV_BUILD)/$(1)/in/
+	@cp $(EQUIV_CELLS) $(EQUIV_BUILD)/$(1)/in/cells.lib
+	@cp $(EQUIV_JOB) $(EQUIV_BUILD)/$(1)/job.yaml
+	@tclsh scripts/drop_output.tcl $(2) $(EQUIV_BUILD)/$(1)/in/net.v scan_out > /dev/null \
+	  || { echo "equiv: FAIL $(1): scan_out could not be taken off $(2)"; exit 1; }
+	@echo "equiv: $(1): proving $(2) against the RTL in $$(realpath $(EQUIV_BUILD)/$(1))"
+	@cd "$$(realpath $(EQUIV_BUILD)/$(1))" || exit 1; \
+	  start=$$(date +%s); \
+	  $(EQUIV) job.yaml > run.log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  sed -n 's/.*Verdict: /equiv: verdict: /p' run.log | cut -c1-400; \
+	  grep 'diagnosis:' run.log | head -4 | sed 's/.*diagnosis: /equiv: diagnosis: /' | cut -c1-300; \
+	  case $$status in \
+	      0) echo "equiv: PASS $(1): $(2) is equivalent to the RTL ($$seconds s)";; \
+	      1) echo "equiv: FAIL $(1): $(2) is not equivalent to the RTL, exit 1 ($$seconds s), see $(EQUIV_BUILD)/$(1)/run.log"; exit 1;; \
+	      2) echo "equiv: FAIL $(1): no answer, exit 2 ($$seconds s), see $(EQUIV_BUILD)/$(1)/run.log"; exit 1;; \
+	      *) tail -5 run.log; echo "equiv: FAIL $(1): the check did not run, exit $$status ($$seconds s), see $(EQUIV_BUILD)/$(1)/run.log"; exit 1;; \
+	    esac
+endef
