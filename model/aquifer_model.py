@@ -6,8 +6,8 @@ from dataclasses import dataclass, field
 
 import rules
 from cache import NeighborCache
-from records import WINDOW_FULL, Limits
-from tree import FLOP_LEVELS, LEVELS, SLOTS, IntervalTree, leaf_slots
+from records import NEIGHBORS, WINDOW_FULL, Limits
+from tree import FLOP_LEVELS, LEVELS, SLOTS, IntervalTree
 
 STAGES = (
     "input", "rule", "allocate", "write",
@@ -17,32 +17,28 @@ STAGES = (
 )
 STAGE = {name: index for index, name in enumerate(STAGES)}
 LEVEL_OF_STAGE = {STAGE["level%d" % level]: level for level in range(LEVELS)}
-NOMINAL_EXIT = dict(zip(STAGES, (1, 2, 3, 4, 5, 6, 7, 8, 9, 11, 13, 15, 17, 18, 19, 20, 22, 23, 24, 25)))
-NOMINAL_LATENCY = 26
-LATENCY_BOUND = 36
+FLOP_STAGES = range(STAGE["level0"], STAGE["level%d" % FLOP_LEVELS])
 SCAN_GROUPS = 16
 SLOTS_PER_SCAN = SLOTS // SCAN_GROUPS
+TAG_SHIFT = 10
+READ_DEADLINE = {3: 26, 4: 27}
 
 
 @dataclass
 class Config:
     """Sizes and deadlines of the planned block"""
     lanes: int = 4
-    correction_entries: int = 4
+    correction_entries: int = 12
+    admission_limit: int = 10
     most_in_flight: int = 20
     search_deadline: int = 19
-    read_deadline: int = 29
     correction_deadline: int = 31
     deferred_capacity: int = 260
-    flop_levels: int = FLOP_LEVELS
-    tag_shift: int = 12
-    tag_bits: int = 8
-    front_limit: int = None
-    early_records: bool = False
-    hold_for_pieces: bool = False
-    pieces_yield: bool = False
-    slack_rule: bool = False
     stall_limit: int = 2000
+
+    @property
+    def read_deadline(self):
+        return READ_DEADLINE[self.lanes]
 
 
 class ModelStall(RuntimeError):
@@ -50,7 +46,7 @@ class ModelStall(RuntimeError):
 
 
 class ModelMismatch(AssertionError):
-    """The planned search and correction disagree with the rules"""
+    """The planned block disagrees with the rules or breaks one of the plan's own claims"""
 
 
 class Flight:
@@ -69,19 +65,17 @@ class Flight:
         self.search = None
         self.searching = not self.malformed
         self.late = False
-        self.late_step = None
         self.search_full = False
+        self.cache_full = False
+        self.crowded = False
         self.candidates = []
         self.misses = deque()
         self.first_read = None
         self.last_read = None
         self.found = []
         self.outcome = None
+        self.waiting = False
         self.entry = None
-        self.store_writes = None
-        self.store_start = None
-        self.stage_index = None
-        self.piece_slots = {}
 
     def searching_at(self, level):
         if not self.searching or self.search is None:
@@ -90,7 +84,7 @@ class Flight:
 
     @property
     def dose_checkable(self):
-        return not (self.late or self.search_full or self.malformed)
+        return not (self.late or self.search_full or self.cache_full or self.malformed)
 
 
 class Insertion:
@@ -104,11 +98,23 @@ class Insertion:
 class CutEntry:
     """Entry of the dose checker's correction table"""
 
-    def __init__(self, flight):
+    def __init__(self, flight, mark):
         self.flight = flight
+        self.mark = mark
+        self.box = flight.shot.box()
         self.slots = [flight.slot]
         self.pieces = []
-        self.mark = None
+        self.known = False
+
+
+class Store:
+    """Store request of a cut: the pieces that found a slot, written one a port cycle"""
+
+    def __init__(self, flight, entry, writes, start):
+        self.flight = flight
+        self.entry = entry
+        self.writes = writes
+        self.start = start
 
 
 @dataclass
@@ -178,7 +184,9 @@ class Block:
             # Cycle after the edge
             self._cycle(edge)
             self._expire(edge)
+            self._retire_entries()
             self.most_entries = max(self.most_entries, len(self.entries))
+            self.most_front = max(self.most_front, self._front_count())
             if last_accept is not None and next_index < len(shots):
                 self.live_samples.append(self.live_count)
 
@@ -194,7 +202,7 @@ class Block:
 
     # State
     def _reset(self, count):
-        self.tree = IntervalTree(self.config.flop_levels)
+        self.tree = IntervalTree()
         self.cache = NeighborCache()
         self._clear_window()
         self.stage = [None] * len(STAGES)
@@ -202,8 +210,10 @@ class Block:
         self.insertions = deque()
         self.stores = deque()
         self.readers = deque()
+        self.returning = None
         self.entries = []
         self.cut_mark = 0
+        self.marks_given = 0
         self.sweep = 0
         self.port_cycle = -1
         self.in_flight = deque()
@@ -224,9 +234,11 @@ class Block:
         self.level_extra = [Counter() for _ in range(LEVELS)]
         self.live_samples = []
         self.most_entries = 0
+        self.most_front = 0
 
     def _clear_window(self):
         self.valid = [False] * SLOTS
+        self.draining = [False] * SLOTS
         self.tag = [0] * SLOTS
         self.slot_record = [None] * SLOTS
         self.live_count = 0
@@ -236,7 +248,14 @@ class Block:
     def _idle(self):
         if self.in_flight or self.first_schedule or self.deferred or self.insertions or self.stores:
             return False
-        return all(token is None for token in self.stage)
+        return self.returning is None and all(token is None for token in self.stage)
+
+    def _front_count(self):
+        # Shots between acceptance and the end of their lookup
+        return sum(1 for token in self.stage[:STAGE["beats"]] if isinstance(token, Flight))
+
+    def _pieces_waiting(self):
+        return any(kind == "insert" for kind, _ in self.insertions)
 
     def _input_blocked(self, edge, last_accept, drain):
         config = self.config
@@ -246,60 +265,46 @@ class Block:
             return "turn"
         if self.stage[0] is not None:
             return "pipeline"
-        if len(self.entries) >= config.correction_entries:
-            return "table"
         if len(self.in_flight) >= config.most_in_flight:
             return "in_flight"
-        if config.hold_for_pieces and (self.stores or self.insertions or self._pieces_in_front()):
+        if self._pieces_waiting():
             return "pieces"
-        if config.front_limit is not None:
-            front = sum(1 for token in self.stage[:STAGE["test"]] if isinstance(token, Flight))
-            if front >= config.front_limit:
-                return "front"
+        if self._front_count() >= config.admission_limit:
+            return "admission"
         if len(self.deferred) + 3 * (len(self.in_flight) + 1) > config.deferred_capacity:
             return "deferred"
         if drain and (self.in_flight or self.stores or self.insertions or any(self.stage[index] for index in LEVEL_OF_STAGE)):
             return "drain"
         return None
 
-    def _pieces_in_front(self):
-        return any(isinstance(token, Insertion) for token in self.stage[STAGE["level0"]:STAGE["level5"]])
-
     # Window
     def _free_slot(self, home):
         for step in range(SLOTS):
             slot = (home + step) % SLOTS
-            if not self.valid[slot]:
+            if not self.valid[slot] and not self.draining[slot]:
                 return slot
         return None
 
     def _allocate(self, slot, box):
         self.valid[slot] = True
-        self.tag[slot] = (((box[0] + box[2] - 1) & 0xFFFFF) >> self.config.tag_shift) & ((1 << self.config.tag_bits) - 1)
+        self.tag[slot] = ((box[0] + box[2] - 1) & 0xFFFFF) >> TAG_SHIFT
         self.tree.slot_taken(slot)
         self.live_count += 1
 
     def _write(self, slot, record):
-        # Every window write refreshes or takes a cache entry
+        # A window write refreshes a cached copy and allocates no entry
         self.slot_record[slot] = record
-        self.cache.fill(slot, record)
+        self.cache.update(slot, record)
 
     def _expire(self, cycle):
-        config = self.config
-        mask = (1 << config.tag_bits) - 1
-        column = (self.sweep >> config.tag_shift) & mask
-        wraps = config.tag_shift + config.tag_bits < 20
+        column = self.sweep >> TAG_SHIFT
         group = cycle % SCAN_GROUPS
         for slot in range(group * SLOTS_PER_SCAN, (group + 1) * SLOTS_PER_SCAN):
-            if not self.valid[slot]:
-                continue
-            if wraps:
-                # Tags that do not reach bit 19 compare modulo their range
-                behind = 0 < ((column - self.tag[slot]) & mask) <= mask >> 1
-            else:
-                behind = self.tag[slot] < column
-            if behind:
+            if self.draining[slot]:
+                self.draining[slot] = False
+            elif self.valid[slot] and self.tag[slot] < column:
                 self.valid[slot] = False
+                self.draining[slot] = True
                 self.tree.slot_freed(slot)
                 self.live_count -= 1
 
@@ -328,7 +333,7 @@ class Block:
     def _move(self, edge):
         moved = False
         for index in range(len(STAGES) - 1, -1, -1):
-            if index == STAGE["write"]:
+            if index == STAGE["allocate"]:
                 moved |= self._issue_insertions(edge)
             token = self.stage[index]
             if token is None or self.done[index] is None or self.done[index] > edge:
@@ -340,14 +345,15 @@ class Block:
                 moved = True
                 continue
             if name == "level8" and isinstance(token, Insertion):
+                self.tree.passed_level8(token.slot)
                 self.stage[index] = None
                 moved = True
                 continue
             if self.stage[index + 1] is not None:
                 continue
+            if name == "test":
+                self._leave_lookup(token)
             if name == "dose":
-                if self._store_pending_for(token):
-                    continue
                 self._decide(token)
             self.stage[index] = None
             self._enter(index + 1, token, edge)
@@ -355,15 +361,16 @@ class Block:
         return moved
 
     def _issue_insertions(self, edge):
-        # Cut pieces enter the tree ahead of the next shot
+        # Cut pieces take a gap with no shot in the flop levels
         self._count_marks()
-        level0 = STAGE["level0"]
-        if self.stage[level0] is not None or not self.insertions:
+        if not self.insertions:
             return False
-        if self.config.pieces_yield and any(isinstance(token, Flight) for token in self.stage[:STAGE["level5"]]):
+        if any(isinstance(self.stage[index], Flight) for index in FLOP_STAGES):
+            return False
+        if self.stage[STAGE["level0"]] is not None:
             return False
         insertion = self.insertions.popleft()[1]
-        self._enter(level0, insertion, edge)
+        self._enter(STAGE["level0"], insertion, edge)
         self._count_marks()
         return True
 
@@ -371,14 +378,14 @@ class Block:
         while self.insertions and self.insertions[0][0] == "mark":
             entry = self.insertions.popleft()[1]
             self.cut_mark += 1
-            entry.mark = self.cut_mark
+            if entry.mark != self.cut_mark:
+                raise ModelMismatch("cut mark %d reached out of order, entry holds %d" % (self.cut_mark, entry.mark))
 
     def _enter(self, index, token, edge):
         config = self.config
         name = STAGES[index]
         self.stage[index] = token
         self.done[index] = edge + 1
-        token.stage_index = index
 
         if name == "write":
             if not token.malformed:
@@ -387,15 +394,14 @@ class Block:
         elif name == "level0":
             self._tree_operation(token)
 
-        elif index in LEVEL_OF_STAGE and LEVEL_OF_STAGE[index] >= config.flop_levels:
+        elif index in LEVEL_OF_STAGE and LEVEL_OF_STAGE[index] >= FLOP_LEVELS:
             level = LEVEL_OF_STAGE[index]
             extra = 0
             if isinstance(token, Flight) and token.searching_at(level):
                 words = token.search.words[level]
                 self.level_words[level][words] += 1
-                spare = self._younger_slack(token, edge)
                 for read in range(1, words):
-                    if edge + read - token.accepted > config.search_deadline or read > spare:
+                    if edge + read - token.accepted > config.search_deadline:
                         self._give_up(token, "search")
                         break
                     extra += 1
@@ -403,23 +409,14 @@ class Block:
             self.done[index] = edge + 2 + extra
 
         elif name == "transfer":
-            if token.searching_at(LEVELS):
-                self._look_up(token, edge)
-            elif token.searching and token.search is not None:
-                token.search_full = True
+            self._name_candidates(token)
 
         elif name == "test":
-            if token.misses:
-                self.done[index] = None
-            elif token.last_read is not None:
-                self.done[index] = max(edge + 1, token.last_read + 2)
+            self._look_up(token, edge)
 
         elif name == "beats":
             found = len(token.found) if token.dose_checkable else 0
-            beats = max(2, math.ceil(min(found, rules.MOST_NEIGHBORS) / config.lanes))
-            if beats > 2 and self._younger_slack(token, edge) < beats - 2:
-                self._give_up(token, "beat")
-                beats = 2
+            beats = max(2, math.ceil(found / config.lanes))
             if beats > 2:
                 self.stats["third_beats"] += 1
             self.done[index] = edge + beats
@@ -428,60 +425,16 @@ class Block:
             self.cache.release(token.sequence)
 
         elif name == "dose":
-            work = 0
-            if token.dose_checkable:
-                for entry in self._needed_entries(token, include_pending=True):
-                    if rules.overlap(entry.flight.shot.box(), token.shot.box()) is not None:
-                        work += len(entry.flight.outcome.pieces)
-            corrections = 0
-            spare = self._younger_slack(token, edge)
-            for cycle in range(work):
-                if edge + cycle - token.accepted > config.correction_deadline or cycle >= spare:
-                    self._give_up(token, "correction")
-                    break
-                corrections += 1
-            self.stats["corrections"] += corrections
-            self.done[index] = edge + corrections + 1
-
-        elif name == "refracture":
-            if token.outcome.cut and token.stored:
-                token.store_writes = deque(range(len(token.outcome.pieces)))
-                self.done[index] = None
-
-    def _younger_slack(self, flight, cycle):
-        """Cycles that a hold of this shot may cost the shots behind it"""
-        if not self.config.slack_rule:
-            return LATENCY_BOUND
-        slack = LATENCY_BOUND
-        for other in self.in_flight:
-            if other.sequence <= flight.sequence or other.stage_index is None:
-                continue
-            index = other.stage_index
-            leaves = max(cycle + 1, self.done[index] if self.done[index] is not None else cycle + 1)
-            finish = leaves - other.accepted + NOMINAL_LATENCY - NOMINAL_EXIT[STAGES[index]]
-            slack = min(slack, LATENCY_BOUND - finish)
-        return slack
-
-    def _store_pending_for(self, flight):
-        # A shot is decided only after the stores of cuts that it overlaps
-        box = flight.shot.box()
-        return any(rules.overlap(store.shot.box(), box) is not None for store in self.stores)
-
-    def _needed_entries(self, flight, include_pending=False):
-        entries = [entry for entry in self.entries if entry.mark is None or entry.mark > flight.mark]
-        ahead = self.stage[STAGE["refracture"]]
-        if include_pending and ahead is not None and ahead.store_writes is not None and ahead.entry is None:
-            entries.append(CutEntry(ahead))
-        return entries
+            self._start_dose(token, edge)
 
     def _give_up(self, flight, step):
         if not flight.late:
             flight.late = True
-            flight.late_step = step
             self.stats["late_" + step] += 1
         flight.searching = False
         flight.misses.clear()
 
+    # Tree
     def _tree_operation(self, token):
         if isinstance(token, Insertion):
             self.tree.insert(token.slot, token.box)
@@ -497,61 +450,69 @@ class Block:
         if token.stored:
             self.tree.insert(token.slot, token.shot.box())
 
+    def _name_candidates(self, token):
+        # Inserted slots under the live level-8 nodes, never the shot's own
+        if token.stored:
+            self.tree.passed_level8(token.slot)
+        if token.searching_at(LEVELS):
+            token.candidates = self.tree.candidates(token.search.live_leaves, token.slot)
+            self.stats["candidates"] += len(token.candidates)
+            self.stats["searched"] += 1
+        elif token.searching and token.search is not None:
+            token.search_full = True
+
+    # Neighbor cache
+    def _look_up(self, token, edge):
+        for slot in token.candidates:
+            record = self.cache.lookup(slot)
+            self.stats["lookups"] += 1
+            if record is None:
+                token.misses.append(slot)
+                continue
+            self.stats["hits"] += 1
+            if self._test(token, slot, record):
+                self.cache.hold(slot, token.sequence)
+        if token.misses:
+            token.first_read = edge
+            self.readers.append(token)
+            self.done[STAGE["test"]] = None
+
     def _test(self, flight, slot, record):
         box, dose, owner = record
         if owner >= flight.sequence:
-            self.stats["later_candidates"] += 1
-            if rules.overlap(box, flight.shot.box()) is not None:
-                self.stats["later_overlaps"] += 1
-            return
+            raise ModelMismatch("shot %d: candidate slot %d holds shot %d" % (flight.sequence, slot, owner))
         if rules.overlap(box, flight.shot.box()) is None:
-            return
+            return False
         flight.found.append((slot, box, dose))
-        self.cache.hold(slot, flight.sequence)
+        return True
 
-    # Work inside the cycle that follows an edge
-    def _cycle(self, cycle):
-        # Background stores yield the window port to new shots
-        if self.config.early_records:
-            self._write_cycle(cycle)
-            self._store_cycle(cycle)
+    def _leave_lookup(self, flight):
+        # Give up beyond eight true neighbors
+        if len(flight.found) > rules.MOST_NEIGHBORS and flight.dose_checkable:
+            flight.cache_full = True
+            self.stats["cache_full"] += 1
+
+        # Install the shot's own record
+        if not flight.stored:
+            return
+        if self.cache.fill(flight.slot, self.slot_record[flight.slot]):
+            self.stats["installs"] += 1
         else:
-            self._store_cycle(cycle)
-            self._write_cycle(cycle)
+            self.stats["installs_dropped"] += 1
+
+    # Window port: new shot write, then cut pieces, then miss reads
+    def _cycle(self, cycle):
+        self._write_cycle(cycle)
+
+        # Store request of a cut leaving the dose checker
+        cutting = self.stage[STAGE["refracture"]]
+        if cutting is not None and cutting.entry is not None and not cutting.entry.known:
+            self._start_store(cutting, cycle)
+        self._store_cycle(cycle)
         self._read_cycle(cycle)
-
-    def _store_cycle(self, cycle):
-        # A decided cut takes a table entry first
-        index = STAGE["refracture"]
-        token = self.stage[index]
-        if token is not None and token.store_writes is not None and token.entry is None:
-            if len(self.entries) < self.config.correction_entries:
-                token.entry = CutEntry(token)
-                self.entries.append(token.entry)
-                token.store_start = cycle + 1
-                if self.config.early_records:
-                    self._allocate_pieces(token)
-                    self.done[index] = cycle + 1
-                self.stores.append(token)
-            else:
-                self.stats["table_waits"] += 1
-
-        # Cut stores go first on the window port, one piece a cycle
-        if not self.stores or self.stores[0].store_start > cycle or not self._take_port(cycle):
-            return
-        flight = self.stores[0]
-        self._store_piece(flight, flight.store_writes.popleft())
-        if flight.store_writes:
-            return
-        self.stores.popleft()
-        self.insertions.append(("mark", flight.entry))
-        self.stored_pieces = [piece for piece in self.stored_pieces if piece[2] != flight.sequence]
-        self.stored_pieces.extend((box, flight.shot.dose, flight.sequence) for box in flight.outcome.stored_pieces)
-        if self.stage[index] is flight:
-            self.done[index] = cycle + 1
+        self._dose_wait(cycle)
 
     def _write_cycle(self, cycle):
-        # Window write of a new shot
         index = STAGE["write"]
         token = self.stage[index]
         if token is None or token.malformed or token.written:
@@ -571,8 +532,55 @@ class Block:
             self.stored_pieces.append((token.shot.box(), token.shot.dose, token.sequence))
             self.done[index] = cycle + 1
 
+    def _start_store(self, flight, cycle):
+        # Slots of the further pieces are given in the re-fracture cycle, the writes follow
+        entry = flight.entry
+        outcome = flight.outcome
+        writes = deque([(flight.slot, outcome.pieces[0].box())])
+        for piece in outcome.pieces[1:]:
+            box = piece.box()
+            slot = self._free_slot((piece.y >> 11) & (SLOTS - 1))
+            if slot is None:
+                outcome.reasons |= WINDOW_FULL
+                outcome.stored_pieces.remove(box)
+                self.stats["window_full_pieces"] += 1
+                continue
+            self._allocate(slot, box)
+            entry.slots.append(slot)
+            writes.append((slot, box))
+        entry.pieces = [box for _, box in writes]
+        entry.known = True
+        self.stores.append(Store(flight, entry, writes, cycle + 1))
+
+        # Later shots see the stored pieces, never the whole shot
+        self.stored_pieces = [piece for piece in self.stored_pieces if piece[2] != flight.sequence]
+        self.stored_pieces.extend((box, flight.shot.dose, flight.sequence) for box in entry.pieces)
+
+    def _store_cycle(self, cycle):
+        if not self.stores or self.stores[0].start > cycle or not self._take_port(cycle):
+            return
+        store = self.stores[0]
+        slot, box = store.writes.popleft()
+        self._write(slot, (box, store.flight.shot.dose, store.flight.sequence))
+        if slot != store.flight.slot:
+            self.insertions.append(("insert", Insertion(slot, box)))
+        if not store.writes:
+            self.stores.popleft()
+            self.insertions.append(("mark", store.entry))
+
     def _read_cycle(self, cycle):
-        # Window reads of cache misses in the free port cycles, oldest shot first
+        # Data of the last cycle's read, after this cycle's writes to its slot
+        if self.returning is not None:
+            token, slot, record = self.returning
+            self.returning = None
+            if self.slot_record[slot] is not record:
+                self.stats["reads_replaced"] += 1
+            record = self.slot_record[slot]
+            if not token.late and self._test(token, slot, record):
+                self.cache.fill(slot, record)
+                self.cache.hold(slot, token.sequence)
+
+        # One read a cycle, oldest shot first
         while self.readers and not self.readers[0].misses:
             self.readers.popleft()
         if not self.readers:
@@ -580,8 +588,7 @@ class Block:
         token = self.readers[0]
         if cycle < token.first_read:
             return
-        stalls = token.stage_index == STAGE["test"]
-        if cycle - token.accepted > self.config.read_deadline or (stalls and self._younger_slack(token, cycle) < 1):
+        if cycle - token.accepted > self.config.read_deadline:
             self._give_up(token, "read")
             self._reads_finished(token, cycle + 1)
             return
@@ -590,11 +597,7 @@ class Block:
         slot = token.misses.popleft()
         self.stats["window_reads"] += 1
         token.last_read = cycle
-        record = self.slot_record[slot]
-        box, _, owner = record
-        if owner < token.sequence and rules.overlap(box, token.shot.box()) is not None:
-            self.cache.fill(slot, record)
-        self._test(token, slot, record)
+        self.returning = (token, slot, self.slot_record[slot])
         if not token.misses:
             self._reads_finished(token, cycle + 2)
 
@@ -603,96 +606,103 @@ class Block:
         if self.stage[index] is token and self.done[index] is None:
             self.done[index] = max(ready, token.last_read + 2 if token.last_read is not None else ready)
 
-    def _look_up(self, token, edge):
-        # Candidates named by level 8, looked up in the cache at once
-        slots = leaf_slots(token.search.live_leaves)
-        token.candidates = [slot for slot in slots if self.valid[slot] and slot != token.slot]
-        self.stats["candidates"] += len(token.candidates)
-        self.stats["searched"] += 1
-        for slot in token.candidates:
-            record = self.cache.lookup(slot)
-            self.stats["lookups"] += 1
-            if record is None:
-                token.misses.append(slot)
-                continue
-            self.stats["hits"] += 1
-            self._test(token, slot, record)
-        if token.misses:
-            token.first_read = edge + 1
-            self.readers.append(token)
+    # Dose check and its correction table
+    def _needed_entries(self, flight):
+        box = flight.shot.box()
+        return [entry for entry in self.entries
+                if entry.mark > flight.mark and rules.overlap(entry.box, box) is not None]
 
-    def _allocate_pieces(self, flight):
-        """Give each further piece a slot when the cut is decided"""
-        outcome = flight.outcome
-        flight.piece_slots = {0: flight.slot}
-        for number, piece in enumerate(outcome.pieces[1:], start=1):
-            slot = self._free_slot((piece.y >> 11) & (SLOTS - 1))
-            if slot is None:
-                self._piece_refused(flight, number)
-                continue
-            self._allocate(slot, piece.box())
-            flight.piece_slots[number] = slot
-            flight.entry.slots.append(slot)
-        flight.store_writes = deque(sorted(flight.piece_slots))
+    def _start_dose(self, token, edge):
+        index = STAGE["dose"]
+        token.waiting = False
+        if not token.dose_checkable:
+            self.done[index] = edge + 1
+            return
+        needed = self._needed_entries(token)
+        if not all(entry.known for entry in needed):
+            token.waiting = True
+            self.done[index] = None
+            self.stats["slot_waits"] += 1
+            return
+        work = sum(len(entry.pieces) for entry in needed)
+        corrections = 0
+        for step in range(work):
+            if edge + step - token.accepted > self.config.correction_deadline:
+                self._give_up(token, "correction")
+                break
+            corrections += 1
+        self.stats["corrections"] += corrections
+        self.done[index] = edge + corrections + 1
 
-    def _piece_refused(self, flight, number):
-        outcome = flight.outcome
-        outcome.reasons |= WINDOW_FULL
-        outcome.stored_pieces.remove(outcome.pieces[number].box())
-        self.stats["window_full_pieces"] += 1
+    def _dose_wait(self, cycle):
+        # A shot that needs slots not yet given waits for them
+        token = self.stage[STAGE["dose"]]
+        if token is None or not token.waiting:
+            return
+        if cycle + 1 - token.accepted > self.config.correction_deadline:
+            self._give_up(token, "correction")
+            token.waiting = False
+            self.done[STAGE["dose"]] = cycle + 1
+        elif all(entry.known for entry in self._needed_entries(token)):
+            self._start_dose(token, cycle + 1)
 
-    def _store_piece(self, flight, number):
-        box = flight.outcome.pieces[number].box()
-        entry = flight.entry
-        record = (box, flight.shot.dose, flight.sequence)
-        if number == 0:
-            slot = flight.slot
-        elif self.config.early_records:
-            slot = flight.piece_slots[number]
-        else:
-            slot = self._free_slot((box[1] >> 11) & (SLOTS - 1))
-            if slot is None:
-                self._piece_refused(flight, number)
-                return
-            self._allocate(slot, box)
-            entry.slots.append(slot)
-        self._write(slot, record)
-        entry.pieces.append(box)
-        if number > 0:
-            self.insertions.append(("insert", Insertion(slot, box)))
+    def _corrected_pairs(self, flight):
+        """Pairs that the dose checker sees: found pairs less those of needed entries, plus their pieces"""
+        needed = self._needed_entries(flight)
+        dropped = {slot for entry in needed for slot in entry.slots}
+        pairs = [(box, dose) for slot, box, dose in flight.found if slot not in dropped]
+        for entry in needed:
+            for box in entry.pieces:
+                if rules.overlap(box, flight.shot.box()) is not None:
+                    pairs.append((box, entry.flight.shot.dose))
+        return pairs
 
-    # Dose check, re-fracture and records
+    def _retire_entries(self, leaving=None):
+        # An entry stays while a shot with a lower mark is before or in the dose checker
+        marks = [token.mark if token.mark is not None else self.cut_mark
+                 for token in self.stage[:STAGE["dose"] + 1]
+                 if isinstance(token, Flight) and token is not leaving]
+        self.entries = [entry for entry in self.entries if any(mark < entry.mark for mark in marks)]
+
     def _decide(self, flight):
-        # Entries that no later shot needs leave the table
-        if flight.mark is not None:
-            self.entries = [entry for entry in self.entries if entry.mark is None or entry.mark > flight.mark]
-
         shot = flight.shot
         if not flight.malformed:
             self.stored_pieces = [piece for piece in self.stored_pieces if piece[0][0] + piece[0][2] > shot.x]
         earlier = [(box, dose) for box, dose, owner in self.stored_pieces if owner < flight.sequence]
+        expected = sorted(pair for pair in earlier if rules.overlap(pair[0], shot.box()) is not None)
+
+        # The block's own pairs and neighbor count, after correction
+        if flight.dose_checkable:
+            pairs = sorted(self._corrected_pairs(flight))
+            if pairs != expected:
+                raise ModelMismatch("shot %d: search and correction give %s, rules give %s"
+                                    % (flight.sequence, pairs, expected))
+            flight.crowded = len(pairs) > rules.MOST_NEIGHBORS
+        elif flight.cache_full and not flight.late:
+            count = len(self._corrected_pairs(flight))
+            if count <= rules.MOST_NEIGHBORS:
+                raise ModelMismatch("shot %d: the cache gives up at %d neighbors, %d remain after correction"
+                                    % (flight.sequence, len(flight.found), count))
+
         outcome = rules.decide(
             flight.sequence, shot, flight.limits, earlier,
-            window_stored=flight.stored, late=flight.late, search_full=flight.search_full,
+            window_stored=flight.stored, late=flight.late,
+            search_full=flight.search_full or flight.cache_full,
         )
+        block_neighbors = flight.search_full or flight.cache_full or flight.crowded
+        if not flight.late and not flight.malformed and bool(outcome.reasons & NEIGHBORS) != block_neighbors:
+            raise ModelMismatch("shot %d: NEIGHBORS differs between the block and the rules" % flight.sequence)
         flight.outcome = outcome
         self.outcomes[flight.sequence] = outcome
-        if outcome.checked:
-            self._check_search(flight, earlier)
 
-    def _check_search(self, flight, earlier):
-        """Compare the pairs that the search and the correction table give with the rules"""
-        expected = sorted(pair for pair in earlier if rules.overlap(pair[0], flight.shot.box()) is not None)
-        corrected = self._needed_entries(flight)
-        dropped = {slot for entry in corrected for slot in entry.slots}
-        found = [(box, dose) for slot, box, dose in flight.found if slot not in dropped]
-        for entry in corrected:
-            for box in entry.pieces:
-                if rules.overlap(box, flight.shot.box()) is not None:
-                    found.append((box, entry.flight.shot.dose))
-        if sorted(found) != expected:
-            raise ModelMismatch("shot %d: search and correction give %s, rules give %s"
-                                % (flight.sequence, sorted(found), expected))
+        # A cut of a stored shot takes a table entry at once
+        if outcome.cut and flight.stored:
+            self._retire_entries(leaving=flight)
+            if len(self.entries) >= self.config.correction_entries:
+                raise ModelMismatch("shot %d: the correction table is full" % flight.sequence)
+            self.marks_given += 1
+            flight.entry = CutEntry(flight, self.marks_given)
+            self.entries.append(flight.entry)
 
     def _leave_refracture(self, flight, edge):
         outcome = flight.outcome
@@ -719,6 +729,7 @@ class Block:
         stats["lanes"] = self.config.lanes
         stats["shots"] = len(shots)
         stats["most_entries"] = self.most_entries
+        stats["most_front"] = self.most_front
         stats["live_mean"] = sum(self.live_samples) / len(self.live_samples) if self.live_samples else 0
         stats["live_max"] = max(self.live_samples, default=0)
         result = Result(self.outcomes, self.first_records, self.deferred_records, self.link,

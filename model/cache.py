@@ -12,11 +12,6 @@ class NeighborCache:
         self.records = {}
         self.holders = {}
 
-    def clear(self):
-        self.order.clear()
-        self.records.clear()
-        self.holders.clear()
-
     def _touch(self, slot):
         self.order.remove(slot)
         self.order.append(slot)
@@ -26,6 +21,11 @@ class NeighborCache:
             return None
         self._touch(slot)
         return self.records[slot]
+
+    def update(self, slot, record):
+        """Refresh the entry of a written slot, if there is one"""
+        if slot in self.records:
+            self.records[slot] = record
 
     def fill(self, slot, record):
         """Write a record in, replacing the oldest entry that no shot holds"""

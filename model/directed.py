@@ -94,6 +94,65 @@ def notch_cuts(count=10):
     return neighbors + shots
 
 
+def cuts_then_shots(cuts=4, after=20):
+    """Three-rectangle cuts, then shots that overlap nothing while the cut pieces enter the tree"""
+    return notch_cuts(cuts) + separate(after, x=300, first_y=700000, pitch=4096)
+
+
+def inside_cut_run(count=4):
+    """Several shots in a row inside the part cut from the shot ahead"""
+    shots, limits = inside_cut_part()
+    shots = shots[:2] + [rectangle(60 + 2 * index, 120, 30, 60, dose=40) for index in range(count)]
+    return shots, limits
+
+
+def cuts_then_inside():
+    """Two cuts in a row, then a shot inside the part cut from the first"""
+    shots = [
+        rectangle(0, 100, 100, 100, dose=30),
+        rectangle(0, 40000, 100, 100, dose=30),
+        rectangle(50, 100, 200, 100, dose=80),
+        rectangle(50, 40000, 200, 100, dose=80),
+        rectangle(60, 120, 30, 60, dose=40),
+    ]
+    return shots, Limits(dose_limit=100)
+
+
+def crowded_after_cut():
+    """The shot behind a cut meets eight neighbors, and ten once the cut shot is replaced by its pieces.
+
+    The block drains before the cut shot, so that the extra search reads of the neighbors above it do not
+    make the last two shots late.
+    """
+    shots = [rectangle(0, 8342, 100, 50, dose=HIGH_DOSE)]
+    shots += [rectangle(20, 12288 + 16 * index, 50, 8, dose=10) for index in range(6)]
+    shots.append(rectangle(50, 8292, 200, 200))
+    shots.append(rectangle(60, 8292, 100, 4095))
+    return shots, {7: Limits()}
+
+
+def inside_cut_crowded():
+    """A shot reaching into the part cut from the shot ahead, with eight other neighbors.
+
+    The cut shot's neighbor and seven shots above it come first, and the block drains before the cut
+    shot as in crowded_after_cut.
+    """
+    shots = [rectangle(0, 8192, 100, 100, dose=30)]
+    shots += [rectangle(30 + 2 * index, 12288, 40, 6, dose=5) for index in range(7)]
+    shots.append(rectangle(50, 8192, 200, 100, dose=80))
+    shots.append(rectangle(60, 8200, 30, 4095, dose=40))
+    return shots, Limits(dose_limit=100), {8: Limits(dose_limit=100)}
+
+
+def window_full_piece(filled=510):
+    """A cut in a full window, whose further piece finds no slot, then shots over that piece"""
+    shots = separate(filled, x=5000, size=100)
+    shots.append(rectangle(5000, 600150, 400, 50, dose=HIGH_DOSE))
+    shots.append(rectangle(5050, 600100, 200, 200))
+    shots += [rectangle(5060 + 10 * index, 600220, 50, 50) for index in range(3)]
+    return shots
+
+
 def crowd(neighbors=9):
     """Small neighbors inside one wide shot"""
     stored = [rectangle(0, 100 + 40 * index, 100, 20, dose=HIGH_DOSE) for index in range(neighbors)]
@@ -107,6 +166,51 @@ def tie(first, second):
         rectangle(*second, dose=120),
         rectangle(100, 100, 200, 200, dose=HIGH_DOSE),
     ]
+
+
+def top_of_field():
+    """A neighbor in the last 1024-unit row of y, whose far edge would overflow a rounded node field"""
+    return [rectangle(0, 1048000, 100, 500, dose=HIGH_DOSE), rectangle(50, 1048100, 100, 100)]
+
+
+def x_jump():
+    """A wide shot far right of the one before it in the same subtree, then a shot that overlaps it"""
+    return [
+        rectangle(0, 0, 100, 100, dose=50),
+        rectangle(29602, 2048, 4095, 100, dose=50),
+        rectangle(29610, 2100, 100, 100, dose=50),
+    ]
+
+
+def piece_after_jump(fillers=16):
+    """A cut whose further pieces enter the tree after a shot far to the right in the same subtree"""
+    shots = cut_shape(CUT_SHAPES["notch"][0])
+    shots.append(rectangle(29602, 4096, 4095, 100, dose=50))
+    shots += [rectangle(29602, 500000 + 4096 * index, 50, 50, dose=50) for index in range(fillers)]
+    shots.append(rectangle(29610, 4120, 100, 100, dose=50))
+    return shots
+
+
+def later_slot_in_leaf():
+    """A shot whose neighbor shares a level-8 node with the slot of the shot after it"""
+    return [
+        rectangle(0, 4096, 100, 100, dose=50),
+        rectangle(50, 0, 100, 4196, dose=50),
+        rectangle(60, 6144, 50, 50, dose=50),
+    ]
+
+
+def chain(count=20):
+    """Shots in one row, each overlapping only the one before"""
+    return [rectangle(30 * index, 4096, 50, 50, dose=50) for index in range(count)]
+
+
+def expiry_after(fillers):
+    """A piece left of the 1024-unit column of the shots after it, then a shot with its home slot"""
+    shots = [rectangle(0, 40960, 100, 100, dose=50)]
+    shots += [rectangle(1024 + 4 * index, 500000 + 4096 * index, 50, 50, dose=50) for index in range(fillers)]
+    shots.append(rectangle(1200, 40960, 100, 100, dose=50))
+    return shots
 
 
 def expiry_reuse():

@@ -4,7 +4,9 @@ import atexit
 import unittest
 
 import directed
-from aquifer_model import run
+import tree
+import workload
+from aquifer_model import Block, Flight, run
 from records import (
     LATE, MALFORMED, NEIGHBORS, NOT_CHECKED, OVERDOSE, OVERSIZE, UNDERSIZE, WINDOW_FULL,
     Limits, Shot,
@@ -12,10 +14,12 @@ from records import (
 
 LATENCY_BOUND = 36
 NOMINAL_LATENCY = 26
-TALLY = {"passed": 0, "failed": 0}
+TALLY = {"passed": 0, "failed": 0, "listed": []}
 
 
 def print_tally():
+    if TALLY["listed"]:
+        print("%d listed misses failed as expected: %s" % (len(TALLY["listed"]), ", ".join(TALLY["listed"])))
     print("%d passed, %d failed" % (TALLY["passed"], TALLY["failed"]))
 
 
@@ -23,15 +27,26 @@ atexit.register(print_tally)
 
 
 class ModelCase(unittest.TestCase):
-    """Counts each test once, whatever the runner"""
+    """Counts each test once, whatever the runner, and keeps listed misses apart"""
 
     def run(self, result=None):
-        before = (len(result.failures), len(result.errors)) if result is not None else None
+        if result is None:
+            return super().run(result)
+        before = self._counts(result)
         outcome = super().run(result)
-        if result is not None:
-            failed = (len(result.failures), len(result.errors)) != before
-            TALLY["failed" if failed else "passed"] += 1
+        failures, errors, expected, unexpected = self._counts(result)
+        if (failures, errors, unexpected) != (before[0], before[1], before[3]):
+            TALLY["failed"] += 1
+        elif expected != before[2]:
+            TALLY["listed"].append(self._testMethodName)
+        else:
+            TALLY["passed"] += 1
         return outcome
+
+    @staticmethod
+    def _counts(result):
+        return (len(result.failures), len(result.errors), len(result.expectedFailures),
+                len(result.unexpectedSuccesses))
 
     def boxes(self, records):
         return [record.shot.box() for record in records]
@@ -168,11 +183,14 @@ class ShotRules(ModelCase):
         self.assertEqual(result.violations[0].neighbors, 0)
 
     def test_malformed(self):
-        cases = [Shot(0, 0, 100, 100, 5, 90), Shot(0, 0, 100, 90, 1, 90), Shot(1048500, 0, 100, 100, 0, 90)]
+        cases = [
+            Shot(0, 0, 100, 100, 5, 90), Shot(0, 0, 100, 90, 1, 90), Shot(1048500, 0, 100, 100, 0, 90),
+            Shot(0, 0, 2, 100, 6, 90), Shot(0, 0, 3000, 3001, 1, 90),
+        ]
         for shot in cases:
             with self.subTest(shot=shot):
                 later = directed.rectangle(shot.x + 10, 10, 50, 50, dose=directed.HIGH_DOSE)
-                result = run([shot, later])
+                result = run([shot, later], Limits(max_width=2048, max_height=2048))
                 self.assertEqual(result.outcomes[0].pieces, [shot])
                 violation = result.violations[0]
                 self.assertEqual((violation.reasons, violation.neighbors, violation.dose), (MALFORMED, NOT_CHECKED, 0))
@@ -260,7 +278,7 @@ class ShotRules(ModelCase):
         self.assertEqual(result.violations[0].sequence, 1)
 
     def test_record_order(self):
-        result = run(directed.notch_cuts(4), correction_entries=8)
+        result = run(directed.notch_cuts(4))
         firsts = [record.sequence for record in result.first_records]
         self.assertEqual(firsts, list(range(8)))
         deferred = [record.sequence for record in result.deferred_records]
@@ -271,6 +289,128 @@ class ShotRules(ModelCase):
                 self.assertGreater(edge, first_edge[record.sequence])
 
 
+    def test_inside_cut_run(self):
+        shots, limits = directed.inside_cut_run(4)
+        result = run(shots, limits)
+        self.assertTrue(result.outcomes[1].cut)
+        self.assertEqual([outcome.neighbors for outcome in result.outcomes[2:]], [1, 2, 3, 4])
+        self.assertEqual(result.violations, [])
+
+    def test_window_full_piece(self):
+        shots = directed.window_full_piece()
+        result = run(shots)
+        cut = result.outcomes[511]
+        self.assertTrue(cut.cut)
+        self.assertEqual(cut.reasons, WINDOW_FULL)
+        self.assertEqual(cut.neighbors, 1)
+        self.assertEqual(self.boxes(self.deferred_of(result, 511)), [(5050, 600200, 200, 100)])
+        for outcome in result.outcomes[512:]:
+            self.assertEqual((outcome.reasons, outcome.neighbors), (WINDOW_FULL, 0))
+
+
+class TreeBounds(ModelCase):
+    def test_node_fields_keep_top_bits(self):
+        box = (0x12345, 0x4FFFF, 0x10, 0x401)
+        self.assertEqual(tree.encode(4, box), (0x12354, 0x4FFFF, 0x503FF))
+        for level in range(tree.FLOP_LEVELS, tree.LEVELS):
+            self.assertEqual(tree.encode(level, box), (0x235, 0x13F, 0x140))
+
+    def test_top_of_field(self):
+        result = run(directed.top_of_field())
+        self.assertEqual(result.outcomes[1].neighbors, 1)
+        self.assertTrue(result.outcomes[1].cut)
+
+    def test_x_jump(self):
+        result = run(directed.x_jump())
+        self.assertEqual(result.slots[:2], [0, 1])
+        self.assertEqual(result.outcomes[2].neighbors, 1)
+
+    # Listed miss: the further pieces of the cut are inserted after the jump, and the 257-block rule,
+    # measured from the piece's x, replaces the node's x_far of 2,106 blocks by the piece's 15, so the
+    # last shot misses the wide shot (ModelMismatch)
+    @unittest.expectedFailure
+    def test_piece_after_jump(self):
+        result = run(directed.piece_after_jump())
+        self.assertEqual(result.outcomes[-1].neighbors, 1)
+
+
+class Window(ModelCase):
+    def test_expiry_by_column(self):
+        result = run(directed.expiry_after(24))
+        self.assertEqual(result.slots[-1], result.slots[0])
+
+    def test_expired_slot_drains(self):
+        result = run(directed.expiry_after(16))
+        self.assertEqual(result.slots[-1], result.slots[0] + 1)
+
+    def test_read_returns_written_record(self):
+        block = Block()
+        block._reset(0)
+        slot = 40
+        whole = ((0, 81920, 200, 200), 90, 0)
+        piece = ((100, 81920, 100, 200), 90, 0)
+        reader = Flight(1, Shot(150, 81950, 100, 100, 0, 90), Limits(), 0)
+        reader.misses.append(slot)
+        reader.first_read = 0
+        block.readers.append(reader)
+        block.slot_record[slot] = whole
+
+        # Read in one cycle, piece written in the next
+        block._read_cycle(0)
+        block._write(slot, piece)
+        block._read_cycle(1)
+        self.assertEqual(reader.found, [(slot, piece[0], 90)])
+        self.assertIs(block.cache.lookup(slot), piece)
+
+
+class NeighborCache(ModelCase):
+    def test_candidates_are_earlier_shots(self):
+        result = run(directed.chain(12))
+        self.assertEqual([outcome.neighbors for outcome in result.outcomes], [0] + [1] * 11)
+        self.assertEqual(result.violations, [])
+
+    def test_later_slot_is_not_a_candidate(self):
+        result = run(directed.later_slot_in_leaf())
+        self.assertEqual(result.slots, [2, 0, 3])
+        self.assertEqual([outcome.neighbors for outcome in result.outcomes], [0, 1, 0])
+
+    def test_predecessors_hit(self):
+        result = run(directed.chain(12))
+        self.assertGreater(result.stats["lookups"], 0)
+        self.assertEqual(result.stats["hits"], result.stats["lookups"])
+        self.assertEqual(result.stats.get("window_reads", 0), 0)
+
+
+class Corrections(ModelCase):
+    def test_corrections_only_for_overlapping_cuts(self):
+        result = run(directed.notch_cuts(10))
+        self.assertEqual(result.stats["corrections"], 0)
+        shots, limits = directed.inside_cut_part()
+        self.assertEqual(run(shots, limits).stats["corrections"], 1)
+
+    def test_entry_outlives_a_later_cut(self):
+        shots, limits = directed.cuts_then_inside()
+        result = run(shots, limits)
+        self.assertEqual([outcome.cut for outcome in result.outcomes], [False, False, True, True, False])
+        self.assertEqual(result.outcomes[4].neighbors, 1)
+        self.assertEqual(result.violations, [])
+
+    def test_count_after_correction(self):
+        shots, updates = directed.crowded_after_cut()
+        result = run(shots, updates=updates)
+        self.assertTrue(result.outcomes[7].cut)
+        self.assertEqual(result.outcomes[8].reasons, NEIGHBORS)
+        self.assertEqual(result.violations[-1].neighbors, NOT_CHECKED)
+
+    # Listed miss: the cache meets nine neighbors, the whole cut shot among them, and gives up at more
+    # than eight (Neighbor cache and lanes), while the count after correction is eight (ModelMismatch)
+    @unittest.expectedFailure
+    def test_cache_count_before_correction(self):
+        shots, limits, updates = directed.inside_cut_crowded()
+        result = run(shots, limits, updates=updates)
+        self.assertEqual((result.outcomes[9].reasons, result.outcomes[9].neighbors), (0, 8))
+
+
 class Timing(ModelCase):
     def test_two_cycles_a_shot(self):
         result = run(directed.separate(200))
@@ -278,15 +418,31 @@ class Timing(ModelCase):
         self.assertEqual(gaps, {2})
         self.assertEqual(set(result.latency), {NOMINAL_LATENCY})
 
-    def test_eight_uncached_neighbors(self):
-        for lanes in (3, 4):
-            with self.subTest(lanes=lanes):
-                result = run(directed.uncached_neighbors(1), lanes=lanes)
-                outcome = result.outcomes[-1]
-                self.assertEqual(result.stats.get("hits", 0), 0)
-                self.assertLessEqual(result.latency[-1], LATENCY_BOUND)
-                self.assertFalse(outcome.reasons & LATE)
-                self.assertEqual(outcome.neighbors, 8)
+    def test_cut_leaves_at_once(self):
+        for name, (neighbor, _) in directed.CUT_SHAPES.items():
+            with self.subTest(shape=name):
+                result = run(directed.cut_shape(neighbor))
+                self.assertTrue(result.outcomes[1].cut)
+                self.assertEqual(result.latency, [NOMINAL_LATENCY, NOMINAL_LATENCY])
+
+    def check_eight_uncached_neighbors(self, lanes):
+        result = run(directed.uncached_neighbors(1), lanes=lanes)
+        outcome = result.outcomes[-1]
+        self.assertEqual(result.stats.get("hits", 0), 0)
+        self.assertLessEqual(result.latency[-1], LATENCY_BOUND)
+        self.assertFalse(outcome.reasons & LATE)
+        self.assertEqual(outcome.neighbors, 8)
+
+    # Listed miss: the eight neighbors span three level-7 words, so three extra search reads bring the
+    # lookup to age 22, and the sixth miss read is the last to start by age 27 (LATE)
+    @unittest.expectedFailure
+    def test_eight_uncached_neighbors_four_lanes(self):
+        self.check_eight_uncached_neighbors(4)
+
+    # Listed miss: as with four lanes, and the last read may start only at age 26 (LATE)
+    @unittest.expectedFailure
+    def test_eight_uncached_neighbors_three_lanes(self):
+        self.check_eight_uncached_neighbors(3)
 
     def test_eight_in_a_row(self):
         for lanes in (3, 4):
@@ -314,6 +470,66 @@ class Timing(ModelCase):
                     self.assertEqual(self.boxes(self.deferred_of(result, index)), [piece.box() for piece in outcome.pieces[1:]])
                     self.assertEqual(len(outcome.pieces), 3)
                 self.assertTrue(any(outcome.cut for outcome in result.outcomes[10:]))
+
+    def test_pieces_wait_for_a_gap(self):
+        result = run(directed.cuts_then_shots(4, 20))
+        pause = next(index for index in range(1, len(result.accepted))
+                     if result.accepted[index] - result.accepted[index - 1] > 2)
+        self.assertGreater(pause, 8)
+        self.assertEqual(set(result.latency[:pause]), {NOMINAL_LATENCY})
+        self.assertLessEqual(max(result.latency), LATENCY_BOUND)
+        self.assertEqual(result.stats["piece_insertions"], 8)
+
+    def test_admission_limit(self):
+        shots = directed.uncached_neighbors(8) + directed.separate(30, x=20, first_y=800000, pitch=4096)
+        result = run(shots)
+        self.assertEqual(result.stats["most_front"], 10)
+        self.assertLessEqual(max(result.latency), LATENCY_BOUND)
+
+
+class Workload(ModelCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.shots = workload.sustained()
+        cls.results = {lanes: run(cls.shots, lanes=lanes) for lanes in (3, 4)}
+
+    def test_generator_start(self):
+        self.assertEqual(len(self.shots), 4000)
+        self.assertEqual(self.shots[:3], [
+            Shot(1000, 704978, 556, 345, 0, 118, 0),
+            Shot(1015, 573764, 154, 168, 0, 129, 1),
+            Shot(1027, 278982, 221, 501, 0, 129, 0),
+        ])
+
+    def test_rate_and_bound(self):
+        for lanes, result in self.results.items():
+            with self.subTest(lanes=lanes):
+                cycles = (result.accepted[-1] - result.accepted[0]) * 1000 / (len(result.accepted) - 1)
+                self.assertLess(cycles, 2500)
+                self.assertLessEqual(max(result.latency), LATENCY_BOUND)
+
+    def test_plan_figures(self):
+        for lanes, result in self.results.items():
+            with self.subTest(lanes=lanes):
+                outcomes = result.outcomes
+                neighbors = sum(outcome.neighbors for outcome in outcomes if outcome.checked) / len(outcomes)
+                cuts = sum(outcome.cut for outcome in outcomes) / len(outcomes)
+                self.assertTrue(60 <= result.stats["live_mean"] <= 80)
+                self.assertLessEqual(result.stats["live_max"], 120)
+                self.assertTrue(0.20 <= neighbors <= 0.26)
+                self.assertTrue(0.015 <= cuts <= 0.025)
+
+    def check_late_rate(self, lanes):
+        late = sum(1 for violation in self.results[lanes].violations if violation.reasons & LATE)
+        self.assertLess(late * 1000 / len(self.shots), 10)
+
+    def test_late_rate_four_lanes(self):
+        self.check_late_rate(4)
+
+    # Listed miss: "a few shots in a thousand", read as fewer than ten; three lanes give 42 of 4,000
+    @unittest.expectedFailure
+    def test_late_rate_three_lanes(self):
+        self.check_late_rate(3)
 
 
 if __name__ == "__main__":

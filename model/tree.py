@@ -6,6 +6,7 @@ LEVELS = 9
 FLOP_LEVELS = 5
 SLOTS = 512
 MOST_WORDS = 8
+BLOCK_REACH = 257
 
 
 def node_of(slot, level):
@@ -16,15 +17,19 @@ def far_edge(start, size):
     return (start + size - 1) & 0xFFFFF
 
 
-def encode(level, box, flop_levels=FLOP_LEVELS):
+def x_block(x):
+    return (x >> 4) & 0xFFF
+
+
+def encode(level, box):
     x, y, width, height = box
     far_x = far_edge(x, width)
     far_y = far_edge(y, height)
-    if level < flop_levels:
+    if level < FLOP_LEVELS:
         return (far_x, y, far_y)
 
-    # Rounded outward, x far edge kept modulo 2^16
-    return ((((far_x + 15) >> 4) & 0xFFF), y >> 10, far_y >> 10)
+    # Top bits of each edge, x far edge modulo 2^16
+    return (x_block(far_x), y >> 10, far_y >> 10)
 
 
 def x_ahead(first, second):
@@ -32,19 +37,22 @@ def x_ahead(first, second):
     return ((first - second) & 0xFFF) < 2048
 
 
-def widen(level, old, new, flop_levels=FLOP_LEVELS):
-    if level < flop_levels:
+def widen(level, old, new, x):
+    if level < FLOP_LEVELS:
         return (max(old[0], new[0]), min(old[1], new[1]), max(old[2], new[2]))
-    x_far = new[0] if x_ahead(new[0], old[0]) else old[0]
+
+    # Stored x_far beyond any piece's reach is stale
+    keep = x_ahead(old[0], new[0]) and ((old[0] - x_block(x)) & 0xFFF) < BLOCK_REACH
+    x_far = old[0] if keep else new[0]
     return (x_far, min(old[1], new[1]), max(old[2], new[2]))
 
 
-def is_live(level, bounds, box, flop_levels=FLOP_LEVELS):
+def is_live(level, bounds, box):
     x, y, width, height = box
     far_y = far_edge(y, height)
-    if level < flop_levels:
+    if level < FLOP_LEVELS:
         return bounds[0] >= x and bounds[1] <= far_y and bounds[2] >= y
-    return x_ahead(bounds[0], x >> 4) and bounds[1] <= far_y >> 10 and bounds[2] >= y >> 10
+    return x_ahead(bounds[0], x_block(x)) and bounds[1] <= far_y >> 10 and bounds[2] >= y >> 10
 
 
 @dataclass
@@ -57,21 +65,25 @@ class Search:
 
 
 class IntervalTree:
-    def __init__(self, flop_levels=FLOP_LEVELS):
-        self.flop_levels = flop_levels
+    def __init__(self):
         self.clear()
 
     def clear(self):
         self.bounds = [[None] * (1 << level) for level in range(LEVELS)]
         self.occupied = [[False] * (1 << level) for level in range(LEVELS)]
         self.valid_count = [[0] * (1 << level) for level in range(LEVELS)]
+        self.valid = [False] * SLOTS
+        self.inserted = [False] * SLOTS
 
-    # Valid bits of the window, as the occupancy logic sees them
+    # Valid bits of the window, as the occupancy and inserted bits see them
     def slot_taken(self, slot):
+        self.valid[slot] = True
         for level in range(LEVELS):
             self.valid_count[level][node_of(slot, level)] += 1
 
     def slot_freed(self, slot):
+        self.valid[slot] = False
+        self.inserted[slot] = False
         for level in range(LEVELS):
             node = node_of(slot, level)
             self.valid_count[level][node] -= 1
@@ -83,15 +95,22 @@ class IntervalTree:
             node = node_of(slot, level)
             if self.valid_count[level][node] == 0:
                 continue
-            new = encode(level, box, self.flop_levels)
+            new = encode(level, box)
             if self.occupied[level][node]:
-                self.bounds[level][node] = widen(level, self.bounds[level][node], new, self.flop_levels)
+                self.bounds[level][node] = widen(level, self.bounds[level][node], new, box[0])
             else:
                 self.bounds[level][node] = new
                 self.occupied[level][node] = True
 
+    def passed_level8(self, slot):
+        if self.valid[slot]:
+            self.inserted[slot] = True
+
+    def candidates(self, leaves, own_slot):
+        return [slot for slot in leaf_slots(leaves) if self.inserted[slot] and slot != own_slot]
+
     def _live(self, level, node, box):
-        return self.occupied[level][node] and is_live(level, self.bounds[level][node], box, self.flop_levels)
+        return self.occupied[level][node] and is_live(level, self.bounds[level][node], box)
 
     def search(self, box, path_slot=None):
         result = Search()
@@ -99,7 +118,7 @@ class IntervalTree:
         result.live[0] = len(parents)
 
         for level in range(1, LEVELS):
-            if level >= self.flop_levels:
+            if level >= FLOP_LEVELS:
                 if len(parents) > MOST_WORDS:
                     result.full_level = level
                     return result
