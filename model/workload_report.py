@@ -13,8 +13,10 @@ from workload import sustained
 
 GOAL_CYCLES_PER_KSHOT = 2500
 LATENCY_BOUND = 36
-PLAN_LIVE = 300
-PLAN_NEIGHBORS = 1.0
+PLAN_LIVE_MEAN = 70
+PLAN_LIVE_MOST = 120
+PLAN_NEIGHBORS = 0.23
+PLAN_CUT_PERCENT = 2.0
 
 
 def mean_of(histogram):
@@ -36,22 +38,22 @@ def rules_only(shots, limits):
     count = len(shots)
     return [
         "Rules alone, every shot stored and dose-checked:",
-        "  neighbors per shot       %.2f (the plan expects about %.0f)" % (neighbors / count, PLAN_NEIGHBORS),
+        "  neighbors per shot       %.2f" % (neighbors / count),
         "  overdosed shots          %d (%.1f%%), cut %d (%.1f%%)"
         % (overdosed, 100.0 * overdosed / count, cuts, 100.0 * cuts / count),
     ]
 
 
-def verdict(result):
+def verdict(result, cycles, neighbors, cuts):
     stats = result.stats
-    span = result.accepted[-1] - result.accepted[0]
-    cycles = span * 1000 / (len(result.accepted) - 1)
     late = sum(1 for violation in result.violations if violation.names.count("LATE"))
     return [
         "  against the plan         %+.0f cycles per 1,000 shots from the goal of %d, largest latency %+d from %d,"
         % (cycles - GOAL_CYCLES_PER_KSHOT, GOAL_CYCLES_PER_KSHOT, max(result.latency) - LATENCY_BOUND, LATENCY_BOUND),
-        "                           %d LATE shots where none are expected, mean live shots %.0f against about %d"
-        % (late, stats["live_mean"], PLAN_LIVE),
+        "                           %.1f LATE shots in a thousand, live shots %.0f and %d against about %d and %d,"
+        % (1000.0 * late / len(result.outcomes), stats["live_mean"], stats["live_max"], PLAN_LIVE_MEAN, PLAN_LIVE_MOST),
+        "                           %.2f neighbors a shot against %.2f, %.1f%% cut against about %.0f%%"
+        % (neighbors, PLAN_NEIGHBORS, cuts, PLAN_CUT_PERCENT),
     ]
 
 
@@ -67,18 +69,24 @@ def figures(result):
             if violation.reasons & bit:
                 reasons[name] += 1
 
+    cycles = span * 1000 / (shots - 1)
+    neighbors = sum(outcome.neighbors for outcome in checked) / shots
+    cuts = 100.0 * sum(outcome.cut for outcome in outcomes) / shots
+
     lines = []
     lines.append("LANES %d: %d shots, %d cycles" % (stats["lanes"], shots, result.cycles))
-    lines.append("  cycles per 1,000 shots   %.0f (first to last acceptance)" % (span * 1000 / (shots - 1)))
+    lines.append("  cycles per 1,000 shots   %.0f (first to last acceptance)" % cycles)
     lines.append("  first-record latency     largest %d, mean %.1f, over %d: %d shots"
                  % (max(result.latency), sum(result.latency) / shots, LATENCY_BOUND,
                     sum(1 for value in result.latency if value > LATENCY_BOUND)))
     lines.append("  live shots               mean %.0f, largest %d" % (stats["live_mean"], stats["live_max"]))
-    lines.append("  neighbors per shot       %.2f over %d dose-checked shots"
-                 % (sum(outcome.neighbors for outcome in checked) / max(1, len(checked)), len(checked)))
+    lines.append("  neighbors per shot       %.2f, %d shots dose-checked" % (neighbors, len(checked)))
     lookups = stats.get("lookups", 0)
-    lines.append("  cache                    %d lookups, hit rate %.1f%%, %d window reads"
-                 % (lookups, 100.0 * stats.get("hits", 0) / max(1, lookups), stats.get("window_reads", 0)))
+    lines.append("  cache                    %d lookups, hit rate %.1f%%, %d window reads, %d reads given the written record"
+                 % (lookups, 100.0 * stats.get("hits", 0) / max(1, lookups), stats.get("window_reads", 0),
+                    stats.get("reads_replaced", 0)))
+    lines.append("  own records installed    %d, dropped with every entry held %d"
+                 % (stats.get("installs", 0), stats.get("installs_dropped", 0)))
     lines.append("  candidate slots          %.2f per searched shot" % (stats.get("candidates", 0) / max(1, stats.get("searched", 0))))
     for level in range(FLOP_LEVELS, LEVELS):
         live = stats["level_live"][level]
@@ -87,9 +95,9 @@ def figures(result):
         lines.append("  level %d                  live nodes %.2f, words needed %.2f, extra reads %d (%.2f a shot)"
                      % (level, mean_of(live), mean_of(words), sum(key * count for key, count in extra.items()),
                         sum(key * count for key, count in extra.items()) / shots))
-    lines.append("  cuts                     %d (%.1f%%), splits %d"
-                 % (sum(outcome.cut for outcome in outcomes), 100.0 * sum(outcome.cut for outcome in outcomes) / shots,
-                    sum(outcome.split for outcome in outcomes)))
+    lines.append("  cuts                     %d (%.1f%%), splits %d, piece insertions %d"
+                 % (sum(outcome.cut for outcome in outcomes), cuts, sum(outcome.split for outcome in outcomes),
+                    stats.get("piece_insertions", 0)))
     lines.append("  violations               %d: %s" % (len(result.violations),
                  ", ".join("%s %d" % (name, reasons[name]) for _, name in REASON_NAMES if reasons[name]) or "none"))
     lines.append("  LATE by step             search %d, window read %d, correction %d"
@@ -97,44 +105,29 @@ def figures(result):
     lines.append("  window full              %d shots, %d cut pieces"
                  % (stats.get("window_full", 0), stats.get("window_full_pieces", 0)))
     lines.append("  third lane beats         %d" % stats.get("third_beats", 0))
-    lines.append("  corrections              %d cycles, table held at most %d entries"
-                 % (stats.get("corrections", 0), stats["most_entries"]))
-    lines.append("  later shots as candidate %d, of which overlapping %d"
-                 % (stats.get("later_candidates", 0), stats.get("later_overlaps", 0)))
+    lines.append("  corrections              %d cycles, %d waits for slots, table held at most %d entries"
+                 % (stats.get("corrections", 0), stats.get("slot_waits", 0), stats["most_entries"]))
+    lines.append("  cache gave up            %d shots with more than eight neighbors" % stats.get("cache_full", 0))
+    lines.append("  before the lookup end    at most %d shots" % stats["most_front"])
     blocked = stats["blocked"]
     lines.append("  in_ready low (edges)     %s" % ", ".join("%s %d" % item for item in sorted(blocked.items())))
-    lines.extend(verdict(result))
+    lines.extend(verdict(result, cycles, neighbors, cuts))
     return lines
-
-
-def settings(pairs):
-    values = {}
-    for pair in pairs:
-        name, _, value = pair.partition("=")
-        values[name] = int(value, 0)
-    return values
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", help="also write the report to this file")
-    parser.add_argument("--lanes", type=int, nargs="+", default=[3, 4])
-    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
-                        help="change a block setting, as named in Config")
-    parser.add_argument("--workload", action="append", default=[], metavar="NAME=VALUE",
-                        help="change a generator setting (step_bits, band_bits)")
+    parser.add_argument("--lanes", type=int, nargs="+", choices=[3, 4], default=[3, 4])
     arguments = parser.parse_args()
 
-    changes = settings(arguments.set)
-    shots = sustained(**settings(arguments.workload))
+    shots = sustained()
     report = ["Sustained workload: %d shots, seed 0x2545F491, reset limits, both readies high" % len(shots)]
-    if changes or arguments.workload:
-        report.append("Changed: %s" % ", ".join(arguments.set + arguments.workload))
     report.extend(rules_only(shots, Limits()))
     for lanes in arguments.lanes:
         started = time.time()
         print("running LANES %d" % lanes, file=sys.stderr)
-        result = run(shots, lanes=lanes, **changes)
+        result = run(shots, lanes=lanes)
         report.extend(figures(result))
         print("  done in %.1f s" % (time.time() - started), file=sys.stderr)
 
