@@ -40,6 +40,17 @@ def cases():
     yield "uncached_neighbors", directed.uncached_neighbors(1), default
     yield "uncached_neighbors_in_a_row", directed.uncached_neighbors(8), default
     yield "three_rectangle_run", directed.notch_cuts(10), default
+    yield "cuts_then_shots", directed.cuts_then_shots(4, 20), default
+    yield "inside_cut_run", *directed.inside_cut_run(4)
+    yield "cuts_then_inside", *directed.cuts_then_inside()
+    yield "window_full_piece", directed.window_full_piece(), default
+    yield "top_of_field", directed.top_of_field(), default
+    yield "x_jump", directed.x_jump(), default
+    yield "piece_after_jump", directed.piece_after_jump(), default
+    yield "later_slot_in_leaf", directed.later_slot_in_leaf(), default
+    yield "chain", directed.chain(12), default
+    yield "expiry_draining", directed.expiry_after(16), default
+    yield "expiry_reuse_after_draining", directed.expiry_after(24), default
 
 
 def main():
