@@ -193,7 +193,7 @@ against it before the RTL was complete.
        the extra reads give 2,840 cycles per 1,000 shots.
      - high
      - Tags of 1024-unit columns, so subtrees empty sooner.
-     - ``workload`` (the model gives 2,267)
+     - ``workload`` (the model gives 2,360 with three lanes)
    * - 21
      - The next shot is dose-checked before the cut's table entry exists, so it sees the whole cut shot.
      - high

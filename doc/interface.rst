@@ -254,7 +254,8 @@ records leave in the order in which their shots were accepted.
    * - 28
      - NEIGHBORS
      - the shot overlaps more than eight stored pieces, or its search met more candidates than the search
-       can hold; the shot was not dose-checked
+       can hold, or its lookup met more than eight window records that overlap it (a shot just behind a cut
+       can meet the whole cut shot there); the shot was not dose-checked
    * - 29
      - WINDOW_FULL
      - the shot, or one of its cut pieces, found no free slot and was not stored

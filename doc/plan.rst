@@ -165,7 +165,7 @@ by wrap-around. The cut bits and wrap-around only add candidates, which the cach
 the window records. The macros hold the bounds more coarsely than a 64-bit node would, for half the reads.
 
 Each node also has an occupancy bit in flops: set when a piece is inserted under it, cleared in the cycle
-after every slot under it has become free. A node whose occupancy bit is clear is empty, and its bounds are
+after every slot under it has lost its valid bit. A node whose occupancy bit is clear is empty, and its bounds are
 never read.
 
 Stored pieces and slots
@@ -246,11 +246,14 @@ each level. If the node is empty, its bounds are written fresh from the piece. O
 take in the piece. The node's occupancy bit is then set. Bounds are never narrowed: after an expiry they stay
 as wide as they were until the subtree empties and a new insertion rewrites them.
 
-In a macro node, x_far holds only bits 15 to 4 and is widened with care. The stored value is kept when it
-lies at or beyond the piece's far x and less than 257 blocks of 16 units beyond the piece's x, as far as any
-piece can reach. Otherwise the piece's far x replaces it: a stored value outside that window is stale and
-may have wrapped, and the piece's far x is then the true largest. A plain modulo maximum would lose a live
-piece after a jump in x of more than 32,768 units.
+In a macro node, x_far holds only bits 15 to 4 and is widened with care. Distances are measured from the x
+of the newest shot issued to the tree, not from the piece, because a cut's further pieces are inserted
+after later shots that may lie far to the right. The stored value is kept when it lies within the 2,048
+blocks of 16 units that end 256 blocks beyond that x, and at or beyond the piece's far x (or the piece's far
+x lies outside that range). Otherwise the piece's far x replaces it: a stored value outside the range is
+stale and may have wrapped, and the piece's far x is then the true largest. For a shot's own insertion this
+is the same as measuring from the shot. A plain modulo maximum would lose a live piece after a jump in x of
+more than 32,768 units.
 
 At a flop level the node is read, compared and written in one cycle. At an SRAM level the node is read at one
 edge, captured in flops at the macro pins at the next, and the widened node is written at the edge after
@@ -327,7 +330,7 @@ shot that needs an entry whose slots are not known yet waits for them. The neigh
 NEIGHBORS is taken after the correction.
 
 An entry leaves the table once no shot with a lower mark remains before or in the dose checker, also when no
-shot is in flight at all. Twelve entries always suffice: an entry is live only while a shot issued to the
+shot is in flight at all. A shot not yet issued to the tree counts with the current cut mark. Twelve entries always suffice: an entry is live only while a shot issued to the
 tree before its cut is still on its way to the dose checker, and at most ten shots are between acceptance
 and the end of their lookup (see `Latency bound`_), plus two in the lanes and the dose checker.
 

@@ -1,0 +1,56 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are from the layout tool's own timing at the slow
+corner (slow_1p08V_125C) with 5% OCV and the setup uncertainty, until the sign-off command times the
+routed design. Each record names the commit it ran on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 14 9 9 9 9 8 14
+
+   * - Run
+     - What
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - `First synthesis <r01_first_synthesis.rst>`_
+     - synthesis
+     - +0.24 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 109,846 cells, 1,825,690 um2 of cells
+   * - r02
+     - `First placement <r02_first_placement.rst>`_
+     - detailed placement
+     - +0.336
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - core 2,738 x 1,712 um, 52.0%
+   * - r03
+     - `Model of the plan <r03_model_workload.rst>`_
+     - reference model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r04
+     - `First bench on the RTL <r04_first_bench.rst>`_
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
