@@ -81,3 +81,8 @@ define equiv_run
 	      *) tail -5 run.log; echo "equiv: FAIL $(1): the check did not run, exit $$status ($$seconds s), see $(EQUIV_BUILD)/$(1)/run.log"; exit 1;; \
 	    esac
 endef
+
+# Four-state runs of the check benches, with the SRAM models' functional view and no timing checks
+CHECK_SIM = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 +define+FUNCTIONAL -nospecify --timescale 1ns/1ps
+
+-include scripts/checks.mk
