@@ -38,3 +38,15 @@ reason = "scan chains are swapped in after the floorplan and stitched after glob
 
 [power]
 workload = "test=workload"
+
+# scan ports in functional mode: held by the chains' ends, timed like the shot links
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are byte addresses of 32-bit registers, so the two low bits are ignored"
