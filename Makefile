@@ -7,7 +7,8 @@ export BUILD
 all: place
 
 help:
-	@echo "make test       bench on the RTL (the CI test command is .ci/run)"
+	@echo "make ci         every check that continuous integration runs"
+	@echo "make test       bench on the RTL through the sign-off command"
 	@echo "make synth      synthesis"
 	@echo "make floorplan  floorplan, scan swap and power grid"
 	@echo "make place      global placement, scan stitch and detailed placement"
@@ -19,3 +20,26 @@ help:
 
 include tools/tools.mk
 include $(wildcard flow/flow.mk tb/bench.mk tb/unit/*.mk model/model.mk)
+
+# Sign-off command groups used while working
+SIGNOFF_CONFIG := signoff/aquifer_dcf.toml
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: test signoff-function signoff-early ci
+test: signoff-function
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+
+signoff-early: $(BUILD)/flow/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
+
+# Continuous integration, step by step
+CI_STEPS ?= signoff-function model-test place check-floorplan check-floorplan-faults equiv equiv-fault-caught signoff-early
+
+ci:
+	scripts/ci_steps.sh $(CI_STEPS)
+
+.PHONY: equiv-fault-caught
+equiv-fault-caught:
+	@if $(MAKE) --no-print-directory equiv-fault; then echo "equiv: the swapped gate was not caught"; exit 1; else echo "equiv: the swapped gate was caught"; fi
