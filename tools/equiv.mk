@@ -2,7 +2,7 @@
 
 EQUIV_BUILD := $(BUILD)/equiv
 EQUIV_TOP := aquifer_dcf
-EQUIV_RTL = $(shell cat rtl/files.f 2>/dev/null)
+EQUIV_RTL = $(or $(RTL_FILES),$(shell cat rtl/files.f 2>/dev/null))
 EQUIV_JOB := tools/equiv.yaml
 EQUIV_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQUIV_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -42,7 +42,7 @@ $(EQUIV_REFERENCE): $(EQUIV_RTL) rtl/files.f tools/equiv.mk
 	@test -n "$(EQUIV_RTL)" || { echo "equiv: FAIL no RTL files in rtl/files.f"; exit 1; }
 	@mkdir -p $(@D)
 	@echo "equiv: reference from $(words $(EQUIV_RTL)) RTL files"
-	@gatesyn ref --top $(EQUIV_TOP) --lib $(EQUIV_CELLS) \
+	@$(SYNTH_TOOL) ref --top $(EQUIV_TOP) --lib $(EQUIV_CELLS) \
 	  $(foreach macro,$(EQUIV_MACROS),--blackbox $(macro)) --remove-port scan_out \
 	  --findings $(@D)/findings.txt -o $@ \
 	  $(foreach macro,$(EQUIV_MACROS),$(EQUIV_SRAM_MODELS)/$(macro).v) $(EQUIV_RTL) > $(@D)/ref.log 2>&1 \
