@@ -1,7 +1,7 @@
 # Four-state and scan shift checks
 
 CHECKS_BUILD := $(BUILD)/checks
-CHECKS_RTL = $(shell cat rtl/files.f 2>/dev/null)
+CHECKS_RTL = $(or $(RTL_FILES),$(shell cat rtl/files.f 2>/dev/null))
 CHECKS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CHECKS_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CHECKS_KIT := \
