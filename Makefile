@@ -35,11 +35,16 @@ signoff-early: $(BUILD)/flow/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
 
 # Continuous integration, step by step
-CI_STEPS ?= signoff-function model-test place check-floorplan check-floorplan-faults equiv equiv-fault-caught signoff-early
+CI_STEPS ?= signoff-function model-test xcheck place check-floorplan check-floorplan-faults equiv equiv-fault-caught scan-check signoff-early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
 .PHONY: equiv-fault-caught
 equiv-fault-caught:
-	@if $(MAKE) --no-print-directory equiv-fault; then echo "equiv: the swapped gate was not caught"; exit 1; else echo "equiv: the swapped gate was caught"; fi
+	@mkdir -p $(BUILD)/equiv
+	@if $(MAKE) --no-print-directory equiv-fault > $(BUILD)/equiv/fault-caught.log 2>&1; then \
+	  cat $(BUILD)/equiv/fault-caught.log; echo "equiv: the swapped gate was not caught"; exit 1; fi
+	@grep "is not equivalent to the RTL, exit 1" $(BUILD)/equiv/fault-caught.log \
+	  || { cat $(BUILD)/equiv/fault-caught.log; echo "equiv: the faulty netlist did not fail by a disproof"; exit 1; }
+	@echo "equiv: the swapped gate was caught"
