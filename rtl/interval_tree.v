@@ -59,6 +59,15 @@ module interval_tree (
         op_slot, op_mark
     };
 
+    // Last age of a shot at each stage at which an extra read may still hold it. An extra read holds
+    // every op in the tree, a beat ends one cycle after its last read, and a shot at level L then reaches
+    // the cache 2 x (8 - L) + 2 cycles later, so by age 28 at the latest.
+    localparam [5:0] ENTRY_LAST_HELD = 6'd17;
+    localparam [5:0] LEVEL5_LAST_HELD = 6'd19;
+    localparam [5:0] LEVEL6_LAST_HELD = 6'd21;
+    localparam [5:0] LEVEL7_LAST_HELD = 6'd23;
+    localparam [5:0] LEVEL8_LAST_HELD = 6'd25;
+
     // Beat phases, each giving every SRAM level a path read, a write slot and any extra reads
     localparam [1:0] PHASE_HOLD = 2'd0;
     localparam [1:0] PHASE_READ = 2'd1;
@@ -127,6 +136,18 @@ module interval_tree (
 
     wire [8:0] op_path_slot = op_insert ? op_slot : op_y[19:11];
 
+    // x of the newest shot op. A cut piece enters after later shots, which may lie far right of it, so its
+    // insertion judges a macro node's x_far from there: every shot still to come starts at or right of it.
+    reg [19:0] newest_x;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            newest_x <= 20'd0;
+        end else if (op_take & ~op_piece) begin
+            newest_x <= op_x;
+        end
+    end
+
     assign op_ready = ~entry_valid;
 
     clock_gate u_entry_gate (
@@ -145,7 +166,7 @@ module interval_tree (
         entry_select2 <= 4'd1 << op_path_slot[8:7];
         entry_select3 <= 8'd1 << op_path_slot[8:6];
         entry_select4 <= 16'd1 << op_path_slot[8:5];
-        entry_x <= op_x;
+        entry_x <= op_piece ? newest_x : op_x;
         entry_y <= op_y;
         entry_context <= op_context;
     end
@@ -382,6 +403,43 @@ module interval_tree (
         result_context <= level8_context;
     end
 
+    // Extra reads one and two cycles ahead, allowed only while every shot in the tree can wait a cycle
+    // more. The ops stay in place from a write slot to the end of its beat, so last cycle's ages serve.
+    wire [5:0] cycle_next = cycle_count + 6'd1;
+    wire [5:0] cycle_after = cycle_count + 6'd2;
+    wire [5:0] entry_stamp = entry_context[STAMP_LOW +: 6];
+    wire [5:0] level5_stamp = level5_context[STAMP_LOW +: 6];
+    wire [5:0] level6_stamp = level6_context[STAMP_LOW +: 6];
+    wire [5:0] level7_stamp = level7_context[STAMP_LOW +: 6];
+    wire [5:0] level8_stamp = level8_context[STAMP_LOW +: 6];
+    wire entry_shot = entry_valid & ~entry_context[CONTEXT_BITS-1];
+    wire level5_shot = level5_valid & ~level5_context[CONTEXT_BITS-1];
+    wire level6_shot = level6_valid & ~level6_context[CONTEXT_BITS-1];
+    wire level7_shot = level7_valid & ~level7_context[CONTEXT_BITS-1];
+    wire level8_shot = level8_valid & ~level8_context[CONTEXT_BITS-1];
+    wire shots_wait_next = (~entry_shot | ((cycle_next - entry_stamp) <= ENTRY_LAST_HELD))
+        & (~level5_shot | ((cycle_next - level5_stamp) <= LEVEL5_LAST_HELD))
+        & (~level6_shot | ((cycle_next - level6_stamp) <= LEVEL6_LAST_HELD))
+        & (~level7_shot | ((cycle_next - level7_stamp) <= LEVEL7_LAST_HELD))
+        & (~level8_shot | ((cycle_next - level8_stamp) <= LEVEL8_LAST_HELD));
+    wire shots_wait_after = (~entry_shot | ((cycle_after - entry_stamp) <= ENTRY_LAST_HELD))
+        & (~level5_shot | ((cycle_after - level5_stamp) <= LEVEL5_LAST_HELD))
+        & (~level6_shot | ((cycle_after - level6_stamp) <= LEVEL6_LAST_HELD))
+        & (~level7_shot | ((cycle_after - level7_stamp) <= LEVEL7_LAST_HELD))
+        & (~level8_shot | ((cycle_after - level8_stamp) <= LEVEL8_LAST_HELD));
+    reg extras_allowed;
+    reg extras_allowed_next;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            extras_allowed <= 1'b0;
+            extras_allowed_next <= 1'b0;
+        end else begin
+            extras_allowed <= shots_wait_next;
+            extras_allowed_next <= shots_wait_after;
+        end
+    end
+
     // SRAM levels 5 to 8
     wire level5_insert;
     wire level5_search;
@@ -502,6 +560,8 @@ module interval_tree (
         .parent_pending(|level5_parents),
         .parent_word(level5_word),
         .parent_take(level5_take),
+        .extras_allowed(extras_allowed),
+        .extras_allowed_next(extras_allowed_next),
         .keep_occupied(node_valid5),
         .ram_enable(level5_ram_enable),
         .ram_write(level5_ram_write),
@@ -572,6 +632,8 @@ module interval_tree (
         .parent_pending(level6_parent_pending),
         .parent_word(level6_parent_word),
         .parent_take(level6_take),
+        .extras_allowed(extras_allowed),
+        .extras_allowed_next(extras_allowed_next),
         .keep_occupied(node_valid6),
         .ram_enable(level6_ram_enable),
         .ram_write(level6_ram_write),
@@ -642,6 +704,8 @@ module interval_tree (
         .parent_pending(level7_parent_pending),
         .parent_word(level7_parent_word),
         .parent_take(level7_take),
+        .extras_allowed(extras_allowed),
+        .extras_allowed_next(extras_allowed_next),
         .keep_occupied(node_valid7),
         .ram_enable(level7_ram_enable),
         .ram_write(level7_ram_write),
@@ -712,6 +776,8 @@ module interval_tree (
         .parent_pending(level8_parent_pending),
         .parent_word(level8_parent_word),
         .parent_take(level8_take),
+        .extras_allowed(extras_allowed),
+        .extras_allowed_next(extras_allowed_next),
         .keep_occupied(slot_valid),
         .ram_enable(level8_ram_enable),
         .ram_write(level8_ram_write),

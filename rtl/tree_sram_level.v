@@ -30,6 +30,8 @@ module tree_sram_level #(
     input parent_pending,
     input [WORD_BITS-1:0] parent_word,
     output parent_take,
+    input extras_allowed,
+    input extras_allowed_next,
     input [KEEP_BITS-1:0] keep_occupied,
     output ram_enable,
     output ram_write,
@@ -69,14 +71,16 @@ module tree_sram_level #(
         end
     endfunction
 
-    // The stored far x is kept only within 257 blocks of the piece's x, as far as a piece can
+    // The stored far x is kept only within 257 blocks of the newest shot's x, as far as a piece can
     // reach. A value outside that window is stale and may have wrapped, so the piece's far x
-    // replaces it rather than lose the piece to a modulo compare.
+    // replaces it rather than lose the piece to a modulo compare. A piece whose far x lies left of
+    // that window can meet no later shot, so it never displaces a stored value inside it.
     function [31:0] node_widened;
         input [31:0] node;
         input occupied;
         input [11:0] x_window;
         input [11:0] far_back;
+        input far_in_window;
         input [11:0] x_far_block;
         input [9:0] y_block;
         input [9:0] y_far_block;
@@ -86,7 +90,7 @@ module tree_sram_level #(
         begin
             reach = node[31:20] + x_window;
             beyond = node[31:20] + far_back;
-            keep_x_far = occupied & (reach <= 12'd514) & ~beyond[11];
+            keep_x_far = occupied & (reach <= 12'd514) & (~beyond[11] | ~far_in_window);
             node_widened[31:20] = keep_x_far ? node[31:20] : x_far_block;
             node_widened[19:10] = (occupied & (node[19:10] < y_block)) ? node[19:10] : y_block;
             node_widened[9:0] = (occupied & (node[9:0] > y_far_block)) ? node[9:0] : y_far_block;
@@ -112,6 +116,7 @@ module tree_sram_level #(
     reg [11:0] compute_x_back;
     reg [11:0] compute_x_window;
     reg [11:0] compute_far_back;
+    reg compute_far_in_window;
     reg [11:0] compute_x_far_block;
     reg [9:0] compute_y_block;
     reg [9:0] compute_y_far_block;
@@ -141,10 +146,16 @@ module tree_sram_level #(
     wire overflow_now = write_cycle & stage_valid & stage_search & (live_parents > 5'd8);
     wire search_now = stage_search & ~overflow_now;
     wire [5:0] age = cycle_count - stamp;
-    wire in_time = age <= 6'd19;
-    assign wants_extra = stage_valid & search_now & parent_pending;
-    wire extra_read = extra_cycle & wants_extra & in_time;
-    wire too_late = extra_cycle & wants_extra & ~in_time;
+    wire in_time = (age <= 6'd19) & extras_allowed;
+    wire in_time_next = (age <= 6'd18) & extras_allowed_next;
+
+    // The write slot asks for an extra cycle only when its read may start then, and an extra cycle asks
+    // for one more after each read it makes, so that the read's compare lands before the next beat
+    wire parents_left = stage_valid & search_now & parent_pending;
+    wire read_allowed = extra_cycle ? in_time : in_time_next;
+    assign wants_extra = parents_left & read_allowed;
+    wire extra_read = extra_cycle & wants_extra;
+    wire too_late = (write_cycle | extra_cycle) & parents_left & ~read_allowed;
     assign parent_take = extra_read;
 
     always @(posedge clk or negedge rst_n) begin
@@ -181,9 +192,10 @@ module tree_sram_level #(
 
     assign out_valid = stage_valid;
     assign out_insert = stage_insert;
-    assign out_search = search_now;
+    // A shot found late as its beat ends goes down late
+    assign out_search = search_now & ~too_late;
     assign out_overflow = stage_overflow | overflow_now;
-    assign out_late = stage_late;
+    assign out_late = stage_late | too_late;
     assign out_path_slot = stage_path_slot;
     assign out_x_block = stage_x_block;
     assign out_y_block = stage_y_block;
@@ -210,6 +222,7 @@ module tree_sram_level #(
             compute_x_back <= 12'd0 - stage_x_block;
             compute_x_window <= 12'd257 - stage_x_block;
             compute_far_back <= 12'd0 - stage_x_far_block;
+            compute_far_in_window <= (stage_x_far_block + 12'd257 - stage_x_block) <= 12'd514;
             compute_x_far_block <= stage_x_far_block;
             compute_y_block <= stage_y_block;
             compute_y_far_block <= stage_y_far_block;
@@ -276,9 +289,9 @@ module tree_sram_level #(
 
     // Updated path word for the next write slot
     wire [31:0] low_widened = node_widened(low_node, node_occupied[0], compute_x_window, compute_far_back,
-        compute_x_far_block, compute_y_block, compute_y_far_block);
+        compute_far_in_window, compute_x_far_block, compute_y_block, compute_y_far_block);
     wire [31:0] high_widened = node_widened(high_node, node_occupied[1], compute_x_window, compute_far_back,
-        compute_x_far_block, compute_y_block, compute_y_far_block);
+        compute_far_in_window, compute_x_far_block, compute_y_block, compute_y_far_block);
     wire [63:0] next_write_data = path_high ? {high_widened, low_node} : {high_node, low_widened};
     wire write_load = compute_valid & compute_first & compute_insert;
     wire write_clk;

@@ -250,6 +250,9 @@ module interval_tree_tb;
         end
     endfunction
 
+    // x of the newest shot op, from which a piece's insertion judges a macro node's x_far
+    int model_newest_x = 0;
+
     // Insert with fresh bounds in an empty node, widened bounds otherwise
     function automatic void model_insert(op_t op);
         int index;
@@ -259,6 +262,7 @@ module interval_tree_tb;
         int x_far_block;
         int reach;
         int beyond;
+        bit far_in_window;
         if (!op.insert) begin
             return;
         end
@@ -266,8 +270,9 @@ module interval_tree_tb;
         piece_y[op.slot] = op.y;
         piece_x_far[op.slot] = op.x_far;
         piece_y_far[op.slot] = op.y_far;
-        x_block = (op.x >> 4) & 4095;
+        x_block = ((op.piece ? model_newest_x : op.x) >> 4) & 4095;
         x_far_block = (op.x_far >> 4) & 4095;
+        far_in_window = ((x_far_block + 257 - x_block) & 4095) <= 514;
         for (int level = 0; level < 9; level++) begin
             node = op.slot >> (9 - level);
             index = node_index(level, node);
@@ -279,7 +284,7 @@ module interval_tree_tb;
             end else begin
                 reach = (bound_x_far[index] + 257 - x_block) & 4095;
                 beyond = (bound_x_far[index] - x_far_block) & 4095;
-                if (!(was_occupied && reach <= 514 && beyond < 2048)) bound_x_far[index] = x_far_block;
+                if (!(was_occupied && reach <= 514 && (beyond < 2048 || !far_in_window))) bound_x_far[index] = x_far_block;
                 if (!was_occupied || (op.y >> 10) < bound_y[index]) bound_y[index] = op.y >> 10;
                 if (!was_occupied || (op.y_far >> 10) > bound_y_far[index]) bound_y_far[index] = op.y_far >> 10;
             end
@@ -368,9 +373,14 @@ module interval_tree_tb;
         op_mark <= op.seq[7:4];
     endfunction
 
+    // Age of each shot as the tree takes it, for the bound on its age as it leaves
+    int taken_age [int];
+    int oldest_out = 0;
+
     function automatic void accept(op_t op);
         expect_t result;
         result.op = op;
+        taken_age[op.seq] = (cycle_count - op_stamp) & 63;
         model_search(op, result);
         result.late_known = late_exact;
         result.late = late_exact && !hold_counter && alone_late(op.stamp_age, result);
@@ -381,6 +391,7 @@ module interval_tree_tb;
         shots_with_extra += (result.extra[5] + result.extra[6] + result.extra[7] + result.extra[8]) > 0;
         model_insert(op);
         if (!op.piece) begin
+            model_newest_x = op.x;
             expected.push_back(result);
         end
         accept_cycle.push_back(cycle);
@@ -417,6 +428,18 @@ module interval_tree_tb;
         end
         result = expected.pop_front();
         outputs++;
+
+        // Extra reads never hold a shot past age 29, unless it came in too old for the fixed way through
+        if (!hold_counter && !backpressure) begin
+            int out_age = (cycle_count - cand_stamp) & 63;
+            int bound = taken_age[result.op.seq] + 11 > 29 ? taken_age[result.op.seq] + 11 : 29;
+            if (out_age > oldest_out) oldest_out = out_age;
+            if (out_age > bound) begin
+                $display("ERROR: cycle %0d: seq %0d left at age %0d, taken at %0d", cycle, cand_seq, out_age,
+                    taken_age[result.op.seq]);
+                errors++;
+            end
+        end
         output_cycle.push_back(cycle);
         if (cand_seq != result.op.seq[11:0] || cand_x_far != result.op.x_far[19:0] || cand_y_far != result.op.y_far[19:0]
             || cand_slot != result.op.slot[8:0] || cand_stored != result.op.insert
@@ -741,6 +764,31 @@ module interval_tree_tb;
         require("x wrap: the new piece is found", found_of[search.seq][41]);
     endtask
 
+    // A cut's piece from a shot 29,600 units left of the newest shot, inserted into the subtree where that
+    // newest shot widened the nodes, must leave the newest shot's far x in place
+    task automatic test_piece_after_jump();
+        op_t search;
+        start_phase("piece after a jump in x", 1'b1, 1'b0);
+        run(shot_in(40, 1000, 100, 300, 100));
+        run(shot_in(42, 30600, 100, 1600, 100));
+        run(piece_in(41, 1100, 150, 100, 40));
+        search = search_only(31000, 150, 10, 10);
+        run(search);
+        finish_phase();
+        require("piece after a jump: the wide shot is still found", found_of[search.seq][42]);
+
+        // A wide shot whose far x lies more than half the modulo range past the piece's, which a plain
+        // modulo compare would take for the older edge
+        start_phase("piece after a jump past half the modulo range", 1'b1, 1'b0);
+        run(shot_in(80, 1000, 100, 300, 100));
+        run(shot_in(82, 32600, 100, 2185, 100));
+        run(piece_in(81, 1100, 150, 100, 40));
+        search = search_only(33000, 150, 10, 10);
+        run(search);
+        finish_phase();
+        require("piece after a long jump: the wide shot is still found", found_of[search.seq][82]);
+    endtask
+
     // More than eight live parents at levels 5 and 8, more than eight live level-8 nodes, and eight exactly
     task automatic test_overflow();
         op_t search;
@@ -900,6 +948,9 @@ module interval_tree_tb;
             if (x > 1000000 || $urandom_range(0, 999) == 0) begin
                 new_field();
                 x = $urandom_range(0, 5000);
+                for (int index = 0; index < 8; index++) begin
+                    recent_x_far[index] = 0;
+                end
             end
 
             if ($urandom_range(0, 9) < 7) begin
@@ -939,6 +990,8 @@ module interval_tree_tb;
         finish_phase();
         $display("  %0d shots checked: %0d candidates named, %0d true overlaps, %0d overflows, %0d late",
             outputs - start_outputs, candidates_seen, truths_seen, overflows_seen, lates_seen);
+        if (!hold && !pressure)
+            $display("  oldest shot out at age %0d", oldest_out);
         $display("  %0d shots needed extra reads: %0d at level 5, %0d at 6, %0d at 7, %0d at 8",
             shots_with_extra, extra_reads[5], extra_reads[6], extra_reads[7], extra_reads[8]);
     endtask
@@ -975,6 +1028,7 @@ module interval_tree_tb;
         test_forwarding(1'b1);
         test_fresh_bounds();
         test_x_wrap();
+        test_piece_after_jump();
         test_overflow();
         test_deadline();
         test_field_clear();
