@@ -1,7 +1,6 @@
 // Neighbor cache
 module neighbor_cache #(
-    parameter LANES = 4,
-    parameter LAST_READ_AGE = 29
+    parameter LANES = 4
 ) (
     input clk,
     input rst_n,
@@ -63,10 +62,13 @@ module neighbor_cache #(
     output reg [8:0] nb_slot,
     output reg [3:0] nb_mark,
     output reg nb_late,
-    output reg nb_overflow
+    output reg nb_overflow,
+    output reg looked_up
 );
 
-    localparam [5:0] MOST_AGE = LAST_READ_AGE;
+    // Last age for a window read: its record returns a cycle later, then the overlap test, the lane beats,
+    // the multiplier, the dose check, re-fracture and the output register fill the rest of 36 cycles
+    localparam [5:0] MOST_AGE = 6'd31 - LANES;
     localparam [3:0] LANE_COUNT = LANES;
 
     // Entries: slot tag and window record without its zero low bits
@@ -97,7 +99,7 @@ module neighbor_cache #(
     reg lookup_nonempty;
     reg [8:0] candidate_slot [0:15];
     reg [15:0] pending;
-    reg [15:0] written;
+    reg [7:0] first_hits;
     reg [7:0] kept;
     reg [7:0] reserved;
     reg lookup_overflow;
@@ -106,12 +108,9 @@ module neighbor_cache #(
 
     // Read request and reads in flight
     reg request_valid;
-    reg [3:0] request_candidate;
     reg [7:0] request_entry;
     reg flight_valid;
-    reg [3:0] flight_candidate;
     reg [7:0] flight_entry;
-    reg [3:0] arrival_candidate;
     reg [7:0] arrival_entry;
 
     // Lane stage
@@ -216,40 +215,70 @@ module neighbor_cache #(
     endfunction
 
     //--------------------------------------------------------------------------------------------------------
-    // Lookup of the hits, in the first cycle of a shot
+    // Hits of a shot as the cache takes it, so that its first miss read starts in its first cycle. A slot
+    // written in that cycle counts as a miss, so that its read brings the new record.
 
-    reg [7:0] hit_entry;
-    reg [15:0] hit_candidate;
+    reg [7:0] write_match;
+    reg [15:0] incoming_pending;
+    reg [15:0] incoming_hit_candidate;
+    reg [7:0] incoming_hit_entry;
     reg [7:0] entry_overlaps;
+    wire cand_take;
+    wire cand_skip;
+    wire [15:0] incoming_missing;
+    wire [7:0] hit_entry;
+    wire [7:0] hit_now;
     wire [7:0] hit_neighbors;
     wire [15:0] missing;
 
-    always @(*) begin : lookup_hits
+    always @(*) begin : write_lookup
+        integer entry;
+        for (entry = 0; entry < 8; entry = entry + 1)
+            write_match[entry] = entry_valid[entry] & (entry_slot[entry] == write_slot);
+    end
+
+    always @(*) begin : incoming_hits
         integer entry;
         integer candidate;
-        hit_entry = 8'd0;
-        hit_candidate = 16'd0;
+        incoming_hit_entry = 8'd0;
+        incoming_hit_candidate = 16'd0;
+        for (candidate = 0; candidate < 16; candidate = candidate + 1)
+            incoming_pending[candidate] = cand_mask[candidate]
+                                        & ~(cand_stored & (cand_slots[9 * candidate +: 9] == cand_slot));
         for (entry = 0; entry < 8; entry = entry + 1) begin
-            entry_overlaps[entry] = overlaps(entry_record[entry][74:11], lookup_data[79:60], lookup_data[59:40],
-                                             lookup_x_far, lookup_y_far, lookup_nonempty);
             for (candidate = 0; candidate < 16; candidate = candidate + 1) begin
-                if (lookup_first & ~lookup_skip & entry_valid[entry] & pending[candidate]
-                    & (entry_slot[entry] == candidate_slot[candidate])) begin
-                    hit_entry[entry] = 1'b1;
-                    hit_candidate[candidate] = 1'b1;
+                if (entry_valid[entry] & ~(write_valid & write_match[entry]) & incoming_pending[candidate]
+                    & (entry_slot[entry] == cand_slots[9 * candidate +: 9])) begin
+                    incoming_hit_entry[entry] = 1'b1;
+                    incoming_hit_candidate[candidate] = 1'b1;
                 end
             end
         end
     end
 
+    assign cand_take = cand_valid & cand_ready;
+    assign cand_skip = cand_malformed | cand_overflow | cand_late;
+    assign incoming_missing = incoming_pending & ~incoming_hit_candidate;
+
+    // Test the hits for overlap in the first cycle of the shot
+    always @(*) begin : hit_tests
+        integer entry;
+        for (entry = 0; entry < 8; entry = entry + 1)
+            entry_overlaps[entry] = overlaps(entry_record[entry][74:11], lookup_data[79:60], lookup_data[59:40],
+                                             lookup_x_far, lookup_y_far, lookup_nonempty);
+    end
+
+    assign hit_entry = lookup_first ? first_hits : 8'd0;
+    assign hit_now = hit_entry | (cand_take ? incoming_hit_entry : 8'd0);
     assign hit_neighbors = hit_entry & entry_overlaps;
-    assign missing = pending & ~hit_candidate;
+
+    // Misses of the shot in lookup, or of the shot coming in
+    assign missing = lookup_valid ? pending : ((cand_take & ~cand_skip) ? incoming_missing : 16'd0);
 
     //--------------------------------------------------------------------------------------------------------
-    // Read results
+    // Read results, already carrying any window write that met the read on its way
 
     wire arrival_overlaps;
-    wire arrival_written;
     wire [7:0] kept_before;
     wire kept_full;
     wire arrival_keep;
@@ -260,9 +289,6 @@ module neighbor_cache #(
     assign arrival_overlaps = overlaps(read_data[79:16], lookup_data[79:60], lookup_data[59:40],
                                        lookup_x_far, lookup_y_far, lookup_nonempty);
 
-    // A window write since the lookup may have put this slot in another entry, so keep the copy untagged
-    assign arrival_written = written[arrival_candidate] | (write_valid & (write_slot == read_data_slot));
-
     assign kept_before = kept | hit_neighbors;
     assign kept_full = &kept_before;
     assign arrival_keep = read_data_valid & arrival_overlaps & ~lookup_overflow & ~kept_full;
@@ -271,72 +297,49 @@ module neighbor_cache #(
     assign overflow_next = lookup_overflow | arrival_overflow;
 
     //--------------------------------------------------------------------------------------------------------
-    // Victims: an unheld entry, an empty one first, else the least recently used
+    // Window writes update a cached slot in place. An entry that a shot holds keeps the record that shot
+    // tested and loses its tag instead, so later shots read the new record.
 
-    reg [7:0] held;
-    reg [7:0] write_match;
+    wire [7:0] held;
     wire write_update;
     wire write_orphan;
     wire [7:0] write_update_entry;
-    wire [7:0] write_alloc_entry;
-    wire write_alloc;
-    wire reserve_available;
-    reg [7:0] write_candidates;
-    reg [7:0] reserve_candidates;
-    reg [7:0] write_victim;
-    reg [7:0] reserve_victim;
 
-    always @(*) begin : write_lookup
-        integer entry;
-        held = kept | reserved | lane_hold;
-        for (entry = 0; entry < 8; entry = entry + 1)
-            write_match[entry] = entry_valid[entry] & (entry_slot[entry] == write_slot);
-    end
-
+    assign held = kept_before | reserved | lane_hold;
     assign write_update = write_valid & |(write_match & ~held);
     assign write_orphan = write_valid & |(write_match & held);
     assign write_update_entry = write_update ? write_match : 8'd0;
 
-    always @(*) begin : write_victim_pick
+    //--------------------------------------------------------------------------------------------------------
+    // Victim for a miss read or for the record of the shot leaving lookup: an entry that no shot holds and
+    // no write touches, an empty one first, else the least recently used
+
+    wire lane_leaving;
+    wire [7:0] victim_candidates;
+    wire victim_available;
+    reg [7:0] victim;
+
+    // Entries of a lane stage that hands over its last beat are free at this edge
+    assign lane_leaving = nb_ready & nb_last;
+    assign victim_candidates = ~kept_before & ~reserved & ~(lane_leaving ? 8'd0 : lane_hold) & ~hit_now
+                             & ~(write_valid ? write_match : 8'd0);
+    assign victim_available = |victim_candidates;
+
+    always @(*) begin : victim_pick
         integer entry;
         integer other;
-        write_candidates = ~held & ~hit_entry;
-        write_victim = 8'd0;
-        if (|(write_candidates & ~entry_valid)) begin
-            write_victim = first_of_8(write_candidates & ~entry_valid);
+        victim = 8'd0;
+        if (|(victim_candidates & ~entry_valid)) begin
+            victim = first_of_8(victim_candidates & ~entry_valid);
         end else begin
             for (entry = 0; entry < 8; entry = entry + 1) begin
-                write_victim[entry] = write_candidates[entry];
+                victim[entry] = victim_candidates[entry];
                 for (other = 0; other < 8; other = other + 1)
                     if (other != entry)
-                        write_victim[entry] = write_victim[entry]
-                                            & (~write_candidates[other] | newer(entry_newer, other, entry));
+                        victim[entry] = victim[entry] & (~victim_candidates[other] | newer(entry_newer, other, entry));
             end
         end
     end
-
-    assign write_alloc = write_valid & ~write_update & |write_candidates;
-    assign write_alloc_entry = write_alloc ? write_victim : 8'd0;
-
-    always @(*) begin : reserve_victim_pick
-        integer entry;
-        integer other;
-        reserve_candidates = ~held & ~hit_entry & ~write_alloc_entry & ~write_update_entry;
-        reserve_victim = 8'd0;
-        if (|(reserve_candidates & ~entry_valid)) begin
-            reserve_victim = first_of_8(reserve_candidates & ~entry_valid);
-        end else begin
-            for (entry = 0; entry < 8; entry = entry + 1) begin
-                reserve_victim[entry] = reserve_candidates[entry];
-                for (other = 0; other < 8; other = other + 1)
-                    if (other != entry)
-                        reserve_victim[entry] = reserve_victim[entry]
-                                              & (~reserve_candidates[other] | newer(entry_newer, other, entry));
-            end
-        end
-    end
-
-    assign reserve_available = |reserve_candidates;
 
     //--------------------------------------------------------------------------------------------------------
     // Reads of the misses, one a cycle while the shot is young enough
@@ -366,7 +369,7 @@ module neighbor_cache #(
     wire [LANES*8+7:0] next_beat;
 
     // Age of the shot in the next cycle
-    assign age_next = cycle_count + 6'd1 - ((cand_valid & cand_ready) ? cand_stamp : lookup_stamp);
+    assign age_next = cycle_count + 6'd1 - (cand_take ? cand_stamp : lookup_stamp);
     assign may_read_next = age_next <= MOST_AGE;
 
     assign read_valid = request_valid & may_read;
@@ -374,9 +377,9 @@ module neighbor_cache #(
     assign request_cancel = request_valid & ~issue_now & (~may_read | overflow_next);
     assign request_free = ~request_valid | issue_now | request_cancel;
 
-    assign request_wanted = lookup_valid & ~lookup_skip & |missing & ~overflow_next & ~lookup_late & may_read_next;
+    assign request_wanted = |missing & may_read_next & (~lookup_valid | (~overflow_next & ~lookup_late));
     assign need_reserve = ~&kept_next;
-    assign request_load = request_free & request_wanted & (~need_reserve | reserve_available);
+    assign request_load = request_free & request_wanted & (~need_reserve | victim_available);
     assign request_pick = first_of_16(missing);
     assign pending_next = missing & ~(request_load ? request_pick : 16'd0);
     assign request_stays = request_valid & ~issue_now & ~request_cancel;
@@ -411,11 +414,11 @@ module neighbor_cache #(
     // Lookup stage registers
 
     always @(posedge clk or negedge rst_n) begin : lookup_control
-        integer candidate;
         if (!rst_n) begin
             lookup_valid <= 1'b0;
             lookup_first <= 1'b0;
             pending <= 16'd0;
+            first_hits <= 8'd0;
             kept <= 8'd0;
             reserved <= 8'd0;
             lookup_overflow <= 1'b0;
@@ -427,12 +430,12 @@ module neighbor_cache #(
             may_read <= may_read_next;
             flight_valid <= issue_now;
             request_valid <= request_valid_next & ~move;
-            if (cand_valid & cand_ready) begin
+            if (cand_take) begin
                 lookup_valid <= 1'b1;
                 lookup_first <= 1'b1;
-                for (candidate = 0; candidate < 16; candidate = candidate + 1)
-                    pending[candidate] <= cand_mask[candidate]
-                                        & ~(cand_stored & (cand_slots[9 * candidate +: 9] == cand_slot));
+                pending <= pending_next;
+                first_hits <= cand_skip ? 8'd0 : incoming_hit_entry;
+                reserved <= (request_load & need_reserve) ? victim : 8'd0;
                 lookup_overflow <= 1'b0;
                 lookup_late <= 1'b0;
             end else begin
@@ -448,7 +451,7 @@ module neighbor_cache #(
                     kept <= kept_next;
                     reserved <= (reserved & ~(read_data_valid ? arrival_entry : 8'd0)
                                           & ~(request_cancel ? request_entry : 8'd0))
-                              | ((request_load & need_reserve) ? reserve_victim : 8'd0);
+                              | ((request_load & need_reserve) ? victim : 8'd0);
                 end
             end
         end
@@ -456,8 +459,8 @@ module neighbor_cache #(
 
     always @(posedge clk) begin : lookup_context
         integer candidate;
-        if (cand_valid & cand_ready) begin
-            lookup_skip <= cand_malformed | cand_overflow | cand_late;
+        if (cand_take) begin
+            lookup_skip <= cand_skip;
             lookup_seq <= cand_seq;
             lookup_stamp <= cand_stamp;
             lookup_data <= cand_data;
@@ -479,35 +482,38 @@ module neighbor_cache #(
         end
     end
 
-    // Note every window write to a candidate
-    always @(posedge clk) begin : candidate_writes
-        integer candidate;
-        for (candidate = 0; candidate < 16; candidate = candidate + 1)
-            written[candidate] <= ~(cand_valid & cand_ready)
-                                & (written[candidate] | (write_valid & (write_slot == candidate_slot[candidate])));
-    end
-
     // Read request
     always @(posedge clk) begin
         if (request_load) begin
-            read_slot <= candidate_slot[index_of_16(request_pick)];
-            request_candidate <= index_of_16(request_pick);
-            request_entry <= need_reserve ? reserve_victim : 8'd0;
+            read_slot <= lookup_valid ? candidate_slot[index_of_16(request_pick)]
+                                      : cand_slots[9 * index_of_16(request_pick) +: 9];
+            request_entry <= need_reserve ? victim : 8'd0;
         end
-        flight_candidate <= request_candidate;
         flight_entry <= request_entry;
-        arrival_candidate <= flight_candidate;
         arrival_entry <= flight_valid ? flight_entry : 8'd0;
     end
 
     //--------------------------------------------------------------------------------------------------------
     // Entries
 
+    reg [7:0] install_match;
+    wire install;
+    wire [7:0] install_entry;
     wire [7:0] arrival_fill;
     wire [7:0] entry_use;
 
+    // A stored shot leaving lookup puts its own record in the cache, over a stale copy of its slot if any
+    always @(*) begin : install_lookup
+        integer entry;
+        for (entry = 0; entry < 8; entry = entry + 1)
+            install_match[entry] = entry_valid[entry] & (entry_slot[entry] == lookup_slot);
+    end
+
+    assign install = move & lookup_stored;
+    assign install_entry = ~install ? 8'd0 : ((|install_match) ? install_match : victim);
+
     assign arrival_fill = read_data_valid ? arrival_entry : 8'd0;
-    assign entry_use = hit_entry | write_update_entry | write_alloc_entry | arrival_fill;
+    assign entry_use = hit_entry | write_update_entry | arrival_fill | install_entry;
 
     always @(posedge clk or negedge rst_n) begin : entry_tags
         integer entry;
@@ -515,11 +521,9 @@ module neighbor_cache #(
             entry_valid <= 8'd0;
         end else begin
             for (entry = 0; entry < 8; entry = entry + 1) begin
-                if (request_load & need_reserve & reserve_victim[entry])
+                if (request_load & need_reserve & victim[entry])
                     entry_valid[entry] <= 1'b0;
-                else if (arrival_fill[entry])
-                    entry_valid[entry] <= ~arrival_written;
-                else if (write_alloc_entry[entry])
+                else if (arrival_fill[entry] | install_entry[entry])
                     entry_valid[entry] <= 1'b1;
                 else if (write_orphan & write_match[entry])
                     entry_valid[entry] <= 1'b0;
@@ -533,8 +537,10 @@ module neighbor_cache #(
             if (arrival_fill[entry]) begin
                 entry_slot[entry] <= read_data_slot;
                 entry_record[entry] <= read_data[79:5];
-            end else if (write_alloc_entry[entry] | write_update_entry[entry]) begin
-                entry_slot[entry] <= write_slot;
+            end else if (install_entry[entry]) begin
+                entry_slot[entry] <= lookup_slot;
+                entry_record[entry] <= lookup_data[79:5];
+            end else if (write_update_entry[entry]) begin
                 entry_record[entry] <= write_data[79:5];
             end
         end
@@ -552,6 +558,14 @@ module neighbor_cache #(
                     if (entry_use[entry] != entry_use[other])
                         entry_newer[entry * (15 - entry) / 2 + other - entry - 1] <= entry_use[entry];
         end
+    end
+
+    // Tell the input side that a shot has left lookup
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            looked_up <= 1'b0;
+        else
+            looked_up <= move;
     end
 
     //--------------------------------------------------------------------------------------------------------

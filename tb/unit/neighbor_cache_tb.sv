@@ -4,7 +4,7 @@
 module neighbor_cache_tb;
 
     parameter LANES = 4;
-    localparam LAST_READ_AGE = 29;
+    localparam LAST_READ_AGE = 31 - LANES;
     localparam TIMEOUT_CYCLES = 200000;
 
     reg clk = 1'b0;
@@ -40,7 +40,7 @@ module neighbor_cache_tb;
     wire read_ready;
     reg read_data_valid = 1'b0;
     reg [8:0] read_data_slot = 9'd0;
-    reg [79:0] read_data = 80'd0;
+    wire [79:0] read_data;
 
     wire nb_valid;
     reg nb_ready = 1'b1;
@@ -64,10 +64,10 @@ module neighbor_cache_tb;
     wire [3:0] nb_mark;
     wire nb_late;
     wire nb_overflow;
+    wire looked_up;
 
     neighbor_cache #(
-        .LANES(LANES),
-        .LAST_READ_AGE(LAST_READ_AGE)
+        .LANES(LANES)
     ) dut (
         .clk(clk),
         .rst_n(rst_n),
@@ -121,7 +121,8 @@ module neighbor_cache_tb;
         .nb_slot(nb_slot),
         .nb_mark(nb_mark),
         .nb_late(nb_late),
-        .nb_overflow(nb_overflow)
+        .nb_overflow(nb_overflow),
+        .looked_up(looked_up)
     );
 
     always #4 clk = ~clk;
@@ -137,7 +138,8 @@ module neighbor_cache_tb;
     endtask
 
     //--------------------------------------------------------------------------------------------------------
-    // Window model and its port: writes take the port, reads answer two cycles later
+    // Window model and its port: writes take the port, reads answer two cycles later, and a read whose slot
+    // is written on its way answers with the written record
 
     bit [79:0] window [512];
     bit port_busy = 1'b0;
@@ -150,11 +152,14 @@ module neighbor_cache_tb;
     bit answer_valid;
     bit [8:0] answer_slot;
     bit [79:0] answer_data;
+    bit [79:0] read_data_held;
+
+    assign read_data = (write_valid && write_slot == read_data_slot) ? write_data : read_data_held;
 
     always @(posedge clk) begin
         read_data_valid <= answer_valid;
         read_data_slot <= answer_slot;
-        read_data <= answer_data;
+        read_data_held <= (write_valid && write_slot == answer_slot) ? write_data : answer_data;
         answer_valid <= read_valid & read_ready;
         answer_slot <= read_slot;
         answer_data <= window[read_slot];
@@ -183,6 +188,9 @@ module neighbor_cache_tb;
 
     shot_t cand_queue [$];
     shot_t cache_queue [$];
+
+    // Own slots of stored shots on their way, which only their own window write may change
+    bit protected_slot [512];
 
     // Records each candidate held while its shot was in the cache
     bit [79:0] seen_records [int][$];
@@ -295,6 +303,7 @@ module neighbor_cache_tb;
     bit nb_first_last;
     bit nb_last_last;
     bit in_shot = 1'b0;
+    int looked_up_total = 0;
 
     always @(posedge clk) begin
         if (rst_n) begin
@@ -314,9 +323,13 @@ module neighbor_cache_tb;
                 cache_queue.push_back(shot);
                 accept_cycle[shot.seq] = cycle;
                 reads_of_shot[shot.seq] = 0;
+                // A slot written in the cycle the shot is taken holds the written record for it
                 for (int candidate = 0; candidate < 16; candidate++) begin
                     seen_records[key_of(shot.seq, candidate)] = {};
-                    seen_records[key_of(shot.seq, candidate)].push_back(window[shot.slots[candidate]]);
+                    if (write_valid && write_slot == shot.slots[candidate])
+                        seen_records[key_of(shot.seq, candidate)].push_back(write_data);
+                    else
+                        seen_records[key_of(shot.seq, candidate)].push_back(window[shot.slots[candidate]]);
                 end
             end
 
@@ -343,6 +356,11 @@ module neighbor_cache_tb;
                         fail($sformatf("read at age %0d for seq %0d", age, shot.seq));
                 end
             end
+
+            // One looked_up pulse with the first presentation of each shot's first beat
+            if (looked_up !== (nb_valid && nb_first && !(nb_valid_last && !nb_ready_last)))
+                fail("looked_up out of step with the first beat");
+            looked_up_total += looked_up;
 
             // Beats hold still while they wait
             if (nb_valid_last && !nb_ready_last) begin
@@ -399,6 +417,8 @@ module neighbor_cache_tb;
         end
         if (nb_last) begin
             check_shot(shot);
+            if (shot.stored)
+                protected_slot[shot.own] = 1'b0;
             void'(cache_queue.pop_front());
         end
     endtask
@@ -544,6 +564,23 @@ module neighbor_cache_tb;
         return shot;
     endfunction
 
+    // A stored shot with no candidates, whose own record the cache takes when it leaves lookup
+    function automatic shot_t own_shot(input int slot, input bit [79:0] record);
+        shot_t shot;
+        shot = new_shot(next_seq, record);
+        next_seq++;
+        shot.stored = 1'b1;
+        shot.own = slot[8:0];
+        return shot;
+    endfunction
+
+    // Write a stored shot's record as the window manager does, then send the shot
+    task automatic install(input int slot, input bit [79:0] record);
+        write_window(slot, record);
+        offer(own_shot(slot, record));
+        wait_quiet();
+    endtask
+
     // Fill the window without telling the cache
     task automatic put_window(input int slot, input bit [79:0] record);
         window[slot] = record;
@@ -560,10 +597,9 @@ module neighbor_cache_tb;
         phase = "all hits";
         $display("test: all hits, one shot every two cycles");
 
-        // Eight records cached through window writes
-        // Eight records cached through window writes; each shot overlaps four to six of them
+        // Eight records cached by the stored shots that wrote them; each shot overlaps four to six of them
         for (int slot = 0; slot < 8; slot++)
-            write_window(slot, make_record(1000 + 40 * slot, 5000, 100, 100, 60));
+            install(slot, make_record(1000 + 40 * slot, 5000, 100, 100, 60));
         wait_cycles(2);
         slots = {0, 1, 2, 3, 4, 5, 6, 7};
         for (int number = 0; number < 40; number++)
@@ -602,8 +638,8 @@ module neighbor_cache_tb;
         $display("  8 reads, candidates to first beat: %0d cycles", latency);
         if (reads_of_shot[seq] != 8)
             fail($sformatf("%0d reads for eight misses", reads_of_shot[seq]));
-        if (latency != 2 + 8 + 2)
-            fail($sformatf("eight misses took %0d cycles, expected 12", latency));
+        if (latency != 1 + 8 + 2)
+            fail($sformatf("eight misses took %0d cycles, expected 11", latency));
 
         // The same neighbors again hit
         seq = next_seq;
@@ -612,15 +648,15 @@ module neighbor_cache_tb;
         if (reads_of_shot[seq] != 0)
             fail("kept neighbors missed again");
 
-        // One miss costs three cycles more than a hit
+        // One miss costs two cycles more than a hit
         put_window(108, make_record(20000, 30000, 300, 300, 50));
         seq = next_seq;
         offer(shot_with(20050, 30100, 100, 100, {108}));
         wait_quiet();
         latency = first_beat_cycle[seq] - accept_cycle[seq];
         $display("  one miss: %0d cycles", latency);
-        if (latency != 5)
-            fail($sformatf("one miss took %0d cycles, expected 5", latency));
+        if (latency != 4)
+            fail($sformatf("one miss took %0d cycles, expected 4", latency));
     endtask
 
     task automatic test_overflow();
@@ -632,7 +668,7 @@ module neighbor_cache_tb;
             slots.push_back(slot);
         end
         for (int slot = 200; slot < 204; slot++)
-            write_window(slot, window[slot]);
+            install(slot, window[slot]);
         expect_overflow = 1;
         offer(shot_with(40250, 50100, 100, 100, slots));
         wait_quiet();
@@ -743,6 +779,94 @@ module neighbor_cache_tb;
         expect_count = -1;
     endtask
 
+    task automatic test_fill_order();
+        int seq;
+        int slots [$];
+        shot_t shot;
+        phase = "fill order";
+        $display("test: filled in lookup order, window writes only update");
+
+        // A window write alone leaves the slot uncached
+        write_window(500, make_record(120000, 130000, 100, 100, 50));
+        seq = next_seq;
+        expect_count = 1;
+        offer(shot_with(120050, 130050, 10, 10, {500}));
+        wait_quiet();
+        if (reads_of_shot[seq] != 1)
+            fail($sformatf("%0d reads of a slot only written", reads_of_shot[seq]));
+        expect_count = -1;
+
+        // A stored shot's own record hits for the next shot
+        install(501, make_record(120000, 131000, 100, 100, 50));
+        seq = next_seq;
+        offer(shot_with(120050, 131050, 10, 10, {501}));
+        wait_quiet();
+        if (reads_of_shot[seq] != 0)
+            fail("a stored shot's own record missed");
+
+        // The ninth install pushes out the least recently used entry
+        for (int slot = 502; slot < 511; slot++)
+            install(slot, make_record(120000, 132000 + 200 * slot, 100, 100, 50));
+        seq = next_seq;
+        offer(shot_with(120050, 132000 + 200 * 509 + 50, 10, 10, {509}));
+        wait_quiet();
+        if (reads_of_shot[seq] != 0)
+            fail("the eighth newest install missed");
+        seq = next_seq;
+        offer(shot_with(120050, 132000 + 200 * 502 + 50, 10, 10, {502}));
+        wait_quiet();
+        if (reads_of_shot[seq] != 1)
+            fail("the oldest of nine installs still hit");
+
+        // A shot that keeps eight neighbors installs its own record over none of them
+        slots = {};
+        for (int slot = 502; slot < 510; slot++) begin
+            install(slot, make_record(120000, 140000, 100, 100, 50));
+            slots.push_back(slot);
+        end
+        shot = shot_with(120050, 140050, 10, 10, slots);
+        shot.stored = 1'b1;
+        shot.own = 9'd511;
+        write_window(511, shot.data);
+        expect_count = 8;
+        offer(shot);
+        wait_quiet();
+        expect_count = -1;
+        seq = next_seq;
+        offer(shot_with(120050, 140050, 10, 10, slots));
+        wait_quiet();
+        if (reads_of_shot[seq] != 0)
+            fail("an install pushed out a held neighbor");
+        seq = next_seq;
+        expect_count = 1;
+        offer(shot_with(120050, 140050, 10, 10, {511}));
+        wait_quiet();
+        if (reads_of_shot[seq] != 1)
+            fail("a shot holding eight neighbors installed its own record");
+        expect_count = -1;
+    endtask
+
+    // A slot written in the very cycle a shot is taken, while a held beat keeps its entry, reads anew
+    task automatic test_write_at_take();
+        phase = "write as the shot is taken";
+        $display("test: a candidate written in the cycle its shot is taken");
+        install(460, make_record(125000, 150000, 100, 100, 50));
+        nb_ready = 1'b0;
+        offer(shot_with(125050, 150050, 10, 10, {460}));
+        wait_cycles(4);
+        offer(shot_with(125050, 150050, 10, 10, {460}));
+        wait (cand_valid);
+        write_valid = 1'b1;
+        write_slot = 9'd460;
+        write_data = make_record(125000, 155000, 100, 100, 50);
+        @(posedge clk);
+        #1;
+        write_valid = 1'b0;
+        wait_cycles(3);
+        nb_ready = 1'b1;
+        wait_quiet();
+    endtask
+
     task automatic test_flags();
         shot_t shot;
         phase = "flags";
@@ -757,6 +881,7 @@ module neighbor_cache_tb;
         shot = shot_with(100000, 100000, 100, 100, {450, 451, 452, 453, 454});
         shot.stored = 1'b1;
         shot.own = 9'd450;
+        write_window(450, shot.data);
         expect_count = 2;
         offer(shot);
         wait_quiet();
@@ -798,19 +923,31 @@ module neighbor_cache_tb;
             if ($urandom_range(0, 3) == 0) begin
                 shot.stored = 1'b1;
                 shot.own = (slots.size() != 0 && $urandom_range(0, 1)) ? slots[0] : $urandom_range(0, 511);
+                if (protected_slot[shot.own])
+                    shot.stored = 1'b0;
             end
             shot.malformed = ($urandom_range(0, 40) == 0);
+            if (shot.malformed)
+                shot.stored = 1'b0;
             shot.overflow = ($urandom_range(0, 40) == 0);
             shot.late = ($urandom_range(0, 40) == 0);
             while (cand_queue.size() > 0)
                 @(posedge clk);
+            if (shot.stored) begin
+                protected_slot[shot.own] = 1'b1;
+                own_writes.push_back(shot);
+                while (own_writes.size() > 0)
+                    @(posedge clk);
+                #1;
+            end
             offer(shot);
         end
         random_shots_done = 1'b1;
     endtask
 
-    // Random writes and stalls, while the random shots run
+    // Random writes and stalls, while the random shots run; a stored shot's own write goes first
     bit random_running = 1'b0;
+    shot_t own_writes [$];
 
     initial begin
         wait (random_running);
@@ -820,9 +957,16 @@ module neighbor_cache_tb;
             nb_ready = ($urandom_range(0, 4) != 0);
             port_busy = ($urandom_range(0, 7) == 0);
             write_valid = 1'b0;
-            if ($urandom_range(0, 3) == 0) begin
+            if (own_writes.size() > 0) begin
+                write_valid = 1'b1;
+                write_slot = own_writes[0].own;
+                write_data = own_writes[0].data;
+                void'(own_writes.pop_front());
+            end else if ($urandom_range(0, 3) == 0) begin
                 write_valid = 1'b1;
                 write_slot = $urandom_range(0, 511);
+                while (protected_slot[write_slot])
+                    write_slot = $urandom_range(0, 511);
                 write_data = make_record(200000 + $urandom_range(0, 400), 300000 + $urandom_range(0, 400),
                                          $urandom_range(0, 150), $urandom_range(1, 150), 50);
             end
@@ -846,6 +990,8 @@ module neighbor_cache_tb;
         wait_quiet();
         $display("  %0d shots, %0d neighbors, %0d window reads, %0d overflow, %0d late", shots_done,
                  neighbors_total, read_total, overflow_total, late_total);
+        if (looked_up_total != shots_done)
+            fail($sformatf("%0d looked_up pulses for %0d shots", looked_up_total, shots_done));
     endtask
 
     //--------------------------------------------------------------------------------------------------------
@@ -862,6 +1008,8 @@ module neighbor_cache_tb;
         test_overflow();
         test_deadline();
         test_reuse();
+        test_fill_order();
+        test_write_at_take();
         test_flags();
         test_random();
         wait_cycles(10);
