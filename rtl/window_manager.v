@@ -78,6 +78,7 @@ module window_manager (
     output [79:0] write_data,
 
     output idle,
+    output pieces_waiting,
     output reg window_full_seen
 );
 
@@ -106,23 +107,32 @@ module window_manager (
     reg place_piece1;
     reg place_piece2;
     reg write_piece0;
-    reg issue_piece1;
-    reg issue_piece2;
     wire placing_piece1;
     wire placing_piece2;
     wire writing_piece0;
     wire store_accept;
-    wire store_complete;
-    wire issuing_piece1;
-    wire issuing_piece2;
-    reg [19:0] piece1_x_far;
-    reg [19:0] piece1_y_far;
-    reg [19:0] piece2_x_far;
-    reg [19:0] piece2_y_far;
     reg [3:0] cut_mark;
+
+    // Tree insertions of stored pieces, each by its slot, and a cut mark after the last one of each store
+    reg [9:0] queue [0:15];
+    reg [3:0] queue_head;
+    reg [3:0] queue_tail;
+    reg [4:0] queue_count;
+    wire queue_push;
+    wire [9:0] queue_entry;
+    wire queue_pop;
+    wire [9:0] queue_first;
+    wire head_mark;
+    wire head_insertion;
+    wire fetch_issue;
+    reg fetch_pending;
+    reg fetch_arrived;
+    reg [8:0] fetch_slot;
 
     // allocation
     wire alloc_enable;
+    wire [63:0] placed_piece;
+    wire [19:0] placed_x_far;
     wire [8:0] alloc_home;
     wire alloc_found;
     wire [8:0] alloc_slot;
@@ -142,16 +152,19 @@ module window_manager (
     reg [8:0] read_pending_slot;
     reg [63:0] read_main;
     reg [10:0] read_side;
+    reg read_overtaken;
+    reg [63:0] overtaking_main;
+    reg [10:0] overtaking_side;
+    wire read_written;
     wire [63:0] main_read_data;
     wire [15:0] side_read_data;
     wire op_transfer;
-    wire op_load_piece;
 
     //--------------------------------------------------------------------------------------------------------
     // Shot register
 
-    // Cut pieces go first, then a shot moves on once the op register is empty
-    assign shot_leaving = shot_valid & ~op_valid & ~store_active;
+    // A shot moves on once the op register is empty and no cut piece waits for it
+    assign shot_leaving = shot_valid & ~op_valid & ~head_insertion & ~fetch_pending & ~fetch_arrived;
     assign shot_allocating = shot_leaving & ~shot_malformed;
     assign rule_ready = ~shot_valid | shot_leaving;
 
@@ -180,21 +193,15 @@ module window_manager (
     //--------------------------------------------------------------------------------------------------------
     // Store requests
 
-    // Place pieces 1 and 2 first, so the answer leaves early, then rewrite the shot's own slot with piece 0
-    assign store_ready = ~store_active;
-    assign store_accept = store_valid & ~store_active;
-    assign placing_piece1 = place_piece1;
-    assign placing_piece2 = ~place_piece1 & place_piece2;
-    assign writing_piece0 = ~place_piece1 & ~place_piece2 & write_piece0;
-
-    // Issue the insertions of the stored pieces ahead of any shot
-    assign op_load_piece = ~op_valid & ~place_piece1 & ~place_piece2 & (issue_piece1 | issue_piece2);
-    assign issuing_piece1 = op_load_piece & issue_piece1;
-    assign issuing_piece2 = op_load_piece & ~issue_piece1;
-
-    // The store ends when its last insertion has left for the tree
-    assign store_complete = store_active & ~place_piece1 & ~place_piece2 & ~write_piece0
-                          & ~issue_piece1 & ~issue_piece2 & ~(op_valid & op_piece);
+    // Place pieces 1 and 2 first, so the answer leaves early, then rewrite the shot's own slot with piece 0.
+    // Each step takes the allocator and the window port in a cycle that no shot allocation needs. A store
+    // waits for room in the insertion queue, never for the tree: re-fracture waits for the answer, and the
+    // tree takes the queued insertions only once the shots ahead of them have moved on through re-fracture.
+    assign store_ready = ~store_active & (queue_count <= 5'd13);
+    assign store_accept = store_valid & store_ready;
+    assign placing_piece1 = place_piece1 & ~shot_allocating;
+    assign placing_piece2 = ~place_piece1 & place_piece2 & ~shot_allocating;
+    assign writing_piece0 = ~place_piece1 & ~place_piece2 & write_piece0 & ~shot_allocating;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -202,12 +209,9 @@ module window_manager (
             place_piece1 <= 1'b0;
             place_piece2 <= 1'b0;
             write_piece0 <= 1'b0;
-            issue_piece1 <= 1'b0;
-            issue_piece2 <= 1'b0;
             store_done <= 1'b0;
             store_stored1 <= 1'b0;
             store_stored2 <= 1'b0;
-            cut_mark <= 4'd0;
         end else begin
             store_done <= (store_accept & (store_count == 2'd1))
                         | (placing_piece1 & ~place_piece2)
@@ -220,26 +224,18 @@ module window_manager (
                 store_stored1 <= 1'b0;
                 store_stored2 <= 1'b0;
             end else begin
-                if (store_complete) begin
-                    store_active <= 1'b0;
-                    cut_mark <= cut_mark + 4'd1;
-                end
                 if (placing_piece1) begin
                     place_piece1 <= 1'b0;
-                    issue_piece1 <= alloc_found;
                     store_stored1 <= alloc_found;
                 end
                 if (placing_piece2) begin
                     place_piece2 <= 1'b0;
-                    issue_piece2 <= alloc_found;
                     store_stored2 <= alloc_found;
                 end
-                if (writing_piece0)
+                if (writing_piece0) begin
                     write_piece0 <= 1'b0;
-                if (issuing_piece1)
-                    issue_piece1 <= 1'b0;
-                if (issuing_piece2)
-                    issue_piece2 <= 1'b0;
+                    store_active <= 1'b0;
+                end
             end
         end
     end
@@ -251,10 +247,6 @@ module window_manager (
             piece1 <= store_piece1;
             piece2 <= store_piece2;
             piece_side <= store_side[15:5];
-            piece1_x_far <= store_piece1[63:44] + {8'd0, store_piece1[23:12]} - 20'd1;
-            piece1_y_far <= store_piece1[43:24] + {8'd0, store_piece1[11:0]} - 20'd1;
-            piece2_x_far <= store_piece2[63:44] + {8'd0, store_piece2[23:12]} - 20'd1;
-            piece2_y_far <= store_piece2[43:24] + {8'd0, store_piece2[11:0]} - 20'd1;
         end
         if (placing_piece1)
             store_slot1 <= alloc_slot;
@@ -262,8 +254,53 @@ module window_manager (
             store_slot2 <= alloc_slot;
     end
 
+    //--------------------------------------------------------------------------------------------------------
+    // Insertions of the stored pieces
+
+    // Queue each placed piece, then the mark of its store
+    assign queue_push = ((placing_piece1 | placing_piece2) & alloc_found) | writing_piece0;
+    assign queue_entry = {writing_piece0, alloc_slot};
+    assign queue_first = queue[queue_head];
+    assign head_mark = (queue_count != 5'd0) & queue_first[9];
+    assign head_insertion = (queue_count != 5'd0) & ~queue_first[9];
+
+    // Read a piece back from the window once the op register is free, ahead of any waiting shot, in a port
+    // cycle that neither a write nor a cache read needs
+    assign fetch_issue = head_insertion & ~op_valid & ~fetch_pending & ~fetch_arrived & ~write_valid & ~read_valid;
+    assign queue_pop = head_mark | fetch_issue;
+
+    always @(posedge clk) begin
+        if (queue_push)
+            queue[queue_tail] <= queue_entry;
+        if (fetch_issue)
+            fetch_slot <= queue_first[8:0];
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_head <= 4'd0;
+            queue_tail <= 4'd0;
+            queue_count <= 5'd0;
+            fetch_pending <= 1'b0;
+            fetch_arrived <= 1'b0;
+            cut_mark <= 4'd0;
+        end else begin
+            if (queue_push)
+                queue_tail <= queue_tail + 4'd1;
+            if (queue_pop)
+                queue_head <= queue_head + 4'd1;
+            queue_count <= queue_count + {4'd0, queue_push} - {4'd0, queue_pop};
+            fetch_pending <= fetch_issue;
+            fetch_arrived <= fetch_pending;
+            if (head_mark)
+                cut_mark <= cut_mark + 4'd1;
+        end
+    end
+
     assign op_mark = cut_mark;
-    assign idle = ~store_active;
+    assign pieces_waiting = place_piece1 | place_piece2 | (queue_count != 5'd0) | fetch_pending | fetch_arrived
+                          | (op_valid & op_piece);
+    assign idle = ~store_active & ~pieces_waiting;
 
     //--------------------------------------------------------------------------------------------------------
     // Slots, tags and expiry
@@ -272,9 +309,9 @@ module window_manager (
     assign alloc_home = placing_piece1 ? piece1[43:35]
                       : placing_piece2 ? piece2[43:35]
                       : shot_data[59:51];
-    assign tag_value = placing_piece1 ? piece1_x_far[19:12]
-                     : placing_piece2 ? piece2_x_far[19:12]
-                     : shot_x_far[19:12];
+    assign placed_piece = placing_piece1 ? piece1 : piece2;
+    assign placed_x_far = placed_piece[63:44] + {8'd0, placed_piece[23:12]} - 20'd1;
+    assign tag_value = (placing_piece1 | placing_piece2) ? placed_x_far[19:12] : shot_x_far[19:12];
 
     slot_allocator u_allocator (
         .clk(clk),
@@ -329,7 +366,7 @@ module window_manager (
             op_insert <= 1'b0;
             op_piece <= 1'b0;
             op_stored <= 1'b0;
-        end else if (op_load_piece) begin
+        end else if (fetch_arrived) begin
             op_valid <= 1'b1;
             op_search <= 1'b0;
             op_insert <= 1'b1;
@@ -345,13 +382,13 @@ module window_manager (
         end
     end
 
-    // A piece insertion carries only its slot and box
+    // A piece insertion carries only its slot and box, as read back from the window
     always @(posedge clk) begin
-        if (op_load_piece) begin
-            op_slot <= issue_piece1 ? store_slot1 : store_slot2;
-            op_data[79:16] <= issue_piece1 ? piece1 : piece2;
-            op_x_far <= issue_piece1 ? piece1_x_far : piece2_x_far;
-            op_y_far <= issue_piece1 ? piece1_y_far : piece2_y_far;
+        if (fetch_arrived) begin
+            op_slot <= fetch_slot;
+            op_data[79:16] <= read_main;
+            op_x_far <= read_main[63:44] + {8'd0, read_main[23:12]} - 20'd1;
+            op_y_far <= read_main[43:24] + {8'd0, read_main[11:0]} - 20'd1;
         end else if (shot_leaving) begin
             op_slot <= alloc_slot;
             op_data <= shot_data;
@@ -403,12 +440,12 @@ module window_manager (
     assign write_data = {write_main, write_side, 5'd0};
 
     //--------------------------------------------------------------------------------------------------------
-    // Window port: writes first, cache reads in the other cycles
+    // Window port: writes first, then cache reads, then the read of a piece for its insertion
 
     assign read_ready = ~write_valid;
-    assign read_issue = read_valid & ~write_valid;
-    assign port_enable = write_valid | read_valid;
-    assign port_address = write_valid ? write_slot : read_slot;
+    assign read_issue = read_valid & read_ready;
+    assign port_enable = write_valid | fetch_issue | read_valid;
+    assign port_address = write_valid ? write_slot : (fetch_issue ? queue_first[8:0] : read_slot);
 
     sram_single_port #(
         .WORDS(512),
@@ -448,12 +485,23 @@ module window_manager (
         if (!rst_n) begin
             read_pending <= 1'b0;
             read_data_valid <= 1'b0;
+            read_overtaken <= 1'b0;
         end else begin
             read_pending <= read_issue;
             read_data_valid <= read_pending;
+            read_overtaken <= read_pending & write_valid & (write_slot == read_pending_slot);
         end
     end
 
-    assign read_data = {read_main, read_side, 5'd0};
+    // A read whose slot is written on its way returns the written record, the newest first
+    always @(posedge clk) begin
+        overtaking_main <= write_main;
+        overtaking_side <= write_side;
+    end
+
+    assign read_written = write_valid & (write_slot == read_data_slot);
+    assign read_data = read_written ? write_data
+                     : read_overtaken ? {overtaking_main, overtaking_side, 5'd0}
+                     : {read_main, read_side, 5'd0};
 
 endmodule

@@ -75,6 +75,7 @@ module window_manager_tb;
     wire [8:0] write_slot;
     wire [79:0] write_data;
     wire idle;
+    wire pieces_waiting;
     wire window_full_seen;
 
     window_manager dut (
@@ -143,6 +144,7 @@ module window_manager_tb;
         .write_slot(write_slot),
         .write_data(write_data),
         .idle(idle),
+        .pieces_waiting(pieces_waiting),
         .window_full_seen(window_full_seen)
     );
 
@@ -293,8 +295,6 @@ module window_manager_tb;
     bit store_busy = 1'b0;
     bit [8:0] store_got_slot [3];
     bit store_got [3];
-    int piece_ops_expected [$];
-    bit mark_pending_check = 1'b0;
 
     int op_count = 0;
     int rule_cycle [int];
@@ -382,6 +382,19 @@ module window_manager_tb;
     //--------------------------------------------------------------------------------------------------------
     // Per-cycle monitor and model step
 
+    // Insertion queue of the window manager: pieces by slot, and a mark after each store
+    typedef struct {
+        bit mark;
+        int slot;
+        bit [63:0] piece;
+    } queued_t;
+    queued_t model_queue [$];
+    queued_t fetched [$];
+    int fetch_cycle [$];
+    bit fetch_last = 1'b0;
+    bit fetch_before = 1'b0;
+    bit shot_blocked_last = 1'b0;
+
     bit op_valid_last = 1'b0;
     int store_transfer_cycle = 0;
     bit [8:0] read_issue_slot [$];
@@ -397,13 +410,19 @@ module window_manager_tb;
 
             // Control outputs are known from reset on
             if ($isunknown({rule_ready, store_ready, store_done, op_valid, read_ready, read_data_valid, write_valid,
-                            idle, window_full_seen, slot_valid}))
+                            idle, pieces_waiting, window_full_seen, slot_valid}))
                 fail("control output unknown");
             if (op_valid && $isunknown({op_search, op_insert, op_piece, op_slot, op_mark}))
                 fail("operation flags unknown");
 
+            // An operation carries the mark of the cycle it leaves in
+            if (op_valid && op_ready && op_mark != model_mark)
+                fail($sformatf("operation leaves with mark %0d, expected %0d", op_mark, model_mark));
+
             // Allocations of the last cycle show as a new operation and a window write now
             new_op = op_valid && !op_valid_last;
+            if (new_op && !op_piece && shot_blocked_last)
+                fail("shot operation while a piece insertion waited for the op register");
             if (new_op && !op_piece) begin
                 shot_t shot;
                 if (op_expect.size() == 0) begin
@@ -424,15 +443,9 @@ module window_manager_tb;
                         || op_split_columns != shot.seq[2] || op_split_rows != shot.seq[3]
                         || op_malformed != shot.malformed || op_x != shot.data[79:60] || op_y != shot.data[59:40])
                         fail($sformatf("context of seq %0d", shot.seq));
-                    if (piece_ops_expected.size() != 0)
-                        fail("shot operation ahead of a piece insertion");
-                    if (op_mark != model_mark)
-                        fail($sformatf("shot seq %0d carries mark %0d, expected %0d", shot.seq, op_mark, model_mark));
                     if (shot.malformed) begin
                         if (op_search || op_insert || op_stored)
                             fail("malformed shot searches or inserts");
-                        if (write_valid)
-                            fail("malformed shot written");
                     end else begin
                         if (!op_search)
                             fail("shot does not search");
@@ -451,25 +464,23 @@ module window_manager_tb;
                     end
                 end
             end else if (new_op && op_piece) begin
-                if (piece_ops_expected.size() == 0) begin
+                // A piece read back from the window two cycles before
+                if (fetched.size() == 0) begin
                     fail("unexpected piece insertion");
                 end else begin
-                    int number;
-                    number = piece_ops_expected.pop_front();
-                    if (op_search || !op_insert || op_slot != store_got_slot[number]
-                        || op_data[79:16] != store_current.piece[number]
-                        || op_x_far != far_edge(store_current.piece[number][63:44], store_current.piece[number][23:12])
-                        || op_y_far != far_edge(store_current.piece[number][43:24], store_current.piece[number][11:0]))
-                        fail($sformatf("piece %0d insertion", number));
-                    if (op_mark != model_mark)
-                        fail("piece insertion carries a changed mark");
-                    if (piece_ops_expected.size() == 0)
-                        mark_pending_check = 1'b1;
+                    queued_t entry;
+                    entry = fetched.pop_front();
+                    if (cycle - fetch_cycle.pop_front() != 3)
+                        fail("piece insertion not three cycles after its read");
+                    if (op_search || !op_insert || op_slot != entry.slot || op_data[79:16] != entry.piece
+                        || op_x_far != far_edge(entry.piece[63:44], entry.piece[23:12])
+                        || op_y_far != far_edge(entry.piece[43:24], entry.piece[11:0]))
+                        fail($sformatf("insertion of the piece in slot %0d", entry.slot));
                 end
             end
 
             // Window writes of a store: pieces 1 and 2 in new slots, piece 0 in the shot's own slot
-            if (write_valid && !(new_op && !op_piece)) begin
+            if (write_valid && !(new_op && !op_piece && op_stored)) begin
                 write_count++;
                 if (!store_busy) begin
                     fail($sformatf("window write of slot %0d outside a shot or store", write_slot));
@@ -483,15 +494,26 @@ module window_manager_tb;
                             store_got[number] = 1'b1;
                             store_got_slot[number] = write_slot;
                             if (number == 0) begin
+                                queued_t mark_entry;
                                 if (write_slot != store_current.slot)
                                     fail("piece 0 not written to the shot's own slot");
                                 model_record[write_slot] = write_data;
+                                mark_entry.mark = 1'b1;
+                                mark_entry.slot = 0;
+                                mark_entry.piece = 64'd0;
+                                model_queue.push_back(mark_entry);
+                                store_busy = 1'b0;
                             end else begin
+                                queued_t piece_entry;
                                 check_allocation($sformatf("piece %0d", number), cycle - 1,
                                                  store_current.piece[number][43:35], 1'b1, write_slot);
                                 take_slot(write_slot, far_edge(store_current.piece[number][63:44],
                                                                store_current.piece[number][23:12]) >> 12,
                                           write_data);
+                                piece_entry.mark = 1'b0;
+                                piece_entry.slot = write_slot;
+                                piece_entry.piece = store_current.piece[number];
+                                model_queue.push_back(piece_entry);
                             end
                         end
                     end
@@ -520,25 +542,11 @@ module window_manager_tb;
                     if (!store_got[number])
                         check_allocation($sformatf("piece %0d", number), cycle - 1,
                                          store_current.piece[number][43:35], 1'b0, 0);
-                if (store_stored1)
-                    piece_ops_expected.push_back(1);
-                if (store_stored2)
-                    piece_ops_expected.push_back(2);
-                if (piece_ops_expected.size() == 0)
-                    mark_pending_check = 1'b1;
                 store_done_count[store_current.count]++;
-                if (cycle - store_transfer_cycle != store_current.count)
-                    fail($sformatf("store of %0d pieces answered after %0d cycles", store_current.count,
-                                   cycle - store_transfer_cycle));
-            end
-
-            // The mark steps once the store has issued its insertions
-            if (mark_pending_check && idle) begin
-                mark_pending_check = 1'b0;
-                model_mark = model_mark + 4'd1;
-                store_busy = 1'b0;
-                if (!store_got[0])
-                    fail("piece 0 never written");
+                store_answered = 1'b1;
+                if (cycle - store_transfer_cycle != store_current.count + store_allocations)
+                    fail($sformatf("store of %0d pieces answered after %0d cycles, with %0d shot allocations",
+                                   store_current.count, cycle - store_transfer_cycle, store_allocations));
             end
 
             // Read answers two cycles after the request
@@ -560,12 +568,59 @@ module window_manager_tb;
                     if (cycle - issued != 2)
                         fail($sformatf("read answered after %0d cycles", cycle - issued));
                     read_count++;
+                    // A write that met the read on its way, this cycle's included, is what the read returns
+                    if (read_written_since[slot] || (write_valid && write_slot == slot)) begin
+                        expected = model_record[slot];
+                        overtaken_reads++;
+                    end
                     if (read_data_slot != slot || read_data != expected)
                         fail($sformatf("read of slot %0d gave %h, expected %h", slot, read_data, expected));
                 end
             end
-            if (read_ready == write_valid)
-                fail("read_ready must be low exactly in write cycles");
+            if (read_ready && write_valid)
+                fail("read_ready high in a write cycle");
+
+            // pieces_waiting while an insertion is known to wait, and low once nothing is left
+            begin
+                bit insertion_waits;
+                insertion_waits = fetched.size() != 0 || (op_valid && op_piece);
+                foreach (model_queue[index])
+                    insertion_waits |= !model_queue[index].mark;
+                if (insertion_waits && !pieces_waiting)
+                    fail("pieces_waiting low while an insertion waits");
+                if (!store_busy && model_queue.size() == 0 && !insertion_waits && pieces_waiting)
+                    fail("pieces_waiting high with nothing left");
+            end
+
+            // Insertion queue: a mark at its head counts at once, a piece leaves it with its window read
+            begin
+                bit fetch_now;
+                bit head_insertion;
+                fetch_now = dut.fetch_issue;
+                if (fetch_now && (write_valid || read_valid))
+                    fail("window read of a piece in a cycle that a write or a cache read needs");
+                head_insertion = model_queue.size() != 0 && !model_queue[0].mark;
+                if (model_queue.size() != 0 && model_queue[0].mark) begin
+                    if (fetch_now)
+                        fail("window read of a piece with a mark at the head of the queue");
+                    void'(model_queue.pop_front());
+                    model_mark = model_mark + 4'd1;
+                end else if (head_insertion && fetch_now) begin
+                    fetched.push_back(model_queue.pop_front());
+                    fetch_cycle.push_back(cycle);
+                end else if (fetch_now) begin
+                    fail("window read of a piece with none queued");
+                end
+                shot_blocked_last = head_insertion || fetch_last || fetch_before;
+                fetch_before = fetch_last;
+                fetch_last = fetch_now;
+            end
+
+            if (write_valid)
+                read_written_since[write_slot] = 1'b1;
+            if (read_valid && read_ready)
+                read_written_since[read_slot] = 1'b0;
+
 
             // The model and the block agree on the valid bits
             for (int slot = 0; slot < 512; slot++)
@@ -636,10 +691,18 @@ module window_manager_tb;
             if (rule_valid && rule_ready)
                 rule_cycle[rule_queue[0].seq] = cycle;
 
+            // Shot allocations that take a store step's cycle, seen as operations one cycle later
+            if (store_busy && !store_answered && new_op && !op_piece && !op_malformed
+                && cycle >= store_transfer_cycle + 2)
+                store_allocations++;
+
+
             // Store handshake
             if (store_valid && store_ready) begin
                 store_current = store_queue.pop_front();
                 store_busy = 1'b1;
+                store_answered = 1'b0;
+                store_allocations = 0;
                 store_transfer_cycle = cycle;
                 for (int number = 0; number < 3; number++)
                     store_got[number] = 1'b0;
@@ -652,6 +715,10 @@ module window_manager_tb;
     end
 
     int store_done_count [4];
+    bit store_answered = 1'b0;
+    int store_allocations = 0;
+    bit read_written_since [512];
+    int overtaken_reads = 0;
 
     //--------------------------------------------------------------------------------------------------------
     // Stimulus helpers
@@ -860,6 +927,7 @@ module window_manager_tb;
 
     task automatic test_stores();
         int slot_of_shot [4];
+        int stores_of_three;
         phase = "stores";
         $display("test: store requests with 1 to 3 pieces and the cut mark");
         clear_field();
@@ -877,11 +945,12 @@ module window_manager_tb;
         send_store(slot_of_shot[1], 2, {20'd8202, 20'd204801, 12'd400, 12'd100},
                    {20'd8202, 20'd204951, 12'd400, 12'd150}, 64'd0, 8'd60);
 
-        // A shot offered while the store runs follows the insertions
+        // A shot offered while the store runs goes ahead of its steps and insertions
         offer(make_shot(8300, 101 << 11, 10, 10, 40));
         wait_quiet();
 
         // Three pieces
+        stores_of_three = store_done_count[3] + 2;
         send_store(slot_of_shot[2], 3, {20'd8212, 20'd204802, 12'd400, 12'd50},
                    {20'd8212, 20'd205002, 12'd400, 12'd100}, {20'd8212, 20'd204852, 12'd100, 12'd150}, 8'd60);
         offer(make_shot(8310, 101 << 11, 10, 10, 40));
@@ -903,6 +972,56 @@ module window_manager_tb;
         wait_quiet();
         if (model_mark != 4'd5)
             fail("cut mark did not count five stores");
+
+        // Three stores answered while the tree takes nothing, their insertions queued behind
+        op_ready = 1'b0;
+        for (int number = 1; number < 4; number++)
+            send_store(slot_of_shot[number], 3, {20'd8192 + 20'(number), 20'd204800, 12'd400, 12'd20},
+                       {20'd8192 + 20'(number), 20'd204900, 12'd400, 12'd20},
+                       {20'd8192 + 20'(number), 20'd205000, 12'd400, 12'd20}, 8'd60);
+        wait_cycles(4);
+        if (store_done_count[3] != stores_of_three + 3)
+            fail("stores waited for the tree");
+        if (!pieces_waiting)
+            fail("pieces_waiting low with six insertions queued");
+        op_ready = 1'b1;
+        wait_quiet();
+        if (model_mark != 4'd8)
+            fail("cut mark did not count eight stores");
+        finish_all();
+    endtask
+
+    // Reads of a slot in every cycle while its piece 0 is rewritten: the reads on their way return it
+    task automatic test_overtaken_read();
+        int overtaken_start;
+        phase = "read overtaken by a write";
+        $display("test: reads of a slot that is rewritten on their way");
+        clear_field();
+        offer(make_shot(12000, 60 << 11, 400, 300, 60));
+        wait_quiet();
+        overtaken_start = overtaken_reads;
+        fork
+            begin
+                for (int step = 0; step < 12; step++) begin
+                    @(posedge clk);
+                    #1;
+                    read_valid = 1'b1;
+                    read_slot = 9'd60;
+                end
+                @(posedge clk);
+                #1;
+                read_valid = 1'b0;
+            end
+            begin
+                wait_cycles(3);
+                send_store(60, 1, {20'd12000, 20'd122880, 12'd400, 12'd100}, 64'd0, 64'd0, 8'd60);
+            end
+        join
+        wait_quiet();
+        wait_cycles(3);
+        $display("  %0d reads returned the record written on their way", overtaken_reads - overtaken_start);
+        if (overtaken_reads - overtaken_start != 2)
+            fail($sformatf("%0d reads overtaken by the piece 0 write, expected 2", overtaken_reads - overtaken_start));
         finish_all();
     endtask
 
@@ -1036,6 +1155,7 @@ module window_manager_tb;
         finish_all();
         $display("  %0d shots, %0d allocations, %0d expiries, %0d releases, %0d stores, %0d piece writes, %0d reads",
                  op_count, allocation_count, expiry_count, release_count, stores, write_count, read_count);
+        $display("  %0d reads returned a record written on their way", overtaken_reads);
     endtask
 
     //--------------------------------------------------------------------------------------------------------
@@ -1052,6 +1172,7 @@ module window_manager_tb;
         test_subtree();
         test_sweep_rule();
         test_stores();
+        test_overtaken_read();
         test_last_slot_of_group();
         test_throughput();
         test_malformed();
