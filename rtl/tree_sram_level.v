@@ -71,10 +71,10 @@ module tree_sram_level #(
         end
     endfunction
 
-    // The stored far x is kept only within 257 blocks of the newest shot's x, as far as a piece can
-    // reach. A value outside that window is stale and may have wrapped, so the piece's far x
-    // replaces it rather than lose the piece to a modulo compare. A piece whose far x lies left of
-    // that window can meet no later shot, so it never displaces a stored value inside it.
+    // The stored far x is kept only within the 2,048 blocks that end 256 blocks past the newest shot's x,
+    // as far as any piece can reach. A value outside them is stale and may have wrapped, so the piece's
+    // far x replaces it rather than lose the piece to a modulo compare. A piece whose far x lies outside
+    // them can meet no later shot, so it never displaces a stored value inside them.
     function [31:0] node_widened;
         input [31:0] node;
         input occupied;
@@ -90,7 +90,7 @@ module tree_sram_level #(
         begin
             reach = node[31:20] + x_window;
             beyond = node[31:20] + far_back;
-            keep_x_far = occupied & (reach <= 12'd514) & (~beyond[11] | ~far_in_window);
+            keep_x_far = occupied & ~reach[11] & (~beyond[11] | ~far_in_window);
             node_widened[31:20] = keep_x_far ? node[31:20] : x_far_block;
             node_widened[19:10] = (occupied & (node[19:10] < y_block)) ? node[19:10] : y_block;
             node_widened[9:0] = (occupied & (node[9:0] > y_far_block)) ? node[9:0] : y_far_block;
@@ -214,15 +214,17 @@ module tree_sram_level #(
     assign ram_write_data = write_data;
 
     // Take the op's operands with its path read
+    wire [11:0] far_reach = stage_x_far_block + 12'd1791 - stage_x_block;
+
     always @(posedge clk) begin
         if (read_cycle) begin
             compute_insert <= stage_valid & stage_insert;
             compute_search <= stage_valid & stage_search;
             compute_path_slot <= stage_path_slot;
             compute_x_back <= 12'd0 - stage_x_block;
-            compute_x_window <= 12'd257 - stage_x_block;
+            compute_x_window <= 12'd1791 - stage_x_block;
             compute_far_back <= 12'd0 - stage_x_far_block;
-            compute_far_in_window <= (stage_x_far_block + 12'd257 - stage_x_block) <= 12'd514;
+            compute_far_in_window <= ~far_reach[11];
             compute_x_far_block <= stage_x_far_block;
             compute_y_block <= stage_y_block;
             compute_y_far_block <= stage_y_far_block;

@@ -272,7 +272,7 @@ module interval_tree_tb;
         piece_y_far[op.slot] = op.y_far;
         x_block = ((op.piece ? model_newest_x : op.x) >> 4) & 4095;
         x_far_block = (op.x_far >> 4) & 4095;
-        far_in_window = ((x_far_block + 257 - x_block) & 4095) <= 514;
+        far_in_window = ((x_far_block + 1791 - x_block) & 4095) < 2048;
         for (int level = 0; level < 9; level++) begin
             node = op.slot >> (9 - level);
             index = node_index(level, node);
@@ -282,9 +282,9 @@ module interval_tree_tb;
                 if (!was_occupied || op.y < bound_y[index]) bound_y[index] = op.y;
                 if (!was_occupied || op.y_far > bound_y_far[index]) bound_y_far[index] = op.y_far;
             end else begin
-                reach = (bound_x_far[index] + 257 - x_block) & 4095;
+                reach = (bound_x_far[index] + 1791 - x_block) & 4095;
                 beyond = (bound_x_far[index] - x_far_block) & 4095;
-                if (!(was_occupied && reach <= 514 && (beyond < 2048 || !far_in_window))) bound_x_far[index] = x_far_block;
+                if (!(was_occupied && reach < 2048 && (beyond < 2048 || !far_in_window))) bound_x_far[index] = x_far_block;
                 if (!was_occupied || (op.y >> 10) < bound_y[index]) bound_y[index] = op.y >> 10;
                 if (!was_occupied || (op.y_far >> 10) > bound_y_far[index]) bound_y_far[index] = op.y_far >> 10;
             end
