@@ -68,7 +68,7 @@ module neighbor_cache #(
 
     // Last age for a window read: its record returns a cycle later, then the overlap test, the lane beats,
     // the multiplier, the dose check, re-fracture and the output register fill the rest of 36 cycles
-    localparam [5:0] MOST_AGE = 6'd31 - LANES;
+    localparam [5:0] MOST_AGE = 6'd23 + LANES;
     localparam [3:0] LANE_COUNT = LANES;
 
     // Entries: slot tag and window record without its zero low bits

@@ -4,7 +4,7 @@
 module neighbor_cache_tb;
 
     parameter LANES = 4;
-    localparam LAST_READ_AGE = 31 - LANES;
+    localparam LAST_READ_AGE = 23 + LANES;
     localparam TIMEOUT_CYCLES = 200000;
 
     reg clk = 1'b0;
