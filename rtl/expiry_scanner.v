@@ -4,33 +4,33 @@ module expiry_scanner (
     input rst_n,
     input field_clear,
     input accepted,
-    input [7:0] accepted_column,
+    input [9:0] accepted_column,
     input finished,
     input scan_en,
     input waiting_valid,
-    input [7:0] waiting_column,
+    input [9:0] waiting_column,
     input tag_write,
     input [8:0] tag_slot,
-    input [7:0] tag_value,
+    input [9:0] tag_value,
     output [15:0] scan_group,
     output [31:0] scan_expired,
     output epoch_end,
     output epoch_parity
 );
 
-    wire [4095:0] tag;
-    reg [7:0] flight_column [0:31];
+    wire [5119:0] tag;
+    reg [9:0] flight_column [0:31];
     reg [4:0] flight_write_pointer;
     reg [4:0] flight_read_pointer;
     reg [5:0] flight_count;
-    reg [7:0] sweep_column;
+    reg [9:0] sweep_column;
     reg [15:0] scan_pointer;
     reg [5:0] epoch_remaining;
     reg epoch_phase;
-    reg [7:0] scanned_tag [0:31];
+    reg [9:0] scanned_tag [0:31];
     reg write_pending;
     reg [8:0] write_slot;
-    reg [7:0] write_value;
+    reg [9:0] write_value;
     wire [31:0] scanned_written;
     wire [5:0] flight_left;
     integer position;
@@ -49,12 +49,12 @@ module expiry_scanner (
         write_value <= tag_value;
     end
 
-    // Clock each slot's tag only when it is written, instead of a load mux on each of the 4,096 flops
+    // Clock each slot's tag only when it is written, instead of a load mux on each of the 5,120 flops
     genvar gate;
     generate
         for (gate = 0; gate < 512; gate = gate + 1) begin : g_tag
             wire tag_clock;
-            reg [7:0] column;
+            reg [9:0] column;
 
             clock_gate u_gate (
                 .clk(clk),
@@ -66,7 +66,7 @@ module expiry_scanner (
             always @(posedge tag_clock)
                 column <= write_value;
 
-            assign tag[8 * gate +: 8] = column;
+            assign tag[10 * gate +: 10] = column;
         end
     endgenerate
 
@@ -93,7 +93,7 @@ module expiry_scanner (
     // Follow the oldest shot in flight, else the shot at the input
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            sweep_column <= 8'd0;
+            sweep_column <= 10'd0;
         else if (flight_count != 6'd0)
             sweep_column <= flight_column[flight_read_pointer];
         else if (accepted)
@@ -112,10 +112,10 @@ module expiry_scanner (
 
     always @(*) begin
         for (position = 0; position < 32; position = position + 1) begin
-            scanned_tag[position] = 8'd0;
+            scanned_tag[position] = 10'd0;
             for (group = 0; group < 16; group = group + 1)
                 scanned_tag[position] = scanned_tag[position]
-                                      | ({8{scan_pointer[group]}} & tag[8 * (32 * group + position) +: 8]);
+                                      | ({10{scan_pointer[group]}} & tag[10 * (32 * group + position) +: 10]);
         end
     end
 

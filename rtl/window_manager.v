@@ -101,16 +101,15 @@ module window_manager (
     reg store_active;
     reg [8:0] store_slot0;
     reg [63:0] piece0;
-    reg [63:0] piece1;
     reg [63:0] piece2;
     reg [10:0] piece_side;
-    reg place_piece1;
     reg place_piece2;
     reg write_piece0;
     wire placing_piece1;
     wire placing_piece2;
     wire writing_piece0;
     wire store_accept;
+    wire store_step;
     reg [3:0] cut_mark;
 
     // Tree insertions of stored pieces, each by its slot, and a cut mark after the last one of each store
@@ -136,7 +135,7 @@ module window_manager (
     wire [8:0] alloc_home;
     wire alloc_found;
     wire [8:0] alloc_slot;
-    wire [7:0] tag_value;
+    wire [9:0] tag_value;
     wire [15:0] scan_group;
     wire [31:0] scan_expired;
     wire epoch_end;
@@ -163,8 +162,9 @@ module window_manager (
     //--------------------------------------------------------------------------------------------------------
     // Shot register
 
-    // A shot moves on once the op register is empty and no cut piece waits for it
-    assign shot_leaving = shot_valid & ~op_valid & ~head_insertion & ~fetch_pending & ~fetch_arrived;
+    // A shot moves on once the op register is empty, no cut piece read back from the window needs it, and no
+    // store takes the allocator or the window port
+    assign shot_leaving = shot_valid & ~op_valid & ~fetch_pending & ~fetch_arrived & ~store_step;
     assign shot_allocating = shot_leaving & ~shot_malformed;
     assign rule_ready = ~shot_valid | shot_leaving;
 
@@ -193,41 +193,35 @@ module window_manager (
     //--------------------------------------------------------------------------------------------------------
     // Store requests
 
-    // Place pieces 1 and 2 first, so the answer leaves early, then rewrite the shot's own slot with piece 0.
-    // Each step takes the allocator and the window port in a cycle that no shot allocation needs. A store
-    // waits for room in the insertion queue, never for the tree: re-fracture waits for the answer, and the
-    // tree takes the queued insertions only once the shots ahead of them have moved on through re-fracture.
+    // Piece 1 takes its slot as the request is taken and piece 2 in the next cycle, so the answer leaves
+    // early, then piece 0 rewrites the shot's own slot. These steps go ahead of a new shot's allocation,
+    // because the cut shot is old and re-fracture waits for the answer. A store waits for room in the
+    // insertion queue, never for the tree: the tree takes the queued insertions only once the shots ahead
+    // of them have moved on through re-fracture.
     assign store_ready = ~store_active & (queue_count <= 5'd13);
     assign store_accept = store_valid & store_ready;
-    assign placing_piece1 = place_piece1 & ~shot_allocating;
-    assign placing_piece2 = ~place_piece1 & place_piece2 & ~shot_allocating;
-    assign writing_piece0 = ~place_piece1 & ~place_piece2 & write_piece0 & ~shot_allocating;
+    assign placing_piece1 = store_accept & store_count[1];
+    assign placing_piece2 = place_piece2;
+    assign writing_piece0 = ~place_piece2 & write_piece0;
+    assign store_step = placing_piece1 | placing_piece2 | writing_piece0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             store_active <= 1'b0;
-            place_piece1 <= 1'b0;
             place_piece2 <= 1'b0;
             write_piece0 <= 1'b0;
             store_done <= 1'b0;
             store_stored1 <= 1'b0;
             store_stored2 <= 1'b0;
         end else begin
-            store_done <= (store_accept & (store_count == 2'd1))
-                        | (placing_piece1 & ~place_piece2)
-                        | placing_piece2;
+            store_done <= (store_accept & (store_count != 2'd3)) | placing_piece2;
             if (store_accept) begin
                 store_active <= 1'b1;
-                place_piece1 <= store_count[1];
                 place_piece2 <= store_count == 2'd3;
                 write_piece0 <= 1'b1;
-                store_stored1 <= 1'b0;
+                store_stored1 <= placing_piece1 & alloc_found;
                 store_stored2 <= 1'b0;
             end else begin
-                if (placing_piece1) begin
-                    place_piece1 <= 1'b0;
-                    store_stored1 <= alloc_found;
-                end
                 if (placing_piece2) begin
                     place_piece2 <= 1'b0;
                     store_stored2 <= alloc_found;
@@ -244,7 +238,6 @@ module window_manager (
         if (store_accept) begin
             store_slot0 <= store_slot;
             piece0 <= store_piece0;
-            piece1 <= store_piece1;
             piece2 <= store_piece2;
             piece_side <= store_side[15:5];
         end
@@ -264,9 +257,10 @@ module window_manager (
     assign head_mark = (queue_count != 5'd0) & queue_first[9];
     assign head_insertion = (queue_count != 5'd0) & ~queue_first[9];
 
-    // Read a piece back from the window once the op register is free, ahead of any waiting shot, in a port
-    // cycle that neither a write nor a cache read needs
-    assign fetch_issue = head_insertion & ~op_valid & ~fetch_pending & ~fetch_arrived & ~write_valid & ~read_valid;
+    // Read a piece back from the window once no shot waits for the op register, in a port cycle that neither
+    // a write nor a cache read needs; pieces_waiting keeps further shots out meanwhile
+    assign fetch_issue = head_insertion & ~op_valid & ~shot_valid & ~fetch_pending & ~fetch_arrived
+                       & ~write_valid & ~read_valid;
     assign queue_pop = head_mark | fetch_issue;
 
     always @(posedge clk) begin
@@ -298,7 +292,7 @@ module window_manager (
     end
 
     assign op_mark = cut_mark;
-    assign pieces_waiting = place_piece1 | place_piece2 | (queue_count != 5'd0) | fetch_pending | fetch_arrived
+    assign pieces_waiting = place_piece2 | (queue_count != 5'd0) | fetch_pending | fetch_arrived
                           | (op_valid & op_piece);
     assign idle = ~store_active & ~pieces_waiting;
 
@@ -306,12 +300,12 @@ module window_manager (
     // Slots, tags and expiry
 
     assign alloc_enable = placing_piece1 | placing_piece2 | shot_allocating;
-    assign alloc_home = placing_piece1 ? piece1[43:35]
+    assign alloc_home = placing_piece1 ? store_piece1[43:35]
                       : placing_piece2 ? piece2[43:35]
                       : shot_data[59:51];
-    assign placed_piece = placing_piece1 ? piece1 : piece2;
+    assign placed_piece = placing_piece1 ? store_piece1 : piece2;
     assign placed_x_far = placed_piece[63:44] + {8'd0, placed_piece[23:12]} - 20'd1;
-    assign tag_value = (placing_piece1 | placing_piece2) ? placed_x_far[19:12] : shot_x_far[19:12];
+    assign tag_value = (placing_piece1 | placing_piece2) ? placed_x_far[19:10] : shot_x_far[19:10];
 
     slot_allocator u_allocator (
         .clk(clk),
@@ -333,11 +327,11 @@ module window_manager (
         .rst_n(rst_n),
         .field_clear(field_clear),
         .accepted(accepted),
-        .accepted_column(accepted_x[19:12]),
+        .accepted_column(accepted_x[19:10]),
         .finished(finished),
         .scan_en(scan_en),
         .waiting_valid(waiting_valid),
-        .waiting_column(waiting_x[19:12]),
+        .waiting_column(waiting_x[19:10]),
         .tag_write(alloc_enable & alloc_found),
         .tag_slot(alloc_slot),
         .tag_value(tag_value),
@@ -420,8 +414,8 @@ module window_manager (
     always @(posedge clk) begin
         if (placing_piece1) begin
             write_slot <= alloc_slot;
-            write_main <= piece1;
-            write_side <= piece_side;
+            write_main <= store_piece1;
+            write_side <= store_side[15:5];
         end else if (placing_piece2) begin
             write_slot <= alloc_slot;
             write_main <= piece2;

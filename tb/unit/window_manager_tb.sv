@@ -177,18 +177,18 @@ module window_manager_tb;
     bit model_valid [512];
     bit model_held [512];
     bit model_parity [512];
-    bit [7:0] model_tag [512];
+    bit [9:0] model_tag [512];
     bit [79:0] model_record [512];
     bit model_written [512];
     bit [511:0] free_history [0:63];
     int taken_now = -1;
 
     int flight_seq [$];
-    bit [7:0] flight_column [$];
+    bit [9:0] flight_column [$];
     int next_seq = 0;
     int youngest_counted = -1;
     int accepted_seq = 0;
-    bit [7:0] sweep = 8'd0;
+    bit [9:0] sweep = 10'd0;
     int scan_index = 0;
     bit epoch_phase = 1'b0;
     bit model_full_seen = 1'b0;
@@ -258,7 +258,7 @@ module window_manager_tb;
         alloc_at[at % 64] = stored ? slot : -1;
     endtask
 
-    task automatic take_slot(input int slot, input bit [7:0] tag, input bit [79:0] record);
+    task automatic take_slot(input int slot, input bit [9:0] tag, input bit [79:0] record);
         if (model_valid[slot] || model_held[slot])
             fail($sformatf("slot %0d given while taken", slot));
         model_valid[slot] = 1'b1;
@@ -422,7 +422,7 @@ module window_manager_tb;
             // Allocations of the last cycle show as a new operation and a window write now
             new_op = op_valid && !op_valid_last;
             if (new_op && !op_piece && shot_blocked_last)
-                fail("shot operation while a piece insertion waited for the op register");
+                fail("shot operation while a piece read back or a store step needed the op register or port");
             if (new_op && !op_piece) begin
                 shot_t shot;
                 if (op_expect.size() == 0) begin
@@ -457,7 +457,7 @@ module window_manager_tb;
                             if (!write_valid || write_slot != op_slot || write_data != window_record(shot.data))
                                 fail($sformatf("window write of seq %0d", shot.seq));
                             else
-                                take_slot(op_slot, op_x_far[19:12], window_record(shot.data));
+                                take_slot(op_slot, op_x_far[19:10], window_record(shot.data));
                         end else if (write_valid) begin
                             fail("unstored shot written");
                         end
@@ -508,7 +508,7 @@ module window_manager_tb;
                                 check_allocation($sformatf("piece %0d", number), cycle - 1,
                                                  store_current.piece[number][43:35], 1'b1, write_slot);
                                 take_slot(write_slot, far_edge(store_current.piece[number][63:44],
-                                                               store_current.piece[number][23:12]) >> 12,
+                                                               store_current.piece[number][23:12]) >> 10,
                                           write_data);
                                 piece_entry.mark = 1'b0;
                                 piece_entry.slot = write_slot;
@@ -544,9 +544,10 @@ module window_manager_tb;
                                          store_current.piece[number][43:35], 1'b0, 0);
                 store_done_count[store_current.count]++;
                 store_answered = 1'b1;
-                if (cycle - store_transfer_cycle != store_current.count + store_allocations)
-                    fail($sformatf("store of %0d pieces answered after %0d cycles, with %0d shot allocations",
-                                   store_current.count, cycle - store_transfer_cycle, store_allocations));
+                // Piece 1 is placed as the request is taken, piece 2 in the next cycle
+                if (cycle - store_transfer_cycle != (store_current.count == 3 ? 2 : 1))
+                    fail($sformatf("store of %0d pieces answered after %0d cycles", store_current.count,
+                                   cycle - store_transfer_cycle));
             end
 
             // Read answers two cycles after the request
@@ -611,7 +612,9 @@ module window_manager_tb;
                 end else if (fetch_now) begin
                     fail("window read of a piece with none queued");
                 end
-                shot_blocked_last = head_insertion || fetch_last || fetch_before;
+                if (fetch_now && dut.shot_valid)
+                    fail("window read of a piece while a shot waits for the op register");
+                shot_blocked_last = fetch_last || fetch_before || dut.store_step;
                 fetch_before = fetch_last;
                 fetch_last = fetch_now;
             end
@@ -671,12 +674,12 @@ module window_manager_tb;
             if (count_now != 0)
                 sweep = flight_column[0];
             else if (accepted)
-                sweep = accepted_x[19:12];
+                sweep = accepted_x[19:10];
             else if (waiting_valid)
-                sweep = waiting_x[19:12];
+                sweep = waiting_x[19:10];
             if (accepted) begin
                 flight_seq.push_back(accepted_seq);
-                flight_column.push_back(accepted_x[19:12]);
+                flight_column.push_back(accepted_x[19:10]);
             end
             if (finished) begin
                 if (flight_seq.size() == 0)
@@ -691,18 +694,12 @@ module window_manager_tb;
             if (rule_valid && rule_ready)
                 rule_cycle[rule_queue[0].seq] = cycle;
 
-            // Shot allocations that take a store step's cycle, seen as operations one cycle later
-            if (store_busy && !store_answered && new_op && !op_piece && !op_malformed
-                && cycle >= store_transfer_cycle + 2)
-                store_allocations++;
-
 
             // Store handshake
             if (store_valid && store_ready) begin
                 store_current = store_queue.pop_front();
                 store_busy = 1'b1;
                 store_answered = 1'b0;
-                store_allocations = 0;
                 store_transfer_cycle = cycle;
                 for (int number = 0; number < 3; number++)
                     store_got[number] = 1'b0;
@@ -716,7 +713,6 @@ module window_manager_tb;
 
     int store_done_count [4];
     bit store_answered = 1'b0;
-    int store_allocations = 0;
     bit read_written_since [512];
     int overtaken_reads = 0;
 
@@ -923,6 +919,29 @@ module window_manager_tb;
         wait_cycles(40);
         if (!slot_valid[5])
             fail("shot expired with no shot in flight or waiting");
+    endtask
+
+    // A piece expires once its far x lies left of the sweep's 1,024-unit column, also inside one 4,096 column
+    task automatic test_column_width();
+        phase = "column width";
+        $display("test: expiry by 1,024-unit columns");
+        clear_field();
+        offer(make_shot(8192, 30 << 11, 101, 50, 40));
+        wait_quiet();
+        finish_all();
+        @(posedge clk);
+        #1;
+        waiting_valid = 1'b1;
+        waiting_x = 20'd9215;
+        wait_cycles(40);
+        if (slot_valid[30] !== 1'b1)
+            fail("a piece expired inside the sweep's own column");
+        waiting_x = 20'd10240;
+        wait_cycles(40);
+        if (slot_valid[30] !== 1'b0)
+            fail("a piece left of the sweep's column did not expire");
+        waiting_valid = 1'b0;
+        wait_cycles(4);
     endtask
 
     task automatic test_stores();
@@ -1171,6 +1190,7 @@ module window_manager_tb;
         test_field_clear();
         test_subtree();
         test_sweep_rule();
+        test_column_width();
         test_stores();
         test_overtaken_read();
         test_last_slot_of_group();
