@@ -219,11 +219,14 @@ module neighbor_cache #(
     // written in that cycle counts as a miss, so that its read brings the new record.
 
     reg [7:0] write_match;
+    reg [7:0] install_match;
     reg [15:0] incoming_pending;
     reg [15:0] incoming_hit_candidate;
     reg [7:0] incoming_hit_entry;
+    reg [15:0] incoming_install_candidate;
     reg [7:0] entry_overlaps;
     wire cand_take;
+    wire overlap_take;
     wire cand_skip;
     wire [15:0] incoming_missing;
     wire [7:0] hit_entry;
@@ -237,14 +240,24 @@ module neighbor_cache #(
             write_match[entry] = entry_valid[entry] & (entry_slot[entry] == write_slot);
     end
 
+    // A stored shot leaving lookup puts its own record in the cache, over a stale copy of its slot if any
+    always @(*) begin : install_lookup
+        integer entry;
+        for (entry = 0; entry < 8; entry = entry + 1)
+            install_match[entry] = entry_valid[entry] & (entry_slot[entry] == lookup_slot);
+    end
+
     always @(*) begin : incoming_hits
         integer entry;
         integer candidate;
         incoming_hit_entry = 8'd0;
         incoming_hit_candidate = 16'd0;
-        for (candidate = 0; candidate < 16; candidate = candidate + 1)
+        for (candidate = 0; candidate < 16; candidate = candidate + 1) begin
             incoming_pending[candidate] = cand_mask[candidate]
                                         & ~(cand_stored & (cand_slots[9 * candidate +: 9] == cand_slot));
+            incoming_install_candidate[candidate] = overlap_take & lookup_stored & incoming_pending[candidate]
+                                                  & (cand_slots[9 * candidate +: 9] == lookup_slot);
+        end
         for (entry = 0; entry < 8; entry = entry + 1) begin
             for (candidate = 0; candidate < 16; candidate = candidate + 1) begin
                 if (entry_valid[entry] & ~(write_valid & write_match[entry]) & incoming_pending[candidate]
@@ -256,9 +269,11 @@ module neighbor_cache #(
         end
     end
 
+    // A shot may come in at the edge where the one in lookup leaves, whose own record is then a hit for it
     assign cand_take = cand_valid & cand_ready;
+    assign overlap_take = cand_take & lookup_valid;
     assign cand_skip = cand_malformed | cand_overflow | cand_late;
-    assign incoming_missing = incoming_pending & ~incoming_hit_candidate;
+    assign incoming_missing = incoming_pending & ~incoming_hit_candidate & ~incoming_install_candidate;
 
     // Test the hits for overlap in the first cycle of the shot
     always @(*) begin : hit_tests
@@ -272,8 +287,8 @@ module neighbor_cache #(
     assign hit_now = hit_entry | (cand_take ? incoming_hit_entry : 8'd0);
     assign hit_neighbors = hit_entry & entry_overlaps;
 
-    // Misses of the shot in lookup, or of the shot coming in
-    assign missing = lookup_valid ? pending : ((cand_take & ~cand_skip) ? incoming_missing : 16'd0);
+    // Misses to read: those of the shot coming in, else those of the shot in lookup
+    assign missing = cand_take ? (cand_skip ? 16'd0 : incoming_missing) : (lookup_valid ? pending : 16'd0);
 
     //--------------------------------------------------------------------------------------------------------
     // Read results, already carrying any window write that met the read on its way
@@ -316,14 +331,23 @@ module neighbor_cache #(
 
     wire lane_leaving;
     wire [7:0] victim_candidates;
+    wire [7:0] second_candidates;
+    wire reserve_second;
+    wire [7:0] reserve_victim;
     wire victim_available;
     reg [7:0] victim;
+    reg [7:0] second_victim;
 
     // Entries of a lane stage that hands over its last beat are free at this edge
     assign lane_leaving = nb_ready & nb_last;
     assign victim_candidates = ~kept_before & ~reserved & ~(lane_leaving ? 8'd0 : lane_hold) & ~hit_now
-                             & ~(write_valid ? write_match : 8'd0);
-    assign victim_available = |victim_candidates;
+                             & ~(write_valid ? write_match : 8'd0) & ~(lookup_stored ? install_match : 8'd0);
+
+    // A read reserved as a shot comes in, while the one leaving installs its record, takes the next victim
+    assign second_candidates = victim_candidates & ~victim;
+    assign reserve_second = overlap_take & lookup_stored;
+    assign reserve_victim = reserve_second ? second_victim : victim;
+    assign victim_available = reserve_second ? |second_candidates : |victim_candidates;
 
     always @(*) begin : victim_pick
         integer entry;
@@ -337,6 +361,23 @@ module neighbor_cache #(
                 for (other = 0; other < 8; other = other + 1)
                     if (other != entry)
                         victim[entry] = victim[entry] & (~victim_candidates[other] | newer(entry_newer, other, entry));
+            end
+        end
+    end
+
+    always @(*) begin : second_victim_pick
+        integer entry;
+        integer other;
+        second_victim = 8'd0;
+        if (|(second_candidates & ~entry_valid)) begin
+            second_victim = first_of_8(second_candidates & ~entry_valid);
+        end else begin
+            for (entry = 0; entry < 8; entry = entry + 1) begin
+                second_victim[entry] = second_candidates[entry];
+                for (other = 0; other < 8; other = other + 1)
+                    if (other != entry)
+                        second_victim[entry] = second_victim[entry]
+                                             & (~second_candidates[other] | newer(entry_newer, other, entry));
             end
         end
     end
@@ -356,6 +397,10 @@ module neighbor_cache #(
     wire [15:0] pending_next;
     wire request_stays;
     wire request_valid_next;
+    wire request_valid_after;
+    wire lane_empty_next;
+    wire move_certain_next;
+    reg move_certain;
     wire work_left;
     wire late_next;
     wire reads_in_flight;
@@ -377,8 +422,8 @@ module neighbor_cache #(
     assign request_cancel = request_valid & ~issue_now & (~may_read | overflow_next);
     assign request_free = ~request_valid | issue_now | request_cancel;
 
-    assign request_wanted = |missing & may_read_next & (~lookup_valid | (~overflow_next & ~lookup_late));
-    assign need_reserve = ~&kept_next;
+    assign request_wanted = |missing & may_read_next & (cand_take | (~overflow_next & ~lookup_late));
+    assign need_reserve = cand_take | ~&kept_next;
     assign request_load = request_free & request_wanted & (~need_reserve | victim_available);
     assign request_pick = first_of_16(missing);
     assign pending_next = missing & ~(request_load ? request_pick : 16'd0);
@@ -386,7 +431,7 @@ module neighbor_cache #(
     assign request_valid_next = request_stays | request_load;
 
     // A miss left is either still pending or in the request, whichever way the request goes
-    assign work_left = |missing | request_stays;
+    assign work_left = |pending | request_stays;
 
     // Give up once no read may start and work is left
     assign late_next = lookup_late
@@ -408,7 +453,14 @@ module neighbor_cache #(
     assign move_mask = move_empty ? 8'd0 : kept_next;
     assign move_beat = beat_of(kept_next);
     assign next_beat = beat_of(lane_rest);
-    assign cand_ready = ~lookup_valid;
+
+    // Take the next shot at the edge where the one in lookup is sure to leave: no read is left to start or
+    // on its way, and the lane stage is empty. Known a cycle ahead, so the tree sees a register.
+    assign request_valid_after = cand_take ? request_load : (request_valid_next & ~move);
+    assign lane_empty_next = ~move & lane_free;
+    assign move_certain_next = (cand_take | (lookup_valid & ~move)) & ~issue_now & ~request_valid_after
+                             & ~|pending_next & lane_empty_next;
+    assign cand_ready = ~lookup_valid | move_certain;
 
     //--------------------------------------------------------------------------------------------------------
     // Lookup stage registers
@@ -426,16 +478,20 @@ module neighbor_cache #(
             may_read <= 1'b0;
             request_valid <= 1'b0;
             flight_valid <= 1'b0;
+            move_certain <= 1'b0;
         end else begin
             may_read <= may_read_next;
             flight_valid <= issue_now;
-            request_valid <= request_valid_next & ~move;
+            request_valid <= request_valid_after;
+            move_certain <= move_certain_next;
             if (cand_take) begin
                 lookup_valid <= 1'b1;
                 lookup_first <= 1'b1;
                 pending <= pending_next;
-                first_hits <= cand_skip ? 8'd0 : incoming_hit_entry;
-                reserved <= (request_load & need_reserve) ? victim : 8'd0;
+                first_hits <= cand_skip ? 8'd0
+                            : (incoming_hit_entry | ((|incoming_install_candidate) ? install_target : 8'd0));
+                kept <= 8'd0;
+                reserved <= (request_load & need_reserve) ? reserve_victim : 8'd0;
                 lookup_overflow <= 1'b0;
                 lookup_late <= 1'b0;
             end else begin
@@ -451,7 +507,7 @@ module neighbor_cache #(
                     kept <= kept_next;
                     reserved <= (reserved & ~(read_data_valid ? arrival_entry : 8'd0)
                                           & ~(request_cancel ? request_entry : 8'd0))
-                              | ((request_load & need_reserve) ? victim : 8'd0);
+                              | ((request_load & need_reserve) ? reserve_victim : 8'd0);
                 end
             end
         end
@@ -485,9 +541,9 @@ module neighbor_cache #(
     // Read request
     always @(posedge clk) begin
         if (request_load) begin
-            read_slot <= lookup_valid ? candidate_slot[index_of_16(request_pick)]
-                                      : cand_slots[9 * index_of_16(request_pick) +: 9];
-            request_entry <= need_reserve ? victim : 8'd0;
+            read_slot <= cand_take ? cand_slots[9 * index_of_16(request_pick) +: 9]
+                                   : candidate_slot[index_of_16(request_pick)];
+            request_entry <= need_reserve ? reserve_victim : 8'd0;
         end
         flight_entry <= request_entry;
         arrival_entry <= flight_valid ? flight_entry : 8'd0;
@@ -496,21 +552,15 @@ module neighbor_cache #(
     //--------------------------------------------------------------------------------------------------------
     // Entries
 
-    reg [7:0] install_match;
     wire install;
+    wire [7:0] install_target;
     wire [7:0] install_entry;
     wire [7:0] arrival_fill;
     wire [7:0] entry_use;
 
-    // A stored shot leaving lookup puts its own record in the cache, over a stale copy of its slot if any
-    always @(*) begin : install_lookup
-        integer entry;
-        for (entry = 0; entry < 8; entry = entry + 1)
-            install_match[entry] = entry_valid[entry] & (entry_slot[entry] == lookup_slot);
-    end
-
     assign install = move & lookup_stored;
-    assign install_entry = ~install ? 8'd0 : ((|install_match) ? install_match : victim);
+    assign install_target = (|install_match) ? install_match : victim;
+    assign install_entry = install ? install_target : 8'd0;
 
     assign arrival_fill = read_data_valid ? arrival_entry : 8'd0;
     assign entry_use = hit_entry | write_update_entry | arrival_fill | install_entry;
@@ -521,7 +571,7 @@ module neighbor_cache #(
             entry_valid <= 8'd0;
         end else begin
             for (entry = 0; entry < 8; entry = entry + 1) begin
-                if (request_load & need_reserve & victim[entry])
+                if (request_load & need_reserve & reserve_victim[entry])
                     entry_valid[entry] <= 1'b0;
                 else if (arrival_fill[entry] | install_entry[entry])
                     entry_valid[entry] <= 1'b1;

@@ -612,7 +612,7 @@ module neighbor_cache_tb;
                  first_beat_cycle[first], first_beat_cycle[last]);
         if (latency != 2)
             fail($sformatf("all-hit latency %0d, expected 2", latency));
-        if (first_beat_cycle[last] - first_beat_cycle[first] != 2 * 39)
+        if (first_beat_cycle[last] - first_beat_cycle[first] > 2 * 39)
             fail($sformatf("40 all-hit shots took %0d cycles", first_beat_cycle[last] - first_beat_cycle[first]));
         for (int seq = first; seq <= last; seq++)
             if (reads_of_shot[seq] != 0)
@@ -867,6 +867,37 @@ module neighbor_cache_tb;
         wait_quiet();
     endtask
 
+    // The next shot is taken at the edge where the one in lookup leaves: a shot right behind a stored shot
+    // hits that shot's own record, and shots with one miss each follow every four cycles
+    task automatic test_back_to_back();
+        int seq;
+        int first;
+        int slots [$];
+        phase = "back to back";
+        $display("test: a shot taken as the one ahead leaves lookup");
+        write_window(470, make_record(130000, 160000, 100, 100, 50));
+        offer(own_shot(470, make_record(130000, 160000, 100, 100, 50)));
+        seq = next_seq;
+        offer(shot_with(130050, 160050, 10, 10, {470}));
+        wait_quiet();
+        if (reads_of_shot[seq] != 0)
+            fail("the record of the shot just ahead missed");
+        if (first_beat_cycle[seq] - first_beat_cycle[seq - 1] > 2)
+            fail($sformatf("the shot right behind a stored shot left %0d cycles after it",
+                           first_beat_cycle[seq] - first_beat_cycle[seq - 1]));
+
+        for (int slot = 480; slot < 500; slot++)
+            put_window(slot, make_record(130000, 170000 + 200 * slot, 100, 100, 50));
+        first = next_seq;
+        for (int slot = 480; slot < 500; slot++)
+            offer(shot_with(130050, 170000 + 200 * slot + 50, 10, 10, {slot}));
+        wait_quiet();
+        $display("  20 shots with one miss each: first beats %0d cycles apart", first_beat_cycle[next_seq - 1]
+                 - first_beat_cycle[first]);
+        if (first_beat_cycle[next_seq - 1] - first_beat_cycle[first] > 3 * 19)
+            fail("shots with one miss each took more than three cycles apiece");
+    endtask
+
     task automatic test_flags();
         shot_t shot;
         phase = "flags";
@@ -1010,6 +1041,7 @@ module neighbor_cache_tb;
         test_reuse();
         test_fill_order();
         test_write_at_take();
+        test_back_to_back();
         test_flags();
         test_random();
         wait_cycles(10);
