@@ -868,13 +868,14 @@ module interval_tree (
         .pending()
     );
 
-    // Output stage, held until the last level-8 word is compared and the cache takes the op
+    // Output stage, held until the last level-8 word is compared and the transfer queue has room
     reg result_valid;
     reg result_overflow;
     reg result_late;
+    reg [1:0] transfer_count;
     wire result_piece = result_context[CONTEXT_BITS-1];
     wire result_complete = ~level8_moved;
-    wire result_leave = result_valid & result_complete & (result_piece | cand_ready);
+    wire result_leave = result_valid & result_complete & (result_piece | (transfer_count != 2'd2));
     wire advance_ready = ~result_valid | result_leave;
 
     always @(posedge clk or negedge rst_n) begin
@@ -913,26 +914,75 @@ module interval_tree (
         end
     end
 
-    // Candidate stream
+    // Candidates of the shot in the output stage: the level-8 nodes of the list and the inserted slots below
     wire result_dropped = result_overflow | candidate_over | result_late;
+    wire [63:0] result_nodes;
+    wire [15:0] result_mask;
 
     generate
-        for (index = 0; index < 16; index = index + 1) begin : g_candidate
-            assign cand_slots[index*9 +: 9] = {candidate_entries[(index/2)*10 +: 8], index % 2 == 1};
-            assign cand_mask[index] = (candidate_count > index / 2) & candidate_entries[(index/2)*10 + 8 + index % 2]
-                & ~result_dropped;
+        for (index = 0; index < 8; index = index + 1) begin : g_candidate
+            assign result_nodes[index*8 +: 8] = candidate_entries[index*10 +: 8];
+            assign result_mask[2*index +: 2] = {2{(candidate_count > index) & ~result_dropped}}
+                & candidate_entries[index*10 + 8 +: 2];
         end
     endgenerate
 
-    assign cand_valid = result_valid & result_complete & ~result_piece;
-    assign cand_overflow = result_overflow | candidate_over;
-    assign cand_late = result_late;
+    // Transfer queue of two shots toward the cache, across the core. The output stage leaves whenever the
+    // queue has room, so the tree never waits on the cache's ready within a cycle; an empty queue passes
+    // the shot straight on.
+    localparam TRANSFER_BITS = CONTEXT_BITS - 1 + 64 + 16 + 2;
+
+    reg [TRANSFER_BITS-1:0] transfer_word [0:1];
+    reg transfer_head;
+    reg transfer_tail;
+    wire result_shot = result_valid & result_complete & ~result_piece;
+    wire transfer_empty = transfer_count == 2'd0;
+    wire [TRANSFER_BITS-1:0] result_word = {
+        result_context[CONTEXT_BITS-2:0], result_nodes, result_mask, result_overflow | candidate_over, result_late
+    };
+    wire [TRANSFER_BITS-1:0] cand_word = transfer_empty ? result_word : transfer_word[transfer_head];
+    wire cand_take = cand_valid & cand_ready;
+    wire transfer_push = result_shot & (transfer_count != 2'd2) & ~(transfer_empty & cand_ready);
+    wire transfer_pop = cand_take & ~transfer_empty;
+
+    always @(posedge clk) begin
+        if (transfer_push) begin
+            transfer_word[transfer_tail] <= result_word;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            transfer_head <= 1'b0;
+            transfer_tail <= 1'b0;
+            transfer_count <= 2'd0;
+        end else begin
+            if (transfer_push) begin
+                transfer_tail <= ~transfer_tail;
+            end
+            if (transfer_pop) begin
+                transfer_head <= ~transfer_head;
+            end
+            transfer_count <= transfer_count + {1'b0, transfer_push} - {1'b0, transfer_pop};
+        end
+    end
+
+    // Candidate stream
+    wire [63:0] cand_nodes;
+
+    generate
+        for (index = 0; index < 16; index = index + 1) begin : g_slots
+            assign cand_slots[index*9 +: 9] = {cand_nodes[(index/2)*8 +: 8], index % 2 == 1};
+        end
+    endgenerate
+
+    assign cand_valid = ~transfer_empty | result_shot;
     assign {
         cand_seq, cand_stamp, cand_data, cand_x_far, cand_y_far,
         cand_undersize, cand_oversize, cand_malformed, cand_split_columns, cand_split_rows, cand_stored,
-        cand_slot, cand_mark
-    } = result_context[CONTEXT_BITS-2:0];
+        cand_slot, cand_mark, cand_nodes, cand_mask, cand_overflow, cand_late
+    } = cand_word;
 
-    assign idle = ~stages_busy & ~result_valid;
+    assign idle = ~stages_busy & ~result_valid & transfer_empty;
 
 endmodule
