@@ -54,7 +54,7 @@ module rule_checker (
     // An exclusive edge beyond 2^20 leaves the field
     assign past_field = (x_end[20] & (x_end[19:0] != 20'd0)) | (y_end[20] & (y_end[19:0] != 20'd0));
 
-    // Size rules
+    // Size rules; a malformed shot is reported as malformed alone
     assign wide = width > limit_max_width;
     assign tall = height > limit_max_height;
     assign undersize = (width < limit_min_width) | (height < limit_min_height) | (width == 12'd0) | (height == 12'd0);
@@ -80,8 +80,8 @@ module rule_checker (
             rule_stamp <= shot_stamp;
             rule_x_far <= x_end[19:0] - 20'd1;
             rule_y_far <= y_end[19:0] - 20'd1;
-            rule_undersize <= undersize;
-            rule_oversize <= oversize;
+            rule_undersize <= undersize & ~malformed;
+            rule_oversize <= oversize & ~malformed;
             rule_malformed <= malformed;
             rule_split_columns <= rectangle & wide & ~malformed;
             rule_split_rows <= rectangle & tall & ~malformed;
