@@ -87,12 +87,12 @@ module shot_input (
         end
     end
 
-    // Stamp the accepted shot and clear its output flags
+    // Stamp the accepted shot with the count of the cycle after acceptance, its age 0, and clear its output flags
     always @(posedge clk) begin
         if (accepted) begin
             shot_data <= {in_data[79:3], 3'b000};
             shot_seq <= next_seq;
-            shot_stamp <= cycle_count;
+            shot_stamp <= cycle_count + 6'd1;
         end
     end
 

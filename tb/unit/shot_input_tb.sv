@@ -223,7 +223,7 @@ module shot_input_tb;
                 end
                 last_accept_cycle = cycle;
                 queue.push_back({in_data[79:3], 3'b000});
-                stamp_queue.push_back(cycle_count);
+                stamp_queue.push_back(cycle_count + 6'd1);
                 last_x = in_data[79:60];
                 taken = taken + 1;
                 in_flight = in_flight + 1;
@@ -248,7 +248,7 @@ module shot_input_tb;
                         fail($sformatf("sequence %0d where %0d was due", shot_seq, delivered));
                     end
                     if (shot_stamp != expected_stamp) begin
-                        fail("stamp is not the cycle count of the accepting cycle");
+                        fail("stamp is not the cycle count of the cycle after acceptance");
                     end
                     delivered = delivered + 1;
                 end
