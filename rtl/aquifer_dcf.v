@@ -32,6 +32,10 @@ module aquifer_dcf #(
     // Most shots in flight, each with room for its records downstream
     localparam [4:0] IN_FLIGHT_LIMIT = 5'd20;
 
+    // Most shots between acceptance and the end of their neighbor lookup, so that a held search or window
+    // read stops the input instead of queueing shots that would then miss the latency bound
+    localparam [3:0] LOOKUP_LIMIT = 4'd10;
+
     // Resets
     wire core_rst_n;
     wire apb_rst_n;
@@ -66,6 +70,8 @@ module aquifer_dcf #(
     // Core counters and flow control
     reg [5:0] cycle_count;
     reg [4:0] in_flight;
+    reg [3:0] in_lookup;
+    wire looked_up;
     reg [31:0] shot_count;
     reg [31:0] violation_count;
     wire take_enable;
@@ -73,6 +79,7 @@ module aquifer_dcf #(
     wire window_idle;
     wire tree_idle;
     wire window_full_seen;
+    wire pieces_waiting;
     wire queue_busy;
     wire output_space_low;
     wire violation_space_low;
@@ -292,6 +299,17 @@ module aquifer_dcf #(
         end
     end
 
+    // Count shots before the end of their neighbor lookup
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            in_lookup <= 4'd0;
+        end else if (accepted & ~looked_up) begin
+            in_lookup <= in_lookup + 4'd1;
+        end else if (looked_up & ~accepted) begin
+            in_lookup <= in_lookup - 4'd1;
+        end
+    end
+
     // Count shots and violation records for the status registers
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -312,7 +330,7 @@ module aquifer_dcf #(
     assign update_grant = update_pending & pipeline_idle;
 
     // Every in_ready condition but the look-ahead cycle, the field start and the input register
-    assign take_enable = limits_valid & ~update_pending & ~queue_busy & ~output_space_low & ~violation_space_low & ~table_full & (in_flight != IN_FLIGHT_LIMIT);
+    assign take_enable = limits_valid & ~update_pending & ~pieces_waiting & ~queue_busy & ~output_space_low & ~violation_space_low & ~table_full & (in_flight != IN_FLIGHT_LIMIT) & (in_lookup != LOOKUP_LIMIT);
 
     // Scan chains are stitched by the flow
     assign scan_out = 8'd0;
@@ -430,6 +448,7 @@ module aquifer_dcf #(
         .write_slot(write_slot),
         .write_data(write_data),
         .idle(window_idle),
+        .pieces_waiting(pieces_waiting),
         .window_full_seen(window_full_seen)
     );
 
@@ -538,7 +557,8 @@ module aquifer_dcf #(
         .nb_slot(nb_slot),
         .nb_mark(nb_mark),
         .nb_late(nb_late),
-        .nb_overflow(nb_overflow)
+        .nb_overflow(nb_overflow),
+        .looked_up(looked_up)
     );
 
     dose_checker #(
