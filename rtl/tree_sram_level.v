@@ -145,9 +145,19 @@ module tree_sram_level #(
     wire [4:0] live_parents = parent_count + {4'd0, parent_live};
     wire overflow_now = write_cycle & stage_valid & stage_search & (live_parents > 5'd8);
     wire search_now = stage_search & ~overflow_now;
-    wire [5:0] age = cycle_count - stamp;
-    wire in_time = (age <= 6'd19) & extras_allowed;
-    wire in_time_next = (age <= 6'd18) & extras_allowed_next;
+    // Own age limit for this cycle and the next, taken a cycle early: the op stays in place from its
+    // write slot to the end of its beat
+    wire [5:0] age_next = cycle_count + 6'd1 - stamp;
+    reg young_now;
+    reg young_next;
+
+    always @(posedge clk) begin
+        young_now <= age_next <= 6'd19;
+        young_next <= age_next <= 6'd18;
+    end
+
+    wire in_time = young_now & extras_allowed;
+    wire in_time_next = young_next & extras_allowed_next;
 
     // The write slot asks for an extra cycle only when its read may start then, and an extra cycle asks
     // for one more after each read it makes, so that the read's compare lands before the next beat
