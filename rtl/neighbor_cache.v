@@ -320,7 +320,7 @@ module neighbor_cache #(
     wire write_orphan;
     wire [7:0] write_update_entry;
 
-    assign held = kept_before | reserved | lane_hold;
+    assign held = kept | hit_entry | reserved | lane_hold;
     assign write_update = write_valid & |(write_match & ~held);
     assign write_orphan = write_valid & |(write_match & held);
     assign write_update_entry = write_update ? write_match : 8'd0;
@@ -340,7 +340,7 @@ module neighbor_cache #(
 
     // Entries of a lane stage that hands over its last beat are free at this edge
     assign lane_leaving = nb_ready & nb_last;
-    assign victim_candidates = ~kept_before & ~reserved & ~(lane_leaving ? 8'd0 : lane_hold) & ~hit_now
+    assign victim_candidates = ~kept & ~reserved & ~(lane_leaving ? 8'd0 : lane_hold) & ~hit_now
                              & ~(write_valid ? write_match : 8'd0) & ~(lookup_stored ? install_match : 8'd0);
 
     // A read reserved as a shot comes in, while the one leaving installs its record, takes the next victim
@@ -419,7 +419,7 @@ module neighbor_cache #(
 
     assign read_valid = request_valid & may_read;
     assign issue_now = read_valid & read_ready;
-    assign request_cancel = request_valid & ~issue_now & (~may_read | overflow_next);
+    assign request_cancel = request_valid & ~issue_now & (~may_read | lookup_overflow);
     assign request_free = ~request_valid | issue_now | request_cancel;
 
     assign request_wanted = |missing & may_read_next & (cand_take | (~overflow_next & ~lookup_late));
@@ -433,14 +433,14 @@ module neighbor_cache #(
     // A miss left is either still pending or in the request, whichever way the request goes
     assign work_left = |pending | request_stays;
 
-    // Give up once no read may start and work is left
-    assign late_next = lookup_late
-                     | (lookup_valid & ~lookup_skip & ~overflow_next & ~may_read_next & work_left);
+    // Give up once no read may start and work is left; more than eight neighbors wins at the lane stage
+    assign late_next = lookup_late | (lookup_valid & ~lookup_skip & ~may_read_next & work_left);
 
-    // Done when nothing is left to read and nothing is on its way
+    // Done when nothing is left to read and nothing is on its way. An arriving record that makes more than
+    // eight neighbors ends the reads a cycle later, which keeps its overlap test off the hand-over.
     assign reads_in_flight = flight_valid | issue_now;
     assign lookup_done = lookup_valid
-                       & (lookup_skip | (~reads_in_flight & (~work_left | overflow_next | late_next)));
+                       & (lookup_skip | (~reads_in_flight & (~work_left | lookup_overflow | late_next)));
 
     //--------------------------------------------------------------------------------------------------------
     // Hand-over to the lane stage
@@ -451,7 +451,8 @@ module neighbor_cache #(
     // Split the beats before the flags are known, and drop them at the register
     assign move_empty = lookup_skip | overflow_next | late_next;
     assign move_mask = move_empty ? 8'd0 : kept_next;
-    assign move_beat = beat_of(kept_next);
+    // Split both ways ahead of the arriving record's overlap test, which then only picks one
+    assign move_beat = arrival_keep ? beat_of(kept_before | arrival_entry) : beat_of(kept_before);
     assign next_beat = beat_of(lane_rest);
 
     // Take the next shot at the edge where the one in lookup is sure to leave: no read is left to start or
