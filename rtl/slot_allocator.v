@@ -38,22 +38,20 @@ module slot_allocator (
     wire home_upper_found;
 
     reg [31:0] group_has_free;
-    reg [31:0] group_single;
     reg [31:0] group_had_free;
     reg [31:0] group_taken;
     wire [31:0] group_free;
-    reg [15:0] group_first [0:31];
-    reg [3:0] group_first_index [0:31];
     wire [31:0] groups_above_free;
     wire [31:0] first_group_above;
     wire [31:0] first_group_any;
+    wire [31:0] other_group;
     wire [31:0] selected_group;
-    reg [511:0] chosen;
+    reg [15:0] other_free;
+    wire [15:0] chosen_first;
+    wire taken_single;
     wire [511:0] alloc_onehot;
-    reg [3:0] chosen_local;
     integer summary_group;
     integer chosen_group;
-    integer chosen_position;
     integer scan_index;
 
     // Return a one-hot of the lowest set bit, through a log-depth prefix OR
@@ -116,12 +114,8 @@ module slot_allocator (
 
     // Summarize each group of 16 slots
     always @(*) begin
-        for (summary_group = 0; summary_group < 32; summary_group = summary_group + 1) begin
+        for (summary_group = 0; summary_group < 32; summary_group = summary_group + 1)
             group_has_free[summary_group] = |slot_free[16 * summary_group +: 16];
-            group_first[summary_group] = first_of_16(slot_free[16 * summary_group +: 16]);
-            group_first_index[summary_group] = index_of_16(group_first[summary_group]);
-            group_single[summary_group] = ~|(slot_free[16 * summary_group +: 16] & ~group_first[summary_group]);
-        end
     end
 
     // Pick the group from last cycle's summary, to keep the slot state off the group search. Only an
@@ -133,7 +127,7 @@ module slot_allocator (
             group_taken <= 32'd0;
         end else begin
             group_had_free <= group_has_free;
-            group_taken <= (alloc_enable & (|(selected_group & group_single))) ? selected_group : 32'd0;
+            group_taken <= (alloc_enable & taken_single) ? selected_group : 32'd0;
         end
     end
 
@@ -149,33 +143,23 @@ module slot_allocator (
     assign groups_above_free = group_free & groups_above_home;
     assign first_group_above = first_of_32(groups_above_free);
     assign first_group_any = first_of_32(group_free);
-    assign selected_group = home_upper_found ? home_group_onehot
-                          : (|groups_above_free) ? first_group_above
-                          : first_group_any;
+    assign other_group = (|groups_above_free) ? first_group_above : first_group_any;
+    assign selected_group = home_upper_found ? home_group_onehot : other_group;
     assign alloc_found = home_upper_found | (|group_free);
 
-    // Build the chosen slot
+    // Free slots of that other group
     always @(*) begin
-        chosen = 512'd0;
-        chosen_local = 4'd0;
-        for (chosen_group = 0; chosen_group < 32; chosen_group = chosen_group + 1) begin
-            for (chosen_position = 0; chosen_position < 16; chosen_position = chosen_position + 1) begin
-                if (home_upper_found)
-                    chosen[16 * chosen_group + chosen_position] = home_group_onehot[chosen_group]
-                                                                & home_upper_first[chosen_position];
-                else
-                    chosen[16 * chosen_group + chosen_position] = selected_group[chosen_group]
-                                                                & group_first[chosen_group][chosen_position];
-            end
-            if (selected_group[chosen_group])
-                chosen_local = chosen_local | group_first_index[chosen_group];
-        end
-        if (home_upper_found)
-            chosen_local = index_of_16(home_upper_first);
+        other_free = 16'd0;
+        for (chosen_group = 0; chosen_group < 32; chosen_group = chosen_group + 1)
+            other_free = other_free | ({16{other_group[chosen_group]}} & slot_free[16 * chosen_group +: 16]);
     end
 
-    assign alloc_slot = {index_of_32(selected_group), chosen_local};
-    assign alloc_onehot = alloc_enable ? chosen : 512'd0;
+    // Number the chosen slot, and mark it through a decoder of that number; the group empties when that
+    // slot was its only free one
+    assign chosen_first = home_upper_found ? home_upper_first : first_of_16(other_free);
+    assign taken_single = ~|((home_upper_found ? home_group_free : other_free) & ~chosen_first);
+    assign alloc_slot = {index_of_32(selected_group), index_of_16(chosen_first)};
+    assign alloc_onehot = alloc_enable ? (512'd1 << alloc_slot) : 512'd0;
 
     // Next slot state
     always @(*) begin
