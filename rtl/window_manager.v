@@ -117,6 +117,8 @@ module window_manager (
     reg [3:0] queue_head;
     reg [3:0] queue_tail;
     reg [4:0] queue_count;
+    reg queue_room;
+    wire [4:0] queue_count_next;
     wire queue_push;
     wire [9:0] queue_entry;
     wire queue_pop;
@@ -198,7 +200,7 @@ module window_manager (
     // because the cut shot is old and re-fracture waits for the answer. A store waits for room in the
     // insertion queue, never for the tree: the tree takes the queued insertions only once the shots ahead
     // of them have moved on through re-fracture.
-    assign store_ready = ~store_active & (queue_count <= 5'd13);
+    assign store_ready = ~store_active & queue_room;
     assign store_accept = store_valid & store_ready;
     assign placing_piece1 = store_accept & store_count[1];
     assign placing_piece2 = place_piece2;
@@ -262,6 +264,7 @@ module window_manager (
     assign fetch_issue = head_insertion & ~op_valid & ~shot_valid & ~fetch_pending & ~fetch_arrived
                        & ~write_valid & ~read_valid;
     assign queue_pop = head_mark | fetch_issue;
+    assign queue_count_next = queue_count + {4'd0, queue_push} - {4'd0, queue_pop};
 
     always @(posedge clk) begin
         if (queue_push)
@@ -275,6 +278,7 @@ module window_manager (
             queue_head <= 4'd0;
             queue_tail <= 4'd0;
             queue_count <= 5'd0;
+            queue_room <= 1'b1;
             fetch_pending <= 1'b0;
             fetch_arrived <= 1'b0;
             cut_mark <= 4'd0;
@@ -283,7 +287,8 @@ module window_manager (
                 queue_tail <= queue_tail + 4'd1;
             if (queue_pop)
                 queue_head <= queue_head + 4'd1;
-            queue_count <= queue_count + {4'd0, queue_push} - {4'd0, queue_pop};
+            queue_count <= queue_count_next;
+            queue_room <= queue_count_next <= 5'd13;
             fetch_pending <= fetch_issue;
             fetch_arrived <= fetch_pending;
             if (head_mark)
