@@ -134,6 +134,8 @@ module aquifer_dcf_tb;
   bit     previous_viol_take = 0;
   bit [31:0] previous_viol_data = 0;
   int     stuck_cycles = 0;
+  int     quiet_cycles = 0;
+  localparam int PATIENCE = 3000;
   longint count_history_ps[$];
   int     count_history[$];
 
@@ -307,11 +309,14 @@ module aquifer_dcf_tb;
     previous_viol_take = viol_take;
     previous_viol_data = viol_data;
 
-    // hang and error limits
-    if (presenting && rst_n && !in_take) stuck_cycles++;
-    else stuck_cycles = 0;
-    if (stuck_cycles > 20000 && !finishing) begin
-      fail($sformatf("input link hangs: shot %s waiting for 20000 cycles", record_text(in_data)));
+    // hang and error limits, counting only cycles in which both readies are high
+    if (in_take || out_take || viol_take || !rst_n) quiet_cycles = 0;
+    else if (out_ready && viol_ready) quiet_cycles++;
+    if (!presenting || in_take || !rst_n) stuck_cycles = 0;
+    else if (out_ready && viol_ready) stuck_cycles++;
+    if (stuck_cycles > PATIENCE && !finishing) begin
+      fail($sformatf("input link hangs: shot %s waiting for %0d cycles with both readies high: %s",
+                     record_text(in_data), PATIENCE, sb.pending_text()));
       finish_run();
     end
     if (sb.errors >= sb.error_limit && !finishing) finish_run();
@@ -389,21 +394,19 @@ module aquifer_dcf_tb;
   endtask
 
   // every record in and judged, and the links quiet
-  task automatic drain(string what, int timeout_cycles = 40000);
+  task automatic drain(string what);
     int quiet = 0;
-    int waited = 0;
     wait_offered();
     while (quiet < 64) begin
       @(posedge clk);
-      waited++;
       if (sb.settled() && out_valid !== 1'b1 && viol_valid !== 1'b1) quiet++;
       else quiet = 0;
-      if (waited > timeout_cycles) begin
+      if (quiet_cycles > PATIENCE) begin
         sb.process(1);
         if (!sb.settled()) begin
-          fail($sformatf("%s: records missing after %0d cycles: %s", what, timeout_cycles,
+          fail($sformatf("%s: records missing after %0d quiet cycles: %s", what, PATIENCE,
                          sb.pending_text()));
-          return;
+          finish_run();
         end
       end
     end
@@ -862,7 +865,7 @@ module aquifer_dcf_tb;
       end
       offer(make_record(x, y, w, h, 80 + int'(r4[5:0]), shape, int'(r4[13:12]), 0), 0);
     end
-    drain("workload", 200000);
+    drain("workload");
     if (sb.count_reason[LATE - 24] > 4000 * LATE_PER_THOUSAND / 1000)
       fail($sformatf("workload: %0d LATE shots, more than %0d in a thousand", sb.count_reason[LATE - 24],
                      LATE_PER_THOUSAND));
@@ -904,7 +907,7 @@ module aquifer_dcf_tb;
     viol_high_percent = 60;
     viol_burst = 300;
     mixed_traffic(dense_mix(), 700);
-    drain("long stalls", 80000);
+    drain("long stalls");
 
     $display("PROGRESS backpressure: east link held for 3000 cycles");
     viol_high_percent = 100;
@@ -1428,7 +1431,7 @@ module aquifer_dcf_tb;
     for (int k = 0; k < 512; k++) background(shot(X, k * 1500, 100, 100, 10));
     for (int k = 0; k < 88; k++) background(shot(X, k * 1500 + 700, 100, 100, 10));
     probe(X, 0, 4000, 10);
-    drain("full window", 60000);
+    drain("full window");
     if (sb.window_full_count - full_before != 89)
       fail($sformatf("window: %0d shots found the window full, expected 88 and the probe",
                      sb.window_full_count - full_before));
@@ -1437,8 +1440,9 @@ module aquifer_dcf_tb;
     $display("PROGRESS window: moving on frees the window");
     X = X + 20000;
     background(shot(X, 0, 100, 100, 10));
+    drain("first shot moved on");
     full_before = sb.window_full_count;
-    for (int k = 0; k < 20; k++) offer(shot(X + k, 3000 + k * 3000, 200, 100, 10), k == 0 ? 60 : 0);
+    for (int k = 0; k < 20; k++) offer(shot(X + k, 3000 + k * 3000, 200, 100, 10));
     probe(X + 50, 0, 100, 10);
     probe(X + 50, 3000, 3200, 10);
     drain("window freed");
@@ -1607,7 +1611,7 @@ module aquifer_dcf_tb;
       end
       if (seed % 2 == 0 && segment == 2) core_reset(stimulus_rng.range(2, 40));
       if (seed % 2 == 0 && segment == 4) apb_reset(stimulus_rng.range(0, 100), 250.0, 3);
-      drain($sformatf("segment %0d", segment), 100000);
+      drain($sformatf("segment %0d", segment));
     end
     out_high_percent = 100;
     viol_high_percent = 100;

@@ -457,6 +457,8 @@ package aquifer_dcf_tb_pkg;
     return o;
   endfunction
 
+  typedef outcome outcome_queue[$];
+
   function automatic bit same_outcome(outcome a, outcome b);
     if (a.first != b.first || a.has_violation != b.has_violation) return 0;
     if (a.has_violation && a.violation != b.violation) return 0;
@@ -704,6 +706,45 @@ package aquifer_dcf_tb_pkg;
       pieces = kept;
     endfunction
 
+    // every limit set the shot may have seen, and every storage of unsure pieces
+    function void predict_all_into(shot_entry_t s, piece_t sure[$], piece_t unsure[$], claim_t claim,
+                                   ref outcome candidates[$]);
+      int subsets = 1 << unsure.size();
+      for (int ver = s.lo_version; ver <= s.hi_version; ver++) begin
+        bit duplicate = 0;
+        for (int older = s.lo_version; older < ver; older++)
+          if (versions[older].lim == versions[ver].lim) duplicate = 1;
+        if (duplicate) continue;
+        for (int mask = 0; mask < subsets; mask++) begin
+          piece_t nb[$];
+          outcome o;
+          nb = sure;
+          foreach (unsure[i]) if (mask[i]) nb.push_back(unsure[i]);
+          o = predict(s.record, next_shot, next_shot, versions[ver].lim, nb, claim);
+          o.version = ver;
+          candidates.push_back(o);
+        end
+      end
+    endfunction
+
+    function automatic outcome_queue predict_all(shot_entry_t s, piece_t sure[$], piece_t unsure[$],
+                                                  claim_t claim);
+      outcome_queue q;
+      predict_all_into(s, sure, unsure, claim, q);
+      return q;
+    endfunction
+
+    function automatic outcome_queue matching(outcome_queue candidates, bit [79:0] first, bit reported,
+                                               bit [31:0] violation);
+      outcome_queue q;
+      foreach (candidates[i]) begin
+        outcome o = candidates[i];
+        if (o.first == first && o.has_violation == reported && (!o.has_violation || o.violation == violation))
+          q.push_back(o);
+      end
+      return q;
+    endfunction
+
     // judge the oldest shot once its records are in
     function bit judge_one(bit final_pass);
       shot_entry_t s;
@@ -721,7 +762,6 @@ package aquifer_dcf_tb_pkg;
       int live_sure;
       int lookup;
       int x;
-      int subsets;
       int floor_x;
 
       if (shots.size() == 0 || firsts.size() == 0) return 0;
@@ -784,29 +824,31 @@ package aquifer_dcf_tb_pkg;
       claim.allow_full_cut = held + LATER_PIECES >= WINDOW_SLOTS;
       claim.force_full = live_sure >= WINDOW_SLOTS;
 
-      // every limit set the shot may have seen, and every storage of unsure pieces
-      subsets = 1 << unsure.size();
-      for (int ver = s.lo_version; ver <= s.hi_version; ver++) begin
-        bit duplicate = 0;
-        for (int older = s.lo_version; older < ver; older++)
-          if (versions[older].lim == versions[ver].lim) duplicate = 1;
-        if (duplicate) continue;
-        for (int mask = 0; mask < subsets; mask++) begin
-          piece_t nb[$];
-          outcome o;
-          nb = sure;
-          foreach (unsure[i]) if (mask[i]) nb.push_back(unsure[i]);
-          o = predict(s.record, next_shot, next_shot, versions[ver].lim, nb, claim);
-          o.version = ver;
-          candidates.push_back(o);
-        end
-      end
+      candidates = predict_all(s, sure, unsure, claim);
+      matched = matching(candidates, f.data, reported, got_violation);
 
-      foreach (candidates[i]) begin
-        outcome o = candidates[i];
-        if (o.first == f.data && o.has_violation == reported &&
-            (!o.has_violation || o.violation == got_violation))
-          matched.push_back(o);
+      // a timing reason where this run does not allow it: report it, then follow the block
+      if (matched.size() == 0) begin
+        claim_t lenient = claim;
+        outcome followed[$];
+        lenient.allow_late = 1;
+        lenient.allow_overflow = 1;
+        lenient.allow_full = 1;
+        lenient.allow_full_cut = 1;
+        followed = matching(predict_all(s, sure, unsure, lenient), f.data, reported, got_violation);
+        if (followed.size() > 0) begin
+          string why = "";
+          if (got_violation[LATE] && !claim.allow_late)
+            why = {why, " LATE, although this shot's dose check is what the case judges;"};
+          if (got_violation[NEIGHBORS] && !claim.allow_overflow)
+            why = {why, $sformatf(" NEIGHBORS with %0d overlapping pieces and at most %0d window records;",
+                                  sure.size() + unsure.size(), lookup)};
+          if (got_violation[WINDOW_FULL] && !(claim.allow_full || (followed[0].cut && claim.allow_full_cut)))
+            why = {why, $sformatf(" WINDOW_FULL with at most %0d pieces held;", held)};
+          fail($sformatf("%s: shot %0d reported%s\n  shot      %s\n  violation %s", name, next_shot, why,
+                         record_text(s.record), violation_text(got_violation)));
+          matched = followed;
+        end
       end
 
       if (matched.size() == 0) begin
