@@ -215,15 +215,25 @@ module neighbor_cache #(
     endfunction
 
     //--------------------------------------------------------------------------------------------------------
-    // Hits of a shot as the cache takes it, so that its first miss read starts in its first cycle. A slot
-    // written in that cycle counts as a miss, so that its read brings the new record.
+    // Hits of a shot as the cache takes it, so that its first miss read starts in its first cycle. A held
+    // entry whose slot is written in that cycle loses its tag, so its slot counts as a miss and the read
+    // brings the new record; an entry that no shot holds takes the written record and stays a hit.
 
     reg [7:0] write_match;
     reg [7:0] install_match;
+    wire install;
+    wire [7:0] install_target;
+    wire [7:0] install_entry;
+    wire [7:0] arrival_fill;
+    wire [7:0] held;
+    wire write_update;
+    wire write_orphan;
+    wire install_room;
     reg [15:0] incoming_pending;
     reg [15:0] incoming_hit_candidate;
     reg [7:0] incoming_hit_entry;
     reg [15:0] incoming_install_candidate;
+    reg [15:0] incoming_arrival_candidate;
     reg [7:0] entry_overlaps;
     wire cand_take;
     wire overlap_take;
@@ -255,13 +265,11 @@ module neighbor_cache #(
         for (candidate = 0; candidate < 16; candidate = candidate + 1) begin
             incoming_pending[candidate] = cand_mask[candidate]
                                         & ~(cand_stored & (cand_slots[9 * candidate +: 9] == cand_slot));
-            incoming_install_candidate[candidate] = overlap_take & lookup_stored & incoming_pending[candidate]
-                                                  & (cand_slots[9 * candidate +: 9] == lookup_slot);
         end
         for (entry = 0; entry < 8; entry = entry + 1) begin
             for (candidate = 0; candidate < 16; candidate = candidate + 1) begin
-                if (entry_valid[entry] & ~(write_valid & write_match[entry]) & incoming_pending[candidate]
-                    & (entry_slot[entry] == cand_slots[9 * candidate +: 9])) begin
+                if (entry_valid[entry] & ~(write_valid & write_match[entry] & held[entry])
+                    & incoming_pending[candidate] & (entry_slot[entry] == cand_slots[9 * candidate +: 9])) begin
                     incoming_hit_entry[entry] = 1'b1;
                     incoming_hit_candidate[candidate] = 1'b1;
                 end
@@ -270,10 +278,24 @@ module neighbor_cache #(
     end
 
     // A shot may come in at the edge where the one in lookup leaves, whose own record is then a hit for it
+    // The record arriving for the leaving shot fills its entry at the same edge, also a hit for the shot
+    // coming in, so that no slot is ever cached twice
+    always @(*) begin : incoming_installs
+        integer candidate;
+        for (candidate = 0; candidate < 16; candidate = candidate + 1) begin
+            incoming_install_candidate[candidate] = overlap_take & lookup_stored & install_room
+                                                  & incoming_pending[candidate]
+                                                  & (cand_slots[9 * candidate +: 9] == lookup_slot);
+            incoming_arrival_candidate[candidate] = overlap_take & (|arrival_fill) & incoming_pending[candidate]
+                                                  & (cand_slots[9 * candidate +: 9] == read_data_slot);
+        end
+    end
+
     assign cand_take = cand_valid & cand_ready;
     assign overlap_take = cand_take & lookup_valid;
     assign cand_skip = cand_malformed | cand_overflow | cand_late;
-    assign incoming_missing = incoming_pending & ~incoming_hit_candidate & ~incoming_install_candidate;
+    assign incoming_missing = incoming_pending & ~incoming_hit_candidate & ~incoming_install_candidate
+                            & ~incoming_arrival_candidate;
 
     // Test the hits for overlap in the first cycle of the shot
     always @(*) begin : hit_tests
@@ -315,9 +337,6 @@ module neighbor_cache #(
     // Window writes update a cached slot in place. An entry that a shot holds keeps the record that shot
     // tested and loses its tag instead, so later shots read the new record.
 
-    wire [7:0] held;
-    wire write_update;
-    wire write_orphan;
     wire [7:0] write_update_entry;
 
     assign held = kept | hit_entry | reserved | lane_hold;
@@ -348,6 +367,7 @@ module neighbor_cache #(
     assign reserve_second = overlap_take & lookup_stored;
     assign reserve_victim = reserve_second ? second_victim : victim;
     assign victim_available = reserve_second ? |second_candidates : |victim_candidates;
+    assign install_room = |install_match | |victim_candidates;
 
     always @(*) begin : victim_pick
         integer entry;
@@ -490,7 +510,8 @@ module neighbor_cache #(
                 lookup_first <= 1'b1;
                 pending <= pending_next;
                 first_hits <= cand_skip ? 8'd0
-                            : (incoming_hit_entry | ((|incoming_install_candidate) ? install_target : 8'd0));
+                            : (incoming_hit_entry | ((|incoming_install_candidate) ? install_target : 8'd0)
+                               | ((|incoming_arrival_candidate) ? arrival_fill : 8'd0));
                 kept <= 8'd0;
                 reserved <= (request_load & need_reserve) ? reserve_victim : 8'd0;
                 lookup_overflow <= 1'b0;
@@ -553,10 +574,6 @@ module neighbor_cache #(
     //--------------------------------------------------------------------------------------------------------
     // Entries
 
-    wire install;
-    wire [7:0] install_target;
-    wire [7:0] install_entry;
-    wire [7:0] arrival_fill;
     wire [7:0] entry_use;
 
     assign install = move & lookup_stored;

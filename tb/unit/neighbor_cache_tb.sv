@@ -357,6 +357,13 @@ module neighbor_cache_tb;
                 end
             end
 
+            // No slot is ever cached twice
+            for (int entry = 0; entry < 8; entry++)
+                for (int other = entry + 1; other < 8; other++)
+                    if (dut.entry_valid[entry] && dut.entry_valid[other]
+                        && dut.entry_slot[entry] == dut.entry_slot[other])
+                        fail($sformatf("slot %0d cached in entries %0d and %0d", dut.entry_slot[entry], entry, other));
+
             // One looked_up pulse with the first presentation of each shot's first beat
             if (looked_up !== (nb_valid && nb_first && !(nb_valid_last && !nb_ready_last)))
                 fail("looked_up out of step with the first beat");
@@ -848,6 +855,7 @@ module neighbor_cache_tb;
 
     // A slot written in the very cycle a shot is taken, while a held beat keeps its entry, reads anew
     task automatic test_write_at_take();
+        int seq;
         phase = "write as the shot is taken";
         $display("test: a candidate written in the cycle its shot is taken");
         install(460, make_record(125000, 150000, 100, 100, 50));
@@ -865,6 +873,23 @@ module neighbor_cache_tb;
         wait_cycles(3);
         nb_ready = 1'b1;
         wait_quiet();
+
+        // An entry that no shot holds takes the record written in that cycle and stays a hit
+        install(461, make_record(125000, 151000, 100, 100, 50));
+        seq = next_seq;
+        expect_count = 1;
+        offer(shot_with(125050, 152050, 10, 10, {461}));
+        wait (cand_valid);
+        write_valid = 1'b1;
+        write_slot = 9'd461;
+        write_data = make_record(125000, 152000, 100, 100, 50);
+        @(posedge clk);
+        #1;
+        write_valid = 1'b0;
+        wait_quiet();
+        expect_count = -1;
+        if (reads_of_shot[seq] != 0)
+            fail("a slot written as its shot was taken, cached and not held, was read again");
     endtask
 
     // The next shot is taken at the edge where the one in lookup leaves: a shot right behind a stored shot
