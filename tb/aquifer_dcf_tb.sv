@@ -934,7 +934,7 @@ module aquifer_dcf_tb;
   task automatic run_reset_core();
     bit [31:0] value;
     policy_late = 1;
-    policy_overflow = 0;
+    policy_overflow = 1;
 
     $display("PROGRESS reset_core: after one limit update");
     reg_write(DOSE_LIMIT, 200);
@@ -1006,7 +1006,7 @@ module aquifer_dcf_tb;
   task automatic run_reset_apb();
     real delays[10] = '{0.5, 4.0, 12.0, 21.0, 33.0, 47.0, 66.0, 95.0, 150.0, 400.0};
     policy_late = 1;
-    policy_overflow = 0;
+    policy_overflow = 1;
     reg_write(DOSE_LIMIT, 180);
     reg_write(MIN_OVERLAP, 300);
     reg_write(APERTURE, 32'h0C000900);
@@ -1043,7 +1043,7 @@ module aquifer_dcf_tb;
     bit [11:0] unmapped[8] = '{12'h024, 12'h028, 12'h030, 12'h0FC, 12'h100, 12'h400, 12'h800, 12'hFFC};
     bit [11:0] read_only[4] = '{ID, STATUS, SHOT_COUNT, VIOLATION_COUNT};
     policy_late = 1;
-    policy_overflow = 0;
+    policy_overflow = 1;
 
     $display("PROGRESS registers: reset values");
     #2000;
