@@ -122,6 +122,60 @@ module neighbor_cache #(
     //--------------------------------------------------------------------------------------------------------
     // Helpers
 
+    // Carry out of a 21-bit sum from its generate and propagate bits, reduced as a tree rather than a
+    // ripple, which keeps the overlap tests short
+    function carry_out_21;
+        input [20:0] generate_bits;
+        input [20:0] propagate_bits;
+        input carry_in;
+        reg [31:0] g;
+        reg [31:0] p;
+        integer width;
+        integer pair;
+        begin
+            g = {11'd0, generate_bits};
+            p = {{11{1'b1}}, propagate_bits};
+            g[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+            for (width = 16; width >= 1; width = width / 2)
+                for (pair = 0; pair < width; pair = pair + 1) begin
+                    g[pair] = g[2 * pair + 1] | (p[2 * pair + 1] & g[2 * pair]);
+                    p[pair] = p[2 * pair + 1] & p[2 * pair];
+                end
+            carry_out_21 = g[0];
+        end
+    endfunction
+
+    // low <= high
+    function at_most;
+        input [19:0] low;
+        input [19:0] high;
+        begin
+            // high - low does not borrow: the carry out of high + ~low + 1
+            at_most = carry_out_21({1'b0, high & ~low}, {1'b1, high | ~low}, 1'b1);
+        end
+    endfunction
+
+    // point < start + length
+    function below_end;
+        input [19:0] point;
+        input [19:0] start;
+        input [11:0] length;
+        reg [20:0] a;
+        reg [20:0] b;
+        reg [20:0] c;
+        reg [20:0] sum_bits;
+        reg [21:0] carry_bits;
+        begin
+            // start + length + (2^21 - 1 - point) reaches 2^21, found from its carry-save form
+            a = {1'b0, start};
+            b = {9'd0, length};
+            c = ~{1'b0, point};
+            sum_bits = a ^ b ^ c;
+            carry_bits = {(a & b) | (a & c) | (b & c), 1'b0};
+            below_end = carry_bits[21] ^ carry_out_21(sum_bits & carry_bits[20:0], sum_bits | carry_bits[20:0], 1'b0);
+        end
+    endfunction
+
     // True when a stored box and the shot share a cell
     function overlaps;
         input [63:0] geometry;
@@ -140,8 +194,8 @@ module neighbor_cache #(
             record_width = geometry[23:12];
             record_height = geometry[11:0];
             overlaps = shot_nonempty & (record_width != 12'd0) & (record_height != 12'd0)
-                     & (record_x <= shot_x_far) & ({1'b0, shot_x} < {1'b0, record_x} + {9'd0, record_width})
-                     & (record_y <= shot_y_far) & ({1'b0, shot_y} < {1'b0, record_y} + {9'd0, record_height});
+                     & at_most(record_x, shot_x_far) & below_end(shot_x, record_x, record_width)
+                     & at_most(record_y, shot_y_far) & below_end(shot_y, record_y, record_height);
         end
     endfunction
 
@@ -229,6 +283,7 @@ module neighbor_cache #(
     wire write_update;
     wire write_orphan;
     wire install_room;
+    wire [7:0] install_evicts;
     reg [15:0] incoming_pending;
     reg [15:0] incoming_hit_candidate;
     reg [7:0] incoming_hit_entry;
@@ -240,7 +295,6 @@ module neighbor_cache #(
     wire cand_skip;
     wire [15:0] incoming_missing;
     wire [7:0] hit_entry;
-    wire [7:0] hit_now;
     wire [7:0] hit_neighbors;
     wire [15:0] missing;
 
@@ -257,23 +311,35 @@ module neighbor_cache #(
             install_match[entry] = entry_valid[entry] & (entry_slot[entry] == lookup_slot);
     end
 
+    // Entries whose record a shot coming in may count as a hit
+    wire [7:0] entry_usable;
+    reg [127:0] incoming_match;
+
+    assign entry_usable = entry_valid & ~(write_valid ? write_match & held : 8'd0) & ~install_evicts;
+
+    always @(*) begin : incoming_compares
+        integer entry;
+        integer candidate;
+        for (candidate = 0; candidate < 16; candidate = candidate + 1) begin
+            incoming_pending[candidate] = cand_mask[candidate]
+                                        & ~(cand_stored & (cand_slots[9 * candidate +: 9] == cand_slot));
+        end
+        for (entry = 0; entry < 8; entry = entry + 1)
+            for (candidate = 0; candidate < 16; candidate = candidate + 1)
+                incoming_match[16 * entry + candidate] = incoming_pending[candidate]
+                                                       & (entry_slot[entry] == cand_slots[9 * candidate +: 9]);
+    end
+
     always @(*) begin : incoming_hits
         integer entry;
         integer candidate;
         incoming_hit_entry = 8'd0;
         incoming_hit_candidate = 16'd0;
-        for (candidate = 0; candidate < 16; candidate = candidate + 1) begin
-            incoming_pending[candidate] = cand_mask[candidate]
-                                        & ~(cand_stored & (cand_slots[9 * candidate +: 9] == cand_slot));
-        end
         for (entry = 0; entry < 8; entry = entry + 1) begin
-            for (candidate = 0; candidate < 16; candidate = candidate + 1) begin
-                if (entry_valid[entry] & ~(write_valid & write_match[entry] & held[entry])
-                    & incoming_pending[candidate] & (entry_slot[entry] == cand_slots[9 * candidate +: 9])) begin
-                    incoming_hit_entry[entry] = 1'b1;
-                    incoming_hit_candidate[candidate] = 1'b1;
-                end
-            end
+            incoming_hit_entry[entry] = entry_usable[entry] & |incoming_match[16 * entry +: 16];
+            for (candidate = 0; candidate < 16; candidate = candidate + 1)
+                incoming_hit_candidate[candidate] = incoming_hit_candidate[candidate]
+                                                  | (entry_usable[entry] & incoming_match[16 * entry + candidate]);
         end
     end
 
@@ -306,7 +372,6 @@ module neighbor_cache #(
     end
 
     assign hit_entry = lookup_first ? first_hits : 8'd0;
-    assign hit_now = hit_entry | (cand_take ? incoming_hit_entry : 8'd0);
     assign hit_neighbors = hit_entry & entry_overlaps;
 
     // Misses to read: those of the shot coming in, else those of the shot in lookup
@@ -350,54 +415,62 @@ module neighbor_cache #(
 
     wire lane_leaving;
     wire [7:0] victim_candidates;
-    wire [7:0] second_candidates;
-    wire reserve_second;
-    wire [7:0] reserve_victim;
+    wire [7:0] install_candidates;
+    wire install_new;
+    wire [7:0] reserve_candidates;
     wire victim_available;
     reg [7:0] victim;
-    reg [7:0] second_victim;
+    reg [7:0] reserve_victim;
 
-    // Entries of a lane stage that hands over its last beat are free at this edge
+    // Entries of a lane stage that hands over its last beat are free at this edge for a miss read. The
+    // install's victim does not depend on the shot coming in, nor on the lane's ready, which keeps the
+    // candidate compares off the choice.
     assign lane_leaving = nb_ready & nb_last;
-    assign victim_candidates = ~kept & ~reserved & ~(lane_leaving ? 8'd0 : lane_hold) & ~hit_now
+    assign victim_candidates = ~kept & ~reserved & ~(lane_leaving ? 8'd0 : lane_hold) & ~hit_entry
                              & ~(write_valid ? write_match : 8'd0) & ~(lookup_stored ? install_match : 8'd0);
+    assign install_candidates = ~kept & ~reserved & ~lane_hold & ~hit_entry & ~(write_valid ? write_match : 8'd0)
+                              & ~(lookup_stored ? install_match : 8'd0);
+    assign install_room = |install_match | |install_candidates;
 
-    // A read reserved as a shot comes in, while the one leaving installs its record, takes the next victim
-    assign second_candidates = victim_candidates & ~victim;
-    assign reserve_second = overlap_take & lookup_stored;
-    assign reserve_victim = reserve_second ? second_victim : victim;
-    assign victim_available = reserve_second ? |second_candidates : |victim_candidates;
-    assign install_room = |install_match | |victim_candidates;
+    // The record of a stored shot leaving lookup goes to the victim unless its slot is cached already; a
+    // shot coming in at that edge does not count that victim's old record as a hit
+    assign install_new = lookup_valid & lookup_stored & ~|install_match;
+    assign install_evicts = install_new ? victim : 8'd0;
+
+    // A read reserved as a shot comes in takes an entry that is neither one of its hits nor the install's
+    assign reserve_candidates = victim_candidates & ~(cand_take ? incoming_hit_entry : 8'd0)
+                              & ~(overlap_take ? install_evicts : 8'd0);
+    assign victim_available = |reserve_candidates;
 
     always @(*) begin : victim_pick
         integer entry;
         integer other;
         victim = 8'd0;
-        if (|(victim_candidates & ~entry_valid)) begin
-            victim = first_of_8(victim_candidates & ~entry_valid);
+        if (|(install_candidates & ~entry_valid)) begin
+            victim = first_of_8(install_candidates & ~entry_valid);
         end else begin
             for (entry = 0; entry < 8; entry = entry + 1) begin
-                victim[entry] = victim_candidates[entry];
+                victim[entry] = install_candidates[entry];
                 for (other = 0; other < 8; other = other + 1)
                     if (other != entry)
-                        victim[entry] = victim[entry] & (~victim_candidates[other] | newer(entry_newer, other, entry));
+                        victim[entry] = victim[entry] & (~install_candidates[other] | newer(entry_newer, other, entry));
             end
         end
     end
 
-    always @(*) begin : second_victim_pick
+    always @(*) begin : reserve_victim_pick
         integer entry;
         integer other;
-        second_victim = 8'd0;
-        if (|(second_candidates & ~entry_valid)) begin
-            second_victim = first_of_8(second_candidates & ~entry_valid);
+        reserve_victim = 8'd0;
+        if (|(reserve_candidates & ~entry_valid)) begin
+            reserve_victim = first_of_8(reserve_candidates & ~entry_valid);
         end else begin
             for (entry = 0; entry < 8; entry = entry + 1) begin
-                second_victim[entry] = second_candidates[entry];
+                reserve_victim[entry] = reserve_candidates[entry];
                 for (other = 0; other < 8; other = other + 1)
                     if (other != entry)
-                        second_victim[entry] = second_victim[entry]
-                                             & (~second_candidates[other] | newer(entry_newer, other, entry));
+                        reserve_victim[entry] = reserve_victim[entry]
+                                              & (~reserve_candidates[other] | newer(entry_newer, other, entry));
             end
         end
     end
