@@ -1,6 +1,6 @@
 // Aquifer-DCF shot-dose checker and fixer
 module aquifer_dcf #(
-    parameter LANES = 4
+    parameter LANES = 3
 ) (
     input clk,
     input rst_n,

@@ -319,7 +319,7 @@ module aquifer_dcf_tb;
                      record_text(in_data), PATIENCE, sb.pending_text()));
       finish_run();
     end
-    if (sb.errors >= sb.error_limit && !finishing) finish_run();
+    if (sb.errors >= sb.stop_limit && !finishing) finish_run();
 
     // readies and valids must not depend on each other within the cycle
     if (probe_combinational && rst_n) begin
@@ -841,6 +841,7 @@ module aquifer_dcf_tb;
     real per_kshot;
     policy_late = 1;
     policy_overflow = 0;
+    sb.stop_limit = 1000000;
     for (int n = 0; n < 4000; n++) begin
       bit [31:0] r1;
       bit [31:0] r2;

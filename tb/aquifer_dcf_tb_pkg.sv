@@ -472,6 +472,7 @@ package aquifer_dcf_tb_pkg;
     string name;
     int errors;
     int error_limit;
+    int stop_limit;
 
     // accepted shots not yet judged
     shot_entry_t shots[$];
@@ -528,6 +529,7 @@ package aquifer_dcf_tb_pkg;
       this.name = name;
       errors = 0;
       error_limit = 8;
+      stop_limit = 8;
       next_shot = 0;
       accepted = 0;
       first_count = 0;

@@ -5,6 +5,10 @@ BENCH_DIR = $(BUILD)/bench
 BENCH_TOP = aquifer_dcf_tb
 BENCH_PERIOD_NS ?= 8.333
 
+# BENCH_QUICK=1 compiles without optimization: about a minute instead of twelve, runs about three times slower
+BENCH_QUICK ?=
+BENCH_OPT = $(if $(BENCH_QUICK),-MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0)
+
 # runs as name or name:seed
 BENCH_RUNS ?= workload backpressure:1 reset_core reset_apb registers cuts neighbors window tree random:1 random:2
 BENCH_FOUR_STATE_RUN ?= registers
@@ -37,7 +41,7 @@ $(BENCH_BINARY): $(BENCH_FILES)
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	@test -f rtl/aquifer_dcf.v || test -n "$(filter-out rtl/%,$(BENCH_DESIGN))" || { echo "no design to test"; exit 1; }
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --build-jobs 8 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	verilator --binary --timing --build-jobs 8 $(BENCH_OPT) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 		--timescale 1ns/1ps --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator \
 		$(BENCH_FILES) > $(BENCH_DIR)/verilator-build.log 2>&1 \
 		|| { tail -n 30 $(BENCH_DIR)/verilator-build.log; exit 1; }
