@@ -54,3 +54,12 @@ routed design. Each record names the commit it ran on.
      - 
      - 
      - 
+   * - r05
+     - `Synthesis with three lanes <r05_three_lanes.rst>`_
+     - synthesis
+     - +0.11 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 107,416 cells, 21,699 flops
