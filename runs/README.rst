@@ -63,3 +63,12 @@ routed design. Each record names the commit it ran on.
      - 
      - 
      - 107,416 cells, 21,699 flops
+   * - r06
+     - `Placement of the three-lane netlist <r06_three_lane_placement.rst>`_
+     - detailed placement
+     - -0.151
+     - -0.733
+     - not run
+     - not run
+     - not run
+     - core 2,767 x 1,731 um, 54.5%
