@@ -78,8 +78,9 @@ set_output_delay {*}$apb_clock -max $scan_apb_delay [get_ports {scan_out[7]}]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# Limits and status cross between clk and pclk through toggle handshakes into sync_bit, and the data words are
-# held while the toggle crosses. The bound keeps the skew between bits below one clk period.
+# Limits and status cross between clk and pclk through four-phase request and acknowledge handshakes into
+# sync_bit, and the data words are held from the request until the acknowledge. The bound keeps the skew
+# between the bits of a word below one clk period.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
