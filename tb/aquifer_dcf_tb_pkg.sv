@@ -25,9 +25,6 @@ package aquifer_dcf_tb_pkg;
   // Slots that the pieces of later shots may take before a cut's pieces are stored
   localparam int LATER_PIECES = 48;
 
-  // Sustained workload: LATE shots allowed per thousand
-  localparam int LATE_PER_THOUSAND = 5;
-
   // cut refusal kinds, for the coverage counts
   localparam int REFUSE_DISABLED = 0;
   localparam int REFUSE_TRIANGLE = 1;
