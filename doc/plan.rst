@@ -26,9 +26,10 @@ a unit that needs more cycles for one shot holds the units behind it.
      - Computes the far edges and the rule flags: undersize, oversize, malformed, split in columns or rows.
    * - ``window_manager``
      - Allocates a slot in y order, writes the shot into the window, keeps the valid bit and right-edge tag
-       of each slot, expires slots, and stores the pieces of cut shots.
+       of each slot, expires slots, stores the pieces of cut shots and queues their tree insertions.
    * - ``interval_tree``
-     - Inserts the shot into its slot and searches for the slots whose shots may overlap it.
+     - Inserts the shot into its slot, searches for the slots whose shots may overlap it, and passes the
+       candidates to the cache through a queue of two shots.
    * - ``neighbor_cache``
      - Looks the candidate slots up in an eight-entry cache, reads the misses from the window, keeps the true
        neighbors and feeds them to the lanes, LANES at a time.
@@ -176,9 +177,10 @@ Allocation in y order
 
 The home slot of a piece is bits 19 to 11 of its y. The window manager gives the piece the first free slot at
 or above its home slot, wrapping from 511 to 0. Pieces that are close in y therefore sit in nearby slots,
-under the same tree nodes, and a search usually follows one path. A slot is free when its valid bit and its
-draining bit (see `Expiry`_) are both clear. The valid bit is set at allocation, together with the window
-write and the right-edge tag.
+under the same tree nodes, and a search usually follows one path. Outside the home group of 16 slots the
+search uses the group summary of the cycle before, so a slot freed in the last cycle is found one cycle
+later there. A slot is free when its valid bit and its draining bit (see `Expiry`_) are both clear. The
+valid bit is set at allocation, together with the window write and the right-edge tag.
 
 Expiry
 ~~~~~~
@@ -186,8 +188,10 @@ Expiry
 Each slot keeps a right-edge tag in flops: bits 19 to 10 of the far x edge of its piece. The sweep is the x
 of the oldest shot that was accepted and has not yet left the re-fracture unit, or, when there is none, the x
 of the shot that waits at the input. A slot expires when its tag is below bits 19 to 10 of the sweep, that
-is when its far x edge lies left of the sweep's 1024-unit column. The window manager compares 32 tags a cycle
-with the sweep, so every slot is looked at once every 16 cycles. An expiry changes flops only: no macro is
+is when its far x edge lies left of the sweep's 1024-unit column. The window manager keeps the columns of
+the shots in flight in a queue of 32 entries in acceptance order, and the sweep register follows its head.
+At most 20 shots are in flight, so the queue never fills. The window manager compares 32 tags a cycle with
+the sweep, so every slot is looked at once every 16 cycles. An expiry changes flops only: no macro is
 written.
 
 An expired slot first drains: its valid bit clears, so no later search finds it, and its draining bit is
@@ -210,30 +214,40 @@ New field
 
 A shot whose x is smaller than the x of the shot accepted before it starts a new field. It waits at the
 input until every earlier shot has left the re-fracture unit and the tree holds no operation. The window
-manager then clears every valid bit, draining bit and tag, the tree clears its occupancy and inserted bits,
-and the shot is taken.
+manager then clears every valid bit and draining bit, the tree clears its occupancy and inserted bits, and
+the shot is taken. The tags need no clearing, because only valid slots are compared with the sweep.
 
 Window port
 ~~~~~~~~~~~
 
-The window macros have one port. The write of a newly allocated shot goes first, then the writes of a cut's
-pieces, and reads of cache misses use the remaining cycles. At one shot every two cycles the port has one
-spare cycle a shot. When a slot is written while a read of it is still on its way to the cache, the read
-returns the written record instead, so that a miss can never bring a shot back into the cache whole after
-its cut was written.
+The window macros have one port, which serves one access a cycle. A write goes first, then a read of a cache
+miss, then the read of a queued piece for its tree insertion (see `Cuts`_). The writes are those of a newly
+allocated shot and of a cut's pieces, and a cut's pieces go ahead of a new shot's allocation because the cut
+shot is the older one. At one shot every two cycles the port has one spare cycle a shot. When a slot is
+written while a read of it is still on its way to the cache, the read returns the written record instead, so
+that a miss can never bring a shot back into the cache whole after its cut was written.
 
 Cuts
 ~~~~
 
 The re-fracture unit sends each cut of a stored shot to the window manager as a store request with up to
-three pieces. The window manager rewrites the shot's own slot with the first piece and allocates a slot for
-each further piece, in y order, writing it and its tag. It answers with the slots it gave and whether each
-piece found one. It then issues one tree insertion for each further piece that found a slot: a piece's
-bounds lie inside its shot's, so the first piece needs no insertion. A piece insertion enters the tree only
-while no shot is in levels 0 to 4, and ``in_ready`` is low while piece insertions wait, so that the gap
-comes soon and no accepted shot is held up. A counter, the cut mark, counts store requests whose insertions
-have all been issued to the tree. Each shot carries the value of the cut mark at the moment its own tree
-operation was issued.
+three pieces. The window manager takes a request when no other store is in progress and its insertion queue
+has room. It allocates a slot for the second piece in the cycle that it takes the request and for the third
+in the next cycle, in y order, and writes each piece and its tag. It then rewrites the shot's own slot with
+the first piece. The answer, with the slots given and whether each piece found one, is ready one cycle after
+the request is taken, or two cycles with three pieces.
+
+A piece's bounds lie inside its shot's, so the first piece needs no tree insertion. Each further piece that
+found a slot is put in the insertion queue by its slot number, and the rewrite of the first piece puts a mark
+entry behind them. The queue has 16 entries and takes a request only while it holds at most 13, since one
+store adds at most three. The entry at the head leaves when the window manager holds no shot and the port
+has a cycle that no write and no cache read needs. Its piece is then read back from the window and enters the
+tree as an insertion without a search. ``in_ready`` is low from the request until the last insertion of the
+store has entered the tree, so that the gap comes soon, and shots already accepted go ahead of the pieces.
+
+A counter, the cut mark, counts the mark entries that have left the queue, that is the store requests whose
+insertions have all been issued to the tree. It is 4 bits wide and compared modulo 16. Each shot carries the
+value of the cut mark at the moment its own tree operation was issued.
 
 The interval tree
 -----------------
@@ -272,8 +286,9 @@ nodes of each level among the occupied children of the live nodes of the level a
 searched from the flops. At each SRAM level the search reads the word of every live parent, which holds both
 children. The insertion reads and writes the word of its path parent. When the path parent is live, as it
 usually is because neighbors in y sit in nearby slots, one read serves both, and the shot costs one read and
-one write a level: one shot every two cycles. Each further word costs one more read cycle at that level,
-and holds the levels above meanwhile.
+one write a level: one shot every two cycles. Each further word costs one more read cycle at that level.
+All levels move on together at the end of a beat, so an extra read holds every operation in the tree, and it
+is made only while every shot in the tree can still afford the wait (see `Latency bound`_).
 
 A search reads at most eight words at each SRAM level. A shot with more live parents at some level stops its
 search there and is reported as NEIGHBORS. The candidate slots of a shot are the slots under its live
@@ -289,20 +304,42 @@ and the forwarding mux covers the one that is still being written.
 Search and insertion take the same pass. A piece insertion from a cut does no search. A shot that was not
 stored (malformed, or window full) searches without inserting. A malformed shot neither searches nor inserts.
 
+Transfer to the cache
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree's output stage hands each shot with its candidate slots to a queue of two shots, which crosses the
+core from the tree corner to the cache. The output stage leaves whenever the queue has room, so within a
+cycle the tree never waits on the cache's ready, which comes from the far side of the core. An empty queue
+passes the shot straight on, and a piece insertion leaves the output stage without entering the queue. Two
+entries let the tree go on for four cycles, two shots at the full rate, while the cache finishes a shot with
+misses. After that the output stage and every level behind it wait. Shots in the queue count toward the
+admission limit of `Latency bound`_, and their age runs on there.
+
 Neighbor cache and lanes
 ------------------------
 
 The cache has eight entries, each holding a slot number and the window record of that slot. Each shot that
-was stored installs its own record when it leaves the lookup step, in the least recently used entry that no
-shot in the lookup or lane steps holds. A window write only updates the entry of its slot if the slot is
-cached. So the cache holds the shots just ahead of the one being looked up, which are the most common
-neighbors. Had the window writes filled it, the nine or so shots accepted after a shot would have pushed its
-own predecessors out before its lookup.
+was stored installs its own record when it leaves the lookup step, unless its slot is cached already. It
+takes an empty entry if there is one, or else the least recently used entry that no shot in the lookup or
+lane steps holds and no window write touches in that cycle. So the cache holds the shots just ahead of the
+one being looked up, which are the most common neighbors. Had the window writes filled it, the nine or so
+shots accepted after a shot would have pushed its own predecessors out before its lookup.
 
-For each shot the cache looks up its candidate slots. A hit is tested for overlap with the shot at once. A
-miss is read from the window, one read a cycle, tested and, if it overlaps, written into the cache and held
-for the shot. The true neighbors of the shot are the candidates whose boxes overlap it with positive area.
-With more than eight the shot is reported as NEIGHBORS and not dose-checked.
+A window write updates the entry of its slot when the slot is cached and no shot holds the entry. An entry
+that a shot holds keeps the record that this shot tested and loses its slot number instead, so later shots
+read the new record from the window.
+
+The cache compares a shot's candidate slots with its entries in the cycle that it takes the shot, so the
+first miss read starts in that cycle. A shot taken at the edge where the shot ahead leaves the lookup counts
+that shot's own record, and a record that arrives for it in that cycle, as hits, so that no slot is ever
+cached twice. The cache takes the next shot only at an edge where the one in lookup is sure to leave, which
+is known a cycle ahead. A hit is tested for overlap with the shot at once. A miss is read from the window,
+one read a cycle, into an entry that is reserved as the read is issued, and a read waits while every entry
+is held. The record is tested as it arrives and held for the shot if it overlaps. The true neighbors of the
+shot are the candidates whose boxes overlap it with positive area. When more than eight window records
+overlap the shot, it is reported as NEIGHBORS and not dose-checked. This count comes before the corrections
+of the dose checker, so a shot just behind a cut can meet the whole cut shot here and be reported although
+eight neighbors or fewer would remain after the correction. The interface specification allows this case.
 
 The cache then sends the neighbors to the lanes, LANES a cycle. Each lane computes the overlap box, its width
 and height (at most 4,095 each), the area through a 12x12 multiplier, and the summed dose. With four lanes a
@@ -317,22 +354,42 @@ DOSE_LIMIT and the area is at least MIN_OVERLAP, and picks the overdosed pair to
 interface specification.
 
 A shot that is cut rewrites the window with its pieces only a few cycles before it leaves, and the shots
-behind it were searched and looked up before that. The dose checker therefore keeps the recent cuts in a
-table of twelve entries: the cut mark of each, its shot's box and slot, the slots of its further pieces,
-and the pieces that were stored. It writes an entry as soon as it decides a cut, and the slots of the
-further pieces when the window manager gives them. A cut of a shot that was not stored writes no entry.
+behind it were searched and looked up before that. The dose checker therefore keeps the recent cuts in a cut
+table of four entries. An entry holds the mark of its store request, the box and dose of the cut shot, and
+for each of its up to three pieces the piece, its slot and whether it was stored. The re-fracture unit writes
+the entry when the window manager answers the store request, so every slot is known from the start. A cut
+of a shot that was not stored writes no entry.
 
 A shot whose own cut mark is below an entry's mark was searched before that cut's pieces were in the window.
 If the shot's box also overlaps the entry's shot box, the dose checker drops every pair with a slot of that
-entry and computes the pairs with the entry's stored pieces instead, one piece a cycle with a multiplier of
-its own. The shot then sees the cut shot as its pieces, as if the pieces had been in the window all along. A
-shot that needs an entry whose slots are not known yet waits for them. The neighbor count that decides
-NEIGHBORS is taken after the correction.
+entry and computes the pairs with the entry's stored pieces instead, one piece a cycle through a lane of its
+own. The shot then sees the cut shot as its pieces, as if the pieces had been in the window all along. The
+neighbor count that decides NEIGHBORS in the dose checker is taken after the correction.
 
-An entry leaves the table once no shot with a lower mark remains before or in the dose checker, also when no
-shot is in flight at all. A shot not yet issued to the tree counts with the current cut mark. Twelve entries always suffice: an entry is live only while a shot issued to the
-tree before its cut is still on its way to the dose checker, and at most ten shots are between acceptance
-and the end of their lookup (see `Latency bound`_), plus two in the lanes and the dose checker.
+The shot right behind a shot that may be cut starts its beats as that shot is handed to the re-fracture
+unit, before any entry exists. Its pair with the slot of the shot ahead is held aside. When the store answer
+comes, that pair is dropped and the shot is corrected with the new entry. When the shot ahead is not cut
+after all, the held pair goes through the correction lane unchanged. Any other shot that reaches the dose
+checker while a store is unanswered waits for the answer.
+
+An entry leaves the table when a shot whose mark is at or above the entry's mark passes the decision
+register. An entry is therefore needed from its store answer until the first shot issued to the tree after
+the cut's pieces reaches the dose checker. ``in_ready`` is low while the pieces wait, so that shot is
+accepted a few cycles after the store request and reaches the dose checker about 23 cycles later. Meanwhile
+only the shots already in flight reach the re-fracture unit: at most the ten between acceptance and the end
+of their lookup, and the two in the lanes and the dose checker. The table overflows only when five of about
+twelve consecutive shots are cut. About 2% of the shots of the sustained workload are cut, so by a binomial
+estimate about two runs of twelve shots in a million hold five cuts. Directed runs of consecutive cuts do
+reach it.
+
+While the table is full, ``in_ready`` is low. A cut that finds the table full waits for an entry until age
+31 and is then given up: the shot is passed on whole, the window keeps it whole, and it is reported as LATE
+with neighbors 15 and dose 0. An entry that has been in a full table for 32 cycles leaves, because every shot
+that could still need it was accepted before the cut's store request, more than 30 cycles earlier, and has
+reached its correction deadline. The table keeps the mark of the entry that left, and every shot with a
+lower mark that reaches the dose checker afterwards is reported as LATE, because it may lie inside the part
+cut away. So four cuts just before a pause in the input hold ``in_ready`` low for up to 32 cycles, and never
+for good. The four entries take 1,289 flops (r05).
 
 Re-fracture and output
 ----------------------
@@ -343,39 +400,47 @@ violation record. For a cut it sends the store request to the window manager, wh
 and passes the slots it gave to the dose checker's table.
 
 The output buffer sends a first record at once when the link is free. Deferred pieces go out in cycles that
-no first record needs. Four deferred pieces are held in flops. The 256-entry SRAM pair holds two queues: the
-first records that could not leave while ``out_ready`` was low, and the deferred pieces beyond the four in
-flops. While the first-record queue is not empty, ``in_ready`` is low, so that the queue drains. The queue's
-single port alternates a read and a write while both are needed.
+no first record needs, and only after every first record taken before them has left. The SRAM pair holds
+two queues of 128 words each: the first records that could not leave while ``out_ready`` was low, and the
+deferred pieces beyond the four held in flops. While the first-record queue is not empty, ``in_ready`` is
+low, so that the queue drains. The queue's single port alternates a write and a read while both are needed,
+and reads of first records go ahead of reads of deferred pieces.
 
-At most 20 shots are in flight. With at most three deferred pieces and one first record for each, the queues
-can always take what the shots in flight produce, and the violation queue needs one entry a shot.
+At most 20 shots are in flight, each with at most three deferred pieces and one violation record.
+``in_ready`` is low while more than 64 deferred pieces are queued, which leaves room for the 60 that the
+shots in flight can still produce. The violation queue has 24 entries in flops, and ``in_ready`` is low while
+more than four of them are taken, so every shot in flight finds an entry for its record.
 
 Latency bound
 ~~~~~~~~~~~~~
 
-Three steps take a varying number of cycles: the extra reads of the search, the window reads of cache misses
-and the corrections of the dose checker. Each of them gives up on a shot whose age has passed its own
-deadline, after which the rest of the pipeline takes a fixed number of cycles. The shot is then passed on
-without a dose check and reported as LATE.
+Four steps take a varying number of cycles: the extra reads of the search, the window reads of cache misses,
+the corrections of the dose checker and the wait of a cut for a cut-table entry. Each of them gives up on a
+shot whose age has passed its own deadline, after which the rest of the pipeline takes a fixed number of
+cycles. The shot is then passed on without a dose check and reported as LATE.
 
 Deadlines alone do not bound the wait ahead of the tree. At the full input rate, every stall of the tree
 would leave the shots in front of it older, and the backlog would never drain. ``in_ready`` is therefore low
-while ten shots are between acceptance and the end of their cache lookup. With that limit, the reference
-model's workload run keeps every first record within 36 cycles.
+while ten shots are between acceptance and the end of their cache lookup, and while 20 shots are in flight.
+With the limit of ten, the reference model's workload run keeps every first record within 36 cycles (r03).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 60
 
    * - Step
      - Last age at which it may start a cycle of work for a shot
    * - Extra candidate read at an SRAM level
-     - 19
+     - 19 for the shot's own search, and only while every other shot in the tree is within the last age of
+       its stage: 17 at the entry, 19, 21, 23 and 25 at levels 5 to 8. A shot at level L reaches the cache
+       2 x (8 - L) + 2 cycles after its beat ends, so a held shot is looked up by age 28.
    * - Window read of a cache miss
-     - 27 with four lanes, 26 with three (the last read returns at 28, then overlap test, two or three lane
-       beats, multiplier, dose check, re-fracture and output register)
+     - 26 with three lanes, 27 with four. The record returns a cycle later, and the overlap test, the lane
+       beats, the multiplier, the dose check, re-fracture and the output register fill the rest of the 36
+       cycles.
    * - Correction of a pair
+     - 30, so that the pair enters its lane at 31
+   * - Wait of a cut for a cut-table entry
      - 31
 
 Clocks, resets and modes
@@ -528,10 +593,11 @@ which shortens their read paths and eases their input hold.
 Size
 ----
 
-The first synthesis counts the cells, and LANES (3 or 4) is then set to the value that comes nearest 31,000
-cells. The right-edge tags and draining bits add about 5,600 flops to the planned 7,500, the correction table
-about 2,400. The count and the choice are in the
-run records.
+The first synthesis counted the cells, and LANES was set to 3, the value that comes nearest 31,000 cells
+(r01). With three lanes the block has 107,416 cells and 21,699 flip-flops (r05). That is 3.5 times the
+estimate and 1.7 times the cell limit of 62,000, so the size is open. The expiry scanner is the largest
+unit, with 5,509 flops and about 19,000 cells for its 512 right-edge tags and their parallel compares. The
+tree has 4,287 flops, the cut table 1,289 and the neighbor cache 1,270.
 
 Verification
 ------------
