@@ -35,7 +35,7 @@ signoff-early: $(BUILD)/flow/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
 
 # Continuous integration, step by step
-CI_STEPS ?= signoff-function model-test xcheck place check-floorplan check-floorplan-faults equiv equiv-fault-caught scan-check signoff-early
+CI_STEPS ?= signoff-function model-test xcheck place check-floorplan check-floorplan-faults stage-check-faults equiv equiv-fault-caught scan-check check-faults-caught signoff-early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

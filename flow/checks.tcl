@@ -21,6 +21,29 @@ proc read_checked_constraints {} {
             lappend untimed [string trim $line]
         }
     }
+
+    # A port without a delay starts or ends no path, so check_setup does not list it. Unread and constant
+    # inputs and undriven or constant outputs (scan outputs before the stitch) have none either.
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+    }
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in $clock_ports} continue
+        if {[get_property $port direction] eq "input"} {
+            set loads [get_pins -quiet -of_objects [get_nets -quiet $name]]
+            if {![llength $loads] || [sta::pin_sim_logic_value [lindex $loads 0]] in {0 1}} continue
+            tee -variable port_log -quiet [list report_checks -from $port -format end]
+        } else {
+            set drivers [get_pins -quiet -of_objects [get_nets -quiet $name]]
+            if {![llength $drivers] || [sta::pin_sim_logic_value [lindex $drivers 0]] in {0 1}} continue
+            tee -variable port_log -quiet [list report_checks -to $port -format end]
+        }
+        if {![regexp {slack|MET|VIOLATED} $port_log]} {
+            lappend untimed "port $name"
+        }
+    }
     if {[llength $untimed]} {
         error "constraints leave logic untimed: [join $untimed {, }]"
     }

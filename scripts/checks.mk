@@ -107,3 +107,32 @@ define scan_run
 	    echo "scan: FAIL $(1): see $(CHECKS_BUILD)/scan_$(1)/trace.log and sim.log ($$seconds s)"; exit 1; \
 	  fi
 endef
+
+# Stage checks on planted faults: a constraint that matches nothing, an untimed output, a turned and an
+# overlapping macro, and a cut supply pin, each of which must stop the check
+STAGE_FAULTS := $(CHECKS_BUILD)/stage_faults
+.PHONY: stage-check-faults
+stage-check-faults: $(BUILD)/flow/grid.odb scripts/stage_check_faults.tcl
+	@mkdir -p $(STAGE_FAULTS)
+	@for fault in unmatched untimed; do \
+	  sed -f tests/cases/stage_$$fault.sed $(FUNC_SDC) > $(STAGE_FAULTS)/stage_$$fault.sdc; \
+	  if cmp -s $(FUNC_SDC) $(STAGE_FAULTS)/stage_$$fault.sdc; then echo "stage_check: $$fault planted nothing"; exit 1; fi; \
+	done
+	@STAGE_INPUT=$(BUILD)/flow/grid.odb SDC_FILE=$(FUNC_SDC) FAULT_FOLDER=$(STAGE_FAULTS) \
+	  $(PNR) scripts/stage_check_faults.tcl > $(STAGE_FAULTS)/run.log 2>&1; status=$$?; \
+	  grep "^stage_check:" $(STAGE_FAULTS)/run.log; \
+	  test $$status -eq 0 && grep -q "^stage_check: PASS" $(STAGE_FAULTS)/run.log \
+	  || { tail -20 $(STAGE_FAULTS)/run.log; exit 1; }
+
+# The faults of the four-state and scan checks, each of which must end in that check's FAIL line
+.PHONY: check-faults-caught
+check-faults-caught:
+	@mkdir -p $(CHECKS_BUILD)
+	@for target in xcheck-fault scan-check-fault; do \
+	  check=$${target%%-*}; check=$${check%-check}; \
+	  if $(MAKE) --no-print-directory $$target > $(CHECKS_BUILD)/$$target-caught.log 2>&1; then \
+	    cat $(CHECKS_BUILD)/$$target-caught.log; echo "checks: $$target passed, so its fault was missed"; exit 1; fi; \
+	  line=$$(grep -m1 "^$$check: FAIL fault" $(CHECKS_BUILD)/$$target-caught.log) \
+	    || { tail -20 $(CHECKS_BUILD)/$$target-caught.log; echo "checks: $$target failed without the check's verdict"; exit 1; }; \
+	  echo "checks: $$target caught, $$line"; \
+	done
