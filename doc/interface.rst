@@ -261,7 +261,8 @@ records leave in the order in which their shots were accepted.
      - the shot, or one of its cut pieces, found no free slot and was not stored
    * - 30
      - LATE
-     - the dose check could not finish within the latency bound; the shot was not dose-checked
+     - the dose check, or the storing of a cut, could not finish within the latency bound; the shot was
+       passed on as it came and was not dose-checked
    * - 31
      - (none)
      - Always 0
@@ -338,6 +339,8 @@ shot every two cycles. ``in_ready`` is low:
   at each offered shot for one cycle before it takes it);
 - while the output queue holds any record, that is after ``out_ready`` was low, until the queue is empty;
 - while ten shots are between acceptance and the end of their neighbor lookup;
+- while 20 shots are in flight;
+- while four cuts wait for the shots that were looked up before their pieces reached the window;
 - while the insertions of a cut's further pieces wait for the tree;
 - while the violation queue or the deferred records could not hold what the shots in flight may produce;
 - while the search or the window reads of earlier shots hold the pipeline.
