@@ -379,8 +379,9 @@ accepted a few cycles after the store request and reaches the dose checker about
 only the shots already in flight reach the re-fracture unit: at most the ten between acceptance and the end
 of their lookup, and the two in the lanes and the dose checker. The table overflows only when five of about
 twelve consecutive shots are cut. About 2% of the shots of the sustained workload are cut, so by a binomial
-estimate about two runs of twelve shots in a million hold five cuts. Directed runs of consecutive cuts do
-reach it.
+estimate about two runs of twelve shots in a million hold five cuts. The reference model, whose table has
+twelve entries, never holds more than four on that workload with three or four lanes (``make model`` on
+commit ff0e6b4). Directed runs of consecutive cuts do reach the limit.
 
 While the table is full, ``in_ready`` is low. A cut that finds the table full waits for an entry until age
 31 and is then given up: the shot is passed on whole, the window keeps it whole, and it is reported as LATE
