@@ -2,16 +2,25 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and
-again by a second reading of the plan. Each row below is a failing case that they showed, its severity, the
-change made to the plan, and the test or run that covers it. Runs of the testbench are named by their
-``+test`` argument, and their results are in the README.
+reviewed again each time it was revised. Changes to the architecture made while the RTL was built are
+reviewed the same way in the last table. Each row gives a failing case, its severity, the fix, and the test
+or run that covers it with its status today.
+
+Runs of the top-level testbench are named by their ``+test`` argument (``make bench``). Their status is that
+of the bench of this morning on the RTL of commit b55bc05 with four lanes, in which all 11 runs fail: every
+run has first records at 37 or 38 cycles, or shots reported LATE in cases that judge their dose check. A run
+stops at its eighth error, so the later cases of ``cuts``, ``neighbors``, ``window``, ``tree`` and
+``reset_core`` were not reached. Model tests are those of ``make model-test``, which on commit ff0e6b4
+passes 47 tests and fails its five listed misses as expected. Of the unit benches in ``tb/unit``, only the
+crossing's has a make target. ``make unit-config`` passes on commit ff0e6b4. The other unit benches have no
+make target yet, so no result of theirs is recorded.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 4 28 8 28 32
 
    * - #
      - Failing case
@@ -26,8 +35,9 @@ First review
      - Occupancy of every node and a valid bit for each slot are flops. An expiry clears flops only. The
        macros hold bounds only, which stay wide after an expiry and are written fresh by the first
        insertion into an empty subtree.
-     - ``workload`` (cycles per 1,000 shots at most 2,500 with steady expiry); ``window`` (16 shots in one
-       16-slot range, then freed)
+     - ``workload`` (sign-off's goal of at most 2,500 cycles per 1,000 shots); ``window`` (16 shots in
+       one 16-slot range, then freed). Open: ``workload`` gives 2,585 cycles per 1,000 shots on b55bc05,
+       over the goal, and both runs fail.
    * - 2
      - A single-port output queue needs a write and a read for each record, so plain traffic fills its port
        and a backlog never drains.
@@ -35,7 +45,7 @@ First review
      - Records pass through a flop bypass. The queue fills only while the east link is held up, and
        ``in_ready`` stays low until it is empty again.
      - ``workload`` (latency with both readies high); ``backpressure`` (the queue drains, nothing lost or
-       reordered)
+       reordered). Open: both runs fail on first records at 37 and 38 cycles.
    * - 3
      - The number of rectangles of a cut is known about 25 cycles after acceptance. A run of shots that
        are each cut into three rectangles makes the seventh shot's first record late, and no input
@@ -43,22 +53,27 @@ First review
      - high
      - First records leave in order. Further pieces leave in idle cycles and may follow later shots' first
        records. The interface specification states this order.
-     - ``cuts`` (consecutive three-rectangle cuts, every first record within 36 cycles)
+     - ``cuts`` (a run of shots each cut into three rectangles, every first record within 36 cycles);
+       model test ``test_three_rectangle_run``, which passes. Open: ``cuts`` stops at its error limit
+       before this case.
    * - 4
      - The window keeps a cut shot whole, so a later shot inside the part cut away still sums its dose and
        is cut for nothing.
      - high
-     - The window entry of a cut shot is replaced by its pieces. The dose checker keeps the last four cuts
+     - The window entry of a cut shot is replaced by its pieces. The dose checker keeps the recent cuts
        and corrects the pairs of shots that were searched before the pieces reached the window.
-     - ``cuts`` (a shot inside the part cut from the shot just ahead)
+     - ``cuts`` (a shot inside the part cut from the shot just ahead); model tests
+       ``test_inside_cut_part`` and ``test_inside_cut_run``, which pass. Open: ``cuts`` stops at its error
+       limit before this case.
    * - 5
      - A shot with eight uncached neighbors needs eight reads of the single-port window and misses the
        36-cycle bound. The newest shot, the commonest neighbor, always misses a cache filled only by
        reads.
      - high
-     - Every window write fills the cache. A shot whose neighbors all hit takes 26 cycles, so eight misses
-       fit. Miss reads start as soon as the tree names the slots.
-     - ``neighbors`` (one shot with eight uncached neighbors within 36 cycles)
+     - Every stored shot fills the cache with its own record. A shot whose neighbors all hit takes 26
+       cycles, so eight misses fit. Miss reads start as soon as the shot reaches the cache.
+     - ``neighbors`` (one shot with eight uncached neighbors within 36 cycles). Open: the run reports
+       that shot LATE, and the model does too (rows 22 and 32).
    * - 6
      - A reset of one domain alone leaves the two sides of the limit crossing disagreeing, or makes the
        core take reset values while ``presetn`` is still low.
@@ -67,46 +82,53 @@ First review
        low, and ``in_ready`` stays low after ``rst_n`` until the core holds the current limits. The
        handshake is four-phase, so a reset of either side leaves both in a known state.
      - ``reset_core``, ``reset_apb`` (each reset alone in mid-traffic after an odd and an even number of
-       updates, with an access in the first cycle after release)
+       updates, with an access in the first cycle after release); ``make unit-config``, which passes.
+       Open: both runs fail on first records at 37 and 38 cycles, and ``reset_core`` stops before its
+       last two resets.
    * - 7
      - 600 shots at one x: none expires, the 513th finds no slot, and a sweep that moves only on accepted
        shots never moves again, so the link hangs.
      - high
      - The sweep follows the shot waiting at the input when nothing is in flight. A shot that finds no slot
        is checked, passed on, not stored, and reported.
-     - ``window`` (600 shots at one x: every shot delivered, each overflow reported)
+     - ``window`` (600 shots at one x: every shot delivered, each overflow reported); model test
+       ``test_full_window``, which passes. Open: the case completes, but its last shot is reported LATE.
    * - 8
      - A reset clears the flop levels but not the macros, so the first shot reads garbage bounds.
      - high
      - Occupancy in flops is cleared by reset, and bounds are read only under an occupied node.
-     - Gate-level runs of every bench run from random and all-ones starts (sign-off's gate simulation)
+     - Sign-off's gate simulation, which repeats every bench run on the netlists from random and all-ones
+       starts. Open: not run yet, and the runs fail on the RTL.
    * - 9
      - Both reset inputs carried a maximum delay in every mode, while scan shift gives every port a 16 ns
        input delay, and ``presetn`` was in the APB row with its 9 ns budget.
      - medium
      - In ``func`` the resets have no input delay and a bound of 8.0 ns. In ``shift`` they are timed like
        ports, with recovery and removal at 40 ns. ``pclk`` and ``presetn`` stand apart from the APB bus.
-     - ``signoff run --early`` in CI, and the whole run (checks sdc, constrained, exceptions) in both modes
+     - ``signoff run --early`` in CI (sdc, constrained and exceptions pass in r06), and the whole sign-off
+       run in both modes, which has not run yet.
    * - 10
      - The plan quoted the address-pin hold for all SRAM inputs, while A_DIN needs about 1.05 ns at the
        slow corner and 0.41 ns at the fast one.
      - low
      - Hold figures by pin in the plan, and about 420 delay cells reserved in the channels.
-     - Hold slack at both corners after the clock tree and after routing
+     - Hold slack at both corners after the clock tree and after routing. Open: neither has run. r02 and
+       r06 stop at placement, without hold.
    * - 11
      - Two 784 um macro columns and a 130 um gap need a core about 1,700 um wide, while 30,000 cells at 52%
        give 1,695 um.
      - low
      - The width is held at the macro columns and gap, the height set by utilization, and the aspect ratio
        kept between 1.55 and 1.65.
-     - The floorplan check in CI
+     - The floorplan check in CI, which passes in r06. The cells are 3.5 times the estimate, so the core
+       is 2,767 x 1,731 um with aspect 1.598 and the width comes from the cells.
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 4 28 8 28 32
 
    * - #
      - Failing case
@@ -114,58 +136,68 @@ Second review
      - Fix
      - Covered by
    * - 12
-     - One tree pass per shot reaches one node a level, so neighbors in four different subtrees (slots 10,
-       130, 260 and 400 at y 0, 1,000, 2,000 and 3,000, and a shot 3,500 high) cannot all be found.
+     - One tree pass a shot follows one path, so it misses neighbors in other subtrees (slots 10, 130,
+       260 and 400 at y 0, 1,000, 2,000 and 3,000, and a shot 3,500 high over all four).
      - high
-     - The search reads every live parent at each SRAM level, and each macro word holds both children of
-       a node, so one read gives both. Extra words cost extra read cycles and hold the input. More than
-       eight words a level, or more than eight live level-8 nodes, is reported as NEIGHBORS.
-     - ``neighbors`` (four old shots far apart in y and one tall shot over all four)
+     - At each SRAM level the search reads the word of every live parent, and each word holds both
+       children. Each extra word costs a read cycle. More than eight words at a level, or more than eight
+       live level-8 nodes, gives NEIGHBORS.
+     - ``neighbors`` (four old shots in far-apart slots and one tall shot);
+       ``tb/unit/interval_tree_tb.sv`` (four subtrees). Open: the run reports the tall shot LATE.
    * - 13
-     - Expiry by the waiting shot's x frees a neighbor that an accepted shot still needs, and can give an
-       in-flight shot's own slot to the next shot before its cut is written back.
+     - Expiry by the x of the waiting shot frees a neighbor that an accepted shot still needs, and can give
+       a shot's own slot away before its cut is written back.
      - high
-     - The sweep is the x of the oldest accepted shot that has not left the re-fracture unit, and the
-       waiting shot's x only when nothing is in flight.
-     - ``window`` (a neighbor that an accepted shot needs while the next shot waits far to the right)
+     - The sweep is the x of the oldest shot in flight, and the waiting shot's x only when none is.
+     - ``window`` (a neighbor still needed while the next shot waits far right);
+       ``tb/unit/window_manager_tb.sv`` (the sweep follows the oldest shot in flight). Open: the run
+       reports both probe shots LATE.
    * - 14
-     - Once a cut rewrites a shot's window entry, a later shot can overlap its remainder in the middle, so
-       removing the overlap leaves four rectangles. A triangle's box exposes area outside the triangle.
+     - Once a cut has rewritten a shot's window entry, a later overlap can fall in the middle of the
+       remainder and leave four rectangles, and a triangle's box has area outside the triangle.
      - high
-     - Only a rectangle whose remainder is one to three rectangles, each at least the minimum size, is
-       cut. Otherwise the shot is passed unchanged and reported as OVERDOSE.
-     - ``cuts`` (the three-shot case with DOSE_LIMIT 100; a triangle overdosed)
+     - A shot is cut only when it is a rectangle and the remainder is one to three rectangles, each at
+       least the minimum size. Otherwise it passes unchanged and is reported as OVERDOSE.
+     - ``cuts`` (every cut shape and refusal, triangles, and the three-shot case with DOSE_LIMIT 100);
+       model tests ``test_four_pieces_refused`` and ``test_triangles``, which pass. Open: ``cuts``
+       reports judged shots LATE from its first case on and stops before the DOSE_LIMIT 100 case.
    * - 15
-     - Eight consecutive shots with eight old uncached neighbors each need 64 window reads, so later shots
-       leave up to 71 cycles after acceptance.
+     - Eight shots in a row, each with eight old uncached neighbors, need 64 window reads, so the last
+       first records leave up to 71 cycles after acceptance.
      - high
      - Each step whose time varies gives up on a shot past its own deadline. The shot is passed on without
        a dose check and reported as LATE.
-     - ``neighbors`` (eight consecutive eight-miss shots, every first record within 36 cycles)
+     - ``neighbors`` (eight shots in a row with eight old neighbors each, every first record within 36
+       cycles); model test ``test_eight_in_a_row``, which passes. Open: ``neighbors`` stops at its error
+       limit before this case.
    * - 16
-     - Finding expired slots by scanning the window takes about 512 shots, so a window of 300 live shots
-       needs about 550 slots and fills.
+     - Finding expired slots by scanning the window in spare port cycles takes about 512 shots, so a window
+       of 300 live shots needs about 550 slots and fills.
      - high
-     - Each slot keeps an 8-bit right-edge tag in flops, and 32 tags are compared with the sweep each
-       cycle, so every slot is looked at every 16 cycles.
-     - ``workload`` (no WINDOW_FULL with about 300 live shots); ``window`` (expiry and reuse)
+     - Each slot keeps a 10-bit right-edge tag in flops (bits 19 to 10 of its far x edge), and 32 tags are
+       compared with the sweep each cycle, so every slot is looked at every 16 cycles.
+     - ``window`` (expiry and slot reuse); ``workload`` (no WINDOW_FULL on b55bc05); model test
+       ``test_expiry_by_column``, which passes. Open: both runs fail, and no run holds 300 live shots (the
+       workload holds 118 at most, r03).
    * - 17
-     - When ``presetn`` falls alone in mid-traffic, the core may see the request change before it sees the
+     - When ``presetn`` falls alone in mid-traffic, the core can see the request change before it sees the
        reset, and take cleared limits.
      - high
      - The core commits a received set only if the synchronized ``presetn`` and the request have stayed
        high for four ``clk`` cycles after the set arrived.
-     - ``reset_apb`` at varied moments, and the crossing's unit bench with randomized clock phases
+     - ``reset_apb`` (``presetn`` at 0.5, 4.0 and 12.0 ns after the last update); ``make unit-config``
+       (160 APB resets at random moments of a transfer, with adjustable clock phases), which passes. Open:
+       ``reset_apb`` fails on first records at 37 and 38 cycles and stops during its third reset.
 
 Third review
 ------------
 
 The revised plan was reviewed again, and the reference model ran the plan's own workload and directed cases
-against it before the RTL was complete.
+against it before the RTL was complete (r03).
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 4 28 8 28 32
 
    * - #
      - Failing case
@@ -177,9 +209,10 @@ against it before the RTL was complete.
        mark ever comes, and five cuts in a row leave the fifth waiting for an entry that only a later shot
        could free.
      - high
-     - Twelve entries, which the admission limit makes enough. An entry leaves once no shot with a lower
-       mark is before or in the dose checker, also with nothing in flight.
-     - ``cuts`` (a run of consecutive three-rectangle cuts, and cuts just before a pause)
+     - Twelve entries, which the admission limit makes enough. The RTL keeps four entries with a timeout
+       instead (row 33).
+     - ``cuts`` (a run of shots each cut into three rectangles). Open: ``cuts`` stops before this case,
+       and no run has cuts just before a pause.
    * - 19
      - A shot's candidates include its own slot, which overlaps itself at twice its dose, and slots of
        later shots whose valid bits were set before its level-8 step (148 false overdoses in the model's
@@ -187,78 +220,165 @@ against it before the RTL was complete.
      - high
      - The tree keeps an inserted bit for each slot, set as its insertion passes level 8, and a shot's own
        slot is never its candidate.
-     - ``workload`` and ``random`` against the scoreboard; the tree's unit bench
+     - ``workload`` and ``random`` against the scoreboard; model tests
+       ``test_candidates_are_earlier_shots`` and ``test_later_slot_is_not_a_candidate``, which pass;
+       ``tb/unit/interval_tree_tb.sv``. Open: both runs fail.
    * - 20
      - Bounds that never narrow, with 4096-unit tags, keep two level-4 nodes live for a band's shots, and
        the extra reads give 2,840 cycles per 1,000 shots.
      - high
      - Tags of 1024-unit columns, so subtrees empty sooner.
-     - ``workload`` (the model gives 2,360 with three lanes)
+     - ``workload``; the model gives 2,267 cycles per 1,000 shots in r03, and 2,360 with three lanes
+       (``make model`` on commit ff0e6b4). Open: the RTL gives 2,585 on b55bc05, over the goal of 2,500.
    * - 21
      - The next shot is dose-checked before the cut's table entry exists, so it sees the whole cut shot.
      - high
-     - The dose checker writes the entry when it decides the cut, and the slots of further pieces when the
-       window manager gives them. A shot that needs an entry without slots waits.
-     - ``cuts`` (a shot inside the part cut from the shot just ahead)
+     - The shot right behind a possible cut holds its pair with that shot's slot aside until the store
+       answer, which writes the entry. Any other shot waits for the answer.
+     - ``cuts`` (a shot inside the part cut from the shot just ahead); model test
+       ``test_inside_cut_part``, which passes. Open: ``cuts`` stops before this case.
    * - 22
      - A miss read at age 29 leaves the first record at 37, or 38 with three lanes.
      - high
      - The last miss read starts at 27 with four lanes and 26 with three.
-     - ``neighbors`` (one shot with eight uncached neighbors)
+     - ``neighbors`` (one shot with eight uncached neighbors). Open: the shot is LATE in the run, and in
+       the listed misses ``test_eight_uncached_neighbors_four_lanes`` and ``_three_lanes`` of the model,
+       whose extra search reads leave too few cycles for eight reads.
    * - 23
      - The cut path waits for the store answer before the records go out, about four cycles more than the
        one budgeted.
      - high
-     - The first record goes out at once, and the store works in the background.
-     - ``cuts`` (consecutive three-rectangle cuts within 36 cycles)
+     - The first record goes out at once, and the store works in the background. The RTL does not do this
+       yet (row 35).
+     - ``cuts`` (a run of three-rectangle cuts within 36 cycles); model test ``test_cut_leaves_at_once``,
+       which passes. Open: the RTL holds the first record for the answer.
    * - 24
      - At the full input rate every stall of the tree leaves the shots in front of it older, and the
        backlog never drains: 1,595 of 4,000 shots over 36 cycles in the model.
      - high
      - ``in_ready`` is low while ten shots are between acceptance and the end of their lookup. Piece
        insertions enter the tree only in gaps, and ``in_ready`` is low while they wait.
-     - ``workload`` (largest latency 35 in the model)
+     - ``workload``; the model's largest latency is 35 (r03), and model test ``test_admission_limit``
+       passes. Open: the RTL's largest is 37 on b55bc05.
    * - 25
      - A slot that expires after a shot named it as a candidate can be given to a new shot before that
        shot reads it, which then reads the newer record.
      - high
      - An expired slot drains for one scan period, 16 cycles, before it can be allocated, longer than the
-       11 cycles between a shot's level-8 step and its last read.
-     - The window manager's unit bench; ``window`` (expiry and reuse)
+       11 cycles between a shot's level-8 step and its last read. The RTL holds it longer instead
+       (row 34).
+     - ``window`` (expiry and reuse); model test ``test_expired_slot_drains``, which passes;
+       ``tb/unit/window_manager_tb.sv``. Open: ``window`` fails.
    * - 26
      - A cache filled by window writes holds only the shots after the one being looked up, so its
        predecessors always miss.
      - medium
      - Each stored shot installs its own record as it leaves the lookup. Window writes only update cached
        slots.
-     - ``workload`` (hit rate); ``neighbors``
+     - ``neighbors`` (eight cached neighbors); model test ``test_predecessors_hit``, which passes. The
+       bench reports no hit rate, and the model's is about 6% on the workload (r03). Open: ``neighbors``
+       fails.
    * - 27
      - A miss read issued just before a cut rewrites the slot brings the whole shot back into the cache.
      - medium
      - A read of a slot written while the read is on its way returns the written record.
-     - The window manager's unit bench
+     - Model test ``test_read_returns_written_record``, which passes; ``tb/unit/window_manager_tb.sv``
+       (reads of a slot that is rewritten on their way), which no make target runs yet.
    * - 28
      - 4096-unit tags keep every piece of the first 4,096 units stored, so a dense start fills the window.
      - medium
      - 1024-unit tags, and the expiry rule stated in the interface so that WINDOW_FULL can be checked.
-     - ``window``
+     - ``window``. Open: the run fails, and its scoreboard allows a hold of 48 shots, not the interface's
+       32 cycles (row 34).
    * - 29
      - y_far rounded up overflows to 0 at the top of the field, so a piece there is never found.
      - medium
      - Node fields keep the top bits of their edges, with no rounding.
-     - The tree's unit bench (a piece at the top of the field)
+     - Model test ``test_top_of_field``, which passes; ``cuts`` (shots that end at the top of the field).
+       Open: ``cuts`` stops before that case, and ``tb/unit/interval_tree_tb.sv`` has no case at the top
+       of the field.
    * - 30
      - A correction adds pieces that found no slot, which later shots never see.
      - low
      - Table entries hold only the pieces that were stored.
-     - The dose checker's unit bench
+     - Model test ``test_window_full_piece``, which passes; ``tb/unit/dose_checker_tb.sv``, which no make
+       target runs yet.
    * - 31
      - Reads of core status still answer normally for up to two ``pclk`` cycles after ``rst_n`` falls.
      - low
      - The interface states that window.
-     - ``registers``
+     - ``reset_core``; ``make unit-config`` (reads during ``rst_n``), which passes. Open: ``reset_core``
+       fails on first records at 37 cycles.
    * - 32
      - With three lanes, one shot with eight uncached neighbors leaves at 37 cycles.
      - medium
-     - With three lanes such a shot is LATE; with four it leaves at 36. LANES is chosen with this in view.
-     - ``neighbors``
+     - With three lanes such a shot is LATE. The first synthesis set LANES to 3 (r01, r05).
+     - ``neighbors``. Open: the shot is LATE with four lanes too, in the bench on b55bc05 and in the model.
+
+Changes while building the RTL
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - The cut table has four entries. Five cuts among the dozen shots that are in flight together find it
+       full, and four cuts just before a pause are never retired by a later shot.
+     - medium
+     - ``in_ready`` is low while the table is full. A cut waits for an entry until age 31 and is then
+       passed on whole and reported LATE. An entry that has been in a full table for 32 cycles leaves, and
+       later shots with lower marks are reported LATE. The interface states both.
+     - ``cuts`` (a run of shots each cut into three rectangles). Open: the run stops before this case, no
+       run pauses after four cuts, and the model has twelve entries, so no test covers four.
+   * - 34
+     - An expired slot is held until the end of the epoch after the one in which it expired, an epoch
+       lasting until every shot then in flight has left. Under traffic that is 27 to about 89 cycles after
+       the sweep passes, against the interface's 32, so WINDOW_FULL can come while fewer than 512 pieces
+       are stored by the interface's rule.
+     - medium
+     - None yet. Either a fixed hold of 16 cycles, as the plan states, or an interface that states the
+       epoch rule.
+     - Open: no run checks it, because the bench's scoreboard allows a hold of 48 shots.
+   * - 35
+     - The first record of a stored cut waits for the store answer, 2 cycles more than a plain shot, or 3
+       with three pieces, and the shot behind waits meanwhile. No deadline counts these cycles, so a cut
+       shot whose last miss read starts at the deadline leaves at 38 or 39.
+     - high
+     - None yet. Either send the first record at once, or take these cycles off every shot's deadlines.
+     - ``workload``, ``backpressure``, ``random`` (the 36-cycle bound). Open: first records at 37 and 38
+       cycles in these runs on b55bc05, many of them cut shots and the shots right behind them.
+   * - 36
+     - An extra read at one SRAM level holds every operation in the tree, so a young shot's reads can hold
+       an older shot until it reaches the cache too late for its own reads.
+     - medium
+     - An extra read is made only while every other shot in the tree is within the last age of its stage
+       (17 at the entry, 19 to 25 at levels 5 to 8), so a held shot is looked up by age 28.
+     - ``neighbors``; ``tb/unit/interval_tree_tb.sv`` (deadline). Open: ``neighbors`` fails.
+   * - 37
+     - The tree's output stage waited within a cycle on the cache's ready, which comes from the far side of
+       the core, and a cache busy with misses stopped the tree at once.
+     - medium
+     - A queue of two shots between the tree and the cache.
+     - Synthesis meets 8.333 ns by an estimated 0.11 ns (r05), its latest path running from the window
+       manager to the cache. The placement of r06 fails only on the window's read data.
+   * - 38
+     - A shot taken by the cache at the edge where the shot ahead installs its own record, or a read record
+       arrives, counted that slot as a miss and read it into a second entry, so two entries could hold one
+       slot.
+     - medium
+     - The record installed or arriving at that edge counts as a hit, and a window write to an entry that
+       a shot holds removes that entry's slot number.
+     - ``tb/unit/neighbor_cache_tb.sv`` (a write as the shot is taken, back-to-back shots), which no make
+       target runs yet; every bench run against the scoreboard.
+   * - 39
+     - The block has 107,416 cells and 21,699 flops with three lanes (r05), 3.5 times the estimate of
+       31,000 and 1.7 times the cell limit of 62,000. The expiry scanner alone has about 19,000 cells.
+     - high
+     - None yet. The size stays open with its figure.
+     - Synthesis (r01, r05) and sign-off's cell limit.
