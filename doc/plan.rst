@@ -334,8 +334,8 @@ first miss read starts in that cycle. A shot taken at the edge where the shot ah
 that shot's own record, and a record that arrives for it in that cycle, as hits, so that no slot is ever
 cached twice. The cache takes the next shot only at an edge where the one in lookup is sure to leave, which
 is known a cycle ahead. A hit is tested for overlap with the shot at once. A miss is read from the window,
-one read a cycle, into an entry that is reserved as the read is issued, and a read waits while every entry
-is held. The record is tested as it arrives and held for the shot if it overlaps. The true neighbors of the
+one read a cycle, into an entry that is reserved as the read is requested, and a read waits while every
+entry is held. The record is tested as it arrives and held for the shot if it overlaps. The true neighbors of the
 shot are the candidates whose boxes overlap it with positive area. When more than eight window records
 overlap the shot, it is reported as NEIGHBORS and not dose-checked. This count comes before the corrections
 of the dose checker, so a shot just behind a cut can meet the whole cut shot here and be reported although
@@ -385,12 +385,13 @@ commit ff0e6b4). Directed runs of consecutive cuts do reach the limit.
 
 While the table is full, ``in_ready`` is low. A cut that finds the table full waits for an entry until age
 31 and is then given up: the shot is passed on whole, the window keeps it whole, and it is reported as LATE
-with neighbors 15 and dose 0. An entry that has been in a full table for 32 cycles leaves, because every shot
-that could still need it was accepted before the cut's store request, more than 30 cycles earlier, and has
-reached its correction deadline. The table keeps the mark of the entry that left, and every shot with a
-lower mark that reaches the dose checker afterwards is reported as LATE, because it may lie inside the part
-cut away. So four cuts just before a pause in the input hold ``in_ready`` low for up to 32 cycles, and never
-for good. The four entries take 1,289 flops (r05).
+with neighbors 15 and dose 0. While the table is full, an entry leaves once 32 cycles have passed since it
+was written, because every shot that could still need it was accepted before the cut's store request, more
+than 30 cycles earlier, and has reached its correction deadline. The age is taken from the 6-bit cycle
+counter, so an entry written more than 63 cycles ago may wait up to 32 cycles more. The table keeps the mark
+of the entry that left, and every shot with a lower mark that reaches the dose checker afterwards is
+reported as LATE, because it may lie inside the part cut away. So four cuts just before a pause in the input
+hold ``in_ready`` low for about 32 cycles, and never for good. The four entries take 1,289 flops (r05).
 
 Re-fracture and output
 ----------------------
