@@ -129,7 +129,7 @@ bounds of the pieces that were inserted under it since its subtree was last empt
 No node keeps a smallest x. Shots arrive in x order, so every stored piece starts at or left of the shot
 being searched, and the largest far x edge alone decides overlap in x.
 
-Levels 0 to 4 (31 nodes) are flops, 64 bits a node: the largest far x edge in bits 59:40, the smallest y in
+Levels 0 to 4 (31 nodes) are flops, 60 bits a node: the largest far x edge in bits 59:40, the smallest y in
 39:20 and the largest far y edge in 19:0, all exact.
 
 Levels 5 to 8 are in the macros. Each macro word holds the two children of one node of the level above, 32
