@@ -7,7 +7,7 @@ reviewed the same way in the last table. Each row gives a failing case, its seve
 or run that covers it with its status today.
 
 Runs of the top-level testbench are named by their ``+test`` argument (``make bench``). Their status is that
-of the bench of this morning on the RTL of commit b55bc05 with four lanes, in which all 11 runs fail: every
+of the bench of this morning on the RTL of commit b55bc05 with four lanes, in which all 11 runs fail. Every
 run has first records at 37 or 38 cycles, or shots reported LATE in cases that judge their dose check. A run
 stops at its eighth error, so the later cases of ``cuts``, ``neighbors``, ``window``, ``tree`` and
 ``reset_core`` were not reached. Model tests are those of ``make model-test``, which on commit ff0e6b4
@@ -35,7 +35,7 @@ First review
      - Occupancy of every node and a valid bit for each slot are flops. An expiry clears flops only. The
        macros hold bounds only, which stay wide after an expiry and are written fresh by the first
        insertion into an empty subtree.
-     - ``workload`` (sign-off's goal of at most 2,500 cycles per 1,000 shots); ``window`` (16 shots in
+     - ``workload`` (sign-off's goal of at most 2,500 cycles per 1,000 shots) and ``window`` (16 shots in
        one 16-slot range, then freed). Open: ``workload`` gives 2,585 cycles per 1,000 shots on b55bc05,
        over the goal, and both runs fail.
    * - 2
@@ -44,7 +44,7 @@ First review
      - high
      - Records pass through a flop bypass. The queue fills only while the east link is held up, and
        ``in_ready`` stays low until it is empty again.
-     - ``workload`` (latency with both readies high); ``backpressure`` (the queue drains, nothing lost or
+     - ``workload`` (latency with both readies high) and ``backpressure`` (the queue drains, nothing lost or
        reordered). Open: both runs fail on first records at 37 and 38 cycles.
    * - 3
      - The number of rectangles of a cut is known about 25 cycles after acceptance. A run of shots that
@@ -53,8 +53,8 @@ First review
      - high
      - First records leave in order. Further pieces leave in idle cycles and may follow later shots' first
        records. The interface specification states this order.
-     - ``cuts`` (a run of shots each cut into three rectangles, every first record within 36 cycles);
-       model test ``test_three_rectangle_run``, which passes. Open: ``cuts`` stops at its error limit
+     - ``cuts`` (a run of shots each cut into three rectangles, every first record within 36 cycles).
+       Model test ``test_three_rectangle_run`` passes. Open: ``cuts`` stops at its error limit
        before this case.
    * - 4
      - The window keeps a cut shot whole, so a later shot inside the part cut away still sums its dose and
@@ -62,8 +62,8 @@ First review
      - high
      - The window entry of a cut shot is replaced by its pieces. The dose checker keeps the recent cuts
        and corrects the pairs of shots that were searched before the pieces reached the window.
-     - ``cuts`` (a shot inside the part cut from the shot just ahead); model tests
-       ``test_inside_cut_part`` and ``test_inside_cut_run``, which pass. Open: ``cuts`` stops at its error
+     - ``cuts`` (a shot inside the part cut from the shot just ahead). Model tests
+       ``test_inside_cut_part`` and ``test_inside_cut_run`` pass. Open: ``cuts`` stops at its error
        limit before this case.
    * - 5
      - A shot with eight uncached neighbors needs eight reads of the single-port window and misses the
@@ -82,17 +82,17 @@ First review
        low, and ``in_ready`` stays low after ``rst_n`` until the core holds the current limits. The
        handshake is four-phase, so a reset of either side leaves both in a known state.
      - ``reset_core``, ``reset_apb`` (each reset alone in mid-traffic after an odd and an even number of
-       updates, with an access in the first cycle after release); ``make unit-config``, which passes.
+       updates, with an access in the first cycle after release), and ``make unit-config``, which passes.
        Open: both runs fail on first records at 37 and 38 cycles, and ``reset_core`` stops before its
        last two resets.
    * - 7
-     - 600 shots at one x: none expires, the 513th finds no slot, and a sweep that moves only on accepted
-       shots never moves again, so the link hangs.
+     - With 600 shots at one x none expires, the 513th finds no slot, and a sweep that moves only on
+       accepted shots never moves again, so the link hangs.
      - high
      - The sweep follows the shot waiting at the input when nothing is in flight. A shot that finds no slot
        is checked, passed on, not stored, and reported.
-     - ``window`` (600 shots at one x: every shot delivered, each overflow reported); model test
-       ``test_full_window``, which passes. Open: the case completes, but its last shot is reported LATE.
+     - ``window`` (600 shots at one x, every shot delivered and each overflow reported). Model test
+       ``test_full_window`` passes. Open: the case completes, but its last shot is reported LATE.
    * - 8
      - A reset clears the flop levels but not the macros, so the first shot reads garbage bounds.
      - high
@@ -142,14 +142,14 @@ Second review
      - At each SRAM level the search reads the word of every live parent, and each word holds both
        children. Each extra word costs a read cycle. More than eight words at a level, or more than eight
        live level-8 nodes, gives NEIGHBORS.
-     - ``neighbors`` (four old shots in far-apart slots and one tall shot);
+     - ``neighbors`` (four old shots in far-apart slots and one tall shot) and
        ``tb/unit/interval_tree_tb.sv`` (four subtrees). Open: the run reports the tall shot LATE.
    * - 13
      - Expiry by the x of the waiting shot frees a neighbor that an accepted shot still needs, and can give
        a shot's own slot away before its cut is written back.
      - high
      - The sweep is the x of the oldest shot in flight, and the waiting shot's x only when none is.
-     - ``window`` (a neighbor still needed while the next shot waits far right);
+     - ``window`` (a neighbor still needed while the next shot waits far right) and
        ``tb/unit/window_manager_tb.sv`` (the sweep follows the oldest shot in flight). Open: the run
        reports both probe shots LATE.
    * - 14
@@ -158,8 +158,8 @@ Second review
      - high
      - A shot is cut only when it is a rectangle and the remainder is one to three rectangles, each at
        least the minimum size. Otherwise it passes unchanged and is reported as OVERDOSE.
-     - ``cuts`` (every cut shape and refusal, triangles, and the three-shot case with DOSE_LIMIT 100);
-       model tests ``test_four_pieces_refused`` and ``test_triangles``, which pass. Open: ``cuts``
+     - ``cuts`` (every cut shape and refusal, triangles, and the three-shot case with DOSE_LIMIT 100).
+       Model tests ``test_four_pieces_refused`` and ``test_triangles`` pass. Open: ``cuts``
        reports judged shots LATE from its first case on and stops before the DOSE_LIMIT 100 case.
    * - 15
      - Eight shots in a row, each with eight old uncached neighbors, need 64 window reads, so the last
@@ -168,7 +168,7 @@ Second review
      - Each step whose time varies gives up on a shot past its own deadline. The shot is passed on without
        a dose check and reported as LATE.
      - ``neighbors`` (eight shots in a row with eight old neighbors each, every first record within 36
-       cycles); model test ``test_eight_in_a_row``, which passes. Open: ``neighbors`` stops at its error
+       cycles). Model test ``test_eight_in_a_row`` passes. Open: ``neighbors`` stops at its error
        limit before this case.
    * - 16
      - Finding expired slots by scanning the window in spare port cycles takes about 512 shots, so a window
@@ -176,8 +176,8 @@ Second review
      - high
      - Each slot keeps a 10-bit right-edge tag in flops (bits 19 to 10 of its far x edge), and 32 tags are
        compared with the sweep each cycle, so every slot is looked at every 16 cycles.
-     - ``window`` (expiry and slot reuse); ``workload`` (no WINDOW_FULL on b55bc05); model test
-       ``test_expiry_by_column``, which passes. Open: both runs fail, and no run holds 300 live shots (the
+     - ``window`` (expiry and slot reuse) and ``workload`` (no WINDOW_FULL on b55bc05). Model test
+       ``test_expiry_by_column`` passes. Open: both runs fail, and no run holds 300 live shots (the
        workload holds 118 at most, r03).
    * - 17
      - When ``presetn`` falls alone in mid-traffic, the core can see the request change before it sees the
@@ -185,7 +185,7 @@ Second review
      - high
      - The core commits a received set only if the synchronized ``presetn`` and the request have stayed
        high for four ``clk`` cycles after the set arrived.
-     - ``reset_apb`` (``presetn`` at 0.5, 4.0 and 12.0 ns after the last update); ``make unit-config``
+     - ``reset_apb`` (``presetn`` at 0.5, 4.0 and 12.0 ns after the last update) and ``make unit-config``
        (160 APB resets at random moments of a transfer, with adjustable clock phases), which passes. Open:
        ``reset_apb`` fails on first records at 37 and 38 cycles and stops during its third reset.
 
@@ -205,7 +205,7 @@ against it before the RTL was complete (r03).
      - Fix
      - Covered by
    * - 18
-     - The four-entry correction table locks up: after four cuts just before a pause no shot with a higher
+     - A four-entry correction table locks up. After four cuts just before a pause no shot with a higher
        mark ever comes, and five cuts in a row leave the fifth waiting for an entry that only a later shot
        could free.
      - high
@@ -220,23 +220,23 @@ against it before the RTL was complete (r03).
      - high
      - The tree keeps an inserted bit for each slot, set as its insertion passes level 8, and a shot's own
        slot is never its candidate.
-     - ``workload`` and ``random`` against the scoreboard; model tests
-       ``test_candidates_are_earlier_shots`` and ``test_later_slot_is_not_a_candidate``, which pass;
-       ``tb/unit/interval_tree_tb.sv``. Open: both runs fail.
+     - ``workload`` and ``random`` against the scoreboard, and
+       ``tb/unit/interval_tree_tb.sv``. Model tests ``test_candidates_are_earlier_shots`` and
+       ``test_later_slot_is_not_a_candidate`` pass. Open: both runs fail.
    * - 20
      - Bounds that never narrow, with 4096-unit tags, keep two level-4 nodes live for a band's shots, and
        the extra reads give 2,840 cycles per 1,000 shots.
      - high
      - Tags of 1024-unit columns, so subtrees empty sooner.
-     - ``workload``; the model gives 2,267 cycles per 1,000 shots in r03, and 2,360 with three lanes
+     - ``workload``. The model gives 2,267 cycles per 1,000 shots in r03, and 2,360 with three lanes
        (``make model`` on commit ff0e6b4). Open: the RTL gives 2,585 on b55bc05, over the goal of 2,500.
    * - 21
      - The next shot is dose-checked before the cut's table entry exists, so it sees the whole cut shot.
      - high
      - The shot right behind a possible cut holds its pair with that shot's slot aside until the store
        answer, which writes the entry. Any other shot waits for the answer.
-     - ``cuts`` (a shot inside the part cut from the shot just ahead); model test
-       ``test_inside_cut_part``, which passes. Open: ``cuts`` stops before this case.
+     - ``cuts`` (a shot inside the part cut from the shot just ahead). Model test
+       ``test_inside_cut_part`` passes. Open: ``cuts`` stops before this case.
    * - 22
      - A miss read at age 29 leaves the first record at 37, or 38 with three lanes.
      - high
@@ -250,15 +250,15 @@ against it before the RTL was complete (r03).
      - high
      - The first record goes out at once, and the store works in the background. The RTL does not do this
        yet (row 35).
-     - ``cuts`` (a run of three-rectangle cuts within 36 cycles); model test ``test_cut_leaves_at_once``,
-       which passes. Open: the RTL holds the first record for the answer.
+     - ``cuts`` (a run of three-rectangle cuts within 36 cycles). Model test ``test_cut_leaves_at_once``
+       passes. Open: the RTL holds the first record for the answer.
    * - 24
      - At the full input rate every stall of the tree leaves the shots in front of it older, and the
-       backlog never drains: 1,595 of 4,000 shots over 36 cycles in the model.
+       backlog never drains (1,595 of 4,000 shots over 36 cycles in the model).
      - high
      - ``in_ready`` is low while ten shots are between acceptance and the end of their lookup. Piece
        insertions enter the tree only in gaps, and ``in_ready`` is low while they wait.
-     - ``workload``; the model's largest latency is 35 (r03), and model test ``test_admission_limit``
+     - ``workload``. The model's largest latency is 35 (r03), and model test ``test_admission_limit``
        passes. Open: the RTL's largest is 37 on b55bc05.
    * - 25
      - A slot that expires after a shot named it as a candidate can be given to a new shot before that
@@ -267,22 +267,22 @@ against it before the RTL was complete (r03).
      - An expired slot drains for one scan period, 16 cycles, before it can be allocated, longer than the
        11 cycles between a shot's level-8 step and its last read. The RTL holds it longer instead
        (row 34).
-     - ``window`` (expiry and reuse); model test ``test_expired_slot_drains``, which passes;
-       ``tb/unit/window_manager_tb.sv``. Open: ``window`` fails.
+     - ``window`` (expiry and reuse) and ``tb/unit/window_manager_tb.sv``. Model test
+       ``test_expired_slot_drains`` passes. Open: ``window`` fails.
    * - 26
      - A cache filled by window writes holds only the shots after the one being looked up, so its
        predecessors always miss.
      - medium
      - Each stored shot installs its own record as it leaves the lookup. Window writes only update cached
        slots.
-     - ``neighbors`` (eight cached neighbors); model test ``test_predecessors_hit``, which passes. The
+     - ``neighbors`` (eight cached neighbors). Model test ``test_predecessors_hit`` passes. The
        bench reports no hit rate, and the model's is about 6% on the workload (r03). Open: ``neighbors``
        fails.
    * - 27
      - A miss read issued just before a cut rewrites the slot brings the whole shot back into the cache.
      - medium
      - A read of a slot written while the read is on its way returns the written record.
-     - Model test ``test_read_returns_written_record``, which passes; ``tb/unit/window_manager_tb.sv``
+     - Model test ``test_read_returns_written_record``, which passes, and ``tb/unit/window_manager_tb.sv``
        (reads of a slot that is rewritten on their way), which no make target runs yet.
    * - 28
      - 4096-unit tags keep every piece of the first 4,096 units stored, so a dense start fills the window.
@@ -294,20 +294,20 @@ against it before the RTL was complete (r03).
      - y_far rounded up overflows to 0 at the top of the field, so a piece there is never found.
      - medium
      - Node fields keep the top bits of their edges, with no rounding.
-     - Model test ``test_top_of_field``, which passes; ``cuts`` (shots that end at the top of the field).
+     - Model test ``test_top_of_field``, which passes, and ``cuts`` (shots that end at the top of the field).
        Open: ``cuts`` stops before that case, and ``tb/unit/interval_tree_tb.sv`` has no case at the top
        of the field.
    * - 30
      - A correction adds pieces that found no slot, which later shots never see.
      - low
      - Table entries hold only the pieces that were stored.
-     - Model test ``test_window_full_piece``, which passes; ``tb/unit/dose_checker_tb.sv``, which no make
+     - Model test ``test_window_full_piece``, which passes, and ``tb/unit/dose_checker_tb.sv``, which no make
        target runs yet.
    * - 31
      - Reads of core status still answer normally for up to two ``pclk`` cycles after ``rst_n`` falls.
      - low
      - The interface states that window.
-     - ``reset_core``; ``make unit-config`` (reads during ``rst_n``), which passes. Open: ``reset_core``
+     - ``reset_core`` and ``make unit-config`` (reads during ``rst_n``), which passes. Open: ``reset_core``
        fails on first records at 37 cycles.
    * - 32
      - With three lanes, one shot with eight uncached neighbors leaves at 37 cycles.
@@ -359,7 +359,7 @@ Changes while building the RTL
      - medium
      - An extra read is made only while every other shot in the tree is within the last age of its stage
        (17 at the entry, 19 to 25 at levels 5 to 8), so a held shot is looked up by age 28.
-     - ``neighbors``; ``tb/unit/interval_tree_tb.sv`` (deadline). Open: ``neighbors`` fails.
+     - ``neighbors`` and ``tb/unit/interval_tree_tb.sv`` (deadline). Open: ``neighbors`` fails.
    * - 37
      - The tree's output stage waited within a cycle on the cache's ready, which comes from the far side of
        the core, and a cache busy with misses stopped the tree at once.
@@ -375,7 +375,7 @@ Changes while building the RTL
      - The record installed or arriving at that edge counts as a hit, and a window write to an entry that
        a shot holds removes that entry's slot number.
      - ``tb/unit/neighbor_cache_tb.sv`` (a write as the shot is taken, back-to-back shots), which no make
-       target runs yet; every bench run against the scoreboard.
+       target runs yet, and every bench run against the scoreboard.
    * - 39
      - The block has 107,416 cells and 21,699 flops with three lanes (r05), 3.5 times the estimate of
        31,000 and 1.7 times the cell limit of 62,000. The expiry scanner alone has about 19,000 cells.
