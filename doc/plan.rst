@@ -376,15 +376,15 @@ An entry leaves the table when a shot whose mark is at or above the entry's mark
 register. An entry is therefore needed from its store answer until the first shot issued to the tree after
 the cut's pieces reaches the dose checker. ``in_ready`` is low while the pieces wait, so that shot is
 accepted a few cycles after the store request and reaches the dose checker about 23 cycles later. Meanwhile
-only the shots already in flight reach the re-fracture unit: at most the ten between acceptance and the end
-of their lookup, and the two in the lanes and the dose checker. The table overflows only when five of about
+only the shots already in flight reach the re-fracture unit, which are at most the ten between acceptance
+and the end of their lookup and the two in the lanes and the dose checker. The table overflows only when five of about
 twelve consecutive shots are cut. About 2% of the shots of the sustained workload are cut, so by a binomial
 estimate about two runs of twelve shots in a million hold five cuts. The reference model, whose table has
 twelve entries, never holds more than four on that workload with three or four lanes (``make model`` on
 commit ff0e6b4). Directed runs of consecutive cuts do reach the limit.
 
 While the table is full, ``in_ready`` is low. A cut that finds the table full waits for an entry until age
-31 and is then given up: the shot is passed on whole, the window keeps it whole, and it is reported as LATE
+31 and is then given up. The shot is passed on whole, the window keeps it whole, and it is reported as LATE
 with neighbors 15 and dose 0. While the table is full, an entry leaves once 32 cycles have passed since it
 was written, because every shot that could still need it was accepted before the cut's store request, more
 than 30 cycles earlier, and has reached its correction deadline. The age is taken from the 6-bit cycle
@@ -434,7 +434,7 @@ With the limit of ten, the reference model's workload run keeps every first reco
      - Last age at which it may start a cycle of work for a shot
    * - Extra candidate read at an SRAM level
      - 19 for the shot's own search, and only while every other shot in the tree is within the last age of
-       its stage: 17 at the entry, 19, 21, 23 and 25 at levels 5 to 8. A shot at level L reaches the cache
+       its stage (17 at the entry, and 19, 21, 23 and 25 at levels 5 to 8). A shot at level L reaches the cache
        2 x (8 - L) + 2 cycles after its beat ends, so a held shot is looked up by age 28.
    * - Window read of a cache miss
      - 26 with three lanes, 27 with four. The record returns a cycle later, and the overlap test, the lane
