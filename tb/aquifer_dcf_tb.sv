@@ -1271,18 +1271,24 @@ module aquifer_dcf_tb;
     $display("PROGRESS cuts: dose and overlap limits");
     pair_case(0, 0, 199, 99, 128, 128);
     pair_case(0, 0, 199, 99, 129, 128);
+
+    // let each group finish with its own limits before the next write
+    drain("dose limit 256");
     reg_write(MIN_OVERLAP, 5000);
     settle_limits();
     pair_case(0, 0, 198, 49, 200, 200);
     pair_case(0, 0, 199, 49, 200, 200);
+    drain("overlap limit 5000");
     reg_write(MIN_OVERLAP, 1);
     reg_write(DOSE_LIMIT, 0);
     settle_limits();
     pair_case(0, 0, 199, 99, 1, 0);
     pair_case(0, 0, 199, 99, 0, 0);
+    drain("dose limit 0");
     reg_write(DOSE_LIMIT, 511);
     settle_limits();
     pair_case(0, 0, 199, 99, 255, 255);
+    drain("dose limit 511");
     reg_write(DOSE_LIMIT, 100);
     settle_limits();
     for (int gap = 0; gap <= 60; gap += 60) begin
@@ -1299,10 +1305,10 @@ module aquifer_dcf_tb;
     pair_case(0, 0, 199, 99, 90, 90);
     pair_case(0, 100, 699, 199, 90, 90);
     cut_shape_case(11, 0);
+    drain("cut disabled");
     reg_write(CONTROL, 1);
     reg_write(DOSE_LIMIT, 256);
     settle_limits();
-    drain("cut disabled");
 
     $display("PROGRESS cuts: splits");
     reg_write(APERTURE, 32'h0BB80800);
@@ -1332,6 +1338,7 @@ module aquifer_dcf_tb;
     offer(shot(X, 60300, 10, 0, 50));
     offer(shot(X, 60400, 4, 4, 50));
     offer(shot(X, 60500, 0, 0, 50, 6));
+    drain("minimum size 4");
     reg_write(MIN_SIZE, 32'h000A0014);
     settle_limits();
     X = next_region();
@@ -1339,9 +1346,9 @@ module aquifer_dcf_tb;
     offer(shot(X, 61100, 20, 10, 50));
     pair_case(0, 0, 684, 299, 150, 150);
     pair_case(0, 0, 679, 299, 150, 150);
+    drain("minimum sizes");
     reg_write(MIN_SIZE, 32'h00040004);
     settle_limits();
-    drain("minimum sizes");
 
     $display("PROGRESS cuts: malformed shots and the field edge");
     X = next_region();
@@ -1446,6 +1453,7 @@ module aquifer_dcf_tb;
       if (c == 0) probe(X + 500, Y, 4000, 60);
       else offer(shot(X + 500, Y, 200, 4000, 250));
     end
+    drain("crowds");
     reg_write(APERTURE, 32'h08000800);
     settle_limits();
     X = next_region();
