@@ -90,9 +90,14 @@ edge that accepted the shot.
      - 25 to 26
      - 1
 
-That leaves 10 of the 36 cycles for eight window reads of missed neighbors (one a cycle, plus one cycle of
-read latency) and a third lane beat. Any further delay makes the shot LATE, as described under `Latency
-bound`_.
+That leaves 10 of the 36 cycles for the window reads of missed neighbors (one a cycle, plus one cycle of
+read latency) and a third lane beat. The lookup starts at age 19 and the last miss read at 26 with three
+lanes (27 with four), so eight reads fit only when the search made no extra read. Every extra read of the
+search moves the lookup a cycle later and costs one miss read. A shot is therefore LATE by design when its
+extra search reads and its misses together need more cycles than that. Examples are a shot with eight
+uncached neighbors, which sit in nine adjacent slots under several level-6 and level-7 nodes and cost three
+extra reads (the listed misses ``test_eight_uncached_neighbors_three_lanes`` and ``_four_lanes`` of the
+model), and a shot whose neighbors lie in far-apart subtrees. See `Latency bound`_.
 
 Formats
 -------
@@ -190,7 +195,8 @@ of the oldest shot that was accepted and has not yet left the re-fracture unit, 
 of the shot that waits at the input. A slot expires when its tag is below bits 19 to 10 of the sweep, that
 is when its far x edge lies left of the sweep's 1024-unit column. The window manager keeps the columns of
 the shots in flight in a queue of 32 entries in acceptance order, and the sweep register follows its head.
-At most 20 shots are in flight, so the queue never fills. The window manager compares 32 tags a cycle with
+At most 20 shots are in flight, so the queue never fills. With no shot in flight and none offered, the sweep
+keeps its last value. The window manager compares 32 tags a cycle with
 the sweep, so every slot is looked at once every 16 cycles. An expiry changes flops only: no macro is
 written.
 
@@ -377,8 +383,9 @@ register. An entry is therefore needed from its store answer until the first sho
 the cut's pieces reaches the dose checker. ``in_ready`` is low while the pieces wait, so that shot is
 accepted a few cycles after the store request and reaches the dose checker about 23 cycles later. Meanwhile
 only the shots already in flight reach the re-fracture unit, which are at most the ten between acceptance
-and the end of their lookup and the two in the lanes and the dose checker. The table overflows only when five of about
-twelve consecutive shots are cut. About 2% of the shots of the sustained workload are cut, so by a binomial
+and the end of their lookup and the two in the lanes and the dose checker. An entry thus lives about 30 cycles, and the
+table overflows only when five cuts come within that time, for example five of about twelve consecutive
+shots. About 2% of the shots of the sustained workload are cut, so by a binomial
 estimate about two runs of twelve shots in a million hold five cuts. The reference model, whose table has
 twelve entries, never holds more than four on that workload with three or four lanes (``make model`` on
 commit ff0e6b4). Directed runs of consecutive cuts do reach the limit.
