@@ -10,14 +10,22 @@ NETLIST := $(SYNTH_BUILD)/$(TOP).v
 PLACED_DEF := $(FLOW_BUILD)/placed.def
 PICTURE := doc/images/placed.png
 PICTURE_WIDTH := 560
+ROUTED_PICTURE := doc/images/routed.png
+FINAL_DEF := $(FLOW_BUILD)/final.def
+FINAL_GDS := $(FLOW_BUILD)/final.gds
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(shell cat rtl/files.f 2>/dev/null))
 export FLOW_REPORTS
 
-.PHONY: synth floorplan place placed-def picture check-floorplan check-floorplan-faults FORCE
+.PHONY: synth floorplan place placed-def clock-tree route finish gds routed-picture picture check-floorplan check-floorplan-faults FORCE
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/grid.odb
 place: $(FLOW_BUILD)/placed.odb
 placed-def: $(PLACED_DEF)
+clock-tree: $(FLOW_BUILD)/clocked.odb
+route: $(FLOW_BUILD)/routed.odb
+finish: $(FLOW_BUILD)/final.odb
+gds: $(FINAL_GDS)
+routed-picture: $(ROUTED_PICTURE)
 picture: $(PICTURE)
 
 # Stage inputs: a stage reruns only when the sum of these contents changes
@@ -29,6 +37,9 @@ INPUTS_power_grid := $(FLOW_BUILD)/scan.odb flow/power_grid.tcl $(STAGE_COMMON)
 INPUTS_global_place := $(FLOW_BUILD)/grid.odb flow/global_place.tcl flow/checks.tcl $(FUNC_SDC) $(STAGE_COMMON)
 INPUTS_scan_stitch := $(FLOW_BUILD)/global.odb flow/scan_stitch.tcl $(STAGE_COMMON)
 INPUTS_place := $(FLOW_BUILD)/stitched.odb flow/place.tcl flow/checks.tcl $(FUNC_SDC) $(STAGE_COMMON)
+INPUTS_clock_tree := $(FLOW_BUILD)/placed.odb flow/clock_tree.tcl flow/load_corners.tcl flow/checks.tcl $(FUNC_SDC) $(STAGE_COMMON)
+INPUTS_route := $(FLOW_BUILD)/clocked.odb flow/route.tcl flow/load_corners.tcl flow/checks.tcl $(FUNC_SDC) $(STAGE_COMMON)
+INPUTS_finish := $(FLOW_BUILD)/routed.odb flow/finish.tcl flow/load_corners.tcl flow/checks.tcl $(FUNC_SDC) $(STAGE_COMMON)
 
 # Settings sections that each stage reads, beside the kit
 SECTION_floorplan := Floorplan
@@ -37,14 +48,17 @@ SECTION_power_grid := Power grid
 SECTION_global_place := Global placement
 SECTION_scan_stitch := Scan
 SECTION_place := Detailed placement
-SECTION_HEADINGS := Kit|Floorplan|Scan|Power grid|Global placement|Detailed placement
+SECTION_clock_tree := Corners|Clock tree
+SECTION_route := Corners|Routing
+SECTION_finish := Corners|Finish
+SECTION_HEADINGS := Kit|Floorplan|Scan|Power grid|Global placement|Detailed placement|Corners|Clock tree|Routing|Finish
 
 # Write a stage's sum of inputs, and touch it only when the sum changes
 .SECONDEXPANSION:
 $(SUMS)/%.sum: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
 	@{ for file in $(filter-out flow/settings.tcl,$(INPUTS_$*)); do sha256sum < $$file; done; \
-	   awk -v stage="$(SECTION_$*)" '/^# / && $$0 ~ "^# ($(SECTION_HEADINGS))$$" { keep = ($$0 == "# Kit" || $$0 == "# " stage) } keep' flow/settings.tcl; \
+	   awk -v stage="$(SECTION_$*)" '/^# / && $$0 ~ "^# ($(SECTION_HEADINGS))$$" { keep = ($$0 == "# Kit" || $$0 ~ "^# (" stage ")$$") } keep' flow/settings.tcl; \
 	   echo $(INPUTS_$*); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
 
@@ -55,7 +69,7 @@ define run_stage
 	@STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) STAGE_DEF=$(4) NETLIST=$(NETLIST) TOP=$(TOP) SDC_FILE=$(FUNC_SDC) \
 	  /usr/bin/time -f "flow: $(1) took %e s, %M KB" $(PNR) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(1).log; echo "flow: $(1) failed, see $(FLOW_BUILD)/$(1).log"; rm -f $(3); exit 1; }
-	@grep -h "^flow: \|^floorplan: \|^scan: \|^check: \|^worst slack\|^tns" $(FLOW_BUILD)/$(1).log || true
+	@grep -h "^flow: \|^floorplan: \|^scan: \|^check: \|^timing: \|^route: \|^worst slack\|^tns" $(FLOW_BUILD)/$(1).log || true
 endef
 
 # Synthesis
@@ -81,6 +95,28 @@ $(FLOW_BUILD)/stitched.odb: $(SUMS)/scan_stitch.sum
 $(FLOW_BUILD)/placed.odb: $(SUMS)/place.sum
 	$(call run_stage,place,$(FLOW_BUILD)/stitched.odb,$@,$(PLACED_DEF))
 $(PLACED_DEF): $(FLOW_BUILD)/placed.odb
+$(FLOW_BUILD)/clocked.odb: $(SUMS)/clock_tree.sum
+	$(call run_stage,clock_tree,$(FLOW_BUILD)/placed.odb,$@,$(FLOW_BUILD)/clocked.def)
+$(FLOW_BUILD)/routed.odb: $(SUMS)/route.sum
+	$(call run_stage,route,$(FLOW_BUILD)/clocked.odb,$@,$(FLOW_BUILD)/routed.def)
+$(FLOW_BUILD)/final.odb: $(SUMS)/finish.sum
+	$(call run_stage,finish,$(FLOW_BUILD)/routed.odb,$@,$(FINAL_DEF))
+$(FINAL_DEF): $(FLOW_BUILD)/final.odb
+
+# GDS of the final layout, with the drawn cells and SRAMs
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.tcl flow/merge_gds.py flow/settings.tcl
+	@echo "flow: gds started"
+	@STAGE_INPUT=$(FINAL_DEF) STAGE_OUTPUT=$@ TOP=$(TOP) /usr/bin/time -f "flow: gds took %e s, %M KB" tclsh flow/gds.tcl > $(FLOW_BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/gds.log; echo "flow: gds failed, see $(FLOW_BUILD)/gds.log"; rm -f $@; exit 1; }
+	@grep -h "^merge_gds: wrote\|^flow: " $(FLOW_BUILD)/gds.log
+
+# Picture of the routed layout
+$(ROUTED_PICTURE): $(FINAL_DEF) flow/routed_picture.tcl
+	@mkdir -p $(@D)
+	@PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD_GUI) flow/routed_picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1; }
+	@test -s $@ || { echo "flow: no picture written, see $(FLOW_BUILD)/routed_picture.log"; exit 1; }
+	@echo "flow: picture $@"
 
 # Picture of the placed layout
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl

@@ -130,3 +130,49 @@ set repair_tns 100
 # logic gained 0.07 ns of worst slack on the first full netlist, and left scan paths behind shared inverters.
 set keep_logic 1
 set path_count 20
+
+# Corners
+set fast_corner fast_1p32V_m40C
+set fast_macro_corner fast_1p32V_m55C
+set fast_cell_liberty $platform/lib/sg13g2_stdcell_$fast_corner.lib
+set fast_macro_liberties {}
+foreach liberty $macro_liberties {
+    lappend fast_macro_liberties [string map [list $corner $fast_macro_corner] $liberty]
+}
+set typical_corner typ_1p20V_25C
+set typical_cell_liberty $platform/lib/sg13g2_stdcell_$typical_corner.lib
+set typical_macro_liberties {}
+foreach liberty $macro_liberties {
+    lappend typical_macro_liberties [string map [list $corner $typical_corner] $liberty]
+}
+
+# Clock tree
+set cts_cluster_size 8
+
+# The tree may spend skew on timing unless it is bounded. Half of the 0.6 ns limit stays for routing and repair.
+set cts_max_skew 0.3
+set cts_ndr half
+set cts_repair_setup_margin 0.0
+
+# Hold into this kit's SRAMs has needed 0.1 ns of margin, which then holds at every endpoint
+set cts_hold_margin 0.1
+
+# Routing
+# Metal2 and Metal3 keep most of their tracks for pin access and detours around the SRAMs
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set route_setup_margin 0.0
+set route_hold_margin 0.05
+set route_time_limit 3600
+
+# Finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $platform/rcx_patterns.rules
+set layer_map $platform/sg13g2.map
+set cell_gds $platform/gds/sg13g2_stdcell.gds
+set macro_gds {}
+foreach lef $macro_lefs {
+    lappend macro_gds [string map {/lef/ /gds/ .lef .gds} $lef]
+}
+set signoff_corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}

@@ -1,0 +1,45 @@
+# Aquifer-DCF stage start at the slow and fast corners
+
+# Settings and views
+source [file join [file dirname [info script]] settings.tcl]
+define_corners slow fast
+read_liberty -corner slow $cell_liberty
+foreach liberty $macro_liberties {
+    read_liberty -corner slow $liberty
+}
+read_liberty -corner fast $fast_cell_liberty
+foreach liberty $fast_macro_liberties {
+    read_liberty -corner fast $liberty
+}
+set_dont_use $dont_use
+
+# Previous stage and wire estimates
+if {[info exists ::env(STAGE_INPUT)] && $::env(STAGE_INPUT) ne ""} {
+    read_db $::env(STAGE_INPUT)
+    source $rc_settings
+}
+
+# Print the worst setup and hold slack of each corner, and the total of each side
+proc report_corner_slack {} {
+    foreach scene {slow fast} {
+        foreach side {max min} {
+            tee -variable text -quiet [list report_checks -scenes $scene -path_delay $side -format slack_only -digits 3]
+            set worst {}
+            foreach line [split $text "\n"] {
+                if {[regexp {^\S.*\s(-?[0-9.]+)$} $line -> slack] && ![regexp {^(Group|-)} $line]} {
+                    lappend worst $slack
+                }
+            }
+            set name [dict get {max setup min hold} $side]
+            if {[llength $worst]} {
+                puts [format "timing: %s %s worst %.3f" $scene $name [tcl::mathfunc::min {*}$worst]]
+            } else {
+                puts "timing: $scene $name no paths"
+            }
+        }
+    }
+    foreach side {max min} {
+        tee -variable text -quiet [list report_tns -$side -digits 3]
+        puts "timing: [string trim $text]"
+    }
+}

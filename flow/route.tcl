@@ -1,0 +1,50 @@
+# Aquifer-DCF global and detailed routing
+
+source [file join [file dirname [info script]] load_corners.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+# Time the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Route on the signal layers, leaving room on the lower ones for pin access and the router's detours
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set reports $::env(FLOW_REPORTS)
+global_route -guide_file $reports/route.guide -congestion_report_file $reports/congestion.rpt -verbose
+
+# Repair timing on the global routes and route the changed nets again
+estimate_parasitics -global_routing
+report_corner_slack
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set options [list -setup_margin $route_setup_margin -repair_tns $repair_tns]
+if {$keep_logic} {
+    lappend options -skip_pin_swap
+}
+repair_timing -setup {*}$options
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_corner_slack
+
+# Protect the gates of long nets with diodes, then route in detail
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement
+global_connect
+detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+check_antennas -report_file $reports/antenna.rpt
+puts "route: [check_wiring] wiring faults"
+
+# Connect the supplies of the new cells and check
+global_connect
+check_supplies
+
+# Save
+write_db $::env(STAGE_OUTPUT)
+write_def $::env(STAGE_DEF)
