@@ -16,7 +16,7 @@ FINAL_GDS := $(FLOW_BUILD)/final.gds
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(shell cat rtl/files.f 2>/dev/null))
 export FLOW_REPORTS
 
-.PHONY: synth floorplan place placed-def clock-tree route finish gds routed-picture picture check-floorplan check-floorplan-faults FORCE
+.PHONY: synth floorplan place placed-def clock-tree route finish gds routed-picture check-clock-tree check-clock-tree-fault picture check-floorplan check-floorplan-faults FORCE
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/grid.odb
 place: $(FLOW_BUILD)/placed.odb
@@ -117,6 +117,35 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/routed_picture.tcl
 	  || { tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1; }
 	@test -s $@ || { echo "flow: no picture written, see $(FLOW_BUILD)/routed_picture.log"; exit 1; }
 	@echo "flow: picture $@"
+
+# Clock insertion at the slow corner and skew at every corner, on the extracted final layout
+CLOCK_INSERTION_LIMIT := 2.7
+CLOCK_SKEW_LIMIT := 0.6
+CLOCK_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
+CLOCK_CHECK = CLOCK_SETTINGS=flow/settings.tcl CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_CORNER=$(3) CLOCK_SDC=$(FUNC_SDC) CLOCK_NAME=clk \
+	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(OPENROAD_RUN) scripts/clock_check.tcl > $(4) 2>&1
+check-clock-tree: $(FINAL_DEF)
+	@failed=0; for pair in $(CLOCK_CORNERS); do \
+	  corner=$${pair%%:*}; spef=$(basename $(FINAL_DEF))_$${pair#*:}.spef; \
+	  $(call CLOCK_CHECK,$(FINAL_DEF),$$spef,$$corner,$(FLOW_BUILD)/clock_check_$$corner.log) || failed=1; \
+	  grep "^clock_check:" $(FLOW_BUILD)/clock_check_$$corner.log || tail -5 $(FLOW_BUILD)/clock_check_$$corner.log; \
+	  grep -q "^clock_check: PASS $$corner" $(FLOW_BUILD)/clock_check_$$corner.log || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "clock_check: PASS every corner"; else echo "clock_check: FAIL"; exit 1; fi
+
+# Move an SRAM clock pin onto the clock root in a copy of the final DEF, and see the check fail on it
+check-clock-tree-fault: $(FINAL_DEF)
+	@mkdir -p $(FAULTS)
+	@sed -f tests/cases/clock_tree_sram_on_root.sed $(FINAL_DEF) > $(FAULTS)/clock_tree_sram_on_root.def
+	@if cmp -s $(FAULTS)/clock_tree_sram_on_root.def $(FINAL_DEF); then echo "clock_check: the fault planted nothing"; exit 1; fi
+	@if $(call CLOCK_CHECK,$(FAULTS)/clock_tree_sram_on_root.def,,slow,$(FAULTS)/clock_tree_sram_on_root.log); then \
+	  grep "^clock_check:" $(FAULTS)/clock_tree_sram_on_root.log; echo "clock_check: the SRAM on the clock root passed"; exit 1; fi
+	@grep -q "^clock_check: FAIL slow: skew" $(FAULTS)/clock_tree_sram_on_root.log \
+	  || { tail -5 $(FAULTS)/clock_tree_sram_on_root.log; echo "clock_check: the SRAM on the clock root failed for another reason"; exit 1; }
+	@echo "clock_check: SRAM on the clock root caught, $$(grep -m1 'FAIL slow: skew' $(FAULTS)/clock_tree_sram_on_root.log)"
+	@if $(call CLOCK_CHECK,$(FAULTS)/missing.def,,slow,$(FAULTS)/clock_tree_missing.log); then \
+	  echo "clock_check: a missing layout passed"; exit 1; fi
+	@echo "clock_check: missing layout caught, $$(grep -m1 'FAIL' $(FAULTS)/clock_tree_missing.log)"
 
 # Picture of the placed layout
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl
