@@ -7,13 +7,14 @@ reviewed the same way in the last table. Each row gives a failing case, its seve
 or run that covers it with its status today.
 
 Runs of the top-level testbench are named by their ``+test`` argument (``make bench``). Their status is that
-of the bench of this morning on the RTL of commit b55bc05 with four lanes, in which all 11 runs fail. Every
-run has first records at 37 or 38 cycles, or shots reported LATE in cases that judge their dose check. A run
-stops at its eighth error, so the later cases of ``cuts``, ``neighbors``, ``window``, ``tree`` and
-``reset_core`` were not reached. Model tests are those of ``make model-test``, which on commit ff0e6b4
-passes 47 tests and fails its five listed misses as expected. Of the unit benches in ``tb/unit``, only the
-crossing's has a make target. ``make unit-config`` passes on commit ff0e6b4. The other unit benches have no
-make target yet, so no result of theirs is recorded.
+of ``make bench-runs`` with ``BENCH_QUICK=1`` on commit 782e1a4 with three lanes, in which all 11 runs fail.
+Every run has first records at 37 cycles or more, or shots reported LATE in cases that judge their dose check.
+A run stops at its eighth error, so the last cases of ``cuts``, ``registers``, ``reset_core`` and
+``reset_apb`` were not reached. The workload's figures are the same as on commit b55bc05 with four lanes.
+Model tests are those of ``make model-test``, which on commit ff0e6b4 passes 47 tests and fails its five
+listed misses as expected. Of the unit benches in ``tb/unit``, only the crossing's has a make target. ``make
+unit-config`` passes on commit ff0e6b4. The other unit benches have no make target yet, so no result of theirs
+is recorded.
 
 First review
 ------------
@@ -36,8 +37,8 @@ First review
        macros hold bounds only, which stay wide after an expiry and are written fresh by the first
        insertion into an empty subtree.
      - ``workload`` (sign-off's goal of at most 2,500 cycles per 1,000 shots) and ``window`` (16 shots in
-       one 16-slot range, then freed). Open: ``workload`` gives 2,585 cycles per 1,000 shots on b55bc05,
-       over the goal, and both runs fail.
+       one 16-slot range, then freed). Open: ``workload`` gives 2,585 cycles per 1,000 shots, over the
+       goal, and both runs fail, although the 16-slot case itself reports no error.
    * - 2
      - A single-port output queue needs a write and a read for each record, so plain traffic fills its port
        and a backlog never drains.
@@ -54,8 +55,8 @@ First review
      - First records leave in order. Further pieces leave in idle cycles and may follow later shots' first
        records. The interface specification states this order.
      - ``cuts`` (a run of shots each cut into three rectangles, every first record within 36 cycles).
-       Model test ``test_three_rectangle_run`` passes. Open: ``cuts`` stops at its error limit
-       before this case.
+       Model test ``test_three_rectangle_run`` passes. Open: in ``cuts`` every fifth shot of the
+       run is LATE as the cut table fills (row 33), and four-way splits leave at up to 40 cycles (row 40).
    * - 4
      - The window keeps a cut shot whole, so a later shot inside the part cut away still sums its dose and
        is cut for nothing.
@@ -63,8 +64,8 @@ First review
      - The window entry of a cut shot is replaced by its pieces. The dose checker keeps the recent cuts
        and corrects the pairs of shots that were searched before the pieces reached the window.
      - ``cuts`` (a shot inside the part cut from the shot just ahead). Model tests
-       ``test_inside_cut_part`` and ``test_inside_cut_run`` pass. Open: ``cuts`` stops at its error
-       limit before this case.
+       ``test_inside_cut_part`` and ``test_inside_cut_run`` pass. The case reports no error, but
+       ``cuts`` fails elsewhere.
    * - 5
      - A shot with eight uncached neighbors needs eight reads of the single-port window and misses the
        36-cycle bound. The newest shot, the commonest neighbor, always misses a cache filled only by
@@ -72,8 +73,9 @@ First review
      - high
      - Every stored shot fills the cache with its own record. A shot whose neighbors all hit takes 26
        cycles, so eight misses fit. Miss reads start as soon as the shot reaches the cache.
-     - ``neighbors`` (one shot with eight uncached neighbors within 36 cycles). Open: the run reports
-       that shot LATE, and the model does too (rows 22 and 32).
+     - ``neighbors`` (seven and eight uncached neighbors). Open: the shot with eight is LATE in the model
+       too and the bench accepts that (rows 22 and 32). The RTL is also LATE on a shot with seven, which the
+       model checks, and a cut shot of the case leaves at 37 cycles.
    * - 6
      - A reset of one domain alone leaves the two sides of the limit crossing disagreeing, or makes the
        core take reset values while ``presetn`` is still low.
@@ -92,7 +94,8 @@ First review
      - The sweep follows the shot waiting at the input when nothing is in flight. A shot that finds no slot
        is checked, passed on, not stored, and reported.
      - ``window`` (600 shots at one x, every shot delivered and each overflow reported). Model test
-       ``test_full_window`` passes. Open: the case completes, but its last shot is reported LATE.
+       ``test_full_window`` passes. The case reports no error (the bench accepts its probe LATE, as
+       in the model), but ``window`` fails elsewhere.
    * - 8
      - A reset clears the flop levels but not the macros, so the first shot reads garbage bounds.
      - high
@@ -143,7 +146,8 @@ Second review
        children. Each extra word costs a read cycle. More than eight words at a level, or more than eight
        live level-8 nodes, gives NEIGHBORS.
      - ``neighbors`` (four old shots in far-apart slots and one tall shot) and
-       ``tb/unit/interval_tree_tb.sv`` (four subtrees). Open: the run reports the tall shot LATE.
+       ``tb/unit/interval_tree_tb.sv`` (four subtrees). Open: the bench accepts the tall shot LATE,
+       as the model gives it, so the run does not show the four neighbors found.
    * - 13
      - Expiry by the x of the waiting shot frees a neighbor that an accepted shot still needs, and can give
        a shot's own slot away before its cut is written back.
@@ -151,7 +155,7 @@ Second review
      - The sweep is the x of the oldest shot in flight, and the waiting shot's x only when none is.
      - ``window`` (a neighbor still needed while the next shot waits far right) and
        ``tb/unit/window_manager_tb.sv`` (the sweep follows the oldest shot in flight). Open: the run
-       reports both probe shots LATE.
+       reports one probe shot LATE that the model checks.
    * - 14
      - Once a cut has rewritten a shot's window entry, a later overlap can fall in the middle of the
        remainder and leave four rectangles, and a triangle's box has area outside the triangle.
@@ -159,8 +163,8 @@ Second review
      - A shot is cut only when it is a rectangle and the remainder is one to three rectangles, each at
        least the minimum size. Otherwise it passes unchanged and is reported as OVERDOSE.
      - ``cuts`` (every cut shape and refusal, triangles, and the three-shot case with DOSE_LIMIT 100).
-       Model tests ``test_four_pieces_refused`` and ``test_triangles`` pass. Open: ``cuts``
-       reports judged shots LATE from its first case on and stops before the DOSE_LIMIT 100 case.
+       Model tests ``test_four_pieces_refused`` and ``test_triangles`` pass. These cases report no
+       error, but ``cuts`` fails elsewhere.
    * - 15
      - Eight shots in a row, each with eight old uncached neighbors, need 64 window reads, so the last
        first records leave up to 71 cycles after acceptance.
@@ -168,15 +172,15 @@ Second review
      - Each step whose time varies gives up on a shot past its own deadline. The shot is passed on without
        a dose check and reported as LATE.
      - ``neighbors`` (eight shots in a row with eight old neighbors each, every first record within 36
-       cycles). Model test ``test_eight_in_a_row`` passes. Open: ``neighbors`` stops at its error
-       limit before this case.
+       cycles). Model test ``test_eight_in_a_row`` passes. The case reports no error, but
+       ``neighbors`` fails elsewhere.
    * - 16
      - Finding expired slots by scanning the window in spare port cycles takes about 512 shots, so a window
        of 300 live shots needs about 550 slots and fills.
      - high
      - Each slot keeps a 10-bit right-edge tag in flops (bits 19 to 10 of its far x edge), and 32 tags are
        compared with the sweep each cycle, so every slot is looked at every 16 cycles.
-     - ``window`` (expiry and slot reuse) and ``workload`` (no WINDOW_FULL on b55bc05). Model test
+     - ``window`` (expiry and slot reuse) and ``workload`` (no WINDOW_FULL). Model test
        ``test_expiry_by_column`` passes. Open: both runs fail, and no run holds 300 live shots (the
        workload holds 118 at most, r03).
    * - 17
@@ -211,8 +215,8 @@ against it before the RTL was complete (r03).
      - high
      - Twelve entries, which the admission limit makes enough. The RTL keeps four entries with a timeout
        instead (row 33).
-     - ``cuts`` (a run of shots each cut into three rectangles). Open: ``cuts`` stops before this case,
-       and no run has cuts just before a pause.
+     - ``cuts`` (a run of shots each cut into three rectangles). Open: with four entries every fifth shot
+       of the run is LATE (row 33), and no run has cuts just before a pause.
    * - 19
      - A shot's candidates include its own slot, which overlaps itself at twice its dose, and slots of
        later shots whose valid bits were set before its level-8 step (148 false overdoses in the model's
@@ -229,21 +233,21 @@ against it before the RTL was complete (r03).
      - high
      - Tags of 1024-unit columns, so subtrees empty sooner.
      - ``workload``. The model gives 2,267 cycles per 1,000 shots in r03, and 2,360 with three lanes
-       (``make model`` on commit ff0e6b4). Open: the RTL gives 2,585 on b55bc05, over the goal of 2,500.
+       (``make model`` on commit ff0e6b4). Open: the RTL gives 2,585, over the goal of 2,500.
    * - 21
      - The next shot is dose-checked before the cut's table entry exists, so it sees the whole cut shot.
      - high
      - The shot right behind a possible cut holds its pair with that shot's slot aside until the store
        answer, which writes the entry. Any other shot waits for the answer.
      - ``cuts`` (a shot inside the part cut from the shot just ahead). Model test
-       ``test_inside_cut_part`` passes. Open: ``cuts`` stops before this case.
+       ``test_inside_cut_part`` passes. The case reports no error, but ``cuts`` fails elsewhere.
    * - 22
      - A miss read at age 29 leaves the first record at 37, or 38 with three lanes.
      - high
      - The last miss read starts at 27 with four lanes and 26 with three.
-     - ``neighbors`` (one shot with eight uncached neighbors). Open: the shot is LATE in the run, and in
-       the listed misses ``test_eight_uncached_neighbors_four_lanes`` and ``_three_lanes`` of the model,
-       whose extra search reads leave too few cycles for eight reads.
+     - ``neighbors`` (seven and eight uncached neighbors). Open: eight is LATE by design, as in the listed
+       misses ``test_eight_uncached_neighbors_four_lanes`` and ``_three_lanes`` of the model, whose extra
+       search reads leave too few cycles for eight reads. The RTL is LATE on seven as well.
    * - 23
      - The cut path waits for the store answer before the records go out, about four cycles more than the
        one budgeted.
@@ -251,7 +255,8 @@ against it before the RTL was complete (r03).
      - The first record goes out at once, and the store works in the background. The RTL does not do this
        yet (row 35).
      - ``cuts`` (a run of three-rectangle cuts within 36 cycles). Model test ``test_cut_leaves_at_once``
-       passes. Open: the RTL holds the first record for the answer.
+       passes. Open: the RTL holds the first record for the answer, and cut shots leave at 37 and 38
+       cycles in ``tree`` (chains of back-to-back cuts).
    * - 24
      - At the full input rate every stall of the tree leaves the shots in front of it older, and the
        backlog never drains (1,595 of 4,000 shots over 36 cycles in the model).
@@ -259,7 +264,7 @@ against it before the RTL was complete (r03).
      - ``in_ready`` is low while ten shots are between acceptance and the end of their lookup. Piece
        insertions enter the tree only in gaps, and ``in_ready`` is low while they wait.
      - ``workload``. The model's largest latency is 35 (r03), and model test ``test_admission_limit``
-       passes. Open: the RTL's largest is 37 on b55bc05.
+       passes. Open: the RTL's largest is 37.
    * - 25
      - A slot that expires after a shot named it as a candidate can be given to a new shot before that
        shot reads it, which then reads the newer record.
@@ -268,7 +273,8 @@ against it before the RTL was complete (r03).
        11 cycles between a shot's level-8 step and its last read. The RTL holds it longer instead
        (row 34).
      - ``window`` (expiry and reuse) and ``tb/unit/window_manager_tb.sv``. Model test
-       ``test_expired_slot_drains`` passes. Open: ``window`` fails.
+       ``test_expired_slot_drains`` passes. The reuse case reports no error, but ``window`` fails
+       elsewhere.
    * - 26
      - A cache filled by window writes holds only the shots after the one being looked up, so its
        predecessors always miss.
@@ -276,8 +282,8 @@ against it before the RTL was complete (r03).
      - Each stored shot installs its own record as it leaves the lookup. Window writes only update cached
        slots.
      - ``neighbors`` (eight cached neighbors). Model test ``test_predecessors_hit`` passes. The
-       bench reports no hit rate, and the model's is about 6% on the workload (r03). Open: ``neighbors``
-       fails.
+       bench reports no hit rate, and the model's is about 6% on the workload (r03). Open: the RTL is
+       LATE on a shot with eight cached neighbors, which the model checks.
    * - 27
      - A miss read issued just before a cut rewrites the slot brings the whole shot back into the cache.
      - medium
@@ -288,8 +294,8 @@ against it before the RTL was complete (r03).
      - 4096-unit tags keep every piece of the first 4,096 units stored, so a dense start fills the window.
      - medium
      - 1024-unit tags, and the expiry rule stated in the interface so that WINDOW_FULL can be checked.
-     - ``window``. Open: the run fails, and its scoreboard allows a hold of 48 shots, not the interface's
-       32 cycles (row 34).
+     - ``window``. Open: the run fails on one LATE shot, and its scoreboard allows a hold of 48 shots,
+       not the interface's 32 cycles (row 34).
    * - 29
      - y_far rounded up overflows to 0 at the top of the field, so a piece there is never found.
      - medium
@@ -307,13 +313,13 @@ against it before the RTL was complete (r03).
      - Reads of core status still answer normally for up to two ``pclk`` cycles after ``rst_n`` falls.
      - low
      - The interface states that window.
-     - ``reset_core`` and ``make unit-config`` (reads during ``rst_n``), which passes. Open: ``reset_core``
-       fails on first records at 37 cycles.
+     - ``registers`` (access while ``rst_n`` is asserted) and ``make unit-config`` (reads during
+       ``rst_n``), which passes. Open: ``registers`` stops at its error limit before that case.
    * - 32
      - With three lanes, one shot with eight uncached neighbors leaves at 37 cycles.
      - medium
      - With three lanes such a shot is LATE. The first synthesis set LANES to 3 (r01, r05).
-     - ``neighbors``. Open: the shot is LATE with four lanes too, in the bench on b55bc05 and in the model.
+     - ``neighbors``, which accepts this shot LATE. The model gives LATE with four lanes too.
 
 Changes while building the RTL
 ------------------------------
@@ -334,8 +340,9 @@ Changes while building the RTL
      - ``in_ready`` is low while the table is full. A cut waits for an entry until age 31 and is then
        passed on whole and reported LATE. An entry that has been in a full table for 32 cycles leaves, and
        later shots with lower marks are reported LATE. The interface states both.
-     - ``cuts`` (a run of shots each cut into three rectangles). Open: the run stops before this case, no
-       run pauses after four cuts, and the model has twelve entries, so no test covers four.
+     - ``cuts`` (a run of shots each cut into three rectangles), in which every fifth shot is LATE as
+       designed (shots 181 to 206). Open: the bench counts these as errors, since the model has twelve
+       entries and cuts them all, and no run pauses after four cuts.
    * - 34
      - An expired slot is held until the end of the epoch after the one in which it expired, an epoch
        lasting until every shot then in flight has left. Under traffic that is 27 to about 89 cycles after
@@ -351,8 +358,8 @@ Changes while building the RTL
        shot whose last miss read starts at the deadline leaves at 38 or 39.
      - high
      - None yet. Either send the first record at once, or take these cycles off every shot's deadlines.
-     - ``workload``, ``backpressure``, ``random`` (the 36-cycle bound). Open: first records at 37 and 38
-       cycles in these runs on b55bc05, many of them cut shots and the shots right behind them.
+     - ``workload``, ``backpressure``, ``random`` and ``tree`` (the 36-cycle bound). Open: first records
+       at 37 and 38 cycles in these runs, many of them cut shots and the shots right behind them.
    * - 36
      - An extra read at one SRAM level holds every operation in the tree, so a young shot's reads can hold
        an older shot until it reaches the cache too late for its own reads.
@@ -382,3 +389,13 @@ Changes while building the RTL
      - high
      - None yet. The size stays open with its figure.
      - Synthesis (r01, r05) and sign-off's cell limit.
+   * - 40
+     - The re-fracture unit takes a shot that may have deferred pieces only once its deferred register is
+       empty, and that register passes one piece a cycle after its own first record has gone. A run of
+       four-way splits thus leaves it one shot every four cycles against two at the input, and nothing
+       lowers ``in_ready`` for it.
+     - high
+     - None yet. Either hand all pieces to the output buffer at once, or lower ``in_ready`` while the
+       deferred register is busy.
+     - ``cuts`` (splits). Open: first records of the 20 four-way splits leave at 37 cycles and more, 40 at
+       the run's error limit.
