@@ -12,9 +12,9 @@ Every run has first records at 37 cycles or more, or shots reported LATE in case
 A run stops at its eighth error, so the last cases of ``cuts``, ``registers``, ``reset_core`` and
 ``reset_apb`` were not reached. The workload's figures are the same as on commit b55bc05 with four lanes.
 Model tests are those of ``make model-test``, which on commit ff0e6b4 passes 47 tests and fails its five
-listed misses as expected. Of the unit benches in ``tb/unit``, only the crossing's has a make target. ``make
-unit-config`` passes on commit ff0e6b4. The other unit benches have no make target yet, so no result of theirs
-is recorded.
+listed misses as expected. Of the unit benches in ``tb/unit``, only the crossing's has a make target, and
+``make unit-config`` passes on commit ff0e6b4. The other unit benches have no make target yet, so no result
+of theirs is recorded.
 
 First review
 ------------
