@@ -17,6 +17,7 @@ help:
 	@echo "make check-floorplan         floorplan and scan check of the placed design"
 	@echo "make check-floorplan-faults  the same check on planted faults, each of which must fail"
 	@echo "make model      reference model runs"
+	@echo "make units      every unit bench, with its listed misses"
 
 include tools/tools.mk
 include $(wildcard flow/flow.mk tb/bench.mk tb/unit/*.mk model/model.mk)
@@ -35,7 +36,7 @@ signoff-early: $(BUILD)/flow/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
 
 # Continuous integration, step by step
-CI_STEPS ?= signoff-function model-test xcheck place check-floorplan check-floorplan-faults stage-check-faults equiv equiv-fault-caught scan-check check-faults-caught signoff-early
+CI_STEPS ?= signoff-function model-test units xcheck place check-floorplan check-floorplan-faults stage-check-faults equiv equiv-fault-caught scan-check check-faults-caught signoff-early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
