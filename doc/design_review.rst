@@ -72,7 +72,7 @@ First review
        reads.
      - high
      - Every stored shot fills the cache with its own record. A shot whose neighbors all hit takes 26
-       cycles, so eight misses fit. Miss reads start as soon as the shot reaches the cache.
+       cycles in the first plan and 22 in the RTL, so misses fit. Miss reads start as soon as the shot reaches the cache.
      - ``neighbors`` (seven and eight uncached neighbors). Open: the shot with eight is LATE in the model
        too and the bench accepts that (rows 22 and 32). The RTL is also LATE on a shot with seven, which the
        model checks, and a cut shot of the case leaves at 37 cycles.
@@ -270,7 +270,7 @@ against it before the RTL was complete (r03).
        shot reads it, which then reads the newer record.
      - high
      - An expired slot drains for one scan period, 16 cycles, before it can be allocated, longer than the
-       11 cycles between a shot's level-8 step and its last read. The RTL holds it longer instead
+       13 cycles between a shot's level-8 step and its last read. The RTL holds it longer instead
        (row 34).
      - ``window`` (expiry and reuse) and ``tb/unit/window_manager_tb.sv``. Model test
        ``test_expired_slot_drains`` passes. The reuse case reports no error, but ``window`` fails

@@ -49,8 +49,10 @@ a unit that needs more cycles for one shot holds the units behind it.
    * - ``apb_registers``, ``config_crossing``
      - Limit registers in the ``pclk`` domain, and the handshakes that carry limits in and status out.
 
-The nominal timeline of a shot whose neighbors all hit the cache is below. Ages count ``clk`` cycles from the
-edge that accepted the shot.
+The nominal timeline of a shot whose neighbors all hit the cache and fit in one lane beat is below. Ages
+count ``clk`` cycles from the edge that accepted the shot, and each age is the edge at which the shot moves
+on to the next step. The ages are those of the fastest shots of the sustained workload in the simulator, on
+the RTL of commit c657592.
 
 .. list-table::
    :header-rows: 1
@@ -65,39 +67,38 @@ edge that accepted the shot.
    * - Slot allocation and window write
      - 2 to 4
      - 2
-   * - Tree levels 0 to 4 in flops
-     - 4 to 9
-     - 5, one a level
-   * - Tree levels 5 to 8 in SRAM
-     - 9 to 17
-     - 8, two a level
-   * - Transfer from the tree corner to the core
-     - 17 to 19
+   * - Tree entry stage, levels 0 to 8 and output stage
+     - 4 to 15
+     - 11. The operation waits in the entry stage for the end of a beat and passes the flop levels 0 to 4
+       as it leaves. Each SRAM level takes one beat of two cycles.
+   * - Cache lookup and overlap test of the hits
+     - 15 to 17
      - 2
-   * - Cache lookup and overlap test
-     - 19 to 20
-     - 1
-   * - Lanes
-     - 20 to 23
-     - 3 (two beats and a multiplier stage)
-   * - Dose check
-     - 23 to 24
-     - 1
+   * - Lanes (box, then area and summed dose) and decision register
+     - 17 to 20
+     - 3
    * - Re-fracture
-     - 24 to 25
+     - 20 to 21
      - 1
    * - Output register
-     - 25 to 26
+     - 21 to 22
      - 1
 
-That leaves 10 of the 36 cycles for the window reads of missed neighbors (one a cycle, plus one cycle of
-read latency) and a third lane beat. The lookup starts at age 19 and the last miss read at 26 with three
-lanes (27 with four), so eight reads fit only when the search made no extra read. Every extra read of the
-search moves the lookup a cycle later and costs one miss read. A shot is therefore LATE by design when its
-extra search reads and its misses together need more cycles than that. Examples are a shot with eight
-uncached neighbors, which sit in nine adjacent slots under several level-6 and level-7 nodes and cost three
-extra reads (the listed misses ``test_eight_uncached_neighbors_three_lanes`` and ``_four_lanes`` of the
-model), and a shot whose neighbors lie in far-apart subtrees. See `Latency bound`_.
+Each further lane beat adds a cycle. That leaves 14 of the 36 cycles for the window reads of missed
+neighbors, the extra reads of the search, a second and third lane beat, corrections and the wait of a cut for
+its store answer. A miss read started at age r lets the first record leave at r + 8 with one lane beat, so
+the last read starts at 26 with three lanes and 27 with four (see `Latency bound`_). When the tree is not
+held, reads can start from age 15, but the window port serves them only in cycles that no write needs. At
+the full input rate every second cycle carries the window write of a later shot, so about six reads fit
+before the deadline, and every extra read of the search moves the lookup a cycle later. A shot is therefore
+LATE by design when its extra search reads and its misses together need more cycles than that. Examples are
+a shot with eight uncached neighbors, which sit in nine adjacent slots under several level-6 and level-7
+nodes and cost three extra reads (the listed misses ``test_eight_uncached_neighbors_three_lanes`` and
+``_four_lanes`` of the model), and a shot whose neighbors lie in far-apart subtrees.
+
+The reference model counts its cycles on the timeline of the first plan, in which the same shot leaves at
+26, mainly because the flop levels take a cycle each there. It keeps the same deadlines, so its figures for
+LATE shots and latency are not those of the RTL.
 
 Formats
 -------
@@ -202,9 +203,9 @@ written.
 
 An expired slot first drains: its valid bit clears, so no later search finds it, and its draining bit is
 set, so no allocation takes it yet. The next visit of the scan, 16 cycles later, clears the draining bit. A
-shot that named the slot as a candidate before it expired reads it from the window at most 11 cycles later
-(its level-8 step ends at age 17 at the earliest and its last read starts at age 27 at the latest), so it
-never reads a newer shot's record there.
+shot that named the slot as a candidate before it expired reads it from the window at most 13 cycles later
+(it leaves level 8 at age 14 at the earliest and its last read starts at age 27 at the latest), so it never
+reads a newer shot's record there.
 
 The sweep never passes a shot that still needs its neighbors, its own slot or its cut. A piece whose far x
 edge is left of the oldest shot in flight can overlap no shot in flight and no later shot. So expiry never
