@@ -445,9 +445,9 @@ With the limit of ten, the reference model's workload run keeps every first reco
        its stage (17 at the entry, and 19, 21, 23 and 25 at levels 5 to 8). A shot at level L reaches the cache
        2 x (8 - L) + 2 cycles after its beat ends, so a held shot is looked up by age 28.
    * - Window read of a cache miss
-     - 26 with three lanes, 27 with four. The record returns a cycle later, and the overlap test, the lane
-       beats, the multiplier, the dose check, re-fracture and the output register fill the rest of the 36
-       cycles.
+     - 23 + LANES, which is 26 with three lanes and 27 with four. A read started at age r lets the first
+       record leave at r + 8 with one lane beat, and eight neighbors take three beats with three lanes and
+       two with four, which makes exactly 36.
    * - Correction of a pair
      - 30, so that the pair enters its lane at 31
    * - Wait of a cut for a cut-table entry
