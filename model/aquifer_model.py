@@ -137,11 +137,12 @@ class Block:
     def __init__(self, config=None):
         self.config = config or Config()
 
-    def run(self, shots, limits=None, updates=None):
+    def run(self, shots, limits=None, updates=None, gaps=None):
         """Feed the shots in order, each as soon as in_ready allows, and collect what leaves"""
         self._reset(len(shots))
         limits = limits or Limits()
         updates = updates or {}
+        gaps = gaps or {}
         next_index = 0
         last_accept = None
         last_x = None
@@ -152,11 +153,19 @@ class Block:
             moved = self._link(edge)
             moved |= self._move(edge)
 
-            # Input
-            if next_index < len(shots):
+            # Input, offered after the idle cycles that follow the last acceptance and looked at for a cycle
+            offered = next_index < len(shots)
+            looked = True
+            if offered and gaps.get(next_index):
+                offer = (last_accept if last_accept is not None else -1) + gaps[next_index] + 1
+                offered = edge >= offer
+                looked = edge > offer
+            if offered:
                 shot = shots[next_index]
                 new_field = last_x is not None and shot.x < last_x
                 reason = self._input_blocked(edge, last_accept, next_index in updates or new_field)
+                if reason is None and not looked:
+                    reason = "turn"
                 if reason is None:
                     if next_index in updates:
                         limits = updates[next_index]
@@ -178,7 +187,7 @@ class Block:
             # Sweep
             if self.in_flight:
                 self.sweep = self.in_flight[0].shot.x
-            elif next_index < len(shots):
+            elif offered:
                 self.sweep = shots[next_index].x
 
             # Cycle after the edge
@@ -441,6 +450,7 @@ class Block:
             self.stats["piece_insertions"] += 1
             return
         token.mark = self.cut_mark
+        self.tree.shot_issued(token.shot.x)
         if token.malformed:
             return
         path = token.slot if token.stored else None
@@ -742,6 +752,6 @@ class Block:
         return result
 
 
-def run(shots, limits=None, lanes=4, updates=None, **settings):
+def run(shots, limits=None, lanes=4, updates=None, gaps=None, **settings):
     """Run the shots through a block with LANES lanes"""
-    return Block(Config(lanes=lanes, **settings)).run(shots, limits, updates)
+    return Block(Config(lanes=lanes, **settings)).run(shots, limits, updates, gaps)

@@ -220,3 +220,38 @@ def expiry_reuse():
     shots.append(rectangle(13000, 40960, 100, 100, dose=HIGH_DOSE))
     shots.append(rectangle(13050, 40960, 100, 100))
     return shots
+
+
+def spaced_cut_shapes(idle=50, case_idle=0):
+    """Every cut shape twice, 20,000 units apart, the second time with idle cycles before the shot.
+
+    Returns the shots and the idle cycles that the source leaves after the last acceptance before each
+    shot. The further pieces of each cut enter the tree after the next case's first shot, 20,000 units to
+    the right in the same subtree. With the idle cycles, that case's shot is searched only after them.
+    """
+    shots, gaps = [], {}
+    x = 0
+    y = 20000
+
+    def offer(shot, gap):
+        if gap:
+            gaps[len(shots)] = gap
+        shots.append(shot)
+
+    for shape in range(16):
+        for gap in (0, idle):
+            x += 20000
+            if not shape & 4:
+                right = x + 399 if shape & 8 else x + 749
+                low = y + 100 if shape & 1 else y - 50
+                high = y + 199 if shape & 2 else y + 349
+                offer(rectangle(x + 50, low, right - x - 49, high - low + 1, dose=150), case_idle)
+                offer(rectangle(x + 100, y, 600, 300, dose=150), gap)
+            else:
+                offer(rectangle(x, y - 100, 400, 600), case_idle)
+                offer(rectangle(x + 200, y + 100, 600, 100, dose=HIGH_DOSE), 0)
+                right = x + 999 if shape & 8 else x + 700
+                low = y + 50 if shape & 1 else y + 100
+                high = y + 250 if shape & 2 else y + 199
+                offer(rectangle(x + 300, low, right - x - 299, high - low + 1), gap)
+    return shots, gaps

@@ -325,13 +325,27 @@ class TreeBounds(ModelCase):
         self.assertEqual(result.slots[:2], [0, 1])
         self.assertEqual(result.outcomes[2].neighbors, 1)
 
-    # Listed miss: the further pieces of the cut are inserted after the jump, and the 257-block rule,
-    # measured from the piece's x, replaces the node's x_far of 2,106 blocks by the piece's 15, so the
-    # last shot misses the wide shot (ModelMismatch)
-    @unittest.expectedFailure
     def test_piece_after_jump(self):
         result = run(directed.piece_after_jump())
         self.assertEqual(result.outcomes[-1].neighbors, 1)
+
+    def test_pieces_after_idle_cycles(self):
+        for case_idle in (0, 40):
+            for lanes in (3, 4):
+                with self.subTest(case_idle=case_idle, lanes=lanes):
+                    shots, gaps = directed.spaced_cut_shapes(case_idle=case_idle)
+                    result = run(shots, lanes=lanes, gaps=gaps)
+                    self.assertLessEqual(max(result.latency), LATENCY_BOUND)
+
+                    # Check each shot after idle cycles, which meets two shots when its shape has a left part
+                    for index in sorted(gaps):
+                        if gaps[index] != 50:
+                            continue
+                        outcome = result.outcomes[index]
+                        self.assertFalse(outcome.reasons & LATE)
+                        self.assertEqual(outcome.neighbors, 2 if shots[index].x % 20000 == 300 else 1)
+                    self.assertEqual([piece.box() for piece in result.outcomes[15].pieces],
+                                     [(160100, 20000, 600, 100), (160100, 20200, 600, 100)])
 
 
 class Window(ModelCase):

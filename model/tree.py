@@ -6,7 +6,8 @@ LEVELS = 9
 FLOP_LEVELS = 5
 SLOTS = 512
 MOST_WORDS = 8
-BLOCK_REACH = 257
+BLOCK_REACH = 256
+BLOCK_WINDOW = 2048
 
 
 def node_of(slot, level):
@@ -37,12 +38,17 @@ def x_ahead(first, second):
     return ((first - second) & 0xFFF) < 2048
 
 
-def widen(level, old, new, x):
+def in_reach(block, x):
+    """True when block lies in the 2,048 blocks that end 256 blocks beyond the block of x"""
+    return ((block - x_block(x) + BLOCK_WINDOW - 1 - BLOCK_REACH) & 0xFFF) < BLOCK_WINDOW
+
+
+def widen(level, old, new, newest_x):
     if level < FLOP_LEVELS:
         return (max(old[0], new[0]), min(old[1], new[1]), max(old[2], new[2]))
 
-    # Stored x_far beyond any piece's reach is stale
-    keep = x_ahead(old[0], new[0]) and ((old[0] - x_block(x)) & 0xFFF) < BLOCK_REACH
+    # Judge x_far from the newest shot, since a cut piece enters after shots far right of it
+    keep = in_reach(old[0], newest_x) and (x_ahead(old[0], new[0]) or not in_reach(new[0], newest_x))
     x_far = old[0] if keep else new[0]
     return (x_far, min(old[1], new[1]), max(old[2], new[2]))
 
@@ -74,6 +80,10 @@ class IntervalTree:
         self.valid_count = [[0] * (1 << level) for level in range(LEVELS)]
         self.valid = [False] * SLOTS
         self.inserted = [False] * SLOTS
+        self.newest_x = 0
+
+    def shot_issued(self, x):
+        self.newest_x = x
 
     # Valid bits of the window, as the occupancy and inserted bits see them
     def slot_taken(self, slot):
@@ -97,7 +107,7 @@ class IntervalTree:
                 continue
             new = encode(level, box)
             if self.occupied[level][node]:
-                self.bounds[level][node] = widen(level, self.bounds[level][node], new, box[0])
+                self.bounds[level][node] = widen(level, self.bounds[level][node], new, self.newest_x)
             else:
                 self.bounds[level][node] = new
                 self.occupied[level][node] = True
