@@ -12,9 +12,9 @@ Every run has first records at 37 cycles or more, or shots reported LATE in case
 A run stops at its eighth error, so the last cases of ``cuts``, ``registers``, ``reset_core`` and
 ``reset_apb`` were not reached. The workload's figures are the same as on commit b55bc05 with four lanes.
 Model tests are those of ``make model-test``, which on commit ff0e6b4 passes 47 tests and fails its five
-listed misses as expected. Of the unit benches in ``tb/unit``, only the crossing's has a make target, and
-``make unit-config`` passes on commit ff0e6b4. The other unit benches have no make target yet, so no result
-of theirs is recorded.
+listed misses as expected. The unit benches in ``tb/unit`` run with ``make units``. On the RTL of commit
+c657592 all eight of them pass, the crossing's (``make unit-config``) among them, so ``make units`` fails
+only because it lists the dose checker's bench as a miss.
 
 First review
 ------------
@@ -146,16 +146,16 @@ Second review
        children. Each extra word costs a read cycle. More than eight words at a level, or more than eight
        live level-8 nodes, gives NEIGHBORS.
      - ``neighbors`` (four old shots in far-apart slots and one tall shot) and
-       ``tb/unit/interval_tree_tb.sv`` (four subtrees). Open: the bench accepts the tall shot LATE,
-       as the model gives it, so the run does not show the four neighbors found.
+       ``tb/unit/interval_tree_tb.sv`` (four subtrees), which passes. Open: the bench accepts the tall
+       shot LATE, as the model gives it, so the run does not show the four neighbors found.
    * - 13
      - Expiry by the x of the waiting shot frees a neighbor that an accepted shot still needs, and can give
        a shot's own slot away before its cut is written back.
      - high
      - The sweep is the x of the oldest shot in flight, and the waiting shot's x only when none is.
      - ``window`` (a neighbor still needed while the next shot waits far right) and
-       ``tb/unit/window_manager_tb.sv`` (the sweep follows the oldest shot in flight). Open: the run
-       reports one probe shot LATE that the model checks.
+       ``tb/unit/window_manager_tb.sv`` (the sweep follows the oldest shot in flight), which passes.
+       Open: the run reports one probe shot LATE that the model checks.
    * - 14
      - Once a cut has rewritten a shot's window entry, a later overlap can fall in the middle of the
        remainder and leave four rectangles, and a triangle's box has area outside the triangle.
@@ -224,9 +224,9 @@ against it before the RTL was complete (r03).
      - high
      - The tree keeps an inserted bit for each slot, set as its insertion passes level 8, and a shot's own
        slot is never its candidate.
-     - ``workload`` and ``random`` against the scoreboard, and
-       ``tb/unit/interval_tree_tb.sv``. Model tests ``test_candidates_are_earlier_shots`` and
-       ``test_later_slot_is_not_a_candidate`` pass. Open: both runs fail.
+     - ``workload`` and ``random`` against the scoreboard, and ``tb/unit/interval_tree_tb.sv``, which
+       passes. Model tests ``test_candidates_are_earlier_shots`` and ``test_later_slot_is_not_a_candidate``
+       pass. Open: both runs fail.
    * - 20
      - Bounds that never narrow, with 4096-unit tags, keep two level-4 nodes live for a band's shots, and
        the extra reads give 2,840 cycles per 1,000 shots.
@@ -272,7 +272,7 @@ against it before the RTL was complete (r03).
      - An expired slot drains for one scan period, 16 cycles, before it can be allocated, longer than the
        13 cycles between a shot's level-8 step and its last read. The RTL holds it longer instead
        (row 34).
-     - ``window`` (expiry and reuse) and ``tb/unit/window_manager_tb.sv``. Model test
+     - ``window`` (expiry and reuse) and ``tb/unit/window_manager_tb.sv``, which passes. Model test
        ``test_expired_slot_drains`` passes. The reuse case reports no error, but ``window`` fails
        elsewhere.
    * - 26
@@ -289,7 +289,7 @@ against it before the RTL was complete (r03).
      - medium
      - A read of a slot written while the read is on its way returns the written record.
      - Model test ``test_read_returns_written_record``, which passes, and ``tb/unit/window_manager_tb.sv``
-       (reads of a slot that is rewritten on their way), which no make target runs yet.
+       (reads of a slot that is rewritten on their way), which passes.
    * - 28
      - 4096-unit tags keep every piece of the first 4,096 units stored, so a dense start fills the window.
      - medium
@@ -307,8 +307,7 @@ against it before the RTL was complete (r03).
      - A correction adds pieces that found no slot, which later shots never see.
      - low
      - Table entries hold only the pieces that were stored.
-     - Model test ``test_window_full_piece``, which passes, and ``tb/unit/dose_checker_tb.sv``, which no make
-       target runs yet.
+     - Model test ``test_window_full_piece`` and ``tb/unit/dose_checker_tb.sv``, which both pass.
    * - 31
      - Reads of core status still answer normally for up to two ``pclk`` cycles after ``rst_n`` falls.
      - low
@@ -334,7 +333,7 @@ Changes while building the RTL
      - Fix
      - Covered by
    * - 33
-     - The cut table has four entries. Five cuts among the dozen shots that are in flight together find it
+     - The cut table has four entries. Five cuts within the 30 cycles or so that an entry lives find it
        full, and four cuts just before a pause are never retired by a later shot.
      - medium
      - ``in_ready`` is low while the table is full. A cut waits for an entry until age 31 and is then
@@ -366,7 +365,8 @@ Changes while building the RTL
      - medium
      - An extra read is made only while every other shot in the tree is within the last age of its stage
        (17 at the entry, 19 to 25 at levels 5 to 8), so a held shot is looked up by age 28.
-     - ``neighbors`` and ``tb/unit/interval_tree_tb.sv`` (deadline). Open: ``neighbors`` fails.
+     - ``neighbors`` and ``tb/unit/interval_tree_tb.sv`` (deadline), which passes. Open: ``neighbors``
+       fails.
    * - 37
      - The tree's output stage waited within a cycle on the cache's ready, which comes from the far side of
        the core, and a cache busy with misses stopped the tree at once.
@@ -381,8 +381,8 @@ Changes while building the RTL
      - medium
      - The record installed or arriving at that edge counts as a hit, and a window write to an entry that
        a shot holds removes that entry's slot number.
-     - ``tb/unit/neighbor_cache_tb.sv`` (a write as the shot is taken, back-to-back shots), which no make
-       target runs yet, and every bench run against the scoreboard.
+     - ``tb/unit/neighbor_cache_tb.sv`` (a write as the shot is taken, back-to-back shots), which passes,
+       and every bench run against the scoreboard.
    * - 39
      - The block has 107,416 cells and 21,699 flops with three lanes (r05), 3.5 times the estimate of
        31,000 and 1.7 times the cell limit of 62,000. The expiry scanner alone has about 19,000 cells.
