@@ -191,15 +191,14 @@ valid bit is set at allocation, together with the window write and the right-edg
 Expiry
 ~~~~~~
 
-Each slot keeps a right-edge tag in flops: bits 19 to 10 of the far x edge of its piece. The sweep is the x
-of the oldest shot that was accepted and has not yet left the re-fracture unit, or, when there is none, the x
-of the shot that waits at the input. A slot expires when its tag is below bits 19 to 10 of the sweep, that
-is when its far x edge lies left of the sweep's 1024-unit column. The window manager keeps the columns of
-the shots in flight in a queue of 32 entries in acceptance order, and the sweep register follows its head.
-At most 20 shots are in flight, so the queue never fills. With no shot in flight and none offered, the sweep
-keeps its last value. The window manager compares 32 tags a cycle with
-the sweep, so every slot is looked at once every 16 cycles. An expiry changes flops only: no macro is
-written.
+Each slot keeps a right-edge tag in flops: bits 19 to 10 of the far x edge of its piece. The sweep is the x of
+the oldest shot that was accepted and has not yet left the re-fracture unit, or, when there is none, the x of
+the shot that waits at the input. A slot expires when its tag is below bits 19 to 10 of the sweep, that is
+when its far x edge lies left of the sweep's 1024-unit column. The window manager keeps the columns of the
+shots in flight in a queue of 32 entries in acceptance order, and the sweep register follows its head. At most
+20 shots are in flight, so the queue never fills. With no shot in flight and none offered, the sweep keeps its
+last value. The window manager compares 32 tags a cycle with the sweep, so every slot is looked at once every
+16 cycles. An expiry changes flops only: no macro is written.
 
 An expired slot first drains: its valid bit clears, so no later search finds it, and its draining bit is
 set, so no allocation takes it yet. The next visit of the scan, 16 cycles later, clears the draining bit. A
