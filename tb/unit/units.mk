@@ -38,9 +38,8 @@ unit-%: $(UNIT_DIR)/%/V%_tb
 	    echo "unit: FAIL $*: exit $$status, see $(UNIT_DIR)/$*/run.log"; exit 1; \
 	  fi
 
-# Listed misses: benches that fail on the RTL as it stands, each with its reason
-#   dose_checker: shots 2564, 2603 and 2648 of seed 1 are reported LATE at age 31, at the correction deadline
-UNIT_MISSES ?= dose_checker
+# Listed misses: benches that fail on the RTL as it stands, each with its reason in a comment
+UNIT_MISSES ?=
 
 # Run every unit bench; a listed miss that passes fails too, so that the list stays true
 units:
