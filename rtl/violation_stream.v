@@ -28,6 +28,8 @@ module violation_stream #(
     wire push;
     wire pop;
     wire head_free;
+    reg [31:0] head_entry;
+    integer index;
 
     // Flow through the queue into the output register
     assign violation_ready = count != FULL;
@@ -75,9 +77,19 @@ module violation_stream #(
         end
     end
 
+    // Select the head entry by compare, so that no pointer value reads outside the array
+    always @(*) begin
+        head_entry = 32'd0;
+        for (index = 0; index < DEPTH; index = index + 1) begin
+            if (read_pointer == index[POINTER-1:0]) begin
+                head_entry = entry[index];
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (pop) begin
-            viol_data <= entry[read_pointer];
+            viol_data <= head_entry;
         end
     end
 
