@@ -81,8 +81,9 @@ module dose_checker #(
     output [19:0] dc_cut_y1
 );
 
-    // last age at which a correction pair may enter its lane
-    localparam [5:0] DEADLINE = 6'd31;
+    // Last age at which a correction pair may enter its lane. A pair issued at 29 enters it at 30 and
+    // merges at the end of age 32, so the shot is handed over at edge 34 and leaves at 36.
+    localparam [5:0] DEADLINE = 6'd30;
 
     // shot context: seq, stamp, data, x_far, y_far, six rule and store flags, slot, mark, late, overflow
     localparam CONTEXT = 159;

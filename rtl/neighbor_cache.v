@@ -66,10 +66,14 @@ module neighbor_cache #(
     output reg looked_up
 );
 
-    // Last age for a window read: its record returns a cycle later, then the overlap test, the lane beats,
-    // the multiplier, the dose check, re-fracture and the output register fill the rest of 36 cycles
-    localparam [5:0] MOST_AGE = 6'd23 + LANES;
+    // Last age for a window read. After a read at age a the first record leaves at a + 8 plus one cycle for
+    // each lane beat: the read, the data at the macro pins, the overlap test, the beats, the box and area
+    // stages of the dose checker, the decision, re-fracture and the output register. So the limit is 28 less
+    // the most beats that the shot's candidates can fill.
     localparam [3:0] LANE_COUNT = LANES;
+    localparam [5:0] MOST_AGE = (LANES >= 4) ? 6'd26 : 6'd25;
+    localparam [4:0] ONE_BEAT = LANES;
+    localparam [4:0] TWO_BEATS = 2 * LANES;
 
     // Entries: slot tag and window record without its zero low bits
     reg [7:0] entry_valid;
@@ -105,6 +109,8 @@ module neighbor_cache #(
     reg lookup_overflow;
     reg lookup_late;
     reg may_read;
+    reg lookup_one_beat;
+    reg lookup_two_beats;
 
     // Read request and reads in flight
     reg request_valid;
@@ -357,6 +363,16 @@ module neighbor_cache #(
         end
     end
 
+    // Count the candidates, which bound the lane beats
+    reg [4:0] candidate_count;
+
+    always @(*) begin : candidate_counting
+        integer candidate;
+        candidate_count = 5'd0;
+        for (candidate = 0; candidate < 16; candidate = candidate + 1)
+            candidate_count = candidate_count + {4'd0, cand_mask[candidate]};
+    end
+
     assign cand_take = cand_valid & cand_ready;
     assign overlap_take = cand_take & lookup_valid;
     assign cand_skip = cand_malformed | cand_overflow | cand_late;
@@ -506,9 +522,12 @@ module neighbor_cache #(
     wire [LANES*8+7:0] move_beat;
     wire [LANES*8+7:0] next_beat;
 
-    // Age of the shot in the next cycle
+    // Age of the shot in the next cycle. The later limits of a shot with few candidates apply from its second
+    // cycle, so that the candidate count stays off the first cycle's read request.
     assign age_next = cycle_count + 6'd1 - (cand_take ? cand_stamp : lookup_stamp);
-    assign may_read_next = age_next <= MOST_AGE;
+    assign may_read_next = (age_next <= MOST_AGE)
+                         | (~cand_take & lookup_two_beats & (age_next <= 6'd26))
+                         | (~cand_take & lookup_one_beat & (age_next <= 6'd27));
 
     assign read_valid = request_valid & may_read;
     assign issue_now = read_valid & read_ready;
@@ -628,6 +647,8 @@ module neighbor_cache #(
             lookup_tree_late <= cand_late;
             lookup_tree_overflow <= cand_overflow;
             lookup_nonempty <= (cand_data[39:28] != 12'd0) & (cand_data[27:16] != 12'd0);
+            lookup_one_beat <= candidate_count <= ONE_BEAT;
+            lookup_two_beats <= candidate_count <= TWO_BEATS;
             for (candidate = 0; candidate < 16; candidate = candidate + 1)
                 candidate_slot[candidate] <= cand_slots[9 * candidate +: 9];
         end
