@@ -241,6 +241,7 @@ module aquifer_dcf #(
     // Store requests of cut pieces
     wire store_valid;
     wire store_ready;
+    wire store_room;
     wire [8:0] store_slot;
     wire [1:0] store_count;
     wire [63:0] store_piece0;
@@ -406,6 +407,7 @@ module aquifer_dcf #(
         .scan_en(scan_en),
         .store_valid(store_valid),
         .store_ready(store_ready),
+        .store_room(store_room),
         .store_slot(store_slot),
         .store_count(store_count),
         .store_piece0(store_piece0),
@@ -671,6 +673,7 @@ module aquifer_dcf #(
         .dc_cut_y1(dc_cut_y1),
         .store_valid(store_valid),
         .store_ready(store_ready),
+        .store_room(store_room),
         .store_slot(store_slot),
         .store_count(store_count),
         .store_piece0(store_piece0),

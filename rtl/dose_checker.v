@@ -451,8 +451,9 @@ module dose_checker #(
     end
 
     // A new shot starts as the shot ahead is handed over, or once that shot's store has settled the
-    // table. A shot that starts later may have looked up the window after that store began.
-    assign beat_take = b_valid & (~b_first | (~dec_valid & ~table_wait) | handover);
+    // table. A shot that starts later may have looked up the window after that store began, so a hand-over
+    // while a store runs in the background waits for its answer as well.
+    assign beat_take = b_valid & (~b_first | ((~dec_valid | handover) & ~table_wait));
     wire fresh = beat_take & b_first;
 
     // one correction pair merges instead of a beat

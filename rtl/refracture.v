@@ -37,6 +37,7 @@ module refracture (
     // store request to the window manager
     output store_valid,
     input store_ready,
+    input store_room,
     output reg [8:0] store_slot,
     output reg [1:0] store_count,
     output reg [63:0] store_piece0,
@@ -83,8 +84,9 @@ module refracture (
     output reg violation_issued
 );
 
-    // last age at which a cut may still wait for a free table entry
-    localparam [5:0] DEADLINE = 6'd31;
+    // Last age of a store request that is taken at once: its first record then leaves at 36. The answer
+    // comes a cycle after the request is taken, or two with three pieces, and the record two cycles after it.
+    localparam [5:0] LAST_REQUEST = 6'd32;
 
     localparam [2:0] IDLE = 3'd0;
     localparam [2:0] WAIT_TABLE = 3'd1;
@@ -126,16 +128,31 @@ module refracture (
         .piece2(cut_piece2)
     );
 
+    wire deferred_empty;
     wire split = ~dc_malformed & rectangle & (dc_split_columns | dc_split_rows);
-    wire cut = dc_cut_valid & limit_cut_enable & rectangle & ~split & feasible;
-    wire cut_store = cut & dc_stored;
-    wire overdose = dc_cut_valid & (~cut | (dc_overdosed_count > 4'd1));
+    wire cut_planned = dc_cut_valid & limit_cut_enable & rectangle & ~split & feasible;
+    wire cut_store = cut_planned & dc_stored;
+
+    // A stored cut sends its records at once when the window surely has slots for its pieces and the store,
+    // the table and the deferred register are free. Otherwise it waits for the answer, and is given up at
+    // once when that would come too late.
+    wire [5:0] request_age = cycle_count + 6'd1 - dc_stamp;
+    wire three_pieces = cut_count == 2'd3;
+    wire request_in_time = request_age <= (LAST_REQUEST - {5'd0, three_pieces});
+    wire deferred_fits = deferred_empty | (cut_count == 2'd1);
+    wire store_at_once = cut_store & store_room & store_ready & ~table_full & deferred_fits;
+    wire cut_dropped = cut_store & ~store_at_once & ~request_in_time;
+    wire cut_waits = cut_store & ~store_at_once & request_in_time;
+    wire cut = cut_planned & ~cut_dropped;
+
+    wire overdose = dc_cut_valid & (~cut_planned | (dc_overdosed_count > 4'd1));
     wire window_full = ~dc_stored & ~dc_malformed;
 
-    // reason bits 24 to 30 of the violation record
-    wire [6:0] reasons = {dc_late, window_full, dc_neighbors, overdose, dc_malformed, dc_oversize, dc_undersize};
-    wire [3:0] neighbor_field = dc_checked ? dc_neighbor_count : 4'd15;
-    wire [7:0] dose_field = dc_checked ? dc_max_dose : 8'd0;
+    // reason bits 24 to 30 of the violation record; a dropped cut leaves the shot whole and unchecked
+    wire [6:0] checked_reasons = {dc_late, window_full, dc_neighbors, overdose, dc_malformed, dc_oversize, dc_undersize};
+    wire [6:0] reasons = cut_dropped ? {1'b1, 4'd0, dc_oversize, dc_undersize} : checked_reasons;
+    wire [3:0] neighbor_field = (dc_checked & ~cut_dropped) ? dc_neighbor_count : 4'd15;
+    wire [7:0] dose_field = (dc_checked & ~cut_dropped) ? dc_max_dose : 8'd0;
 
     // split pieces, column by column, lower piece first
     wire [11:0] right_width = {1'b0, shot_width[11:1]};
@@ -190,13 +207,16 @@ module refracture (
     wire deferred_handshake = deferred_valid & deferred_ready;
     wire first_free = ~first_valid | first_ready;
     wire violation_free = ~violation_valid | violation_ready;
-    wire deferred_empty = deferred_count == 2'd0;
+    assign deferred_empty = deferred_count == 2'd0;
 
     assign deferred_valid = ~deferred_empty & ~deferred_after_first;
     assign deferred_data = {deferred_piece0, 3'd0, deferred_dose_user, 3'b010};
 
+    // A store whose records have left runs on in the background, and only a shot that may be cut waits for it
+    reg background;
     wire maybe_deferred = dc_split_columns | dc_split_rows | (dc_cut_valid & ~dc_stored);
-    assign dc_ready = (state == IDLE) & first_free & violation_free & (deferred_empty | ~maybe_deferred);
+    wire taking = (state == IDLE) | (background & ~dc_cut_valid);
+    assign dc_ready = taking & first_free & violation_free & (deferred_empty | ~maybe_deferred);
     wire handover = dc_valid & dc_ready;
 
     // cut of a stored shot
@@ -210,6 +230,8 @@ module refracture (
     reg giving_up;
 
     wire [5:0] saved_age = cycle_count - saved_stamp;
+    wire saved_three = store_count == 2'd3;
+    wire [5:0] saved_last_request = LAST_REQUEST - {5'd0, saved_three};
     wire store_handshake = store_valid & store_ready;
     wire store_answer = (state == WAIT_DONE) & store_done;
 
@@ -246,8 +268,8 @@ module refracture (
     wire [1:0] stored_deferred_count = giving_up ? 2'd0 : store_count - 2'd1;
 
     wire room = first_free & violation_free & (deferred_empty | (stored_deferred_count == 2'd0));
-    wire load_stored = ((state == LOAD) | store_answer) & room;
-    wire load_now = handover & ~cut_store;
+    wire load_stored = ((state == LOAD) | store_answer) & room & ~background;
+    wire load_now = handover & ~cut_waits;
 
     // sequence
     always @(posedge clk or negedge rst_n) begin
@@ -257,15 +279,16 @@ module refracture (
         end else begin
             case (state)
                 IDLE: begin
-                    if (handover & cut_store) begin
-                        state <= table_full ? WAIT_TABLE : REQUEST;
+                    if (handover & cut_store & ~cut_dropped) begin
+                        state <= (cut_waits & table_full) ? WAIT_TABLE : REQUEST;
                         giving_up <= 1'b0;
                     end
                 end
                 WAIT_TABLE: begin
-                    if (!table_full) begin
+                    // Give up in the last cycle from which a request could still be taken in time
+                    if (!table_full && saved_age < saved_last_request) begin
                         state <= REQUEST;
-                    end else if (saved_age > DEADLINE) begin
+                    end else if (saved_age >= saved_last_request) begin
                         state <= LOAD;
                         giving_up <= 1'b1;
                     end
@@ -273,11 +296,14 @@ module refracture (
                 REQUEST: begin
                     if (store_handshake) begin
                         state <= WAIT_DONE;
+                    end else if (~background & (saved_age >= saved_last_request)) begin
+                        state <= LOAD;
+                        giving_up <= 1'b1;
                     end
                 end
                 WAIT_DONE: begin
                     if (store_done) begin
-                        state <= room ? IDLE : LOAD;
+                        state <= (room | background) ? IDLE : LOAD;
                     end
                 end
                 default: begin
@@ -286,6 +312,17 @@ module refracture (
                     end
                 end
             endcase
+        end
+    end
+
+    // Mark a store whose records were sent at hand-over
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            background <= 1'b0;
+        end else if (handover & cut_store) begin
+            background <= store_at_once;
+        end else if (store_answer) begin
+            background <= 1'b0;
         end
     end
 
@@ -300,7 +337,7 @@ module refracture (
 
     // saved cut
     always @(posedge clk) begin
-        if (handover & cut_store) begin
+        if (handover & cut_store & ~cut_dropped) begin
             saved_record <= dc_data[79:3];
             saved_seq <= dc_seq;
             saved_stamp <= dc_stamp;
@@ -376,16 +413,20 @@ module refracture (
         end
     end
 
+    // Every load of pieces finds the register empty, so an empty register takes the pieces on offer in
+    // every cycle, chosen by the state alone. This keeps the links' readies off the data.
+    wire stored_on_offer = ((state == LOAD) | (state == WAIT_DONE)) & ~background;
+
     always @(posedge clk) begin
-        if (load_deferred_now) begin
+        if (deferred_empty & stored_on_offer) begin
+            deferred_piece0 <= store_piece1;
+            deferred_piece1 <= store_piece2;
+            deferred_dose_user <= saved_record[9:0];
+        end else if (deferred_empty & dc_valid) begin
             deferred_piece0 <= now_deferred0;
             deferred_piece1 <= now_deferred1;
             deferred_piece2 <= now_deferred2;
             deferred_dose_user <= dc_data[12:3];
-        end else if (load_deferred_stored) begin
-            deferred_piece0 <= store_piece1;
-            deferred_piece1 <= store_piece2;
-            deferred_dose_user <= saved_record[9:0];
         end else if (deferred_handshake) begin
             deferred_piece0 <= deferred_piece1;
             deferred_piece1 <= deferred_piece2;

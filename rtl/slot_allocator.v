@@ -11,7 +11,8 @@ module slot_allocator (
     input [31:0] scan_expired,
     input epoch_end,
     input epoch_parity,
-    output [511:0] slot_valid
+    output [511:0] slot_valid,
+    output reg room
 );
 
     // Slot state in two bits: free 0/0, valid 0/1, expired 1/parity of the epoch it expired in.
@@ -132,6 +133,25 @@ module slot_allocator (
     end
 
     assign group_free = group_had_free & ~group_taken;
+
+    // Room for a cut's pieces whatever the next few allocations take: eight groups with a free slot. Only an
+    // allocation takes a slot, one a cycle, and a store's pieces are placed within four of them.
+    reg [5:0] free_groups;
+    integer room_group;
+
+    always @(*) begin
+        free_groups = 6'd0;
+        for (room_group = 0; room_group < 32; room_group = room_group + 1)
+            free_groups = free_groups + {5'd0, group_free[room_group]};
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            room <= 1'b0;
+        end else begin
+            room <= free_groups >= 6'd8;
+        end
+    end
 
     // Look at or above home inside the home group
     assign home_group_free = slot_free[16 * home_group +: 16];

@@ -29,6 +29,7 @@ module window_manager (
     // store requests of cut pieces
     input store_valid,
     output store_ready,
+    output store_room,
     input [8:0] store_slot,
     input [1:0] store_count,
     input [63:0] store_piece0,
@@ -324,7 +325,8 @@ module window_manager (
         .scan_expired(scan_expired),
         .epoch_end(epoch_end),
         .epoch_parity(epoch_parity),
-        .slot_valid(slot_valid)
+        .slot_valid(slot_valid),
+        .room(store_room)
     );
 
     expiry_scanner u_expiry (
