@@ -72,6 +72,8 @@ module aquifer_dcf #(
     reg [4:0] in_flight;
     reg [3:0] in_lookup;
     wire looked_up;
+    wire lookup_leaving;
+    wire lookup_room;
     reg [31:0] shot_count;
     reg [31:0] violation_count;
     wire take_enable;
@@ -330,8 +332,12 @@ module aquifer_dcf #(
     assign pipeline_idle = (in_flight == 5'd0) & window_idle & tree_idle;
     assign update_grant = update_pending & pipeline_idle;
 
+    // Count a shot as gone from lookup from the cycle before it leaves. The shot that this lets in is taken
+    // at the edge after the count falls, since in_ready is a register.
+    assign lookup_room = (in_lookup != LOOKUP_LIMIT) | looked_up | lookup_leaving;
+
     // Every in_ready condition but the look-ahead cycle, the field start and the input register
-    assign take_enable = limits_valid & ~update_pending & ~pieces_waiting & ~queue_busy & ~output_space_low & ~violation_space_low & ~table_full & (in_flight != IN_FLIGHT_LIMIT) & (in_lookup != LOOKUP_LIMIT);
+    assign take_enable = limits_valid & ~update_pending & ~pieces_waiting & ~queue_busy & ~output_space_low & ~violation_space_low & ~table_full & (in_flight != IN_FLIGHT_LIMIT) & lookup_room;
 
     // Scan chains are stitched by the flow
     assign scan_out = 8'd0;
@@ -560,7 +566,8 @@ module aquifer_dcf #(
         .nb_mark(nb_mark),
         .nb_late(nb_late),
         .nb_overflow(nb_overflow),
-        .looked_up(looked_up)
+        .looked_up(looked_up),
+        .lookup_leaving(lookup_leaving)
     );
 
     dose_checker #(

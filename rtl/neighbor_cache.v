@@ -63,7 +63,8 @@ module neighbor_cache #(
     output reg [3:0] nb_mark,
     output reg nb_late,
     output reg nb_overflow,
-    output reg looked_up
+    output reg looked_up,
+    output lookup_leaving
 );
 
     // Last age for a window read. After a read at age a the first record leaves at a + 8 plus one cycle for
@@ -574,6 +575,9 @@ module neighbor_cache #(
     assign move_certain_next = (cand_take | (lookup_valid & ~move)) & ~issue_now & ~request_valid_after
                              & ~|pending_next & lane_empty_next;
     assign cand_ready = ~lookup_valid | move_certain;
+
+    // Tell the input side a cycle early that a shot leaves lookup at the coming edge
+    assign lookup_leaving = move_certain;
 
     //--------------------------------------------------------------------------------------------------------
     // Lookup stage registers
