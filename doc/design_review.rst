@@ -7,14 +7,13 @@ reviewed the same way in the last table. Each row gives a failing case, its seve
 or run that covers it with its status today.
 
 Runs of the top-level testbench are named by their ``+test`` argument (``make bench``). Their status is that
-of ``make bench-runs`` with ``BENCH_QUICK=1`` on commit 782e1a4 with three lanes, in which all 11 runs fail.
-Every run has first records at 37 cycles or more, or shots reported LATE in cases that judge their dose check.
-A run stops at its eighth error, so the last cases of ``cuts``, ``registers``, ``reset_core`` and
-``reset_apb`` were not reached. The workload's figures are the same as on commit b55bc05 with four lanes.
-Model tests are those of ``make model-test``, which on commit ff0e6b4 passes 47 tests and fails its five
-listed misses as expected. The unit benches in ``tb/unit`` run with ``make units``. On the RTL of commit
-c657592 all eight of them pass, the crossing's (``make unit-config``) among them, so ``make units`` fails
-only because it lists the dose checker's bench as a miss.
+of ``make bench-runs`` with ``BENCH_QUICK=1`` on the RTL and bench of commit 7c6e855 with three lanes, in
+which all 11 runs fail. Every run has first records at 37 cycles or more, most of them cut shots and the shots
+right behind them, or shots reported LATE in cases that judge their dose check. A run stops at its eighth
+error, so the last cases of ``cuts``, ``registers``, ``reset_core`` and ``reset_apb`` were not reached. Model
+tests are those of ``make model-test``, which on commit 7c6e855 passes 49 tests and fails its four listed
+misses as expected. The unit benches in ``tb/unit`` run with ``make units``. On the RTL of commit c657592 all
+eight of them pass, the crossing's (``make unit-config``) among them.
 
 First review
 ------------
@@ -37,7 +36,7 @@ First review
        macros hold bounds only, which stay wide after an expiry and are written fresh by the first
        insertion into an empty subtree.
      - ``workload`` (sign-off's goal of at most 2,500 cycles per 1,000 shots) and ``window`` (16 shots in
-       one 16-slot range, then freed). Open: ``workload`` gives 2,585 cycles per 1,000 shots, over the
+       one 16-slot range, then freed). Open: ``workload`` gives 2,594 cycles per 1,000 shots, over the
        goal, and both runs fail, although the 16-slot case itself reports no error.
    * - 2
      - A single-port output queue needs a write and a read for each record, so plain traffic fills its port
@@ -85,8 +84,7 @@ First review
        handshake is four-phase, so a reset of either side leaves both in a known state.
      - ``reset_core``, ``reset_apb`` (each reset alone in mid-traffic after an odd and an even number of
        updates, with an access in the first cycle after release), and ``make unit-config``, which passes.
-       Open: both runs fail on first records at 37 and 38 cycles, and ``reset_core`` stops before its
-       last two resets.
+       Open: both runs fail on first records at 37 and 38 cycles and stop during their second reset.
    * - 7
      - With 600 shots at one x none expires, the 513th finds no slot, and a sweep that moves only on
        accepted shots never moves again, so the link hangs.
@@ -191,7 +189,7 @@ Second review
        high for four ``clk`` cycles after the set arrived.
      - ``reset_apb`` (``presetn`` at 0.5, 4.0 and 12.0 ns after the last update) and ``make unit-config``
        (160 APB resets at random moments of a transfer, with adjustable clock phases), which passes. Open:
-       ``reset_apb`` fails on first records at 37 and 38 cycles and stops during its third reset.
+       ``reset_apb`` fails on first records at 37 and 38 cycles and stops during its second reset.
 
 Third review
 ------------
@@ -233,7 +231,7 @@ against it before the RTL was complete (r03).
      - high
      - Tags of 1024-unit columns, so subtrees empty sooner.
      - ``workload``. The model gives 2,267 cycles per 1,000 shots in r03, and 2,360 with three lanes
-       (``make model`` on commit ff0e6b4). Open: the RTL gives 2,585, over the goal of 2,500.
+       (``make model`` on commit ff0e6b4). Open: the RTL gives 2,594, over the goal of 2,500.
    * - 21
      - The next shot is dose-checked before the cut's table entry exists, so it sees the whole cut shot.
      - high
@@ -244,7 +242,8 @@ against it before the RTL was complete (r03).
    * - 22
      - A miss read at age 29 leaves the first record at 37, or 38 with three lanes.
      - high
-     - The last miss read starts at 27 with four lanes and 26 with three.
+     - The last miss read starts at 28 less the most lane beats that the shot's candidates can fill, 25 to
+       27 (row 41).
      - ``neighbors`` (seven and eight uncached neighbors). Open: eight is LATE by design, as in the listed
        misses ``test_eight_uncached_neighbors_four_lanes`` and ``_three_lanes`` of the model, whose extra
        search reads leave too few cycles for eight reads. The RTL is LATE on seven as well.
@@ -264,7 +263,7 @@ against it before the RTL was complete (r03).
      - ``in_ready`` is low while ten shots are between acceptance and the end of their lookup. Piece
        insertions enter the tree only in gaps, and ``in_ready`` is low while they wait.
      - ``workload``. The model's largest latency is 35 (r03), and model test ``test_admission_limit``
-       passes. Open: the RTL's largest is 37.
+       passes. Open: the RTL's largest is 38.
    * - 25
      - A slot that expires after a shot named it as a candidate can be given to a new shot before that
        shot reads it, which then reads the newer record.
@@ -357,8 +356,9 @@ Changes while building the RTL
        shot whose last miss read starts at the deadline leaves at 38 or 39.
      - high
      - None yet. Either send the first record at once, or take these cycles off every shot's deadlines.
-     - ``workload``, ``backpressure``, ``random`` and ``tree`` (the 36-cycle bound). Open: first records
-       at 37 and 38 cycles in these runs, many of them cut shots and the shots right behind them.
+     - ``workload``, ``backpressure``, ``random`` and ``tree`` (the 36-cycle bound). Open: in
+       ``workload`` each of the five first records past 36 is a cut shot at 38 or the shot right behind one
+       at 37, and the other runs show the same.
    * - 36
      - An extra read at one SRAM level holds every operation in the tree, so a young shot's reads can hold
        an older shot until it reaches the cache too late for its own reads.
@@ -399,3 +399,12 @@ Changes while building the RTL
        deferred register is busy.
      - ``cuts`` (splits). Open: first records of the 20 four-way splits leave at 37 cycles and more, 40 at
        the run's error limit.
+   * - 41
+     - The deadlines of the plan counted one cycle short. A correction issued at age 30, a miss read at 26
+       before a third lane beat, and a read at 27 with four lanes each left the first record at 37.
+     - high
+     - A read started at age r lets the first record leave at r + 8 plus one cycle a beat, so the last read
+       starts at 28 less the most beats that the shot's candidates can fill. The last correction is issued
+       at 29.
+     - ``workload`` and the mixed-traffic runs. Open: they still fail on first records at 37 and 38 cycles,
+       which now come from cuts (row 35).

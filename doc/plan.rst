@@ -86,11 +86,12 @@ the RTL of commit c657592.
 
 Each further lane beat adds a cycle. That leaves 14 of the 36 cycles for the window reads of missed
 neighbors, the extra reads of the search, a second and third lane beat, corrections and the wait of a cut for
-its store answer. A miss read started at age r lets the first record leave at r + 8 with one lane beat, so
-the last read starts at 26 with three lanes and 27 with four (see `Latency bound`_). When the tree is not
-held, reads can start from age 15, but the window port serves them only in cycles that no write needs. At
-the full input rate every second cycle carries the window write of a later shot, so about six reads fit
-before the deadline, and every extra read of the search moves the lookup a cycle later. A shot is therefore
+its store answer. A miss read started at age r lets the first record leave at r + 8 plus one cycle for each
+lane beat, so the last read starts at 28 less the most beats that the shot's candidates can fill (see
+`Latency bound`_). When the tree is not held, reads can start from age 15, but the window port serves them
+only in cycles that no write needs. At the full input rate every second cycle carries the window write of a
+later shot, so about five reads fit before the deadline, and every extra read of the search moves the lookup
+a cycle later. A shot is therefore
 LATE by design when its extra search reads and its misses together need more cycles than that. Examples are
 a shot with eight uncached neighbors, which sit in nine adjacent slots under several level-6 and level-7
 nodes and cost three extra reads (the listed misses ``test_eight_uncached_neighbors_three_lanes`` and
@@ -444,11 +445,13 @@ With the limit of ten, the reference model's workload run keeps every first reco
        its stage (17 at the entry, and 19, 21, 23 and 25 at levels 5 to 8). A shot at level L reaches the cache
        2 x (8 - L) + 2 cycles after its beat ends, so a held shot is looked up by age 28.
    * - Window read of a cache miss
-     - 23 + LANES, which is 26 with three lanes and 27 with four. A read started at age r lets the first
-       record leave at r + 8 with one lane beat, and eight neighbors take three beats with three lanes and
-       two with four, which makes exactly 36.
+     - 28 less the most lane beats that the shot's candidates can fill, because a read started at age r
+       lets the first record leave at r + 8 plus one cycle a beat. With three lanes that is 27 for up to
+       three candidates, 26 for up to six and 25 for more. With four lanes it is 27 for up to four
+       candidates and 26 for more. The limits above 25 (26 with four lanes) apply from the shot's second
+       cycle in the lookup, so that the candidate count stays off the first read request.
    * - Correction of a pair
-     - 30, so that the pair enters its lane at 31
+     - 29, so that the pair enters its lane at 30, merges at 32 and the shot leaves at 36
    * - Wait of a cut for a cut-table entry
      - 31
 
@@ -648,5 +651,5 @@ gives about 70 live shots on average and 120 at most, 0.23 neighbors a shot and 
 figures are the cycles from the first acceptance to the last, times 1,000, divided by the number of shots
 less one, and the largest latency of a first record. Some shots on this workload are LATE, because almost
 every neighbor misses the cache. The reference model gives 10.5 LATE shots in a thousand with three lanes
-and 6.0 with four (``make model`` on commit ff0e6b4). The bench gave 46 in 4,000 on the RTL of commit
-b55bc05 with four lanes.
+and 6.0 with four (``make model`` on commit ff0e6b4). The bench gave 39 in 4,000 on the RTL of commit
+7c6e855 with three lanes.
