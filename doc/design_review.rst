@@ -13,7 +13,9 @@ right behind them, or shots reported LATE in cases that judge their dose check. 
 error, so the last cases of ``cuts``, ``registers``, ``reset_core`` and ``reset_apb`` were not reached. Model
 tests are those of ``make model-test``, which on commit 7c6e855 passes 49 tests and fails its four listed
 misses as expected. The unit benches in ``tb/unit`` run with ``make units``. On the RTL of commit c657592 all
-eight of them pass, the crossing's (``make unit-config``) among them.
+eight of them pass, the crossing's (``make unit-config``) among them. On the RTL of commit 7c6e855 the cache's
+and the dose checker's benches fail, because they still expect the deadlines from before that commit (a shot
+reported LATE before the bench's deadline, and at age 31).
 
 First review
 ------------
@@ -306,7 +308,8 @@ against it before the RTL was complete (r03).
      - A correction adds pieces that found no slot, which later shots never see.
      - low
      - Table entries hold only the pieces that were stored.
-     - Model test ``test_window_full_piece`` and ``tb/unit/dose_checker_tb.sv``, which both pass.
+     - Model test ``test_window_full_piece``, which passes, and ``tb/unit/dose_checker_tb.sv``. Open: the
+       dose checker's bench fails on commit 7c6e855 (see above).
    * - 31
      - Reads of core status still answer normally for up to two ``pclk`` cycles after ``rst_n`` falls.
      - low
@@ -381,8 +384,8 @@ Changes while building the RTL
      - medium
      - The record installed or arriving at that edge counts as a hit, and a window write to an entry that
        a shot holds removes that entry's slot number.
-     - ``tb/unit/neighbor_cache_tb.sv`` (a write as the shot is taken, back-to-back shots), which passes,
-       and every bench run against the scoreboard.
+     - ``tb/unit/neighbor_cache_tb.sv`` (a write as the shot is taken, back-to-back shots), and every bench
+       run against the scoreboard. Open: the cache's bench fails on commit 7c6e855 (see above).
    * - 39
      - The block has 107,416 cells and 21,699 flops with three lanes (r05), 3.5 times the estimate of
        31,000 and 1.7 times the cell limit of 62,000. The expiry scanner alone has about 19,000 cells.
