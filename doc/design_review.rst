@@ -73,7 +73,8 @@ First review
        reads.
      - high
      - Every stored shot fills the cache with its own record. A shot whose neighbors all hit takes 26
-       cycles in the first plan and 22 in the RTL, so misses fit. Miss reads start as soon as the shot reaches the cache.
+       cycles in the first plan and 22 in the RTL, so misses fit. Miss reads start as soon as the shot
+       reaches the cache.
      - ``neighbors`` (seven and eight uncached neighbors). Open: the shot with eight is LATE in the model
        too and the bench accepts that (rows 22 and 32). The RTL is also LATE on a shot with seven, which the
        model checks, and a cut shot of the case leaves at 37 cycles.
