@@ -452,8 +452,10 @@ module dose_checker #(
 
     // A new shot starts as the shot ahead is handed over, or once that shot's store has settled the
     // table. A shot that starts later may have looked up the window after that store began, so a hand-over
-    // while a store runs in the background waits for its answer as well.
-    assign beat_take = b_valid & (~b_first | ((~dec_valid | handover) & ~table_wait));
+    // while a store runs in the background waits for its answer as well. A malformed, late or overflowing
+    // shot is not checked and needs no entry.
+    wire b_unchecked = b_context[18] | b_context[1] | b_context[0];
+    assign beat_take = b_valid & (~b_first | ((~dec_valid | handover) & (~table_wait | b_unchecked)));
     wire fresh = beat_take & b_first;
 
     // one correction pair merges instead of a beat
