@@ -151,15 +151,17 @@ module config_crossing (
     // Send the limits after a write, after reset, and whenever the core holds none
     // A core without a set is seen from its valid level, so a core reset too short for
     // the pclk synchronizer still gets the limits again.
+    // No set is sent while the core is in reset, and a request still up then is dropped, because the core
+    // would take its set, which may predate a write made meanwhile, as its first set after release
     assign send_idle = ~limit_request & ~limit_acknowledge_seen;
-    assign send_start = send_idle & (~core_current | ~core_valid_seen);
+    assign send_start = send_idle & ~core_in_reset & (~core_current | ~core_valid_seen);
 
     always @(posedge pclk or negedge preset_n) begin
         if (!preset_n) begin
             limit_request <= 1'b0;
         end else if (send_start) begin
             limit_request <= 1'b1;
-        end else if (limit_acknowledge_seen) begin
+        end else if (limit_acknowledge_seen | core_in_reset) begin
             limit_request <= 1'b0;
         end
     end
