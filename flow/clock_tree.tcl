@@ -4,15 +4,17 @@ source [file join [file dirname [info script]] load_corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 read_checked_constraints
 
+# Buffer the ports, so that no port meets logic directly
+buffer_ports -inputs -outputs
+detailed_placement
+
 # Build both trees, the SRAM clock pins among the register sinks
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr $cts_ndr
 
 # Read the constraints again, so that port budgets count from the built tree. They were checked above, and
 # the unread inputs now show up as unconstrained endpoints.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_functional_mode
 estimate_parasitics -placement
 report_clock_latency -digits 3
 report_corner_slack
@@ -24,6 +26,7 @@ if {$keep_logic} {
     lappend options -skip_pin_swap
 }
 repair_timing -setup {*}$options
+add_shift_mode
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
@@ -37,7 +40,7 @@ check_supplies
 estimate_parasitics -placement
 set report $::env(FLOW_REPORTS)/clock_tree_timing.rpt
 report_clock_latency -digits 3 > $report
-foreach scene {slow fast} {
+foreach scene {slow fast shift_slow shift_fast} {
     report_checks -scenes $scene -path_delay max -group_path_count $path_count -endpoint_path_count 1 -format end -digits 3 >> $report
     report_checks -scenes $scene -path_delay min -group_path_count $path_count -endpoint_path_count 1 -format end -digits 3 >> $report
     report_checks -scenes $scene -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 >> $report

@@ -3,10 +3,9 @@
 source [file join [file dirname [info script]] load_corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
-# Time the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# Time the built tree in both modes
+read_functional_mode
+add_shift_mode
 
 # Fill the rows with plain fill cells, because decap cells break the Metal1 spacing rules next to routed pins
 filler_placement $fill_cells
@@ -28,7 +27,7 @@ foreach corner $signoff_corners {
 read_spef [file rootname $::env(STAGE_DEF)]_[lindex $signoff_corners 0].spef
 set report $::env(FLOW_REPORTS)/final_timing.rpt
 close [open $report w]
-foreach scene {slow fast} {
+foreach scene {slow fast shift_slow shift_fast} {
     report_checks -scenes $scene -path_delay max -group_path_count $path_count -endpoint_path_count 1 -format end -digits 3 >> $report
     report_checks -scenes $scene -path_delay min -group_path_count $path_count -endpoint_path_count 1 -format end -digits 3 >> $report
     report_checks -scenes $scene -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 >> $report

@@ -2,6 +2,7 @@
 
 TOP := aquifer_dcf
 FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 SYNTH_BUILD := $(BUILD)/synth
 FLOW_BUILD := $(BUILD)/flow
 SUMS := $(FLOW_BUILD)/sums
@@ -37,9 +38,9 @@ INPUTS_power_grid := $(FLOW_BUILD)/scan.odb flow/power_grid.tcl $(STAGE_COMMON)
 INPUTS_global_place := $(FLOW_BUILD)/grid.odb flow/global_place.tcl flow/checks.tcl $(FUNC_SDC) $(STAGE_COMMON)
 INPUTS_scan_stitch := $(FLOW_BUILD)/global.odb flow/scan_stitch.tcl $(STAGE_COMMON)
 INPUTS_place := $(FLOW_BUILD)/stitched.odb flow/place.tcl flow/checks.tcl $(FUNC_SDC) $(STAGE_COMMON)
-INPUTS_clock_tree := $(FLOW_BUILD)/placed.odb flow/clock_tree.tcl flow/load_corners.tcl flow/checks.tcl $(FUNC_SDC) $(STAGE_COMMON)
-INPUTS_route := $(FLOW_BUILD)/clocked.odb flow/route.tcl flow/load_corners.tcl flow/checks.tcl $(FUNC_SDC) $(STAGE_COMMON)
-INPUTS_finish := $(FLOW_BUILD)/routed.odb flow/finish.tcl flow/load_corners.tcl flow/checks.tcl $(FUNC_SDC) $(STAGE_COMMON)
+INPUTS_clock_tree := $(FLOW_BUILD)/placed.odb flow/clock_tree.tcl flow/load_corners.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(STAGE_COMMON)
+INPUTS_route := $(FLOW_BUILD)/clocked.odb flow/route.tcl flow/load_corners.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(STAGE_COMMON)
+INPUTS_finish := $(FLOW_BUILD)/routed.odb flow/finish.tcl flow/load_corners.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(STAGE_COMMON)
 
 # Settings sections that each stage reads, beside the kit
 SECTION_floorplan := Floorplan
@@ -66,7 +67,7 @@ $(SUMS)/%.sum: $$(INPUTS_$$*) FORCE
 define run_stage
 	@mkdir -p $(FLOW_REPORTS)
 	@echo "flow: $(1) started"
-	@STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) STAGE_DEF=$(4) NETLIST=$(NETLIST) TOP=$(TOP) SDC_FILE=$(FUNC_SDC) \
+	@STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) STAGE_DEF=$(4) NETLIST=$(NETLIST) TOP=$(TOP) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) \
 	  /usr/bin/time -f "flow: $(1) took %e s, %M KB" $(PNR) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(1).log; echo "flow: $(1) failed, see $(FLOW_BUILD)/$(1).log"; rm -f $(3); exit 1; }
 	@grep -h "^flow: \|^floorplan: \|^scan: \|^check: \|^timing: \|^route: \|^worst slack\|^tns" $(FLOW_BUILD)/$(1).log || true

@@ -19,9 +19,29 @@ if {[info exists ::env(STAGE_INPUT)] && $::env(STAGE_INPUT) ne ""} {
     source $rc_settings
 }
 
-# Print the worst setup and hold slack of each corner, and the total of each side
+# Time the built tree in the functional mode at both corners
+proc read_functional_mode {} {
+    set ::clock_tree_built 1
+    read_sdc -mode func $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    set ::timing_scenes {slow fast}
+}
+
+# Add scan shift at both corners, so that hold repair sees it. Setup repair runs before it, because shift
+# has a setup miss that no layout can mend.
+proc add_shift_mode {} {
+    global cell_liberty macro_liberties fast_cell_liberty fast_macro_liberties
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    define_scene shift_slow -mode shift -liberty [list $cell_liberty {*}$macro_liberties]
+    define_scene shift_fast -mode shift -liberty [list $fast_cell_liberty {*}$fast_macro_liberties]
+    set_propagated_clock [all_clocks]
+    set_mode func
+    lappend ::timing_scenes shift_slow shift_fast
+}
+
+# Print the worst setup and hold slack of each mode and corner, and the total of each side
 proc report_corner_slack {} {
-    foreach scene {slow fast} {
+    foreach scene $::timing_scenes {
         foreach side {max min} {
             tee -variable text -quiet [list report_checks -scenes $scene -path_delay $side -format slack_only -digits 3]
             set worst {}

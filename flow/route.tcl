@@ -4,9 +4,7 @@ source [file join [file dirname [info script]] load_corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
 # Time the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_functional_mode
 
 # Route on the signal layers, leaving room on the lower ones for pin access and the router's detours
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -26,6 +24,7 @@ if {$keep_logic} {
     lappend options -skip_pin_swap
 }
 repair_timing -setup {*}$options
+add_shift_mode
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_connect
