@@ -2,10 +2,14 @@ include = "signoff/aquifer_dcf.limits.toml"
 design = "design.json"
 patience = 4
 
+# build folder of the flow, as make's BUILD
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/aquifer_dcf.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth/aquifer_dcf.v"
+def = "$build/flow/final.def"
+gds = "$build/flow/final.gds"
 
 [[mode]]
 name = "func"
