@@ -19,4 +19,8 @@ OPENROAD_GUI = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui
 SIM = $(SIM_TOOL) sim
 EQUIV = $(EQUIV_TOOL) --config
 TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
+
+# Repair on extracted wires, which the finish stage sources before fill
+ROUTED_REPAIR_HOOK := tools/routed_repair.tcl
+export ROUTED_REPAIR_HOOK
 -include tools/equiv.mk

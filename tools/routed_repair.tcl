@@ -1,0 +1,5 @@
+# Aquifer-DCF repair on extracted wires
+
+# Repair setup and hold on the router's extraction, then route and extract again, taking back rounds that lose
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+    -extract_args [list -ext_model_file $rcx_rules]
