@@ -3,8 +3,14 @@
 source [file join [file dirname [info script]] load_corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
-# Time the built tree in both modes
+# Repair the functional mode on the extracted wires, where the tools provide a step for it, since the global
+# routes read the long SRAM read nets too fast
 read_functional_mode
+if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""} {
+    source $::env(ROUTED_REPAIR_HOOK)
+}
+
+# Time the built tree in both modes
 add_shift_mode
 
 # Fill the rows with plain fill cells, because decap cells break the Metal1 spacing rules next to routed pins

@@ -40,7 +40,7 @@ INPUTS_scan_stitch := $(FLOW_BUILD)/global.odb flow/scan_stitch.tcl $(STAGE_COMM
 INPUTS_place := $(FLOW_BUILD)/stitched.odb flow/place.tcl flow/checks.tcl $(FUNC_SDC) $(STAGE_COMMON)
 INPUTS_clock_tree := $(FLOW_BUILD)/placed.odb flow/clock_tree.tcl flow/load_corners.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(STAGE_COMMON)
 INPUTS_route := $(FLOW_BUILD)/clocked.odb flow/route.tcl flow/load_corners.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(STAGE_COMMON)
-INPUTS_finish := $(FLOW_BUILD)/routed.odb flow/finish.tcl flow/load_corners.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(STAGE_COMMON)
+INPUTS_finish := $(FLOW_BUILD)/routed.odb flow/finish.tcl $(ROUTED_REPAIR_HOOK) flow/load_corners.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(STAGE_COMMON)
 
 # Settings sections that each stage reads, beside the kit
 SECTION_floorplan := Floorplan

@@ -167,6 +167,10 @@ set route_hold_margin 0.05
 set route_time_limit 3600
 
 # Finish
+# Sign-off takes the slow corner's capacitance 12% above the rules, and read 0.09 ns less setup slack than the
+# router's extraction, so the repair on extracted wires keeps 0.1 ns in hand
+set routed_setup_margin 0.1
+set routed_hold_margin 0.05
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $platform/rcx_patterns.rules
 set layer_map $platform/sg13g2.map
