@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] checks.tcl]
 read_functional_mode
 if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""} {
     source $::env(ROUTED_REPAIR_HOOK)
+    check_antennas -report_file $::env(FLOW_REPORTS)/antenna_repaired.rpt
 }
 
 # Time the built tree in both modes
