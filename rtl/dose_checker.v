@@ -452,10 +452,16 @@ module dose_checker #(
 
     // A new shot starts as the shot ahead is handed over, or once that shot's store has settled the
     // table. A shot that starts later may have looked up the window after that store began, so a hand-over
-    // while a store runs in the background waits for its answer as well. A malformed, late or overflowing
-    // shot is not checked and needs no entry.
+    // while a store runs in the background waits for its answer as well. A shot that is not checked, or
+    // whose box misses the cut shot's box, needs no entry and goes on.
+    wire [19:0] b_x = b_context[140:121];
+    wire [19:0] b_y = b_context[120:101];
+    wire [19:0] b_x_far = b_context[60:41];
+    wire [19:0] b_y_far = b_context[40:21];
     wire b_unchecked = b_context[18] | b_context[1] | b_context[0];
-    assign beat_take = b_valid & (~b_first | ((~dec_valid | handover) & (~table_wait | b_unchecked)));
+    wire b_meets_cut = (b_x <= table_x_far) & (table_x <= b_x_far) & (b_y <= table_y_far) & (table_y <= b_y_far);
+    wire b_free = b_unchecked | ~b_meets_cut;
+    assign beat_take = b_valid & (~b_first | ((~dec_valid | handover) & (~table_wait | b_free)));
     wire fresh = beat_take & b_first;
 
     // one correction pair merges instead of a beat
