@@ -347,9 +347,11 @@ Changes while building the RTL
        entries and cuts them all, and no run pauses after four cuts.
    * - 34
      - An expired slot is held until the end of the epoch after the one in which it expired, an epoch
-       lasting until every shot then in flight has left. Under traffic that is 27 to about 89 cycles after
-       the sweep passes, against the interface's 32, so WINDOW_FULL can come while fewer than 512 pieces
-       are stored by the interface's rule.
+       lasting until every shot then in flight has left. On the sustained workload the hold from expiry to
+       release is 16 to 60 cycles, 38 in the median, and 2,837 of 3,962 holds exceed 32, before the up to
+       16 cycles that the scan takes to find the slot. The interface allows 32 cycles in all, so WINDOW_FULL
+       can come while fewer than 512 pieces are stored by its rule. The figures come from a probe added to
+       the bench for this count on commit 7c6e855, which the repository does not keep.
      - medium
      - None yet. Either a fixed hold of 16 cycles, as the plan states, or an interface that states the
        epoch rule.
