@@ -377,7 +377,8 @@ The shot right behind a shot that may be cut starts its beats as that shot is ha
 unit, before any entry exists. Its pair with the slot of the shot ahead is held aside. When the store answer
 comes, that pair is dropped and the shot is corrected with the new entry. When the shot ahead is not cut
 after all, the held pair goes through the correction lane unchanged. Any other shot that reaches the dose
-checker while a store is unanswered waits for the answer.
+checker while a store is unanswered waits for the answer, unless it cannot need the new entry: a shot that is
+malformed, LATE or reported as NEIGHBORS, or whose box misses the box of the cut shot, goes on.
 
 An entry leaves the table when a shot whose mark is at or above the entry's mark passes the decision
 register. An entry is therefore needed from its store answer until the first shot issued to the tree after
@@ -391,8 +392,8 @@ estimate about two runs of twelve shots in a million hold five cuts. The referen
 twelve entries, never holds more than four on that workload with three or four lanes (``make model`` on
 commit ff0e6b4). Directed runs of consecutive cuts do reach the limit.
 
-While the table is full, ``in_ready`` is low. A cut that finds the table full waits for an entry until age
-31 and is then given up. The shot is passed on whole, the window keeps it whole, and it is reported as LATE
+While the table is full, ``in_ready`` is low. A cut that finds the table full waits for an entry, and is
+given up once its store request could no longer be taken by age 32 (31 with three pieces). The shot is passed on whole, the window keeps it whole, and it is reported as LATE
 with neighbors 15 and dose 0. While the table is full, an entry leaves once 32 cycles have passed since it
 was written, because every shot that could still need it was accepted before the cut's store request, more
 than 30 cycles earlier, and has reached its correction deadline. The age is taken from the 6-bit cycle
@@ -406,8 +407,14 @@ Re-fracture and output
 
 The re-fracture unit applies the rules of the interface specification: split, cut, or pass. It issues the
 first record to the output buffer at once, the further pieces to the deferred path, and at most one
-violation record. For a cut it sends the store request to the window manager, which works in the background
-and passes the slots it gave to the dose checker's table.
+violation record. For a cut of a stored shot it also sends the store request to the window manager. The
+records of such a cut leave at hand-over when at least eight slot groups of 16 have a free slot, and the
+store, the cut table and the deferred register are free. Every piece then finds a slot, because only an
+allocation takes a slot, one a cycle, and a store places its pieces within four allocations. The store runs
+behind, and the answer writes the cut-table entry. Otherwise the records wait for the answer, two cycles
+after the request or three with three pieces, so that the first record can show whether a piece found no
+slot. A cut that could not have its request taken by age 32 (31 with three pieces) is given up, passed on
+whole and reported as LATE.
 
 The output buffer sends a first record at once when the link is free. Deferred pieces go out in cycles that
 no first record needs, and only after every first record taken before them has left. The SRAM pair holds
@@ -425,13 +432,15 @@ Latency bound
 ~~~~~~~~~~~~~
 
 Four steps take a varying number of cycles: the extra reads of the search, the window reads of cache misses,
-the corrections of the dose checker and the wait of a cut for a cut-table entry. Each of them gives up on a
+the corrections of the dose checker and the wait of a cut for its store. Each of them gives up on a
 shot whose age has passed its own deadline, after which the rest of the pipeline takes a fixed number of
 cycles. The shot is then passed on without a dose check and reported as LATE.
 
 Deadlines alone do not bound the wait ahead of the tree. At the full input rate, every stall of the tree
 would leave the shots in front of it older, and the backlog would never drain. ``in_ready`` is therefore low
 while ten shots are between acceptance and the end of their cache lookup, and while 20 shots are in flight.
+A shot counts as gone from the lookup from the cycle before it leaves, which the cache knows a cycle ahead,
+so the next shot is taken as soon as the count allows.
 With the limit of ten, the reference model's workload run keeps every first record within 36 cycles (r03).
 
 .. list-table::
@@ -452,8 +461,8 @@ With the limit of ten, the reference model's workload run keeps every first reco
        cycle in the lookup, so that the candidate count stays off the first read request.
    * - Correction of a pair
      - 29, so that the pair enters its lane at 30, merges at 32 and the shot leaves at 36
-   * - Wait of a cut for a cut-table entry
-     - 31
+   * - Store request of a cut that waits for its answer
+     - 32, or 31 with three pieces, so that the answer and the first record follow by 36
 
 Clocks, resets and modes
 ------------------------
@@ -488,8 +497,10 @@ which the toggle handshake of the first plan does not. The received limits are c
 synchronized ``presetn`` and the request have stayed high for four ``clk`` cycles after they arrived, so that
 an APB reset during a transfer never loads cleared limits. Four cycles cover two synchronizer stages and one
 cycle of path delay under the 8.0 ns bound. The APB side sends all limits whenever the core reports that it
-holds none and no transfer is in flight, which also covers a core reset shorter than a ``pclk`` period. The core then drains its pipeline and commits, as the interface
-specification describes.
+holds none and no transfer is in flight, which also covers a core reset shorter than a ``pclk`` period. It
+sends no set while the core is in reset and drops a request that is still up when the core enters reset, so
+the core's first set after its release carries every write made meanwhile. The core then drains its
+pipeline and commits, as the interface specification describes.
 
 Timing constraints
 ~~~~~~~~~~~~~~~~~~
