@@ -7,15 +7,15 @@ reviewed the same way in the last table. Each row gives a failing case, its seve
 or run that covers it with its status today.
 
 Runs of the top-level testbench are named by their ``+test`` argument (``make bench``). Their status is that
-of ``make bench-runs`` with ``BENCH_QUICK=1`` on the RTL and bench of commit 7c6e855 with three lanes, in
-which all 11 runs fail. Every run has first records at 37 cycles or more, most of them cut shots and the shots
-right behind them, or shots reported LATE in cases that judge their dose check. A run stops at its eighth
-error, so the last cases of ``cuts``, ``registers``, ``reset_core`` and ``reset_apb`` were not reached. Model
-tests are those of ``make model-test``, which on commit 7c6e855 passes 49 tests and fails its four listed
-misses as expected. The unit benches in ``tb/unit`` run with ``make units``. On the RTL of commit c657592 all
-eight of them pass, the crossing's (``make unit-config``) among them. On the RTL of commit 7c6e855 the cache's
-and the dose checker's benches fail, because they still expect the deadlines from before that commit (a shot
-reported LATE before the bench's deadline, and at age 31).
+of ``make bench-runs`` with ``BENCH_QUICK=1`` on the RTL and bench of commit 2f81034 with three lanes. Four
+runs pass (``workload``, ``backpressure``, ``tree`` and ``random`` with seed 2) and seven fail, on a few first
+records at 37 or 38 cycles or on shots reported LATE in cases that judge their dose check. ``cuts`` stops at
+its eighth error in its splits case, and the other runs reach their end. Model tests are those of ``make
+model-test``, which on commit 7c6e855 passes 49 tests and fails its four listed misses as expected. The unit
+benches in ``tb/unit`` run with ``make units``. On the RTL of commit c657592 all eight of them pass, the
+crossing's (``make unit-config``) among them. On the RTL of commit 7c6e855 the cache's and the dose checker's
+benches fail, because they still expect the deadlines from before that commit (a shot reported LATE before the
+bench's deadline, and at age 31).
 
 First review
 ------------
@@ -38,8 +38,8 @@ First review
        macros hold bounds only, which stay wide after an expiry and are written fresh by the first
        insertion into an empty subtree.
      - ``workload`` (sign-off's goal of at most 2,500 cycles per 1,000 shots) and ``window`` (16 shots in
-       one 16-slot range, then freed). Open: ``workload`` gives 2,594 cycles per 1,000 shots, over the
-       goal, and both runs fail, although the 16-slot case itself reports no error.
+       one 16-slot range, then freed). ``workload`` passes with 2,494 cycles per 1,000 shots. Open:
+       ``window`` fails, on a probe of the 16-slot case and one other shot reported LATE.
    * - 2
      - A single-port output queue needs a write and a read for each record, so plain traffic fills its port
        and a backlog never drains.
@@ -47,7 +47,7 @@ First review
      - Records pass through a flop bypass. The queue fills only while the east link is held up, and
        ``in_ready`` stays low until it is empty again.
      - ``workload`` (latency with both readies high) and ``backpressure`` (the queue drains, nothing lost or
-       reordered). Open: both runs fail on first records at 37 and 38 cycles.
+       reordered). Both pass, with a largest latency of 36 on ``workload``.
    * - 3
      - The number of rectangles of a cut is known about 25 cycles after acceptance. A run of shots that
        are each cut into three rectangles makes the seventh shot's first record late, and no input
@@ -87,7 +87,7 @@ First review
        handshake is four-phase, so a reset of either side leaves both in a known state.
      - ``reset_core``, ``reset_apb`` (each reset alone in mid-traffic after an odd and an even number of
        updates, with an access in the first cycle after release), and ``make unit-config``, which passes.
-       Open: both runs fail on first records at 37 and 38 cycles and stop during their second reset.
+       Open: each run fails on one first record at 37 cycles.
    * - 7
      - With 600 shots at one x none expires, the 513th finds no slot, and a sweep that moves only on
        accepted shots never moves again, so the link hangs.
@@ -192,7 +192,7 @@ Second review
        high for four ``clk`` cycles after the set arrived.
      - ``reset_apb`` (``presetn`` at 0.5, 4.0 and 12.0 ns after the last update) and ``make unit-config``
        (160 APB resets at random moments of a transfer, with adjustable clock phases), which passes. Open:
-       ``reset_apb`` fails on first records at 37 and 38 cycles and stops during its second reset.
+       ``reset_apb`` fails on one first record at 37 cycles.
 
 Third review
 ------------
@@ -234,7 +234,7 @@ against it before the RTL was complete (r03).
      - high
      - Tags of 1024-unit columns, so subtrees empty sooner.
      - ``workload``. The model gives 2,267 cycles per 1,000 shots in r03, and 2,360 with three lanes
-       (``make model`` on commit ff0e6b4). Open: the RTL gives 2,594, over the goal of 2,500.
+       (``make model`` on commit ff0e6b4). The RTL gives 2,494 and meets the goal of 2,500.
    * - 21
      - The next shot is dose-checked before the cut's table entry exists, so it sees the whole cut shot.
      - high
@@ -254,11 +254,11 @@ against it before the RTL was complete (r03).
      - The cut path waits for the store answer before the records go out, about four cycles more than the
        one budgeted.
      - high
-     - The first record goes out at once, and the store works in the background. The RTL does not do this
-       yet (row 35).
+     - The first record goes out at once, and the store works in the background. The RTL does this when
+       the window surely has room (row 35).
      - ``cuts`` (a run of three-rectangle cuts within 36 cycles). Model test ``test_cut_leaves_at_once``
-       passes. Open: the RTL holds the first record for the answer, and cut shots leave at 37 and 38
-       cycles in ``tree`` (chains of back-to-back cuts).
+       passes. ``tree`` (chains of back-to-back cuts) passes. Open: the three-rectangle run of ``cuts`` is
+       LATE on every fifth shot (row 33).
    * - 24
      - At the full input rate every stall of the tree leaves the shots in front of it older, and the
        backlog never drains (1,595 of 4,000 shots over 36 cycles in the model).
@@ -266,7 +266,7 @@ against it before the RTL was complete (r03).
      - ``in_ready`` is low while ten shots are between acceptance and the end of their lookup. Piece
        insertions enter the tree only in gaps, and ``in_ready`` is low while they wait.
      - ``workload``. The model's largest latency is 35 (r03), and model test ``test_admission_limit``
-       passes. Open: the RTL's largest is 38.
+       passes. The RTL's largest is 36, and ``workload`` passes.
    * - 25
      - A slot that expires after a shot named it as a candidate can be given to a new shot before that
        shot reads it, which then reads the newer record.
@@ -339,8 +339,8 @@ Changes while building the RTL
      - The cut table has four entries. Five cuts within the 30 cycles or so that an entry lives find it
        full, and four cuts just before a pause are never retired by a later shot.
      - medium
-     - ``in_ready`` is low while the table is full. A cut waits for an entry until age 31 and is then
-       passed on whole and reported LATE. An entry that has been in a full table for 32 cycles leaves, and
+     - ``in_ready`` is low while the table is full. A cut waits for an entry until its request misses age
+       32 (31 with three pieces) and is then passed on whole and reported LATE. An entry that has been in a full table for 32 cycles leaves, and
        later shots with lower marks are reported LATE. The interface states both.
      - ``cuts`` (a run of shots each cut into three rectangles), in which every fifth shot is LATE as
        designed (shots 181 to 206). Open: the bench counts these as errors, since the model has twelve
@@ -361,10 +361,11 @@ Changes while building the RTL
        with three pieces, and the shot behind waits meanwhile. No deadline counts these cycles, so a cut
        shot whose last miss read starts at the deadline leaves at 38 or 39.
      - high
-     - None yet. Either send the first record at once, or take these cycles off every shot's deadlines.
-     - ``workload``, ``backpressure``, ``random`` and ``tree`` (the 36-cycle bound). Open: in
-       ``workload`` each of the five first records past 36 is a cut shot at 38 or the shot right behind one
-       at 37, and the other runs show the same.
+     - The records leave at hand-over when eight slot groups have a free slot and the store, the cut table
+       and the deferred register are free. A cut that must wait is given up when its request misses age 32
+       (31 with three pieces). Shots that cannot need the cut's entry pass the unanswered store.
+     - ``workload``, ``backpressure`` and ``tree``, which pass. ``random`` with seed 1 and the reset and
+       register runs keep one to three first records at 37 or 38, one of them behind a split (row 40).
    * - 36
      - An extra read at one SRAM level holds every operation in the tree, so a young shot's reads can hold
        an older shot until it reaches the cache too late for its own reads.
@@ -412,5 +413,5 @@ Changes while building the RTL
      - A read started at age r lets the first record leave at r + 8 plus one cycle a beat, so the last read
        starts at 28 less the most beats that the shot's candidates can fill. The last correction is issued
        at 29.
-     - ``workload`` and the mixed-traffic runs. Open: they still fail on first records at 37 and 38 cycles,
-       which now come from cuts (row 35).
+     - ``workload`` and ``backpressure``, which pass, and the mixed-traffic runs, which keep a few first
+       records at 37 or 38.

@@ -662,5 +662,5 @@ gives about 70 live shots on average and 120 at most, 0.23 neighbors a shot and 
 figures are the cycles from the first acceptance to the last, times 1,000, divided by the number of shots
 less one, and the largest latency of a first record. Some shots on this workload are LATE, because almost
 every neighbor misses the cache. The reference model gives 10.5 LATE shots in a thousand with three lanes
-and 6.0 with four (``make model`` on commit ff0e6b4). The bench gave 39 in 4,000 on the RTL of commit
-7c6e855 with three lanes.
+and 6.0 with four (``make model`` on commit ff0e6b4). The bench gave 63 in 4,000 on the RTL of commit
+2f81034 with three lanes.
