@@ -167,9 +167,10 @@ set route_hold_margin 0.05
 set route_time_limit 3600
 
 # Finish
-# Sign-off takes the slow corner's capacitance 12% above the rules, and read 0.09 ns less setup slack than the
-# router's extraction, so the repair on extracted wires keeps 0.1 ns in hand
-set routed_setup_margin 0.1
+# Sign-off extracts the slow corner with the rules' capacitance times 1.12 and the fast corner times 0.88, so
+# the repair on extracted wires and the SPEF files of those corners use rules scaled alike
+set rc_scale {slow 1.12 typical 1.0 fast 0.88}
+set routed_setup_margin 0.05
 set routed_hold_margin 0.05
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $platform/rcx_patterns.rules
