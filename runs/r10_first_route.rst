@@ -59,6 +59,8 @@ The flow repaired the functional mode alone, so the shift mode's removal check o
 synchronizer was never seen. The setup miss in shift is a constraint fault: the reset ports carry the shift
 mode's 16 ns input delay, and the 8 ns bound between ``clk`` and ``pclk`` then starts after it. No layout
 can meet it, and a longer bound is barred by the limits. Routing, antennas, grid, placement, LVS, clocks
-and the constraint checks passed. The bench, gate simulation, power and drop failed on the RTL's latency
+and the constraint checks passed. The kit's DRC deck had found no marker in its front-end, back-end and well
+rules and in four of its six extra rule sets after 150 minutes; the last two extra sets were still running
+when this record was written, so DRC is not yet judged. The bench, gate simulation, power and drop failed on the RTL's latency
 (first records 37 cycles after acceptance), which this layout does not change. Run r11 adds port buffers
 and shift-mode hold repair.
