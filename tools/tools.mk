@@ -20,6 +20,9 @@ SIM = $(SIM_TOOL) sim
 EQUIV = $(EQUIV_TOOL) --config
 TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
 
+# Synthesis log line with the cell count and the slack estimate
+SYNTH_SUMMARY := FLOW-040
+
 # Repair on extracted wires, which the finish stage sources before fill
 ROUTED_REPAIR_HOOK := tools/routed_repair.tcl
 export ROUTED_REPAIR_HOOK
