@@ -80,7 +80,7 @@ $(NETLIST): $(SUMS)/synth.sum
 	@echo "flow: synthesis of $(words $(RTL_FILES)) files started"
 	@/usr/bin/time -f "flow: synthesis took %e s, %M KB" $(SYNTH) $(SYNTH_BUILD) $(TOP) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_BUILD)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_BUILD)/synth.log; echo "flow: synthesis failed, see $(SYNTH_BUILD)/synth.log"; rm -f $@; exit 1; }
-	@grep -h "FLOW-040\|flow: synthesis took" $(SYNTH_BUILD)/synth.log || true
+	@grep -h "$(SYNTH_SUMMARY)\|flow: synthesis took" $(SYNTH_BUILD)/synth.log || true
 
 # Layout stages
 $(FLOW_BUILD)/floorplan.odb: $(SUMS)/floorplan.sum

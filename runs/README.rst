@@ -72,3 +72,57 @@ routed design. Each record names the commit it ran on.
      - not run
      - not run
      - core 2,767 x 1,731 um, 54.5%
+   * - r07
+     - `Bench after the latency and throughput fixes <r07_bench_closure.rst>`_
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r10
+     - `First routed layout <r10_first_route.rst>`_
+     - GDS, whole sign-off
+     - +0.048 (sign-off, func slow)
+     - 0.000
+     - +0.030 fast; shift removal -0.198
+     - none
+     - 0 router; deck 0 so far
+     - core 2,767 x 1,731 um, 61.9%
+   * - r11
+     - `Port buffers and shift hold repair <r11_port_buffers_shift_hold.rst>`_
+     - GDS
+     - -0.324 (sign-off)
+     - -2.417
+     - +0.024
+     - none
+     - 0 router
+     - 62%
+   * - r12
+     - `Setup margin before routing <r12_setup_margin.rst>`_
+     - final
+     - -0.103
+     - -0.116
+     - +0.060
+     - none
+     - 0 router
+     - 62%
+   * - r13
+     - `Repair on extracted wires <r13_routed_repair.rst>`_
+     - GDS
+     - -0.229 (sign-off)
+     - -2.121
+     - +0.046
+     - none
+     - 0 router
+     - 62%
+   * - r14
+     - `Repair on sign-off corner wires <r14_corner_rules.rst>`_
+     - GDS
+     - +0.040 (sign-off, func slow)
+     - 0.000 (func)
+     - +0.033 (shift fast)
+     - none
+     - 0 router
+     - 62%, 130,388 instances

@@ -4,10 +4,18 @@ r01: first synthesis
 The first synthesis of the complete RTL (commit 4c1ce36 with the units as they stood at 05:53, LANES = 4),
 with ``make synth`` at the slow corner and an 8.333 ns clock, gave:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
 
-   109846 cells, 20386 of them registers, area 2429849.2; the clock of 8.33 ns is met with 0.24 ns
-   to spare, by an estimate of the layout
+   * - Cells
+     - Registers
+     - Area (um2)
+     - Estimated slack (ns)
+   * - 109,846
+     - 20,386
+     - 2429849.2
+     - +0.24
 
 The area includes the eight macros (604,060 um2). The plan estimated about 31,000 cells and 7,500 flops,
 and the locked ceiling on the planned size is 62,000. The count is 3.5 times the estimate.

@@ -4,11 +4,20 @@ r05: synthesis with three lanes
 The decision of r01 to build three overlap lanes took effect in commit c657592, which set the top's LANES
 default to 3. ``make synth`` on that commit, at the slow corner with an 8.333 ns clock, gave:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
 
-   107416 cells, 21699 of them registers, area 2462118.8; the clock of 8.33 ns is met with 0.11 ns
-   to spare, by an estimate of the layout
-   the latest path runs from u_window.write_slot[2]$_DFFE_PP_/Q to u_cache.move_certain$_DFF_PP0_/D
+   * - Cells
+     - Registers
+     - Area (um2)
+     - Estimated slack (ns)
+   * - 107,416
+     - 21,699
+     - 2462118.8
+     - +0.11
+
+The latest path runs from ``u_window.write_slot[2]`` to ``u_cache.move_certain``.
 
 .. list-table::
    :header-rows: 1

@@ -18,10 +18,9 @@ the cache and from the window's SRAM to its read flops too fast.
 This run adds a repair on extracted wires before fill (commit 4b4a66a, a hook of the router's own
 command), with 0.1 ns of setup margin, on the routed layout of r11 (``build/pd5``):
 
-.. code-block:: text
-
-   [INFO RCX-0911] Round 1 kept: setup slack 0.050, total 0.000, hold slack 0.101, pins at or over limits 384.
-   [INFO RCX-0970] The rounds end short of the target (setup, limits), since the repairs of round 2 changed nothing.
+After the first round the repair stood at +0.050 ns setup, TNS 0 and hold +0.101 ns on the router's
+extraction, with 384 pins at or over their limits. A second round changed nothing. The log lines are in
+``tools/logs/r13_repair.txt``.
 
 .. list-table::
    :header-rows: 1

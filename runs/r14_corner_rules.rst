@@ -12,12 +12,32 @@ times 1.12 and the fast corner times 0.88. The finish stage now writes those two
 repairs setup on the slow corner's wires and then hold on the fast corner's, and writes each corner's SPEF
 from its own rules (commit 711cd1c, ``build/pd6``, with every stage rerun from the netlist of r10):
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
 
-   [INFO RCX-0910] Routed: setup slack -0.389, total -3.810, hold slack 0.085, pins at or over limits 384.
-   [INFO RCX-0911] Round 1 kept: setup slack -0.068, total -0.068, hold slack 0.085, pins at or over limits 384.
-   [INFO RCX-0972] Changes to the clocks of late registers (10): setup slack 0.057, total 0.000, hold slack 0.085, pins at or over limits 384.
-   [INFO RCX-0911] Round 1 kept: setup slack 0.220, total 0.000, hold slack 0.102, pins at or over limits 384.
+   * - Step, slow corner's wires
+     - Setup (ns)
+     - TNS (ns)
+     - Hold (ns)
+   * - routed
+     - -0.389
+     - -3.810
+     - +0.085
+   * - sizing and buffering
+     - -0.068
+     - -0.068
+     - +0.085
+   * - clocks of 10 late registers moved
+     - +0.057
+     - 0.000
+     - +0.085
+   * - second sizing round
+     - +0.220
+     - 0.000
+     - +0.102
+
+The log lines are in ``tools/logs/r14_repair.txt``.
 
 On the slow corner's wires the routed layout read -0.389 ns, close to sign-off's -0.324 ns on r11, so the
 scaled rules foretell sign-off where the nominal ones did not. The sizing and buffering round stopped at
