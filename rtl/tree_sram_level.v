@@ -64,10 +64,10 @@ module tree_sram_level #(
         input [11:0] x_back;
         input [9:0] y_block;
         input [9:0] y_far_block;
-        reg [11:0] lead;
+        reg [11:0] reach;
         begin
-            lead = node[31:20] + x_back;
-            node_overlaps = ~lead[11] & (node[19:10] <= y_far_block) & (node[9:0] >= y_block);
+            reach = node[31:20] + x_back;
+            node_overlaps = ~reach[11] & (node[19:10] <= y_far_block) & (node[9:0] >= y_block);
         end
     endfunction
 
