@@ -112,9 +112,9 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.tcl flow/merge_gds.py flow/settings.tcl
 	@grep -h "^merge_gds: wrote\|^flow: " $(FLOW_BUILD)/gds.log
 
 # Picture of the routed layout
-$(ROUTED_PICTURE): $(FINAL_DEF) flow/routed_picture.tcl
+$(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	@mkdir -p $(@D)
-	@PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD_GUI) flow/routed_picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1 \
+	@PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_VIEW=wires PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD_GUI) flow/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1; }
 	@test -s $@ || { echo "flow: no picture written, see $(FLOW_BUILD)/routed_picture.log"; exit 1; }
 	@echo "flow: picture $@"
@@ -151,7 +151,7 @@ check-clock-tree-fault: $(FINAL_DEF)
 # Picture of the placed layout
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 	@mkdir -p $(@D)
-	@PICTURE_DEF=$(PLACED_DEF) PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD_GUI) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
+	@PICTURE_DEF=$(PLACED_DEF) PICTURE=$@ PICTURE_VIEW=density PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD_GUI) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
 	@test -s $@ || { echo "flow: no picture written, see $(FLOW_BUILD)/picture.log"; exit 1; }
 	@echo "flow: picture $@"

@@ -10,12 +10,23 @@ foreach lef $macro_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show macros and the cells' placement density
+# Show macros with the cells' placement density, or with the signal wires alone
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
-gui::set_heatmap Placement GridX 25
-gui::set_heatmap Placement GridY 25
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+if {$::env(PICTURE_VIEW) eq "wires"} {
+    foreach layer $track_layers {
+        gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Instances/Pins" visible false
+    gui::set_display_controls "Tracks/*" visible false
+} else {
+    gui::set_heatmap Placement GridX 25
+    gui::set_heatmap Placement GridY 25
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 
 # Save the whole die at a fixed width
 set die [[ord::get_db_block] getDieArea]
