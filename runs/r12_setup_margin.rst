@@ -4,7 +4,8 @@ r12: setup margin in the repairs before routing
 Sign-off read 0.09 ns less setup slack at the slow corner than the router's extraction on r10 (+0.048
 against +0.134 ns), and r11 left only +0.007 ns by the router's extraction. This run asked the repairs after
 the clock tree and on the global routes for 0.1 ns of setup margin, on the layout of r11 otherwise
-unchanged (``build/pd3``).
+unchanged (``build/pd3``). It ran on the flow of commit fa3f4ca with the margin added to the settings in the
+working tree, and the margin was not committed.
 
 .. code-block:: text
 
