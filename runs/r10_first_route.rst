@@ -7,18 +7,10 @@ scripts of commit 53ebcfc: clock tree, routing, fill and GDS. Placement gave the
 (2,767.20 x 1,731.24 um, 51.9% at the floorplan) and a worst slack of -0.151 ns with ideal clocks, on the
 window's SRAM read path.
 
-.. code-block:: text
-
-   [INFO CTS-0901]  Latency 1690.6 - 2023.5 ps, skew 332.9 ps, largest slew at a register 103.8 ps
-   [INFO RSZ-0032] Inserted 694 hold buffers.
-   [INFO GRT-9010] 147 gcell edges exceed the adjusted capacity by 193 tracks; all have free tracks.
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO ANT-0002] Found 0 net violations.
-   timing: slow setup worst 0.134
-   timing: slow hold worst 0.123
-   timing: fast hold worst 0.050
-   clock_check: ok   slow: insertion 2.018 ns within 2.700 ns
-   clock_check: ok   slow: skew 0.479 ns within 0.600 ns
+The clock tree reached the clk sinks between 1,690.6 and 2,023.5 ps (skew 332.9 ps, largest slew at a
+register 103.8 ps), hold repair inserted 694 buffers, and global routing left 147 gcell edges over their
+derated capacity by 193 tracks, each with free tracks. Detailed routing ended with 0 violations and the
+antenna check found 0 nets. The log lines are in ``tools/logs/r10_route.txt``.
 
 The tree of ``clk`` has 21,366 sinks and 4,164 buffers in up to 12 levels. The SRAM clock pins hang on
 leaf buffers of the register tree and come 0.26 to 0.48 ns before the latest register at the slow corner.

@@ -9,13 +9,12 @@ working tree, and the margin was not committed.
 
 .. code-block:: text
 
-        0 |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.392 |       -7.1 |     44 | u_input.field_cleared$_DFF_PP0_/D
-      16c |       0 |    2785 |        0 |      0 |     0 |    +0.1% |   -0.328 |      -18.9 |    258 | u_window.read_main\[11\]$_DFF_P_/D
    timing: slow setup worst 0.132        (global routes, after repair)
    timing: slow setup worst -0.103       (extracted, final)
    u_window.read_main[11]$_DFF_P_/D (sg13g2_sdfrbpq_1)    9.188    9.292   -0.103 (VIOLATED)
 
-The repair after the tree stopped at -0.328 ns against its margin, on the read data of the window's main
+The repair after the tree went from -0.392 ns to -0.328 ns (its rows are in ``tools/logs/r12_repair.txt``) and
+stopped there against its margin, on the read data of the window's main
 SRAM, and the global routes then showed +0.132 ns. On extracted wires the same read path missed by 0.103 ns,
 so the margin bought nothing where it was needed. These read nets run up to 600 um from the SRAM's pins to
 the read flops, and the global-route estimate reads them about 0.2 ns too fast. The margin was taken out
