@@ -54,3 +54,17 @@ output_pct = [0, 40]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "APB addresses are byte addresses of 32-bit registers, so the two low bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["in_data[0]", "in_data[1]", "in_data[2]"]
+reason = "the interface takes bits 2 to 0 of an input record as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has bits 31 to 28; they are reserved and read as 0"
+
+# The extra rule sets are left out as at a release of a block of this size
+[decks]
+extra_rules = false
