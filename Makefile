@@ -16,6 +16,7 @@ help:
 	@echo "make picture    doc/images/placed.png from the placed DEF"
 	@echo "make check-floorplan         floorplan and scan check of the placed design"
 	@echo "make check-floorplan-faults  the same check on planted faults, each of which must fail"
+	@echo "make signoff    every stage to GDS from a clean checkout, the whole sign-off run and the own checks"
 	@echo "make model      reference model runs"
 	@echo "make units      every unit bench, with its listed misses"
 
@@ -34,6 +35,19 @@ signoff-function:
 
 signoff-early: $(BUILD)/flow/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
+
+# Whole sign-off: every stage to GDS, the sign-off command in both modes, then the project's own checks.
+# The command's verdict is its last line; SIGNOFF OPEN exits 0 while every miss is listed in signoff/pending.
+SIGNOFF_OWN_CHECKS ?= check-floorplan check-clock-tree scan-check-final xcheck
+.PHONY: signoff signoff-own
+signoff: gds routed-picture
+	@status=0; \
+	  signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	  scripts/ci_steps.sh $(SIGNOFF_OWN_CHECKS) || status=1; \
+	  exit $$status
+
+signoff-own:
+	scripts/ci_steps.sh $(SIGNOFF_OWN_CHECKS)
 
 # Continuous integration, step by step
 CI_STEPS ?= signoff-function model-test units xcheck place check-floorplan check-floorplan-faults stage-check-faults equiv equiv-fault-caught scan-check check-faults-caught signoff-early

@@ -15,6 +15,7 @@ CHECKS_KIT := \
 	$(CHECKS_SRAMS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 CHECKS_SYNTH_NETLIST := $(BUILD)/synth/aquifer_dcf.v
 CHECKS_PLACED_NETLIST := $(BUILD)/equiv/placed.v
+CHECKS_FINAL_NETLIST := $(CHECKS_BUILD)/final.v
 CHECKS_STITCH_REPORT := $(BUILD)/flow/reports/scan_chains.rpt
 CHECKS_SCAN_CELL := sg13g2_sdfrbpq_1
 CHECKS_CHAINS := 8
@@ -23,7 +24,7 @@ CHECKS_CHAINS := 8
 CHECKS_BROKEN_CHAIN := 3
 CHECKS_BROKEN_PLACE := 100
 
-.PHONY: xcheck xcheck-rtl xcheck-synth xcheck-fault scan-check scan-check-fault
+.PHONY: xcheck xcheck-rtl xcheck-synth xcheck-fault scan-check scan-check-final scan-check-fault
 
 xcheck: xcheck-rtl xcheck-synth
 	@echo "xcheck: PASS on the RTL and the synthesized netlist"
@@ -45,6 +46,16 @@ xcheck-fault: tb/checks/xcheck_tb.v $(CHECKS_RTL)
 
 scan-check: tb/checks/scan_tb.v scripts/scan_chains.tcl $(CHECKS_PLACED_NETLIST)
 	$(call scan_run,placed,$(CHECKS_PLACED_NETLIST))
+
+# Write the netlist of the final layout, fill and taps aside
+$(CHECKS_FINAL_NETLIST): $(BUILD)/flow/final.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	@NETLIST_DATABASE=$< NETLIST_OUTPUT=$@ $(PNR) scripts/write_netlist.tcl > $(CHECKS_BUILD)/final_netlist.log 2>&1 \
+	  || { tail -20 $(CHECKS_BUILD)/final_netlist.log; echo "scan: FAIL no netlist from $<"; rm -f $@; exit 1; }
+	@echo "scan: final netlist $@"
+
+scan-check-final: tb/checks/scan_tb.v scripts/scan_chains.tcl $(CHECKS_FINAL_NETLIST)
+	$(call scan_run,final,$(CHECKS_FINAL_NETLIST))
 
 # Must fail: the placed netlist with one flop of a chain bypassed
 scan-check-fault: tb/checks/scan_tb.v scripts/scan_chains.tcl scripts/netlist_rewire.tcl $(CHECKS_PLACED_NETLIST)
