@@ -68,3 +68,44 @@ reason = "no register has bits 31 to 28; they are reserved and read as 0"
 # The extra rule sets are left out as at a release of a block of this size
 [decks]
 extra_rules = false
+
+# Clock-domain crossings of the limit and status transfers, and the two resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.limit_acknowledge", "u_crossing.limit_request", "u_crossing.set_valid", "u_crossing.status_acknowledge", "u_crossing.status_request"]
+reason = "request and acknowledge of the four-phase handshakes, each through a two-stage sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.send_set"]
+to = ["u_crossing.receive_set"]
+reason = "the limit set is held on the APB side from the request until the acknowledge returns, and the core loads it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.status_snapshot"]
+to = ["u_crossing.status_held"]
+reason = "the status snapshot is held in the core from the request until the acknowledge returns, and the APB side loads it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_release.stage_first", "u_core_reset.u_release.stage_second"]
+reason = "the core reset is asserted at once and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.u_release.stage_first", "u_apb_reset.u_release.stage_second"]
+reason = "the APB reset is asserted at once and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_crossing.u_presetn_sync.stage_first"]
+reason = "the core sees the APB reset through a two-stage sync_bit and takes no limit set while it is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.u_release.stage_second"]
+reason = "the APB side sees the core reset through a two-stage sync_bit and sends no set while it is high"
