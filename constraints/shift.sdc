@@ -58,8 +58,3 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# In shift the reset ports reach their own domain directly, and each also feeds the first stage of the other
-# domain's reset synchronizer. Every flop captures its scan input while scan_en is high, so that D input is
-# never captured in shift. The same wire is bounded in func by the 8 ns reset constraint.
-set_false_path -setup -from [get_ports rst_n] -to [get_clocks pclk]
-set_false_path -setup -from [get_ports presetn] -to [get_clocks clk]

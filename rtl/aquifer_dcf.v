@@ -39,6 +39,8 @@ module aquifer_dcf #(
     // Resets
     wire core_rst_n;
     wire apb_rst_n;
+    wire core_released_n;
+    wire apb_released_n;
 
     // Limits in the core
     wire limits_valid;
@@ -272,14 +274,16 @@ module aquifer_dcf #(
         .clk(clk),
         .rst_in_n(rst_n),
         .test_mode(test_mode),
-        .rst_out_n(core_rst_n)
+        .rst_out_n(core_rst_n),
+        .released_n(core_released_n)
     );
 
     reset_sync u_apb_reset (
         .clk(pclk),
         .rst_in_n(presetn),
         .test_mode(test_mode),
-        .rst_out_n(apb_rst_n)
+        .rst_out_n(apb_rst_n),
+        .released_n(apb_released_n)
     );
 
     // Count cycles for the age of each shot
@@ -796,7 +800,8 @@ module aquifer_dcf #(
         .status_violation_count(status_violation_count),
         .clk(clk),
         .core_rst_n(core_rst_n),
-        .presetn_raw(presetn),
+        .core_released_n(core_released_n),
+        .apb_released_n(apb_released_n),
         .update_pending(update_pending),
         .update_grant(update_grant),
         .limits_valid(limits_valid),

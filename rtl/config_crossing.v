@@ -19,7 +19,8 @@ module config_crossing (
 
     input         clk,
     input         core_rst_n,
-    input         presetn_raw,
+    input         core_released_n,
+    input         apb_released_n,
     output        update_pending,
     input         update_grant,
     output        limits_valid,
@@ -98,6 +99,8 @@ module config_crossing (
     };
 
     // Synchronize into pclk
+    // Each side sees the other's reset from its synchronizer's register, not from the test-mode bypass, so
+    // that the crossing starts at a register and keeps its 8 ns bound in shift mode too.
     sync_bit u_limit_acknowledge_sync (
         .clk   (pclk),
         .rst_n (preset_n),
@@ -122,7 +125,7 @@ module config_crossing (
     sync_bit u_core_reset_sync (
         .clk   (pclk),
         .rst_n (preset_n),
-        .d     (~core_rst_n),
+        .d     (~core_released_n),
         .q     (core_in_reset)
     );
 
@@ -137,7 +140,7 @@ module config_crossing (
     sync_bit u_presetn_sync (
         .clk   (clk),
         .rst_n (core_rst_n),
-        .d     (presetn_raw),
+        .d     (apb_released_n),
         .q     (presetn_seen)
     );
 

@@ -4,7 +4,8 @@ module reset_sync (
     input  clk,
     input  rst_in_n,
     input  test_mode,
-    output rst_out_n
+    output rst_out_n,
+    output released_n
 );
 
     wire released;
@@ -19,5 +20,8 @@ module reset_sync (
 
     // Hand the reset to scan in test mode
     assign rst_out_n = test_mode ? rst_in_n : released;
+
+    // The other clock domain follows the synchronized reset in every mode
+    assign released_n = released;
 
 endmodule
