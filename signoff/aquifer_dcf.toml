@@ -101,9 +101,8 @@ reason = "the APB reset is asserted at once and released through its two-stage s
 
 [[crossing]]
 scheme = "reset"
-from = ["presetn"]
-to = ["u_crossing.u_presetn_sync.stage_first"]
-reason = "the core sees the APB reset through a two-stage sync_bit and takes no limit set while it is low"
+from = ["u_apb_reset.u_release.stage_second"]
+reason = "the core sees the released APB reset through a two-stage sync_bit and takes no limit set while it is low"
 
 [[crossing]]
 scheme = "reset"
