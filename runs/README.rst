@@ -126,3 +126,12 @@ routed design. Each record names the commit it ran on.
      - none
      - 0 router
      - 62%, 130,388 instances
+   * - r15
+     - `Whole sign-off from a clean build <r15_whole_signoff.rst>`_
+     - GDS, whole sign-off
+     - +0.235 (sign-off, func slow)
+     - 0.000
+     - +0.071 (shift fast)
+     - none
+     - 0 router; 0 deck markers
+     - core 2,770 x 1,731 um, 61.9%
