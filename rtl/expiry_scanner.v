@@ -2,7 +2,6 @@
 module expiry_scanner (
     input clk,
     input rst_n,
-    input field_clear,
     input accepted,
     input [9:0] accepted_column,
     input finished,
@@ -12,29 +11,27 @@ module expiry_scanner (
     input tag_write,
     input [8:0] tag_slot,
     input [9:0] tag_value,
-    output [15:0] scan_group,
-    output [31:0] scan_expired,
-    output epoch_end,
-    output epoch_parity
+    output [7:0] scan_group,
+    output reg scan_round,
+    output [63:0] scan_expired
 );
 
     wire [5119:0] tag;
-    reg [9:0] flight_column [0:31];
+    wire [319:0] flight_columns;
     reg [4:0] flight_write_pointer;
     reg [4:0] flight_read_pointer;
     reg [5:0] flight_count;
+    reg [9:0] flight_head;
     reg [9:0] sweep_column;
-    reg [15:0] scan_pointer;
-    reg [5:0] epoch_remaining;
-    reg epoch_phase;
-    reg [9:0] scanned_tag [0:31];
+    reg [7:0] scan_pointer;
+    reg [9:0] scanned_tag [0:63];
     reg write_pending;
     reg [8:0] write_slot;
     reg [9:0] write_value;
-    wire [31:0] scanned_written;
-    wire [5:0] flight_left;
+    wire [63:0] scanned_written;
     integer position;
     integer group;
+    integer entry;
 
     // Write the right-edge column of an allocated slot one cycle later, away from the allocation path
     always @(posedge clk or negedge rst_n) begin
@@ -70,11 +67,26 @@ module expiry_scanner (
         end
     endgenerate
 
-    // Queue the x column of every shot in flight, oldest at the head
-    always @(posedge clk) begin
-        if (accepted)
-            flight_column[flight_write_pointer] <= accepted_column;
-    end
+    // Queue the x column of every shot in flight, oldest at the head, each entry clocked only when written
+    genvar slot_entry;
+    generate
+        for (slot_entry = 0; slot_entry < 32; slot_entry = slot_entry + 1) begin : g_flight
+            wire entry_clock;
+            reg [9:0] column;
+
+            clock_gate u_gate (
+                .clk(clk),
+                .enable(accepted & (flight_write_pointer == slot_entry)),
+                .test_enable(scan_en),
+                .gated_clk(entry_clock)
+            );
+
+            always @(posedge entry_clock)
+                column <= accepted_column;
+
+            assign flight_columns[10 * slot_entry +: 10] = column;
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -90,64 +102,56 @@ module expiry_scanner (
         end
     end
 
+    always @(*) begin
+        flight_head = 10'd0;
+        for (entry = 0; entry < 32; entry = entry + 1)
+            if (flight_read_pointer == entry)
+                flight_head = flight_columns[10 * entry +: 10];
+    end
+
     // Follow the oldest shot in flight, else the shot at the input
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             sweep_column <= 10'd0;
         else if (flight_count != 6'd0)
-            sweep_column <= flight_column[flight_read_pointer];
+            sweep_column <= flight_head;
         else if (accepted)
             sweep_column <= accepted_column;
         else if (waiting_valid)
             sweep_column <= waiting_column;
     end
 
-    // Scan 32 slots a cycle
+    // Scan 64 slots a cycle, so that each slot is looked at every eight cycles
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            scan_pointer <= 16'd1;
-        else
-            scan_pointer <= {scan_pointer[14:0], scan_pointer[15]};
+        if (!rst_n) begin
+            scan_pointer <= 8'd1;
+            scan_round <= 1'b0;
+        end else begin
+            scan_pointer <= {scan_pointer[6:0], scan_pointer[7]};
+            if (scan_pointer[7])
+                scan_round <= ~scan_round;
+        end
     end
 
     always @(*) begin
-        for (position = 0; position < 32; position = position + 1) begin
+        for (position = 0; position < 64; position = position + 1) begin
             scanned_tag[position] = 10'd0;
-            for (group = 0; group < 16; group = group + 1)
+            for (group = 0; group < 8; group = group + 1)
                 scanned_tag[position] = scanned_tag[position]
-                                      | ({10{scan_pointer[group]}} & tag[10 * (32 * group + position) +: 10]);
+                                      | ({10{scan_pointer[group]}} & tag[10 * (64 * group + position) +: 10]);
         end
     end
 
     // A slot whose tag is still on its way is valid since the last cycle and cannot have expired
-    assign scanned_written = (write_pending & scan_pointer[write_slot[8:5]]) ? (32'd1 << write_slot[4:0]) : 32'd0;
+    assign scanned_written = (write_pending & scan_pointer[write_slot[8:6]]) ? (64'd1 << write_slot[5:0]) : 64'd0;
 
     genvar lane;
     generate
-        for (lane = 0; lane < 32; lane = lane + 1) begin : g_compare
+        for (lane = 0; lane < 64; lane = lane + 1) begin : g_compare
             assign scan_expired[lane] = (scanned_tag[lane] < sweep_column) & ~scanned_written[lane];
         end
     endgenerate
 
     assign scan_group = scan_pointer;
-
-    // End an epoch once every shot that was in flight at its start has finished
-    assign flight_left = flight_count - {5'd0, finished};
-    assign epoch_end = epoch_remaining == 6'd0;
-    assign epoch_parity = epoch_phase;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            epoch_remaining <= 6'd0;
-            epoch_phase <= 1'b0;
-        end else if (field_clear) begin
-            epoch_remaining <= 6'd0;
-        end else if (epoch_end) begin
-            epoch_remaining <= flight_left;
-            epoch_phase <= ~epoch_phase;
-        end else begin
-            epoch_remaining <= epoch_remaining - {5'd0, finished};
-        end
-    end
 
 endmodule

@@ -7,26 +7,25 @@ module slot_allocator (
     input [8:0] alloc_home,
     output alloc_found,
     output [8:0] alloc_slot,
-    input [15:0] scan_group,
-    input [31:0] scan_expired,
-    input epoch_end,
-    input epoch_parity,
+    input [7:0] scan_group,
+    input scan_round,
+    input [63:0] scan_expired,
     output [511:0] slot_valid,
     output reg room
 );
 
-    // Slot state in two bits: free 0/0, valid 0/1, expired 1/parity of the epoch it expired in.
-    // An expired slot is given out again only after the epoch that follows its own has ended, so
-    // that no shot that was in flight when it expired can still look it up.
+    // Slot state in two bits: free 0/0, valid 0/1, draining 1/parity of the scan round it expired in.
+    // A draining slot is freed at the visit two rounds on, 16 cycles later, so that no shot that named it
+    // as a candidate while it was valid can still read it from the window or the cache.
     reg [511:0] slot_held;
     reg [511:0] slot_mark;
 
     wire [511:0] slot_free;
+    reg [511:0] visited;
     reg [511:0] scanned;
     wire [511:0] expire_now;
     wire [511:0] release_now;
-    wire [511:0] held_next;
-    wire [511:0] mark_next;
+    wire [511:0] alloc_onehot;
 
     wire [4:0] home_group;
     wire [3:0] home_local;
@@ -50,7 +49,6 @@ module slot_allocator (
     reg [15:0] other_free;
     wire [15:0] chosen_first;
     wire taken_single;
-    wire [511:0] alloc_onehot;
     integer summary_group;
     integer chosen_group;
     integer scan_index;
@@ -179,27 +177,29 @@ module slot_allocator (
     assign chosen_first = home_upper_found ? home_upper_first : first_of_16(other_free);
     assign taken_single = ~|((home_upper_found ? home_group_free : other_free) & ~chosen_first);
     assign alloc_slot = {index_of_32(selected_group), index_of_16(chosen_first)};
-    assign alloc_onehot = alloc_enable ? (512'd1 << alloc_slot) : 512'd0;
+    assign alloc_onehot = (alloc_enable & alloc_found) ? (512'd1 << alloc_slot) : 512'd0;
 
     // Next slot state
     always @(*) begin
-        for (scan_index = 0; scan_index < 16; scan_index = scan_index + 1)
-            scanned[32 * scan_index +: 32] = {32{scan_group[scan_index]}} & scan_expired;
+        for (scan_index = 0; scan_index < 8; scan_index = scan_index + 1) begin
+            visited[64 * scan_index +: 64] = {64{scan_group[scan_index]}};
+            scanned[64 * scan_index +: 64] = {64{scan_group[scan_index]}} & scan_expired;
+        end
     end
 
     assign expire_now = slot_valid & scanned;
-    assign release_now = slot_held & (slot_mark ^ {512{epoch_parity}}) & {512{epoch_end}};
-    assign held_next = {512{~field_clear}} & ((slot_held & ~release_now) | expire_now);
-    assign mark_next = {512{~field_clear}}
-                     & (alloc_onehot | (expire_now & {512{epoch_parity}}) | (slot_mark & ~release_now & ~expire_now));
+    assign release_now = slot_held & visited & (slot_mark ^ {512{~scan_round}});
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_held <= 512'd0;
             slot_mark <= 512'd0;
+        end else if (field_clear) begin
+            slot_held <= 512'd0;
+            slot_mark <= 512'd0;
         end else begin
-            slot_held <= held_next;
-            slot_mark <= mark_next;
+            slot_held <= (slot_held & ~release_now) | expire_now;
+            slot_mark <= alloc_onehot | (expire_now & {512{scan_round}}) | (slot_mark & ~release_now & ~expire_now);
         end
     end
 

@@ -139,10 +139,9 @@ module window_manager (
     wire alloc_found;
     wire [8:0] alloc_slot;
     wire [9:0] tag_value;
-    wire [15:0] scan_group;
-    wire [31:0] scan_expired;
-    wire epoch_end;
-    wire epoch_parity;
+    wire [7:0] scan_group;
+    wire scan_round;
+    wire [63:0] scan_expired;
 
     // window port
     reg [63:0] write_main;
@@ -322,9 +321,8 @@ module window_manager (
         .alloc_found(alloc_found),
         .alloc_slot(alloc_slot),
         .scan_group(scan_group),
+        .scan_round(scan_round),
         .scan_expired(scan_expired),
-        .epoch_end(epoch_end),
-        .epoch_parity(epoch_parity),
         .slot_valid(slot_valid),
         .room(store_room)
     );
@@ -332,7 +330,6 @@ module window_manager (
     expiry_scanner u_expiry (
         .clk(clk),
         .rst_n(rst_n),
-        .field_clear(field_clear),
         .accepted(accepted),
         .accepted_column(accepted_x[19:10]),
         .finished(finished),
@@ -343,9 +340,8 @@ module window_manager (
         .tag_slot(alloc_slot),
         .tag_value(tag_value),
         .scan_group(scan_group),
-        .scan_expired(scan_expired),
-        .epoch_end(epoch_end),
-        .epoch_parity(epoch_parity)
+        .scan_round(scan_round),
+        .scan_expired(scan_expired)
     );
 
     always @(posedge clk or negedge rst_n) begin

@@ -176,7 +176,12 @@ module window_manager_tb;
 
     bit model_valid [512];
     bit model_held [512];
-    bit model_parity [512];
+    bit model_second [512];
+    int passed_cycle [512];
+    int free_cycle [512];
+    int hold_most = 0;
+    int release_serial [512];
+    int replaced_pieces = 0;
     bit [9:0] model_tag [512];
     bit [79:0] model_record [512];
     bit model_written [512];
@@ -186,11 +191,9 @@ module window_manager_tb;
     int flight_seq [$];
     bit [9:0] flight_column [$];
     int next_seq = 0;
-    int youngest_counted = -1;
     int accepted_seq = 0;
     bit [9:0] sweep = 10'd0;
     int scan_index = 0;
-    bit epoch_phase = 1'b0;
     bit model_full_seen = 1'b0;
     bit [3:0] model_mark = 4'd0;
 
@@ -265,6 +268,7 @@ module window_manager_tb;
         model_held[slot] = 1'b0;
         model_tag[slot] = tag;
         model_record[slot] = record;
+        passed_cycle[slot] = (tag < sweep) ? cycle : -1;
         model_written[slot] = 1'b1;
         taken_now = slot;
     endtask
@@ -387,6 +391,7 @@ module window_manager_tb;
         bit mark;
         int slot;
         bit [63:0] piece;
+        int releases;
     } queued_t;
     queued_t model_queue [$];
     queued_t fetched [$];
@@ -405,7 +410,6 @@ module window_manager_tb;
         if (rst_n) begin
             bit new_op;
             bit [511:0] dut_valid;
-            bit epoch_end;
             int count_now;
 
             // Control outputs are known from reset on
@@ -501,6 +505,7 @@ module window_manager_tb;
                                 mark_entry.mark = 1'b1;
                                 mark_entry.slot = 0;
                                 mark_entry.piece = 64'd0;
+                                mark_entry.releases = 0;
                                 model_queue.push_back(mark_entry);
                                 store_busy = 1'b0;
                             end else begin
@@ -513,6 +518,7 @@ module window_manager_tb;
                                 piece_entry.mark = 1'b0;
                                 piece_entry.slot = write_slot;
                                 piece_entry.piece = store_current.piece[number];
+                                piece_entry.releases = release_serial[write_slot];
                                 model_queue.push_back(piece_entry);
                             end
                         end
@@ -607,7 +613,15 @@ module window_manager_tb;
                     void'(model_queue.pop_front());
                     model_mark = model_mark + 4'd1;
                 end else if (head_insertion && fetch_now) begin
-                    fetched.push_back(model_queue.pop_front());
+                    queued_t entry;
+                    entry = model_queue.pop_front();
+                    // A piece that expired and whose slot was freed and taken again before its read
+                    // is read back as the slot's new record, which that record's own insertion covers
+                    if (release_serial[entry.slot] != entry.releases) begin
+                        entry.piece = model_record[entry.slot][79:16];
+                        replaced_pieces++;
+                    end
+                    fetched.push_back(entry);
                     fetch_cycle.push_back(cycle);
                 end else if (fetch_now) begin
                     fail("window read of a piece with none queued");
@@ -638,45 +652,59 @@ module window_manager_tb;
             free_history[cycle % 64] = model_free();
             alloc_at[cycle % 64] = -1;
 
-            // Step the model through the rest of this cycle: expiry, release, sweep, field clear
+            // Step the model through the rest of this cycle: expiry and release at the visit, sweep, field
+            // clear. A visited slot expires when its tag is below the sweep, drains through the next visit
+            // and is free after the one after that, 16 cycles on.
             count_now = flight_seq.size();
-            epoch_end = (youngest_counted < 0) || (count_now == 0) || (flight_seq[0] > youngest_counted);
-            for (int position = 0; position < 32; position++) begin
+            for (int position = 0; position < 64; position++) begin
                 int slot;
-                slot = 32 * scan_index + position;
+                slot = 64 * scan_index + position;
+                if (model_held[slot] && model_second[slot]) begin
+                    release_count++;
+                    model_held[slot] = 1'b0;
+                    model_second[slot] = 1'b0;
+                    free_cycle[slot] = cycle + 1;
+                    release_serial[slot]++;
+                    // Free again at most 32 cycles after the sweep passed its tag, counted from the cycle
+                    // before the model's sweep moved
+                    if (passed_cycle[slot] >= 0) begin
+                        if (free_cycle[slot] - passed_cycle[slot] + 1 > hold_most)
+                            hold_most = free_cycle[slot] - passed_cycle[slot] + 1;
+                        if (free_cycle[slot] - passed_cycle[slot] + 1 > 32)
+                            fail($sformatf("slot %0d free %0d cycles after the sweep passed it", slot,
+                                           free_cycle[slot] - passed_cycle[slot] + 1));
+                    end
+                end else if (model_held[slot]) begin
+                    model_second[slot] = 1'b1;
                 // The tag of a slot taken in the last cycle is still being written
-                if (model_valid[slot] && model_tag[slot] < sweep && slot != taken_now) begin
+                end else if (model_valid[slot] && model_tag[slot] < sweep && slot != taken_now) begin
                     expiry_count++;
                     model_valid[slot] = 1'b0;
                     model_held[slot] = 1'b1;
-                    model_parity[slot] = epoch_phase;
+                    model_second[slot] = 1'b0;
                 end
-            end
-            if (epoch_end && !field_clear) begin
-                for (int slot = 0; slot < 512; slot++)
-                    if (model_held[slot] && model_parity[slot] != epoch_phase) begin
-                        release_count++;
-                        model_held[slot] = 1'b0;
-                    end
-                epoch_phase = !epoch_phase;
-                if (count_now - finished > 0)
-                    youngest_counted = flight_seq[count_now - 1];
-                else
-                    youngest_counted = -1;
             end
             if (field_clear) begin
                 for (int slot = 0; slot < 512; slot++) begin
                     model_valid[slot] = 1'b0;
                     model_held[slot] = 1'b0;
+                    model_second[slot] = 1'b0;
                 end
-                youngest_counted = -1;
             end
-            if (count_now != 0)
-                sweep = flight_column[0];
-            else if (accepted)
-                sweep = accepted_x[19:10];
-            else if (waiting_valid)
-                sweep = waiting_x[19:10];
+            begin
+                bit [9:0] sweep_before;
+                sweep_before = sweep;
+                if (count_now != 0)
+                    sweep = flight_column[0];
+                else if (accepted)
+                    sweep = accepted_x[19:10];
+                else if (waiting_valid)
+                    sweep = waiting_x[19:10];
+                if (sweep != sweep_before)
+                    for (int slot = 0; slot < 512; slot++)
+                        if (model_valid[slot] && passed_cycle[slot] < 0 && model_tag[slot] < sweep)
+                            passed_cycle[slot] = cycle;
+            end
             if (accepted) begin
                 flight_seq.push_back(accepted_seq);
                 flight_column.push_back(accepted_x[19:10]);
@@ -689,7 +717,7 @@ module window_manager_tb;
                     void'(flight_column.pop_front());
                 end
             end
-            scan_index = (scan_index + 1) % 16;
+            scan_index = (scan_index + 1) % 8;
 
             if (rule_valid && rule_ready)
                 rule_cycle[rule_queue[0].seq] = cycle;
@@ -1175,6 +1203,8 @@ module window_manager_tb;
         $display("  %0d shots, %0d allocations, %0d expiries, %0d releases, %0d stores, %0d piece writes, %0d reads",
                  op_count, allocation_count, expiry_count, release_count, stores, write_count, read_count);
         $display("  %0d reads returned a record written on their way", overtaken_reads);
+        $display("  slots free again at most %0d cycles after the sweep passed them", hold_most);
+        $display("  %0d pieces read back after their slot was freed and taken again", replaced_pieces);
     endtask
 
     //--------------------------------------------------------------------------------------------------------
