@@ -198,14 +198,26 @@ the shot that waits at the input. A slot expires when its tag is below bits 19 t
 when its far x edge lies left of the sweep's 1024-unit column. The window manager keeps the columns of the
 shots in flight in a queue of 32 entries in acceptance order, and the sweep register follows its head. At most
 20 shots are in flight, so the queue never fills. With no shot in flight and none offered, the sweep keeps its
-last value. The window manager compares 32 tags a cycle with the sweep, so every slot is looked at once every
-16 cycles. An expiry changes flops only: no macro is written.
+last value. The window manager compares 64 tags a cycle with the sweep, so every slot is looked at once every
+eight cycles. An expiry changes flops only: no macro is written.
 
 An expired slot first drains: its valid bit clears, so no later search finds it, and its draining bit is
-set, so no allocation takes it yet. The next visit of the scan, 16 cycles later, clears the draining bit. A
-shot that named the slot as a candidate before it expired reads it from the window at most 13 cycles later
-(it leaves level 8 at age 14 at the earliest and its last read starts at age 27 at the latest), so it never
-reads a newer shot's record there.
+set, so no allocation takes it yet. The draining bit keeps the parity of the scan round in which the slot
+expired, and the visit two rounds later, 16 cycles on, clears it. A shot that named the slot as a candidate
+before it expired reads it from the window at most 13 cycles later (it leaves level 8 at age 14 at the
+earliest and its last read starts at age 27 at the latest). Level 8 can still name the slot two cycles after
+the visit that found it expired, so its last read starts 15 cycles after that visit and is answered at 17.
+The slot is free from cycle 17, and a new shot's window write comes at 18 at the earliest, so the read never
+returns a newer shot's record.
+
+A slot is therefore free again at most 26 cycles after the shot that kept it in reach leaves re-fracture:
+two cycles until the sweep register follows the new oldest shot, up to seven until the slot's visit, and 17
+until the free bit shows. The interface specification allows 32. Outside the home group the allocator sees
+the slot one cycle later, through the group summary.
+
+A cut's piece whose slot expires, drains and is taken by a new shot before the piece is read back for its
+tree insertion is read back as the new shot's record. The insertion then repeats the new shot's own, and the
+piece itself lies left of the sweep, so no search needs it.
 
 The sweep never passes a shot that still needs its neighbors, its own slot or its cut. A piece whose far x
 edge is left of the oldest shot in flight can overlap no shot in flight and no later shot. So expiry never
@@ -617,10 +629,51 @@ Size
 ----
 
 The first synthesis counted the cells, and LANES was set to 3, the value that comes nearest 31,000 cells
-(r01). With three lanes the block has 107,416 cells and 21,699 flip-flops (r05). That is 3.5 times the
-estimate and 1.7 times the cell limit of 62,000, so the size is open. The expiry scanner is the largest
-unit, with 5,509 flops and about 19,000 cells for its 512 right-edge tags and their parallel compares. The
-tree has 4,287 flops, the cut table 1,289 and the neighbor cache 1,270.
+(r01). With three lanes the block had 107,416 cells and 21,699 flip-flops (r05). The sign-off ceiling is
+93,000 logic cells, that is every cell of the synthesized netlist but buffers and ties. You count them with
+``make BUILD=build synth`` and then::
+
+   grep -oE "^\s*sg13g2_\w+" build/synth/aquifer_dcf.v | awk '{c++; if ($1 ~ /sg13g2_(buf_|tie)/) b++} END {print c-b}'
+
+The window manager's units were measured by synthesizing each module alone, with the slow cell library and
+the technology LEF (the window manager with its two SRAM views as well), and counting its netlist in the same
+way. The figures below are logic cells, with all cells in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Module
+     - Before
+     - After
+     - Change
+   * - ``expiry_scanner``
+     - 11,827 (12,882)
+     - 11,969 (13,069)
+     - +142
+   * - ``slot_allocator``
+     - 8,211 (9,067)
+     - 8,651 (9,425)
+     - +440
+   * - ``window_manager``, units included
+     - 24,486 (26,954)
+     - 24,167 (26,606)
+     - -319
+   * - Block
+     - 102,209
+     - 101,890
+     - -319
+
+The change replaced the release of draining slots at the end of an epoch, which held a slot 16 to 60 cycles,
+by a release two scan rounds after the expiry, and doubled the scan to 64 tags a cycle so that a slot is free
+again within the interface specification's 32 cycles (see `Expiry`_). The 32 extra compares made the two
+units larger, while the epoch counter went away and each entry of the flight queue is now clocked only when it
+is written, so the block as a whole lost 319 cells. The slack estimate is +0.28 ns.
+
+The tags are the main cost of the expiry scanner: 5,120 flops, 512 clock gates and a 3,500-cell multiplexer
+that brings 64 of them to the compares. Fewer tag bits would need a bound on how far apart in x the shots in
+flight may lie, and the interface gives none, so a tag of fewer bits could alias after a jump in x. The size
+is open.
 
 Verification
 ------------
