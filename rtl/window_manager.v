@@ -55,7 +55,7 @@ module window_manager (
     output reg [19:0] op_y_far,
     output reg [11:0] op_seq,
     output reg [5:0] op_stamp,
-    output reg [79:0] op_data,
+    output [79:0] op_data,
     output reg op_undersize,
     output reg op_oversize,
     output reg op_malformed,
@@ -114,7 +114,7 @@ module window_manager (
     reg [3:0] cut_mark;
 
     // Tree insertions of stored pieces, each by its slot, and a cut mark after the last one of each store
-    reg [9:0] queue [0:15];
+    wire [159:0] queue;
     reg [3:0] queue_head;
     reg [3:0] queue_tail;
     reg [4:0] queue_count;
@@ -177,19 +177,27 @@ module window_manager (
             shot_valid <= rule_valid;
     end
 
-    always @(posedge clk) begin
-        if (rule_valid & rule_ready) begin
-            shot_data <= rule_data;
-            shot_seq <= rule_seq;
-            shot_stamp <= rule_stamp;
-            shot_x_far <= rule_x_far;
-            shot_y_far <= rule_y_far;
-            shot_undersize <= rule_undersize;
-            shot_oversize <= rule_oversize;
-            shot_malformed <= rule_malformed;
-            shot_split_columns <= rule_split_columns;
-            shot_split_rows <= rule_split_rows;
-        end
+    // Clock the shot register only when it takes a shot
+    wire shot_clock;
+
+    clock_gate u_shot_gate (
+        .clk(clk),
+        .enable(rule_valid & rule_ready),
+        .test_enable(scan_en),
+        .gated_clk(shot_clock)
+    );
+
+    always @(posedge shot_clock) begin
+        shot_data <= rule_data;
+        shot_seq <= rule_seq;
+        shot_stamp <= rule_stamp;
+        shot_x_far <= rule_x_far;
+        shot_y_far <= rule_y_far;
+        shot_undersize <= rule_undersize;
+        shot_oversize <= rule_oversize;
+        shot_malformed <= rule_malformed;
+        shot_split_columns <= rule_split_columns;
+        shot_split_rows <= rule_split_rows;
     end
 
     //--------------------------------------------------------------------------------------------------------
@@ -236,13 +244,24 @@ module window_manager (
         end
     end
 
+    // Clock the request's pieces only when a request is taken
+    wire store_clock;
+
+    clock_gate u_store_gate (
+        .clk(clk),
+        .enable(store_accept),
+        .test_enable(scan_en),
+        .gated_clk(store_clock)
+    );
+
+    always @(posedge store_clock) begin
+        store_slot0 <= store_slot;
+        piece0 <= store_piece0;
+        piece2 <= store_piece2;
+        piece_side <= store_side[15:5];
+    end
+
     always @(posedge clk) begin
-        if (store_accept) begin
-            store_slot0 <= store_slot;
-            piece0 <= store_piece0;
-            piece2 <= store_piece2;
-            piece_side <= store_side[15:5];
-        end
         if (placing_piece1)
             store_slot1 <= alloc_slot;
         if (placing_piece2)
@@ -255,7 +274,7 @@ module window_manager (
     // Queue each placed piece, then the mark of its store
     assign queue_push = ((placing_piece1 | placing_piece2) & alloc_found) | writing_piece0;
     assign queue_entry = {writing_piece0, alloc_slot};
-    assign queue_first = queue[queue_head];
+    assign queue_first = queue[10 * queue_head +: 10];
     assign head_mark = (queue_count != 5'd0) & queue_first[9];
     assign head_insertion = (queue_count != 5'd0) & ~queue_first[9];
 
@@ -266,9 +285,29 @@ module window_manager (
     assign queue_pop = head_mark | fetch_issue;
     assign queue_count_next = queue_count + {4'd0, queue_push} - {4'd0, queue_pop};
 
+    // Clock each queue entry only when it is written
+    genvar queue_index;
+    generate
+        for (queue_index = 0; queue_index < 16; queue_index = queue_index + 1) begin : g_queue
+            wire entry_clock;
+
+            clock_gate u_gate (
+                .clk(clk),
+                .enable(queue_push & (queue_tail == queue_index)),
+                .test_enable(scan_en),
+                .gated_clk(entry_clock)
+            );
+
+            reg [9:0] entry;
+
+            always @(posedge entry_clock)
+                entry <= queue_entry;
+
+            assign queue[10 * queue_index +: 10] = entry;
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        if (queue_push)
-            queue[queue_tail] <= queue_entry;
         if (fetch_issue)
             fetch_slot <= queue_first[8:0];
     end
@@ -379,28 +418,53 @@ module window_manager (
         end
     end
 
-    // A piece insertion carries only its slot and box, as read back from the window
-    always @(posedge clk) begin
+    // A piece insertion carries only its slot and box, as read back from the window. Its box and slot are
+    // clocked with either load, the shot's other fields only with a shot.
+    wire op_box_clock;
+    wire op_shot_clock;
+    reg [63:0] op_box;
+    reg [15:0] op_tail;
+
+    clock_gate u_op_box_gate (
+        .clk(clk),
+        .enable(fetch_arrived | shot_leaving),
+        .test_enable(scan_en),
+        .gated_clk(op_box_clock)
+    );
+
+    clock_gate u_op_shot_gate (
+        .clk(clk),
+        .enable(shot_leaving & ~fetch_arrived),
+        .test_enable(scan_en),
+        .gated_clk(op_shot_clock)
+    );
+
+    always @(posedge op_box_clock) begin
         if (fetch_arrived) begin
             op_slot <= fetch_slot;
-            op_data[79:16] <= read_main;
+            op_box <= read_main;
             op_x_far <= read_main[63:44] + {8'd0, read_main[23:12]} - 20'd1;
             op_y_far <= read_main[43:24] + {8'd0, read_main[11:0]} - 20'd1;
-        end else if (shot_leaving) begin
+        end else begin
             op_slot <= alloc_slot;
-            op_data <= shot_data;
+            op_box <= shot_data[79:16];
             op_x_far <= shot_x_far;
             op_y_far <= shot_y_far;
-            op_seq <= shot_seq;
-            op_stamp <= shot_stamp;
-            op_undersize <= shot_undersize;
-            op_oversize <= shot_oversize;
-            op_malformed <= shot_malformed;
-            op_split_columns <= shot_split_columns;
-            op_split_rows <= shot_split_rows;
         end
     end
 
+    always @(posedge op_shot_clock) begin
+        op_tail <= shot_data[15:0];
+        op_seq <= shot_seq;
+        op_stamp <= shot_stamp;
+        op_undersize <= shot_undersize;
+        op_oversize <= shot_oversize;
+        op_malformed <= shot_malformed;
+        op_split_columns <= shot_split_columns;
+        op_split_rows <= shot_split_rows;
+    end
+
+    assign op_data = {op_box, op_tail};
     assign op_x = op_data[79:60];
     assign op_y = op_data[59:40];
 
@@ -414,24 +478,38 @@ module window_manager (
             write_valid <= writing_piece0 | (alloc_enable & alloc_found);
     end
 
-    always @(posedge clk) begin
+    // Clock the written record only when it loads
+    wire write_clock;
+
+    clock_gate u_write_gate (
+        .clk(clk),
+        .enable(store_step | shot_allocating),
+        .test_enable(scan_en),
+        .gated_clk(write_clock)
+    );
+
+    always @(posedge write_clock) begin
         if (placing_piece1) begin
-            write_slot <= alloc_slot;
             write_main <= store_piece1;
             write_side <= store_side[15:5];
         end else if (placing_piece2) begin
-            write_slot <= alloc_slot;
             write_main <= piece2;
             write_side <= piece_side;
         end else if (writing_piece0) begin
-            write_slot <= store_slot0;
             write_main <= piece0;
             write_side <= piece_side;
-        end else if (shot_allocating) begin
-            write_slot <= alloc_slot;
+        end else begin
             write_main <= shot_data[79:16];
             write_side <= shot_data[15:5];
         end
+    end
+
+    // Keep the slot on the free clock: it feeds the overtaking compare of the read path
+    always @(posedge clk) begin
+        if (writing_piece0)
+            write_slot <= store_slot0;
+        else if (store_step | shot_allocating)
+            write_slot <= alloc_slot;
     end
 
     assign write_data = {write_main, write_side, 5'd0};
