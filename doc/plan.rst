@@ -670,10 +670,49 @@ again within the interface specification's 32 cycles (see `Expiry`_). The 32 ext
 units larger, while the epoch counter went away and each entry of the flight queue is now clocked only when it
 is written, so the block as a whole lost 319 cells. The slack estimate is +0.28 ns.
 
+The window manager's own registers load through clock gates wherever a whole group loads at once: the shot
+register, the store request's pieces, each insertion queue entry, the op register and the written record.
+Synthesis builds the hold path of a register bit that keeps its value as a gate and an inverter, so these 678
+bits cost about 1,350 cells. The block then has 100,539 logic cells, with a slack estimate of +0.20 ns. The
+write slot stays on the free clock, because it starts the overtaking compare of the read path, and gating it
+left +0.16 ns.
+
+Smaller tags
+~~~~~~~~~~~~
+
 The tags are the main cost of the expiry scanner: 5,120 flops, 512 clock gates and a 3,500-cell multiplexer
-that brings 64 of them to the compares. Fewer tag bits would need a bound on how far apart in x the shots in
-flight may lie, and the interface gives none, so a tag of fewer bits could alias after a jump in x. The size
-is open.
+that brings 64 of them to the compares. A tag of fewer bits alone would alias after a jump in x, because the
+shots in flight may lie any distance apart. An exact scheme with three bits a slot rests on these facts:
+
+- A piece's far column is at most four columns right of its shot's column (a width is below 4,096), and at
+  most one column left of it (a zero width at a column start).
+- Within a field the sweep only moves forward, and it takes the column of every shot that becomes the oldest
+  in flight, for at least one cycle.
+- Once the sweep has reached a shot's column, each of that shot's pieces lies at most four columns right of
+  the sweep, until it expires.
+
+A slot then keeps its far column modulo 8, and every slot is compared in every cycle instead of once a round.
+From the sweep's last and new value, one 8-bit vector for the whole window gives the residues that expire in
+the cycle: those up to three columns behind the last sweep, those that the step passed, and all of them for a
+step of five columns or more. A slot written while its far column lies more than four columns right of the
+sweep is unarmed. It must be armed in the cycle in which the sweep register holds its shot's column. The
+shot's own slot can wait in the shot's flight queue entry and be armed from there, one a cycle. A zero-width
+shot at a column start must instead expire in that cycle, which needs a direct expiry through the arming
+decoder.
+
+The pieces of a cut are the hard case. A store can come while its shot is in flight and far ahead of the
+sweep, and the sweep register holds that shot's column for one cycle only when it and the shot before it
+finish back to back. Its own slot and two pieces then need arming in the same cycle. That takes three arming
+decoders, or the sweep must wait for up to two cycles while they are armed one at a time. The expiry no
+longer falls on a visit, so the drain needs a class per slot: three 8-cycle epochs, a slot being released at
+the start of the third epoch after the one in which it expired, give 17 to 24 cycles. With the waits, a slot
+is free again at most 31 cycles after its shot leaves re-fracture by this count, against the interface specification's 32.
+
+Free, unarmed, armed, three drain classes and the field clear fit in three state flops. A slot then costs
+three residue flops and their clock gate, three state flops, the residue multiplexer, its share of the arming
+decoder and the next-state logic, about 24 cells against about 38 now in the expiry scanner and the slot
+allocator together. That is 6,000 to 7,000 cells fewer. The unit bench compares the valid bits cycle by cycle,
+so its model would have to follow the arming and the waits. This change is open.
 
 Verification
 ------------
