@@ -358,14 +358,21 @@ Dose check and correction
 
 The dose checker collects all pairs of a shot. It marks a pair as overdosed when the summed dose exceeds
 DOSE_LIMIT and the area is at least MIN_OVERLAP, and picks the overdosed pair to cut by the order of the
-interface specification.
+interface specification. It keeps only the neighbor of the best pair, and forms the overlap box from that
+neighbor and the shot when it hands the shot over, so the lanes pass no box.
 
 A shot that is cut rewrites the window with its pieces only a few cycles before it leaves, and the shots
 behind it were searched and looked up before that. The dose checker therefore keeps the recent cuts in a cut
-table of four entries. An entry holds the mark of its store request, the box and dose of the cut shot, and
-for each of its up to three pieces the piece, its slot and whether it was stored. The re-fracture unit writes
-the entry when the window manager answers the store request, so every slot is known from the start. A cut
-of a shot that was not stored writes no entry.
+table of six entries. An entry holds the mark of its store request, the box and dose of the cut shot, the low
+12 bits of each edge of the cut overlap, and for each of its up to three pieces its slot and whether it was
+stored. The pieces themselves are not kept. When the correction lane needs one, the dose checker plans the
+pieces again from the two boxes with the re-fracture unit's rules, one piece a cycle. The overlap lies inside
+the shot, which spans less than 4,096 units, so each of its edges is the shot's edge in the upper bits, plus
+one where the low bits have wrapped. An entry takes 176 flops, where one that kept its pieces took 321.
+
+The dose checker keeps the overlap of the shot that it hands over for a cut until the store answer, and the
+re-fracture unit writes the rest of the entry with the answer, so every slot is known from the start. No
+other shot with a cut is handed over in between. A cut of a shot that was not stored writes no entry.
 
 A shot whose own cut mark is below an entry's mark was searched before that cut's pieces were in the window.
 If the shot's box also overlaps the entry's shot box, the dose checker drops every pair with a slot of that
@@ -382,15 +389,20 @@ malformed, LATE or reported as NEIGHBORS, or whose box misses the box of the cut
 
 An entry leaves the table when a shot whose mark is at or above the entry's mark passes the decision
 register. An entry is therefore needed from its store answer until the first shot issued to the tree after
-the cut's pieces reaches the dose checker. ``in_ready`` is low while the pieces wait, so that shot is
-accepted a few cycles after the store request and reaches the dose checker about 23 cycles later. Meanwhile
-only the shots already in flight reach the re-fracture unit, which are at most the ten between acceptance
-and the end of their lookup and the two in the lanes and the dose checker. An entry thus lives about 30 cycles, and the
-table overflows only when five cuts come within that time, for example five of about twelve consecutive
-shots. About 2% of the shots of the sustained workload are cut, so by a binomial
-estimate about two runs of twelve shots in a million hold five cuts. The reference model, whose table has
-twelve entries, never holds more than four on that workload with three or four lanes (``make model`` on
-commit ff0e6b4). Directed runs of consecutive cuts do reach the limit.
+the cut's pieces reaches the dose checker. ``in_ready`` is low while the pieces wait, so the shots that reach
+the dose checker meanwhile are those that were already in flight, at most the ten between acceptance and the
+end of their lookup and the two in the lanes and the dose checker. Each of them that is cut adds an entry and
+keeps ``in_ready`` low for its own pieces. The table must therefore hold the cuts among the shots that are in
+flight together, which reach the dose checker within about 24 cycles of each other.
+
+The sizing case is a run of shots that are all cut, offered four cycles after each acceptance, as in the
+three-rectangle run of the bench's cuts case. A shot then reaches the dose checker every six cycles, and in
+the simulator the first five entries are written before the first shot with a newer mark arrives, 73 cycles
+after the first entry. The table holds five entries there, and a sixth is kept in reserve. A table of twelve,
+as in the reference model, holds at most six in any run of the bench. Shots that are all cut and arrive
+back to back would need up to twelve entries, but about 2% of the shots of the sustained workload are cut,
+and the reference model never holds more than four on that workload with three or four lanes (``make model``
+on commit ff0e6b4).
 
 While the table is full, ``in_ready`` is low. A cut that finds the table full waits for an entry, and is
 given up once its store request could no longer be taken by age 32 (31 with three pieces). The shot is passed on whole, the window keeps it whole, and it is reported as LATE
@@ -399,8 +411,9 @@ was written, because every shot that could still need it was accepted before the
 than 30 cycles earlier, and has reached its correction deadline. The age is taken from the 6-bit cycle
 counter, so an entry written more than 63 cycles ago may wait up to 32 cycles more. The table keeps the mark
 of the entry that left, and every shot with a lower mark that reaches the dose checker afterwards is
-reported as LATE, because it may lie inside the part cut away. So four cuts just before a pause in the input
-hold ``in_ready`` low for about 32 cycles, and never for good. The four entries take 1,289 flops (r05).
+reported as LATE, because it may lie inside the part cut away. So six cuts just before a pause in the input
+hold ``in_ready`` low for about 32 cycles, and never for good. The six entries take 1,061 flops, where the
+four entries that held their pieces took 1,289 (r05).
 
 Re-fracture and output
 ----------------------

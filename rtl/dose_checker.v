@@ -88,6 +88,9 @@ module dose_checker #(
     // shot context: seq, stamp, data, x_far, y_far, six rule and store flags, slot, mark, late, overflow
     localparam CONTEXT = 159;
 
+    // cut table entries
+    localparam ENTRIES = 6;
+
     function above;
         input [3:0] a;
         input [3:0] b;
@@ -196,10 +199,6 @@ module dose_checker #(
     endgenerate
 
     // lanes
-    wire [LANES*20-1:0] lane_x0;
-    wire [LANES*20-1:0] lane_y0;
-    wire [LANES*20-1:0] lane_x1;
-    wire [LANES*20-1:0] lane_y1;
     wire [LANES*24-1:0] lane_area;
     wire [LANES*9-1:0] lane_dose_sum;
     wire [LANES-1:0] lane_overlaps;
@@ -218,10 +217,6 @@ module dose_checker #(
                 .shot_dose(nb_data[12:5]),
                 .neighbor_geometry(nb_lane_data[lane * 80 + 16 +: 64]),
                 .neighbor_dose(nb_lane_data[lane * 80 + 5 +: 8]),
-                .overlap_x0(lane_x0[lane * 20 +: 20]),
-                .overlap_y0(lane_y0[lane * 20 +: 20]),
-                .overlap_x1(lane_x1[lane * 20 +: 20]),
-                .overlap_y1(lane_y1[lane * 20 +: 20]),
                 .area(lane_area[lane * 24 +: 24]),
                 .dose_sum(lane_dose_sum[lane * 9 +: 9]),
                 .overlaps(lane_overlaps[lane])
@@ -236,12 +231,11 @@ module dose_checker #(
     reg best_valid;
     reg [23:0] best_area;
     reg [63:0] best_key;
-    reg [79:0] best_box;
     reg [3:0] dec_count;
     reg [8:0] dec_max_dose;
     reg [3:0] dec_od_count;
     reg dec_late_local;
-    reg [11:0] done_pieces;
+    reg [ENTRIES*3-1:0] done_pieces;
 
     // pair with the slot of the shot ahead while that shot may still be cut
     reg suspect_active;
@@ -287,10 +281,17 @@ module dose_checker #(
     assign dc_neighbor_count = dec_count;
     assign dc_max_dose = dec_max_dose[8] ? 8'd255 : dec_max_dose[7:0];
     assign dc_overdosed_count = dec_od_count;
-    assign dc_cut_x0 = best_box[79:60];
-    assign dc_cut_y0 = best_box[59:40];
-    assign dc_cut_x1 = best_box[39:20];
-    assign dc_cut_y1 = best_box[19:0];
+
+    // The overlap to cut is the box common to the shot and the best pair's neighbor, so only the
+    // neighbor is kept and the box is formed here.
+    wire [19:0] best_x = best_key[63:44];
+    wire [19:0] best_y = best_key[43:24];
+    wire [19:0] best_x_far = best_x + {8'd0, best_key[23:12]} - 20'd1;
+    wire [19:0] best_y_far = best_y + {8'd0, best_key[11:0]} - 20'd1;
+    assign dc_cut_x0 = (dec_x >= best_x) ? dec_x : best_x;
+    assign dc_cut_y0 = (dec_y >= best_y) ? dec_y : best_y;
+    assign dc_cut_x1 = (dec_x_far <= best_x_far) ? dec_x_far : best_x_far;
+    assign dc_cut_y1 = (dec_y_far <= best_y_far) ? dec_y_far : best_y_far;
 
     // a shot that the re-fracture unit may cut and store
     wire dec_rectangle = dec_context[76:74] == 3'd0;
@@ -298,18 +299,29 @@ module dose_checker #(
                        & ~dc_split_rows;
     wire handover = dc_valid & dc_ready;
 
+    // Keep the cut box of the shot handed over for a cut until its store answer writes the entry. A store
+    // runs to its answer before the next shot with a cut is taken.
+    reg [47:0] store_cut;
+    always @(posedge clk) begin
+        if (handover & dc_cut_valid) begin
+            store_cut <= {dc_cut_x0[11:0], dc_cut_y0[11:0], dc_cut_x1[11:0], dc_cut_y1[11:0]};
+        end
+    end
+
     // cut table
-    wire [3:0] entry_valid;
-    wire [15:0] entry_mark;
-    wire [107:0] entry_slot;
-    wire [11:0] entry_stored;
-    wire [767:0] entry_piece;
-    wire [31:0] entry_dose;
-    wire [319:0] entry_box;
+    wire [ENTRIES-1:0] entry_valid;
+    wire [ENTRIES*4-1:0] entry_mark;
+    wire [ENTRIES*27-1:0] entry_slot;
+    wire [ENTRIES*3-1:0] entry_stored;
+    wire [ENTRIES*8-1:0] entry_dose;
+    wire [ENTRIES*80-1:0] entry_box;
+    wire [ENTRIES*48-1:0] entry_cut;
     wire expired_valid;
     wire [3:0] expired_mark;
 
-    cut_table u_table (
+    cut_table #(
+        .ENTRIES(ENTRIES)
+    ) u_table (
         .clk(clk),
         .rst_n(rst_n),
         .cycle_count(cycle_count),
@@ -321,41 +333,39 @@ module dose_checker #(
         .write_valid1(table_valid1),
         .write_valid2(table_valid2),
         .write_count(table_count),
-        .write_piece0(table_piece0),
-        .write_piece1(table_piece1),
-        .write_piece2(table_piece2),
         .write_dose(table_dose),
         .write_x(table_x),
         .write_y(table_y),
         .write_x_far(table_x_far),
         .write_y_far(table_y_far),
+        .write_cut(store_cut),
         .pass_valid(dec_valid & ~dec_malformed),
         .pass_mark(dec_mark),
         .entry_valid(entry_valid),
         .entry_mark(entry_mark),
         .entry_slot(entry_slot),
         .entry_stored(entry_stored),
-        .entry_piece(entry_piece),
         .entry_dose(entry_dose),
         .entry_box(entry_box),
+        .entry_cut(entry_cut),
         .full(table_full),
         .expired_valid(expired_valid),
         .expired_mark(expired_mark)
     );
 
     // entries that apply to the beat and to the held shot
-    reg [3:0] applies_beat;
-    reg [3:0] applies_held;
-    reg [3:0] box_hit;
-    reg [11:0] pending_pieces;
+    reg [ENTRIES-1:0] applies_beat;
+    reg [ENTRIES-1:0] applies_held;
+    reg [ENTRIES-1:0] box_hit;
+    reg [ENTRIES*3-1:0] pending_pieces;
     always @(*) begin
-        for (k = 0; k < 4; k = k + 1) begin
+        for (k = 0; k < ENTRIES; k = k + 1) begin
             applies_beat[k] = entry_valid[k] & above(entry_mark[4 * k +: 4], b_mark);
             applies_held[k] = entry_valid[k] & above(entry_mark[4 * k +: 4], dec_mark);
             box_hit[k] = (dec_x <= entry_box[80 * k + 20 +: 20]) & (entry_box[80 * k + 60 +: 20] <= dec_x_far)
                        & (dec_y <= entry_box[80 * k +: 20]) & (entry_box[80 * k + 40 +: 20] <= dec_y_far);
         end
-        for (k = 0; k < 12; k = k + 1) begin
+        for (k = 0; k < ENTRIES * 3; k = k + 1) begin
             pending_pieces[k] = applies_held[k / 3] & box_hit[k / 3] & entry_stored[k] & ~done_pieces[k];
         end
     end
@@ -371,10 +381,6 @@ module dose_checker #(
     reg c2_valid;
     reg [63:0] c2_key;
 
-    wire [19:0] correction_x0;
-    wire [19:0] correction_y0;
-    wire [19:0] correction_x1;
-    wire [19:0] correction_y1;
     wire [23:0] correction_area;
     wire [8:0] correction_dose_sum;
     wire correction_overlaps;
@@ -391,10 +397,6 @@ module dose_checker #(
         .shot_dose(dec_dose),
         .neighbor_geometry(c0_record[71:8]),
         .neighbor_dose(c0_record[7:0]),
-        .overlap_x0(correction_x0),
-        .overlap_y0(correction_y0),
-        .overlap_x1(correction_x1),
-        .overlap_y1(correction_y1),
         .area(correction_area),
         .dose_sum(correction_dose_sum),
         .overlaps(correction_overlaps)
@@ -413,20 +415,74 @@ module dose_checker #(
     assign dc_valid = dec_valid & dec_complete & corrections_idle & ~(held_checkable & work_left);
 
     // next item: the suspect pair first, then the lowest pending piece
-    reg [71:0] next_record;
-    reg [11:0] next_piece;
+    reg [ENTRIES*3-1:0] next_piece;
+    reg [1:0] next_index;
+    reg [79:0] next_box;
+    reg [47:0] next_cut;
+    reg [7:0] next_dose;
     always @(*) begin
-        next_piece = 12'd0;
-        next_record = suspect_record;
-        if (!suspect_item) begin
-            for (k = 11; k >= 0; k = k - 1) begin
-                if (pending_pieces[k]) begin
-                    next_piece = 12'd1 << k;
-                    next_record = {entry_piece[64 * k +: 64], entry_dose[8 * (k / 3) +: 8]};
+        next_piece = {(ENTRIES * 3){1'b0}};
+        next_index = 2'd0;
+        next_box = entry_box[79:0];
+        next_cut = entry_cut[47:0];
+        next_dose = entry_dose[7:0];
+        for (k = ENTRIES - 1; k >= 0; k = k - 1) begin
+            for (j = 2; j >= 0; j = j - 1) begin
+                if (pending_pieces[3 * k + j]) begin
+                    next_piece = {{(ENTRIES * 3 - 1){1'b0}}, ~suspect_item} << (3 * k + j);
+                    next_index = j[1:0];
+                    next_box = entry_box[80 * k +: 80];
+                    next_cut = entry_cut[48 * k +: 48];
+                    next_dose = entry_dose[8 * k +: 8];
                 end
             end
         end
     end
+
+    // Plan the pieces of the chosen entry again. The cut box lies inside the shot, so each of its edges is
+    // the shot's edge in the upper bits, or one more where its low bits have wrapped.
+    wire [19:0] next_x = next_box[79:60];
+    wire [19:0] next_y = next_box[59:40];
+    wire [11:0] next_x_far_low = next_box[31:20];
+    wire [11:0] next_y_far_low = next_box[11:0];
+    wire [11:0] next_width = next_x_far_low - next_x[11:0] + 12'd1;
+    wire [19:0] next_cut_y0 = {next_y[19:12] + {7'd0, next_cut[35:24] < next_y[11:0]}, next_cut[35:24]};
+    wire [19:0] next_cut_x1 = {next_x[19:12] + {7'd0, next_cut[23:12] < next_x[11:0]}, next_cut[23:12]};
+    wire [19:0] next_cut_y1 = {next_y[19:12] + {7'd0, next_cut[11:0] < next_y[11:0]}, next_cut[11:0]};
+
+    wire [63:0] planned_piece0;
+    wire [63:0] planned_piece1;
+    wire [63:0] planned_piece2;
+
+    cut_planner u_planner (
+        .shot_x(next_x),
+        .shot_y(next_y),
+        .shot_width(next_width),
+        .shot_x_far_low(next_x_far_low),
+        .shot_y_far_low(next_y_far_low),
+        .cut_x0_low(next_cut[47:36]),
+        .cut_y0(next_cut_y0),
+        .cut_x1(next_cut_x1),
+        .cut_y1(next_cut_y1),
+        .min_width(12'd0),
+        .min_height(12'd0),
+        .feasible(),
+        .count(),
+        .piece0(planned_piece0),
+        .piece1(planned_piece1),
+        .piece2(planned_piece2)
+    );
+
+    reg [63:0] next_geometry;
+    always @(*) begin
+        case (next_index)
+            2'd0: next_geometry = planned_piece0;
+            2'd1: next_geometry = planned_piece1;
+            default: next_geometry = planned_piece2;
+        endcase
+    end
+
+    wire [71:0] next_record = suspect_item ? suspect_record : {next_geometry, next_dose};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -477,12 +533,11 @@ module dose_checker #(
     reg [LANES-1:0] candidate_valid;
     reg [LANES*24-1:0] candidate_area;
     reg [LANES*64-1:0] candidate_key;
-    reg [LANES*80-1:0] candidate_box;
     reg [LANES*9-1:0] candidate_dose;
     always @(*) begin
         for (i = 0; i < LANES; i = i + 1) begin
             dropped[i] = 1'b0;
-            for (k = 0; k < 12; k = k + 1) begin
+            for (k = 0; k < ENTRIES * 3; k = k + 1) begin
                 if (applies_beat[k / 3] & entry_stored[k] & (b_lane_slot[9 * i +: 9] == entry_slot[9 * k +: 9])) begin
                     dropped[i] = 1'b1;
                 end
@@ -494,15 +549,10 @@ module dose_checker #(
         candidate_area = lane_area;
         candidate_key = b_lane_key;
         candidate_dose = lane_dose_sum;
-        for (i = 0; i < LANES; i = i + 1) begin
-            candidate_box[80 * i +: 80] = {lane_x0[20 * i +: 20], lane_y0[20 * i +: 20], lane_x1[20 * i +: 20],
-                                           lane_y1[20 * i +: 20]};
-        end
         if (merge_correction) begin
             candidate_valid = {{(LANES - 1){1'b0}}, correction_overlaps};
             candidate_area[23:0] = correction_area;
             candidate_key[63:0] = c2_key;
-            candidate_box[79:0] = {correction_x0, correction_y0, correction_x1, correction_y1};
             candidate_dose[8:0] = correction_dose_sum;
         end
     end
@@ -562,17 +612,14 @@ module dose_checker #(
     reg merged_best_valid;
     reg [23:0] merged_best_area;
     reg [63:0] merged_best_key;
-    reg [79:0] merged_best_box;
     always @(*) begin
         merged_best_valid = base_best_valid | (|overdosed);
         merged_best_area = best_area;
         merged_best_key = best_key;
-        merged_best_box = best_box;
         for (i = 0; i < LANES; i = i + 1) begin
             if (take[i]) begin
                 merged_best_area = candidate_area[24 * i +: 24];
                 merged_best_key = candidate_key[64 * i +: 64];
-                merged_best_box = candidate_box[80 * i +: 80];
             end
         end
     end
@@ -640,12 +687,12 @@ module dose_checker #(
             dec_late_local <= 1'b0;
             suspect_active <= 1'b0;
             suspect_captured <= 1'b0;
-            done_pieces <= 12'd0;
+            done_pieces <= {(ENTRIES * 3){1'b0}};
         end else if (fresh) begin
             dec_valid <= 1'b1;
             dec_complete <= b_last;
             dec_late_local <= expired_beat & ~b_context[18] & ~b_context[1] & ~b_context[0];
-            done_pieces <= 12'd0;
+            done_pieces <= {(ENTRIES * 3){1'b0}};
             suspect_active <= dec_valid & cut_candidate;
             suspect_captured <= |suspect_match;
         end else begin
@@ -686,7 +733,6 @@ module dose_checker #(
             best_valid <= merged_best_valid;
             best_area <= merged_best_area;
             best_key <= merged_best_key;
-            best_box <= merged_best_box;
             dec_count <= saturated_count;
             dec_max_dose <= merged_max_dose;
             dec_od_count <= saturated_od_count;

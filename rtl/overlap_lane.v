@@ -11,10 +11,6 @@ module overlap_lane (
     input [7:0] shot_dose,
     input [63:0] neighbor_geometry,
     input [7:0] neighbor_dose,
-    output reg [19:0] overlap_x0,
-    output reg [19:0] overlap_y0,
-    output reg [19:0] overlap_x1,
-    output reg [19:0] overlap_y1,
     output reg [23:0] area,
     output reg [8:0] dose_sum,
     output reg overlaps
@@ -25,17 +21,13 @@ module overlap_lane (
     wire [11:0] neighbor_width = neighbor_geometry[23:12];
     wire [11:0] neighbor_height = neighbor_geometry[11:0];
 
-    // neighbor far edges
-    wire [19:0] neighbor_x_far = neighbor_x + {8'd0, neighbor_width} - 20'd1;
-    wire [19:0] neighbor_y_far = neighbor_y + {8'd0, neighbor_height} - 20'd1;
-
     // far-edge order from the sums, so the compares need not wait for the far edges
     wire x_high_from_shot = ({1'b0, neighbor_x} + {9'd0, neighbor_width}) > {1'b0, shot_x_far};
     wire y_high_from_shot = ({1'b0, neighbor_y} + {9'd0, neighbor_height}) > {1'b0, shot_y_far};
     wire x_reaches_shot = ({1'b0, neighbor_x} + {9'd0, neighbor_width}) > {1'b0, shot_x};
     wire y_reaches_shot = ({1'b0, neighbor_y} + {9'd0, neighbor_height}) > {1'b0, shot_y};
 
-    // box corners
+    // near edges of the overlap
     wire x_low_from_shot = shot_x >= neighbor_x;
     wire y_low_from_shot = shot_y >= neighbor_y;
 
@@ -68,11 +60,7 @@ module overlap_lane (
         endcase
     end
 
-    // stage 1: box, sizes and dose
-    reg [19:0] box_x0;
-    reg [19:0] box_y0;
-    reg [19:0] box_x1;
-    reg [19:0] box_y1;
+    // stage 1: sizes and dose
     reg [11:0] box_width;
     reg [11:0] box_height;
     reg [8:0] box_dose_sum;
@@ -80,10 +68,6 @@ module overlap_lane (
 
     always @(posedge clk) begin
         if (enable) begin
-            box_x0 <= x_low_from_shot ? shot_x : neighbor_x;
-            box_y0 <= y_low_from_shot ? shot_y : neighbor_y;
-            box_x1 <= x_high_from_shot ? shot_x_far : neighbor_x_far;
-            box_y1 <= y_high_from_shot ? shot_y_far : neighbor_y_far;
             box_width <= width;
             box_height <= height;
             box_dose_sum <= {1'b0, shot_dose} + {1'b0, neighbor_dose};
@@ -94,10 +78,6 @@ module overlap_lane (
     // Stage 2: area. The outputs hold the pair that was presented two enabled edges earlier.
     always @(posedge clk) begin
         if (enable) begin
-            overlap_x0 <= box_x0;
-            overlap_y0 <= box_y0;
-            overlap_x1 <= box_x1;
-            overlap_y1 <= box_y1;
             area <= box_width * box_height;
             dose_sum <= box_dose_sum;
             overlaps <= box_overlaps;
