@@ -421,20 +421,34 @@ Re-fracture and output
 The re-fracture unit applies the rules of the interface specification: split, cut, or pass. It issues the
 first record to the output buffer at once, the further pieces to the deferred path, and at most one
 violation record. For a cut of a stored shot it also sends the store request to the window manager. The
-records of such a cut leave at hand-over when at least eight slot groups of 16 have a free slot, and the
-store, the cut table and the deferred register are free. Every piece then finds a slot, because only an
-allocation takes a slot, one a cycle, and a store places its pieces within four allocations. The store runs
-behind, and the answer writes the cut-table entry. Otherwise the records wait for the answer, two cycles
-after the request or three with three pieces, so that the first record can show whether a piece found no
-slot. A cut that could not have its request taken by age 32 (31 with three pieces) is given up, passed on
-whole and reported as LATE.
+records of such a cut leave at hand-over when at least eight slot groups of 16 have a free slot, the store
+and the cut table are free, and a bank of deferred pieces is free. Every piece then finds a slot, because
+only an allocation takes a slot, one a cycle, and a store places its pieces within four allocations. The
+store runs behind, and the answer writes the cut-table entry. Otherwise the records wait for the answer, two
+cycles after the request or three with three pieces, so that the first record can show whether a piece
+found no slot. A cut that could not have its request taken by age 32 (31 with three pieces) is given up,
+passed on whole and reported as LATE. A shot that may be cut waits at hand-over while a store runs behind
+only as long as its own request could still be taken in time. After that it is taken with its cut given up.
+
+The further pieces wait in two banks of three. The head bank hands one piece a cycle to the output buffer,
+from the edge that takes its own first record on, and takes the next bank's pieces at the edge where its
+last piece leaves. A shot with further pieces is taken while the next bank is free, so it waits only when
+two earlier shots still hold pieces. A four-piece split keeps the head bank for three cycles, so a run of
+them passes the unit at one shot every three cycles.
 
 The output buffer sends a first record at once when the link is free. Deferred pieces go out in cycles that
 no first record needs, and only after every first record taken before them has left. The SRAM pair holds
 two queues of 128 words each: the first records that could not leave while ``out_ready`` was low, and the
 deferred pieces beyond the four held in flops. While the first-record queue is not empty, ``in_ready`` is
-low, so that the queue drains. The queue's single port alternates a write and a read while both are needed,
-and reads of first records go ahead of reads of deferred pieces.
+low, so that the queue drains. The queue's single port alternates a write and a read of a first record while
+both are needed. Reads of deferred pieces take only the cycles that no write needs, so that the buffer
+takes a piece every cycle during a run of splits and sends the pieces later.
+
+A run of split shots brings more than one piece a cycle, and every shot behind the run would leave a cycle
+later than the one before it. The output buffer therefore lowers ``in_ready`` once deferred pieces have
+been offered to it in four cycles in a row, which the pieces of a single shot never are, until a cycle
+without an offer. The shots already in flight then pass at one every three cycles. In the bench's cuts case, whose 20 four-piece splits are offered
+back to back, every first record leaves within 32 cycles.
 
 At most 20 shots are in flight, each with at most three deferred pieces and one violation record.
 ``in_ready`` is low while more than 64 deferred pieces are queued, which leaves room for the 60 that the

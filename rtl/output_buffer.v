@@ -21,6 +21,7 @@ module output_buffer #(
     // Each queue takes half of the SRAM pair
     localparam [7:0] QUEUE_WORDS = 8'd128;
     localparam [7:0] QUEUE_SPARE = QUEUE_WORDS - RESERVE;
+    localparam [2:0] OFFER_RUN_LIMIT = 3'd4;
 
     // Output register and skid register
     reg skid_valid;
@@ -120,10 +121,11 @@ module output_buffer #(
     wire first_read_request = (first_queue_count != 8'd0) & ((prefetch_after_send + {1'b0, first_reads_pending}) <= 3'd1);
     wire deferred_read_request = (deferred_queue_count != 8'd0) & (({1'b0, deferred_count} + {2'b00, deferred_reads_pending}) <= 4'd3);
 
-    // Alternate writes and reads while both wait, and the two writers likewise; first reads go ahead
+    // Alternate writes and first reads while both wait, and the two writers likewise. Deferred reads take
+    // only cycles that no write needs, so that a run of split shots hands its pieces over one a cycle.
     wire write_request = first_write_request | deferred_write_request;
     wire read_request = first_read_request | deferred_read_request;
-    wire do_write = write_request & (~read_request | last_read);
+    wire do_write = write_request & (~first_read_request | last_read);
     wire do_read = read_request & ~do_write;
     wire write_first = do_write & first_write_request & (~deferred_write_request | last_write_deferred);
     wire write_deferred = do_write & ~write_first;
@@ -145,7 +147,19 @@ module output_buffer #(
 
     // Hold input flow control
     assign queue_busy = ~first_path_empty;
-    assign space_low = deferred_queue_count > QUEUE_SPARE;
+    assign space_low = (deferred_queue_count > QUEUE_SPARE) | (offer_run == OFFER_RUN_LIMIT);
+
+    // Count the cycles in a row in which deferred records are offered
+    reg [2:0] offer_run;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offer_run <= 3'd0;
+        end else if (!deferred_valid) begin
+            offer_run <= 3'd0;
+        end else if (offer_run != OFFER_RUN_LIMIT) begin
+            offer_run <= offer_run + 3'd1;
+        end
+    end
 
     // SRAM port
     wire ram_enable = do_read | do_write;

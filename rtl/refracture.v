@@ -128,7 +128,7 @@ module refracture (
         .piece2(cut_piece2)
     );
 
-    wire deferred_empty;
+    wire bank_free;
     wire split = ~dc_malformed & rectangle & (dc_split_columns | dc_split_rows);
     wire cut_planned = dc_cut_valid & limit_cut_enable & rectangle & ~split & feasible;
     wire cut_store = cut_planned & dc_stored;
@@ -139,9 +139,10 @@ module refracture (
     wire [5:0] request_age = cycle_count + 6'd1 - dc_stamp;
     wire three_pieces = cut_count == 2'd3;
     wire request_in_time = request_age <= (LAST_REQUEST - {5'd0, three_pieces});
-    wire deferred_fits = deferred_empty | (cut_count == 2'd1);
+    wire deferred_fits = bank_free | (cut_count == 2'd1);
     wire store_at_once = cut_store & store_room & store_ready & ~table_full & deferred_fits;
-    wire cut_dropped = cut_store & ~store_at_once & ~request_in_time;
+    wire cut_busy = cut_store & (state != IDLE);
+    wire cut_dropped = (cut_store & ~store_at_once & ~request_in_time) | cut_busy;
     wire cut_waits = cut_store & ~store_at_once & request_in_time;
     wire cut = cut_planned & ~cut_dropped;
 
@@ -193,13 +194,20 @@ module refracture (
         end
     end
 
-    // output registers and the deferred pieces
-    reg [1:0] deferred_count;
-    reg [63:0] deferred_piece0;
-    reg [63:0] deferred_piece1;
-    reg [63:0] deferred_piece2;
-    reg [9:0] deferred_dose_user;
-    reg deferred_after_first;
+    // Output registers and two banks of deferred pieces. The head bank hands its pieces to the output
+    // buffer, and the next bank holds the pieces of a later shot meanwhile.
+    reg [1:0] head_count;
+    reg [63:0] head_piece0;
+    reg [63:0] head_piece1;
+    reg [63:0] head_piece2;
+    reg [9:0] head_dose_user;
+    reg head_after_first;
+    reg [1:0] next_count;
+    reg [63:0] next_piece0;
+    reg [63:0] next_piece1;
+    reg [63:0] next_piece2;
+    reg [9:0] next_dose_user;
+    reg next_after_first;
     reg deferred_of_group;
 
     wire first_handshake = first_valid & first_ready;
@@ -207,16 +215,21 @@ module refracture (
     wire deferred_handshake = deferred_valid & deferred_ready;
     wire first_free = ~first_valid | first_ready;
     wire violation_free = ~violation_valid | violation_ready;
-    assign deferred_empty = deferred_count == 2'd0;
+    wire head_empty = head_count == 2'd0;
+    wire next_empty = next_count == 2'd0;
+    assign bank_free = next_empty;
 
-    assign deferred_valid = ~deferred_empty & ~deferred_after_first;
-    assign deferred_data = {deferred_piece0, 3'd0, deferred_dose_user, 3'b010};
+    // A piece may go in the cycle that its own first record is taken, since the output buffer counts that
+    // first record as taken before the piece
+    assign deferred_valid = ~head_empty & (~head_after_first | first_ready);
+    assign deferred_data = {head_piece0, 3'd0, head_dose_user, 3'b010};
 
-    // A store whose records have left runs on in the background, and only a shot that may be cut waits for it
+    // A store whose records have left runs on in the background. Only a shot that may be cut waits for it,
+    // and only while its own request could still be in time. Later it is taken with its cut given up.
     reg background;
     wire maybe_deferred = dc_split_columns | dc_split_rows | (dc_cut_valid & ~dc_stored);
-    wire taking = (state == IDLE) | (background & ~dc_cut_valid);
-    assign dc_ready = taking & first_free & violation_free & (deferred_empty | ~maybe_deferred);
+    wire taking = (state == IDLE) | (background & (~dc_cut_valid | ~request_in_time));
+    assign dc_ready = taking & first_free & violation_free & (bank_free | ~maybe_deferred);
     wire handover = dc_valid & dc_ready;
 
     // cut of a stored shot
@@ -267,7 +280,7 @@ module refracture (
                                  : {1'b0, cut_reasons, saved_seq, saved_neighbor_field, saved_dose_field};
     wire [1:0] stored_deferred_count = giving_up ? 2'd0 : store_count - 2'd1;
 
-    wire room = first_free & violation_free & (deferred_empty | (stored_deferred_count == 2'd0));
+    wire room = first_free & violation_free & (bank_free | (stored_deferred_count == 2'd0));
     wire load_stored = ((state == LOAD) | store_answer) & room & ~background;
     wire load_now = handover & ~cut_waits;
 
@@ -319,7 +332,7 @@ module refracture (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             background <= 1'b0;
-        end else if (handover & cut_store) begin
+        end else if (handover & cut_store & (state == IDLE)) begin
             background <= store_at_once;
         end else if (store_answer) begin
             background <= 1'b0;
@@ -392,55 +405,93 @@ module refracture (
     // deferred pieces
     wire load_deferred_now = load_now & (now_deferred_count != 2'd0);
     wire load_deferred_stored = load_stored & (stored_deferred_count != 2'd0);
+    wire load_deferred = load_deferred_now | load_deferred_stored;
+    wire [1:0] load_count = load_deferred_now ? now_deferred_count : stored_deferred_count;
+
+    // The pieces on offer are chosen by the state alone, which keeps the links' readies off the data
+    wire stored_on_offer = ((state == LOAD) | (state == WAIT_DONE)) & ~background;
+    wire [63:0] offer_piece0 = stored_on_offer ? store_piece1 : now_deferred0;
+    wire [63:0] offer_piece1 = stored_on_offer ? store_piece2 : now_deferred1;
+    wire [63:0] offer_piece2 = now_deferred2;
+    wire [9:0] offer_dose_user = stored_on_offer ? saved_record[9:0] : dc_data[12:3];
+
+    // The head bank takes the next bank's pieces, or new pieces, at the edge where its last piece leaves.
+    // New pieces go to the next bank while the head is busy.
+    wire head_leaving = (head_count == 2'd1) & deferred_handshake;
+    wire head_frees = head_empty | head_leaving;
+    wire head_takes_next = head_frees & ~next_empty;
+    wire head_takes_load = head_frees & next_empty & load_deferred;
+    wire next_takes_load = load_deferred & ~head_takes_load;
+
+    // a first record taken now belongs to the newest pieces
+    wire head_first_taken = first_handshake & next_empty;
+    wire next_first_taken = first_handshake & ~next_empty;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            deferred_count <= 2'd0;
-            deferred_after_first <= 1'b0;
+            head_count <= 2'd0;
+            head_after_first <= 1'b0;
+            next_count <= 2'd0;
+            next_after_first <= 1'b0;
         end else begin
-            if (load_deferred_now) begin
-                deferred_count <= now_deferred_count;
-            end else if (load_deferred_stored) begin
-                deferred_count <= stored_deferred_count;
-            end else if (deferred_handshake) begin
-                deferred_count <= deferred_count - 2'd1;
+            if (head_takes_next) begin
+                head_count <= next_count;
+                head_after_first <= next_after_first & ~next_first_taken;
+            end else if (head_takes_load) begin
+                head_count <= load_count;
+                head_after_first <= 1'b1;
+            end else begin
+                if (deferred_handshake) begin
+                    head_count <= head_count - 2'd1;
+                end
+                if (head_first_taken) begin
+                    head_after_first <= 1'b0;
+                end
             end
-            if (load_deferred_now | load_deferred_stored) begin
-                deferred_after_first <= 1'b1;
-            end else if (first_handshake) begin
-                deferred_after_first <= 1'b0;
+            if (next_takes_load) begin
+                next_count <= load_count;
+                next_after_first <= 1'b1;
+            end else if (head_takes_next) begin
+                next_count <= 2'd0;
+            end else if (next_first_taken) begin
+                next_after_first <= 1'b0;
             end
         end
     end
 
-    // Every load of pieces finds the register empty, so an empty register takes the pieces on offer in
-    // every cycle, chosen by the state alone. This keeps the links' readies off the data.
-    wire stored_on_offer = ((state == LOAD) | (state == WAIT_DONE)) & ~background;
-
     always @(posedge clk) begin
-        if (deferred_empty & stored_on_offer) begin
-            deferred_piece0 <= store_piece1;
-            deferred_piece1 <= store_piece2;
-            deferred_dose_user <= saved_record[9:0];
-        end else if (deferred_empty & dc_valid) begin
-            deferred_piece0 <= now_deferred0;
-            deferred_piece1 <= now_deferred1;
-            deferred_piece2 <= now_deferred2;
-            deferred_dose_user <= dc_data[12:3];
+        if (head_takes_next) begin
+            head_piece0 <= next_piece0;
+            head_piece1 <= next_piece1;
+            head_piece2 <= next_piece2;
+            head_dose_user <= next_dose_user;
+        end else if (head_takes_load) begin
+            head_piece0 <= offer_piece0;
+            head_piece1 <= offer_piece1;
+            head_piece2 <= offer_piece2;
+            head_dose_user <= offer_dose_user;
         end else if (deferred_handshake) begin
-            deferred_piece0 <= deferred_piece1;
-            deferred_piece1 <= deferred_piece2;
+            head_piece0 <= head_piece1;
+            head_piece1 <= head_piece2;
+        end
+        if (next_takes_load) begin
+            next_piece0 <= offer_piece0;
+            next_piece1 <= offer_piece1;
+            next_piece2 <= offer_piece2;
+            next_dose_user <= offer_dose_user;
         end
     end
 
     // shots handed over completely
-    // The first and violation registers always hold records of one shot, the group. The deferred pieces
-    // belong either to the group or to an older shot whose group is already out.
+    // The first and violation registers always hold records of one shot, the group. Its deferred pieces
+    // are the newest, in the next bank or else the head. The head's pieces belong to the group, or to an
+    // older shot whose group is already out.
     wire group_pending = first_valid | violation_valid;
     wire group_done = group_pending & first_free & violation_free;
-    wire deferred_done = deferred_handshake & (deferred_count == 2'd1);
-    wire finish_group = group_done & (~deferred_of_group | deferred_done);
-    wire finish_older = deferred_done & ~deferred_of_group;
+    wire deferred_done = head_leaving;
+    wire own_done = deferred_done & deferred_of_group & next_empty;
+    wire finish_group = group_done & (~deferred_of_group | own_done);
+    wire finish_older = deferred_done & ~own_done;
     reg [1:0] owed;
     wire [2:0] owed_total = {1'b0, owed} + {2'd0, finish_group} + {2'd0, finish_older};
 
@@ -452,8 +503,8 @@ module refracture (
             violation_issued <= 1'b0;
         end else begin
             if (load_now | load_stored) begin
-                deferred_of_group <= load_deferred_now | load_deferred_stored;
-            end else if (group_done | deferred_done) begin
+                deferred_of_group <= load_deferred;
+            end else if (group_done | own_done) begin
                 deferred_of_group <= 1'b0;
             end
             finished <= owed_total != 3'd0;

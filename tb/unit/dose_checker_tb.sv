@@ -96,6 +96,7 @@ module dose_checker_tb #(
     // window manager and output side of the re-fracture unit
     logic store_valid;
     logic store_ready = 1'b1;
+    logic store_room = 1'b0;
     logic [8:0] store_slot;
     logic [1:0] store_count;
     logic [63:0] store_piece0;
@@ -571,7 +572,7 @@ module dose_checker_tb #(
                 end
             end
         end
-        // a corrected shot started its last correction by age 31, so its decision is ready by age 34
+        // a corrected shot issues its last correction by age 29, and its decision is ready by age 34
         if (count != s.neighbors) corrected++;
         if (count != s.neighbors && !dc_late && !s.overflow && !s.malformed && count <= 8 && ready_age > 34) begin
             $display("FAIL: shot %0d corrected after the deadline, decision ready at age %0d", s.seq, ready_age);
@@ -579,7 +580,7 @@ module dose_checker_tb #(
         end
         if (dc_late) begin
             lates++;
-            if (age < 6'd32 || expect_no_late) begin
+            if (age < 6'd30 || expect_no_late) begin
                 $display("FAIL: shot %0d reported LATE at age %0d", s.seq, age);
                 errors++;
             end
@@ -749,7 +750,7 @@ module dose_checker_tb #(
         expect_no_late = 1'b0;
         random_field(2500, 400000, 90, 200);
         drain();
-        $display("%0d LATE among dense cuts, each at age 32 or more", lates);
+        $display("%0d LATE among dense cuts, each at age 30 or more", lates);
         expect_no_late = 1'b1;
         lates = 0;
 

@@ -50,6 +50,7 @@ module refracture_tb;
     // window manager side
     logic store_valid;
     logic store_ready = 1'b0;
+    logic store_room = 1'b0;
     logic [8:0] store_slot;
     logic [1:0] store_count;
     logic [63:0] store_piece0;
@@ -539,7 +540,8 @@ module refracture_tb;
                     $display("FAIL: shot %0d deferred %h, expected %h", r.shot, deferred_data, r.data);
                     errors++;
                 end
-                if (first_seen <= r.shot) begin
+                // a piece may go at the edge that takes its first record
+                if (first_seen + int'(first_valid && first_ready) <= r.shot) begin
                     $display("FAIL: shot %0d deferred record before its first record", r.shot);
                     errors++;
                 end
