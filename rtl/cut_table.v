@@ -45,13 +45,7 @@ module cut_table #(
 
     localparam INDEX = $clog2(ENTRIES);
 
-    reg [3:0] mark [0:ENTRIES-1];
-    reg [26:0] slot [0:ENTRIES-1];
-    reg [1:0] stored [0:ENTRIES-1];
-    reg [7:0] dose [0:ENTRIES-1];
-    reg [79:0] box [0:ENTRIES-1];
-    reg [47:0] cut [0:ENTRIES-1];
-    reg [5:0] written_at [0:ENTRIES-1];
+    wire [ENTRIES*6-1:0] entry_age;
 
     // mark a lies above mark b, modulo 16
     function above;
@@ -84,8 +78,8 @@ module cut_table #(
     integer check;
     always @(*) begin
         for (check = 0; check < ENTRIES; check = check + 1) begin
-            passed[check] = entry_valid[check] & pass_valid & ~above(mark[check], pass_mark);
-            timed_out[check] = entry_valid[check] & full & ((cycle_count - written_at[check]) >= TIMEOUT);
+            passed[check] = entry_valid[check] & pass_valid & ~above(entry_mark[4 * check +: 4], pass_mark);
+            timed_out[check] = entry_valid[check] & full & (entry_age[6 * check +: 6] >= TIMEOUT);
         end
     end
 
@@ -99,7 +93,7 @@ module cut_table #(
         for (pick = 0; pick < ENTRIES; pick = pick + 1) begin
             if (timed_out[pick] & ~passed[pick]) begin
                 timed_out_any = 1'b1;
-                timed_out_mark = mark[pick];
+                timed_out_mark = entry_mark[4 * pick +: 4];
             end
         end
     end
@@ -135,28 +129,36 @@ module cut_table #(
     end
 
     // Keep the cut box instead of the pieces. The dose checker plans the pieces again when it needs them.
-    always @(posedge clk) begin
-        if (write) begin
-            mark[free_entry] <= write_mark;
-            slot[free_entry] <= {write_slot2, write_slot1, write_slot0};
-            stored[free_entry] <= {write_valid2 & (write_count == 2'd3), write_valid1 & (write_count >= 2'd2)};
-            dose[free_entry] <= write_dose;
-            box[free_entry] <= {write_x, write_y, write_x_far, write_y_far};
-            cut[free_entry] <= write_cut;
-            written_at[free_entry] <= cycle_count;
-        end
-    end
-
-    // flat views
     genvar entry;
     generate
         for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : entries
-            assign entry_mark[4 * entry +: 4] = mark[entry];
-            assign entry_slot[27 * entry +: 27] = slot[entry];
-            assign entry_stored[3 * entry +: 3] = {stored[entry], 1'b1};
-            assign entry_dose[8 * entry +: 8] = dose[entry];
-            assign entry_box[80 * entry +: 80] = box[entry];
-            assign entry_cut[48 * entry +: 48] = cut[entry];
+            reg [3:0] mark;
+            reg [26:0] slot;
+            reg [1:0] stored;
+            reg [7:0] dose;
+            reg [79:0] box;
+            reg [47:0] cut;
+            reg [5:0] written_at;
+
+            always @(posedge clk) begin
+                if (write && free_entry == entry) begin
+                    mark <= write_mark;
+                    slot <= {write_slot2, write_slot1, write_slot0};
+                    stored <= {write_valid2 & (write_count == 2'd3), write_valid1 & (write_count >= 2'd2)};
+                    dose <= write_dose;
+                    box <= {write_x, write_y, write_x_far, write_y_far};
+                    cut <= write_cut;
+                    written_at <= cycle_count;
+                end
+            end
+
+            assign entry_mark[4 * entry +: 4] = mark;
+            assign entry_slot[27 * entry +: 27] = slot;
+            assign entry_stored[3 * entry +: 3] = {stored, 1'b1};
+            assign entry_dose[8 * entry +: 8] = dose;
+            assign entry_box[80 * entry +: 80] = box;
+            assign entry_cut[48 * entry +: 48] = cut;
+            assign entry_age[6 * entry +: 6] = cycle_count - written_at;
         end
     endgenerate
 
