@@ -378,7 +378,9 @@ A shot whose own cut mark is below an entry's mark was searched before that cut'
 If the shot's box also overlaps the entry's shot box, the dose checker drops every pair with a slot of that
 entry and computes the pairs with the entry's stored pieces instead, one piece a cycle through a lane of its
 own. The shot then sees the cut shot as its pieces, as if the pieces had been in the window all along. The
-neighbor count that decides NEIGHBORS in the dose checker is taken after the correction.
+neighbor count that decides NEIGHBORS in the dose checker is taken after the correction. A shot that still
+has a correction to issue after its deadline (see `Latency bound`_) is offered to the re-fracture unit as
+LATE in that same cycle, so giving up costs no cycle.
 
 The shot right behind a shot that may be cut starts its beats as that shot is handed to the re-fracture
 unit, before any entry exists. Its pair with the slot of the shot ahead is held aside. When the store answer

@@ -262,7 +262,6 @@ module dose_checker #(
 
     // decision outputs
     wire count_over = dec_count > 4'd8;
-    assign dc_late = dec_late_in | dec_late_local;
     assign dc_neighbors = dec_overflow | (count_over & ~dec_malformed & ~dc_late);
     assign dc_checked = ~dec_malformed & ~dec_overflow & ~dc_late & ~count_over;
     assign dc_cut_valid = dc_checked & best_valid;
@@ -410,9 +409,11 @@ module dose_checker #(
     wire work_left = suspect_captured | (|pending_pieces);
     wire issue = held_checkable & may_start & (suspect_item | (|pending_pieces));
     wire give_up = held_checkable & work_left & ~may_start;
+    assign dc_late = dec_late_in | dec_late_local | give_up;
     wire corrections_idle = ~c0_valid & ~c1_valid & ~c2_valid;
 
-    assign dc_valid = dec_valid & dec_complete & corrections_idle & ~(held_checkable & work_left);
+    // A shot with corrections left past their deadline is offered as LATE in the same cycle
+    assign dc_valid = dec_valid & dec_complete & corrections_idle & ~(held_checkable & work_left & may_start);
 
     // next item: the suspect pair first, then the lowest pending piece
     reg [ENTRIES*3-1:0] next_piece;
