@@ -39,9 +39,7 @@ unit-%: $(UNIT_DIR)/%/V%_tb
 	  fi
 
 # Listed misses: benches that fail on the RTL as it stands, each with its reason
-#   neighbor_cache: the bench still expects miss reads until age 23 + LANES; the RTL stops at 28 less the
-#     lane beats its candidates can fill, so the bench reports shots LATE before the deadline it knows
-UNIT_MISSES ?= neighbor_cache
+UNIT_MISSES ?=
 
 # Run every unit bench; a listed miss that passes fails too, so that the list stays true
 units:
