@@ -358,8 +358,8 @@ Dose check and correction
 
 The dose checker collects all pairs of a shot. It marks a pair as overdosed when the summed dose exceeds
 DOSE_LIMIT and the area is at least MIN_OVERLAP, and picks the overdosed pair to cut by the order of the
-interface specification. It keeps only the neighbor of the best pair, and forms the overlap box from that
-neighbor and the shot when it hands the shot over, so the lanes pass no box.
+interface specification. It keeps only the neighbor of the best pair and that neighbor's far edges, and
+forms the overlap box from them and the shot when it hands the shot over, so the lanes pass no box.
 
 A shot that is cut rewrites the window with its pieces only a few cycles before it leaves, and the shots
 behind it were searched and looked up before that. The dose checker therefore keeps the recent cuts in a cut
@@ -444,7 +444,9 @@ two queues of 128 words each: the first records that could not leave while ``out
 deferred pieces beyond the four held in flops. While the first-record queue is not empty, ``in_ready`` is
 low, so that the queue drains. The queue's single port alternates a write and a read of a first record while
 both are needed. Reads of deferred pieces take only the cycles that no write needs, so that the buffer
-takes a piece every cycle during a run of splits and sends the pieces later.
+takes a piece every cycle during a run of splits and sends the pieces later. The buffer's data registers
+(the two held records, the prefetch pair, the four deferred entries and the skid register) load in few
+cycles, so each is clocked through a clock gate only when it loads.
 
 A run of split shots brings more than one piece a cycle, and every shot behind the run would leave a cycle
 later than the one before it. The output buffer therefore lowers ``in_ready`` once deferred pieces have

@@ -30,7 +30,7 @@ module output_buffer #(
     // First records: input register, prefetch pair, SRAM queue
     reg first_hold_valid;
     reg [79:0] first_hold_data;
-    reg [79:0] prefetch_data [0:1];
+    wire [159:0] prefetch_data;
     reg prefetch_head;
     reg [1:0] prefetch_count;
     reg [6:0] first_write_pointer;
@@ -42,8 +42,8 @@ module output_buffer #(
     reg [79:0] deferred_hold_data;
     reg [7:0] deferred_hold_tag;
     reg deferred_hold_released;
-    reg [79:0] deferred_entry_data [0:3];
-    reg [7:0] deferred_entry_tag [0:3];
+    wire [319:0] deferred_entry_data;
+    wire [31:0] deferred_entry_tag;
     reg [3:0] deferred_entry_released;
     reg [1:0] deferred_head;
     reg [1:0] deferred_tail;
@@ -96,13 +96,13 @@ module output_buffer #(
 
     always @(*) begin
         if (send_prefetch) begin
-            send_data = prefetch_data[prefetch_head];
+            send_data = prefetch_data[80 * prefetch_head +: 80];
         end else if (send_hold) begin
             send_data = first_hold_data;
         end else if (send_bypass) begin
             send_data = first_data;
         end else begin
-            send_data = deferred_entry_data[deferred_head];
+            send_data = deferred_entry_data[80 * deferred_head +: 80];
         end
     end
 
@@ -283,10 +283,19 @@ module output_buffer #(
         end
     end
 
-    always @(posedge clk) begin
-        if (first_take & ~send_bypass) begin
-            first_hold_data <= first_data;
-        end
+    // The data registers below load rarely, so each is clocked only when it loads instead of taking a load
+    // mux on every flop
+    wire first_hold_clock;
+
+    clock_gate u_first_hold_gate (
+        .clk(clk),
+        .enable(first_take & ~send_bypass),
+        .test_enable(scan_en),
+        .gated_clk(first_hold_clock)
+    );
+
+    always @(posedge first_hold_clock) begin
+        first_hold_data <= first_data;
     end
 
     // Prefetch pair
@@ -309,13 +318,26 @@ module output_buffer #(
         end
     end
 
-    always @(posedge clk) begin
-        if (hold_to_prefetch) begin
-            prefetch_data[prefetch_tail] <= first_hold_data;
-        end else if (first_landing) begin
-            prefetch_data[prefetch_tail] <= capture_data;
+    genvar slot;
+    generate
+        for (slot = 0; slot < 2; slot = slot + 1) begin : prefetch_slots
+            wire slot_clock;
+            reg [79:0] data;
+
+            clock_gate u_gate (
+                .clk(clk),
+                .enable(prefetch_write & (prefetch_tail == slot)),
+                .test_enable(scan_en),
+                .gated_clk(slot_clock)
+            );
+
+            always @(posedge slot_clock) begin
+                data <= hold_to_prefetch ? first_hold_data : capture_data;
+            end
+
+            assign prefetch_data[80 * slot +: 80] = data;
         end
-    end
+    endgenerate
 
     // Held deferred record
     always @(posedge clk or negedge rst_n) begin
@@ -335,11 +357,18 @@ module output_buffer #(
         end
     end
 
-    always @(posedge clk) begin
-        if (deferred_take) begin
-            deferred_hold_data <= deferred_data;
-            deferred_hold_tag <= firsts_taken_next;
-        end
+    wire deferred_hold_clock;
+
+    clock_gate u_deferred_hold_gate (
+        .clk(clk),
+        .enable(deferred_take),
+        .test_enable(scan_en),
+        .gated_clk(deferred_hold_clock)
+    );
+
+    always @(posedge deferred_hold_clock) begin
+        deferred_hold_data <= deferred_data;
+        deferred_hold_tag <= firsts_taken_next;
     end
 
     // Deferred flop entries
@@ -366,19 +395,36 @@ module output_buffer #(
             for (index = 0; index < 4; index = index + 1) begin
                 if (entries_write && (deferred_tail == index[1:0])) begin
                     deferred_entry_released[index] <= deferred_landing | deferred_hold_released_next;
-                end else if (firsts_sent_next == deferred_entry_tag[index]) begin
+                end else if (firsts_sent_next == deferred_entry_tag[8 * index +: 8]) begin
                     deferred_entry_released[index] <= 1'b1;
                 end
             end
         end
     end
 
-    always @(posedge clk) begin
-        if (entries_write) begin
-            deferred_entry_data[deferred_tail] <= deferred_landing ? capture_data : deferred_hold_data;
-            deferred_entry_tag[deferred_tail] <= deferred_hold_tag;
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : deferred_entries
+            wire entry_clock;
+            reg [79:0] data;
+            reg [7:0] tag;
+
+            clock_gate u_gate (
+                .clk(clk),
+                .enable(entries_write & (deferred_tail == entry)),
+                .test_enable(scan_en),
+                .gated_clk(entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                data <= deferred_landing ? capture_data : deferred_hold_data;
+                tag <= deferred_hold_tag;
+            end
+
+            assign deferred_entry_data[80 * entry +: 80] = data;
+            assign deferred_entry_tag[8 * entry +: 8] = tag;
         end
-    end
+    endgenerate
 
     // Output register with a skid register behind it, so that out_ready only steers these two
     always @(posedge clk or negedge rst_n) begin
@@ -405,9 +451,20 @@ module output_buffer #(
             if (send_valid) begin
                 out_data <= send_data;
             end
-        end else if (send_valid) begin
-            skid_data <= send_data;
         end
+    end
+
+    wire skid_clock;
+
+    clock_gate u_skid_gate (
+        .clk(clk),
+        .enable(~skid_valid & out_valid & ~out_ready & send_valid),
+        .test_enable(scan_en),
+        .gated_clk(skid_clock)
+    );
+
+    always @(posedge skid_clock) begin
+        skid_data <= send_data;
     end
 
 endmodule
