@@ -101,6 +101,15 @@ module dose_checker #(
         end
     endfunction
 
+    // far edge of a box side
+    function [19:0] far_edge;
+        input [19:0] near;
+        input [11:0] size;
+        begin
+            far_edge = near + {8'd0, size} - 20'd1;
+        end
+    endfunction
+
     // lane pairs i < j, numbered in order
     localparam PAIRS = LANES * (LANES - 1) / 2;
 
@@ -231,6 +240,7 @@ module dose_checker #(
     reg best_valid;
     reg [23:0] best_area;
     reg [63:0] best_key;
+    reg [39:0] best_far;
     reg [3:0] dec_count;
     reg [8:0] dec_max_dose;
     reg [3:0] dec_od_count;
@@ -282,11 +292,11 @@ module dose_checker #(
     assign dc_overdosed_count = dec_od_count;
 
     // The overlap to cut is the box common to the shot and the best pair's neighbor, so only the
-    // neighbor is kept and the box is formed here.
+    // neighbor and its far edges are kept and the box is formed here.
     wire [19:0] best_x = best_key[63:44];
     wire [19:0] best_y = best_key[43:24];
-    wire [19:0] best_x_far = best_x + {8'd0, best_key[23:12]} - 20'd1;
-    wire [19:0] best_y_far = best_y + {8'd0, best_key[11:0]} - 20'd1;
+    wire [19:0] best_x_far = best_far[39:20];
+    wire [19:0] best_y_far = best_far[19:0];
     assign dc_cut_x0 = (dec_x >= best_x) ? dec_x : best_x;
     assign dc_cut_y0 = (dec_y >= best_y) ? dec_y : best_y;
     assign dc_cut_x1 = (dec_x_far <= best_x_far) ? dec_x_far : best_x_far;
@@ -534,6 +544,7 @@ module dose_checker #(
     reg [LANES-1:0] candidate_valid;
     reg [LANES*24-1:0] candidate_area;
     reg [LANES*64-1:0] candidate_key;
+    reg [LANES*40-1:0] candidate_far;
     reg [LANES*9-1:0] candidate_dose;
     always @(*) begin
         for (i = 0; i < LANES; i = i + 1) begin
@@ -549,11 +560,16 @@ module dose_checker #(
         end
         candidate_area = lane_area;
         candidate_key = b_lane_key;
+        for (i = 0; i < LANES; i = i + 1) begin
+            candidate_far[40 * i +: 40] = {far_edge(b_lane_key[64 * i + 44 +: 20], b_lane_key[64 * i + 12 +: 12]),
+                                           far_edge(b_lane_key[64 * i + 24 +: 20], b_lane_key[64 * i +: 12])};
+        end
         candidate_dose = lane_dose_sum;
         if (merge_correction) begin
             candidate_valid = {{(LANES - 1){1'b0}}, correction_overlaps};
             candidate_area[23:0] = correction_area;
             candidate_key[63:0] = c2_key;
+            candidate_far[39:0] = {far_edge(c2_key[63:44], c2_key[23:12]), far_edge(c2_key[43:24], c2_key[11:0])};
             candidate_dose[8:0] = correction_dose_sum;
         end
     end
@@ -613,14 +629,17 @@ module dose_checker #(
     reg merged_best_valid;
     reg [23:0] merged_best_area;
     reg [63:0] merged_best_key;
+    reg [39:0] merged_best_far;
     always @(*) begin
         merged_best_valid = base_best_valid | (|overdosed);
         merged_best_area = best_area;
         merged_best_key = best_key;
+        merged_best_far = best_far;
         for (i = 0; i < LANES; i = i + 1) begin
             if (take[i]) begin
                 merged_best_area = candidate_area[24 * i +: 24];
                 merged_best_key = candidate_key[64 * i +: 64];
+                merged_best_far = candidate_far[40 * i +: 40];
             end
         end
     end
@@ -734,6 +753,7 @@ module dose_checker #(
             best_valid <= merged_best_valid;
             best_area <= merged_best_area;
             best_key <= merged_best_key;
+            best_far <= merged_best_far;
             dec_count <= saturated_count;
             dec_max_dose <= merged_max_dose;
             dec_od_count <= saturated_od_count;
