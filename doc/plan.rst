@@ -399,8 +399,8 @@ flight together, which reach the dose checker within about 24 cycles of each oth
 
 The sizing case is a run of shots that are all cut, offered four cycles after each acceptance, as in the
 three-rectangle run of the bench's cuts case. A shot then reaches the dose checker every six cycles, and in
-the simulator the first five entries are written before the first shot with a newer mark arrives, 73 cycles
-after the first entry. The table holds five entries there, and a sixth is kept in reserve. A table of twelve,
+the simulator (commit d7e65b0) the first five entries are written before the first shot with a newer mark
+arrives, 73 cycles after the first entry. The table holds five entries there, and a sixth is kept in reserve. A table of twelve,
 as in the reference model, holds at most six in any run of the bench. Shots that are all cut and arrive
 back to back would need up to twelve entries, but about 2% of the shots of the sustained workload are cut,
 and the reference model never holds more than four on that workload with three or four lanes (``make model``
@@ -436,7 +436,10 @@ The further pieces wait in two banks of three. The head bank hands one piece a c
 from the edge that takes its own first record on, and takes the next bank's pieces at the edge where its
 last piece leaves. A shot with further pieces is taken while the next bank is free, so it waits only when
 two earlier shots still hold pieces. A four-piece split keeps the head bank for three cycles, so a run of
-them passes the unit at one shot every three cycles.
+them passes the unit at one shot every three cycles. Shots that follow each other closely were accepted at
+least two cycles apart, so after a four-piece split handed over at age 34 the next two shots with pieces
+are still handed over by age 34. With a single bank the first of them would wait until age 35. A longer
+run of four-piece splits that all reach the unit at age 34 would fall behind by one cycle a shot.
 
 The output buffer sends a first record at once when the link is free. Deferred pieces go out in cycles that
 no first record needs, and only after every first record taken before them has left. The SRAM pair holds
@@ -450,9 +453,10 @@ cycles, so each is clocked through a clock gate only when it loads.
 
 A run of split shots brings more than one piece a cycle, and every shot behind the run would leave a cycle
 later than the one before it. The output buffer therefore lowers ``in_ready`` once deferred pieces have
-been offered to it in four cycles in a row, which the pieces of a single shot never are, until a cycle
-without an offer. The shots already in flight then pass at one every three cycles. In the bench's cuts case, whose 20 four-piece splits are offered
-back to back, every first record leaves within 32 cycles.
+been offered to it in four cycles in a row, more than the three pieces of one shot can fill, and keeps it
+low until a cycle without an offer. The shots already in flight then pass at one every three cycles. In
+the bench's cuts case, whose 20 four-piece splits are offered back to back, every first record leaves
+within 32 cycles (commit 3bf859f).
 
 At most 20 shots are in flight, each with at most three deferred pieces and one violation record.
 ``in_ready`` is low while more than 64 deferred pieces are queued, which leaves room for the 60 that the
