@@ -396,7 +396,7 @@ module dose_checker #(
 
     overlap_lane u_correction_lane (
         .clk(clk),
-        .enable(1'b1),
+        .enable(c0_valid | c1_valid),
         .shot_x(dec_x),
         .shot_y(dec_y),
         .shot_x_far(dec_x_far),
@@ -507,11 +507,14 @@ module dose_checker #(
         end
     end
 
-    // The correction pipeline moves every cycle. Its data matter only where the valid bits are set.
     always @(posedge clk) begin
-        c0_record <= next_record;
-        c1_key <= c0_record[71:8];
-        c2_key <= c1_key;
+        if (issue) begin
+            c0_record <= next_record;
+        end
+        if (c0_valid | c1_valid) begin
+            c1_key <= c0_record[71:8];
+            c2_key <= c1_key;
+        end
     end
 
     // A new shot starts as the shot ahead is handed over, or once that shot's store has settled the
