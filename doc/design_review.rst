@@ -339,12 +339,11 @@ Changes while building the RTL
      - The cut table has four entries. Five cuts within the 30 cycles or so that an entry lives find it
        full, and four cuts just before a pause are never retired by a later shot.
      - medium
-     - ``in_ready`` is low while the table is full. A cut waits for an entry until its request misses age
-       32 (31 with three pieces) and is then passed on whole and reported LATE. An entry that has been in a full table for 32 cycles leaves, and
-       later shots with lower marks are reported LATE. The interface states both.
-     - ``cuts`` (a run of shots each cut into three rectangles), in which every fifth shot is LATE as
-       designed (shots 181 to 206). Open: the bench counts these as errors, since the model has twelve
-       entries and cuts them all, and no run pauses after four cuts.
+     - The table has six entries. An entry keeps the cut shot's box, the overlap's edges, the slots and the
+       stored bits (176 flops instead of 321), and the dose checker derives the pieces again, one a cycle,
+       when it corrects a shot. The spaced three-rectangle run holds five entries at once. While the table is
+       full, ``in_ready`` is low and a waiting cut is given up at age 32 (31 with three pieces), as before.
+     - ``cuts``, which passes with no LATE shot (bench of commit a48ed7e). No run pauses after six cuts.
    * - 34
      - An expired slot is held until the end of the epoch after the one in which it expired, an epoch
        lasting until every shot then in flight has left. On the sustained workload the hold from expiry to
@@ -353,9 +352,11 @@ Changes while building the RTL
        can come while fewer than 512 pieces are stored by its rule. The figures come from a probe added to
        the bench for this count on commit 7c6e855, which the repository does not keep.
      - medium
-     - None yet. Either a fixed hold of 16 cycles, as the plan states, or an interface that states the
-       epoch rule.
-     - Open: no run checks it, because the bench's scoreboard allows a hold of 48 shots.
+     - A drained slot is freed two scan rounds (16 cycles) after its expiry, and the scan compares 64 tags
+       a cycle, so a slot is free again at most 26 cycles after the shot that kept it in reach leaves the
+       re-fracture unit.
+     - ``tb/unit/window_manager_tb.sv``, which fails any slot that is not free within 32 cycles (worst seen
+       26). The top bench still allows a hold of 48 shots.
    * - 35
      - The first record of a stored cut waits for the store answer, 2 cycles more than a plain shot, or 3
        with three pieces, and the shot behind waits meanwhile. No deadline counts these cycles, so a cut
@@ -364,8 +365,10 @@ Changes while building the RTL
      - The records leave at hand-over when eight slot groups have a free slot and the store, the cut table
        and the deferred register are free. A cut that must wait is given up when its request misses age 32
        (31 with three pieces). Shots that cannot need the cut's entry pass the unanswered store.
-     - ``workload``, ``backpressure`` and ``tree``, which pass. ``random`` with seed 1 and the reset and
-       register runs keep one to three first records at 37 or 38, one of them behind a split (row 40).
+     - ``workload``, ``backpressure``, ``tree``, ``random`` with seeds 1 and 2, and the reset and register
+       runs, which pass (commit a48ed7e). A cut behind a store that still runs is given up once its own
+       request can no longer be in time, and a shot whose corrections miss their deadline leaves as LATE in
+       the same cycle.
    * - 36
      - An extra read at one SRAM level holds every operation in the tree, so a young shot's reads can hold
        an older shot until it reaches the cache too late for its own reads.
@@ -402,10 +405,11 @@ Changes while building the RTL
        four-way splits thus leaves it one shot every four cycles against two at the input, and nothing
        lowers ``in_ready`` for it.
      - high
-     - None yet. Either hand all pieces to the output buffer at once, or lower ``in_ready`` while the
-       deferred register is busy.
-     - ``cuts`` (splits). Open: first records of the 20 four-way splits leave at 37 cycles and more, 40 at
-       the run's error limit.
+     - Two banks of three deferred pieces, each piece handed on at the edge that takes its first record,
+       and ``in_ready`` low once pieces were handed on in four cycles in a row. A longer run of four-piece
+       splits that all reach the unit at age 34 would still fall one cycle further behind with each shot.
+     - ``cuts`` (splits), which passes with first records at most 32 cycles after acceptance and the split
+       refusal met (commit a48ed7e).
    * - 41
      - The deadlines of the plan counted one cycle short. A correction issued at age 30, a miss read at 26
        before a third lane beat, and a read at 27 with four lanes each left the first record at 37.

@@ -340,9 +340,11 @@ shot every two cycles. ``in_ready`` is low:
 - while the output queue holds any record, that is after ``out_ready`` was low, until the queue is empty;
 - while ten shots are between acceptance and the end of their neighbor lookup;
 - while 20 shots are in flight;
-- while four cuts wait for the shots that were looked up before their pieces reached the window;
+- while six cuts wait for the shots that were looked up before their pieces reached the window;
 - while the insertions of a cut's further pieces wait for the tree;
 - while the violation queue or the deferred records could not hold what the shots in flight may produce;
+- once the re-fracture unit has handed deferred records to the output buffer in four cycles in a row, until
+  a cycle without one;
 - while the search or the window reads of earlier shots hold the pipeline.
 
 Registers
