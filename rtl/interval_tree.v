@@ -60,16 +60,16 @@ module interval_tree (
     };
 
     // Last age of a shot at each stage at which an extra read may still hold it. An extra read holds
-    // every op in the tree, a beat ends one cycle after its last read, and a shot at level L then reaches
-    // the cache 2 x (8 - L) + 2 cycles later, so by age 28 at the latest.
+    // every op in the tree, and a shot at level L reaches the cache at most 2 x (8 - L) + 3 cycles after
+    // the beat's last read, so by age 28 at the latest.
     localparam [5:0] ENTRY_LAST_HELD = 6'd17;
     localparam [5:0] LEVEL5_LAST_HELD = 6'd19;
     localparam [5:0] LEVEL6_LAST_HELD = 6'd21;
     localparam [5:0] LEVEL7_LAST_HELD = 6'd23;
     localparam [5:0] LEVEL8_LAST_HELD = 6'd25;
 
-    // Beat phases, each giving every SRAM level a path read, a write slot and any extra reads
-    localparam [1:0] PHASE_HOLD = 2'd0;
+    // Beat phases, each giving every SRAM level a path read, a write slot and any extra reads. A beat
+    // that cannot end waits in the extra phase, where a parent that arrives late can still be read.
     localparam [1:0] PHASE_READ = 2'd1;
     localparam [1:0] PHASE_WRITE = 2'd2;
     localparam [1:0] PHASE_EXTRA = 2'd3;
@@ -452,6 +452,8 @@ module interval_tree (
     wire [9:0] level5_y_far_block;
     wire level5_path_live;
     wire level5_wants;
+    wire level5_compare_moved;
+    wire level5_append_lost;
     wire level5_append_valid;
     wire level5_append_moved;
     wire level5_append_two;
@@ -474,6 +476,8 @@ module interval_tree (
     wire [9:0] level6_y_far_block;
     wire level6_path_live;
     wire level6_wants;
+    wire level6_compare_moved;
+    wire level6_append_lost;
     wire level6_take;
     wire level6_append_valid;
     wire level6_append_moved;
@@ -488,6 +492,7 @@ module interval_tree (
     wire [4:0] level6_parent_total;
     wire [4:0] level6_parent_word;
     wire level6_parent_pending;
+    wire level6_parent_more;
 
     wire level7_insert;
     wire level7_search;
@@ -500,6 +505,8 @@ module interval_tree (
     wire [9:0] level7_y_far_block;
     wire level7_path_live;
     wire level7_wants;
+    wire level7_compare_moved;
+    wire level7_append_lost;
     wire level7_take;
     wire level7_append_valid;
     wire level7_append_moved;
@@ -514,7 +521,9 @@ module interval_tree (
     wire [4:0] level7_parent_total;
     wire [5:0] level7_parent_word;
     wire level7_parent_pending;
+    wire level7_parent_more;
 
+    wire level8_search;
     wire level8_overflow;
     wire level8_late;
     wire level8_wants;
@@ -533,6 +542,7 @@ module interval_tree (
     wire [4:0] level8_parent_total;
     wire [6:0] level8_parent_word;
     wire level8_parent_pending;
+    wire level8_parent_more;
 
     tree_sram_level #(.LEVEL(5)) u_level5 (
         .clk(clk),
@@ -558,6 +568,9 @@ module interval_tree (
         .parent_live(level4_path_live_read),
         .parent_count(level5_count),
         .parent_pending(|level5_parents),
+        .parent_more(|(level5_parents & ~level5_lowest)),
+        .parent_arriving(1'b0),
+        .parent_lost(1'b0),
         .parent_word(level5_word),
         .parent_take(level5_take),
         .extras_allowed(extras_allowed),
@@ -581,7 +594,9 @@ module interval_tree (
         .path_live(level5_path_live),
         .wants_extra(level5_wants),
         .in_flight_moved(),
+        .compare_moved(level5_compare_moved),
         .append_valid(level5_append_valid),
+        .append_lost(level5_append_lost),
         .append_moved(level5_append_moved),
         .append_two(level5_append_two),
         .append_first(level5_append_first),
@@ -603,7 +618,8 @@ module interval_tree (
         .over(),
         .parents(level6_parent_total),
         .read_entry(level6_parent_word),
-        .pending(level6_parent_pending)
+        .pending(level6_parent_pending),
+        .more(level6_parent_more)
     );
 
     tree_sram_level #(.LEVEL(6)) u_level6 (
@@ -630,6 +646,9 @@ module interval_tree (
         .parent_live(level5_path_live),
         .parent_count(level6_parent_total),
         .parent_pending(level6_parent_pending),
+        .parent_more(level6_parent_more),
+        .parent_arriving(level5_compare_moved),
+        .parent_lost(1'b0),
         .parent_word(level6_parent_word),
         .parent_take(level6_take),
         .extras_allowed(extras_allowed),
@@ -653,7 +672,9 @@ module interval_tree (
         .path_live(level6_path_live),
         .wants_extra(level6_wants),
         .in_flight_moved(),
+        .compare_moved(level6_compare_moved),
         .append_valid(level6_append_valid),
+        .append_lost(level6_append_lost),
         .append_moved(level6_append_moved),
         .append_two(level6_append_two),
         .append_first(level6_append_first),
@@ -675,7 +696,8 @@ module interval_tree (
         .over(),
         .parents(level7_parent_total),
         .read_entry(level7_parent_word),
-        .pending(level7_parent_pending)
+        .pending(level7_parent_pending),
+        .more(level7_parent_more)
     );
 
     tree_sram_level #(.LEVEL(7)) u_level7 (
@@ -702,6 +724,9 @@ module interval_tree (
         .parent_live(level6_path_live),
         .parent_count(level7_parent_total),
         .parent_pending(level7_parent_pending),
+        .parent_more(level7_parent_more),
+        .parent_arriving(level6_compare_moved),
+        .parent_lost(level5_append_lost),
         .parent_word(level7_parent_word),
         .parent_take(level7_take),
         .extras_allowed(extras_allowed),
@@ -725,7 +750,9 @@ module interval_tree (
         .path_live(level7_path_live),
         .wants_extra(level7_wants),
         .in_flight_moved(),
+        .compare_moved(level7_compare_moved),
         .append_valid(level7_append_valid),
+        .append_lost(level7_append_lost),
         .append_moved(level7_append_moved),
         .append_two(level7_append_two),
         .append_first(level7_append_first),
@@ -747,7 +774,8 @@ module interval_tree (
         .over(),
         .parents(level8_parent_total),
         .read_entry(level8_parent_word),
-        .pending(level8_parent_pending)
+        .pending(level8_parent_pending),
+        .more(level8_parent_more)
     );
 
     tree_sram_level #(.LEVEL(8)) u_level8 (
@@ -774,6 +802,9 @@ module interval_tree (
         .parent_live(level7_path_live),
         .parent_count(level8_parent_total),
         .parent_pending(level8_parent_pending),
+        .parent_more(level8_parent_more),
+        .parent_arriving(level7_compare_moved),
+        .parent_lost(level6_append_lost),
         .parent_word(level8_parent_word),
         .parent_take(level8_take),
         .extras_allowed(extras_allowed),
@@ -786,7 +817,7 @@ module interval_tree (
         .ram_read_data(level8_ram_read_data),
         .out_valid(level8_valid),
         .out_insert(),
-        .out_search(),
+        .out_search(level8_search),
         .out_overflow(level8_overflow),
         .out_late(level8_late),
         .out_path_slot(),
@@ -797,7 +828,9 @@ module interval_tree (
         .path_live(),
         .wants_extra(level8_wants),
         .in_flight_moved(level8_moved),
+        .compare_moved(),
         .append_valid(level8_append_valid),
+        .append_lost(),
         .append_moved(level8_append_moved),
         .append_two(level8_append_two),
         .append_first(level8_append_first),
@@ -865,14 +898,19 @@ module interval_tree (
         .over(candidate_over),
         .parents(),
         .read_entry(),
-        .pending()
+        .pending(),
+        .more()
     );
 
-    // Output stage, held until the last level-8 word is compared and the transfer queue has room
+    // Output stage, held until the last level-8 word is compared and the transfer queue has room. A level-8
+    // parent that the last compare of level 7 finds after the shot has left level 8 makes the shot late.
     reg result_valid;
+    reg result_search;
     reg result_overflow;
     reg result_late;
     reg [1:0] transfer_count;
+    wire result_lost = level7_append_lost & result_search;
+    wire result_late_now = result_late | result_lost;
     wire result_piece = result_context[CONTEXT_BITS-1];
     wire result_complete = ~level8_moved;
     wire result_leave = result_valid & result_complete & (result_piece | (transfer_count != 2'd2));
@@ -881,41 +919,46 @@ module interval_tree (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
+            result_search <= 1'b0;
             result_overflow <= 1'b0;
             result_late <= 1'b0;
         end else if (advance) begin
             result_valid <= level8_valid;
+            result_search <= level8_search;
             result_overflow <= level8_overflow;
             result_late <= level8_late;
-        end else if (result_leave) begin
-            result_valid <= 1'b0;
+        end else begin
+            if (result_leave) begin
+                result_valid <= 1'b0;
+            end
+            if (result_lost) begin
+                result_late <= 1'b1;
+            end
         end
     end
 
-    // A beat ends after its write slot, or after the extra reads and one more cycle for their
-    // last compare. All ops then move down one level together.
+    // A beat ends after its write slot, or with its last extra read. All ops then move down one level
+    // together.
     wire need_extra = level5_wants | level6_wants | level7_wants | level8_wants;
-    wire beat_end = (phase == PHASE_HOLD) | ((write_cycle | extra_cycle) & ~need_extra);
+    wire beat_end = (write_cycle | extra_cycle) & ~need_extra;
     wire stages_busy = entry_valid | level5_valid | level6_valid | level7_valid | level8_valid;
 
     assign advance = beat_end & stages_busy & advance_ready;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase <= PHASE_HOLD;
+            phase <= PHASE_EXTRA;
         end else if (advance) begin
             phase <= PHASE_READ;
         end else if (read_cycle) begin
             phase <= PHASE_WRITE;
-        end else if ((write_cycle | extra_cycle) & need_extra) begin
-            phase <= PHASE_EXTRA;
         end else begin
-            phase <= PHASE_HOLD;
+            phase <= PHASE_EXTRA;
         end
     end
 
     // Candidates of the shot in the output stage: the level-8 nodes of the list and the inserted slots below
-    wire result_dropped = result_overflow | candidate_over | result_late;
+    wire result_dropped = result_overflow | candidate_over | result_late_now;
     wire [63:0] result_nodes;
     wire [15:0] result_mask;
 
@@ -938,7 +981,7 @@ module interval_tree (
     wire result_shot = result_valid & result_complete & ~result_piece;
     wire transfer_empty = transfer_count == 2'd0;
     wire [TRANSFER_BITS-1:0] result_word = {
-        result_context[CONTEXT_BITS-2:0], result_nodes, result_mask, result_overflow | candidate_over, result_late
+        result_context[CONTEXT_BITS-2:0], result_nodes, result_mask, result_overflow | candidate_over, result_late_now
     };
     wire [TRANSFER_BITS-1:0] cand_word = transfer_empty ? result_word : transfer_word[transfer_head];
     wire cand_take = cand_valid & cand_ready;

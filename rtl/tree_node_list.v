@@ -16,7 +16,8 @@ module tree_node_list #(
     output over,
     output [4:0] parents,
     output [ENTRY_BITS-1:0] read_entry,
-    output pending
+    output pending,
+    output more
 );
 
     // List being built for the op above, and list of the op at this level
@@ -115,7 +116,12 @@ module tree_node_list #(
     assign count = current_count;
     assign over = current_over;
     assign parents = {1'b0, current_count_next} + {4'd0, current_over_next};
-    assign read_entry = entries[read_pointer[2:0]*ENTRY_BITS +: ENTRY_BITS];
     assign pending = read_pointer < current_count_next;
+    assign more = read_pointer + 4'd1 < current_count_next;
+
+    // Read an entry appended in this cycle straight from the append, since the last compare of the level
+    // above may land in the first extra cycle
+    wire read_append = current_append & (read_pointer == current_count);
+    assign read_entry = read_append ? append_first : entries[read_pointer[2:0]*ENTRY_BITS +: ENTRY_BITS];
 
 endmodule

@@ -28,6 +28,9 @@ module tree_sram_level #(
     input parent_live,
     input [4:0] parent_count,
     input parent_pending,
+    input parent_more,
+    input parent_arriving,
+    input parent_lost,
     input [WORD_BITS-1:0] parent_word,
     output parent_take,
     input extras_allowed,
@@ -51,7 +54,9 @@ module tree_sram_level #(
     output reg path_live,
     output wants_extra,
     output in_flight_moved,
+    output compare_moved,
     output append_valid,
+    output append_lost,
     output append_moved,
     output append_two,
     output [ENTRY_BITS-1:0] append_first,
@@ -141,9 +146,12 @@ module tree_sram_level #(
     reg [WORD_BITS-1:0] write_address;
     reg write_pending;
 
-    // Stop the search past eight live parents, or once the shot is too old for another read
+    // Stop the search past eight live parents, or once the shot is too old for another read. The count
+    // is taken in the write slot and again when the last compare of the level above adds a parent.
+    reg arrival_cycle;
     wire [4:0] live_parents = parent_count + {4'd0, parent_live};
-    wire overflow_now = write_cycle & stage_valid & stage_search & (live_parents > 5'd8);
+    wire count_cycle = write_cycle | arrival_cycle;
+    wire overflow_now = count_cycle & stage_valid & stage_search & (live_parents > 5'd8);
     wire search_now = stage_search & ~overflow_now;
     // Own age limit for this cycle and the next, taken a cycle early: the op stays in place from its
     // write slot to the end of its beat
@@ -159,14 +167,30 @@ module tree_sram_level #(
     wire in_time = young_now & extras_allowed;
     wire in_time_next = young_next & extras_allowed_next;
 
-    // The write slot asks for an extra cycle only when its read may start then, and an extra cycle asks
-    // for one more after each read it makes, so that the read's compare lands before the next beat
-    wire parents_left = stage_valid & search_now & parent_pending;
-    wire read_allowed = extra_cycle ? in_time : in_time_next;
-    assign wants_extra = parents_left & read_allowed;
-    wire extra_read = extra_cycle & wants_extra;
-    wire too_late = (write_cycle | extra_cycle) & parents_left & ~read_allowed;
+    // The write slot asks for an extra cycle when a parent waits or the level above still compares a
+    // word of this op, and an extra cycle asks for the next one only while parents remain after its read.
+    // The beat thus ends with its last read, and a parent found by that read's compare is read from the
+    // list as it arrives in the first extra cycle of the next beat.
+    wire searching_op = stage_valid & search_now;
+    wire parents_left = searching_op & parent_pending;
+    wire parent_coming = searching_op & parent_arriving;
+    wire extra_read = extra_cycle & parents_left & in_time;
+    wire parents_after = extra_read ? parent_more : parent_pending;
+    assign wants_extra = write_cycle ? (parents_left | parent_coming) & in_time_next
+                                     : extra_cycle & searching_op & parents_after & in_time_next;
+    wire too_late = (write_cycle & parents_left & ~in_time_next)
+                  | (extra_cycle & parents_left & (~in_time | (parent_more & ~in_time_next)));
+    wire lost = parent_lost & stage_valid & stage_search;
     assign parent_take = extra_read;
+
+    // A parent still on its way when the op moves on is lost, which the level below reports
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arrival_cycle <= 1'b0;
+        end else begin
+            arrival_cycle <= write_cycle & parent_coming & ~advance;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -184,7 +208,7 @@ module tree_sram_level #(
         end else if (overflow_now) begin
             stage_search <= 1'b0;
             stage_overflow <= 1'b1;
-        end else if (too_late) begin
+        end else if (too_late | lost) begin
             stage_search <= 1'b0;
             stage_late <= 1'b1;
         end
@@ -223,11 +247,11 @@ module tree_sram_level #(
     assign ram_address = write_cycle ? write_address : (read_cycle ? path_word : parent_word);
     assign ram_write_data = write_data;
 
-    // Take the op's operands with its path read
+    // Take the op's operands in its write slot, after the last compare of the op ahead
     wire [11:0] far_reach = stage_x_far_block + 12'd1791 - stage_x_block;
 
     always @(posedge clk) begin
-        if (read_cycle) begin
+        if (write_cycle) begin
             compute_insert <= stage_valid & stage_insert;
             compute_search <= stage_valid & stage_search;
             compute_path_slot <= stage_path_slot;
@@ -414,6 +438,7 @@ module tree_sram_level #(
         if (LEVEL == 8) begin : g_direct
             // Candidates go straight into the list beside this macro
             assign append_valid = found_valid;
+            assign append_lost = 1'b0;
             assign append_moved = compute_moved;
             assign append_two = found_two;
             assign append_first = found_first;
@@ -422,6 +447,7 @@ module tree_sram_level #(
             // The next level's list may lie across the core, so hand the result over from flops
             reg result_valid;
             reg result_moved;
+            reg result_twice;
             reg result_two;
             reg [ENTRY_BITS-1:0] result_first;
             reg [ENTRY_BITS-1:0] result_second;
@@ -436,12 +462,15 @@ module tree_sram_level #(
 
             always @(posedge clk) begin
                 result_moved <= compute_moved | advance;
+                result_twice <= compute_moved & advance;
                 result_two <= found_two;
                 result_first <= found_first;
                 result_second <= high_entry;
             end
 
-            assign append_valid = result_valid;
+            // A result whose op has moved twice meanwhile finds it a level further down
+            assign append_valid = result_valid & ~result_twice;
+            assign append_lost = result_valid & result_twice;
             assign append_moved = result_moved;
             assign append_two = result_two;
             assign append_first = result_first;
@@ -450,5 +479,6 @@ module tree_sram_level #(
     endgenerate
 
     assign in_flight_moved = (lookup_valid & lookup_moved) | (compute_valid & compute_moved);
+    assign compare_moved = compute_valid & compute_moved & compute_search;
 
 endmodule

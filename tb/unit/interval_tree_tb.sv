@@ -322,15 +322,19 @@ module interval_tree_tb;
         end
     endfunction
 
-    // Lateness of an op alone in the tree. Level 5 reads its path word two cycles after acceptance,
-    // and a level with extra reads adds them and one more cycle for their last compare.
+    // Lateness of an op alone in the tree. Level 5 reads its path word two cycles after acceptance, and
+    // each extra read adds a cycle. A level without extra reads below one with them waits one cycle for the
+    // last compare above, when a read could still start then.
     function automatic bit alone_late(int accept_age, expect_t result);
         int read_age = accept_age + 2;
         for (int level = 5; level < 9; level++) begin
             for (int extra = 0; extra < result.extra[level]; extra++) begin
                 if (read_age + 2 + extra > 19) return 1'b1;
             end
-            read_age += 2 + (result.extra[level] > 0 ? result.extra[level] + 1 : 0);
+            read_age += 2 + result.extra[level];
+            if (level > 5 && result.extra[level - 1] > 0 && result.extra[level] == 0 && read_age <= 19) begin
+                read_age += 1;
+            end
         end
         return 1'b0;
     endfunction
@@ -839,12 +843,12 @@ module interval_tree_tb;
         end
         wait_idle();
         search = shot(150, 50, 10, 100);
-        search.stamp_age = 5;
+        search.stamp_age = 6;
         run(search);
         wait_idle();
         require("deadline: extra reads up to age 19 finish", !late_of[search.seq] && found_of[search.seq] == slots(0, 4, 8, 12));
         search = shot(151, 50, 10, 100);
-        search.stamp_age = 6;
+        search.stamp_age = 7;
         run(search);
         finish_phase();
         require("deadline: a read due at age 20 makes the shot late", late_of[search.seq] && found_of[search.seq] == '0);
