@@ -4,7 +4,6 @@
 module neighbor_cache_tb;
 
     parameter LANES = 4;
-    localparam LAST_READ_AGE = 23 + LANES;
     localparam TIMEOUT_CYCLES = 200000;
 
     reg clk = 1'b0;
@@ -136,6 +135,19 @@ module neighbor_cache_tb;
         if (errors <= 25)
             $display("ERROR cycle %0d (%s): %s", cycle, phase, message);
     endtask
+
+    // Last age of a miss read: 28 less the lane beats that the shot's candidates can fill, at most eight
+    // neighbors
+    function automatic int last_read_age(input bit [15:0] mask);
+        int candidates = $countones(mask);
+        int beats;
+        if (candidates > 8)
+            candidates = 8;
+        beats = (candidates + LANES - 1) / LANES;
+        if (beats < 1)
+            beats = 1;
+        return 28 - beats;
+    endfunction
 
     //--------------------------------------------------------------------------------------------------------
     // Window model and its port: writes take the port, reads answer two cycles later, and a read whose slot
@@ -352,7 +364,7 @@ module neighbor_cache_tb;
                     shot = lookup_shot();
                     age = (cycle_count - shot.stamp) & 63;
                     reads_of_shot[shot.seq]++;
-                    if (age > LAST_READ_AGE)
+                    if (age > last_read_age(shot.mask))
                         fail($sformatf("read at age %0d for seq %0d", age, shot.seq));
                 end
             end
@@ -523,7 +535,7 @@ module neighbor_cache_tb;
 
     // A late shot must have passed its deadline before its beat
     function automatic bit late_allowed(input shot_t shot);
-        return first_beat_age[shot.seq] > LAST_READ_AGE;
+        return first_beat_age[shot.seq] > last_read_age(shot.mask);
     endfunction
 
     //--------------------------------------------------------------------------------------------------------
@@ -702,15 +714,18 @@ module neighbor_cache_tb;
     task automatic test_deadline();
         int slots [$];
         int seq;
+        int last_age;
+        int first_age;
         phase = "age deadline";
-        $display("test: reads stop after age %0d", LAST_READ_AGE);
         for (int slot = 300; slot < 308; slot++) begin
             put_window(slot, make_record(60000, 70000, 300, 300, 50));
             slots.push_back(slot);
         end
+        last_age = last_read_age(16'h00FF);
+        $display("test: eight misses read until age %0d", last_age);
 
         // Old enough that two reads fit
-        stamp_offset = LAST_READ_AGE - 3;
+        stamp_offset = last_age - 3;
         expect_late = 1;
         seq = next_seq;
         offer(shot_with(60100, 70100, 100, 100, slots));
@@ -720,7 +735,7 @@ module neighbor_cache_tb;
             fail($sformatf("%0d reads before the deadline", reads_of_shot[seq]));
 
         // Young enough: all eight, not late
-        stamp_offset = LAST_READ_AGE - 12;
+        stamp_offset = last_age - 12;
         expect_late = 0;
         slots = {};
         for (int slot = 310; slot < 318; slot++) begin
@@ -731,9 +746,36 @@ module neighbor_cache_tb;
         wait_quiet();
 
         // All hits are never late
-        stamp_offset = LAST_READ_AGE + 5;
+        stamp_offset = last_age + 5;
         offer(shot_with(60100, 70100, 100, 100, slots));
         wait_quiet();
+
+        // Two misses fill one beat, so the second read may start a cycle past the first read's limit
+        first_age = last_read_age(16'hFFFF);
+        put_window(320, make_record(60000, 70000, 300, 300, 50));
+        put_window(321, make_record(60000, 70000, 300, 300, 50));
+        stamp_offset = first_age - 1;
+        expect_late = 0;
+        seq = next_seq;
+        offer(shot_with(60100, 70100, 100, 100, {320, 321}));
+        wait_quiet();
+        $display("  two misses taken at age %0d: %0d reads", stamp_offset, reads_of_shot[seq]);
+        if (reads_of_shot[seq] != 2)
+            fail($sformatf("%0d reads for two misses before the one-beat deadline", reads_of_shot[seq]));
+
+        // Eight misses taken at that age get one read
+        slots = {};
+        for (int slot = 330; slot < 338; slot++) begin
+            put_window(slot, make_record(60000, 70000, 300, 300, 50));
+            slots.push_back(slot);
+        end
+        expect_late = 1;
+        seq = next_seq;
+        offer(shot_with(60100, 70100, 100, 100, slots));
+        wait_quiet();
+        $display("  eight misses taken at age %0d: %0d reads, late", stamp_offset, reads_of_shot[seq]);
+        if (reads_of_shot[seq] != 1)
+            fail($sformatf("%0d reads for eight misses past the three-beat deadline", reads_of_shot[seq]));
         stamp_offset = 0;
         expect_late = -1;
     endtask
@@ -1054,7 +1096,8 @@ module neighbor_cache_tb;
     // Main sequence
 
     initial begin
-        $display("neighbor cache unit bench, LANES %0d, reads until age %0d", LANES, LAST_READ_AGE);
+        $display("neighbor cache unit bench, LANES %0d, reads until age %0d to %0d", LANES, last_read_age(16'hFFFF),
+                 last_read_age(16'h0001));
         repeat (4) @(posedge clk);
         #1;
         rst_n = 1'b1;
