@@ -49,12 +49,14 @@ module interval_tree (
     output idle
 );
 
-    // Context carried with each op, the piece flag above the candidate stream's fields
-    localparam CONTEXT_BITS = 158;
-    localparam STAMP_LOW = 139;
+    // Context carried with each op, the piece flag above the candidate stream's fields. The far edges
+    // stay in the entry stage and are formed again from the record as the shot leaves.
+    localparam CONTEXT_BITS = 118;
+    localparam STAMP_LOW = 99;
+    localparam DATA_LOW = 19;
 
     wire [CONTEXT_BITS-1:0] op_context = {
-        op_piece, op_seq, op_stamp, op_data, op_x_far, op_y_far,
+        op_piece, op_seq, op_stamp, op_data,
         op_undersize, op_oversize, op_malformed, op_split_columns, op_split_rows, op_stored,
         op_slot, op_mark
     };
@@ -129,7 +131,8 @@ module interval_tree (
     reg [7:0] entry_select3;
     reg [15:0] entry_select4;
     reg [19:0] entry_x;
-    reg [19:0] entry_y;
+    reg [19:0] entry_x_far;
+    reg [19:0] entry_y_far;
     reg [CONTEXT_BITS-1:0] entry_context;
     wire entry_clk;
     wire op_take = op_valid & ~entry_valid;
@@ -167,7 +170,8 @@ module interval_tree (
         entry_select3 <= 8'd1 << op_path_slot[8:6];
         entry_select4 <= 16'd1 << op_path_slot[8:5];
         entry_x <= op_piece ? newest_x : op_x;
-        entry_y <= op_y;
+        entry_x_far <= op_x_far;
+        entry_y_far <= op_y_far;
         entry_context <= op_context;
     end
 
@@ -181,8 +185,7 @@ module interval_tree (
         end
     end
 
-    wire [19:0] entry_y_far = entry_context[38:19];
-    wire [19:0] entry_x_far = entry_context[58:39];
+    wire [19:0] entry_y = entry_context[DATA_LOW+40 +: 20];
     wire entry_searching = entry_valid & entry_search;
     wire entry_commit = advance & entry_valid;
 
@@ -447,7 +450,6 @@ module interval_tree (
     wire level5_late;
     wire [8:0] level5_path_slot;
     wire [11:0] level5_x_block;
-    wire [9:0] level5_y_block;
     wire [11:0] level5_x_far_block;
     wire [9:0] level5_y_far_block;
     wire level5_path_live;
@@ -471,7 +473,6 @@ module interval_tree (
     wire level6_late;
     wire [8:0] level6_path_slot;
     wire [11:0] level6_x_block;
-    wire [9:0] level6_y_block;
     wire [11:0] level6_x_far_block;
     wire [9:0] level6_y_far_block;
     wire level6_path_live;
@@ -500,7 +501,6 @@ module interval_tree (
     wire level7_late;
     wire [8:0] level7_path_slot;
     wire [11:0] level7_x_block;
-    wire [9:0] level7_y_block;
     wire [11:0] level7_x_far_block;
     wire [9:0] level7_y_far_block;
     wire level7_path_live;
@@ -561,7 +561,7 @@ module interval_tree (
         .in_late(1'b0),
         .in_path_slot(entry_path_slot),
         .in_x_block(entry_x[15:4]),
-        .in_y_block(entry_y[19:10]),
+        .y_block(level5_context[DATA_LOW+50 +: 10]),
         .in_x_far_block(entry_x_far[15:4]),
         .in_y_far_block(entry_y_far[19:10]),
         .stamp(level5_context[STAMP_LOW +: 6]),
@@ -588,7 +588,6 @@ module interval_tree (
         .out_late(level5_late),
         .out_path_slot(level5_path_slot),
         .out_x_block(level5_x_block),
-        .out_y_block(level5_y_block),
         .out_x_far_block(level5_x_far_block),
         .out_y_far_block(level5_y_far_block),
         .path_live(level5_path_live),
@@ -639,7 +638,7 @@ module interval_tree (
         .in_late(level5_late),
         .in_path_slot(level5_path_slot),
         .in_x_block(level5_x_block),
-        .in_y_block(level5_y_block),
+        .y_block(level6_context[DATA_LOW+50 +: 10]),
         .in_x_far_block(level5_x_far_block),
         .in_y_far_block(level5_y_far_block),
         .stamp(level6_context[STAMP_LOW +: 6]),
@@ -666,7 +665,6 @@ module interval_tree (
         .out_late(level6_late),
         .out_path_slot(level6_path_slot),
         .out_x_block(level6_x_block),
-        .out_y_block(level6_y_block),
         .out_x_far_block(level6_x_far_block),
         .out_y_far_block(level6_y_far_block),
         .path_live(level6_path_live),
@@ -717,7 +715,7 @@ module interval_tree (
         .in_late(level6_late),
         .in_path_slot(level6_path_slot),
         .in_x_block(level6_x_block),
-        .in_y_block(level6_y_block),
+        .y_block(level7_context[DATA_LOW+50 +: 10]),
         .in_x_far_block(level6_x_far_block),
         .in_y_far_block(level6_y_far_block),
         .stamp(level7_context[STAMP_LOW +: 6]),
@@ -744,7 +742,6 @@ module interval_tree (
         .out_late(level7_late),
         .out_path_slot(level7_path_slot),
         .out_x_block(level7_x_block),
-        .out_y_block(level7_y_block),
         .out_x_far_block(level7_x_far_block),
         .out_y_far_block(level7_y_far_block),
         .path_live(level7_path_live),
@@ -795,7 +792,7 @@ module interval_tree (
         .in_late(level7_late),
         .in_path_slot(level7_path_slot),
         .in_x_block(level7_x_block),
-        .in_y_block(level7_y_block),
+        .y_block(level8_context[DATA_LOW+50 +: 10]),
         .in_x_far_block(level7_x_far_block),
         .in_y_far_block(level7_y_far_block),
         .stamp(level8_context[STAMP_LOW +: 6]),
@@ -822,7 +819,6 @@ module interval_tree (
         .out_late(level8_late),
         .out_path_slot(),
         .out_x_block(),
-        .out_y_block(),
         .out_x_far_block(),
         .out_y_far_block(),
         .path_live(),
@@ -1021,10 +1017,14 @@ module interval_tree (
 
     assign cand_valid = ~transfer_empty | result_shot;
     assign {
-        cand_seq, cand_stamp, cand_data, cand_x_far, cand_y_far,
+        cand_seq, cand_stamp, cand_data,
         cand_undersize, cand_oversize, cand_malformed, cand_split_columns, cand_split_rows, cand_stored,
         cand_slot, cand_mark, cand_nodes, cand_mask, cand_overflow, cand_late
     } = cand_word;
+
+    // Far edges from the record
+    assign cand_x_far = cand_data[79:60] + {8'd0, cand_data[39:28]} - 20'd1;
+    assign cand_y_far = cand_data[59:40] + {8'd0, cand_data[27:16]} - 20'd1;
 
     assign idle = ~stages_busy & ~result_valid & transfer_empty;
 

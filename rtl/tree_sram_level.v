@@ -21,7 +21,7 @@ module tree_sram_level #(
     input in_late,
     input [8:0] in_path_slot,
     input [11:0] in_x_block,
-    input [9:0] in_y_block,
+    input [9:0] y_block,
     input [11:0] in_x_far_block,
     input [9:0] in_y_far_block,
     input [5:0] stamp,
@@ -48,7 +48,6 @@ module tree_sram_level #(
     output out_late,
     output [8:0] out_path_slot,
     output [11:0] out_x_block,
-    output [9:0] out_y_block,
     output [11:0] out_x_far_block,
     output [9:0] out_y_far_block,
     output reg path_live,
@@ -110,7 +109,6 @@ module tree_sram_level #(
     reg stage_late;
     reg [8:0] stage_path_slot;
     reg [11:0] stage_x_block;
-    reg [9:0] stage_y_block;
     reg [11:0] stage_x_far_block;
     reg [9:0] stage_y_far_block;
 
@@ -218,7 +216,6 @@ module tree_sram_level #(
         if (advance) begin
             stage_path_slot <= in_path_slot;
             stage_x_block <= in_x_block;
-            stage_y_block <= in_y_block;
             stage_x_far_block <= in_x_far_block;
             stage_y_far_block <= in_y_far_block;
         end
@@ -232,7 +229,6 @@ module tree_sram_level #(
     assign out_late = stage_late | too_late;
     assign out_path_slot = stage_path_slot;
     assign out_x_block = stage_x_block;
-    assign out_y_block = stage_y_block;
     assign out_x_far_block = stage_x_far_block;
     assign out_y_far_block = stage_y_far_block;
 
@@ -260,7 +256,7 @@ module tree_sram_level #(
             compute_far_back <= 12'd0 - stage_x_far_block;
             compute_far_in_window <= ~far_reach[11];
             compute_x_far_block <= stage_x_far_block;
-            compute_y_block <= stage_y_block;
+            compute_y_block <= y_block;
             compute_y_far_block <= stage_y_far_block;
         end
     end

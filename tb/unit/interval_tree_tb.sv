@@ -355,6 +355,14 @@ module interval_tree_tb;
         end
     end
 
+    // Record of an op: its box, and its age in the low bits. The tree forms the far edges of a shot
+    // that leaves from the width and height of the record.
+    function automatic bit [79:0] record_of(op_t op);
+        bit [19:0] width = op.x_far - op.x + 1;
+        bit [19:0] height = op.y_far - op.y + 1;
+        return {op.x[19:0], op.y[19:0], width[11:0], height[11:0], op.stamp_age[15:0]};
+    endfunction
+
     // Drive ops back to back from the queue, into the model at each handshake
     function automatic void present(op_t op);
         op_search <= op.search;
@@ -367,7 +375,7 @@ module interval_tree_tb;
         op_y_far <= op.y_far[19:0];
         op_seq <= op.seq[11:0];
         op_stamp <= hold_counter ? cycle_count : cycle_count + 6'd1 - op.stamp_age[5:0];
-        op_data <= {op.x[19:0], op.y[19:0], op.seq[11:0], op.slot[11:0], op.stamp_age[15:0]};
+        op_data <= record_of(op);
         op_undersize <= op.seq[0];
         op_oversize <= op.seq[1];
         op_malformed <= !op.search && !op.insert;
@@ -448,7 +456,7 @@ module interval_tree_tb;
         if (cand_seq != result.op.seq[11:0] || cand_x_far != result.op.x_far[19:0] || cand_y_far != result.op.y_far[19:0]
             || cand_slot != result.op.slot[8:0] || cand_stored != result.op.insert
             || cand_malformed != (!result.op.search && !result.op.insert)
-            || cand_data != {result.op.x[19:0], result.op.y[19:0], result.op.seq[11:0], result.op.slot[11:0], result.op.stamp_age[15:0]}
+            || cand_data != record_of(result.op)
             || cand_undersize != result.op.seq[0] || cand_oversize != result.op.seq[1]
             || cand_split_columns != result.op.seq[2] || cand_split_rows != result.op.seq[3]
             || cand_mark != result.op.seq[7:4]) begin
@@ -857,6 +865,7 @@ module interval_tree_tb;
     // A new field clears every occupancy bit, so old bounds are never read again
     task automatic test_field_clear();
         op_t search;
+        op_t bands [5];
         start_phase("field clear", 1'b1, 1'b0);
         for (int index = 0; index < 20; index++) begin
             run(shot(1000 + 10 * index, 5000 + 700 * index, 3000, 3000));
@@ -864,10 +873,18 @@ module interval_tree_tb;
         finish_phase();
         new_field();
         run(shot(100, 5000, 10, 10));
-        search = shot(105, 4000, 10, 20000);
+
+        // Cover y 4000 to 24474 with the tallest boxes a record holds, the first one stored
+        search = shot(105, 4000, 10, 4095);
         run(search);
+        for (int band = 1; band < 5; band++) begin
+            bands[band] = make_op(1'b1, 1'b0, 1'b0, 0, 105, 4000 + 4095 * band, 10, 4095);
+            run(bands[band]);
+        end
         finish_phase();
-        require("field clear: only the new field's shot is found", found_of[search.seq] == slots(2));
+        require("field clear: only the new field's shot is found", found_of[search.seq] == slots(2)
+            && found_of[bands[1].seq] == '0 && found_of[bands[2].seq] == '0
+            && found_of[bands[3].seq] == '0 && found_of[bands[4].seq] == '0);
     endtask
 
     // Shots with one live path go at one every two cycles
