@@ -277,8 +277,9 @@ is the same as measuring from the shot. A plain modulo maximum would lose a live
 more than 32,768 units.
 
 At a flop level the node is read, compared and written in one cycle. At an SRAM level the node is read at one
-edge, captured in flops at the macro pins at the next, and the widened node is written at the edge after
-that. The next operation at the same level reads its node one cycle before that write lands. When both
+edge, captured in flops at the macro pins at the next, compared in the cycle after, and the widened node is
+written in the level's next write slot. The next operation at the same level reads its node one cycle before
+that write lands. When both
 operations address the same node, the second one takes the first one's write data through the forwarding
 mux instead of the stale read data. This read-compare-forward path, from the flops at the macro's read data
 through the bound compare and the forwarding mux to the write-data register, is one cycle by design, and is
@@ -296,6 +297,15 @@ usually is because neighbors in y sit in nearby slots, one read serves both, and
 one write a level: one shot every two cycles. Each further word costs one more read cycle at that level.
 All levels move on together at the end of a beat, so an extra read holds every operation in the tree, and it
 is made only while every shot in the tree can still afford the wait (see `Latency bound`_).
+
+A beat has a read cycle for the path word, the write slot, and one extra cycle for each further word, and it
+ends with its last read. A compare comes two cycles after its read and reaches the list of the level below one
+cycle later, so the last compare of a level arrives there in the first extra cycle of the next beat. A level
+that has no parent of its own to read then still asks for that cycle, and reads a parent that arrives in it at
+once. That cycle is lost when the compare finds no live node and no other level reads in it. When no shot in
+the tree can wait for it, the beat ends without it, and a live node that the compare then finds makes its shot
+LATE, since the shot has already left the level that had to read it. The count of live parents is checked
+again when the late compare arrives.
 
 A search reads at most eight words at each SRAM level. A shot with more live parents at some level stops its
 search there and is reported as NEIGHBORS. The candidate slots of a shot are the slots under its live
@@ -317,7 +327,8 @@ Transfer to the cache
 The tree's output stage hands each shot with its candidate slots to a queue of two shots, which crosses the
 core from the tree corner to the cache. The output stage leaves whenever the queue has room, so within a
 cycle the tree never waits on the cache's ready, which comes from the far side of the core. An empty queue
-passes the shot straight on, and a piece insertion leaves the output stage without entering the queue. Two
+passes the shot straight on, and a piece insertion leaves the output stage without entering the queue. The
+far edges of a leaving shot are formed again from its record, so only the entry stage holds them. Two
 entries let the tree go on for four cycles, two shots at the full rate, while the cache finishes a shot with
 misses. After that the output stage and every level behind it wait. Shots in the queue count toward the
 admission limit of `Latency bound`_, and their age runs on there.
@@ -337,13 +348,14 @@ that a shot holds keeps the record that this shot tested and loses its slot numb
 read the new record from the window.
 
 The cache compares a shot's candidate slots with its entries in the cycle that it takes the shot, so the
-first miss read starts in that cycle. A shot taken at the edge where the shot ahead leaves the lookup counts
+first miss read is requested in that cycle and goes to the window port in the next. A shot taken at the edge where the shot ahead leaves the lookup counts
 that shot's own record, and a record that arrives for it in that cycle, as hits, so that no slot is ever
 cached twice. The cache takes the next shot only at an edge where the one in lookup is sure to leave, which
 is known a cycle ahead. A hit is tested for overlap with the shot at once. A miss is read from the window,
 one read a cycle, into an entry that is reserved as the read is requested, and a read waits while every
-entry is held. The record is tested as it arrives and held for the shot if it overlaps. The true neighbors of the
-shot are the candidates whose boxes overlap it with positive area. When more than eight window records
+entry is held. No read starts past the shot's last age for a miss read (see `Latency bound`_), and a shot
+with misses left then is reported as LATE. The record is tested as it arrives and held for the shot if it
+overlaps. The true neighbors of the shot are the candidates whose boxes overlap it with positive area. When more than eight window records
 overlap the shot, it is reported as NEIGHBORS and not dose-checked. This count comes before the corrections
 of the dose checker, so a shot just behind a cut can meet the whole cut shot here and be reported although
 eight neighbors or fewer would remain after the correction. The interface specification allows this case.
