@@ -6,7 +6,7 @@ module neighbor_cache #(
     input rst_n,
     input [5:0] cycle_count,
 
-    // candidates from the tree
+    // candidates from the tree, where candidates 2k and 2k + 1 are the two slots of one level-8 node
     input cand_valid,
     output cand_ready,
     input [143:0] cand_slots,
@@ -102,7 +102,7 @@ module neighbor_cache #(
     reg lookup_tree_late;
     reg lookup_tree_overflow;
     reg lookup_nonempty;
-    reg [8:0] candidate_slot [0:15];
+    reg [7:0] candidate_node [0:7];
     reg [15:0] pending;
     reg [7:0] first_hits;
     reg [7:0] kept;
@@ -653,16 +653,19 @@ module neighbor_cache #(
             lookup_nonempty <= (cand_data[39:28] != 12'd0) & (cand_data[27:16] != 12'd0);
             lookup_one_beat <= candidate_count <= ONE_BEAT;
             lookup_two_beats <= candidate_count <= TWO_BEATS;
-            for (candidate = 0; candidate < 16; candidate = candidate + 1)
-                candidate_slot[candidate] <= cand_slots[9 * candidate +: 9];
+            for (candidate = 0; candidate < 8; candidate = candidate + 1)
+                candidate_node[candidate] <= cand_slots[18 * candidate + 1 +: 8];
         end
     end
 
-    // Read request
+    // Read request, whose slot is the node of its pair and the candidate's low bit
+    wire [3:0] request_index = index_of_16(request_pick);
+
     always @(posedge clk) begin
         if (request_load) begin
-            read_slot <= cand_take ? cand_slots[9 * index_of_16(request_pick) +: 9]
-                                   : candidate_slot[index_of_16(request_pick)];
+            read_slot[8:1] <= cand_take ? cand_slots[18 * request_index[3:1] + 1 +: 8]
+                                        : candidate_node[request_index[3:1]];
+            read_slot[0] <= request_index[0];
             request_entry <= need_reserve ? reserve_victim : 8'd0;
         end
         flight_entry <= request_entry;

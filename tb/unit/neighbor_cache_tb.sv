@@ -574,11 +574,26 @@ module neighbor_cache_tb;
     function automatic shot_t shot_with(input int x, input int y, input int width, input int height,
                                         input int slots [$]);
         shot_t shot;
+        int nodes [$];
         shot = new_shot(next_seq, make_record(x, y, width, height, 70));
         next_seq++;
+
+        // Place each slot as the tree does: candidates 2k and 2k + 1 are the slots of one level-8 node
         foreach (slots[index]) begin
-            shot.slots[index] = slots[index];
-            shot.mask[index] = 1'b1;
+            int pair [$];
+            pair = nodes.find_first_index(node) with (node == slots[index] / 2);
+            if (pair.size() == 0) begin
+                nodes.push_back(slots[index] / 2);
+                pair.push_back(nodes.size() - 1);
+            end
+            if (pair[0] > 7) begin
+                errors++;
+                $display("ERROR cycle %0d (%s): more than eight level-8 nodes in one shot", cycle, phase);
+            end else begin
+                shot.slots[2 * pair[0]] = {nodes[pair[0]][7:0], 1'b0};
+                shot.slots[2 * pair[0] + 1] = {nodes[pair[0]][7:0], 1'b1};
+                shot.mask[2 * pair[0] + slots[index] % 2] = 1'b1;
+            end
         end
         return shot;
     endfunction
@@ -1011,9 +1026,9 @@ module neighbor_cache_tb;
             int base;
             shot_t shot;
             count = ($urandom_range(0, 9) == 0) ? 16 : $urandom_range(0, 8);
-            base = $urandom_range(0, 60) * 8;
+            base = $urandom_range(0, 62) * 8;
             for (int index = 0; index < count; index++)
-                slots.push_back(base + $urandom_range(0, 31));
+                slots.push_back(base + $urandom_range(0, 15));
             // Distinct slots only
             slots = slots.unique();
             shot = shot_with(200000 + $urandom_range(0, 400), 300000 + $urandom_range(0, 400),
