@@ -178,10 +178,13 @@ module tree_sram_level #(
                                      : extra_cycle & searching_op & parents_after & in_time_next;
     wire too_late = (write_cycle & parents_left & ~in_time_next)
                   | (extra_cycle & parents_left & (~in_time | (parent_more & ~in_time_next)));
-    wire lost = parent_lost & stage_valid & stage_search;
     assign parent_take = extra_read;
 
-    // A parent still on its way when the op moves on is lost, which the level below reports
+    // A parent that a compare two levels up finds after the op has left the level between comes too late
+    // to be read, and makes the op late
+    wire lost = parent_lost & stage_valid & stage_search;
+
+    // Mark the cycle in which the last compare of the level above lands for this op
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             arrival_cycle <= 1'b0;
