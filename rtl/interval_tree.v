@@ -62,8 +62,8 @@ module interval_tree (
     };
 
     // Last age of a shot at each stage at which an extra read may still hold it. An extra read holds
-    // every op in the tree, and a shot at level L reaches the cache at most 2 x (8 - L) + 3 cycles after
-    // the beat's last read, so by age 28 at the latest.
+    // every op in the tree, the beat ends with its last read, and a shot at level L then reaches the
+    // cache 2 x (8 - L) + 2 cycles later, so by age 27 at the latest.
     localparam [5:0] ENTRY_LAST_HELD = 6'd17;
     localparam [5:0] LEVEL5_LAST_HELD = 6'd19;
     localparam [5:0] LEVEL6_LAST_HELD = 6'd21;
