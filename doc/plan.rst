@@ -325,13 +325,13 @@ Transfer to the cache
 ~~~~~~~~~~~~~~~~~~~~~
 
 The tree's output stage hands each shot with its candidate slots to a queue of two shots, which crosses the
-core from the tree corner to the cache. The output stage leaves whenever the queue has room, so within a
-cycle the tree never waits on the cache's ready, which comes from the far side of the core. An empty queue
-passes the shot straight on, and a piece insertion leaves the output stage without entering the queue. The
-far edges of a leaving shot are formed again from its record, so only the entry stage holds them. Two
-entries let the tree go on for four cycles, two shots at the full rate, while the cache finishes a shot with
-misses. After that the output stage and every level behind it wait. Shots in the queue count toward the
-admission limit of `Latency bound`_, and their age runs on there.
+core from the tree corner to the cache. The output stage leaves whenever the queue has room, so within a cycle
+the tree never waits on the cache's ready, which comes from the far side of the core. An empty queue passes
+the shot straight on, and a piece insertion leaves the output stage without entering the queue. The far edges
+of a shot are formed again from its record in the output stage, so the levels do not carry them. Two entries
+let the tree go on for four cycles, two shots at the full rate, while the cache finishes a shot with misses.
+After that the output stage and every level behind it wait. Shots in the queue count toward the admission
+limit of `Latency bound`_, and their age runs on there.
 
 Neighbor cache and lanes
 ------------------------

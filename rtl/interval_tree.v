@@ -971,7 +971,10 @@ module interval_tree (
     // the shot straight on.
     localparam TRANSFER_BITS = CONTEXT_BITS - 1 + 64 + 16 + 2;
 
-    reg [TRANSFER_BITS-1:0] transfer_word [0:1];
+    reg [TRANSFER_BITS-1:0] transfer_first;
+    reg [TRANSFER_BITS-1:0] transfer_second;
+    wire transfer_first_clk;
+    wire transfer_second_clk;
     reg transfer_head;
     reg transfer_tail;
     wire result_shot = result_valid & result_complete & ~result_piece;
@@ -979,15 +982,45 @@ module interval_tree (
     wire [TRANSFER_BITS-1:0] result_word = {
         result_context[CONTEXT_BITS-2:0], result_nodes, result_mask, result_overflow | candidate_over, result_late_now
     };
-    wire [TRANSFER_BITS-1:0] cand_word = transfer_empty ? result_word : transfer_word[transfer_head];
+    wire [TRANSFER_BITS-1:0] transfer_word_head = transfer_head ? transfer_second : transfer_first;
+
+    // Far edges of the output stage's shot from its record, ahead of the queue so that the adders stay off
+    // the queue's select
+    wire [79:0] result_data = result_context[DATA_LOW +: 80];
+    wire [19:0] result_x_far = result_data[79:60] + {8'd0, result_data[39:28]} - 20'd1;
+    wire [19:0] result_y_far = result_data[59:40] + {8'd0, result_data[27:16]} - 20'd1;
+    wire [39:0] result_far = {result_x_far, result_y_far};
+    reg [39:0] transfer_first_far;
+    reg [39:0] transfer_second_far;
+    wire [39:0] transfer_far_head = transfer_head ? transfer_second_far : transfer_first_far;
+    wire [TRANSFER_BITS-1:0] cand_word = transfer_empty ? result_word : transfer_word_head;
     wire cand_take = cand_valid & cand_ready;
     wire transfer_push = result_shot & (transfer_count != 2'd2) & ~(transfer_empty & cand_ready);
     wire transfer_pop = cand_take & ~transfer_empty;
 
-    always @(posedge clk) begin
-        if (transfer_push) begin
-            transfer_word[transfer_tail] <= result_word;
-        end
+    // Clock each entry only when the shot goes into it
+    clock_gate u_transfer_first_gate (
+        .clk(clk),
+        .enable(transfer_push & ~transfer_tail),
+        .test_enable(test_mode),
+        .gated_clk(transfer_first_clk)
+    );
+
+    clock_gate u_transfer_second_gate (
+        .clk(clk),
+        .enable(transfer_push & transfer_tail),
+        .test_enable(test_mode),
+        .gated_clk(transfer_second_clk)
+    );
+
+    always @(posedge transfer_first_clk) begin
+        transfer_first <= result_word;
+        transfer_first_far <= result_far;
+    end
+
+    always @(posedge transfer_second_clk) begin
+        transfer_second <= result_word;
+        transfer_second_far <= result_far;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -1022,9 +1055,7 @@ module interval_tree (
         cand_slot, cand_mark, cand_nodes, cand_mask, cand_overflow, cand_late
     } = cand_word;
 
-    // Far edges from the record
-    assign cand_x_far = cand_data[79:60] + {8'd0, cand_data[39:28]} - 20'd1;
-    assign cand_y_far = cand_data[59:40] + {8'd0, cand_data[27:16]} - 20'd1;
+    assign {cand_x_far, cand_y_far} = transfer_empty ? result_far : transfer_far_head;
 
     assign idle = ~stages_busy & ~result_valid & transfer_empty;
 

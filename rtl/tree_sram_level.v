@@ -215,13 +215,20 @@ module tree_sram_level #(
         end
     end
 
-    always @(posedge clk) begin
-        if (advance) begin
-            stage_path_slot <= in_path_slot;
-            stage_x_block <= in_x_block;
-            stage_x_far_block <= in_x_far_block;
-            stage_y_far_block <= in_y_far_block;
-        end
+    wire stage_clk;
+
+    clock_gate u_stage_gate (
+        .clk(clk),
+        .enable(advance),
+        .test_enable(test_mode),
+        .gated_clk(stage_clk)
+    );
+
+    always @(posedge stage_clk) begin
+        stage_path_slot <= in_path_slot;
+        stage_x_block <= in_x_block;
+        stage_x_far_block <= in_x_far_block;
+        stage_y_far_block <= in_y_far_block;
     end
 
     assign out_valid = stage_valid;
@@ -248,20 +255,26 @@ module tree_sram_level #(
 
     // Take the op's operands in its write slot, after the last compare of the op ahead
     wire [11:0] far_reach = stage_x_far_block + 12'd1791 - stage_x_block;
+    wire operand_clk;
 
-    always @(posedge clk) begin
-        if (write_cycle) begin
-            compute_insert <= stage_valid & stage_insert;
-            compute_search <= stage_valid & stage_search;
-            compute_path_slot <= stage_path_slot;
-            compute_x_back <= 12'd0 - stage_x_block;
-            compute_x_window <= 12'd1791 - stage_x_block;
-            compute_far_back <= 12'd0 - stage_x_far_block;
-            compute_far_in_window <= ~far_reach[11];
-            compute_x_far_block <= stage_x_far_block;
-            compute_y_block <= y_block;
-            compute_y_far_block <= stage_y_far_block;
-        end
+    clock_gate u_operand_gate (
+        .clk(clk),
+        .enable(write_cycle),
+        .test_enable(test_mode),
+        .gated_clk(operand_clk)
+    );
+
+    always @(posedge operand_clk) begin
+        compute_insert <= stage_valid & stage_insert;
+        compute_search <= stage_valid & stage_search;
+        compute_path_slot <= stage_path_slot;
+        compute_x_back <= 12'd0 - stage_x_block;
+        compute_x_window <= 12'd1791 - stage_x_block;
+        compute_far_back <= 12'd0 - stage_x_far_block;
+        compute_far_in_window <= ~far_reach[11];
+        compute_x_far_block <= stage_x_far_block;
+        compute_y_block <= y_block;
+        compute_y_far_block <= stage_y_far_block;
     end
 
     // Track each read to its compare, and whether its op has moved down meanwhile
