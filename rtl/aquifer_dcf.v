@@ -515,6 +515,7 @@ module aquifer_dcf #(
     ) u_cache (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .cycle_count(cycle_count),
         .cand_valid(cand_valid),
         .cand_ready(cand_ready),

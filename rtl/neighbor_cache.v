@@ -4,6 +4,7 @@ module neighbor_cache #(
 ) (
     input clk,
     input rst_n,
+    input scan_en,
     input [5:0] cycle_count,
 
     // candidates from the tree, where candidates 2k and 2k + 1 are the two slots of one level-8 node
@@ -631,31 +632,39 @@ module neighbor_cache #(
         end
     end
 
-    always @(posedge clk) begin : lookup_context
+    // Clock the shot's registers only when a shot is taken
+    wire lookup_clk;
+
+    clock_gate u_lookup_gate (
+        .clk(clk),
+        .enable(cand_take),
+        .test_enable(scan_en),
+        .gated_clk(lookup_clk)
+    );
+
+    always @(posedge lookup_clk) begin : lookup_context
         integer candidate;
-        if (cand_take) begin
-            lookup_skip <= cand_skip;
-            lookup_seq <= cand_seq;
-            lookup_stamp <= cand_stamp;
-            lookup_data <= cand_data;
-            lookup_x_far <= cand_x_far;
-            lookup_y_far <= cand_y_far;
-            lookup_undersize <= cand_undersize;
-            lookup_oversize <= cand_oversize;
-            lookup_malformed <= cand_malformed;
-            lookup_split_columns <= cand_split_columns;
-            lookup_split_rows <= cand_split_rows;
-            lookup_stored <= cand_stored;
-            lookup_slot <= cand_slot;
-            lookup_mark <= cand_mark;
-            lookup_tree_late <= cand_late;
-            lookup_tree_overflow <= cand_overflow;
-            lookup_nonempty <= (cand_data[39:28] != 12'd0) & (cand_data[27:16] != 12'd0);
-            lookup_one_beat <= candidate_count <= ONE_BEAT;
-            lookup_two_beats <= candidate_count <= TWO_BEATS;
-            for (candidate = 0; candidate < 8; candidate = candidate + 1)
-                candidate_node[candidate] <= cand_slots[18 * candidate + 1 +: 8];
-        end
+        lookup_skip <= cand_skip;
+        lookup_seq <= cand_seq;
+        lookup_stamp <= cand_stamp;
+        lookup_data <= cand_data;
+        lookup_x_far <= cand_x_far;
+        lookup_y_far <= cand_y_far;
+        lookup_undersize <= cand_undersize;
+        lookup_oversize <= cand_oversize;
+        lookup_malformed <= cand_malformed;
+        lookup_split_columns <= cand_split_columns;
+        lookup_split_rows <= cand_split_rows;
+        lookup_stored <= cand_stored;
+        lookup_slot <= cand_slot;
+        lookup_mark <= cand_mark;
+        lookup_tree_late <= cand_late;
+        lookup_tree_overflow <= cand_overflow;
+        lookup_nonempty <= (cand_data[39:28] != 12'd0) & (cand_data[27:16] != 12'd0);
+        lookup_one_beat <= candidate_count <= ONE_BEAT;
+        lookup_two_beats <= candidate_count <= TWO_BEATS;
+        for (candidate = 0; candidate < 8; candidate = candidate + 1)
+            candidate_node[candidate] <= cand_slots[18 * candidate + 1 +: 8];
     end
 
     // Read request, whose slot is the node of its pair and the candidate's low bit
@@ -700,20 +709,32 @@ module neighbor_cache #(
         end
     end
 
-    always @(posedge clk) begin : entry_records
-        integer entry;
-        for (entry = 0; entry < 8; entry = entry + 1) begin
-            if (arrival_fill[entry]) begin
-                entry_slot[entry] <= read_data_slot;
-                entry_record[entry] <= read_data[79:5];
-            end else if (install_entry[entry]) begin
-                entry_slot[entry] <= lookup_slot;
-                entry_record[entry] <= lookup_data[79:5];
-            end else if (write_update_entry[entry]) begin
-                entry_record[entry] <= write_data[79:5];
+    // Clock each entry only when a fill, an install or a window write loads it
+    genvar gate_entry;
+    generate
+        for (gate_entry = 0; gate_entry < 8; gate_entry = gate_entry + 1) begin : g_entry_gate
+            wire entry_clk;
+
+            clock_gate u_entry_gate (
+                .clk(clk),
+                .enable(arrival_fill[gate_entry] | install_entry[gate_entry] | write_update_entry[gate_entry]),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                if (arrival_fill[gate_entry]) begin
+                    entry_slot[gate_entry] <= read_data_slot;
+                    entry_record[gate_entry] <= read_data[79:5];
+                end else if (install_entry[gate_entry]) begin
+                    entry_slot[gate_entry] <= lookup_slot;
+                    entry_record[gate_entry] <= lookup_data[79:5];
+                end else begin
+                    entry_record[gate_entry] <= write_data[79:5];
+                end
             end
         end
-    end
+    endgenerate
 
     // Keep the use order: entries used this cycle become newer than the others
     always @(posedge clk or negedge rst_n) begin : use_order
@@ -773,25 +794,38 @@ module neighbor_cache #(
         if (move) begin
             lane_select <= move_beat[LANES*8+7:8] & {(LANES*8){~move_empty}};
             lane_rest <= move_beat[7:0] & {8{~move_empty}};
-            nb_seq <= lookup_seq;
-            nb_stamp <= lookup_stamp;
-            nb_data <= lookup_data;
-            nb_x_far <= lookup_x_far;
-            nb_y_far <= lookup_y_far;
-            nb_undersize <= lookup_undersize;
-            nb_oversize <= lookup_oversize;
-            nb_malformed <= lookup_malformed;
-            nb_split_columns <= lookup_split_columns;
-            nb_split_rows <= lookup_split_rows;
-            nb_stored <= lookup_stored;
-            nb_slot <= lookup_slot;
-            nb_mark <= lookup_mark;
-            nb_late <= lookup_tree_late | (~lookup_skip & ~overflow_next & late_next);
-            nb_overflow <= lookup_tree_overflow | (~lookup_skip & overflow_next);
         end else if (beat_transfer) begin
             lane_select <= next_beat[LANES*8+7:8];
             lane_rest <= next_beat[7:0];
         end
+    end
+
+    // Clock the shot's registers only when it moves to the lanes
+    wire lane_shot_clk;
+
+    clock_gate u_lane_shot_gate (
+        .clk(clk),
+        .enable(move),
+        .test_enable(scan_en),
+        .gated_clk(lane_shot_clk)
+    );
+
+    always @(posedge lane_shot_clk) begin
+        nb_seq <= lookup_seq;
+        nb_stamp <= lookup_stamp;
+        nb_data <= lookup_data;
+        nb_x_far <= lookup_x_far;
+        nb_y_far <= lookup_y_far;
+        nb_undersize <= lookup_undersize;
+        nb_oversize <= lookup_oversize;
+        nb_malformed <= lookup_malformed;
+        nb_split_columns <= lookup_split_columns;
+        nb_split_rows <= lookup_split_rows;
+        nb_stored <= lookup_stored;
+        nb_slot <= lookup_slot;
+        nb_mark <= lookup_mark;
+        nb_late <= lookup_tree_late | (~lookup_skip & ~overflow_next & late_next);
+        nb_overflow <= lookup_tree_overflow | (~lookup_skip & overflow_next);
     end
 
     // Lane data from the held entries

@@ -70,6 +70,7 @@ module neighbor_cache_tb;
     ) dut (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(1'b0),
         .cycle_count(cycle_count),
         .cand_valid(cand_valid),
         .cand_ready(cand_ready),
