@@ -49,27 +49,29 @@ module interval_tree (
     output idle
 );
 
-    // Context carried with each op, the piece flag above the candidate stream's fields
-    localparam CONTEXT_BITS = 158;
-    localparam STAMP_LOW = 139;
+    // Context carried with each op, the piece flag above the candidate stream's fields. The far edges
+    // stay in the entry stage and are formed again from the record as the shot leaves.
+    localparam CONTEXT_BITS = 118;
+    localparam STAMP_LOW = 99;
+    localparam DATA_LOW = 19;
 
     wire [CONTEXT_BITS-1:0] op_context = {
-        op_piece, op_seq, op_stamp, op_data, op_x_far, op_y_far,
+        op_piece, op_seq, op_stamp, op_data,
         op_undersize, op_oversize, op_malformed, op_split_columns, op_split_rows, op_stored,
         op_slot, op_mark
     };
 
     // Last age of a shot at each stage at which an extra read may still hold it. An extra read holds
-    // every op in the tree, a beat ends one cycle after its last read, and a shot at level L then reaches
-    // the cache 2 x (8 - L) + 2 cycles later, so by age 28 at the latest.
+    // every op in the tree, the beat ends with its last read, and a shot at level L then reaches the
+    // cache 2 x (8 - L) + 2 cycles later, so by age 27 at the latest.
     localparam [5:0] ENTRY_LAST_HELD = 6'd17;
     localparam [5:0] LEVEL5_LAST_HELD = 6'd19;
     localparam [5:0] LEVEL6_LAST_HELD = 6'd21;
     localparam [5:0] LEVEL7_LAST_HELD = 6'd23;
     localparam [5:0] LEVEL8_LAST_HELD = 6'd25;
 
-    // Beat phases, each giving every SRAM level a path read, a write slot and any extra reads
-    localparam [1:0] PHASE_HOLD = 2'd0;
+    // Beat phases, each giving every SRAM level a path read, a write slot and any extra reads. A beat
+    // that cannot end waits in the extra phase, where a parent that arrives late can still be read.
     localparam [1:0] PHASE_READ = 2'd1;
     localparam [1:0] PHASE_WRITE = 2'd2;
     localparam [1:0] PHASE_EXTRA = 2'd3;
@@ -129,7 +131,8 @@ module interval_tree (
     reg [7:0] entry_select3;
     reg [15:0] entry_select4;
     reg [19:0] entry_x;
-    reg [19:0] entry_y;
+    reg [19:0] entry_x_far;
+    reg [19:0] entry_y_far;
     reg [CONTEXT_BITS-1:0] entry_context;
     wire entry_clk;
     wire op_take = op_valid & ~entry_valid;
@@ -167,7 +170,8 @@ module interval_tree (
         entry_select3 <= 8'd1 << op_path_slot[8:6];
         entry_select4 <= 16'd1 << op_path_slot[8:5];
         entry_x <= op_piece ? newest_x : op_x;
-        entry_y <= op_y;
+        entry_x_far <= op_x_far;
+        entry_y_far <= op_y_far;
         entry_context <= op_context;
     end
 
@@ -181,8 +185,7 @@ module interval_tree (
         end
     end
 
-    wire [19:0] entry_y_far = entry_context[38:19];
-    wire [19:0] entry_x_far = entry_context[58:39];
+    wire [19:0] entry_y = entry_context[DATA_LOW+40 +: 20];
     wire entry_searching = entry_valid & entry_search;
     wire entry_commit = advance & entry_valid;
 
@@ -447,11 +450,12 @@ module interval_tree (
     wire level5_late;
     wire [8:0] level5_path_slot;
     wire [11:0] level5_x_block;
-    wire [9:0] level5_y_block;
     wire [11:0] level5_x_far_block;
     wire [9:0] level5_y_far_block;
     wire level5_path_live;
     wire level5_wants;
+    wire level5_compare_moved;
+    wire level5_append_lost;
     wire level5_append_valid;
     wire level5_append_moved;
     wire level5_append_two;
@@ -469,11 +473,12 @@ module interval_tree (
     wire level6_late;
     wire [8:0] level6_path_slot;
     wire [11:0] level6_x_block;
-    wire [9:0] level6_y_block;
     wire [11:0] level6_x_far_block;
     wire [9:0] level6_y_far_block;
     wire level6_path_live;
     wire level6_wants;
+    wire level6_compare_moved;
+    wire level6_append_lost;
     wire level6_take;
     wire level6_append_valid;
     wire level6_append_moved;
@@ -488,6 +493,7 @@ module interval_tree (
     wire [4:0] level6_parent_total;
     wire [4:0] level6_parent_word;
     wire level6_parent_pending;
+    wire level6_parent_more;
 
     wire level7_insert;
     wire level7_search;
@@ -495,11 +501,12 @@ module interval_tree (
     wire level7_late;
     wire [8:0] level7_path_slot;
     wire [11:0] level7_x_block;
-    wire [9:0] level7_y_block;
     wire [11:0] level7_x_far_block;
     wire [9:0] level7_y_far_block;
     wire level7_path_live;
     wire level7_wants;
+    wire level7_compare_moved;
+    wire level7_append_lost;
     wire level7_take;
     wire level7_append_valid;
     wire level7_append_moved;
@@ -514,7 +521,9 @@ module interval_tree (
     wire [4:0] level7_parent_total;
     wire [5:0] level7_parent_word;
     wire level7_parent_pending;
+    wire level7_parent_more;
 
+    wire level8_search;
     wire level8_overflow;
     wire level8_late;
     wire level8_wants;
@@ -533,6 +542,7 @@ module interval_tree (
     wire [4:0] level8_parent_total;
     wire [6:0] level8_parent_word;
     wire level8_parent_pending;
+    wire level8_parent_more;
 
     tree_sram_level #(.LEVEL(5)) u_level5 (
         .clk(clk),
@@ -551,13 +561,16 @@ module interval_tree (
         .in_late(1'b0),
         .in_path_slot(entry_path_slot),
         .in_x_block(entry_x[15:4]),
-        .in_y_block(entry_y[19:10]),
+        .y_block(level5_context[DATA_LOW+50 +: 10]),
         .in_x_far_block(entry_x_far[15:4]),
         .in_y_far_block(entry_y_far[19:10]),
         .stamp(level5_context[STAMP_LOW +: 6]),
         .parent_live(level4_path_live_read),
         .parent_count(level5_count),
         .parent_pending(|level5_parents),
+        .parent_more(|(level5_parents & ~level5_lowest)),
+        .parent_arriving(1'b0),
+        .parent_lost(1'b0),
         .parent_word(level5_word),
         .parent_take(level5_take),
         .extras_allowed(extras_allowed),
@@ -575,13 +588,14 @@ module interval_tree (
         .out_late(level5_late),
         .out_path_slot(level5_path_slot),
         .out_x_block(level5_x_block),
-        .out_y_block(level5_y_block),
         .out_x_far_block(level5_x_far_block),
         .out_y_far_block(level5_y_far_block),
         .path_live(level5_path_live),
         .wants_extra(level5_wants),
         .in_flight_moved(),
+        .compare_moved(level5_compare_moved),
         .append_valid(level5_append_valid),
+        .append_lost(level5_append_lost),
         .append_moved(level5_append_moved),
         .append_two(level5_append_two),
         .append_first(level5_append_first),
@@ -603,7 +617,8 @@ module interval_tree (
         .over(),
         .parents(level6_parent_total),
         .read_entry(level6_parent_word),
-        .pending(level6_parent_pending)
+        .pending(level6_parent_pending),
+        .more(level6_parent_more)
     );
 
     tree_sram_level #(.LEVEL(6)) u_level6 (
@@ -623,13 +638,16 @@ module interval_tree (
         .in_late(level5_late),
         .in_path_slot(level5_path_slot),
         .in_x_block(level5_x_block),
-        .in_y_block(level5_y_block),
+        .y_block(level6_context[DATA_LOW+50 +: 10]),
         .in_x_far_block(level5_x_far_block),
         .in_y_far_block(level5_y_far_block),
         .stamp(level6_context[STAMP_LOW +: 6]),
         .parent_live(level5_path_live),
         .parent_count(level6_parent_total),
         .parent_pending(level6_parent_pending),
+        .parent_more(level6_parent_more),
+        .parent_arriving(level5_compare_moved),
+        .parent_lost(1'b0),
         .parent_word(level6_parent_word),
         .parent_take(level6_take),
         .extras_allowed(extras_allowed),
@@ -647,13 +665,14 @@ module interval_tree (
         .out_late(level6_late),
         .out_path_slot(level6_path_slot),
         .out_x_block(level6_x_block),
-        .out_y_block(level6_y_block),
         .out_x_far_block(level6_x_far_block),
         .out_y_far_block(level6_y_far_block),
         .path_live(level6_path_live),
         .wants_extra(level6_wants),
         .in_flight_moved(),
+        .compare_moved(level6_compare_moved),
         .append_valid(level6_append_valid),
+        .append_lost(level6_append_lost),
         .append_moved(level6_append_moved),
         .append_two(level6_append_two),
         .append_first(level6_append_first),
@@ -675,7 +694,8 @@ module interval_tree (
         .over(),
         .parents(level7_parent_total),
         .read_entry(level7_parent_word),
-        .pending(level7_parent_pending)
+        .pending(level7_parent_pending),
+        .more(level7_parent_more)
     );
 
     tree_sram_level #(.LEVEL(7)) u_level7 (
@@ -695,13 +715,16 @@ module interval_tree (
         .in_late(level6_late),
         .in_path_slot(level6_path_slot),
         .in_x_block(level6_x_block),
-        .in_y_block(level6_y_block),
+        .y_block(level7_context[DATA_LOW+50 +: 10]),
         .in_x_far_block(level6_x_far_block),
         .in_y_far_block(level6_y_far_block),
         .stamp(level7_context[STAMP_LOW +: 6]),
         .parent_live(level6_path_live),
         .parent_count(level7_parent_total),
         .parent_pending(level7_parent_pending),
+        .parent_more(level7_parent_more),
+        .parent_arriving(level6_compare_moved),
+        .parent_lost(level5_append_lost),
         .parent_word(level7_parent_word),
         .parent_take(level7_take),
         .extras_allowed(extras_allowed),
@@ -719,13 +742,14 @@ module interval_tree (
         .out_late(level7_late),
         .out_path_slot(level7_path_slot),
         .out_x_block(level7_x_block),
-        .out_y_block(level7_y_block),
         .out_x_far_block(level7_x_far_block),
         .out_y_far_block(level7_y_far_block),
         .path_live(level7_path_live),
         .wants_extra(level7_wants),
         .in_flight_moved(),
+        .compare_moved(level7_compare_moved),
         .append_valid(level7_append_valid),
+        .append_lost(level7_append_lost),
         .append_moved(level7_append_moved),
         .append_two(level7_append_two),
         .append_first(level7_append_first),
@@ -747,7 +771,8 @@ module interval_tree (
         .over(),
         .parents(level8_parent_total),
         .read_entry(level8_parent_word),
-        .pending(level8_parent_pending)
+        .pending(level8_parent_pending),
+        .more(level8_parent_more)
     );
 
     tree_sram_level #(.LEVEL(8)) u_level8 (
@@ -767,13 +792,16 @@ module interval_tree (
         .in_late(level7_late),
         .in_path_slot(level7_path_slot),
         .in_x_block(level7_x_block),
-        .in_y_block(level7_y_block),
+        .y_block(level8_context[DATA_LOW+50 +: 10]),
         .in_x_far_block(level7_x_far_block),
         .in_y_far_block(level7_y_far_block),
         .stamp(level8_context[STAMP_LOW +: 6]),
         .parent_live(level7_path_live),
         .parent_count(level8_parent_total),
         .parent_pending(level8_parent_pending),
+        .parent_more(level8_parent_more),
+        .parent_arriving(level7_compare_moved),
+        .parent_lost(level6_append_lost),
         .parent_word(level8_parent_word),
         .parent_take(level8_take),
         .extras_allowed(extras_allowed),
@@ -786,18 +814,19 @@ module interval_tree (
         .ram_read_data(level8_ram_read_data),
         .out_valid(level8_valid),
         .out_insert(),
-        .out_search(),
+        .out_search(level8_search),
         .out_overflow(level8_overflow),
         .out_late(level8_late),
         .out_path_slot(),
         .out_x_block(),
-        .out_y_block(),
         .out_x_far_block(),
         .out_y_far_block(),
         .path_live(),
         .wants_extra(level8_wants),
         .in_flight_moved(level8_moved),
+        .compare_moved(),
         .append_valid(level8_append_valid),
+        .append_lost(),
         .append_moved(level8_append_moved),
         .append_two(level8_append_two),
         .append_first(level8_append_first),
@@ -865,14 +894,19 @@ module interval_tree (
         .over(candidate_over),
         .parents(),
         .read_entry(),
-        .pending()
+        .pending(),
+        .more()
     );
 
-    // Output stage, held until the last level-8 word is compared and the transfer queue has room
+    // Output stage, held until the last level-8 word is compared and the transfer queue has room. A level-8
+    // parent that the last compare of level 7 finds after the shot has left level 8 makes the shot late.
     reg result_valid;
+    reg result_search;
     reg result_overflow;
     reg result_late;
     reg [1:0] transfer_count;
+    wire result_lost = level7_append_lost & result_search;
+    wire result_late_now = result_late | result_lost;
     wire result_piece = result_context[CONTEXT_BITS-1];
     wire result_complete = ~level8_moved;
     wire result_leave = result_valid & result_complete & (result_piece | (transfer_count != 2'd2));
@@ -881,41 +915,46 @@ module interval_tree (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
+            result_search <= 1'b0;
             result_overflow <= 1'b0;
             result_late <= 1'b0;
         end else if (advance) begin
             result_valid <= level8_valid;
+            result_search <= level8_search;
             result_overflow <= level8_overflow;
             result_late <= level8_late;
-        end else if (result_leave) begin
-            result_valid <= 1'b0;
+        end else begin
+            if (result_leave) begin
+                result_valid <= 1'b0;
+            end
+            if (result_lost) begin
+                result_late <= 1'b1;
+            end
         end
     end
 
-    // A beat ends after its write slot, or after the extra reads and one more cycle for their
-    // last compare. All ops then move down one level together.
+    // A beat ends after its write slot, or with its last extra read. All ops then move down one level
+    // together.
     wire need_extra = level5_wants | level6_wants | level7_wants | level8_wants;
-    wire beat_end = (phase == PHASE_HOLD) | ((write_cycle | extra_cycle) & ~need_extra);
+    wire beat_end = (write_cycle | extra_cycle) & ~need_extra;
     wire stages_busy = entry_valid | level5_valid | level6_valid | level7_valid | level8_valid;
 
     assign advance = beat_end & stages_busy & advance_ready;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase <= PHASE_HOLD;
+            phase <= PHASE_EXTRA;
         end else if (advance) begin
             phase <= PHASE_READ;
         end else if (read_cycle) begin
             phase <= PHASE_WRITE;
-        end else if ((write_cycle | extra_cycle) & need_extra) begin
-            phase <= PHASE_EXTRA;
         end else begin
-            phase <= PHASE_HOLD;
+            phase <= PHASE_EXTRA;
         end
     end
 
     // Candidates of the shot in the output stage: the level-8 nodes of the list and the inserted slots below
-    wire result_dropped = result_overflow | candidate_over | result_late;
+    wire result_dropped = result_overflow | candidate_over | result_late_now;
     wire [63:0] result_nodes;
     wire [15:0] result_mask;
 
@@ -932,23 +971,56 @@ module interval_tree (
     // the shot straight on.
     localparam TRANSFER_BITS = CONTEXT_BITS - 1 + 64 + 16 + 2;
 
-    reg [TRANSFER_BITS-1:0] transfer_word [0:1];
+    reg [TRANSFER_BITS-1:0] transfer_first;
+    reg [TRANSFER_BITS-1:0] transfer_second;
+    wire transfer_first_clk;
+    wire transfer_second_clk;
     reg transfer_head;
     reg transfer_tail;
     wire result_shot = result_valid & result_complete & ~result_piece;
     wire transfer_empty = transfer_count == 2'd0;
     wire [TRANSFER_BITS-1:0] result_word = {
-        result_context[CONTEXT_BITS-2:0], result_nodes, result_mask, result_overflow | candidate_over, result_late
+        result_context[CONTEXT_BITS-2:0], result_nodes, result_mask, result_overflow | candidate_over, result_late_now
     };
-    wire [TRANSFER_BITS-1:0] cand_word = transfer_empty ? result_word : transfer_word[transfer_head];
+    wire [TRANSFER_BITS-1:0] transfer_word_head = transfer_head ? transfer_second : transfer_first;
+
+    // Far edges of the output stage's shot from its record, ahead of the queue so that the adders stay off
+    // the queue's select
+    wire [79:0] result_data = result_context[DATA_LOW +: 80];
+    wire [19:0] result_x_far = result_data[79:60] + {8'd0, result_data[39:28]} - 20'd1;
+    wire [19:0] result_y_far = result_data[59:40] + {8'd0, result_data[27:16]} - 20'd1;
+    wire [39:0] result_far = {result_x_far, result_y_far};
+    reg [39:0] transfer_first_far;
+    reg [39:0] transfer_second_far;
+    wire [39:0] transfer_far_head = transfer_head ? transfer_second_far : transfer_first_far;
+    wire [TRANSFER_BITS-1:0] cand_word = transfer_empty ? result_word : transfer_word_head;
     wire cand_take = cand_valid & cand_ready;
     wire transfer_push = result_shot & (transfer_count != 2'd2) & ~(transfer_empty & cand_ready);
     wire transfer_pop = cand_take & ~transfer_empty;
 
-    always @(posedge clk) begin
-        if (transfer_push) begin
-            transfer_word[transfer_tail] <= result_word;
-        end
+    // Clock each entry only when the shot goes into it
+    clock_gate u_transfer_first_gate (
+        .clk(clk),
+        .enable(transfer_push & ~transfer_tail),
+        .test_enable(test_mode),
+        .gated_clk(transfer_first_clk)
+    );
+
+    clock_gate u_transfer_second_gate (
+        .clk(clk),
+        .enable(transfer_push & transfer_tail),
+        .test_enable(test_mode),
+        .gated_clk(transfer_second_clk)
+    );
+
+    always @(posedge transfer_first_clk) begin
+        transfer_first <= result_word;
+        transfer_first_far <= result_far;
+    end
+
+    always @(posedge transfer_second_clk) begin
+        transfer_second <= result_word;
+        transfer_second_far <= result_far;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -978,10 +1050,12 @@ module interval_tree (
 
     assign cand_valid = ~transfer_empty | result_shot;
     assign {
-        cand_seq, cand_stamp, cand_data, cand_x_far, cand_y_far,
+        cand_seq, cand_stamp, cand_data,
         cand_undersize, cand_oversize, cand_malformed, cand_split_columns, cand_split_rows, cand_stored,
         cand_slot, cand_mark, cand_nodes, cand_mask, cand_overflow, cand_late
     } = cand_word;
+
+    assign {cand_x_far, cand_y_far} = transfer_empty ? result_far : transfer_far_head;
 
     assign idle = ~stages_busy & ~result_valid & transfer_empty;
 
