@@ -11,6 +11,7 @@ module rule_checker (
     input [11:0] limit_min_height,
     input [11:0] limit_max_width,
     input [11:0] limit_max_height,
+    input scan_en,
     output reg rule_valid,
     input rule_ready,
     output reg [79:0] rule_data,
@@ -73,19 +74,27 @@ module rule_checker (
         end
     end
 
-    always @(posedge clk) begin
-        if (take) begin
-            rule_data <= shot_data;
-            rule_seq <= shot_seq;
-            rule_stamp <= shot_stamp;
-            rule_x_far <= x_end[19:0] - 20'd1;
-            rule_y_far <= y_end[19:0] - 20'd1;
-            rule_undersize <= undersize & ~malformed;
-            rule_oversize <= oversize & ~malformed;
-            rule_malformed <= malformed;
-            rule_split_columns <= rectangle & wide & ~malformed;
-            rule_split_rows <= rectangle & tall & ~malformed;
-        end
+    // Clock the stage's data only when it takes a shot
+    wire take_clock;
+
+    clock_gate u_take_gate (
+        .clk(clk),
+        .enable(take),
+        .test_enable(scan_en),
+        .gated_clk(take_clock)
+    );
+
+    always @(posedge take_clock) begin
+        rule_data <= shot_data;
+        rule_seq <= shot_seq;
+        rule_stamp <= shot_stamp;
+        rule_x_far <= x_end[19:0] - 20'd1;
+        rule_y_far <= y_end[19:0] - 20'd1;
+        rule_undersize <= undersize & ~malformed;
+        rule_oversize <= oversize & ~malformed;
+        rule_malformed <= malformed;
+        rule_split_columns <= rectangle & wide & ~malformed;
+        rule_split_rows <= rectangle & tall & ~malformed;
     end
 
 endmodule

@@ -8,6 +8,7 @@ module shot_input (
     input take_enable,
     input pipeline_idle,
     input [5:0] cycle_count,
+    input scan_en,
     output reg shot_valid,
     input shot_ready,
     output reg [79:0] shot_data,
@@ -57,17 +58,32 @@ module shot_input (
             waiting_valid <= 1'b0;
             field_clear <= 1'b0;
             field_cleared <= 1'b0;
-            last_x <= 20'd0;
-            next_seq <= 12'd0;
         end else begin
             in_ready <= in_ready_next;
             waiting_valid <= offered_pending;
             field_clear <= field_clear_next;
             field_cleared <= field_cleared_next;
-            if (accepted) begin
-                last_x <= offered_x;
-                next_seq <= next_seq + 12'd1;
-            end
+        end
+    end
+
+    // Clock the registers below only when a shot is accepted
+    wire accept_clock;
+
+    clock_gate u_accept_gate (
+        .clk(clk),
+        .enable(accepted),
+        .test_enable(scan_en),
+        .gated_clk(accept_clock)
+    );
+
+    // Last accepted x and the next sequence number
+    always @(posedge accept_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            last_x <= 20'd0;
+            next_seq <= 12'd0;
+        end else begin
+            last_x <= offered_x;
+            next_seq <= next_seq + 12'd1;
         end
     end
 
@@ -88,12 +104,10 @@ module shot_input (
     end
 
     // Stamp the accepted shot with the count of the cycle after acceptance, its age 0, and clear its output flags
-    always @(posedge clk) begin
-        if (accepted) begin
-            shot_data <= {in_data[79:3], 3'b000};
-            shot_seq <= next_seq;
-            shot_stamp <= cycle_count + 6'd1;
-        end
+    always @(posedge accept_clock) begin
+        shot_data <= {in_data[79:3], 3'b000};
+        shot_seq <= next_seq;
+        shot_stamp <= cycle_count + 6'd1;
     end
 
 endmodule

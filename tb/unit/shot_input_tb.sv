@@ -34,6 +34,7 @@ module shot_input_tb;
         .take_enable(take_enable),
         .pipeline_idle(pipeline_idle),
         .cycle_count(cycle_count),
+        .scan_en(1'b0),
         .shot_valid(shot_valid),
         .shot_ready(shot_ready),
         .shot_data(shot_data),
