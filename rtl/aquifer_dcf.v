@@ -816,7 +816,8 @@ module aquifer_dcf #(
         .core_min_overlap(core_min_overlap),
         .core_window_full_seen(window_full_seen),
         .core_shot_count(shot_count),
-        .core_violation_count(violation_count)
+        .core_violation_count(violation_count),
+        .scan_en(scan_en)
     );
 
 endmodule

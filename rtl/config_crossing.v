@@ -33,7 +33,8 @@ module config_crossing (
     output [23:0] core_min_overlap,
     input         core_window_full_seen,
     input  [31:0] core_shot_count,
-    input  [31:0] core_violation_count
+    input  [31:0] core_violation_count,
+    input         scan_en
 );
 
     // Both directions use four-phase handshakes on level request and acknowledge. After a
@@ -59,6 +60,7 @@ module config_crossing (
     wire               core_valid_seen;
     wire               send_idle;
     wire               send_start;
+    wire               send_clock;
 
     reg [SET_BITS-1:0] receive_set;
     reg [SET_BITS-1:0] commit_set;
@@ -72,12 +74,14 @@ module config_crossing (
     wire               presetn_seen;
     wire               transfer_live;
     wire               receive_start;
+    wire               receive_clock;
     wire               commit;
 
     reg [STATUS_BITS-1:0] status_snapshot;
     reg                   status_request;
     wire                  status_acknowledge_seen;
     wire                  snapshot_start;
+    wire                  snapshot_clock;
 
     reg [STATUS_BITS-1:0] status_held;
     reg [STATUS_BITS-1:0] status_visible;
@@ -87,6 +91,9 @@ module config_crossing (
     wire                  status_request_seen;
     wire                  status_start;
     wire                  status_accept;
+    wire                  held_clock;
+    wire                  visible_load;
+    wire                  visible_clock;
 
     assign limit_set = {
         limit_cut_enable,
@@ -179,10 +186,17 @@ module config_crossing (
         end
     end
 
-    always @(posedge pclk or negedge preset_n) begin
+    clock_gate u_send_gate (
+        .clk(pclk),
+        .enable(send_start),
+        .test_enable(scan_en),
+        .gated_clk(send_clock)
+    );
+
+    always @(posedge send_clock or negedge preset_n) begin
         if (!preset_n) begin
             send_set <= {SET_BITS{1'b0}};
-        end else if (send_start) begin
+        end else begin
             send_set <= limit_set;
         end
     end
@@ -192,10 +206,17 @@ module config_crossing (
     assign receive_start = transfer_live & ~receive_qualifying & ~receive_pending & ~limit_acknowledge;
     assign commit = receive_pending & update_grant;
 
-    always @(posedge clk or negedge core_rst_n) begin
+    clock_gate u_receive_gate (
+        .clk(clk),
+        .enable(receive_start),
+        .test_enable(scan_en),
+        .gated_clk(receive_clock)
+    );
+
+    always @(posedge receive_clock or negedge core_rst_n) begin
         if (!core_rst_n) begin
             receive_set <= {SET_BITS{1'b0}};
-        end else if (receive_start) begin
+        end else begin
             receive_set <= send_set;
         end
     end
@@ -262,10 +283,17 @@ module config_crossing (
         end
     end
 
-    always @(posedge clk or negedge core_rst_n) begin
+    clock_gate u_snapshot_gate (
+        .clk(clk),
+        .enable(snapshot_start),
+        .test_enable(scan_en),
+        .gated_clk(snapshot_clock)
+    );
+
+    always @(posedge snapshot_clock or negedge core_rst_n) begin
         if (!core_rst_n) begin
             status_snapshot <= {STATUS_BITS{1'b0}};
-        end else if (snapshot_start) begin
+        end else begin
             status_snapshot <= {core_window_full_seen, core_shot_count, core_violation_count};
         end
     end
@@ -274,10 +302,17 @@ module config_crossing (
     assign status_start = status_request_seen & ~status_qualifying & ~status_acknowledge;
     assign status_accept = status_qualifying & status_request_seen & (status_count == QUALIFY_LAST);
 
-    always @(posedge pclk or negedge preset_n) begin
+    clock_gate u_held_gate (
+        .clk(pclk),
+        .enable(status_start),
+        .test_enable(scan_en),
+        .gated_clk(held_clock)
+    );
+
+    always @(posedge held_clock or negedge preset_n) begin
         if (!preset_n) begin
             status_held <= {STATUS_BITS{1'b0}};
-        end else if (status_start) begin
+        end else begin
             status_held <= status_snapshot;
         end
     end
@@ -307,12 +342,21 @@ module config_crossing (
     end
 
     // Show zeros while the core holds no limits
-    always @(posedge pclk or negedge preset_n) begin
+    assign visible_load = ~core_valid_seen | status_accept;
+
+    clock_gate u_visible_gate (
+        .clk(pclk),
+        .enable(visible_load),
+        .test_enable(scan_en),
+        .gated_clk(visible_clock)
+    );
+
+    always @(posedge visible_clock or negedge preset_n) begin
         if (!preset_n) begin
             status_visible <= {STATUS_BITS{1'b0}};
         end else if (!core_valid_seen) begin
             status_visible <= {STATUS_BITS{1'b0}};
-        end else if (status_accept) begin
+        end else begin
             status_visible <= status_held;
         end
     end

@@ -167,7 +167,8 @@ module config_tb;
         .core_min_overlap        (core_min_overlap),
         .core_window_full_seen   (core_window_full_seen),
         .core_shot_count         (core_shot_count),
-        .core_violation_count    (core_violation_count)
+        .core_violation_count    (core_violation_count),
+        .scan_en                 (1'b0)
     );
 
     wire [79:0] register_set = {
