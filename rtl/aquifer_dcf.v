@@ -355,6 +355,7 @@ module aquifer_dcf #(
         .take_enable(take_enable),
         .pipeline_idle(pipeline_idle),
         .cycle_count(cycle_count),
+        .scan_en(scan_en),
         .shot_valid(shot_valid),
         .shot_ready(shot_ready),
         .shot_data(shot_data),
@@ -379,6 +380,7 @@ module aquifer_dcf #(
         .limit_min_height(core_min_height),
         .limit_max_width(core_max_width),
         .limit_max_height(core_max_height),
+        .scan_en(scan_en),
         .rule_valid(rule_valid),
         .rule_ready(rule_ready),
         .rule_data(rule_data),
@@ -815,7 +817,8 @@ module aquifer_dcf #(
         .core_min_overlap(core_min_overlap),
         .core_window_full_seen(window_full_seen),
         .core_shot_count(shot_count),
-        .core_violation_count(violation_count)
+        .core_violation_count(violation_count),
+        .scan_en(scan_en)
     );
 
 endmodule
