@@ -1382,6 +1382,37 @@ module aquifer_dcf_tb;
     for (int i = 0; i < count; i++) background(shot(x + i, y + i * 200, 50, 50, 20));
   endtask
 
+  // Move the sweep to a new region with one shot far off in y, then wait out the 32 cycles in which the
+  // pieces of the regions before may still be held. The next case's neighbors then take the slots next to
+  // the probe's home slot, under the same tree nodes.
+  task automatic free_slots(int x);
+    background(shot(x, 900000, 50, 50, 20));
+    case_gap = CASE_GAP;
+  endtask
+
+  // seven or eight neighbors behind fillers, then a probe in one of three forms
+  task automatic uncached_case(int X, int count, int variant, bit late_ok);
+    int Y = 100000;
+    for (int k = 0; k < count; k++) background(shot(X + k, Y + k * 500, 1000, 100, 50 + k));
+    fillers(X + 10, 12);
+    case (variant)
+      0: probe(X + 500, Y, 3600, 60, 0, late_ok);
+      1: begin
+        if (late_ok) offer_late_ok(shot(X + 500, Y, 100, 3600, 220));
+        else offer(shot(X + 500, Y, 100, 3600, 220));
+      end
+      default: begin
+        if (late_ok) offer_late_ok(shot(X + 500, Y + 20, 100, 3700, 220));
+        else offer(shot(X + 500, Y + 20, 100, 3700, 220));
+      end
+    endcase
+  endtask
+
+  task automatic cached_case(int X, bit late_ok);
+    for (int k = 0; k < 8; k++) background(shot(X + k, 100000 + k * 500, 1000, 100, 50));
+    probe(X + 500, 100000, 3600, 60, 0, late_ok);
+  endtask
+
   task automatic run_neighbors();
     int X;
     int Y;
@@ -1402,34 +1433,17 @@ module aquifer_dcf_tb;
     drain("far-apart slots");
     region_x = X + 20000;
 
-    // Eight neighbors and the shot take nine slots, so the search reads at least one extra macro word, and
-    // the eighth miss read then starts after age 26, the last that three lanes allow. Seven fit.
-    $display("PROGRESS neighbors: seven and eight uncached neighbors");
-    for (int count = 7; count <= 8; count++) begin
-      for (int variant = 0; variant < 3; variant++) begin
-        X = next_region();
-        Y = 100000;
-        for (int k = 0; k < count; k++) background(shot(X + k, Y + k * 500, 1000, 100, 50 + k));
-        fillers(X + 10, 12);
-        case (variant)
-          0: probe(X + 500, Y, 3600, 60, 0, count == 8);
-          1: begin
-            if (count == 8) offer_late_ok(shot(X + 500, Y, 100, 3600, 220));
-            else offer(shot(X + 500, Y, 100, 3600, 220));
-          end
-          default: begin
-            if (count == 8) offer_late_ok(shot(X + 500, Y + 20, 100, 3700, 220));
-            else offer(shot(X + 500, Y + 20, 100, 3700, 220));
-          end
-        endcase
-      end
-    end
+    // Without a wait the region before still holds the slots at the probe's home when the neighbors are
+    // allocated, because the sweep moves only once a region's first shot waits. The neighbors then land in
+    // other subtrees, where the extra search reads and the misses can pass their deadlines, so LATE is
+    // accepted in these two cases. They are repeated in free slots below.
+    $display("PROGRESS neighbors: seven and eight uncached neighbors, slots left to the sweep");
+    for (int count = 7; count <= 8; count++)
+      for (int variant = 0; variant < 3; variant++) uncached_case(next_region(), count, variant, 1);
     drain("uncached neighbors");
 
-    $display("PROGRESS neighbors: eight cached neighbors");
-    X = next_region();
-    for (int k = 0; k < 8; k++) background(shot(X + k, 100000 + k * 500, 1000, 100, 50));
-    probe(X + 500, 100000, 3600, 60);
+    $display("PROGRESS neighbors: eight cached neighbors, slots left to the sweep");
+    cached_case(next_region(), 1);
     drain("eight cached neighbors");
 
     // Behind fillers every neighbor misses, and nine reads cannot end by age 26, so LATE is accepted. The
@@ -1473,6 +1487,24 @@ module aquifer_dcf_tb;
     for (int g = 0; g < 8; g++) probe(X + 600 + g, 100000 + g * 40000, 3600, 50);
     drain("eight in a row");
     policy_late = 0;
+
+    // Eight neighbors and the shot take nine slots, so the search reads at least one extra macro word, and
+    // the eighth miss read then starts after age 26, the last that three lanes allow. Seven fit.
+    $display("PROGRESS neighbors: seven and eight uncached neighbors in free slots");
+    for (int count = 7; count <= 8; count++) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        X = next_region();
+        free_slots(X);
+        uncached_case(X, count, variant, count == 8);
+      end
+    end
+    drain("uncached neighbors in free slots");
+
+    $display("PROGRESS neighbors: eight cached neighbors in free slots");
+    X = next_region();
+    free_slots(X);
+    cached_case(X, 0);
+    drain("eight cached neighbors in free slots");
   endtask
 
 
