@@ -579,6 +579,7 @@ module aquifer_dcf #(
     ) u_dose (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .cycle_count(cycle_count),
         .limit_dose(core_dose_limit),
         .limit_min_overlap(core_min_overlap),

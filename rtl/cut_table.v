@@ -4,6 +4,7 @@ module cut_table #(
 ) (
     input clk,
     input rst_n,
+    input scan_en,
     input [5:0] cycle_count,
 
     // entry write
@@ -139,17 +140,24 @@ module cut_table #(
             reg [79:0] box;
             reg [47:0] cut;
             reg [5:0] written_at;
+            wire entry_clock;
 
-            always @(posedge clk) begin
-                if (write && free_entry == entry) begin
-                    mark <= write_mark;
-                    slot <= {write_slot2, write_slot1, write_slot0};
-                    stored <= {write_valid2 & (write_count == 2'd3), write_valid1 & (write_count >= 2'd2)};
-                    dose <= write_dose;
-                    box <= {write_x, write_y, write_x_far, write_y_far};
-                    cut <= write_cut;
-                    written_at <= cycle_count;
-                end
+            // Clock the entry only when it is written
+            clock_gate u_gate (
+                .clk(clk),
+                .enable(write & (free_entry == entry)),
+                .test_enable(scan_en),
+                .gated_clk(entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                mark <= write_mark;
+                slot <= {write_slot2, write_slot1, write_slot0};
+                stored <= {write_valid2 & (write_count == 2'd3), write_valid1 & (write_count >= 2'd2)};
+                dose <= write_dose;
+                box <= {write_x, write_y, write_x_far, write_y_far};
+                cut <= write_cut;
+                written_at <= cycle_count;
             end
 
             assign entry_mark[4 * entry +: 4] = mark;

@@ -4,6 +4,7 @@ module dose_checker #(
 ) (
     input clk,
     input rst_n,
+    input scan_en,
     input [5:0] cycle_count,
     input [8:0] limit_dose,
     input [23:0] limit_min_overlap,
@@ -330,6 +331,7 @@ module dose_checker #(
     ) u_table (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .cycle_count(cycle_count),
         .write(table_write),
         .write_mark(table_mark),

@@ -7,6 +7,7 @@ module refracture_tb;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
+    logic scan_en = 1'b0;
     logic [5:0] cycle_count = 6'd0;
 
     always #4 clk = ~clk;
