@@ -745,6 +745,7 @@ module aquifer_dcf #(
     violation_stream u_violations (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .violation_valid(violation_valid),
         .violation_ready(violation_ready),
         .violation_data(violation_data),

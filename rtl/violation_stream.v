@@ -5,12 +5,13 @@ module violation_stream #(
 ) (
     input clk,
     input rst_n,
+    input scan_en,
     input violation_valid,
     output violation_ready,
     input [31:0] violation_data,
     output reg viol_valid,
     input viol_ready,
-    output reg [31:0] viol_data,
+    output [31:0] viol_data,
     output space_low
 );
 
@@ -20,7 +21,11 @@ module violation_stream #(
     localparam [COUNT-1:0] FULL = DEPTH;
     localparam [COUNT-1:0] SPARE = DEPTH - RESERVE;
 
-    reg [31:0] entry [0:DEPTH-1];
+    // Bit 31 of a record is always 0, so it is not stored
+    localparam WIDTH = 31;
+
+    wire [DEPTH*WIDTH-1:0] entries;
+    reg [WIDTH-1:0] head_data;
     reg [POINTER-1:0] write_pointer;
     reg [POINTER-1:0] read_pointer;
     reg [COUNT-1:0] count;
@@ -28,7 +33,7 @@ module violation_stream #(
     wire push;
     wire pop;
     wire head_free;
-    reg [31:0] head_entry;
+    reg [WIDTH-1:0] head_entry;
     integer index;
 
     // Flow through the queue into the output register
@@ -61,12 +66,27 @@ module violation_stream #(
         end
     end
 
-    // Entries
-    always @(posedge clk) begin
-        if (push) begin
-            entry[write_pointer] <= violation_data;
+    // Entries, each clocked only when it is written
+    genvar slot;
+    generate
+        for (slot = 0; slot < DEPTH; slot = slot + 1) begin : entry
+            wire entry_clock;
+            reg [WIDTH-1:0] data;
+
+            clock_gate u_gate (
+                .clk(clk),
+                .enable(push & (write_pointer == slot)),
+                .test_enable(scan_en),
+                .gated_clk(entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                data <= violation_data[WIDTH-1:0];
+            end
+
+            assign entries[WIDTH * slot +: WIDTH] = data;
         end
-    end
+    endgenerate
 
     // Output register
     always @(posedge clk or negedge rst_n) begin
@@ -79,18 +99,28 @@ module violation_stream #(
 
     // Select the head entry by compare, so that no pointer value reads outside the array
     always @(*) begin
-        head_entry = 32'd0;
+        head_entry = {WIDTH{1'b0}};
         for (index = 0; index < DEPTH; index = index + 1) begin
             if (read_pointer == index[POINTER-1:0]) begin
-                head_entry = entry[index];
+                head_entry = entries[WIDTH * index +: WIDTH];
             end
         end
     end
 
-    always @(posedge clk) begin
-        if (pop) begin
-            viol_data <= head_entry;
-        end
+    // Clock the output record only when it loads
+    wire head_clock;
+
+    clock_gate u_head_gate (
+        .clk(clk),
+        .enable(pop),
+        .test_enable(scan_en),
+        .gated_clk(head_clock)
+    );
+
+    always @(posedge head_clock) begin
+        head_data <= head_entry;
     end
+
+    assign viol_data = {1'b0, head_data};
 
 endmodule
