@@ -651,6 +651,7 @@ module aquifer_dcf #(
     refracture u_refracture (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .cycle_count(cycle_count),
         .limit_cut_enable(core_cut_enable),
         .limit_min_width(core_min_width),

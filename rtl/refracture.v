@@ -2,6 +2,7 @@
 module refracture (
     input clk,
     input rst_n,
+    input scan_en,
     input [5:0] cycle_count,
     input limit_cut_enable,
     input [11:0] limit_min_width,
@@ -79,7 +80,7 @@ module refracture (
     output [79:0] deferred_data,
     output reg violation_valid,
     input violation_ready,
-    output reg [31:0] violation_data,
+    output [31:0] violation_data,
     output reg finished,
     output reg violation_issued
 );
@@ -349,22 +350,32 @@ module refracture (
     end
 
     // saved cut
+    wire saved_clock;
+
+    clock_gate u_saved_gate (
+        .clk(clk),
+        .enable(handover & cut_store & ~cut_dropped),
+        .test_enable(scan_en),
+        .gated_clk(saved_clock)
+    );
+
+    always @(posedge saved_clock) begin
+        saved_record <= dc_data[79:3];
+        saved_seq <= dc_seq;
+        saved_stamp <= dc_stamp;
+        saved_reasons <= reasons;
+        saved_neighbor_field <= neighbor_field;
+        saved_dose_field <= dose_field;
+        store_slot <= dc_slot;
+        store_count <= cut_count;
+        store_piece0 <= cut_piece0;
+        store_piece1 <= cut_piece1;
+        store_piece2 <= cut_piece2;
+        table_x_far <= dc_x_far;
+        table_y_far <= dc_y_far;
+    end
+
     always @(posedge clk) begin
-        if (handover & cut_store & ~cut_dropped) begin
-            saved_record <= dc_data[79:3];
-            saved_seq <= dc_seq;
-            saved_stamp <= dc_stamp;
-            saved_reasons <= reasons;
-            saved_neighbor_field <= neighbor_field;
-            saved_dose_field <= dose_field;
-            store_slot <= dc_slot;
-            store_count <= cut_count;
-            store_piece0 <= cut_piece0;
-            store_piece1 <= cut_piece1;
-            store_piece2 <= cut_piece2;
-            table_x_far <= dc_x_far;
-            table_y_far <= dc_y_far;
-        end
         if (store_answer) begin
             saved_pieces_full <= answer_pieces_full;
         end
@@ -391,16 +402,29 @@ module refracture (
         end
     end
 
-    always @(posedge clk) begin
+    // Bit 31 of a violation record is always 0, so it is not stored
+    wire records_clock;
+    reg [30:0] violation_record;
+
+    clock_gate u_records_gate (
+        .clk(clk),
+        .enable(load_now | load_stored),
+        .test_enable(scan_en),
+        .gated_clk(records_clock)
+    );
+
+    always @(posedge records_clock) begin
         if (load_now) begin
             first_data <= {now_first_geometry, now_first_shape, dc_data[12:3], |reasons, 1'b0,
                            now_deferred_count != 2'd0};
-            violation_data <= {1'b0, reasons, dc_seq, neighbor_field, dose_field};
-        end else if (load_stored) begin
+            violation_record <= {reasons, dc_seq, neighbor_field, dose_field};
+        end else begin
             first_data <= stored_first;
-            violation_data <= stored_violation;
+            violation_record <= stored_violation[30:0];
         end
     end
+
+    assign violation_data = {1'b0, violation_record};
 
     // deferred pieces
     wire load_deferred_now = load_now & (now_deferred_count != 2'd0);
@@ -459,27 +483,61 @@ module refracture (
         end
     end
 
-    always @(posedge clk) begin
+    // The head's first two pieces also shift as a piece leaves; its last piece and dose only load
+    wire head_load = head_takes_next | head_takes_load;
+    wire head_shift_clock;
+    wire head_load_clock;
+    wire next_clock;
+
+    clock_gate u_head_shift_gate (
+        .clk(clk),
+        .enable(head_load | deferred_handshake),
+        .test_enable(scan_en),
+        .gated_clk(head_shift_clock)
+    );
+
+    clock_gate u_head_load_gate (
+        .clk(clk),
+        .enable(head_load),
+        .test_enable(scan_en),
+        .gated_clk(head_load_clock)
+    );
+
+    clock_gate u_next_gate (
+        .clk(clk),
+        .enable(next_takes_load),
+        .test_enable(scan_en),
+        .gated_clk(next_clock)
+    );
+
+    always @(posedge head_shift_clock) begin
         if (head_takes_next) begin
             head_piece0 <= next_piece0;
             head_piece1 <= next_piece1;
-            head_piece2 <= next_piece2;
-            head_dose_user <= next_dose_user;
         end else if (head_takes_load) begin
             head_piece0 <= offer_piece0;
             head_piece1 <= offer_piece1;
-            head_piece2 <= offer_piece2;
-            head_dose_user <= offer_dose_user;
-        end else if (deferred_handshake) begin
+        end else begin
             head_piece0 <= head_piece1;
             head_piece1 <= head_piece2;
         end
-        if (next_takes_load) begin
-            next_piece0 <= offer_piece0;
-            next_piece1 <= offer_piece1;
-            next_piece2 <= offer_piece2;
-            next_dose_user <= offer_dose_user;
+    end
+
+    always @(posedge head_load_clock) begin
+        if (head_takes_next) begin
+            head_piece2 <= next_piece2;
+            head_dose_user <= next_dose_user;
+        end else begin
+            head_piece2 <= offer_piece2;
+            head_dose_user <= offer_dose_user;
         end
+    end
+
+    always @(posedge next_clock) begin
+        next_piece0 <= offer_piece0;
+        next_piece1 <= offer_piece1;
+        next_piece2 <= offer_piece2;
+        next_dose_user <= offer_dose_user;
     end
 
     // shots handed over completely
