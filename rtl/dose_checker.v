@@ -174,33 +174,39 @@ module dose_checker #(
         end
     end
 
-    always @(posedge clk) begin
-        if (advance) begin
-            a_first <= nb_first;
-            a_last <= nb_last;
-            a_lane_valid <= nb_lane_valid;
-            a_lane_slot <= nb_lane_slot;
-            a_context <= nb_context;
-            b_first <= a_first;
-            b_last <= a_last;
-            b_lane_valid <= a_lane_valid;
-            b_lane_key <= a_lane_key;
-            b_lane_dose <= a_lane_dose;
-            b_lane_slot <= a_lane_slot;
-            b_context <= a_context;
-            b_key_before <= key_before;
-        end
+    // Clock both beat stages only when they advance
+    wire beat_clock;
+
+    clock_gate u_beat_gate (
+        .clk(clk),
+        .enable(advance),
+        .test_enable(scan_en),
+        .gated_clk(beat_clock)
+    );
+
+    always @(posedge beat_clock) begin
+        a_first <= nb_first;
+        a_last <= nb_last;
+        a_lane_valid <= nb_lane_valid;
+        a_lane_slot <= nb_lane_slot;
+        a_context <= nb_context;
+        b_first <= a_first;
+        b_last <= a_last;
+        b_lane_valid <= a_lane_valid;
+        b_lane_key <= a_lane_key;
+        b_lane_dose <= a_lane_dose;
+        b_lane_slot <= a_lane_slot;
+        b_context <= a_context;
+        b_key_before <= key_before;
     end
 
     // neighbor keys and doses
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lane_side
-            always @(posedge clk) begin
-                if (advance) begin
-                    a_lane_key[lane * 64 +: 64] <= nb_lane_data[lane * 80 + 16 +: 64];
-                    a_lane_dose[lane * 8 +: 8] <= nb_lane_data[lane * 80 + 5 +: 8];
-                end
+            always @(posedge beat_clock) begin
+                a_lane_key[lane * 64 +: 64] <= nb_lane_data[lane * 80 + 16 +: 64];
+                a_lane_dose[lane * 8 +: 8] <= nb_lane_data[lane * 80 + 5 +: 8];
             end
         end
     endgenerate
@@ -214,6 +220,7 @@ module dose_checker #(
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
             overlap_lane u_lane (
                 .clk(clk),
+                .scan_en(scan_en),
                 .enable(advance),
                 .shot_x(nb_data[79:60]),
                 .shot_y(nb_data[59:40]),
@@ -309,10 +316,17 @@ module dose_checker #(
     // Keep the cut box of the shot handed over for a cut until its store answer writes the entry. A store
     // runs to its answer before the next shot with a cut is taken.
     reg [47:0] store_cut;
-    always @(posedge clk) begin
-        if (handover & dc_cut_valid) begin
-            store_cut <= {dc_cut_x0[11:0], dc_cut_y0[11:0], dc_cut_x1[11:0], dc_cut_y1[11:0]};
-        end
+    wire store_cut_clock;
+
+    clock_gate u_store_cut_gate (
+        .clk(clk),
+        .enable(handover & dc_cut_valid),
+        .test_enable(scan_en),
+        .gated_clk(store_cut_clock)
+    );
+
+    always @(posedge store_cut_clock) begin
+        store_cut <= {dc_cut_x0[11:0], dc_cut_y0[11:0], dc_cut_x1[11:0], dc_cut_y1[11:0]};
     end
 
     // cut table
@@ -395,6 +409,7 @@ module dose_checker #(
 
     overlap_lane u_correction_lane (
         .clk(clk),
+        .scan_en(scan_en),
         .enable(c0_valid | c1_valid),
         .shot_x(dec_x),
         .shot_y(dec_y),
@@ -506,14 +521,30 @@ module dose_checker #(
         end
     end
 
-    always @(posedge clk) begin
-        if (issue) begin
-            c0_record <= next_record;
-        end
-        if (c0_valid | c1_valid) begin
-            c1_key <= c0_record[71:8];
-            c2_key <= c1_key;
-        end
+    wire issue_clock;
+    wire correction_clock;
+
+    clock_gate u_issue_gate (
+        .clk(clk),
+        .enable(issue),
+        .test_enable(scan_en),
+        .gated_clk(issue_clock)
+    );
+
+    clock_gate u_correction_gate (
+        .clk(clk),
+        .enable(c0_valid | c1_valid),
+        .test_enable(scan_en),
+        .gated_clk(correction_clock)
+    );
+
+    always @(posedge issue_clock) begin
+        c0_record <= next_record;
+    end
+
+    always @(posedge correction_clock) begin
+        c1_key <= c0_record[71:8];
+        c2_key <= c1_key;
     end
 
     // A new shot starts as the shot ahead is handed over, or once that shot's store has settled the
@@ -626,19 +657,19 @@ module dose_checker #(
 
     // new best pair
     reg merged_best_valid;
-    reg [23:0] merged_best_area;
-    reg [63:0] merged_best_key;
-    reg [39:0] merged_best_far;
+    reg [23:0] taken_area;
+    reg [63:0] taken_key;
+    reg [39:0] taken_far;
     always @(*) begin
         merged_best_valid = base_best_valid | (|overdosed);
-        merged_best_area = best_area;
-        merged_best_key = best_key;
-        merged_best_far = best_far;
+        taken_area = 24'd0;
+        taken_key = 64'd0;
+        taken_far = 40'd0;
         for (i = 0; i < LANES; i = i + 1) begin
             if (take[i]) begin
-                merged_best_area = candidate_area[24 * i +: 24];
-                merged_best_key = candidate_key[64 * i +: 64];
-                merged_best_far = candidate_far[40 * i +: 40];
+                taken_area = candidate_area[24 * i +: 24];
+                taken_key = candidate_key[64 * i +: 64];
+                taken_far = candidate_far[40 * i +: 40];
             end
         end
     end
@@ -740,23 +771,60 @@ module dose_checker #(
     end
 
     // held shot data
-    always @(posedge clk) begin
-        if (fresh) begin
-            dec_context <= b_context;
-            suspect_slot <= beat_suspect_slot;
-        end
-        if (beat_take & (|suspect_match)) begin
-            suspect_record <= beat_suspect_record;
-        end
-        if (beat_take | merge_correction) begin
-            best_valid <= merged_best_valid;
-            best_area <= merged_best_area;
-            best_key <= merged_best_key;
-            best_far <= merged_best_far;
-            dec_count <= saturated_count;
-            dec_max_dose <= merged_max_dose;
-            dec_od_count <= saturated_od_count;
-        end
+    wire held_clock;
+    wire suspect_clock;
+    wire merge_clock;
+    wire best_clock;
+
+    clock_gate u_held_gate (
+        .clk(clk),
+        .enable(fresh),
+        .test_enable(scan_en),
+        .gated_clk(held_clock)
+    );
+
+    clock_gate u_suspect_gate (
+        .clk(clk),
+        .enable(beat_take & (|suspect_match)),
+        .test_enable(scan_en),
+        .gated_clk(suspect_clock)
+    );
+
+    clock_gate u_merge_gate (
+        .clk(clk),
+        .enable(beat_take | merge_correction),
+        .test_enable(scan_en),
+        .gated_clk(merge_clock)
+    );
+
+    always @(posedge held_clock) begin
+        dec_context <= b_context;
+        suspect_slot <= beat_suspect_slot;
+    end
+
+    always @(posedge suspect_clock) begin
+        suspect_record <= beat_suspect_record;
+    end
+
+    // Clock the best pair only when a lane beats it
+    clock_gate u_best_gate (
+        .clk(clk),
+        .enable((beat_take | merge_correction) & (|take)),
+        .test_enable(scan_en),
+        .gated_clk(best_clock)
+    );
+
+    always @(posedge best_clock) begin
+        best_area <= taken_area;
+        best_key <= taken_key;
+        best_far <= taken_far;
+    end
+
+    always @(posedge merge_clock) begin
+        best_valid <= merged_best_valid;
+        dec_count <= saturated_count;
+        dec_max_dose <= merged_max_dose;
+        dec_od_count <= saturated_od_count;
     end
 
 endmodule

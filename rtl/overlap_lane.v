@@ -1,6 +1,7 @@
 // Overlap lane
 module overlap_lane (
     input clk,
+    input scan_en,
     input enable,
     input [19:0] shot_x,
     input [19:0] shot_y,
@@ -60,28 +61,34 @@ module overlap_lane (
         endcase
     end
 
+    // Clock both stages only when enabled
+    wire stage_clock;
+
+    clock_gate u_gate (
+        .clk(clk),
+        .enable(enable),
+        .test_enable(scan_en),
+        .gated_clk(stage_clock)
+    );
+
     // stage 1: sizes and dose
     reg [11:0] box_width;
     reg [11:0] box_height;
     reg [8:0] box_dose_sum;
     reg box_overlaps;
 
-    always @(posedge clk) begin
-        if (enable) begin
-            box_width <= width;
-            box_height <= height;
-            box_dose_sum <= {1'b0, shot_dose} + {1'b0, neighbor_dose};
-            box_overlaps <= x_overlaps & y_overlaps;
-        end
+    always @(posedge stage_clock) begin
+        box_width <= width;
+        box_height <= height;
+        box_dose_sum <= {1'b0, shot_dose} + {1'b0, neighbor_dose};
+        box_overlaps <= x_overlaps & y_overlaps;
     end
 
     // Stage 2: area. The outputs hold the pair that was presented two enabled edges earlier.
-    always @(posedge clk) begin
-        if (enable) begin
-            area <= box_width * box_height;
-            dose_sum <= box_dose_sum;
-            overlaps <= box_overlaps;
-        end
+    always @(posedge stage_clock) begin
+        area <= box_width * box_height;
+        dose_sum <= box_dose_sum;
+        overlaps <= box_overlaps;
     end
 
 endmodule
