@@ -442,16 +442,20 @@ module output_buffer #(
         end
     end
 
-    always @(posedge clk) begin
-        if (skid_valid) begin
-            if (out_ready) begin
-                out_data <= skid_data;
-            end
-        end else if (~out_valid | out_ready) begin
-            if (send_valid) begin
-                out_data <= send_data;
-            end
-        end
+    // Clock the output record only when it loads
+    wire out_load_skid = skid_valid & out_ready;
+    wire out_load_send = ~skid_valid & (~out_valid | out_ready) & send_valid;
+    wire out_clock;
+
+    clock_gate u_out_gate (
+        .clk(clk),
+        .enable(out_load_skid | out_load_send),
+        .test_enable(scan_en),
+        .gated_clk(out_clock)
+    );
+
+    always @(posedge out_clock) begin
+        out_data <= skid_valid ? skid_data : send_data;
     end
 
     wire skid_clock;
