@@ -582,6 +582,7 @@ module aquifer_dcf #(
     ) u_dose (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .cycle_count(cycle_count),
         .limit_dose(core_dose_limit),
         .limit_min_overlap(core_min_overlap),
@@ -616,9 +617,6 @@ module aquifer_dcf #(
         .table_valid1(table_valid1),
         .table_valid2(table_valid2),
         .table_count(table_count),
-        .table_piece0(table_piece0),
-        .table_piece1(table_piece1),
-        .table_piece2(table_piece2),
         .table_dose(table_dose),
         .table_x(table_x),
         .table_y(table_y),
@@ -656,6 +654,7 @@ module aquifer_dcf #(
     refracture u_refracture (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .cycle_count(cycle_count),
         .limit_cut_enable(core_cut_enable),
         .limit_min_width(core_min_width),
@@ -750,6 +749,7 @@ module aquifer_dcf #(
     violation_stream u_violations (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .violation_valid(violation_valid),
         .violation_ready(violation_ready),
         .violation_data(violation_data),
