@@ -116,6 +116,9 @@ module cut_table #(
         end
     end
 
+    // a shot at or above the expired mark passes
+    wire expired_passed = pass_valid & ~above(expired_mark, pass_mark);
+
     // expired mark, cleared once a shot at or above it passes
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -124,7 +127,7 @@ module cut_table #(
         end else if (timed_out_any) begin
             expired_valid <= 1'b1;
             expired_mark <= timed_out_mark;
-        end else if (pass_valid & ~above(expired_mark, pass_mark)) begin
+        end else if (expired_passed) begin
             expired_valid <= 1'b0;
         end
     end
