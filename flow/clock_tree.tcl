@@ -6,6 +6,9 @@ read_checked_constraints
 
 # Buffer the ports, so that no port meets logic directly
 buffer_ports -inputs -outputs
+
+# Keep the input buffers through repair, which removed one and left its port driving logic
+set_dont_touch [get_cells input*]
 detailed_placement
 
 # Build both trees, the SRAM clock pins among the register sinks

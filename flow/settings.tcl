@@ -146,6 +146,28 @@ foreach liberty $macro_liberties {
     lappend typical_macro_liberties [string map [list $corner $typical_corner] $liberty]
 }
 
+# Give repair the SRAM outputs' load limit in picofarads. The layout platform's 64-bit SRAM views quote it in
+# farads ("6.4e-14"), which reads as no load at all, so repair passed over every SRAM output while sign-off
+# holds them to 64 fF. Corrected copies of those views go under the build folder.
+proc view_with_load_limit_in_pf {liberty} {
+    set input [open $liberty]
+    set text [read $input]
+    close $input
+    if {![regsub -all {(max_capacitance\s*:\s*)"6\.4e-14"} $text {\10.064} corrected]} {
+        return $liberty
+    }
+    set folder [file join [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}] flow views]
+    file mkdir $folder
+    set copy [file join $folder [file tail $liberty]]
+    set output [open $copy w]
+    puts -nonewline $output $corrected
+    close $output
+    return $copy
+}
+set macro_liberties [lmap liberty $macro_liberties {view_with_load_limit_in_pf $liberty}]
+set fast_macro_liberties [lmap liberty $fast_macro_liberties {view_with_load_limit_in_pf $liberty}]
+set typical_macro_liberties [lmap liberty $typical_macro_liberties {view_with_load_limit_in_pf $liberty}]
+
 # Clock tree
 set cts_cluster_size 8
 
