@@ -65,6 +65,11 @@ what = "unread_input"
 names = ["apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register has bits 31 to 28; they are reserved and read as 0"
 
+[[allow]]
+what = "constant_output"
+names = ["viol_data[31]"]
+reason = "bit 31 of a violation record has no reason assigned and is always 0"
+
 # The extra rule sets are left out as at a release of a block of this size
 [decks]
 extra_rules = false
