@@ -25,7 +25,7 @@ include $(wildcard flow/flow.mk tb/bench.mk tb/unit/*.mk model/model.mk)
 
 # Sign-off command groups used while working
 SIGNOFF_CONFIG := signoff/aquifer_dcf.toml
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test signoff-function signoff-early ci
 test: signoff-function
