@@ -7,15 +7,11 @@ reviewed the same way in the last table. Each row gives a failing case, its seve
 or run that covers it with its status today.
 
 Runs of the top-level testbench are named by their ``+test`` argument (``make bench``). Their status is that
-of ``make bench-runs`` with ``BENCH_QUICK=1`` on the RTL and bench of commit 2f81034 with three lanes. Four
-runs pass (``workload``, ``backpressure``, ``tree`` and ``random`` with seed 2) and seven fail, on a few first
-records at 37 or 38 cycles or on shots reported LATE in cases that judge their dose check. ``cuts`` stops at
-its eighth error in its splits case, and the other runs reach their end. Model tests are those of ``make
-model-test``, which on commit 7c6e855 passes 49 tests and fails its four listed misses as expected. The unit
-benches in ``tb/unit`` run with ``make units``. On the RTL of commit c657592 all eight of them pass, the
-crossing's (``make unit-config``) among them. On the RTL of commit 7c6e855 the cache's and the dose checker's
-benches fail, because they still expect the deadlines from before that commit (a shot reported LATE before the
-bench's deadline, and at age 31).
+of ``make bench-runs`` with ``BENCH_QUICK=1`` on the RTL and bench of commit 5b8d582 with three lanes, where all
+eleven runs pass, and of sign-off's bench and gate-level checks in run r16, which pass too. Model tests are
+those of ``make model-test``, which on the same commit passes 49 tests and fails its four listed misses as
+expected. The unit benches in ``tb/unit`` run with ``make units``, and all eight of them pass on that commit,
+the crossing's (``make unit-config``) among them.
 
 First review
 ------------
@@ -38,8 +34,7 @@ First review
        macros hold bounds only, which stay wide after an expiry and are written fresh by the first
        insertion into an empty subtree.
      - ``workload`` (sign-off's goal of at most 2,500 cycles per 1,000 shots) and ``window`` (16 shots in
-       one 16-slot range, then freed). ``workload`` passes with 2,494 cycles per 1,000 shots. Open:
-       ``window`` fails, on a probe of the 16-slot case and one other shot reported LATE.
+       one 16-slot range, then freed). Both pass, ``workload`` with 2,467 cycles per 1,000 shots (r16).
    * - 2
      - A single-port output queue needs a write and a read for each record, so plain traffic fills its port
        and a backlog never drains.
@@ -47,7 +42,7 @@ First review
      - Records pass through a flop bypass. The queue fills only while the east link is held up, and
        ``in_ready`` stays low until it is empty again.
      - ``workload`` (latency with both readies high) and ``backpressure`` (the queue drains, nothing lost or
-       reordered). Both pass, with a largest latency of 36 on ``workload``.
+       reordered). Both pass, with a largest latency of 36 on ``workload`` (r16).
    * - 3
      - The number of rectangles of a cut is known about 25 cycles after acceptance. A run of shots that
        are each cut into three rectangles makes the seventh shot's first record late, and no input
@@ -56,8 +51,7 @@ First review
      - First records leave in order. Further pieces leave in idle cycles and may follow later shots' first
        records. The interface specification states this order.
      - ``cuts`` (a run of shots each cut into three rectangles, every first record within 36 cycles).
-       Model test ``test_three_rectangle_run`` passes. Open: in ``cuts`` every fifth shot of the
-       run is LATE as the cut table fills (row 33), and four-way splits leave at up to 40 cycles (row 40).
+       Model test ``test_three_rectangle_run`` passes, and so does ``cuts``.
    * - 4
      - The window keeps a cut shot whole, so a later shot inside the part cut away still sums its dose and
        is cut for nothing.
@@ -65,8 +59,7 @@ First review
      - The window entry of a cut shot is replaced by its pieces. The dose checker keeps the recent cuts
        and corrects the pairs of shots that were searched before the pieces reached the window.
      - ``cuts`` (a shot inside the part cut from the shot just ahead). Model tests
-       ``test_inside_cut_part`` and ``test_inside_cut_run`` pass. The case reports no error, but
-       ``cuts`` fails elsewhere.
+       ``test_inside_cut_part`` and ``test_inside_cut_run`` pass, and so does ``cuts``.
    * - 5
      - A shot with eight uncached neighbors needs eight reads of the single-port window and misses the
        36-cycle bound. The newest shot, the commonest neighbor, always misses a cache filled only by
@@ -75,9 +68,10 @@ First review
      - Every stored shot fills the cache with its own record. A shot whose neighbors all hit takes 26
        cycles in the first plan and 22 in the RTL, so misses fit. Miss reads start as soon as the shot
        reaches the cache.
-     - ``neighbors`` (seven and eight uncached neighbors). Open: the shot with eight is LATE in the model
-       too and the bench accepts that (rows 22 and 32). The RTL is also LATE on a shot with seven, which the
-       model checks, and a cut shot of the case leaves at 37 cycles.
+     - ``neighbors`` (seven and eight uncached neighbors), which passes. The shot with seven is judged
+       strictly when the case runs in free slots. The shot with eight is LATE in the model too and the bench
+       accepts that (rows 22 and 32). Where the case first runs in slots left to the sweep, the search reads
+       extra words and the bench accepts LATE for both shots.
    * - 6
      - A reset of one domain alone leaves the two sides of the limit crossing disagreeing, or makes the
        core take reset values while ``presetn`` is still low.
@@ -87,7 +81,7 @@ First review
        handshake is four-phase, so a reset of either side leaves both in a known state.
      - ``reset_core``, ``reset_apb`` (each reset alone in mid-traffic after an odd and an even number of
        updates, with an access in the first cycle after release), and ``make unit-config``, which passes.
-       Open: each run fails on one first record at 37 cycles.
+       Both runs pass.
    * - 7
      - With 600 shots at one x none expires, the 513th finds no slot, and a sweep that moves only on
        accepted shots never moves again, so the link hangs.
@@ -95,37 +89,37 @@ First review
      - The sweep follows the shot waiting at the input when nothing is in flight. A shot that finds no slot
        is checked, passed on, not stored, and reported.
      - ``window`` (600 shots at one x, every shot delivered and each overflow reported). Model test
-       ``test_full_window`` passes. The case reports no error (the bench accepts its probe LATE, as
-       in the model), but ``window`` fails elsewhere.
+       ``test_full_window`` passes, and so does ``window``. The bench accepts the case's probe LATE, as in
+       the model.
    * - 8
      - A reset clears the flop levels but not the macros, so the first shot reads garbage bounds.
      - high
      - Occupancy in flops is cleared by reset, and bounds are read only under an occupied node.
-     - Sign-off's gate simulation, which repeats every bench run on the netlists from random and all-ones
-       starts. Open: not run yet, and the runs fail on the RTL.
+     - Sign-off's gate simulation, which repeats the bench runs on the netlists from random and all-ones
+       starts, and passes in r16.
    * - 9
      - Both reset inputs carried a maximum delay in every mode, while scan shift gives every port a 16 ns
        input delay, and ``presetn`` was in the APB row with its 9 ns budget.
      - medium
      - In ``func`` the resets have no input delay and a bound of 8.0 ns. In ``shift`` they are timed like
        ports, with recovery and removal at 40 ns. ``pclk`` and ``presetn`` stand apart from the APB bus.
-     - ``signoff run --early`` in CI (sdc, constrained and exceptions pass in r06), and the whole sign-off
-       run in both modes, which has not run yet.
+     - ``signoff run --early`` in CI, and the whole sign-off run in both modes, where sdc, constrained and
+       exceptions pass (r16).
    * - 10
      - The plan quoted the address-pin hold for all SRAM inputs, while A_DIN needs about 1.05 ns at the
        slow corner and 0.41 ns at the fast one.
      - low
      - Hold figures by pin in the plan, and about 420 delay cells reserved in the channels.
-     - Hold slack at both corners after the clock tree and after routing. Open: neither has run. r02 and
-       r06 stop at placement, without hold.
+     - Hold slack at both corners after the clock tree and after routing. Sign-off's slack check passes in
+       r16, with a worst hold slack of +0.060 ns at the fast corner.
    * - 11
      - Two 784 um macro columns and a 130 um gap need a core about 1,700 um wide, while 30,000 cells at 52%
        give 1,695 um.
      - low
      - The width is held at the macro columns and gap, the height set by utilization, and the aspect ratio
        kept between 1.55 and 1.65.
-     - The floorplan check in CI, which passes in r06. The cells are 3.5 times the estimate, so the core
-       is 2,767 x 1,731 um with aspect 1.598 and the width comes from the cells.
+     - The floorplan check in CI, which passes. The cells are 2.9 times the estimate, so the width comes
+       from the cells, and the core is 2,650.6 x 1,659.4 um with aspect 1.597 (r16).
 
 Second review
 -------------
@@ -147,16 +141,16 @@ Second review
        children. Each extra word costs a read cycle. More than eight words at a level, or more than eight
        live level-8 nodes, gives NEIGHBORS.
      - ``neighbors`` (four old shots in far-apart slots and one tall shot) and
-       ``tb/unit/interval_tree_tb.sv`` (four subtrees), which passes. Open: the bench accepts the tall
-       shot LATE, as the model gives it, so the run does not show the four neighbors found.
+       ``tb/unit/interval_tree_tb.sv`` (four subtrees), which passes, and so does ``neighbors``. The bench
+       accepts the tall shot LATE, as the model gives it, so the run does not show the four neighbors found.
    * - 13
      - Expiry by the x of the waiting shot frees a neighbor that an accepted shot still needs, and can give
        a shot's own slot away before its cut is written back.
      - high
      - The sweep is the x of the oldest shot in flight, and the waiting shot's x only when none is.
      - ``window`` (a neighbor still needed while the next shot waits far right) and
-       ``tb/unit/window_manager_tb.sv`` (the sweep follows the oldest shot in flight), which passes.
-       Open: the run reports one probe shot LATE that the model checks.
+       ``tb/unit/window_manager_tb.sv`` (the sweep follows the oldest shot in flight), which passes,
+       and so does ``window``.
    * - 14
      - Once a cut has rewritten a shot's window entry, a later overlap can fall in the middle of the
        remainder and leave four rectangles, and a triangle's box has area outside the triangle.
@@ -164,8 +158,8 @@ Second review
      - A shot is cut only when it is a rectangle and the remainder is one to three rectangles, each at
        least the minimum size. Otherwise it passes unchanged and is reported as OVERDOSE.
      - ``cuts`` (every cut shape and refusal, triangles, and the three-shot case with DOSE_LIMIT 100).
-       Model tests ``test_four_pieces_refused`` and ``test_triangles`` pass. These cases report no
-       error, but ``cuts`` fails elsewhere.
+       Model tests ``test_four_pieces_refused`` and ``test_triangles`` pass, and so does
+       ``cuts``.
    * - 15
      - Eight shots in a row, each with eight old uncached neighbors, need 64 window reads, so the last
        first records leave up to 71 cycles after acceptance.
@@ -173,8 +167,8 @@ Second review
      - Each step whose time varies gives up on a shot past its own deadline. The shot is passed on without
        a dose check and reported as LATE.
      - ``neighbors`` (eight shots in a row with eight old neighbors each, every first record within 36
-       cycles). Model test ``test_eight_in_a_row`` passes. The case reports no error, but
-       ``neighbors`` fails elsewhere.
+       cycles). Model test ``test_eight_in_a_row`` passes, and so does
+       ``neighbors``.
    * - 16
      - Finding expired slots by scanning the window in spare port cycles takes about 512 shots, so a window
        of 300 live shots needs about 550 slots and fills.
@@ -182,8 +176,8 @@ Second review
      - Each slot keeps a 10-bit right-edge tag in flops (bits 19 to 10 of its far x edge), and 32 tags are
        compared with the sweep each cycle, so every slot is looked at every 16 cycles.
      - ``window`` (expiry and slot reuse) and ``workload`` (no WINDOW_FULL). Model test
-       ``test_expiry_by_column`` passes. Open: both runs fail, and no run holds 300 live shots (the
-       workload holds 118 at most, r03).
+       ``test_expiry_by_column`` passes, and so do both runs. No run holds 300 live shots (the workload
+       holds 118 at most, r03).
    * - 17
      - When ``presetn`` falls alone in mid-traffic, the core can see the request change before it sees the
        reset, and take cleared limits.
@@ -191,8 +185,8 @@ Second review
      - The core commits a received set only if the synchronized ``presetn`` and the request have stayed
        high for four ``clk`` cycles after the set arrived.
      - ``reset_apb`` (``presetn`` at 0.5, 4.0 and 12.0 ns after the last update) and ``make unit-config``
-       (160 APB resets at random moments of a transfer, with adjustable clock phases), which passes. Open:
-       ``reset_apb`` fails on one first record at 37 cycles.
+       (160 APB resets at random moments of a transfer, with adjustable clock phases), which passes, and so does
+       ``reset_apb``.
 
 Third review
 ------------
@@ -216,8 +210,8 @@ against it before the RTL was complete (r03).
      - high
      - Twelve entries, which the admission limit makes enough. The RTL keeps four entries with a timeout
        instead (row 33).
-     - ``cuts`` (a run of shots each cut into three rectangles). Open: with four entries every fifth shot
-       of the run is LATE (row 33), and no run has cuts just before a pause.
+     - ``cuts`` (a run of shots each cut into three rectangles), which passes with six entries (row 33).
+       No run has cuts just before a pause.
    * - 19
      - A shot's candidates include its own slot, which overlaps itself at twice its dose, and slots of
        later shots whose valid bits were set before its level-8 step (148 false overdoses in the model's
@@ -227,29 +221,29 @@ against it before the RTL was complete (r03).
        slot is never its candidate.
      - ``workload`` and ``random`` against the scoreboard, and ``tb/unit/interval_tree_tb.sv``, which
        passes. Model tests ``test_candidates_are_earlier_shots`` and ``test_later_slot_is_not_a_candidate``
-       pass. Open: both runs fail.
+       pass, and so do both runs.
    * - 20
      - Bounds that never narrow, with 4096-unit tags, keep two level-4 nodes live for a band's shots, and
        the extra reads give 2,840 cycles per 1,000 shots.
      - high
      - Tags of 1024-unit columns, so subtrees empty sooner.
      - ``workload``. The model gives 2,267 cycles per 1,000 shots in r03, and 2,360 with three lanes
-       (``make model`` on commit ff0e6b4). The RTL gives 2,494 and meets the goal of 2,500.
+       (``make model`` on commit ff0e6b4). The RTL gives 2,467 and meets the goal of 2,500 (r16).
    * - 21
      - The next shot is dose-checked before the cut's table entry exists, so it sees the whole cut shot.
      - high
      - The shot right behind a possible cut holds its pair with that shot's slot aside until the store
        answer, which writes the entry. Any other shot waits for the answer.
      - ``cuts`` (a shot inside the part cut from the shot just ahead). Model test
-       ``test_inside_cut_part`` passes. The case reports no error, but ``cuts`` fails elsewhere.
+       ``test_inside_cut_part`` passes, and so does ``cuts``.
    * - 22
      - A miss read at age 29 leaves the first record at 37, or 38 with three lanes.
      - high
      - The last miss read starts at 28 less the most lane beats that the shot's candidates can fill, 25 to
        27 (row 41).
-     - ``neighbors`` (seven and eight uncached neighbors). Open: eight is LATE by design, as in the listed
-       misses ``test_eight_uncached_neighbors_four_lanes`` and ``_three_lanes`` of the model, whose extra
-       search reads leave too few cycles for eight reads. The RTL is LATE on seven as well.
+     - ``neighbors`` (seven and eight uncached neighbors), which passes with seven judged strictly in free
+       slots. Eight is LATE by design, as in the listed misses ``test_eight_uncached_neighbors_four_lanes``
+       and ``_three_lanes`` of the model, whose extra search reads leave too few cycles for eight reads.
    * - 23
      - The cut path waits for the store answer before the records go out, about four cycles more than the
        one budgeted.
@@ -257,8 +251,7 @@ against it before the RTL was complete (r03).
      - The first record goes out at once, and the store works in the background. The RTL does this when
        the window surely has room (row 35).
      - ``cuts`` (a run of three-rectangle cuts within 36 cycles). Model test ``test_cut_leaves_at_once``
-       passes. ``tree`` (chains of back-to-back cuts) passes. Open: the three-rectangle run of ``cuts`` is
-       LATE on every fifth shot (row 33).
+       passes. ``tree`` (chains of back-to-back cuts) and ``cuts`` pass.
    * - 24
      - At the full input rate every stall of the tree leaves the shots in front of it older, and the
        backlog never drains (1,595 of 4,000 shots over 36 cycles in the model).
@@ -275,17 +268,16 @@ against it before the RTL was complete (r03).
        13 cycles between a shot's level-8 step and its last read. The RTL holds it longer instead
        (row 34).
      - ``window`` (expiry and reuse) and ``tb/unit/window_manager_tb.sv``, which passes. Model test
-       ``test_expired_slot_drains`` passes. The reuse case reports no error, but ``window`` fails
-       elsewhere.
+       ``test_expired_slot_drains`` passes, and so does ``window``.
    * - 26
      - A cache filled by window writes holds only the shots after the one being looked up, so its
        predecessors always miss.
      - medium
      - Each stored shot installs its own record as it leaves the lookup. Window writes only update cached
        slots.
-     - ``neighbors`` (eight cached neighbors). Model test ``test_predecessors_hit`` passes. The
-       bench reports no hit rate, and the model's is about 6% on the workload (r03). Open: the RTL is
-       LATE on a shot with eight cached neighbors, which the model checks.
+     - ``neighbors`` (eight cached neighbors). Model test ``test_predecessors_hit`` passes, and so does
+       ``neighbors``, which judges the shot with eight cached neighbors strictly in free slots. The bench
+       reports no hit rate, and the model's is about 6% on the workload (r03).
    * - 27
      - A miss read issued just before a cut rewrites the slot brings the whole shot back into the cache.
      - medium
@@ -296,27 +288,25 @@ against it before the RTL was complete (r03).
      - 4096-unit tags keep every piece of the first 4,096 units stored, so a dense start fills the window.
      - medium
      - 1024-unit tags, and the expiry rule stated in the interface so that WINDOW_FULL can be checked.
-     - ``window``. Open: the run fails on one LATE shot, and its scoreboard allows a hold of 48 shots,
-       not the interface's 32 cycles (row 34).
+     - ``window``, which passes. Open: its scoreboard allows a hold of 48 shots, not the interface's 32
+       cycles (row 34).
    * - 29
      - y_far rounded up overflows to 0 at the top of the field, so a piece there is never found.
      - medium
      - Node fields keep the top bits of their edges, with no rounding.
      - Model test ``test_top_of_field``, which passes, and ``cuts`` (shots that end at the top of the field).
-       Open: ``cuts`` stops before that case, and ``tb/unit/interval_tree_tb.sv`` has no case at the top
-       of the field.
+       ``cuts`` passes. ``tb/unit/interval_tree_tb.sv`` has no case at the top of the field.
    * - 30
      - A correction adds pieces that found no slot, which later shots never see.
      - low
      - Table entries hold only the pieces that were stored.
-     - Model test ``test_window_full_piece``, which passes, and ``tb/unit/dose_checker_tb.sv``. Open: the
-       dose checker's bench fails on commit 7c6e855 (see above).
+     - Model test ``test_window_full_piece`` and ``tb/unit/dose_checker_tb.sv``, which both pass.
    * - 31
      - Reads of core status still answer normally for up to two ``pclk`` cycles after ``rst_n`` falls.
      - low
      - The interface states that window.
      - ``registers`` (access while ``rst_n`` is asserted) and ``make unit-config`` (reads during
-       ``rst_n``), which passes. Open: ``registers`` stops at its error limit before that case.
+       ``rst_n``), which passes, and so does ``registers``.
    * - 32
      - With three lanes, one shot with eight uncached neighbors leaves at 37 cycles.
      - medium
@@ -343,7 +333,7 @@ Changes while building the RTL
        stored bits (176 flops instead of 321), and the dose checker derives the pieces again, one a cycle,
        when it corrects a shot. The spaced three-rectangle run holds five entries at once. While the table is
        full, ``in_ready`` is low and a waiting cut is given up at age 32 (31 with three pieces), as before.
-     - ``cuts``, which passes with no LATE shot (bench of commit a48ed7e). No run pauses after six cuts.
+     - ``cuts``, which passes with no LATE shot (commit 5b8d582). No run pauses after six cuts.
    * - 34
      - An expired slot is held until the end of the epoch after the one in which it expired, an epoch
        lasting until every shot then in flight has left. On the sustained workload the hold from expiry to
@@ -375,15 +365,14 @@ Changes while building the RTL
      - medium
      - An extra read is made only while every other shot in the tree is within the last age of its stage
        (17 at the entry, 19 to 25 at levels 5 to 8), so a held shot is looked up by age 28.
-     - ``neighbors`` and ``tb/unit/interval_tree_tb.sv`` (deadline), which passes. Open: ``neighbors``
-       fails.
+     - ``neighbors`` and ``tb/unit/interval_tree_tb.sv`` (deadline), which both pass.
    * - 37
      - The tree's output stage waited within a cycle on the cache's ready, which comes from the far side of
        the core, and a cache busy with misses stopped the tree at once.
      - medium
      - A queue of two shots between the tree and the cache.
-     - Synthesis meets 8.333 ns by an estimated 0.11 ns (r05), its latest path running from the window
-       manager to the cache. The placement of r06 fails only on the window's read data.
+     - Synthesis meets 8.333 ns by an estimated 0.20 ns on commit 5b8d582, its latest path running from
+       the window manager to the cache. Sign-off's setup slack is +0.301 ns in r16.
    * - 38
      - A shot taken by the cache at the edge where the shot ahead installs its own record, or a read record
        arrives, counted that slot as a miss and read it into a second entry, so two entries could hold one
@@ -391,14 +380,17 @@ Changes while building the RTL
      - medium
      - The record installed or arriving at that edge counts as a hit, and a window write to an entry that
        a shot holds removes that entry's slot number.
-     - ``tb/unit/neighbor_cache_tb.sv`` (a write as the shot is taken, back-to-back shots), and every bench
-       run against the scoreboard. Open: the cache's bench fails on commit 7c6e855 (see above).
+     - ``tb/unit/neighbor_cache_tb.sv`` (a write as the shot is taken, back-to-back shots), which passes, and
+       every bench run against the scoreboard.
    * - 39
      - The block has 107,416 cells and 21,699 flops with three lanes (r05), 3.5 times the estimate of
        31,000 and 1.7 times the cell limit of 62,000. The expiry scanner alone has about 19,000 cells.
      - high
-     - None yet. The size stays open with its figure.
-     - Synthesis (r01, r05) and sign-off's cell limit.
+     - Registers that load on an enable are clocked through clock gates in every unit, in place of a load
+       multiplexer on each bit, and bit 31 of the violation records, which is always 0, is kept out of
+       the flops. The estimate of 31,000 cells is not met.
+     - Synthesis and sign-off's size check, which passes in r16 with 84,706 logic cells from synthesis
+       (89,044 with buffers and ties) and 20,757 flops, against the ceiling of 93,000.
    * - 40
      - The re-fracture unit takes a shot that may have deferred pieces only once its deferred register is
        empty, and that register passes one piece a cycle after its own first record has gone. A run of
@@ -417,5 +409,4 @@ Changes while building the RTL
      - A read started at age r lets the first record leave at r + 8 plus one cycle a beat, so the last read
        starts at 28 less the most beats that the shot's candidates can fill. The last correction is issued
        at 29.
-     - ``workload`` and ``backpressure``, which pass, and the mixed-traffic runs, which keep a few first
-       records at 37 or 38.
+     - ``workload``, ``backpressure`` and the mixed-traffic runs ``random`` with seeds 1 and 2, which pass.

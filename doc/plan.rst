@@ -724,6 +724,13 @@ bits cost about 1,350 cells. The block then has 100,539 logic cells, with a slac
 write slot stays on the free clock, because it starts the overtaking compare of the read path, and gating it
 left +0.16 ns.
 
+The other units followed the same rule: the cache entries and lookup registers, the tree's transfer queue and
+stage registers, the dose checker's beat stages, lanes and cut table, the re-fracture unit's saved records and
+deferred banks, the output buffer's record, the violation queue, the shot input, the rule stage and the limit
+crossing. Bit 31 of the violation records, which is always 0, is kept out of the flops. On commit 5b8d582 the
+block has 84,706 logic cells (89,044 in all) and 20,757 flip-flops, with a slack estimate of +0.20 ns, and
+sign-off counts the same 84,706 against the ceiling of 93,000 (r16).
+
 Smaller tags
 ~~~~~~~~~~~~
 
@@ -759,7 +766,8 @@ Free, unarmed, armed, three drain classes and the field clear fit in three state
 three residue flops and their clock gate, three state flops, the residue multiplexer, its share of the arming
 decoder and the next-state logic, about 24 cells against about 38 now in the expiry scanner and the slot
 allocator together. That is 6,000 to 7,000 cells fewer. The unit bench compares the valid bits cycle by cycle,
-so its model would have to follow the arming and the waits. This change is open.
+so its model would have to follow the arming and the waits. The block meets its ceiling without this change,
+so it is not made.
 
 Verification
 ------------
