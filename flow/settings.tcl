@@ -27,16 +27,36 @@ set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set cell_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 set macro_lefs {}
-set macro_liberties {}
+set macro_views {}
 foreach master $macro_masters {
     if {[file exists $platform/lef/$master.lef]} {
         lappend macro_lefs $platform/lef/$master.lef
-        lappend macro_liberties $platform/lib/${master}_$corner.lib
+        lappend macro_views $platform/lib/${master}_$corner.lib
     } else {
         lappend macro_lefs $kit/sg13g2_sram/lef/$master.lef
-        lappend macro_liberties $kit/sg13g2_sram/lib/${master}_$corner.lib
+        lappend macro_views $kit/sg13g2_sram/lib/${master}_$corner.lib
     }
 }
+
+# Give repair the SRAM outputs' load limit in picofarads. The layout platform's 64-bit SRAM views quote it in
+# farads ("6.4e-14"), which reads as no load at all, so repair passed over every SRAM output while sign-off
+# holds them to 64 fF. Corrected copies of those views go under the build folder.
+proc view_with_load_limit_in_pf {liberty} {
+    set input [open $liberty]
+    set text [read $input]
+    close $input
+    if {![regsub -all {(max_capacitance\s*:\s*)"6\.4e-14"} $text {\10.064} corrected]} {
+        return $liberty
+    }
+    set folder [file join [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}] flow views]
+    file mkdir $folder
+    set copy [file join $folder [file tail $liberty]]
+    set output [open $copy w]
+    puts -nonewline $output $corrected
+    close $output
+    return $copy
+}
+set macro_liberties [lmap liberty $macro_views {view_with_load_limit_in_pf $liberty}]
 
 # Floorplan
 set utilization 0.52
@@ -136,37 +156,15 @@ set fast_corner fast_1p32V_m40C
 set fast_macro_corner fast_1p32V_m55C
 set fast_cell_liberty $platform/lib/sg13g2_stdcell_$fast_corner.lib
 set fast_macro_liberties {}
-foreach liberty $macro_liberties {
-    lappend fast_macro_liberties [string map [list $corner $fast_macro_corner] $liberty]
+foreach liberty $macro_views {
+    lappend fast_macro_liberties [view_with_load_limit_in_pf [string map [list $corner $fast_macro_corner] $liberty]]
 }
 set typical_corner typ_1p20V_25C
 set typical_cell_liberty $platform/lib/sg13g2_stdcell_$typical_corner.lib
 set typical_macro_liberties {}
-foreach liberty $macro_liberties {
-    lappend typical_macro_liberties [string map [list $corner $typical_corner] $liberty]
+foreach liberty $macro_views {
+    lappend typical_macro_liberties [view_with_load_limit_in_pf [string map [list $corner $typical_corner] $liberty]]
 }
-
-# Give repair the SRAM outputs' load limit in picofarads. The layout platform's 64-bit SRAM views quote it in
-# farads ("6.4e-14"), which reads as no load at all, so repair passed over every SRAM output while sign-off
-# holds them to 64 fF. Corrected copies of those views go under the build folder.
-proc view_with_load_limit_in_pf {liberty} {
-    set input [open $liberty]
-    set text [read $input]
-    close $input
-    if {![regsub -all {(max_capacitance\s*:\s*)"6\.4e-14"} $text {\10.064} corrected]} {
-        return $liberty
-    }
-    set folder [file join [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}] flow views]
-    file mkdir $folder
-    set copy [file join $folder [file tail $liberty]]
-    set output [open $copy w]
-    puts -nonewline $output $corrected
-    close $output
-    return $copy
-}
-set macro_liberties [lmap liberty $macro_liberties {view_with_load_limit_in_pf $liberty}]
-set fast_macro_liberties [lmap liberty $fast_macro_liberties {view_with_load_limit_in_pf $liberty}]
-set typical_macro_liberties [lmap liberty $typical_macro_liberties {view_with_load_limit_in_pf $liberty}]
 
 # Clock tree
 set cts_cluster_size 8
