@@ -1219,6 +1219,21 @@ module aquifer_dcf_tb;
     pair_case(0, -10, 699, 295, 150, 150);
     drain("slivers");
 
+    // The shot behind meets the refused shot only in its last two columns, so a width that is two units off
+    // loses or gains that pair. A cut far off in y just ahead holds the refused shot at the hand-over for its
+    // store, and the shot behind then follows it straight into the lanes.
+    $display("PROGRESS cuts: the shot right behind a refused cut");
+    for (int variant = 0; variant < 3; variant++) begin
+      X = next_region();
+      Y = 30000;
+      background(shot(X, Y - 10, 699, 320, 150));
+      background(shot(X + 1, Y + 100000, 400, 100, 200));
+      background(shot(X + 2, Y + 100050 - variant * 20, 600, 100 + variant * 40, 100));
+      offer(shot(X + 100, Y, 602, 300, 150));
+      probe(X + 700, Y + 100, 10, 60);
+    end
+    drain("shot behind a refused cut");
+
     $display("PROGRESS cuts: triangles");
     for (int shape = 1; shape <= 4; shape++) pair_case(0, 0, 199, 99, 150, 150, shape);
     pair_case(0, 0, 299, 299, 150, 150, 0, 2);
