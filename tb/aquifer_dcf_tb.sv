@@ -116,6 +116,7 @@ module aquifer_dcf_tb;
   bit     core_reset_want = 1;
   bit     offer_at_release = 0;
   bit     join_presetn_release = 0;
+  bit     reset_in_test_mode = 0;
   bit     reset_seen = 0;
   int     reset_low_edges = 0;
   longint core_reset_change_ps = 0;
@@ -185,6 +186,7 @@ module aquifer_dcf_tb;
     // core reset
     if (core_reset_want && rst_n) begin
       rst_n = 0;
+      if (reset_in_test_mode) test_mode = 1;
       core_reset_change_ps = now_ps();
       sb.core_reset();
       count_history_ps.delete();
@@ -652,6 +654,27 @@ module aquifer_dcf_tb;
     $display("PROGRESS %s: rst_n released at cycle %0d", test_name, cycle_count);
   endtask
 
+  // core reset with test_mode raised at the same edge, where rst_n bypasses its synchronizer
+  task automatic core_reset_in_test_mode(int low_cycles);
+    reset_in_test_mode = 1;
+    @(posedge clk);
+    core_reset_want = 1;
+    @(negedge clk);
+    #0.01;
+    $display("PROGRESS %s: rst_n asserted in test mode at cycle %0d", test_name, cycle_count);
+    cycles(low_cycles);
+
+    // leave test mode before the release
+    @(negedge clk);
+    test_mode = 0;
+    reset_in_test_mode = 0;
+    cycles(4);
+    core_reset_want = 0;
+    @(negedge clk);
+    #0.01;
+    $display("PROGRESS %s: rst_n released at cycle %0d", test_name, cycle_count);
+  endtask
+
   // register side reset alone; the first access follows in the first pclk cycle after release
   task automatic apb_reset(real delay_ns, real low_ns, int first_access);
     bit [31:0] value;
@@ -1024,6 +1047,19 @@ module aquifer_dcf_tb;
     mixed_traffic(sensitive_mix(), 200);
     drain("after joint reset");
     check_quiet_status("joint reset");
+
+    // In test mode rst_n reaches the core past its synchronizer, and must still clear the links at once
+    $display("PROGRESS reset_core: rst_n in test mode, with records held on both links");
+    out_high_percent = 0;
+    viol_high_percent = 0;
+    mixed_traffic(sensitive_mix(), 200);
+    wait (out_valid === 1'b1 && viol_valid === 1'b1);
+    cycles(20);
+    core_reset_in_test_mode(10);
+    out_high_percent = 100;
+    viol_high_percent = 100;
+    drain("core reset in test mode");
+    check_quiet_status("core reset in test mode");
   endtask
 
   // presetn alone in mid-traffic, at moments around a limit transfer
