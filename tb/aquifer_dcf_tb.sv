@@ -689,7 +689,8 @@ module aquifer_dcf_tb;
     offered_throughout = offer_queue.size() > 100;
     #(low_ns);
     @(negedge pclk);
-    if (offered_throughout && offer_queue.size() > 0 && sb.count_shots - shots_before < 4)
+    // expect shots to flow through a reset of 300 ns or more
+    if (offered_throughout && low_ns >= 300.0 && offer_queue.size() > 0 && sb.count_shots - shots_before < 4)
       fail($sformatf("only %0d shots were taken in the %0.0f ns that presetn was low",
                      sb.count_shots - shots_before, low_ns));
     $display("PROGRESS %s: %0d shots taken while presetn was low", test_name, sb.count_shots - shots_before);
@@ -1092,6 +1093,21 @@ module aquifer_dcf_tb;
       reg_write(MIN_OVERLAP, 300);
       reg_write(APERTURE, 32'h0C000900);
       settle_limits();
+    end
+
+    // A short pulse of presetn while the core drains for a set that it has qualified. The request falls and
+    // rises again before the grant, so the core must still take the reset values that the new request carries.
+    $display("PROGRESS reset_apb: presetn pulse while the core waits to commit a set");
+    for (int k = 0; k < 3; k++) begin
+      mixed_traffic(sensitive_mix(), 350);
+      cycles(150);
+      reg_write(DOSE_LIMIT, 210);
+      apb_reset(90.0 + 20.0 * k, 30.0, 1);
+      reg_check(DOSE_LIMIT);
+      drain($sformatf("register reset pulse %0d", k));
+      settle_limits();
+      mixed_traffic(sensitive_mix(), 120);
+      drain($sformatf("after register reset pulse %0d", k));
     end
     check_quiet_status("register resets");
   endtask
