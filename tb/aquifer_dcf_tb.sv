@@ -1255,6 +1255,21 @@ module aquifer_dcf_tb;
     policy_late = 0;
     policy_overflow = 0;
 
+    // Six cut shots fill the cut table, and the last shot waits at the input until the first cut's pieces
+    // are in the tree. It reaches the dose checker after that cut's entry has timed out, carrying the entry's
+    // own mark, so it saw the pieces and must not be LATE. The case opens the run, because the timing from
+    // reset decides which of the three spacings meets that order.
+    $display("PROGRESS cuts: a shot whose cut mark equals that of a timed-out table entry");
+    for (int rep = 0; rep < 3; rep++) begin
+      X = next_region();
+      background(shot(X, 900100, 600, 100, 20));
+      fillers(X + 1, 8, 600000);
+      for (int i = 0; i < 6; i++) background(shot(X + 20 + i, 100000 + i * 16384 + 100, 600, 100, 200));
+      for (int i = 0; i < 6; i++) background(shot(X + 100 + i, 100000 + i * 16384, 1000, 300, 100), i == 1 ? 10 + rep : 0);
+      offer(shot(X + 110, 900000, 1000, 300, 100), 8);
+      drain("timed-out entry");
+    end
+
     $display("PROGRESS cuts: every cut shape, back to back and spaced");
     for (int mask = 0; mask < 16; mask++) begin
       cut_shape_case(mask, 0);
