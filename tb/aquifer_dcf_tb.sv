@@ -116,6 +116,7 @@ module aquifer_dcf_tb;
   bit     core_reset_want = 1;
   bit     offer_at_release = 0;
   bit     join_presetn_release = 0;
+  bit     reset_in_test_mode = 0;
   bit     reset_seen = 0;
   int     reset_low_edges = 0;
   longint core_reset_change_ps = 0;
@@ -185,6 +186,7 @@ module aquifer_dcf_tb;
     // core reset
     if (core_reset_want && rst_n) begin
       rst_n = 0;
+      if (reset_in_test_mode) test_mode = 1;
       core_reset_change_ps = now_ps();
       sb.core_reset();
       count_history_ps.delete();
@@ -652,6 +654,27 @@ module aquifer_dcf_tb;
     $display("PROGRESS %s: rst_n released at cycle %0d", test_name, cycle_count);
   endtask
 
+  // core reset with test_mode raised at the same edge, where rst_n bypasses its synchronizer
+  task automatic core_reset_in_test_mode(int low_cycles);
+    reset_in_test_mode = 1;
+    @(posedge clk);
+    core_reset_want = 1;
+    @(negedge clk);
+    #0.01;
+    $display("PROGRESS %s: rst_n asserted in test mode at cycle %0d", test_name, cycle_count);
+    cycles(low_cycles);
+
+    // leave test mode before the release
+    @(negedge clk);
+    test_mode = 0;
+    reset_in_test_mode = 0;
+    cycles(4);
+    core_reset_want = 0;
+    @(negedge clk);
+    #0.01;
+    $display("PROGRESS %s: rst_n released at cycle %0d", test_name, cycle_count);
+  endtask
+
   // register side reset alone; the first access follows in the first pclk cycle after release
   task automatic apb_reset(real delay_ns, real low_ns, int first_access);
     bit [31:0] value;
@@ -666,7 +689,8 @@ module aquifer_dcf_tb;
     offered_throughout = offer_queue.size() > 100;
     #(low_ns);
     @(negedge pclk);
-    if (offered_throughout && offer_queue.size() > 0 && sb.count_shots - shots_before < 4)
+    // expect shots to flow through a reset of 300 ns or more
+    if (offered_throughout && low_ns >= 300.0 && offer_queue.size() > 0 && sb.count_shots - shots_before < 4)
       fail($sformatf("only %0d shots were taken in the %0.0f ns that presetn was low",
                      sb.count_shots - shots_before, low_ns));
     $display("PROGRESS %s: %0d shots taken while presetn was low", test_name, sb.count_shots - shots_before);
@@ -1024,6 +1048,19 @@ module aquifer_dcf_tb;
     mixed_traffic(sensitive_mix(), 200);
     drain("after joint reset");
     check_quiet_status("joint reset");
+
+    // In test mode rst_n reaches the core past its synchronizer, and must still clear the links at once
+    $display("PROGRESS reset_core: rst_n in test mode, with records held on both links");
+    out_high_percent = 0;
+    viol_high_percent = 0;
+    mixed_traffic(sensitive_mix(), 200);
+    wait (out_valid === 1'b1 && viol_valid === 1'b1);
+    cycles(20);
+    core_reset_in_test_mode(10);
+    out_high_percent = 100;
+    viol_high_percent = 100;
+    drain("core reset in test mode");
+    check_quiet_status("core reset in test mode");
   endtask
 
   // presetn alone in mid-traffic, at moments around a limit transfer
@@ -1056,6 +1093,21 @@ module aquifer_dcf_tb;
       reg_write(MIN_OVERLAP, 300);
       reg_write(APERTURE, 32'h0C000900);
       settle_limits();
+    end
+
+    // A short pulse of presetn while the core drains for a set that it has qualified. The request falls and
+    // rises again before the grant, so the core must still take the reset values that the new request carries.
+    $display("PROGRESS reset_apb: presetn pulse while the core waits to commit a set");
+    for (int k = 0; k < 3; k++) begin
+      mixed_traffic(sensitive_mix(), 350);
+      cycles(150);
+      reg_write(DOSE_LIMIT, 210);
+      apb_reset(90.0 + 20.0 * k, 30.0, 1);
+      reg_check(DOSE_LIMIT);
+      drain($sformatf("register reset pulse %0d", k));
+      settle_limits();
+      mixed_traffic(sensitive_mix(), 120);
+      drain($sformatf("after register reset pulse %0d", k));
     end
     check_quiet_status("register resets");
   endtask
@@ -1203,6 +1255,21 @@ module aquifer_dcf_tb;
     policy_late = 0;
     policy_overflow = 0;
 
+    // Six cut shots fill the cut table, and the last shot waits at the input until the first cut's pieces
+    // are in the tree. It reaches the dose checker after that cut's entry has timed out, carrying the entry's
+    // own mark, so it saw the pieces and must not be LATE. The case opens the run, because the timing from
+    // reset decides which of the three spacings meets that order.
+    $display("PROGRESS cuts: a shot whose cut mark equals that of a timed-out table entry");
+    for (int rep = 0; rep < 3; rep++) begin
+      X = next_region();
+      background(shot(X, 900100, 600, 100, 20));
+      fillers(X + 1, 8, 600000);
+      for (int i = 0; i < 6; i++) background(shot(X + 20 + i, 100000 + i * 16384 + 100, 600, 100, 200));
+      for (int i = 0; i < 6; i++) background(shot(X + 100 + i, 100000 + i * 16384, 1000, 300, 100), i == 1 ? 10 + rep : 0);
+      offer(shot(X + 110, 900000, 1000, 300, 100), 8);
+      drain("timed-out entry");
+    end
+
     $display("PROGRESS cuts: every cut shape, back to back and spaced");
     for (int mask = 0; mask < 16; mask++) begin
       cut_shape_case(mask, 0);
@@ -1218,6 +1285,21 @@ module aquifer_dcf_tb;
     pair_case(0, -10, 699, 297, 150, 150);
     pair_case(0, -10, 699, 295, 150, 150);
     drain("slivers");
+
+    // The shot behind meets the refused shot only in its last two columns, so a width that is two units off
+    // loses or gains that pair. A cut far off in y just ahead holds the refused shot at the hand-over for its
+    // store, and the shot behind then follows it straight into the lanes.
+    $display("PROGRESS cuts: the shot right behind a refused cut");
+    for (int variant = 0; variant < 3; variant++) begin
+      X = next_region();
+      Y = 30000;
+      background(shot(X, Y - 10, 699, 320, 150));
+      background(shot(X + 1, Y + 100000, 400, 100, 200));
+      background(shot(X + 2, Y + 100050 - variant * 20, 600, 100 + variant * 40, 100));
+      offer(shot(X + 100, Y, 602, 300, 150));
+      probe(X + 700, Y + 100, 10, 60);
+    end
+    drain("shot behind a refused cut");
 
     $display("PROGRESS cuts: triangles");
     for (int shape = 1; shape <= 4; shape++) pair_case(0, 0, 199, 99, 150, 150, shape);
