@@ -7,8 +7,12 @@ read_checked_constraints
 # Buffer the ports, so that no port meets logic directly
 buffer_ports -inputs -outputs
 
-# Keep the input buffers through repair, which removed one and left its port driving logic
-set_dont_touch [get_cells input*]
+# Keep each input port on its one buffer through repair, which otherwise moves loads onto the port net
+set input_nets {}
+foreach port [all_inputs -no_clocks] {
+    lappend input_nets [get_nets [get_full_name $port]]
+}
+set_dont_touch $input_nets
 detailed_placement
 
 # Build both trees, the SRAM clock pins among the register sinks

@@ -32,8 +32,15 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 report_corner_slack
 
-# Protect the gates of long nets with diodes, then route in detail
+# Protect the gates of long nets with diodes, then route in detail. The input port nets, which repair must
+# leave alone, are opened to diodes for this step only.
+set input_nets {}
+foreach port [all_inputs -no_clocks] {
+    lappend input_nets [get_nets [get_full_name $port]]
+}
+unset_dont_touch $input_nets
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
+set_dont_touch $input_nets
 check_placement
 global_connect
 detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
