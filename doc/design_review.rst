@@ -410,3 +410,52 @@ Changes while building the RTL
        starts at 28 less the most beats that the shot's candidates can fill. The last correction is issued
        at 29.
      - ``workload``, ``backpressure`` and the mixed-traffic runs ``random`` with seeds 1 and 2, which pass.
+
+Findings from verification
+--------------------------
+
+These come from the mutation check of the sign-off command and the bench cases written for its survivors.
+None changes the RTL, which is frozen. The sign-off command could not try the survivors for equivalence,
+because its prover cannot model the design, so the reasoning below is not proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 42
+     - The level-8 parent count is five bits wide, while it counts at most eight parents and the overflow
+       bit, so its top bit is always 0. A fault on that bit changes nothing.
+     - low
+     - None. The width costs no flop.
+     - Nothing can cover it. The mutant on this bit survives.
+   * - 43
+     - A fault in the sixth entry of the level-7 parent list shows only in a search that reads six extra
+       words at level 7, after extra reads at levels 5 and 6. By the plan's timeline such a search passes
+       the last age for extra reads, so the shot is LATE with or without the fault.
+     - low
+     - None.
+     - No bench case reaches it. The mutant on this entry survives.
+   * - 44
+     - The dose checker reports as LATE a shot that reaches it with a mark below that of a cut entry that
+       has timed out. A shot with a lower mark was accepted before that cut's store request, so it seems to
+       reach the dose checker before the entry can time out, and the rule to be a guard that never acts.
+     - low
+     - None. The guard stays.
+     - ``cuts`` opens with six cuts that fill the table and a shot with the first cut's own mark that
+       arrives after that entry timed out, which must not be LATE, and passes. No traced run reached the
+       guard, and the mutant that disables it survives.
+   * - 45
+     - The interface specification said that ``test_mode`` opens the clock gates, while most gates open on
+       ``scan_en``, and it left functional traffic with ``test_mode`` high unstated.
+     - low
+     - The ``scan_en`` and ``test_mode`` rows now say which gates each opens and that functional traffic
+       with ``test_mode`` high is not specified.
+     - ``reset_core`` asserts ``rst_n`` with ``test_mode`` high while records wait on both links, and
+       checks that ``in_ready``, ``out_valid`` and ``viol_valid`` fall at once. The release in test mode
+       is not tested.
+

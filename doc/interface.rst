@@ -122,12 +122,15 @@ Every port is a plain digital input or output. Inputs are sampled on the rising 
      - in
      - 1
      - 
-     - Scan shift enable; 0 in functional mode
+     - Scan shift enable. While it is high every flop shifts, and the clock gates outside the interval tree
+       are open. 0 in functional mode
    * - ``test_mode``
      - in
      - 1
      - 
-     - Test mode; opens clock gates and bypasses reset synchronizers; 0 in functional mode
+     - Test mode. It bypasses the reset synchronizers, so that ``rst_n`` and ``presetn`` act on the flops
+       at once, and opens the interval tree's clock gates. It is high through scan test and 0 in
+       functional mode. Functional traffic with ``test_mode`` high is not specified
    * - ``scan_in``
      - in
      - 8
