@@ -7,11 +7,11 @@ reviewed the same way in the last table. Each row gives a failing case, its seve
 or run that covers it with its status today.
 
 Runs of the top-level testbench are named by their ``+test`` argument (``make bench``). Their status is that
-of ``make bench-runs`` with ``BENCH_QUICK=1`` on the RTL and bench of commit 5b8d582 with three lanes, where all
-eleven runs pass, and of sign-off's bench and gate-level checks in run r16, which pass too. Model tests are
-those of ``make model-test``, which on the same commit passes 49 tests and fails its four listed misses as
-expected. The unit benches in ``tb/unit`` run with ``make units``, and all eight of them pass on that commit,
-the crossing's (``make unit-config``) among them.
+of ``make bench-runs`` with ``BENCH_QUICK=1`` on the RTL of commit 5b8d582 with three lanes and the bench of
+commit ec5b928, where all eleven runs pass, and of sign-off's bench and gate-level checks in run r16, which
+pass too. Model tests are those of ``make model-test``, which on commit 5b8d582 passes 49 tests and fails its
+four listed misses as expected. The unit benches in ``tb/unit`` run with ``make units``, and all eight of
+them pass on that commit, the crossing's (``make unit-config``) among them.
 
 First review
 ------------
@@ -111,7 +111,7 @@ First review
      - low
      - Hold figures by pin in the plan, and about 420 delay cells reserved in the channels.
      - Hold slack at both corners after the clock tree and after routing. Sign-off's slack check passes in
-       r16, with a worst hold slack of +0.060 ns at the fast corner.
+       r16, with a worst hold slack of +0.076 ns at the fast corner.
    * - 11
      - Two 784 um macro columns and a 130 um gap need a core about 1,700 um wide, while 30,000 cells at 52%
        give 1,695 um.
@@ -372,7 +372,7 @@ Changes while building the RTL
      - medium
      - A queue of two shots between the tree and the cache.
      - Synthesis meets 8.333 ns by an estimated 0.20 ns on commit 5b8d582, its latest path running from
-       the window manager to the cache. Sign-off's setup slack is +0.301 ns in r16.
+       the window manager to the cache. Sign-off's setup slack is +0.193 ns in r16.
    * - 38
      - A shot taken by the cache at the edge where the shot ahead installs its own record, or a read record
        arrives, counted that slot as a miss and read it into a second entry, so two entries could hold one

@@ -137,10 +137,10 @@ routed design. Each record names the commit it ran on.
      - core 2,770 x 1,731 um, 61.9%
    * - r16
      - `Whole sign-off on the clock-gated RTL <r16_whole_signoff.rst>`_
-     - GDS, whole sign-off
-     - +0.301 (sign-off, func slow)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.193 (sign-off, func slow)
      - 0.000
-     - +0.060 (fast)
+     - +0.076 (fast)
      - none
      - 0 router; 0 deck markers
      - core 2,651 x 1,659 um, 63.5%, 84,706 logic cells

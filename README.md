@@ -14,30 +14,31 @@ macros in the four corners. `doc/images/placed.png` shows the placement of run r
 
 ## Targets and results
 
-The block is **not signed off**: the whole sign-off run r16 ends SIGNOFF OPEN, with every check passed but
-the mutation check. Each figure names the run that made it, and each run record in `runs/` names its commit.
-The figures of r16 come from the RTL and bench of commit 5b8d582 and the flow of commit 209d27a.
+The block is **signed off at 120 MHz**: the whole sign-off run r16 ends SIGNOFF PASS in both modes at every
+corner, and the project's own checks pass. It is not yet signed off at 125 MHz. Each figure names the run
+that made it, and each run record in `runs/` names its commit. The figures of r16 come from commit 2e0222e
+(RTL frozen at 5b8d582).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 8.333 ns (120 MHz) | sign-off setup +0.301 ns, TNS 0 | r16 |
-| Hold, functional mode | 0 ns at slow and fast | +0.226 ns slow, +0.060 ns fast | r16 |
-| Scan shift mode | 40 ns | setup +7.112 ns, hold +0.060 ns fast | r16 |
+| Core clock, slow corner, 5% OCV | 8.333 ns (120 MHz) | sign-off setup +0.193 ns, TNS 0 | r16 |
+| Hold, functional mode | 0 ns at slow and fast | +0.257 ns slow, +0.076 ns fast | r16 |
+| Scan shift mode | 40 ns | setup +7.100 ns, hold +0.076 ns fast | r16 |
 | Core clock after the ECO | 8.000 ns (125 MHz) | not run | |
 | Cycles per 1,000 shots, sustained workload | at most 2,500 | 2,467 | r16 |
 | First-record latency, both readies high | at most 36 cycles | 36 | r16 |
 | Size | at most 1.5 times the planned 62,000 cells | 84,706 logic cells, 20,757 flops | r16 |
-| Clock insertion delay, skew | 2.7 ns, 0.6 ns | 2.241 ns, 0.464 ns at slow (`make check-clock-tree`) | r16 |
-| Static IR drop | 3% a rail | 0.060% VDD, 0.069% VSS | r16 |
+| Clock insertion delay, skew | 2.7 ns, 0.6 ns | 2.249 ns, 0.437 ns at slow (`make check-clock-tree`) | r16 |
+| Static IR drop | 3% a rail | 0.064% VDD, 0.065% VSS | r16 |
 | Utilization, aspect ratio | 52% at the floorplan, 1.55 to 1.65 | 51.9%, 1.597 (63.5% after routing) | r16 |
 | Pin sides, macro corners, routing layers | as planned | met, `make check-floorplan` | r16 |
 | Equivalence of the netlists with the RTL | proved | proved | r16 |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna faults | r16 |
 | Bench on the RTL and both netlists | every run passes | 11 of 11 runs, gate level from 4 starts | r16 |
-| Line and branch coverage | 90% | 99.0%, 96.9% | r16 |
-| Mutants caught, whole block and control | 85%, 70% | 80% (24 of 30), 70% (14 of 20) | r16 |
-| Power on the workload, typical corner | none | 92.9 mW | r16 |
-| Sign-off (SIGNOFF PASS) | every check | SIGNOFF OPEN, mutants open | r16 |
+| Line and branch coverage | 90% | 99.0%, 97.0% | r16 |
+| Mutants caught, whole block and control | 85%, 70% | 90% (27 of 30), 70% (14 of 20) | r16 |
+| Power on the workload, typical corner | none | 93.7 mW | r16 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at 120 MHz | r16 |
 
 ## What is closed and what is open
 
@@ -46,24 +47,25 @@ Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`) and the review table (`doc/design_review.rst`).
 - Reference model with its directed cases (`model/`, `make model`, `make model-test`).
 - Full RTL of every unit at full size, with the plan's eight macros and three overlap lanes. Every run of the
-  top-level bench passes on the RTL and on both netlists, and all eight unit benches pass.
-  The RTL is frozen at commit 5b8d582: a later change needs a reason from a report, a review or a failing
-  test.
+  top-level bench passes on the RTL and on both netlists, and all eight unit benches pass. The RTL is frozen
+  at commit 5b8d582: a later change needs a reason from a report, a review or a failing test.
 - Constraints for the `func` and `shift` modes, synthesis, floorplan, scan swap and stitch, power grid,
   placement, clock tree, routing, fill and GDS, rebuilt from an empty folder by `make gds`.
-- The whole sign-off run passes every check but one in both modes at every corner: timing, electrical rules,
-  crossings, power, IR drop, DRC, LVS, antennas, equivalence, size, coverage and gate-level simulation.
-- The project's own checks pass on the final layout: floorplan and scan rules, clock insertion and skew at
-  every corner, the scan shift through all eight chains, and the four-state check after reset. Each fails on
-  its planted fault in CI.
+- Sign-off at 120 MHz: every check of the sign-off command passes, and so do the project's own checks on the
+  final layout (floorplan and scan rules, clock insertion and skew at every corner, the scan shift through
+  all eight chains, the four-state check after reset). Each own check fails on its planted fault in CI.
+  `signoff/pending` is empty.
 
-Open (`signoff/pending` lists each sign-off item with its figure):
+Open:
 
-- Mutants: 24 of 30 mutants of the whole block are caught, two short of the 85% bar. The survivors need
-  sharper bench cases.
-- The top bench still allows a slot to be held for 48 shots after expiry, while the interface allows 32
-  cycles, and some directed cases accept LATE where the search reads extra words (see `doc/design_review.rst`).
 - The 125 MHz timing ECO and the hand-off views (LEF, Liberty, SPEF, netlist) are not started.
+- Three mutants survive. One can never change the design's behaviour and two are not reached within the
+  latency bound, by reasoning that the sign-off command could not prove (`doc/design_review.rst`, rows 42
+  to 44). The control draw is caught at exactly its bar of 70%.
+- The top bench allows a slot to be held for 48 shots after expiry, while the interface allows 32 cycles,
+  and some directed cases accept LATE where the search reads extra words (see `doc/design_review.rst`).
+- Functional traffic with `test_mode` high is not specified, and the reset release in test mode is not
+  tested.
 
 ## Using it
 
