@@ -129,4 +129,8 @@ the clock tree (slow insertion 2.249 ns, skew 0.437 ns slow, 0.259 ns typical, 0
 clk sink with the SRAM clock pins), the scan shift through all eight chains of the final netlist (20,757
 flops), and the four-state check.
 
+``make signoff`` then ran once on a fresh clone of commit 63513ae, from an empty build folder. It rebuilt
+every stage, ran the sign-off command and the own checks in 15 minutes, and gave SIGNOFF PASS again, with
+the record check comparing its figures to ``runs/signoff.csv`` (18 of 18 within 2%).
+
 The block is signed off at 120 MHz. The 125 MHz ECO has not started.
