@@ -127,6 +127,8 @@ module aquifer_dcf_tb;
   longint last_stall = 0;
   bit     previous_rst_n = 0;
   bit     previous_in_valid = 0;
+  bit     offer_seen = 0;
+  longint offer_cycle = 0;
   bit     previous_in_take = 0;
   bit     previous_out_valid = 0;
   bit     previous_out_take = 0;
@@ -287,9 +289,18 @@ module aquifer_dcf_tb;
     out_take = rst_n && out_valid === 1'b1 && out_ready;
     viol_take = rst_n && viol_valid === 1'b1 && viol_ready;
     if (!(out_ready && viol_ready)) last_stall = edge_index;
+
+    // first edge at which the shot waits at the input
+    if (rst_n && in_valid && !offer_seen) begin
+      offer_seen = 1;
+      offer_cycle = edge_index;
+    end
+    if (!rst_n || !in_valid) offer_seen = 0;
+
     if (in_take) begin
       took = 1;
-      sb.accept(in_data, edge_index, edge_ps, current.allow_late, current.allow_overflow);
+      offer_seen = 0;
+      sb.accept(in_data, offer_cycle, edge_index, edge_ps, current.allow_late, current.allow_overflow);
       count_history_ps.push_back(edge_ps);
       count_history.push_back(sb.accepted);
       if (count_history.size() > 4096) begin

@@ -16,14 +16,14 @@ package aquifer_dcf_tb_pkg;
   localparam int WINDOW_SLOTS = 512;
   localparam int LATENCY_BOUND = 36;
 
-  // Shots that may be in flight or still hold expired slots when a shot is allocated
-  localparam int HELD_SHOTS = 48;
+  // Cycles that a slot may stay taken after the expiry rule frees its piece
+  localparam int HOLD_CYCLES = 32;
+
+  // Freed pieces kept for the failure message only
+  localparam int TRACE_CYCLES = 256;
 
   // Shots whose cut may still be on its way to the window
   localparam int RECENT_CUTS = 16;
-
-  // Slots that the pieces of later shots may take before a cut's pieces are stored
-  localparam int LATER_PIECES = 48;
 
   // cut refusal kinds, for the coverage counts
   localparam int REFUSE_DISABLED = 0;
@@ -51,10 +51,13 @@ package aquifer_dcf_tb_pkg;
     int dose;
     bit maybe;
     int owner;
+    longint stored_by;
+    longint freed;
   } piece_t;
 
   typedef struct packed {
     bit [79:0] record;
+    longint    offer_cycle;
     longint    accept_cycle;
     int        lo_version;
     int        hi_version;
@@ -171,7 +174,16 @@ package aquifer_dcf_tb_pkg;
     p.dose = rec_dose(r);
     p.maybe = 0;
     p.owner = owner;
+    p.stored_by = 0;
+    p.freed = -1;
     return p;
+  endfunction
+
+  function automatic bit is_malformed(bit [79:0] r);
+    int shape = rec_shape(r);
+    bit triangle = shape >= 1 && shape <= 4;
+    return shape > 4 || (triangle && rec_w(r) != rec_h(r)) || rec_x(r) + rec_w(r) > FIELD_EDGE ||
+           rec_y(r) + rec_h(r) > FIELD_EDGE;
   endfunction
 
   function automatic bit [79:0] piece_record(piece_t p, bit [79:0] shot, bit [2:0] flags);
@@ -249,7 +261,7 @@ package aquifer_dcf_tb_pkg;
     piece_t part[$];
     bit [79:0] records[$];
 
-    malformed = shape > 4 || (triangle && w != h) || x + w > FIELD_EDGE || y + h > FIELD_EDGE;
+    malformed = is_malformed(record);
     undersize = w < lim.min_width || h < lim.min_height || w == 0 || h == 0;
     over = w > lim.max_width || h > lim.max_height;
     split_columns = !triangle && !malformed && w > lim.max_width;
@@ -489,8 +501,11 @@ package aquifer_dcf_tb_pkg;
     piece_t pieces[$];
     bit field_open;
     int field_previous_x;
-    int field_history[$];
     piece_t recent_cuts[$];
+
+    // flight of the shot before the one being judged
+    longint previous_first;
+    bit previous_cut;
 
     // limit sets as the register side sent them
     version_t versions[$];
@@ -533,6 +548,8 @@ package aquifer_dcf_tb_pkg;
       output_position = 0;
       field_open = 0;
       field_previous_x = 0;
+      previous_first = -1;
+      previous_cut = 0;
       mirror = reset_limits();
       versions.delete();
       add_version(0);
@@ -600,10 +617,11 @@ package aquifer_dcf_tb_pkg;
     endfunction
 
     // an accepted shot
-    function void accept(bit [79:0] record, longint cycle, longint t_ps, bit allow_late,
+    function void accept(bit [79:0] record, longint offered, longint cycle, longint t_ps, bit allow_late,
                          bit allow_overflow);
       shot_entry_t s;
       s.record = {record[79:3], 3'b000};
+      s.offer_cycle = offered;
       s.accept_cycle = cycle;
       s.hi_version = newest_before(t_ps, 0);
       s.lo_version = max2(lo_committed, forced_version(t_ps));
@@ -685,7 +703,6 @@ package aquifer_dcf_tb_pkg;
     function void open_field(int x);
       if (field_open && x < field_previous_x) begin
         pieces.delete();
-        field_history.delete();
         recent_cuts.delete();
         count_fields++;
       end
@@ -693,15 +710,26 @@ package aquifer_dcf_tb_pkg;
       field_previous_x = x;
     endfunction
 
-    // left edge of the oldest 1024-unit column that a slot may still be held for
-    function int expiry_floor();
-      if (field_history.size() == 0) return 0;
-      return field_history[0] & ~1023;
+    // Free the pieces whose column the judged shot passes. The sweep reaches its x once every earlier shot
+    // has left the flight and the shot waits at the input. A shot counts as in flight from its acceptance
+    // to its first record: the interface lets shots in flight still produce records, so a shot whose
+    // records are queued has left. Inside the block it leaves at or before that edge, so the bench frees
+    // late, never early, and takes the rule as met only in the cycle after the edge that shows it.
+    // The ports do not show when a cut's pieces are stored, and the shot just behind a cut may be checked
+    // before then, so a cut shot counts as in flight until that next shot's first record.
+    function void expire(int x, longint offered, longint first);
+      longint flight_end = previous_cut ? first : previous_first;
+      longint moment = (flight_end > offered ? flight_end : offered) + 1;
+      foreach (pieces[i])
+        if (pieces[i].freed < 0 && (pieces[i].x1 >>> 10) < (x >>> 10))
+          pieces[i].freed = moment > pieces[i].stored_by ? moment : pieces[i].stored_by;
     endfunction
 
-    function void prune(int floor_x);
+    function void prune(longint accepted_at);
       piece_t kept[$];
-      foreach (pieces[i]) if (pieces[i].x1 >= floor_x) kept.push_back(pieces[i]);
+      foreach (pieces[i])
+        if (pieces[i].freed < 0 || pieces[i].freed + HOLD_CYCLES + TRACE_CYCLES >= accepted_at)
+          kept.push_back(pieces[i]);
       pieces = kept;
     endfunction
 
@@ -744,6 +772,23 @@ package aquifer_dcf_tb_pkg;
       return q;
     endfunction
 
+    // how long the block must have held a freed piece to find the window full
+    function string full_text(shot_entry_t s, longint first, int held, int later, longint freed_late[$]);
+      int short_by = WINDOW_SLOTS - held - later;
+      string text;
+      text = $sformatf(" WINDOW_FULL with at most %0d pieces held by the expiry rule and %0d slots of later shots,",
+                       held, later);
+      text = {text, $sformatf(" accepted at cycle %0d, first record at cycle %0d;", s.accept_cycle, first)};
+      if (short_by <= freed_late.size())
+        text = {text, $sformatf(" a full window needs %0d more pieces, the last of them freed at cycle %0d, %0d to %0d cycles before;",
+                                short_by, freed_late[short_by - 1], s.accept_cycle - freed_late[short_by - 1],
+                                first - freed_late[short_by - 1])};
+      else
+        text = {text, $sformatf(" a full window needs %0d more pieces, and only %0d were freed in the last %0d cycles;",
+                                short_by, freed_late.size(), HOLD_CYCLES + TRACE_CYCLES)};
+      return text;
+    endfunction
+
     // judge the oldest shot once its records are in
     function bit judge_one(bit final_pass);
       shot_entry_t s;
@@ -758,10 +803,11 @@ package aquifer_dcf_tb_pkg;
       outcome matched[$];
       outcome chosen;
       int held;
+      int later;
       int live_sure;
       int lookup;
       int x;
-      int floor_x;
+      longint freed_late[$];
 
       if (shots.size() == 0 || firsts.size() == 0) return 0;
       s = shots[0];
@@ -786,14 +832,24 @@ package aquifer_dcf_tb_pkg;
       // field and window as this shot sees them
       x = rec_x(s.record);
       open_field(x);
-      floor_x = expiry_floor();
-      prune(floor_x);
+      expire(x, s.offer_cycle, f.cycle);
+      prune(s.accept_cycle);
+
+      // A piece counts as held if its slot may still be taken at some cycle from acceptance to first record
       held = 0;
       live_sure = 0;
       foreach (pieces[i]) begin
-        held++;
+        if (pieces[i].freed < 0 || pieces[i].freed + HOLD_CYCLES >= s.accept_cycle) held++;
+        else freed_late.push_back(pieces[i].freed);
         if (!pieces[i].maybe && pieces[i].x1 >= (x & ~1023)) live_sure++;
       end
+      freed_late.rsort();
+
+      // Shots accepted before this first record may have taken their own slots before a cut's pieces are
+      // stored. Their own cuts come after this shot's, since records leave in order.
+      later = 0;
+      for (int i = 1; i < shots.size(); i++)
+        if (shots[i].accept_cycle <= f.cycle && !is_malformed(shots[i].record)) later++;
       while (recent_cuts.size() > 0 && recent_cuts[0].owner < next_shot - RECENT_CUTS)
         void'(recent_cuts.pop_front());
       begin
@@ -820,7 +876,7 @@ package aquifer_dcf_tb_pkg;
       claim.allow_late = s.allow_late;
       claim.allow_overflow = s.allow_overflow || lookup > 8;
       claim.allow_full = held >= WINDOW_SLOTS;
-      claim.allow_full_cut = held + LATER_PIECES >= WINDOW_SLOTS;
+      claim.allow_full_cut = held + later >= WINDOW_SLOTS;
       claim.force_full = live_sure >= WINDOW_SLOTS;
 
       candidates = predict_all(s, sure, unsure, claim);
@@ -843,7 +899,7 @@ package aquifer_dcf_tb_pkg;
             why = {why, $sformatf(" NEIGHBORS with %0d overlapping pieces and at most %0d window records;",
                                   sure.size() + unsure.size(), lookup)};
           if (got_violation[WINDOW_FULL] && !(claim.allow_full || (followed[0].cut && claim.allow_full_cut)))
-            why = {why, $sformatf(" WINDOW_FULL with at most %0d pieces held;", held)};
+            why = {why, full_text(s, f.cycle, held, followed[0].cut ? later : 0, freed_late)};
           fail($sformatf("%s: shot %0d reported%s\n  shot      %s\n  violation %s", name, next_shot, why,
                          record_text(s.record), violation_text(got_violation)));
           matched = followed;
@@ -909,10 +965,11 @@ package aquifer_dcf_tb_pkg;
       foreach (chosen.store[i]) begin
         piece_t p = chosen.store[i];
         p.owner = next_shot;
+        p.stored_by = f.cycle;
         pieces.push_back(p);
       end
-      field_history.push_back(x);
-      if (field_history.size() > HELD_SHOTS) void'(field_history.pop_front());
+      previous_first = f.cycle;
+      previous_cut = chosen.cut;
       if (chosen.cut) recent_cuts.push_back(shot_box(s.record, next_shot));
       foreach (chosen.deferred[i]) begin
         expected_piece_t e;
@@ -983,8 +1040,9 @@ package aquifer_dcf_tb_pkg;
       violations.delete();
       accept_cycles.delete();
       pieces.delete();
-      field_history.delete();
       recent_cuts.delete();
+      previous_first = -1;
+      previous_cut = 0;
       field_open = 0;
       next_shot = 0;
       accepted = 0;
