@@ -1694,6 +1694,20 @@ module aquifer_dcf_tb;
     probe(X + 260, 500000, 300, 200);
     drain("new field");
     reg_expect(STATUS, 32'h3);
+
+    // The shots behind the full window may find it full until 32 cycles after the sweep passes it, and the
+    // scoreboard judges each of them by that moment. This comes last, because the 512 shots leave wide
+    // bounds in the tree nodes that later probes would search.
+    $display("PROGRESS window: a full window freed while shots keep coming");
+    X = next_region();
+    for (int k = 0; k < 512; k++) background(shot(X, k * 2048, 100, 100, 10));
+    full_before = sb.window_full_count;
+    for (int k = 0; k < 60; k++) background(shot(X + 20000 + k, 1000 + k * 8192, 100, 100, 10));
+    drain("window freed under traffic");
+    $display("PROGRESS window: %0d of the 60 shots behind the full window found it full",
+             sb.window_full_count - full_before);
+    if (sb.window_full_count == full_before)
+      fail("window: no shot behind the 512 stored shots found the window full, so the hold was not tested");
   endtask
 
 
