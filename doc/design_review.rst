@@ -8,7 +8,7 @@ or run that covers it with its status today.
 
 Runs of the top-level testbench are named by their ``+test`` argument (``make bench``). Their status is that
 of ``make bench-runs`` with ``BENCH_QUICK=1`` on the RTL of commit 5b8d582 with three lanes and the bench of
-commit ec5b928, where all eleven runs pass, and of sign-off's bench and gate-level checks in run r16, which
+commit c93f9bb, where all eleven runs pass, and of sign-off's bench and gate-level checks in run r16, which
 pass too. Model tests are those of ``make model-test``, which on commit 5b8d582 passes 49 tests and fails its
 four listed misses as expected. The unit benches in ``tb/unit`` run with ``make units``, and all eight of
 them pass on that commit, the crossing's (``make unit-config``) among them.
@@ -288,8 +288,9 @@ against it before the RTL was complete (r03).
      - 4096-unit tags keep every piece of the first 4,096 units stored, so a dense start fills the window.
      - medium
      - 1024-unit tags, and the expiry rule stated in the interface so that WINDOW_FULL can be checked.
-     - ``window``, which passes. Open: its scoreboard allows a hold of 48 shots, not the interface's 32
-       cycles (row 34).
+     - ``window``, which passes with the bench of commit c93f9bb. Its scoreboard allows WINDOW_FULL only
+       while 512 pieces are held by the interface's expiry rule, each for at most 32 cycles after the rule
+       frees it (row 34).
    * - 29
      - y_far rounded up overflows to 0 at the top of the field, so a piece there is never found.
      - medium
@@ -346,7 +347,9 @@ Changes while building the RTL
        a cycle, so a slot is free again at most 26 cycles after the shot that kept it in reach leaves the
        re-fracture unit.
      - ``tb/unit/window_manager_tb.sv``, which fails any slot that is not free within 32 cycles (worst seen
-       26). The top bench still allows a hold of 48 shots.
+       26). The top bench, from commit c93f9bb, counts a freed piece as held for 32 cycles after the sweep
+       passes its column, as seen at the ports, and its ``window`` run offers 60 shots right behind 512
+       stored ones. All eleven runs pass, and in ``window`` 19 of the 60 find the window full.
    * - 35
      - The first record of a stored cut waits for the store answer, 2 cycles more than a plain shot, or 3
        with three pieces, and the shot behind waits meanwhile. No deadline counts these cycles, so a cut
