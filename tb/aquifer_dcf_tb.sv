@@ -127,6 +127,8 @@ module aquifer_dcf_tb;
   longint last_stall = 0;
   bit     previous_rst_n = 0;
   bit     previous_in_valid = 0;
+  bit     offer_seen = 0;
+  longint offer_cycle = 0;
   bit     previous_in_take = 0;
   bit     previous_out_valid = 0;
   bit     previous_out_take = 0;
@@ -287,9 +289,18 @@ module aquifer_dcf_tb;
     out_take = rst_n && out_valid === 1'b1 && out_ready;
     viol_take = rst_n && viol_valid === 1'b1 && viol_ready;
     if (!(out_ready && viol_ready)) last_stall = edge_index;
+
+    // first edge at which the shot waits at the input
+    if (rst_n && in_valid && !offer_seen) begin
+      offer_seen = 1;
+      offer_cycle = edge_index;
+    end
+    if (!rst_n || !in_valid) offer_seen = 0;
+
     if (in_take) begin
       took = 1;
-      sb.accept(in_data, edge_index, edge_ps, current.allow_late, current.allow_overflow);
+      offer_seen = 0;
+      sb.accept(in_data, offer_cycle, edge_index, edge_ps, current.allow_late, current.allow_overflow);
       count_history_ps.push_back(edge_ps);
       count_history.push_back(sb.accepted);
       if (count_history.size() > 4096) begin
@@ -1683,6 +1694,20 @@ module aquifer_dcf_tb;
     probe(X + 260, 500000, 300, 200);
     drain("new field");
     reg_expect(STATUS, 32'h3);
+
+    // The shots behind the full window may find it full until 32 cycles after the sweep passes it, and the
+    // scoreboard judges each of them by that moment. This comes last, because the 512 shots leave wide
+    // bounds in the tree nodes that later probes would search.
+    $display("PROGRESS window: a full window freed while shots keep coming");
+    X = next_region();
+    for (int k = 0; k < 512; k++) background(shot(X, k * 2048, 100, 100, 10));
+    full_before = sb.window_full_count;
+    for (int k = 0; k < 60; k++) background(shot(X + 20000 + k, 1000 + k * 8192, 100, 100, 10));
+    drain("window freed under traffic");
+    $display("PROGRESS window: %0d of the 60 shots behind the full window found it full",
+             sb.window_full_count - full_before);
+    if (sb.window_full_count == full_before)
+      fail("window: no shot behind the 512 stored shots found the window full, so the hold was not tested");
   endtask
 
 
