@@ -8,7 +8,7 @@ or run that covers it with its status today.
 
 Runs of the top-level testbench are named by their ``+test`` argument (``make bench``). Their status is that
 of ``make bench-runs`` with ``BENCH_QUICK=1`` on the RTL of commit 5b8d582 with three lanes and the bench of
-commit c93f9bb, where all eleven runs pass, and of sign-off's bench and gate-level checks in run r16, which
+commit c93f9bb, where all eleven runs pass, and of sign-off's bench and gate-level checks in run r17, which
 pass too. Model tests are those of ``make model-test``, which on commit 5b8d582 passes 49 tests and fails its
 four listed misses as expected. The unit benches in ``tb/unit`` run with ``make units``, and all eight of
 them pass on that commit, the crossing's (``make unit-config``) among them.

@@ -144,3 +144,12 @@ routed design. Each record names the commit it ran on.
      - none
      - 0 router; 0 deck markers
      - core 2,651 x 1,659 um, 63.5%, 84,706 logic cells
+   * - r17
+     - `Whole sign-off with the expiry hold judged in cycles <r17_expiry_hold_bench.rst>`_
+     - whole sign-off on the r16 layout, SIGNOFF PASS
+     - +0.193 (sign-off, func slow)
+     - 0.000
+     - +0.076 (fast)
+     - none
+     - 0 router; 0 deck markers
+     - as r16

@@ -14,10 +14,11 @@ macros in the four corners. `doc/images/placed.png` shows the placement of run r
 
 ## Targets and results
 
-The block is **signed off at 120 MHz**: the whole sign-off run r16 ends SIGNOFF PASS in both modes at every
-corner, and the project's own checks pass. It is not yet signed off at 125 MHz. Each figure names the run
-that made it, and each run record in `runs/` names its commit. The figures of r16 come from commit 2e0222e
-(RTL frozen at 5b8d582).
+The block is **signed off at 120 MHz**: the whole sign-off runs r16 and r17 end SIGNOFF PASS in both modes
+at every corner, and the project's own checks pass. It is not yet signed off at 125 MHz. Each figure names
+the run that made it, and each run record in `runs/` names its commit. The layout figures of r16 come from
+commit 2e0222e (RTL frozen at 5b8d582), and r17 repeated the whole sign-off with the bench of commit 5c70aac
+on that layout, with the same figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
