@@ -20,26 +20,26 @@ the run that made it, and each run record in `runs/` names its commit. The layou
 commit 2e0222e (RTL frozen at 5b8d582), and r17 repeated the whole sign-off with the bench of commit 5c70aac
 on that layout, with the same figures.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 8.333 ns (120 MHz) | sign-off setup +0.193 ns, TNS 0 | r16 |
-| Hold, functional mode | 0 ns at slow and fast | +0.257 ns slow, +0.076 ns fast | r16 |
-| Scan shift mode | 40 ns | setup +7.100 ns, hold +0.076 ns fast | r16 |
+| Core clock, slow corner, 5% OCV | 8.333 ns (120 MHz) | sign-off setup +0.193 ns, TNS 0 | r16, 2e0222e |
+| Hold, functional mode | 0 ns at slow and fast | +0.257 ns slow, +0.076 ns fast | r16, 2e0222e |
+| Scan shift mode | 40 ns | setup +7.100 ns, hold +0.076 ns fast | r16, 2e0222e |
 | Core clock after the ECO | 8.000 ns (125 MHz) | not run | |
-| Cycles per 1,000 shots, sustained workload | at most 2,500 | 2,467 | r16 |
-| First-record latency, both readies high | at most 36 cycles | 36 | r16 |
-| Size | at most 1.5 times the planned 62,000 cells | 84,706 logic cells, 20,757 flops | r16 |
-| Clock insertion delay, skew | 2.7 ns, 0.6 ns | 2.249 ns, 0.437 ns at slow (`make check-clock-tree`) | r16 |
-| Static IR drop | 3% a rail | 0.064% VDD, 0.065% VSS | r16 |
-| Utilization, aspect ratio | 52% at the floorplan, 1.55 to 1.65 | 51.9%, 1.597 (63.5% after routing) | r16 |
-| Pin sides, macro corners, routing layers | as planned | met, `make check-floorplan` | r16 |
-| Equivalence of the netlists with the RTL | proved | proved | r16 |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna faults | r16 |
-| Bench on the RTL and both netlists | every run passes | 11 of 11 runs, gate level from 4 starts | r16 |
-| Line and branch coverage | 90% | 99.0%, 97.0% | r16 |
-| Mutants caught, whole block and control | 85%, 70% | 90% (27 of 30), 70% (14 of 20) | r16 |
-| Power on the workload, typical corner | none | 93.7 mW | r16 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at 120 MHz | r16 |
+| Cycles per 1,000 shots, sustained workload | at most 2,500 | 2,467 | r17, 5c70aac |
+| First-record latency, both readies high | at most 36 cycles | 36 | r17, 5c70aac |
+| Size | at most 1.5 times the planned 62,000 cells | 84,706 logic cells, 20,757 flops | r16, 2e0222e |
+| Clock insertion delay, skew | 2.7 ns, 0.6 ns | 2.249 ns, 0.437 ns at slow (`make check-clock-tree`) | r16, 2e0222e |
+| Static IR drop | 3% a rail | 0.064% VDD, 0.065% VSS | r16, 2e0222e |
+| Utilization, aspect ratio | 52% at the floorplan, 1.55 to 1.65 | 51.9%, 1.597 (63.5% after routing) | r16, 2e0222e |
+| Pin sides, macro corners, routing layers | as planned | met, `make check-floorplan` | r16, 2e0222e |
+| Equivalence of the netlists with the RTL | proved | proved | r16, 2e0222e |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna faults | r16, 2e0222e |
+| Bench on the RTL and both netlists | every run passes | 11 of 11 runs, gate level from 4 starts | r17, 5c70aac |
+| Line and branch coverage | 90% | 99.0%, 97.0% | r17, 5c70aac |
+| Mutants caught, whole block and control | 85%, 70% | 90% (27 of 30), 70% (14 of 20) | r17, 5c70aac |
+| Power on the workload, typical corner | none | 93.7 mW | r16, 2e0222e |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at 120 MHz | r17, 5c70aac |
 
 ## What is closed and what is open
 
