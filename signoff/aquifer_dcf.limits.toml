@@ -76,3 +76,8 @@ max = 2500
 [[goal]]
 figure = "bench_latency_cycles"
 max = 36
+
+# outline at the starting utilization of 52%, added at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 4550000
