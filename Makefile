@@ -17,11 +17,13 @@ help:
 	@echo "make check-floorplan         floorplan and scan check of the placed design"
 	@echo "make check-floorplan-faults  the same check on planted faults, each of which must fail"
 	@echo "make signoff    every stage to GDS from a clean checkout, the whole sign-off run and the own checks"
+	@echo "make eco        the 125 MHz revision: ECO rounds on the routed layout, each proved equal to the RTL"
+	@echo "make eco-signoff  the whole sign-off run of the 125 MHz revision and its own checks"
 	@echo "make model      reference model runs"
 	@echo "make units      every unit bench, with its listed misses"
 
 include tools/tools.mk
-include $(wildcard flow/flow.mk tb/bench.mk tb/unit/*.mk model/model.mk)
+include $(wildcard flow/flow.mk eco/eco.mk tb/bench.mk tb/unit/*.mk model/model.mk)
 
 # Sign-off command groups used while working
 SIGNOFF_CONFIG := signoff/aquifer_dcf.toml

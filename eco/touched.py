@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+# ECO cells touched
+import re
+import sys
+
+PHYSICAL_ONLY = re.compile(r"^sg13g2_(fill|decap|antenna|tap)")
+MACRO = re.compile(r"^RM_")
+
+
+def read_components(path):
+    cells = {}
+    with open(path) as stream:
+        text = stream.read()
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{path}: no COMPONENTS section")
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            raise ValueError(f"{path}: unparsed component: {statement.strip()[:80]}")
+        name, master = words[1], words[2]
+        if PHYSICAL_ONLY.match(master) or MACRO.match(master):
+            continue
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if not place:
+            raise ValueError(f"{path}: component {name} is not placed")
+        cells[name] = (master, place.group(2), place.group(3), place.group(4))
+    return cells
+
+
+def main():
+    if len(sys.argv) != 4:
+        print("usage: touched.py BASE.def ECO.def LIMIT_PERCENT")
+        return 2
+    base_path, eco_path, limit = sys.argv[1], sys.argv[2], float(sys.argv[3])
+    try:
+        base = read_components(base_path)
+        eco = read_components(eco_path)
+    except (OSError, ValueError) as error:
+        print(f"touched: FAIL {error}")
+        return 1
+    if not base:
+        print(f"touched: FAIL {base_path} has no standard cells")
+        return 1
+
+    # Compare by instance name
+    added = [name for name in eco if name not in base]
+    removed = [name for name in base if name not in eco]
+    resized = [name for name in eco if name in base and eco[name][0] != base[name][0]]
+    moved = [name for name in eco if name in base and eco[name][1:] != base[name][1:]]
+    touched = len(added) + len(removed) + len(set(resized) | set(moved))
+    percent = 100.0 * touched / len(base)
+
+    print(f"touched: base {len(base)} standard cells, ECO {len(eco)}")
+    print(f"touched: added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)}")
+    verdict = "PASS" if percent <= limit else "FAIL"
+    print(f"touched: {verdict} {touched} cells touched, {percent:.2f}% of the base against {limit:.2f}%")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

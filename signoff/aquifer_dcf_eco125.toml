@@ -1,0 +1,122 @@
+include = "signoff/aquifer_dcf_eco125.limits.toml"
+design = "design.json"
+patience = 4
+
+# build folder of the flow, as make's BUILD
+[vars]
+build = "build"
+
+# The synthesized netlist is the base revision's, since the ECO changes no function
+[files]
+synth = "$build/synth/aquifer_dcf.v"
+def = "$build/eco/final.def"
+gds = "$build/eco/final.gds"
+
+# The base revision's routed layout, which the ECO rounds may only resize and buffer
+[frozen]
+start = "$build/flow/final.def"
+keep = ["logic", "clock_tree", "ports", "pins", "outline"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { clk_period = "8.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
+
+# scan ports in functional mode: held by the chains' ends, timed like the shot links
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are byte addresses of 32-bit registers, so the two low bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["in_data[0]", "in_data[1]", "in_data[2]"]
+reason = "the interface takes bits 2 to 0 of an input record as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has bits 31 to 28; they are reserved and read as 0"
+
+[[allow]]
+what = "constant_output"
+names = ["viol_data[31]"]
+reason = "bit 31 of a violation record has no reason assigned and is always 0"
+
+# The extra rule sets are left out as at a release of a block of this size
+[decks]
+extra_rules = false
+
+# Clock-domain crossings of the limit and status transfers, and the two resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.limit_acknowledge", "u_crossing.limit_request", "u_crossing.set_valid", "u_crossing.status_acknowledge", "u_crossing.status_request"]
+reason = "request and acknowledge of the four-phase handshakes, each through a two-stage sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.send_set"]
+to = ["u_crossing.receive_set"]
+reason = "the limit set is held on the APB side from the request until the acknowledge returns, and the core loads it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.status_snapshot"]
+to = ["u_crossing.status_held"]
+reason = "the status snapshot is held in the core from the request until the acknowledge returns, and the APB side loads it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_release.stage_first", "u_core_reset.u_release.stage_second"]
+reason = "the core reset is asserted at once and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.u_release.stage_first", "u_apb_reset.u_release.stage_second"]
+reason = "the APB reset is asserted at once and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.u_release.stage_second"]
+reason = "the core sees the released APB reset through a two-stage sync_bit and takes no limit set while it is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.u_release.stage_second"]
+reason = "the APB side sees the core reset through a two-stage sync_bit and sends no set while it is high"
