@@ -38,21 +38,24 @@ signoff-function:
 signoff-early: $(BUILD)/flow/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
 
-# Whole sign-off: every stage to GDS, the sign-off command in both modes, then the project's own checks.
+# Whole sign-off: every stage to GDS and the ECO rounds, then for each revision the sign-off command in both
+# modes and the project's own checks.
 # The command's verdict is its last line; SIGNOFF OPEN exits 0 while every miss is listed in signoff/pending.
 SIGNOFF_OWN_CHECKS ?= check-floorplan check-clock-tree scan-check-final xcheck
 .PHONY: signoff signoff-own
-signoff: gds routed-picture
+signoff: gds routed-picture eco
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
 	  scripts/ci_steps.sh $(SIGNOFF_OWN_CHECKS) || status=1; \
+	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/eco125 || status=1; \
+	  scripts/ci_steps.sh $(ECO_OWN_CHECKS) || status=1; \
 	  exit $$status
 
 signoff-own:
 	scripts/ci_steps.sh $(SIGNOFF_OWN_CHECKS)
 
 # Continuous integration, step by step
-CI_STEPS ?= signoff-function model-test units xcheck place check-floorplan check-floorplan-faults stage-check-faults equiv equiv-fault-caught scan-check check-faults-caught signoff-early
+CI_STEPS ?= signoff-function model-test units xcheck place check-floorplan check-floorplan-faults stage-check-faults equiv equiv-fault-caught scan-check check-faults-caught eco-touched-fault signoff-early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -15,3 +15,20 @@ aquifer_dcf,setup_slack_ns,0.192673
 aquifer_dcf,synth_cells,89044
 aquifer_dcf,timed_endpoints,91295
 aquifer_dcf,wire_length_um,7.38522e+06
+aquifer_dcf_eco125,bench_cycles_per_kshot,2467
+aquifer_dcf_eco125,bench_late_shots,50
+aquifer_dcf_eco125,bench_latency_cycles,36
+aquifer_dcf_eco125,cell_area_um2,2.1874e+06
+aquifer_dcf_eco125,core_area_um2,4.39839e+06
+aquifer_dcf_eco125,die_area_um2,4.49242e+06
+aquifer_dcf_eco125,eco_touched_percent,0.184818
+aquifer_dcf_eco125,excepted_endpoints,620
+aquifer_dcf_eco125,exceptions,14
+aquifer_dcf_eco125,hold_slack_ns,0.076094
+aquifer_dcf_eco125,max_delays_ns,8
+aquifer_dcf_eco125,period_ns,8
+aquifer_dcf_eco125,power_mw,97.5314
+aquifer_dcf_eco125,setup_slack_ns,0.020466
+aquifer_dcf_eco125,synth_cells,89044
+aquifer_dcf_eco125,timed_endpoints,91295
+aquifer_dcf_eco125,wire_length_um,7.38658e+06

@@ -47,8 +47,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in after the floorplan and stitched after global placement"
 
+# The workload run at the revision's clock
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=8.0"
 
 # scan ports in functional mode: held by the chains' ends, timed like the shot links
 [[timing.port]]
