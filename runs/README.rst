@@ -153,3 +153,21 @@ routed design. Each record names the commit it ran on.
      - none
      - 0 router; 0 deck markers
      - as r16
+   * - r19
+     - `The base layout at 8.0 ns, and the path floors <r19_floors_at_8ns.rst>`_
+     - timing of the r16 layout at 125 MHz
+     - -0.130 (sign-off, func slow)
+     - -0.977
+     - +0.076 (fast)
+     - none
+     - as r16
+     - as r16
+   * - r20
+     - `ECO round 1 and the whole sign-off at 125 MHz <r20_eco_round1.rst>`_
+     - ECO round 1, GDS, whole sign-off, SIGNOFF PASS
+     - +0.020 (sign-off, func slow)
+     - 0.000
+     - +0.076 (fast)
+     - none
+     - 0 router; 0 deck markers
+     - 112,016 placed cells, 207 touched (0.18%)
