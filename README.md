@@ -14,18 +14,21 @@ macros in the four corners. `doc/images/placed.png` shows the placement of run r
 
 ## Targets and results
 
-The block is **signed off at 120 MHz**: the whole sign-off runs r16 and r17 end SIGNOFF PASS in both modes
-at every corner, and the project's own checks pass. It is not yet signed off at 125 MHz. Each figure names
-the run that made it, and each run record in `runs/` names its commit. The layout figures of r16 come from
-commit 2e0222e (RTL frozen at 5b8d582), and r17 repeated the whole sign-off with the bench of commit 5c70aac
-on that layout, with the same figures.
+The block is **signed off at 120 MHz and at 125 MHz**. The whole sign-off runs r16 and r17 end SIGNOFF PASS
+for the 120 MHz layout in both modes at every corner, and r20 ends SIGNOFF PASS for the 125 MHz revision,
+which is the same layout after one timing ECO round. The project's own checks pass on both. Each figure
+names the run that made it, and each run record in `runs/` names its commit. The layout figures of r16 come
+from commit 2e0222e (RTL frozen at 5b8d582), r17 repeated the whole sign-off with the bench of commit 5c70aac
+on that layout, and the ECO round of r20 was built on commit 9578711 and signed off on 3bc4347.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slow corner, 5% OCV | 8.333 ns (120 MHz) | sign-off setup +0.193 ns, TNS 0 | r16, 2e0222e |
 | Hold, functional mode | 0 ns at slow and fast | +0.257 ns slow, +0.076 ns fast | r16, 2e0222e |
 | Scan shift mode | 40 ns | setup +7.100 ns, hold +0.076 ns fast | r16, 2e0222e |
-| Core clock after the ECO | 8.000 ns (125 MHz) | not run | |
+| Core clock after the ECO | 8.000 ns (125 MHz) | sign-off setup +0.020 ns, TNS 0; hold +0.257 ns slow, +0.076 ns fast | r20, 3bc4347 |
+| Cells touched by the ECO | at most 4% of 112,002 | 207 (0.18%): 12 added, 55 resized, 140 moved | r20, 3bc4347 |
+| Clock insertion and skew after the ECO | 2.7 ns, 0.6 ns | 2.250 ns, 0.438 ns at slow (`make check-clock-tree-eco`) | r20, 3bc4347 |
 | Cycles per 1,000 shots, sustained workload | at most 2,500 | 2,467 | r17, 5c70aac |
 | First-record latency, both readies high | at most 36 cycles | 36 | r17, 5c70aac |
 | Size | at most 1.5 times the planned 62,000 cells | 84,706 logic cells, 20,757 flops | r16, 2e0222e |
@@ -38,8 +41,9 @@ on that layout, with the same figures.
 | Bench on the RTL and both netlists | every run passes | 11 of 11 runs, gate level from 4 starts | r17, 5c70aac |
 | Line and branch coverage | 90% | 99.0%, 97.0% | r17, 5c70aac |
 | Mutants caught, whole block and control | 85%, 70% | 90% (27 of 30), 70% (14 of 20) | r17, 5c70aac |
-| Power on the workload, typical corner | none | 93.7 mW | r16, 2e0222e |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at 120 MHz | r17, 5c70aac |
+| Power on the workload, typical corner | none | 93.7 mW at 120 MHz, 97.5 mW at 125 MHz | r16, 2e0222e; r20, 3bc4347 |
+| Static IR drop after the ECO | 3% a rail | 0.066% VDD, 0.068% VSS | r20, 3bc4347 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at 120 MHz and at 125 MHz | r17, 5c70aac; r20, 3bc4347 |
 
 ## What is closed and what is open
 
@@ -52,6 +56,10 @@ Closed:
   at commit 5b8d582: a later change needs a reason from a report, a review or a failing test.
 - Constraints for the `func` and `shift` modes, synthesis, floorplan, scan swap and stitch, power grid,
   placement, clock tree, routing, fill and GDS, rebuilt from an empty folder by `make gds`.
+- Sign-off at 125 MHz of the revision `aquifer_dcf_eco125` (`signoff/aquifer_dcf_eco125.toml`): one ECO
+  round in `eco/` sizes and buffers the routed 120 MHz layout, is proved equal to the RTL, touches 0.18% of
+  its cells and leaves logic, clock tree, pins and outline unchanged. `make eco` builds it and
+  `make eco-signoff` signs it off. The setup margin is 0.020 ns.
 - Sign-off at 120 MHz: every check of the sign-off command passes, and so do the project's own checks on the
   final layout (floorplan and scan rules, clock insertion and skew at every corner, the scan shift through
   all eight chains, the four-state check after reset). Each own check fails on its planted fault in CI.
@@ -59,7 +67,7 @@ Closed:
 
 Open:
 
-- The 125 MHz timing ECO and the hand-off views (LEF, Liberty, SPEF, netlist) are not started.
+- The hand-off views (LEF, Liberty, SPEF, netlist, SDC) and the integration notes are not yet built.
 - Three mutants survive. One can never change the design's behaviour and two are not reached within the
   latency bound, by reasoning that the sign-off command could not prove (`doc/design_review.rst`, rows 42
   to 44). The control draw is caught at exactly its bar of 70%.
@@ -86,7 +94,9 @@ OpenROAD, KLayout, Verilator, Python 3, the IHP SG13G2 kit in `$PDK_ROOT`, and t
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make xcheck`, `make scan-check` | the four-state check after reset, and the scan shift through every chain |
 | `make gds`, `make routed-picture` | every stage to the merged GDS, and the picture of the routed design |
-| `make signoff` | every stage from a clean checkout, the whole sign-off run and the project's own checks |
+| `make signoff` | every stage and the ECO from a clean checkout, the whole sign-off of both revisions and the project's own checks |
+| `make eco`, `make eco-signoff` | the 125 MHz revision's ECO rounds, each proved equal to the RTL, and its whole sign-off |
+| `make eco-floors` | the floor of each path class at 8.0 ns on the base layout |
 | `make check-clock-tree` | clock insertion delay and skew over every clk sink at every corner |
 
 `build/` is a working folder and is never committed. Every stage reruns when the content of its inputs
