@@ -13,7 +13,6 @@ help:
 	@echo "make floorplan  floorplan, scan swap and power grid"
 	@echo "make place      global placement, scan stitch and detailed placement"
 	@echo "make placed-def the placed DEF, for the early sign-off run"
-	@echo "make picture    doc/images/placed.png from the placed DEF"
 	@echo "make check-floorplan         floorplan and scan check of the placed design"
 	@echo "make check-floorplan-faults  the same check on planted faults, each of which must fail"
 	@echo "make signoff    every stage to GDS from a clean checkout, the whole sign-off run and the own checks"

@@ -9,15 +9,15 @@ SUMS := $(FLOW_BUILD)/sums
 FLOW_REPORTS := $(FLOW_BUILD)/reports
 NETLIST := $(SYNTH_BUILD)/$(TOP).v
 PLACED_DEF := $(FLOW_BUILD)/placed.def
-PICTURE := doc/images/placed.png
 PICTURE_WIDTH := 560
 ROUTED_PICTURE := doc/images/routed.png
 FINAL_DEF := $(FLOW_BUILD)/final.def
+PICTURE_DEF ?= $(FINAL_DEF)
 FINAL_GDS := $(FLOW_BUILD)/final.gds
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(shell cat rtl/files.f 2>/dev/null))
 export FLOW_REPORTS
 
-.PHONY: synth floorplan place placed-def clock-tree route finish gds routed-picture check-clock-tree check-clock-tree-fault picture check-floorplan check-floorplan-faults FORCE
+.PHONY: synth floorplan place placed-def clock-tree route finish gds routed-picture check-clock-tree check-clock-tree-fault check-floorplan check-floorplan-faults FORCE
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/grid.odb
 place: $(FLOW_BUILD)/placed.odb
@@ -27,7 +27,6 @@ route: $(FLOW_BUILD)/routed.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FINAL_GDS)
 routed-picture: $(ROUTED_PICTURE)
-picture: $(PICTURE)
 
 # Stage inputs: a stage reruns only when the sum of these contents changes
 STAGE_COMMON := flow/load.tcl flow/checks.tcl flow/settings.tcl $(TOOL_FILES)
@@ -111,11 +110,12 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.tcl flow/merge_gds.py flow/settings.tcl
 	  || { tail -20 $(FLOW_BUILD)/gds.log; echo "flow: gds failed, see $(FLOW_BUILD)/gds.log"; rm -f $@; exit 1; }
 	@grep -h "^merge_gds: wrote\|^flow: " $(FLOW_BUILD)/gds.log
 
-# Picture of the routed layout
-$(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
-	@mkdir -p $(@D)
-	@PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_VIEW=wires PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD_GUI) flow/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1 \
+# Picture of the routed layout: SRAMs, cell density, clock trees and pins
+$(ROUTED_PICTURE): $(PICTURE_DEF) flow/picture.tcl
+	@mkdir -p $(@D) $(FLOW_BUILD)
+	@PICTURE_DEF=$(PICTURE_DEF) PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD_GUI) -exit flow/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1; }
+	@grep "^picture:" $(FLOW_BUILD)/routed_picture.log
 	@test -s $@ || { echo "flow: no picture written, see $(FLOW_BUILD)/routed_picture.log"; exit 1; }
 	@echo "flow: picture $@"
 
@@ -147,14 +147,6 @@ check-clock-tree-fault: $(FINAL_DEF)
 	@if $(call CLOCK_CHECK,$(FAULTS)/missing.def,,slow,$(FAULTS)/clock_tree_missing.log); then \
 	  echo "clock_check: a missing layout passed"; exit 1; fi
 	@echo "clock_check: missing layout caught, $$(grep -m1 'FAIL' $(FAULTS)/clock_tree_missing.log)"
-
-# Picture of the placed layout
-$(PICTURE): $(PLACED_DEF) flow/picture.tcl
-	@mkdir -p $(@D)
-	@PICTURE_DEF=$(PLACED_DEF) PICTURE=$@ PICTURE_VIEW=density PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD_GUI) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
-	@test -s $@ || { echo "flow: no picture written, see $(FLOW_BUILD)/picture.log"; exit 1; }
-	@echo "flow: picture $@"
 
 # Floorplan and scan check of the placed design
 FLOORPLAN_CHECK = FLOW_SETTINGS=$(1) CHECK_DEF=$(2) $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(3) 2>&1
