@@ -1,0 +1,616 @@
+Aquifer-DCF integration notes
+=============================
+
+Aquifer-DCF is a flat hard block in IHP SG13G2 that sits in the shot path between the fracture-and-sort
+stage and the shot formatter, with its APB slave and violation stream toward the north. It holds eight
+single-port SRAMs and 112,004 placed cells, routes its signals on Metal1 to Metal5, and brings its supplies
+up to straps on TopMetal1. TopMetal2 is left to the chip. The base revision runs at 120 MHz and is signed
+off. A second revision, raised to 125 MHz by a timing ECO on the same layout, is not yet signed off.
+
+The figures on this page come from run r16, the routed layout signed off at 120 MHz, and from run r17, which
+repeated the whole sign-off on that layout with the final bench. What the ports do, cycle by cycle, is in
+the interface specification. The inside of the block is in the plan.
+
+.. figure:: images/routed.png
+   :width: 560
+
+   The routed layout of run r16, north up. The SRAMs are red and named by unit, the standard cells are
+   shaded by placement density (dark where sparse), the clk tree is drawn in cyan and the pclk tree in green
+   from their pins down to their last buffers, and every signal pin is marked in yellow on its edge. Signal
+   wires are not drawn.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Item
+     - Value
+     - Run
+   * - Die
+     - 2,670.72 x 1,682.10 um (4.492 mm\ :sup:`2`), origin at the lower left corner
+     - r16
+   * - Core (the rows)
+     - 2,650.56 x 1,659.42 um, from (10.08, 11.34) um
+     - r16
+   * - Utilization
+     - 51.9% at the floorplan, 63.5% after routing
+     - r16
+   * - Signal routing
+     - Metal1 to Metal5, with the pins on Metal3 and Metal4
+     - r16
+   * - Supply straps and pins
+     - TopMetal1
+     - r16
+   * - Free for the chip over the block
+     - TopMetal2
+     -
+
+Place the block unrotated, so that the shot input faces the sorter on the west and the shot output faces
+the formatter on the east. You can route over the block on TopMetal2 only.
+
+The abstract view (LEF) and the timing model (Liberty) are not yet built. Until they are, take the pin
+shapes and the supply straps from the final DEF, which ``make gds`` writes to ``build/flow/final.def``
+together with the GDS, the netlist and the extracted parasitics of each corner.
+
+Pins
+----
+
+Every signal pin is a 0.2 x 0.72 um rectangle that touches the die edge, on Metal3 on the west and east
+edges and on Metal4 on the north and south edges. Pin centers lie at least 0.84 um apart on Metal3 and
+0.96 um apart on Metal4. The positions below are those of the pin centers along their edge, measured from
+the die's lower left corner (y on the west and east edges, x on the north and south edges). The order of the
+pins within a range follows the logic behind them, so take each pin's own position from the DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 9 11 16 16
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - From (um)
+     - To (um)
+   * - west
+     - ``in_data[79:0]``
+     - 80
+     - Metal3
+     - 480.06
+     - 1,341.90
+   * - west
+     - ``in_ready``, ``in_valid``
+     - 2
+     - Metal3
+     - 839.58
+     - 840.42
+   * - east
+     - ``out_data[79:0]``
+     - 80
+     - Metal3
+     - 335.58
+     - 401.94
+   * - east
+     - ``out_ready``, ``out_valid``
+     - 2
+     - Metal3
+     - 402.78
+     - 403.62
+   * - north
+     - ``apb_pwdata[31:0]``
+     - 32
+     - Metal4
+     - 800.16
+     - 1,333.92
+   * - north
+     - ``apb_prdata[31:0]``
+     - 32
+     - Metal4
+     - 1,266.72
+     - 1,349.28
+   * - north
+     - ``apb_paddr[11:0]``
+     - 12
+     - Metal4
+     - 1,308.96
+     - 1,864.80
+   * - north
+     - ``apb_pwrite``, ``apb_penable``, ``apb_psel``, ``apb_pready``, ``apb_pslverr``
+     - 5
+     - Metal4
+     - 1,325.28
+     - 1,332.96
+   * - north
+     - ``viol_data[31:0]``
+     - 32
+     - Metal4
+     - 1,090.08
+     - 1,404.96
+   * - north
+     - ``viol_ready``, ``viol_valid``
+     - 2
+     - Metal4
+     - 1,285.92
+     - 1,287.84
+   * - north
+     - ``pclk``
+     - 1
+     - Metal4
+     - 1,291.68
+     - 
+   * - north
+     - ``presetn``
+     - 1
+     - Metal4
+     - 1,399.20
+     - 
+   * - south
+     - ``clk``
+     - 1
+     - Metal4
+     - 1,482.72
+     - 
+   * - south
+     - ``rst_n``
+     - 1
+     - Metal4
+     - 1,389.60
+     - 
+   * - south
+     - ``test_mode``
+     - 1
+     - Metal4
+     - 1,025.76
+     - 
+   * - south
+     - ``scan_en``
+     - 1
+     - Metal4
+     - 1,870.56
+     - 
+   * - south
+     - ``scan_in[3:0]``
+     - 4
+     - Metal4
+     - 800.16
+     - 803.04
+   * - south
+     - ``scan_in[7:4]``
+     - 4
+     - Metal4
+     - 1,863.84
+     - 1,866.72
+   * - south
+     - ``scan_out[7:0]``
+     - 8
+     - Metal4
+     - 1,255.20
+     - 1,356.00
+
+That makes 82 pins on the west edge, 82 on the east, 117 on the north and 20 on the south, all from the
+final DEF of r16. Note that the 82 shot output pins fill only 68 um of the east edge, just above the
+output-side SRAM, so the formatter's bus arrives there at a pitch of 0.84 um.
+
+Supply
+------
+
+VDD and VSS are the block's only supply nets. Their pins are vertical straps on TopMetal1 that run over the
+whole core height, alternating VSS and VDD every 37.8 um. The power-grid settings ask for 2.2 um straps at a
+pitch of 75.6 um for each net, with an offset of 13.6 um. The places below are those of the final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 40 30
+
+   * - Net
+     - Straps
+     - Width
+     - Centers (x)
+     - Extent (y)
+   * - VDD
+     - 35
+     - 2.2 um
+     - 60.48 um + n x 75.6 um, n = 0 to 34, the last at 2,631.88 um
+     - 11.12 to 1,670.98 um, some to 1,671.39 um
+   * - VSS
+     - 35
+     - 2.2 um
+     - 22.68 um + n x 75.6 um, n = 0 to 34, the last at 2,594.08 um
+     - 11.12 to 1,670.98 um, some from 10.71 um
+
+Your TopMetal2 straps run east to west over the block and land on these straps through TopVia2 where they
+cross them, VDD on VDD and VSS on VSS. Feed every one of the 70 straps, because the drop below was measured
+with every strap held at its supply.
+
+The static drop may reach 3% of the supply on each rail, 36 mV at 1.2 V, for the block and the chip
+together, since their drops add. The block's own share was measured by the sign-off command's static IR
+analysis at the power of the sustained workload in the functional mode, 93.7 mW at the typical corner. The
+sign-off configuration gives that workload and no feed points, so the analysis held all 35 TopMetal1 strap
+shapes of each rail at the supply along their whole length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Rail
+     - Worst static drop
+     - Share of the supply
+     - Run
+   * - VDD
+     - 0.763 mV
+     - 0.064%
+     - r16
+   * - VSS
+     - 0.780 mV
+     - 0.065%
+     - r16
+
+That leaves about 35.2 mV on each rail for your side. It must cover your TopMetal2 grid and TopVia2, and
+also the drop along each TopMetal1 strap between two of your crossings, which the figures above do not
+contain because the strap was held at the supply everywhere. That part has not been measured for any
+TopMetal2 pitch.
+
+Clocks
+------
+
+Each clock has one tree, built from its pin, which is on the south edge for ``clk`` and on the north edge
+for ``pclk``. The SRAM clock pins hang on the ``clk`` tree with the registers. The limits are an insertion
+delay of at most 2.7 ns at the slow corner and a skew of at most 0.6 ns over all ``clk`` sinks at every
+corner, because the sorter and the formatter share ``clk`` with the block without retiming and you balance
+all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Corner
+     - ``clk`` latest (insertion)
+     - ``clk`` earliest
+     - ``clk`` skew
+     - ``clk`` mean at registers
+     - ``pclk`` mean at registers
+     - Run
+   * - slow_1p08V_125C
+     - 2.249 ns
+     - 1.812 ns
+     - 0.437 ns
+     - 2.197 ns
+     - 1.169 ns
+     - r16
+   * - typ_1p20V_25C
+     - 1.379 ns
+     - 1.119 ns
+     - 0.259 ns
+     - 1.387 ns
+     - 0.752 ns
+     - r16
+   * - fast_1p32V_m40C
+     - 0.886 ns
+     - 0.727 ns
+     - 0.159 ns
+     - 0.924 ns
+     - 0.518 ns
+     - r16
+
+The latest and earliest arrivals and the skew come from the project's own clock check (``make
+check-clock-tree``), over all 20,424 ``clk`` sinks with the eight SRAM clock pins, each arrival taken midway
+between its early and late value on the flow's extracted wires. The earliest sink at every corner is an SRAM
+clock pin, which is clocked early on purpose (the plan, section Clock tree). The mean arrivals come from the
+sign-off command, over the registers alone, without SRAMs and clock gates. The ports' registers lie within
+0.090 ns of the ``clk`` mean and within 0.017 ns of the ``pclk`` mean at every corner.
+
+The two sources use different extractions. At the typical and fast corners the sign-off command places some
+port registers later than the own check's latest sink (1.458 against 1.379 ns, and 0.981 against 0.886 ns),
+so the own check's arrivals at those corners read low by up to about 0.1 ns.
+
+To balance the three blocks, deliver ``clk`` to this block's pin earlier than to the neighbors' registers
+by the block's mean arrival at the corner that you balance at. Whatever offset remains between that mean
+arrival and the neighbors' register clocks comes straight out of the port budgets below.
+
+Port budgets
+------------
+
+A budget is the part of the clock period that the chip may spend outside the block. Every budget counts
+from the mean clock arrival at the block's registers in the table above, not from the clock pin. An input
+budget is the latest time after that clock edge at which the data may arrive at the pin, and an output
+budget is the time before the next such edge by which the outside must have the data. The earliest arrival
+of an input, and the hold time that the outside needs on an output, are both 0 on every port. The budgets
+assume that every input is driven by sg13g2_buf_2 and that every output drives 15 fF. Every input pin but
+the clocks' drives exactly one buffer inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 18 14 14 14
+
+   * - Ports
+     - Clock
+     - Budget
+     - 120 MHz
+     - 125 MHz
+     - Edge
+   * - ``in_valid``, ``in_data``, ``out_ready``
+     - ``clk``
+     - input 40%
+     - 3.334 ns
+     - 3.200 ns
+     - west, east
+   * - ``in_ready``, ``out_valid``, ``out_data``
+     - ``clk``
+     - output 45%
+     - 3.750 ns
+     - 3.600 ns
+     - west, east
+   * - ``viol_ready``
+     - ``clk``
+     - input 55%
+     - 4.584 ns
+     - 4.400 ns
+     - north
+   * - ``viol_valid``, ``viol_data``
+     - ``clk``
+     - output 55%
+     - 4.584 ns
+     - 4.400 ns
+     - north
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - ``pclk``
+     - input 9.0 ns
+     - 9.000 ns
+     - 9.000 ns
+     - north
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     - output 9.0 ns
+     - 9.000 ns
+     - 9.000 ns
+     - north
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - input and output 40%
+     - 3.334 ns
+     - 3.200 ns
+     - south
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - input and output 40%
+     - 8.000 ns
+     - 8.000 ns
+     - south
+
+The percentages are of the ``clk`` period (8.333 ns, or 8.000 ns after the ECO) or the ``pclk`` period
+(20 ns), rounded up to the picosecond. The violation stream has the larger budget because its buffer lies
+farther away, and its ready returns over the same distance. The scan ports are idle in the functional mode
+but stay wired to the chain ends, so they keep a budget there too. ``scan_en`` and ``test_mode`` are held at
+0 in the functional mode and are not timed in it. The reset inputs have no budget (see `Resets`_). In the
+scan shift mode every port, the resets, ``scan_en`` and ``test_mode`` included, has 16.0 ns each way, 40% of
+40 ns, against ``clk`` or ``pclk``.
+
+In r16 the block meets every budget at every corner in both modes. Its worst functional setup slack over all
+paths is +0.193 ns at the slow corner, and its worst hold slack +0.076 ns at the fast corner. The 125 MHz
+column gives limits only, which the ECO revision has yet to meet.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 32 32
+
+   * - Reset
+     - Edge
+     - Domain
+     - Assertion
+     - Release
+   * - ``rst_n``
+     - south
+     - ``clk``
+     - Active low, asynchronous, at once
+     - Through a two-stage synchronizer, so two ``clk`` edges after the pin rises
+   * - ``presetn``
+     - north
+     - ``pclk``
+     - Active low, asynchronous, at once
+     - Through a two-stage synchronizer, so two ``pclk`` edges after the pin rises
+
+Either reset may be asserted and released alone at any time, and a reset of one domain never disturbs the
+other (the interface specification, section Resets). Releasing both in the same cycle is allowed. Each
+release needs its own clock running, since the synchronizer counts its edges.
+
+After a core reset the block takes shots only once the core holds the limits, and the limits come from the
+APB side. So ``in_ready`` stays low after ``rst_n`` is released until ``presetn`` has been released too, with
+``pclk`` running, and the limits have crossed. At start-up, release both resets in either order, and write
+the limits through APB after ``presetn`` is released. Every limit write makes the core finish the shots that
+it holds with the old set before it takes the new one, with ``in_ready`` low meanwhile.
+
+In the functional mode the reset inputs carry no input delay, and their paths to the synchronizers are bounded
+at 8.0 ns with no hold check. In test mode the synchronizers are bypassed, so both resets reach the flops at
+once, and in the scan shift mode they are timed like the other ports, with recovery and removal at 40 ns.
+
+Test mode and scan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 31 31
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``pclk``
+   * - ``func``
+     - 0
+     - 0
+     - 8.333 ns (120 MHz), 8.000 ns (125 MHz) in the ECO revision
+     - 20 ns (50 MHz), asynchronous to ``clk``
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+
+Hold ``scan_en`` and ``test_mode`` at 0 in functional use. Functional traffic with ``test_mode`` high is not
+specified. While ``scan_en`` is high, every flop shifts, the clock gates outside the interval tree are open
+and the SRAM enables are held off, so a shift never writes a memory. ``test_mode`` opens the interval tree's
+clock gates and bypasses both reset synchronizers. Keep ``rst_n`` and ``presetn`` high while you shift,
+because in test mode they clear the flops directly.
+
+Every one of the 20,757 flops is a scan flop (sg13g2_sdfrbpq_1) that shifts on the rising edge of its clock.
+There are eight chains, stitched by location after the first global placement. No chain crosses a clock
+domain, none ends on the first stage of a synchronizer, and none inverts, so a pattern comes out unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 29 29
+
+   * - Chain
+     - Clock
+     - Flops
+     - Input
+     - Output
+   * - 0
+     - ``clk``
+     - 2,916
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+   * - 1
+     - ``clk``
+     - 2,917
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+   * - 2
+     - ``clk``
+     - 2,916
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+   * - 3
+     - ``clk``
+     - 2,917
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+   * - 4
+     - ``clk``
+     - 2,916
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+   * - 5
+     - ``clk``
+     - 2,917
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+   * - 6
+     - ``clk``
+     - 2,917
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+   * - 7
+     - ``pclk``
+     - 341
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+
+The lengths are those of the stitch report of r16, and the project's own scan check traced the same lengths
+in the final netlist and shifted a pattern through every chain, with both clocks at 40 ns on the same edges
+(r16). A full load therefore takes 2,917 shift cycles, 116.7 us at 25 MHz. The shift mode met its timing in
+r16 with a setup slack of +7.100 ns at the slow corner and a hold slack of +0.076 ns at the fast corner.
+
+Only the shift is a timed mode. A capture cycle, with ``scan_en`` low and ``test_mode`` high, is in neither
+mode's constraints, so its timing has not been checked, and the project has generated no test patterns.
+
+Revisions and clock rates
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 16 12 30
+
+   * - Revision
+     - Sign-off configuration
+     - ``clk``
+     - ``pclk``
+     - Status
+   * - ``aquifer_dcf``
+     - ``signoff/aquifer_dcf.toml``
+     - 8.333 ns (120 MHz)
+     - 20 ns
+     - SIGNOFF PASS in r16 and r17
+   * - ``aquifer_dcf_eco125``
+     - its own, with the base limits at 8.000 ns
+     - 8.000 ns (125 MHz)
+     - 20 ns
+     - not yet signed off
+
+The writer allows 2.5 ``clk`` cycles a shot at both rates, that is 48 Mshot/s at 120 MHz and 50 Mshot/s at
+125 MHz. On the sustained workload the block takes 2,467 cycles for every 1,000 shots, and the first record
+of a shot leaves at most 36 cycles after it was accepted (r17). The bound of 36 cycles is 300 ns at 120 MHz
+and 288 ns at 125 MHz.
+
+The 125 MHz revision
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision is made from the routed database of the base revision by timing ECO rounds that only
+resize cells and insert buffers. The RTL, the SRAMs, the flops and the clock tree stay frozen, and all rounds
+together may add, resize or move at most 4% of the base database's standard cells, counting logic and clock
+tree cells but no fill, tap, decap or antenna diode cells. Each round is proved equivalent to the frozen RTL
+and signed off with a configuration of its own. Its limits are those of the base revision with ``clk`` at
+8.000 ns and a setup uncertainty of 0.24 ns, under the same insertion cap of 2.7 ns and skew limit of
+0.6 ns. The configuration names the base routed database as frozen and holds the logic, the clock tree, the
+ports, the pins and the outline to it.
+
+So the ECO revision drops into the same place as the base revision, with the same outline, the same pins and
+the same clock tree. Its logic is proved equal to the same RTL, so it behaves the same in
+cycles, and only the time per cycle changes. None of its timing, clock, power or IR figures has been
+measured yet, and this page gives none. Until its sign-off passes, plan with the 125 MHz budgets above as
+limits and treat the base revision's clock and supply figures as a guide only.
+
+LATE shots
+----------
+
+While ``out_ready`` and ``viol_ready`` stay high, the first record of every shot leaves at most 36 ``clk``
+cycles after the shot was accepted. The block keeps this bound by giving up on a shot whose dose check, or
+the storing of its cut, cannot finish by its deadline. Such a shot is passed on unchecked, as it came, and
+is reported on the violation stream with the reason LATE, with 15 neighbors and a dose of 0 (the interface
+specification, section Violation record). Its sequence number in the record tells you which shot it was.
+Shots with many neighbors that miss the block's cache are the usual case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Workload
+     - Shots
+     - LATE
+     - Share
+     - Run
+   * - Sustained workload of the plan, both readies high
+     - 4,000
+     - 50
+     - 1.25%
+     - r16, r17
+
+A LATE shot is not checked against its neighbors, so an overdose in it is neither cut nor reported as
+OVERDOSE. When the
+formatter holds ``out_ready`` low, or the violation buffer holds ``viol_ready`` low, the bound does not
+apply, and shots wait instead.
+
+Known limits and open items
+---------------------------
+
+- The 125 MHz ECO revision is not signed off, and the hand-off views (LEF, Liberty, and the netlist and
+  SPEF as hand-off files) are not built.
+- The drop along the TopMetal1 straps between your TopMetal2 crossings has not been measured.
+- The own clock check and the sign-off command disagree at the typical and fast corners by up to about
+  0.1 ns, as described under `Clocks`_.
+- At the fast corner the SRAMs are timed with the kit's 1.32 V, -55 C views, the nearest to the cells'
+  -40 C corner.
+- Capture cycles in test mode are not timed, and no test patterns exist.
+- Functional traffic with ``test_mode`` high is not specified, and the release of a reset in test mode is
+  not tested.
+- DRC ran without the extra rule sets of the kit's deck.
+- Three mutants survive the mutation check. One cannot change the block's behavior and two are not reached
+  within the latency bound, by reasoning that was not proved (the design review, rows 42 to 44).
+- The top bench judges the hold of a freed window slot up to the shot's acceptance, since the ports show
+  neither when a shot takes its slot nor when it leaves, and some directed cases accept LATE where the search
+  reads extra words (the design review, rows 5, 28 and 34).
