@@ -5,10 +5,10 @@ Aquifer-DCF is a flat hard block in IHP SG13G2 that sits in the shot path betwee
 stage and the shot formatter, with its APB slave and violation stream toward the north. It holds eight
 single-port SRAMs and 112,004 placed cells, routes its signals on Metal1 to Metal5, and brings its supplies
 up to straps on TopMetal1. TopMetal2 is left to the chip. The base revision runs at 120 MHz and is signed
-off. A second revision, raised to 125 MHz by a timing ECO on the same layout, is not yet signed off.
+off. A second revision, raised to 125 MHz by a timing ECO on the same layout, is signed off too (run r20).
 
-The figures on this page come from run r16, the routed layout signed off at 120 MHz, and from run r17, which
-repeated the whole sign-off on that layout with the final bench. What the ports do, cycle by cycle, is in
+The figures on this page come from run r16, the routed layout signed off at 120 MHz, from run r17, which
+repeated the whole sign-off on that layout with the final bench, and from run r20, the 125 MHz revision. What the ports do, cycle by cycle, is in
 the interface specification. The inside of the block is in the plan.
 
 .. figure:: images/routed.png
@@ -388,8 +388,9 @@ scan shift mode every port, the resets, ``scan_en`` and ``test_mode`` included, 
 40 ns, against ``clk`` or ``pclk``.
 
 In r16 the block meets every budget at every corner in both modes. Its worst functional setup slack over all
-paths is +0.193 ns at the slow corner, and its worst hold slack +0.076 ns at the fast corner. The 125 MHz
-column gives limits only, which the ECO revision has yet to meet.
+paths is +0.193 ns at the slow corner, and its worst hold slack +0.076 ns at the fast corner. In r20 the
+ECO revision meets the 125 MHz column with a worst setup slack of +0.020 ns at the slow corner and the same
+hold slack of +0.076 ns at the fast corner.
 
 Resets
 ------
@@ -540,7 +541,7 @@ Revisions and clock rates
      - its own, with the base limits at 8.000 ns
      - 8.000 ns (125 MHz)
      - 20 ns
-     - not yet signed off
+     - SIGNOFF PASS in r20
 
 The writer allows 2.5 ``clk`` cycles a shot at both rates, that is 48 Mshot/s at 120 MHz and 50 Mshot/s at
 125 MHz. On the sustained workload the block takes 2,467 cycles for every 1,000 shots, and the first record
@@ -560,10 +561,42 @@ and signed off with a configuration of its own. Its limits are those of the base
 ports, the pins and the outline to it.
 
 So the ECO revision drops into the same place as the base revision, with the same outline, the same pins and
-the same clock tree. Its logic is proved equal to the same RTL, so it behaves the same in
-cycles, and only the time per cycle changes. None of its timing, clock, power or IR figures has been
-measured yet, and this page gives none. Until its sign-off passes, plan with the 125 MHz budgets above as
-limits and treat the base revision's clock and supply figures as a guide only.
+the same clock tree. Its logic is proved equal to the same RTL, so it behaves the same in cycles, and only
+the time per cycle changes. One round made it (the plan, section Clock raise to 125 MHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - 125 MHz (r20)
+     - 120 MHz (r16)
+   * - Worst setup slack, func, slow
+     - +0.020 ns
+     - +0.193 ns
+   * - Worst hold slack, func, fast and slow
+     - +0.076 ns, +0.257 ns
+     - +0.076 ns, +0.257 ns
+   * - ``clk`` insertion at slow, skew at slow, typical, fast (own check)
+     - 2.250 ns, 0.438, 0.260, 0.160 ns
+     - 2.249 ns, 0.437, 0.259, 0.159 ns
+   * - ``clk`` mean arrival at the registers, slow, typical, fast
+     - 2.197, 1.387, 0.924 ns
+     - 2.197, 1.387, 0.924 ns
+   * - Power on the sustained workload, typical
+     - 97.5 mW
+     - 93.7 mW
+   * - Static IR drop, VDD and VSS
+     - 0.066%, 0.068%
+     - 0.064%, 0.065%
+   * - Standard cells added, resized, moved since the base
+     - 12, 55, 140 (0.18% of 112,002)
+     - 
+
+The mean arrivals are the sign-off command's. The clock tree is frozen, so they are those of the base
+revision, and the 125 MHz port budgets count from them as the 120 MHz ones do. The setup margin of
+0.020 ns is thin, which matters if you take the block's timing model at a corner or derate other than the
+sign-off's.
 
 LATE shots
 ----------
@@ -598,8 +631,7 @@ apply, and shots wait instead.
 Known limits and open items
 ---------------------------
 
-- The 125 MHz ECO revision is not signed off, and the hand-off views (LEF, Liberty, and the netlist and
-  SPEF as hand-off files) are not built.
+- The hand-off views (LEF, Liberty, and the netlist and SPEF as hand-off files) are not built.
 - The drop along the TopMetal1 straps between your TopMetal2 crossings has not been measured.
 - The own clock check and the sign-off command disagree at the typical and fast corners by up to about
   0.1 ns, as described under `Clocks`_.

@@ -9,8 +9,9 @@ a timing ECO.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed design of run r16, with its signal wires on Metal2 to Metal5 and the eight
-macros in the four corners. `doc/images/placed.png` shows the placement of run r06.
+The picture shows the routed design of run r16: the eight SRAMs in the four corners, the standard cells as a
+density shade, the clk tree (cyan) and the pclk tree (green) down to their last buffers, and the signal pins
+on their edges. Signal wires are left out.
 
 ## Targets and results
 
