@@ -19,9 +19,10 @@ help:
 	@echo "make signoff    every stage to GDS from a clean checkout, the whole sign-off run and the own checks"
 	@echo "make model      reference model runs"
 	@echo "make units      every unit bench, with its listed misses"
+	@echo "make handoff    hand-off views of HANDOFF_REVISION (aquifer_dcf, or aquifer_dcf_eco125) under build/handoff"
 
 include tools/tools.mk
-include $(wildcard flow/flow.mk tb/bench.mk tb/unit/*.mk model/model.mk)
+include $(wildcard flow/flow.mk flow/handoff.mk tb/bench.mk tb/unit/*.mk model/model.mk)
 
 # Sign-off command groups used while working
 SIGNOFF_CONFIG := signoff/aquifer_dcf.toml

@@ -1,0 +1,117 @@
+# Aquifer-DCF hand-off views
+
+# Revisions, each with the folder of its final layout and its clk period
+HANDOFF_REVISION ?= aquifer_dcf
+HANDOFF_DATABASE_aquifer_dcf := $(FLOW_BUILD)
+HANDOFF_PERIOD_aquifer_dcf := 8.333
+HANDOFF_DATABASE_aquifer_dcf_eco125 := $(BUILD)/eco
+HANDOFF_PERIOD_aquifer_dcf_eco125 := 8.0
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+HANDOFF_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
+HANDOFF_CORNER_NAMES := $(foreach pair,$(HANDOFF_CORNERS),$(lastword $(subst :, ,$(pair))))
+HANDOFF_MODE_NAMES := $(foreach pair,$(HANDOFF_MODES),$(firstword $(subst :, ,$(pair))))
+HANDOFF_LOAD := flow/handoff_load.tcl
+HANDOFF_TOOL_INPUTS := $(HANDOFF_LOAD) flow/settings.tcl $(TOOL_FILES)
+
+# Views of a revision, with % standing for the revision
+HANDOFF_STEM := $(HANDOFF)/%/$(TOP)
+HANDOFF_LAYOUT_VIEWS := $(HANDOFF_STEM).lef $(HANDOFF_STEM).v $(HANDOFF_STEM)_physical.v
+HANDOFF_LATENCY := $(HANDOFF)/%/work/latency.txt
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODE_NAMES),$(foreach name,$(HANDOFF_CORNER_NAMES),$(HANDOFF_STEM)_$(mode)_$(name).sdc))
+HANDOFF_MODEL_SDCS := $(foreach name,$(HANDOFF_CORNER_NAMES),$(HANDOFF)/%/work/model_$(name).sdc)
+HANDOFF_LIBERTIES := $(foreach name,$(HANDOFF_CORNER_NAMES),$(HANDOFF_STEM)_$(name).lib)
+HANDOFF_SPEFS := $(foreach name,$(HANDOFF_CORNER_NAMES),$(HANDOFF_STEM)_$(name).spef)
+HANDOFF_VIEWS := $(HANDOFF_STEM).gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_LIBERTIES) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+handoff_database = $(HANDOFF_DATABASE_$(1))
+handoff_final_spefs = $(foreach name,$(HANDOFF_CORNER_NAMES),$(HANDOFF_DATABASE_$(1))/final_$(name).spef)
+
+# Stop early on a revision without a layout folder or period
+ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
+ifeq ($(HANDOFF_DATABASE_$(HANDOFF_REVISION))$(HANDOFF_PERIOD_$(HANDOFF_REVISION)),)
+$(error handoff: revision $(HANDOFF_REVISION) has no HANDOFF_DATABASE_$(HANDOFF_REVISION) and HANDOFF_PERIOD_$(HANDOFF_REVISION))
+endif
+ifeq ($(wildcard $(HANDOFF_DATABASE_$(HANDOFF_REVISION))/final.odb),)
+$(info handoff: $(HANDOFF_DATABASE_$(HANDOFF_REVISION))/final.odb does not exist yet, build the revision's layout first)
+endif
+endif
+
+.PHONY: handoff
+.NOTINTERMEDIATE: $(HANDOFF)/%/work/revision $(HANDOFF_LATENCY) $(HANDOFF_MODEL_SDCS)
+
+# Build every view of the revision and print the clock latency that its port budgets assume
+handoff: $(subst %,$(HANDOFF_REVISION),$(HANDOFF_VIEWS))
+	@echo "handoff: $(HANDOFF_REVISION) views in $(HANDOFF)/$(HANDOFF_REVISION):"
+	@cd $(HANDOFF)/$(HANDOFF_REVISION) && ls -1 $(notdir $(subst %,$(HANDOFF_REVISION),$(HANDOFF_VIEWS))) | sed 's/^/handoff:   /'
+	@awk '{ printf "handoff: %s port budgets in %s at %s assume a %s latency of %.3f ns\n", "$(HANDOFF_REVISION)", $$1, $$2, $$3, $$4 }' \
+	  $(subst %,$(HANDOFF_REVISION),$(HANDOFF_LATENCY))
+
+# Record the revision's layout folder and period, and write the record again only when they change
+handoff_record = $(HANDOFF_DATABASE_$(1)) $(HANDOFF_PERIOD_$(1))
+handoff_record_changed = $(if $(subst $(file <$(2)),,$(call handoff_record,$(1)))$(subst $(call handoff_record,$(1)),,$(file <$(2))),FORCE)
+$(HANDOFF)/%/work/revision: $$(call handoff_record_changed,$$*,$$@)
+	@test -n "$(HANDOFF_DATABASE_$*)" -a -n "$(HANDOFF_PERIOD_$*)" \
+	  || { echo "handoff: revision $* has no HANDOFF_DATABASE_$* or HANDOFF_PERIOD_$*"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "$(call handoff_record,$*)" > $@
+	@echo "handoff: $* from $(HANDOFF_DATABASE_$*) at a clk period of $(HANDOFF_PERIOD_$*) ns"
+
+# Abstract and netlists, from the router's database
+$(HANDOFF_LAYOUT_VIEWS): $(HANDOFF)/%/work/revision $$(call handoff_database,$$*)/final.odb flow/handoff_views.tcl flow/settings.tcl $(TOOL_FILES)
+	@echo "handoff: $* abstract and netlists from $(HANDOFF_DATABASE_$*)/final.odb"
+	@HANDOFF_DATABASE=$(HANDOFF_DATABASE_$*)/final.odb HANDOFF_LEF=$(HANDOFF)/$*/$(TOP).lef \
+	  HANDOFF_NETLIST=$(HANDOFF)/$*/$(TOP).v HANDOFF_PHYSICAL_NETLIST=$(HANDOFF)/$*/$(TOP)_physical.v \
+	  /usr/bin/time -f "handoff: abstract and netlists took %e s" $(PNR) flow/handoff_views.tcl > $(HANDOFF)/$*/work/views.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$*/work/views.log; echo "handoff: abstract failed, see $(HANDOFF)/$*/work/views.log"; \
+	       rm -f $(subst %,$*,$(HANDOFF_LAYOUT_VIEWS)); exit 1; }
+	@grep "^handoff: " $(HANDOFF)/$*/work/views.log
+
+# Mean clock arrival at the registers in each mode and corner, which the port budgets count from
+$(HANDOFF_LATENCY): $(HANDOFF)/%/work/revision $$(call handoff_database,$$*)/final.odb $$(call handoff_final_spefs,$$*) \
+		flow/handoff_latency.tcl $(HANDOFF_TOOL_INPUTS) $(FUNC_SDC) $(SHIFT_SDC)
+	@rm -f $@.new $(@D)/latency.log
+	@for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    HANDOFF_CORNER=$${corner%%:*} HANDOFF_DATABASE=$(HANDOFF_DATABASE_$*)/final.odb \
+	      HANDOFF_SPEF=$(HANDOFF_DATABASE_$*)/final_$${corner#*:}.spef HANDOFF_PERIOD=$(HANDOFF_PERIOD_$*) \
+	      HANDOFF_MODE_SDC=$${mode#*:} HANDOFF_LATENCY=$@.new $(PNR) flow/handoff_latency.tcl >> $(@D)/latency.log 2>&1 \
+	    || { tail -20 $(@D)/latency.log; echo "handoff: latency of $${mode%%:*} at $${corner#*:} failed, see $(@D)/latency.log"; exit 1; }; \
+	  done; \
+	done
+	@mv $@.new $@
+	@grep "^handoff: " $(@D)/latency.log
+
+# Constraints of each mode and corner with plain port delays, and the functional ones without input drive
+# for the timing models
+$(HANDOFF_SDCS) $(HANDOFF_MODEL_SDCS): $(HANDOFF_LATENCY) scripts/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@for name in $(HANDOFF_CORNER_NAMES); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    tclsh scripts/handoff_sdc.tcl $${mode#*:} $< $$name $(HANDOFF_PERIOD_$*) $(HANDOFF)/$*/$(TOP)_$${mode%%:*}_$$name.sdc || exit 1; \
+	  done; \
+	  tclsh scripts/handoff_sdc.tcl $(FUNC_SDC) $< $$name $(HANDOFF_PERIOD_$*) $(HANDOFF)/$*/work/model_$$name.sdc -no_driving_cell || exit 1; \
+	done
+
+# Timing models, each written in a session of its own with one corner loaded, so that no model takes
+# another corner's delays
+$(HANDOFF_LIBERTIES): $(HANDOFF_MODEL_SDCS) $$(call handoff_database,$$*)/final.odb $$(call handoff_final_spefs,$$*) \
+		flow/handoff_model.tcl $(HANDOFF_TOOL_INPUTS)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  name=$${corner#*:}; \
+	  HANDOFF_CORNER=$${corner%%:*} HANDOFF_DATABASE=$(HANDOFF_DATABASE_$*)/final.odb HANDOFF_SPEF=$(HANDOFF_DATABASE_$*)/final_$$name.spef \
+	    HANDOFF_MODEL_SDC=$(HANDOFF)/$*/work/model_$$name.sdc HANDOFF_LIBRARY=$*_$$name HANDOFF_OUTPUT=$(HANDOFF)/$*/$(TOP)_$$name.lib TOP=$(TOP) \
+	    /usr/bin/time -f "handoff: timing model at $$name took %e s" $(PNR) flow/handoff_model.tcl > $(HANDOFF)/$*/work/model_$$name.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$*/work/model_$$name.log; echo "handoff: timing model at $$name failed"; rm -f $(subst %,$*,$(HANDOFF_LIBERTIES)); exit 1; }; \
+	  grep "^handoff: \|^worst slack" $(HANDOFF)/$*/work/model_$$name.log; \
+	done
+
+# GDS and parasitics as the flow wrote them; the finish stage writes the parasitics with its database
+$(foreach name,$(HANDOFF_CORNER_NAMES),$(FLOW_BUILD)/final_$(name).spef): $(FLOW_BUILD)/final.odb
+$(HANDOFF_STEM).gds: $(HANDOFF)/%/work/revision $$(call handoff_database,$$*)/final.gds
+	@cp $(HANDOFF_DATABASE_$*)/final.gds $@
+	@echo "handoff: GDS $@"
+$(HANDOFF_SPEFS): $(HANDOFF)/%/work/revision $$(call handoff_final_spefs,$$*)
+	@for name in $(HANDOFF_CORNER_NAMES); do \
+	  cp $(HANDOFF_DATABASE_$*)/final_$$name.spef $(HANDOFF)/$*/$(TOP)_$$name.spef || exit 1; \
+	  echo "handoff: parasitics $(HANDOFF)/$*/$(TOP)_$$name.spef"; \
+	done
