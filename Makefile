@@ -20,6 +20,8 @@ help:
 	@echo "make model      reference model runs"
 	@echo "make units      every unit bench, with its listed misses"
 	@echo "make handoff    hand-off views of HANDOFF_REVISION (aquifer_dcf, or aquifer_dcf_eco125) under build/handoff"
+	@echo "make handoff-check         own check of those views"
+	@echo "make handoff-check-faults  the same check on planted bad views, each of which must fail"
 
 include tools/tools.mk
 include $(wildcard flow/flow.mk flow/handoff.mk tb/bench.mk tb/unit/*.mk model/model.mk)

@@ -13,7 +13,19 @@ HANDOFF_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m4
 HANDOFF_CORNER_NAMES := $(foreach pair,$(HANDOFF_CORNERS),$(lastword $(subst :, ,$(pair))))
 HANDOFF_MODE_NAMES := $(foreach pair,$(HANDOFF_MODES),$(firstword $(subst :, ,$(pair))))
 HANDOFF_LOAD := flow/handoff_load.tcl
+STA_RUN = sta -threads $(THREADS) -no_splash -exit
 HANDOFF_TOOL_INPUTS := $(HANDOFF_LOAD) flow/settings.tcl $(TOOL_FILES)
+
+# The model's port slacks must lie within this many ns of the routed netlist's at every corner
+HANDOFF_TOLERANCE := 0.05
+
+# The hand-off constraints must give every port at most the block's own slack, and this many ns less at most
+HANDOFF_BUDGET_TOLERANCE := 0.15
+
+# Listed misses of the model check. The model folds the clock tree into the reset inputs' setup, while
+# their set_max_delay with -ignore_clock_latency gives the netlist no credit for it, so the model is
+# optimistic there by about the clock latency.
+HANDOFF_PORT_MISSES := rst_n presetn
 
 # Views of a revision, with % standing for the revision
 HANDOFF_STEM := $(HANDOFF)/%/$(TOP)
@@ -37,7 +49,7 @@ $(info handoff: $(HANDOFF_DATABASE_$(HANDOFF_REVISION))/final.odb does not exist
 endif
 endif
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-check-faults
 .NOTINTERMEDIATE: $(HANDOFF)/%/work/revision $(HANDOFF_LATENCY) $(HANDOFF_MODEL_SDCS)
 
 # Build every view of the revision and print the clock latency that its port budgets assume
@@ -115,3 +127,94 @@ $(HANDOFF_SPEFS): $(HANDOFF)/%/work/revision $$(call handoff_final_spefs,$$*)
 	  cp $(HANDOFF_DATABASE_$*)/final_$$name.spef $(HANDOFF)/$*/$(TOP)_$$name.spef || exit 1; \
 	  echo "handoff: parasitics $(HANDOFF)/$*/$(TOP)_$$name.spef"; \
 	done
+
+# Port figures of the routed netlist with its parasitics and the functional constraints, at each corner
+HANDOFF_NETLIST_TABLES := $(foreach name,$(HANDOFF_CORNER_NAMES),$(HANDOFF)/%/check/netlist_$(name).txt)
+HANDOFF_PORTS = HANDOFF_LOAD=$(HANDOFF_LOAD) HANDOFF_CORNER=$(1) HANDOFF_TOP=$(TOP) HANDOFF_SDC=$(2) HANDOFF_TABLE=$(3) $(4) \
+	$(STA_RUN) scripts/handoff_ports.tcl > $(5) 2>&1
+$(HANDOFF_NETLIST_TABLES): $(HANDOFF_STEM)_physical.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) scripts/handoff_ports.tcl $(HANDOFF_TOOL_INPUTS)
+	@mkdir -p $(HANDOFF)/$*/check
+	@for corner in $(HANDOFF_CORNERS); do \
+	  name=$${corner#*:}; table=$(HANDOFF)/$*/check/netlist_$$name.txt; \
+	  $(call HANDOFF_PORTS,$${corner%%:*},$(HANDOFF)/$*/$(TOP)_func_$$name.sdc,$$table,HANDOFF_NETLIST=$(HANDOFF)/$*/$(TOP)_physical.v HANDOFF_SPEF=$(HANDOFF)/$*/$(TOP)_$$name.spef,$(HANDOFF)/$*/check/netlist_$$name.log) \
+	  || { tail -20 $(HANDOFF)/$*/check/netlist_$$name.log; rm -f $$table; exit 1; }; \
+	  grep "^handoff_ports: " $(HANDOFF)/$*/check/netlist_$$name.log; \
+	done
+
+# Own check of the views: the abstract against the database, the constraints standing alone and against the
+# block's own budgets, and each model in a wrapper against the routed netlist at its corner
+HANDOFF_LEF_CHECK = HANDOFF_SETTINGS=flow/settings.tcl HANDOFF_DATABASE=$(1) HANDOFF_LEF=$(2) TOP=$(TOP) $(PNR) scripts/handoff_check_lef.tcl > $(3) 2>&1
+HANDOFF_BUDGETS = HANDOFF_LOAD=$(HANDOFF_LOAD) HANDOFF_CORNER=$(1) HANDOFF_DATABASE=$(HANDOFF_DATABASE_$(HANDOFF_REVISION))/final.odb \
+	HANDOFF_SPEF=$(2) HANDOFF_SDC=$(3) HANDOFF_MODE_SDC=$(4) HANDOFF_PERIOD=$(HANDOFF_PERIOD_$(HANDOFF_REVISION)) \
+	HANDOFF_TOLERANCE=$(HANDOFF_BUDGET_TOLERANCE) $(PNR) scripts/handoff_budgets.tcl > $(5) 2>&1
+HANDOFF_COMPARE = tclsh scripts/handoff_compare.tcl $(1) $(2) $(3) $(HANDOFF_TOLERANCE) "$(HANDOFF_PORT_MISSES)"
+handoff-check: $(subst %,$(HANDOFF_REVISION),$(HANDOFF_VIEWS) $(HANDOFF_NETLIST_TABLES)) scripts/handoff_check_lef.tcl scripts/handoff_check_sdc.tcl \
+		scripts/handoff_budgets.tcl scripts/handoff_compare.tcl
+	@views=$(HANDOFF)/$(HANDOFF_REVISION); failed=0; \
+	  $(call HANDOFF_LEF_CHECK,$(HANDOFF_DATABASE_$(HANDOFF_REVISION))/final.odb,$$views/$(TOP).lef,$$views/check/lef.log) || failed=1; \
+	  grep "^handoff_lef: " $$views/check/lef.log || { tail -5 $$views/check/lef.log; failed=1; }; \
+	  tclsh scripts/handoff_check_sdc.tcl $(subst %,$(HANDOFF_REVISION),$(HANDOFF_SDCS)) || failed=1; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    for mode in $(HANDOFF_MODES); do \
+	      name=$${corner#*:}; log=$$views/check/budgets_$${mode%%:*}_$$name.log; \
+	      $(call HANDOFF_BUDGETS,$${corner%%:*},$$views/$(TOP)_$$name.spef,$$views/$(TOP)_$${mode%%:*}_$$name.sdc,$${mode#*:},$$log) || failed=1; \
+	      grep "^handoff_budgets: " $$log || { tail -5 $$log; failed=1; }; \
+	    done; \
+	  done; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    name=$${corner#*:}; \
+	    $(call HANDOFF_PORTS,$${corner%%:*},$$views/$(TOP)_func_$$name.sdc,$$views/check/model_$$name.txt,HANDOFF_LIBERTY=$$views/$(TOP)_$$name.lib,$$views/check/model_$$name.log) \
+	    || { tail -5 $$views/check/model_$$name.log; failed=1; }; \
+	    $(call HANDOFF_COMPARE,$$views/check/netlist_$$name.txt,$$views/check/model_$$name.txt,$$name) || failed=1; \
+	  done; \
+	  if [ $$failed -eq 0 ]; then echo "handoff_check: PASS $(HANDOFF_REVISION)"; else echo "handoff_check: FAIL $(HANDOFF_REVISION)"; exit 1; fi
+
+# Plant each bad view of tests/cases in turn, and see the check fail on it
+HANDOFF_FAULTS = $(HANDOFF)/$(HANDOFF_REVISION)/faults
+HANDOFF_SLOW = $(firstword $(HANDOFF_CORNER_NAMES))
+HANDOFF_FAST = $(lastword $(HANDOFF_CORNER_NAMES))
+handoff-check-faults: $(subst %,$(HANDOFF_REVISION),$(HANDOFF_VIEWS) $(HANDOFF_NETLIST_TABLES)) scripts/handoff_check_lef.tcl scripts/handoff_check_sdc.tcl \
+		scripts/handoff_budgets.tcl scripts/handoff_compare.tcl
+	@views=$(HANDOFF)/$(HANDOFF_REVISION); faults=$(HANDOFF_FAULTS); mkdir -p $$faults; \
+	  for fault in tests/cases/handoff_lef_*.sed; do \
+	    name=$$(basename $$fault .sed); \
+	    sed -f $$fault $$views/$(TOP).lef > $$faults/$$name.lef; \
+	    if cmp -s $$faults/$$name.lef $$views/$(TOP).lef; then echo "handoff_check: $$name planted nothing"; exit 1; fi; \
+	    if $(call HANDOFF_LEF_CHECK,$(HANDOFF_DATABASE_$(HANDOFF_REVISION))/final.odb,$$faults/$$name.lef,$$faults/$$name.log); then \
+	      echo "handoff_check: $$name passed"; exit 1; fi; \
+	    echo "handoff_check: $$name caught, $$(grep -m1 'FAIL ' $$faults/$$name.log)"; \
+	  done; \
+	  for fault in tests/cases/handoff_sdc_*.sed; do \
+	    name=$$(basename $$fault .sed); \
+	    sed -f $$fault $$views/$(TOP)_func_$(HANDOFF_FAST).sdc > $$faults/$$name.sdc; \
+	    if cmp -s $$faults/$$name.sdc $$views/$(TOP)_func_$(HANDOFF_FAST).sdc; then echo "handoff_check: $$name planted nothing"; exit 1; fi; \
+	    if tclsh scripts/handoff_check_sdc.tcl $$faults/$$name.sdc > $$faults/$$name.log 2>&1; then \
+	      echo "handoff_check: $$name passed"; exit 1; fi; \
+	    echo "handoff_check: $$name caught, $$(grep -m1 'FAIL ' $$faults/$$name.log)"; \
+	  done; \
+	  for fault in tests/cases/handoff_budget_*.sed; do \
+	    name=$$(basename $$fault .sed); \
+	    sed -f $$fault $$views/$(TOP)_func_$(HANDOFF_SLOW).sdc > $$faults/$$name.sdc; \
+	    if cmp -s $$faults/$$name.sdc $$views/$(TOP)_func_$(HANDOFF_SLOW).sdc; then echo "handoff_check: $$name planted nothing"; exit 1; fi; \
+	    if $(call HANDOFF_BUDGETS,slow,$$views/$(TOP)_$(HANDOFF_SLOW).spef,$$faults/$$name.sdc,$(FUNC_SDC),$$faults/$$name.log); then \
+	      echo "handoff_check: $$name passed"; exit 1; fi; \
+	    echo "handoff_check: $$name caught, $$(grep -m1 'FAIL ' $$faults/$$name.log)"; \
+	  done; \
+	  for fault in tests/cases/handoff_model_*.sed; do \
+	    name=$$(basename $$fault .sed); \
+	    sed -f $$fault $$views/$(TOP)_$(HANDOFF_SLOW).lib > $$faults/$$name.lib; \
+	    if cmp -s $$faults/$$name.lib $$views/$(TOP)_$(HANDOFF_SLOW).lib; then echo "handoff_check: $$name planted nothing"; exit 1; fi; \
+	    $(call HANDOFF_PORTS,fast,$$views/$(TOP)_func_$(HANDOFF_FAST).sdc,$$faults/$$name.txt,HANDOFF_LIBERTY=$$faults/$$name.lib,$$faults/$$name.log) \
+	      || { tail -5 $$faults/$$name.log; echo "handoff_check: $$name was not timed"; exit 1; }; \
+	    if $(call HANDOFF_COMPARE,$$views/check/netlist_$(HANDOFF_FAST).txt,$$faults/$$name.txt,$(HANDOFF_FAST)) > $$faults/$$name.compare.log 2>&1; then \
+	      cat $$faults/$$name.compare.log; echo "handoff_check: $$name passed"; exit 1; fi; \
+	    echo "handoff_check: $$name caught, $$(grep -m1 'clock to output' $$faults/$$name.compare.log)"; \
+	    echo "handoff_check: $$name caught, $$(grep -m1 'FAIL ' $$faults/$$name.compare.log)"; \
+	    echo "handoff_check: $$name caught, $$(grep 'FAIL .*ports outside' $$faults/$$name.compare.log)"; \
+	  done; \
+	  if $(call HANDOFF_COMPARE,$$views/check/netlist_$(HANDOFF_FAST).txt,$$faults/missing.txt,$(HANDOFF_FAST)) > $$faults/missing.log 2>&1; then \
+	    echo "handoff_check: a missing model table passed"; exit 1; fi; \
+	  echo "handoff_check: missing model caught, $$(grep -m1 'FAIL' $$faults/missing.log)"; \
+	  if $(call HANDOFF_LEF_CHECK,$(HANDOFF_DATABASE_$(HANDOFF_REVISION))/final.odb,$$faults/missing.lef,$$faults/missing_lef.log); then \
+	    echo "handoff_check: a missing abstract passed"; exit 1; fi; \
+	  echo "handoff_check: missing abstract caught, $$(grep -m1 'FAIL' $$faults/missing_lef.log)"

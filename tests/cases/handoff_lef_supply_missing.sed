@@ -1,0 +1,2 @@
+# Leave the VSS pin out
+/^  PIN VSS$/,/^  END VSS$/d
