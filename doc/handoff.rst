@@ -1,0 +1,195 @@
+Hand-off views
+==============
+
+Chip integration takes the block as a set of views that make builds from the final layout of each revision.
+They are written under ``build/handoff/REVISION/`` and are never committed. The cell is named
+``aquifer_dcf`` in both revisions, and each Liberty library is named after its revision and corner (for
+example ``aquifer_dcf_eco125_fast_1p32V_m40C``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``aquifer_dcf.gds``
+     - Merged GDS of the final layout with the drawn cells and SRAMs
+   * - ``aquifer_dcf.lef``
+     - Abstract with the outline, the signal pins on their edges and layers, the VDD and VSS straps on
+       TopMetal1 as supply pins, and obstructions over the whole outline on Metal1 to Metal5
+   * - ``aquifer_dcf_CORNER.lib``
+     - Timing model of the ``func`` mode at slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C
+   * - ``aquifer_dcf.v``
+     - Netlist without fill cells and antenna diodes, for simulation and equivalence
+   * - ``aquifer_dcf_physical.v``
+     - Netlist with every cell, which the parasitics match
+   * - ``aquifer_dcf_CORNER.spef``
+     - Parasitics of the finish stage's extraction, with the rules' capacitance scaled by 1.12 at slow, 1.0
+       at typical and 0.88 at fast
+   * - ``aquifer_dcf_MODE_CORNER.sdc``
+     - Constraints of the ``func`` or ``shift`` mode at one corner, which read no other file
+
+Building the views
+------------------
+
+You build the 120 MHz revision from ``build/flow`` with ``make handoff``, and the 125 MHz revision from
+``build/eco`` with ``make handoff HANDOFF_REVISION=aquifer_dcf_eco125`` once that layout is built. A revision
+is defined in ``flow/handoff.mk`` by its layout folder and its ``clk`` period alone (8.333 ns and 8.0 ns),
+and the constraints take the setup uncertainty from the period. ``make handoff-check`` checks the views of
+the same revision, and ``make handoff-check-faults`` shows that check failing on planted bad views.
+
+Each timing model is written in a session of its own with only its corner loaded, from the ``func``
+constraints without ``set_driving_cell``, so that the drive of the clock port is not counted into every arc.
+The ``shift`` mode has constraints but no timing model.
+
+With ``THREADS=4`` on the layout that ``make gds`` builds at commit 78095ac (166 s), the targets took these
+times at commit da07430.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Command
+     - Time
+   * - ``make handoff``
+     - 21 s
+   * - ``make handoff-check``
+     - 129 s
+   * - ``make handoff-check-faults``
+     - 4 s
+
+Port budgets and clock latency
+------------------------------
+
+The block's own constraints count each port budget from the mean clock arrival at the registers, through a
+reference register that the sign-off helper picks. The hand-off constraints give plain delays from the clock
+ports instead. The build measures the mean arrival on the final layout with the corner's parasitics, and
+the generator ``scripts/handoff_sdc.tcl`` derates it as the clock paths are (0.95 early, 1.05 late). An input's delay is its budget plus the late
+arrival for setup and plus the early arrival for hold. An output's delay is its budget less the early
+arrival for setup and less the late arrival for hold.
+
+The budgets therefore assume these latencies from the clock port to the registers. You state them to the
+top, whose clock tree must reach the block's clock port this much earlier than the registers at the other
+end of each link for the budgets to hold. Both modes gave the same figures, from ``make handoff`` at commit
+da07430.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 22 16 22
+
+   * - Corner
+     - ``clk`` mean
+     - ``clk`` early to late
+     - ``pclk`` mean
+     - ``pclk`` early to late
+   * - slow_1p08V_125C
+     - 2.124 ns
+     - 2.018 to 2.230 ns
+     - 1.136 ns
+     - 1.079 to 1.192 ns
+   * - typ_1p20V_25C
+     - 1.310 ns
+     - 1.245 to 1.376 ns
+     - 0.717 ns
+     - 0.681 to 0.753 ns
+   * - fast_1p32V_m40C
+     - 0.844 ns
+     - 0.802 to 0.886 ns
+     - 0.484 ns
+     - 0.459 to 0.508 ns
+
+Checking the views
+------------------
+
+The check compares each view with the layout it came from. Its figures are from ``make handoff-check`` at
+commit da07430.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 16 18
+
+   * - Check
+     - What is compared
+     - Tolerance
+     - Largest gap
+   * - Abstract
+     - Size, every pin's direction, layer and rectangles, and the obstructions, against ``final.odb``
+     - exact
+     - none
+   * - Constraints
+     - Only plain constraints, no variable or sourced file, and every exception under its reason
+     - exact
+     - none
+   * - Budgets
+     - Worst setup and hold slack at each port with the hand-off constraints against the block's own, on
+       ``final.odb`` with the corner's parasitics, in both modes
+     - 0.15 ns below, 0.005 ns above
+     - 0.118 ns below (slow, ``scan_out[1]``), 0.002 ns above (fast)
+   * - Timing models
+     - Worst setup and hold slack at each port and the clock-to-output of each output, each model in a
+       wrapper against ``aquifer_dcf_physical.v`` with the corner's parasitics, with the same constraints
+     - 0.05 ns
+     - 0.037 ns (slow hold, ``apb_paddr[4]``)
+
+The hand-off budgets may show less slack than the block's own, because from the clock port they lose the
+clock reconvergence credit that a path gets for the tree it shares with the reference register. They show
+more only by the rounding of their delays and the reference register's distance from the mean.
+
+The models carry each corner's own clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Corner
+     - Model
+     - Routed netlist
+   * - slow_1p08V_125C
+     - 2.265 to 4.972 ns
+     - 2.264 to 4.968 ns
+   * - typ_1p20V_25C
+     - 1.377 to 2.967 ns
+     - 1.376 to 2.964 ns
+   * - fast_1p32V_m40C
+     - 0.895 to 1.825 ns
+     - 0.895 to 1.823 ns
+
+``rst_n`` and ``presetn`` are listed misses of the model check. A model folds the clock tree into the setup
+of these inputs, while their ``set_max_delay -ignore_clock_latency`` gives the netlist no such credit, so the
+model shows 1.90 ns (``rst_n``) and 1.03 ns (``presetn``) more slack than the netlist at slow. Take the reset
+inputs' 8.0 ns bound from the netlist and parasitics, not from the model.
+
+``make handoff-check-faults`` plants seven bad views from ``tests/cases/`` and two missing ones, and each
+is caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Planted view
+     - Failure
+   * - Abstract turned by 90 degrees
+     - size 1682.100 x 2670.720 um against a die of 2670.720 x 1682.100 um
+   * - ``in_valid`` on Metal4
+     - pin ``in_valid`` lacks its Metal3 shape
+   * - VSS pin left out
+     - pin VSS is missing
+   * - Constraints that read the sign-off helper
+     - ``source`` is no plain constraint
+   * - Reset bound without its reason
+     - ``set_max_delay`` has no written reason above it
+   * - Shot input budget without the clock latency
+     - ``in_data[10]`` setup slack 5.348 ns against 3.118 ns with the block's own constraints
+   * - Slow model given as the fast one
+     - clock-to-output 2.216 to 4.890 ns against 0.895 to 1.823 ns, 285 ports outside 0.05 ns
+   * - Missing model, missing abstract
+     - cannot read the file
+
+Not covered
+-----------
+
+The 125 MHz revision has not been built, since its layout does not exist yet. The same targets passed at an
+8.0 ns period on a trial revision that took the 120 MHz layout. The netlist without physical-only cells is
+not timed, because the parasitics name the two antenna diodes that it leaves out. Routing to the abstract's
+pins at a top level has not been tried, and its Metal3 and Metal4 obstructions cover the pin shapes as the
+writer draws them.
