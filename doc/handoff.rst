@@ -38,7 +38,7 @@ is defined in ``flow/handoff.mk`` by its layout folder and its ``clk`` period al
 and the constraints take the setup uncertainty from the period. ``make handoff-check`` checks the views of
 the same revision, and ``make handoff-check-faults`` shows that check failing on planted bad views.
 
-Each timing model is written in a session of its own with only its corner loaded, from the ``func``
+Each timing model is written in a run of its own with only its corner loaded, from the ``func``
 constraints without ``set_driving_cell``, so that the drive of the clock port is not counted into every arc.
 The ``shift`` mode has constraints but no timing model.
 
@@ -62,7 +62,7 @@ Port budgets and clock latency
 ------------------------------
 
 The block's own constraints count each port budget from the mean clock arrival at the registers, through a
-reference register that the sign-off helper picks. The hand-off constraints give plain delays from the clock
+reference register that the sign-off command's budget procedures pick. The hand-off constraints give plain delays from the clock
 ports instead. The build measures the mean arrival on the final layout with the corner's parasitics, and
 the generator ``scripts/handoff_sdc.tcl`` derates it as the clock paths are (0.95 early, 1.05 late). An input's delay is its budget plus the late
 arrival for setup and plus the early arrival for hold. An output's delay is its budget less the early
@@ -174,7 +174,7 @@ is caught.
      - pin ``in_valid`` lacks its Metal3 shape
    * - VSS pin left out
      - pin VSS is missing
-   * - Constraints that read the sign-off helper
+   * - Constraints that source the sign-off budget procedures
      - ``source`` is no plain constraint
    * - Reset bound without its reason
      - ``set_max_delay`` has no written reason above it

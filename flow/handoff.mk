@@ -104,7 +104,7 @@ $(HANDOFF_SDCS) $(HANDOFF_MODEL_SDCS): $(HANDOFF_LATENCY) scripts/handoff_sdc.tc
 	  tclsh scripts/handoff_sdc.tcl $(FUNC_SDC) $< $$name $(HANDOFF_PERIOD_$*) $(HANDOFF)/$*/work/model_$$name.sdc -no_driving_cell || exit 1; \
 	done
 
-# Timing models, each written in a session of its own with one corner loaded, so that no model takes
+# Timing models, each written in a run of its own with one corner loaded, so that no model takes
 # another corner's delays
 $(HANDOFF_LIBERTIES): $(HANDOFF_MODEL_SDCS) $$(call handoff_database,$$*)/final.odb $$(call handoff_final_spefs,$$*) \
 		flow/handoff_model.tcl $(HANDOFF_TOOL_INPUTS)

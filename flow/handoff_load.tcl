@@ -1,4 +1,4 @@
-# Aquifer-DCF hand-off session at one corner
+# Aquifer-DCF hand-off views of one corner
 
 source [file join [file dirname [info script]] settings.tcl]
 

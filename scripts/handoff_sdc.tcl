@@ -174,7 +174,7 @@ $mode_interp alias set_timing_derate apply {{args} { timing_derate $args }}
 $mode_interp alias set_input_delay apply {{args} { port_delay set_input_delay $args }}
 $mode_interp alias set_output_delay apply {{args} { port_delay set_output_delay $args }}
 
-# The helper that measures the mean arrival is not read, and each clock's budget counts from its port
+# Leave out the procedures that measure the mean arrival, since each budget now counts from its clock port
 $mode_interp alias source apply {{file} {
     if {[file tail $file] ne "sdc.tcl"} {
         fail "the mode's constraints source $file, which the hand-off constraints can't carry"
@@ -202,7 +202,8 @@ $mode_interp alias mean_clock_arrival apply {{clock args} {
 $mode_interp eval [list set clk_period $period]
 
 # Walk the mode's constraints command by command, keeping comments and blank lines where they stand. A
-# paragraph whose commands write nothing, such as the helper's, is left out with its comment.
+# paragraph whose commands write nothing, such as the one that reads those procedures, is left out with its
+# comment.
 if {[catch {open $mode_sdc} input]} {
     fail "cannot read $mode_sdc"
 }
