@@ -20,9 +20,12 @@ help:
 	@echo "make eco-signoff  the whole sign-off run of the 125 MHz revision and its own checks"
 	@echo "make model      reference model runs"
 	@echo "make units      every unit bench, with its listed misses"
+	@echo "make handoff    hand-off views of HANDOFF_REVISION (aquifer_dcf, or aquifer_dcf_eco125) under build/handoff"
+	@echo "make handoff-check         own check of those views"
+	@echo "make handoff-check-faults  the same check on planted bad views, each of which must fail"
 
 include tools/tools.mk
-include $(wildcard flow/flow.mk eco/eco.mk tb/bench.mk tb/unit/*.mk model/model.mk)
+include $(wildcard flow/flow.mk eco/eco.mk flow/handoff.mk tb/bench.mk tb/unit/*.mk model/model.mk)
 
 # Sign-off command groups used while working
 SIGNOFF_CONFIG := signoff/aquifer_dcf.toml
