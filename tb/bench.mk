@@ -26,7 +26,7 @@ BENCH_KIT = \
 	$(BENCH_KIT_SRAMS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 
 BENCH_DESIGN ?= $(wildcard rtl/*.v)
-BENCH_SOURCES = tb/aquifer_dcf_tb_pkg.sv tb/aquifer_dcf_tb.sv
+BENCH_SOURCES = tb/aquifer_dcf_tb_pkg.sv tb/aquifer_dcf_tb.sv tb/expiry_hold_check.sv
 BENCH_FILES = $(BENCH_SOURCES) $(BENCH_DESIGN) $(BENCH_KIT)
 BENCH_BINARY = $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
@@ -41,7 +41,7 @@ $(BENCH_BINARY): $(BENCH_FILES)
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	@test -f rtl/aquifer_dcf.v || test -n "$(filter-out rtl/%,$(BENCH_DESIGN))" || { echo "no design to test"; exit 1; }
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --build-jobs 8 $(BENCH_OPT) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	verilator --binary --timing --build-jobs $(THREADS) $(BENCH_OPT) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 		--timescale 1ns/1ps --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator \
 		$(BENCH_FILES) > $(BENCH_DIR)/verilator-build.log 2>&1 \
 		|| { tail -n 30 $(BENCH_DIR)/verilator-build.log; exit 1; }
