@@ -112,7 +112,8 @@ Every port is a plain digital input or output. Inputs are sampled on the rising 
      - 1
      - pclk
      - Low while ``presetn`` is asserted and for about two ``pclk`` cycles after its release, so that an
-       access that starts meanwhile waits; high otherwise, so that every access takes two ``pclk`` cycles
+       access that starts meanwhile waits; high otherwise, so that every access takes two ``pclk`` cycles.
+       With ``test_mode`` high it is high from the first rising ``pclk`` edge after the release
    * - ``apb_pslverr``
      - out
      - 1
@@ -129,8 +130,8 @@ Every port is a plain digital input or output. Inputs are sampled on the rising 
      - 1
      - 
      - Test mode. It bypasses the reset synchronizers, so that ``rst_n`` and ``presetn`` act on the flops
-       at once, and opens the interval tree's clock gates. It is high through scan test and 0 in
-       functional mode. Functional traffic with ``test_mode`` high is not specified
+       at once, and opens the interval tree's clock gates (see `Test mode`_). It is high through scan test
+       and 0 in functional mode
    * - ``scan_in``
      - in
      - 8
@@ -489,3 +490,53 @@ Requests that meet
        yet be in the window when it is checked.
    * - ``rst_n`` and ``presetn`` released in the same cycle
      - Both sides start from reset values and the core takes the reset values of the limits.
+
+Test mode
+---------
+
+``test_mode`` is high through scan test. With ``scan_en`` low it changes two things. ``rst_n`` and
+``presetn`` bypass their synchronizers, so each acts on the flops of its domain at once, on release as well as
+on assertion. The clock gates of the interval tree are open, so its registers load in every cycle.
+
+With ``test_mode`` high and ``scan_en`` low you can rely on what the table gives, and on nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Case
+     - Core (``rst_n``)
+     - APB side (``presetn``)
+   * - While asserted
+     - As in `Resets`_. You may raise ``test_mode`` in the cycle in which you assert ``rst_n``, in
+       mid-traffic. The shots in flight are then lost as in any core reset.
+     - As in `Resets`_.
+   * - After release
+     - The core leaves reset at the first rising ``clk`` edge after the release. ``in_ready`` stays low
+       until the core holds the current limits, which the APB side sends once. Reads of STATUS,
+       SHOT_COUNT and VIOLATION_COUNT answer with ``apb_pslverr`` until the news of the release has crossed,
+       a few cycles as in functional mode. READY then reads 0 until the core holds the limits and 1 from
+       then on.
+     - ``apb_pready`` is high from the first rising ``pclk`` edge after the release, so an access that
+       starts in the first ``pclk`` cycle after the release has no wait state. The registers hold their
+       reset values, and the APB side sends them to the core once. READY reads 0 until the core holds
+       them and 1 from then on.
+   * - Register accesses and limit transfers
+     - As in functional mode.
+     - As in functional mode.
+
+Shots are not supported in test mode, and you must not offer any while ``test_mode`` is high. The block may
+still take an offered shot, but the records and violation records that follow, their number and their
+timing are not specified. Raising ``test_mode`` also spoils the neighbor search over the pieces already
+stored, even when no shot is offered. After ``test_mode`` falls, the block handles shots as specified once
+the window has been cleared, either by an assertion of ``rst_n`` or by a shot that starts a new field (see
+`Shot order`_). If shots were offered while ``test_mode`` was high, you must assert ``rst_n`` before you
+offer more.
+
+No synchronizer protects a release in test mode, so you must release each reset synchronously to its own
+clock. Only the scan shift mode times the resets in test mode, as inputs of their clock domains with the
+port budget of that mode (a change at most 16 ns after the rising edge of the 40 ns shift clock).
+
+Keep ``test_mode`` high for at least two rising edges of a reset's clock after you release that reset. If
+``test_mode`` falls sooner, the domain returns to reset until its synchronizer releases it, two edges after
+the release at the port.

@@ -49,6 +49,10 @@ class ModelMismatch(AssertionError):
     """The planned block disagrees with the rules or breaks one of the plan's own claims"""
 
 
+class ModelUnspecified(ValueError):
+    """The interface specification leaves the outcome open"""
+
+
 class Flight:
     """One accepted shot on its way through the block"""
 
@@ -137,8 +141,12 @@ class Block:
     def __init__(self, config=None):
         self.config = config or Config()
 
-    def run(self, shots, limits=None, updates=None, gaps=None):
+    def run(self, shots, limits=None, updates=None, gaps=None, test_mode=False):
         """Feed the shots in order, each as soon as in_ready allows, and collect what leaves"""
+        # Refuse shots in test mode: the tree's clock gates are open, so nothing about them is specified
+        if test_mode and shots:
+            raise ModelUnspecified("%d shots offered with test_mode high, whose records the interface "
+                                   "specification leaves open" % len(shots))
         self._reset(len(shots))
         limits = limits or Limits()
         updates = updates or {}
@@ -752,6 +760,6 @@ class Block:
         return result
 
 
-def run(shots, limits=None, lanes=4, updates=None, gaps=None, **settings):
+def run(shots, limits=None, lanes=4, updates=None, gaps=None, test_mode=False, **settings):
     """Run the shots through a block with LANES lanes"""
-    return Block(Config(lanes=lanes, **settings)).run(shots, limits, updates, gaps)
+    return Block(Config(lanes=lanes, **settings)).run(shots, limits, updates, gaps, test_mode)

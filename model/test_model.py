@@ -6,7 +6,7 @@ import unittest
 import directed
 import tree
 import workload
-from aquifer_model import Block, Flight, run
+from aquifer_model import Block, Flight, ModelUnspecified, run
 from records import (
     LATE, MALFORMED, NEIGHBORS, NOT_CHECKED, OVERDOSE, OVERSIZE, UNDERSIZE, WINDOW_FULL,
     Limits, Shot,
@@ -499,6 +499,17 @@ class Timing(ModelCase):
         result = run(shots)
         self.assertEqual(result.stats["most_front"], 10)
         self.assertLessEqual(max(result.latency), LATENCY_BOUND)
+
+
+class TestMode(ModelCase):
+    def test_shots_refused(self):
+        with self.assertRaises(ModelUnspecified):
+            run([Shot(1000, 2000, 300, 200, 0, 90)], test_mode=True)
+
+    def test_no_shots(self):
+        result = run([], test_mode=True)
+        self.assertEqual(result.first_records, [])
+        self.assertEqual(result.violations, [])
 
 
 class Workload(ModelCase):

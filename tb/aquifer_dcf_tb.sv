@@ -144,6 +144,7 @@ module aquifer_dcf_tb;
 
   // register side
   bit     apb_busy = 0;
+  int     apb_waits = 0;
   bit     finishing = 0;
   int     region_x = 0;
   int     case_gap = 0;
@@ -476,6 +477,7 @@ module aquifer_dcf_tb;
     #0.001;
 
     // wait states only right after presetn is released
+    apb_waits = 0;
     for (int waits = 0; apb_pready !== 1'b1; waits++) begin
       if ($isunknown(apb_pready) || now_ps() - presetn_change_ps > 5 * longint'(pclk_half * 2000.0) ||
           waits >= 8) begin
@@ -485,6 +487,7 @@ module aquifer_dcf_tb;
       end
       @(negedge pclk);
       #0.001;
+      apb_waits++;
     end
     if ($isunknown(apb_pslverr)) fail($sformatf("apb_pslverr unknown at 0x%03h", address));
     if (!write && $isunknown(apb_prdata)) fail($sformatf("apb_prdata unknown at 0x%03h", address));
@@ -684,6 +687,118 @@ module aquifer_dcf_tb;
     @(negedge clk);
     #0.01;
     $display("PROGRESS %s: rst_n released at cycle %0d", test_name, cycle_count);
+  endtask
+
+  // Poll STATUS from the first pclk cycle after a release. Only a core reset may answer with pslverr, and only
+  // while its news crosses. READY reads 0 until the core holds the current limits and 1 from then on, so a
+  // second transfer of the limits would show as READY falling again.
+  task automatic poll_status_after_release(string what, bit core_side, longint release_ps);
+    bit [31:0] value;
+    bit error;
+    longint done_ps;
+    int phase = 0;
+    int reads = 0;
+    longint ready_ps = -1;
+    apb_lock();
+    while (ready_ps < 0 || now_ps() - ready_ps < 1500000) begin
+      apb_transfer(0, STATUS, 0, value, error, done_ps);
+      reads++;
+      if (error) begin
+        if (!core_side || phase > 0)
+          fail($sformatf("%s: STATUS answered with pslverr %0d ns after the release", what,
+                         (done_ps - release_ps) / 1000));
+        else if (done_ps - release_ps > 400000)
+          fail($sformatf("%s: STATUS still answers with pslverr %0d ns after rst_n was released", what,
+                         (done_ps - release_ps) / 1000));
+      end else if (value[0]) begin
+        if (phase < 2) ready_ps = done_ps;
+        phase = 2;
+      end else begin
+        if (phase == 2)
+          fail($sformatf("%s: READY fell again %0d ns after the release, so the limits crossed twice", what,
+                         (done_ps - release_ps) / 1000));
+        phase = 1;
+      end
+      if (ready_ps < 0 && done_ps - release_ps > 20000000) begin
+        fail($sformatf("%s: READY not set 20 us after the release", what));
+        break;
+      end
+    end
+    apb_busy = 0;
+    $display("PROGRESS %s: READY set %0d ns after the release, %0d STATUS reads", test_name,
+             (ready_ps - release_ps) / 1000, reads);
+  endtask
+
+  // rst_n asserted with test_mode raised and released while test_mode is still high, so that it reaches the
+  // core flops at once. The shot queued ahead is offered in the first cycle after the release.
+  task automatic core_reset_released_in_test_mode(int low_cycles);
+    longint release_ps;
+    longint release_cycle;
+    reset_in_test_mode = 1;
+    hold_input = 1;
+    offer_at_release = 1;
+    @(posedge clk);
+    core_reset_want = 1;
+    @(negedge clk);
+    #0.01;
+    $display("PROGRESS %s: rst_n asserted in test mode at cycle %0d", test_name, cycle_count);
+    cycles(low_cycles);
+    core_reset_want = 0;
+    @(negedge clk);
+    #0.01;
+    release_ps = core_reset_change_ps;
+    release_cycle = cycle_count;
+    $display("PROGRESS %s: rst_n released in test mode at cycle %0d", test_name, cycle_count);
+    fork
+      poll_status_after_release("rst_n released in test mode", 1, release_ps);
+      begin
+        // Leave test mode once the reset synchronizer has released too. The core cannot hold the limits yet.
+        repeat (4) begin
+          @(negedge clk);
+          #0.01;
+          if (in_ready !== 1'b0)
+            fail($sformatf("in_ready %b %0d cycles after rst_n was released in test mode, before the core can hold the limits",
+                           in_ready, cycle_count - release_cycle));
+        end
+        test_mode = 0;
+        reset_in_test_mode = 0;
+        while (in_ready !== 1'b1 && cycle_count - release_cycle < 400) @(negedge clk);
+        if (in_ready !== 1'b1) fail("in_ready did not rise within 400 cycles of a release in test mode");
+        $display("PROGRESS %s: in_ready rose %0d cycles after the release in test mode", test_name,
+                 cycle_count - release_cycle);
+      end
+    join
+  endtask
+
+  // presetn pulsed with test_mode high and no shots offered. With test_mode high presetn reaches the register
+  // flops at once, so the access in the first pclk cycle after the release has no wait state.
+  task automatic apb_reset_released_in_test_mode(real low_ns);
+    bit [31:0] value;
+    longint release_ps;
+    @(negedge clk);
+    test_mode = 1;
+    apb_lock();
+    presetn = 0;
+    presetn_change_ps = now_ps();
+    sb.presetn_asserted(now_ps());
+    $display("PROGRESS %s: presetn asserted in test mode", test_name);
+    #(low_ns);
+    @(negedge pclk);
+    presetn = 1;
+    presetn_change_ps = now_ps();
+    release_ps = now_ps();
+    sb.presetn_released(now_ps());
+    reg_access(0, DOSE_LIMIT, 0, value, 1);
+    if (apb_waits != 0)
+      fail($sformatf("the access in the first pclk cycle after a release in test mode waited %0d cycles", apb_waits));
+    apb_busy = 0;
+
+    // Two pclk edges have passed, so the synchronizer has released as well
+    @(negedge pclk);
+    test_mode = 0;
+    $display("PROGRESS %s: presetn released in test mode, test mode left %0d ns later", test_name,
+             (now_ps() - release_ps) / 1000);
+    poll_status_after_release("presetn released in test mode", 0, release_ps);
   endtask
 
   // register side reset alone; the first access follows in the first pclk cycle after release
@@ -1072,6 +1187,26 @@ module aquifer_dcf_tb;
     viol_high_percent = 100;
     drain("core reset in test mode");
     check_quiet_status("core reset in test mode");
+
+    // A shot 3000 wide is split under the current aperture and whole under the reset values, so the first
+    // shot after the release shows which limits the core held when in_ready rose
+    $display("PROGRESS reset_core: rst_n released in test mode, a shot offered in the first cycle");
+    reg_write(APERTURE, 32'h0A000B00);
+    settle_limits();
+    mixed_traffic(sensitive_mix(), 100);
+    drain("before the release in test mode");
+    hold_input = 1;
+    begin
+      int X = next_region();
+      case_gap = 0;
+      offer(shot(X, 200000, 3000, 200, 120));
+    end
+    mixed_traffic(sensitive_mix(), 100);
+    core_reset_released_in_test_mode(12);
+    drain("release in test mode");
+    check_quiet_status("release in test mode");
+    reg_write(APERTURE, 32'h0FFF0FFF);
+    settle_limits();
   endtask
 
   // presetn alone in mid-traffic, at moments around a limit transfer
@@ -1121,6 +1256,31 @@ module aquifer_dcf_tb;
       drain($sformatf("after register reset pulse %0d", k));
     end
     check_quiet_status("register resets");
+
+    // No shot may be offered while test_mode is high, and the pieces stored before it are not searched again
+    // once a new field starts. Each first shot of the new field covers one of those pieces in another subtree,
+    // and the shot after it lies inside it, so a stale piece or a missed neighbor changes the records.
+    $display("PROGRESS reset_apb: presetn released in test mode, an access in the first pclk cycle");
+    begin
+      int X = next_region();
+      int Y = 100000;
+      policy_late = 0;
+      policy_overflow = 0;
+      for (int b = 0; b < 8; b++) background(shot(X + b, Y + b * 65536, 400, 200, 100));
+      drain("pieces before test mode");
+      apb_reset_released_in_test_mode(250.0);
+      reg_check(CONTROL);
+      reg_check(MIN_SIZE);
+      reg_check(DOSE_LIMIT);
+      reg_write(DOSE_LIMIT, 150);
+      settle_limits();
+      for (int b = 0; b < 8; b++) offer(shot(X - 100 + b, Y + b * 65536, 400, 200, 100), CASE_GAP);
+      for (int b = 0; b < 8; b++) offer(shot(X - 50 + b, Y + b * 65536 + 50, 300, 100, 100), CASE_GAP);
+      drain("new field after test mode");
+      policy_late = 1;
+      policy_overflow = 1;
+    end
+    check_quiet_status("release in test mode");
   endtask
 
   // register map, responses, and limit writes while shots flow
