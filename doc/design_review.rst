@@ -8,9 +8,10 @@ or run that covers it with its status today.
 
 Runs of the top-level testbench are named by their ``+test`` argument (``make bench``). Their status is that
 of ``make bench-runs`` with ``BENCH_QUICK=1`` on the RTL of commit 5b8d582 with three lanes and the bench of
-commit c93f9bb, where all eleven runs pass, and of sign-off's bench and gate-level checks in run r17, which
-pass too. Model tests are those of ``make model-test``, which on commit 5b8d582 passes 49 tests and fails its
-four listed misses as expected. The unit benches in ``tb/unit`` run with ``make units``, and all eight of
+commit e87a461, where all eleven runs pass, and of sign-off's bench check on that commit, which passes too.
+Sign-off's gate-level check last ran in run r17, with the bench of commit c93f9bb, and passed. Model tests are
+those of ``make model-test``, which on commit e87a461 passes 51 tests and fails its four listed misses as
+expected. The unit benches in ``tb/unit`` run with ``make units``, and all eight of
 them pass on that commit, the crossing's (``make unit-config``) among them.
 
 First review
@@ -288,9 +289,10 @@ against it before the RTL was complete (r03).
      - 4096-unit tags keep every piece of the first 4,096 units stored, so a dense start fills the window.
      - medium
      - 1024-unit tags, and the expiry rule stated in the interface so that WINDOW_FULL can be checked.
-     - ``window``, which passes with the bench of commit c93f9bb. Its scoreboard allows WINDOW_FULL only
+     - ``window``, which passes with the bench of commit e87a461. Its scoreboard allows WINDOW_FULL only
        while 512 pieces are held by the interface's expiry rule, each for at most 32 cycles after the rule
-       frees it (row 34).
+       frees it, and the slot check of row 34 measures that hold at each slot. The first piece of a cut
+       can be held longer (row 46).
    * - 29
      - y_far rounded up overflows to 0 at the top of the field, so a piece there is never found.
      - medium
@@ -349,7 +351,16 @@ Changes while building the RTL
      - ``tb/unit/window_manager_tb.sv``, which fails any slot that is not free within 32 cycles (worst seen
        26). The top bench, from commit c93f9bb, counts a freed piece as held for 32 cycles after the sweep
        passes its column, as seen at the ports, and its ``window`` run offers 60 shots right behind 512
-       stored ones. All eleven runs pass, and in ``window`` 19 of the 60 find the window full.
+       stored ones, 19 of which find the window full. Because the ports only show that hold up to a shot's
+       acceptance, a check bound into the window manager (``tb/expiry_hold_check.sv``, from commit 2ad5e68)
+       measures each slot from the cycle in which the sweep passes its piece until an allocation from any
+       home slot can take it, and fails past 32 cycles. It runs in every run of ``make bench``, in Verilator
+       and in the simulator. The sign-off command refuses a bind in the bench of the design's JSON, so its
+       configuration runs the check as an extra bench in ``workload``, ``window`` and ``random`` with seed 2,
+       which its coverage check runs. The longest hold is 26 cycles in each of the eleven runs (commit
+       e87a461). The planted fault ``tests/faults/slot_held_one_round_more.patch`` holds a drained slot one
+       scan round longer. It fails all eleven runs through the check, while the bench without the check
+       passes all eleven with it. Sign-off's faults check sees it caught through ``make bench-runs``.
    * - 35
      - The first record of a stored cut waits for the store answer, 2 cycles more than a plain shot, or 3
        with three pieces, and the shot behind waits meanwhile. No deadline counts these cycles, so a cut
@@ -417,8 +428,8 @@ Changes while building the RTL
 Findings from verification
 --------------------------
 
-These come from the mutation check of the sign-off command and the bench cases written for its survivors.
-None changes the RTL, which is frozen. The sign-off command could not try the survivors for equivalence,
+These come from the mutation check of the sign-off command, the bench cases written for its survivors, and
+the checks of the test mode and of the expiry hold at the slots. None changes the RTL, which is frozen. The sign-off command could not try the survivors for equivalence,
 because its prover cannot model the design, so the reasoning below is not proved.
 
 .. list-table::
@@ -456,9 +467,36 @@ because its prover cannot model the design, so the reasoning below is not proved
      - The interface specification said that ``test_mode`` opens the clock gates, while most gates open on
        ``scan_en``, and it left functional traffic with ``test_mode`` high unstated.
      - low
-     - The ``scan_en`` and ``test_mode`` rows now say which gates each opens and that functional traffic
-       with ``test_mode`` high is not specified.
+     - The ``scan_en`` and ``test_mode`` rows say which gates each opens. The section Test mode of the
+       interface specification says what holds with ``test_mode`` high and ``scan_en`` low. Resets act at
+       once on release too, ``in_ready`` stays low until the core holds the limits, which cross once, and
+       an access in the first ``pclk`` cycle after ``presetn`` has no wait state. Shots are not supported,
+       and after test mode the window must be cleared by ``rst_n`` or a new field. The reference model
+       refuses shots in test mode.
      - ``reset_core`` asserts ``rst_n`` with ``test_mode`` high while records wait on both links, and
-       checks that ``in_ready``, ``out_valid`` and ``viol_valid`` fall at once. The release in test mode
-       is not tested.
-
+       checks that ``in_ready``, ``out_valid`` and ``viol_valid`` fall at once. It then releases ``rst_n``
+       in test mode with a shot offered in the first cycle, which only the current aperture splits, checks
+       ``in_ready`` low in the four cycles before ``test_mode`` falls, and polls STATUS until READY has
+       stayed set for 1.5 us. ``reset_apb`` releases ``presetn`` in test mode with an access in the first
+       ``pclk`` cycle, which must not wait, polls STATUS the same way, then starts a new field over eight
+       pieces stored before test mode. Both pass in Verilator and in the simulator (commit e87a461). Model
+       tests ``test_shots_refused`` and ``test_no_shots`` pass. In scratch copies each check failed on a
+       planted fault: without the synchronizer bypass the access waited two cycles, with ``take_enable``
+       forced in test mode ``in_ready`` rose one cycle after the release and the first shot was not split,
+       a second limit send after ``presetn`` made READY fall again, and without the new field the shots
+       missed their neighbors. Shots offered in test mode came out with other shots' records. The fall of
+       ``test_mode`` less than two edges after a release is not tested.
+   * - 46
+     - The first piece of a cut takes its shot's slot, but the slot keeps the right-edge tag of the whole
+       shot. Where that piece is the part left of the overlap, its far x edge lies left of the shot's, and
+       the slot is held until the sweep passes the shot's column. A shot from x 21,080 to 21,779, cut by a
+       stored piece from 21,180 to 21,579, leaves its first piece from 21,080 to 21,179 in column 20, while
+       the tag names column 21. The slot is then taken far longer than the 32 cycles after the interface's
+       rule frees the piece, so WINDOW_FULL can come one slot early for each such cut.
+     - low
+     - None in the frozen RTL. Either the interface specification states that the first piece keeps its
+       shot's far x edge for expiry, or the miss is listed. The choice is open.
+     - No run reaches it, because the sweep passes both columns at once in every case that leaves such a
+       part. In a scratch copy of the bench, this cut followed by a shot every 30 units with 10 idle cycles
+       between them failed the slot check of row 34, with slot 11 not free 32 cycles after the sweep passed
+       column 20. The case is not in the bench.

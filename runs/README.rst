@@ -153,3 +153,12 @@ routed design. Each record names the commit it ran on.
      - none
      - 0 router; 0 deck markers
      - as r16
+   * - r18
+     - `Test-mode resets and the expiry hold at the slots <r18_test_mode_and_slot_hold.rst>`_
+     - bench, coverage and mutants on the RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
