@@ -171,3 +171,12 @@ routed design. Each record names the commit it ran on.
      - none
      - 0 router; 0 deck markers
      - 112,016 placed cells, 207 touched (0.18%)
+   * - r21
+     - `Test-mode resets and the expiry hold at the slots <r21_test_mode_and_slot_hold.rst>`_
+     - bench, coverage and mutants on the RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
