@@ -21,6 +21,7 @@ help:
 	@echo "make model      reference model runs"
 	@echo "make units      every unit bench, with its listed misses"
 	@echo "make handoff    hand-off views of HANDOFF_REVISION (aquifer_dcf, or aquifer_dcf_eco125) under build/handoff"
+	@echo "make handoff-all  the views of both revisions, each checked, with the ECO scripts and touched counts"
 	@echo "make handoff-check         own check of those views"
 	@echo "make handoff-check-faults  the same check on planted bad views, each of which must fail"
 
@@ -41,7 +42,7 @@ signoff-early: $(BUILD)/flow/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
 
 # Whole sign-off: every stage to GDS and the ECO rounds, then for each revision the sign-off command in both
-# modes and the project's own checks.
+# modes and the project's own checks, and last the hand-off views of both revisions with their own check.
 # The command's verdict is its last line; SIGNOFF OPEN exits 0 while every miss is listed in signoff/pending.
 SIGNOFF_OWN_CHECKS ?= check-floorplan check-clock-tree scan-check-final xcheck
 .PHONY: signoff signoff-own
@@ -51,6 +52,7 @@ signoff: gds routed-picture eco
 	  scripts/ci_steps.sh $(SIGNOFF_OWN_CHECKS) || status=1; \
 	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/eco125 || status=1; \
 	  scripts/ci_steps.sh $(ECO_OWN_CHECKS) || status=1; \
+	  scripts/ci_steps.sh handoff-all handoff-check-faults || status=1; \
 	  exit $$status
 
 signoff-own:

@@ -32,8 +32,11 @@ example ``aquifer_dcf_eco125_fast_1p32V_m40C``).
 Building the views
 ------------------
 
-You build the 120 MHz revision from ``build/flow`` with ``make handoff``, and the 125 MHz revision from
-``build/eco`` with ``make handoff HANDOFF_REVISION=aquifer_dcf_eco125`` once that layout is built. A revision
+``make handoff-all`` builds and checks the views of both revisions, and puts the ECO rounds' scripts and
+touched-cell counts in ``build/handoff/aquifer_dcf_eco125/eco/`` beside the 125 MHz views. It builds a
+revision's layout first where it is missing. You build one revision with ``make handoff``, the 120 MHz one
+from ``build/flow`` by default and the 125 MHz one from ``build/eco`` with
+``make handoff HANDOFF_REVISION=aquifer_dcf_eco125``. A revision
 is defined in ``flow/handoff.mk`` by its layout folder and its ``clk`` period alone (8.333 ns and 8.0 ns),
 and the constraints take the setup uncertainty from the period. ``make handoff-check`` checks the views of
 the same revision, and ``make handoff-check-faults`` shows that check failing on planted bad views.
@@ -71,7 +74,8 @@ arrival for setup and less the late arrival for hold.
 The budgets therefore assume these latencies from the clock port to the registers. You state them to the
 top, whose clock tree must reach the block's clock port this much earlier than the registers at the other
 end of each link for the budgets to hold. Both modes gave the same figures, from ``make handoff`` at commit
-da07430.
+da07430, and the 125 MHz revision, whose clock tree is frozen, gave the same figures again
+(``make handoff-all`` at commit 90e1662).
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +192,9 @@ is caught.
 Not covered
 -----------
 
-The 125 MHz revision has not been built, since its layout does not exist yet. The same targets passed at an
-8.0 ns period on a trial revision that took the 120 MHz layout. The netlist without physical-only cells is
+The figures above are the 120 MHz revision's. The check of the 125 MHz views passed with the same
+tolerances (``make handoff-all`` at commit 90e1662), with the reset inputs again its only listed misses. The
+netlist without physical-only cells is
 not timed, because the parasitics name the two antenna diodes that it leaves out. Routing to the abstract's
 pins at a top level has not been tried, and its Metal3 and Metal4 obstructions cover the pin shapes as the
 writer draws them.

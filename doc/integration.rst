@@ -51,9 +51,9 @@ Outline
 Place the block unrotated, so that the shot input faces the sorter on the west and the shot output faces
 the formatter on the east. You can route over the block on TopMetal2 only.
 
-The abstract view (LEF) and the timing model (Liberty) are not yet built. Until they are, take the pin
-shapes and the supply straps from the final DEF, which ``make gds`` writes to ``build/flow/final.def``
-together with the GDS, the netlist and the extracted parasitics of each corner.
+``make handoff-all`` builds the views of both revisions under ``build/handoff/``: GDS, abstract (LEF),
+timing models (Liberty) at the three corners, netlists, parasitics and stand-alone constraints for each mode
+and corner, and checks them against the layout, as the document Hand-off views describes.
 
 Pins
 ----
@@ -320,6 +320,13 @@ of an input, and the hold time that the outside needs on an output, are both 0 o
 assume that every input is driven by sg13g2_buf_2 and that every output drives 15 fF. Every input pin but
 the clocks' drives exactly one buffer inside the block.
 
+The hand-off constraints give the same budgets as plain delays from the clock pins. They assume a mean
+``clk`` latency from the pin to the registers of 2.124 ns at slow, 1.310 ns at typical and 0.844 ns at fast,
+and a ``pclk`` latency of 1.136, 0.717 and 0.484 ns, in both revisions (Hand-off views, section Port
+budgets and clock latency). These come from the flow's extraction, which reads the ``clk`` mean about
+0.07 ns earlier than the sign-off command's at each corner, and the check of the views holds every port's
+slack with them within 0.15 ns below and 0.005 ns above the block's own.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 10 18 14 14 14
@@ -452,8 +459,9 @@ Test mode and scan
      - 40 ns (25 MHz)
      - 40 ns (25 MHz)
 
-Hold ``scan_en`` and ``test_mode`` at 0 in functional use. Functional traffic with ``test_mode`` high is not
-specified. While ``scan_en`` is high, every flop shifts, the clock gates outside the interval tree are open
+Hold ``scan_en`` and ``test_mode`` at 0 in functional use. Offer no shots while ``test_mode`` is high, and
+clear the window afterwards by an assertion of ``rst_n`` or by a shot that starts a new field (the interface
+specification, section Test mode, which also gives what the resets and APB do in test mode). While ``scan_en`` is high, every flop shifts, the clock gates outside the interval tree are open
 and the SRAM enables are held off, so a shift never writes a memory. ``test_mode`` opens the interval tree's
 clock gates and bypasses both reset synchronizers. Keep ``rst_n`` and ``presetn`` high while you shift,
 because in test mode they clear the flops directly.
@@ -631,18 +639,19 @@ apply, and shots wait instead.
 Known limits and open items
 ---------------------------
 
-- The hand-off views (LEF, Liberty, and the netlist and SPEF as hand-off files) are not built.
+- Routing to the abstract's pins at a top level has not been tried, and the abstract's Metal3 and Metal4
+  obstructions cover the pin shapes as the writer draws them.
 - The drop along the TopMetal1 straps between your TopMetal2 crossings has not been measured.
 - The own clock check and the sign-off command disagree at the typical and fast corners by up to about
   0.1 ns, as described under `Clocks`_.
 - At the fast corner the SRAMs are timed with the kit's 1.32 V, -55 C views, the nearest to the cells'
   -40 C corner.
 - Capture cycles in test mode are not timed, and no test patterns exist.
-- Functional traffic with ``test_mode`` high is not specified, and the release of a reset in test mode is
-  not tested.
+- The first piece of a cut keeps the right-edge tag of its whole shot, so its window slot can stay taken
+  longer than the interface's 32 cycles, and WINDOW_FULL can come one slot early for each such cut (the
+  design review, row 46). No run of the bench reaches it.
 - DRC ran without the extra rule sets of the kit's deck.
 - Three mutants survive the mutation check. One cannot change the block's behavior and two are not reached
   within the latency bound, by reasoning that was not proved (the design review, rows 42 to 44).
-- The top bench judges the hold of a freed window slot up to the shot's acceptance, since the ports show
-  neither when a shot takes its slot nor when it leaves, and some directed cases accept LATE where the search
-  reads extra words (the design review, rows 5, 28 and 34).
+- Some directed cases of the top bench accept LATE where the search reads extra words (the design review,
+  rows 5 and 28).

@@ -106,3 +106,14 @@ eco-floors: $(FLOW_BUILD)/final.odb eco/floors.tcl eco/settings.tcl
 	  SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) $(PNR) eco/floors.tcl > $(ECO_BUILD)/floors.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/floors.log; echo "eco: floors failed, see $(ECO_BUILD)/floors.log"; exit 1; }
 	@grep "^floors: " $(ECO_BUILD)/floors.log | tee $(ECO_BUILD)/floors.txt
+
+# The rounds' scripts and touched counts, which go with the revision's hand-off views
+ECO_HANDOFF := $(BUILD)/handoff/aquifer_dcf_eco125/eco
+.PHONY: eco-handoff
+eco-handoff: eco
+	@rm -rf $(ECO_HANDOFF)
+	@mkdir -p $(ECO_HANDOFF)
+	@cp eco/settings.tcl eco/common.tcl $(foreach round,$(ECO_ROUNDS),eco/$(round).tcl) $(ECO_REPAIR_HOOK) $(ECO_HANDOFF)/
+	@for round in $(ECO_ROUNDS); do cp $(ECO_BUILD)/$${round}_touched.txt $(ECO_HANDOFF)/; done
+	@echo "eco: scripts and touched counts of $(words $(ECO_ROUNDS)) round(s) in $(ECO_HANDOFF)"
+	@cat $(ECO_HANDOFF)/*_touched.txt

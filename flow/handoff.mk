@@ -218,3 +218,12 @@ handoff-check-faults: $(subst %,$(HANDOFF_REVISION),$(HANDOFF_VIEWS) $(HANDOFF_N
 	  if $(call HANDOFF_LEF_CHECK,$(HANDOFF_DATABASE_$(HANDOFF_REVISION))/final.odb,$$faults/missing.lef,$$faults/missing_lef.log); then \
 	    echo "handoff_check: a missing abstract passed"; exit 1; fi; \
 	  echo "handoff_check: missing abstract caught, $$(grep -m1 'FAIL' $$faults/missing_lef.log)"
+
+# Every view of both revisions, each checked, and the ECO rounds' scripts and counts beside the 125 MHz views
+HANDOFF_REVISIONS := aquifer_dcf aquifer_dcf_eco125
+.PHONY: handoff-all
+handoff-all:
+	@for revision in $(HANDOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory handoff handoff-check HANDOFF_REVISION=$$revision || exit 1; \
+	done
+	@$(MAKE) --no-print-directory eco-handoff

@@ -121,3 +121,18 @@ reason = "the core sees the released APB reset through a two-stage sync_bit and 
 scheme = "reset"
 from = ["u_core_reset.u_release.stage_second"]
 reason = "the APB side sees the core reset through a two-stage sync_bit and sends no set while it is high"
+
+# The bench again with the check of the expiry hold at the window slots, which binds into the window manager
+# and so cannot join the bench of the design's JSON
+[[extra_bench]]
+top = "aquifer_dcf_tb"
+files = ["tb/aquifer_dcf_tb_pkg.sv", "tb/aquifer_dcf_tb.sv", "tb/expiry_hold_check.sv"]
+plusargs = ["+test=workload", "+test=window", "+test=random +seed=2"]
+
+# A drained slot held one scan round too long breaks the expiry hold by less than a shot's latency. Only the
+# slot check sees it, and the sign-off bench cannot hold that check, so the project's own bench target runs it.
+[[fault]]
+name = "slot_held_one_round_more"
+patch = "tests/faults/slot_held_one_round_more.patch"
+command = "make bench-runs BENCH_QUICK=1 BENCH_RUNS=window THREADS=4"
+says = "ERROR expiry hold: slot"

@@ -72,11 +72,11 @@ Open:
 - Three mutants survive. One can never change the design's behaviour and two are not reached within the
   latency bound, by reasoning that the sign-off command could not prove (`doc/design_review.rst`, rows 42
   to 44). The control draw is caught at exactly its bar of 70%.
-- The top bench holds a freed piece for the interface's 32 cycles, but counts them to the shot's
-  acceptance, because the ports do not show when a shot takes its slot, and some directed cases accept
-  LATE where the search reads extra words (see `doc/design_review.rst`).
-- Functional traffic with `test_mode` high is not specified, and the reset release in test mode is not
-  tested.
+- Some directed cases of the top bench accept LATE where the search reads extra words (see
+  `doc/design_review.rst`).
+- The first piece of a cut keeps the right-edge tag of its whole shot, so its window slot can stay taken
+  past the interface's 32-cycle hold and WINDOW_FULL can come one slot early (`doc/design_review.rst`,
+  row 46). The RTL is frozen, so this stands as a listed miss.
 
 ## Using it
 
