@@ -61,6 +61,10 @@ Closed:
   round in `eco/` sizes and buffers the routed 120 MHz layout, is proved equal to the RTL, touches 0.18% of
   its cells and leaves logic, clock tree, pins and outline unchanged. `make eco` builds it and
   `make eco-signoff` signs it off. The setup margin is 0.020 ns.
+- Hand-off views of both revisions, built by `make handoff-all` and checked against their layouts: GDS, LEF
+  abstract, Liberty models at three corners, netlists, SPEF and stand-alone constraints for each mode and
+  corner, with the ECO scripts and touched counts beside the 125 MHz views. The integration notes
+  (`doc/integration.rst`) give the outline, pins, supplies, clocks, budgets, resets, test mode and scan.
 - Sign-off at 120 MHz: every check of the sign-off command passes, and so do the project's own checks on the
   final layout (floorplan and scan rules, clock insertion and skew at every corner, the scan shift through
   all eight chains, the four-state check after reset). Each own check fails on its planted fault in CI.
@@ -68,7 +72,6 @@ Closed:
 
 Open:
 
-- The hand-off views (LEF, Liberty, SPEF, netlist, SDC) and the integration notes are not yet built.
 - Three mutants survive. One can never change the design's behaviour and two are not reached within the
   latency bound, by reasoning that the sign-off command could not prove (`doc/design_review.rst`, rows 42
   to 44). The control draw is caught at exactly its bar of 70%.
@@ -99,6 +102,7 @@ OpenROAD, KLayout, Verilator, Python 3, the IHP SG13G2 kit in `$PDK_ROOT`, and t
 | `make eco`, `make eco-signoff` | the 125 MHz revision's ECO rounds, each proved equal to the RTL, and its whole sign-off |
 | `make eco-floors` | the floor of each path class at 8.0 ns on the base layout |
 | `make check-clock-tree` | clock insertion delay and skew over every clk sink at every corner |
+| `make handoff-all` | the hand-off views of both revisions under `build/handoff/`, each checked against its layout |
 
 `build/` is a working folder and is never committed. Every stage reruns when the content of its inputs
 changes, and rebuilds from the committed files.
@@ -108,5 +112,7 @@ changes, and rebuilds from the committed files.
 - `doc/interface.rst`: ports, records, rules, registers and resets, enough to verify from.
 - `doc/plan.rst`: the inside of the block, with its floorplan, clocking and budgets.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
+- `doc/integration.rst`: what chip integration needs to place, feed, clock and time the block.
+- `doc/handoff.rst`: the hand-off views, how they are built and how they are checked.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: the tools, their versions and the step that each one runs.
