@@ -21,7 +21,7 @@ help:
 	@echo "make units      every unit bench, with its listed misses"
 
 include tools/tools.mk
-include $(wildcard flow/flow.mk tb/bench.mk tb/unit/*.mk model/model.mk)
+include $(wildcard flow/flow.mk tb/bench.mk tb/unit/*.mk tb/probes/*.mk model/model.mk)
 
 # Sign-off command groups used while working
 SIGNOFF_CONFIG := signoff/aquifer_dcf.toml

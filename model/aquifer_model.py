@@ -76,6 +76,12 @@ class Flight:
         self.outcome = None
         self.waiting = False
         self.entry = None
+        self.late_step = None
+        self.tree_age = None
+        self.lookup_age = None
+        self.miss_count = 0
+        self.reads_done = 0
+        self.held_by_write = 0
 
     def searching_at(self, level):
         if not self.searching or self.search is None:
@@ -244,6 +250,8 @@ class Block:
         self.live_samples = []
         self.most_entries = 0
         self.most_front = 0
+        self.lookup_ages = Counter()
+        self.late_shots = []
 
     def _clear_window(self):
         self.valid = [False] * SLOTS
@@ -418,6 +426,8 @@ class Block:
             self.done[index] = edge + 2 + extra
 
         elif name == "transfer":
+            if isinstance(token, Flight):
+                token.tree_age = edge - token.accepted
             self._name_candidates(token)
 
         elif name == "test":
@@ -439,6 +449,7 @@ class Block:
     def _give_up(self, flight, step):
         if not flight.late:
             flight.late = True
+            flight.late_step = step
             self.stats["late_" + step] += 1
         flight.searching = False
         flight.misses.clear()
@@ -473,6 +484,8 @@ class Block:
 
     # Neighbor cache
     def _look_up(self, token, edge):
+        token.lookup_age = edge - token.accepted
+        self.lookup_ages[token.lookup_age] += 1
         for slot in token.candidates:
             record = self.cache.lookup(slot)
             self.stats["lookups"] += 1
@@ -482,6 +495,7 @@ class Block:
             self.stats["hits"] += 1
             if self._test(token, slot, record):
                 self.cache.hold(slot, token.sequence)
+        token.miss_count = len(token.misses)
         if token.misses:
             token.first_read = edge
             self.readers.append(token)
@@ -533,6 +547,7 @@ class Block:
             self.stats["window_full"] += 1
             self.done[index] = cycle + 1
         elif self._take_port(cycle):
+            self.stats["port_writes"] += 1
             token.written = True
             token.stored = True
             token.slot = slot
@@ -569,6 +584,7 @@ class Block:
     def _store_cycle(self, cycle):
         if not self.stores or self.stores[0].start > cycle or not self._take_port(cycle):
             return
+        self.stats["port_writes"] += 1
         store = self.stores[0]
         slot, box = store.writes.popleft()
         self._write(slot, (box, store.flight.shot.dose, store.flight.sequence))
@@ -603,8 +619,11 @@ class Block:
             self._reads_finished(token, cycle + 1)
             return
         if not self._take_port(cycle):
+            token.held_by_write += 1
+            self.stats["reads_held_by_write"] += 1
             return
         slot = token.misses.popleft()
+        token.reads_done += 1
         self.stats["window_reads"] += 1
         token.last_read = cycle
         self.returning = (token, slot, self.slot_record[slot])
@@ -723,6 +742,12 @@ class Block:
         violation = outcome.violation()
         if violation is not None:
             self.violations.append(violation)
+        if flight.late:
+            self.late_shots.append({
+                "sequence": flight.sequence, "step": flight.late_step, "tree_age": flight.tree_age,
+                "lookup_age": flight.lookup_age, "candidates": len(flight.candidates),
+                "misses": flight.miss_count, "reads": flight.reads_done, "held_by_write": flight.held_by_write,
+            })
         self.in_flight.popleft()
 
     def _describe(self):
@@ -749,6 +774,8 @@ class Block:
         result.stats["level_words"] = [dict(counter) for counter in self.level_words]
         result.stats["level_live"] = [dict(counter) for counter in self.level_live]
         result.stats["level_extra"] = [dict(counter) for counter in self.level_extra]
+        result.stats["lookup_ages"] = dict(self.lookup_ages)
+        result.stats["late_shots"] = list(self.late_shots)
         return result
 
 

@@ -6,7 +6,7 @@ import time
 from collections import Counter
 
 import rules
-from aquifer_model import run
+from aquifer_model import READ_DEADLINE, run
 from records import REASON_NAMES, Limits
 from tree import FLOP_LEVELS, LEVELS
 from workload import sustained
@@ -57,6 +57,48 @@ def verdict(result, cycles, neighbors, cuts):
     ]
 
 
+def read_limits(result):
+    """What holds the window reads: the port, the age at lookup and the misses of the LATE shots"""
+    stats = result.stats
+    deadline = READ_DEADLINE[stats["lanes"]]
+    writes = stats.get("port_writes", 0)
+    reads = stats.get("window_reads", 0)
+    ages = Counter(stats["lookup_ages"])
+    median = 0
+    counted = 0
+    for age in sorted(ages):
+        if 2 * counted >= sum(ages.values()):
+            break
+        counted += ages[age]
+        median = age
+    late_reads = [shot for shot in stats["late_shots"] if shot["step"] == "read"]
+    arrived_late = sum(1 for shot in late_reads if shot["lookup_age"] > deadline)
+    return [
+        "  window port              %d writes, %d reads, busy %.1f%% of cycles, reads held by a write %d cycles"
+        % (writes, reads, 100.0 * (writes + reads) / result.cycles, stats.get("reads_held_by_write", 0)),
+        "  age at lookup            median %d, 22 or less %d, 23 to 25 %d, over 25 %d"
+        % (median, sum(n for age, n in ages.items() if age <= 22),
+           sum(n for age, n in ages.items() if 23 <= age <= 25), sum(n for age, n in ages.items() if age > 25)),
+        "  LATE at the window read  %d reached lookup past the last read age of %d, %d read %d of %d misses"
+        " and were held by writes %d cycles"
+        % (arrived_late, deadline, len(late_reads) - arrived_late,
+           sum(shot["reads"] for shot in late_reads if shot["lookup_age"] <= deadline),
+           sum(shot["misses"] for shot in late_reads if shot["lookup_age"] <= deadline),
+           sum(shot["held_by_write"] for shot in late_reads if shot["lookup_age"] <= deadline)),
+    ]
+
+
+def late_lines(result):
+    lines = ["LANES %d: LATE shots" % result.stats["lanes"]]
+    for shot in result.stats["late_shots"]:
+        lines.append("  late shot %4d  %-11s  at tree %s  lookup %s  candidates %2d  misses %2d  reads %2d  held by writes %2d"
+                     % (shot["sequence"], {"read": "window read"}.get(shot["step"], shot["step"]),
+                        "%2d" % shot["tree_age"] if shot["tree_age"] is not None else " -",
+                        "%2d" % shot["lookup_age"] if shot["lookup_age"] is not None else " -",
+                        shot["candidates"], shot["misses"], shot["reads"], shot["held_by_write"]))
+    return lines
+
+
 def figures(result):
     stats = result.stats
     outcomes = result.outcomes
@@ -102,6 +144,7 @@ def figures(result):
                  ", ".join("%s %d" % (name, reasons[name]) for _, name in REASON_NAMES if reasons[name]) or "none"))
     lines.append("  LATE by step             search %d, window read %d, correction %d"
                  % (stats.get("late_search", 0), stats.get("late_read", 0), stats.get("late_correction", 0)))
+    lines.extend(read_limits(result))
     lines.append("  window full              %d shots, %d cut pieces"
                  % (stats.get("window_full", 0), stats.get("window_full_pieces", 0)))
     lines.append("  third lane beats         %d" % stats.get("third_beats", 0))
@@ -119,6 +162,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", help="also write the report to this file")
     parser.add_argument("--lanes", type=int, nargs="+", choices=[3, 4], default=[3, 4])
+    parser.add_argument("--late", action="store_true", help="also list every LATE shot")
     arguments = parser.parse_args()
 
     shots = sustained()
@@ -129,6 +173,8 @@ def main():
         print("running LANES %d" % lanes, file=sys.stderr)
         result = run(shots, lanes=lanes)
         report.extend(figures(result))
+        if arguments.late:
+            report.extend(late_lines(result))
         print("  done in %.1f s" % (time.time() - started), file=sys.stderr)
 
     text = "\n".join(report) + "\n"
