@@ -1352,6 +1352,7 @@ module aquifer_dcf_tb;
       offer(shot(X + 250, Y + 150, 100, 100, 150), cut_gaps[i]);
     end
     drain("inside the cut-away part");
+    sixth_cut_then_inside();
 
     // Give each shot a band of four slots for its neighbor and pieces, and four cycles more: the window port
     // then has room for its three piece writes and one miss read
@@ -1419,6 +1420,7 @@ module aquifer_dcf_tb;
     offer(shot(X + 200, 540000, 2048, 3000, 150));
     offer(shot(X + 300, 540000, 3000, 300, 150));
     drain("splits");
+    cut_behind_held_splits();
     reg_write(APERTURE, 32'h0FFF0FFF);
     settle_limits();
 
@@ -1598,6 +1600,7 @@ module aquifer_dcf_tb;
     free_slots(X);
     cached_case(X, 0);
     drain("eight cached neighbors in free slots");
+    short_of_the_probe();
   endtask
 
 
@@ -1700,6 +1703,10 @@ module aquifer_dcf_tb;
     // bounds in the tree nodes that later probes would search.
     $display("PROGRESS window: a full window freed while shots keep coming");
     X = next_region();
+
+    // Take one slot in each group of 64 with a shot that has expired long before the 512 shots reach that
+    // slot. A slot kept past its expiry leaves the last of them a full window with 511 pieces held.
+    for (int k = 0; k < 8; k++) background(shot(X - 4096 + k, (64 * k + 3) * 2048 + 300, 100, 100, 10));
     for (int k = 0; k < 512; k++) background(shot(X, k * 2048, 100, 100, 10));
     full_before = sb.window_full_count;
     for (int k = 0; k < 60; k++) background(shot(X + 20000 + k, 1000 + k * 8192, 100, 100, 10));
@@ -1843,6 +1850,54 @@ module aquifer_dcf_tb;
     out_high_percent = 100;
     viol_high_percent = 100;
     probe_combinational = 0;
+  endtask
+
+  // Four four-way splits and a cut that leaves one piece wait while the east link is held up. Once it
+  // moves, the cut reaches re-fracture long past the age for a store request, while the deferred pieces
+  // of two splits are still there. A cut with no deferred piece still goes out at once and is not LATE.
+  task automatic cut_behind_held_splits();
+    int X = next_region();
+    $display("PROGRESS cuts: a one-piece cut behind four-way splits, with the east link held");
+    background(shot(X, 300000, 600, 400, 200));
+    drain("neighbor of the held cut");
+    out_high_percent = 0;
+    for (int i = 0; i < 4; i++) offer(shot(X + 1 + i, 500000 + i * 20000, 4000, 3001, 100));
+    offer(shot(X + 100, 300000, 1000, 400, 100));
+    wait_offered();
+    cycles(30);
+    out_high_percent = 100;
+    drain("one-piece cut behind held splits");
+  endtask
+
+  // The table's sixth entry must serve a shot inside the part cut from its cut shot, two shots behind it,
+  // which takes the cut's pieces from the entry. Each cut leaves one piece, so that the six stores leave
+  // that shot time for its correction.
+  task automatic sixth_cut_then_inside();
+    int X = next_region();
+    int Y = 100000 + 5 * 16384;
+    $display("PROGRESS cuts: six cuts in a row, then a shot inside the part cut from the sixth");
+    fillers(X + 1, 8, 600000);
+    for (int i = 0; i < 6; i++) background(shot(X + 20 + i, 100000 + i * 16384 - 50, 600, 400, 200));
+    for (int i = 0; i < 6; i++) background(shot(X + 100 + i, 100000 + i * 16384, 1000, 300, 100));
+    background(shot(X + 200, 900000, 50, 50, 20));
+    probe(X + 300, Y + 120, 40, 20);
+    drain("sixth cut");
+  endtask
+
+  // Eight cached neighbors fill the cache. A ninth stored shot, whose far x edge lies 121 units left of the
+  // probe, shares a level-8 node with the first of them, so the probe's search names it and its record comes
+  // from a window read. No neighbor overlaps it in y, so none keeps it in the cache. Its near edge lies on a
+  // multiple of 256. The read record must not count as a ninth neighbor.
+  task automatic short_of_the_probe();
+    int X = next_region();
+    int S;
+    $display("PROGRESS neighbors: eight cached neighbors and a read record that ends just short of the probe");
+    free_slots(X);
+    S = (X + 1024) & ~255;
+    background(shot(S, 100200, 300, 100, 10));
+    for (int k = 0; k < 8; k++) background(shot(S + 1 + k, 100000 + k * 500, 1000, 100, 50));
+    probe(S + 420, 100000, 3600, 60);
+    drain("record just short of the probe");
   endtask
 
   // run selection
