@@ -8,8 +8,8 @@ or run that covers it with its status today.
 
 Runs of the top-level testbench are named by their ``+test`` argument (``make bench``). Their status is that
 of ``make bench-runs`` with ``BENCH_QUICK=1`` on the RTL of commit 5b8d582 with three lanes and the bench of
-commit c93f9bb, where all eleven runs pass, and of sign-off's bench and gate-level checks in run r17, which
-pass too. Model tests are those of ``make model-test``, which on commit 5b8d582 passes 49 tests and fails its
+commit 73d71fd, where all eleven runs pass. Sign-off's bench and mutant checks pass with that bench in run
+r18, and its gate-level check passed in run r17 with the bench of commit 5c70aac and was not run again. Model tests are those of ``make model-test``, which on commit 5b8d582 passes 49 tests and fails its
 four listed misses as expected. The unit benches in ``tb/unit`` run with ``make units``, and all eight of
 them pass on that commit, the crossing's (``make unit-config``) among them.
 
@@ -417,9 +417,12 @@ Changes while building the RTL
 Findings from verification
 --------------------------
 
-These come from the mutation check of the sign-off command and the bench cases written for its survivors.
-None changes the RTL, which is frozen. The sign-off command could not try the survivors for equivalence,
-because its prover cannot model the design, so the reasoning below is not proved.
+These come from the runs, the mutation check of the sign-off command and the bench cases written for its
+survivors. None changes the RTL, which is frozen. The sign-off command could not try the survivors for
+equivalence, because its prover cannot model the design, so the reasoning below is not proved. Where a row
+cites a scratch probe, a module was bound into a copy of the bench for that one count over the eleven runs
+of commit 73d71fd, and the repository does not keep it. The mutant check of r18 catches 27 of 30 on the
+whole block and 18 of 20 in the control draw.
 
 .. list-table::
    :header-rows: 1
@@ -435,23 +438,30 @@ because its prover cannot model the design, so the reasoning below is not proved
        bit, so its top bit is always 0. A fault on that bit changes nothing.
      - low
      - None. The width costs no flop.
-     - Nothing can cover it. The mutant on this bit survives.
+     - Nothing can cover it, by the widths in the RTL. The mutant on this bit survives (r18).
    * - 43
      - A fault in the sixth entry of the level-7 parent list shows only in a search that reads six extra
        words at level 7, after extra reads at levels 5 and 6. By the plan's timeline such a search passes
        the last age for extra reads, so the shot is LATE with or without the fault.
      - low
      - None.
-     - No bench case reaches it. The mutant on this entry survives.
+     - No bench case reaches it. A scratch probe counted 117 cycles in which the level-7 list took two
+       parents at count four, where the mutant loses the sixth, and no read of that sixth entry, since
+       extra reads at every macro level stop at age 19. The mutant on this entry survives (r18).
    * - 44
      - The dose checker reports as LATE a shot that reaches it with a mark below that of a cut entry that
-       has timed out. A shot with a lower mark was accepted before that cut's store request, so it seems to
-       reach the dose checker before the entry can time out, and the rule to be a guard that never acts.
+       has timed out. The guard does act, but such a shot was looked up after the cut's pieces were in the
+       window. An entry times out no sooner than 32 cycles after the store that wrote them, and a shot looked
+       up at age 17 or later reaches the dose checker by about age 33. So the shot never needs the entry,
+       and the guard only adds a LATE that the interface leaves to timing. The mutant that disables the guard for a shot coming in
+       leaves the rule for a held shot, which flags it a cycle later.
      - low
      - None. The guard stays.
      - ``cuts`` opens with six cuts that fill the table and a shot with the first cut's own mark that
-       arrives after that entry timed out, which must not be LATE, and passes. No traced run reached the
-       guard, and the mutant that disables it survives.
+       arrives after that entry timed out, which must not be LATE, and passes. A scratch probe saw the guard
+       act once, in ``reset_core`` after seven cuts close together, on a shot that stayed a second cycle,
+       so the mutant gave the same LATE. No check at the ports can ask for a LATE, and the mutant survives
+       (r18).
    * - 45
      - The interface specification said that ``test_mode`` opens the clock gates, while most gates open on
        ``scan_en``, and it left functional traffic with ``test_mode`` high unstated.
@@ -461,4 +471,63 @@ because its prover cannot model the design, so the reasoning below is not proved
      - ``reset_core`` asserts ``rst_n`` with ``test_mode`` high while records wait on both links, and
        checks that ``in_ready``, ``out_valid`` and ``viol_valid`` fall at once. The release in test mode
        is not tested.
-
+   * - 46
+     - LATE shots on the sustained workload. The workload gives 50 LATE shots in 4,000 (12.5 in a thousand)
+       and the model 42, against the few in a thousand that the interface specification expects. The window
+       reads of cache misses limit it: the lookup stage takes one shot at a time and one read a cycle
+       between window writes, so the shots behind a shot with two or more misses reach lookup late. Of the
+       47 shots that pass the read deadline, 29 arrive too old for any read. The search deadline gives 2
+       and the correction deadline 1.
+     - low
+     - None, since the RTL is frozen. Each LATE shot is passed on unchanged and reported, and the rate and
+       latency targets are met. The interface's figure of a few in a thousand is not met.
+     - ``make late-causes`` and the model's report, which count the LATE shots by step (r18). The model's
+       listed miss ``test_late_rate_three_lanes`` fails as expected.
+   * - 47
+     - No run filled the window while a slot freed by expiry was the last free one, so a slot whose
+       right-edge tag is never written, and which stays taken, went unseen (mutant on the tag of slot 387).
+     - low
+     - ``window`` takes one slot in each group of 64 with a shot that expires long before the 512 shots
+       of its last case reach that slot.
+     - ``window``, which passes. The mutant is caught (r18).
+   * - 48
+     - No shot needed the sixth entry of the cut table, so an entry that is never written went unseen.
+       The shot right behind a cut takes the pieces from the store answer, not from the entry.
+     - low
+     - ``cuts`` makes six one-piece cuts in a row and, two shots behind the sixth, a shot inside its
+       cut-away part.
+     - ``cuts``, which passes. The mutant is caught (r18).
+   * - 49
+     - No stored cut of one piece reached re-fracture while the deferred pieces of two shots waited there,
+       so a cut that waits for its store answer in that case, and is given up past age 32, went unseen.
+     - low
+     - ``cuts`` holds the east link for 30 cycles while four four-way splits and a one-piece cut are in
+       flight. The cut reaches re-fracture at age 36 behind them and must not be LATE.
+     - ``cuts``, which passes. The mutant is caught (r18).
+   * - 50
+     - A false overlap of a record read from the window shows only where it makes a ninth neighbor, since
+       the lanes find the true overlap of the others. No case had eight neighbors and a read record that
+       just misses the shot.
+     - low
+     - ``neighbors`` has eight cached neighbors and a read record whose far x edge lies 121 units left of
+       the probe, with its near edge on a multiple of 256, the case that the mutated carry bit gets wrong.
+     - ``neighbors``, which passes. The mutant is caught (r18).
+   * - 51
+     - A fault that removes the extra-cycle term ``~in_time`` of the late check at level 5. That term flags
+       an op only if its age limit passed after the write slot predicted it in time. The prediction
+       changes only when a shot enters the tree during the beat, which is at least two cycles younger than
+       the level-5 shot. When that shot is past its limit of 17, the level-5 shot is past its limit of 19
+       and was flagged in the write slot already, and level 5 gets no parent during a beat.
+     - low
+     - None.
+     - Nothing can cover it, by this reasoning. A scratch probe counted no cycle in which the term acts.
+       The mutant survives (r18).
+   * - 52
+     - A fault that inverts the commit in the write enable of level-3 node 6. The node is then written in
+       the cycles between commits instead of at them. Commits are at least two cycles apart and the node is
+       read only at a commit, so it is read with the committed bounds, at most widened by ops that were not
+       stored and with its occupancy kept. Level 4 keeps exact bounds and its own occupancy, so no search
+       finds a different candidate.
+     - low
+     - None.
+     - Nothing can cover it, by this reasoning. The mutant survives all eleven runs (r18).

@@ -807,7 +807,9 @@ The first shot is at x = 1000, and its r1 is drawn but not used. The shot is off
 ``in_ready`` allows, both readies stay high, and the limits keep their reset values. The reference model
 gives about 70 live shots on average and 120 at most, 0.23 neighbors a shot and about 2% of shots cut. The
 figures are the cycles from the first acceptance to the last, times 1,000, divided by the number of shots
-less one, and the largest latency of a first record. Some shots on this workload are LATE, because almost
-every neighbor misses the cache. The reference model gives 10.5 LATE shots in a thousand with three lanes
-and 6.0 with four (``make model`` on commit ff0e6b4). The bench gave 63 in 4,000 on the RTL of commit
-2f81034 with three lanes.
+less one, and the largest latency of a first record. Some shots on this workload are LATE, because about
+three quarters of the neighbors miss the cache and the lookup stage reads the misses of one shot at a time,
+so the shots behind a shot with several misses reach it too late for their own reads. The reference model
+gives 10.5 LATE shots in a thousand with three lanes and 6.0 with four (``make model`` on commit ff0e6b4).
+The bench gives 50 in 4,000 on the RTL of commit 5b8d582 with three lanes, 47 of them at the window read
+deadline (run r18).

@@ -153,3 +153,12 @@ routed design. Each record names the commit it ran on.
      - none
      - 0 router; 0 deck markers
      - as r16
+   * - r18
+     - `LATE shots on the sustained workload <r18_late_shots.rst>`_
+     - bench and model, RTL of r16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
