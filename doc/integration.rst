@@ -649,7 +649,7 @@ Known limits and open items
 - Capture cycles in test mode are not timed, and no test patterns exist.
 - The first piece of a cut keeps the right-edge tag of its whole shot, so its window slot can stay taken
   longer than the interface's 32 cycles, and WINDOW_FULL can come one slot early for each such cut (the
-  design review, row 46). No run of the bench reaches it.
+  design review, row 53). No run of the bench reaches it.
 - DRC ran without the extra rule sets of the kit's deck.
 - Three mutants survive the mutation check. One cannot change the block's behavior and two are not reached
   within the latency bound, by reasoning that was not proved (the design review, rows 42 to 44).

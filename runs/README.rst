@@ -153,6 +153,15 @@ routed design. Each record names the commit it ran on.
      - none
      - 0 router; 0 deck markers
      - as r16
+   * - r18
+     - `LATE shots on the sustained workload <r18_late_shots.rst>`_
+     - bench and model, RTL of r16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - r19
      - `The base layout at 8.0 ns, and the path floors <r19_floors_at_8ns.rst>`_
      - timing of the r16 layout at 125 MHz

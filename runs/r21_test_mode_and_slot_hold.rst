@@ -61,6 +61,6 @@ e87a461:
 
 The first piece of a cut keeps the right-edge tag of its whole shot. A scratch case in which that piece ends
 one column before its shot and later shots advance slowly failed the slot check, and no run of the bench
-reaches it (design review, row 46). Shots offered with ``test_mode`` high came out with other shots' records,
+reaches it (design review, row 53). Shots offered with ``test_mode`` high came out with other shots' records,
 and a ``test_mode`` raised over stored pieces made later shots miss their neighbors until a new field, which
 the interface specification now states.

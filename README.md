@@ -79,7 +79,7 @@ Open:
   `doc/design_review.rst`).
 - The first piece of a cut keeps the right-edge tag of its whole shot, so its window slot can stay taken
   past the interface's 32-cycle hold and WINDOW_FULL can come one slot early (`doc/design_review.rst`,
-  row 46). The RTL is frozen, so this stands as a listed miss.
+  row 53). The RTL is frozen, so this stands as a listed miss.
 
 ## Using it
 
