@@ -41,7 +41,8 @@ on that layout, and the ECO round of r20 was built on commit 9578711 and signed 
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna faults | r16, 2e0222e |
 | Bench on the RTL and both netlists | every run passes | 11 of 11 runs, gate level from 4 starts | r17, 5c70aac |
 | Line and branch coverage | 90% | 99.0%, 97.0% | r17, 5c70aac |
-| Mutants caught, whole block and control | 85%, 70% | 90% (27 of 30), 70% (14 of 20) | r17, 5c70aac |
+| Mutants caught, whole block and control | 85%, 70% | 90% (27 of 30), 90% (18 of 20) | r18, 73d71fd |
+| LATE shots on the sustained workload | a few in a thousand (interface specification) | 50 of 4,000 (12.5 in a thousand); the model gives 42 | r18, 73d71fd |
 | Power on the workload, typical corner | none | 93.7 mW at 120 MHz, 97.5 mW at 125 MHz | r16, 2e0222e; r20, 3bc4347 |
 | Static IR drop after the ECO | 3% a rail | 0.066% VDD, 0.068% VSS | r20, 3bc4347 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at 120 MHz and at 125 MHz | r17, 5c70aac; r20, 3bc4347 |
@@ -72,9 +73,12 @@ Closed:
 
 Open:
 
-- Three mutants survive. One can never change the design's behaviour and two are not reached within the
-  latency bound, by reasoning that the sign-off command could not prove (`doc/design_review.rst`, rows 42
-  to 44). The control draw is caught at exactly its bar of 70%.
+- Five mutants survive, three of the whole block's 30 and two of the control draw's 20. For each, the review
+  table gives the reasoning why no test can reach it, which the sign-off command could not prove
+  (`doc/design_review.rst`, rows 42 to 44, 51 and 52).
+- The sustained workload gives 12.5 LATE shots in a thousand, against the few in a thousand that the
+  interface specification expects. The window reads of cache misses limit it, and the RTL is frozen
+  (`doc/design_review.rst`, row 46, and run r18). Each LATE shot is passed on unchecked and reported.
 - Some directed cases of the top bench accept LATE where the search reads extra words (see
   `doc/design_review.rst`).
 - The first piece of a cut keeps the right-edge tag of its whole shot, so its window slot can stay taken
@@ -102,6 +106,7 @@ OpenROAD, KLayout, Verilator, Python 3, the IHP SG13G2 kit in `$PDK_ROOT`, and t
 | `make eco`, `make eco-signoff` | the 125 MHz revision's ECO rounds, each proved equal to the RTL, and its whole sign-off |
 | `make eco-floors` | the floor of each path class at 8.0 ns on the base layout |
 | `make check-clock-tree` | clock insertion delay and skew over every clk sink at every corner |
+| `make late-causes` | the sustained workload with a probe that counts the LATE shots by the step that gave up |
 | `make handoff-all` | the hand-off views of both revisions under `build/handoff/`, each checked against its layout |
 
 `build/` is a working folder and is never committed. Every stage reruns when the content of its inputs
