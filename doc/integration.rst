@@ -614,7 +614,9 @@ cycles after the shot was accepted. The block keeps this bound by giving up on a
 the storing of its cut, cannot finish by its deadline. Such a shot is passed on unchecked, as it came, and
 is reported on the violation stream with the reason LATE, with 15 neighbors and a dose of 0 (the interface
 specification, section Violation record). Its sequence number in the record tells you which shot it was.
-Shots with many neighbors that miss the block's cache are the usual case.
+Shots with many neighbors that miss the block's cache are the usual case. The cache looks up one shot at a
+time and reads one missed neighbor from the window a cycle, so the shots behind a shot with two or more misses
+reach the lookup late, and LATE shots come in runs (run r18).
 
 .. list-table::
    :header-rows: 1
@@ -629,7 +631,7 @@ Shots with many neighbors that miss the block's cache are the usual case.
      - 4,000
      - 50
      - 1.25%
-     - r16, r17
+     - r16, r17, r18
 
 A LATE shot is not checked against its neighbors, so an overdose in it is neither cut nor reported as
 OVERDOSE. When the

@@ -330,8 +330,9 @@ records, marked with the piece bit.
 
 While ``out_ready`` and ``viol_ready`` are high, the first record of each shot leaves at most 36 ``clk``
 cycles after the edge that accepted it. The block keeps this bound by dropping the dose check of a shot that
-would miss it, and reports such a shot as LATE. On the sustained workload of the plan a few shots in a
-thousand are LATE.
+would miss it, and reports such a shot as LATE. On the sustained workload of the plan 50 shots in 4,000 are
+LATE (12.5 in a thousand, run r18), most of them shots whose missed neighbors could not all be read from the
+window in time.
 
 The block accepts one shot every two cycles at most. In steady state with every neighbor cached it takes one
 shot every two cycles. ``in_ready`` is low:

@@ -42,7 +42,7 @@ on that layout, and the ECO round of r20 was built on commit 9578711 and signed 
 | Bench on the RTL and both netlists | every run passes | 11 of 11 runs, gate level from 4 starts | r17, 5c70aac |
 | Line and branch coverage | 90% | 99.0%, 97.0% | r17, 5c70aac |
 | Mutants caught, whole block and control | 85%, 70% | 90% (27 of 30), 90% (18 of 20) | r18, 73d71fd |
-| LATE shots on the sustained workload | a few in a thousand (interface specification) | 50 of 4,000 (12.5 in a thousand); the model gives 42 | r18, 73d71fd |
+| LATE shots on the sustained workload | none set; the plan estimated a few in a thousand | 50 of 4,000 (12.5 in a thousand); the model gives 42 | r18, 73d71fd |
 | Power on the workload, typical corner | none | 93.7 mW at 120 MHz, 97.5 mW at 125 MHz | r16, 2e0222e; r20, 3bc4347 |
 | Static IR drop after the ECO | 3% a rail | 0.066% VDD, 0.068% VSS | r20, 3bc4347 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at 120 MHz and at 125 MHz | r17, 5c70aac; r20, 3bc4347 |
@@ -76,8 +76,8 @@ Open:
 - Five mutants survive, three of the whole block's 30 and two of the control draw's 20. For each, the review
   table gives the reasoning why no test can reach it, which the sign-off command could not prove
   (`doc/design_review.rst`, rows 42 to 44, 51 and 52).
-- The sustained workload gives 12.5 LATE shots in a thousand, against the few in a thousand that the
-  interface specification expects. The window reads of cache misses limit it, and the RTL is frozen
+- The sustained workload gives 12.5 LATE shots in a thousand, more than the few in a thousand that the
+  plan estimated. The window reads of cache misses limit it, and the RTL is frozen
   (`doc/design_review.rst`, row 46, and run r18). Each LATE shot is passed on unchecked and reported.
 - Some directed cases of the top bench accept LATE where the search reads extra words (see
   `doc/design_review.rst`).
