@@ -189,3 +189,12 @@ routed design. Each record names the commit it ran on.
      - 
      - 
      - 
+   * - r22
+     - `Release runs of both revisions <r22_release_runs.rst>`_
+     - release sign-off of the r16 and r20 layouts, SIGNOFF PASS twice
+     - +0.193 and +0.020 (sign-off, func slow)
+     - 0.000
+     - +0.076 (fast)
+     - none
+     - 0 router; 0 deck markers
+     - as r16 and r20
