@@ -44,7 +44,7 @@ signoff-early: $(BUILD)/flow/placed.def
 # Whole sign-off: every stage to GDS and the ECO rounds, then for each revision the sign-off command in both
 # modes and the project's own checks, and last the hand-off views of both revisions with their own check.
 # The command's verdict is its last line; SIGNOFF OPEN exits 0 while every miss is listed in signoff/pending.
-SIGNOFF_OWN_CHECKS ?= check-floorplan check-clock-tree scan-check-final xcheck
+SIGNOFF_OWN_CHECKS ?= check-floorplan check-floorplan-final check-clock-tree scan-check-final xcheck xcheck-final
 .PHONY: signoff signoff-own
 signoff: gds routed-picture eco
 	@status=0; \

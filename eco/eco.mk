@@ -15,7 +15,7 @@ ECO_SIGNOFF_CONFIG := signoff/aquifer_dcf_eco125.toml
 ECO_REPAIR_HOOK := tools/eco_repair.tcl
 export ECO_REPAIR_HOOK
 
-.PHONY: eco eco-rounds eco-touched-fault eco-signoff eco-signoff-own check-clock-tree-eco scan-check-eco
+.PHONY: eco eco-rounds eco-touched-fault eco-signoff eco-signoff-own check-clock-tree-eco scan-check-eco check-floorplan-eco check-floorplan-eco-fault xcheck-eco
 eco: $(ECO_FINAL_GDS) $(foreach round,$(ECO_ROUNDS),$(ECO_BUILD)/$(round).proved)
 eco-rounds: $(foreach round,$(ECO_ROUNDS),$(ECO_BUILD)/$(round).odb)
 
@@ -87,8 +87,29 @@ check-clock-tree-eco: $(ECO_FINAL_DEF)
 scan-check-eco: tb/checks/scan_tb.v scripts/scan_chains.tcl $(ECO_BUILD)/final.odb
 	$(call scan_run,eco,$(ECO_BUILD)/final.v)
 
+# Floorplan and scan rules on the revision's routed layout
+check-floorplan-eco: $(ECO_FINAL_DEF)
+	@CHECK_LAYOUT=routed $(call FLOORPLAN_CHECK,flow/settings.tcl,$(ECO_FINAL_DEF),$(ECO_BUILD)/check_floorplan.log); status=$$?; \
+	  grep "^check_floorplan:" $(ECO_BUILD)/check_floorplan.log; \
+	  test $$status -eq 0 && grep -q "^check_floorplan: PASS" $(ECO_BUILD)/check_floorplan.log
+
+# Must fail: the revision's routed layout with one scan data pin cut off its chain
+check-floorplan-eco-fault: $(ECO_FINAL_DEF)
+	@mkdir -p $(ECO_BUILD)/faults
+	@sed -f tests/cases/floorplan_cut_chain.sed $(ECO_FINAL_DEF) > $(ECO_BUILD)/faults/floorplan_cut_chain.def
+	@if cmp -s $(ECO_BUILD)/faults/floorplan_cut_chain.def $(ECO_FINAL_DEF); then echo "check_floorplan: the fault planted nothing"; exit 1; fi
+	@if CHECK_LAYOUT=routed $(call FLOORPLAN_CHECK,flow/settings.tcl,$(ECO_BUILD)/faults/floorplan_cut_chain.def,$(ECO_BUILD)/faults/floorplan_cut_chain.log); then \
+	  echo "check_floorplan: the routed layout with a cut chain passed"; exit 1; fi
+	@grep -q "^check_floorplan: FAIL chain" $(ECO_BUILD)/faults/floorplan_cut_chain.log \
+	  || { tail -5 $(ECO_BUILD)/faults/floorplan_cut_chain.log; echo "check_floorplan: the cut chain failed for another reason"; exit 1; }
+	@echo "check_floorplan: routed layout with a cut chain caught, $$(grep -m1 'FAIL chain' $(ECO_BUILD)/faults/floorplan_cut_chain.log)"
+
+# Four-state check on the revision's netlist
+xcheck-eco: tb/checks/xcheck_tb.v $(ECO_BUILD)/final.odb
+	$(call xcheck_run,eco,$(ECO_BUILD)/final.v $(CHECKS_KIT),the netlist of the 125 MHz revision)
+
 # Whole sign-off of the revision, then its own checks
-ECO_OWN_CHECKS ?= check-clock-tree-eco scan-check-eco
+ECO_OWN_CHECKS ?= check-floorplan-eco check-floorplan-eco-fault check-clock-tree-eco scan-check-eco xcheck-eco
 eco-signoff: eco
 	@status=0; \
 	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/eco125 || status=1; \

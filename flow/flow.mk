@@ -17,7 +17,7 @@ FINAL_GDS := $(FLOW_BUILD)/final.gds
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(shell cat rtl/files.f 2>/dev/null))
 export FLOW_REPORTS
 
-.PHONY: synth floorplan place placed-def clock-tree route finish gds routed-picture check-clock-tree check-clock-tree-fault check-floorplan check-floorplan-faults FORCE
+.PHONY: synth floorplan place placed-def clock-tree route finish gds routed-picture check-clock-tree check-clock-tree-fault check-floorplan check-floorplan-final check-floorplan-faults FORCE
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/grid.odb
 place: $(FLOW_BUILD)/placed.odb
@@ -154,6 +154,12 @@ check-floorplan: $(PLACED_DEF)
 	@$(call FLOORPLAN_CHECK,flow/settings.tcl,$(PLACED_DEF),$(FLOW_BUILD)/check_floorplan.log); status=$$?; \
 	  grep "^check_floorplan:" $(FLOW_BUILD)/check_floorplan.log; \
 	  test $$status -eq 0 && grep -q "^check_floorplan: PASS" $(FLOW_BUILD)/check_floorplan.log
+
+# The same check of the routed layout, which holds fill and hold delay cells; utilization is judged at placement only
+check-floorplan-final: $(FINAL_DEF)
+	@CHECK_LAYOUT=routed $(call FLOORPLAN_CHECK,flow/settings.tcl,$(FINAL_DEF),$(FLOW_BUILD)/check_floorplan_final.log); status=$$?; \
+	  grep "^check_floorplan:" $(FLOW_BUILD)/check_floorplan_final.log; \
+	  test $$status -eq 0 && grep -q "^check_floorplan: PASS" $(FLOW_BUILD)/check_floorplan_final.log
 
 # Plant each fault of tests/cases in turn, and see the check fail on it
 FAULTS := $(FLOW_BUILD)/faults

@@ -133,6 +133,8 @@ foreach vertical {north south} {
 set core_width [expr {[$core dx] / $dbu}]
 set core_height [expr {[$core dy] / $dbu}]
 set aspect [expr {$core_width / $core_height}]
+# A routed layout (CHECK_LAYOUT=routed) holds fill, so its utilization leaves out the physical-only cells
+set routed [expr {[info exists ::env(CHECK_LAYOUT)] && $::env(CHECK_LAYOUT) eq "routed"}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -140,7 +142,7 @@ foreach inst [$block getInsts] {
     set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } else {
+    } elseif {!$routed || [$master getType] ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
@@ -162,10 +164,12 @@ if {$aspect < $aspect_least - 0.005 || $aspect > $aspect_most + 0.005} {
 if {$core_width < $least_width - 0.5} {
     fail [format "core width %.2f um is below the macro columns and gap, %.2f um" $core_width $least_width]
 }
-if {$used > $utilization + 0.10} {
+if {$routed} {
+    puts "check_floorplan: note utilization is judged on the placed layout only; routing and repair add cells"
+} elseif {$used > $utilization + 0.10} {
     fail [format "utilization %.1f%% is over the planned %.0f%% with room for repair" [expr {100 * $used}] [expr {100 * $utilization}]]
 }
-if {$used < $utilization - 0.01 && ($core_width > $least_width + 1.0 || $aspect < $aspect_most - 0.005)} {
+if {!$routed && $used < $utilization - 0.01 && ($core_width > $least_width + 1.0 || $aspect < $aspect_most - 0.005)} {
     fail [format "utilization %.1f%% is below %.0f%% although the core is not at its least size" [expr {100 * $used}] [expr {100 * $utilization}]]
 }
 
@@ -276,7 +280,7 @@ foreach {kind range} [list signal $signal_layers clock $clock_layers] {
     if {$top ne "Metal5" || [[ord::get_db_tech] findLayer $bottom] eq "NULL"} {
         fail "$kind routing layers are $range, not up to Metal5"
     } else {
-        pass "$kind routing on $range"
+        pass "$kind routing set to $range in the flow settings"
     }
 }
 if {$strap_layer ne "Metal5" || $supply_layer ne "TopMetal1"} {
@@ -353,7 +357,7 @@ proc clock_port {iterm} {
     return ""
 }
 
-# Follow a scan net through repair buffers and inverters to the next scan data pins and ports, with the count of
+# Follow a scan net through repair buffers, hold delay cells and inverters to the next scan data pins and ports, with the count of
 # inversions on the way
 proc scan_loads {net} {
     set loads {}
@@ -373,7 +377,8 @@ proc scan_loads {net} {
             set master [[[$iterm getInst] getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend loads [list $iterm $inverted]
-            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+                      || [string match sg13g2_dlygate* $master]} {
                 set flip [expr {[string match sg13g2_inv_* $master] ? !$inverted : $inverted}]
                 foreach output [[$iterm getInst] getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

@@ -24,7 +24,7 @@ CHECKS_CHAINS := 8
 CHECKS_BROKEN_CHAIN := 3
 CHECKS_BROKEN_PLACE := 100
 
-.PHONY: xcheck xcheck-rtl xcheck-synth xcheck-fault scan-check scan-check-final scan-check-fault
+.PHONY: xcheck xcheck-rtl xcheck-synth xcheck-final xcheck-fault scan-check scan-check-final scan-check-fault
 
 xcheck: xcheck-rtl xcheck-synth
 	@echo "xcheck: PASS on the RTL and the synthesized netlist"
@@ -56,6 +56,9 @@ $(CHECKS_FINAL_NETLIST): $(BUILD)/flow/final.odb scripts/write_netlist.tcl
 
 scan-check-final: tb/checks/scan_tb.v scripts/scan_chains.tcl $(CHECKS_FINAL_NETLIST)
 	$(call scan_run,final,$(CHECKS_FINAL_NETLIST))
+
+xcheck-final: tb/checks/xcheck_tb.v $(CHECKS_FINAL_NETLIST)
+	$(call xcheck_run,final,$(CHECKS_FINAL_NETLIST) $(CHECKS_KIT),the netlist of the routed layout)
 
 # Must fail: the placed netlist with one flop of a chain bypassed
 scan-check-fault: tb/checks/scan_tb.v scripts/scan_chains.tcl scripts/netlist_rewire.tcl $(CHECKS_PLACED_NETLIST)
