@@ -198,3 +198,12 @@ routed design. Each record names the commit it ran on.
      - none
      - 0 router; 0 deck markers
      - as r16 and r20
+   * - r23
+     - `make signoff from a clean checkout <r23_clean_signoff.rst>`_
+     - both layouts rebuilt and signed off, SIGNOFF PASS twice, own checks and hand-off checks pass
+     - +0.193 and +0.020 (sign-off, func slow)
+     - 0.000
+     - +0.076 (fast)
+     - none
+     - 0 router; 0 deck markers
+     - as r16 and r20
