@@ -429,11 +429,12 @@ Findings from verification
 --------------------------
 
 These come from the runs, the mutation check of the sign-off command, the bench cases written for its
-survivors, and the checks of the test mode and of the expiry hold at the slots. None changes the RTL, which is
-frozen. The sign-off command could not try the survivors for equivalence, because its prover cannot model the
-design, so the reasoning below is not proved. Where a row cites a scratch probe, a module was bound into a
-copy of the bench for that one count over the eleven runs of commit 73d71fd, and the repository does not keep
-it. The mutant check of r18 catches 27 of 30 on the whole block and 18 of 20 in the control draw.
+survivors, the checks of the test mode and of the expiry hold at the slots, and the layout picture. None
+changes the RTL, which is frozen. The sign-off command could not try the survivors for equivalence, because
+its prover cannot model the design, so the reasoning below is not proved. Where a row cites a scratch probe, a
+module was bound into a copy of the bench for that one count over the eleven runs of commit 73d71fd, and the
+repository does not keep it. The mutant check of r18 catches 27 of 30 on the whole block and 18 of 20 in the
+control draw.
 
 .. list-table::
    :header-rows: 1
@@ -572,3 +573,13 @@ it. The mutant check of r18 catches 27 of 30 on the whole block and 18 of 20 in 
        part. In a scratch copy of the bench, this cut followed by a shot every 30 units with 10 idle cycles
        between them failed the slot check of row 34, with slot 11 not free 32 cycles after the sweep passed
        column 20. The case is not in the bench.
+   * - 54
+     - The README's layout picture showed signal wire over the whole core, so that cells, macros, channels
+       and pins could not be told apart, and a second picture showed the placement of run r06, long
+       superseded.
+     - low
+     - ``make routed-picture`` draws the routed layout with the SRAMs filled and named, the standard cells
+       as a placement density shade, the ``clk`` and ``pclk`` trees down to their last buffers, every signal
+       pin marked on its edge and signal wires left out. The placed picture and its rule were dropped.
+     - ``make signoff`` redraws the picture from the routed layout. The clean-checkout run r23 drew it
+       again from the layout it rebuilt, byte for byte the committed file.

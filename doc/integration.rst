@@ -8,8 +8,9 @@ up to straps on TopMetal1. TopMetal2 is left to the chip. The base revision runs
 off. A second revision, raised to 125 MHz by a timing ECO on the same layout, is signed off too (run r20).
 
 The figures on this page come from run r16, the routed layout signed off at 120 MHz, from run r17, which
-repeated the whole sign-off on that layout with the final bench, and from run r20, the 125 MHz revision. What the ports do, cycle by cycle, is in
-the interface specification. The inside of the block is in the plan.
+repeated the whole sign-off on that layout with the final bench, and from run r20, the 125 MHz revision. Run
+r23, a rebuild of both revisions from a clean checkout of release 1.0, gave the same figures. What the ports
+do, cycle by cycle, is in the interface specification. The inside of the block is in the plan.
 
 .. figure:: images/routed.png
    :width: 560
@@ -653,7 +654,11 @@ Known limits and open items
   longer than the interface's 32 cycles, and WINDOW_FULL can come one slot early for each such cut (the
   design review, row 53). No run of the bench reaches it.
 - DRC ran without the extra rule sets of the kit's deck.
-- Three mutants survive the mutation check. One cannot change the block's behavior and two are not reached
-  within the latency bound, by reasoning that was not proved (the design review, rows 42 to 44).
+- Five mutants survive the mutation check, three of the whole block's 30 and two of the control draw's 20.
+  By reasoning that was not proved, none can change what the ports show within the latency bound (the
+  design review, rows 42 to 44, 51 and 52).
+- The 125 MHz revision meets setup by 0.020 ns at the slow corner. Sign-off's comparison of the final
+  netlist with the RTL leaves 76 of 64,288 compare points to random simulation, while the equivalence
+  checker's proofs of the placed and the ECO netlists are complete.
 - Some directed cases of the top bench accept LATE where the search reads extra words (the design review,
   rows 5 and 28).

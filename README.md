@@ -13,6 +13,26 @@ The picture shows the routed design of run r16: the eight SRAMs in the four corn
 density shade, the clk tree (cyan) and the pclk tree (green) down to their last buffers, and the signal pins
 on their edges. Signal wires are left out.
 
+## Release 1.0
+
+Release 1.0 is the design, constraints, flow and checks of commit 81a4ae6. It is signed off at both of its
+clock rates:
+
+- **120 MHz**, configuration `signoff/aquifer_dcf.toml`: the layout that `make gds` builds, in the `func`
+  and `shift` modes at the slow, typical and fast corners. SIGNOFF PASS in the whole sign-offs r16 and r17,
+  in the release run r22 and in the clean-checkout run r23.
+- **125 MHz**, configuration `signoff/aquifer_dcf_eco125.toml`: the same layout after one timing ECO round
+  (`make eco`), with logic, clock tree, pins and outline frozen. SIGNOFF PASS in r20, in the release run r22
+  and in r23.
+
+The release runs r22 (`signoff run --release` on each configuration) passed with nothing pending. Run r23
+is `make signoff` on a fresh clone of commit 81a4ae6 with an empty build folder: it rebuilt both
+layouts, signed both off, ran the project's own checks on both and built and checked the hand-off views of
+both revisions. Every figure in the table below was compared with r23, whose column gives its value. Later
+commits change only documents: the README, the run records, the design review table, the integration notes
+and the tools guide. What stays open is listed
+under [What is closed and what is open](#what-is-closed-and-what-is-open).
+
 ## Targets and results
 
 The block is **signed off at 120 MHz and at 125 MHz**. The whole sign-off runs r16 and r17 end SIGNOFF PASS
@@ -22,30 +42,31 @@ names the run that made it, and each run record in `runs/` names its commit. The
 from commit 2e0222e (RTL frozen at 5b8d582), r17 repeated the whole sign-off with the bench of commit 5c70aac
 on that layout, and the ECO round of r20 was built on commit 9578711 and signed off on 3bc4347.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 8.333 ns (120 MHz) | sign-off setup +0.193 ns, TNS 0 | r16, 2e0222e |
-| Hold, functional mode | 0 ns at slow and fast | +0.257 ns slow, +0.076 ns fast | r16, 2e0222e |
-| Scan shift mode | 40 ns | setup +7.100 ns, hold +0.076 ns fast | r16, 2e0222e |
-| Core clock after the ECO | 8.000 ns (125 MHz) | sign-off setup +0.020 ns, TNS 0; hold +0.257 ns slow, +0.076 ns fast | r20, 3bc4347 |
-| Cells touched by the ECO | at most 4% of 112,002 | 207 (0.18%): 12 added, 55 resized, 140 moved | r20, 3bc4347 |
-| Clock insertion and skew after the ECO | 2.7 ns, 0.6 ns | 2.250 ns, 0.438 ns at slow (`make check-clock-tree-eco`) | r20, 3bc4347 |
-| Cycles per 1,000 shots, sustained workload | at most 2,500 | 2,467 | r17, 5c70aac |
-| First-record latency, both readies high | at most 36 cycles | 36 | r17, 5c70aac |
-| Size | at most 1.5 times the planned 62,000 cells | 84,706 logic cells, 20,757 flops | r16, 2e0222e |
-| Clock insertion delay, skew | 2.7 ns, 0.6 ns | 2.249 ns, 0.437 ns at slow (`make check-clock-tree`) | r16, 2e0222e |
-| Static IR drop | 3% a rail | 0.064% VDD, 0.065% VSS | r16, 2e0222e |
-| Utilization, aspect ratio | 52% at the floorplan, 1.55 to 1.65 | 51.9%, 1.597 (63.5% after routing) | r16, 2e0222e |
-| Pin sides, macro corners, routing layers | as planned | met, `make check-floorplan` | r16, 2e0222e |
-| Equivalence of the netlists with the RTL | proved | proved | r16, 2e0222e |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna faults | r16, 2e0222e |
-| Bench on the RTL and both netlists | every run passes | 11 of 11 runs, gate level from 4 starts | r17, 5c70aac |
-| Line and branch coverage | 90% | 99.0%, 97.0% | r17, 5c70aac |
-| Mutants caught, whole block and control | 85%, 70% | 90% (27 of 30), 90% (18 of 20) | r18, 73d71fd |
-| LATE shots on the sustained workload | none set; the plan estimated a few in a thousand | 50 of 4,000 (12.5 in a thousand); the model gives 42 | r18, 73d71fd |
-| Power on the workload, typical corner | none | 93.7 mW at 120 MHz, 97.5 mW at 125 MHz | r16, 2e0222e; r20, 3bc4347 |
-| Static IR drop after the ECO | 3% a rail | 0.066% VDD, 0.068% VSS | r20, 3bc4347 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at 120 MHz and at 125 MHz | r17, 5c70aac; r20, 3bc4347 |
+| Target | Limit | Measured | Run, commit | Again in r23, 81a4ae6 |
+| --- | --- | --- | --- | --- |
+| Core clock, slow corner, 5% OCV | 8.333 ns (120 MHz) | sign-off setup +0.193 ns, TNS 0 | r16, 2e0222e | +0.193 ns, TNS 0 |
+| Hold, functional mode | 0 ns at slow and fast | +0.257 ns slow, +0.076 ns fast | r16, 2e0222e | +0.257 ns, +0.076 ns |
+| Scan shift mode | 40 ns | setup +7.100 ns, hold +0.076 ns fast | r16, 2e0222e | +7.100 ns, +0.076 ns |
+| Core clock after the ECO | 8.000 ns (125 MHz) | sign-off setup +0.020 ns, TNS 0; hold +0.257 ns slow, +0.076 ns fast | r20, 3bc4347 | +0.020 ns, TNS 0; +0.257 ns, +0.076 ns |
+| Cells touched by the ECO | at most 4% of 112,002 | 207 (0.18%): 12 added, 55 resized, 140 moved | r20, 3bc4347 | 207 (0.18%); the project's own count of distinct cells 183 (0.16%) |
+| Clock insertion and skew after the ECO | 2.7 ns, 0.6 ns | 2.250 ns, 0.438 ns at slow (`make check-clock-tree-eco`) | r20, 3bc4347 | 2.250 ns, 0.438 ns |
+| Cycles per 1,000 shots, sustained workload | at most 2,500 | 2,467 | r17, 5c70aac | 2,467 |
+| First-record latency, both readies high | at most 36 cycles | 36 | r17, 5c70aac | 36 |
+| Size | at most 1.5 times the planned 62,000 cells | 84,706 logic cells, 20,757 flops | r16, 2e0222e | 84,706, 20,757 |
+| Clock insertion delay, skew | 2.7 ns, 0.6 ns | 2.249 ns, 0.437 ns at slow (`make check-clock-tree`) | r16, 2e0222e | 2.249 ns, 0.437 ns |
+| Static IR drop | 3% a rail | 0.064% VDD, 0.065% VSS | r16, 2e0222e | 0.064%, 0.065% |
+| Utilization, aspect ratio | 52% at the floorplan, 1.55 to 1.65 | 51.9%, 1.597 (63.5% after routing) | r16, 2e0222e | 51.9%, 1.597 (63.5%) |
+| Pin sides, macro corners, routing layers | as planned | met, `make check-floorplan` | r16, 2e0222e | met on the placed layout and on both routed layouts |
+| Equivalence of the netlists with the RTL | proved | the placed netlist and the ECO round's netlist proved equal to the RTL by the equivalence checker, the final netlists to the synthesized one by sign-off; sign-off's own comparison with the RTL leaves 76 of 64,288 points to random simulation | r16, 2e0222e; r20, 3bc4347; r22 | the same |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna faults | r16, 2e0222e | 0, clean, 0 on both layouts |
+| Bench on the RTL and both netlists | every run passes | 11 of 11 runs, gate level from 4 starts | r17, 5c70aac | 11 of 11, gate level passes |
+| Line and branch coverage | 90% | 99.0%, 97.0% | r17, 5c70aac | 99.0%, 97.0% |
+| Mutants caught, whole block and control | 85%, 70% | 90% (27 of 30), 90% (18 of 20) | r18, 73d71fd | 90%, 90% |
+| LATE shots on the sustained workload | none set; the plan estimated a few in a thousand | 50 of 4,000 (12.5 in a thousand); the model gives 42 | r18, 73d71fd | 50 (the model was not run) |
+| Power on the workload, typical corner | none | 93.7 mW at 120 MHz, 97.5 mW at 125 MHz | r16, 2e0222e; r20, 3bc4347 | 93.7 mW, 97.5 mW |
+| Static IR drop after the ECO | 3% a rail | 0.066% VDD, 0.068% VSS | r20, 3bc4347 | 0.066%, 0.068% |
+| Hand-off views of both revisions | built and checked | every view built; the own check passes on both and fails on its 9 planted faults | r23, 81a4ae6 | this run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at 120 MHz and at 125 MHz | r17, 5c70aac; r20, 3bc4347; r22 | SIGNOFF PASS, SIGNOFF PASS |
 
 ## What is closed and what is open
 
@@ -66,10 +87,13 @@ Closed:
   abstract, Liberty models at three corners, netlists, SPEF and stand-alone constraints for each mode and
   corner, with the ECO scripts and touched counts beside the 125 MHz views. The integration notes
   (`doc/integration.rst`) give the outline, pins, supplies, clocks, budgets, resets, test mode and scan.
-- Sign-off at 120 MHz: every check of the sign-off command passes, and so do the project's own checks on the
-  final layout (floorplan and scan rules, clock insertion and skew at every corner, the scan shift through
-  all eight chains, the four-state check after reset). Each own check fails on its planted fault in CI.
+- Sign-off at 120 MHz: every check of the sign-off command passes, and so do the project's own checks
+  (floorplan and scan rules on the placed and on the routed layout, clock insertion and skew at every
+  corner, the scan shift through all eight chains of the final netlist, the four-state check after reset on
+  the RTL, the synthesized and the final netlist). The same own checks pass on the 125 MHz layout
+  (`make eco-signoff-own`). Each own check fails on its planted fault, in CI or in `make signoff`.
   `signoff/pending` is empty.
+- Release 1.0: the release runs r22 and the clean-checkout run r23 of `make signoff`.
 
 Open:
 
@@ -81,6 +105,17 @@ Open:
   (`doc/design_review.rst`, row 46, and run r18). Each LATE shot is passed on unchecked and reported.
 - Some directed cases of the top bench accept LATE where the search reads extra words (see
   `doc/design_review.rst`).
+- The 125 MHz revision meets setup by 0.020 ns at the slow corner, on the path from the window's queue
+  room flag to the slot marks of the allocator. Any change to its layout needs its timing checked again.
+- Sign-off's own comparison of the final netlist with the RTL rests on 20,000 random cycles for 76 of its
+  64,288 compare points; the equivalence checker's proofs of the placed and the ECO netlists are complete.
+- Sign-off ran without the kit's extra DRC rule sets, which it leaves out on a block of this size, and did
+  not check density. Its IR drop holds each TopMetal1 strap at its supply along its whole length.
+- The project's clock check reads the flow's extraction, and differs from the sign-off command's clock
+  arrivals by up to about 0.1 ns at the typical and fast corners (`doc/integration.rst`, Clocks).
+- Capture cycles in test mode are not timed, and no test patterns exist.
+- The hand-off abstract has not been routed to at a top level, and its Metal3 and Metal4 obstructions
+  cover the pin shapes as the writer draws them (`doc/integration.rst`, Known limits and open items).
 - The first piece of a cut keeps the right-edge tag of its whole shot, so its window slot can stay taken
   past the interface's 32-cycle hold and WINDOW_FULL can come one slot early (`doc/design_review.rst`,
   row 53). The RTL is frozen, so this stands as a listed miss.
@@ -100,6 +135,7 @@ OpenROAD, KLayout, Verilator, Python 3, the IHP SG13G2 kit in `$PDK_ROOT`, and t
 | `make synth`, `make floorplan`, `make place` | the flow, each stage saving its database under `build/` |
 | `make equiv` | the placed netlist proved equal to the RTL |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
+| `make check-floorplan-final`, `make check-floorplan-eco` | the same rules on the routed layout of each revision |
 | `make xcheck`, `make scan-check` | the four-state check after reset, and the scan shift through every chain |
 | `make gds`, `make routed-picture` | every stage to the merged GDS, and the picture of the routed design |
 | `make signoff` | every stage and the ECO from a clean checkout, the whole sign-off of both revisions and the project's own checks |
