@@ -89,9 +89,7 @@ scan-check-eco: tb/checks/scan_tb.v scripts/scan_chains.tcl $(ECO_BUILD)/final.o
 
 # Floorplan and scan rules on the revision's routed layout
 check-floorplan-eco: $(ECO_FINAL_DEF)
-	@CHECK_LAYOUT=routed $(call FLOORPLAN_CHECK,flow/settings.tcl,$(ECO_FINAL_DEF),$(ECO_BUILD)/check_floorplan.log); status=$$?; \
-	  grep "^check_floorplan:" $(ECO_BUILD)/check_floorplan.log; \
-	  test $$status -eq 0 && grep -q "^check_floorplan: PASS" $(ECO_BUILD)/check_floorplan.log
+	@$(call FLOORPLAN_CHECK_RUN,$(ECO_FINAL_DEF),$(ECO_BUILD)/check_floorplan.log,routed)
 
 # Must fail: the revision's routed layout with one scan data pin cut off its chain
 check-floorplan-eco-fault: $(ECO_FINAL_DEF)

@@ -150,16 +150,16 @@ check-clock-tree-fault: $(FINAL_DEF)
 
 # Floorplan and scan check of the placed design
 FLOORPLAN_CHECK = FLOW_SETTINGS=$(1) CHECK_DEF=$(2) $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(3) 2>&1
+# Run the check on a layout (placed or routed) and pass only on its PASS line: DEF, log
+FLOORPLAN_CHECK_RUN = CHECK_LAYOUT=$(3) $(call FLOORPLAN_CHECK,flow/settings.tcl,$(1),$(2)); status=$$?; \
+	  grep "^check_floorplan:" $(2); \
+	  test $$status -eq 0 && grep -q "^check_floorplan: PASS" $(2)
 check-floorplan: $(PLACED_DEF)
-	@$(call FLOORPLAN_CHECK,flow/settings.tcl,$(PLACED_DEF),$(FLOW_BUILD)/check_floorplan.log); status=$$?; \
-	  grep "^check_floorplan:" $(FLOW_BUILD)/check_floorplan.log; \
-	  test $$status -eq 0 && grep -q "^check_floorplan: PASS" $(FLOW_BUILD)/check_floorplan.log
+	@$(call FLOORPLAN_CHECK_RUN,$(PLACED_DEF),$(FLOW_BUILD)/check_floorplan.log,placed)
 
 # The same check of the routed layout, which holds fill and hold delay cells; utilization is judged at placement only
 check-floorplan-final: $(FINAL_DEF)
-	@CHECK_LAYOUT=routed $(call FLOORPLAN_CHECK,flow/settings.tcl,$(FINAL_DEF),$(FLOW_BUILD)/check_floorplan_final.log); status=$$?; \
-	  grep "^check_floorplan:" $(FLOW_BUILD)/check_floorplan_final.log; \
-	  test $$status -eq 0 && grep -q "^check_floorplan: PASS" $(FLOW_BUILD)/check_floorplan_final.log
+	@$(call FLOORPLAN_CHECK_RUN,$(FINAL_DEF),$(FLOW_BUILD)/check_floorplan_final.log,routed)
 
 # Plant each fault of tests/cases in turn, and see the check fail on it
 FAULTS := $(FLOW_BUILD)/faults
