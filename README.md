@@ -29,8 +29,8 @@ The release runs r22 (`signoff run --release` on each configuration) passed with
 is `make signoff` on a fresh clone of commit 81a4ae6 with an empty build folder: it rebuilt both
 layouts, signed both off, ran the project's own checks on both and built and checked the hand-off views of
 both revisions. Every figure in the table below was compared with r23, whose column gives its value. Later
-commits change only documents: the README, the run records, the design review table, the integration notes
-and the tools guide. What stays open is listed
+commits change only documents (the README, the run records, the design review table, the integration notes
+and the tools guide) and fold the floorplan check's three make recipes into one macro. What stays open is listed
 under [What is closed and what is open](#what-is-closed-and-what-is-open).
 
 ## Targets and results
@@ -57,7 +57,7 @@ on that layout, and the ECO round of r20 was built on commit 9578711 and signed 
 | Static IR drop | 3% a rail | 0.064% VDD, 0.065% VSS | r16, 2e0222e | 0.064%, 0.065% |
 | Utilization, aspect ratio | 52% at the floorplan, 1.55 to 1.65 | 51.9%, 1.597 (63.5% after routing) | r16, 2e0222e | 51.9%, 1.597 (63.5%) |
 | Pin sides, macro corners, routing layers | as planned | met, `make check-floorplan` | r16, 2e0222e | met on the placed layout and on both routed layouts |
-| Equivalence of the netlists with the RTL | proved | the placed netlist and the ECO round's netlist proved equal to the RTL by the equivalence checker, the final netlists to the synthesized one by sign-off; sign-off's own comparison with the RTL leaves 76 of 64,288 points to random simulation | r16, 2e0222e; r20, 3bc4347; r22 | the same |
+| Equivalence of the netlists with the RTL | proved | the placed netlist and the ECO round's netlist proved equal to the RTL by the equivalence checker, the final netlists to the synthesized one by sign-off; sign-off's own comparison with the RTL leaves 76 of 64,288 points to random simulation | r16, 2e0222e; r20, 3bc4347; r22, 9aeb2fc and e043be9 | the same |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna faults | r16, 2e0222e | 0, clean, 0 on both layouts |
 | Bench on the RTL and both netlists | every run passes | 11 of 11 runs, gate level from 4 starts | r17, 5c70aac | 11 of 11, gate level passes |
 | Line and branch coverage | 90% | 99.0%, 97.0% | r17, 5c70aac | 99.0%, 97.0% |
@@ -66,7 +66,7 @@ on that layout, and the ECO round of r20 was built on commit 9578711 and signed 
 | Power on the workload, typical corner | none | 93.7 mW at 120 MHz, 97.5 mW at 125 MHz | r16, 2e0222e; r20, 3bc4347 | 93.7 mW, 97.5 mW |
 | Static IR drop after the ECO | 3% a rail | 0.066% VDD, 0.068% VSS | r20, 3bc4347 | 0.066%, 0.068% |
 | Hand-off views of both revisions | built and checked | every view built; the own check passes on both and fails on its 9 planted faults | r23, 81a4ae6 | this run |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at 120 MHz and at 125 MHz | r17, 5c70aac; r20, 3bc4347; r22 | SIGNOFF PASS, SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at 120 MHz and at 125 MHz | r17, 5c70aac; r20, 3bc4347; r22, 9aeb2fc and e043be9 | SIGNOFF PASS, SIGNOFF PASS |
 
 ## What is closed and what is open
 
