@@ -1,0 +1,81 @@
+# Fixed 125 MHz revision: patched RTL and bench
+
+FIX125_BUILD := $(BUILD)/fix125
+FIX125_PATCHES := eco/fix125_rtl.patch eco/fix125_tests.patch
+FIX125_BENCH_SOURCES := tb/aquifer_dcf_tb_pkg.sv tb/aquifer_dcf_tb.sv tb/expiry_hold_check.sv
+FIX125_INPUTS := $(FIX125_PATCHES) $(wildcard rtl/*.v) $(FIX125_BENCH_SOURCES) design.json
+FIX125_COPY := $(FIX125_BUILD)/copy.done
+FIX125_RTL := $(patsubst rtl/%,$(FIX125_BUILD)/rtl/%,$(wildcard rtl/*.v))
+FIX125_TB := $(addprefix $(FIX125_BUILD)/,$(FIX125_BENCH_SOURCES))
+
+# The bench as the design's description runs it, without the slot check that binds into the window manager
+FIX125_PORT_TB := $(filter-out %/expiry_hold_check.sv,$(FIX125_TB))
+
+# Runs of the patched bench, as name or name:seed
+FIX125_NEW_RUNS := first_piece first_piece_full
+FIX125_BENCH_RUNS ?= $(BENCH_RUNS) $(FIX125_NEW_RUNS)
+
+# Netlist of the routed 125 MHz layout of release 1.0
+FIX125_BASE_NETLIST ?= $(BUILD)/eco/final.v
+FIX125_FAULT_RECORD := $(FIX125_BUILD)/shows_fault.txt
+
+.PHONY: fix125-copy fix125-bench fix125-bench-runs fix125-shows-fault
+fix125-copy: $(FIX125_COPY)
+
+# Redo the copy when the content of the patches or of the files that they patch changes
+$(FIX125_BUILD)/copy.sum: $(FIX125_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ for file in $(FIX125_INPUTS); do sha256sum < $$file; done; echo $(FIX125_INPUTS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "fix125: patches or sources changed"; fi
+
+# Copy the RTL, the bench and the design description, patch them, and point the copy's description at the copy
+$(FIX125_COPY): $(FIX125_BUILD)/copy.sum
+	@rm -rf $(FIX125_BUILD)/rtl $(FIX125_BUILD)/tb $(FIX125_BUILD)/design.json $@
+	@mkdir -p $(FIX125_BUILD)/rtl $(FIX125_BUILD)/tb
+	@cp rtl/*.v $(FIX125_BUILD)/rtl/
+	@cp $(FIX125_BENCH_SOURCES) $(FIX125_BUILD)/tb/
+	@cp design.json $(FIX125_BUILD)/design.json
+	@for patch in $(FIX125_PATCHES); do \
+	  echo "fix125: applying $$patch"; \
+	  patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(FIX125_BUILD) < $$patch \
+	    || { echo "fix125: $$patch does not apply"; exit 1; }; \
+	done
+	@sed -i 's#"\(rtl\|tb\)/#"$(FIX125_BUILD)/\1/#' $(FIX125_BUILD)/design.json
+	@python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); \
+	  missing = [f for f in d["files"] + d["bench"]["files"] if not os.path.isfile(f)]; \
+	  sys.exit("fix125: the copy of design.json names missing files: " + " ".join(missing) if missing else 0)' \
+	  $(FIX125_BUILD)/design.json
+	@touch $@
+	@echo "fix125: patched RTL, bench and design description in $(FIX125_BUILD)"
+
+# Every bench run on the patched RTL, the new ones too, then the four-state run
+fix125-bench: $(FIX125_COPY)
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(FIX125_BUILD)/bench BENCH_DESIGN="$(FIX125_RTL)" \
+	  BENCH_SOURCES="$(FIX125_TB)" BENCH_RUNS="$(FIX125_BENCH_RUNS)"
+
+fix125-bench-runs: $(FIX125_COPY)
+	@$(MAKE) --no-print-directory bench-runs BENCH_DIR=$(FIX125_BUILD)/bench BENCH_DESIGN="$(FIX125_RTL)" \
+	  BENCH_SOURCES="$(FIX125_TB)" BENCH_RUNS="$(FIX125_BENCH_RUNS)"
+
+# Run one case of the patched bench on a design of release 1.0, which must fail with the given line
+# arguments: folder name, run, design files, bench files, expected line, what the design is
+define fix125_fails
+	echo "fix125: $(2) on $(6)"; \
+	log=$(FIX125_BUILD)/$(1)/$(2)-1.log; \
+	if $(MAKE) --no-print-directory bench-runs BENCH_DIR=$(FIX125_BUILD)/$(1) BENCH_DESIGN="$(3)" \
+	  BENCH_SOURCES="$(4)" BENCH_RUNS=$(2) > $(FIX125_BUILD)/$(1).log 2>&1; then \
+	  cat $(FIX125_BUILD)/$(1).log; echo "fix125: FAIL $(2) passed on $(6)"; exit 1; fi; \
+	grep -q "$(5)" $$log 2>/dev/null \
+	  || { tail -n 30 $(FIX125_BUILD)/$(1).log; echo "fix125: FAIL $(2) failed on $(6), but not by the fault"; exit 1; }; \
+	{ echo "$(2) on $(6), $$log:"; grep -A 2 '^ERROR' $$log | head -n 12; echo; } >> $(FIX125_FAULT_RECORD); \
+	grep -m 1 "$(5)" $$log
+endef
+
+# The new cases on release 1.0: both on its RTL, the port case also on its 125 MHz netlist
+fix125-shows-fault: $(FIX125_COPY)
+	@test -f $(FIX125_BASE_NETLIST) || { echo "fix125: FAIL no netlist at $(FIX125_BASE_NETLIST) (make eco)"; exit 1; }
+	@rm -f $(FIX125_FAULT_RECORD)
+	@$(call fix125_fails,base_rtl,first_piece,$(wildcard rtl/*.v),$(FIX125_TB),ERROR expiry hold: slot,the RTL of release 1.0 with the slot check)
+	@$(call fix125_fails,base_rtl_ports,first_piece_full,$(wildcard rtl/*.v),$(FIX125_PORT_TB),reported WINDOW_FULL,the RTL of release 1.0 at its ports)
+	@$(call fix125_fails,base_netlist,first_piece_full,$(FIX125_BASE_NETLIST),$(FIX125_PORT_TB),reported WINDOW_FULL,the 125 MHz netlist of release 1.0)
+	@echo "fix125: PASS every new case fails on release 1.0, lines in $(FIX125_FAULT_RECORD)"
