@@ -3,7 +3,7 @@
 FIX125_BUILD := $(BUILD)/fix125
 FIX125_PATCHES := eco/fix125_rtl.patch eco/fix125_tests.patch
 FIX125_BENCH_SOURCES := tb/aquifer_dcf_tb_pkg.sv tb/aquifer_dcf_tb.sv tb/expiry_hold_check.sv
-FIX125_INPUTS := $(FIX125_PATCHES) $(wildcard rtl/*.v) $(FIX125_BENCH_SOURCES) design.json
+FIX125_INPUTS := $(FIX125_PATCHES) eco/fix125.mk $(wildcard rtl/*.v) $(FIX125_BENCH_SOURCES) design.json
 FIX125_COPY := $(FIX125_BUILD)/copy.done
 FIX125_RTL := $(patsubst rtl/%,$(FIX125_BUILD)/rtl/%,$(wildcard rtl/*.v))
 FIX125_TB := $(addprefix $(FIX125_BUILD)/,$(FIX125_BENCH_SOURCES))
@@ -22,7 +22,7 @@ FIX125_FAULT_RECORD := $(FIX125_BUILD)/shows_fault.txt
 .PHONY: fix125-copy fix125-bench fix125-bench-runs fix125-shows-fault
 fix125-copy: $(FIX125_COPY)
 
-# Redo the copy when the content of the patches or of the files that they patch changes
+# Redo the copy when the content of the patches, of the files that they patch, or of this recipe changes
 $(FIX125_BUILD)/copy.sum: $(FIX125_INPUTS) FORCE
 	@mkdir -p $(@D)
 	@{ for file in $(FIX125_INPUTS); do sha256sum < $$file; done; echo $(FIX125_INPUTS); } | sha256sum > $@.new
@@ -40,11 +40,11 @@ $(FIX125_COPY): $(FIX125_BUILD)/copy.sum
 	  patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(FIX125_BUILD) < $$patch \
 	    || { echo "fix125: $$patch does not apply"; exit 1; }; \
 	done
-	@sed -i 's#"\(rtl\|tb\)/#"$(FIX125_BUILD)/\1/#' $(FIX125_BUILD)/design.json
+	@sed -i 's#"\(rtl\|tb\)/#"$(FIX125_BUILD)/\1/#g' $(FIX125_BUILD)/design.json
 	@python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); \
-	  missing = [f for f in d["files"] + d["bench"]["files"] if not os.path.isfile(f)]; \
-	  sys.exit("fix125: the copy of design.json names missing files: " + " ".join(missing) if missing else 0)' \
-	  $(FIX125_BUILD)/design.json
+	  wrong = [f for f in d["files"] + d["bench"]["files"] if not (f.startswith(sys.argv[2]) and os.path.isfile(f))]; \
+	  sys.exit("fix125: the copy of design.json names files outside the copy: " + " ".join(wrong) if wrong else 0)' \
+	  $(FIX125_BUILD)/design.json $(FIX125_BUILD)/
 	@touch $@
 	@echo "fix125: patched RTL, bench and design description in $(FIX125_BUILD)"
 
