@@ -53,6 +53,7 @@ fix125-bench: $(FIX125_COPY)
 	@$(MAKE) --no-print-directory bench BENCH_DIR=$(FIX125_BUILD)/bench BENCH_DESIGN="$(FIX125_RTL)" \
 	  BENCH_SOURCES="$(FIX125_TB)" BENCH_RUNS="$(FIX125_BENCH_RUNS)"
 
+# The runs alone, a planted fault's command among them
 fix125-bench-runs: $(FIX125_COPY)
 	@$(MAKE) --no-print-directory bench-runs BENCH_DIR=$(FIX125_BUILD)/bench BENCH_DESIGN="$(FIX125_RTL)" \
 	  BENCH_SOURCES="$(FIX125_TB)" BENCH_RUNS="$(FIX125_BENCH_RUNS)"
