@@ -30,22 +30,7 @@ def read_components(path):
     return cells
 
 
-def main():
-    if len(sys.argv) != 4:
-        print("usage: touched.py BASE.def ECO.def LIMIT_PERCENT")
-        return 2
-    base_path, eco_path, limit = sys.argv[1], sys.argv[2], float(sys.argv[3])
-    try:
-        base = read_components(base_path)
-        eco = read_components(eco_path)
-    except (OSError, ValueError) as error:
-        print(f"touched: FAIL {error}")
-        return 1
-    if not base:
-        print(f"touched: FAIL {base_path} has no standard cells")
-        return 1
-
-    # Compare by instance name
+def count(base_path, base, eco, limit, named):
     added = [name for name in eco if name not in base]
     removed = [name for name in base if name not in eco]
     resized = [name for name in eco if name in base and eco[name][0] != base[name][0]]
@@ -53,11 +38,37 @@ def main():
     touched = len(added) + len(removed) + len(set(resized) | set(moved))
     percent = 100.0 * touched / len(base)
 
-    print(f"touched: base {len(base)} standard cells, ECO {len(eco)}")
+    label = f" {base_path}:" if named else ""
+    print(f"touched: base{label} {len(base)} standard cells, ECO {len(eco)}")
     print(f"touched: added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)}")
     verdict = "PASS" if percent <= limit else "FAIL"
     print(f"touched: {verdict} {touched} cells touched, {percent:.2f}% of the base against {limit:.2f}%")
-    return 0 if verdict == "PASS" else 1
+    return verdict == "PASS"
+
+
+def main():
+    arguments = sys.argv[1:]
+    if len(arguments) < 3 or len(arguments) % 2 == 0:
+        print("usage: touched.py BASE.def ECO.def LIMIT_PERCENT [EARLIER_BASE.def LIMIT_PERCENT]...")
+        return 2
+    eco_path = arguments[1]
+    pairs = [(arguments[0], arguments[2])] + list(zip(arguments[3::2], arguments[4::2]))
+    try:
+        limits = [float(limit) for _, limit in pairs]
+        eco = read_components(eco_path)
+        bases = [read_components(base_path) for base_path, _ in pairs]
+    except (OSError, ValueError) as error:
+        print(f"touched: FAIL {error}")
+        return 1
+    for (base_path, _), base in zip(pairs, bases):
+        if not base:
+            print(f"touched: FAIL {base_path} has no standard cells")
+            return 1
+
+    # Compare by instance name, once against each base
+    passed = [count(base_path, base, eco, limit, len(pairs) > 1)
+              for (base_path, _), base, limit in zip(pairs, bases, limits)]
+    return 0 if all(passed) else 1
 
 
 if __name__ == "__main__":
