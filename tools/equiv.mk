@@ -39,16 +39,21 @@ equiv-fault: $(EQUIV_REFERENCE) $(EQUIV_SYNTH_NETLIST)
 
 # Write the reference from the RTL, with the SRAM macros as boxes
 $(EQUIV_REFERENCE): $(EQUIV_RTL) rtl/files.f tools/equiv.mk
-	@test -n "$(EQUIV_RTL)" || { echo "equiv: FAIL no RTL files in rtl/files.f"; exit 1; }
-	@mkdir -p $(@D)
-	@echo "equiv: reference from $(words $(EQUIV_RTL)) RTL files"
+	$(call equiv_reference,$@,$(EQUIV_RTL))
+
+# Write a reference from RTL files; arguments: reference, RTL files
+define equiv_reference
+	@test -n "$(2)" || { echo "equiv: FAIL no RTL files for $(1)"; exit 1; }
+	@mkdir -p $(dir $(1))
+	@echo "equiv: reference from $(words $(2)) RTL files"
 	@$(SYNTH_TOOL) ref --top $(EQUIV_TOP) --lib $(EQUIV_CELLS) \
 	  $(foreach macro,$(EQUIV_MACROS),--blackbox $(macro)) --remove-port scan_out \
-	  --findings $(@D)/findings.txt -o $@ \
-	  $(foreach macro,$(EQUIV_MACROS),$(EQUIV_SRAM_MODELS)/$(macro).v) $(EQUIV_RTL) > $(@D)/ref.log 2>&1 \
-	  || { tail -20 $(@D)/ref.log; echo "equiv: FAIL the reference was not written, see $(@D)/ref.log"; rm -f $@; exit 1; }
-	@test -s $@.boxes || { echo "equiv: FAIL no boxes file beside the reference"; rm -f $@; exit 1; }
-	@echo "equiv: reference findings: $$(awk '$$1 !~ /^(wire|file|module|memory)$$/ { count[$$1]++ } END { for (kind in count) printf "%s %d, ", kind, count[kind] }' $(@D)/findings.txt)boxes $$(grep -c '^module' $@.boxes)"
+	  --findings $(dir $(1))findings.txt -o $(1) \
+	  $(foreach macro,$(EQUIV_MACROS),$(EQUIV_SRAM_MODELS)/$(macro).v) $(2) > $(dir $(1))ref.log 2>&1 \
+	  || { tail -20 $(dir $(1))ref.log; echo "equiv: FAIL the reference was not written, see $(dir $(1))ref.log"; rm -f $(1); exit 1; }
+	@test -s $(1).boxes || { echo "equiv: FAIL no boxes file beside the reference"; rm -f $(1); exit 1; }
+	@echo "equiv: reference findings: $$(awk '$$1 !~ /^(wire|file|module|memory)$$/ { count[$$1]++ } END { for (kind in count) printf "%s %d, ", kind, count[kind] }' $(dir $(1))findings.txt)boxes $$(grep -c '^module' $(1).boxes)"
+endef
 
 # Write the placed netlist from the router's database
 $(EQUIV_PLACED_NETLIST): $(EQUIV_PLACED_DB) scripts/write_netlist.tcl
@@ -58,10 +63,11 @@ $(EQUIV_PLACED_NETLIST): $(EQUIV_PLACED_DB) scripts/write_netlist.tcl
 	@echo "equiv: placed netlist $@"
 
 # Prove one netlist in a run folder of its own; only exit 0 passes
+# arguments: run name, netlist, and a reference named ref.v other than the RTL's own
 define equiv_run
 	@rm -rf $(EQUIV_BUILD)/$(1)
 	@mkdir -p $(EQUIV_BUILD)/$(1)/in
-	@cp $(EQUIV_REFERENCE) $(EQUIV_REFERENCE).boxes $(EQUIV_BUILD)/$(1)/in/
+	@cp $(or $(3),$(EQUIV_REFERENCE)) $(or $(3),$(EQUIV_REFERENCE)).boxes $(EQUIV_BUILD)/$(1)/in/
 	@cp $(EQUIV_CELLS) $(EQUIV_BUILD)/$(1)/in/cells.lib
 	@cp $(EQUIV_JOB) $(EQUIV_BUILD)/$(1)/job.yaml
 	@tclsh scripts/drop_output.tcl $(2) $(EQUIV_BUILD)/$(1)/in/net.v scan_out > /dev/null \
@@ -86,3 +92,59 @@ endef
 CHECK_SIM = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 +define+FUNCTIONAL -nospecify --timescale 1ns/1ps
 
 -include scripts/checks.mk
+
+# Prove a netlist against a reference that it must differ from: only a disproof (exit 1) passes, and the
+# points at which the disproof shows the difference go to a file
+# arguments: run name, netlist, reference named ref.v, points file
+define equiv_differs
+	@rm -rf $(EQUIV_BUILD)/$(1) $(4)
+	@mkdir -p $(EQUIV_BUILD)/$(1)/in $(dir $(4))
+	@cp $(3) $(3).boxes $(EQUIV_BUILD)/$(1)/in/
+	@cp $(EQUIV_CELLS) $(EQUIV_BUILD)/$(1)/in/cells.lib
+	@cp $(EQUIV_JOB) $(EQUIV_BUILD)/$(1)/job.yaml
+	@tclsh scripts/drop_output.tcl $(2) $(EQUIV_BUILD)/$(1)/in/net.v scan_out > /dev/null \
+	  || { echo "equiv: FAIL $(1): scan_out could not be taken off $(2)"; exit 1; }
+	@echo "equiv: $(1): proving $(2) against $(3), which it must differ from"
+	@cd "$$(realpath $(EQUIV_BUILD)/$(1))" || exit 1; \
+	  start=$$(date +%s); \
+	  $(EQUIV) job.yaml > run.log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  sed -n 's/.*Verdict: /equiv: verdict: /p' run.log | cut -c1-400; \
+	  test $$status -eq 1 || { echo "equiv: FAIL $(1): exit $$status ($$seconds s), where only a disproof passes; see $(EQUIV_BUILD)/$(1)/run.log"; exit 1; }; \
+	  echo "equiv: PASS $(1): $(2) differs from $(3) ($$seconds s)"
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  points = [difference["golden"] for difference in report["comparison"]["differences"]]; \
+	  open(sys.argv[2], "w").write("".join(point + "\n" for point in points)); \
+	  sys.exit(0 if points else "equiv: FAIL the disproof lists no point")' $(EQUIV_BUILD)/$(1)/report.json $(4)
+endef
+
+# List the registers whose next state differs between a netlist and an earlier one of the same layout, paired
+# by name; every point must be decided
+# arguments: run name, earlier netlist, netlist, reference named ref.v (for its boxes), points file
+define equiv_points
+	@rm -rf $(EQUIV_BUILD)/$(1) $(5)
+	@mkdir -p $(EQUIV_BUILD)/$(1)/in $(dir $(5))
+	@cp $(4).boxes $(EQUIV_BUILD)/$(1)/in/
+	@cp $(EQUIV_CELLS) $(EQUIV_BUILD)/$(1)/in/cells.lib
+	@cp tools/equiv_points.yaml $(EQUIV_BUILD)/$(1)/job.yaml
+	@tclsh scripts/drop_output.tcl $(2) $(EQUIV_BUILD)/$(1)/in/golden.v scan_out > /dev/null \
+	  || { echo "equiv: FAIL $(1): scan_out could not be taken off $(2)"; exit 1; }
+	@tclsh scripts/drop_output.tcl $(3) $(EQUIV_BUILD)/$(1)/in/net.v scan_out > /dev/null \
+	  || { echo "equiv: FAIL $(1): scan_out could not be taken off $(3)"; exit 1; }
+	@echo "equiv: $(1): comparing $(3) with $(2) register by register"
+	@cd "$$(realpath $(EQUIV_BUILD)/$(1))" || exit 1; \
+	  $(EQUIV) job.yaml > run.log 2>&1; \
+	  status=$$?; \
+	  sed -n 's/.*Verdict: /equiv: verdict: /p' run.log | cut -c1-400; \
+	  case $$status in 0|2) ;; *) echo "equiv: FAIL $(1): exit $$status, see $(EQUIV_BUILD)/$(1)/run.log"; exit 1;; esac
+	@python3 -c 'import json, re, sys; report = json.load(open(sys.argv[1])); \
+	  reasons = [reason for reason in report["reasons"] if reason["code"] == "points-left"]; \
+	  undecided = [reason for reason in reasons if not re.search(r"\b0 are not decided", reason["detail"])]; \
+	  objects = [item for reason in reasons for item in reason["objects"]]; \
+	  points = sorted({re.sub(r"(\$$\S*)?:[^:]*$$", "", item[len("differs "):]) for item in objects if item.startswith("differs ")}); \
+	  open(sys.argv[2], "w").write("".join(point + "\n" for point in points)); \
+	  sys.exit("equiv: FAIL some points were not decided" if undecided or len(objects) != len([item for item in objects if item.startswith("differs ")]) else 0)' \
+	  $(EQUIV_BUILD)/$(1)/report.json $(5)
+	@echo "equiv: $(1): $$(wc -l < $(5)) registers differ, listed in $(5)"
+endef
