@@ -20,6 +20,8 @@ help:
 	@echo "make eco-signoff  the whole sign-off run of the 125 MHz revision and its own checks"
 	@echo "make fix125-bench  every bench run on the patched RTL of the fixed 125 MHz revision"
 	@echo "make fix125-shows-fault  the fixed revision's new cases on release 1.0, each of which must fail"
+	@echo "make fix125     the fixed 125 MHz revision: functional patch and timing round on the 125 MHz layout, each proved"
+	@echo "make fix125-equiv-release  the fixed revision's netlist against release 1.0, which must differ at the fix alone"
 	@echo "make model      reference model runs"
 	@echo "make units      every unit bench, with its listed misses"
 	@echo "make handoff    hand-off views of HANDOFF_REVISION (aquifer_dcf, or aquifer_dcf_eco125) under build/handoff"
@@ -28,7 +30,7 @@ help:
 	@echo "make handoff-check-faults  the same check on planted bad views, each of which must fail"
 
 include tools/tools.mk
-include $(wildcard flow/flow.mk eco/eco.mk eco/fix125.mk flow/handoff.mk tb/bench.mk tb/unit/*.mk tb/probes/*.mk model/model.mk)
+include $(wildcard flow/flow.mk eco/eco.mk eco/fix125.mk eco/fix125_layout.mk flow/handoff.mk tb/bench.mk tb/unit/*.mk tb/probes/*.mk model/model.mk)
 
 # Sign-off command groups used while working
 SIGNOFF_CONFIG := signoff/aquifer_dcf.toml

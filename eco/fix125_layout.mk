@@ -1,0 +1,138 @@
+# Fixed 125 MHz revision: functional ECO and timing round on the routed 125 MHz layout
+
+# Layouts of release 1.0: the 125 MHz revision's, which the patch starts from, and the 120 MHz one, whose
+# extraction rules the rounds use and against which all ECO work is counted
+FIX125_START ?= $(ECO_BUILD)
+FIX125_FIRST ?= $(FLOW_BUILD)
+FIX125_LAYOUT := $(FIX125_BUILD)/layout
+FIX125_SUMS := $(FIX125_LAYOUT)/sums
+FIX125_REPORTS := $(FIX125_LAYOUT)/reports
+FIX125_STAGES := patch round1
+FIX125_LAST := $(lastword $(FIX125_STAGES))
+FIX125_FINAL_DEF := $(FIX125_LAYOUT)/final.def
+FIX125_FINAL_GDS := $(FIX125_LAYOUT)/final.gds
+FIX125_TOUCHED_LIMIT := 1.0
+FIX125_SIGNOFF_CONFIG := signoff/aquifer_dcf_fix125.toml
+
+# Synthesis of the patched copy, in the order of the design's file list
+FIX125_SYNTH := $(FIX125_BUILD)/synth
+FIX125_NETLIST := $(FIX125_SYNTH)/$(TOP).v
+FIX125_SYNTH_RTL = $(patsubst rtl/%,$(FIX125_BUILD)/rtl/%,$(RTL_FILES))
+
+.PHONY: fix125 fix125-synth fix125-stages fix125-equiv-release fix125-equiv-release-fault fix125-touched-fault fix125-signoff
+fix125: $(FIX125_FINAL_GDS) $(foreach stage,$(FIX125_STAGES),$(FIX125_LAYOUT)/$(stage).proved)
+fix125-synth: $(FIX125_NETLIST)
+fix125-stages: $(foreach stage,$(FIX125_STAGES),$(FIX125_LAYOUT)/$(stage).odb)
+
+# Stage inputs: a stage reruns only when the sum of these contents changes
+FIX125_COMMON := eco/common.tcl eco/fix125_common.tcl eco/settings.tcl flow/load_corners.tcl flow/checks.tcl flow/settings.tcl \
+	$(FUNC_SDC) $(SHIFT_SDC) $(TOOL_FILES) $(ECO_REPAIR_HOOK) \
+	$(FIX125_FIRST)/final_slow.rules $(FIX125_FIRST)/final_typical.rules $(FIX125_FIRST)/final_fast.rules
+INPUTS_fix125_synth = $(FIX125_SYNTH_RTL) $(FUNC_SDC) $(TOOL_FILES)
+FIX125_INPUT_patch := $(FIX125_START)/final.odb
+FIX125_SCRIPT_patch := eco/fix125_patch.tcl
+FIX125_INPUT_round1 := $(FIX125_LAYOUT)/patch.odb
+FIX125_SCRIPT_round1 := eco/fix125_round1.tcl
+$(foreach stage,$(FIX125_STAGES),$(eval INPUTS_fix125_$(stage) := $(FIX125_INPUT_$(stage)) \
+	$(foreach corner,$(ECO_CORNERS),$(basename $(FIX125_INPUT_$(stage)))_$(corner).spef) $(FIX125_SCRIPT_$(stage)) $(FIX125_COMMON)))
+
+$(FIX125_RTL): $(FIX125_COPY) ;
+$(foreach corner,$(ECO_CORNERS),$(FIX125_LAYOUT)/patch_$(corner).spef) $(FIX125_LAYOUT)/patch.def: $(FIX125_LAYOUT)/patch.odb ;
+
+.PRECIOUS: $(FIX125_SUMS)/%.sum $(FIX125_LAYOUT)/%.odb
+$(FIX125_SUMS)/%.sum: $$(INPUTS_fix125_$$*) FORCE
+	@mkdir -p $(@D)
+	@{ for file in $(INPUTS_fix125_$*); do sha256sum < $$file; done; echo $(INPUTS_fix125_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "fix125: $* inputs changed"; fi
+
+# Synthesize the patched copy, which the sign-off configuration compares the layout's netlist with
+$(FIX125_NETLIST): $(FIX125_SUMS)/synth.sum
+	@mkdir -p $(FIX125_SYNTH)
+	@echo "fix125: synthesis of $(words $(FIX125_SYNTH_RTL)) patched files started"
+	@/usr/bin/time -f "fix125: synthesis took %e s, %M KB" $(SYNTH) $(FIX125_SYNTH) $(TOP) $(FUNC_SDC) $(FIX125_SYNTH_RTL) > $(FIX125_SYNTH)/synth.log 2>&1 \
+	  || { tail -30 $(FIX125_SYNTH)/synth.log; echo "fix125: synthesis failed, see $(FIX125_SYNTH)/synth.log"; rm -f $@; exit 1; }
+	@grep -h "$(SYNTH_SUMMARY)\|fix125: synthesis took" $(FIX125_SYNTH)/synth.log || true
+
+# Run a stage on the previous database, and count what it touched since the 125 MHz layout and since the
+# 120 MHz one; stop when either count passes its limit
+$(FIX125_LAYOUT)/%.odb: $(FIX125_SUMS)/%.sum
+	@mkdir -p $(FIX125_REPORTS)
+	@echo "fix125: $* started"
+	@FLOW_REPORTS=$(FIX125_REPORTS) STAGE_INPUT=$(FIX125_INPUT_$*) STAGE_SPEF_STEM=$(basename $(FIX125_INPUT_$*)) STAGE_OUTPUT=$@ \
+	  ECO_RULES_STEM=$(FIX125_FIRST)/final NETLIST=$(NETLIST) TOP=$(TOP) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) \
+	  /usr/bin/time -f "fix125: $* took %e s, %M KB" $(PNR) $(FIX125_SCRIPT_$*) > $(FIX125_LAYOUT)/$*.log 2>&1 \
+	  || { tail -30 $(FIX125_LAYOUT)/$*.log; echo "fix125: $* failed, see $(FIX125_LAYOUT)/$*.log"; rm -f $@; exit 1; }
+	@grep -h "^fix125: \|^eco: \|^check: \|^timing: " $(FIX125_LAYOUT)/$*.log || true
+	@grep "Number of violations" $(FIX125_LAYOUT)/$*.log | tail -1 | sed 's/.*Number/fix125: $* router: number/'
+	@python3 eco/touched.py $(FIX125_START)/final.def $(FIX125_LAYOUT)/$*.def $(FIX125_TOUCHED_LIMIT) \
+	  $(FIX125_FIRST)/final.def $(ECO_TOUCHED_LIMIT) > $(FIX125_LAYOUT)/$*_touched.txt; \
+	  status=$$?; cat $(FIX125_LAYOUT)/$*_touched.txt; test $$status -eq 0 || { rm -f $@; exit 1; }
+
+# Prove each stage's netlist equal to the patched RTL
+FIX125_REFERENCE := $(FIX125_BUILD)/equiv/reference/ref.v
+$(FIX125_REFERENCE): $(FIX125_SYNTH_RTL) tools/equiv.mk
+	$(call equiv_reference,$@,$(FIX125_SYNTH_RTL))
+
+$(FIX125_LAYOUT)/%.proved: $(FIX125_LAYOUT)/%.odb $(FIX125_REFERENCE)
+	$(call equiv_run,fix125_$*,$(FIX125_LAYOUT)/$*.v,$(FIX125_REFERENCE))
+	@touch $@
+
+# The last stage is the revision's layout
+$(FIX125_LAYOUT)/final.odb: $(FIX125_LAYOUT)/$(FIX125_LAST).odb
+	@cp $< $@
+	@cp $(FIX125_LAYOUT)/$(FIX125_LAST).def $(FIX125_FINAL_DEF)
+	@cp $(FIX125_LAYOUT)/$(FIX125_LAST).v $(FIX125_LAYOUT)/final.v
+	@for corner in $(ECO_CORNERS); do cp $(FIX125_LAYOUT)/$(FIX125_LAST)_$$corner.spef $(FIX125_LAYOUT)/final_$$corner.spef; done
+	@cp $(FIX125_LAYOUT)/$(FIX125_LAST)_touched.txt $(FIX125_LAYOUT)/final_touched.txt
+	@echo "fix125: final layout is $(FIX125_LAST)"
+$(FIX125_FINAL_DEF) $(FIX125_LAYOUT)/final.v: $(FIX125_LAYOUT)/final.odb
+
+$(FIX125_FINAL_GDS): $(FIX125_LAYOUT)/final.odb $(FIX125_FINAL_DEF) flow/gds.tcl flow/merge_gds.py flow/settings.tcl
+	@echo "fix125: gds started"
+	@STAGE_INPUT=$(FIX125_FINAL_DEF) STAGE_OUTPUT=$@ TOP=$(TOP) /usr/bin/time -f "fix125: gds took %e s, %M KB" tclsh flow/gds.tcl > $(FIX125_LAYOUT)/gds.log 2>&1 \
+	  || { tail -20 $(FIX125_LAYOUT)/gds.log; echo "fix125: gds failed, see $(FIX125_LAYOUT)/gds.log"; rm -f $@; exit 1; }
+	@grep -h "^merge_gds: wrote\|^fix125: " $(FIX125_LAYOUT)/gds.log
+
+# Must fail: the final netlist against the RTL of release 1.0. The disproof shows the difference where it
+# leaves the design, so the registers that differ are listed against the 125 MHz netlist of release 1.0,
+# which its own round proved equal to that RTL, register by register. Exactly the expiry scanner's tag port
+# registers may differ.
+FIX125_RELEASE_TRACE := $(FIX125_LAYOUT)/release_trace.txt
+FIX125_RELEASE_POINTS := $(FIX125_LAYOUT)/release_points.txt
+FIX125_FIX_POINTS := u_window.u_expiry.write_pending $(foreach bit,0 1 2 3 4 5 6 7 8,u_window.u_expiry.write_slot[$(bit)]) \
+	$(foreach bit,0 1 2 3 4 5 6 7 8 9,u_window.u_expiry.write_value[$(bit)])
+fix125-equiv-release: $(FIX125_LAYOUT)/final.v $(EQUIV_REFERENCE)
+	$(call equiv_differs,fix125_release,$(FIX125_LAYOUT)/final.v,$(EQUIV_REFERENCE),$(FIX125_RELEASE_TRACE))
+	@echo "fix125: the disproof shows the difference at $$(tr '\n' ' ' < $(FIX125_RELEASE_TRACE))"
+	$(call equiv_points,fix125_release_registers,$(FIX125_START)/final.v,$(FIX125_LAYOUT)/final.v,$(EQUIV_REFERENCE),$(FIX125_RELEASE_POINTS))
+	@if ! { $(call fix125_only_fix_points,$(FIX125_RELEASE_POINTS)); }; then \
+	  echo "fix125: FAIL the registers that differ from release 1.0 are not those of the fix"; exit 1; fi
+	@echo "fix125: PASS the fixed netlist differs from release 1.0 at the $(words $(FIX125_FIX_POINTS)) tag port registers of the fix alone, listed in $(FIX125_RELEASE_POINTS)"
+
+# Shell test that a points file lists exactly the tag port registers of the fix, printing the others
+fix125_only_fix_points = printf '%s\n' $(foreach point,$(FIX125_FIX_POINTS),'$(point)') | sort > $(1).expected; \
+	sort $(1) | diff - $(1).expected | sed -n 's/^</fix125: differs, outside the fix:/p; s/^>/fix125: the same, though the fix changes it:/p'; \
+	sort $(1) | cmp -s - $(1).expected
+
+# Must fail: the fixed netlist with its first two-input NAND made a NOR, which differs from release 1.0 at
+# more registers than the fix
+FIX125_FAULTS := $(FIX125_LAYOUT)/faults
+fix125-equiv-release-fault: $(FIX125_LAYOUT)/final.v $(EQUIV_REFERENCE)
+	@mkdir -p $(FIX125_FAULTS)
+	@sed '0,/^ sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' $(FIX125_LAYOUT)/final.v > $(FIX125_FAULTS)/swapped_gate.v
+	@if cmp -s $(FIX125_LAYOUT)/final.v $(FIX125_FAULTS)/swapped_gate.v; then echo "fix125: the fault planted nothing"; exit 1; fi
+	$(call equiv_points,fix125_release_fault,$(FIX125_START)/final.v,$(FIX125_FAULTS)/swapped_gate.v,$(EQUIV_REFERENCE),$(FIX125_FAULTS)/swapped_gate_points.txt)
+	@if { $(call fix125_only_fix_points,$(FIX125_FAULTS)/swapped_gate_points.txt); }; then \
+	  echo "fix125: the swapped gate passed as the fix alone"; exit 1; fi
+	@echo "fix125: the swapped gate was caught"
+
+# Must fail: a layout within the 1% of the 125 MHz revision but over the 4% of the first layout
+fix125-touched-fault:
+	@if python3 eco/touched.py tests/cases/eco_touched_over.def tests/cases/eco_touched_over.def $(FIX125_TOUCHED_LIMIT) \
+	    tests/cases/eco_touched_base.def $(ECO_TOUCHED_LIMIT); then \
+	  echo "fix125: the layout over the limit of all ECO work passed"; exit 1; fi
+	@echo "fix125: the layout over the limit of all ECO work was caught"
+
+# Whole sign-off of the revision
+fix125-signoff: fix125 fix125-synth
+	signoff run $(FIX125_SIGNOFF_CONFIG) --out $(BUILD)/signoff/fix125
