@@ -20,7 +20,7 @@ FIX125_NETLIST := $(FIX125_SYNTH)/$(TOP).v
 FIX125_SYNTH_RTL = $(patsubst rtl/%,$(FIX125_BUILD)/rtl/%,$(RTL_FILES))
 
 .PHONY: fix125 fix125-synth fix125-stages fix125-equiv-release fix125-equiv-release-fault fix125-touched-fault fix125-signoff
-fix125: $(FIX125_FINAL_GDS) $(foreach stage,$(FIX125_STAGES),$(FIX125_LAYOUT)/$(stage).proved)
+fix125: $(FIX125_NETLIST) $(FIX125_FINAL_GDS) $(foreach stage,$(FIX125_STAGES),$(FIX125_LAYOUT)/$(stage).proved)
 fix125-synth: $(FIX125_NETLIST)
 fix125-stages: $(foreach stage,$(FIX125_STAGES),$(FIX125_LAYOUT)/$(stage).odb)
 
@@ -134,5 +134,5 @@ fix125-touched-fault:
 	@echo "fix125: the layout over the limit of all ECO work was caught"
 
 # Whole sign-off of the revision
-fix125-signoff: fix125 fix125-synth
+fix125-signoff: fix125
 	signoff run $(FIX125_SIGNOFF_CONFIG) --out $(BUILD)/signoff/fix125
