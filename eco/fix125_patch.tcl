@@ -81,14 +81,20 @@ proc move_pin {iterm net} {
 }
 
 # Add a cell with its pins on nets, placed at the middle of the cells that it joins; a pin given as a net
-# name gets a new net
+# name gets a new net. A cell and a net must not share a name, which a netlist can't hold.
 proc add_cell {master name connections anchors} {
+    if {[$::block findNet $name] ne "NULL"} {
+        error "fix125: $name names a net already"
+    }
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     if {$inst eq "NULL"} {
         error "fix125: could not add $name"
     }
     foreach {pin net} $connections {
         if {![string match *odb__dbNet $net]} {
+            if {[$::block findInst $net] ne "NULL"} {
+                error "fix125: $net names a cell already"
+            }
             set net [odb::dbNet_create $::block $net]
         }
         move_pin [$inst findITerm $pin] $net
@@ -260,7 +266,7 @@ while {[llength $frontier]} {
 
 # Select the shot only when no piece is stored: the shot select, which is high when neither piece 1 nor piece
 # 2 is placed, and no piece 0 write. Loads of the branch that are not the tag value's keep the old select.
-set select_gate [add_cell sg13g2_nor2b_1 fix125_tag_shot_select [list B_N $shot_select Y fix125_tag_shot_select] \
+set select_gate [add_cell sg13g2_nor2b_1 fix125_tag_shot_select_gate [list B_N $shot_select Y fix125_tag_shot_select] \
     [list [[driver_of $shot_select] getInst] [[lindex $branch 0] getInst]]]
 set piece0_write_pins [list [$select_gate findITerm A]]
 move_pin [lindex $branch 0] [[$select_gate findITerm Y] getNet]
@@ -292,7 +298,7 @@ for {set bit 0} {$bit < 9} {incr bit} {
 # Write the tag in the piece 0 write too
 set register [[driver_of [$block findNet u_window.u_expiry.write_pending]] getInst]
 set write [register_pin_net u_window.u_expiry.write_pending D]
-set gate [add_cell sg13g2_or2_1 fix125_tag_write [list A $write X fix125_tag_write] [list $register]]
+set gate [add_cell sg13g2_or2_1 fix125_tag_write_gate [list A $write X fix125_tag_write] [list $register]]
 move_pin [$register findITerm D] [[$gate findITerm X] getNet]
 lappend piece0_write_pins [$gate findITerm B]
 
