@@ -37,6 +37,8 @@ $(foreach stage,$(FIX125_STAGES),$(eval INPUTS_fix125_$(stage) := $(FIX125_INPUT
 	$(foreach corner,$(ECO_CORNERS),$(basename $(FIX125_INPUT_$(stage)))_$(corner).spef) $(FIX125_SCRIPT_$(stage)) $(FIX125_COMMON)))
 
 $(FIX125_RTL): $(FIX125_COPY) ;
+$(foreach corner,$(ECO_CORNERS),$(FIX125_START)/final_$(corner).spef) $(FIX125_START)/final.def: $(FIX125_START)/final.odb ;
+$(foreach corner,slow typical fast,$(FIX125_FIRST)/final_$(corner).rules): $(FIX125_FIRST)/final.odb ;
 $(foreach corner,$(ECO_CORNERS),$(FIX125_LAYOUT)/patch_$(corner).spef) $(FIX125_LAYOUT)/patch.def: $(FIX125_LAYOUT)/patch.odb ;
 
 .PRECIOUS: $(FIX125_SUMS)/%.sum $(FIX125_LAYOUT)/%.odb
