@@ -30,6 +30,7 @@ HANDOFF_PORT_MISSES := rst_n presetn
 # Views of a revision, with % standing for the revision
 HANDOFF_STEM := $(HANDOFF)/%/$(TOP)
 HANDOFF_LAYOUT_VIEWS := $(HANDOFF_STEM).lef $(HANDOFF_STEM).v $(HANDOFF_STEM)_physical.v
+HANDOFF_CLOSED_LEF := $(HANDOFF)/%/work/$(TOP)_closed.lef
 HANDOFF_LATENCY := $(HANDOFF)/%/work/latency.txt
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODE_NAMES),$(foreach name,$(HANDOFF_CORNER_NAMES),$(HANDOFF_STEM)_$(mode)_$(name).sdc))
 HANDOFF_MODEL_SDCS := $(foreach name,$(HANDOFF_CORNER_NAMES),$(HANDOFF)/%/work/model_$(name).sdc)
@@ -50,7 +51,7 @@ endif
 endif
 
 .PHONY: handoff handoff-check handoff-check-faults
-.NOTINTERMEDIATE: $(HANDOFF)/%/work/revision $(HANDOFF_LATENCY) $(HANDOFF_MODEL_SDCS)
+.NOTINTERMEDIATE: $(HANDOFF)/%/work/revision $(HANDOFF_CLOSED_LEF) $(HANDOFF_LATENCY) $(HANDOFF_MODEL_SDCS)
 
 # Build every view of the revision and print the clock latency that its port budgets assume
 handoff: $(subst %,$(HANDOFF_REVISION),$(HANDOFF_VIEWS))
@@ -69,14 +70,14 @@ $(HANDOFF)/%/work/revision: $$(call handoff_record_changed,$$*,$$@)
 	@echo "$(call handoff_record,$*)" > $@
 	@echo "handoff: $* from $(HANDOFF_DATABASE_$*) at a clk period of $(HANDOFF_PERIOD_$*) ns"
 
-# Abstract and netlists, from the router's database
-$(HANDOFF_LAYOUT_VIEWS): $(HANDOFF)/%/work/revision $$(call handoff_database,$$*)/final.odb flow/handoff_views.tcl flow/settings.tcl $(TOOL_FILES)
+# Abstract and netlists, from the router's database, and the abstract closed over its pins as in release 1.0
+$(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_CLOSED_LEF): $(HANDOFF)/%/work/revision $$(call handoff_database,$$*)/final.odb flow/handoff_views.tcl flow/settings.tcl $(TOOL_FILES)
 	@echo "handoff: $* abstract and netlists from $(HANDOFF_DATABASE_$*)/final.odb"
-	@HANDOFF_DATABASE=$(HANDOFF_DATABASE_$*)/final.odb HANDOFF_LEF=$(HANDOFF)/$*/$(TOP).lef \
+	@HANDOFF_DATABASE=$(HANDOFF_DATABASE_$*)/final.odb HANDOFF_LEF=$(HANDOFF)/$*/$(TOP).lef HANDOFF_CLOSED_LEF=$(HANDOFF)/$*/work/$(TOP)_closed.lef \
 	  HANDOFF_NETLIST=$(HANDOFF)/$*/$(TOP).v HANDOFF_PHYSICAL_NETLIST=$(HANDOFF)/$*/$(TOP)_physical.v \
 	  /usr/bin/time -f "handoff: abstract and netlists took %e s" $(PNR) flow/handoff_views.tcl > $(HANDOFF)/$*/work/views.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/$*/work/views.log; echo "handoff: abstract failed, see $(HANDOFF)/$*/work/views.log"; \
-	       rm -f $(subst %,$*,$(HANDOFF_LAYOUT_VIEWS)); exit 1; }
+	       rm -f $(subst %,$*,$(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_CLOSED_LEF)); exit 1; }
 	@grep "^handoff: " $(HANDOFF)/$*/work/views.log
 
 # Mean clock arrival at the registers in each mode and corner, which the port budgets count from
