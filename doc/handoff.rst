@@ -15,8 +15,9 @@ example ``aquifer_dcf_eco125_fast_1p32V_m40C``).
    * - ``aquifer_dcf.gds``
      - Merged GDS of the final layout with the drawn cells and SRAMs
    * - ``aquifer_dcf.lef``
-     - Abstract with the outline, the signal pins on their edges and layers, the VDD and VSS straps on
-       TopMetal1 as supply pins, and obstructions over the whole outline on Metal1 to Metal5
+     - Abstract with the outline, the signal pins on their edges and layers with their antenna figures, the
+       VDD and VSS straps on TopMetal1 as supply pins, and obstructions over the whole outline on Metal1 to
+       Metal5 but for a channel at each signal pin
    * - ``aquifer_dcf_CORNER.lib``
      - Timing model of the ``func`` mode at slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C
    * - ``aquifer_dcf.v``
@@ -60,6 +61,29 @@ times at commit da07430.
      - 129 s
    * - ``make handoff-check-faults``
      - 4 s
+
+Pin access and antenna figures
+------------------------------
+
+The abstract closes Metal1 to Metal5 over the whole outline, because the block's own wiring fills those
+layers, and leaves one channel open at each signal pin. A channel is the pin's rectangle on the pin's own
+layer, widened on every side by 0.24 um and run out to the edge that the pin touches. 0.24 um is the Metal3
+and Metal4 spacing to a wide shape at a parallel run of 1 to 10 um, so a wire of your router that runs in
+along the pin keeps its spacing to the obstruction whatever the obstruction's width. The layer's minimum
+spacing is 0.21 um. Where two pins lie 0.84 um apart, the obstruction between their channels is a 0.16 um
+tooth. Nothing else is open, and no layer above Metal5 carries an obstruction, because the block puts only
+its supply straps there.
+
+Each signal pin that connects to a cell inside the block carries the antenna figures that the abstract
+writer computes from the layout, for your router to add to its own wire. An input gives the gate area that
+its net reaches and the layer through which it reaches it, the partial metal and cut areas of the block's
+wire on each layer, and the cumulative area ratios inside the block. An output gives the diffusion area of
+its driver. The nine inputs that the interface specification has the block ignore (``apb_paddr[1:0]``,
+``apb_pwdata[31:28]`` and ``in_data[2:0]``) connect to nothing inside, so they carry no figures, and your
+wire to them is judged against your own driver alone.
+
+``make handoff`` also writes the abstract of release 1.0, closed over every pin, as
+``work/aquifer_dcf_closed.lef``. Only the routing trial reads it, to see a top fail on it.
 
 Port budgets and clock latency
 ------------------------------
@@ -120,6 +144,17 @@ commit da07430.
      - Size, every pin's direction, layer and rectangles, and the obstructions, against ``final.odb``
      - exact
      - none
+   * - Pin access
+     - No obstruction on a signal pin's layer within that layer's minimum spacing of the pin or of its way
+       to the edge, and the layer closed everywhere else, apart from the pin channels widened by a track
+       pitch
+     - exact
+     - none
+   * - Antenna figures
+     - Every signal pin that connects inside the block carries the metal area on its own layer, and the
+       gate area of its net with the cumulative ratio or the diffusion area, equal to the layout's
+     - 0.001 um2
+     - none
    * - Constraints
      - Only plain constraints, no variable or sourced file, and every exception under its reason
      - exact
@@ -163,7 +198,7 @@ of these inputs, while their ``set_max_delay -ignore_clock_latency`` gives the n
 model shows 1.90 ns (``rst_n``) and 1.03 ns (``presetn``) more slack than the netlist at slow. Take the reset
 inputs' 8.0 ns bound from the netlist and parasitics, not from the model.
 
-``make handoff-check-faults`` plants seven bad views from ``tests/cases/`` and two missing ones, and each
+``make handoff-check-faults`` plants nine bad views from ``tests/cases/`` and two missing ones, and each
 is caught.
 
 .. list-table::
@@ -178,6 +213,11 @@ is caught.
      - pin ``in_valid`` lacks its Metal3 shape
    * - VSS pin left out
      - pin VSS is missing
+   * - Metal3 closed again along the west edge
+     - pin ``in_data[0]`` on Metal3 has an obstruction within 0.210 um of it or of its way to the edge
+   * - ``in_valid`` without its antenna figures
+     - pin ``in_valid`` lacks its Metal3 metal area, its cumulative ratio and the layout's gate area of
+       0.7254 um2
    * - Constraints that source the sign-off budget procedures
      - ``source`` is no plain constraint
    * - Reset bound without its reason
@@ -195,6 +235,4 @@ Not covered
 The figures above are the 120 MHz revision's. The check of the 125 MHz views passed with the same
 tolerances (``make handoff-all`` at commit 90e1662), with the reset inputs again its only listed misses. The
 netlist without physical-only cells is
-not timed, because the parasitics name the two antenna diodes that it leaves out. Routing to the abstract's
-pins at a top level has not been tried, and its Metal3 and Metal4 obstructions cover the pin shapes as the
-writer draws them.
+not timed, because the parasitics name the two antenna diodes that it leaves out.
