@@ -213,45 +213,117 @@ pitch of 75.6 um for each net, with an offset of 13.6 um. The places below are t
    * - VDD
      - 35
      - 2.2 um
-     - 60.48 um + n x 75.6 um, n = 0 to 34, the last at 2,631.88 um
+     - 61.48 um + n x 75.6 um, n = 0 to 34, the last at 2,631.88 um
      - 11.12 to 1,670.98 um, some to 1,671.39 um
    * - VSS
      - 35
      - 2.2 um
-     - 22.68 um + n x 75.6 um, n = 0 to 34, the last at 2,594.08 um
+     - 23.68 um + n x 75.6 um, n = 0 to 34, the last at 2,594.08 um
      - 11.12 to 1,670.98 um, some from 10.71 um
 
-Your TopMetal2 straps run east to west over the block and land on these straps through TopVia2 where they
-cross them, VDD on VDD and VSS on VSS. Feed every one of the 70 straps, because the drop below was measured
-with every strap held at its supply.
-
-The static drop may reach 3% of the supply on each rail, 36 mV at 1.2 V, for the block and the chip
-together, since their drops add. The block's own share was measured by the sign-off command's static IR
-analysis at the power of the sustained workload in the functional mode, 93.7 mW at the typical corner. The
-sign-off configuration gives that workload and no feed points, so the analysis held all 35 TopMetal1 strap
-shapes of each rail at the supply along their whole length.
+The block takes its supplies only where your TopMetal2 straps cross these straps. Run your straps east to
+west across the whole block, feed each of them from your grid at both ends, on the block's west and east
+edges, and land each on every TopMetal1 strap of its own net through TopVia2, VDD on VDD and VSS on VSS. The
+block needs the straps below. Its sign-off feeds the grid at exactly these crossings, so a strap that you
+move, narrow or leave out changes the figures of this section and needs a new static IR analysis of the
+block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 25 30
+   :widths: 30 35 35
 
-   * - Rail
-     - Worst static drop
-     - Share of the supply
-     - Run
-   * - VDD
-     - 0.763 mV
-     - 0.064%
-     - r16
-   * - VSS
-     - 0.780 mV
-     - 0.065%
-     - r16
+   * - Chip strap
+     - VDD
+     - VSS
+   * - Layer and direction
+     - TopMetal2, east to west
+     - TopMetal2, east to west
+   * - Width
+     - at least 10 um
+     - at least 10 um
+   * - Pitch
+     - 200 um
+     - 200 um
+   * - Centers (y, from the die's lower left corner)
+     - 41.05 um + n x 200 um, n = 0 to 8
+     - 141.05 um + n x 200 um, n = 0 to 7
+   * - Crossings with the net's TopMetal1 straps
+     - 9 x 35 = 315
+     - 8 x 35 = 280
+   * - TopVia2 at each crossing
+     - 5 cuts of 0.9 um in one column
+     - 5 cuts of 0.9 um in one column
 
-That leaves about 35.2 mV on each rail for your side. It must cover your TopMetal2 grid and TopVia2, and
-also the drop along each TopMetal1 strap between two of your crossings, which the figures above do not
-contain because the strap was held at the supply everywhere. That part has not been measured for any
-TopMetal2 pitch.
+Both sets are centered on the block's height, with VSS half a pitch above VDD, and every strap crosses the
+TopMetal1 straps, which run from y = 11.12 um to 1,670.98 um. ``flow/chip_feed.tcl`` holds these figures, and
+``make supply-feed`` writes the sign-off feed points from them and the routed layouts.
+
+The pitch and width follow from the current of the 125 MHz revision, the larger of the two: 97.5 mW on the
+sustained workload at the typical corner, so 81.3 mA in each rail at 1.2 V. Shared evenly, each of the nine
+VDD straps carries 9.0 mA and each of the eight VSS straps 10.2 mA. A 10 um strap across the block has
+0.0145 ohm/sq x 2,670.72 um / 10 um = 3.87 ohm, and fed at both ends with its load spread evenly it drops
+I x R / 8 at its middle, 4.4 mV (0.36%) on VDD and 4.9 mV (0.41%) on VSS. A crossing of a 2.2 um TopMetal1
+strap and a 10 um strap takes one column of five TopVia2 cuts (0.5 um enclosure, 1.06 um cut spacing), good
+for 50 mA, against at most 0.3 mA that an even crossing carries. At the kit's minimum TopMetal2 width of
+2 um a crossing holds one cut and a strap drops five times as much, about 2% on VSS, which would leave the
+chip almost nothing of the 3%. Each strap end carries about 5 mA against the 160 mA that TopMetal2 allows at
+10 um.
+
+The static drop may reach 3% of the supply on each rail, 36 mV at 1.2 V, for the block and the chip
+together, since their drops add. The block's share was measured by the sign-off command's static IR
+analysis at the power of the sustained workload in the functional mode at the typical corner, with each
+rail held at its supply at the crossings above and nowhere else (run r24). The drop along the TopMetal1
+straps between your crossings is part of these figures. The whole-strap figures of release 1.0, with every
+TopMetal1 strap held at its supply along its whole length, are given beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 120 MHz, VDD
+     - 120 MHz, VSS
+     - 125 MHz, VDD
+     - 125 MHz, VSS
+   * - Block drop, fed at the crossings (r24)
+     - 0.844 mV (0.070%)
+     - 0.884 mV (0.074%)
+     - 0.878 mV (0.073%)
+     - 0.920 mV (0.077%)
+   * - Block drop, whole straps at the supply (r16, r20)
+     - 0.763 mV (0.064%)
+     - 0.780 mV (0.065%)
+     - 0.794 mV (0.066%)
+     - 0.812 mV (0.068%)
+   * - Current a crossing (r24)
+     - 0.009 to 0.59 mA
+     - 0.015 to 0.74 mA
+     - 0.009 to 0.61 mA
+     - 0.015 to 0.77 mA
+   * - Most loaded chip strap, at y
+     - 15.1 mA, 1,441.05 um
+     - 19.8 mA, 1,541.05 um
+     - 15.7 mA, 1,441.05 um
+     - 20.6 mA, 1,541.05 um
+   * - Its drop along TopMetal2, fed at both ends
+     - 7.5 mV (0.62%)
+     - 9.0 mV (0.75%)
+     - 7.8 mV (0.65%)
+     - 9.4 mV (0.78%)
+
+The load is not even. The band along the north edge draws the most, and the top VSS strap, which also serves
+the 130 um of TopMetal1 above it, carries twice the mean current. The block's worst points lie there too,
+near (545, 1,482) um on VDD and (1,108, 1,493) um on VSS. The strap drops in the table are worked out by hand
+from the current that the analysis gave each crossing, treated as point loads on a strap fed at both ends;
+the sign-off analysis does not contain TopMetal2 or TopVia2. The largest crossing current, 0.77 mA, drops
+0.34 mV across its five cuts, and the TopMetal1 and TopVia1 shapes next to the crossings carry at most
+0.44 mA and 0.16 mA, far below their limits. Metal1 to Metal4 and their vias were not checked against their
+current limits.
+
+Taking the worst of each part at 125 MHz, the block and your straps over it use 0.92 mV + 9.4 mV + 0.34 mV,
+about 10.7 mV or 0.89% of the supply. That leaves about 25.3 mV (2.1%) on each rail for your grid from the
+pads to the block's west and east edges and for the TopVia2 of your own straps elsewhere. Of the 3% the
+block's own grid takes 0.077% at most, so 2.92% a rail is left for the chip's grid and TopVia2 as a whole.
 
 Clocks
 ------

@@ -207,3 +207,12 @@ routed design. Each record names the commit it ran on.
      - none
      - 0 router; 0 deck markers
      - as r16 and r20
+   * - r24
+     - `Static drop with the chip's feed <r24_chip_feed.rst>`_
+     - power and IR of both revisions fed at the chip's TopMetal2 crossings
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drop 0.070% / 0.074% at 120 MHz, 0.073% / 0.077% at 125 MHz
