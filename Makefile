@@ -26,7 +26,7 @@ help:
 	@echo "make handoff-check-faults  the same check on planted bad views, each of which must fail"
 
 include tools/tools.mk
-include $(wildcard flow/flow.mk eco/eco.mk flow/handoff.mk flow/feed.mk tb/bench.mk tb/unit/*.mk tb/probes/*.mk model/model.mk)
+include $(wildcard flow/flow.mk eco/eco.mk flow/handoff.mk flow/trial.mk flow/feed.mk tb/bench.mk tb/unit/*.mk tb/probes/*.mk model/model.mk)
 
 # Sign-off command groups used while working
 SIGNOFF_CONFIG := signoff/aquifer_dcf.toml
