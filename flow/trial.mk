@@ -185,8 +185,10 @@ trial-fault: $(TRIAL)/open/route.def $(TRIAL)/open/edge_cells.txt
 	@mkdir -p $(TRIAL)/faults
 	@if $(MAKE) --no-print-directory trial-closed > $(TRIAL)/faults/closed.log 2>&1; then \
 	  cat $(TRIAL)/faults/closed.log; echo "trial: the closed abstract passed the trial"; exit 1; fi
-	@grep -h "^trial: FAIL \|failed, see" $(TRIAL)/faults/closed.log | grep -v "abstract$$" | sed 's/^trial: FAIL /trial: closed abstract caught, /' \
+	@awk '/^trial: FAIL / && !/abstract$$/ && !seen[$$0]++ { sub(/^trial: FAIL /, "trial: closed abstract caught, "); print } /failed, see/' \
+	  $(TRIAL)/faults/closed.log | grep . \
 	  || { tail -20 $(TRIAL)/faults/closed.log; echo "trial: the closed abstract failed for no stated reason"; exit 1; }
+	@grep -h "^trace: FAIL " $(TRIAL)/closed/trace.txt 2>/dev/null | sed 's/^trace: FAIL /trial: closed abstract, /' || true
 	@for fault in tests/cases/trial_*.sed; do \
 	  name=$$(basename $$fault .sed); \
 	  sed -f $$fault $(TRIAL)/open/route.def > $(TRIAL)/faults/$$name.def; \
