@@ -24,6 +24,9 @@ help:
 	@echo "make handoff-all  the views of both revisions, each checked, with the ECO scripts and touched counts"
 	@echo "make handoff-check         own check of those views"
 	@echo "make handoff-check-faults  the same check on planted bad views, each of which must fail"
+	@echo "make trial      routing trial of the 125 MHz abstract at a small top, with both antenna decks"
+	@echo "make trial-fault  the trial on the release 1.0 abstract and on planted cases, each of which must fail"
+	@echo "make supply-feed  the sign-off feed points at the chip's TopMetal2 crossings, against both configurations"
 
 include tools/tools.mk
 include $(wildcard flow/flow.mk eco/eco.mk flow/handoff.mk flow/trial.mk flow/feed.mk tb/bench.mk tb/unit/*.mk tb/probes/*.mk model/model.mk)
@@ -42,7 +45,8 @@ signoff-early: $(BUILD)/flow/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
 
 # Whole sign-off: every stage to GDS and the ECO rounds, then for each revision the sign-off command in both
-# modes and the project's own checks, and last the hand-off views of both revisions with their own check.
+# modes and the project's own checks, then the hand-off views of both revisions with their own check, and last
+# the routing trial of the 125 MHz abstract at a top level.
 # The command's verdict is its last line; SIGNOFF OPEN exits 0 while every miss is listed in signoff/pending.
 SIGNOFF_OWN_CHECKS ?= check-floorplan check-floorplan-final check-clock-tree scan-check-final xcheck xcheck-final
 .PHONY: signoff signoff-own
@@ -52,7 +56,7 @@ signoff: gds routed-picture eco
 	  scripts/ci_steps.sh $(SIGNOFF_OWN_CHECKS) || status=1; \
 	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/eco125 || status=1; \
 	  scripts/ci_steps.sh $(ECO_OWN_CHECKS) || status=1; \
-	  scripts/ci_steps.sh handoff-all handoff-check-faults || status=1; \
+	  scripts/ci_steps.sh supply-feed supply-feed-faults handoff-all handoff-check-faults-all trial-all || status=1; \
 	  exit $$status
 
 signoff-own:

@@ -228,3 +228,10 @@ handoff-all:
 	  $(MAKE) --no-print-directory handoff handoff-check HANDOFF_REVISION=$$revision || exit 1; \
 	done
 	@$(MAKE) --no-print-directory eco-handoff
+
+# The planted bad views of both revisions
+.PHONY: handoff-check-faults-all
+handoff-check-faults-all:
+	@for revision in $(HANDOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory handoff-check-faults HANDOFF_REVISION=$$revision || exit 1; \
+	done

@@ -161,7 +161,7 @@ TRIAL_TIMED_LOGS = $(foreach step,$(TRIAL_STAGES) trace gds,$(TRIAL)/$(1)/$(step
 define trial_verdict
 	@grep -h "^trial: .* took" $(call TRIAL_TIMED_LOGS,$(1)) 2>/dev/null; \
 	  grep -h "^trial: PASS \|^trial: FAIL " $(TRIAL)/$(1)/*.log $(TRIAL)/$(1)/*.txt 2>/dev/null | sort -u > $(TRIAL)/$(1)/results.txt; \
-	  failed=0; criteria='$(TRIAL_CRITERIA)'; IFS='|'; \
+	  failed=0; criteria='$(2)'; IFS='|'; \
 	  for criterion in $$criteria; do \
 	    IFS=' '; \
 	    line=$$(grep -m1 "^trial: [A-Z]* $$criterion " $(TRIAL)/$(1)/results.txt); \
@@ -173,13 +173,16 @@ endef
 
 # The trial on the abstract as handed off, which must pass
 trial: $(call TRIAL_RESULTS,open) $(TRIAL_PICTURE)
-	$(call trial_verdict,open)
+	$(call trial_verdict,open,$(TRIAL_CRITERIA))
 
 # The same trial on the closed abstract, which must fail; then the trace on a routed top with one wire cut,
-# and the marker judgement on a planted marker
+# and the marker judgement on a planted marker. The closed abstract is judged up to the trace, because the
+# antenna decks take half an hour each and have no bearing on the pins' access.
+TRIAL_ROUTE_CRITERIA := $(subst |kit antenna deck|strict antenna deck,,$(TRIAL_CRITERIA))
 .PHONY: trial-closed
-trial-closed: $(call TRIAL_RESULTS,closed)
-	$(call trial_verdict,closed)
+trial-closed: $(foreach stage,$(TRIAL_STAGES),$(TRIAL)/closed/$(stage).def) $(TRIAL)/closed/trace.txt
+	@echo "trial: closed abstract judged up to the trace, without the antenna decks"
+	$(call trial_verdict,closed,$(TRIAL_ROUTE_CRITERIA))
 
 trial-fault: $(TRIAL)/open/route.def $(TRIAL)/open/edge_cells.txt
 	@mkdir -p $(TRIAL)/faults
@@ -216,3 +219,9 @@ $(TRIAL_PICTURE): $(TRIAL)/open/route.def flow/trial_picture.tcl
 	  TRIAL_PICTURE=$@ $(OPENROAD_GUI) -exit flow/trial_picture.tcl > $(TRIAL)/picture.log 2>&1 \
 	  || { tail -20 $(TRIAL)/picture.log; exit 1; }
 	@grep -h "^trial: " $(TRIAL)/picture.log
+
+# The trial with its two antenna decks side by side, then the faults, as make signoff runs them
+.PHONY: trial-all
+trial-all:
+	@$(MAKE) --no-print-directory -j 2 trial
+	@$(MAKE) --no-print-directory trial-fault
