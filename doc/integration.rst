@@ -194,6 +194,70 @@ That makes 82 pins on the west edge, 82 on the east, 117 on the north and 20 on 
 final DEF of r16. Note that the 82 shot output pins fill only 68 um of the east edge, just above the
 output-side SRAM, so the formatter's bus arrives there at a pitch of 0.84 um.
 
+Your router reaches each pin from outside the block on the pin's own layer. The abstract closes Metal1 to
+Metal5 over the whole outline but for one channel at each signal pin, the pin's rectangle widened by
+0.24 um on every side and run out to the block edge (Hand-off views, section Pin access and antenna
+figures). Bring each wire in along its pin from the edge, on the pin's layer. Metal3 and Metal4 have a
+minimum spacing of 0.21 um, and 0.24 um to a wide shape at a parallel run of 1 to 10 um, so a wire of the
+pin's width that ends on the pin keeps its spacing to the obstruction. Any other entry, a via from above
+onto the pin included, lands in the obstruction.
+
+Each signal pin that connects inside the block carries its antenna figures: the gate area that an input
+reaches and the layer through which it reaches it, or the diffusion area of an output's driver, the metal
+and cut areas of the block's wire on each layer, and the cumulative ratios inside the block. Your router
+adds its own wire to them. The nine inputs that the block ignores (``apb_paddr[1:0]``,
+``apb_pwdata[31:28]`` and ``in_data[2:0]``) connect to nothing inside and carry no figures.
+
+Routing trial
+~~~~~~~~~~~~~
+
+``make trial`` places the 125 MHz abstract in a small top and routes to every signal pin, as a chip's router
+would. The top is 3,170.88 x 2,182.74 um, with the block fixed at (250.08, 250.32) um, so there are 250 um on
+every side. Each of the 301 signal ports has a top pin on the die edge that faces its block pin, at the
+same position along the edge and on the same layer, and a cell of the top beside that pin, an
+``sg13g2_buf_2`` driving each block input and an ``sg13g2_buf_1`` as the load of each block output. The top's
+wire to a block pin therefore crosses the 250 um margin and is judged for antennas from both ends. An
+``sg13g2_antennanp`` diode sits at the block end of each input's wire and beside each output's load, placed
+before global routing, as a top usually protects the nets of a hardened block. The trial was not run
+without them, so it does not show whether your top needs them. Your TopMetal2 straps of section `Supply`_ cross the whole top and land on the block's TopMetal1 pins through
+315 VDD and 280 VSS vias.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Criterion
+     - Result (run r25)
+   * - Global routing
+     - no overflow
+   * - Detailed routing
+     - 0 violations, 76,494 um of wire, 2,341 vias
+   * - Every block pin connected to its top pin, traced on the routed top
+     - 301 of 301
+   * - No top wire, via or pin within a layer's minimum spacing of the abstract's obstructions
+     - 0 places
+   * - Router's antenna check with the abstract's figures
+     - 0 violations, with 303 diodes (301 placed, 2 added by antenna repair)
+   * - Kit's antenna deck on the top's GDS merged with the block's
+     - 0 markers
+   * - Stricter copy of the deck, which counts a diode only where the layers built so far join it, a ratio
+       up to 1.1 times the limit allowed
+     - 0 markers
+
+A marker of either deck on a net inside the block alone would be listed and left to the block's own
+sign-off, and every other marker fails the trial. ``make trial-fault`` runs the same top on the abstract of
+release 1.0, which is closed over its pins. Both routers that were tried, the project's and OpenROAD's own,
+route that top with no violation, because each wire ends inside a pin shape and the routers accept the
+obstruction there, so only the clearance criterion fails it, at all 301 pins. In the merged layout those
+wires would come within spacing of the block's own wiring. Check your router against an obstruction that
+covers a pin in the same way before you trust its violation count on a closed abstract.
+
+.. image:: images/trial_east_edge.png
+   :alt: The trial top along the block's east edge, with the shot output pins, their wires and loads
+
+The picture shows the top along the block's east edge (shaded), where the 82 shot output pins lie 0.84 um
+apart, with their wires across the margin to the loads and diodes beside the top pins.
+
 Supply
 ------
 
@@ -714,9 +778,11 @@ apply, and shots wait instead.
 Known limits and open items
 ---------------------------
 
-- Routing to the abstract's pins at a top level has not been tried, and the abstract's Metal3 and Metal4
-  obstructions cover the pin shapes as the writer draws them.
-- The drop along the TopMetal1 straps between your TopMetal2 crossings has not been measured.
+- The routing trial used the 125 MHz abstract. The 120 MHz abstract has the same outline, pins and
+  obstructions, and its view check passes, but it was not routed to.
+- The drop along your TopMetal2 straps and across TopVia2 is worked out by hand from the sign-off
+  analysis' crossing currents, not measured. Metal1 to Metal4 and their vias were not checked against
+  their current limits.
 - The own clock check and the sign-off command disagree at the typical and fast corners by up to about
   0.1 ns, as described under `Clocks`_.
 - At the fast corner the SRAMs are timed with the kit's 1.32 V, -55 C views, the nearest to the cells'

@@ -216,3 +216,12 @@ routed design. Each record names the commit it ran on.
      - 
      - 
      - drop 0.070% / 0.074% at 120 MHz, 0.073% / 0.077% at 125 MHz
+   * - r25
+     - `Routing trial of the 125 MHz abstract <r25_routing_trial.rst>`_
+     - top routed to all 301 pins, both antenna decks clean; the closed abstract fails on clearance
+     - 
+     - 
+     - 
+     - 0
+     - 0 router; 0 markers in both decks
+     - top 3,170.88 x 2,182.74 um
