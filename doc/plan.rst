@@ -662,7 +662,9 @@ VDD and VSS run as Metal1 rails along the rows, horizontal Metal5 straps and ver
 TopMetal1 straps are the block's supply pins. TopMetal2 belongs to the chip, which drops its straps onto
 them. Metal5 straps cross each SRAM's Metal4 supply pins (VDD!, VDDARRAY!, VSS!). Signals use Metal1 to
 Metal5. The static drop may reach 3% of the supply on each rail (36 mV at 1.2 V) at the power of the
-sustained workload.
+sustained workload, for the block and the chip together. The block is judged fed only where the chip's
+TopMetal2 straps cross its TopMetal1 straps: 10 um straps every 200 um for each net, across the whole
+block, as the integration notes derive from the kit's TopMetal2 resistance and the block's current.
 
 Clock tree
 ~~~~~~~~~~
