@@ -194,6 +194,70 @@ That makes 82 pins on the west edge, 82 on the east, 117 on the north and 20 on 
 final DEF of r16. Note that the 82 shot output pins fill only 68 um of the east edge, just above the
 output-side SRAM, so the formatter's bus arrives there at a pitch of 0.84 um.
 
+Your router reaches each pin from outside the block on the pin's own layer. The abstract closes Metal1 to
+Metal5 over the whole outline but for one channel at each signal pin, the pin's rectangle widened by
+0.24 um on every side and run out to the block edge (Hand-off views, section Pin access and antenna
+figures). Bring each wire in along its pin from the edge, on the pin's layer. Metal3 and Metal4 have a
+minimum spacing of 0.21 um, and 0.24 um to a wide shape at a parallel run of 1 to 10 um, so a wire of the
+pin's width that ends on the pin keeps its spacing to the obstruction. Any other entry, a via from above
+onto the pin included, lands in the obstruction.
+
+Each signal pin that connects inside the block carries its antenna figures: the gate area that an input
+reaches and the layer through which it reaches it, or the diffusion area of an output's driver, the metal
+and cut areas of the block's wire on each layer, and the cumulative ratios inside the block. Your router
+adds its own wire to them. The nine inputs that the block ignores (``apb_paddr[1:0]``,
+``apb_pwdata[31:28]`` and ``in_data[2:0]``) connect to nothing inside and carry no figures.
+
+Routing trial
+~~~~~~~~~~~~~
+
+``make trial`` places the 125 MHz abstract in a small top and routes to every signal pin, as a chip's router
+would. The top is 3,170.88 x 2,182.74 um, with the block fixed at (250.08, 250.32) um, so there are 250 um on
+every side. Each of the 301 signal ports has a top pin on the die edge that faces its block pin, at the
+same position along the edge and on the same layer, and a cell of the top beside that pin, an
+``sg13g2_buf_2`` driving each block input and an ``sg13g2_buf_1`` as the load of each block output. The top's
+wire to a block pin therefore crosses the 250 um margin and is judged for antennas from both ends. An
+``sg13g2_antennanp`` diode sits at the block end of each input's wire and beside each output's load, placed
+before global routing, as a top usually protects the nets of a hardened block. The trial was not run
+without them, so it does not show whether your top needs them. Your TopMetal2 straps of section `Supply`_ cross the whole top and land on the block's TopMetal1 pins through
+315 VDD and 280 VSS vias.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Criterion
+     - Result (run r25)
+   * - Global routing
+     - no overflow
+   * - Detailed routing
+     - 0 violations, 76,494 um of wire, 2,341 vias
+   * - Every block pin connected to its top pin, traced on the routed top
+     - 301 of 301
+   * - No top wire, via or pin within a layer's minimum spacing of the abstract's obstructions
+     - 0 places
+   * - Router's antenna check with the abstract's figures
+     - 0 violations, with 303 diodes (301 placed, 2 added by antenna repair)
+   * - Kit's antenna deck on the top's GDS merged with the block's
+     - 0 markers
+   * - Stricter copy of the deck, which counts a diode only where the layers built so far join it, a ratio
+       up to 1.1 times the limit allowed
+     - 0 markers
+
+A marker of either deck on a net inside the block alone would be listed and left to the block's own
+sign-off, and every other marker fails the trial. ``make trial-fault`` runs the same top on the abstract of
+release 1.0, which is closed over its pins. Both routers that were tried, the project's and OpenROAD's own,
+route that top with no violation, because each wire ends inside a pin shape and the routers accept the
+obstruction there, so only the clearance criterion fails it, at all 301 pins. In the merged layout those
+wires would come within spacing of the block's own wiring. Check your router against an obstruction that
+covers a pin in the same way before you trust its violation count on a closed abstract.
+
+.. image:: images/trial_east_edge.png
+   :alt: The trial top along the block's east edge, with the shot output pins, their wires and loads
+
+The picture shows the top along the block's east edge (shaded), where the 82 shot output pins lie 0.84 um
+apart, with their wires across the margin to the loads and diodes beside the top pins.
+
 Supply
 ------
 
@@ -213,45 +277,117 @@ pitch of 75.6 um for each net, with an offset of 13.6 um. The places below are t
    * - VDD
      - 35
      - 2.2 um
-     - 60.48 um + n x 75.6 um, n = 0 to 34, the last at 2,631.88 um
+     - 61.48 um + n x 75.6 um, n = 0 to 34, the last at 2,631.88 um
      - 11.12 to 1,670.98 um, some to 1,671.39 um
    * - VSS
      - 35
      - 2.2 um
-     - 22.68 um + n x 75.6 um, n = 0 to 34, the last at 2,594.08 um
+     - 23.68 um + n x 75.6 um, n = 0 to 34, the last at 2,594.08 um
      - 11.12 to 1,670.98 um, some from 10.71 um
 
-Your TopMetal2 straps run east to west over the block and land on these straps through TopVia2 where they
-cross them, VDD on VDD and VSS on VSS. Feed every one of the 70 straps, because the drop below was measured
-with every strap held at its supply.
-
-The static drop may reach 3% of the supply on each rail, 36 mV at 1.2 V, for the block and the chip
-together, since their drops add. The block's own share was measured by the sign-off command's static IR
-analysis at the power of the sustained workload in the functional mode, 93.7 mW at the typical corner. The
-sign-off configuration gives that workload and no feed points, so the analysis held all 35 TopMetal1 strap
-shapes of each rail at the supply along their whole length.
+The block takes its supplies only where your TopMetal2 straps cross these straps. Run your straps east to
+west across the whole block, feed each of them from your grid at both ends, on the block's west and east
+edges, and land each on every TopMetal1 strap of its own net through TopVia2, VDD on VDD and VSS on VSS. The
+block needs the straps below. Its sign-off feeds the grid at exactly these crossings, so a strap that you
+move, narrow or leave out changes the figures of this section and needs a new static IR analysis of the
+block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 25 30
+   :widths: 30 35 35
 
-   * - Rail
-     - Worst static drop
-     - Share of the supply
-     - Run
-   * - VDD
-     - 0.763 mV
-     - 0.064%
-     - r16
-   * - VSS
-     - 0.780 mV
-     - 0.065%
-     - r16
+   * - Chip strap
+     - VDD
+     - VSS
+   * - Layer and direction
+     - TopMetal2, east to west
+     - TopMetal2, east to west
+   * - Width
+     - at least 10 um
+     - at least 10 um
+   * - Pitch
+     - 200 um
+     - 200 um
+   * - Centers (y, from the die's lower left corner)
+     - 41.05 um + n x 200 um, n = 0 to 8
+     - 141.05 um + n x 200 um, n = 0 to 7
+   * - Crossings with the net's TopMetal1 straps
+     - 9 x 35 = 315
+     - 8 x 35 = 280
+   * - TopVia2 at each crossing
+     - 5 cuts of 0.9 um in one column
+     - 5 cuts of 0.9 um in one column
 
-That leaves about 35.2 mV on each rail for your side. It must cover your TopMetal2 grid and TopVia2, and
-also the drop along each TopMetal1 strap between two of your crossings, which the figures above do not
-contain because the strap was held at the supply everywhere. That part has not been measured for any
-TopMetal2 pitch.
+Both sets are centered on the block's height, with VSS half a pitch above VDD, and every strap crosses the
+TopMetal1 straps, which run from y = 11.12 um to 1,670.98 um. ``flow/chip_feed.tcl`` holds these figures, and
+``make supply-feed`` writes the sign-off feed points from them and the routed layouts.
+
+The pitch and width follow from the current of the 125 MHz revision, the larger of the two: 97.5 mW on the
+sustained workload at the typical corner, so 81.3 mA in each rail at 1.2 V. Shared evenly, each of the nine
+VDD straps carries 9.0 mA and each of the eight VSS straps 10.2 mA. A 10 um strap across the block has
+0.0145 ohm/sq x 2,670.72 um / 10 um = 3.87 ohm, and fed at both ends with its load spread evenly it drops
+I x R / 8 at its middle, 4.4 mV (0.36%) on VDD and 4.9 mV (0.41%) on VSS. A crossing of a 2.2 um TopMetal1
+strap and a 10 um strap takes one column of five TopVia2 cuts (0.5 um enclosure, 1.06 um cut spacing), good
+for 50 mA, against at most 0.3 mA that an even crossing carries. At the kit's minimum TopMetal2 width of
+2 um a crossing holds one cut and a strap drops five times as much, about 2% on VSS, which would leave the
+chip almost nothing of the 3%. Each strap end carries about 5 mA against the 160 mA that TopMetal2 allows at
+10 um.
+
+The static drop may reach 3% of the supply on each rail, 36 mV at 1.2 V, for the block and the chip
+together, since their drops add. The block's share was measured by the sign-off command's static IR
+analysis at the power of the sustained workload in the functional mode at the typical corner, with each
+rail held at its supply at the crossings above and nowhere else (run r24). The drop along the TopMetal1
+straps between your crossings is part of these figures. The whole-strap figures of release 1.0, with every
+TopMetal1 strap held at its supply along its whole length, are given beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 120 MHz, VDD
+     - 120 MHz, VSS
+     - 125 MHz, VDD
+     - 125 MHz, VSS
+   * - Block drop, fed at the crossings (r24)
+     - 0.844 mV (0.070%)
+     - 0.884 mV (0.074%)
+     - 0.878 mV (0.073%)
+     - 0.920 mV (0.077%)
+   * - Block drop, whole straps at the supply (r16, r20)
+     - 0.763 mV (0.064%)
+     - 0.780 mV (0.065%)
+     - 0.794 mV (0.066%)
+     - 0.812 mV (0.068%)
+   * - Current a crossing (r24)
+     - 0.009 to 0.59 mA
+     - 0.015 to 0.74 mA
+     - 0.009 to 0.61 mA
+     - 0.015 to 0.77 mA
+   * - Most loaded chip strap, at y
+     - 15.1 mA, 1,441.05 um
+     - 19.8 mA, 1,541.05 um
+     - 15.7 mA, 1,441.05 um
+     - 20.6 mA, 1,541.05 um
+   * - Its drop along TopMetal2, fed at both ends
+     - 7.5 mV (0.62%)
+     - 9.0 mV (0.75%)
+     - 7.8 mV (0.65%)
+     - 9.4 mV (0.78%)
+
+The load is not even. The band along the north edge draws the most, and the top VSS strap, which also serves
+the 130 um of TopMetal1 above it, carries twice the mean current. The block's worst points lie there too,
+near (545, 1,482) um on VDD and (1,108, 1,493) um on VSS. The strap drops in the table are worked out by hand
+from the current that the analysis gave each crossing, treated as point loads on a strap fed at both ends;
+the sign-off analysis does not contain TopMetal2 or TopVia2. The largest crossing current, 0.77 mA, drops
+0.34 mV across its five cuts, and the TopMetal1 and TopVia1 shapes next to the crossings carry at most
+0.44 mA and 0.16 mA, far below their limits. Metal1 to Metal4 and their vias were not checked against their
+current limits.
+
+Taking the worst of each part at 125 MHz, the block and your straps over it use 0.92 mV + 9.4 mV + 0.34 mV,
+about 10.7 mV or 0.89% of the supply. That leaves about 25.3 mV (2.1%) on each rail for your grid from the
+pads to the block's west and east edges and for the TopVia2 of your own straps elsewhere. Of the 3% the
+block's own grid takes 0.077% at most, so 2.92% a rail is left for the chip's grid and TopVia2 as a whole.
 
 Clocks
 ------
@@ -642,9 +778,11 @@ apply, and shots wait instead.
 Known limits and open items
 ---------------------------
 
-- Routing to the abstract's pins at a top level has not been tried, and the abstract's Metal3 and Metal4
-  obstructions cover the pin shapes as the writer draws them.
-- The drop along the TopMetal1 straps between your TopMetal2 crossings has not been measured.
+- The routing trial used the 125 MHz abstract. The 120 MHz abstract has the same outline, pins and
+  obstructions, and its view check passes, but it was not routed to.
+- The drop along your TopMetal2 straps and across TopVia2 is worked out by hand from the sign-off
+  analysis' crossing currents, not measured. Metal1 to Metal4 and their vias were not checked against
+  their current limits.
 - The own clock check and the sign-off command disagree at the typical and fast corners by up to about
   0.1 ns, as described under `Clocks`_.
 - At the fast corner the SRAMs are timed with the kit's 1.32 V, -55 C views, the nearest to the cells'

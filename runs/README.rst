@@ -207,3 +207,21 @@ routed design. Each record names the commit it ran on.
      - none
      - 0 router; 0 deck markers
      - as r16 and r20
+   * - r24
+     - `Static drop with the chip's feed <r24_chip_feed.rst>`_
+     - power and IR of both revisions fed at the chip's TopMetal2 crossings
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drop 0.070% / 0.074% at 120 MHz, 0.073% / 0.077% at 125 MHz
+   * - r25
+     - `Routing trial of the 125 MHz abstract <r25_routing_trial.rst>`_
+     - top routed to all 301 pins, both antenna decks clean; the closed abstract fails on clearance
+     - 
+     - 
+     - 
+     - 0
+     - 0 router; 0 markers in both decks
+     - top 3,170.88 x 2,182.74 um
