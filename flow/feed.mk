@@ -2,8 +2,8 @@
 
 FEED_BUILD := $(BUILD)/feed
 FEED_CHIP := flow/chip_feed.tcl
-FEED_LAYOUTS := $(BUILD)/flow/final.def $(BUILD)/eco/final.def
-FEED_CONFIGS := signoff/aquifer_dcf.toml signoff/aquifer_dcf_eco125.toml
+FEED_LAYOUTS := $(BUILD)/flow/final.def $(BUILD)/eco/final.def $(FIX125_FINAL_DEF)
+FEED_CONFIGS := signoff/aquifer_dcf.toml signoff/aquifer_dcf_eco125.toml $(FIX125_SIGNOFF_CONFIG)
 FEED_POINTS := $(FEED_BUILD)/feed_points.toml
 FEED_FAULTS := $(FEED_BUILD)/faults
 
@@ -15,7 +15,7 @@ FEED_LIST = awk '/^\# Feed points/ { on = 1 } on { print } on && /^]$$/ && ++lis
 
 .PHONY: supply-feed supply-feed-faults
 
-# Feed points of both revisions, which must equal those in both sign-off configurations
+# Feed points of every revision, which must equal those in every sign-off configuration
 supply-feed: scripts/supply_feed.tcl $(FEED_CHIP)
 	@mkdir -p $(FEED_BUILD)
 	@if ! $(call FEED_RUN,$(FEED_CHIP),$(FEED_LAYOUTS),$(FEED_POINTS),$(FEED_BUILD)/supply_feed.log); then \
@@ -27,7 +27,7 @@ supply-feed: scripts/supply_feed.tcl $(FEED_CHIP)
 	    echo "supply_feed: FAIL $$config holds other feed points than $(FEED_POINTS): replace its list under [power] with that file"; exit 1; fi; \
 	  echo "supply_feed: $$config holds the feed points"; \
 	done
-	@echo "supply_feed: PASS both configurations hold the feed points of both layouts"
+	@echo "supply_feed: PASS every configuration holds the feed points of every layout"
 
 # Plant each fault of tests/cases in turn, and see the generator fail on it. The layouts are cut after their
 # supply wiring, which is all that the generator reads.
