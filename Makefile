@@ -22,15 +22,16 @@ help:
 	@echo "make fix125-shows-fault  the fixed revision's new cases on release 1.0, each of which must fail"
 	@echo "make fix125     the fixed 125 MHz revision: functional patch and timing round on the 125 MHz layout, each proved"
 	@echo "make fix125-equiv-release  the fixed revision's netlist against release 1.0, which must differ at the fix alone"
+	@echo "make fix125-signoff  the whole sign-off run of the fixed 125 MHz revision, its own checks and its cases on release 1.0"
 	@echo "make model      reference model runs"
 	@echo "make units      every unit bench, with its listed misses"
-	@echo "make handoff    hand-off views of HANDOFF_REVISION (aquifer_dcf, or aquifer_dcf_eco125) under build/handoff"
-	@echo "make handoff-all  the views of both revisions, each checked, with the ECO scripts and touched counts"
+	@echo "make handoff    hand-off views of HANDOFF_REVISION (aquifer_dcf, aquifer_dcf_eco125 or aquifer_dcf_fix125) under build/handoff"
+	@echo "make handoff-all  the views of every revision, each checked, with the ECO scripts and touched counts"
 	@echo "make handoff-check         own check of those views"
 	@echo "make handoff-check-faults  the same check on planted bad views, each of which must fail"
 	@echo "make trial      routing trial of the 125 MHz abstract at a small top, with both antenna decks"
 	@echo "make trial-fault  the trial on the release 1.0 abstract and on planted cases, each of which must fail"
-	@echo "make supply-feed  the sign-off feed points at the chip's TopMetal2 crossings, against both configurations"
+	@echo "make supply-feed  the sign-off feed points at the chip's TopMetal2 crossings, against every configuration"
 
 include tools/tools.mk
 include $(wildcard flow/flow.mk eco/eco.mk eco/fix125.mk eco/fix125_layout.mk flow/handoff.mk flow/trial.mk flow/feed.mk tb/bench.mk tb/unit/*.mk tb/probes/*.mk model/model.mk)
@@ -48,18 +49,21 @@ signoff-function:
 signoff-early: $(BUILD)/flow/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
 
-# Whole sign-off: every stage to GDS and the ECO rounds, then for each revision the sign-off command in both
-# modes and the project's own checks, then the hand-off views of both revisions with their own check, and last
+# Whole sign-off: every stage to GDS, the ECO rounds and the fixed revision's functional ECO, then for each
+# revision the sign-off command in both modes and the project's own checks, then the hand-off views of every
+# revision with their own check, and last
 # the routing trial of the 125 MHz abstract at a top level.
 # The command's verdict is its last line; SIGNOFF OPEN exits 0 while every miss is listed in signoff/pending.
 SIGNOFF_OWN_CHECKS ?= check-floorplan check-floorplan-final check-clock-tree scan-check-final xcheck xcheck-final
 .PHONY: signoff signoff-own
-signoff: gds routed-picture eco
+signoff: gds routed-picture eco fix125
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
 	  scripts/ci_steps.sh $(SIGNOFF_OWN_CHECKS) || status=1; \
 	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/eco125 || status=1; \
 	  scripts/ci_steps.sh $(ECO_OWN_CHECKS) || status=1; \
+	  signoff run $(FIX125_SIGNOFF_CONFIG) --out $(BUILD)/signoff/fix125 || status=1; \
+	  scripts/ci_steps.sh $(FIX125_SIGNOFF_STEPS) || status=1; \
 	  scripts/ci_steps.sh supply-feed supply-feed-faults handoff-all handoff-check-faults-all trial-all || status=1; \
 	  exit $$status
 

@@ -135,6 +135,61 @@ fix125-touched-fault:
 	  echo "fix125: the layout over the limit of all ECO work passed"; exit 1; fi
 	@echo "fix125: the layout over the limit of all ECO work was caught"
 
-# Whole sign-off of the revision
+# Whole sign-off of the revision, then its own checks, the new cases on release 1.0 and the proofs against
+# release 1.0
 fix125-signoff: fix125
-	signoff run $(FIX125_SIGNOFF_CONFIG) --out $(BUILD)/signoff/fix125
+	@status=0; \
+	  signoff run $(FIX125_SIGNOFF_CONFIG) --out $(BUILD)/signoff/fix125 || status=1; \
+	  scripts/ci_steps.sh $(FIX125_SIGNOFF_STEPS) || status=1; \
+	  exit $$status
+
+# Own checks of the revision, as for the 125 MHz one: clock insertion and skew on its extracted wires at
+# every corner, floorplan and scan rules on its routed layout and on a copy with a cut chain, scan shift
+# through its netlist, and the four-state check
+.PHONY: check-clock-tree-fix125 scan-check-fix125 check-floorplan-fix125 check-floorplan-fix125-fault xcheck-fix125 fix125-signoff-own fix125-handoff
+FIX125_OWN_CHECKS ?= check-floorplan-fix125 check-floorplan-fix125-fault check-clock-tree-fix125 scan-check-fix125 xcheck-fix125
+# and after them in the revision's sign-off: the new cases on release 1.0, the proof against release 1.0
+# with its differing registers, and the planted faults of that proof and of the touched-cell count
+FIX125_SIGNOFF_STEPS = $(FIX125_OWN_CHECKS) fix125-shows-fault fix125-equiv-release fix125-equiv-release-fault fix125-touched-fault
+check-clock-tree-fix125: $(FIX125_FINAL_DEF)
+	@failed=0; for pair in $(CLOCK_CORNERS); do \
+	  corner=$${pair%%:*}; spef=$(FIX125_LAYOUT)/final_$${pair#*:}.spef; \
+	  $(call CLOCK_CHECK,$(FIX125_FINAL_DEF),$$spef,$$corner,$(FIX125_LAYOUT)/clock_check_$$corner.log) || failed=1; \
+	  grep "^clock_check:" $(FIX125_LAYOUT)/clock_check_$$corner.log || tail -5 $(FIX125_LAYOUT)/clock_check_$$corner.log; \
+	  grep -q "^clock_check: PASS $$corner" $(FIX125_LAYOUT)/clock_check_$$corner.log || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "clock_check: PASS every corner"; else echo "clock_check: FAIL"; exit 1; fi
+
+scan-check-fix125: tb/checks/scan_tb.v scripts/scan_chains.tcl $(FIX125_LAYOUT)/final.odb
+	$(call scan_run,fix125,$(FIX125_LAYOUT)/final.v)
+
+check-floorplan-fix125: $(FIX125_FINAL_DEF)
+	@$(call FLOORPLAN_CHECK_RUN,$(FIX125_FINAL_DEF),$(FIX125_LAYOUT)/check_floorplan.log,routed)
+
+# Must fail: the revision's routed layout with one scan data pin cut off its chain
+check-floorplan-fix125-fault: $(FIX125_FINAL_DEF)
+	@mkdir -p $(FIX125_FAULTS)
+	@sed -f tests/cases/floorplan_cut_chain.sed $(FIX125_FINAL_DEF) > $(FIX125_FAULTS)/floorplan_cut_chain.def
+	@if cmp -s $(FIX125_FAULTS)/floorplan_cut_chain.def $(FIX125_FINAL_DEF); then echo "check_floorplan: the fault planted nothing"; exit 1; fi
+	@if CHECK_LAYOUT=routed $(call FLOORPLAN_CHECK,flow/settings.tcl,$(FIX125_FAULTS)/floorplan_cut_chain.def,$(FIX125_FAULTS)/floorplan_cut_chain.log); then \
+	  echo "check_floorplan: the routed layout with a cut chain passed"; exit 1; fi
+	@grep -q "^check_floorplan: FAIL chain" $(FIX125_FAULTS)/floorplan_cut_chain.log \
+	  || { tail -5 $(FIX125_FAULTS)/floorplan_cut_chain.log; echo "check_floorplan: the cut chain failed for another reason"; exit 1; }
+	@echo "check_floorplan: routed layout with a cut chain caught, $$(grep -m1 'FAIL chain' $(FIX125_FAULTS)/floorplan_cut_chain.log)"
+
+xcheck-fix125: tb/checks/xcheck_tb.v $(FIX125_LAYOUT)/final.odb
+	$(call xcheck_run,fix125,$(FIX125_LAYOUT)/final.v $(CHECKS_KIT),the netlist of the fixed 125 MHz revision)
+
+fix125-signoff-own:
+	scripts/ci_steps.sh $(FIX125_SIGNOFF_STEPS)
+
+# The stages' scripts and touched counts, which go with the revision's hand-off views
+FIX125_HANDOFF := $(BUILD)/handoff/aquifer_dcf_fix125/eco
+fix125-handoff: fix125
+	@rm -rf $(FIX125_HANDOFF)
+	@mkdir -p $(FIX125_HANDOFF)
+	@cp eco/settings.tcl eco/common.tcl eco/fix125_common.tcl $(foreach stage,$(FIX125_STAGES),$(FIX125_SCRIPT_$(stage))) $(ECO_REPAIR_HOOK) \
+	  eco/fix125_rtl.patch $(FIX125_HANDOFF)/
+	@for stage in $(FIX125_STAGES); do cp $(FIX125_LAYOUT)/$${stage}_touched.txt $(FIX125_HANDOFF)/; done
+	@echo "fix125: scripts, RTL patch and touched counts of $(words $(FIX125_STAGES)) stage(s) in $(FIX125_HANDOFF)"
+	@cat $(FIX125_HANDOFF)/*_touched.txt

@@ -6,6 +6,8 @@ HANDOFF_DATABASE_aquifer_dcf := $(FLOW_BUILD)
 HANDOFF_PERIOD_aquifer_dcf := 8.333
 HANDOFF_DATABASE_aquifer_dcf_eco125 := $(BUILD)/eco
 HANDOFF_PERIOD_aquifer_dcf_eco125 := 8.0
+HANDOFF_DATABASE_aquifer_dcf_fix125 := $(FIX125_LAYOUT)
+HANDOFF_PERIOD_aquifer_dcf_fix125 := 8.0
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
@@ -220,16 +222,17 @@ handoff-check-faults: $(subst %,$(HANDOFF_REVISION),$(HANDOFF_VIEWS) $(HANDOFF_N
 	    echo "handoff_check: a missing abstract passed"; exit 1; fi; \
 	  echo "handoff_check: missing abstract caught, $$(grep -m1 'FAIL' $$faults/missing_lef.log)"
 
-# Every view of both revisions, each checked, and the ECO rounds' scripts and counts beside the 125 MHz views
-HANDOFF_REVISIONS := aquifer_dcf aquifer_dcf_eco125
+# Every view of every revision, each checked, and the ECO scripts and counts beside the views of the two
+# revisions built by ECO
+HANDOFF_REVISIONS := aquifer_dcf aquifer_dcf_eco125 aquifer_dcf_fix125
 .PHONY: handoff-all
 handoff-all:
 	@for revision in $(HANDOFF_REVISIONS); do \
 	  $(MAKE) --no-print-directory handoff handoff-check HANDOFF_REVISION=$$revision || exit 1; \
 	done
-	@$(MAKE) --no-print-directory eco-handoff
+	@$(MAKE) --no-print-directory eco-handoff fix125-handoff
 
-# The planted bad views of both revisions
+# The planted bad views of every revision
 .PHONY: handoff-check-faults-all
 handoff-check-faults-all:
 	@for revision in $(HANDOFF_REVISIONS); do \
