@@ -291,8 +291,8 @@ against it before the RTL was complete (r03).
      - 1024-unit tags, and the expiry rule stated in the interface so that WINDOW_FULL can be checked.
      - ``window``, which passes with the bench of commit e87a461. Its scoreboard allows WINDOW_FULL only
        while 512 pieces are held by the interface's expiry rule, each for at most 32 cycles after the rule
-       frees it, and the slot check of row 34 measures that hold at each slot. The first piece of a cut
-       can be held longer (row 53).
+       frees it, and the slot check of row 34 measures that hold at each slot. In release 1.0 the first
+       piece of a cut can be held longer (row 53).
    * - 29
      - y_far rounded up overflows to 0 at the top of the field, so a piece there is never found.
      - medium
@@ -566,13 +566,25 @@ control draw.
        the tag names column 21. The slot is then taken far longer than the 32 cycles after the interface's
        rule frees the piece, so WINDOW_FULL can come one slot early for each such cut.
      - low
-     - None in the frozen RTL, so it stands as a listed miss against the interface's 32-cycle hold. The
-       effect is a WINDOW_FULL that can come one slot early for each such cut, which the integration notes
-       list among the known limits.
-     - No run reaches it, because the sweep passes both columns at once in every case that leaves such a
-       part. In a scratch copy of the bench, this cut followed by a shot every 30 units with 10 idle cycles
-       between them failed the slot check of row 34, with slot 11 not free 32 cycles after the sweep passed
-       column 20. The case is not in the bench.
+     - None in release 1.0, whose RTL is frozen, so both of its revisions, ``aquifer_dcf`` and
+       ``aquifer_dcf_eco125``, keep the fault as a listed miss against the interface's 32-cycle hold, and
+       the integration notes list it among the known limits. The revision ``aquifer_dcf_fix125`` fixes it by
+       a functional ECO on the routed 125 MHz layout with the RTL patch ``eco/fix125_rtl.patch``. The store
+       step selects the tag value, so the first piece's write takes the tag of its own far x edge, and the
+       expiry scanner's tag port gets a second write, into the shot's slot, as that piece is stored. No flop
+       is added (the plan, section Tag of the first piece).
+     - No run of the release 1.0 bench reaches it, because the sweep passes both columns at once in every
+       case that leaves such a part. In a scratch copy of the bench, this cut followed by a shot every 30
+       units with 10 idle cycles between them failed the slot check of row 34, with slot 11 not free 32
+       cycles after the sweep passed column 20. The fixed revision's bench patch,
+       ``eco/fix125_tests.patch``, adds that case as ``first_piece``, judged by the slot check of row 34,
+       and ``first_piece_full``, in which the same cut is followed by a full window and two later shots must
+       each find a slot once the piece is freed, judged at the ports. ``make fix125-shows-fault`` passes
+       only when ``first_piece`` fails through the slot check on the 1.0 RTL and ``first_piece_full`` fails
+       at the ports on the 1.0 RTL and on the 1.0 125 MHz netlist, and it keeps the failure lines. No run of
+       it is recorded yet. Both cases pass on the patched RTL with the other eleven runs
+       (``make fix125-bench`` at commit f289c83). The fixed revision's sign-off runs ``first_piece_full`` in
+       its bench and ``first_piece`` beside the slot check.
    * - 54
      - The README's layout picture showed signal wire over the whole core, so that cells, macros, channels
        and pins could not be told apart, and a second picture showed the placement of run r06, long

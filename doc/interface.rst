@@ -315,6 +315,16 @@ flight (or, with none in flight, of the shot waiting at the input). So a piece s
 units beyond its far edge, and for up to 32 cycles more. The window is full only when 512 pieces are stored
 by that rule.
 
+In the two revisions of release 1.0, ``aquifer_dcf`` (120 MHz) and ``aquifer_dcf_eco125`` (125 MHz), the
+first piece of a cut is an exception to this rule: its slot is freed by the far x edge of its whole shot
+instead of its own. The two edges can lie in different 1,024-unit columns only where the first piece is the
+part left of the overlap. Where they do, the slot stays taken, and no later shot or piece can have it, until
+bits 19 to 10 of the x of the oldest shot in flight pass those of the shot's far x edge, which can be long
+after the 32 cycles. A shot or piece can therefore find no free slot, and be reported as WINDOW_FULL, while
+fewer than 512 pieces are stored by the rule, one slot early for each such cut. In ``aquifer_dcf_fix125`` the
+first piece is freed by its own far x edge like every other piece, so every piece frees its slot within the
+32 cycles.
+
 Record order and timing
 -----------------------
 

@@ -3,9 +3,11 @@ Aquifer-DCF plan
 
 Aquifer-DCF checks and repairs the dose of every shot on its way from the fracture-and-sort stage to the shot
 formatter of a variable-shaped-beam mask writer. It is one flat block in IHP SG13G2 with eight single-port
-SRAMs, signed off at 120 MHz and then raised to 125 MHz by a timing ECO on the routed database. This plan is
-the specification of the block's inside. What the ports and registers show, and the rules by which a shot is
-checked, cut and split, are in the interface specification, which you should read first.
+SRAMs, signed off at 120 MHz and then raised to 125 MHz by a timing ECO on the routed database. A third
+revision fixes the expiry of a cut's first piece by a functional ECO on the 125 MHz layout (see `Tag of the
+first piece`_). This plan is the specification of the block's inside. What the ports and registers show, and
+the rules by which a shot is checked, cut and split, are in the interface specification, which you should
+read first.
 
 Data flow
 ---------
@@ -267,6 +269,49 @@ store has entered the tree, so that the gap comes soon, and shots already accept
 A counter, the cut mark, counts the mark entries that have left the queue, that is the store requests whose
 insertions have all been issued to the tree. It is 4 bits wide and compared modulo 16. Each shot carries the
 value of the cut mark at the moment its own tree operation was issued.
+
+Tag of the first piece
+~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the tag port of the expiry scanner is written only at an allocation, with the far edge of the
+shot or of the piece that takes the new slot. The rewrite of the shot's slot with the first piece therefore
+leaves the shot's tag in place. Where the first piece is the part left of the overlap, its far x edge can lie
+a column left of the shot's, and the slot then expires only when the sweep passes the shot's column, well
+after the interface specification's 32 cycles (design review, row 53). Both revisions of release 1.0,
+aquifer_dcf at 120 MHz and aquifer_dcf_eco125 at 125 MHz, are built from ``rtl/`` as it stands and keep
+this fault.
+
+The fixed revision, aquifer_dcf_fix125, gives the first piece the tag of its own far x edge. The adder that
+computes a placed piece's far edge from its x and width takes piece 1, piece 2 or, in the cycle that writes
+the first piece, piece 0. The tag value follows the adder in every store step (``store_step``), not only
+while a further piece is placed, and follows the shot's own far edge otherwise. The write of the first piece
+then writes the tag port a second time, into the shot's slot (``store_slot0``). That write never meets an
+allocation's, because no shot is allocated during a store step. The first piece's tag differs from the
+shot's only where the piece ends in an earlier column, so every other cut is stored as before. No flop is
+added: the tag port's registers (``write_pending``, ``write_slot`` and ``write_value`` of the expiry
+scanner) take the second write through their input logic.
+
+The RTL change is the patch ``eco/fix125_rtl.patch``, which touches the window manager alone, and its bench
+cases are the patch ``eco/fix125_tests.patch``. ``make fix125-copy`` applies both to a copy of the RTL, the
+bench and the design description under ``build/fix125/``, so ``rtl/`` stays that of release 1.0 and make
+still rebuilds the release's layouts from it. The RTL of aquifer_dcf and aquifer_dcf_eco125 is ``rtl/``,
+and that of aquifer_dcf_fix125 is the patched copy.
+
+The fixed revision is a functional ECO on the routed 125 MHz layout (``make fix125``). A patch stage finds
+the cells by query and adds, without a flop, a multiplexer on each of the 32 bits of x and width at the
+adder's piece input, a new select of the tag value that leaves the allocator on the old one, a multiplexer on
+each of the nine bits of the tag slot, an OR on the tag write, and buffers that keep the new selects within a
+fanout of eight. It legalizes the new cells with every other cell locked and routes the changed nets again. A
+timing round then sizes and buffers on the slow corner's wires for setup and the fast corner's for hold, as
+the rounds of the clock raise do. It then sizes up the gates of the worst path into the allocator's slot
+marks wherever the larger cell fits in its place, gains on those paths, leaves the block's worst setup slack
+no worse and keeps the worst hold slack no lower than 0.05 ns, or than its earlier value where that was
+lower. Each stage is proved equal to the patched RTL. The two stages together may touch at most 1% of the
+base layout's 112,002 standard cells, counted from the 125 MHz layout, and all ECO work since the 120 MHz
+layout stays within the 4% of the clock raise. The clock tree, the ports, the pins with their order and the
+outline are held to the 125 MHz layout, and the limits are the 125 MHz ones. ``make fix125-equiv-release``
+checks that the final netlist differs from the 125 MHz netlist of release 1.0 at the 20 registers of the tag
+port alone.
 
 The interval tree
 -----------------
