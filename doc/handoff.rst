@@ -2,9 +2,11 @@ Hand-off views
 ==============
 
 Chip integration takes the block as a set of views that make builds from the final layout of each revision.
-They are written under ``build/handoff/REVISION/`` and are never committed. The cell is named
-``aquifer_dcf`` in both revisions, and each Liberty library is named after its revision and corner (for
-example ``aquifer_dcf_eco125_fast_1p32V_m40C``).
+They are written under ``build/handoff/REVISION/`` and are never committed. There are three revisions:
+``aquifer_dcf`` at 120 MHz and ``aquifer_dcf_eco125`` at 125 MHz, which make up release 1.0, and
+``aquifer_dcf_fix125``, the 125 MHz layout with the window manager's fix of the first piece's slot (the plan,
+section Tag of the first piece). The cell is named ``aquifer_dcf`` in every revision, and each Liberty
+library is named after its revision and corner (for example ``aquifer_dcf_eco125_fast_1p32V_m40C``).
 
 .. list-table::
    :header-rows: 1
@@ -33,14 +35,29 @@ example ``aquifer_dcf_eco125_fast_1p32V_m40C``).
 Building the views
 ------------------
 
-``make handoff-all`` builds and checks the views of both revisions, and puts the ECO rounds' scripts and
-touched-cell counts in ``build/handoff/aquifer_dcf_eco125/eco/`` beside the 125 MHz views. It builds a
-revision's layout first where it is missing. You build one revision with ``make handoff``, the 120 MHz one
-from ``build/flow`` by default and the 125 MHz one from ``build/eco`` with
-``make handoff HANDOFF_REVISION=aquifer_dcf_eco125``. A revision
-is defined in ``flow/handoff.mk`` by its layout folder and its ``clk`` period alone (8.333 ns and 8.0 ns),
-and the constraints take the setup uncertainty from the period. ``make handoff-check`` checks the views of
-the same revision, and ``make handoff-check-faults`` shows that check failing on planted bad views.
+``make handoff-all`` builds and checks the views of all three revisions, and puts the scripts and
+touched-cell counts of each ECO beside the views of its revision. It builds a revision's layout first where
+it is missing. You build one revision with ``make handoff``, the 120 MHz one from ``build/flow`` by default,
+the 125 MHz one from ``build/eco`` with ``make handoff HANDOFF_REVISION=aquifer_dcf_eco125`` and the fixed
+one from ``build/fix125/layout`` with ``make handoff HANDOFF_REVISION=aquifer_dcf_fix125``. A revision is
+defined in ``flow/handoff.mk`` by its layout folder and its ``clk`` period alone (8.333 ns for the 120 MHz
+revision, 8.0 ns for the other two), and the constraints take the setup uncertainty from the period.
+``make handoff-check`` checks the views of the same revision, and ``make handoff-check-faults`` shows that
+check failing on planted bad views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Folder
+     - ECO files beside the views
+   * - ``build/handoff/aquifer_dcf_eco125/eco/``
+     - The timing round's script, the common ECO settings and procedures, the repair hook, and the
+       round's touched-cell count against the 120 MHz layout
+   * - ``build/handoff/aquifer_dcf_fix125/eco/``
+     - The scripts of the functional patch and of its timing round, the common ECO settings and
+       procedures with the fixed revision's own, the repair hook, the RTL patch ``fix125_rtl.patch``, and
+       each stage's touched-cell count against the 125 MHz and the 120 MHz layouts
 
 Each timing model is written in a run of its own with only its corner loaded, from the ``func``
 constraints without ``set_driving_cell``, so that the drive of the clock port is not counted into every arc.
@@ -232,7 +249,8 @@ is caught.
 Not covered
 -----------
 
-The figures above are the 120 MHz revision's. The check of the 125 MHz views passed with the same
-tolerances (``make handoff-all`` at commit 90e1662), with the reset inputs again its only listed misses. The
-netlist without physical-only cells is
-not timed, because the parasitics name the two antenna diodes that it leaves out.
+The figures above are the 120 MHz revision's. The check of the 125 MHz views passed with the same tolerances
+(``make handoff-all`` at commit 90e1662), with the reset inputs again its only listed misses. The views of
+the fixed revision are built and checked by the same targets, but no run of them is recorded yet, so neither
+their check nor their clock latencies are given here. The netlist without physical-only cells is not timed,
+because the parasitics name the two antenna diodes that it leaves out.

@@ -6,11 +6,15 @@ stage and the shot formatter, with its APB slave and violation stream toward the
 single-port SRAMs and 112,004 placed cells, routes its signals on Metal1 to Metal5, and brings its supplies
 up to straps on TopMetal1. TopMetal2 is left to the chip. The base revision runs at 120 MHz and is signed
 off. A second revision, raised to 125 MHz by a timing ECO on the same layout, is signed off too (run r20).
+These two make up release 1.0. A third revision, ``aquifer_dcf_fix125``, is the 125 MHz layout with a fault
+of the window manager fixed by a functional ECO (see `The fixed 125 MHz revision`_). No run of its
+sign-off is recorded yet.
 
 The figures on this page come from run r16, the routed layout signed off at 120 MHz, from run r17, which
 repeated the whole sign-off on that layout with the final bench, and from run r20, the 125 MHz revision. Run
-r23, a rebuild of both revisions from a clean checkout of release 1.0, gave the same figures. What the ports
-do, cycle by cycle, is in the interface specification. The inside of the block is in the plan.
+r23, a rebuild of both revisions from a clean checkout of release 1.0, gave the same figures. They are all
+figures of release 1.0. What the ports do, cycle by cycle, is in the interface specification. The inside of
+the block is in the plan.
 
 .. figure:: images/routed.png
    :width: 560
@@ -52,9 +56,11 @@ Outline
 Place the block unrotated, so that the shot input faces the sorter on the west and the shot output faces
 the formatter on the east. You can route over the block on TopMetal2 only.
 
-``make handoff-all`` builds the views of both revisions under ``build/handoff/``: GDS, abstract (LEF),
+``make handoff-all`` builds the views of all three revisions under ``build/handoff/``: GDS, abstract (LEF),
 timing models (Liberty) at the three corners, netlists, parasitics and stand-alone constraints for each mode
-and corner, and checks them against the layout, as the document Hand-off views describes.
+and corner, and checks them against the layout, as the document Hand-off views describes. Beside the views
+of each ECO revision it puts the ECO scripts and the touched-cell counts, and beside those of
+``aquifer_dcf_fix125`` also its RTL patch.
 
 Pins
 ----
@@ -459,10 +465,10 @@ the clocks' drives exactly one buffer inside the block.
 
 The hand-off constraints give the same budgets as plain delays from the clock pins. They assume a mean
 ``clk`` latency from the pin to the registers of 2.124 ns at slow, 1.310 ns at typical and 0.844 ns at fast,
-and a ``pclk`` latency of 1.136, 0.717 and 0.484 ns, in both revisions (Hand-off views, section Port
-budgets and clock latency). These come from the flow's extraction, which reads the ``clk`` mean about
-0.07 ns earlier than the sign-off command's at each corner, and the check of the views holds every port's
-slack with them within 0.15 ns below and 0.005 ns above the block's own.
+and a ``pclk`` latency of 1.136, 0.717 and 0.484 ns, in both revisions of release 1.0 (Hand-off views,
+section Port budgets and clock latency). These come from the flow's extraction, which reads the ``clk`` mean
+about 0.07 ns earlier than the sign-off command's at each corner, and the check of the views holds every
+port's slack with them within 0.15 ns below and 0.005 ns above the block's own.
 
 .. list-table::
    :header-rows: 1
@@ -523,18 +529,18 @@ slack with them within 0.15 ns below and 0.005 ns above the block's own.
      - 8.000 ns
      - south
 
-The percentages are of the ``clk`` period (8.333 ns, or 8.000 ns after the ECO) or the ``pclk`` period
-(20 ns), rounded up to the picosecond. The violation stream has the larger budget because its buffer lies
-farther away, and its ready returns over the same distance. The scan ports are idle in the functional mode
-but stay wired to the chain ends, so they keep a budget there too. ``scan_en`` and ``test_mode`` are held at
-0 in the functional mode and are not timed in it. The reset inputs have no budget (see `Resets`_). In the
-scan shift mode every port, the resets, ``scan_en`` and ``test_mode`` included, has 16.0 ns each way, 40% of
-40 ns, against ``clk`` or ``pclk``.
+The percentages are of the ``clk`` period (8.333 ns, or 8.000 ns in the 125 MHz revisions) or the ``pclk``
+period (20 ns), rounded up to the picosecond. The violation stream has the larger budget because its buffer
+lies farther away, and its ready returns over the same distance. The scan ports are idle in the functional
+mode but stay wired to the chain ends, so they keep a budget there too. ``scan_en`` and ``test_mode`` are
+held at 0 in the functional mode and are not timed in it. The reset inputs have no budget (see `Resets`_). In
+the scan shift mode every port, the resets, ``scan_en`` and ``test_mode`` included, has 16.0 ns each way, 40%
+of 40 ns, against ``clk`` or ``pclk``.
 
 In r16 the block meets every budget at every corner in both modes. Its worst functional setup slack over all
 paths is +0.193 ns at the slow corner, and its worst hold slack +0.076 ns at the fast corner. In r20 the
-ECO revision meets the 125 MHz column with a worst setup slack of +0.020 ns at the slow corner and the same
-hold slack of +0.076 ns at the fast corner.
+125 MHz revision meets the 125 MHz column with a worst setup slack of +0.020 ns at the slow corner and the
+same hold slack of +0.076 ns at the fast corner.
 
 Resets
 ------
@@ -588,7 +594,7 @@ Test mode and scan
    * - ``func``
      - 0
      - 0
-     - 8.333 ns (120 MHz), 8.000 ns (125 MHz) in the ECO revision
+     - 8.333 ns (120 MHz), 8.000 ns (125 MHz) in the two ECO revisions
      - 20 ns (50 MHz), asynchronous to ``clk``
    * - ``shift``
      - 1
@@ -687,6 +693,15 @@ Revisions and clock rates
      - 8.000 ns (125 MHz)
      - 20 ns
      - SIGNOFF PASS in r20
+   * - ``aquifer_dcf_fix125``
+     - its own, with the 125 MHz limits
+     - 8.000 ns (125 MHz)
+     - 20 ns
+     - no sign-off run recorded
+
+The two revisions of release 1.0 free the window slot of a cut's first piece late in some cases (see `Known
+limits and open items`_), and ``aquifer_dcf_fix125`` does not. The ID register reads the same in all three,
+because the fix changes the window manager alone, so software cannot tell the revisions apart by it.
 
 The writer allows 2.5 ``clk`` cycles a shot at both rates, that is 48 Mshot/s at 120 MHz and 50 Mshot/s at
 125 MHz. On the sustained workload the block takes 2,467 cycles for every 1,000 shots, and the first record
@@ -743,6 +758,33 @@ revision, and the 125 MHz port budgets count from them as the 120 MHz ones do. T
 0.020 ns is thin, which matters if you take the block's timing model at a corner or derate other than the
 sign-off's.
 
+The fixed 125 MHz revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``aquifer_dcf_fix125`` is the routed 125 MHz layout after a functional ECO and one timing round. Its RTL is
+that of release 1.0 with the patch ``eco/fix125_rtl.patch``, which changes the window manager alone (the
+plan, section Tag of the first piece). The first piece of a cut then frees its window slot by its own far x
+edge like every other piece, so the early WINDOW_FULL of release 1.0 that `Known limits and open items`_
+lists does not arise (the interface specification, section What happens to a shot). Each stage of the ECO
+is proved equivalent to the patched RTL, and ``make fix125-equiv-release`` checks that the final netlist
+differs from the 125 MHz netlist of release 1.0 only at the 20 registers of the expiry scanner's tag port.
+
+Its sign-off configuration names the routed 125 MHz layout as frozen and holds the clock tree, the ports, the
+pins, their order and the outline to it. The logic is not held, since the function changes. Its limits are
+those of the 125 MHz revision, with ``clk`` at 8.000 ns under the same insertion cap of 2.7 ns and skew limit
+of 0.6 ns, and the functional ECO and its timing round together may add, remove, resize or move at most 1% of
+the base database's 112,002 standard cells, counted from the 125 MHz layout. Its supply is fed at the same
+TopMetal2 crossings as the other two revisions.
+
+So the fixed revision drops into the same place as the 125 MHz revision, with the same outline, pins, supply
+straps and clock tree, and the 125 MHz column of the port budgets applies to it. ``make handoff-all`` builds
+and checks its views under ``build/handoff/aquifer_dcf_fix125/`` and puts the scripts of the patch and the
+timing round, the RTL patch and both stages' touched-cell counts in its ``eco/`` folder.
+
+No run of its sign-off, of its hand-off views or of its touched-cell count is recorded yet, so this page
+gives no slack, power, IR drop, workload or touched-cell figures of its own. ``make fix125-signoff`` runs its
+sign-off with its own checks, and ``make signoff`` runs it after the two revisions of release 1.0.
+
 LATE shots
 ----------
 
@@ -779,7 +821,8 @@ Known limits and open items
 ---------------------------
 
 - The routing trial used the 125 MHz abstract. The 120 MHz abstract has the same outline, pins and
-  obstructions, and its view check passes, but it was not routed to.
+  obstructions, and its view check passes, but it was not routed to. The abstract of the fixed revision was
+  not routed to either.
 - The drop along your TopMetal2 straps and across TopVia2 is worked out by hand from the sign-off
   analysis' crossing currents, not measured. Metal1 to Metal4 and their vias were not checked against
   their current limits.
@@ -788,9 +831,12 @@ Known limits and open items
 - At the fast corner the SRAMs are timed with the kit's 1.32 V, -55 C views, the nearest to the cells'
   -40 C corner.
 - Capture cycles in test mode are not timed, and no test patterns exist.
-- The first piece of a cut keeps the right-edge tag of its whole shot, so its window slot can stay taken
-  longer than the interface's 32 cycles, and WINDOW_FULL can come one slot early for each such cut (the
-  design review, row 53). No run of the bench reaches it.
+- In both revisions of release 1.0, ``aquifer_dcf`` and ``aquifer_dcf_eco125``, the first piece of a cut
+  keeps the right-edge tag of its whole shot. Where that piece is the part left of the overlap, its window
+  slot can stay taken longer than the interface's 32 cycles, and WINDOW_FULL can come one slot early for
+  each such cut (the design review, row 53). No run of the release 1.0 bench reaches it.
+  ``aquifer_dcf_fix125`` has the fix, and its bench adds the cases that reach it (see `The fixed 125 MHz
+  revision`_).
 - DRC ran without the extra rule sets of the kit's deck.
 - Five mutants survive the mutation check, three of the whole block's 30 and two of the control draw's 20.
   By reasoning that was not proved, none can change what the ports show within the latency bound (the
