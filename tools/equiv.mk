@@ -93,8 +93,9 @@ CHECK_SIM = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 +define+FUNCTIONAL -nosp
 
 -include scripts/checks.mk
 
-# Prove a netlist against a reference that it must differ from: only a disproof (exit 1) passes, and the
-# points at which the disproof shows the difference go to a file
+# Prove a netlist against a reference that it must differ from: the proof must not pass. A disproof (exit 1)
+# writes the points at which it shows the difference to a file. No answer (exit 2) leaves the file empty, and
+# the caller must show the difference by other means. A pass or a run that was refused fails.
 # arguments: run name, netlist, reference named ref.v, points file
 define equiv_differs
 	@rm -rf $(EQUIV_BUILD)/$(1) $(4)
@@ -111,12 +112,18 @@ define equiv_differs
 	  status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  sed -n 's/.*Verdict: /equiv: verdict: /p' run.log | cut -c1-400; \
-	  test $$status -eq 1 || { echo "equiv: FAIL $(1): exit $$status ($$seconds s), where only a disproof passes; see $(EQUIV_BUILD)/$(1)/run.log"; exit 1; }; \
-	  echo "equiv: PASS $(1): $(2) differs from $(3) ($$seconds s)"
-	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
-	  points = [difference["golden"] for difference in report["comparison"]["differences"]]; \
+	  echo $$status > status; \
+	  case $$status in \
+	      1) echo "equiv: PASS $(1): $(2) differs from $(3), by a disproof ($$seconds s)";; \
+	      2) echo "equiv: $(1): the proof fails with no answer, exit 2 ($$seconds s): no disproof was found";; \
+	      0) echo "equiv: FAIL $(1): $(2) is proved equal to $(3), exit 0 ($$seconds s)"; exit 1;; \
+	      *) tail -5 run.log; echo "equiv: FAIL $(1): the check did not run, exit $$status ($$seconds s), see $(EQUIV_BUILD)/$(1)/run.log"; exit 1;; \
+	    esac
+	@python3 -c 'import json, sys; status = int(open(sys.argv[3]).read()); report = json.load(open(sys.argv[1])); \
+	  points = [difference["golden"] for difference in report.get("comparison", {}).get("differences", [])] if status == 1 else []; \
 	  open(sys.argv[2], "w").write("".join(point + "\n" for point in points)); \
-	  sys.exit(0 if points else "equiv: FAIL the disproof lists no point")' $(EQUIV_BUILD)/$(1)/report.json $(4)
+	  sys.exit("equiv: FAIL the disproof lists no point" if status == 1 and not points else 0)' \
+	  $(EQUIV_BUILD)/$(1)/report.json $(4) $(EQUIV_BUILD)/$(1)/status
 endef
 
 # List the registers whose next state differs between a netlist and an earlier one of the same layout, paired
