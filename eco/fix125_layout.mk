@@ -95,29 +95,37 @@ $(FIX125_FINAL_GDS): $(FIX125_LAYOUT)/final.odb $(FIX125_FINAL_DEF) flow/gds.tcl
 	  || { tail -20 $(FIX125_LAYOUT)/gds.log; echo "fix125: gds failed, see $(FIX125_LAYOUT)/gds.log"; rm -f $@; exit 1; }
 	@grep -h "^merge_gds: wrote\|^fix125: " $(FIX125_LAYOUT)/gds.log
 
-# Must fail: the final netlist against the RTL of release 1.0. The disproof shows the difference where it
-# leaves the design, so the registers that differ are listed against the 125 MHz netlist of release 1.0,
-# which its own round proved equal to that RTL, register by register. Exactly the expiry scanner's tag port
-# registers may differ.
+# Must not pass: the final netlist against the RTL of release 1.0. The fix shows at the ports only after a cut,
+# a stored piece and a filled window, deeper than the checker's search reaches in its budget, so the proof
+# may end with no answer instead of a disproof. The registers that differ are then decided against the
+# 125 MHz netlist of release 1.0, which its own round proved equal to that RTL, paired by name and every point
+# decided, and exactly the expiry scanner's tag port registers may differ.
 FIX125_RELEASE_TRACE := $(FIX125_LAYOUT)/release_trace.txt
 FIX125_RELEASE_POINTS := $(FIX125_LAYOUT)/release_points.txt
 FIX125_FIX_POINTS := u_window.u_expiry.write_pending $(foreach bit,0 1 2 3 4 5 6 7 8,u_window.u_expiry.write_slot[$(bit)]) \
 	$(foreach bit,0 1 2 3 4 5 6 7 8 9,u_window.u_expiry.write_value[$(bit)])
-fix125-equiv-release: $(FIX125_LAYOUT)/final.v $(EQUIV_REFERENCE)
+fix125-equiv-release: $(FIX125_LAYOUT)/final.v $(EQUIV_REFERENCE) $(ECO_BUILD)/$(ECO_LAST).proved
 	$(call equiv_differs,fix125_release,$(FIX125_LAYOUT)/final.v,$(EQUIV_REFERENCE),$(FIX125_RELEASE_TRACE))
-	@echo "fix125: the disproof shows the difference at $$(tr '\n' ' ' < $(FIX125_RELEASE_TRACE))"
+	@if [ -s $(FIX125_RELEASE_TRACE) ]; then echo "fix125: the disproof shows the difference at $$(tr '\n' ' ' < $(FIX125_RELEASE_TRACE))"; \
+	  else echo "fix125: the proof against release 1.0 fails with no trace; the register comparison below decides the difference"; fi
 	$(call equiv_points,fix125_release_registers,$(FIX125_START)/final.v,$(FIX125_LAYOUT)/final.v,$(EQUIV_REFERENCE),$(FIX125_RELEASE_POINTS))
 	@if ! { $(call fix125_only_fix_points,$(FIX125_RELEASE_POINTS)); }; then \
 	  echo "fix125: FAIL the registers that differ from release 1.0 are not those of the fix"; exit 1; fi
-	@echo "fix125: PASS the fixed netlist differs from release 1.0 at the $(words $(FIX125_FIX_POINTS)) tag port registers of the fix alone, listed in $(FIX125_RELEASE_POINTS)"
+	@echo "fix125: PASS the fixed netlist is not proved equal to release 1.0 and differs from it at the $(words $(FIX125_FIX_POINTS)) tag port registers of the fix alone, listed in $(FIX125_RELEASE_POINTS)"
+
+# The must-differ proof on the 125 MHz netlist of release 1.0 itself, which must fail it
+.PHONY: fix125-equiv-release-same
+fix125-equiv-release-same: $(FIX125_START)/final.v $(EQUIV_REFERENCE)
+	$(call equiv_differs,fix125_release_same,$(FIX125_START)/final.v,$(EQUIV_REFERENCE),$(FIX125_FAULTS)/release_same_trace.txt)
 
 # Shell test that a points file lists exactly the tag port registers of the fix, printing the others
 fix125_only_fix_points = printf '%s\n' $(foreach point,$(FIX125_FIX_POINTS),'$(point)') | sort > $(1).expected; \
-	sort $(1) | diff - $(1).expected | sed -n 's/^</fix125: differs, outside the fix:/p; s/^>/fix125: the same, though the fix changes it:/p'; \
+	sort $(1) | diff - $(1).expected | sed -n 's/^</fix125: differs, outside the fix:/p; s/^>/fix125: the same, though the fix changes it:/p' > $(1).unexpected; \
+	head -10 $(1).unexpected; test $$(wc -l < $(1).unexpected) -le 10 || echo "fix125: and $$(( $$(wc -l < $(1).unexpected) - 10 )) more in $(1).unexpected"; \
 	sort $(1) | cmp -s - $(1).expected
 
 # Must fail: the fixed netlist with its first two-input NAND made a NOR, which differs from release 1.0 at
-# more registers than the fix
+# more registers than the fix, and the netlist of release 1.0, which is proved equal to its RTL
 FIX125_FAULTS := $(FIX125_LAYOUT)/faults
 fix125-equiv-release-fault: $(FIX125_LAYOUT)/final.v $(EQUIV_REFERENCE)
 	@mkdir -p $(FIX125_FAULTS)
@@ -127,6 +135,11 @@ fix125-equiv-release-fault: $(FIX125_LAYOUT)/final.v $(EQUIV_REFERENCE)
 	@if { $(call fix125_only_fix_points,$(FIX125_FAULTS)/swapped_gate_points.txt); }; then \
 	  echo "fix125: the swapped gate passed as the fix alone"; exit 1; fi
 	@echo "fix125: the swapped gate was caught"
+	@if $(MAKE) --no-print-directory fix125-equiv-release-same > $(FIX125_FAULTS)/release_same.log 2>&1; then \
+	  cat $(FIX125_FAULTS)/release_same.log; echo "fix125: the netlist of release 1.0 passed as differing from its RTL"; exit 1; fi
+	@grep -q "is proved equal to" $(FIX125_FAULTS)/release_same.log \
+	  || { tail -5 $(FIX125_FAULTS)/release_same.log; echo "fix125: the netlist of release 1.0 failed for another reason"; exit 1; }
+	@echo "fix125: the netlist of release 1.0 was caught, $$(grep -m1 'is proved equal to' $(FIX125_FAULTS)/release_same.log)"
 
 # Must fail: a layout within the 1% of the 125 MHz revision but over the 4% of the first layout
 fix125-touched-fault:
