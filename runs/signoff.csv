@@ -32,3 +32,20 @@ aquifer_dcf_eco125,setup_slack_ns,0.020466
 aquifer_dcf_eco125,synth_cells,89044
 aquifer_dcf_eco125,timed_endpoints,91295
 aquifer_dcf_eco125,wire_length_um,7.38658e+06
+aquifer_dcf_fix125,bench_cycles_per_kshot,2467
+aquifer_dcf_fix125,bench_late_shots,50
+aquifer_dcf_fix125,bench_latency_cycles,36
+aquifer_dcf_fix125,cell_area_um2,2.18824e+06
+aquifer_dcf_fix125,core_area_um2,4.39839e+06
+aquifer_dcf_fix125,die_area_um2,4.49242e+06
+aquifer_dcf_fix125,eco_touched_percent,0.0473206
+aquifer_dcf_fix125,excepted_endpoints,620
+aquifer_dcf_fix125,exceptions,14
+aquifer_dcf_fix125,hold_slack_ns,0.07609
+aquifer_dcf_fix125,max_delays_ns,8
+aquifer_dcf_fix125,period_ns,8
+aquifer_dcf_fix125,power_mw,97.555
+aquifer_dcf_fix125,setup_slack_ns,0.022865
+aquifer_dcf_fix125,synth_cells,89163
+aquifer_dcf_fix125,timed_endpoints,91295
+aquifer_dcf_fix125,wire_length_um,7.39754e+06
