@@ -161,9 +161,10 @@ fix125-signoff: fix125
 # through its netlist, and the four-state check
 .PHONY: check-clock-tree-fix125 scan-check-fix125 check-floorplan-fix125 check-floorplan-fix125-fault xcheck-fix125 fix125-signoff-own fix125-handoff
 FIX125_OWN_CHECKS ?= check-floorplan-fix125 check-floorplan-fix125-fault check-clock-tree-fix125 scan-check-fix125 xcheck-fix125
-# and after them in the revision's sign-off: the new cases on release 1.0, the proof against release 1.0
-# with its differing registers, and the planted faults of that proof and of the touched-cell count
-FIX125_SIGNOFF_STEPS = $(FIX125_OWN_CHECKS) fix125-shows-fault fix125-equiv-release fix125-equiv-release-fault fix125-touched-fault
+# and after them in the revision's sign-off: every bench run on the patched RTL with the slot check, which
+# the sign-off bench cannot hold, the new cases on release 1.0, the proof against release 1.0 with its
+# differing registers, and the planted faults of that proof and of the touched-cell count
+FIX125_SIGNOFF_STEPS = $(FIX125_OWN_CHECKS) fix125-bench-runs fix125-shows-fault fix125-equiv-release fix125-equiv-release-fault fix125-touched-fault
 check-clock-tree-fix125: $(FIX125_FINAL_DEF)
 	@failed=0; for pair in $(CLOCK_CORNERS); do \
 	  corner=$${pair%%:*}; spef=$(FIX125_LAYOUT)/final_$${pair#*:}.spef; \
