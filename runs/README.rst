@@ -225,3 +225,12 @@ routed design. Each record names the commit it ran on.
      - 0
      - 0 router; 0 markers in both decks
      - top 3,170.88 x 2,182.74 um
+   * - r26
+     - `make signoff from a clean checkout, release 1.0.1 <r26_clean_signoff.rst>`_
+     - both layouts rebuilt and signed off with the chip's feed, SIGNOFF PASS twice, own checks, hand-off checks and routing trial pass
+     - +0.193 and +0.020 (sign-off, func slow)
+     - 0.000
+     - +0.076 (fast)
+     - 0 (trial)
+     - 0 router; 0 deck markers; 0 markers in both trial decks
+     - as r16 and r20
