@@ -130,7 +130,8 @@ Checking the views
 ------------------
 
 The check compares each view with the layout it came from. Its figures are from ``make handoff-check`` at
-commit da07430.
+commit da07430, and those of the pin access and antenna rows from run r26 (commit beb8920), in which the check
+passed on both revisions and failed on each of its 11 planted views.
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,9 @@ off. A second revision, raised to 125 MHz by a timing ECO on the same layout, is
 
 The figures on this page come from run r16, the routed layout signed off at 120 MHz, from run r17, which
 repeated the whole sign-off on that layout with the final bench, and from run r20, the 125 MHz revision. Run
-r23, a rebuild of both revisions from a clean checkout of release 1.0, gave the same figures. What the ports
+r23, a rebuild of both revisions from a clean checkout of release 1.0, gave the same figures, and so did run
+r26, the rebuild for release 1.0.1, apart from the static drop, which it measured with the chip's feed as run
+r24 did. What the ports
 do, cycle by cycle, is in the interface specification. The inside of the block is in the plan.
 
 .. figure:: images/routed.png

@@ -13,25 +13,31 @@ The picture shows the routed design of run r16: the eight SRAMs in the four corn
 density shade, the clk tree (cyan) and the pclk tree (green) down to their last buffers, and the signal pins
 on their edges. Signal wires are left out.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the design, constraints, flow and checks of commit 81a4ae6. It is signed off at both of its
-clock rates:
+Release 1.0.1 hands the same two signed-off layouts to chip integration with views that a chip can route
+to and a supply feed that the chip can build. The RTL, the constraints and both layouts are those of
+release 1.0 (commit 81a4ae6). What changed:
 
-- **120 MHz**, configuration `signoff/aquifer_dcf.toml`: the layout that `make gds` builds, in the `func`
-  and `shift` modes at the slow, typical and fast corners. SIGNOFF PASS in the whole sign-offs r16 and r17,
-  in the release run r22 and in the clean-checkout run r23.
-- **125 MHz**, configuration `signoff/aquifer_dcf_eco125.toml`: the same layout after one timing ECO round
-  (`make eco`), with logic, clock tree, pins and outline frozen. SIGNOFF PASS in r20, in the release run r22
-  and in r23.
+- The abstract opens a channel on each signal pin's own layer from the pin to the block edge, clear of
+  obstructions by that layer's spacing, and still closes Metal1 to Metal5 everywhere else. Every connected
+  signal pin carries its antenna figures. The view check fails an obstruction near a pin and a pin without
+  its figures, each on a planted abstract.
+- `make trial` routes a small top to every pin of the 125 MHz abstract, with the chip's TopMetal2 straps
+  over it, and passes with no overflow, no router violation, every pin connected, a clean antenna check
+  with 303 diodes at the top, and no marker of the kit's antenna deck or of its stricter copy on the merged
+  GDS (r25). It fails on the release 1.0 abstract.
+- Both sign-off configurations feed each rail only where the chip's TopMetal2 straps, 10 um wide every
+  200 um for each net, cross the block's TopMetal1 straps: 315 VDD and 280 VSS points, written by
+  `make supply-feed`. The worst drop is 0.070% and 0.074% at 120 MHz and 0.073% and 0.077% at 125 MHz
+  (r24), against 0.064% to 0.068% with the whole straps held at the supply. The integration notes give the
+  pitch's derivation and the 2.9% a rail left for the chip.
 
-The release runs r22 (`signoff run --release` on each configuration) passed with nothing pending. Run r23
-is `make signoff` on a fresh clone of commit 81a4ae6 with an empty build folder: it rebuilt both
-layouts, signed both off, ran the project's own checks on both and built and checked the hand-off views of
-both revisions. Every figure in the table below was compared with r23, whose column gives its value. Later
-commits change only documents (the README, the run records, the design review table, the integration notes
-and the tools guide) and fold the floorplan check's three make recipes into one macro. What stays open is listed
-under [What is closed and what is open](#what-is-closed-and-what-is-open).
+Run r26 is `make signoff` on a fresh clone of commit beb8920 with an empty build folder: it rebuilt both
+layouts, signed both off with SIGNOFF PASS with the new feed, ran the project's own checks on both, built and
+checked the hand-off views of both revisions with their planted faults, and ran the routing trial and its
+faults. The figures in the last column of the table below come from r26. Later commits change only documents.
+Release 1.0 is described in run r23 and in the README of commit aed6957.
 
 ## Targets and results
 
@@ -42,7 +48,7 @@ names the run that made it, and each run record in `runs/` names its commit. The
 from commit 2e0222e (RTL frozen at 5b8d582), r17 repeated the whole sign-off with the bench of commit 5c70aac
 on that layout, and the ECO round of r20 was built on commit 9578711 and signed off on 3bc4347.
 
-| Target | Limit | Measured | Run, commit | Again in r23, 81a4ae6 |
+| Target | Limit | Measured | Run, commit | Again in r26, beb8920 |
 | --- | --- | --- | --- | --- |
 | Core clock, slow corner, 5% OCV | 8.333 ns (120 MHz) | sign-off setup +0.193 ns, TNS 0 | r16, 2e0222e | +0.193 ns, TNS 0 |
 | Hold, functional mode | 0 ns at slow and fast | +0.257 ns slow, +0.076 ns fast | r16, 2e0222e | +0.257 ns, +0.076 ns |
@@ -54,7 +60,7 @@ on that layout, and the ECO round of r20 was built on commit 9578711 and signed 
 | First-record latency, both readies high | at most 36 cycles | 36 | r17, 5c70aac | 36 |
 | Size | at most 1.5 times the planned 62,000 cells | 84,706 logic cells, 20,757 flops | r16, 2e0222e | 84,706, 20,757 |
 | Clock insertion delay, skew | 2.7 ns, 0.6 ns | 2.249 ns, 0.437 ns at slow (`make check-clock-tree`) | r16, 2e0222e | 2.249 ns, 0.437 ns |
-| Static IR drop | 3% a rail | 0.064% VDD, 0.065% VSS | r16, 2e0222e | 0.064%, 0.065% |
+| Static IR drop | 3% a rail | 0.070% VDD, 0.074% VSS, fed at the chip's TopMetal2 crossings (0.064%, 0.065% with the whole straps fed, r16) | r24, ac259f5 | 0.070%, 0.074% |
 | Utilization, aspect ratio | 52% at the floorplan, 1.55 to 1.65 | 51.9%, 1.597 (63.5% after routing) | r16, 2e0222e | 51.9%, 1.597 (63.5%) |
 | Pin sides, macro corners, routing layers | as planned | met, `make check-floorplan` | r16, 2e0222e | met on the placed layout and on both routed layouts |
 | Equivalence of the netlists with the RTL | proved | the placed netlist and the ECO round's netlist proved equal to the RTL by the equivalence checker, the final netlists to the synthesized one by sign-off; sign-off's own comparison with the RTL leaves 76 of 64,288 points to random simulation | r16, 2e0222e; r20, 3bc4347; r22, 9aeb2fc and e043be9 | the same |
@@ -64,9 +70,10 @@ on that layout, and the ECO round of r20 was built on commit 9578711 and signed 
 | Mutants caught, whole block and control | 85%, 70% | 90% (27 of 30), 90% (18 of 20) | r18, 73d71fd | 90%, 90% |
 | LATE shots on the sustained workload | none set; the plan estimated a few in a thousand | 50 of 4,000 (12.5 in a thousand); the model gives 42 | r18, 73d71fd | 50 (the model was not run) |
 | Power on the workload, typical corner | none | 93.7 mW at 120 MHz, 97.5 mW at 125 MHz | r16, 2e0222e; r20, 3bc4347 | 93.7 mW, 97.5 mW |
-| Static IR drop after the ECO | 3% a rail | 0.066% VDD, 0.068% VSS | r20, 3bc4347 | 0.066%, 0.068% |
-| Hand-off views of both revisions | built and checked | every view built; the own check passes on both and fails on its 9 planted faults | r23, 81a4ae6 | this run |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at 120 MHz and at 125 MHz | r17, 5c70aac; r20, 3bc4347; r22, 9aeb2fc and e043be9 | SIGNOFF PASS, SIGNOFF PASS |
+| Static IR drop after the ECO | 3% a rail | 0.073% VDD, 0.077% VSS, fed at the chip's TopMetal2 crossings (0.066%, 0.068% with the whole straps fed, r20) | r24, ac259f5 | 0.073%, 0.077% |
+| Hand-off views of both revisions | built and checked | every view built; the own check passes on both and fails on its 9 planted faults | r23, 81a4ae6 | every view built, the abstracts open at every signal pin with antenna figures; the check passes on both and fails on its 11 planted faults |
+| Routing trial of the 125 MHz abstract at a top level | no overflow, no router violation, every pin connected, antennas clean | overflow 0, 0 violations, 301 of 301 pins, 303 diodes, 0 markers of either antenna deck | r25, 9d54836 | the same, and the closed 1.0 abstract fails on the clearance at all 301 pins |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at 120 MHz and at 125 MHz | r17, 5c70aac; r20, 3bc4347; r22, 9aeb2fc and e043be9; r26, beb8920 | SIGNOFF PASS, SIGNOFF PASS |
 
 ## What is closed and what is open
 
@@ -94,6 +101,8 @@ Closed:
   (`make eco-signoff-own`). Each own check fails on its planted fault, in CI or in `make signoff`.
   `signoff/pending` is empty.
 - Release 1.0: the release runs r22 and the clean-checkout run r23 of `make signoff`.
+- Release 1.0.1: an abstract open at every signal pin with its antenna figures, the routing trial at a top
+  level (r25), and sign-off with the chip's TopMetal2 feed (r24), all again in the clean-checkout run r26.
 
 Open:
 
@@ -110,12 +119,14 @@ Open:
 - Sign-off's own comparison of the final netlist with the RTL rests on 20,000 random cycles for 76 of its
   64,288 compare points; the equivalence checker's proofs of the placed and the ECO netlists are complete.
 - Sign-off ran without the kit's extra DRC rule sets, which it leaves out on a block of this size, and did
-  not check density. Its IR drop holds each TopMetal1 strap at its supply along its whole length.
+  not check density. Its IR drop contains the block's grid up to the chip's TopMetal2 crossings; the drop
+  along the chip's straps and across TopVia2 is worked out by hand (`doc/integration.rst`, Supply).
 - The project's clock check reads the flow's extraction, and differs from the sign-off command's clock
   arrivals by up to about 0.1 ns at the typical and fast corners (`doc/integration.rst`, Clocks).
 - Capture cycles in test mode are not timed, and no test patterns exist.
-- The hand-off abstract has not been routed to at a top level, and its Metal3 and Metal4 obstructions
-  cover the pin shapes as the writer draws them (`doc/integration.rst`, Known limits and open items).
+- The routing trial used the 125 MHz abstract only, and the trial was not run without its diodes. Both
+  routers tried accept wires onto pins under an obstruction, so the trial's own trace judges the
+  clearance.
 - The first piece of a cut keeps the right-edge tag of its whole shot, so its window slot can stay taken
   past the interface's 32-cycle hold and WINDOW_FULL can come one slot early (`doc/design_review.rst`,
   row 53). The RTL is frozen, so this stands as a listed miss.
@@ -138,12 +149,14 @@ OpenROAD, KLayout, Verilator, Python 3, the IHP SG13G2 kit in `$PDK_ROOT`, and t
 | `make check-floorplan-final`, `make check-floorplan-eco` | the same rules on the routed layout of each revision |
 | `make xcheck`, `make scan-check` | the four-state check after reset, and the scan shift through every chain |
 | `make gds`, `make routed-picture` | every stage to the merged GDS, and the picture of the routed design |
-| `make signoff` | every stage and the ECO from a clean checkout, the whole sign-off of both revisions and the project's own checks |
+| `make signoff` | every stage and the ECO from a clean checkout, the whole sign-off of both revisions and the project's own checks, the feed points, the hand-off views with their planted faults, and the routing trial |
 | `make eco`, `make eco-signoff` | the 125 MHz revision's ECO rounds, each proved equal to the RTL, and its whole sign-off |
 | `make eco-floors` | the floor of each path class at 8.0 ns on the base layout |
 | `make check-clock-tree` | clock insertion delay and skew over every clk sink at every corner |
 | `make late-causes` | the sustained workload with a probe that counts the LATE shots by the step that gave up |
 | `make handoff-all` | the hand-off views of both revisions under `build/handoff/`, each checked against its layout |
+| `make trial`, `make trial-fault` | the routing trial of the 125 MHz abstract at a small top, and the same on the release 1.0 abstract and planted cases, each of which must fail |
+| `make supply-feed` | the sign-off feed points at the chip's TopMetal2 crossings, written from both layouts and compared with both configurations |
 
 `build/` is a working folder and is never committed. Every stage reruns when the content of its inputs
 changes, and rebuilds from the committed files.
