@@ -581,10 +581,13 @@ control draw.
        and ``first_piece_full``, in which the same cut is followed by a full window and two later shots must
        each find a slot once the piece is freed, judged at the ports. ``make fix125-shows-fault`` passes
        only when ``first_piece`` fails through the slot check on the 1.0 RTL and ``first_piece_full`` fails
-       at the ports on the 1.0 RTL and on the 1.0 125 MHz netlist, and it keeps the failure lines. No run of
-       it is recorded yet. Both cases pass on the patched RTL with the other eleven runs
-       (``make fix125-bench`` at commit f289c83). The fixed revision's sign-off runs ``first_piece_full`` in
-       its bench and ``first_piece`` beside the slot check.
+       at the ports on the 1.0 RTL and on the 1.0 125 MHz netlist, and it keeps the failure lines. In run r27
+       it passed: ``first_piece`` left slot 50 taken at cycle 240, more than 32 cycles after the sweep
+       passed column 20, and ``first_piece_full`` saw shot 513 reported WINDOW_FULL with at most 511 pieces
+       held, on the 1.0 RTL and on the 1.0 netlist. Both cases pass on the patched RTL with the other eleven
+       runs (``make fix125-bench``, r27), and ``first_piece_full`` passes on the fixed revision's synthesized
+       and final netlists in its sign-off bench (r27). ``first_piece`` runs only in ``make fix125-bench``,
+       because the sign-off bench cannot hold the slot check.
    * - 54
      - The README's layout picture showed signal wire over the whole core, so that cells, macros, channels
        and pins could not be told apart, and a second picture showed the placement of run r06, long

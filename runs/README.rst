@@ -234,3 +234,12 @@ routed design. Each record names the commit it ran on.
      - 0 (trial)
      - 0 router; 0 deck markers; 0 markers in both trial decks
      - as r16 and r20
+   * - r27
+     - `Functional ECO of the fixed 125 MHz revision <r27_fix125_eco.rst>`_
+     - 52 cells added and 1 resized on the routed 125 MHz layout, SIGNOFF PASS at 8.0 ns, own checks and hand-off checks pass
+     - +0.023 (sign-off, func slow)
+     - 0.000
+     - +0.076 (fast)
+     - 
+     - 0 router; 0 deck markers
+     - 0.05% of the cells touched
