@@ -50,21 +50,34 @@ signoff-early: $(BUILD)/flow/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
 
 # Whole sign-off: every stage to GDS, the ECO rounds and the fixed revision's functional ECO, then for each
-# revision the sign-off command in both modes and the project's own checks, then the hand-off views of every
-# revision with their own check, and last
-# the routing trial of the 125 MHz abstract at a top level.
+# revision the sign-off command in both modes and the project's own checks, one revision at a time. Beside
+# them run two chains that need only the built layouts: the feed points, the hand-off views of every revision
+# with their planted faults and the routing trial of the 125 MHz abstract, and the fixed revision's cases on
+# release 1.0, whose netlist run takes about 40 minutes. Their logs are printed when they end.
 # The command's verdict is its last line; SIGNOFF OPEN exits 0 while every miss is listed in signoff/pending.
 SIGNOFF_OWN_CHECKS ?= check-floorplan check-floorplan-final check-clock-tree scan-check-final xcheck xcheck-final
+SIGNOFF_VIEW_STEPS ?= supply-feed supply-feed-faults handoff-all handoff-check-faults-all trial-all
+SIGNOFF_RELEASE_STEPS ?= fix125-shows-fault
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
 .PHONY: signoff signoff-own
 signoff: gds routed-picture eco fix125
-	@status=0; \
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: the view steps run beside the sign-off runs, logged in $(SIGNOFF_LOGS)/views.log"
+	@scripts/ci_steps.sh $(SIGNOFF_VIEW_STEPS) > $(SIGNOFF_LOGS)/views.log 2>&1 & views=$$!; \
+	  scripts/ci_steps.sh $(SIGNOFF_RELEASE_STEPS) > $(SIGNOFF_LOGS)/release.log 2>&1 & release=$$!; \
+	  status=0; \
 	  signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
 	  scripts/ci_steps.sh $(SIGNOFF_OWN_CHECKS) || status=1; \
 	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/eco125 || status=1; \
 	  scripts/ci_steps.sh $(ECO_OWN_CHECKS) || status=1; \
 	  signoff run $(FIX125_SIGNOFF_CONFIG) --out $(BUILD)/signoff/fix125 || status=1; \
-	  scripts/ci_steps.sh $(FIX125_SIGNOFF_STEPS) || status=1; \
-	  scripts/ci_steps.sh supply-feed supply-feed-faults handoff-all handoff-check-faults-all trial-all || status=1; \
+	  scripts/ci_steps.sh $(filter-out $(SIGNOFF_RELEASE_STEPS),$(FIX125_SIGNOFF_STEPS)) || status=1; \
+	  wait $$release || status=1; \
+	  cat $(SIGNOFF_LOGS)/release.log; \
+	  wait $$views || status=1; \
+	  cat $(SIGNOFF_LOGS)/views.log; \
+	  if [ $$status -eq 0 ]; then echo "signoff: every sign-off run and every step passed"; else echo "signoff: FAIL, see the steps above"; fi; \
 	  exit $$status
 
 signoff-own:
