@@ -4,14 +4,34 @@ Aquifer-DCF is the shot-dose rule checker and fixer in the data path of a variab
 writer. It takes shots sorted by x from the fracture-and-sort stage, checks each against the shots that
 overlap it, cuts overdosed overlaps out of the later shot, splits shots wider than the aperture, and hands
 the result to the shot formatter. What it cannot repair it reports on a 32-bit violation stream. It is one
-flat block in IHP SG13G2 with eight single-port SRAMs, to be signed off at 120 MHz and raised to 125 MHz by
-a timing ECO.
+flat block in IHP SG13G2 with eight single-port SRAMs, signed off at 120 MHz and raised to 125 MHz by a
+timing ECO. A third revision, `aquifer_dcf_fix125`, fixes a fault of the window manager by a functional ECO
+on the routed 125 MHz layout.
 
 ![Routed layout](doc/images/routed.png)
 
 The picture shows the routed design of run r16: the eight SRAMs in the four corners, the standard cells as a
 density shade, the clk tree (cyan) and the pclk tree (green) down to their last buffers, and the signal pins
 on their edges. Signal wires are left out.
+
+## Release 1.1 (in preparation)
+
+Release 1.1 adds the revision `aquifer_dcf_fix125`. In both revisions of release 1.0 the first piece of a cut
+keeps the right-edge tag of its whole shot, so its window slot can stay taken past the interface's 32-cycle
+hold and WINDOW_FULL can come one slot early (`doc/design_review.rst`, row 53). The fixed revision gives
+that piece the tag of its own far edge. The RTL of release 1.0 does not change: `eco/fix125_rtl.patch`
+changes the window manager of a copy, with no new flop, and `eco/fix125_tests.patch` adds the cases
+`first_piece` and `first_piece_full`. Run r27 gives these figures:
+
+- Both new cases fail on release 1.0, `first_piece_full` also on its 125 MHz netlist, and pass on the
+  patched RTL with every other bench run, `first_piece_full` also on the fixed netlists.
+- `make fix125` adds 52 cells to the routed 125 MHz layout, legalizes them with every other cell locked,
+  routes 139 nets again and then sizes one inverter at 8.0 ns. That touches 0.05% of the cells against the
+  1% of its configuration, and all ECO work since the 120 MHz layout touches 0.21% against the 4%.
+- Each stage is proved equal to the patched RTL. The proof against the RTL of release 1.0 does not pass,
+  and the netlist differs from the 1.0 netlist at the 20 registers of the expiry scanner's tag port alone.
+- Sign-off ends SIGNOFF PASS at 8.0 ns with +0.023 ns of setup slack and +0.076 ns of hold slack, and the
+  own checks and hand-off checks pass.
 
 ## Release 1.0.1
 
@@ -48,32 +68,32 @@ names the run that made it, and each run record in `runs/` names its commit. The
 from commit 2e0222e (RTL frozen at 5b8d582), r17 repeated the whole sign-off with the bench of commit 5c70aac
 on that layout, and the ECO round of r20 was built on commit 9578711 and signed off on 3bc4347.
 
-| Target | Limit | Measured | Run, commit | Again in r26, beb8920 |
-| --- | --- | --- | --- | --- |
-| Core clock, slow corner, 5% OCV | 8.333 ns (120 MHz) | sign-off setup +0.193 ns, TNS 0 | r16, 2e0222e | +0.193 ns, TNS 0 |
-| Hold, functional mode | 0 ns at slow and fast | +0.257 ns slow, +0.076 ns fast | r16, 2e0222e | +0.257 ns, +0.076 ns |
-| Scan shift mode | 40 ns | setup +7.100 ns, hold +0.076 ns fast | r16, 2e0222e | +7.100 ns, +0.076 ns |
-| Core clock after the ECO | 8.000 ns (125 MHz) | sign-off setup +0.020 ns, TNS 0; hold +0.257 ns slow, +0.076 ns fast | r20, 3bc4347 | +0.020 ns, TNS 0; +0.257 ns, +0.076 ns |
-| Cells touched by the ECO | at most 4% of 112,002 | 207 (0.18%): 12 added, 55 resized, 140 moved | r20, 3bc4347 | 207 (0.18%); the project's own count of distinct cells 183 (0.16%) |
-| Clock insertion and skew after the ECO | 2.7 ns, 0.6 ns | 2.250 ns, 0.438 ns at slow (`make check-clock-tree-eco`) | r20, 3bc4347 | 2.250 ns, 0.438 ns |
-| Cycles per 1,000 shots, sustained workload | at most 2,500 | 2,467 | r17, 5c70aac | 2,467 |
-| First-record latency, both readies high | at most 36 cycles | 36 | r17, 5c70aac | 36 |
-| Size | at most 1.5 times the planned 62,000 cells | 84,706 logic cells, 20,757 flops | r16, 2e0222e | 84,706, 20,757 |
-| Clock insertion delay, skew | 2.7 ns, 0.6 ns | 2.249 ns, 0.437 ns at slow (`make check-clock-tree`) | r16, 2e0222e | 2.249 ns, 0.437 ns |
-| Static IR drop | 3% a rail | 0.070% VDD, 0.074% VSS, fed at the chip's TopMetal2 crossings (0.064%, 0.065% with the whole straps fed, r16) | r24, ac259f5 | 0.070%, 0.074% |
-| Utilization, aspect ratio | 52% at the floorplan, 1.55 to 1.65 | 51.9%, 1.597 (63.5% after routing) | r16, 2e0222e | 51.9%, 1.597 (63.5%) |
-| Pin sides, macro corners, routing layers | as planned | met, `make check-floorplan` | r16, 2e0222e | met on the placed layout and on both routed layouts |
-| Equivalence of the netlists with the RTL | proved | the placed netlist and the ECO round's netlist proved equal to the RTL by the equivalence checker, the final netlists to the synthesized one by sign-off; sign-off's own comparison with the RTL leaves 76 of 64,288 points to random simulation | r16, 2e0222e; r20, 3bc4347; r22, 9aeb2fc and e043be9 | the same |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna faults | r16, 2e0222e | 0, clean, 0 on both layouts |
-| Bench on the RTL and both netlists | every run passes | 11 of 11 runs, gate level from 4 starts | r17, 5c70aac | 11 of 11, gate level passes |
-| Line and branch coverage | 90% | 99.0%, 97.0% | r17, 5c70aac | 99.0%, 97.0% |
-| Mutants caught, whole block and control | 85%, 70% | 90% (27 of 30), 90% (18 of 20) | r18, 73d71fd | 90%, 90% |
-| LATE shots on the sustained workload | none set; the plan estimated a few in a thousand | 50 of 4,000 (12.5 in a thousand); the model gives 42 | r18, 73d71fd | 50 (the model was not run) |
-| Power on the workload, typical corner | none | 93.7 mW at 120 MHz, 97.5 mW at 125 MHz | r16, 2e0222e; r20, 3bc4347 | 93.7 mW, 97.5 mW |
-| Static IR drop after the ECO | 3% a rail | 0.073% VDD, 0.077% VSS, fed at the chip's TopMetal2 crossings (0.066%, 0.068% with the whole straps fed, r20) | r24, ac259f5 | 0.073%, 0.077% |
-| Hand-off views of both revisions | built and checked | every view built; the own check passes on both and fails on its 9 planted faults | r23, 81a4ae6 | every view built, the abstracts open at every signal pin with antenna figures; the check passes on both and fails on its 11 planted faults |
-| Routing trial of the 125 MHz abstract at a top level | no overflow, no router violation, every pin connected, antennas clean | overflow 0, 0 violations, 301 of 301 pins, 303 diodes, 0 markers of either antenna deck | r25, 9d54836 | the same, and the closed 1.0 abstract fails on the clearance at all 301 pins |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at 120 MHz and at 125 MHz | r17, 5c70aac; r20, 3bc4347; r22, 9aeb2fc and e043be9; r26, beb8920 | SIGNOFF PASS, SIGNOFF PASS |
+| Target | Limit | Measured | Run, commit | Again in r26, beb8920 | Fixed revision, r27 |
+| --- | --- | --- | --- | --- | --- |
+| Core clock, slow corner, 5% OCV | 8.333 ns (120 MHz) | sign-off setup +0.193 ns, TNS 0 | r16, 2e0222e | +0.193 ns, TNS 0 | |
+| Hold, functional mode | 0 ns at slow and fast | +0.257 ns slow, +0.076 ns fast | r16, 2e0222e | +0.257 ns, +0.076 ns | |
+| Scan shift mode | 40 ns | setup +7.100 ns, hold +0.076 ns fast | r16, 2e0222e | +7.100 ns, +0.076 ns | setup +7.100 ns, hold +0.076 ns fast |
+| Core clock after the ECO | 8.000 ns (125 MHz) | sign-off setup +0.020 ns, TNS 0; hold +0.257 ns slow, +0.076 ns fast | r20, 3bc4347 | +0.020 ns, TNS 0; +0.257 ns, +0.076 ns | +0.023 ns, TNS 0; +0.257 ns, +0.076 ns |
+| Cells touched by the ECO | at most 4% of 112,002 | 207 (0.18%): 12 added, 55 resized, 140 moved | r20, 3bc4347 | 207 (0.18%); the project's own count of distinct cells 183 (0.16%) | 53 (0.05%, at most 1%) from the 125 MHz layout: 52 added, 1 resized, none moved; 236 (0.21%) from the 120 MHz layout |
+| Clock insertion and skew after the ECO | 2.7 ns, 0.6 ns | 2.250 ns, 0.438 ns at slow (`make check-clock-tree-eco`) | r20, 3bc4347 | 2.250 ns, 0.438 ns | 2.251 ns, 0.438 ns |
+| Cycles per 1,000 shots, sustained workload | at most 2,500 | 2,467 | r17, 5c70aac | 2,467 | 2,467 |
+| First-record latency, both readies high | at most 36 cycles | 36 | r17, 5c70aac | 36 | 36 |
+| Size | at most 1.5 times the planned 62,000 cells | 84,706 logic cells, 20,757 flops | r16, 2e0222e | 84,706, 20,757 | 85,184 logic cells, 20,757 flops |
+| Clock insertion delay, skew | 2.7 ns, 0.6 ns | 2.249 ns, 0.437 ns at slow (`make check-clock-tree`) | r16, 2e0222e | 2.249 ns, 0.437 ns | |
+| Static IR drop | 3% a rail | 0.070% VDD, 0.074% VSS, fed at the chip's TopMetal2 crossings (0.064%, 0.065% with the whole straps fed, r16) | r24, ac259f5 | 0.070%, 0.074% | |
+| Utilization, aspect ratio | 52% at the floorplan, 1.55 to 1.65 | 51.9%, 1.597 (63.5% after routing) | r16, 2e0222e | 51.9%, 1.597 (63.5%) | 1.597 (63.5% after routing) |
+| Pin sides, macro corners, routing layers | as planned | met, `make check-floorplan` | r16, 2e0222e | met on the placed layout and on both routed layouts | met on the routed layout |
+| Equivalence of the netlists with the RTL | proved | the placed netlist and the ECO round's netlist proved equal to the RTL by the equivalence checker, the final netlists to the synthesized one by sign-off; sign-off's own comparison with the RTL leaves 76 of 64,288 points to random simulation | r16, 2e0222e; r20, 3bc4347; r22, 9aeb2fc and e043be9 | the same | each stage proved equal to the patched RTL; against the 1.0 RTL not proved, 20 tag port registers differ from the 1.0 netlist |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna faults | r16, 2e0222e | 0, clean, 0 on both layouts | 0, clean, 0 |
+| Bench on the RTL and both netlists | every run passes | 11 of 11 runs, gate level from 4 starts | r17, 5c70aac | 11 of 11, gate level passes | 12 of 12 with `first_piece_full`, gate level passes; 13 of 13 with the slot check on the RTL |
+| Line and branch coverage | 90% | 99.0%, 97.0% | r17, 5c70aac | 99.0%, 97.0% | 99.0%, 97.1% |
+| Mutants caught, whole block and control | 85%, 70% | 90% (27 of 30), 90% (18 of 20) | r18, 73d71fd | 90%, 90% | 90%, 90% |
+| LATE shots on the sustained workload | none set; the plan estimated a few in a thousand | 50 of 4,000 (12.5 in a thousand); the model gives 42 | r18, 73d71fd | 50 (the model was not run) | 50 |
+| Power on the workload, typical corner | none | 93.7 mW at 120 MHz, 97.5 mW at 125 MHz | r16, 2e0222e; r20, 3bc4347 | 93.7 mW, 97.5 mW | 97.6 mW |
+| Static IR drop after the ECO | 3% a rail | 0.073% VDD, 0.077% VSS, fed at the chip's TopMetal2 crossings (0.066%, 0.068% with the whole straps fed, r20) | r24, ac259f5 | 0.073%, 0.077% | 0.073%, 0.077% |
+| Hand-off views of both revisions | built and checked | every view built; the own check passes on both and fails on its 9 planted faults | r23, 81a4ae6 | every view built, the abstracts open at every signal pin with antenna figures; the check passes on both and fails on its 11 planted faults | every view built; the check passes and fails on its 11 planted faults |
+| Routing trial of the 125 MHz abstract at a top level | no overflow, no router violation, every pin connected, antennas clean | overflow 0, 0 violations, 301 of 301 pins, 303 diodes, 0 markers of either antenna deck | r25, 9d54836 | the same, and the closed 1.0 abstract fails on the clearance at all 301 pins | not run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at 120 MHz and at 125 MHz | r17, 5c70aac; r20, 3bc4347; r22, 9aeb2fc and e043be9; r26, beb8920 | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS |
 
 ## What is closed and what is open
 
@@ -127,9 +147,14 @@ Open:
 - The routing trial used the 125 MHz abstract only, and the trial was not run without its diodes. Both
   routers tried accept wires onto pins under an obstruction, so the trial's own trace judges the
   clearance.
-- The first piece of a cut keeps the right-edge tag of its whole shot, so its window slot can stay taken
-  past the interface's 32-cycle hold and WINDOW_FULL can come one slot early (`doc/design_review.rst`,
-  row 53). The RTL is frozen, so this stands as a listed miss.
+- In both revisions of release 1.0 the first piece of a cut keeps the right-edge tag of its whole shot, so
+  its window slot can stay taken past the interface's 32-cycle hold and WINDOW_FULL can come one slot early
+  (`doc/design_review.rst`, row 53). Their RTL is frozen, so this stands as their listed miss, and the
+  revision `aquifer_dcf_fix125` fixes it.
+- The proof of the fixed revision against the RTL of release 1.0 ends with no answer, not with a disproof,
+  because the fix reaches the ports only after a cut, a stored piece and a filled window. Its difference is
+  decided by a register-by-register comparison with the 1.0 netlist, which is proved equal to that RTL.
+- The fixed revision's setup margin at 8.0 ns is 0.023 ns, on the same path as the 125 MHz revision's.
 
 ## Using it
 
@@ -151,6 +176,9 @@ OpenROAD, KLayout, Verilator, Python 3, the IHP SG13G2 kit in `$PDK_ROOT`, and t
 | `make gds`, `make routed-picture` | every stage to the merged GDS, and the picture of the routed design |
 | `make signoff` | every stage and the ECO from a clean checkout, the whole sign-off of both revisions and the project's own checks, the feed points, the hand-off views with their planted faults, and the routing trial |
 | `make eco`, `make eco-signoff` | the 125 MHz revision's ECO rounds, each proved equal to the RTL, and its whole sign-off |
+| `make fix125`, `make fix125-signoff` | the fixed revision's functional ECO and timing round on the 125 MHz layout, each stage proved equal to the patched RTL, and its whole sign-off with its own checks |
+| `make fix125-bench`, `make fix125-shows-fault` | every bench run on the patched RTL with the slot check, and the new cases on release 1.0, each of which must fail |
+| `make fix125-equiv-release` | the fixed netlist against release 1.0, which must differ at the 20 tag port registers alone |
 | `make eco-floors` | the floor of each path class at 8.0 ns on the base layout |
 | `make check-clock-tree` | clock insertion delay and skew over every clk sink at every corner |
 | `make late-causes` | the sustained workload with a probe that counts the LATE shots by the step that gave up |
