@@ -243,3 +243,12 @@ routed design. Each record names the commit it ran on.
      - 
      - 0 router; 0 deck markers
      - 0.05% of the cells touched
+   * - r28
+     - `make signoff from a clean checkout, release 1.1 <r28_clean_signoff.rst>`_
+     - all three layouts rebuilt and signed off, SIGNOFF PASS three times, own checks, hand-off checks, routing trial and the fixed revision's cases on release 1.0 pass
+     - +0.193, +0.020 and +0.023 (sign-off, func slow)
+     - 0.000
+     - +0.076 (fast)
+     - 0 (trial)
+     - 0 router; 0 deck markers; 0 markers in both trial decks
+     - as r16, r20 and r27
