@@ -586,7 +586,8 @@ control draw.
        passed column 20, and ``first_piece_full`` saw shot 513 reported WINDOW_FULL with at most 511 pieces
        held, on the 1.0 RTL and on the 1.0 netlist. Both cases pass on the patched RTL with the other eleven
        runs (``make fix125-bench``, r27), and ``first_piece_full`` passes on the fixed revision's synthesized
-       and final netlists in its sign-off bench (r27). ``first_piece`` runs only in ``make fix125-bench``,
+       and final netlists in its sign-off bench (r27). Run r28, the clean-checkout rebuild for release 1.1,
+       repeated all of these results. ``first_piece`` runs only in ``make fix125-bench``,
        because the sign-off bench cannot hold the slot check.
    * - 54
      - The README's layout picture showed signal wire over the whole core, so that cells, macros, channels

@@ -14,24 +14,30 @@ The picture shows the routed design of run r16: the eight SRAMs in the four corn
 density shade, the clk tree (cyan) and the pclk tree (green) down to their last buffers, and the signal pins
 on their edges. Signal wires are left out.
 
-## Release 1.1 (in preparation)
+## Release 1.1
 
 Release 1.1 adds the revision `aquifer_dcf_fix125`. In both revisions of release 1.0 the first piece of a cut
 keeps the right-edge tag of its whole shot, so its window slot can stay taken past the interface's 32-cycle
 hold and WINDOW_FULL can come one slot early (`doc/design_review.rst`, row 53). The fixed revision gives
 that piece the tag of its own far edge. The RTL of release 1.0 does not change: `eco/fix125_rtl.patch`
 changes the window manager of a copy, with no new flop, and `eco/fix125_tests.patch` adds the cases
-`first_piece` and `first_piece_full`. Run r27 gives these figures:
+`first_piece` and `first_piece_full`. The functional ECO and its timing round are recorded in run r27.
+
+Run r28 is `make signoff` on a fresh clone of commit f7a1341 with an empty build folder. It rebuilt all three
+layouts, signed all three off with SIGNOFF PASS, passed every own check and hand-off check, and repeated
+every figure of r27. Later commits change only documents.
 
 - Both new cases fail on release 1.0, `first_piece_full` also on its 125 MHz netlist, and pass on the
   patched RTL with every other bench run, `first_piece_full` also on the fixed netlists.
 - `make fix125` adds 52 cells to the routed 125 MHz layout, legalizes them with every other cell locked,
-  routes 139 nets again and then sizes one inverter at 8.0 ns. That touches 0.05% of the cells against the
-  1% of its configuration, and all ECO work since the 120 MHz layout touches 0.21% against the 4%.
-- Each stage is proved equal to the patched RTL. The proof against the RTL of release 1.0 does not pass,
-  and the netlist differs from the 1.0 netlist at the 20 registers of the expiry scanner's tag port alone.
-- Sign-off ends SIGNOFF PASS at 8.0 ns with +0.023 ns of setup slack and +0.076 ns of hold slack, and the
-  own checks and hand-off checks pass.
+  routes 139 nets again and then sizes one inverter at 8.0 ns. That touches 53 cells, 0.05% against the
+  1% of its configuration, and all ECO work since the 120 MHz layout touches 236 cells, 0.21% against the 4%.
+  No cell of the 125 MHz layout moved, and the clock tree, ports, pins and outline are unchanged.
+- Each stage is proved equal to the patched RTL. Against the RTL of release 1.0 the proof ended with a
+  disproof in r28 (744 s) and with no answer twice in r27. The register-by-register comparison with the 1.0
+  netlist decides every point, and only the 20 registers of the expiry scanner's tag port differ.
+- Sign-off at 8.0 ns ends SIGNOFF PASS with +0.023 ns of setup slack at slow (the 125 MHz revision has
+  +0.020 ns) and +0.257 ns and +0.076 ns of hold slack at slow and fast.
 
 ## Release 1.0.1
 
@@ -56,7 +62,8 @@ release 1.0 (commit 81a4ae6). What changed:
 Run r26 is `make signoff` on a fresh clone of commit beb8920 with an empty build folder: it rebuilt both
 layouts, signed both off with SIGNOFF PASS with the new feed, ran the project's own checks on both, built and
 checked the hand-off views of both revisions with their planted faults, and ran the routing trial and its
-faults. The figures in the last column of the table below come from r26. Later commits change only documents.
+faults. The figures in the column "Again in r26" of the table below come from r26. Release 1.0.1 is
+commit 8bacac2, whose commits after beb8920 change only documents.
 Release 1.0 is described in run r23 and in the README of commit aed6957.
 
 ## Targets and results
@@ -66,9 +73,11 @@ for the 120 MHz layout in both modes at every corner, and r20 ends SIGNOFF PASS 
 which is the same layout after one timing ECO round. The project's own checks pass on both. Each figure
 names the run that made it, and each run record in `runs/` names its commit. The layout figures of r16 come
 from commit 2e0222e (RTL frozen at 5b8d582), r17 repeated the whole sign-off with the bench of commit 5c70aac
-on that layout, and the ECO round of r20 was built on commit 9578711 and signed off on 3bc4347.
+on that layout, and the ECO round of r20 was built on commit 9578711 and signed off on 3bc4347. The fixed
+revision `aquifer_dcf_fix125` ends SIGNOFF PASS at 125 MHz in r27 and again in r28, from a clean checkout of
+commit f7a1341 (last column).
 
-| Target | Limit | Measured | Run, commit | Again in r26, beb8920 | Fixed revision, r27 |
+| Target | Limit | Measured | Run, commit | Again in r26, beb8920 | Fixed revision, r27; again in r28, f7a1341 |
 | --- | --- | --- | --- | --- | --- |
 | Core clock, slow corner, 5% OCV | 8.333 ns (120 MHz) | sign-off setup +0.193 ns, TNS 0 | r16, 2e0222e | +0.193 ns, TNS 0 | |
 | Hold, functional mode | 0 ns at slow and fast | +0.257 ns slow, +0.076 ns fast | r16, 2e0222e | +0.257 ns, +0.076 ns | |
@@ -83,7 +92,7 @@ on that layout, and the ECO round of r20 was built on commit 9578711 and signed 
 | Static IR drop | 3% a rail | 0.070% VDD, 0.074% VSS, fed at the chip's TopMetal2 crossings (0.064%, 0.065% with the whole straps fed, r16) | r24, ac259f5 | 0.070%, 0.074% | |
 | Utilization, aspect ratio | 52% at the floorplan, 1.55 to 1.65 | 51.9%, 1.597 (63.5% after routing) | r16, 2e0222e | 51.9%, 1.597 (63.5%) | 1.597 (63.5% after routing) |
 | Pin sides, macro corners, routing layers | as planned | met, `make check-floorplan` | r16, 2e0222e | met on the placed layout and on both routed layouts | met on the routed layout |
-| Equivalence of the netlists with the RTL | proved | the placed netlist and the ECO round's netlist proved equal to the RTL by the equivalence checker, the final netlists to the synthesized one by sign-off; sign-off's own comparison with the RTL leaves 76 of 64,288 points to random simulation | r16, 2e0222e; r20, 3bc4347; r22, 9aeb2fc and e043be9 | the same | each stage proved equal to the patched RTL; against the 1.0 RTL not proved, 20 tag port registers differ from the 1.0 netlist |
+| Equivalence of the netlists with the RTL | proved | the placed netlist and the ECO round's netlist proved equal to the RTL by the equivalence checker, the final netlists to the synthesized one by sign-off; sign-off's own comparison with the RTL leaves 76 of 64,288 points to random simulation | r16, 2e0222e; r20, 3bc4347; r22, 9aeb2fc and e043be9 | the same | each stage proved equal to the patched RTL; against the 1.0 RTL no answer in r27, a disproof in r28; 20 tag port registers differ from the 1.0 netlist |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna faults | r16, 2e0222e | 0, clean, 0 on both layouts | 0, clean, 0 |
 | Bench on the RTL and both netlists | every run passes | 11 of 11 runs, gate level from 4 starts | r17, 5c70aac | 11 of 11, gate level passes | 12 of 12 with `first_piece_full`, gate level passes; 13 of 13 with the slot check on the RTL |
 | Line and branch coverage | 90% | 99.0%, 97.0% | r17, 5c70aac | 99.0%, 97.0% | 99.0%, 97.1% |
@@ -93,7 +102,7 @@ on that layout, and the ECO round of r20 was built on commit 9578711 and signed 
 | Static IR drop after the ECO | 3% a rail | 0.073% VDD, 0.077% VSS, fed at the chip's TopMetal2 crossings (0.066%, 0.068% with the whole straps fed, r20) | r24, ac259f5 | 0.073%, 0.077% | 0.073%, 0.077% |
 | Hand-off views of both revisions | built and checked | every view built; the own check passes on both and fails on its 9 planted faults | r23, 81a4ae6 | every view built, the abstracts open at every signal pin with antenna figures; the check passes on both and fails on its 11 planted faults | every view built; the check passes and fails on its 11 planted faults |
 | Routing trial of the 125 MHz abstract at a top level | no overflow, no router violation, every pin connected, antennas clean | overflow 0, 0 violations, 301 of 301 pins, 303 diodes, 0 markers of either antenna deck | r25, 9d54836 | the same, and the closed 1.0 abstract fails on the clearance at all 301 pins | not run |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at 120 MHz and at 125 MHz | r17, 5c70aac; r20, 3bc4347; r22, 9aeb2fc and e043be9; r26, beb8920 | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at 120 MHz and at 125 MHz | r17, 5c70aac; r20, 3bc4347; r22, 9aeb2fc and e043be9; r26, beb8920; r28, f7a1341 | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS in r27 and r28 |
 
 ## What is closed and what is open
 
@@ -123,6 +132,9 @@ Closed:
 - Release 1.0: the release runs r22 and the clean-checkout run r23 of `make signoff`.
 - Release 1.0.1: an abstract open at every signal pin with its antenna figures, the routing trial at a top
   level (r25), and sign-off with the chip's TopMetal2 feed (r24), all again in the clean-checkout run r26.
+- Release 1.1: the revision `aquifer_dcf_fix125`, whose functional ECO on the routed 125 MHz layout frees
+  the first piece's slot in time (r27), signed off with its own checks and hand-off views, and all three
+  revisions rebuilt and signed off again in the clean-checkout run r28.
 
 Open:
 
@@ -151,9 +163,14 @@ Open:
   its window slot can stay taken past the interface's 32-cycle hold and WINDOW_FULL can come one slot early
   (`doc/design_review.rst`, row 53). Their RTL is frozen, so this stands as their listed miss, and the
   revision `aquifer_dcf_fix125` fixes it.
-- The proof of the fixed revision against the RTL of release 1.0 ends with no answer, not with a disproof,
-  because the fix reaches the ports only after a cut, a stored piece and a filled window. Its difference is
-  decided by a register-by-register comparison with the 1.0 netlist, which is proved equal to that RTL.
+- The proof of the fixed revision against the RTL of release 1.0 is bounded by wall time: it found a
+  disproof in r28 (744 s, after 2,636 clock frames) and ended with no answer twice in r27, since the fix
+  reaches the ports only after a cut, a stored piece and a filled window. `make fix125-equiv-release`
+  therefore fails on a proof of equality or a refused run but accepts no answer, and rests the difference
+  on the register-by-register comparison with the 1.0 netlist, which decides every point and which is
+  itself proved equal to that RTL. The disproof's run was not replayed in simulation.
+- The routing trial was not run on the fixed revision's abstract; its pins and outline are those of the
+  125 MHz abstract that the trial routed, which the sign-off command's frozen check holds.
 - The fixed revision's setup margin at 8.0 ns is 0.023 ns, on the same path as the 125 MHz revision's.
 
 ## Using it
@@ -174,7 +191,7 @@ OpenROAD, KLayout, Verilator, Python 3, the IHP SG13G2 kit in `$PDK_ROOT`, and t
 | `make check-floorplan-final`, `make check-floorplan-eco` | the same rules on the routed layout of each revision |
 | `make xcheck`, `make scan-check` | the four-state check after reset, and the scan shift through every chain |
 | `make gds`, `make routed-picture` | every stage to the merged GDS, and the picture of the routed design |
-| `make signoff` | every stage and the ECO from a clean checkout, the whole sign-off of both revisions and the project's own checks, the feed points, the hand-off views with their planted faults, and the routing trial |
+| `make signoff` | every stage and both ECOs from a clean checkout, the whole sign-off of all three revisions and the project's own checks, the feed points, the hand-off views with their planted faults, the routing trial, and the fixed revision's cases on release 1.0 |
 | `make eco`, `make eco-signoff` | the 125 MHz revision's ECO rounds, each proved equal to the RTL, and its whole sign-off |
 | `make fix125`, `make fix125-signoff` | the fixed revision's functional ECO and timing round on the 125 MHz layout, each stage proved equal to the patched RTL, and its whole sign-off with its own checks |
 | `make fix125-bench`, `make fix125-shows-fault` | every bench run on the patched RTL with the slot check, and the new cases on release 1.0, each of which must fail |
@@ -182,9 +199,9 @@ OpenROAD, KLayout, Verilator, Python 3, the IHP SG13G2 kit in `$PDK_ROOT`, and t
 | `make eco-floors` | the floor of each path class at 8.0 ns on the base layout |
 | `make check-clock-tree` | clock insertion delay and skew over every clk sink at every corner |
 | `make late-causes` | the sustained workload with a probe that counts the LATE shots by the step that gave up |
-| `make handoff-all` | the hand-off views of both revisions under `build/handoff/`, each checked against its layout |
+| `make handoff-all` | the hand-off views of all three revisions under `build/handoff/`, each checked against its layout |
 | `make trial`, `make trial-fault` | the routing trial of the 125 MHz abstract at a small top, and the same on the release 1.0 abstract and planted cases, each of which must fail |
-| `make supply-feed` | the sign-off feed points at the chip's TopMetal2 crossings, written from both layouts and compared with both configurations |
+| `make supply-feed` | the sign-off feed points at the chip's TopMetal2 crossings, written from all three layouts and compared with all three configurations |
 
 `build/` is a working folder and is never committed. Every stage reruns when the content of its inputs
 changes, and rebuilds from the committed files.
