@@ -251,7 +251,7 @@ Not covered
 -----------
 
 The figures above are the 120 MHz revision's. The check of the 125 MHz views passed with the same tolerances
-(``make handoff-all`` at commit 90e1662), with the reset inputs again its only listed misses. The views of
-the fixed revision are built and checked by the same targets. Their check passed in runs r27 and r28 and failed
-on each of its 11 planted views, with the same listed misses. The netlist without physical-only cells is not timed,
-because the parasitics name the two antenna diodes that it leaves out.
+(``make handoff-all`` at commit 90e1662), with the reset inputs again its only listed misses. The views of the
+fixed revision are built and checked by the same targets. Their check passed in runs r27 and r28 and failed on
+each of its 11 planted views, with the same listed misses. The netlist without physical-only cells is not
+timed, because the parasitics name the two antenna diodes that it leaves out.

@@ -1,14 +1,14 @@
 Aquifer-DCF integration notes
 =============================
 
-Aquifer-DCF is a flat hard block in IHP SG13G2 that sits in the shot path between the fracture-and-sort
-stage and the shot formatter, with its APB slave and violation stream toward the north. It holds eight
-single-port SRAMs and 112,004 placed cells, routes its signals on Metal1 to Metal5, and brings its supplies
-up to straps on TopMetal1. TopMetal2 is left to the chip. The base revision runs at 120 MHz and is signed
-off. A second revision, raised to 125 MHz by a timing ECO on the same layout, is signed off too (run r20).
-These two make up release 1.0. A third revision, ``aquifer_dcf_fix125``, is the 125 MHz layout with a fault
-of the window manager fixed by a functional ECO (see `The fixed 125 MHz revision`_), signed off in run r27 and again in run r28,
-the rebuild of all three revisions from a clean checkout for release 1.1.
+Aquifer-DCF is a flat hard block in IHP SG13G2 that sits in the shot path between the fracture-and-sort stage
+and the shot formatter, with its APB slave and violation stream toward the north. It holds eight single-port
+SRAMs and 112,004 placed cells, routes its signals on Metal1 to Metal5, and brings its supplies up to straps
+on TopMetal1. TopMetal2 is left to the chip. The base revision runs at 120 MHz and is signed off. A second
+revision, raised to 125 MHz by a timing ECO on the same layout, is signed off too (run r20). These two make up
+release 1.0. A third revision, ``aquifer_dcf_fix125``, is the 125 MHz layout with a fault of the window
+manager fixed by a functional ECO (see `The fixed 125 MHz revision`_), signed off in run r27 and again in run
+r28, the rebuild of all three revisions from a clean checkout for release 1.1.
 
 The figures on this page come from run r16, the routed layout signed off at 120 MHz, from run r17, which
 repeated the whole sign-off on that layout with the final bench, and from run r20, the 125 MHz revision. Run
@@ -783,11 +783,11 @@ and checks its views under ``build/handoff/aquifer_dcf_fix125/`` and puts the sc
 timing round, the RTL patch and both stages' touched-cell counts in its ``eco/`` folder.
 
 In run r27 its sign-off ended SIGNOFF PASS with +0.023 ns of setup slack at slow and +0.076 ns of hold at
-fast, against +0.020 ns and +0.076 ns for the 125 MHz revision. The ECO added 52 cells and resized one,
-0.05% of the cells counted from the 125 MHz layout, and moved none. The static drop at the chip's feed is
-0.073% on VDD and 0.077% on VSS, the workload draws 97.6 mW at the typical corner, and the clock insertion
-and skew at slow are 2.251 ns and 0.438 ns. Run r28 repeated every one of these figures. ``make fix125-signoff`` runs its sign-off with its own checks,
-and ``make signoff`` runs it after the two revisions of release 1.0.
+fast, against +0.020 ns and +0.076 ns for the 125 MHz revision. The ECO added 52 cells and resized one, 0.05%
+of the cells counted from the 125 MHz layout, and moved none. The static drop at the chip's feed is 0.073% on
+VDD and 0.077% on VSS, the workload draws 97.6 mW at the typical corner, and the clock insertion and skew at
+slow are 2.251 ns and 0.438 ns. Run r28 repeated every one of these figures. ``make fix125-signoff`` runs its
+sign-off with its own checks, and ``make signoff`` runs it after the two revisions of release 1.0.
 
 LATE shots
 ----------
