@@ -7,8 +7,9 @@ PHYSICAL_ONLY = re.compile(r"^sg13g2_(fill|decap|antenna|tap)")
 MACRO = re.compile(r"^RM_")
 
 
-def read_components(path):
+def read_components(path, leave_out=None):
     cells = {}
+    left_out = 0
     with open(path) as stream:
         text = stream.read()
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
@@ -21,12 +22,17 @@ def read_components(path):
         if words[0] != "-" or len(words) < 3:
             raise ValueError(f"{path}: unparsed component: {statement.strip()[:80]}")
         name, master = words[1], words[2]
+        if leave_out and name.startswith(leave_out):
+            left_out += 1
+            continue
         if PHYSICAL_ONLY.match(master) or MACRO.match(master):
             continue
         place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement)
         if not place:
             raise ValueError(f"{path}: component {name} is not placed")
         cells[name] = (master, place.group(2), place.group(3), place.group(4))
+    if leave_out:
+        print(f"touched: {path}: {left_out} cells named {leave_out}* left out")
     return cells
 
 
@@ -48,15 +54,19 @@ def count(base_path, base, eco, limit, named):
 
 def main():
     arguments = sys.argv[1:]
+    leave_out = None
+    if arguments[:1] == ["--leave-out"] and len(arguments) > 1:
+        leave_out = arguments[1]
+        arguments = arguments[2:]
     if len(arguments) < 3 or len(arguments) % 2 == 0:
-        print("usage: touched.py BASE.def ECO.def LIMIT_PERCENT [EARLIER_BASE.def LIMIT_PERCENT]...")
+        print("usage: touched.py [--leave-out PREFIX] BASE.def ECO.def LIMIT_PERCENT [EARLIER_BASE.def LIMIT_PERCENT]...")
         return 2
     eco_path = arguments[1]
     pairs = [(arguments[0], arguments[2])] + list(zip(arguments[3::2], arguments[4::2]))
     try:
         limits = [float(limit) for _, limit in pairs]
-        eco = read_components(eco_path)
-        bases = [read_components(base_path) for base_path, _ in pairs]
+        eco = read_components(eco_path, leave_out)
+        bases = [read_components(base_path, leave_out) for base_path, _ in pairs]
     except (OSError, ValueError) as error:
         print(f"touched: FAIL {error}")
         return 1
