@@ -34,6 +34,41 @@ set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
+# Tell a tie cell, which has one output and no input
+proc is_tie_master {master} {
+    if {[$master isBlock]} {
+        return 0
+    }
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            incr outputs
+        } else {
+            return 0
+        }
+    }
+    return [expr {$outputs == 1}]
+}
+
+# Name the tie cell that alone drives a pin's net, else nothing
+proc tie_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return ""
+    }
+    set drivers {}
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            lappend drivers [$candidate getInst]
+        }
+    }
+    if {[llength $drivers] != 1 || ![is_tie_master [[lindex $drivers 0] getMaster]]} {
+        return ""
+    }
+    return [[lindex $drivers 0] getName]
+}
+
 # Find the macros of the plan
 set macros {}
 foreach entry $macro_plan {
@@ -129,6 +164,51 @@ foreach vertical {north south} {
     }
 }
 
+# Find the idle spares, whose inputs are all tied and whose outputs are open, then the tie cells that feed
+# idle spares alone
+set idle_spares {}
+set spare_ties {}
+set spare_count 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    incr spare_count
+    if {[is_tie_master [$inst getMaster]]} {
+        lappend spare_ties $inst
+        continue
+    }
+    set idle 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && [tie_driver $iterm] eq ""} {
+            set idle 0
+        }
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            set idle 0
+        }
+    }
+    if {$idle} {
+        dict set idle_spares $inst 1
+    }
+}
+foreach inst $spare_ties {
+    set idle 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} {
+            set idle 0
+        }
+        foreach load [$net getITerms] {
+            if {$load ne $iterm && ![dict exists $idle_spares [$load getInst]]} {
+                set idle 0
+            }
+        }
+    }
+    if {$idle} {
+        dict set idle_spares $inst 1
+    }
+}
+
 # Check the outline and the utilization
 set core_width [expr {[$core dx] / $dbu}]
 set core_height [expr {[$core dy] / $dbu}]
@@ -137,10 +217,13 @@ set aspect [expr {$core_width / $core_height}]
 set routed [expr {[info exists ::env(CHECK_LAYOUT)] && $::env(CHECK_LAYOUT) eq "routed"}]
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
-    if {[$master isBlock]} {
+    if {[dict exists $idle_spares $inst]} {
+        set spare_area [expr {$spare_area + $area}]
+    } elseif {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
     } elseif {!$routed || [$master getType] ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}} {
         set cell_area [expr {$cell_area + $area}]
@@ -158,6 +241,11 @@ foreach vertical {north south} {
 }
 puts [format "check_floorplan: core %.2f x %.2f um, aspect %.3f, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
     $core_width $core_height $aspect $cell_area $macro_area [expr {100 * $used}]]
+puts [format "check_floorplan: exempt %d idle spare cells, %.0f um2, from the cell area, inputs tied and outputs open" \
+    [dict size $idle_spares] $spare_area]
+if {$spare_count > [dict size $idle_spares]} {
+    puts "check_floorplan: note [expr {$spare_count - [dict size $idle_spares]}] spare cells are in use and count as logic"
+}
 if {$aspect < $aspect_least - 0.005 || $aspect > $aspect_most + 0.005} {
     fail [format "aspect ratio %.3f is outside %.2f to %.2f" $aspect $aspect_least $aspect_most]
 }
@@ -393,6 +481,7 @@ proc scan_loads {net} {
 
 # Trace every chain from scan_in to scan_out
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential] || [$master getName] in $clock_gate_masters} continue
@@ -400,8 +489,25 @@ foreach inst [$block getInsts] {
         fail "[$inst getName] is a [$master getName], not $scan_master"
         continue
     }
+
+    # Leave a spare flop off the chains only while a tie cell holds its clock pin
+    if {[string match spare_* [$inst getName]]} {
+        set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        if {[tie_driver $clock_pin] ne ""} {
+            incr spare_flops
+        } elseif {$net eq "NULL"} {
+            fail "spare flop [$inst getName] has an open clock pin, not tied"
+        } elseif {[clock_port $clock_pin] ne ""} {
+            fail "spare flop [$inst getName] has its clock pin on the clock net [$net getName] of [clock_port $clock_pin], not tied"
+        } else {
+            fail "spare flop [$inst getName] has its clock pin on [$net getName], which no tie cell drives"
+        }
+        continue
+    }
     dict set flops $inst 0
 }
+puts "check_floorplan: exempt $spare_flops spare flops, clock pins tied"
 set chain_count 0
 dict for {port chains} $scan_chains {
     foreach chain $chains {
@@ -468,7 +574,7 @@ if {$chain_count != 8} {
 if {$loose} {
     fail "$loose flops are on no chain"
 } else {
-    pass "every one of [dict size $flops] flops is on a chain"
+    pass "every one of [dict size $flops] functional flops is on a chain"
 }
 
 # Verdict

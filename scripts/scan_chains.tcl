@@ -124,6 +124,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set status "reaches $name, a $cell_of($name)"
             break
         }
+        if {[string match spare_* $name]} {
+            set status "reaches the spare flop $name"
+            break
+        }
         incr length
         if {$length > $instances} {
             set status "loops"
@@ -163,16 +167,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $lengths
 close $order
 
-# Every flop must be a scan flop on a chain
+# Every flop must be a scan flop on a chain, spare flops with a tied clock pin aside
 set scan_flops 0
+set spare_flops 0
 set other_flops {}
 foreach name [array names cell_of] {
+    if {$cell_of($name) eq $scan_cell && [string match spare_* $name]} {
+        if {![info exists pin_net($name,CLK)]} {
+            puts "scan_chains: FAIL spare flop $name has an open clock pin, not tied"
+            incr failures
+        } elseif {[info exists driver($pin_net($name,CLK))] && [lindex $driver($pin_net($name,CLK)) 1] in {L_LO L_HI}} {
+            incr spare_flops
+            continue
+        } else {
+            puts "scan_chains: FAIL spare flop $name has its clock pin on $pin_net($name,CLK), which no tie cell drives"
+            incr failures
+        }
+    }
     if {$cell_of($name) eq $scan_cell} {
         incr scan_flops
     } elseif {[regexp {^sg13g2_s?df} $cell_of($name)]} {
         lappend other_flops $name
     }
 }
+puts "scan_chains: exempt $spare_flops spare flops, clock pins tied"
 if {[llength $other_flops]} {
     puts "scan_chains: FAIL [llength $other_flops] flops are not scan flops, such as [lindex $other_flops 0]"
     incr failures
@@ -186,4 +204,4 @@ if {$failures} {
     puts "scan_chains: FAIL $failures faults"
     exit 1
 }
-puts "scan_chains: PASS $chain_count chains hold all $scan_flops flops"
+puts "scan_chains: PASS $chain_count chains hold all $scan_flops functional flops"
