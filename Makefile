@@ -15,7 +15,10 @@ help:
 	@echo "make placed-def the placed DEF, for the early sign-off run"
 	@echo "make check-floorplan         floorplan and scan check of the placed design"
 	@echo "make check-floorplan-faults  the same check on planted faults, each of which must fail"
-	@echo "make signoff    every stage to GDS from a clean checkout, the whole sign-off run and the own checks"
+	@echo "make signoff    every stage of all five revisions to GDS from a clean checkout, then each revision's whole"
+	@echo "                sign-off run and own checks, SIGNOFF_PARALLEL runs at a time, beside the feed points,"
+	@echo "                the hand-off views and the routing trial"
+	@echo "make signoff-chains  the same runs and checks on the layouts already built"
 	@echo "make eco        the 125 MHz revision: ECO rounds on the routed layout, each proved equal to the RTL"
 	@echo "make eco-signoff  the whole sign-off run of the 125 MHz revision and its own checks"
 	@echo "make fix125-bench  every bench run on the patched RTL of the fixed 125 MHz revision"
@@ -23,9 +26,14 @@ help:
 	@echo "make fix125     the fixed 125 MHz revision: functional patch and timing round on the 125 MHz layout, each proved"
 	@echo "make fix125-equiv-release  the fixed revision's netlist against release 1.0, which must differ at the fix alone"
 	@echo "make fix125-signoff  the whole sign-off run of the fixed 125 MHz revision, its own checks and its cases on release 1.0"
+	@echo "make spare125   the spare-cell revision: spare cell groups on the fixed revision's routed layout, proved"
+	@echo "make spare125-signoff  the whole sign-off run of the spare-cell revision and its own checks"
+	@echo "make metal125   the metal-only revision: the REVISION register from spare cells on the spare-cell layout, proved"
+	@echo "make metal125-signoff  the whole sign-off run of the metal-only revision and its own checks"
 	@echo "make model      reference model runs"
 	@echo "make units      every unit bench, with its listed misses"
-	@echo "make handoff    hand-off views of HANDOFF_REVISION (aquifer_dcf, aquifer_dcf_eco125 or aquifer_dcf_fix125) under build/handoff"
+	@echo "make handoff    hand-off views of HANDOFF_REVISION under build/handoff: aquifer_dcf, aquifer_dcf_eco125,"
+	@echo "                aquifer_dcf_fix125, aquifer_dcf_spare125 or aquifer_dcf_metal125"
 	@echo "make handoff-all  the views of every revision, each checked, with the ECO scripts and touched counts"
 	@echo "make handoff-check         own check of those views"
 	@echo "make handoff-check-faults  the same check on planted bad views, each of which must fail"
@@ -34,7 +42,7 @@ help:
 	@echo "make supply-feed  the sign-off feed points at the chip's TopMetal2 crossings, against every configuration"
 
 include tools/tools.mk
-include $(wildcard flow/flow.mk eco/eco.mk eco/fix125.mk eco/fix125_layout.mk flow/handoff.mk flow/trial.mk flow/feed.mk tb/bench.mk tb/unit/*.mk tb/probes/*.mk model/model.mk)
+include $(wildcard flow/flow.mk eco/eco.mk eco/fix125.mk eco/fix125_layout.mk eco/spare125.mk eco/metal125.mk eco/metal125_layout.mk eco/stepping_checks.mk flow/handoff.mk flow/trial.mk flow/feed.mk tb/bench.mk tb/unit/*.mk tb/probes/*.mk model/model.mk)
 
 # Sign-off command groups used while working
 SIGNOFF_CONFIG := signoff/aquifer_dcf.toml
@@ -49,39 +57,110 @@ signoff-function:
 signoff-early: $(BUILD)/flow/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
 
-# Whole sign-off: every stage to GDS, the ECO rounds and the fixed revision's functional ECO, then for each
-# revision the sign-off command in both modes and the project's own checks, one revision at a time. Beside
-# them run two chains that need only the built layouts: the feed points, the hand-off views of every revision
-# with their planted faults and the routing trial of the 125 MHz abstract, and the fixed revision's cases on
-# release 1.0, whose netlist run takes about 40 minutes. Their logs are printed when they end.
+# Whole sign-off: every stage to GDS, the ECO rounds, the fixed revision's functional ECO and both revisions
+# of the next stepping, then for each revision a chain of the sign-off command in both modes and the project's
+# own checks. The sign-off chains run side by side, at most SIGNOFF_PARALLEL at a time. Beside them run two
+# chains that need only the built layouts: the feed points, the hand-off views of every revision with their
+# planted faults and the routing trial of the 125 MHz abstract, and the fixed revision's cases on release 1.0,
+# whose netlist run takes about 40 minutes. Each chain's log is printed when it ends.
 # The command's verdict is its last line; SIGNOFF OPEN exits 0 while every miss is listed in signoff/pending.
 SIGNOFF_OWN_CHECKS ?= check-floorplan check-floorplan-final check-clock-tree scan-check-final xcheck xcheck-final
 SIGNOFF_VIEW_STEPS ?= supply-feed supply-feed-faults handoff-all handoff-check-faults-all trial-all
 SIGNOFF_RELEASE_STEPS ?= fix125-shows-fault
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
-.PHONY: signoff signoff-own
-signoff: gds routed-picture eco fix125
-	@rm -rf $(SIGNOFF_LOGS)
-	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: the view steps run beside the sign-off runs, logged in $(SIGNOFF_LOGS)/views.log"
-	@scripts/ci_steps.sh $(SIGNOFF_VIEW_STEPS) > $(SIGNOFF_LOGS)/views.log 2>&1 & views=$$!; \
-	  scripts/ci_steps.sh $(SIGNOFF_RELEASE_STEPS) > $(SIGNOFF_LOGS)/release.log 2>&1 & release=$$!; \
-	  status=0; \
-	  signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
-	  scripts/ci_steps.sh $(SIGNOFF_OWN_CHECKS) || status=1; \
-	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/eco125 || status=1; \
-	  scripts/ci_steps.sh $(ECO_OWN_CHECKS) || status=1; \
-	  signoff run $(FIX125_SIGNOFF_CONFIG) --out $(BUILD)/signoff/fix125 || status=1; \
-	  scripts/ci_steps.sh $(filter-out $(SIGNOFF_RELEASE_STEPS),$(FIX125_SIGNOFF_STEPS)) || status=1; \
-	  wait $$release || status=1; \
-	  cat $(SIGNOFF_LOGS)/release.log; \
-	  wait $$views || status=1; \
-	  cat $(SIGNOFF_LOGS)/views.log; \
-	  if [ $$status -eq 0 ]; then echo "signoff: every sign-off run and every step passed"; else echo "signoff: FAIL, see the steps above"; fi; \
+SIGNOFF_COMMAND := signoff
+
+# Sign-off chains at a time, and cores for each run. Both are to be set from the memory that one run takes.
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_CORES ?= 5
+
+# Seconds between looks at the running chains
+SIGNOFF_POLL ?= 10
+
+# Chains of the revisions: configuration, and the steps after the run, each step once
+SIGNOFF_CHAINS := full eco125 fix125 spare125 metal125
+SIGNOFF_CHAIN_CONFIG_full = $(SIGNOFF_CONFIG)
+SIGNOFF_CHAIN_STEPS_full = $(SIGNOFF_OWN_CHECKS)
+SIGNOFF_CHAIN_CONFIG_eco125 = $(ECO_SIGNOFF_CONFIG)
+SIGNOFF_CHAIN_STEPS_eco125 = $(ECO_OWN_CHECKS)
+SIGNOFF_CHAIN_CONFIG_fix125 = $(FIX125_SIGNOFF_CONFIG)
+SIGNOFF_CHAIN_STEPS_fix125 = $(filter-out $(SIGNOFF_RELEASE_STEPS),$(FIX125_SIGNOFF_STEPS))
+SIGNOFF_CHAIN_CONFIG_spare125 = signoff/aquifer_dcf_spare125.toml
+SIGNOFF_CHAIN_STEPS_spare125 = $(SPARE125_OWN_CHECKS) $(filter-out $(SPARE125_OWN_CHECKS),$(SPARE125_SIGNOFF_STEPS))
+SIGNOFF_CHAIN_CONFIG_metal125 = signoff/aquifer_dcf_metal125.toml
+SIGNOFF_CHAIN_STEPS_metal125 = $(METAL125_OWN_CHECKS) $(filter-out $(METAL125_OWN_CHECKS),$(METAL125_SIGNOFF_STEPS))
+
+# One revision's chain: the sign-off run, then its steps, which run even when the run fails
+SIGNOFF_CHAIN_TARGETS := $(addprefix signoff-chain-,$(SIGNOFF_CHAINS))
+.PHONY: $(SIGNOFF_CHAIN_TARGETS)
+$(SIGNOFF_CHAIN_TARGETS): signoff-chain-%:
+	@echo "signoff: $*: $(SIGNOFF_CHAIN_CONFIG_$*) on $(SIGNOFF_CORES) cores, then the steps $(strip $(SIGNOFF_CHAIN_STEPS_$*))"
+	@status=0; \
+	  $(SIGNOFF_COMMAND) run $(SIGNOFF_CHAIN_CONFIG_$*) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$* || status=1; \
+	  if [ -n "$(strip $(SIGNOFF_CHAIN_STEPS_$*))" ]; then scripts/ci_steps.sh $(SIGNOFF_CHAIN_STEPS_$*) || status=1; \
+	  else echo "signoff: FAIL $* lists no own checks"; status=1; fi; \
+	  exit $$status
+
+# Start of make, so that the time of make signoff counts the builds before the chains too
+SIGNOFF_START := $(if $(filter signoff signoff-chains,$(MAKECMDGOALS)),$(shell date +%s))
+
+# Start the view and release chains, then fill the free slots from the waiting sign-off chains until every
+# chain has ended. A chain writes its exit status and seconds to NAME.status when it ends. Chains in the
+# background ignore an interrupt, so an interrupt stops the whole process group.
+.PHONY: signoff signoff-chains signoff-own
+signoff: gds routed-picture eco fix125 spare125 metal125
+signoff signoff-chains:
+	@start=$(or $(SIGNOFF_START),$$(date +%s)); logs=$(SIGNOFF_LOGS); \
+	  test $(SIGNOFF_PARALLEL) -ge 1 || { echo "signoff: SIGNOFF_PARALLEL must be at least 1"; exit 1; }; \
+	  rm -rf $$logs; mkdir -p $$logs; \
+	  echo "signoff: $(words $(SIGNOFF_CHAINS)) sign-off chains, $(SIGNOFF_PARALLEL) at a time with $(SIGNOFF_CORES) cores each, beside the views and release chains, logged in $$logs"; \
+	  launch() { \
+	    name=$$1; shift; \
+	    ( begin=$$(date +%s); "$$@" > $$logs/$$name.log 2>&1; \
+	      echo "$$? $$(( $$(date +%s) - begin ))" > $$logs/$$name.status.new; mv $$logs/$$name.status.new $$logs/$$name.status ) & \
+	    running="$$running $$name"; \
+	    echo "signoff: $$name started at $$(( $$(date +%s) - start )) s"; \
+	  }; \
+	  trap 'trap - INT TERM; echo "signoff: stopped, ending every chain"; kill -TERM 0' INT TERM; \
+	  running=""; waiting="$(SIGNOFF_CHAINS)"; busy=0; status=0; \
+	  launch views scripts/ci_steps.sh $(SIGNOFF_VIEW_STEPS); \
+	  launch release scripts/ci_steps.sh $(SIGNOFF_RELEASE_STEPS); \
+	  while [ -n "$$running$$waiting" ]; do \
+	    while [ -n "$$waiting" ] && [ $$busy -lt $(SIGNOFF_PARALLEL) ]; do \
+	      set -- $$waiting; name=$$1; shift; waiting="$$*"; \
+	      launch $$name $(MAKE) --no-print-directory signoff-chain-$$name; \
+	      busy=$$((busy + 1)); \
+	    done; \
+	    sleep $(SIGNOFF_POLL); \
+	    still=""; \
+	    for name in $$running; do \
+	      if [ ! -f $$logs/$$name.status ]; then still="$$still $$name"; continue; fi; \
+	      read code seconds < $$logs/$$name.status; \
+	      case " $(SIGNOFF_CHAINS) " in *" $$name "*) busy=$$((busy - 1));; esac; \
+	      echo "signoff: ==== $$name ended after $$seconds s with exit $$code, log $$logs/$$name.log"; \
+	      cat $$logs/$$name.log; \
+	      echo "signoff: ==== end of $$name"; \
+	    done; \
+	    running=$$still; \
+	  done; \
+	  wait; \
+	  for name in views release $(SIGNOFF_CHAINS); do \
+	    read code seconds < $$logs/$$name.status; \
+	    if [ $$code -eq 0 ]; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	    line=$$(grep '^SIGNOFF [A-Z]' $$logs/$$name.log | tail -n 1); \
+	    echo "signoff: $$name $$verdict in $$seconds s$${line:+, $$line}"; \
+	  done; \
+	  echo "signoff: make $@ took $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -eq 0 ]; then echo "signoff: every chain passed"; else echo "signoff: FAIL, see the chains above"; fi; \
 	  exit $$status
 
 signoff-own:
 	scripts/ci_steps.sh $(SIGNOFF_OWN_CHECKS)
+
+# Whole sign-off of the metal-only revision alone
+.PHONY: metal125-signoff
+metal125-signoff: metal125
+	@$(MAKE) --no-print-directory signoff-chain-metal125
 
 # Continuous integration, step by step
 CI_STEPS ?= signoff-function model-test units xcheck place check-floorplan check-floorplan-faults stage-check-faults equiv equiv-fault-caught scan-check check-faults-caught eco-touched-fault signoff-early

@@ -8,6 +8,10 @@ HANDOFF_DATABASE_aquifer_dcf_eco125 := $(BUILD)/eco
 HANDOFF_PERIOD_aquifer_dcf_eco125 := 8.0
 HANDOFF_DATABASE_aquifer_dcf_fix125 := $(FIX125_LAYOUT)
 HANDOFF_PERIOD_aquifer_dcf_fix125 := 8.0
+HANDOFF_DATABASE_aquifer_dcf_spare125 := $(SPARE125_LAYOUT)
+HANDOFF_PERIOD_aquifer_dcf_spare125 := 8.0
+HANDOFF_DATABASE_aquifer_dcf_metal125 := $(METAL125_LAYOUT)
+HANDOFF_PERIOD_aquifer_dcf_metal125 := 8.0
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
@@ -44,8 +48,8 @@ handoff_final_spefs = $(foreach name,$(HANDOFF_CORNER_NAMES),$(HANDOFF_DATABASE_
 
 # Stop early on a revision without a layout folder or period
 ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
-ifeq ($(HANDOFF_DATABASE_$(HANDOFF_REVISION))$(HANDOFF_PERIOD_$(HANDOFF_REVISION)),)
-$(error handoff: revision $(HANDOFF_REVISION) has no HANDOFF_DATABASE_$(HANDOFF_REVISION) and HANDOFF_PERIOD_$(HANDOFF_REVISION))
+ifeq ($(and $(HANDOFF_DATABASE_$(HANDOFF_REVISION)),$(HANDOFF_PERIOD_$(HANDOFF_REVISION))),)
+$(error handoff: revision $(HANDOFF_REVISION) has no HANDOFF_DATABASE_$(HANDOFF_REVISION) or HANDOFF_PERIOD_$(HANDOFF_REVISION))
 endif
 ifeq ($(wildcard $(HANDOFF_DATABASE_$(HANDOFF_REVISION))/final.odb),)
 $(info handoff: $(HANDOFF_DATABASE_$(HANDOFF_REVISION))/final.odb does not exist yet, build the revision's layout first)
@@ -222,15 +226,15 @@ handoff-check-faults: $(subst %,$(HANDOFF_REVISION),$(HANDOFF_VIEWS) $(HANDOFF_N
 	    echo "handoff_check: a missing abstract passed"; exit 1; fi; \
 	  echo "handoff_check: missing abstract caught, $$(grep -m1 'FAIL' $$faults/missing_lef.log)"
 
-# Every view of every revision, each checked, and the ECO scripts and counts beside the views of the two
-# revisions built by ECO
-HANDOFF_REVISIONS := aquifer_dcf aquifer_dcf_eco125 aquifer_dcf_fix125
+# Every view of every revision, each checked, and the ECO scripts and counts beside the views of each
+# revision built by ECO
+HANDOFF_REVISIONS := aquifer_dcf aquifer_dcf_eco125 aquifer_dcf_fix125 aquifer_dcf_spare125 aquifer_dcf_metal125
 .PHONY: handoff-all
 handoff-all:
 	@for revision in $(HANDOFF_REVISIONS); do \
 	  $(MAKE) --no-print-directory handoff handoff-check HANDOFF_REVISION=$$revision || exit 1; \
 	done
-	@$(MAKE) --no-print-directory eco-handoff fix125-handoff
+	@$(MAKE) --no-print-directory eco-handoff fix125-handoff spare125-handoff metal125-handoff
 
 # The planted bad views of every revision
 .PHONY: handoff-check-faults-all
