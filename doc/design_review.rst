@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and
 reviewed again each time it was revised. Changes to the architecture made while the RTL was built are
-reviewed the same way in the last table. Each row gives a failing case, its severity, the fix, and the test
+reviewed the same way in the table Changes while building the RTL, and the plan for the next stepping in the
+last table. Each row gives a failing case, its severity, the fix, and the test
 or run that covers it with its status today.
 
 Runs of the top-level testbench are named by their ``+test`` argument (``make bench``). Their status is that
@@ -599,3 +600,91 @@ control draw.
        pin marked on its edge and signal wires left out. The placed picture and its rule were dropped.
      - ``make signoff`` redraws the picture from the routed layout. The clean-checkout run r23 drew it
        again from the layout it rebuilt, byte for byte the committed file.
+
+Review of the next stepping
+---------------------------
+
+The plan for spare cells and a metal-only change (the plan, section Spare cells, and the integration notes,
+section Next stepping) was reviewed before the work began by a reviewer who had the requirements, the
+released design and that plan. Each finding was checked against the files that it cites, and the plan was
+changed as stated. Run r29 built both revisions, and their sign-off results are in its record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 55
+     - The fixed revision meets 8.0 ns by 0.023 ns on the path from ``queue_room`` to ``slot_mark``, and the
+       plan put the densest spares over the slot allocator while it forbade any resize. About 190 tie nets of
+       25 pins each must be routed, the router also moves neighbouring wires, and a 30 um detour on one net
+       driven by a size-1 gate costs about 23 ps at the slow corner.
+     - high
+     - No spare stands within 10 um of a cell on a path with less than 0.10 ns of setup slack at 8.0 ns at the
+       slow corner, 662 cells in run r29. The spare revision may take one sizing and buffering round at
+       8.0 ns within 1% of the fixed layout, spares left out. The metal-only revision mends a timing miss only
+       with spare buffers or wiring.
+     - The sign-off of both revisions at 8.0 ns, with the worst paths by class before and after each stage,
+       in the record of run r29. With the flow's own extraction the worst setup slack at the slow corner was
+       0.015 ns before the spares, after them and after the metal-only change, and the spare revision took
+       no sizing round.
+   * - 56
+     - REVISION was planned for the metal-only revision alone, so a spare revision made as silicon would read
+       like release 1.0 at both 0x000 and 0x024, and software could not tell whether the first-piece fault of
+       row 53 is present.
+     - medium
+     - The spare revision's metal layers are never made alone. The next stepping is its base layers with the
+       metal-only revision's metal layers. Each REVISION bit comes from a spare tie cell of its own, and a
+       tie-high joins each group, so a later metal change can set a new value. In run r29 bit 0 comes from
+       the tie-high of ``spare_g104`` and bits 1 to 3 from the tie-lows of ``spare_g103``, ``spare_g105`` and
+       ``spare_g083``.
+     - ``revision`` reads REVISION after the start, while shots flow, while ``rst_n`` is asserted and in the
+       first ``pclk`` cycle after each reset alone and both together. It also checks that a write is refused
+       and that 0x028 stays unmapped. It runs as its own case and within ``registers`` in the metal-only
+       revision's bench, on its RTL and netlists. ``make metal125-shows-fault`` passes only when the case
+       fails on the RTL of each of the four earlier revisions with ``REVISION read after the start answered
+       with apb_pslverr``, and keeps the failure lines.
+   * - 57
+     - The spare flop was sg13g2_sdfrbp_1, which the flow's dont-use list excludes and the
+       project's scan and floorplan check fails as not the scan flop. The same check fails any flop on no
+       chain, on every routed revision.
+     - medium
+     - The spare flop is sg13g2_sdfrbpq_1, and every spare instance name starts with ``spare_``. The check
+       exempts a ``spare_*`` flop whose clock pin is tied and states the count. The plan's scan section says
+       that every functional flop is on a chain.
+     - The check on the spare and metal-only layouts (``make check-floorplan-spare125`` and
+       ``make check-floorplan-metal125``). On the spare layout of run r29 it exempts 115 spare flops with
+       tied clock pins and finds all 20,757 functional flops on chains. The planted fault
+       ``tests/cases/floorplan_spare_flop_clocked.awk`` puts one spare flop's clock pin on a clock net, and
+       ``make check-floorplan-spare125-fault`` passes only when the check fails on that finding alone. On
+       that layout it failed with ``FAIL spare flop spare_g000_flop has its clock pin on the clock net
+       clknet_leaf_0__000503_ of pclk, not tied``.
+   * - 58
+     - The top bench expects ``apb_pslverr`` for every word above 8 and lists 0x024 as unmapped in its
+       register run, so the metal-only revision would fail its own sign-off bench, and the plan named no test
+       that fails on the earlier revisions.
+     - medium
+     - The test patch ``eco/metal125_tests.patch`` maps word 9 to REVISION, moves 0x024 from the unmapped
+       words to the read-only registers and keeps 0x028 unmapped. It adds the case ``revision``, which also
+       runs within ``registers``, since the bench already lists the twelve runs that it may have. The case
+       runs on the RTL of the four earlier revisions, where it must fail, which takes seconds.
+     - The bench of the metal-only revision on its RTL (``make metal125-bench``) and on its netlists in the
+       sign-off of run r29, whose extra bench also runs ``+test=revision``, and the recorded failures of
+       ``make metal125-shows-fault`` on the earlier RTL.
+   * - 59
+     - Leaving out the touched-cell goal would drop the bound on ECO work from the shipping 125 MHz layout. At
+       a reach of 100 um the spares alone came to 4,548 cells, 4.1% of the base.
+     - low
+     - The reach is about 150 um, and the spares are between 1% and 2% of the base's cells, held by a goal of
+       their own, ``spare_cells_percent`` in ``signoff/aquifer_dcf_spare125.limits.toml``. Changes other than
+       spares keep a touched goal of 1% from the fixed layout, and the project's count from the 120 MHz
+       layout stays within 4%.
+     - In run r29 the farthest logic cell outside the channels is 144.4 um from a group, and the 1,725
+       spares are 1.54% of the base's 112,002 standard cells. ``eco/touched.py --leave-out spare_`` counts
+       no cell touched from the fixed layout and 236 (0.21%, against 4%) from the 120 MHz layout, and the
+       metal-only revision touches no cell of the spare layout. The goals of both configurations are judged
+       in the sign-off of run r29.

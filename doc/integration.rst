@@ -8,13 +8,17 @@ on TopMetal1. TopMetal2 is left to the chip. The base revision runs at 120 MHz a
 revision, raised to 125 MHz by a timing ECO on the same layout, is signed off too (run r20). These two make up
 release 1.0. A third revision, ``aquifer_dcf_fix125``, is the 125 MHz layout with a fault of the window
 manager fixed by a functional ECO (see `The fixed 125 MHz revision`_), signed off in run r27 and again in run
-r28, the rebuild of all three revisions from a clean checkout for release 1.1.
+r28, the rebuild of all three revisions from a clean checkout for release 1.1. Release 1.2 adds two more
+revisions for the next stepping, five in all. ``aquifer_dcf_spare125`` adds spare cells to the fixed layout,
+and ``aquifer_dcf_metal125`` is a metal-only change on those spares that adds a REVISION register (see `Next
+stepping`_).
 
 The figures on this page come from run r16, the routed layout signed off at 120 MHz, from run r17, which
 repeated the whole sign-off on that layout with the final bench, and from run r20, the 125 MHz revision. Run
 r23, a rebuild of both revisions from a clean checkout of release 1.0, gave the same figures, and so did run
 r26, the rebuild for release 1.0.1, apart from the static drop, which it measured with the chip's feed as run
-r24 did. They are all figures of release 1.0. What the ports do, cycle by cycle, is in the interface
+r24 did. They are all figures of release 1.0, apart from those of the fixed revision, from runs r27 and r28,
+and those of the next stepping, from run r29. What the ports do, cycle by cycle, is in the interface
 specification. The inside of the block is in the plan.
 
 .. figure:: images/routed.png
@@ -57,11 +61,12 @@ Outline
 Place the block unrotated, so that the shot input faces the sorter on the west and the shot output faces
 the formatter on the east. You can route over the block on TopMetal2 only.
 
-``make handoff-all`` builds the views of all three revisions under ``build/handoff/``: GDS, abstract (LEF),
+``make handoff-all`` builds the views of all five revisions under ``build/handoff/``: GDS, abstract (LEF),
 timing models (Liberty) at the three corners, netlists, parasitics and stand-alone constraints for each mode
 and corner, and checks them against the layout, as the document Hand-off views describes. Beside the views
-of each ECO revision it puts the ECO scripts and the touched-cell counts, and beside those of
-``aquifer_dcf_fix125`` also its RTL patch.
+of each ECO revision it puts the ECO scripts and the touched-cell counts, beside those of
+``aquifer_dcf_fix125`` and ``aquifer_dcf_metal125`` also their RTL patches, and beside those of
+``aquifer_dcf_spare125`` the list of spare groups.
 
 Pins
 ----
@@ -610,7 +615,8 @@ and the SRAM enables are held off, so a shift never writes a memory. ``test_mode
 clock gates and bypasses both reset synchronizers. Keep ``rst_n`` and ``presetn`` high while you shift,
 because in test mode they clear the flops directly.
 
-Every one of the 20,757 flops is a scan flop (sg13g2_sdfrbpq_1) that shifts on the rising edge of its clock.
+Every one of the 20,757 functional flops is a scan flop (sg13g2_sdfrbpq_1) that shifts on the rising edge of
+its clock. The 115 spare flops of the next stepping are on no chain (see `Spare cells`_).
 There are eight chains, stitched by location after the first global placement. No chain crosses a clock
 domain, none ends on the first stage of a synchronizer, and none inverts, so a pattern comes out unchanged.
 
@@ -699,10 +705,21 @@ Revisions and clock rates
      - 8.000 ns (125 MHz)
      - 20 ns
      - SIGNOFF PASS in r27 and r28
+   * - ``aquifer_dcf_spare125``
+     - its own, with the 125 MHz limits and a spare-cell goal
+     - 8.000 ns (125 MHz)
+     - 20 ns
+     - the sign-off of run r29, in its record
+   * - ``aquifer_dcf_metal125``
+     - its own, with the 125 MHz limits and no cell changed
+     - 8.000 ns (125 MHz)
+     - 20 ns
+     - the sign-off of run r29, in its record
 
 The two revisions of release 1.0 free the window slot of a cut's first piece late in some cases (see `Known
-limits and open items`_), and ``aquifer_dcf_fix125`` does not. The ID register reads the same in all three,
-because the fix changes the window manager alone, so software cannot tell the revisions apart by it.
+limits and open items`_), and ``aquifer_dcf_fix125`` and the two revisions of release 1.2 do not. The ID
+register reads the same in all five revisions, because no ECO changes it. Only the REVISION register at
+0x024, which the next stepping adds, tells revisions apart (see `Telling the revisions apart`_).
 
 The writer allows 2.5 ``clk`` cycles a shot at both rates, that is 48 Mshot/s at 120 MHz and 50 Mshot/s at
 125 MHz. On the sustained workload the block takes 2,467 cycles for every 1,000 shots, and the first record
@@ -789,6 +806,169 @@ VDD and 0.077% on VSS, the workload draws 97.6 mW at the typical corner, and the
 slow are 2.251 ns and 0.438 ns. Run r28 repeated every one of these figures. ``make fix125-signoff`` runs its
 sign-off with its own checks, and ``make signoff`` runs it after the two revisions of release 1.0.
 
+Next stepping
+-------------
+
+The next stepping is made from two revisions of release 1.2. Its base layers are those of
+``aquifer_dcf_spare125``, the fixed 125 MHz layout with spare cells added, and its metal layers are those of
+``aquifer_dcf_metal125``, a metal-only change on those spares that adds the REVISION register at 0x024. The
+spare revision's metal layers are never made alone. Both revisions keep the outline, the pins and their
+order, the supply straps and the clock tree of ``aquifer_dcf_fix125``, with its 8.000 ns clock and every
+limit but the touched-cell goals. They drop into the same place, and the 125 MHz column of the port budgets
+applies to them. The logic of the next stepping is that of the fixed revision with REVISION added, so it has
+the first-piece fix. The figures below come from run r29 (``make spare125`` and ``make metal125``). The
+sign-off of run r29 and its figures are in the run record.
+
+Spare cells
+~~~~~~~~~~~
+
+.. figure:: images/spare_map.svg
+   :width: 680
+
+   The spare groups of run r29, north up. SRAMs are red and named, the four channels are hatched, grid
+   groups are blue, the groups beside the registers orange and the added groups green. The four ringed
+   groups gave the spares of the REVISION register. Drawn by ``scripts/spare_map.py`` from the final DEF and
+   the group list of ``make spare125``.
+
+The spare revision holds 115 groups of 15 spare cells, 1,725 in all, which is 1.54% of the base layout's
+112,002 standard cells. The groups stand on a grid of 189.3 by 184.4 um. Seven more stand beside the APB
+registers, the slot allocator and the window manager, and five were added where a logic cell was still more
+than 150 um from a group. Outside the four channels between facing SRAMs, every logic cell lies within
+144.4 um of a group center. The channels hold no spares, and a cell there can be up to 332.7 um from one. The
+plan derives the pitch and the mix (section Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Cell
+     - In a group
+     - In the layout
+     - Held
+   * - sg13g2_nand2_1
+     - 2
+     - 230
+     - inputs low
+   * - sg13g2_nor2_1
+     - 2
+     - 230
+     - inputs low
+   * - sg13g2_inv_1
+     - 2
+     - 230
+     - input low
+   * - sg13g2_a21oi_1
+     - 1
+     - 115
+     - inputs low
+   * - sg13g2_o21ai_1
+     - 1
+     - 115
+     - inputs low
+   * - sg13g2_mux2_1
+     - 1
+     - 115
+     - inputs low
+   * - sg13g2_buf_2
+     - 1
+     - 115
+     - input low
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - 115
+     - in reset, clock low
+   * - sg13g2_antennanp
+     - 2
+     - 230
+     - on the tie net
+   * - sg13g2_tielo
+     - 1
+     - 115
+     - drives the group's tie net
+   * - sg13g2_tiehi
+     - 1
+     - 115
+     - output open
+
+Every spare output is open. The spare flops are on no scan chain and no clock tree, so the chains and their
+lengths are those of `Test mode and scan`_. Every spare instance name starts with ``spare_`` and then names
+its group, from ``spare_g000`` to ``spare_g114``. The group list, with each group's kind and center in um,
+goes with the spare revision's hand-off views in its ``eco/`` folder.
+
+The spares touched no cell of the fixed layout, and the metal-only change touched no cell of the spare
+layout. The metal-only change took 28 spares from the four groups nearest the APB read logic: ``spare_g104``
+(55.1 um away), ``spare_g103`` (68.0 um), ``spare_g105`` (88.6 um) and ``spare_g083`` (90.5 um). It routed
+48 nets again with no router violation and no antenna net. Its netlist is proved equal to its patched RTL,
+and against the spare revision's netlist exactly two registers differ, ``u_registers.read_data[0]`` and
+``u_registers.slave_error``. With the flow's own extraction the worst setup slack at the slow corner stayed at
+0.015 ns, the worst hold slack at the slow corner went from 0.243 ns to 0.241 ns, and at the fast corner it
+stayed at 0.097 ns.
+
+Telling the revisions apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read ID at 0x000 first. It reads 0x41444346 in every revision and tells you that the block is Aquifer-DCF.
+Then read 0x024.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Read of 0x024
+     - Revision
+     - First-piece fix
+   * - ``apb_pslverr``, data 0
+     - ``aquifer_dcf`` or ``aquifer_dcf_eco125`` of release 1.0, or ``aquifer_dcf_fix125`` of release 1.1
+     - unknown
+   * - 0x00000001, no error
+     - the next stepping, STEPPING 1
+     - present
+
+The revisions of release 1.0 and the one of release 1.1 all answer with ``apb_pslverr`` at 0x024 and read the
+same ID. No register therefore tells release 1.0 from release 1.1, or shows whether the first-piece fault of
+release 1.0 is present. If that matters to your software, take a part that answers with ``apb_pslverr`` to
+have the fault (see `Known limits and open items`_). ``aquifer_dcf_spare125`` also answers with
+``apb_pslverr``, but its metal layers are never made, so no part of it exists. A STEPPING of 1 means the next
+stepping, whose logic has the first-piece fix. Each STEPPING bit comes from a tie cell of its own, so a later
+metal-only change can set another value by moving one wire for each bit that changes. The register's access
+rules are in the interface specification, section Registers.
+
+A further metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A further metal-only change starts from the layout of ``aquifer_dcf_metal125`` and takes the steps that
+``make metal125`` takes for REVISION. The files named below are those of that change.
+
+#. Write the RTL change as a patch in ``eco/`` (``eco/metal125_rtl.patch``). make applies it after the
+   patches before it to a copy of the RTL, the bench and the design description under ``build/``
+   (``make metal125-copy``), so ``rtl/`` and the earlier revisions' builds stay as they are.
+#. Write the bench change as a test patch (``eco/metal125_tests.patch``), with a case that passes on the
+   patched RTL beside every other bench run (``make metal125-bench``) and fails on the RTL of every earlier
+   revision (``make metal125-shows-fault``, which keeps the failure lines).
+#. Synthesize the patched copy, the reference of the proof and of sign-off (``make metal125-synth``).
+#. Write a stage script that runs on the previous revision's routed database
+   (``eco/metal125_revision.tcl``). It finds the registers, ports and nets that the change reaches by query,
+   takes the spare groups nearest that logic and from them free spares of the kinds it needs, and moves
+   their pins from the tie nets onto the nets of the change. A spare buffer feeds a source net whose new
+   loads would pass the fanout limit of 8, and each constant bit comes from a tie cell of its own group.
+#. Destroy the wires of every net that the change touched, and route those nets again with an incremental
+   global route and a detailed route on Metal2 to Metal5, over the same cells and fill. A router violation
+   fails the stage.
+#. Check antennas, and mend a broken net only by joining a spare diode of the groups to it and routing it
+   again, for at most three rounds. A metal-only change can add no diode.
+#. Write the round with the fill unchanged, and count the touched cells against the previous layout with a
+   limit of 0 (``eco/touched.py``), so that no cell is added, removed, resized or moved.
+#. Prove the netlist equal to the patched RTL (part of ``make metal125``), and compare its registers with the
+   previous revision's netlist (``make metal125-equiv-spare``). Only the registers that the change reaches
+   may differ. A netlist with one NAND gate made a NOR must fail that comparison
+   (``make metal125-equiv-spare-fault``).
+#. Sign off with a configuration of its own (``signoff/aquifer_dcf_metal125.toml``). Its ``[frozen]`` table
+   starts from the previous revision's final DEF and keeps ``base_layers``, the clock tree, the ports, the
+   pins, the pin order and the outline, and its limits allow no cell added, removed, resized or moved.
+
+A timing miss in such a change can be mended only by a spare buffer or by wiring. Give STEPPING a new value
+in the same change, so that software can tell the new stepping apart.
+
 LATE shots
 ----------
 
@@ -850,3 +1030,7 @@ Known limits and open items
   checker's proofs of the placed and the ECO netlists are complete.
 - Some directed cases of the top bench accept LATE where the search reads extra words (the design review,
   rows 5 and 28).
+- No register tells release 1.0 from release 1.1, and so none shows whether the first-piece fault is
+  present in a part that answers with ``apb_pslverr`` at 0x024 (see `Telling the revisions apart`_).
+- In the four channels between facing SRAMs a logic cell can lie up to 332.7 um from the nearest spare
+  group, so a metal-only fix there needs a longer wire than elsewhere.

@@ -427,12 +427,27 @@ and ignore writes.
      - RO
      - 0x00000000
      - Violation records issued since ``rst_n`` was released
+   * - 0x024
+     - REVISION
+     - RO
+     - 0x00000001
+     - [3:0] STEPPING: 1 in ``aquifer_dcf_metal125``. Unmapped in the earlier revisions (see below)
 
 CONTROL to MIN_OVERLAP are the limits. STATUS, SHOT_COUNT and VIOLATION_COUNT come from the core. They are
 copied into the ``pclk`` domain continually, so a read returns a value that is a few cycles old. While
 ``rst_n`` is asserted, a read of any of these three answers with ``apb_pslverr`` and returns 0. The news of
 the reset crosses to the ``pclk`` domain, so this starts up to three ``pclk`` cycles after ``rst_n`` falls
 and ends a few cycles after its release.
+
+REVISION lets software tell the next stepping from the earlier revisions. It exists in
+``aquifer_dcf_metal125``, where it reads 0x00000001. STEPPING, bits 3 to 0, is 1, and bits 31 to 4 read 0. The
+value is wired in the layout and held in no flop, so the reset value is the value and neither reset changes
+it. In ``aquifer_dcf``, ``aquifer_dcf_eco125``, ``aquifer_dcf_fix125`` and ``aquifer_dcf_spare125`` the word
+is unmapped, so an access to 0x024 answers with ``apb_pslverr`` and a read returns 0. A write to REVISION
+answers with ``apb_pslverr`` and changes nothing, as a write to any read-only register does. REVISION does
+not come from the core, so a read of it answers without an error while ``rst_n`` is asserted. An access that
+starts in the first ``pclk`` cycle after ``presetn`` is released waits for ``apb_pready``, as an access to any
+register does, and then returns the value. The words from 0x028 up stay unmapped in every revision.
 
 Limit updates
 ~~~~~~~~~~~~~

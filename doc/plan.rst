@@ -5,7 +5,9 @@ Aquifer-DCF checks and repairs the dose of every shot on its way from the fractu
 formatter of a variable-shaped-beam mask writer. It is one flat block in IHP SG13G2 with eight single-port
 SRAMs, signed off at 120 MHz and then raised to 125 MHz by a timing ECO on the routed database. A third
 revision fixes the expiry of a cut's first piece by a functional ECO on the 125 MHz layout (see `Tag of the
-first piece`_). This plan is the specification of the block's inside. What the ports and registers show, and
+first piece`_). Two further revisions prepare the next stepping: ``aquifer_dcf_spare125`` adds spare cells to
+that layout, and ``aquifer_dcf_metal125`` builds a REVISION register from them by a metal-only change (see
+`Spare cells`_). This plan is the specification of the block's inside. What the ports and registers show, and
 the rules by which a shot is checked, cut and split, are in the interface specification, which you should
 read first.
 
@@ -49,7 +51,9 @@ a unit that needs more cycles for one shot holds the units behind it.
    * - ``violation_stream``
      - Queues violation records toward the north link.
    * - ``apb_registers``, ``config_crossing``
-     - Limit registers in the ``pclk`` domain, and the handshakes that carry limits in and status out.
+     - Limit registers in the ``pclk`` domain, and the handshakes that carry limits in and status out. In
+       ``aquifer_dcf_metal125`` the slave also answers the read-only REVISION register at 0x024, which is
+       built from spare cells (see `Spare cells`_).
 
 The nominal timeline of a shot whose neighbors all hit the cache and fit in one lane beat is below. Ages
 count ``clk`` cycles from the edge that accepted the shot, and each age is the edge at which the shot moves
@@ -646,8 +650,9 @@ recovery and removal at 40 ns. Every input is driven by sg13g2_buf_2 and every o
 Scan
 ~~~~
 
-Every flip-flop is a scan flop (sg13g2_sdfrbpq_1) in one of eight chains: chains 0 to 6 on ``clk`` and chain
-7 on ``pclk``, so no chain crosses a clock domain. The scan ports are in the RTL, with ``scan_out`` tied low
+Every functional flip-flop is a scan flop (sg13g2_sdfrbpq_1) in one of eight chains: chains 0 to 6 on ``clk``
+and chain 7 on ``pclk``, so no chain crosses a clock domain. The spare flops of the next stepping are on no
+chain (see `Spare cells`_). The scan ports are in the RTL, with ``scan_out`` tied low
 until the flow stitches the chains by location after the first global placement. No chain ends on the first
 stage of a synchronizer. Memory enables are held off while ``scan_en`` is high.
 
@@ -876,6 +881,164 @@ The figures of round 1 are sign-off's (run r20). Its touched count adds the four
 check, so that a cell that was resized and moved counts twice. Counted once each, round 1 touched 183 cells
 (``eco/touched.py``). The remaining worst paths run through the dose checker's
 key comparison, a chain of about 40 complex gates that the library has in one size only.
+
+Spare cells
+-----------
+
+The fixed revision, aquifer_dcf_fix125, is the layout of the next stepping. Its base layers are released
+before its metal layers, so that wafers can start, and a fix found after that can change wiring only. The
+revision aquifer_dcf_spare125 therefore adds idle spare cells to the routed fixed layout by an all-layer ECO
+(``make spare125``, script ``eco/spare125_place.tcl``, settings ``eco/spare125_settings.tcl``). It adds no
+function, and its netlist is proved equal to the fixed revision's patched RTL. The metal-only revision
+aquifer_dcf_metal125 then builds the REVISION register from these spares (the interface specification,
+section Registers). The spare revision's metal layers are never made alone. The next stepping is the spare
+revision's base layers with the metal-only revision's metal layers. The figures in this section are those of
+run r29.
+
+Pitch
+~~~~~
+
+A late fix should find a group of spares within about 150 um of any logic cell, so that its new wires stay
+short. The stage divides the core, 2,650.56 x 1,659.42 um, into equal columns and rows no wider than a target
+pitch of 200 um. That gives 14 columns of 189.3 um and 9 rows of 184.4 um, and a group goes to the middle of
+each grid cell. A logic cell then lies at most half a grid cell's diagonal from its group. The diagonal of
+189.3 by 184.4 um is 264.3 um, so that distance is 132 um. A square pitch of 212 um would give exactly 150 um.
+The target of 200 um leaves about 18 um for grid points that must move off a keep-out area and for the
+legalization of the spares.
+
+Of the 126 grid points, 103 lie outside the macros and channels and get a group. A point in the keep-out area
+of a critical cell (see `Keep-out near critical paths`_) moves to the nearest free point. Seven more groups
+stand beside the registers of the units where a late fix is likeliest, 40 um apart around the mean place of
+each unit's registers: three beside the APB registers (``u_registers``, 115 registers), two beside the slot
+allocator (``u_window.u_allocator``, 1,089) and two beside the window manager as a whole (``u_window``,
+7,491). The stage then finds the logic cell farthest from any group and adds a group beside it while that cell
+is more than 150 um away. Five groups were added so.
+
+The spares were legalized into free sites with every other cell locked, and the farthest went 50.6 um from
+its group's point. Measured afterwards in a straight line from each logic cell's center to the center of its
+nearest group (the mean of the group's cell centers), the farthest logic cell outside the channels is
+144.4 um from a group.
+
+The channels between facing SRAMs are the exception. The tree paths and the SRAM pins' wires squeeze through
+them, so no spare may stand there. They hold 4,726 logic cells, and the farthest of these, in the middle of
+the channel between the tree's level-7 and level-8 SRAMs, is 332.7 um from a group. A fix in a channel therefore needs a longer wire, or a spare
+buffer to drive it, than a fix elsewhere.
+
+.. figure:: images/spare_map.svg
+   :width: 680
+
+   The spare groups of run r29, north up. SRAMs are red and named, the four channels are hatched, grid
+   groups are blue, the groups beside the registers orange and the added groups green. The four ringed
+   groups gave the spares of the REVISION register. Drawn by ``scripts/spare_map.py`` from the final DEF and
+   the group list of ``make spare125``.
+
+You redraw the picture with the SRAM views of the kit (``PDK_ROOT`` and ``FLOW_HOME`` set) by::
+
+   python3 scripts/spare_map.py build/spare125/layout/final.def build/spare125/layout/spare_groups.txt \
+       doc/images/spare_map.svg --ring spare_g104 spare_g103 spare_g105 spare_g083
+
+Mix
+~~~
+
+Each group holds 15 cells. The mix follows what a late fix needs: a few gates that together make any small
+function, a cell that selects, one that drives, a flop, and the means to hold all of them idle and to mend
+an antenna without a new cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Cell
+     - Count
+     - Use in a late fix
+   * - sg13g2_nand2_1
+     - 2
+     - Any small function together with the NOR gates and inverters. The REVISION change decodes its address
+       with them.
+   * - sg13g2_nor2_1
+     - 2
+     - As the NAND gates
+   * - sg13g2_inv_1
+     - 2
+     - A polarity fix, or the inversion that a gate lacks
+   * - sg13g2_a21oi_1
+     - 1
+     - Forcing or gating a signal, as each REVISION bit does: the AND of a select and a constant, ORed with
+       the old value, inverted
+   * - sg13g2_o21ai_1
+     - 1
+     - The dual of the a21oi, the OR of two inputs ANDed with a third and inverted
+   * - sg13g2_mux2_1
+     - 1
+     - A choice between an old and a new value
+   * - sg13g2_buf_2
+     - 1
+     - A long new wire, a net that a new load would take past the fanout limit of 8, or a timing miss, which
+       a metal-only change can mend only with a spare buffer or wiring
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - A fix that needs state, such as a cycle of delay or a sticky bit. It is the design's own scan flop,
+       the one flop of the design.
+   * - sg13g2_antennanp
+     - 2
+     - An antenna on a new wire, since a metal-only change can add no diode
+   * - sg13g2_tielo
+     - 1
+     - Holds the group idle, and gives a constant 0 to a change
+   * - sg13g2_tiehi
+     - 1
+     - A constant 1 for a change. Its output stays open until a change uses it.
+
+The group's tie-low cell drives one tie net with 27 loads: the 25 inputs of the group's spares, the flop's
+clock and reset among them, and both diodes. Every spare output stays open. An idle gate thus has a fixed
+output and draws leakage alone. The spare flop sits in reset with its clock low, so it never toggles and loads
+no clock tree. Because every group has a tie-low and a tie-high of its own, each bit of a constant that a
+metal change builds can come from a tie cell of its own, and a later change can set one bit by moving one
+wire. The 115 tie nets were routed with no router violation and no antenna net.
+
+Every instance name of a spare starts with ``spare_``, then the group (``spare_g000`` to ``spare_g114``) and
+the cell's place in it (``nand2_0``, ``flop``, ``tiehi``). The group list of ``make spare125`` gives each
+group's kind and center.
+
+Count
+~~~~~
+
+The layout has 103 grid groups, 7 groups beside registers and 5 added groups, 115 in all, so 1,725 spares.
+They are 1.54% of the base layout's 112,002 standard cells and fill 20,031 um\ :sup:`2` of sites that fill
+took before. The goal ``spare_cells_percent`` in ``signoff/aquifer_dcf_spare125.limits.toml`` holds them
+between 1% and 2%. A reach of 100 um gave 4,548 spares, 4.1% of the base (the design review, row 59), which
+is why the reach is 150 um. Spares are not counted as logic cells.
+
+Keep-out near critical paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fixed revision meets 8.0 ns with little setup margin, and a tie wire routed beside a critical net, or a
+critical net that the router moves aside for it, can take that margin (the design review, row 55). The stage
+therefore reads the setup slack of every logic cell's output at the slow corner on the fixed layout's
+extracted wires, and keeps every spare 10 um clear of each cell whose output has less than 0.10 ns of slack at
+8.0 ns. That was 662 cells. With the flow's own extraction, the worst setup slack at the slow corner was
+0.015 ns before the spares and after them, and the worst hold slack stayed at 0.243 ns at the slow corner and
+0.097 ns at the fast corner. The sign-off figures of run r29 are in its record.
+
+The spare revision may take one sizing and buffering round at 8.0 ns, within 1% of the fixed layout's cells
+with spares left out. Run r29 needed none. ``eco/touched.py --leave-out spare_`` counts no cell of the fixed
+layout added, removed, resized or moved, and 236 cells (0.21%, against the 4% of the clock raise) from the
+120 MHz layout, all of them the work of the earlier ECOs. The metal-only revision adds, removes, resizes and
+moves no cell at all.
+
+Scan and checks
+~~~~~~~~~~~~~~~
+
+Every functional flop stays on a scan chain, as `Scan`_ says. The spare flops join no chain and no clock
+tree. The project's scan and floorplan check exempts a flop named ``spare_*`` whose clock pin is tied, counts
+the idle spares out of the utilization, and states both counts. On the spare layout of run r29 it printed::
+
+   check_floorplan: exempt 1725 idle spare cells, 20031 um2, from the cell area, inputs tied and outputs open
+   check_floorplan: exempt 115 spare flops, clock pins tied
+   check_floorplan: ok   every one of 20757 functional flops is on a chain
+
+A spare flop with its clock pin on a clock net fails the check (``make check-floorplan-spare125-fault``, with
+the planted fault ``tests/cases/floorplan_spare_flop_clocked.awk``).
 
 Size
 ----
