@@ -70,15 +70,21 @@ SIGNOFF_RELEASE_STEPS ?= fix125-shows-fault
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 SIGNOFF_COMMAND := signoff
 
-# Sign-off chains at a time, and cores for each run. Both are to be set from the memory that one run takes.
-SIGNOFF_PARALLEL ?= 3
-SIGNOFF_CORES ?= 5
+# Sign-off chains at a time, and cores for each run: two runs fit the memory, and 14 of the 15 cores
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_CORES ?= 7
 
 # Seconds between looks at the running chains
 SIGNOFF_POLL ?= 10
 
-# Chains of the revisions: configuration, and the steps after the run, each step once
-SIGNOFF_CHAINS := full eco125 fix125 spare125 metal125
+# Seconds from one sign-off run's start to the next. A run takes up to about 25 GB in its last 25 minutes,
+# when DRC, LVS, the drop analysis and the random runs overlap, and two runs in that phase passed the
+# machine's 47 GB, so the second was killed. Started 25 minutes apart, they do not meet there.
+SIGNOFF_STAGGER ?= 1500
+
+# Chains of the revisions: configuration, and the steps after the run, each step once. SIGNOFF_FLAGS_NAME
+# gives one run more options, such as --record for a revision that has no figures in runs/signoff.csv yet.
+SIGNOFF_CHAINS := fix125 metal125 spare125 full eco125
 SIGNOFF_CHAIN_CONFIG_full = $(SIGNOFF_CONFIG)
 SIGNOFF_CHAIN_STEPS_full = $(SIGNOFF_OWN_CHECKS)
 SIGNOFF_CHAIN_CONFIG_eco125 = $(ECO_SIGNOFF_CONFIG)
@@ -90,23 +96,32 @@ SIGNOFF_CHAIN_STEPS_spare125 = $(SPARE125_OWN_CHECKS) $(filter-out $(SPARE125_OW
 SIGNOFF_CHAIN_CONFIG_metal125 = signoff/aquifer_dcf_metal125.toml
 SIGNOFF_CHAIN_STEPS_metal125 = $(METAL125_OWN_CHECKS) $(filter-out $(METAL125_OWN_CHECKS),$(METAL125_SIGNOFF_STEPS))
 
-# One revision's chain: the sign-off run, then its steps, which run even when the run fails
+# One revision's chain: the sign-off run, then its steps, which run even when the run fails. make signoff
+# runs the two parts apart, so that a slot is free again once the run has ended.
 SIGNOFF_CHAIN_TARGETS := $(addprefix signoff-chain-,$(SIGNOFF_CHAINS))
-.PHONY: $(SIGNOFF_CHAIN_TARGETS)
+.PHONY: $(SIGNOFF_CHAIN_TARGETS) $(addprefix signoff-run-,$(SIGNOFF_CHAINS)) $(addprefix signoff-steps-,$(SIGNOFF_CHAINS))
 $(SIGNOFF_CHAIN_TARGETS): signoff-chain-%:
-	@echo "signoff: $*: $(SIGNOFF_CHAIN_CONFIG_$*) on $(SIGNOFF_CORES) cores, then the steps $(strip $(SIGNOFF_CHAIN_STEPS_$*))"
 	@status=0; \
-	  $(SIGNOFF_COMMAND) run $(SIGNOFF_CHAIN_CONFIG_$*) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$* || status=1; \
-	  if [ -n "$(strip $(SIGNOFF_CHAIN_STEPS_$*))" ]; then scripts/ci_steps.sh $(SIGNOFF_CHAIN_STEPS_$*) || status=1; \
-	  else echo "signoff: FAIL $* lists no own checks"; status=1; fi; \
+	  $(MAKE) --no-print-directory signoff-run-$* || status=1; \
+	  $(MAKE) --no-print-directory signoff-steps-$* || status=1; \
 	  exit $$status
+
+$(addprefix signoff-run-,$(SIGNOFF_CHAINS)): signoff-run-%:
+	@echo "signoff: $*: $(SIGNOFF_CHAIN_CONFIG_$*) on $(SIGNOFF_CORES) cores"
+	@$(SIGNOFF_COMMAND) run $(SIGNOFF_CHAIN_CONFIG_$*) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS_$*) --out $(BUILD)/signoff/$*
+
+$(addprefix signoff-steps-,$(SIGNOFF_CHAINS)): signoff-steps-%:
+	@echo "signoff: $*: the steps $(strip $(SIGNOFF_CHAIN_STEPS_$*))"
+	@if [ -n "$(strip $(SIGNOFF_CHAIN_STEPS_$*))" ]; then scripts/ci_steps.sh $(SIGNOFF_CHAIN_STEPS_$*); \
+	  else echo "signoff: FAIL $* lists no own checks"; exit 1; fi
 
 # Start of make, so that the time of make signoff counts the builds before the chains too
 SIGNOFF_START := $(if $(filter signoff signoff-chains,$(MAKECMDGOALS)),$(shell date +%s))
 
-# Start the view and release chains, then fill the free slots from the waiting sign-off chains until every
-# chain has ended. A chain writes its exit status and seconds to NAME.status when it ends. Chains in the
-# background ignore an interrupt, so an interrupt stops the whole process group.
+# Start the view and release chains, then fill the free slots from the waiting sign-off runs until every
+# job has ended. A run's steps start when the run ends, outside the slots, since they need far less memory.
+# A job writes its exit status and seconds to NAME.status when it ends. Jobs in the background ignore an
+# interrupt, so an interrupt stops the whole process group.
 .PHONY: signoff signoff-chains signoff-own
 signoff: gds routed-picture eco fix125 spare125 metal125
 signoff signoff-chains:
@@ -122,29 +137,30 @@ signoff signoff-chains:
 	    echo "signoff: $$name started at $$(( $$(date +%s) - start )) s"; \
 	  }; \
 	  trap 'trap - INT TERM; echo "signoff: stopped, ending every chain"; kill -TERM 0' INT TERM; \
-	  running=""; waiting="$(SIGNOFF_CHAINS)"; busy=0; status=0; \
+	  running=""; waiting="$(SIGNOFF_CHAINS)"; busy=0; status=0; last=0; \
 	  launch views scripts/ci_steps.sh $(SIGNOFF_VIEW_STEPS); \
 	  launch release scripts/ci_steps.sh $(SIGNOFF_RELEASE_STEPS); \
 	  while [ -n "$$running$$waiting" ]; do \
-	    while [ -n "$$waiting" ] && [ $$busy -lt $(SIGNOFF_PARALLEL) ]; do \
+	    while [ -n "$$waiting" ] && [ $$busy -lt $(SIGNOFF_PARALLEL) ] && [ $$(( $$(date +%s) - last )) -ge $(SIGNOFF_STAGGER) ]; do \
 	      set -- $$waiting; name=$$1; shift; waiting="$$*"; \
-	      launch $$name $(MAKE) --no-print-directory signoff-chain-$$name; \
-	      busy=$$((busy + 1)); \
+	      launch $$name $(MAKE) --no-print-directory signoff-run-$$name; \
+	      busy=$$((busy + 1)); last=$$(date +%s); \
 	    done; \
 	    sleep $(SIGNOFF_POLL); \
 	    still=""; \
 	    for name in $$running; do \
 	      if [ ! -f $$logs/$$name.status ]; then still="$$still $$name"; continue; fi; \
 	      read code seconds < $$logs/$$name.status; \
-	      case " $(SIGNOFF_CHAINS) " in *" $$name "*) busy=$$((busy - 1));; esac; \
 	      echo "signoff: ==== $$name ended after $$seconds s with exit $$code, log $$logs/$$name.log"; \
 	      cat $$logs/$$name.log; \
 	      echo "signoff: ==== end of $$name"; \
+	      case " $(SIGNOFF_CHAINS) " in *" $$name "*) busy=$$((busy - 1)); \
+	        running=$$still; launch $$name-steps $(MAKE) --no-print-directory signoff-steps-$$name; still=$$running;; esac; \
 	    done; \
 	    running=$$still; \
 	  done; \
 	  wait; \
-	  for name in views release $(SIGNOFF_CHAINS); do \
+	  for name in views release $(foreach chain,$(SIGNOFF_CHAINS),$(chain) $(chain)-steps); do \
 	    read code seconds < $$logs/$$name.status; \
 	    if [ $$code -eq 0 ]; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	    line=$$(grep '^SIGNOFF [A-Z]' $$logs/$$name.log | tail -n 1); \
