@@ -206,9 +206,7 @@ foreach entry $chosen register $read_registers bit [lsort -integer [dict keys $r
     set value [dict get $revision_bits $bit]
     if {$value} {
         set tie [dict get $members tiehi]
-        set tie_net [odb::dbNet_create $block ${group}_high]
-        move_pin [$tie findITerm L_HI] $tie_net
-        $tie setDoNotTouch 0
+        set tie_net [[$tie findITerm L_HI] getNet]
         lappend used [list $tie "REVISION bit $bit high"]
     } else {
         set tie_net [[[dict get $members tielo] findITerm L_LO] getNet]

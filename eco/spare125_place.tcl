@@ -302,12 +302,16 @@ if {$farthest > $spare_reach} {
 lassign [nearest_groups $centres $channel_logic] farthest cell
 puts [format "spare125: farthest logic cell in a channel from a group is %s, %.1f um" [$cell getName] $farthest]
 
-# Tie every spare input and the diodes low from the group's tie-low cell, leave outputs open, and hold the spares
+# Tie every spare input and the diodes low from the group's tie-low cell, leave outputs open, and hold the
+# spares. The tie-high cell gets a net of its own with no load, so that it counts as a cell of the layout
+# already and a later change that takes a 1 from it adds none.
 set tie_nets {}
 foreach group $groups {
     lassign $group name kind x y members
     set low [odb::dbNet_create $block ${name}_low]
     $low setSigType SIGNAL
+    set high [odb::dbNet_create $block ${name}_high]
+    $high setSigType SIGNAL
     foreach inst $members {
         set master [$inst getMaster]
         foreach iterm [$inst getITerms] {
@@ -317,6 +321,8 @@ foreach group $groups {
             }
             if {[$master getName] eq $spare_low_master && [$iterm isOutputSignal]} {
                 $iterm connect $low
+            } elseif {[$master getName] eq $spare_high_master && [$iterm isOutputSignal]} {
+                $iterm connect $high
             } elseif {[$iterm isInputSignal] || [string match sg13g2_antenna* [$master getName]]} {
                 $iterm connect $low
             }
