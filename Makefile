@@ -84,7 +84,8 @@ SIGNOFF_STAGGER ?= 1500
 
 # Chains of the revisions: configuration, and the steps after the run, each step once. SIGNOFF_FLAGS_NAME
 # gives one run more options, such as --record for a revision that has no figures in runs/signoff.csv yet.
-SIGNOFF_CHAINS := fix125 metal125 spare125 full eco125
+# The revisions of the next stepping go first, then the fixed revision, whose steps take longest.
+SIGNOFF_CHAINS := spare125 metal125 fix125 full eco125
 SIGNOFF_CHAIN_CONFIG_full = $(SIGNOFF_CONFIG)
 SIGNOFF_CHAIN_STEPS_full = $(SIGNOFF_OWN_CHECKS)
 SIGNOFF_CHAIN_CONFIG_eco125 = $(ECO_SIGNOFF_CONFIG)
