@@ -82,22 +82,22 @@ max = 36
 figure = "die_area_um2"
 max = 4550000
 
-# A spare group holds 15 cells, and the sign-off count of added cells leaves out three of them: the two
-# antenna diodes and the tie-high cell, whose output is open. The cells placed beyond the fixed revision's
-# 112,068, less those counted as added, are so a fifth of the spares, and what the count holds beyond the
-# other four fifths is the cells added besides spares. The stage adds no antenna diode outside the groups.
+# A spare group holds 15 cells, and the sign-off count of added cells leaves out two of them, the antenna
+# diodes. The cells placed beyond the fixed revision's 112,068, less those counted as added, are so 2/15 of
+# the spares, and what the count holds beyond the other 13/15 is the cells added besides spares. The stage
+# adds no antenna diode outside the groups.
 
 # Changes other than spare cells may add, remove, resize or move at most 1% of the base layout's standard
 # cells, counted from the fixed revision's layout, logic and clock tree alike, without fill, tap, decap and
 # antenna diode cells (112,002 in the base layout)
 [[goal]]
 figure = "eco_touched_percent"
-value = "(5 * cells_added - 4 * (placed_cells - 112068 + cells_removed) + cells_removed + cells_resized + cells_moved) * 100.0 / 112002"
+value = "(7.5 * cells_added - 6.5 * (placed_cells - 112068 + cells_removed) + cells_removed + cells_resized + cells_moved) * 100.0 / 112002"
 max = 1
 
 # The spare cells come to between 1% and 2% of the base layout's standard cells
 [[goal]]
 figure = "spare_cells_percent"
-value = "5 * (placed_cells - 112068 + cells_removed - cells_added) * 100.0 / 112002"
+value = "7.5 * (placed_cells - 112068 + cells_removed - cells_added) * 100.0 / 112002"
 min = 1
 max = 2
