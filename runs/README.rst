@@ -252,3 +252,21 @@ routed design. Each record names the commit it ran on.
      - 0 (trial)
      - 0 router; 0 deck markers; 0 markers in both trial decks
      - as r16, r20 and r27
+   * - r29
+     - `Spare cells and the metal-only REVISION change <r29_next_stepping.rst>`_
+     - both ECO stages proved; first sign-off runs found a counted tie-high and ran out of memory side by side
+     - +0.0085 (sign-off, func slow)
+     - 0.000
+     - +0.076 (fast)
+     - 
+     - 0 router; 0 deck markers
+     - 1,725 spares (1.54%), 0 other cells touched; 28 spares used, 0 cells touched
+   * - r30
+     - `Sign-off of the next stepping from a clean checkout <r30_next_stepping_signoff.rst>`_
+     - both new revisions rebuilt and signed off, SIGNOFF PASS twice, own checks, views of all five; the three earlier revisions not run again
+     - +0.0085 (sign-off, func slow)
+     - 0.000
+     - +0.076 (fast)
+     - 
+     - 0 router; 0 deck markers
+     - as r29

@@ -49,3 +49,37 @@ aquifer_dcf_fix125,setup_slack_ns,0.022865
 aquifer_dcf_fix125,synth_cells,89163
 aquifer_dcf_fix125,timed_endpoints,91295
 aquifer_dcf_fix125,wire_length_um,7.39754e+06
+aquifer_dcf_metal125,bench_cycles_per_kshot,2467
+aquifer_dcf_metal125,bench_late_shots,50
+aquifer_dcf_metal125,bench_latency_cycles,36
+aquifer_dcf_metal125,cell_area_um2,2.20827e+06
+aquifer_dcf_metal125,core_area_um2,4.39839e+06
+aquifer_dcf_metal125,die_area_um2,4.49242e+06
+aquifer_dcf_metal125,excepted_endpoints,620
+aquifer_dcf_metal125,exceptions,14
+aquifer_dcf_metal125,hold_slack_ns,0.076089
+aquifer_dcf_metal125,max_delays_ns,8
+aquifer_dcf_metal125,period_ns,8
+aquifer_dcf_metal125,power_mw,97.5634
+aquifer_dcf_metal125,setup_slack_ns,0.008456
+aquifer_dcf_metal125,synth_cells,88976
+aquifer_dcf_metal125,timed_endpoints,91295
+aquifer_dcf_metal125,wire_length_um,7.41449e+06
+aquifer_dcf_spare125,bench_cycles_per_kshot,2467
+aquifer_dcf_spare125,bench_late_shots,50
+aquifer_dcf_spare125,bench_latency_cycles,36
+aquifer_dcf_spare125,cell_area_um2,2.20827e+06
+aquifer_dcf_spare125,core_area_um2,4.39839e+06
+aquifer_dcf_spare125,die_area_um2,4.49242e+06
+aquifer_dcf_spare125,eco_touched_percent,0
+aquifer_dcf_spare125,excepted_endpoints,620
+aquifer_dcf_spare125,exceptions,14
+aquifer_dcf_spare125,hold_slack_ns,0.076089
+aquifer_dcf_spare125,max_delays_ns,8
+aquifer_dcf_spare125,period_ns,8
+aquifer_dcf_spare125,power_mw,97.5597
+aquifer_dcf_spare125,setup_slack_ns,0.008456
+aquifer_dcf_spare125,spare_cells_percent,1.54015
+aquifer_dcf_spare125,synth_cells,89163
+aquifer_dcf_spare125,timed_endpoints,91295
+aquifer_dcf_spare125,wire_length_um,7.40628e+06
