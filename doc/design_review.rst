@@ -604,10 +604,8 @@ control draw.
 Review of the next stepping
 ---------------------------
 
-The plan for spare cells and a metal-only change (the plan, section Spare cells, and the integration notes,
-section Next stepping) was reviewed before the work began by a reviewer who had the requirements, the
-released design and that plan. Each finding was checked against the files that it cites, and the plan was
-changed as stated. Run r29 built both revisions, and their sign-off results are in its record.
+These findings concern the plan for spare cells and a metal-only change (the plan, section Spare cells, and
+the integration notes, section Next stepping). Run r29 built both revisions, and run r30 signed them off.
 
 .. list-table::
    :header-rows: 1
@@ -629,9 +627,11 @@ changed as stated. Run r29 built both revisions, and their sign-off results are 
        8.0 ns within 1% of the fixed layout, spares left out. The metal-only revision mends a timing miss only
        with spare buffers or wiring.
      - The sign-off of both revisions at 8.0 ns, with the worst paths by class before and after each stage,
-       in the record of run r29. With the flow's own extraction the worst setup slack at the slow corner was
-       0.015 ns before the spares, after them and after the metal-only change, and the spare revision took
-       no sizing round.
+       in the records of runs r29 and r30. With the flow's own extraction the worst setup slack at the slow
+       corner was 0.015 ns before the spares, after them and after the metal-only change. Sign-off reads
+       +0.0085 ns in both revisions against 0.023 ns before: a tie net couples onto one net of the
+       allocator's worst path, whose cells lay outside the keep-out (r29). Both pass, so no sizing round
+       was taken, and the margin is listed open.
    * - 56
      - REVISION was planned for the metal-only revision alone, so a spare revision made as silicon would read
        like release 1.0 at both 0x000 and 0x024, and software could not tell whether the first-piece fault of
@@ -673,7 +673,7 @@ changed as stated. Run r29 built both revisions, and their sign-off results are 
        runs within ``registers``, since the bench already lists the twelve runs that it may have. The case
        runs on the RTL of the four earlier revisions, where it must fail, which takes seconds.
      - The bench of the metal-only revision on its RTL (``make metal125-bench``) and on its netlists in the
-       sign-off of run r29, whose extra bench also runs ``+test=revision``, and the recorded failures of
+       sign-off of run r30, whose extra bench also runs ``+test=revision``, and the recorded failures of
        ``make metal125-shows-fault`` on the earlier RTL.
    * - 59
      - Leaving out the touched-cell goal would drop the bound on ECO work from the shipping 125 MHz layout. At
@@ -686,5 +686,5 @@ changed as stated. Run r29 built both revisions, and their sign-off results are 
      - In run r29 the farthest logic cell outside the channels is 144.4 um from a group, and the 1,725
        spares are 1.54% of the base's 112,002 standard cells. ``eco/touched.py --leave-out spare_`` counts
        no cell touched from the fixed layout and 236 (0.21%, against 4%) from the 120 MHz layout, and the
-       metal-only revision touches no cell of the spare layout. The goals of both configurations are judged
-       in the sign-off of run r29.
+       metal-only revision touches no cell of the spare layout. The goals of both configurations pass in the
+       sign-off of run r30.

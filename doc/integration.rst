@@ -709,12 +709,12 @@ Revisions and clock rates
      - its own, with the 125 MHz limits and a spare-cell goal
      - 8.000 ns (125 MHz)
      - 20 ns
-     - the sign-off of run r29, in its record
+     - SIGNOFF PASS in r30
    * - ``aquifer_dcf_metal125``
      - its own, with the 125 MHz limits and no cell changed
      - 8.000 ns (125 MHz)
      - 20 ns
-     - the sign-off of run r29, in its record
+     - SIGNOFF PASS in r30
 
 The two revisions of release 1.0 free the window slot of a cut's first piece late in some cases (see `Known
 limits and open items`_), and ``aquifer_dcf_fix125`` and the two revisions of release 1.2 do not. The ID
@@ -816,8 +816,8 @@ spare revision's metal layers are never made alone. Both revisions keep the outl
 order, the supply straps and the clock tree of ``aquifer_dcf_fix125``, with its 8.000 ns clock and every
 limit but the touched-cell goals. They drop into the same place, and the 125 MHz column of the port budgets
 applies to them. The logic of the next stepping is that of the fixed revision with REVISION added, so it has
-the first-piece fix. The figures below come from run r29 (``make spare125`` and ``make metal125``). The
-sign-off of run r29 and its figures are in the run record.
+the first-piece fix. The figures below come from run r29 (``make spare125`` and ``make metal125``). Run r30
+signed both revisions off, with setup +0.0085 ns at slow and hold +0.076 ns at fast.
 
 Spare cells
 ~~~~~~~~~~~
@@ -888,7 +888,7 @@ plan derives the pitch and the mix (section Spare cells).
    * - sg13g2_tiehi
      - 1
      - 115
-     - output open
+     - drives a net of its own with no load
 
 Every spare output is open. The spare flops are on no scan chain and no clock tree, so the chains and their
 lengths are those of `Test mode and scan`_. Every spare instance name starts with ``spare_`` and then names
@@ -1034,3 +1034,6 @@ Known limits and open items
   present in a part that answers with ``apb_pslverr`` at 0x024 (see `Telling the revisions apart`_).
 - In the four channels between facing SRAMs a logic cell can lie up to 332.7 um from the nearest spare
   group, so a metal-only fix there needs a longer wire than elsewhere.
+- The spare revision meets setup at 8.0 ns by 0.0085 ns at the slow corner, against 0.023 ns in the fixed
+  revision. The tie net of one spare group couples onto a net of the allocator's worst path (run r29). The
+  metal-only change does not touch that path.

@@ -987,7 +987,8 @@ an antenna without a new cell.
      - Holds the group idle, and gives a constant 0 to a change
    * - sg13g2_tiehi
      - 1
-     - A constant 1 for a change. Its output stays open until a change uses it.
+     - A constant 1 for a change. Its output drives a net of its own with no load until a change uses it, so
+       that sign-off counts it as a cell of the spare layout and the change adds none.
 
 The group's tie-low cell drives one tie net with 27 loads: the 25 inputs of the group's spares, the flop's
 clock and reset among them, and both diodes. Every spare output stays open. An idle gate thus has a fixed

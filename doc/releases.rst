@@ -1,0 +1,220 @@
+Releases
+========
+
+Aquifer-DCF is released as a set of revisions of one block, each signed off with its own configuration in
+``signoff/``. Each release below names its commit and the runs that signed it off, the last of them a
+``make signoff`` from a clean checkout. The figures of each run are in its record under ``runs/``, and the
+README gives the current ones against each target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 44 30
+
+   * - Release
+     - Commit
+     - Revisions
+     - Runs
+   * - 1.2 (in preparation)
+     - 71b5d3c
+     - ``aquifer_dcf_spare125``, ``aquifer_dcf_metal125``, and the three of release 1.1
+     - r29, r30
+   * - 1.1
+     - f7a1341
+     - ``aquifer_dcf``, ``aquifer_dcf_eco125``, ``aquifer_dcf_fix125``
+     - r27, r28
+   * - 1.0.1
+     - 8bacac2, built from beb8920
+     - ``aquifer_dcf``, ``aquifer_dcf_eco125``
+     - r24, r25, r26
+   * - 1.0
+     - 81a4ae6
+     - ``aquifer_dcf``, ``aquifer_dcf_eco125``
+     - r16, r17, r18, r20, r22, r23
+
+Release 1.2
+-----------
+
+Release 1.2 prepares the next stepping. ``aquifer_dcf_spare125`` puts 115 groups of spare cells into the
+routed layout of ``aquifer_dcf_fix125``, and ``aquifer_dcf_metal125`` is a metal-only change on those spare
+cells that adds a read-only REVISION register at offset 0x024. Run r29 records both ECO stages and run r30
+their sign-off in a clean checkout of commit 71b5d3c. The release is not made yet, because ``make signoff``
+of all five revisions has not run to its end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``aquifer_dcf_spare125``
+     - ``aquifer_dcf_metal125``
+   * - Sign-off verdict at 8.0 ns (r30)
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+   * - Setup slack at slow, hold slack at slow and fast (r30)
+     - +0.0085, +0.257, +0.076 ns
+     - +0.0085, +0.255, +0.076 ns
+   * - Cells touched, against the configuration's limit (r29, r30)
+     - 0 besides 1,725 spares (1.54%, within 1% to 2%); 236 (0.21%) from the 120 MHz layout
+     - none added, removed, resized or moved (0)
+   * - Proof against the RTL (r29)
+     - proved equal to the fixed revision's patched RTL
+     - proved equal to its patched RTL; against the spare netlist exactly ``read_data[0]`` and
+       ``slave_error`` differ
+   * - Hand-off views and their check (r30)
+     - built, checked, 11 planted views caught
+     - built, checked, 11 planted views caught
+
+Release 1.1
+-----------
+
+Release 1.1 is commit f7a1341. It adds ``aquifer_dcf_fix125`` and keeps both revisions of release 1.0 as
+they were. In release 1.0 the first piece of a cut keeps the right-edge tag of its whole shot. Its window
+slot can then stay taken past the interface's 32-cycle hold, and WINDOW_FULL can come one slot early (the
+design review, row 53). The fixed revision gives that piece the tag of its own far edge.
+
+The RTL of release 1.0 does not change. ``eco/fix125_rtl.patch`` changes the window manager of a copy with no
+new flop, and ``eco/fix125_tests.patch`` adds the cases ``first_piece`` and ``first_piece_full``. Run r27
+records the functional ECO and its timing round. ``make fix125`` adds 52 cells to the routed 125 MHz layout,
+legalizes them with every other cell locked, routes 139 nets again, and then sizes one inverter at 8.0 ns.
+No cell of the 125 MHz layout moves, and its clock tree, ports, pins and outline stay unchanged.
+
+Run r28 is ``make signoff`` on a fresh clone of commit f7a1341 with an empty build folder. It rebuilt all three
+layouts and signed each off with SIGNOFF PASS. Every own check and hand-off check passed, and every figure of
+r27 came out again. The commits after f7a1341, up to 6005243, change only documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure of ``aquifer_dcf_fix125``
+     - r27, again in r28
+   * - Setup slack at slow, 8.0 ns
+     - +0.023 ns, on the same path as the 125 MHz revision's +0.020 ns
+   * - Hold slack at slow and fast
+     - +0.257 ns, +0.076 ns
+   * - Cells touched from the 125 MHz layout
+     - 53 (0.05% against 1%), with 52 added, 1 resized and none moved
+   * - Cells touched by all ECO work from the 120 MHz layout
+     - 236 (0.21% against 4%)
+   * - Bench
+     - 12 of 12 runs with ``first_piece_full``, gate level passes, and 13 of 13 with the slot check on the
+       RTL
+   * - Logic cells, flops
+     - 85,184, 20,757
+   * - Utilization after routing, aspect ratio
+     - 63.5%, 1.597
+   * - Hand-off views
+     - every view built, and the check passes and fails on its 11 planted faults
+   * - Routing trial
+     - not run
+   * - Sign-off
+     - SIGNOFF PASS
+
+Both new cases fail on release 1.0, and ``first_piece_full`` also fails on its 125 MHz netlist. Both pass on
+the patched RTL with every other bench run, and ``first_piece_full`` also passes on the fixed netlists. Each
+stage is proved equal to the patched RTL.
+
+The proof against the RTL of release 1.0 is bounded by wall time. It found a disproof in r28 (744 s, after
+2,636 clock frames) and ended with no answer twice in r27, because the fix reaches the ports only after a cut,
+a stored piece and a filled window. ``make fix125-equiv-release`` therefore fails on a proof of equality or a
+refused run but accepts no answer. It rests the difference on a register-by-register comparison with the 1.0
+netlist, which is itself proved equal to that RTL. That comparison decides every point, and only the 20
+registers of the expiry scanner's tag port differ. The run of the disproof was not replayed in simulation.
+
+The routing trial was not run on the fixed revision's abstract. Its pins and outline are those of the
+125 MHz abstract that the trial routed, and the sign-off command's frozen check holds them.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit 8bacac2. It hands the two layouts of release 1.0 to chip integration with views
+that a chip can route to and a supply feed that the chip can build. The RTL, the constraints and both
+layouts are those of release 1.0 (commit 81a4ae6).
+
+The abstract opens a channel on each signal pin's own layer from the pin to the block edge, clear of
+obstructions by that layer's spacing, and still closes Metal1 to Metal5 everywhere else. Every connected
+signal pin carries its antenna figures. The view check fails an obstruction near a pin and a pin without
+its figures, each on a planted abstract.
+
+``make trial`` routes a small top to every pin of the 125 MHz abstract, with the chip's TopMetal2 straps over
+it. In r25 (commit 9d54836) it passed with overflow 0, no router violation, 301 of 301 pins connected, a clean
+antenna check with 303 diodes at the top, and no marker of the kit's antenna deck or of its stricter copy on
+the merged GDS. It fails on the release 1.0 abstract, on the clearance at all 301 pins. The trial used the
+125 MHz abstract only and was not run without its diodes. Both routers that were tried accept wires onto
+pins under an obstruction, so the trial's own trace judges the clearance (the integration notes, Routing
+trial).
+
+Both sign-off configurations feed each rail only where the chip's TopMetal2 straps, 10 um wide every 200 um
+for each net, cross the block's TopMetal1 straps. ``make supply-feed`` writes the 315 VDD and 280 VSS points.
+The integration notes, section Supply, derive the pitch and give the 2.92% a rail left for the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Worst static drop, VDD and VSS
+     - 120 MHz
+     - 125 MHz
+   * - Fed at the chip's crossings (r24, commit ac259f5)
+     - 0.070%, 0.074%
+     - 0.073%, 0.077%
+   * - Whole straps held at the supply (r16, r20)
+     - 0.064%, 0.065%
+     - 0.066%, 0.068%
+
+Run r26 is ``make signoff`` on a fresh clone of commit beb8920 with an empty build folder. It rebuilt both
+layouts and signed both off with SIGNOFF PASS with the new feed. It ran the project's own checks on both,
+built and checked the hand-off views of both revisions with their 11 planted faults, and ran the routing
+trial and its faults. Every figure of release 1.0 came out again. Its count of distinct cells touched by the
+ECO is 183 (0.16%), against the 207 of sign-off's frozen check. The commits after beb8920 change only
+documents.
+
+Release 1.0
+-----------
+
+Release 1.0 is the design, constraints, flow and checks of commit 81a4ae6, with two revisions.
+``aquifer_dcf`` runs at 120 MHz with ``signoff/aquifer_dcf.toml``. ``aquifer_dcf_eco125`` runs at 125 MHz
+with ``signoff/aquifer_dcf_eco125.toml``, and is the same layout after one timing ECO round in ``eco/``. The
+round sizes and buffers the routed 120 MHz layout, adds 12 cells, resizes 55 and moves 140 (207, 0.18% of
+112,002), is proved equal to the RTL, and leaves the logic, clock tree, pins and outline unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Run
+     - Commit
+     - What it gave
+   * - r16
+     - 2e0222e, RTL frozen at 5b8d582
+     - the 120 MHz layout and its figures, SIGNOFF PASS
+   * - r17
+     - 5c70aac, the bench on the r16 layout
+     - bench, coverage, throughput and latency, SIGNOFF PASS
+   * - r18
+     - 73d71fd
+     - mutants (27 of 30, 18 of 20) and LATE shots
+   * - r20
+     - built on 9578711, signed off on 3bc4347
+     - the ECO round and SIGNOFF PASS at 125 MHz
+   * - r22
+     - 9aeb2fc and e043be9
+     - ``signoff run --release`` on both revisions, passed with nothing pending
+   * - r23
+     - 81a4ae6
+     - ``make signoff`` from a clean checkout, both revisions rebuilt and signed off, hand-off views checked
+       against 9 planted faults
+
+The bench passes 11 of 11 runs on the RTL and on both netlists, its gate-level runs from 4 starts. The
+equivalence checker proves the placed netlist and the ECO round's netlist equal to the RTL, and sign-off
+proves the final netlists equal to the synthesized one. Sign-off's own comparison with the RTL leaves 76 of
+64,288 points to random simulation. The project's own checks pass on both layouts. They are the floorplan and
+scan rules on the placed and the routed layout, clock insertion and skew at every corner, the scan shift
+through all eight chains, and the four-state check after reset on the RTL, the synthesized and the final
+netlist (``make eco-signoff-own`` on the 125 MHz layout). Each of them fails on its planted fault, in CI or
+in ``make signoff``. The constraints cover the ``func`` and ``shift`` modes, and ``make gds`` runs every stage
+from an empty folder: synthesis, floorplan, scan swap and stitch, power grid, placement, clock tree, routing,
+fill and GDS.
+
+The RTL is frozen at commit 5b8d582, and a later change needs a reason from a report, a review or a failing
+test. The README of commit aed6957 states the release as it was made.
