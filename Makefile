@@ -77,10 +77,16 @@ SIGNOFF_CORES ?= 7
 # Seconds between looks at the running chains
 SIGNOFF_POLL ?= 10
 
-# Seconds from one sign-off run's start to the next. A run takes up to about 25 GB in its last 25 minutes,
-# when DRC, LVS, the drop analysis and the random runs overlap, and two runs in that phase passed the
-# machine's 47 GB, so the second was killed. Started 25 minutes apart, they do not meet there.
+# Seconds from one sign-off run's start to the next. A run holds about 12 GB from its first minutes and up
+# to about 22 GB in its last 25 minutes, when DRC, LVS, the drop analysis and the random runs overlap, and
+# two runs in that phase passed the machine's 47 GB, so the second was killed. Started 25 minutes apart,
+# they do not meet there.
 SIGNOFF_STAGGER ?= 1500
+
+# The view and release chains hold about 8 GB for their first hour (the routing trial's decks, the netlist
+# builds), and two runs beside them reached 46 GB, so one was killed: while either of them runs, they take
+# one of the slots. A run also starts only while the machine has this many GB available.
+SIGNOFF_START_MEMORY ?= 24
 
 # Chains of the revisions: configuration, and the steps after the run, each step once. SIGNOFF_FLAGS_NAME
 # gives one run more options, such as --record for a revision that has no figures in runs/signoff.csv yet.
@@ -129,7 +135,7 @@ signoff signoff-chains:
 	@start=$(or $(SIGNOFF_START),$$(date +%s)); logs=$(SIGNOFF_LOGS); \
 	  test $(SIGNOFF_PARALLEL) -ge 1 || { echo "signoff: SIGNOFF_PARALLEL must be at least 1"; exit 1; }; \
 	  rm -rf $$logs; mkdir -p $$logs; \
-	  echo "signoff: $(words $(SIGNOFF_CHAINS)) sign-off chains, $(SIGNOFF_PARALLEL) at a time with $(SIGNOFF_CORES) cores each, beside the views and release chains, logged in $$logs"; \
+	  echo "signoff: $(words $(SIGNOFF_CHAINS)) sign-off chains, $(SIGNOFF_PARALLEL) at a time with $(SIGNOFF_CORES) cores each, beside the views and release chains, which take one slot while they run, logged in $$logs"; \
 	  launch() { \
 	    name=$$1; shift; \
 	    ( begin=$$(date +%s); "$$@" > $$logs/$$name.log 2>&1; \
@@ -138,12 +144,20 @@ signoff signoff-chains:
 	    echo "signoff: $$name started at $$(( $$(date +%s) - start )) s"; \
 	  }; \
 	  trap 'trap - INT TERM; echo "signoff: stopped, ending every chain"; kill -TERM 0' INT TERM; \
-	  running=""; waiting="$(SIGNOFF_CHAINS)"; busy=0; status=0; last=0; \
+	  running=""; waiting="$(SIGNOFF_CHAINS)"; status=0; last=0; held=""; \
+	  side="views release"; busy=$$(( $(SIGNOFF_PARALLEL) > 1 ? 1 : 0 )); \
 	  launch views scripts/ci_steps.sh $(SIGNOFF_VIEW_STEPS); \
 	  launch release scripts/ci_steps.sh $(SIGNOFF_RELEASE_STEPS); \
 	  while [ -n "$$running$$waiting" ]; do \
 	    while [ -n "$$waiting" ] && [ $$busy -lt $(SIGNOFF_PARALLEL) ] && [ $$(( $$(date +%s) - last )) -ge $(SIGNOFF_STAGGER) ]; do \
-	      set -- $$waiting; name=$$1; shift; waiting="$$*"; \
+	      free=$$(awk '/^MemAvailable:/ { print int($$2 / 1048576) }' /proc/meminfo); \
+	      if [ -z "$$free" ]; then echo "signoff: FAIL no MemAvailable in /proc/meminfo"; kill -TERM 0; fi; \
+	      set -- $$waiting; name=$$1; \
+	      if [ $$free -lt $(SIGNOFF_START_MEMORY) ]; then \
+	        if [ "$$held" != "$$name" ]; then echo "signoff: $$name waits at $$(( $$(date +%s) - start )) s, $$free GB available of the $(SIGNOFF_START_MEMORY) it needs"; fi; \
+	        held=$$name; break; \
+	      fi; \
+	      shift; waiting="$$*"; \
 	      launch $$name $(MAKE) --no-print-directory signoff-run-$$name; \
 	      busy=$$((busy + 1)); last=$$(date +%s); \
 	    done; \
@@ -157,6 +171,8 @@ signoff signoff-chains:
 	      echo "signoff: ==== end of $$name"; \
 	      case " $(SIGNOFF_CHAINS) " in *" $$name "*) busy=$$((busy - 1)); \
 	        running=$$still; launch $$name-steps $(MAKE) --no-print-directory signoff-steps-$$name; still=$$running;; esac; \
+	      case " $$side " in *" $$name "*) side=$$(echo $$side | tr ' ' '\n' | grep -vx "$$name" | tr '\n' ' '); \
+	        if [ -z "$$(echo $$side)" ] && [ $(SIGNOFF_PARALLEL) -gt 1 ]; then busy=$$((busy - 1)); echo "signoff: the view and release chains have ended, their slot is free"; fi;; esac; \
 	    done; \
 	    running=$$still; \
 	  done; \
