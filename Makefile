@@ -83,9 +83,9 @@ SIGNOFF_POLL ?= 10
 # they do not meet there.
 SIGNOFF_STAGGER ?= 1500
 
-# The view and release chains hold about 8 GB for their first hour (the routing trial's decks, the netlist
-# builds), and two runs beside them reached 46 GB, so one was killed: while either of them runs, they take
-# one of the slots. A run also starts only while the machine has this many GB available.
+# The view and release chains hold 8 to 13 GB for their first 80 minutes (the netlist builds, then the routing
+# trial's two antenna decks), and two runs beside them reached 46 GB, so one was killed: while either of them
+# runs, they take one of the slots. A run also starts only while the machine has this many GB available.
 SIGNOFF_START_MEMORY ?= 24
 
 # Chains of the revisions: configuration, and the steps after the run, each step once. SIGNOFF_FLAGS_NAME

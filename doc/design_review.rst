@@ -605,7 +605,8 @@ Review of the next stepping
 ---------------------------
 
 These findings concern the plan for spare cells and a metal-only change (the plan, section Spare cells, and
-the integration notes, section Next stepping). Run r29 built both revisions, and run r30 signed them off.
+the integration notes, section Next stepping). Run r29 built both revisions, and runs r30 and r31 signed them
+off, r31 within ``make signoff`` of all five revisions.
 
 .. list-table::
    :header-rows: 1
@@ -673,8 +674,9 @@ the integration notes, section Next stepping). Run r29 built both revisions, and
        runs within ``registers``, since the bench already lists the twelve runs that it may have. The case
        runs on the RTL of the four earlier revisions, where it must fail, which takes seconds.
      - The bench of the metal-only revision on its RTL (``make metal125-bench``) and on its netlists in the
-       sign-off of run r30, whose extra bench also runs ``+test=revision``, and the recorded failures of
-       ``make metal125-shows-fault`` on the earlier RTL.
+       sign-off of runs r30 and r31, whose extra bench also runs ``+test=revision``; all 14 runs of
+       ``make metal125-bench-runs`` on the patched RTL, and the recorded failures of
+       ``make metal125-shows-fault`` on the earlier RTL, both in r31.
    * - 59
      - Leaving out the touched-cell goal would drop the bound on ECO work from the shipping 125 MHz layout. At
        a reach of 100 um the spares alone came to 4,548 cells, 4.1% of the base.
@@ -687,4 +689,4 @@ the integration notes, section Next stepping). Run r29 built both revisions, and
        spares are 1.54% of the base's 112,002 standard cells. ``eco/touched.py --leave-out spare_`` counts
        no cell touched from the fixed layout and 236 (0.21%, against 4%) from the 120 MHz layout, and the
        metal-only revision touches no cell of the spare layout. The goals of both configurations pass in the
-       sign-off of run r30.
+       sign-off of runs r30 and r31.

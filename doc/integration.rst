@@ -709,12 +709,12 @@ Revisions and clock rates
      - its own, with the 125 MHz limits and a spare-cell goal
      - 8.000 ns (125 MHz)
      - 20 ns
-     - SIGNOFF PASS in r30
+     - SIGNOFF PASS in r30 and r31
    * - ``aquifer_dcf_metal125``
      - its own, with the 125 MHz limits and no cell changed
      - 8.000 ns (125 MHz)
      - 20 ns
-     - SIGNOFF PASS in r30
+     - SIGNOFF PASS in r30 and r31
 
 The two revisions of release 1.0 free the window slot of a cut's first piece late in some cases (see `Known
 limits and open items`_), and ``aquifer_dcf_fix125`` and the two revisions of release 1.2 do not. The ID
@@ -816,8 +816,8 @@ spare revision's metal layers are never made alone. Both revisions keep the outl
 order, the supply straps and the clock tree of ``aquifer_dcf_fix125``, with its 8.000 ns clock and every
 limit but the touched-cell goals. They drop into the same place, and the 125 MHz column of the port budgets
 applies to them. The logic of the next stepping is that of the fixed revision with REVISION added, so it has
-the first-piece fix. The figures below come from run r29 (``make spare125`` and ``make metal125``). Run r30
-signed both revisions off, with setup +0.0085 ns at slow and hold +0.076 ns at fast.
+the first-piece fix. The figures below come from run r29 (``make spare125`` and ``make metal125``). Runs r30
+and r31 signed both revisions off, with setup +0.0085 ns at slow and hold +0.076 ns at fast.
 
 Spare cells
 ~~~~~~~~~~~

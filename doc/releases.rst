@@ -14,10 +14,10 @@ README gives the current ones against each target.
      - Commit
      - Revisions
      - Runs
-   * - 1.2 (in preparation)
-     - 71b5d3c
+   * - 1.2
+     - dc3f532
      - ``aquifer_dcf_spare125``, ``aquifer_dcf_metal125``, and the three of release 1.1
-     - r29, r30
+     - r29, r30, r31
    * - 1.1
      - f7a1341
      - ``aquifer_dcf``, ``aquifer_dcf_eco125``, ``aquifer_dcf_fix125``
@@ -37,8 +37,13 @@ Release 1.2
 Release 1.2 prepares the next stepping. ``aquifer_dcf_spare125`` puts 115 groups of spare cells into the
 routed layout of ``aquifer_dcf_fix125``, and ``aquifer_dcf_metal125`` is a metal-only change on those spare
 cells that adds a read-only REVISION register at offset 0x024. Run r29 records both ECO stages and run r30
-their sign-off in a clean checkout of commit 71b5d3c. The release is not made yet, because ``make signoff``
-of all five revisions has not run to its end.
+their sign-off in a clean checkout of commit 71b5d3c.
+
+Release 1.2 is commit dc3f532. Its stages are those of 71b5d3c; it changes only how ``make signoff`` shares
+the machine's memory between its runs. Run r31 is ``make signoff`` on a fresh clone of dc3f532 with an empty
+build folder. It rebuilt all five layouts and signed each off with SIGNOFF PASS, every own check, further
+step, feed check, view check and the routing trial passed, and every figure of r27 to r30 came out again. It
+took 198 minutes. The commits after dc3f532 change only documents and comments.
 
 .. list-table::
    :header-rows: 1
@@ -47,20 +52,20 @@ of all five revisions has not run to its end.
    * - Figure
      - ``aquifer_dcf_spare125``
      - ``aquifer_dcf_metal125``
-   * - Sign-off verdict at 8.0 ns (r30)
-     - SIGNOFF PASS, 31 checks
-     - SIGNOFF PASS, 31 checks
-   * - Setup slack at slow, hold slack at slow and fast (r30)
+   * - Sign-off verdict at 8.0 ns (r30; r31 with the record and faults checks)
+     - SIGNOFF PASS, 31 checks; 32 checks
+     - SIGNOFF PASS, 31 checks; 32 checks
+   * - Setup slack at slow, hold slack at slow and fast (r30, r31)
      - +0.0085, +0.257, +0.076 ns
      - +0.0085, +0.255, +0.076 ns
-   * - Cells touched, against the configuration's limit (r29, r30)
+   * - Cells touched, against the configuration's limit (r29, r30, r31)
      - 0 besides 1,725 spares (1.54%, within 1% to 2%); 236 (0.21%) from the 120 MHz layout
      - none added, removed, resized or moved (0)
-   * - Proof against the RTL (r29)
+   * - Proof against the RTL (r29, again in r31)
      - proved equal to the fixed revision's patched RTL
      - proved equal to its patched RTL; against the spare netlist exactly ``read_data[0]`` and
        ``slave_error`` differ
-   * - Hand-off views and their check (r30)
+   * - Hand-off views and their check (r30, r31)
      - built, checked, 11 planted views caught
      - built, checked, 11 planted views caught
 

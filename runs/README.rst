@@ -270,3 +270,12 @@ routed design. Each record names the commit it ran on.
      - 
      - 0 router; 0 deck markers
      - as r29
+   * - r31
+     - `make signoff of five revisions from a clean checkout, release 1.2 <r31_clean_signoff_five.rst>`_
+     - all five revisions rebuilt and signed off, SIGNOFF PASS five times, every own check, step, view and the routing trial passed, 198 minutes
+     - +0.0085 (sign-off, func slow, spare and metal-only)
+     - 0.000
+     - +0.076 (fast)
+     - 
+     - 0 router; 0 deck markers
+     - as r28 and r29

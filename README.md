@@ -15,10 +15,10 @@ pclk tree in green.
 
 ## Targets and results
 
-The first three columns come from commit f7a1341. Run r28 rebuilt those layouts from a clean checkout of it,
-signed each off with SIGNOFF PASS and repeated the figures of the runs named in the last row. The spare and
-metal-only columns come from commit 71b5d3c, whose layouts run r30 built and signed off in a clean checkout
-(`runs/r30_next_stepping_signoff.rst`). Each limit is the specification's.
+Every column comes from commit dc3f532. Run r31, `make signoff` on a clean checkout of it, rebuilt all five
+layouts, signed each off with SIGNOFF PASS and repeated the figures of the runs named in the last row
+(`runs/r31_clean_signoff_five.rst`). The commits after dc3f532 change only documents and comments. Each limit
+is the specification's.
 
 | Target | Limit | `aquifer_dcf` 120 MHz | `aquifer_dcf_eco125` | `aquifer_dcf_fix125` | `aquifer_dcf_spare125` | `aquifer_dcf_metal125` |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -40,7 +40,7 @@ metal-only columns come from commit 71b5d3c, whose layouts run r30 built and sig
 | Mutants caught, whole block and control | 85%, 70% | 90%, 90% | 90%, 90% | 90%, 90% | 90%, 90% | 90%, 90% |
 | Power on the workload, typical | none | 93.7 mW | 97.5 mW | 97.6 mW | 97.6 mW | 97.6 mW |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Run | | r16, r17, r18, r24 | r17, r18, r20, r24 | r27 | r29, r30 | r29, r30 |
+| Run | | r16, r17, r18, r24, r31 | r17, r18, r20, r24, r31 | r27, r31 | r29, r30, r31 | r29, r30, r31 |
 
 ## What is closed and what is open
 
@@ -48,18 +48,17 @@ Closed:
 
 - The specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`), the
   reference model, the RTL (frozen at commit 5b8d582), its testbench and the eight unit benches.
-- Releases 1.0, 1.0.1 and 1.1 (`doc/releases.rst`). The three revisions above are signed off, the project's
-  own checks pass on each, and `signoff/pending` is empty.
+- Releases 1.0, 1.0.1, 1.1 and 1.2 (`doc/releases.rst`). All five revisions above are signed off, the
+  project's own checks pass on each, and `signoff/pending` is empty. `make signoff` of all five from a clean
+  checkout took 198 minutes in r31.
 - Hand-off views of all five revisions, a routing trial of the 125 MHz abstract, and a supply fed at the
   chip's TopMetal2 crossings (`doc/handoff.rst`, `doc/integration.rst`).
 - The next stepping: 115 spare groups (1,725 cells, 1.54%) in `aquifer_dcf_spare125`, and REVISION at 0x024
   built from 28 of them by a metal-only change in `aquifer_dcf_metal125` (`doc/plan.rst`, Spare cells). Both
-  are signed off in r30, and their own checks pass.
+  are signed off in r30 and r31, and their own checks pass.
 
 Open:
 
-- Release 1.2 is not released: `make signoff` of all five revisions has not run to its end. r30 signed off
-  the two new revisions and built the views of all five, but did not sign off the three earlier ones again.
 - The spare revision meets setup by 0.0085 ns (0.023 ns before), as a tie net couples onto a path (r29).
 - In the two revisions of release 1.0, WINDOW_FULL can come one slot early after a cut (`doc/design_review.rst`,
   row 53). Their RTL is frozen, so this stands as their listed miss. `aquifer_dcf_fix125` fixes it.
@@ -68,7 +67,10 @@ Open:
   that the plan estimated (`doc/design_review.rst`, row 46, and run r18).
 - Five mutants survive (`doc/design_review.rst`, rows 42 to 44, 51 and 52).
 - The proof of the fixed revision against the release 1.0 RTL is bounded by wall time. It found a disproof
-  in r28 and no answer twice in r27, so a register comparison decides the difference (`doc/releases.rst`).
+  in r28 and no answer in r27 (twice) and r31, so a register comparison decides the difference
+  (`doc/releases.rst`).
+- `make signoff` peaked at 44.5 GB of the machine's 47 GB in r31, with one sign-off run beside the routing
+  trial's antenna decks; a larger run needs the trial moved out of its way.
 - Further limits, and what was not run, are listed in `doc/integration.rst`, Known limits and open items.
 
 ## Using it
