@@ -19,7 +19,7 @@ spare125: $(SPARE125_FINAL_GDS) $(foreach stage,$(SPARE125_STAGES),$(SPARE125_LA
 spare125-stages: $(foreach stage,$(SPARE125_STAGES),$(SPARE125_LAYOUT)/$(stage).odb)
 
 # Stage inputs: a stage reruns only when the sum of these contents changes
-SPARE125_COMMON := eco/common.tcl eco/settings.tcl eco/spare125_settings.tcl flow/load_corners.tcl flow/checks.tcl flow/settings.tcl \
+SPARE125_COMMON := eco/common.tcl eco/settings.tcl eco/spare125_settings.tcl eco/spare_groups.tcl flow/load_corners.tcl flow/checks.tcl flow/settings.tcl \
 	$(FUNC_SDC) $(SHIFT_SDC) $(TOOL_FILES) $(FIX125_FIRST)/final_slow.rules $(FIX125_FIRST)/final_typical.rules \
 	$(FIX125_FIRST)/final_fast.rules
 SPARE125_INPUT_spares := $(FIX125_LAYOUT)/final.odb

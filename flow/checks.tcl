@@ -8,18 +8,29 @@ proc read_checked_constraints {} {
             error "constraint matches nothing: $line"
         }
     }
+    set spare_flops [held_spare_flops]
     tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
 
-    # An endpoint that only a set_max_delay bounds is listed too, so look for a timed path to each one
+    # An endpoint that only a set_max_delay bounds is listed too, so look for a timed path to each one. The
+    # pins of a spare flop whose clock a tie cell holds are left out, and so is a heading that lists no other.
     set untimed {}
+    set heading ""
     foreach line [split $setup_log "\n"] {
+        if {[regexp {^\s+(\S+)/\S+$} $line -> inst] && [dict exists $spare_flops $inst]} continue
         if {[regexp {^\s+(\S+/\S+)$} $line -> pin] && [llength [get_pins -quiet $pin]] == 1} {
             tee -variable path_log -quiet [list report_checks -to [get_pins $pin] -format end]
             if {[regexp {slack|MET|VIOLATED} $path_log]} continue
         }
-        if {[string trim $line] ne "" && ![regexp {unconstrained endpoint} $line]} {
-            lappend untimed [string trim $line]
+        if {[string trim $line] eq "" || [regexp {unconstrained endpoint} $line]} continue
+        if {[dict size $spare_flops] && ![regexp {^\s} $line]} {
+            set heading [string trim $line]
+            continue
         }
+        if {$heading ne ""} {
+            lappend untimed $heading
+            set heading ""
+        }
+        lappend untimed [string trim $line]
     }
 
     # A port without a delay starts or ends no path, so check_setup does not list it. Unread and constant
@@ -48,6 +59,34 @@ proc read_checked_constraints {} {
         error "constraints leave logic untimed: [join $untimed {, }]"
     }
     puts "check: constraints match and cover every endpoint"
+    if {[dict size $spare_flops]} {
+        puts "check: [dict size $spare_flops] spare flops left untimed, each with its clock pin held by a tie cell"
+    }
+}
+
+# Find the spare flops, whose clock pin a tie cell must hold, and stop on one that a clock or other logic drives
+proc held_spare_flops {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![string match spare_* [$inst getName]] || ![$master isSequential]} continue
+        set clock_pin [$inst findITerm CLK]
+        set net [expr {$clock_pin eq "NULL" ? "NULL" : [$clock_pin getNet]}]
+        set driver ""
+        if {$net ne "NULL" && ![llength [$net getBTerms]]} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend driver [[$iterm getInst] getMaster]
+                }
+            }
+        }
+        if {[llength $driver] != 1 || ![regexp {^sg13g2_tie(lo|hi)$} [[lindex $driver 0] getName]]} {
+            set source [expr {$net eq "NULL" ? "nothing" : "net [$net getName]"}]
+            error "spare flop [$inst getName] has its clock pin on $source, not held by a tie cell"
+        }
+        dict set held [$inst getName] 1
+    }
+    return $held
 }
 
 # Stop on a macro that is unplaced, off the grid, rotated, outside the core or on another macro

@@ -79,15 +79,29 @@ if {$core_width / $core_height > $aspect_most} {
 if {$core_width / $core_height < $aspect_least} {
     set core_width [expr {$core_height * $aspect_least}]
 }
+
+# Take the core that a derivative's slot fixes, in whole sites and rows, in place of the sized one
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+    set core_width [expr {round($core_width / $site_width) * $site_width}]
+    set core_height [expr {round($core_height / $row_height) * $row_height}]
+}
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set used [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
 puts [format "floorplan: cells %.0f um2 as scan cells, macros %.0f um2, core %.2f x %.2f um, aspect %.3f, utilization %.1f%%" \
-    $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] \
-    [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
+    $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] [expr {100.0 * $used}]]
+
+# Stop where a fixed core leaves too little room for the cells
+if {[info exists utilization_most] && $used > $utilization_most} {
+    error [format "floorplan: cells fill %.1f%% of the core outside the macros, more than %.1f%%" [expr {100.0 * $used}] \
+        [expr {100.0 * $utilization_most}]]
+}
 
 # Make the die and rows
 set die_width [expr {$core_width + 2 * $core_space_x}]
 set die_height [expr {$core_height + 2 * $core_space_y}]
+puts [format "floorplan: die %.2f x %.2f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_space_x $core_space_y [expr {$core_space_x + $core_width}] [expr {$core_space_y + $core_height}]]
@@ -159,6 +173,90 @@ if {$channel_density < 100} {
     }
 }
 
+# Read each pin's place along its edge from an earlier layout's DEF
+proc pin_places {def} {
+    if {![file readable $def]} {
+        error "floorplan: no layout to take the pin order from: '$def'"
+    }
+    set input [open $def]
+    set places {}
+    set name ""
+    while {[gets $input line] >= 0} {
+        if {[regexp {^DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)} $line -> - - die_x die_y]} continue
+        if {[regexp {^\s+- (\S+) \+ NET .*\+ USE SIGNAL} $line -> name]} continue
+        if {$name ne "" && [regexp {\+ (PLACED|FIXED) \( (\S+) (\S+) \)} $line -> - x y]} {
+            set near [expr {2 * $::dbu}]
+            if {$x < $near || $x > $die_x - $near} {
+                dict set places $name [list [expr {$x < $near ? "west" : "east"}] $y]
+            } else {
+                dict set places $name [list [expr {$y < $near ? "south" : "north"}] $x]
+            }
+            set name ""
+        }
+        if {[regexp {^END PINS} $line]} break
+    }
+    close $input
+    if {![dict size $places]} {
+        error "floorplan: no pins in $def"
+    }
+    return $places
+}
+
+# Place an edge's pins in the order that they have in the earlier layout, each on a track of the edge's layer:
+# at their earlier places where the edge leaves room, else from its low end, closer in proportion
+proc place_pins_in_order {edge names low high} {
+    global pin_order_places pin_layer_horizontal pin_layer_vertical track_pitch_x track_pitch_y dbu
+    if {![info exists pin_order_places]} {
+        set pin_order_places [pin_places $::pin_order_layout]
+    }
+    set along {}
+    foreach name $names {
+        if {![dict exists $pin_order_places $name]} {
+            error "floorplan: port $name has no place in $::pin_order_layout"
+        }
+        lassign [dict get $pin_order_places $name] old_edge position
+        if {$old_edge ne $edge} {
+            error "floorplan: port $name lies on the $old_edge edge in $::pin_order_layout, planned $edge"
+        }
+        lappend along [list $name [expr {$position / double($dbu)}]]
+    }
+    set along [lsort -real -index 1 $along]
+    set first [lindex $along 0 1]
+    set span [expr {[lindex $along end 1] - $first}]
+    set room [expr {$high - $low}]
+    set scale [expr {$span > $room ? $room / $span : 1.0}]
+    set start [expr {min(max($first, $low), $high - $span * $scale)}]
+    if {$edge in {west east}} {
+        set layer $pin_layer_horizontal
+        set pitch $track_pitch_y
+        set size {0.72 0.2}
+    } else {
+        set layer $pin_layer_vertical
+        set pitch $track_pitch_x
+        set size {0.2 0.72}
+    }
+    set die [[ord::get_db_block] getDieArea]
+    set previous -1e9
+    foreach entry $along {
+        lassign $entry name position
+        set place [expr {max(round(($start + ($position - $first) * $scale) / $pitch), $previous + 2)}]
+        set previous $place
+        set place [expr {$place * $pitch}]
+        switch $edge {
+            west {set location [list 0.0 $place]}
+            east {set location [list [expr {[$die xMax] / double($dbu)}] $place]}
+            south {set location [list $place 0.0]}
+            north {set location [list $place [expr {[$die yMax] / double($dbu)}]]}
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary -placed_status
+    }
+    if {$place > $high + $pitch} {
+        error [format "floorplan: the %s pins run to %.2f um, past %.2f um" $edge $place $high]
+    }
+    puts [format "floorplan: %d pins on the %s edge from %.1f to %.1f um, in their order, spacing scaled by %.3f" \
+        [llength $names] $edge [expr {$start}] $place $scale]
+}
+
 # Place the pins by edge, between the macros of that edge
 foreach entry $pin_plan {
     lassign $entry edge patterns
@@ -194,12 +292,33 @@ foreach entry $pin_plan {
     }
     set low [expr {[tcl::mathfunc::max {*}$low_limit] + $pin_margin}]
     set high [expr {[tcl::mathfunc::min {*}$high_limit] - $pin_margin}]
+    if {[info exists pin_order_layout]} {
+        place_pins_in_order $edge $names $low $high
+        continue
+    }
     set region [dict get {west left east right north top south bottom} $edge]
     set_io_pin_constraint -pin_names $names -region $region:$low-$high
     puts [format "floorplan: %d pins on the %s edge from %.1f to %.1f um" [llength $names] $edge $low $high]
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {![info exists pin_order_layout]} {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 check_macros
+
+# Hold the cells that a netlist step built for a later metal change, so that no repair removes or merges them
+if {[info exists held_cells]} {
+    set held 0
+    foreach inst [$block getInsts] {
+        if {[string match $held_cells [$inst getName]]} {
+            $inst setDoNotTouch 1
+            incr held
+        }
+    }
+    if {!$held} {
+        error "floorplan: no cell matches $held_cells"
+    }
+    puts "floorplan: $held cells matching $held_cells held from repair"
+}
 
 # Save
 write_db $::env(STAGE_OUTPUT)

@@ -14,6 +14,12 @@ ROUTED_PICTURE := doc/images/routed.png
 FINAL_DEF := $(FLOW_BUILD)/final.def
 PICTURE_DEF ?= $(FINAL_DEF)
 FINAL_GDS := $(FLOW_BUILD)/final.gds
+# Settings of the flow, or of a derivative, which reads them and changes some; and the stage that placement
+# starts from, which a derivative with spare cells moves past the spare stage
+FLOW_SETTINGS ?= flow/settings.tcl
+FLOW_SETTINGS_FILES := $(sort flow/settings.tcl $(FLOW_SETTINGS))
+PLACE_INPUT ?= $(FLOW_BUILD)/stitched.odb
+PIN_ORDER_LAYOUT ?=
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(shell cat rtl/files.f 2>/dev/null))
 export FLOW_REPORTS
 
@@ -29,14 +35,15 @@ gds: $(FINAL_GDS)
 routed-picture: $(ROUTED_PICTURE)
 
 # Stage inputs: a stage reruns only when the sum of these contents changes
-STAGE_COMMON := flow/load.tcl flow/checks.tcl flow/settings.tcl $(TOOL_FILES)
+STAGE_COMMON := flow/load.tcl flow/checks.tcl $(FLOW_SETTINGS_FILES) $(TOOL_FILES)
 INPUTS_synth := $(RTL_FILES) $(FUNC_SDC) $(TOOL_FILES)
-INPUTS_floorplan := $(NETLIST) flow/floorplan.tcl flow/checks.tcl $(FUNC_SDC) $(STAGE_COMMON)
+INPUTS_floorplan := $(NETLIST) $(PIN_ORDER_LAYOUT) flow/floorplan.tcl flow/checks.tcl $(FUNC_SDC) $(STAGE_COMMON)
 INPUTS_scan_swap := $(FLOW_BUILD)/floorplan.odb flow/scan_swap.tcl $(STAGE_COMMON)
 INPUTS_power_grid := $(FLOW_BUILD)/scan.odb flow/power_grid.tcl $(STAGE_COMMON)
 INPUTS_global_place := $(FLOW_BUILD)/grid.odb flow/global_place.tcl flow/checks.tcl $(FUNC_SDC) $(STAGE_COMMON)
 INPUTS_scan_stitch := $(FLOW_BUILD)/global.odb flow/scan_stitch.tcl $(STAGE_COMMON)
-INPUTS_place := $(FLOW_BUILD)/stitched.odb flow/place.tcl flow/checks.tcl $(FUNC_SDC) $(STAGE_COMMON)
+INPUTS_spares := $(FLOW_BUILD)/stitched.odb flow/spares.tcl eco/spare_groups.tcl eco/spare125_settings.tcl $(STAGE_COMMON)
+INPUTS_place := $(PLACE_INPUT) flow/place.tcl flow/checks.tcl $(FUNC_SDC) $(STAGE_COMMON)
 INPUTS_clock_tree := $(FLOW_BUILD)/placed.odb flow/clock_tree.tcl flow/load_corners.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(STAGE_COMMON)
 INPUTS_route := $(FLOW_BUILD)/clocked.odb flow/route.tcl flow/load_corners.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(STAGE_COMMON)
 INPUTS_finish := $(FLOW_BUILD)/routed.odb flow/finish.tcl $(ROUTED_REPAIR_HOOK) flow/load_corners.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(STAGE_COMMON)
@@ -47,6 +54,7 @@ SECTION_scan_swap := Scan
 SECTION_power_grid := Power grid
 SECTION_global_place := Global placement
 SECTION_scan_stitch := Scan
+SECTION_spares := Global placement
 SECTION_place := Detailed placement
 SECTION_clock_tree := Corners|Clock tree
 SECTION_route := Corners|Routing
@@ -57,8 +65,9 @@ SECTION_HEADINGS := Kit|Floorplan|Scan|Power grid|Global placement|Detailed plac
 .SECONDEXPANSION:
 $(SUMS)/%.sum: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
-	@{ for file in $(filter-out flow/settings.tcl,$(INPUTS_$*)); do sha256sum < $$file; done; \
-	   awk -v stage="$(SECTION_$*)" '/^# / && $$0 ~ "^# ($(SECTION_HEADINGS))$$" { keep = ($$0 == "# Kit" || $$0 ~ "^# (" stage ")$$") } keep' flow/settings.tcl; \
+	@{ for file in $(filter-out $(FLOW_SETTINGS_FILES),$(INPUTS_$*)); do sha256sum < $$file; done; \
+	   awk -v stage="$(SECTION_$*)" 'FNR == 1 { keep = 0 } /^# / && $$0 ~ "^# ($(SECTION_HEADINGS))$$" { keep = ($$0 == "# Kit" || $$0 ~ "^# (" stage ")$$") } keep' \
+	     $(FLOW_SETTINGS_FILES); \
 	   echo $(INPUTS_$*); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
 
@@ -67,12 +76,14 @@ define run_stage
 	@mkdir -p $(FLOW_REPORTS)
 	@echo "flow: $(1) started"
 	@STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) STAGE_DEF=$(4) NETLIST=$(NETLIST) TOP=$(TOP) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) \
+	  FLOW_SETTINGS=$(FLOW_SETTINGS) PIN_ORDER_LAYOUT=$(PIN_ORDER_LAYOUT) \
 	  /usr/bin/time -f "flow: $(1) took %e s, %M KB" $(PNR) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(1).log; echo "flow: $(1) failed, see $(FLOW_BUILD)/$(1).log"; rm -f $(3); exit 1; }
-	@grep -h "^flow: \|^floorplan: \|^scan: \|^check: \|^timing: \|^route: \|^worst slack\|^tns" $(FLOW_BUILD)/$(1).log || true
+	@grep -h "^flow: \|^floorplan: \|^scan: \|^spares: \|^check: \|^timing: \|^route: \|^worst slack\|^tns" $(FLOW_BUILD)/$(1).log || true
 endef
 
-# Synthesis
+# Synthesis, where the flow lays out its own netlist; a derivative's netlist has a rule of its own
+ifeq ($(NETLIST),$(SYNTH_BUILD)/$(TOP).v)
 $(NETLIST): $(SUMS)/synth.sum
 	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files"; exit 1; }
 	@mkdir -p $(SYNTH_BUILD)
@@ -80,6 +91,7 @@ $(NETLIST): $(SUMS)/synth.sum
 	@/usr/bin/time -f "flow: synthesis took %e s, %M KB" $(SYNTH) $(SYNTH_BUILD) $(TOP) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_BUILD)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_BUILD)/synth.log; echo "flow: synthesis failed, see $(SYNTH_BUILD)/synth.log"; rm -f $@; exit 1; }
 	@grep -h "$(SYNTH_SUMMARY)\|flow: synthesis took" $(SYNTH_BUILD)/synth.log || true
+endif
 
 # Layout stages
 $(FLOW_BUILD)/floorplan.odb: $(SUMS)/floorplan.sum
@@ -92,8 +104,10 @@ $(FLOW_BUILD)/global.odb: $(SUMS)/global_place.sum
 	$(call run_stage,global_place,$(FLOW_BUILD)/grid.odb,$@,)
 $(FLOW_BUILD)/stitched.odb: $(SUMS)/scan_stitch.sum
 	$(call run_stage,scan_stitch,$(FLOW_BUILD)/global.odb,$@,)
+$(FLOW_BUILD)/spares.odb: $(SUMS)/spares.sum
+	$(call run_stage,spares,$(FLOW_BUILD)/stitched.odb,$@,)
 $(FLOW_BUILD)/placed.odb: $(SUMS)/place.sum
-	$(call run_stage,place,$(FLOW_BUILD)/stitched.odb,$@,$(PLACED_DEF))
+	$(call run_stage,place,$(PLACE_INPUT),$@,$(PLACED_DEF))
 $(PLACED_DEF): $(FLOW_BUILD)/placed.odb
 $(FLOW_BUILD)/clocked.odb: $(SUMS)/clock_tree.sum
 	$(call run_stage,clock_tree,$(FLOW_BUILD)/placed.odb,$@,$(FLOW_BUILD)/clocked.def)
@@ -123,7 +137,7 @@ $(ROUTED_PICTURE): $(PICTURE_DEF) flow/picture.tcl
 CLOCK_INSERTION_LIMIT := 2.7
 CLOCK_SKEW_LIMIT := 0.6
 CLOCK_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
-CLOCK_CHECK = CLOCK_SETTINGS=flow/settings.tcl CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_CORNER=$(3) CLOCK_SDC=$(FUNC_SDC) CLOCK_NAME=clk \
+CLOCK_CHECK = CLOCK_SETTINGS=$(FLOW_SETTINGS) CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_CORNER=$(3) CLOCK_SDC=$(FUNC_SDC) CLOCK_NAME=clk \
 	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(OPENROAD_RUN) scripts/clock_check.tcl > $(4) 2>&1
 check-clock-tree: $(FINAL_DEF)
 	@failed=0; for pair in $(CLOCK_CORNERS); do \
@@ -150,8 +164,9 @@ check-clock-tree-fault: $(FINAL_DEF)
 
 # Floorplan and scan check of the placed design
 FLOORPLAN_CHECK = FLOW_SETTINGS=$(1) CHECK_DEF=$(2) $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(3) 2>&1
-# Run the check on a layout (placed or routed) and pass only on its PASS line: DEF, log
-FLOORPLAN_CHECK_RUN = CHECK_LAYOUT=$(3) $(call FLOORPLAN_CHECK,flow/settings.tcl,$(1),$(2)); status=$$?; \
+# Run the check on a layout (placed or routed) and pass only on its PASS line: DEF, log, layout kind, and the
+# settings of a derivative
+FLOORPLAN_CHECK_RUN = CHECK_LAYOUT=$(3) $(call FLOORPLAN_CHECK,$(or $(4),$(FLOW_SETTINGS)),$(1),$(2)); status=$$?; \
 	  grep "^check_floorplan:" $(2); \
 	  test $$status -eq 0 && grep -q "^check_floorplan: PASS" $(2)
 check-floorplan: $(PLACED_DEF)

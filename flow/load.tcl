@@ -1,7 +1,11 @@
 # Aquifer-DCF stage start
 
-# Settings and views
-source [file join [file dirname [info script]] settings.tcl]
+# Settings and views; a derivative's settings file reads these settings and changes some of them
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source [file join [file dirname [info script]] settings.tcl]
+}
 read_liberty $cell_liberty
 foreach liberty $macro_liberties {
     read_liberty $liberty

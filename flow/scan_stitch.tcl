@@ -74,6 +74,16 @@ proc remove_unread {net} {
     }
 }
 
+# Tell a synchronizer's first stage by its name
+proc synchronizer_stage {inst} {
+    foreach pattern $::synchronizer_first_stages {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Sort the flops of each clock by domain
 set flops {}
 foreach inst [$block getInsts] {
@@ -111,11 +121,14 @@ dict for {port chains} $scan_chains {
         set last [expr {($index + 1) * $count / $chain_count - 1}]
         set members [lrange $ordered $first $last]
 
-        # Move a synchronizer's first stage away from the chain's end
+        # Move the last flop that is no synchronizer's first stage to the chain's end, past any that are
         set end [expr {[llength $members] - 1}]
-        while {$end > 0 && [lsearch -glob $synchronizer_first_stages [[lindex $members end] getName]] >= 0} {
-            set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
-            incr end -1
+        set last $end
+        while {$last > 0 && [synchronizer_stage [lindex $members $last]]} {
+            incr last -1
+        }
+        if {$last < $end} {
+            set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
         }
         foreach pattern $synchronizer_first_stages {
             if {[string match $pattern [[lindex $members end] getName]]} {

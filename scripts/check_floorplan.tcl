@@ -257,7 +257,24 @@ if {$routed} {
 } elseif {$used > $utilization + 0.10} {
     fail [format "utilization %.1f%% is over the planned %.0f%% with room for repair" [expr {100 * $used}] [expr {100 * $utilization}]]
 }
-if {!$routed && $used < $utilization - 0.01 && ($core_width > $least_width + 1.0 || $aspect < $aspect_most - 0.005)} {
+if {[info exists core_size]} {
+
+    # Hold a derivative to the core that its slot fixes, its die area and its own utilization
+    lassign $core_size fixed_width fixed_height
+    if {abs($core_width - $fixed_width) > 0.5 || abs($core_height - $fixed_height) > 4.0} {
+        fail [format "core %.2f x %.2f um is not the fixed core of about %.2f x %.2f um" $core_width $core_height $fixed_width $fixed_height]
+    }
+    set die_area [expr {[$die dx] * [$die dy] / ($dbu * $dbu)}]
+    if {$die_area > $die_area_most} {
+        fail [format "die area %.0f um2 is over %.0f um2" $die_area $die_area_most]
+    } else {
+        pass [format "die %.2f x %.2f um, %.0f um2, core fixed at %.2f x %.2f um" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] \
+            $die_area $core_width $core_height]
+    }
+    if {!$routed && $used < $utilization - 0.01} {
+        fail [format "utilization %.1f%% is below the derivative's %.1f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
+    }
+} elseif {!$routed && $used < $utilization - 0.01 && ($core_width > $least_width + 1.0 || $aspect < $aspect_most - 0.005)} {
     fail [format "utilization %.1f%% is below %.0f%% although the core is not at its least size" [expr {100 * $used}] [expr {100 * $utilization}]]
 }
 

@@ -95,12 +95,13 @@ define xcheck_run
 endef
 
 # Trace the chains, then shift a pattern through them; every step runs, and any fault fails
+# arguments: run name, netlist, and the stitch report of a layout other than the released one
 define scan_run
 	@rm -rf $(CHECKS_BUILD)/scan_$(1)
 	@mkdir -p $(CHECKS_BUILD)/scan_$(1)
 	@echo "scan: $(1): tracing the chains of $(2)"
 	@start=$$(date +%s); failed=0; \
-	  report=$$(test -f $(CHECKS_STITCH_REPORT) && echo $(CHECKS_STITCH_REPORT)); \
+	  report=$$(test -f $(or $(3),$(CHECKS_STITCH_REPORT)) && echo $(or $(3),$(CHECKS_STITCH_REPORT))); \
 	  test -n "$$report" || echo "scan: $(1): no stitch report, so the traced lengths are expected"; \
 	  tclsh scripts/scan_chains.tcl $(2) $(CHECKS_CHAINS) $(CHECKS_SCAN_CELL) \
 	    $(CHECKS_BUILD)/scan_$(1)/lengths.f $(CHECKS_BUILD)/scan_$(1)/order.txt $$report > $(CHECKS_BUILD)/scan_$(1)/trace.log 2>&1 || failed=1; \

@@ -85,6 +85,33 @@ $cut disconnect
 expect_stop cut_supply {unconnected} check_supplies
 $cut connect $supply
 
+# Spare flop held by a tie cell, which the constraint check leaves out and counts, then the same flop with
+# its clock pin on the clock net, which must stop it
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] spare_fault_tielo]
+set flop [odb::dbInst_create $block [[ord::get_db] findMaster $scan_master] spare_fault_flop]
+set low [odb::dbNet_create $block spare_fault_low]
+[$tie findITerm L_LO] connect $low
+foreach iterm [$flop getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm connect $low
+    }
+}
+tee -variable spare_log read_checked_constraints
+if {![regexp {check: 1 spare flops left untimed} $spare_log]} {
+    puts "stage_check: held_spare_flop was not counted"
+    incr missed
+} else {
+    puts "stage_check: held_spare_flop passed and was counted"
+}
+set clock_pin [$flop findITerm CLK]
+$clock_pin disconnect
+$clock_pin connect [[$block findBTerm clk] getNet]
+expect_stop clocked_spare_flop {spare flop spare_fault_flop has its clock pin on net clk} read_checked_constraints
+odb::dbInst_destroy $flop
+odb::dbInst_destroy $tie
+odb::dbNet_destroy $low
+read_checked_constraints
+
 # Verdict
 if {$missed} {
     puts "stage_check: FAIL, $missed planted faults not caught"
