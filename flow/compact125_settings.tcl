@@ -1,0 +1,38 @@
+# Aquifer-DCF derivative in a smaller outline
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# Kit
+# The derivative is laid out at 125 MHz from the floorplan on
+set clk_period 8.0
+
+# Floorplan
+# The chip's slot fixes the core, 5,210 sites by 413 rows, and the utilization follows from it. The
+# floorplan stops if the cells would fill more than utilization_most of the core outside the macros.
+set core_size {2500.80 1561.14}
+set utilization 0.597
+set utilization_most 0.61
+set die_area_most 4000000.0
+
+# Pins keep the edges and order that they have in the released layout, whose DEF make names
+set pin_order_layout [expr {[info exists ::env(PIN_ORDER_LAYOUT)] ? $::env(PIN_ORDER_LAYOUT) : ""}]
+
+# The REVISION tie cells and their gates stay for a later metal change
+set held_cells revision_*
+
+# Global placement
+# A few points above the utilization with the halos counted
+set place_density 0.66
+
+# Detailed placement
+# Sign-off extracts the allocator's paths about 0.055 ns worse than the flow, so repair keeps a margin
+set setup_margin 0.05
+
+# Clock tree
+set cts_repair_setup_margin 0.05
+
+# Routing
+set route_setup_margin 0.05
+
+# Finish
+set routed_setup_margin 0.10
