@@ -15,7 +15,7 @@ help:
 	@echo "make placed-def the placed DEF, for the early sign-off run"
 	@echo "make check-floorplan         floorplan and scan check of the placed design"
 	@echo "make check-floorplan-faults  the same check on planted faults, each of which must fail"
-	@echo "make signoff    every stage of all five revisions to GDS from a clean checkout, then each revision's whole"
+	@echo "make signoff    every stage of all six revisions to GDS from a clean checkout, then each revision's whole"
 	@echo "                sign-off run and own checks, SIGNOFF_PARALLEL runs at a time, beside the feed points,"
 	@echo "                the hand-off views and the routing trial"
 	@echo "make signoff-chains  the same runs and checks on the layouts already built"
@@ -30,6 +30,10 @@ help:
 	@echo "make spare125-signoff  the whole sign-off run of the spare-cell revision and its own checks"
 	@echo "make metal125   the metal-only revision: the REVISION register from spare cells on the spare-cell layout, proved"
 	@echo "make metal125-signoff  the whole sign-off run of the metal-only revision and its own checks"
+	@echo "make compact125  the derivative in a smaller outline: synthesis at 8.0 ns, REVISION tie cells, the flow in its fixed"
+	@echo "                core with spare cells, and its last ECO stage, each netlist proved"
+	@echo "make compact125-own  the derivative's own checks"
+	@echo "make compact125-signoff  the whole sign-off run of the derivative and its own checks"
 	@echo "make model      reference model runs"
 	@echo "make units      every unit bench, with its listed misses"
 	@echo "make handoff    hand-off views of HANDOFF_REVISION under build/handoff: aquifer_dcf, aquifer_dcf_eco125,"
@@ -90,8 +94,11 @@ SIGNOFF_START_MEMORY ?= 24
 
 # Chains of the revisions: configuration, and the steps after the run, each step once. SIGNOFF_FLAGS_NAME
 # gives one run more options, such as --record for a revision that has no figures in runs/signoff.csv yet.
-# The revisions of the next stepping go first, then the fixed revision, whose steps take longest.
-SIGNOFF_CHAINS := spare125 metal125 fix125 full eco125
+# The derivative and the revisions of the next stepping go first, then the fixed revision, whose steps take
+# longest.
+SIGNOFF_CHAINS := compact125 spare125 metal125 fix125 full eco125
+SIGNOFF_CHAIN_CONFIG_compact125 = $(COMPACT125_SIGNOFF_CONFIG)
+SIGNOFF_CHAIN_STEPS_compact125 = $(COMPACT125_OWN_CHECKS)
 SIGNOFF_CHAIN_CONFIG_full = $(SIGNOFF_CONFIG)
 SIGNOFF_CHAIN_STEPS_full = $(SIGNOFF_OWN_CHECKS)
 SIGNOFF_CHAIN_CONFIG_eco125 = $(ECO_SIGNOFF_CONFIG)
@@ -130,7 +137,7 @@ SIGNOFF_START := $(if $(filter signoff signoff-chains,$(MAKECMDGOALS)),$(shell d
 # A job writes its exit status and seconds to NAME.status when it ends. Jobs in the background ignore an
 # interrupt, so an interrupt stops the whole process group.
 .PHONY: signoff signoff-chains signoff-own
-signoff: gds routed-picture eco fix125 spare125 metal125
+signoff: gds routed-picture eco fix125 spare125 metal125 compact125 compact125-pictures
 signoff signoff-chains:
 	@start=$(or $(SIGNOFF_START),$$(date +%s)); logs=$(SIGNOFF_LOGS); \
 	  test $(SIGNOFF_PARALLEL) -ge 1 || { echo "signoff: SIGNOFF_PARALLEL must be at least 1"; exit 1; }; \
@@ -190,10 +197,12 @@ signoff signoff-chains:
 signoff-own:
 	scripts/ci_steps.sh $(SIGNOFF_OWN_CHECKS)
 
-# Whole sign-off of the metal-only revision alone
-.PHONY: metal125-signoff
+# Whole sign-off of the metal-only revision, or of the derivative, alone
+.PHONY: metal125-signoff compact125-signoff
 metal125-signoff: metal125
 	@$(MAKE) --no-print-directory signoff-chain-metal125
+compact125-signoff: compact125
+	@$(MAKE) --no-print-directory signoff-chain-compact125
 
 # Continuous integration, step by step
 CI_STEPS ?= signoff-function model-test units xcheck place check-floorplan check-floorplan-faults stage-check-faults equiv equiv-fault-caught scan-check check-faults-caught eco-touched-fault signoff-early
@@ -209,3 +218,37 @@ equiv-fault-caught:
 	@grep "is not equivalent to the RTL, exit 1" $(BUILD)/equiv/fault-caught.log \
 	  || { cat $(BUILD)/equiv/fault-caught.log; echo "equiv: the faulty netlist did not fail by a disproof"; exit 1; }
 	@echo "equiv: the swapped gate was caught"
+
+# The five released layouts against the final DEFs of an earlier build, one file a layout named as below in
+# RELEASED_DEFS; the lines before the die area, which name the writer, may differ
+RELEASED_LAYOUTS = aquifer_dcf:$(FINAL_DEF) aquifer_dcf_eco125:$(ECO_FINAL_DEF) aquifer_dcf_fix125:$(FIX125_FINAL_DEF) \
+	aquifer_dcf_spare125:$(SPARE125_FINAL_DEF) aquifer_dcf_metal125:$(METAL125_FINAL_DEF)
+.PHONY: released-compare
+released-compare:
+	@test -d "$(RELEASED_DEFS)" || { echo "released: FAIL RELEASED_DEFS names no folder"; exit 1; }
+	@mkdir -p $(BUILD)/released
+	@failed=0; for pair in $(RELEASED_LAYOUTS); do \
+	  name=$${pair%%:*}; layout=$${pair#*:}; earlier=$(RELEASED_DEFS)/$$name.def; \
+	  if [ ! -s $$layout ] || [ ! -s $$earlier ]; then echo "released: FAIL $$name: $$layout or $$earlier is missing"; failed=1; continue; fi; \
+	  sed -n '/^DIEAREA/,$$p' $$layout > $(BUILD)/released/$$name.now; \
+	  sed -n '/^DIEAREA/,$$p' $$earlier > $(BUILD)/released/$$name.earlier; \
+	  if [ ! -s $(BUILD)/released/$$name.now ]; then echo "released: FAIL $$name: no die area in $$layout"; failed=1; \
+	  elif cmp -s $(BUILD)/released/$$name.now $(BUILD)/released/$$name.earlier; then \
+	    echo "released: $$name: $$layout equals $$earlier, $$(wc -l < $(BUILD)/released/$$name.now) lines from the die area on"; \
+	  else echo "released: FAIL $$name: $$layout differs from $$earlier at line $$(cmp $(BUILD)/released/$$name.now $(BUILD)/released/$$name.earlier | awk '{ print $$NF }')"; failed=1; fi; \
+	  rm -f $(BUILD)/released/$$name.now $(BUILD)/released/$$name.earlier; \
+	done; \
+	test $$failed -eq 0 && echo "released: PASS all five layouts equal the earlier build's"
+
+# Must fail: an earlier build whose 120 MHz layout has one cell moved by 8 nm, the others being these
+.PHONY: released-compare-fault
+released-compare-fault:
+	@rm -rf $(BUILD)/released/fault
+	@mkdir -p $(BUILD)/released/fault
+	@for pair in $(RELEASED_LAYOUTS); do ln -s $$(realpath $${pair#*:}) $(BUILD)/released/fault/$${pair%%:*}.def || exit 1; done
+	@rm $(BUILD)/released/fault/aquifer_dcf.def
+	@sed '0,/^\(    - .* + PLACED ( \)\([0-9]*\)0 /s//\1\28 /' $(FINAL_DEF) > $(BUILD)/released/fault/aquifer_dcf.def
+	@if cmp -s $(FINAL_DEF) $(BUILD)/released/fault/aquifer_dcf.def; then echo "released: the fault planted nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory released-compare RELEASED_DEFS=$(BUILD)/released/fault > $(BUILD)/released/fault.log 2>&1; then \
+	  cat $(BUILD)/released/fault.log; echo "released: the moved cell passed"; exit 1; fi
+	@echo "released: moved cell caught, $$(grep -m1 'FAIL' $(BUILD)/released/fault.log)"

@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Draw each clock tree from its port down to the leaf buffers, without the nets that reach the registers
+# Draw each clock tree from its port down to the leaf buffers or inverters, without the nets that reach the registers
 proc draw_clock_tree {block port group} {
     set pending [list [[$block findBTerm $port] getNet]]
     set drawn 0
@@ -64,7 +64,7 @@ proc draw_clock_tree {block port group} {
         set buffers {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
                 lappend buffers $inst
             }
         }
