@@ -69,7 +69,8 @@ signoff-early: $(BUILD)/flow/placed.def
 # whose netlist run takes about 40 minutes. Each chain's log is printed when it ends.
 # The command's verdict is its last line; SIGNOFF OPEN exits 0 while every miss is listed in signoff/pending.
 SIGNOFF_OWN_CHECKS ?= check-floorplan check-floorplan-final check-clock-tree scan-check-final xcheck xcheck-final
-SIGNOFF_VIEW_STEPS ?= supply-feed supply-feed-faults handoff-all handoff-check-faults-all trial-all
+SIGNOFF_VIEW_STEPS ?= supply-feed supply-feed-faults supply-feed-compact125 supply-feed-compact125-faults handoff-all \
+	handoff-check-faults-all trial-all trial-compact125-all
 SIGNOFF_RELEASE_STEPS ?= fix125-shows-fault
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 SIGNOFF_COMMAND := signoff

@@ -8,6 +8,20 @@ FEED_CONFIGS := signoff/aquifer_dcf.toml signoff/aquifer_dcf_eco125.toml $(FIX12
 FEED_POINTS := $(FEED_BUILD)/feed_points.toml
 FEED_FAULTS := $(FEED_BUILD)/faults
 
+# Planted faults of the released layouts; those of the derivative lie on its own outline
+FEED_FAULT_LAYOUTS := $(sort $(filter-out tests/cases/supply_feed_compact125_%,$(wildcard tests/cases/supply_feed_*.sed)))
+FEED_FAULT_CHIPS := $(sort $(filter-out tests/cases/supply_feed_compact125_%,$(wildcard tests/cases/supply_feed_*.tcl)))
+
+# The derivative in a smaller outline, with a chip feed, layout, configuration and faults of its own
+FEED_COMPACT125 := $(FEED_BUILD)/compact125
+FEED_COMPACT125_CHIP := flow/chip_feed_compact125.tcl
+FEED_COMPACT125_LAYOUT = $(COMPACT125_FINAL)/final.def
+FEED_COMPACT125_CONFIG = $(COMPACT125_SIGNOFF_CONFIG)
+FEED_COMPACT125_POINTS := $(FEED_COMPACT125)/feed_points.toml
+FEED_COMPACT125_FAULTS := $(FEED_COMPACT125)/faults
+FEED_COMPACT125_FAULT_LAYOUTS := $(sort $(wildcard tests/cases/supply_feed_compact125_*.sed))
+FEED_COMPACT125_FAULT_CHIPS := $(sort $(wildcard tests/cases/supply_feed_compact125_*.tcl))
+
 # Run the generator on a chip feed and layouts: chip feed, layouts, output, log
 FEED_RUN = tclsh scripts/supply_feed.tcl $(1) $(2) > $(3) 2> $(4)
 
@@ -17,7 +31,7 @@ FEED_LIST = awk '/^\# Feed points/ { on = 1 } on { print } on && /^]$$/ && ++lis
 # Test that a configuration holds the feed points of a list: configuration, list, copy of its own points
 FEED_HOLDS = { $(call FEED_LIST,$(1)) > $(3) && cmp -s $(2) $(3); }
 
-.PHONY: supply-feed supply-feed-faults
+.PHONY: supply-feed supply-feed-faults supply-feed-compact125 supply-feed-compact125-faults
 
 # Feed points of every revision, which must equal those in every sign-off configuration
 supply-feed: scripts/supply_feed.tcl $(FEED_CHIP)
@@ -36,41 +50,60 @@ supply-feed: scripts/supply_feed.tcl $(FEED_CHIP)
 	  test $$failed -eq 0 || { echo "supply_feed: FAIL not every configuration holds the feed points"; exit 1; }
 	@echo "supply_feed: PASS all $(words $(FEED_CONFIGS)) configurations hold the feed points of all $(words $(FEED_LAYOUTS)) layouts"
 
-# Plant each fault of tests/cases in turn, and see the generator fail on it. The layouts are cut after their
-# supply wiring, which is all that the generator reads. Then move the first feed point of each configuration
-# to TopMetal2 and see the comparison fail on it, against the configuration's own list, so that the faults
-# need no generator run.
-supply-feed-faults: scripts/supply_feed.tcl $(FEED_CHIP)
-	@mkdir -p $(FEED_FAULTS)
-	@sed -n '1,/^END SPECIALNETS/p' $(firstword $(FEED_LAYOUTS)) > $(FEED_FAULTS)/base.def
-	@grep -q "^END SPECIALNETS" $(FEED_FAULTS)/base.def || { echo "supply_feed: no supply wiring in $(firstword $(FEED_LAYOUTS))"; exit 1; }
-	@for fault in tests/cases/supply_feed_*.sed; do \
+# Plant each fault in turn, and see the generator fail on it: chip feed, layout, configurations, folder,
+# faults of the layout, faults of the chip feed. The layout is cut after its supply wiring, which is all that
+# the generator reads. Then move the first feed point of each configuration to TopMetal2 and see the
+# comparison fail on it, against the configuration's own list, so that the faults need no generator run.
+define feed_faults
+	@mkdir -p $(4)
+	@sed -n '1,/^END SPECIALNETS/p' $(2) > $(4)/base.def
+	@grep -q "^END SPECIALNETS" $(4)/base.def || { echo "supply_feed: no supply wiring in $(2)"; exit 1; }
+	@for fault in $(5); do \
 	  name=$$(basename $$fault .sed); \
-	  sed -f $$fault $(FEED_FAULTS)/base.def > $(FEED_FAULTS)/$$name.def; \
-	  if cmp -s $(FEED_FAULTS)/$$name.def $(FEED_FAULTS)/base.def; then echo "supply_feed: $$name planted nothing"; exit 1; fi; \
-	  if $(call FEED_RUN,$(FEED_CHIP),$(FEED_FAULTS)/base.def $(FEED_FAULTS)/$$name.def,/dev/null,$(FEED_FAULTS)/$$name.log); then \
+	  sed -f $$fault $(4)/base.def > $(4)/$$name.def; \
+	  if cmp -s $(4)/$$name.def $(4)/base.def; then echo "supply_feed: $$name planted nothing"; exit 1; fi; \
+	  if $(call FEED_RUN,$(1),$(4)/base.def $(4)/$$name.def,/dev/null,$(4)/$$name.log); then \
 	    echo "supply_feed: $$name passed"; exit 1; fi; \
-	  echo "supply_feed: $$name caught, $$(grep -m1 'FAIL ' $(FEED_FAULTS)/$$name.log)"; \
+	  echo "supply_feed: $$name caught, $$(grep -m1 'FAIL ' $(4)/$$name.log)"; \
 	done
-	@for fault in tests/cases/supply_feed_*.tcl; do \
+	@for fault in $(6); do \
 	  name=$$(basename $$fault .tcl); \
-	  if $(call FEED_RUN,$$fault,$(FEED_FAULTS)/base.def,/dev/null,$(FEED_FAULTS)/$$name.log); then \
+	  if $(call FEED_RUN,$$fault,$(4)/base.def,/dev/null,$(4)/$$name.log); then \
 	    echo "supply_feed: $$name passed"; exit 1; fi; \
-	  echo "supply_feed: $$name caught, $$(grep -m1 'FAIL ' $(FEED_FAULTS)/$$name.log)"; \
+	  echo "supply_feed: $$name caught, $$(grep -m1 'FAIL ' $(4)/$$name.log)"; \
 	done
-	@if $(call FEED_RUN,$(FEED_CHIP),$(FEED_FAULTS)/missing.def,/dev/null,$(FEED_FAULTS)/missing.log); then \
+	@if $(call FEED_RUN,$(1),$(4)/missing.def,/dev/null,$(4)/missing.log); then \
 	  echo "supply_feed: a missing layout passed"; exit 1; fi
-	@echo "supply_feed: missing layout caught, $$(grep -m1 'FAIL ' $(FEED_FAULTS)/missing.log)"
-	@for config in $(FEED_CONFIGS); do \
+	@echo "supply_feed: missing layout caught, $$(grep -m1 'FAIL ' $(4)/missing.log)"
+	@for config in $(3); do \
 	  name=$$(basename $$config .toml); \
 	  awk '/^# Feed points/ { on = 1 } on && !moved && sub(/"TopMetal1", /, "\"TopMetal2\", ") { moved = 1 } { print }' \
-	    $$config > $(FEED_FAULTS)/$$name.toml || { echo "supply_feed: FAIL cannot read $$config"; exit 1; }; \
-	  if cmp -s $$config $(FEED_FAULTS)/$$name.toml; then echo "supply_feed: $$name moved point planted nothing"; exit 1; fi; \
-	  $(call FEED_LIST,$$config) > $(FEED_FAULTS)/$$name.points; \
-	  if $(call FEED_HOLDS,$(FEED_FAULTS)/$$name.toml,$(FEED_FAULTS)/$$name.points,$(FEED_FAULTS)/$$name.moved.points); then \
+	    $$config > $(4)/$$name.toml || { echo "supply_feed: FAIL cannot read $$config"; exit 1; }; \
+	  if cmp -s $$config $(4)/$$name.toml; then echo "supply_feed: $$name moved point planted nothing"; exit 1; fi; \
+	  $(call FEED_LIST,$$config) > $(4)/$$name.points; \
+	  if $(call FEED_HOLDS,$(4)/$$name.toml,$(4)/$$name.points,$(4)/$$name.moved.points); then \
 	    echo "supply_feed: $$name with a moved feed point passed"; exit 1; fi; \
-	  echo "supply_feed: $$name with its first feed point on TopMetal2 caught, $$(diff $(FEED_FAULTS)/$$name.points $(FEED_FAULTS)/$$name.moved.points | grep -c '^>') line of its list differs"; \
+	  echo "supply_feed: $$name with its first feed point on TopMetal2 caught, $$(diff $(4)/$$name.points $(4)/$$name.moved.points | grep -c '^>') line of its list differs"; \
 	done
-	@if $(call FEED_HOLDS,$(FEED_FAULTS)/missing.toml,$(FEED_FAULTS)/$(basename $(notdir $(firstword $(FEED_CONFIGS)))).points,$(FEED_FAULTS)/missing.points) 2> $(FEED_FAULTS)/missing_config.log; then \
+	@if $(call FEED_HOLDS,$(4)/missing.toml,$(4)/$(basename $(notdir $(firstword $(3)))).points,$(4)/missing.points) 2> $(4)/missing_config.log; then \
 	  echo "supply_feed: a missing configuration passed"; exit 1; fi
-	@echo "supply_feed: missing configuration caught, $$(head -1 $(FEED_FAULTS)/missing_config.log)"
+	@echo "supply_feed: missing configuration caught, $$(head -1 $(4)/missing_config.log)"
+endef
+
+supply-feed-faults: scripts/supply_feed.tcl $(FEED_CHIP)
+	$(call feed_faults,$(FEED_CHIP),$(firstword $(FEED_LAYOUTS)),$(FEED_CONFIGS),$(FEED_FAULTS),$(FEED_FAULT_LAYOUTS),$(FEED_FAULT_CHIPS))
+
+# Feed points of the derivative, from its own chip feed, which must equal those in its configuration
+supply-feed-compact125: scripts/supply_feed.tcl $(FEED_COMPACT125_CHIP)
+	@mkdir -p $(FEED_COMPACT125)
+	@if ! FEED_TARGET=$@ $(call FEED_RUN,$(FEED_COMPACT125_CHIP),$(FEED_COMPACT125_LAYOUT),$(FEED_COMPACT125_POINTS),$(FEED_COMPACT125)/supply_feed.log); then \
+	  cat $(FEED_COMPACT125)/supply_feed.log; rm -f $(FEED_COMPACT125_POINTS); exit 1; fi
+	@cat $(FEED_COMPACT125)/supply_feed.log
+	@test -f $(FEED_COMPACT125_CONFIG) || { echo "supply_feed: FAIL $(FEED_COMPACT125_CONFIG) does not exist"; exit 1; }
+	@$(call FEED_HOLDS,$(FEED_COMPACT125_CONFIG),$(FEED_COMPACT125_POINTS),$(FEED_COMPACT125)/$(basename $(notdir $(FEED_COMPACT125_CONFIG))).points) \
+	  || { echo "supply_feed: FAIL $(FEED_COMPACT125_CONFIG) holds other feed points than $(FEED_COMPACT125_POINTS): replace its list under [power] with that file"; exit 1; }
+	@echo "supply_feed: PASS $(FEED_COMPACT125_CONFIG) holds the feed points of $(FEED_COMPACT125_LAYOUT)"
+
+# The derivative's faults, with the released chip feed among them, whose top VDD strap lies above its die
+supply-feed-compact125-faults: scripts/supply_feed.tcl $(FEED_COMPACT125_CHIP)
+	$(call feed_faults,$(FEED_COMPACT125_CHIP),$(FEED_COMPACT125_LAYOUT),$(FEED_COMPACT125_CONFIG),$(FEED_COMPACT125_FAULTS),$(FEED_COMPACT125_FAULT_LAYOUTS),$(FEED_COMPACT125_FAULT_CHIPS))

@@ -12,6 +12,8 @@ HANDOFF_DATABASE_aquifer_dcf_spare125 := $(SPARE125_LAYOUT)
 HANDOFF_PERIOD_aquifer_dcf_spare125 := 8.0
 HANDOFF_DATABASE_aquifer_dcf_metal125 := $(METAL125_LAYOUT)
 HANDOFF_PERIOD_aquifer_dcf_metal125 := 8.0
+HANDOFF_DATABASE_aquifer_dcf_compact125 = $(COMPACT125_FINAL)
+HANDOFF_PERIOD_aquifer_dcf_compact125 := 8.0
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
@@ -124,9 +126,12 @@ $(HANDOFF_LIBERTIES): $(HANDOFF_MODEL_SDCS) $$(call handoff_database,$$*)/final.
 	  grep "^handoff: \|^worst slack" $(HANDOFF)/$*/work/model_$$name.log; \
 	done
 
-# GDS and parasitics as the flow wrote them; the finish stage writes the parasitics with its database
+# GDS and parasitics as the flow wrote them; the finish stage writes the parasitics with its database. A GDS
+# older than its database stops the copy, since a stage rerun without the GDS step leaves it behind.
 $(foreach name,$(HANDOFF_CORNER_NAMES),$(FLOW_BUILD)/final_$(name).spef): $(FLOW_BUILD)/final.odb
-$(HANDOFF_STEM).gds: $(HANDOFF)/%/work/revision $$(call handoff_database,$$*)/final.gds
+$(HANDOFF_STEM).gds: $(HANDOFF)/%/work/revision $$(call handoff_database,$$*)/final.gds $$(call handoff_database,$$*)/final.odb
+	@test ! $(HANDOFF_DATABASE_$*)/final.gds -ot $(HANDOFF_DATABASE_$*)/final.odb \
+	  || { echo "handoff: FAIL $(HANDOFF_DATABASE_$*)/final.gds is older than the final.odb beside it, so it holds an earlier layout"; exit 1; }
 	@cp $(HANDOFF_DATABASE_$*)/final.gds $@
 	@echo "handoff: GDS $@"
 $(HANDOFF_SPEFS): $(HANDOFF)/%/work/revision $$(call handoff_final_spefs,$$*)
@@ -176,14 +181,20 @@ handoff-check: $(subst %,$(HANDOFF_REVISION),$(HANDOFF_VIEWS) $(HANDOFF_NETLIST_
 	  done; \
 	  if [ $$failed -eq 0 ]; then echo "handoff_check: PASS $(HANDOFF_REVISION)"; else echo "handoff_check: FAIL $(HANDOFF_REVISION)"; exit 1; fi
 
-# Plant each bad view of tests/cases in turn, and see the check fail on it
+# Plant each bad view of tests/cases in turn, and see the check fail on it. The obstruction over the west
+# pins runs the height of the released outline, so the derivative plants one of its own height, and the
+# derivative's pins that leave their layer through a via at once get a fault of their own.
 HANDOFF_FAULTS = $(HANDOFF)/$(HANDOFF_REVISION)/faults
+HANDOFF_LEF_FAULTS_RELEASED := $(sort $(filter-out tests/cases/handoff_lef_compact125_%,$(wildcard tests/cases/handoff_lef_*.sed)))
+HANDOFF_LEF_FAULTS_aquifer_dcf_compact125 := $(sort $(filter-out tests/cases/handoff_lef_obstruction_over_pins.sed,$(HANDOFF_LEF_FAULTS_RELEASED)) \
+	$(wildcard tests/cases/handoff_lef_compact125_*.sed))
+HANDOFF_LEF_FAULTS = $(or $(HANDOFF_LEF_FAULTS_$(HANDOFF_REVISION)),$(HANDOFF_LEF_FAULTS_RELEASED))
 HANDOFF_SLOW = $(firstword $(HANDOFF_CORNER_NAMES))
 HANDOFF_FAST = $(lastword $(HANDOFF_CORNER_NAMES))
 handoff-check-faults: $(subst %,$(HANDOFF_REVISION),$(HANDOFF_VIEWS) $(HANDOFF_NETLIST_TABLES)) scripts/handoff_check_lef.tcl scripts/handoff_check_sdc.tcl \
 		scripts/handoff_budgets.tcl scripts/handoff_compare.tcl
 	@views=$(HANDOFF)/$(HANDOFF_REVISION); faults=$(HANDOFF_FAULTS); mkdir -p $$faults; \
-	  for fault in tests/cases/handoff_lef_*.sed; do \
+	  for fault in $(HANDOFF_LEF_FAULTS); do \
 	    name=$$(basename $$fault .sed); \
 	    sed -f $$fault $$views/$(TOP).lef > $$faults/$$name.lef; \
 	    if cmp -s $$faults/$$name.lef $$views/$(TOP).lef; then echo "handoff_check: $$name planted nothing"; exit 1; fi; \
@@ -228,7 +239,7 @@ handoff-check-faults: $(subst %,$(HANDOFF_REVISION),$(HANDOFF_VIEWS) $(HANDOFF_N
 
 # Every view of every revision, each checked, and the ECO scripts and counts beside the views of each
 # revision built by ECO
-HANDOFF_REVISIONS := aquifer_dcf aquifer_dcf_eco125 aquifer_dcf_fix125 aquifer_dcf_spare125 aquifer_dcf_metal125
+HANDOFF_REVISIONS := aquifer_dcf aquifer_dcf_eco125 aquifer_dcf_fix125 aquifer_dcf_spare125 aquifer_dcf_metal125 aquifer_dcf_compact125
 .PHONY: handoff-all
 handoff-all:
 	@for revision in $(HANDOFF_REVISIONS); do \

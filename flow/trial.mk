@@ -27,6 +27,15 @@ TRIAL_STRICT_ALLOWANCE := 1.1
 TRIAL_DATABASE := $(HANDOFF_DATABASE_$(TRIAL_REVISION))/final.odb
 TRIAL_DECK_THREADS := 4
 
+# The derivative in a smaller outline, as the variant compact125: its own abstract, GDS and database, and the
+# chip feed of its outline in place of the released one
+TRIAL_LEF_compact125 := $(HANDOFF)/aquifer_dcf_compact125/$(TOP).lef
+TRIAL_BLOCK_GDS_compact125 := $(HANDOFF)/aquifer_dcf_compact125/$(TOP).gds
+TRIAL_DATABASE_compact125 = $(HANDOFF_DATABASE_aquifer_dcf_compact125)/final.odb
+TRIAL_CHIP_FEED_compact125 := flow/chip_feed_compact125.tcl
+trial_block_gds = $(or $(TRIAL_BLOCK_GDS_$(1)),$(TRIAL_BLOCK_GDS))
+trial_database = $(or $(TRIAL_DATABASE_$(1)),$(TRIAL_DATABASE))
+
 # Picture of the block's east edge, where its shot output pins lie close together
 TRIAL_PICTURE := $(TRIAL)/trial_east_edge.png
 TRIAL_PICTURE_EDGE := east
@@ -36,12 +45,12 @@ TRIAL_PICTURE_WIDTH := 1000
 TRIAL_COMMON := flow/trial_load.tcl flow/trial_settings.tcl flow/settings.tcl flow/chip_feed.tcl $(TOOL_FILES)
 trial_inputs_netlist = $(TRIAL_LEF_$(1)) scripts/trial_netlist.tcl
 trial_inputs_floorplan = $(TRIAL)/$(1)/$(TRIAL_TOP).v $(TRIAL_LEF_$(1)) flow/trial_floorplan.tcl $(TRIAL_COMMON)
-trial_inputs_grid = $(TRIAL)/$(1)/floorplan.def $(TRIAL_LEF_$(1)) flow/trial_grid.tcl $(TRIAL_COMMON)
+trial_inputs_grid = $(TRIAL)/$(1)/floorplan.def $(TRIAL_LEF_$(1)) flow/trial_grid.tcl $(TRIAL_COMMON) $(TRIAL_CHIP_FEED_$(1))
 trial_inputs_place = $(TRIAL)/$(1)/grid.def $(TRIAL_LEF_$(1)) flow/trial_place.tcl $(TRIAL_COMMON)
 trial_inputs_route = $(TRIAL)/$(1)/place.def $(TRIAL_LEF_$(1)) flow/trial_route.tcl $(TRIAL_COMMON)
 trial_inputs_trace = $(TRIAL)/$(1)/route.def $(TRIAL_LEF_$(1)) flow/trial_trace.py flow/settings.tcl
-trial_inputs_gds = $(TRIAL)/$(1)/route.def $(TRIAL_LEF_$(1)) $(TRIAL_BLOCK_GDS) flow/merge_gds.py flow/trial_block_gds.py flow/settings.tcl
-trial_inputs_edge_cells = $(TRIAL_DATABASE) flow/trial_edge_cells.tcl $(TOOL_FILES)
+trial_inputs_gds = $(TRIAL)/$(1)/route.def $(TRIAL_LEF_$(1)) $(call trial_block_gds,$(1)) flow/merge_gds.py flow/trial_block_gds.py flow/settings.tcl
+trial_inputs_edge_cells = $(call trial_database,$(1)) flow/trial_edge_cells.tcl $(TOOL_FILES)
 trial_inputs_kit_deck = $(TRIAL)/$(1)/$(TRIAL_TOP).gds $(TRIAL_KIT_DECK) $(TRIAL)/$(1)/route.def $(TRIAL)/$(1)/edge_cells.txt flow/trial_antenna.py
 trial_inputs_strict_deck = $(TRIAL)/$(1)/$(TRIAL_TOP).gds $(TRIAL_STRICT_DECK) $(TRIAL)/$(1)/route.def $(TRIAL)/$(1)/edge_cells.txt flow/trial_antenna.py
 
@@ -80,7 +89,7 @@ define trial_stage
 	@mkdir -p $(TRIAL)/$(2)/reports
 	@echo "trial: $(2) $(1) started"
 	@BUILD=$(TRIAL) TRIAL_LEF=$(TRIAL_LEF_$(2)) TRIAL_NETLIST=$(TRIAL)/$(2)/$(TRIAL_TOP).v TRIAL_TOP=$(TRIAL_TOP) TRIAL_INPUT=$(3) \
-	  TRIAL_OUTPUT=$(TRIAL)/$(2)/$(1).def TRIAL_REPORTS=$(TRIAL)/$(2)/reports \
+	  TRIAL_OUTPUT=$(TRIAL)/$(2)/$(1).def TRIAL_REPORTS=$(TRIAL)/$(2)/reports TRIAL_CHIP_FEED=$(TRIAL_CHIP_FEED_$(2)) \
 	  /usr/bin/time -f "trial: $(1) took %e s" $(PNR) flow/trial_$(1).tcl > $(TRIAL)/$(2)/$(1).log 2>&1 \
 	  || { tail -30 $(TRIAL)/$(2)/$(1).log; echo "trial: $(2) $(1) failed, see $(TRIAL)/$(2)/$(1).log"; rm -f $(TRIAL)/$(2)/$(1).def; exit 1; }
 	@grep -h "^trial: " $(TRIAL)/$(2)/$(1).log
@@ -112,7 +121,7 @@ $(TRIAL)/%/$(TRIAL_TOP).gds: $(TRIAL)/%/gds.sum
 	     --map $(TRIAL_LAYER_MAP) --lef $(TRIAL_TECH_LEF) $(TRIAL_CELL_LEF) $(TRIAL_LEF_$*) --gds $(TRIAL_CELL_GDS) \
 	     --top $(TRIAL_TOP) --allow-empty $(TOP) --out $(TRIAL)/$*/top_only.gds \
 	   && /usr/bin/time -f "trial: gds merge with the block took %e s" $(PYTHON_EXE) flow/trial_block_gds.py \
-	     --top-gds $(TRIAL)/$*/top_only.gds --block-gds $(TRIAL_BLOCK_GDS) --block $(TOP) --out $@; } > $(TRIAL)/$*/gds.log 2>&1 \
+	     --top-gds $(TRIAL)/$*/top_only.gds --block-gds $(call trial_block_gds,$*) --block $(TOP) --out $@; } > $(TRIAL)/$*/gds.log 2>&1 \
 	  || { tail -20 $(TRIAL)/$*/gds.log; echo "trial: $* gds failed, see $(TRIAL)/$*/gds.log"; rm -f $@; exit 1; }
 	@grep -h "^trial: \|wrote" $(TRIAL)/$*/gds.log
 
@@ -125,7 +134,7 @@ $(TRIAL_STRICT_DECK): $(TRIAL_KIT_DECK) flow/trial.mk
 
 # Cells of the block on its port nets, which tell the markers of nets across the block edge from the block's own
 $(TRIAL)/%/edge_cells.txt: $(TRIAL)/%/edge_cells.sum
-	@TRIAL_DATABASE=$(TRIAL_DATABASE) TRIAL_EDGE_CELLS=$@.new $(PNR) flow/trial_edge_cells.tcl > $(TRIAL)/$*/edge_cells.log 2>&1 \
+	@TRIAL_DATABASE=$(call trial_database,$*) TRIAL_EDGE_CELLS=$@.new $(PNR) flow/trial_edge_cells.tcl > $(TRIAL)/$*/edge_cells.log 2>&1 \
 	  || { tail -20 $(TRIAL)/$*/edge_cells.log; echo "trial: $* edge cells failed"; exit 1; }
 	@grep -h "^trial: " $(TRIAL)/$*/edge_cells.log
 	@mv $@.new $@
@@ -225,3 +234,19 @@ $(TRIAL_PICTURE): $(TRIAL)/open/route.def flow/trial_picture.tcl
 trial-all:
 	@$(MAKE) --no-print-directory -j 2 trial
 	@$(MAKE) --no-print-directory trial-fault
+
+# The derivative's trial in its own folder, with its picture there; then with both decks side by side, as
+# make signoff runs it
+TRIAL_COMPACT125_PICTURE := $(TRIAL)/compact125/trial_east_edge.png
+.PHONY: trial-compact125 trial-compact125-all
+trial-compact125: $(call TRIAL_RESULTS,compact125) $(TRIAL_COMPACT125_PICTURE)
+	$(call trial_verdict,compact125,$(TRIAL_CRITERIA))
+
+$(TRIAL_COMPACT125_PICTURE): $(TRIAL)/compact125/route.def flow/trial_picture.tcl
+	@BUILD=$(TRIAL) TRIAL_LEF=$(TRIAL_LEF_compact125) TRIAL_DEF=$< TRIAL_PICTURE_EDGE=$(TRIAL_PICTURE_EDGE) TRIAL_PICTURE_WIDTH=$(TRIAL_PICTURE_WIDTH) \
+	  TRIAL_PICTURE=$@ $(OPENROAD_GUI) -exit flow/trial_picture.tcl > $(TRIAL)/compact125/picture.log 2>&1 \
+	  || { tail -20 $(TRIAL)/compact125/picture.log; exit 1; }
+	@grep -h "^trial: " $(TRIAL)/compact125/picture.log
+
+trial-compact125-all:
+	@$(MAKE) --no-print-directory -j 2 trial-compact125

@@ -4,6 +4,12 @@ source [file join [file dirname [info script]] trial_load.tcl]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Take the chip feed of the block's own outline where the trial names one
+if {[info exists ::env(TRIAL_CHIP_FEED)] && $::env(TRIAL_CHIP_FEED) ne ""} {
+    source $::env(TRIAL_CHIP_FEED)
+    puts "trial: chip feed from $::env(TRIAL_CHIP_FEED)"
+}
+
 # Supplies of the cells and the block
 add_supply_rules
 global_connect

@@ -15,6 +15,22 @@ aquifer_dcf,setup_slack_ns,0.192673
 aquifer_dcf,synth_cells,89044
 aquifer_dcf,timed_endpoints,91295
 aquifer_dcf,wire_length_um,7.38522e+06
+aquifer_dcf_compact125,bench_cycles_per_kshot,2467
+aquifer_dcf_compact125,bench_late_shots,50
+aquifer_dcf_compact125,bench_latency_cycles,36
+aquifer_dcf_compact125,cell_area_um2,2.18753e+06
+aquifer_dcf_compact125,core_area_um2,3.9041e+06
+aquifer_dcf_compact125,die_area_um2,3.99275e+06
+aquifer_dcf_compact125,excepted_endpoints,620
+aquifer_dcf_compact125,exceptions,14
+aquifer_dcf_compact125,hold_slack_ns,0.082877
+aquifer_dcf_compact125,max_delays_ns,8
+aquifer_dcf_compact125,period_ns,8
+aquifer_dcf_compact125,power_mw,95.0361
+aquifer_dcf_compact125,setup_slack_ns,0.091815
+aquifer_dcf_compact125,synth_cells,88978
+aquifer_dcf_compact125,timed_endpoints,91295
+aquifer_dcf_compact125,wire_length_um,7.49839e+06
 aquifer_dcf_eco125,bench_cycles_per_kshot,2467
 aquifer_dcf_eco125,bench_late_shots,50
 aquifer_dcf_eco125,bench_latency_cycles,36

@@ -259,10 +259,31 @@ foreach line [split [read $input] "\n"] {
 }
 close $input
 
+# Area of a net's routed wire on one layer, vias left out
+proc wire_area {net layer_name} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0.0
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    set area 0.0
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer_name} {
+            set area [expr {$area + double([$shape getDX]) * [$shape getDY]}]
+        }
+    }
+    return $area
+}
+
 # Give every signal pin that the layout connects inside the gate or diffusion area of its net, the metal
-# area on its own layer and, with a gate, the cumulative ratios that the chip's router adds its wire to
+# area on its own layer and, with a gate, the cumulative ratios that the chip's router adds its wire to.
+# Where the router leaves the pin through a via at once, the net has no wire on the pin's layer, and the
+# abstract rightly gives no area there.
 set with_figures 0
 set unconnected {}
+set bare {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
@@ -307,7 +328,11 @@ foreach bterm [$block getBTerms] {
         }
     }
     if {$layer_name ni $layers} {
-        lappend missing "ANTENNAPARTIALMETALAREA on $layer_name"
+        if {[wire_area $net $layer_name] > 0} {
+            lappend missing "ANTENNAPARTIALMETALAREA on $layer_name"
+        } else {
+            lappend bare $name
+        }
     }
     if {$gate > 0} {
         if {"ANTENNAMAXAREACAR" ni $keywords} {
@@ -331,6 +356,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "handoff_lef: $with_figures connected signal pins carry their antenna figures; [llength $unconnected] pins connect to nothing inside ([join $unconnected { }])"
+if {[llength $bare]} {
+    puts "handoff_lef: [llength $bare] of them leave their own layer through a via at the pin, so no wire there has an area ([join $bare { }])"
+}
 
 if {$failures} {
     puts "handoff_lef: FAIL $failures faults"

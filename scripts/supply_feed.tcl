@@ -23,7 +23,7 @@ proc microns {value} {
 }
 
 # Read the TopMetal1 stripes of the supply nets from a DEF, up to the end of its special nets. Returns a dict
-# of die {x0 y0 x1 y1}, units, and per net a list of {x width y_low y_high} in database units.
+# of die {x0 y0 x1 y1}, rows {x0 x1}, units, and per net a list of {x width y_low y_high} in database units.
 proc read_straps {path} {
     global nets strap_layer
     if {[catch {open $path} input]} {
@@ -31,6 +31,7 @@ proc read_straps {path} {
     }
     set units ""
     set die ""
+    set rows ""
     set section ""
     set statement ""
     set found_end 0
@@ -45,6 +46,15 @@ proc read_straps {path} {
             }
             if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> x0 y0 x1 y1]} {
                 set die [list $x0 $y0 $x1 $y1]
+                continue
+            }
+            if {[regexp {^ROW \S+ \S+ (-?\d+) -?\d+ \S+ DO (\d+) BY \d+ STEP (\d+)} $text -> x count step]} {
+                set row_end [expr {$x + $count * $step}]
+                if {$rows eq ""} {
+                    set rows [list $x $row_end]
+                } else {
+                    set rows [list [expr {min($x, [lindex $rows 0])}] [expr {max($row_end, [lindex $rows 1])}]]
+                }
                 continue
             }
             if {[regexp {^SPECIALNETS } $text]} {
@@ -74,11 +84,14 @@ proc read_straps {path} {
     if {$units eq "" || $die eq ""} {
         fail "$path has no UNITS or DIEAREA line"
     }
+    if {$rows eq ""} {
+        fail "$path has no ROW lines"
+    }
     if {!$found_end} {
         fail "$path has no complete SPECIALNETS section"
     }
 
-    set result [dict create die $die units $units]
+    set result [dict create die $die rows $rows units $units]
     foreach net $nets {
         dict set result $net [merge_straps $segments($net) $path $net]
     }
@@ -161,11 +174,12 @@ proc strap_place {strap units} {
     return "x [microns [expr {$x / $scale}]] width [microns [expr {$width / $scale}]] y [microns [expr {$low / $scale}]] to [microns [expr {$high / $scale}]]"
 }
 
-# Hold the straps of a net to one pitch across the whole die, so that a missing strap shows as a gap
+# Hold the straps of a net to one pitch across the whole width of the rows, so that a missing strap shows as
+# a gap
 proc check_straps {layout net path} {
     set straps [dict get $layout $net]
     set units [dict get $layout units]
-    lassign [dict get $layout die] die_x0 die_y0 die_x1 die_y1
+    lassign [dict get $layout rows] rows_x0 rows_x1
     set pitch [expr {[lindex $straps 1 0] - [lindex $straps 0 0]}]
     for {set index 1} {$index < [llength $straps]} {incr index} {
         set previous [lindex $straps [expr {$index - 1}]]
@@ -184,12 +198,13 @@ proc check_straps {layout net path} {
             fail "$path: $net TopMetal1 strap missing between x [microns [expr {[lindex $straps $index-1 0] / double($units)}]] and [microns [expr {[lindex $straps $index 0] / double($units)}]] (pitch [microns [expr {$pitch / double($units)}]])"
         }
     }
-    # Another strap at the pitch must not fit inside the die
+    # Another strap at the pitch must not fit over the rows. The grid keeps its straps within the rows, which
+    # end a few microns short of the die on every side.
     set half_width [expr {[lindex $straps 0 1] / 2}]
-    if {[lindex $straps 0 0] - $pitch - $half_width >= $die_x0} {
+    if {[lindex $straps 0 0] - $pitch - $half_width >= $rows_x0} {
         fail "$path: $net TopMetal1 strap missing at the west edge (first at x [microns [expr {[lindex $straps 0 0] / double($units)}]])"
     }
-    if {[lindex $straps end 0] + $pitch + $half_width <= $die_x1} {
+    if {[lindex $straps end 0] + $pitch + $half_width <= $rows_x1} {
         fail "$path: $net TopMetal1 strap missing at the east edge (last at x [microns [expr {[lindex $straps end 0] / double($units)}]])"
     }
     say "$path: $net has [llength $straps] TopMetal1 straps at [microns [expr {$pitch / double($units)}]] um from x [microns [expr {[lindex $straps 0 0] / double($units)}]] to [microns [expr {[lindex $straps end 0] / double($units)}]]"
@@ -279,9 +294,10 @@ foreach power $centres([lindex $nets 0]) {
     }
 }
 
-# Feed points
+# Feed points, with the make target that writes them
+set feed_target [expr {[info exists ::env(FEED_TARGET)] ? $::env(FEED_TARGET) : "supply-feed"}]
 puts "# Feed points where the chip's $chip_strap_layer straps cross the block's TopMetal1 straps, written by"
-puts "# scripts/supply_feed.tcl from $chip_feed and the routed layout: rerun it with make supply-feed"
+puts "# scripts/supply_feed.tcl from $chip_feed and the routed layout: rerun it with make $feed_target"
 foreach net $nets {
     set points {}
     foreach centre $centres($net) {
