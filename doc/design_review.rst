@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and
 reviewed again each time it was revised. Changes to the architecture made while the RTL was built are
-reviewed the same way in the table Changes while building the RTL, and the plan for the next stepping in the
-last table. Each row gives a failing case, its severity, the fix, and the test
-or run that covers it with its status today.
+reviewed the same way in the table Changes while building the RTL, and the plans for the next stepping and
+for the derivative in a smaller outline in the last two tables. Each row gives a failing case, its severity,
+the fix, and the test or run that covers it with its status today.
 
 Runs of the top-level testbench are named by their ``+test`` argument (``make bench``). Their status is that
 of ``make bench-runs`` with ``BENCH_QUICK=1`` on the RTL of commit 5b8d582 with three lanes and the bench of
@@ -690,3 +690,76 @@ off, r31 within ``make signoff`` of all five revisions.
        no cell touched from the fixed layout and 236 (0.21%, against 4%) from the 120 MHz layout, and the
        metal-only revision touches no cell of the spare layout. The goals of both configurations pass in the
        sign-off of runs r30 and r31.
+
+Review of the derivative in a smaller outline
+---------------------------------------------
+
+These findings concern the plan for the derivative aquifer_dcf_compact125 (the plan, section Derivative in a
+smaller outline), reviewed before its first script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 60
+     - The floorplan script sizes the core from the cell area and the utilization. With 1,970,000 um\ :sup:`2`
+       of cells at 59.5% it gives a die of 4,005,324 um\ :sup:`2`, over the slot, and synthesis at 8.0 ns can
+       add cells. A placement density of 0.62 lies below the placeable utilization once the halos count, and
+       52% cannot hold in 4.0 mm\ :sup:`2` at all.
+     - high
+     - The derivative's settings fix the core at 5,210 sites by 413 rows, 2,500.80 x 1,561.14 um, in a die of
+       2,520.96 x 1,583.82 um, and the floorplan script takes a fixed size only where a settings file sets
+       one. The floorplan stops past 61%. The derivative's own starting utilization replaces 52%, and global
+       placement runs at 0.66.
+     - The floorplan stage of run r32 printed a core of 2,500.80 x 1,561.14 um, aspect 1.602, utilization
+       59.6%, and a die of 3,992,747 um\ :sup:`2`. ``make check-floorplan-compact125`` passes on the placed
+       layout (62.9% with repair cells, spares left out), and fails on the planted layout in the released die
+       with ``FAIL die area 4492418 um2 is over 4000000 um2``. The goal ``die_area_um2`` passes at sign-off.
+   * - 61
+     - Synthesis folds the patched RTL's REVISION constant, so the derivative would have no tie cell for any
+       bit, and a later metal-only change of REVISION would need spare gates for every bit. Equivalence
+       passes either way.
+     - high
+     - A netlist step after synthesis, ``scripts/revision_ties.tcl``, decodes the read of word 9 once and gives
+       each bit a tie cell and a multiplexer of its own. The floorplan holds the 21 ``revision_*`` cells from
+       every repair, and the netlists are proved equal to the patched RTL.
+     - ``make compact125-check-revision`` traces each bit of the routed layout to a tie cell of its own, and
+       passes in r32. ``make compact125-check-revision-faults`` plants a folded bit, a bit tied from another
+       bit's tie cell, two bits on one tie cell and a tie cell of the wrong kind, and the check fails on each.
+       The step's netlist and the routed netlist are proved equal to the patched RTL (r32).
+   * - 62
+     - The flow repairs setup with no margin at placement, clock tree and routing and with 0.05 ns on
+       extracted wires, while sign-off extracts the allocator's paths about 0.055 ns worse than the flow. The
+       released design never met 8.0 ns from the flow alone.
+     - medium
+     - The derivative's repair keeps 0.05 ns of setup margin at placement, clock tree and global routing, and
+       0.10 ns on extracted wires. A last ECO stage on the routed database, ``eco/compact125_round.tcl``, sizes
+       and buffers what is left below 0.10 ns.
+     - In r32 the flow ended at +0.054 ns at the slow corner, the ECO stage changed no cell, and sign-off read
+       +0.092 ns. The run record gives the worst path of each class at each stage and the difference between
+       flow and sign-off by path group.
+   * - 63
+     - The spare flop is the design's scan flop with its clock pin tied low. Placed after the scan stitch, the
+       flow's constraint check stops placement and the clock tree on a register that no clock reaches.
+     - medium
+     - Spares go in after the scan stitch and before detailed placement, fixed in place. The constraint check
+       leaves out a ``spare_*`` flop whose clock pin a tie cell holds and states the count, and stops on a
+       spare flop whose clock pin anything else drives.
+     - The derivative's build passes every stage in r32, with ``check: 99 spare flops left untimed, each with
+       its clock pin held by a tie cell`` at placement and at the clock tree. ``make stage-check-faults`` adds
+       a held spare flop, which the check counts, then moves its clock pin onto ``clk``, which stops the check
+       with ``spare flop spare_fault_flop has its clock pin on net clk, not held by a tie cell``.
+   * - 64
+     - The supply-feed step needs one die and one strap list for every layout, and the chip feed file places a
+       VDD strap at 1,641.05 um, above a die about 1,584 um high. Adding the derivative to that step fails it
+       for every revision.
+     - low
+     - The derivative has a chip feed file of its own outline, its own generator call and feed faults of its
+       own. The released revisions' feed step is unchanged.
+     - ``make supply-feed-compact125`` and ``make supply-feed-compact125-faults``, and the derivative's
+       sign-off with its feed points in r32.

@@ -11,7 +11,8 @@ manager fixed by a functional ECO (see `The fixed 125 MHz revision`_), signed of
 r28, the rebuild of all three revisions from a clean checkout for release 1.1. Release 1.2 adds two more
 revisions for the next stepping, five in all. ``aquifer_dcf_spare125`` adds spare cells to the fixed layout,
 and ``aquifer_dcf_metal125`` is a metal-only change on those spares that adds a REVISION register (see `Next
-stepping`_).
+stepping`_). Release 1.3 adds ``aquifer_dcf_compact125``, the next stepping's function in a smaller outline
+for a cost-reduced chip (see `Derivative in a smaller outline`_).
 
 The figures on this page come from run r16, the routed layout signed off at 120 MHz, from run r17, which
 repeated the whole sign-off on that layout with the final bench, and from run r20, the 125 MHz revision. Run
@@ -61,7 +62,7 @@ Outline
 Place the block unrotated, so that the shot input faces the sorter on the west and the shot output faces
 the formatter on the east. You can route over the block on TopMetal2 only.
 
-``make handoff-all`` builds the views of all five revisions under ``build/handoff/``: GDS, abstract (LEF),
+``make handoff-all`` builds the views of all six revisions under ``build/handoff/``: GDS, abstract (LEF),
 timing models (Liberty) at the three corners, netlists, parasitics and stand-alone constraints for each mode
 and corner, and checks them against the layout, as the document Hand-off views describes. Beside the views
 of each ECO revision it puts the ECO scripts and the touched-cell counts, beside those of
@@ -715,10 +716,15 @@ Revisions and clock rates
      - 8.000 ns (125 MHz)
      - 20 ns
      - SIGNOFF PASS in r30 and r31
+   * - ``aquifer_dcf_compact125``
+     - its own, with the 125 MHz limits in a die of at most 4,000,000 um\ :sup:`2`
+     - 8.000 ns (125 MHz)
+     - 20 ns
+     - SIGNOFF PASS in r32
 
 The two revisions of release 1.0 free the window slot of a cut's first piece late in some cases (see `Known
 limits and open items`_), and ``aquifer_dcf_fix125`` and the two revisions of release 1.2 do not. The ID
-register reads the same in all five revisions, because no ECO changes it. Only the REVISION register at
+register reads the same in all six revisions, because no ECO changes it. Only the REVISION register at
 0x024, which the next stepping adds, tells revisions apart (see `Telling the revisions apart`_).
 
 The writer allows 2.5 ``clk`` cycles a shot at both rates, that is 48 Mshot/s at 120 MHz and 50 Mshot/s at
@@ -1001,6 +1007,116 @@ OVERDOSE. When the
 formatter holds ``out_ready`` low, or the violation buffer holds ``viol_ready`` low, the bound does not
 apply, and shots wait instead.
 
+Derivative in a smaller outline
+-------------------------------
+
+``aquifer_dcf_compact125`` is the block for the cost-reduced chip, in a slot of at most
+4,000,000 um\ :sup:`2`. Its function is that of the next stepping: the fixed revision's logic with the
+REVISION register, which reads 1 as in ``aquifer_dcf_metal125``, so the two dies are told apart by the chip's
+own identification. It runs ``clk`` at 8.000 ns with every limit of the 125 MHz revisions, and its ports,
+their edges and their order on each edge are those of the released layouts. Every layer is new, laid out
+from synthesis in its own outline (the plan, section Derivative in a smaller outline). The figures below come
+from run r32.
+
+.. figure:: images/compact125_routed.png
+   :width: 560
+
+   The routed derivative of run r32, drawn as the released layout above. Its SRAMs keep their corners and
+   orientations in the smaller core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Item
+     - Value
+     - Run
+   * - Die
+     - 2,520.96 x 1,583.82 um (3.993 mm\ :sup:`2`), origin at the lower left corner
+     - r32
+   * - Core (the rows)
+     - 2,500.80 x 1,561.14 um, from (10.08, 11.34) um
+     - r32
+   * - Utilization
+     - 59.6% at the floorplan, 71.5% after routing
+     - r32
+   * - Setup and hold slack at 8.000 ns
+     - +0.092 ns at slow, +0.083 ns hold at fast
+     - r32
+   * - Clock insertion and skew, slow
+     - 1.623 ns and 0.286 ns (sign-off), against 2.251 ns and 0.438 ns in the released 125 MHz layouts
+     - r32
+   * - Power on the sustained workload, typical
+     - 95.0 mW
+     - r32
+
+Pins
+~~~~
+
+The pins have the shapes, layers and spacing rules of `Pins`_. On the west, north and south edges the
+derivative is shorter or narrower between its macros, so the pins there keep their order at closer
+spacing. The east pins keep their released places. The positions below are pin centers along their edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 9 17 18
+
+   * - Edge
+     - Ports
+     - Pins
+     - From (um)
+     - To (um)
+   * - west
+     - ``in_data[79:0]``, ``in_ready``, ``in_valid``
+     - 82
+     - 479.64
+     - 1,246.14
+   * - east
+     - ``out_data[79:0]``, ``out_ready``, ``out_valid``
+     - 82
+     - 335.58
+     - 403.62
+   * - north
+     - APB, violation stream, ``pclk``, ``presetn``
+     - 117
+     - 799.68
+     - 1,721.76
+   * - south
+     - ``clk``, ``rst_n``, scan ports, ``test_mode``
+     - 20
+     - 799.68
+     - 1,721.28
+
+``make handoff HANDOFF_REVISION=aquifer_dcf_compact125`` writes the derivative's views, and its abstract
+gives each pin's place.
+
+Supply
+~~~~~~
+
+The TopMetal1 straps keep their width, pitch and offsets over the smaller core: 33 VDD straps from x
+61.48 um to 2,480.68 um and 33 VSS straps from x 23.68 um to 2,442.88 um, every 75.6 um. Your TopMetal2 straps
+keep their 10 um width and 200 um pitch for each net and are centered on the derivative's height, so they lie
+at y 91.91 um + n x 200 um for VDD (n = 0 to 7) and at y 191.91 um + n x 200 um for VSS (n = 0 to 6). Each
+net then has one strap less than over the released outline, since the next one would lie outside the die.
+The crossings give 264 VDD and 231 VSS feed points, which ``signoff/aquifer_dcf_compact125.toml`` lists and
+``make supply-feed-compact125`` writes from ``flow/chip_feed_compact125.tcl``. With these, sign-off finds a
+static drop of 0.073% on VDD and 0.099% on VSS.
+
+Differences from the next stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Same function and the same REVISION value, 1. Registers, bench and port timing are those of
+  ``aquifer_dcf_metal125``.
+- The clock tree is shorter, so the port budgets of the hand-off constraints count from a mean ``clk``
+  arrival of 1.546 ns at the slow corner, where the metal-only revision's count from 2.125 ns. Take the
+  derivative's own constraints and timing models.
+- Each REVISION bit comes from a tie cell of its own (``revision_bit0_tie`` to ``revision_bit3_tie``) through a
+  multiplexer of its own, so a later metal-only change sets any bit by moving one wire to a tie cell of the
+  other kind.
+- The derivative holds 99 spare groups of the next stepping's mix (1,485 spares), fixed in place before
+  detailed placement. A logic cell outside the channels has a group within 144.5 um, and one in a channel
+  within 260.3 um.
+
 Known limits and open items
 ---------------------------
 
@@ -1034,6 +1150,9 @@ Known limits and open items
   present in a part that answers with ``apb_pslverr`` at 0x024 (see `Telling the revisions apart`_).
 - In the four channels between facing SRAMs a logic cell can lie up to 332.7 um from the nearest spare
   group, so a metal-only fix there needs a longer wire than elsewhere.
+- In the derivative, global routing leaves 894 tracks over the router's adjusted capacity, in the two north
+  tree channels and along the core edges beside those SRAM stacks, every gcell edge with free tracks left.
+  Detailed routing clears them, and the routing and DRC checks pass (run r32).
 - The spare revision meets setup at 8.0 ns by 0.0085 ns at the slow corner, against 0.023 ns in the fixed
   revision. The tie net of one spare group couples onto a net of the allocator's worst path (run r29). The
   metal-only change does not touch that path.

@@ -1041,6 +1041,169 @@ the idle spares out of the utilization, and states both counts. On the spare lay
 A spare flop with its clock pin on a clock net fails the check (``make check-floorplan-spare125-fault``, with
 the planted fault ``tests/cases/floorplan_spare_flop_clocked.awk``).
 
+Derivative in a smaller outline
+-------------------------------
+
+A cost-reduced chip takes the block into a slot of at most 4,000,000 um\ :sup:`2`, 11% below the
+4,492,420 um\ :sup:`2` of the released layouts. The derivative aquifer_dcf_compact125 has the function of the
+next stepping (the metal-only revision's patched RTL, REVISION reads 1), the same eight macros, ports, pin
+edges and pin order, clocks and modes, and every limit of the fixed revision but two. It has no touched-cell
+goal, since every layer is new, and its die holds at most 4,000,000 um\ :sup:`2`. ``make compact125`` builds
+it from synthesis at 8.0 ns with the released flow and settings of its own, ``flow/compact125_settings.tcl``,
+which read ``flow/settings.tcl`` and change the values below. The figures in this section are those of run
+r32.
+
+Outline
+~~~~~~~
+
+The slot fixes the outline, so the utilization follows from it, the reverse of the released floorplan. The
+settings give a core of 5,210 sites by 413 rows, 2,500.80 x 1,561.14 um (aspect 1.602), placed 10.08 um and
+11.34 um inside a die of 2,520.96 x 1,583.82 um, that is 3,992,747 um\ :sup:`2`. The floorplan script takes
+this size only where a settings file sets ``core_size``, so the released floorplans do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Released layouts
+     - Derivative
+     - Change
+   * - Core, um
+     - 2,650.56 x 1,659.42
+     - 2,500.80 x 1,561.14
+     - -149.76 x -98.28
+   * - Core area, um\ :sup:`2`
+     - 4,398,392
+     - 3,904,099
+     - -494,293
+   * - Die area, um\ :sup:`2`
+     - 4,492,420
+     - 3,992,747
+     - -11.1%
+   * - Middle gap between the macro columns, um
+     - 1,081.60
+     - 931.84
+     - -149.76
+   * - Cells of the scan netlist, share of the core outside the macros
+     - 51.9%
+     - 59.6%
+     - +7.7 points
+
+The macros cover 604,059 um\ :sup:`2` in both, so all of the area comes out of the open core between the
+corners, where the cache, lanes, dose checker and re-fracture sit. The width comes out of the middle gap, and
+the height out of the space between the north and south macro stacks. The derivative's starting utilization,
+59.6% with 1,968,341 um\ :sup:`2` of scan-netlist cells, replaces the 52% of the released revisions, and the
+floorplan stops with a message if the cells would fill more than 61% of the core outside the macros, since
+synthesis at 8.0 ns can add cells. The project's floorplan check holds the derivative to its fixed core, a die
+of at most 4,000,000 um\ :sup:`2`, a utilization of at least 58.7% at placement and the aspect ratio between
+1.55 and 1.65. Global placement runs at a target density of 0.66, a few points above the utilization once the
+macro halos are counted.
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+Every macro keeps its corner and orientation. The channels where two pin edges face keep their 80 um at least
+(83.74 um in the north-west, 82.96 um in the north-east, 80.82 um and 81.56 um in the south). The pins keep
+their edges and, on each edge, the order that they have in the released layout: the floorplan reads each
+pin's place from the released placed DEF and places it along the new edge between the same macros, at its
+old place where the edge leaves room, else from the low end with the spacing scaled down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 36 32
+
+   * - Edge
+     - Pins
+     - Span in the derivative, um
+     - Spacing against the released layout
+   * - West
+     - 82
+     - 479.8 to 1,246.1
+     - 0.889
+   * - East
+     - 82
+     - 335.6 to 403.6
+     - unchanged
+   * - North
+     - 117
+     - 799.6 to 1,721.8
+     - 0.866
+   * - South
+     - 20
+     - 799.6 to 1,721.3
+     - 0.861
+
+Sign-off compares the ports and the pin order on each edge with the released placed layout (its
+``[frozen]`` table keeps ``ports`` and ``pin_order``).
+
+REVISION tie cells
+~~~~~~~~~~~~~~~~~~
+
+Synthesis folds the constant REVISION value: bits 1 to 3 leave no gate and bit 0 becomes a term of the address
+decode. A netlist step after synthesis (``scripts/revision_ties.tcl``) therefore decodes a read of word 9 in a
+capture cycle once, with the 13 gates that the metal-only change built from spares, and gives each bit its own
+tie cell (``revision_bitN_tie``, a tie-high for bit 0 and tie-lows for bits 1 to 3) and its own multiplexer
+(``revision_bitN_mux``) in front of ``u_registers.read_data[N]``. The multiplexer passes the old data input
+except in that read, where it passes the tie cell. A later metal-only change sets any bit by moving one wire
+to a spare tie cell of the other kind. The floorplan holds the 21 cells named ``revision_*`` from every repair,
+and the step's netlist and the routed one are proved equal to the patched RTL. The netlist has 84,979 logic
+cells (88,978 in all) and 20,757 flip-flops, against 84,962 from synthesis at 8.0 ns and the metal-only
+revision's 85,197 from synthesis at 8.333 ns.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative takes the groups, mix, names and tie scheme of aquifer_dcf_spare125 (see `Spare cells`_).
+They go in after the scan chains are stitched and before detailed placement, in the spare stage
+(``flow/spares.tcl``), so that no chain and no clock tree takes them, and are fixed in place. The grid has 13
+columns of 192.4 um by 8 rows of 195.1 um, and 82 of its points lie outside the macros and channels. With the
+7 groups beside registers and 10 added groups, 99 groups hold 1,485 spares, 1.67% of the 88,970 standard cells
+of the stitched netlist. The farthest logic cell outside the channels is 144.5 um from a group, and the
+farthest in a channel 260.3 um. The flow's constraint check, which stops a stage on an untimed register, leaves
+out a ``spare_*`` flop whose clock pin a tie cell holds and states the count (``check: 99 spare flops left
+untimed``). A spare flop on a clock net still stops it.
+
+Margins and the last ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released design never met 8.0 ns from the flow alone, and sign-off extracted the allocator's paths about
+0.055 ns worse than the flow. The derivative's repair therefore keeps 0.05 ns of setup margin at placement,
+at the clock tree and on the global routes, and 0.10 ns on the extracted wires. A last ECO stage on the routed
+database (``eco/compact125_round.tcl``) sizes and buffers the paths left below 0.10 ns on each corner's
+extracted wires, as the 125 MHz revision's round does. In run r32 the flow ended at +0.054 ns of setup slack
+at the slow corner, the ECO stage found three endpoints below its margin and took its one repair back as a
+loss, and sign-off read +0.092 ns.
+
+Congestion
+~~~~~~~~~~
+
+The routed utilization is higher than in the released layouts, so routing congestion in the tree channels
+decides whether the outline holds. It is judged at global routing, from the congestion report of the route
+stage, by region.
+
+.. figure:: images/compact125_congestion.png
+   :width: 560
+
+   Global routing congestion of run r32, north up: SRAMs in red, and the gcell edges over the router's
+   adjusted capacity in yellow (one track), orange (two or three) and magenta (four or more). Drawn by
+   ``flow/congestion_picture.py`` (``make compact125-pictures``).
+
+The global route ends with 894 tracks over the adjusted capacity on 483 gcell edges, every one of them with
+free tracks left, and 0.1% of the die is above what detailed routing can fill. Almost all of it lies in the two
+north tree channels, where the pin edges of two SRAMs face each other and their pins take the vertical
+Metal2 tracks, and beside those stacks along the west and east core edges, where the SRAMs sit flush with the
+core and only the 10 um margin to the die edge is left. The released layout has 198 such tracks. The detailed
+router cleared every violation in eight passes. The channels keep their minimum height, because a wider
+channel takes its height from the open core that the outline is short of.
+
+Supply
+~~~~~~
+
+The chip's TopMetal2 straps keep their 200 um pitch and 10 um width over the derivative, centered on its
+height, so it has a chip feed file, feed points and feed faults of its own (``make supply-feed-compact125``).
+The released revisions' feed step is unchanged.
+
 Size
 ----
 

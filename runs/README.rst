@@ -279,3 +279,12 @@ routed design. Each record names the commit it ran on.
      - 
      - 0 router; 0 deck markers
      - as r28 and r29
+   * - r32
+     - `The derivative in a smaller outline, first build and sign-off <r32_compact125.rst>`_
+     - aquifer_dcf_compact125 from synthesis at 8.0 ns to its last ECO stage, SIGNOFF PASS, own checks passed
+     - +0.092 (sign-off, func slow); +0.054 (flow)
+     - 0.000
+     - +0.083 (fast)
+     - 894 tracks over the adjusted capacity, every edge with free tracks
+     - 0 router; 0 deck markers
+     - die 2,520.96 x 1,583.82 um (3,992,747 um2), 59.6% at the floorplan, 71.5% routed
