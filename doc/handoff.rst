@@ -2,10 +2,12 @@ Hand-off views
 ==============
 
 Chip integration takes the block as a set of views that make builds from the final layout of each revision.
-They are written under ``build/handoff/REVISION/`` and are never committed. There are three revisions:
-``aquifer_dcf`` at 120 MHz and ``aquifer_dcf_eco125`` at 125 MHz, which make up release 1.0, and
+They are written under ``build/handoff/REVISION/`` and are never committed. There are six revisions:
+``aquifer_dcf`` at 120 MHz and ``aquifer_dcf_eco125`` at 125 MHz, which make up release 1.0,
 ``aquifer_dcf_fix125``, the 125 MHz layout with the window manager's fix of the first piece's slot (the plan,
-section Tag of the first piece). The cell is named ``aquifer_dcf`` in every revision, and each Liberty
+section Tag of the first piece), the next stepping's ``aquifer_dcf_spare125`` and ``aquifer_dcf_metal125``,
+and ``aquifer_dcf_compact125``, the derivative in a smaller outline (the integration notes, section
+Derivative in a smaller outline). The cell is named ``aquifer_dcf`` in every revision, and each Liberty
 library is named after its revision and corner (for example ``aquifer_dcf_eco125_fast_1p32V_m40C``).
 
 .. list-table::
@@ -35,7 +37,7 @@ library is named after its revision and corner (for example ``aquifer_dcf_eco125
 Building the views
 ------------------
 
-``make handoff-all`` builds and checks the views of all three revisions, and puts the scripts and
+``make handoff-all`` builds and checks the views of all six revisions, and puts the scripts and
 touched-cell counts of each ECO beside the views of its revision. It builds a revision's layout first where
 it is missing. You build one revision with ``make handoff``, the 120 MHz one from ``build/flow`` by default,
 the 125 MHz one from ``build/eco`` with ``make handoff HANDOFF_REVISION=aquifer_dcf_eco125`` and the fixed

@@ -238,18 +238,22 @@ handoff-check-faults: $(subst %,$(HANDOFF_REVISION),$(HANDOFF_VIEWS) $(HANDOFF_N
 	  echo "handoff_check: missing abstract caught, $$(grep -m1 'FAIL' $$faults/missing_lef.log)"
 
 # Every view of every revision, each checked, and the ECO scripts and counts beside the views of each
-# revision built by ECO
+# revision built by ECO. A revision that fails leaves the others to go on, and fails the target at the end.
 HANDOFF_REVISIONS := aquifer_dcf aquifer_dcf_eco125 aquifer_dcf_fix125 aquifer_dcf_spare125 aquifer_dcf_metal125 aquifer_dcf_compact125
 .PHONY: handoff-all
 handoff-all:
-	@for revision in $(HANDOFF_REVISIONS); do \
-	  $(MAKE) --no-print-directory handoff handoff-check HANDOFF_REVISION=$$revision || exit 1; \
-	done
-	@$(MAKE) --no-print-directory eco-handoff fix125-handoff spare125-handoff metal125-handoff
+	@failed=""; \
+	  for revision in $(HANDOFF_REVISIONS); do \
+	    $(MAKE) --no-print-directory handoff handoff-check HANDOFF_REVISION=$$revision || failed="$$failed $$revision"; \
+	  done; \
+	  $(MAKE) --no-print-directory eco-handoff fix125-handoff spare125-handoff metal125-handoff || failed="$$failed ECO"; \
+	  test -z "$$failed" || { echo "handoff: FAIL the views of$$failed"; exit 1; }
 
 # The planted bad views of every revision
 .PHONY: handoff-check-faults-all
 handoff-check-faults-all:
-	@for revision in $(HANDOFF_REVISIONS); do \
-	  $(MAKE) --no-print-directory handoff-check-faults HANDOFF_REVISION=$$revision || exit 1; \
-	done
+	@failed=""; \
+	  for revision in $(HANDOFF_REVISIONS); do \
+	    $(MAKE) --no-print-directory handoff-check-faults HANDOFF_REVISION=$$revision || failed="$$failed $$revision"; \
+	  done; \
+	  test -z "$$failed" || { echo "handoff_check: FAIL the planted faults of$$failed"; exit 1; }
