@@ -9,6 +9,11 @@ report_corner_slack
 # paths worse than the flow
 set eco_setup_margin $routed_setup_margin
 remove_fillers
+
+# A buffer beside each input port whose wire runs farther than the flow's longest wire, ahead of the repair,
+# which then times the new buffers on extracted wires
+source [file join [file dirname [info script]] compact125_ports.tcl]
+buffer_far_inputs $max_wire_length sg13g2_buf_4
 foreach {corner eco_skip_hold} {slow 1 fast 0} {
     set eco_rules $::env(ECO_RULES_STEM)_$corner.rules
     source $::env(ECO_REPAIR_HOOK)

@@ -46,14 +46,15 @@ COMPACT125_FLOW = $(MAKE) --no-print-directory FLOW_BUILD=$(COMPACT125_LAYOUT) N
 compact125-layout: $(COMPACT125_NETLIST) $(COMPACT125_PIN_ORDER)
 	@$(COMPACT125_FLOW) gds
 
-# Last ECO stage on the routed layout: sizing and buffering on its extracted wires, as in the 125 MHz
-# revision's round, to the margin that the flow aims at after routing
+# Last ECO stage on the routed layout: a buffer beside each input port whose wire runs farther than the
+# flow's longest wire, then sizing and buffering on its extracted wires, as in the 125 MHz revision's round,
+# to the margin that the flow aims at after routing
 .PHONY: compact125-eco
 compact125-eco: compact125-layout
 	@$(MAKE) --no-print-directory $(COMPACT125_ECO)/final.gds
 
 COMPACT125_ECO_INPUTS = $(COMPACT125_LAYOUT)/final.odb $(foreach corner,$(ECO_CORNERS),$(COMPACT125_LAYOUT)/final_$(corner).spef) \
-	$(foreach corner,slow typical fast,$(COMPACT125_LAYOUT)/final_$(corner).rules) eco/compact125_round.tcl eco/common.tcl eco/settings.tcl \
+	$(foreach corner,slow typical fast,$(COMPACT125_LAYOUT)/final_$(corner).rules) eco/compact125_round.tcl eco/compact125_ports.tcl eco/common.tcl eco/settings.tcl \
 	flow/load_corners.tcl flow/checks.tcl flow/settings.tcl $(COMPACT125_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(TOOL_FILES) $(ECO_REPAIR_HOOK)
 $(COMPACT125_ECO)/round.sum: $(COMPACT125_ECO_INPUTS) FORCE
 	@mkdir -p $(@D)
