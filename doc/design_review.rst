@@ -763,3 +763,16 @@ smaller outline), reviewed before its first script.
        own. The released revisions' feed step is unchanged.
      - ``make supply-feed-compact125`` and ``make supply-feed-compact125-faults``, and the derivative's
        sign-off with its feed points in r32.
+   * - 65
+     - Found in run r33, after the plan: in the smaller outline 92 of the 144 input ports drive a wire of more
+       than 400 um, up to 1.3 mm and 0.27 pF, before their first gate. The timing model gives such a pin the
+       wire's whole capacitance, so its input arcs drift from the routed netlist, at ``in_data[25]`` by
+       0.051 ns at the slow corner, and its hold arc shows a top 50 ps that the block does not have.
+     - medium
+     - The derivative's last ECO stage puts a buffer just inside the core beside each input port whose
+       farthest load lies beyond the flow's 400 um wire limit, and routes the changed nets again before its
+       repair (``eco/compact125_ports.tcl``). The check's tolerance is unchanged. The released layouts,
+       whose models lie within 0.038 ns, keep their port wires.
+     - The view check failed on the derivative in r33. In r34 the stage added 92 buffers and stopped on no
+       port left beyond 400 um, and ``make handoff-check HANDOFF_REVISION=aquifer_dcf_compact125`` passed with
+       its largest gap 0.034 ns. ``make signoff`` builds and checks the views of all six revisions (r35).

@@ -257,3 +257,9 @@ The figures above are the 120 MHz revision's. The check of the 125 MHz views pas
 fixed revision are built and checked by the same targets. Their check passed in runs r27 and r28 and failed on
 each of its 11 planted views, with the same listed misses. The netlist without physical-only cells is not
 timed, because the parasitics name the two antenna diodes that it leaves out.
+
+``make signoff`` builds and checks the views of all six revisions, with the planted views of each, in its
+view chain (run r35). The derivative's first views failed the model check at the slow corner (run r33): a
+1.2 mm wire between the pin ``in_data[25]`` and its first gate put the model's input arcs 0.051 ns from the
+netlist's. The derivative now buffers such ports just inside the core (the plan, section Input port buffers),
+and its largest gap is 0.034 ns (run r34).

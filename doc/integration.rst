@@ -1113,6 +1113,10 @@ Differences from the next stepping
 - Each REVISION bit comes from a tie cell of its own (``revision_bit0_tie`` to ``revision_bit3_tie``) through a
   multiplexer of its own, so a later metal-only change sets any bit by moving one wire to a tie cell of the
   other kind.
+- Each input port whose first gate would lie more than 400 um inside drives a buffer (``port_buffer*``,
+  ``sg13g2_buf_4``) just inside the core instead, 92 of the 144 input ports, so an input pin's load is one
+  gate and a short wire. The metal-only revision's input pins keep wires of up to 1.3 mm. Take the pin
+  capacitances from the derivative's own timing models (the plan, section Input port buffers).
 - The derivative holds 99 spare groups of the next stepping's mix (1,485 spares), fixed in place before
   detailed placement. A logic cell outside the channels has a group within 144.5 um, and one in a channel
   within 260.3 um.

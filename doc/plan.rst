@@ -1175,6 +1175,23 @@ extracted wires, as the 125 MHz revision's round does. In run r32 the flow ended
 at the slow corner, the ECO stage found three endpoints below its margin and took its one repair back as a
 loss, and sign-off read +0.092 ns.
 
+Input port buffers
+~~~~~~~~~~~~~~~~~~
+
+In the smaller outline the placer puts many input registers far from their pins, up to 2.2 mm, and the flow's
+repair, which holds each input port on one buffer, places that buffer along the wire. In run r32, 92 of the
+144 input ports had a load more than 400 um, the flow's longest wire, from the pin, on wires of up to 1.3 mm
+and 0.27 pF. A timing model can only give such a pin the wire's whole capacitance, so its input arcs drift
+from the routed netlist: at ``in_data[25]`` by 0.051 ns at the slow corner, over the hand-off views'
+tolerance of 0.05 ns, and in the direction that shows a top 50 ps of hold that the block does not have
+(run r33). Before its repair, the last ECO stage (``eco/compact125_ports.tcl``) therefore puts an
+``sg13g2_buf_4`` just inside the core beside each input port whose farthest load lies beyond 400 um, holds the
+short port wire from repair as the flow does, legalizes the new buffers with every other cell held, and routes
+the changed nets again. The repair then times them on extracted wires. In run r34 it added 92 buffers, the
+farthest 47.1 um from the pin, and the model's largest gap fell to 0.034 ns. Each buffer lies within 136 um of
+a spare group, the reach that the spares keep. The released layouts keep their port wires, whose models lie
+within 0.038 ns.
+
 Congestion
 ~~~~~~~~~~
 

@@ -288,3 +288,21 @@ routed design. Each record names the commit it ran on.
      - 894 tracks over the adjusted capacity, every edge with free tracks
      - 0 router; 0 deck markers
      - die 2,520.96 x 1,583.82 um (3,992,747 um2), 59.6% at the floorplan, 71.5% routed
+   * - r33
+     - `make signoff of six revisions, stopped on the derivative's timing model <r33_signoff_six_stopped.rst>`_
+     - stopped at 88 minutes: the derivative's and the spare revision's sign-off passed, the derivative's view check failed at ``in_data[25]`` (0.051 ns against 0.05); released layouts equal to those of dc3f532
+     - +0.0918 (sign-off, func slow, derivative)
+     - 0.000
+     - +0.0829 (fast)
+     - 
+     - 0 router; 0 deck markers
+     - as r32
+   * - r34
+     - `Buffers at the derivative's far input ports <r34_compact125_port_buffers.rst>`_
+     - the derivative's ECO stage added 92 port buffers; its views, own checks, and sign-off's slack and power checks passed
+     - +0.0918 (sign-off, func slow); +0.054 (flow)
+     - 0.000
+     - +0.0829 (fast)
+     - 
+     - 0 router
+     - as r32, 92 buffers added

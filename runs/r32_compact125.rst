@@ -237,6 +237,6 @@ Not run here
 ------------
 
 The hand-off views, the routing trial and the feed faults of the derivative ran outside this record; their
-results are in the record of the release run. The five released layouts were rebuilt with the changed flow
-scripts before the stitch fix and compared equal to r31's (``make released-compare``); the comparison is
-repeated in the release run.
+results are in runs r33 to r35. The five released layouts were rebuilt with the changed flow scripts before
+the stitch fix and compared equal to r31's (``make released-compare``); r33 repeats the comparison against a
+build of dc3f532.
