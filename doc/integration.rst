@@ -1016,7 +1016,7 @@ REVISION register, which reads 1 as in ``aquifer_dcf_metal125``, so the two dies
 own identification. It runs ``clk`` at 8.000 ns with every limit of the 125 MHz revisions, and its ports,
 their edges and their order on each edge are those of the released layouts. Every layer is new, laid out
 from synthesis in its own outline (the plan, section Derivative in a smaller outline). The figures below come
-from run r32.
+from run r32 and again from r35, on the layout with the input port buffers.
 
 .. figure:: images/compact125_routed.png
    :width: 560
@@ -1039,16 +1039,16 @@ from run r32.
      - r32
    * - Utilization
      - 59.6% at the floorplan, 71.5% after routing
-     - r32
+     - r32, r35
    * - Setup and hold slack at 8.000 ns
      - +0.092 ns at slow, +0.083 ns hold at fast
-     - r32
+     - r32, r35
    * - Clock insertion and skew, slow
      - 1.623 ns and 0.286 ns (sign-off), against 2.251 ns and 0.438 ns in the released 125 MHz layouts
-     - r32
+     - r32, r35
    * - Power on the sustained workload, typical
-     - 95.0 mW
-     - r32
+     - 95.2 mW with the input port buffers, 95.0 mW without them
+     - r35, r32
 
 Pins
 ~~~~
@@ -1121,12 +1121,28 @@ Differences from the next stepping
   detailed placement. A logic cell outside the channels has a group within 144.5 um, and one in a channel
   within 260.3 um.
 
+Routing trial of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make trial-compact125`` runs the trial of `Routing trial`_ on the derivative's abstract: a top of
+3,021.12 x 2,084.46 um with the block at (250.08, 250.32) um, the derivative's own TopMetal2 straps (264 VDD
+and 231 VSS vias onto its pins), and a cell and a diode beside each of the 301 top pins. In run r35 it passed
+every criterion: global routing without overflow, detailed routing with 0 violations, 301 of 301 block pins
+reached, 0 places within spacing of the obstructions, the router's antenna check with 304 diodes (3 added by
+repair), and 0 markers from the kit's antenna deck and from its stricter copy.
+
+.. image:: images/compact125_trial_east_edge.png
+   :alt: The derivative's trial top along the block's east edge, with the shot output pins and their wires
+
+The picture shows the trial top along the derivative's east edge (shaded), where the 82 shot output pins keep
+their released places, drawn by ``make trial-compact125`` in run r35.
+
 Known limits and open items
 ---------------------------
 
-- The routing trial used the 125 MHz abstract. The 120 MHz abstract has the same outline, pins and
-  obstructions, and its view check passes, but it was not routed to. The abstract of the fixed revision was
-  not routed to either.
+- The routing trials used the 125 MHz abstract and the derivative's. The 120 MHz abstract has the same
+  outline, pins and obstructions as the 125 MHz one, and its view check passes, but it was not routed to.
+  The abstracts of the fixed, spare and metal-only revisions were not routed to either.
 - The drop along your TopMetal2 straps and across TopVia2 is worked out by hand from the sign-off
   analysis' crossing currents, not measured. Metal1 to Metal4 and their vias were not checked against
   their current limits.

@@ -14,6 +14,10 @@ README gives the current ones against each target.
      - Commit
      - Revisions
      - Runs
+   * - 1.3
+     - COMMIT
+     - ``aquifer_dcf_compact125``, and the five of release 1.2
+     - r32, r33
    * - 1.2
      - dc3f532
      - ``aquifer_dcf_spare125``, ``aquifer_dcf_metal125``, and the three of release 1.1
@@ -30,6 +34,43 @@ README gives the current ones against each target.
      - 81a4ae6
      - ``aquifer_dcf``, ``aquifer_dcf_eco125``
      - r16, r17, r18, r20, r22, r23
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``aquifer_dcf_compact125``, the derivative for a cost-reduced chip: the function of the next
+stepping (the metal-only revision's patched RTL, with REVISION) at 125 MHz, laid out anew from synthesis in a
+slot of at most 4,000,000 um\ :sup:`2`. Its die is 2,520.96 x 1,583.82 um, 3,992,747 um\ :sup:`2`, 11.1% less
+than the released 4,492,418 um\ :sup:`2`, with the pins on the same sides and in the same order and the SRAMs
+in the same corners (the plan, section Derivative in a smaller outline; the integration notes, section
+Derivative in a smaller outline). It was met at the first attempt. Run r32 records its build, stage by
+stage, and its first sign-off.
+
+The five released revisions keep their layouts: the flow scripts that the derivative generalized take a
+fixed core, pin order and held cells only from a settings file that sets them. Their final DEF files, from
+the die area on, equal those of a build of release 1.2's commit dc3f532 (``make released-compare``, run r33).
+
+Release 1.3 is commit COMMIT. Run r33 is ``make signoff`` on a fresh clone of it with an empty build folder.
+RESULT
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - ``aquifer_dcf_compact125``
+   * - Sign-off verdict at 8.0 ns (r32 with ``--record``; r33)
+     - SIGNOFF PASS, 31 checks; CHECKS33
+   * - Setup slack at slow, hold slack at slow and fast (r32, r33)
+     - +0.092, +0.279, +0.083 ns
+   * - Die, core, utilization at the floorplan and routed (r32, r33)
+     - 3,992,747 um\ :sup:`2`; 2,500.80 x 1,561.14 um; 59.6%, 71.5%
+   * - Spare cells (r32, r33)
+     - 99 groups, 1,485 cells (1.67%); the farthest logic cell outside the channels 144.5 um from a group
+   * - Proof against the RTL (r32, r33)
+     - the REVISION step's netlist and the routed netlist proved equal to the metal-only revision's patched RTL
+   * - Hand-off views and their check, routing trial (r33)
+     - VIEWS33
 
 Release 1.2
 -----------
