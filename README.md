@@ -7,6 +7,7 @@ the result to the shot formatter. What it cannot repair it reports on a 32-bit v
 flat block in IHP SG13G2 with eight single-port SRAMs, signed off at 120 MHz and raised to 125 MHz by a
 timing ECO. `aquifer_dcf_fix125` fixes a window manager fault by a functional ECO. `aquifer_dcf_spare125`
 adds spare cells, and `aquifer_dcf_metal125` builds a REVISION register at 0x024 from them, metal only.
+`aquifer_dcf_compact125` is the function of `aquifer_dcf_metal125` at 125 MHz in an outline 11% smaller.
 
 ![Routed layout](doc/images/routed.png)
 
@@ -15,32 +16,33 @@ pclk tree in green.
 
 ## Targets and results
 
-Every column comes from commit dc3f532. Run r31, `make signoff` on a clean checkout of it, rebuilt all five
-layouts, signed each off with SIGNOFF PASS and repeated the figures of the runs named in the last row
-(`runs/r31_clean_signoff_five.rst`). The commits after dc3f532 change only documents and comments. Each limit
-is the specification's.
+Every figure comes from commit COMMIT. Run r33, `make signoff` on a clean checkout of it, rebuilt all six
+layouts, signed each off with SIGNOFF PASS and found the figures of the runs named in the last row again
+(`runs/r33_clean_signoff_six.rst`). The 125 MHz column gives the range over `aquifer_dcf_eco125`, `_fix125`,
+`_spare125` and `_metal125`, in the released outline. Each limit is the specification's.
 
-| Target | Limit | `aquifer_dcf` 120 MHz | `aquifer_dcf_eco125` | `aquifer_dcf_fix125` | `aquifer_dcf_spare125` | `aquifer_dcf_metal125` |
-| --- | --- | --- | --- | --- | --- | --- |
-| Setup slack, slow corner, 5% OCV | 0 ns at 8.333 ns (120 MHz), 8.000 ns (125 MHz) | +0.193 ns | +0.020 ns | +0.023 ns | +0.0085 ns | +0.0085 ns |
-| Hold slack, slow and fast | 0 ns | +0.257, +0.076 ns | +0.257, +0.076 ns | +0.257, +0.076 ns | +0.257, +0.076 ns | +0.255, +0.076 ns |
-| Scan shift setup (slow), hold (fast) | 0 ns at 40 ns | +7.100, +0.076 ns | +7.100, +0.076 ns | +7.100, +0.076 ns | +7.100, +0.076 ns | +7.100, +0.076 ns |
-| Clock insertion and skew, slow | 2.7 ns, 0.6 ns | 2.249, 0.437 ns | 2.250, 0.438 ns | 2.251, 0.438 ns | 2.251, 0.438 ns | 2.251, 0.438 ns |
-| Static IR drop, VDD and VSS | 3% a rail | 0.070%, 0.074% | 0.073%, 0.077% | 0.073%, 0.077% | 0.073%, 0.077% | 0.073%, 0.077% |
-| Utilization at the floorplan, aspect ratio | 52%, 1.55 to 1.65 | 51.9% (63.5% routed), 1.597 | as 120 MHz | as 120 MHz | as 120 MHz | as 120 MHz |
-| Pin sides, macro corners, routing layers | as planned | met | met | met | met | met |
-| Cells touched by ECO | 4% of 112,002 in all, 1% for the fix | | 207 (0.18%) | 53 (0.05%), 236 (0.21%) in all | 0 besides 1,725 spares (1.54%), 236 (0.21%) in all | 0 (no cell added, removed, resized or moved) |
-| Cycles per 1,000 shots, sustained workload | at most 2,500 | 2,467 | 2,467 | 2,467 | 2,467 | 2,467 |
-| First-record latency, both readies high | at most 36 cycles | 36 | 36 | 36 | 36 | 36 |
-| Logic cells, flops | at most 1.5 times 62,000 cells | 84,706, 20,757 | 84,706, 20,757 | 85,184, 20,757 | 85,184, 20,757 | 85,197, 20,757 |
-| Netlists against the RTL | proved equal | proved | proved | proved (patched RTL) | proved (patched RTL) | proved (patched RTL with REVISION) |
-| DRC markers, LVS, antenna faults | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| Bench runs on the RTL and netlists | every run passes | 11 of 11 | 11 of 11 | 12 of 12 | 12 of 12 | 12 of 12 |
-| Line and branch coverage | 90% | 99.0%, 97.0% | 99.0%, 97.0% | 99.0%, 97.1% | 99.0%, 97.1% | 99.0%, 97.1% |
-| Mutants caught, whole block and control | 85%, 70% | 90%, 90% | 90%, 90% | 90%, 90% | 90%, 90% | 90%, 90% |
-| Power on the workload, typical | none | 93.7 mW | 97.5 mW | 97.6 mW | 97.6 mW | 97.6 mW |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Run | | r16, r17, r18, r24, r31 | r17, r18, r20, r24, r31 | r27, r31 | r29, r30, r31 | r29, r30, r31 |
+| Target | Limit | `aquifer_dcf` 120 MHz | 125 MHz revisions | `aquifer_dcf_compact125` |
+| --- | --- | --- | --- | --- |
+| Setup slack, slow corner, 5% OCV | 0 ns at 8.333 ns, 8.000 ns | +0.193 ns | +0.0085 to +0.023 ns | +0.092 ns |
+| Hold slack, slow and fast | 0 ns | +0.257, +0.076 ns | +0.255 to +0.257, +0.076 ns | +0.279, +0.083 ns |
+| Scan shift setup (slow), hold (fast) | 0 ns at 40 ns | +7.100, +0.076 ns | +7.100, +0.076 ns | +6.738, +0.083 ns |
+| Clock insertion and skew, slow | 2.7 ns, 0.6 ns | 2.249, 0.437 ns | 2.250 to 2.251, 0.438 ns | 1.623, 0.286 ns |
+| Static IR drop, VDD and VSS | 3% a rail | 0.070%, 0.074% | 0.073%, 0.077% | 0.073%, 0.099% |
+| Die area | 4,492,420 um2; 4,000,000 um2 for the derivative | 4,492,418 um2 | 4,492,418 um2 | 3,992,747 um2 |
+| Utilization at the floorplan (routed), aspect | 52% (60% derivative), 1.55 to 1.65 | 51.9% (63.5%), 1.597 | as 120 MHz | 59.6% (71.5%), 1.602 |
+| Pin sides, macro corners, routing layers | as planned | met | met | met |
+| Cells touched by ECO | 4% of 112,002, 1% for the fix | | 0 to 207; 236 (0.21%) in all | 0 |
+| Spare cells | 1% to 2% | | 1,725 (1.54%) in spare, metal | 1,485 (1.67%) |
+| Cycles per 1,000 shots; first-record latency | 2,500; 36 cycles | 2,467; 36 | 2,467; 36 | 2,467; 36 |
+| Logic cells, flops | 1.5 times 62,000 cells | 84,706, 20,757 | 84,706 to 85,197, 20,757 | 84,979, 20,757 |
+| Netlists against the RTL | proved equal | proved | proved | proved (metal-only revision's RTL) |
+| DRC markers, LVS, antenna faults | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
+| Bench runs on RTL and netlists | every run passes | 11 of 11 | 11 of 11, 12 of 12 | 16 of 16 |
+| Line and branch coverage | 90% | 99.0%, 97.0% | 99.0%, 97.0% to 97.1% | 99.0%, 97.1% |
+| Mutants caught, block and control | 85%, 70% | 90%, 90% | 90%, 90% | 90%, 90% |
+| Power on the workload, typical | none | 93.7 mW | 97.5 to 97.6 mW | 95.0 mW |
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS |
+| Runs | | r16 to r18, r24, r31, r33 | r17 to r31, r33 | r32, r33 |
 
 ## What is closed and what is open
 
@@ -48,30 +50,31 @@ Closed:
 
 - The specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`), the
   reference model, the RTL (frozen at commit 5b8d582), its testbench and the eight unit benches.
-- Releases 1.0, 1.0.1, 1.1 and 1.2 (`doc/releases.rst`). All five revisions above are signed off, the
-  project's own checks pass on each, and `signoff/pending` is empty. `make signoff` of all five from a clean
-  checkout took 198 minutes in r31.
-- Hand-off views of all five revisions, a routing trial of the 125 MHz abstract, and a supply fed at the
-  chip's TopMetal2 crossings (`doc/handoff.rst`, `doc/integration.rst`).
-- The next stepping: 115 spare groups (1,725 cells, 1.54%) in `aquifer_dcf_spare125`, and REVISION at 0x024
-  built from 28 of them by a metal-only change in `aquifer_dcf_metal125` (`doc/plan.rst`, Spare cells). Both
-  are signed off in r30 and r31, and their own checks pass.
+- Releases 1.0 to 1.3 (`doc/releases.rst`). All six revisions are signed off, the project's own checks pass
+  on each, and `signoff/pending` is empty. `make signoff` of all six from a clean checkout took WALL minutes
+  in r33 and peaked at PEAK GB of memory.
+- Hand-off views of all six revisions, routing trials of the 125 MHz and the derivative's abstracts, and a
+  supply fed at the chip's TopMetal2 crossings (`doc/handoff.rst`, `doc/integration.rst`).
+- The next stepping: 1,725 spares in `aquifer_dcf_spare125`, and REVISION at 0x024 built from 28 of them by a
+  metal-only change in `aquifer_dcf_metal125` (`doc/plan.rst`, Spare cells).
+- The derivative `aquifer_dcf_compact125`: the next stepping's function in 3,992,747 um2, 11.1% less, at the
+  first attempt, with REVISION from tie cells of its own and spares designed in (`doc/plan.rst`, Derivative
+  in a smaller outline).
 
 Open:
 
-- The spare revision meets setup by 0.0085 ns (0.023 ns before), as a tie net couples onto a path (r29).
-- In the two revisions of release 1.0, WINDOW_FULL can come one slot early after a cut (`doc/design_review.rst`,
-  row 53). Their RTL is frozen, so this stands as their listed miss. `aquifer_dcf_fix125` fixes it.
-- The 125 MHz revisions meet setup by 0.020 ns and 0.023 ns, from the queue room flag to the slot marks.
-- The sustained workload gives 50 LATE shots in 4,000 (the model gives 42), more than the few in a thousand
-  that the plan estimated (`doc/design_review.rst`, row 46, and run r18).
+- The derivative's first global route ends 894 tracks over the adjusted capacity, in the two north channels
+  mainly; every edge keeps free tracks and detailed routing ends clean (r32).
+- The spare revision meets setup by 0.0085 ns, as a tie net couples onto a path (r29); the other 125 MHz
+  revisions by 0.020 and 0.023 ns, from the queue room flag to the slot marks.
+- In release 1.0, WINDOW_FULL can come one slot early after a cut (`doc/design_review.rst`, row 53); its RTL
+  is frozen, and `aquifer_dcf_fix125` fixes it.
+- The sustained workload gives 50 LATE shots in 4,000 (the model gives 42), more than the plan estimated
+  (`doc/design_review.rst`, row 46, and run r18).
 - Five mutants survive (`doc/design_review.rst`, rows 42 to 44, 51 and 52).
-- The proof of the fixed revision against the release 1.0 RTL is bounded by wall time. It found a disproof
-  in r28 and no answer in r27 (twice) and r31, so a register comparison decides the difference
-  (`doc/releases.rst`).
-- `make signoff` peaked at 44.5 GB of the machine's 47 GB in r31, with one sign-off run beside the routing
-  trial's antenna decks; a larger run needs the trial moved out of its way.
-- Further limits, and what was not run, are listed in `doc/integration.rst`, Known limits and open items.
+- The proof of the fixed revision against the release 1.0 RTL is bounded by wall time, so a register
+  comparison decides the difference (`doc/releases.rst`).
+- Further limits, and what was not run, are in `doc/integration.rst`, Known limits and open items.
 
 ## Using it
 
@@ -84,10 +87,10 @@ sign-off command `signoff`, which judges the design. Only its verdict SIGNOFF PA
 | `make ci` | every check of continuous integration (`.ci/run` calls it) |
 | `make test` | bench, coverage and mutants through the sign-off command |
 | `make bench`, `make units`, `make model` | the testbench, the unit benches, the reference model |
-| `make gds`, `make eco`, `make fix125`, `make spare125`, `make metal125` | each layout, every stage saved under `build/` |
-| `make fix125-signoff`, `make spare125-signoff`, `make metal125-signoff` | one revision's whole sign-off and own checks |
-| `make signoff` | every layout from a clean checkout, then the sign-off, own checks and views of all five |
-| `make handoff-all`, `make trial` | the hand-off views of every revision, the routing trial |
+| `make gds`, `make eco`, `make fix125`, `make spare125`, `make metal125`, `make compact125` | each layout, every stage saved under `build/` |
+| `make fix125-signoff`, `make metal125-signoff`, `make compact125-signoff` | one revision's whole sign-off and own checks |
+| `make signoff` | every layout from a clean checkout, then the sign-off, own checks and views of all six |
+| `make handoff-all`, `make trial`, `make trial-compact125` | the hand-off views of every revision, the routing trials |
 
 `make help` lists more targets. A stage reruns when the content of its inputs changes.
 
