@@ -1021,8 +1021,8 @@ from run r32 and again from r35, on the layout with the input port buffers.
 .. figure:: images/compact125_routed.png
    :width: 560
 
-   The routed derivative of run r35, with its input port buffers, drawn as the released layout above. Its SRAMs keep their corners and
-   orientations in the smaller core.
+   The routed derivative of run r35, with its input port buffers, drawn as the released layout above. Its
+   SRAMs keep their corners and orientations in the smaller core.
 
 .. list-table::
    :header-rows: 1
