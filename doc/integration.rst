@@ -715,12 +715,12 @@ Revisions and clock rates
      - its own, with the 125 MHz limits and no cell changed
      - 8.000 ns (125 MHz)
      - 20 ns
-     - SIGNOFF PASS in r30 and r31
+     - SIGNOFF PASS in r30, r31 and r35
    * - ``aquifer_dcf_compact125``
      - its own, with the 125 MHz limits in a die of at most 4,000,000 um\ :sup:`2`
      - 8.000 ns (125 MHz)
      - 20 ns
-     - SIGNOFF PASS in r32
+     - SIGNOFF PASS in r32 and r35
 
 The two revisions of release 1.0 free the window slot of a cut's first piece late in some cases (see `Known
 limits and open items`_), and ``aquifer_dcf_fix125`` and the two revisions of release 1.2 do not. The ID

@@ -15,9 +15,9 @@ README gives the current ones against each target.
      - Revisions
      - Runs
    * - 1.3
-     - COMMIT
+     - 7075999
      - ``aquifer_dcf_compact125``, and the five of release 1.2
-     - r32, r33
+     - r32 to r35
    * - 1.2
      - dc3f532
      - ``aquifer_dcf_spare125``, ``aquifer_dcf_metal125``, and the three of release 1.1
@@ -48,10 +48,17 @@ stage, and its first sign-off.
 
 The five released revisions keep their layouts: the flow scripts that the derivative generalized take a
 fixed core, pin order and held cells only from a settings file that sets them. Their final DEF files, from
-the die area on, equal those of a build of release 1.2's commit dc3f532 (``make released-compare``, run r33).
+the die area on, equal those of a build of release 1.2's commit dc3f532 (``make released-compare``, runs r33
+and r35).
 
-Release 1.3 is commit COMMIT. Run r33 is ``make signoff`` on a fresh clone of it with an empty build folder.
-RESULT
+The first ``make signoff`` of six (run r33, on 2857157) stopped when the derivative's timing model missed
+the views' tolerance by 1 ps at an input whose pin drove a 1.2 mm wire. Commit 7075999 buffers the
+derivative's far input ports in its last ECO stage (run r34; the plan, section Input port buffers).
+
+Release 1.3 is commit 7075999. Run r35 is ``make signoff`` on a fresh clone of it with an empty build folder.
+It rebuilt all six layouts and signed each off with SIGNOFF PASS, every own check, further step, feed check,
+view check and both routing trials passed, and every record check found its figures again. It took
+171 minutes and peaked at 38.3 GB of memory. The commits after 7075999 change only documents and pictures.
 
 .. list-table::
    :header-rows: 1
@@ -59,18 +66,18 @@ RESULT
 
    * - Figure
      - ``aquifer_dcf_compact125``
-   * - Sign-off verdict at 8.0 ns (r32 with ``--record``; r33)
-     - SIGNOFF PASS, 31 checks; CHECKS33
-   * - Setup slack at slow, hold slack at slow and fast (r32, r33)
+   * - Sign-off verdict at 8.0 ns (r32 with ``--record``; r35)
+     - SIGNOFF PASS, 31 checks; 32 checks
+   * - Setup slack at slow, hold slack at slow and fast (r32, r35)
      - +0.092, +0.279, +0.083 ns
-   * - Die, core, utilization at the floorplan and routed (r32, r33)
+   * - Die, core, utilization at the floorplan and routed (r32, r35)
      - 3,992,747 um\ :sup:`2`; 2,500.80 x 1,561.14 um; 59.6%, 71.5%
-   * - Spare cells (r32, r33)
+   * - Spare cells (r32, r35)
      - 99 groups, 1,485 cells (1.67%); the farthest logic cell outside the channels 144.5 um from a group
-   * - Proof against the RTL (r32, r33)
+   * - Proof against the RTL (r32, r35)
      - the REVISION step's netlist and the routed netlist proved equal to the metal-only revision's patched RTL
-   * - Hand-off views and their check, routing trial (r33)
-     - VIEWS33
+   * - Hand-off views and their check, routing trial (r35)
+     - built, checked, planted views caught; trial passed every criterion, 0 antenna markers
 
 Release 1.2
 -----------

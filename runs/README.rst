@@ -306,3 +306,12 @@ routed design. Each record names the commit it ran on.
      - 
      - 0 router
      - as r32, 92 buffers added
+   * - r35
+     - `make signoff of six revisions from a clean checkout, release 1.3 <r35_clean_signoff_six.rst>`_
+     - all six revisions rebuilt and signed off, SIGNOFF PASS six times, every own check, step, view and both routing trials passed, 171 minutes, 38.3 GB peak
+     - +0.0085 (sign-off, func slow, spare and metal-only); +0.0918 (derivative)
+     - 0.000
+     - +0.076 (fast); +0.0829 (derivative)
+     - 
+     - 0 router; 0 deck markers
+     - derivative 3,992,747 um2, 71.5% routed

@@ -16,9 +16,9 @@ pclk tree in green.
 
 ## Targets and results
 
-Every figure comes from commit COMMIT. Run r33, `make signoff` on a clean checkout of it, rebuilt all six
+Every figure comes from commit 7075999. Run r35, `make signoff` on a clean checkout of it, rebuilt all six
 layouts, signed each off with SIGNOFF PASS and found the figures of the runs named in the last row again
-(`runs/r33_clean_signoff_six.rst`). The 125 MHz column gives the range over `aquifer_dcf_eco125`, `_fix125`,
+(`runs/r35_clean_signoff_six.rst`). The commits after 7075999 change only documents and pictures. The 125 MHz column gives the range over `aquifer_dcf_eco125`, `_fix125`,
 `_spare125` and `_metal125`, in the released outline. Each limit is the specification's.
 
 | Target | Limit | `aquifer_dcf` 120 MHz | 125 MHz revisions | `aquifer_dcf_compact125` |
@@ -26,23 +26,23 @@ layouts, signed each off with SIGNOFF PASS and found the figures of the runs nam
 | Setup slack, slow corner, 5% OCV | 0 ns at 8.333 ns, 8.000 ns | +0.193 ns | +0.0085 to +0.023 ns | +0.092 ns |
 | Hold slack, slow and fast | 0 ns | +0.257, +0.076 ns | +0.255 to +0.257, +0.076 ns | +0.279, +0.083 ns |
 | Scan shift setup (slow), hold (fast) | 0 ns at 40 ns | +7.100, +0.076 ns | +7.100, +0.076 ns | +6.738, +0.083 ns |
-| Clock insertion and skew, slow | 2.7 ns, 0.6 ns | 2.249, 0.437 ns | 2.250 to 2.251, 0.438 ns | 1.623, 0.286 ns |
+| Clock insertion and skew, slow | 2.7 ns, 0.6 ns | 2.249, 0.437 ns | 2.250 to 2.251, 0.438 ns | 1.692, 0.346 ns |
 | Static IR drop, VDD and VSS | 3% a rail | 0.070%, 0.074% | 0.073%, 0.077% | 0.073%, 0.099% |
 | Die area | 4,492,420 um2; 4,000,000 um2 for the derivative | 4,492,418 um2 | 4,492,418 um2 | 3,992,747 um2 |
 | Utilization at the floorplan (routed), aspect | 52% (60% derivative), 1.55 to 1.65 | 51.9% (63.5%), 1.597 | as 120 MHz | 59.6% (71.5%), 1.602 |
 | Pin sides, macro corners, routing layers | as planned | met | met | met |
-| Cells touched by ECO | 4% of 112,002, 1% for the fix | | 0 to 207; 236 (0.21%) in all | 0 |
+| Cells touched by ECO | 4% of 112,002, 1% for the fix | | 0 to 207; 236 (0.21%) in all | 92 port buffers |
 | Spare cells | 1% to 2% | | 1,725 (1.54%) in spare, metal | 1,485 (1.67%) |
 | Cycles per 1,000 shots; first-record latency | 2,500; 36 cycles | 2,467; 36 | 2,467; 36 | 2,467; 36 |
 | Logic cells, flops | 1.5 times 62,000 cells | 84,706, 20,757 | 84,706 to 85,197, 20,757 | 84,979, 20,757 |
 | Netlists against the RTL | proved equal | proved | proved | proved (metal-only revision's RTL) |
 | DRC markers, LVS, antenna faults | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| Bench runs on RTL and netlists | every run passes | 11 of 11 | 11 of 11, 12 of 12 | 16 of 16 |
+| Sign-off bench items, RTL and netlists | every item passes | 15 of 15 | 15 of 15, 16 of 16 | 16 of 16 |
 | Line and branch coverage | 90% | 99.0%, 97.0% | 99.0%, 97.0% to 97.1% | 99.0%, 97.1% |
 | Mutants caught, block and control | 85%, 70% | 90%, 90% | 90%, 90% | 90%, 90% |
-| Power on the workload, typical | none | 93.7 mW | 97.5 to 97.6 mW | 95.0 mW |
+| Power on the workload, typical | none | 93.7 mW | 97.5 to 97.6 mW | 95.2 mW |
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS |
-| Runs | | r16 to r18, r24, r31, r33 | r17 to r31, r33 | r32, r33 |
+| Runs | | r16 to r18, r24, r31, r35 | r17 to r31, r35 | r32, r34, r35 |
 
 ## What is closed and what is open
 
@@ -51,8 +51,8 @@ Closed:
 - The specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`), the
   reference model, the RTL (frozen at commit 5b8d582), its testbench and the eight unit benches.
 - Releases 1.0 to 1.3 (`doc/releases.rst`). All six revisions are signed off, the project's own checks pass
-  on each, and `signoff/pending` is empty. `make signoff` of all six from a clean checkout took WALL minutes
-  in r33 and peaked at PEAK GB of memory.
+  on each, and `signoff/pending` is empty. `make signoff` of all six from a clean checkout took 171 minutes
+  in r35 and peaked at 38.3 GB of memory.
 - Hand-off views of all six revisions, routing trials of the 125 MHz and the derivative's abstracts, and a
   supply fed at the chip's TopMetal2 crossings (`doc/handoff.rst`, `doc/integration.rst`).
 - The next stepping: 1,725 spares in `aquifer_dcf_spare125`, and REVISION at 0x024 built from 28 of them by a
@@ -65,6 +65,8 @@ Open:
 
 - The derivative's first global route ends 894 tracks over the adjusted capacity, in the two north channels
   mainly; every edge keeps free tracks and detailed routing ends clean (r32).
+- The derivative's input ports needed buffers for their timing model to hold its tolerance (r33, r34); the
+  released layouts keep port wires of up to 1.3 mm, whose models lie within 0.038 ns.
 - The spare revision meets setup by 0.0085 ns, as a tie net couples onto a path (r29); the other 125 MHz
   revisions by 0.020 and 0.023 ns, from the queue room flag to the slot marks.
 - In release 1.0, WINDOW_FULL can come one slot early after a cut (`doc/design_review.rst`, row 53); its RTL
