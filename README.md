@@ -18,8 +18,9 @@ pclk tree in green.
 
 Every figure comes from commit 7075999. Run r35, `make signoff` on a clean checkout of it, rebuilt all six
 layouts, signed each off with SIGNOFF PASS and found the figures of the runs named in the last row again
-(`runs/r35_clean_signoff_six.rst`). The commits after 7075999 change only documents and pictures. The 125 MHz column gives the range over `aquifer_dcf_eco125`, `_fix125`,
-`_spare125` and `_metal125`, in the released outline. Each limit is the specification's.
+(`runs/r35_clean_signoff_six.rst`). The commits after 7075999 change only documents and pictures. The
+125 MHz column gives the range over `aquifer_dcf_eco125`, `_fix125`, `_spare125` and `_metal125`, in the
+released outline. Each limit is the specification's.
 
 | Target | Limit | `aquifer_dcf` 120 MHz | 125 MHz revisions | `aquifer_dcf_compact125` |
 | --- | --- | --- | --- | --- |
