@@ -30,7 +30,7 @@ released outline. Each limit is the specification's.
 | Clock insertion and skew, slow | 2.7 ns, 0.6 ns | 2.249, 0.437 ns | 2.250 to 2.251, 0.438 ns | 1.692, 0.346 ns |
 | Static IR drop, VDD and VSS | 3% a rail | 0.070%, 0.074% | 0.073%, 0.077% | 0.073%, 0.099% |
 | Die area | 4,492,420 um2; 4,000,000 um2 for the derivative | 4,492,418 um2 | 4,492,418 um2 | 3,992,747 um2 |
-| Utilization at the floorplan (routed), aspect | 52% (60% derivative), 1.55 to 1.65 | 51.9% (63.5%), 1.597 | as 120 MHz | 59.6% (71.5%), 1.602 |
+| Utilization at the floorplan (routed), aspect | 52% (about 59.7% derivative), 1.55 to 1.65 | 51.9% (63.5%), 1.597 | as 120 MHz | 59.6% (71.5%), 1.602 |
 | Pin sides, macro corners, routing layers | as planned | met | met | met |
 | Cells touched by ECO | 4% of 112,002, 1% for the fix | | 0 to 207; 236 (0.21%) in all | 92 port buffers |
 | Spare cells | 1% to 2% | | 1,725 (1.54%) in spare, metal | 1,485 (1.67%) |
