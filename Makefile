@@ -15,7 +15,7 @@ help:
 	@echo "make placed-def the placed DEF, for the early sign-off run"
 	@echo "make check-floorplan         floorplan and scan check of the placed design"
 	@echo "make check-floorplan-faults  the same check on planted faults, each of which must fail"
-	@echo "make signoff    every stage of all six revisions to GDS from a clean checkout, then each revision's whole"
+	@echo "make signoff    every stage of all seven revisions to GDS from a clean checkout, then each revision's whole"
 	@echo "                sign-off run and own checks, SIGNOFF_PARALLEL runs at a time, beside the feed points,"
 	@echo "                the hand-off views and the routing trial"
 	@echo "make signoff-chains  the same runs and checks on the layouts already built"
@@ -34,6 +34,11 @@ help:
 	@echo "                core with spare cells, and its last ECO stage, each netlist proved"
 	@echo "make compact125-own  the derivative's own checks"
 	@echo "make compact125-signoff  the whole sign-off run of the derivative and its own checks"
+	@echo "make rev2       the second stepping: its patched RTL synthesized at 8.0 ns and laid out in the derivative's"
+	@echo "                outline, with REVISION tie cells and the last ECO stage, each netlist proved"
+	@echo "make rev2-bench  every bench run on the second stepping's patched RTL"
+	@echo "make rev2-own   the second stepping's own checks"
+	@echo "make rev2-signoff  the whole sign-off run of the second stepping and its own checks"
 	@echo "make model      reference model runs"
 	@echo "make units      every unit bench, with its listed misses"
 	@echo "make handoff    hand-off views of HANDOFF_REVISION under build/handoff: aquifer_dcf, aquifer_dcf_eco125,"
@@ -46,7 +51,7 @@ help:
 	@echo "make supply-feed  the sign-off feed points at the chip's TopMetal2 crossings, against every configuration"
 
 include tools/tools.mk
-include $(wildcard flow/flow.mk eco/eco.mk eco/fix125.mk eco/fix125_layout.mk eco/spare125.mk eco/metal125.mk eco/metal125_layout.mk eco/stepping_checks.mk flow/compact125.mk flow/compact125_revision.mk flow/handoff.mk flow/trial.mk flow/feed.mk tb/bench.mk tb/unit/*.mk tb/probes/*.mk model/model.mk)
+include $(wildcard flow/flow.mk eco/eco.mk eco/fix125.mk eco/fix125_layout.mk eco/spare125.mk eco/metal125.mk eco/metal125_layout.mk eco/rev2.mk eco/stepping_checks.mk flow/compact125.mk flow/compact125_revision.mk flow/rev2.mk flow/handoff.mk flow/trial.mk flow/feed.mk tb/bench.mk tb/unit/*.mk tb/probes/*.mk model/model.mk)
 
 # Sign-off command groups used while working
 SIGNOFF_CONFIG := signoff/aquifer_dcf.toml
@@ -69,8 +74,8 @@ signoff-early: $(BUILD)/flow/placed.def
 # whose netlist run takes about 40 minutes. Each chain's log is printed when it ends.
 # The command's verdict is its last line; SIGNOFF OPEN exits 0 while every miss is listed in signoff/pending.
 SIGNOFF_OWN_CHECKS ?= check-floorplan check-floorplan-final check-clock-tree scan-check-final xcheck xcheck-final
-SIGNOFF_VIEW_STEPS ?= supply-feed supply-feed-faults supply-feed-compact125 supply-feed-compact125-faults handoff-all \
-	handoff-check-faults-all trial-all trial-compact125-all
+SIGNOFF_VIEW_STEPS ?= supply-feed supply-feed-faults supply-feed-compact125 supply-feed-compact125-faults supply-feed-rev2 \
+	supply-feed-rev2-faults handoff-all handoff-check-faults-all trial-all trial-compact125-all trial-rev2-all
 SIGNOFF_RELEASE_STEPS ?= fix125-shows-fault
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 SIGNOFF_COMMAND := signoff
@@ -95,9 +100,11 @@ SIGNOFF_START_MEMORY ?= 24
 
 # Chains of the revisions: configuration, and the steps after the run, each step once. SIGNOFF_FLAGS_NAME
 # gives one run more options, such as --record for a revision that has no figures in runs/signoff.csv yet.
-# The derivative and the revisions of the next stepping go first, then the fixed revision, whose steps take
+# The second stepping, the derivative and the revisions of the next stepping go first, then the fixed revision, whose steps take
 # longest.
-SIGNOFF_CHAINS := compact125 spare125 metal125 fix125 full eco125
+SIGNOFF_CHAINS := rev2 compact125 spare125 metal125 fix125 full eco125
+SIGNOFF_CHAIN_CONFIG_rev2 = $(REV2_SIGNOFF_CONFIG)
+SIGNOFF_CHAIN_STEPS_rev2 = $(REV2_OWN_CHECKS)
 SIGNOFF_CHAIN_CONFIG_compact125 = $(COMPACT125_SIGNOFF_CONFIG)
 SIGNOFF_CHAIN_STEPS_compact125 = $(COMPACT125_OWN_CHECKS)
 SIGNOFF_CHAIN_CONFIG_full = $(SIGNOFF_CONFIG)
@@ -138,7 +145,7 @@ SIGNOFF_START := $(if $(filter signoff signoff-chains,$(MAKECMDGOALS)),$(shell d
 # A job writes its exit status and seconds to NAME.status when it ends. Jobs in the background ignore an
 # interrupt, so an interrupt stops the whole process group.
 .PHONY: signoff signoff-chains signoff-own
-signoff: gds routed-picture eco fix125 spare125 metal125 compact125 compact125-pictures
+signoff: gds routed-picture eco fix125 spare125 metal125 compact125 compact125-pictures rev2 rev2-pictures
 signoff signoff-chains:
 	@start=$(or $(SIGNOFF_START),$$(date +%s)); logs=$(SIGNOFF_LOGS); \
 	  test $(SIGNOFF_PARALLEL) -ge 1 || { echo "signoff: SIGNOFF_PARALLEL must be at least 1"; exit 1; }; \
@@ -198,12 +205,14 @@ signoff signoff-chains:
 signoff-own:
 	scripts/ci_steps.sh $(SIGNOFF_OWN_CHECKS)
 
-# Whole sign-off of the metal-only revision, or of the derivative, alone
-.PHONY: metal125-signoff compact125-signoff
+# Whole sign-off of the metal-only revision, the derivative or the second stepping, alone
+.PHONY: metal125-signoff compact125-signoff rev2-signoff
 metal125-signoff: metal125
 	@$(MAKE) --no-print-directory signoff-chain-metal125
 compact125-signoff: compact125
 	@$(MAKE) --no-print-directory signoff-chain-compact125
+rev2-signoff: rev2
+	@$(MAKE) --no-print-directory signoff-chain-rev2
 
 # Continuous integration, step by step
 CI_STEPS ?= signoff-function model-test units xcheck place check-floorplan check-floorplan-faults stage-check-faults equiv equiv-fault-caught scan-check check-faults-caught eco-touched-fault signoff-early
@@ -220,10 +229,10 @@ equiv-fault-caught:
 	  || { cat $(BUILD)/equiv/fault-caught.log; echo "equiv: the faulty netlist did not fail by a disproof"; exit 1; }
 	@echo "equiv: the swapped gate was caught"
 
-# The five released layouts against the final DEFs of an earlier build, one file a layout named as below in
+# The six released layouts against the final DEFs of an earlier build, one file a layout named as below in
 # RELEASED_DEFS; the lines before the die area, which name the writer, may differ
 RELEASED_LAYOUTS = aquifer_dcf:$(FINAL_DEF) aquifer_dcf_eco125:$(ECO_FINAL_DEF) aquifer_dcf_fix125:$(FIX125_FINAL_DEF) \
-	aquifer_dcf_spare125:$(SPARE125_FINAL_DEF) aquifer_dcf_metal125:$(METAL125_FINAL_DEF)
+	aquifer_dcf_spare125:$(SPARE125_FINAL_DEF) aquifer_dcf_metal125:$(METAL125_FINAL_DEF) aquifer_dcf_compact125:$(COMPACT125_FINAL_DEF)
 .PHONY: released-compare
 released-compare:
 	@test -d "$(RELEASED_DEFS)" || { echo "released: FAIL RELEASED_DEFS names no folder"; exit 1; }
@@ -239,7 +248,7 @@ released-compare:
 	  else echo "released: FAIL $$name: $$layout differs from $$earlier at line $$(cmp $(BUILD)/released/$$name.now $(BUILD)/released/$$name.earlier | awk '{ print $$NF }')"; failed=1; fi; \
 	  rm -f $(BUILD)/released/$$name.now $(BUILD)/released/$$name.earlier; \
 	done; \
-	test $$failed -eq 0 && echo "released: PASS all five layouts equal the earlier build's"
+	test $$failed -eq 0 && echo "released: PASS all $(words $(RELEASED_LAYOUTS)) layouts equal the earlier build's"
 
 # Must fail: an earlier build whose 120 MHz layout has one cell moved by 8 nm, the others being these
 .PHONY: released-compare-fault

@@ -571,6 +571,9 @@ With the limit of ten, the reference model's workload run keeps every first reco
      - 29, so that the pair enters its lane at 30, merges at 32 and the shot leaves at 36
    * - Store request of a cut that waits for its answer
      - 32, or 31 with three pieces, so that the answer and the first record follow by 36
+   * - Allocation write of a new shot, in the second stepping only
+     - No deadline. The write waits at most seven cycles, four lost to miss reads and then at most three
+       piece writes, and its shot's later steps keep their own deadlines (see `Second stepping`_)
 
 Clocks, resets and modes
 ------------------------
@@ -1317,6 +1320,52 @@ decoder and the next-state logic, about 24 cells against about 38 now in the exp
 allocator together. That is 6,000 to 7,000 cells fewer. The unit bench compares the valid bits cycle by cycle,
 so its model would have to follow the arming and the waits. The block meets its ceiling without this change,
 so it is not made.
+
+Second stepping
+---------------
+
+The second stepping aquifer_dcf_rev2_125 changes the order in which the window port serves its requests, and
+nothing else of the function. On the sustained workload the released order leaves 50 of 4,000 shots LATE
+(run r18), 47 of them at the window read deadline. A shot write goes first there, and at the full input rate
+every second cycle carries one, so the miss reads of a shot in the lookup wait, the shots behind it fill the
+tree's transfer queue, and many reach the lookup too old to start a read. REVISION reads 2 in this stepping.
+
+Its RTL is the patch ``eco/rev2_rtl.patch`` on the metal-only revision's patched copy, and its bench cases are
+the patch ``eco/rev2_tests.patch``. ``make rev2-copy`` applies both under ``build/rev2/``, so ``rtl/`` and the
+six released revisions stay as they are. It is laid out in the derivative's outline at 125 MHz (see
+`Derivative in a smaller outline`_).
+
+Window port order
+~~~~~~~~~~~~~~~~~
+
+The port serves one request a cycle, in this order:
+
+#. the writes of a cut's pieces, whose store answer the dose checker waits for and whose shot is the older
+   one;
+#. a miss read of the neighbor cache;
+#. the allocation write of a newly accepted shot;
+#. the read-back of a queued piece for its tree insertion, in a cycle that no write and no read needs.
+
+Once a shot write has lost the port to miss reads for four cycles, it goes ahead of miss reads in the next
+cycle. Piece writes still go first, and a store holds at most three, so a shot write waits at most seven
+cycles. The arbiter grants from registered requests only. The cache's lookup therefore reaches ``in_ready``
+through no new path, and reaches the macros' address and enable through one multiplexer level at most.
+
+A new shot whose write waits holds the window manager's shot register, and the shots behind it wait at the
+input through the ``in_ready`` rules of the interface specification. The shot's slot is taken from the
+allocator at once, so it is never given twice. It is not valid to the search or to the expiry scanner, and
+its tree operation is not issued, until the cycle in which its record and tag are written.
+
+Write sources
+~~~~~~~~~~~~~
+
+Piece writes have a port source of their own beside the shot's write register, so a store taken while a shot
+write waits never overwrites the waiting record. The store is taken and answered as in the released order,
+and its pieces are written in the next cycles ahead of the waiting shot. The cache's write update and the
+forwarding compare of a read in flight follow whichever source is granted, so a read of a slot that is
+written while the read is on its way still returns the written record. Piece writes go ahead of reads, so a
+read of a slot whose piece write waits is served after that write and returns the piece. A read and a piece
+write of one slot requested in one cycle are served write first.
 
 Verification
 ------------

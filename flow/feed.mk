@@ -17,10 +17,14 @@ FEED_COMPACT125 := $(FEED_BUILD)/compact125
 FEED_COMPACT125_CHIP := flow/chip_feed_compact125.tcl
 FEED_COMPACT125_LAYOUT = $(COMPACT125_FINAL)/final.def
 FEED_COMPACT125_CONFIG = $(COMPACT125_SIGNOFF_CONFIG)
-FEED_COMPACT125_POINTS := $(FEED_COMPACT125)/feed_points.toml
 FEED_COMPACT125_FAULTS := $(FEED_COMPACT125)/faults
 FEED_COMPACT125_FAULT_LAYOUTS := $(sort $(wildcard tests/cases/supply_feed_compact125_*.sed))
 FEED_COMPACT125_FAULT_CHIPS := $(sort $(wildcard tests/cases/supply_feed_compact125_*.tcl))
+
+# The second stepping, in the derivative's outline
+FEED_REV2 := $(FEED_BUILD)/rev2
+FEED_REV2_LAYOUT = $(REV2_FINAL)/final.def
+FEED_REV2_CONFIG = $(REV2_SIGNOFF_CONFIG)
 
 # Run the generator on a chip feed and layouts: chip feed, layouts, output, log
 FEED_RUN = tclsh scripts/supply_feed.tcl $(1) $(2) > $(3) 2> $(4)
@@ -31,7 +35,8 @@ FEED_LIST = awk '/^\# Feed points/ { on = 1 } on { print } on && /^]$$/ && ++lis
 # Test that a configuration holds the feed points of a list: configuration, list, copy of its own points
 FEED_HOLDS = { $(call FEED_LIST,$(1)) > $(3) && cmp -s $(2) $(3); }
 
-.PHONY: supply-feed supply-feed-faults supply-feed-compact125 supply-feed-compact125-faults
+.PHONY: supply-feed supply-feed-faults supply-feed-compact125 supply-feed-compact125-faults supply-feed-rev2 \
+	supply-feed-rev2-faults
 
 # Feed points of every revision, which must equal those in every sign-off configuration
 supply-feed: scripts/supply_feed.tcl $(FEED_CHIP)
@@ -93,17 +98,31 @@ endef
 supply-feed-faults: scripts/supply_feed.tcl $(FEED_CHIP)
 	$(call feed_faults,$(FEED_CHIP),$(firstword $(FEED_LAYOUTS)),$(FEED_CONFIGS),$(FEED_FAULTS),$(FEED_FAULT_LAYOUTS),$(FEED_FAULT_CHIPS))
 
-# Feed points of the derivative, from its own chip feed, which must equal those in its configuration
+# Feed points of one layout from its own chip feed, which must equal those in its configuration: target,
+# chip feed, layout, configuration, folder
+define feed_outline
+	@mkdir -p $(5)
+	@if ! FEED_TARGET=$(1) $(call FEED_RUN,$(2),$(3),$(5)/feed_points.toml,$(5)/supply_feed.log); then \
+	  cat $(5)/supply_feed.log; rm -f $(5)/feed_points.toml; exit 1; fi
+	@cat $(5)/supply_feed.log
+	@test -f $(4) || { echo "supply_feed: FAIL $(4) does not exist"; exit 1; }
+	@$(call FEED_HOLDS,$(4),$(5)/feed_points.toml,$(5)/$(basename $(notdir $(4))).points) \
+	  || { echo "supply_feed: FAIL $(4) holds other feed points than $(5)/feed_points.toml: replace its list under [power] with that file"; exit 1; }
+	@echo "supply_feed: PASS $(4) holds the feed points of $(3)"
+endef
+
+# Feed points of the derivative
 supply-feed-compact125: scripts/supply_feed.tcl $(FEED_COMPACT125_CHIP)
-	@mkdir -p $(FEED_COMPACT125)
-	@if ! FEED_TARGET=$@ $(call FEED_RUN,$(FEED_COMPACT125_CHIP),$(FEED_COMPACT125_LAYOUT),$(FEED_COMPACT125_POINTS),$(FEED_COMPACT125)/supply_feed.log); then \
-	  cat $(FEED_COMPACT125)/supply_feed.log; rm -f $(FEED_COMPACT125_POINTS); exit 1; fi
-	@cat $(FEED_COMPACT125)/supply_feed.log
-	@test -f $(FEED_COMPACT125_CONFIG) || { echo "supply_feed: FAIL $(FEED_COMPACT125_CONFIG) does not exist"; exit 1; }
-	@$(call FEED_HOLDS,$(FEED_COMPACT125_CONFIG),$(FEED_COMPACT125_POINTS),$(FEED_COMPACT125)/$(basename $(notdir $(FEED_COMPACT125_CONFIG))).points) \
-	  || { echo "supply_feed: FAIL $(FEED_COMPACT125_CONFIG) holds other feed points than $(FEED_COMPACT125_POINTS): replace its list under [power] with that file"; exit 1; }
-	@echo "supply_feed: PASS $(FEED_COMPACT125_CONFIG) holds the feed points of $(FEED_COMPACT125_LAYOUT)"
+	$(call feed_outline,$@,$(FEED_COMPACT125_CHIP),$(FEED_COMPACT125_LAYOUT),$(FEED_COMPACT125_CONFIG),$(FEED_COMPACT125))
 
 # The derivative's faults, with the released chip feed among them, whose top VDD strap lies above its die
 supply-feed-compact125-faults: scripts/supply_feed.tcl $(FEED_COMPACT125_CHIP)
 	$(call feed_faults,$(FEED_COMPACT125_CHIP),$(FEED_COMPACT125_LAYOUT),$(FEED_COMPACT125_CONFIG),$(FEED_COMPACT125_FAULTS),$(FEED_COMPACT125_FAULT_LAYOUTS),$(FEED_COMPACT125_FAULT_CHIPS))
+
+# Feed points of the second stepping, in the derivative's outline and chip feed, from its own layout, and the
+# derivative's faults planted in that layout
+supply-feed-rev2: scripts/supply_feed.tcl $(FEED_COMPACT125_CHIP)
+	$(call feed_outline,$@,$(FEED_COMPACT125_CHIP),$(FEED_REV2_LAYOUT),$(FEED_REV2_CONFIG),$(FEED_REV2))
+
+supply-feed-rev2-faults: scripts/supply_feed.tcl $(FEED_COMPACT125_CHIP)
+	$(call feed_faults,$(FEED_COMPACT125_CHIP),$(FEED_REV2_LAYOUT),$(FEED_REV2_CONFIG),$(FEED_REV2)/faults,$(FEED_COMPACT125_FAULT_LAYOUTS),$(FEED_COMPACT125_FAULT_CHIPS))

@@ -14,6 +14,8 @@ HANDOFF_DATABASE_aquifer_dcf_metal125 := $(METAL125_LAYOUT)
 HANDOFF_PERIOD_aquifer_dcf_metal125 := 8.0
 HANDOFF_DATABASE_aquifer_dcf_compact125 = $(COMPACT125_FINAL)
 HANDOFF_PERIOD_aquifer_dcf_compact125 := 8.0
+HANDOFF_DATABASE_aquifer_dcf_rev2_125 = $(REV2_FINAL)
+HANDOFF_PERIOD_aquifer_dcf_rev2_125 := 8.0
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
@@ -183,11 +185,13 @@ handoff-check: $(subst %,$(HANDOFF_REVISION),$(HANDOFF_VIEWS) $(HANDOFF_NETLIST_
 
 # Plant each bad view of tests/cases in turn, and see the check fail on it. The obstruction over the west
 # pins runs the height of the released outline, so the derivative plants one of its own height, and the
-# derivative's pins that leave their layer through a via at once get a fault of their own.
+# derivative's pins that leave their layer through a via at once get a fault of their own. The second
+# stepping has the derivative's outline and pins, and its faults.
 HANDOFF_FAULTS = $(HANDOFF)/$(HANDOFF_REVISION)/faults
 HANDOFF_LEF_FAULTS_RELEASED := $(sort $(filter-out tests/cases/handoff_lef_compact125_%,$(wildcard tests/cases/handoff_lef_*.sed)))
 HANDOFF_LEF_FAULTS_aquifer_dcf_compact125 := $(sort $(filter-out tests/cases/handoff_lef_obstruction_over_pins.sed,$(HANDOFF_LEF_FAULTS_RELEASED)) \
 	$(wildcard tests/cases/handoff_lef_compact125_*.sed))
+HANDOFF_LEF_FAULTS_aquifer_dcf_rev2_125 = $(HANDOFF_LEF_FAULTS_aquifer_dcf_compact125)
 HANDOFF_LEF_FAULTS = $(or $(HANDOFF_LEF_FAULTS_$(HANDOFF_REVISION)),$(HANDOFF_LEF_FAULTS_RELEASED))
 HANDOFF_SLOW = $(firstword $(HANDOFF_CORNER_NAMES))
 HANDOFF_FAST = $(lastword $(HANDOFF_CORNER_NAMES))
@@ -239,7 +243,8 @@ handoff-check-faults: $(subst %,$(HANDOFF_REVISION),$(HANDOFF_VIEWS) $(HANDOFF_N
 
 # Every view of every revision, each checked, and the ECO scripts and counts beside the views of each
 # revision built by ECO. A revision that fails leaves the others to go on, and fails the target at the end.
-HANDOFF_REVISIONS := aquifer_dcf aquifer_dcf_eco125 aquifer_dcf_fix125 aquifer_dcf_spare125 aquifer_dcf_metal125 aquifer_dcf_compact125
+HANDOFF_REVISIONS := aquifer_dcf aquifer_dcf_eco125 aquifer_dcf_fix125 aquifer_dcf_spare125 aquifer_dcf_metal125 aquifer_dcf_compact125 \
+	aquifer_dcf_rev2_125
 .PHONY: handoff-all
 handoff-all:
 	@failed=""; \

@@ -33,6 +33,12 @@ TRIAL_LEF_compact125 := $(HANDOFF)/aquifer_dcf_compact125/$(TOP).lef
 TRIAL_BLOCK_GDS_compact125 := $(HANDOFF)/aquifer_dcf_compact125/$(TOP).gds
 TRIAL_DATABASE_compact125 = $(HANDOFF_DATABASE_aquifer_dcf_compact125)/final.odb
 TRIAL_CHIP_FEED_compact125 := flow/chip_feed_compact125.tcl
+
+# The second stepping, as the variant rev2, in the derivative's outline and chip feed
+TRIAL_LEF_rev2 := $(HANDOFF)/aquifer_dcf_rev2_125/$(TOP).lef
+TRIAL_BLOCK_GDS_rev2 := $(HANDOFF)/aquifer_dcf_rev2_125/$(TOP).gds
+TRIAL_DATABASE_rev2 = $(HANDOFF_DATABASE_aquifer_dcf_rev2_125)/final.odb
+TRIAL_CHIP_FEED_rev2 := flow/chip_feed_compact125.tcl
 trial_block_gds = $(or $(TRIAL_BLOCK_GDS_$(1)),$(TRIAL_BLOCK_GDS))
 trial_database = $(or $(TRIAL_DATABASE_$(1)),$(TRIAL_DATABASE))
 
@@ -250,3 +256,18 @@ $(TRIAL_COMPACT125_PICTURE): $(TRIAL)/compact125/route.def flow/trial_picture.tc
 
 trial-compact125-all:
 	@$(MAKE) --no-print-directory -j 2 trial-compact125
+
+# The second stepping's trial in its own folder, with its picture there, and as make signoff runs it
+TRIAL_REV2_PICTURE := $(TRIAL)/rev2/trial_east_edge.png
+.PHONY: trial-rev2 trial-rev2-all
+trial-rev2: $(call TRIAL_RESULTS,rev2) $(TRIAL_REV2_PICTURE)
+	$(call trial_verdict,rev2,$(TRIAL_CRITERIA))
+
+$(TRIAL_REV2_PICTURE): $(TRIAL)/rev2/route.def flow/trial_picture.tcl
+	@BUILD=$(TRIAL) TRIAL_LEF=$(TRIAL_LEF_rev2) TRIAL_DEF=$< TRIAL_PICTURE_EDGE=$(TRIAL_PICTURE_EDGE) TRIAL_PICTURE_WIDTH=$(TRIAL_PICTURE_WIDTH) \
+	  TRIAL_PICTURE=$@ $(OPENROAD_GUI) -exit flow/trial_picture.tcl > $(TRIAL)/rev2/picture.log 2>&1 \
+	  || { tail -20 $(TRIAL)/rev2/picture.log; exit 1; }
+	@grep -h "^trial: " $(TRIAL)/rev2/picture.log
+
+trial-rev2-all:
+	@$(MAKE) --no-print-directory -j 2 trial-rev2

@@ -27,6 +27,10 @@ if {![file readable $input]} {
 if {[catch {
     source $::env(FLOW_SETTINGS)
     source [file join [file dirname [info script]] .. eco metal125_settings.tcl]
+    # Take a later stepping's values where its settings name them
+    if {[info exists ::env(REVISION_SETTINGS)]} {
+        source $::env(REVISION_SETTINGS)
+    }
     read_lef $tech_lef
     read_lef $cell_lef
     foreach lef $macro_lefs {

@@ -2,6 +2,10 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. eco metal125_settings.tcl]
+# Take a later stepping's values where its settings name them
+if {[info exists ::env(REVISION_SETTINGS)]} {
+    source $::env(REVISION_SETTINGS)
+}
 
 # Read the synthesized netlist
 read_lef $tech_lef
