@@ -51,7 +51,7 @@ help:
 	@echo "make supply-feed  the sign-off feed points at the chip's TopMetal2 crossings, against every configuration"
 
 include tools/tools.mk
-include $(wildcard flow/flow.mk eco/eco.mk eco/fix125.mk eco/fix125_layout.mk eco/spare125.mk eco/metal125.mk eco/metal125_layout.mk eco/rev2.mk eco/stepping_checks.mk flow/compact125.mk flow/compact125_revision.mk flow/rev2.mk flow/handoff.mk flow/trial.mk flow/feed.mk tb/bench.mk tb/unit/*.mk tb/probes/*.mk model/model.mk)
+include $(wildcard flow/flow.mk eco/eco.mk eco/fix125.mk eco/fix125_layout.mk eco/spare125.mk eco/metal125.mk eco/metal125_layout.mk eco/rev2.mk eco/stepping_checks.mk flow/derivative.mk flow/compact125.mk flow/rev2.mk flow/handoff.mk flow/trial.mk flow/feed.mk tb/bench.mk tb/unit/*.mk tb/probes/*.mk model/model.mk)
 
 # Sign-off command groups used while working
 SIGNOFF_CONFIG := signoff/aquifer_dcf.toml

@@ -241,33 +241,24 @@ trial-all:
 	@$(MAKE) --no-print-directory -j 2 trial
 	@$(MAKE) --no-print-directory trial-fault
 
-# The derivative's trial in its own folder, with its picture there; then with both decks side by side, as
-# make signoff runs it
-TRIAL_COMPACT125_PICTURE := $(TRIAL)/compact125/trial_east_edge.png
-.PHONY: trial-compact125 trial-compact125-all
-trial-compact125: $(call TRIAL_RESULTS,compact125) $(TRIAL_COMPACT125_PICTURE)
-	$(call trial_verdict,compact125,$(TRIAL_CRITERIA))
+# Picture of the routed top of a variant in its own folder
+$(TRIAL)/%/trial_east_edge.png: $(TRIAL)/%/route.def flow/trial_picture.tcl
+	@BUILD=$(TRIAL) TRIAL_LEF=$(TRIAL_LEF_$*) TRIAL_DEF=$< TRIAL_PICTURE_EDGE=$(TRIAL_PICTURE_EDGE) TRIAL_PICTURE_WIDTH=$(TRIAL_PICTURE_WIDTH) \
+	  TRIAL_PICTURE=$@ $(OPENROAD_GUI) -exit flow/trial_picture.tcl > $(TRIAL)/$*/picture.log 2>&1 \
+	  || { tail -20 $(TRIAL)/$*/picture.log; exit 1; }
+	@grep -h "^trial: " $(TRIAL)/$*/picture.log
 
-$(TRIAL_COMPACT125_PICTURE): $(TRIAL)/compact125/route.def flow/trial_picture.tcl
-	@BUILD=$(TRIAL) TRIAL_LEF=$(TRIAL_LEF_compact125) TRIAL_DEF=$< TRIAL_PICTURE_EDGE=$(TRIAL_PICTURE_EDGE) TRIAL_PICTURE_WIDTH=$(TRIAL_PICTURE_WIDTH) \
-	  TRIAL_PICTURE=$@ $(OPENROAD_GUI) -exit flow/trial_picture.tcl > $(TRIAL)/compact125/picture.log 2>&1 \
-	  || { tail -20 $(TRIAL)/compact125/picture.log; exit 1; }
-	@grep -h "^trial: " $(TRIAL)/compact125/picture.log
+# The trials of the derivative and of the second stepping, each in its own folder with its picture there; then
+# with both decks side by side, as make signoff runs them
+.PHONY: trial-compact125 trial-compact125-all trial-rev2 trial-rev2-all
+trial-compact125: $(call TRIAL_RESULTS,compact125) $(TRIAL)/compact125/trial_east_edge.png
+	$(call trial_verdict,compact125,$(TRIAL_CRITERIA))
 
 trial-compact125-all:
 	@$(MAKE) --no-print-directory -j 2 trial-compact125
 
-# The second stepping's trial in its own folder, with its picture there, and as make signoff runs it
-TRIAL_REV2_PICTURE := $(TRIAL)/rev2/trial_east_edge.png
-.PHONY: trial-rev2 trial-rev2-all
-trial-rev2: $(call TRIAL_RESULTS,rev2) $(TRIAL_REV2_PICTURE)
+trial-rev2: $(call TRIAL_RESULTS,rev2) $(TRIAL)/rev2/trial_east_edge.png
 	$(call trial_verdict,rev2,$(TRIAL_CRITERIA))
-
-$(TRIAL_REV2_PICTURE): $(TRIAL)/rev2/route.def flow/trial_picture.tcl
-	@BUILD=$(TRIAL) TRIAL_LEF=$(TRIAL_LEF_rev2) TRIAL_DEF=$< TRIAL_PICTURE_EDGE=$(TRIAL_PICTURE_EDGE) TRIAL_PICTURE_WIDTH=$(TRIAL_PICTURE_WIDTH) \
-	  TRIAL_PICTURE=$@ $(OPENROAD_GUI) -exit flow/trial_picture.tcl > $(TRIAL)/rev2/picture.log 2>&1 \
-	  || { tail -20 $(TRIAL)/rev2/picture.log; exit 1; }
-	@grep -h "^trial: " $(TRIAL)/rev2/picture.log
 
 trial-rev2-all:
 	@$(MAKE) --no-print-directory -j 2 trial-rev2
