@@ -15,13 +15,41 @@ STAGES = (
     "level5", "level6", "level7", "level8",
     "transfer", "arrival", "test", "beats", "multiply", "dose", "refracture",
 )
-STAGE = {name: index for index, name in enumerate(STAGES)}
-LEVEL_OF_STAGE = {STAGE["level%d" % level]: level for level in range(LEVELS)}
-FLOP_STAGES = range(STAGE["level0"], STAGE["level%d" % FLOP_LEVELS])
+
+# Stages of the RTL's timeline: the flop levels pass as the op leaves the tree's entry stage, the SRAM levels
+# move together at the end of each beat, and the output stage feeds a transfer queue of two shots
+RTL_STAGES = (
+    "input", "rule", "allocate", "write",
+    "level0", "level5", "level6", "level7", "level8",
+    "transfer", "test", "beats", "multiply", "area", "dose", "refracture",
+)
+TREE_STAGES = ("level0", "level5", "level6", "level7", "level8")
+TRANSFER_ENTRIES = 2
+
 SCAN_GROUPS = 16
-SLOTS_PER_SCAN = SLOTS // SCAN_GROUPS
 TAG_SHIFT = 10
 READ_DEADLINE = {3: 26, 4: 27}
+
+# RTL: 64 tags a cycle, and a draining slot is freed at the visit two rounds after its expiry
+RTL_SCAN_GROUPS = 8
+RTL_DRAIN_ROUNDS = 2
+
+# RTL: a read started at age r lets the first record leave at r + 8 plus one cycle a lane beat
+LAST_READ_BASE = 28
+
+# RTL: a read's record reaches the cache two cycles after the read, so its lane beat can follow in the third
+READ_TO_BEAT = 3
+
+# RTL: last age at each tree stage at which an extra search read may still hold the shot there
+HELD_LIMIT = {"level0": 17, "level5": 19, "level6": 21, "level7": 23, "level8": 25}
+
+# RTL: a correction's pair passes its lane and merges before the decision, three cycles more than the model's
+CORRECTION_MERGE = 3
+
+TIMELINES = ("plan", "rtl")
+PORT_ORDERS = ("plan", "released", "rev2")
+READ_LIMITS = ("lanes", "candidates")
+WAIT_COUNTS = ("reads", "all")
 
 
 @dataclass
@@ -35,10 +63,48 @@ class Config:
     correction_deadline: int = 31
     deferred_capacity: int = 260
     stall_limit: int = 2000
+    timeline: str = "plan"
+    handover: int = 2
+    first_read_limit: int = None
+    read_limits: str = "lanes"
+    port_order: str = "plan"
+    write_wait_bound: int = None
+    write_wait_counts: str = "reads"
+    write_wait_holds_stores: bool = False
+    op_register_same_edge: bool = False
+
+    def __post_init__(self):
+        if self.timeline not in TIMELINES:
+            raise ValueError("timeline %r is not one of %s" % (self.timeline, ", ".join(TIMELINES)))
+        if self.port_order not in PORT_ORDERS:
+            raise ValueError("port_order %r is not one of %s" % (self.port_order, ", ".join(PORT_ORDERS)))
+        if self.read_limits not in READ_LIMITS:
+            raise ValueError("read_limits %r is not one of %s" % (self.read_limits, ", ".join(READ_LIMITS)))
+        if self.write_wait_bound is not None and self.port_order != "rev2":
+            raise ValueError("write_wait_bound needs port_order rev2")
+        if self.write_wait_holds_stores and self.write_wait_bound is None:
+            raise ValueError("write_wait_holds_stores needs write_wait_bound")
+        if self.write_wait_counts not in WAIT_COUNTS:
+            raise ValueError("write_wait_counts %r is not one of %s" % (self.write_wait_counts, ", ".join(WAIT_COUNTS)))
 
     @property
     def read_deadline(self):
         return READ_DEADLINE[self.lanes]
+
+
+def rtl_timeline(lanes, **changes):
+    """Settings that put the model on the RTL's timeline, with the released port order unless changed"""
+    most_beats = math.ceil(rules.MOST_NEIGHBORS / lanes)
+    settings = {
+        "timeline": "rtl",
+        "handover": 3,
+        "first_read_limit": LAST_READ_BASE - most_beats,
+        "read_limits": "candidates",
+        "port_order": "released",
+        "correction_deadline": 29,
+    }
+    settings.update(changes)
+    return settings
 
 
 class ModelStall(RuntimeError):
@@ -86,6 +152,10 @@ class Flight:
         self.miss_count = 0
         self.reads_done = 0
         self.held_by_write = 0
+        self.lookup_edge = None
+        self.left_unread = False
+        self.write_request = None
+        self.lost_cycles = 0
 
     def searching_at(self, level):
         if not self.searching or self.search is None:
@@ -125,6 +195,7 @@ class Store:
         self.entry = entry
         self.writes = writes
         self.start = start
+        self.started = False
 
 
 @dataclass
@@ -146,6 +217,12 @@ class Block:
 
     def __init__(self, config=None):
         self.config = config or Config()
+        self.rtl = self.config.timeline == "rtl"
+        self.stages = RTL_STAGES if self.rtl else STAGES
+        self.at = {name: index for index, name in enumerate(self.stages)}
+        self.level_of_stage = {index: int(name[5:]) for index, name in enumerate(self.stages)
+                               if name.startswith("level")}
+        self.flop_stages = [index for index, level in self.level_of_stage.items() if level < FLOP_LEVELS]
 
     def run(self, shots, limits=None, updates=None, gaps=None, test_mode=False):
         """Feed the shots in order, each as soon as in_ready allows, and collect what leaves"""
@@ -165,7 +242,7 @@ class Block:
 
         while True:
             moved = self._link(edge)
-            moved |= self._move(edge)
+            moved |= self._move_rtl(edge) if self.rtl else self._move(edge)
 
             # Input, offered after the idle cycles that follow the last acceptance and looked at for a cycle
             offered = next_index < len(shots)
@@ -173,11 +250,14 @@ class Block:
             if offered and gaps.get(next_index):
                 offer = (last_accept if last_accept is not None else -1) + gaps[next_index] + 1
                 offered = edge >= offer
-                looked = edge > offer
+                looked = edge > offer + (1 if self.rtl else 0)
             if offered:
                 shot = shots[next_index]
                 new_field = last_x is not None and shot.x < last_x
-                reason = self._input_blocked(edge, last_accept, next_index in updates or new_field)
+                if self.rtl:
+                    reason = self._input_blocked_rtl(edge, last_accept)
+                else:
+                    reason = self._input_blocked(edge, last_accept, next_index in updates or new_field)
                 if reason is None and not looked:
                     reason = "turn"
                 if reason is None:
@@ -198,18 +278,28 @@ class Block:
                 else:
                     self.blocked[reason] += 1
 
-            # Sweep
+            # Sweep, a register behind the queue of columns in flight on the RTL's timeline
+            self.sweep_before = self.sweep
             if self.in_flight:
                 self.sweep = self.in_flight[0].shot.x
             elif offered:
                 self.sweep = shots[next_index].x
 
             # Cycle after the edge
+            if self.rtl:
+                self.move_certain = self._move_certain(edge)
             self._cycle(edge)
             self._expire(edge)
             self._retire_entries()
             self.most_entries = max(self.most_entries, len(self.entries))
             self.most_front = max(self.most_front, self._front_count())
+
+            # in_ready is a register, so this cycle's state decides an acceptance two edges on
+            if self.rtl and next_index < len(shots):
+                shot = shots[next_index]
+                drain = next_index in updates or (last_x is not None and shot.x < last_x)
+                self.enable_history[edge] = self._take_enable_rtl(drain)
+                self.input_free_history[edge] = self.stage[0] is None
             if last_accept is not None and next_index < len(shots):
                 self.live_samples.append(self.live_count)
 
@@ -228,17 +318,20 @@ class Block:
         self.tree = IntervalTree()
         self.cache = NeighborCache()
         self._clear_window()
-        self.stage = [None] * len(STAGES)
-        self.done = [None] * len(STAGES)
+        self.stage = [None] * len(self.stages)
+        self.done = [None] * len(self.stages)
         self.insertions = deque()
         self.stores = deque()
         self.readers = deque()
         self.returning = None
+        self.recent_reads = deque(maxlen=2)
         self.entries = []
         self.cut_mark = 0
         self.marks_given = 0
         self.sweep = 0
+        self.sweep_before = 0
         self.port_cycle = -1
+        self.port_user = None
         self.in_flight = deque()
         self.outcomes = [None] * count
         self.accepted = [None] * count
@@ -260,10 +353,21 @@ class Block:
         self.most_front = 0
         self.lookup_ages = Counter()
         self.late_shots = []
+        self.write_waits = Counter()
+
+        # RTL timeline only
+        self.queue = deque()
+        self.fetching = None
+        self.phase = "extra"
+        self.beat_end = -1
+        self.level8_read = None
+        self.move_certain = False
+        self.enable_history = {}
+        self.input_free_history = {}
 
     def _clear_window(self):
         self.valid = [False] * SLOTS
-        self.draining = [False] * SLOTS
+        self.draining = [0] * SLOTS
         self.tag = [0] * SLOTS
         self.slot_record = [None] * SLOTS
         self.live_count = 0
@@ -273,11 +377,13 @@ class Block:
     def _idle(self):
         if self.in_flight or self.first_schedule or self.deferred or self.insertions or self.stores:
             return False
+        if self.queue or self.fetching is not None:
+            return False
         return self.returning is None and all(token is None for token in self.stage)
 
     def _front_count(self):
         # Shots between acceptance and the end of their lookup
-        return sum(1 for token in self.stage[:STAGE["beats"]] if isinstance(token, Flight))
+        return sum(1 for token in self.stage[:self.at["beats"]] if isinstance(token, Flight)) + len(self.queue)
 
     def _pieces_waiting(self):
         return any(kind == "insert" for kind, _ in self.insertions)
@@ -298,8 +404,40 @@ class Block:
             return "admission"
         if len(self.deferred) + 3 * (len(self.in_flight) + 1) > config.deferred_capacity:
             return "deferred"
-        if drain and (self.in_flight or self.stores or self.insertions or any(self.stage[index] for index in LEVEL_OF_STAGE)):
+        if drain and (self.in_flight or self.stores or self.insertions
+                      or any(self.stage[index] for index in self.level_of_stage)):
             return "drain"
+        return None
+
+    def _take_enable_rtl(self, drain):
+        """Reason why this cycle's state keeps in_ready low in the next cycle, or None"""
+        config = self.config
+        if len(self.in_flight) >= config.most_in_flight:
+            return "in_flight"
+        if self.insertions or self.fetching is not None or isinstance(self.stage[self.at["write"]], Insertion):
+            return "pieces"
+
+        # A shot that is sure to leave the lookup at the next edge no longer counts
+        if self._front_count() >= config.admission_limit and not self.move_certain:
+            return "admission"
+        if len(self.deferred) + 3 * (len(self.in_flight) + 1) > config.deferred_capacity:
+            return "deferred"
+        if drain and (self.in_flight or self.stores or self.insertions or self.queue
+                      or any(self.stage[index] for index in self.level_of_stage)):
+            return "drain"
+        return None
+
+    def _input_blocked_rtl(self, edge, last_accept):
+        # The shot was looked at two cycles ago, with the input register free by the edge after
+        if last_accept is not None and edge < last_accept + 2:
+            return "turn"
+        if edge - 2 not in self.enable_history:
+            return "turn"
+        reason = self.enable_history[edge - 2]
+        if reason is not None:
+            return reason
+        if not self.input_free_history.get(edge - 1, True):
+            return "pipeline"
         return None
 
     # Window
@@ -322,21 +460,24 @@ class Block:
         self.cache.update(slot, record)
 
     def _expire(self, cycle):
-        column = self.sweep >> TAG_SHIFT
-        group = cycle % SCAN_GROUPS
-        for slot in range(group * SLOTS_PER_SCAN, (group + 1) * SLOTS_PER_SCAN):
+        column = (self.sweep_before if self.rtl else self.sweep) >> TAG_SHIFT
+        groups = RTL_SCAN_GROUPS if self.rtl else SCAN_GROUPS
+        size = SLOTS // groups
+        group = cycle % groups
+        for slot in range(group * size, (group + 1) * size):
             if self.draining[slot]:
-                self.draining[slot] = False
+                self.draining[slot] -= 1
             elif self.valid[slot] and self.tag[slot] < column:
                 self.valid[slot] = False
-                self.draining[slot] = True
+                self.draining[slot] = RTL_DRAIN_ROUNDS if self.rtl else 1
                 self.tree.slot_freed(slot)
                 self.live_count -= 1
 
-    def _take_port(self, cycle):
+    def _take_port(self, cycle, user=None):
         if self.port_cycle == cycle:
             return False
         self.port_cycle = cycle
+        self.port_user = user
         return True
 
     # Output link: first records at once, deferred pieces in the free cycles
@@ -357,13 +498,13 @@ class Block:
     # Tokens move at each edge, the last stage first
     def _move(self, edge):
         moved = False
-        for index in range(len(STAGES) - 1, -1, -1):
-            if index == STAGE["allocate"]:
+        for index in range(len(self.stages) - 1, -1, -1):
+            if index == self.at["allocate"]:
                 moved |= self._issue_insertions(edge)
             token = self.stage[index]
             if token is None or self.done[index] is None or self.done[index] > edge:
                 continue
-            name = STAGES[index]
+            name = self.stages[index]
             if name == "refracture":
                 self._leave_refracture(token, edge)
                 self.stage[index] = None
@@ -385,17 +526,183 @@ class Block:
             moved = True
         return moved
 
+    def _step(self, index, edge):
+        """Move a finished token into a free next stage at this edge"""
+        token = self.stage[index]
+        if token is None or self.done[index] is None or self.done[index] > edge:
+            return False
+        name = self.stages[index]
+        if name == "refracture":
+            self._leave_refracture(token, edge)
+            self.stage[index] = None
+            return True
+        if self.stage[index + 1] is not None:
+            return False
+        if name == "test":
+            self._leave_lookup(token)
+        if name == "dose":
+            self._decide(token)
+        self.stage[index] = None
+        self._enter(index + 1, token, edge)
+        return True
+
+    def _move_rtl(self, edge):
+        """Moves at one edge on the RTL's timeline, where some stages take a token only if empty in the last cycle"""
+        at = self.at
+        stage = self.stage
+        done = self.done
+        before = list(stage)
+        queued = len(self.queue)
+        moved = False
+
+        # Back end, last stage first
+        for index in range(at["refracture"], at["test"] - 1, -1):
+            moved |= self._step(index, edge)
+
+        # Lookup takes the head of the transfer queue, or the output stage's shot while the queue is empty,
+        # at an edge where the shot in lookup was known a cycle ahead to leave
+        index = at["transfer"]
+        offered = queued > 0 or (isinstance(before[index], Flight) and done[index] <= edge)
+        taken = False
+        if stage[at["test"]] is None and (before[at["test"]] is None or self.move_certain):
+            taken = offered
+            result = stage[index]
+            if self.queue:
+                self._enter(at["test"], self.queue.popleft(), edge)
+                moved = True
+            elif isinstance(result, Flight) and done[index] <= edge:
+                stage[index] = None
+                self._enter(at["test"], result, edge)
+                moved = True
+
+        if offered and not taken:
+            self.stats["lookup_waits"] += 1
+
+        # Output stage into the queue while the queue had room in the last cycle; a piece just leaves
+        result = stage[index]
+        if result is not None and done[index] <= edge:
+            if isinstance(result, Insertion):
+                stage[index] = None
+                moved = True
+            elif queued < TRANSFER_ENTRIES:
+                stage[index] = None
+                self.queue.append(result)
+                moved = True
+        moved |= self._advance(edge, before)
+
+        # Age at which the tree first offers the shot to the cache
+        offered = self.queue[0] if self.queue else stage[index]
+        if isinstance(offered, Flight) and offered.tree_age is None:
+            if self.queue or done[index] <= edge + 1:
+                offered.tree_age = edge - offered.accepted
+
+        # Op register into the tree's entry stage, which takes an op only when empty in the last cycle
+        index = at["write"]
+        if before[at["level0"]] is None and stage[at["level0"]] is None and stage[index] is not None:
+            if done[index] is not None and done[index] <= edge:
+                token = stage[index]
+                stage[index] = None
+                self._enter(at["level0"], token, edge)
+                moved = True
+
+        # A piece read back from the window, or the next shot, takes the op register when empty in the last cycle
+        if self.fetching is not None and self.fetching[1] == edge:
+            stage[index] = self.fetching[0]
+            done[index] = edge + 1
+            self.fetching = None
+            moved = True
+        elif self.fetching is None and stage[index] is None:
+            if before[index] is None or self.config.op_register_same_edge:
+                moved |= self._step(at["allocate"], edge)
+
+        # Shot register and rule check, same-edge hand-overs
+        for index in (at["rule"], at["input"]):
+            moved |= self._step(index, edge)
+        return moved
+
+    def _advance(self, edge, before):
+        """End of a tree beat: every op moves down one level together, level 8 into the output stage"""
+        at = self.at
+        cycle = edge - 1
+        busy = any(before[at[name]] is not None for name in TREE_STAGES)
+        previous = self.phase
+        advance = busy and previous != "read" and cycle >= self.beat_end
+        if advance and before[at["transfer"]] is not None and self.stage[at["transfer"]] is not None:
+            self.stats["tree_held"] += 1
+            advance = False
+        self.phase = "read" if advance else ("write" if previous == "read" else "extra")
+        if not advance:
+            return False
+
+        # Output stage: complete once the last level-8 read is compared, two cycles after the read
+        last_read = self.level8_read
+        for name, below in (("level8", "transfer"), ("level7", "level8"), ("level6", "level7"),
+                            ("level5", "level6"), ("level0", "level5")):
+            token = self.stage[at[name]]
+            if token is None:
+                continue
+            self.stage[at[name]] = None
+            self._enter(at[below], token, edge)
+            if below == "transfer":
+                self.done[at[below]] = max(edge, last_read + 3) + 1 if last_read is not None else edge + 1
+        self.level8_read = None
+        return True
+
+    def _tree_cycle(self, cycle):
+        """Extra search reads of a beat, decided in its write slot, while every shot in the tree can wait"""
+        if self.phase != "write":
+            return
+        at = self.at
+        room = None
+        for name, limit in HELD_LIMIT.items():
+            token = self.stage[at[name]]
+            if isinstance(token, Flight):
+                spare = limit - (cycle - token.accepted)
+                room = spare if room is None else min(room, spare)
+        extra_cycles = 0
+        for level in range(FLOP_LEVELS, LEVELS):
+            token = self.stage[at["level%d" % level]]
+            if token is None:
+                continue
+            extra = 0
+            if isinstance(token, Flight) and token.searching_at(level):
+                words = token.search.words[level]
+                self.level_words[level][words] += 1
+                need = max(0, words - 1)
+                extra = max(0, min(need, room, self.config.search_deadline - (cycle - token.accepted)))
+                if extra < need:
+                    self._give_up(token, "search")
+                self.level_extra[level][extra] += 1
+            extra_cycles = max(extra_cycles, extra)
+
+            # The path word is read in the read cycle, further words after the write slot
+            if level == LEVELS - 1:
+                reads = isinstance(token, Insertion) or token.stored or extra or token.searching_at(level)
+                self.level8_read = (cycle + extra if extra else cycle - 1) if reads else None
+        self.beat_end = cycle + extra_cycles
+
+    def _move_certain(self, edge):
+        """The shot in lookup is sure to leave at the next edge, which the cache knows a cycle ahead"""
+        token = self.stage[self.at["test"]]
+        if not isinstance(token, Flight) or self.stage[self.at["beats"]] is not None:
+            return False
+        if token.lookup_edge == edge:
+            return token.miss_count == 0
+        if token.misses or token.left_unread:
+            return False
+        return token.last_read is None or token.last_read + self.config.handover <= edge + 1
+
     def _issue_insertions(self, edge):
         # Cut pieces take a gap with no shot in the flop levels
         self._count_marks()
         if not self.insertions:
             return False
-        if any(isinstance(self.stage[index], Flight) for index in FLOP_STAGES):
+        if any(isinstance(self.stage[index], Flight) for index in self.flop_stages):
             return False
-        if self.stage[STAGE["level0"]] is not None:
+        if self.stage[self.at["level0"]] is not None:
             return False
         insertion = self.insertions.popleft()[1]
-        self._enter(STAGE["level0"], insertion, edge)
+        self._enter(self.at["level0"], insertion, edge)
         self._count_marks()
         return True
 
@@ -408,19 +715,23 @@ class Block:
 
     def _enter(self, index, token, edge):
         config = self.config
-        name = STAGES[index]
+        name = self.stages[index]
         self.stage[index] = token
         self.done[index] = edge + 1
 
         if name == "write":
-            if not token.malformed:
+            if isinstance(token, Flight) and not token.malformed:
                 self.done[index] = None
 
         elif name == "level0":
             self._tree_operation(token)
 
-        elif index in LEVEL_OF_STAGE and LEVEL_OF_STAGE[index] >= FLOP_LEVELS:
-            level = LEVEL_OF_STAGE[index]
+        elif self.rtl and index in self.level_of_stage:
+            # Beats move the levels together
+            self.done[index] = None
+
+        elif index in self.level_of_stage and self.level_of_stage[index] >= FLOP_LEVELS:
+            level = self.level_of_stage[index]
             extra = 0
             if isinstance(token, Flight) and token.searching_at(level):
                 words = token.search.words[level]
@@ -434,7 +745,10 @@ class Block:
             self.done[index] = edge + 2 + extra
 
         elif name == "transfer":
-            if isinstance(token, Flight):
+            if isinstance(token, Insertion):
+                self.tree.passed_level8(token.slot)
+                return
+            if not self.rtl:
                 token.tree_age = edge - token.accepted
             self._name_candidates(token)
 
@@ -443,10 +757,17 @@ class Block:
 
         elif name == "beats":
             found = len(token.found) if token.dose_checkable else 0
-            beats = max(2, math.ceil(found / config.lanes))
+            if self.rtl:
+                beats = max(1, math.ceil(found / config.lanes))
+            else:
+                beats = max(2, math.ceil(found / config.lanes))
             if beats > 2:
                 self.stats["third_beats"] += 1
             self.done[index] = edge + beats
+
+            # A shot handed over with its last read on its way waits here for the record
+            if self.rtl and token.last_read is not None and token.last_read + READ_TO_BEAT > edge:
+                self.done[index] += token.last_read + READ_TO_BEAT - edge
 
         elif name == "multiply":
             self.cache.release(token.sequence)
@@ -493,9 +814,13 @@ class Block:
     # Neighbor cache
     def _look_up(self, token, edge):
         token.lookup_age = edge - token.accepted
+        token.lookup_edge = edge
         self.lookup_ages[token.lookup_age] += 1
+
+        # On the RTL's timeline a record read two cycles ago has not reached its entry when the cache compares
+        unseen = {slot for cycle, slot in self.recent_reads if cycle >= edge - 2} if self.rtl else ()
         for slot in token.candidates:
-            record = self.cache.lookup(slot)
+            record = None if slot in unseen else self.cache.lookup(slot)
             self.stats["lookups"] += 1
             if record is None:
                 token.misses.append(slot)
@@ -507,7 +832,7 @@ class Block:
         if token.misses:
             token.first_read = edge
             self.readers.append(token)
-            self.done[STAGE["test"]] = None
+            self.done[self.at["test"]] = None
 
     def _test(self, flight, slot, record):
         box, dose, owner = record
@@ -532,30 +857,69 @@ class Block:
         else:
             self.stats["installs_dropped"] += 1
 
-    # Window port: new shot write, then cut pieces, then miss reads
+    # Window port, in the order that port_order names
     def _cycle(self, cycle):
-        self._write_cycle(cycle)
-
-        # Store request of a cut leaving the dose checker
-        cutting = self.stage[STAGE["refracture"]]
-        if cutting is not None and cutting.entry is not None and not cutting.entry.known:
-            self._start_store(cutting, cycle)
-        self._store_cycle(cycle)
-        self._read_cycle(cycle)
+        if self.rtl:
+            self._tree_cycle(cycle)
+        order = self.config.port_order
+        if order == "plan":
+            self._write_cycle(cycle)
+            self._store_request(cycle)
+            self._store_cycle(cycle)
+            self._read_cycle(cycle)
+        else:
+            # Cut pieces first, then a shot write either ahead of or behind the miss reads
+            self._store_request(cycle)
+            self._store_cycle(cycle)
+            ahead = order == "released" or self._write_promoted()
+            if ahead:
+                self._write_cycle(cycle)
+            self._read_cycle(cycle)
+            if not ahead:
+                self._write_cycle(cycle)
+        if self.rtl:
+            self._fetch_cycle(cycle)
         self._dose_wait(cycle)
 
-    def _write_cycle(self, cycle):
-        index = STAGE["write"]
-        token = self.stage[index]
-        if token is None or token.malformed or token.written:
+    def _store_request(self, cycle):
+        # Store request of a cut leaving the dose checker
+        cutting = self.stage[self.at["refracture"]]
+        if cutting is not None and cutting.entry is not None and not cutting.entry.known:
+            self._start_store(cutting, cycle)
+
+    def _write_promoted(self):
+        # A shot write that has lost the port for the bound's cycles goes ahead of the miss reads
+        bound = self.config.write_wait_bound
+        token = self.stage[self.at["write"]]
+        return bound is not None and isinstance(token, Flight) and token.lost_cycles >= bound
+
+    def _fetch_cycle(self, cycle):
+        """Read a queued piece back for its tree insertion in a port cycle that nothing else needs"""
+        self._count_marks()
+        if not self.insertions or self.fetching is not None or self.port_cycle == cycle:
             return
+        if self.stage[self.at["allocate"]] is not None or self.stage[self.at["write"]] is not None:
+            return
+        self._take_port(cycle, "fetch")
+        self.stats["piece_fetches"] += 1
+        self.fetching = (self.insertions.popleft()[1], cycle + 3)
+        self._count_marks()
+
+    def _write_cycle(self, cycle):
+        index = self.at["write"]
+        token = self.stage[index]
+        if not isinstance(token, Flight) or token.malformed or token.written:
+            return
+        if token.write_request is None:
+            token.write_request = cycle
         slot = self._free_slot((token.shot.y >> 11) & (SLOTS - 1))
         if slot is None:
             token.written = True
             self.stats["window_full"] += 1
             self.done[index] = cycle + 1
-        elif self._take_port(cycle):
+        elif self._take_port(cycle, "shot"):
             self.stats["port_writes"] += 1
+            self.write_waits[cycle - token.write_request] += 1
             token.written = True
             token.stored = True
             token.slot = slot
@@ -564,6 +928,9 @@ class Block:
             self._write(slot, (token.shot.box(), token.shot.dose, token.sequence))
             self.stored_pieces.append((token.shot.box(), token.shot.dose, token.sequence))
             self.done[index] = cycle + 1
+        elif self.port_user == "read" or self.config.write_wait_counts == "all":
+            # Count toward the wait bound
+            token.lost_cycles += 1
 
     def _start_store(self, flight, cycle):
         # Slots of the further pieces are given in the re-fracture cycle, the writes follow
@@ -590,10 +957,17 @@ class Block:
         self.stored_pieces.extend((box, flight.shot.dose, flight.sequence) for box in entry.pieces)
 
     def _store_cycle(self, cycle):
-        if not self.stores or self.stores[0].start > cycle or not self._take_port(cycle):
+        if not self.stores or self.stores[0].start > cycle:
+            return
+
+        # A shot write past its bound keeps a store that has not started from starting
+        if not self.stores[0].started and self.config.write_wait_holds_stores and self._write_promoted():
+            return
+        if not self._take_port(cycle, "piece"):
             return
         self.stats["port_writes"] += 1
         store = self.stores[0]
+        store.started = True
         slot, box = store.writes.popleft()
         self._write(slot, (box, store.flight.shot.dose, store.flight.sequence))
         if slot != store.flight.slot:
@@ -622,26 +996,60 @@ class Block:
         token = self.readers[0]
         if cycle < token.first_read:
             return
-        if cycle - token.accepted > self.config.read_deadline:
+        if self.rtl:
+            self._read_rtl(token, cycle)
+            return
+        if cycle - token.accepted > self._read_limit(token, cycle):
             self._give_up(token, "read")
             self._reads_finished(token, cycle + 1)
             return
-        if not self._take_port(cycle):
+        if not self._take_port(cycle, "read"):
             token.held_by_write += 1
             self.stats["reads_held_by_write"] += 1
             return
+        self._issue_read(token, cycle)
+        if not token.misses:
+            self._reads_finished(token, cycle + self.config.handover)
+
+    def _issue_read(self, token, cycle):
         slot = token.misses.popleft()
         token.reads_done += 1
         self.stats["window_reads"] += 1
         token.last_read = cycle
         self.returning = (token, slot, self.slot_record[slot])
-        if not token.misses:
-            self._reads_finished(token, cycle + 2)
+        self.recent_reads.append((cycle, slot))
+
+    def _read_rtl(self, token, cycle):
+        # Read while this cycle's limit allows, and give up in the last cycle in which a read may start
+        if cycle - token.accepted <= self._read_limit(token, cycle):
+            if self._take_port(cycle, "read"):
+                self._issue_read(token, cycle)
+                if not token.misses:
+                    self._reads_finished(token, cycle + self.config.handover)
+                    return
+            else:
+                token.held_by_write += 1
+                self.stats["reads_held_by_write"] += 1
+        if cycle + 1 - token.accepted > self._read_limit(token, cycle + 1):
+            self._give_up(token, "read")
+            token.left_unread = True
+            self._reads_finished(token, cycle + 1)
+
+    def _read_limit(self, token, cycle):
+        """Last age at which a read may start in this cycle of the shot's lookup"""
+        config = self.config
+        if cycle is not None and cycle == token.lookup_edge and config.first_read_limit is not None:
+            return config.first_read_limit
+        if config.read_limits == "candidates":
+            beats = math.ceil(len(token.candidates) / config.lanes)
+            return LAST_READ_BASE - min(max(beats, 1), math.ceil(rules.MOST_NEIGHBORS / config.lanes))
+        return config.read_deadline
 
     def _reads_finished(self, token, ready):
-        index = STAGE["test"]
+        index = self.at["test"]
         if self.stage[index] is token and self.done[index] is None:
-            self.done[index] = max(ready, token.last_read + 2 if token.last_read is not None else ready)
+            handover = self.config.handover
+            self.done[index] = max(ready, token.last_read + handover if token.last_read is not None else ready)
 
     # Dose check and its correction table
     def _needed_entries(self, flight):
@@ -650,7 +1058,7 @@ class Block:
                 if entry.mark > flight.mark and rules.overlap(entry.box, box) is not None]
 
     def _start_dose(self, token, edge):
-        index = STAGE["dose"]
+        index = self.at["dose"]
         token.waiting = False
         if not token.dose_checkable:
             self.done[index] = edge + 1
@@ -670,16 +1078,18 @@ class Block:
             corrections += 1
         self.stats["corrections"] += corrections
         self.done[index] = edge + corrections + 1
+        if self.rtl and corrections:
+            self.done[index] += CORRECTION_MERGE
 
     def _dose_wait(self, cycle):
         # A shot that needs slots not yet given waits for them
-        token = self.stage[STAGE["dose"]]
+        token = self.stage[self.at["dose"]]
         if token is None or not token.waiting:
             return
         if cycle + 1 - token.accepted > self.config.correction_deadline:
             self._give_up(token, "correction")
             token.waiting = False
-            self.done[STAGE["dose"]] = cycle + 1
+            self.done[self.at["dose"]] = cycle + 1
         elif all(entry.known for entry in self._needed_entries(token)):
             self._start_dose(token, cycle + 1)
 
@@ -697,7 +1107,7 @@ class Block:
     def _retire_entries(self, leaving=None):
         # An entry stays while a shot with a lower mark is before or in the dose checker
         marks = [token.mark if token.mark is not None else self.cut_mark
-                 for token in self.stage[:STAGE["dose"] + 1]
+                 for token in self.stage[:self.at["dose"] + 1] + list(self.queue)
                  if isinstance(token, Flight) and token is not leaving]
         self.entries = [entry for entry in self.entries if any(mark < entry.mark for mark in marks)]
 
@@ -755,6 +1165,8 @@ class Block:
                 "sequence": flight.sequence, "step": flight.late_step, "tree_age": flight.tree_age,
                 "lookup_age": flight.lookup_age, "candidates": len(flight.candidates),
                 "misses": flight.miss_count, "reads": flight.reads_done, "held_by_write": flight.held_by_write,
+                "read_limit": self._read_limit(flight, None),
+                "first_read_limit": self._read_limit(flight, flight.lookup_edge),
             })
         self.in_flight.popleft()
 
@@ -763,7 +1175,9 @@ class Block:
         for index, token in enumerate(self.stage):
             if token is not None:
                 label = "piece" if isinstance(token, Insertion) else str(token.sequence)
-                parts.append("%s=%s" % (STAGES[index], label))
+                parts.append("%s=%s" % (self.stages[index], label))
+        if self.queue:
+            parts.append("queue=%s" % ",".join(str(token.sequence) for token in self.queue))
         parts.append("table entries %d" % len(self.entries))
         return ", ".join(parts)
 
@@ -784,6 +1198,7 @@ class Block:
         result.stats["level_extra"] = [dict(counter) for counter in self.level_extra]
         result.stats["lookup_ages"] = dict(self.lookup_ages)
         result.stats["late_shots"] = list(self.late_shots)
+        result.stats["write_waits"] = dict(self.write_waits)
         return result
 
 

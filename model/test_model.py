@@ -6,7 +6,7 @@ import unittest
 import directed
 import tree
 import workload
-from aquifer_model import Block, Flight, ModelUnspecified, run
+from aquifer_model import Block, Flight, ModelUnspecified, rtl_timeline, run
 from records import (
     LATE, MALFORMED, NEIGHBORS, NOT_CHECKED, OVERDOSE, OVERSIZE, UNDERSIZE, WINDOW_FULL,
     Limits, Shot,
@@ -555,6 +555,114 @@ class Workload(ModelCase):
     @unittest.expectedFailure
     def test_late_rate_three_lanes(self):
         self.check_late_rate(3)
+
+
+class SecondStepping(ModelCase):
+    """The released order on the RTL's timeline against run r18, then the new port order"""
+
+    # Run r18 on the RTL (make late-causes), typed in
+    R18 = {"late": 50, "search": 2, "read": 47, "correction": 1, "too_old": 29, "held_by_writes": 856,
+           "tree_held": 877, "cycles": 2467, "latency": 36, "median_age": 19}
+    LATE_TOLERANCE = 4
+    HELD_TOLERANCE = 0.10
+    CYCLES_TOLERANCE = 25
+    LONGEST_WAIT = 7
+    DENSER = (5, 4)
+    NEW_ORDER = {"port_order": "rev2", "write_wait_bound": 4}
+    HANDOVER = dict(NEW_ORDER, handover=2)
+    FRONT = dict(HANDOVER, op_register_same_edge=True)
+    WHOLE_BOUND = dict(FRONT, write_wait_counts="all", write_wait_holds_stores=True)
+
+    @classmethod
+    def setUpClass(cls):
+        cls.runs = {}
+
+    def figures(self, workload_bits=(5, 6), cut_run=False, **changes):
+        """LATE by step, cycles per 1,000 shots, largest latency and largest wait of one run, kept per class"""
+        key = (workload_bits, cut_run, tuple(sorted(changes.items())))
+        if key not in self.runs:
+            if cut_run:
+                shots = directed.notch_cuts(10)
+            else:
+                shots = workload.sustained(step_bits=workload_bits[0], band_bits=workload_bits[1])
+            result = run(shots, lanes=3, **rtl_timeline(3, **changes))
+            stats = result.stats
+            ages = sorted(age for age, count in stats["lookup_ages"].items() for _ in range(count))
+            late_reads = [shot for shot in stats["late_shots"] if shot["step"] == "read"]
+            self.runs[key] = {
+                "late": sum(1 for outcome in result.outcomes if outcome.reasons & LATE),
+                "search": stats.get("late_search", 0),
+                "read": stats.get("late_read", 0),
+                "correction": stats.get("late_correction", 0),
+                "too_old": sum(1 for shot in late_reads if shot["lookup_age"] > shot["first_read_limit"]
+                               and shot["lookup_age"] >= shot["read_limit"]),
+                "held_by_writes": stats.get("reads_held_by_write", 0),
+                "tree_held": stats.get("tree_held", 0),
+                "cycles": round((result.accepted[-1] - result.accepted[0]) * 1000 / (len(result.accepted) - 1)),
+                "latency": max(result.latency),
+                "median_age": ages[len(ages) // 2],
+                "wait": max(stats["write_waits"], default=0),
+            }
+        return self.runs[key]
+
+    def check_against_r18(self, figures):
+        r18 = self.R18
+        for name in ("late", "read", "too_old"):
+            self.assertLessEqual(abs(figures[name] - r18[name]), self.LATE_TOLERANCE, name)
+        for name in ("search", "correction"):
+            self.assertLessEqual(abs(figures[name] - r18[name]), 2, name)
+        for name in ("held_by_writes", "tree_held"):
+            self.assertLessEqual(abs(figures[name] - r18[name]), self.HELD_TOLERANCE * r18[name], name)
+        self.assertLessEqual(abs(figures["cycles"] - r18["cycles"]), self.CYCLES_TOLERANCE)
+        self.assertEqual(figures["latency"], r18["latency"])
+        self.assertEqual(figures["median_age"], r18["median_age"])
+
+    def test_calibrated_released_order(self):
+        self.check_against_r18(self.figures())
+
+    def check_new_order(self, figures, expected):
+        self.assertEqual({name: figures[name] for name in expected}, expected)
+
+    def test_new_order(self):
+        # Figures of run r36: more than 8 LATE shots and over 2,500 cycles with or without the bound
+        expected = {"late": 16, "search": 6, "read": 9, "correction": 1, "cycles": 2539, "latency": 36, "wait": 6}
+        self.check_new_order(self.figures(port_order="rev2"), expected)
+        self.check_new_order(self.figures(**self.NEW_ORDER), expected)
+
+    def test_new_order_with_handover(self):
+        # Run r36: the two-cycle hand-over gives 8, and taking the op register at once brings the rate under 2,500
+        self.check_new_order(self.figures(**self.HANDOVER),
+                             {"late": 8, "search": 6, "read": 1, "correction": 1, "cycles": 2505, "latency": 36})
+        self.check_new_order(self.figures(**self.FRONT),
+                             {"late": 4, "search": 2, "read": 1, "correction": 1, "cycles": 2322, "latency": 36})
+
+    def check_wait_bound(self, figures):
+        self.assertLessEqual(figures["wait"], self.LONGEST_WAIT)
+        self.assertLessEqual(figures["latency"], LATENCY_BOUND)
+
+    def test_wait_bound_sustained(self):
+        for settings in (self.NEW_ORDER, self.HANDOVER, self.FRONT):
+            with self.subTest(settings=settings):
+                self.check_wait_bound(self.figures(**settings))
+
+    # Listed miss: two cut stores in a row put up to six piece writes ahead of a shot write, and the bound
+    # counts only the cycles lost to reads, so a shot write waits 9 cycles on this workload
+    @unittest.expectedFailure
+    def test_wait_bound_denser(self):
+        self.check_wait_bound(self.figures(self.DENSER, **self.HANDOVER))
+
+    # Listed miss: ten three-rectangle cuts in a row keep a shot write waiting 13 cycles behind piece writes,
+    # and its first record leaves at 38
+    @unittest.expectedFailure
+    def test_wait_bound_cut_run(self):
+        self.check_wait_bound(self.figures(cut_run=True, **self.HANDOVER))
+
+    def test_whole_wait_bound(self):
+        # Counting every lost cycle and holding a new store keeps the bound on every workload and on the cut run
+        for bits in ((5, 6), (2, 5), (3, 6), self.DENSER):
+            with self.subTest(workload=bits):
+                self.check_wait_bound(self.figures(bits, **self.WHOLE_BOUND))
+        self.check_wait_bound(self.figures(cut_run=True, **self.WHOLE_BOUND))
 
 
 if __name__ == "__main__":

@@ -6,7 +6,7 @@ import time
 from collections import Counter
 
 import rules
-from aquifer_model import READ_DEADLINE, run
+from aquifer_model import READ_DEADLINE, rtl_timeline, run
 from records import REASON_NAMES, Limits
 from tree import FLOP_LEVELS, LEVELS
 from workload import sustained
@@ -57,11 +57,16 @@ def verdict(result, cycles, neighbors, cuts):
     ]
 
 
-def read_limits(result):
+def too_old(shot):
+    """A LATE shot that reached lookup past the limit of its first cycle and of every later one"""
+    return shot["lookup_age"] > shot["first_read_limit"] and shot["lookup_age"] >= shot["read_limit"]
+
+
+def read_limits(result, extended=False):
     """What holds the window reads: the port, the age at lookup and the misses of the LATE shots"""
     stats = result.stats
     deadline = READ_DEADLINE[stats["lanes"]]
-    writes = stats.get("port_writes", 0)
+    writes = stats.get("port_writes", 0) + stats.get("piece_fetches", 0)
     reads = stats.get("window_reads", 0)
     ages = Counter(stats["lookup_ages"])
     median = 0
@@ -72,20 +77,32 @@ def read_limits(result):
         counted += ages[age]
         median = age
     late_reads = [shot for shot in stats["late_shots"] if shot["step"] == "read"]
-    arrived_late = sum(1 for shot in late_reads if shot["lookup_age"] > deadline)
+    started = [shot for shot in late_reads if not too_old(shot)]
+    if extended:
+        port = ("  window port              %d shot and piece writes, %d reads, %d piece fetches, busy %.1f%% of cycles,"
+                " reads held by a write %d cycles"
+                % (stats.get("port_writes", 0), reads, stats.get("piece_fetches", 0),
+                   100.0 * (writes + reads) / result.cycles, stats.get("reads_held_by_write", 0)))
+        arrival = "%d reached lookup too old for any read" % (len(late_reads) - len(started))
+    else:
+        port = ("  window port              %d writes, %d reads, busy %.1f%% of cycles, reads held by a write %d cycles"
+                % (writes, reads, 100.0 * (writes + reads) / result.cycles, stats.get("reads_held_by_write", 0)))
+        arrival = "%d reached lookup past the last read age of %d" % (len(late_reads) - len(started), deadline)
     return [
-        "  window port              %d writes, %d reads, busy %.1f%% of cycles, reads held by a write %d cycles"
-        % (writes, reads, 100.0 * (writes + reads) / result.cycles, stats.get("reads_held_by_write", 0)),
+        port,
         "  age at lookup            median %d, 22 or less %d, 23 to 25 %d, over 25 %d"
         % (median, sum(n for age, n in ages.items() if age <= 22),
            sum(n for age, n in ages.items() if 23 <= age <= 25), sum(n for age, n in ages.items() if age > 25)),
-        "  LATE at the window read  %d reached lookup past the last read age of %d, %d read %d of %d misses"
-        " and were held by writes %d cycles"
-        % (arrived_late, deadline, len(late_reads) - arrived_late,
-           sum(shot["reads"] for shot in late_reads if shot["lookup_age"] <= deadline),
-           sum(shot["misses"] for shot in late_reads if shot["lookup_age"] <= deadline),
-           sum(shot["held_by_write"] for shot in late_reads if shot["lookup_age"] <= deadline)),
+        "  LATE at the window read  %s, %d read %d of %d misses and were held by writes %d cycles"
+        % (arrival, len(started), sum(shot["reads"] for shot in started), sum(shot["misses"] for shot in started),
+           sum(shot["held_by_write"] for shot in started)),
     ]
+
+
+def wait_line(result):
+    waits = result.stats["write_waits"]
+    return "  shot-write waits         largest %d; %s" % (
+        max(waits, default=0), ", ".join("%d cycles %d" % item for item in sorted(waits.items())))
 
 
 def late_lines(result):
@@ -99,7 +116,7 @@ def late_lines(result):
     return lines
 
 
-def figures(result):
+def figures(result, extended=False):
     stats = result.stats
     outcomes = result.outcomes
     shots = len(outcomes)
@@ -142,9 +159,14 @@ def figures(result):
                     stats.get("piece_insertions", 0)))
     lines.append("  violations               %d: %s" % (len(result.violations),
                  ", ".join("%s %d" % (name, reasons[name]) for _, name in REASON_NAMES if reasons[name]) or "none"))
-    lines.append("  LATE by step             search %d, window read %d, correction %d"
-                 % (stats.get("late_search", 0), stats.get("late_read", 0), stats.get("late_correction", 0)))
-    lines.extend(read_limits(result))
+    lines.append("  LATE by step             search %d, window read %d, correction %d%s"
+                 % (stats.get("late_search", 0), stats.get("late_read", 0), stats.get("late_correction", 0),
+                    ", cut store not modeled" if extended else ""))
+    lines.extend(read_limits(result, extended))
+    if extended:
+        lines.append("  tree                     held by a full transfer queue %d cycles, a shot at its output waited"
+                     " for the lookup %d cycles" % (stats.get("tree_held", 0), stats.get("lookup_waits", 0)))
+        lines.append(wait_line(result))
     lines.append("  window full              %d shots, %d cut pieces"
                  % (stats.get("window_full", 0), stats.get("window_full_pieces", 0)))
     lines.append("  third lane beats         %d" % stats.get("third_beats", 0))
@@ -163,16 +185,56 @@ def main():
     parser.add_argument("--out", help="also write the report to this file")
     parser.add_argument("--lanes", type=int, nargs="+", choices=[3, 4], default=[3, 4])
     parser.add_argument("--late", action="store_true", help="also list every LATE shot")
+    parser.add_argument("--rtl", action="store_true", help="the RTL's timeline with the released port order")
+    parser.add_argument("--port-order", choices=["plan", "released", "rev2"])
+    parser.add_argument("--wait-bound", type=int, help="read losses after which a shot write goes ahead of reads")
+    parser.add_argument("--wait-counts", choices=["reads", "all"], help="losses that the wait bound counts")
+    parser.add_argument("--wait-holds-stores", action="store_true",
+                        help="a shot write past its bound keeps a new store from starting")
+    parser.add_argument("--op-register-at-once", action="store_true",
+                        help="the shot register takes the op register at the edge it empties")
+    parser.add_argument("--handover", type=int, help="cycles from a shot's last read to the next shot's first")
+    parser.add_argument("--first-read-limit", help="last read age in a shot's first lookup cycle, or none")
+    parser.add_argument("--workload", type=int, nargs=2, metavar=("STEP_BITS", "BAND_BITS"),
+                        help="x step and y-band bits of the generator (5 and 6 for the sustained workload)")
     arguments = parser.parse_args()
 
-    shots = sustained()
-    report = ["Sustained workload: %d shots, seed 0x2545F491, reset limits, both readies high" % len(shots)]
+    # Settings beyond the plan's defaults
+    changes = {}
+    if arguments.port_order:
+        changes["port_order"] = arguments.port_order
+    if arguments.wait_bound is not None:
+        changes["write_wait_bound"] = arguments.wait_bound
+    if arguments.wait_counts:
+        changes["write_wait_counts"] = arguments.wait_counts
+    if arguments.wait_holds_stores:
+        changes["write_wait_holds_stores"] = True
+    if arguments.op_register_at_once:
+        changes["op_register_same_edge"] = True
+    if arguments.handover is not None:
+        changes["handover"] = arguments.handover
+    if arguments.first_read_limit is not None:
+        limit = arguments.first_read_limit
+        changes["first_read_limit"] = None if limit == "none" else int(limit)
+    extended = bool(changes or arguments.rtl or arguments.workload)
+
+    step_bits, band_bits = arguments.workload or (5, 6)
+    shots = sustained(step_bits=step_bits, band_bits=band_bits)
+    if arguments.workload:
+        report = ["Workload of the sustained generator with %d x-step bits and %d y-band bits: %d shots, "
+                  "seed 0x2545F491, reset limits, both readies high" % (step_bits, band_bits, len(shots))]
+    else:
+        report = ["Sustained workload: %d shots, seed 0x2545F491, reset limits, both readies high" % len(shots)]
     report.extend(rules_only(shots, Limits()))
     for lanes in arguments.lanes:
         started = time.time()
         print("running LANES %d" % lanes, file=sys.stderr)
-        result = run(shots, lanes=lanes)
-        report.extend(figures(result))
+        settings = rtl_timeline(lanes, **changes) if arguments.rtl else dict(changes)
+        if extended:
+            names = ", ".join("%s %s" % item for item in sorted(settings.items()))
+            report.append("LANES %d settings: %s" % (lanes, names or "the plan's"))
+        result = run(shots, lanes=lanes, **settings)
+        report.extend(figures(result, extended))
         if arguments.late:
             report.extend(late_lines(result))
         print("  done in %.1f s" % (time.time() - started), file=sys.stderr)

@@ -315,3 +315,12 @@ routed design. Each record names the commit it ran on.
      - 
      - 0 router; 0 deck markers
      - derivative 3,992,747 um2, 71.5% routed
+   * - r36
+     - `Model on the RTL's timeline, and the second stepping's port order <r36_model_rev2.rst>`_
+     - reference model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
