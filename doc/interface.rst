@@ -431,7 +431,8 @@ and ignore writes.
      - REVISION
      - RO
      - 0x00000001
-     - [3:0] STEPPING: 1 in ``aquifer_dcf_metal125``. Unmapped in the earlier revisions (see below)
+     - [3:0] STEPPING: 1 in ``aquifer_dcf_metal125`` and ``aquifer_dcf_compact125``, 2 in
+       ``aquifer_dcf_rev2_125``. Unmapped in the earlier revisions (see below)
 
 CONTROL to MIN_OVERLAP are the limits. STATUS, SHOT_COUNT and VIOLATION_COUNT come from the core. They are
 copied into the ``pclk`` domain continually, so a read returns a value that is a few cycles old. While
@@ -440,7 +441,9 @@ the reset crosses to the ``pclk`` domain, so this starts up to three ``pclk`` cy
 and ends a few cycles after its release.
 
 REVISION lets software tell the next stepping from the earlier revisions. It exists in
-``aquifer_dcf_metal125``, where it reads 0x00000001. STEPPING, bits 3 to 0, is 1, and bits 31 to 4 read 0. The
+``aquifer_dcf_metal125``, where it reads 0x00000001. STEPPING, bits 3 to 0, is 1, and bits 31 to 4 read 0.
+The derivative ``aquifer_dcf_compact125`` reads 1 as well, and the second stepping ``aquifer_dcf_rev2_125``
+reads 0x00000002. The
 value is wired in the layout and held in no flop, so the reset value is the value and neither reset changes
 it. In ``aquifer_dcf``, ``aquifer_dcf_eco125``, ``aquifer_dcf_fix125`` and ``aquifer_dcf_spare125`` the word
 is unmapped, so an access to 0x024 answers with ``apb_pslverr`` and a read returns 0. A write to REVISION

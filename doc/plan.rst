@@ -572,8 +572,8 @@ With the limit of ten, the reference model's workload run keeps every first reco
    * - Store request of a cut that waits for its answer
      - 32, or 31 with three pieces, so that the answer and the first record follow by 36
    * - Allocation write of a new shot, in the second stepping only
-     - No deadline. The write waits at most seven cycles, four lost to miss reads and then at most three
-       piece writes, and its shot's later steps keep their own deadlines (see `Second stepping`_)
+     - No deadline. The write waits at most seven cycles, four lost to reads or piece writes and then at
+       most three piece writes, and its shot's later steps keep their own deadlines (see `Second stepping`_)
 
 Clocks, resets and modes
 ------------------------
@@ -1346,10 +1346,13 @@ The port serves one request a cycle, in this order:
 #. the allocation write of a newly accepted shot;
 #. the read-back of a queued piece for its tree insertion, in a cycle that no write and no read needs.
 
-Once a shot write has lost the port to miss reads for four cycles, it goes ahead of miss reads in the next
-cycle. Piece writes still go first, and a store holds at most three, so a shot write waits at most seven
-cycles. The arbiter grants from registered requests only. The cache's lookup therefore reaches ``in_ready``
-through no new path, and reaches the macros' address and enable through one multiplexer level at most.
+Once a shot write has lost the port for four cycles, to miss reads or to piece writes, it goes ahead of miss
+reads, and no new store is taken until it is written. Piece writes still go first, but at most three of them
+remain, those of the store in progress, so a shot write waits at most seven cycles. Counting only the cycles
+lost to reads would not bound the wait, because cut stores in a row can put six or more piece writes ahead of
+it (run r36). The arbiter grants from registered requests only. The cache's lookup therefore reaches
+``in_ready`` through no new path, and reaches the macros' address and enable through one multiplexer level
+at most.
 
 A new shot whose write waits holds the window manager's shot register, and the shots behind it wait at the
 input through the ``in_ready`` rules of the interface specification. The shot's slot is taken from the
