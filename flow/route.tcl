@@ -12,7 +12,13 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set reports $::env(FLOW_REPORTS)
-global_route -guide_file $reports/route.guide -congestion_report_file $reports/congestion.rpt -verbose
+
+# Give the router more rounds against overflow where the settings ask for them
+set rounds {}
+if {$route_congestion_iterations} {
+    set rounds [list -congestion_iterations $route_congestion_iterations]
+}
+global_route -guide_file $reports/route.guide -congestion_report_file $reports/congestion.rpt -verbose {*}$rounds
 
 # Repair timing on the global routes and route the changed nets again
 estimate_parasitics -global_routing
@@ -28,7 +34,7 @@ add_shift_mode
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt {*}$rounds
 estimate_parasitics -global_routing
 report_corner_slack
 

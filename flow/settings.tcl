@@ -138,6 +138,17 @@ set grid_halo 1.0
 set place_density 0.62
 set timing_driven 1
 
+# Place without the ports. The placer then leaves its timing and routability aims off too, so timing_driven
+# has no effect while this is set.
+set place_skip_io 1
+
+# Legalize after global placement, and take the channel blockages off first, where a settings file asks
+set place_legalize 0
+set place_release_channels 0
+
+# Spare groups are added until every logic cell lies within the reach less this margin, in um
+set spare_reach_margin 0.0
+
 # Detailed placement
 set max_wire_length 400
 set slew_margin 10
@@ -185,6 +196,9 @@ set antenna_margin 10
 set route_setup_margin 0.0
 set route_hold_margin 0.05
 set route_time_limit 3600
+
+# Rounds of global routing against overflow, where 0 leaves the router's own limit
+set route_congestion_iterations 0
 
 # Finish
 # Sign-off extracts the slow corner with the rules' capacitance times 1.12 and the fast corner times 0.88, so

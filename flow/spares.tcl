@@ -8,9 +8,13 @@ set core [$block getCoreArea]
 set spare_prefix spares
 source [file join [file dirname [info script]] .. eco spare_groups.tcl]
 
-# Lay out the groups, and count them against the standard cells of the stitched netlist
+# Lay out the groups, and count them against the standard cells of the stitched netlist. Holes are filled to
+# the reach less the settings' margin, which the legalization of the spares may take up.
 spare_collect
+set reach $spare_reach
+set spare_reach [expr {$reach - $spare_reach_margin}]
 set targets [spare_fill_holes [spare_targets]]
+set spare_reach $reach
 spare_create $targets [llength $logic]
 
 # Legalize the spares among the placed cells, then fix them, so that no later legalization or repair moves

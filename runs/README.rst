@@ -324,3 +324,12 @@ routed design. Each record names the commit it ran on.
      - 
      - 
      - 
+   * - r37
+     - `Global routing congestion of the second stepping <r37_rev2_congestion.rst>`_
+     - three attempts, each to global routing and its repair on the derivative's netlist
+     - +0.299 (global routes, slow, attempt 3)
+     - 0.000
+     - +0.072 (fast, attempt 3)
+     - 95 first route, 93 after repair (r32: 894)
+     - not routed in detail
+     - derivative's outline, 62.5% placed, 71% after repair
