@@ -4,8 +4,21 @@ source [file join [file dirname [info script]] load_corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 read_checked_constraints
 
-# Buffer the ports, so that no port meets logic directly
+# Buffer the ports, so that no port meets logic directly. A held cell on a port's net stops that port's buffer
+# (RSZ-0085), so the held cells are let go for this step alone.
+set held_insts {}
+if {[info exists held_cells]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch] && [string match $held_cells [$inst getName]]} {
+            $inst setDoNotTouch 0
+            lappend held_insts $inst
+        }
+    }
+}
 buffer_ports -inputs -outputs
+foreach inst $held_insts {
+    $inst setDoNotTouch 1
+}
 
 # Keep each input port on its one buffer through repair, which otherwise moves loads onto the port net
 set input_nets {}
