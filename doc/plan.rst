@@ -573,7 +573,10 @@ With the limit of ten, the reference model's workload run keeps every first reco
      - 32, or 31 with three pieces, so that the answer and the first record follow by 36
    * - Allocation write of a new shot, in the second stepping only
      - No deadline. The write waits at most seven cycles, four lost to reads or piece writes and then at
-       most three piece writes, and its shot's later steps keep their own deadlines (see `Second stepping`_)
+       most three piece writes. The shots behind it wait in turn, each write up to seven cycles more, and no
+       step ahead of the tree has a deadline, so the age at which a shot enters the tree is bounded, as for
+       a held tree, only by the limit of ten shots ahead of the lookup. The bench measures the bound (see
+       `Second stepping`_)
 
 Clocks, resets and modes
 ------------------------
@@ -1354,21 +1357,44 @@ it (run r36). The arbiter grants from registered requests only. The cache's look
 ``in_ready`` through no new path, and reaches the macros' address and enable through one multiplexer level
 at most.
 
-A new shot whose write waits holds the window manager's shot register, and the shots behind it wait at the
-input through the ``in_ready`` rules of the interface specification. The shot's slot is taken from the
-allocator at once, so it is never given twice. It is not valid to the search or to the expiry scanner, and
-its tree operation is not issued, until the cycle in which its record and tag are written.
+A shot takes its slot and its right-edge tag from the allocator as it enters the window manager's shot
+register, in a cycle in which no store step has the allocator, so the slot is never given twice. It asks for
+its window write from the shot register in its first cycle there, and the request moves with the shot into
+the op register. Only the older of the two shots asks. The write then has a cycle before the op is due, so a
+write that loses one cycle to a read delays nothing. The op register offers the shot to the tree from the
+cycle in which its record is written, so no search can name the slot before the window holds it. A write
+that waits longer holds the op register, and the shots behind it wait at the input through the ``in_ready``
+rules of the interface specification. The valid bit set at allocation keeps the tree's occupancy as before.
+The slot cannot expire while its write waits, because its tag is written at allocation and the sweep never
+passes a shot in flight (see `Expiry`_).
 
 Write sources
 ~~~~~~~~~~~~~
 
-Piece writes have a port source of their own beside the shot's write register, so a store taken while a shot
-write waits never overwrites the waiting record. The store is taken and answered as in the released order,
+Piece writes have a port source of their own, the released write register, so a store taken while a shot
+write waits never overwrites the waiting record. A shot is written from the shot register or the op
+register, which hold its record anyway. The store is taken and answered as in the released order,
 and its pieces are written in the next cycles ahead of the waiting shot. The cache's write update and the
 forwarding compare of a read in flight follow whichever source is granted, so a read of a slot that is
 written while the read is on its way still returns the written record. Piece writes go ahead of reads, so a
 read of a slot whose piece write waits is served after that write and returns the piece. A read and a piece
 write of one slot requested in one cycle are served write first.
+
+Hand-over in the lookup
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The new order alone leaves too many shots LATE, because the lookup stage hands over from one shot to the next
+three cycles after the last read of the shot ahead. The lookup stage still holds one shot. When the shot in
+lookup has issued its last read, which is on its way, and has nothing else left, it is sure to leave at the
+next edge. The cache then compares the candidates of the shot waiting at the tree's output with its entries a
+cycle before it takes that shot, and asks for that shot's first miss read at once. The read goes to the port
+in the cycle in which the shot is taken, two cycles after the last read of the shot ahead.
+
+A candidate that an entry holds, that the shot ahead reads in this cycle or the next, or that is the shot
+ahead's own slot, which it installs as it leaves, is not read early, and the usual compare at the take
+decides it, so no slot is ever cached twice. The early read reserves its entry as any read does, and it
+keeps the first lookup cycle's read limit at its own age, so the candidate count stays off it as well. A
+shot whose early read cannot go to the port before that limit is LATE.
 
 Verification
 ------------
