@@ -9,7 +9,7 @@ REV2_RTL := $(patsubst rtl/%,$(REV2_BUILD)/rtl/%,$(wildcard rtl/*.v))
 REV2_TB := $(addprefix $(REV2_BUILD)/,$(FIX125_BENCH_SOURCES))
 
 # Runs of the patched bench, as name or name:seed
-REV2_NEW_RUNS ?=
+REV2_NEW_RUNS ?= wait_chain store_after_loss read_meets_write read_waits_piece
 REV2_BENCH_RUNS ?= $(METAL125_BENCH_RUNS) $(REV2_NEW_RUNS)
 
 .PHONY: rev2-copy rev2-bench rev2-bench-runs

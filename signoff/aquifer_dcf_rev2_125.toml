@@ -233,12 +233,14 @@ scheme = "reset"
 from = ["u_core_reset.u_release.stage_second"]
 reason = "the APB side sees the core reset through a two-stage sync_bit and sends no set while it is high"
 
-# The patched bench again with the check of the expiry hold at the window slots, which binds into the window
-# manager and so cannot join the bench of the design's JSON; first_piece is judged by that check alone
+# The patched bench again with the check of the expiry hold at the window slots and the monitor of the window
+# port's pins, both of which bind into the window manager and so cannot join the bench of the design's JSON.
+# first_piece is judged by the slot check alone, and the second stepping's four cases by the port monitor.
 [[extra_bench]]
 top = "aquifer_dcf_tb"
 files = ["$build/rev2/tb/aquifer_dcf_tb_pkg.sv", "$build/rev2/tb/aquifer_dcf_tb.sv", "$build/rev2/tb/expiry_hold_check.sv"]
-plusargs = ["+test=workload", "+test=window", "+test=random +seed=2", "+test=first_piece", "+test=revision"]
+plusargs = ["+test=workload", "+test=window", "+test=random +seed=2", "+test=first_piece", "+test=revision", "+test=wait_chain",
+    "+test=store_after_loss", "+test=read_meets_write", "+test=read_waits_piece"]
 
 # A drained slot held one scan round too long breaks the expiry hold by less than a shot's latency. Only the
 # slot check sees it, and the sign-off bench cannot hold that check, so the project's own bench target runs it
@@ -248,3 +250,17 @@ name = "rev2_slot_held_one_round_more"
 build = "make rev2-copy && patch -p1 -d build/rev2 < tests/faults/fix125_slot_held_one_round_more.patch"
 command = "make rev2-bench-runs BENCH_QUICK=1 REV2_BENCH_RUNS=window THREADS=4"
 says = "ERROR expiry hold: slot"
+
+# A shot write that never goes ahead of the reads waits past its bound of seven cycles in the chain case
+[[fault]]
+name = "rev2_no_wait_bound"
+build = "make rev2-copy && patch -p1 -d build/rev2 < tests/faults/rev2_no_wait_bound.patch"
+command = "make rev2-bench-runs BENCH_QUICK=1 REV2_BENCH_RUNS=wait_chain THREADS=4"
+says = "ERROR wait_chain: shot H's allocation write waited"
+
+# Pieces that take over the write of a waiting shot leave that shot's slot without its record
+[[fault]]
+name = "rev2_shared_write_register"
+build = "make rev2-copy && patch -p1 -d build/rev2 < tests/faults/rev2_shared_write_register.patch"
+command = "make rev2-bench-runs BENCH_QUICK=1 REV2_BENCH_RUNS=store_after_loss THREADS=4"
+says = "ERROR store_after_loss: the record of shot S"
