@@ -59,7 +59,7 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/$(ECO_LAST).odb
 	@echo "eco: final layout is $(ECO_LAST)"
 $(ECO_FINAL_DEF): $(ECO_BUILD)/final.odb
 
-$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/gds.tcl flow/merge_gds.py flow/settings.tcl
+$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) $(ECO_BUILD)/final.odb flow/gds.tcl flow/merge_gds.py flow/settings.tcl
 	@echo "eco: gds started"
 	@STAGE_INPUT=$(ECO_FINAL_DEF) STAGE_OUTPUT=$@ TOP=$(TOP) /usr/bin/time -f "eco: gds took %e s, %M KB" tclsh flow/gds.tcl > $(ECO_BUILD)/gds.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/gds.log; echo "eco: gds failed, see $(ECO_BUILD)/gds.log"; rm -f $@; exit 1; }

@@ -86,7 +86,9 @@ $$($(2)_ECO)/final.odb: $$($(2)_ECO)/round.odb
 	@for corner in $$(ECO_CORNERS); do cp $$($(2)_ECO)/round_$$$$corner.spef $$($(2)_ECO)/final_$$$$corner.spef; done
 $$($(2)_ECO)/final.def $$($(2)_ECO)/final.v $$(foreach corner,$$(ECO_CORNERS),$$($(2)_ECO)/final_$$(corner).spef): $$($(2)_ECO)/final.odb
 
-$$($(2)_ECO)/final.gds: $$($(2)_ECO)/final.def flow/gds.tcl flow/merge_gds.py flow/settings.tcl
+# The database is named too, because make takes the DEF, which has no recipe of its own, as unchanged in a
+# build that remakes the ECO stage
+$$($(2)_ECO)/final.gds: $$($(2)_ECO)/final.def $$($(2)_ECO)/final.odb flow/gds.tcl flow/merge_gds.py flow/settings.tcl
 	@STAGE_INPUT=$$< STAGE_OUTPUT=$$@ TOP=$$(TOP) /usr/bin/time -f "$(1): gds took %e s, %M KB" tclsh flow/gds.tcl > $$($(2)_ECO)/gds.log 2>&1 \
 	  || { tail -20 $$($(2)_ECO)/gds.log; echo "$(1): gds failed, see $$($(2)_ECO)/gds.log"; rm -f $$@; exit 1; }
 	@grep -h "^merge_gds: wrote\|^$(1): " $$($(2)_ECO)/gds.log

@@ -118,7 +118,7 @@ $(FLOW_BUILD)/final.odb: $(SUMS)/finish.sum
 $(FINAL_DEF): $(FLOW_BUILD)/final.odb
 
 # GDS of the final layout, with the drawn cells and SRAMs
-$(FINAL_GDS): $(FINAL_DEF) flow/gds.tcl flow/merge_gds.py flow/settings.tcl
+$(FINAL_GDS): $(FINAL_DEF) $(FLOW_BUILD)/final.odb flow/gds.tcl flow/merge_gds.py flow/settings.tcl
 	@echo "flow: gds started"
 	@STAGE_INPUT=$(FINAL_DEF) STAGE_OUTPUT=$@ TOP=$(TOP) /usr/bin/time -f "flow: gds took %e s, %M KB" tclsh flow/gds.tcl > $(FLOW_BUILD)/gds.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/gds.log; echo "flow: gds failed, see $(FLOW_BUILD)/gds.log"; rm -f $@; exit 1; }
