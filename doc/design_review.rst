@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and
 reviewed again each time it was revised. Changes to the architecture made while the RTL was built are
-reviewed the same way in the table Changes while building the RTL, and the plans for the next stepping and
-for the derivative in a smaller outline in the last two tables. Each row gives a failing case, its severity,
+reviewed the same way in the table Changes while building the RTL, and the plans for the next stepping, for
+the derivative in a smaller outline and for the second stepping in the last three tables. Each row gives a failing case, its severity,
 the fix, and the test or run that covers it with its status today.
 
 Runs of the top-level testbench are named by their ``+test`` argument (``make bench``). Their status is that
@@ -776,3 +776,103 @@ smaller outline), reviewed before its first script.
      - The view check failed on the derivative in r33. In r34 the stage added 92 buffers and stopped on no
        port left beyond 400 um, and ``make handoff-check HANDOFF_REVISION=aquifer_dcf_compact125`` passed with
        its largest gap 0.034 ns. ``make signoff`` builds and checks the views of all six revisions (r35).
+
+Review of the second stepping
+-----------------------------
+
+These findings concern the plan for the second stepping aquifer_dcf_rev2_125 (the plan, section Second
+stepping), reviewed before its first script, and those found later in its runs. Bench runs are those of
+``make rev2-bench-runs BENCH_QUICK=1`` on commit aed9489 (r38).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 66
+     - A shot write has no deadline. Shot A with nine uncached candidates and extra search reads reads in
+       cycles 17 to 25, a two-piece cut store writes in 26 and 27, and shot B's eight misses read in 28 to 35.
+       Shot H, accepted at cycle 14, writes only at 36, age 22, and its fixed tree pass puts its first record
+       past 36 cycles.
+     - high
+     - Once a shot write has lost the port for four cycles it goes ahead of the miss reads, so it waits at
+       most seven cycles. The latency table gains that row. Counting every lost cycle, to reads or to piece
+       writes, and taking no new store meanwhile keeps the bound through cut stores in a row (row 70).
+     - ``wait_chain`` passes with waits of up to 7 cycles and the first record by age 28, and fails on
+       ``tests/faults/rev2_no_wait_bound.patch`` with a wait of 9. The probe's largest wait on the workload
+       is 5 cycles (r38).
+   * - 67
+     - The window manager's one write register carries both the shot write and the piece writes. A shot
+       allocated in cycle c loses the port in c+1, the store is taken in c+1, and piece 1 overwrites the
+       shot's record and slot, so the slot stays valid without its record.
+     - medium
+     - The pieces keep the released write register, and a shot is written from the shot or op register,
+       which hold its record. The cache's write update and the forwarding compare follow the granted source.
+     - ``store_after_loss`` passes, and fails on ``tests/faults/rev2_shared_write_register.patch`` with the
+       shot's record never written; ``read_meets_write`` and ``read_waits_piece`` pass (r38).
+   * - 68
+     - The reference model keeps the first plan's timeline, which gave 42 LATE shots where the RTL gave 50,
+       so its 2 for the new order predicts nothing about the RTL against the goal of 8.
+     - medium
+     - The model takes the RTL's timeline, port order and wait bound as settings, and gives r18's figures
+       again before it judges the new order. Where it gives more than 8, the lookup's hand-over is part of
+       the change.
+     - r36: 49 LATE shots with the released order, 28 too old for a read, against 50 and 29. The new order
+       alone gives 16, so the hand-over changed. The bench gives 7 on the RTL (r38), with the probe's counts
+       by step.
+   * - 69
+     - The planned case of a shot write held behind reads for the longest that eight misses allow passes with
+       the unbounded wait of row 66, and no case covers row 67.
+     - medium
+     - The chain case of row 66 replaces it, and the case of row 67 is added.
+     - Both cases fail on their planted fault and pass on the RTL (r38).
+   * - 70
+     - Found in run r36 by the model: with the bound counting only the cycles lost to reads, two or more cut
+       stores in a row put six or more piece writes ahead of a shot write. Ten three-rectangle cuts in a row
+       keep it waiting 13 cycles, and the first record leaves at 38.
+     - high
+     - Every lost cycle counts, and no new store is taken while a shot write is past its bound.
+     - The model's ``test_whole_wait_bound`` passes on four workloads and the cut run; the listed misses
+       ``test_wait_bound_denser`` and ``test_wait_bound_cut_run`` keep the weaker count failing (r36).
+   * - 71
+     - Found in run r36: the new order with the released hand-over gives 16 LATE shots and 2,539 cycles per
+       1,000 shots in the model, over both goals, because a waiting shot write holds the input.
+     - high
+     - The cache sends the next shot's first read two cycles after the last read of the shot ahead, and a
+       shot takes its slot as it enters the shot register, so its write has a cycle in hand.
+     - The workload run gives 7 LATE shots, 2,290 cycles per 1,000 shots and a latency of 36 (r38).
+   * - 72
+     - Found in run r38: the locked ``window`` run judges the dose check of a probe that the faster hand-over
+       makes LATE at the search, as its neighbors take slots around three that still drain.
+     - low
+     - None in the design. The interface specification allows LATE there, and the bench is locked.
+     - ``window`` fails on shot 711 alone; the item stands in ``signoff/pending``.
+   * - 73
+     - Found while the RTL was built: with ``reset_apb`` at seed 3 two shots leave 37 cycles after their
+       acceptance. A shot that now reads in time is cut at its store deadline, and the shot behind it waits for
+       the store's answer at the dose checker's input, which has no deadline.
+     - medium
+     - Open. The fix lies in the dose checker, outside the change of the port order.
+     - Not in the sign-off runs, whose seeds pass (r38).
+   * - 74
+     - Found in run r37: global placement with ``-skip_io`` left the placer's timing and routability aims off,
+       and the repair behind the clock tree placed the whole core again, which filled the tree corners and
+       made most of the derivative's 894 tracks of overflow.
+     - medium
+     - The second stepping places with the ports, legalizes after global placement, holds the channels to
+       three quarters of the density and gives the router 200 rounds. The released layouts keep their
+       settings.
+     - r37 on the derivative's netlist: 95 tracks at the first route. The second stepping's own layout: 273
+       tracks, with detailed routing clean (r39).
+   * - 75
+     - Found in the second stepping's first layout: with the placer's aims on, the REVISION address gates sat
+       on twelve APB input nets at the clock tree stage, and buffer_ports left those ports unbuffered, which
+       sign-off's port buffer rule failed.
+     - low
+     - The clock tree stage lets the held cells go for that one command.
+     - Sign-off's electrical check passes on the second stepping (r39).
+

@@ -344,6 +344,13 @@ would miss it, and reports such a shot as LATE. On the sustained workload of the
 LATE (12.5 in a thousand, run r18), most of them shots whose missed neighbors could not all be read from the
 window in time.
 
+The second stepping ``aquifer_dcf_rev2_125`` reads the window for a shot's missed neighbors ahead of a new
+shot's window write, and starts the next shot's reads a cycle sooner. On the same workload 7 shots in 4,000
+are LATE (run r38), and it takes 2,290 cycles per 1,000 shots against 2,467. The ordering rules of this
+section hold for it unchanged. The bound of 36 cycles is open: behind a cut that reached its store deadline, a
+shot was seen to leave at 37 (the design review, row 73). Records can leave at other cycles than in the earlier revisions, and a
+given shot can be LATE in one and checked in the other.
+
 The block accepts one shot every two cycles at most. In steady state with every neighbor cached it takes one
 shot every two cycles. ``in_ready`` is low:
 
