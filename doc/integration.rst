@@ -1137,6 +1137,28 @@ repair), and 0 markers from the kit's antenna deck and from its stricter copy.
 The picture shows the trial top along the derivative's east edge (shaded), where the 82 shot output pins keep
 their released places, drawn by ``make trial-compact125`` in run r35.
 
+Second stepping
+---------------
+
+``aquifer_dcf_rev2_125`` is the derivative's outline with a window port that serves cache misses ahead of new
+shots' writes (the plan, section Second stepping). It is not released. Its outline, pins, pin order, supply
+pins and chip feed are the derivative's, so the placement, supply and routing notes of `Derivative in a
+smaller outline`_ hold for it, and its abstract passed the same routing trial (``make trial-rev2``, run r39).
+
+Differences from the derivative:
+
+- REVISION reads 2 (0x00000002), each bit from its own tie cell as in the derivative.
+- On the sustained workload 7 shots in 4,000 are LATE against 50, and the block takes 2,290 cycles per
+  1,000 shots against 2,467 (run r38). Records can leave at other cycles than in the derivative.
+- The first record of a shot was seen to leave at 37 cycles behind a cut that reached its store deadline,
+  one over the bound, with a bench seed outside the sign-off runs (the design review, row 73).
+- Its own layout: only 15 input ports drive a port buffer (``port_buffer*``), and the hand-off constraints
+  count from a mean ``clk`` arrival of 1.871 ns at the slow corner, where the derivative's count from
+  1.546 ns. Take its own constraints and timing models (``make handoff HANDOFF_REVISION=aquifer_dcf_rev2_125``).
+- Its feed points are those of its own layout, 264 on VDD and 231 on VSS, the derivative's in number and
+  place; the static drop is 0.093% on VDD and 0.103% on VSS.
+- Power on the workload is 101.9 mW at the typical corner against 95.2 mW.
+
 Known limits and open items
 ---------------------------
 
@@ -1172,7 +1194,10 @@ Known limits and open items
   group, so a metal-only fix there needs a longer wire than elsewhere.
 - In the derivative, global routing leaves 894 tracks over the router's adjusted capacity, in the two north
   tree channels and along the core edges beside those SRAM stacks, every gcell edge with free tracks left.
-  Detailed routing clears them, and the routing and DRC checks pass (run r32).
+  Detailed routing clears them, and the routing and DRC checks pass (run r32). The second stepping leaves
+  273 (run r39).
+- The second stepping is not signed off. The locked ``window`` bench run fails on one probe that its faster
+  hand-over makes LATE, which also stops sign-off's coverage, mutant and gate-level checks (runs r38, r39).
 - The spare revision meets setup at 8.0 ns by 0.0085 ns at the slow corner, against 0.023 ns in the fixed
   revision. The tie net of one spare group couples onto a net of the allocator's worst path (run r29). The
   metal-only change does not touch that path.

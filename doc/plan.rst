@@ -1396,6 +1396,39 @@ decides it, so no slot is ever cached twice. The early read reserves its entry a
 keeps the first lookup cycle's read limit at its own age, so the candidate count stays off it as well. A
 shot whose early read cannot go to the port before that limit is LATE.
 
+Layout of the second stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second stepping is laid out with the derivative's rules (``flow/derivative.mk``) and a settings file of
+its own, ``flow/rev2_settings.tcl``, which reads the derivative's values and changes those below. ``make
+rev2`` builds it from synthesis at 8.0 ns, the REVISION tie cells with the values of ``eco/rev2_settings.tcl``,
+the derivative's core, macros, pins, spares and margins, and the last ECO stage with its port buffers.
+
+Most of the derivative's overflow came from the repair behind the clock tree (run r37). Global placement ran
+with ``-skip_io``, which also leaves the placer's timing and routability aims off, so the core reached the
+tree stage crowded, and the repair there placed the whole core again. Cells then landed on both sides of the
+inner tree SRAMs, whose nets ran round the SRAMs' ends through the 10 um margin at the die edge. The second
+stepping's settings therefore place with the ports (``place_skip_io``), legalize after global placement,
+hold the tree channels to three quarters of the placement density while placing, and give the router 200
+rounds against overflow. With the placer's aims on, the REVISION address gates reach the clock tree stage on
+the APB input nets, so that stage lets the held cells go while it buffers the ports.
+
+Global routing is not free of overflow. The three attempts of r37 took the derivative's netlist from 894
+tracks to 95. The second stepping's own netlist ends its first global route 273 tracks over, with free
+tracks on every edge: about 100 in the open core west of its centre, 70 along the east core edge beside
+levels 5 and 6, 60 around the output side SRAM and 39 at the north-east channel. Detailed routing ends with
+no violation (r39).
+
+.. figure:: images/rev2_congestion.png
+   :width: 560
+
+   Global routing congestion of the second stepping in run r39, drawn as for the derivative above
+   (``make rev2-pictures``).
+ Along the east edge the limit is the 10 um
+margin between the stacked SRAMs' outer ends and the die edge, which the floorplan keeps, since every macro
+touches its core edge. The cluster in the open core was not analysed. The figure moves with the netlist: a draft of the RTL gave 1,044 tracks, where the repair
+behind the tree placed the core again because its front-end path missed by 0.23 ns there.
+
 Verification
 ------------
 

@@ -317,7 +317,7 @@ routed design. Each record names the commit it ran on.
      - derivative 3,992,747 um2, 71.5% routed
    * - r36
      - `Model on the RTL's timeline, and the second stepping's port order <r36_model_rev2.rst>`_
-     - reference model
+     - reference model: 49 LATE shots calibrated (RTL 50); chosen design 3 LATE, 2,320 cycles per 1,000
      - 
      - 
      - 
@@ -333,3 +333,21 @@ routed design. Each record names the commit it ran on.
      - 95 first route, 93 after repair (r32: 894)
      - not routed in detail
      - derivative's outline, 62.5% placed, 71% after repair
+   * - r38
+     - `The second stepping's RTL, bench cases and probe <r38_rev2_rtl_bench.rst>`_
+     - bench: 7 LATE shots, 2,290 cycles per 1,000, latency 36; locked window run fails on one probe
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r39
+     - `The second stepping's layout and sign-off <r39_rev2_layout_signoff.rst>`_
+     - sign-off: 26 checks passed; bench open, coverage, mutants and gate simulation stopped by the window run
+     - +0.193 (sign-off, func slow)
+     - 0.000
+     - +0.063 (fast)
+     - 273 first route, 253 after repair
+     - 0 router; DRC clean
+     - 3,992,747 um2, 71.7% routed

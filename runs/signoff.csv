@@ -81,6 +81,22 @@ aquifer_dcf_metal125,setup_slack_ns,0.008456
 aquifer_dcf_metal125,synth_cells,88976
 aquifer_dcf_metal125,timed_endpoints,91295
 aquifer_dcf_metal125,wire_length_um,7.41449e+06
+aquifer_dcf_rev2_125,bench_cycles_per_kshot,2290
+aquifer_dcf_rev2_125,bench_late_shots,7
+aquifer_dcf_rev2_125,bench_latency_cycles,36
+aquifer_dcf_rev2_125,cell_area_um2,2.19711e+06
+aquifer_dcf_rev2_125,core_area_um2,3.9041e+06
+aquifer_dcf_rev2_125,die_area_um2,3.99275e+06
+aquifer_dcf_rev2_125,excepted_endpoints,620
+aquifer_dcf_rev2_125,exceptions,14
+aquifer_dcf_rev2_125,hold_slack_ns,0.063395
+aquifer_dcf_rev2_125,max_delays_ns,8
+aquifer_dcf_rev2_125,period_ns,8
+aquifer_dcf_rev2_125,power_mw,101.932
+aquifer_dcf_rev2_125,setup_slack_ns,0.193088
+aquifer_dcf_rev2_125,synth_cells,90009
+aquifer_dcf_rev2_125,timed_endpoints,91387
+aquifer_dcf_rev2_125,wire_length_um,7.33238e+06
 aquifer_dcf_spare125,bench_cycles_per_kshot,2467
 aquifer_dcf_spare125,bench_late_shots,50
 aquifer_dcf_spare125,bench_latency_cycles,36

@@ -244,11 +244,12 @@ plusargs = ["+test=workload", "+test=window", "+test=random +seed=2", "+test=fir
 
 # A drained slot held one scan round too long breaks the expiry hold by less than a shot's latency. Only the
 # slot check sees it, and the sign-off bench cannot hold that check, so the project's own bench target runs it
-# on the patched copy, after the fault's patch is applied there.
+# on the patched copy, after the fault's patch is applied there. The run is first_piece, which the slot check
+# judges, since the window run fails here without the fault.
 [[fault]]
 name = "rev2_slot_held_one_round_more"
 build = "make rev2-copy && patch -p1 -d build/rev2 < tests/faults/fix125_slot_held_one_round_more.patch"
-command = "make rev2-bench-runs BENCH_QUICK=1 REV2_BENCH_RUNS=window THREADS=4"
+command = "make rev2-bench-runs BENCH_QUICK=1 REV2_BENCH_RUNS=first_piece THREADS=4"
 says = "ERROR expiry hold: slot"
 
 # A shot write that never goes ahead of the reads waits past its bound of seven cycles in the chain case
