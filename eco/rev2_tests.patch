@@ -3,32 +3,29 @@ order. wait_chain holds a shot write behind the misses of a shot with nine uncac
 and the misses of a shot with eight, and checks the write's wait and the shot's first record; store_after_loss
 offers a store while a shot write has lost the port; read_meets_write and read_waits_piece make a miss read of
 a cut shot's slot meet the write of its first piece. Each case checks at the window macros' pins that its
-meeting happened. The pins come from a monitor that binds into the window manager beside the slot check, which
-the design's bench does not hold, so the four runs join the sign-off configuration's extra bench. Applied on
-the metal-only revision's patches and the second stepping's RTL patch.
+meeting happened. The pins come from a monitor that binds into the models of the window's two macros, so that
+it also sees them in a flattened design. It stands in the file of the slot check, which the design's bench does
+not hold, so the four runs join the sign-off configuration's extra bench. Applied on the metal-only revision's
+patches and the second stepping's RTL patch.
 
 --- a/tb/aquifer_dcf_tb_pkg.sv
 +++ b/tb/aquifer_dcf_tb_pkg.sv
-@@ -1074,6 +1074,31 @@
+@@ -1074,6 +1074,27 @@
      endfunction
    endclass
  
-+  // Window macro pins, copied here by the pin monitor that binds into the window manager
++  // Pins of one window macro, copied here by the pin monitor that binds into the macro's model
 +  typedef struct packed {
 +    bit        present;
-+    bit        main_enable;
-+    bit        main_write;
-+    bit [8:0]  main_slot;
-+    bit [63:0] main_write_data;
-+    bit [63:0] main_read_data;
-+    bit        side_enable;
-+    bit        side_write;
-+    bit [8:0]  side_slot;
-+    bit [15:0] side_write_data;
-+    bit [15:0] side_read_data;
-+  } window_pins_t;
++    bit        enable;
++    bit        write;
++    bit [8:0]  slot;
++    bit [63:0] write_data;
++    bit [63:0] read_data;
++  } macro_pins_t;
 +
-+  window_pins_t window_pins;
++  macro_pins_t main_pins;
++  macro_pins_t side_pins;
 +
 +  // One access of the window port, with the record written or read
 +  typedef struct packed {
@@ -90,31 +87,32 @@ the metal-only revision's patches and the second stepping's RTL patch.
      if (out_take) begin
        if (out_data[1]) sb.deferred_arrived(out_data, edge_index);
        else sb.first_arrived(out_data, edge_index, last_stall);
-@@ -2255,6 +2265,515 @@
+@@ -2255,6 +2265,516 @@
      drain("record just short of the probe");
    endtask
  
 +  // Log the access that the window macros take at the coming edge, and the data of the read at the edge before
 +  function automatic void log_window_port(longint edge_index);
 +    port_access_t access;
-+    window_pins_t pins = window_pins;
++    macro_pins_t main_macro = main_pins;
++    macro_pins_t side_macro = side_pins;
 +    if (port_log.size() > 0 && !port_log[$].write && port_log[$].cycle == edge_index - 1)
-+      port_log[$].record = {pins.main_read_data, pins.side_read_data};
-+    if (!pins.present) return;
-+    if (pins.main_enable != pins.side_enable ||
-+        (pins.main_enable && (pins.main_write != pins.side_write || pins.main_slot != pins.side_slot)))
++      port_log[$].record = {main_macro.read_data, side_macro.read_data[15:0]};
++    if (!main_macro.present || !side_macro.present) return;
++    if (main_macro.enable != side_macro.enable ||
++        (main_macro.enable && (main_macro.write != side_macro.write || main_macro.slot != side_macro.slot)))
 +      fail($sformatf("window port: the main and side macros take different accesses at cycle %0d", edge_index));
-+    if (!pins.main_enable) return;
++    if (!main_macro.enable) return;
 +    access.cycle = edge_index;
-+    access.write = pins.main_write;
-+    access.slot = pins.main_slot;
-+    access.record = pins.main_write ? {pins.main_write_data, pins.side_write_data} : 80'b0;
++    access.write = main_macro.write;
++    access.slot = main_macro.slot;
++    access.record = main_macro.write ? {main_macro.write_data, side_macro.write_data[15:0]} : 80'b0;
 +    port_log.push_back(access);
 +  endfunction
 +
 +  // Start a fresh log. A build without the pin monitor of the window cannot run these cases.
 +  task automatic start_port_log(string what);
-+    if (!window_pins.present) begin
++    if (!main_pins.present || !side_pins.present) begin
 +      fail($sformatf("%s: the window port pins are not seen; the case needs tb/expiry_hold_check.sv in the build", what));
 +      finish_run();
 +    end
@@ -606,7 +604,7 @@ the metal-only revision's patches and the second stepping's RTL patch.
    // run selection
    initial begin : main
      string period_text;
-@@ -2297,6 +2816,10 @@
+@@ -2297,6 +2817,10 @@
        "first_piece_full": run_first_piece_full();
        "tree": run_tree();
        "random": run_random();
@@ -625,55 +623,62 @@ the metal-only revision's patches and the second stepping's RTL patch.
  `timescale 1ns/1ps
  
  module expiry_hold_check (
-@@ -161,3 +161,51 @@
+@@ -161,3 +161,58 @@
    .write_main(write_main),
    .slot_free(u_allocator.slot_free)
  );
 +
-+// Window macro pins as the port cases read them. It only copies the pins of both wrappers into the bench's
-+// package, and checks nothing itself.
-+module window_port_pins (
-+  input logic        main_enable,
-+  input logic        main_hold,
-+  input logic        main_write,
-+  input logic [8:0]  main_address,
-+  input logic [63:0] main_write_data,
-+  input logic [63:0] main_read_data,
-+  input logic        side_enable,
-+  input logic        side_hold,
-+  input logic        side_write,
-+  input logic [8:0]  side_address,
-+  input logic [15:0] side_write_data,
-+  input logic [15:0] side_read_data
++// Window macro pins as the port cases read them. The monitor binds into the models of the two window macros,
++// which are the only instances of their sizes and stay whole when the design is flattened, and copies their
++// pins into the bench's package. It checks nothing itself, and leaves the test and mask pins alone.
++module window_macro_pins #(
++  parameter bit SIDE = 1'b0,
++  parameter int WIDTH = 64
++) (
++  input logic             enable,
++  input logic             write,
++  input logic             read,
++  input logic [8:0]       address,
++  input logic [WIDTH-1:0] write_data,
++  input logic [WIDTH-1:0] read_data
 +);
 +
++  aquifer_dcf_tb_pkg::macro_pins_t pins;
++
++  // Gather the access that the macro takes at its next edge
 +  always @* begin
-+    aquifer_dcf_tb_pkg::window_pins.present = 1'b1;
-+    aquifer_dcf_tb_pkg::window_pins.main_enable = main_enable & ~main_hold;
-+    aquifer_dcf_tb_pkg::window_pins.main_write = main_write;
-+    aquifer_dcf_tb_pkg::window_pins.main_slot = main_address;
-+    aquifer_dcf_tb_pkg::window_pins.main_write_data = main_write_data;
-+    aquifer_dcf_tb_pkg::window_pins.main_read_data = main_read_data;
-+    aquifer_dcf_tb_pkg::window_pins.side_enable = side_enable & ~side_hold;
-+    aquifer_dcf_tb_pkg::window_pins.side_write = side_write;
-+    aquifer_dcf_tb_pkg::window_pins.side_slot = side_address;
-+    aquifer_dcf_tb_pkg::window_pins.side_write_data = side_write_data;
-+    aquifer_dcf_tb_pkg::window_pins.side_read_data = side_read_data;
++    pins = '0;
++    pins.present = 1'b1;
++    pins.enable = enable & (write | read);
++    pins.write = write;
++    pins.slot = address;
++    pins.write_data = 64'(write_data);
++    pins.read_data = 64'(read_data);
++  end
++
++  // Copy it into this macro's place in the package
++  if (SIDE) begin : g_side
++    always @* aquifer_dcf_tb_pkg::side_pins = pins;
++  end else begin : g_main
++    always @* aquifer_dcf_tb_pkg::main_pins = pins;
 +  end
 +
 +endmodule
 +
-+bind window_manager window_port_pins u_window_port_pins (
-+  .main_enable(u_main_ram.enable),
-+  .main_hold(u_main_ram.hold),
-+  .main_write(u_main_ram.write),
-+  .main_address(u_main_ram.address),
-+  .main_write_data(u_main_ram.write_data),
-+  .main_read_data(u_main_ram.read_data),
-+  .side_enable(u_side_ram.enable),
-+  .side_hold(u_side_ram.hold),
-+  .side_write(u_side_ram.write),
-+  .side_address(u_side_ram.address),
-+  .side_write_data(u_side_ram.write_data),
-+  .side_read_data(u_side_ram.read_data)
++bind RM_IHPSG13_1P_512x64_c2_bm_bist window_macro_pins #(.SIDE(1'b0), .WIDTH(64)) u_window_macro_pins (
++  .enable(A_MEN),
++  .write(A_WEN),
++  .read(A_REN),
++  .address(A_ADDR),
++  .write_data(A_DIN),
++  .read_data(A_DOUT)
++);
++
++bind RM_IHPSG13_1P_512x16_c2_bm_bist window_macro_pins #(.SIDE(1'b1), .WIDTH(16)) u_window_macro_pins (
++  .enable(A_MEN),
++  .write(A_WEN),
++  .read(A_REN),
++  .address(A_ADDR),
++  .write_data(A_DIN),
++  .read_data(A_DOUT)
 +);

@@ -233,9 +233,10 @@ scheme = "reset"
 from = ["u_core_reset.u_release.stage_second"]
 reason = "the APB side sees the core reset through a two-stage sync_bit and sends no set while it is high"
 
-# The patched bench again with the check of the expiry hold at the window slots and the monitor of the window
-# port's pins, both of which bind into the window manager and so cannot join the bench of the design's JSON.
-# first_piece is judged by the slot check alone, and the second stepping's four cases by the port monitor.
+# The patched bench again with the check of the expiry hold at the window slots, which binds into the window
+# manager, and the monitor of the window port's pins, which binds into the models of the window's two SRAMs;
+# neither can join the bench of the design's JSON. first_piece is judged by the slot check alone, and the
+# second stepping's four cases by the port monitor.
 [[extra_bench]]
 top = "aquifer_dcf_tb"
 files = ["$build/rev2/tb/aquifer_dcf_tb_pkg.sv", "$build/rev2/tb/aquifer_dcf_tb.sv", "$build/rev2/tb/expiry_hold_check.sv"]
