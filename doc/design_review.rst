@@ -875,4 +875,10 @@ stepping), reviewed before its first script, and those found later in its runs. 
      - low
      - The clock tree stage lets the held cells go for that one command.
      - Sign-off's electrical check passes on the second stepping (r39).
-
+   * - 76
+     - Found in run r39: mutant 27 survives the bench, ``early_hit_candidate[15]`` inverted in the cache's early
+       compare of the new hand-over, and mutant 95 of the control draw, ``write_slot == gate`` inverted in the
+       expiry scanner.
+     - medium
+     - Open. Each needs a case that tells its mutant from the design.
+     - A scratch run without the locked window run, with 90% and 85% caught (r39).

@@ -113,12 +113,20 @@ The two faults of the second stepping's cases were caught.
 
 With the window run left out of a scratch copy of the configuration (not committed), ``signoff run ...
 --only bench,coverage,mutants`` passed the bench and measured 99.7% of lines and 98.6% of branches on the
-design's own runs. Its mutant check stopped with no mutant on, because the sign-off command reads the RTL
-flattened, so the port monitor of the new cases, bound into the window manager, bound nothing. The
+design's own runs. Its mutant check first stopped with no mutant on, because the sign-off command reads the
+RTL flattened, so the port monitor of the new cases, bound into the window manager, bound nothing. The
+monitor now binds into the models of the window's two SRAMs (``eco/rev2_tests.patch`` after commit
+e8ec61f), which the flattening keeps, and ``signoff run ... --only bench,mutants`` on the same scratch copy
+then judged the mutants: 27 of 30 of the whole block caught (90%, bar 85%) and 17 of 20 of the control draw
+(85%, bar 70%). No mutant of ``window_manager.v`` survives (0, 24, 96 and 106 were caught). Survivor 27 lies in
+the new hand-over, ``neighbor_cache.v:410``, ``early_hit_candidate[15]`` inverted in
+``~early_hit_candidate``; survivor 95 in ``expiry_scanner.v:58``, ``write_slot == gate`` inverted. The
+others, 8, 25, 94 and 108, are those of the released design. Survivors 27 and 95 need better tests, which
+were not written yet. The
 simulator's own line coverage over all 18 runs of ``make rev2-bench-runs``, the window run included, reaches
 every line and branch point of the two changed units: 39 of 39 lines and 70 of 70 branches in
-``window_manager.v``, 70 of 70 and 74 of 74 in ``neighbor_cache.v``. No mutant of the changed units has been
-judged.
+``window_manager.v``, 70 of 70 and 74 of 74 in ``neighbor_cache.v``. The scratch runs are no sign-off,
+since they leave a failing run out.
 
 Own checks and views
 --------------------

@@ -40,8 +40,8 @@ specification's.
 | Logic cells, flops | 93,000 cells | 84,706, 20,757 | to 85,197, 20,757 | 84,979, 20,757 | 85,004, 20,777 |
 | DRC, LVS, antenna, equivalence | clean, proved | clean, proved | clean, proved | clean, proved | clean, proved |
 | Bench items, RTL | every item | 15 of 15 | 15 of 15, 16 of 16 | 16 of 16 | 15 of 16 |
-| Line, branch coverage | 90% | 99.0%, 97.0% | 99.0%, 97.1% | 99.0%, 97.1% | not measured |
-| Mutants caught, block, control | 85%, 70% | 90%, 90% | 90%, 90% | 90%, 90% | not judged |
+| Line, branch coverage | 90% | 99.0%, 97.0% | 99.0%, 97.1% | 99.0%, 97.1% | 99.7%, 98.6% (scratch) |
+| Mutants caught, block, control | 85%, 70% | 90%, 90% | 90%, 90% | 90%, 90% | 90%, 85% (scratch) |
 | Power on the workload, typical | none | 93.7 mW | 97.5 to 97.6 mW | 95.2 mW | 101.9 mW |
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS | FAIL |
 | Runs | | r16 to r18, r35 | r17 to r31, r35 | r32, r34, r35 | r36 to r39 |
@@ -58,8 +58,8 @@ Open:
 - The second stepping `aquifer_dcf_rev2_125` (the plan, section Second stepping) meets its goal of at most
   8 LATE shots and passes 26 sign-off checks, its own checks, its views and its routing trial (r39). The
   locked `window` bench run fails on one probe that its faster hand-over makes LATE at the search, which
-  also stops coverage, mutants and gate simulation (`signoff/pending`, review row 72). No mutant of its
-  changed units has been judged. A bench seed outside the sign-off runs shows a latency of 37 (row 73).
+  also stops coverage, mutants and gate simulation (`signoff/pending`, review row 72); their figures come
+  from a scratch run without it, where two mutants survive that need better tests (row 76). A bench seed outside the sign-off runs shows a latency of 37 (row 73).
   `make signoff` of all seven revisions has not been run, and release 1.4 is not made.
 - Global routing of the derivative and the second stepping ends over the adjusted capacity (r32, r37,
   r39); detailed routing ends clean.
