@@ -138,3 +138,13 @@ with the largest model gap 0.035 ns (hold at ``apb_paddr[6]``, slow), and every 
 caught. The routing trial passed every criterion: no overflow, 0 violations, 301 of 301 pins, 304 diodes and
 0 markers from both antenna decks. The feed step found its 264 VDD and 231 VSS points in the configuration,
 and caught its faults. ``make signoff`` of all seven revisions was not run.
+
+Released layouts
+----------------
+
+After the second stepping's script changes (global placement, spares, clock tree, route, the GDS rules), ``make
+gds compact125`` on commit e9fc2a1 ran again every stage whose inputs had changed: the 120 MHz layout's clock
+tree and route stages, and the derivative's global placement, spares, clock tree, route and ECO stages. The
+120 MHz route stage gave the same database, so its finish stage and the ECO revisions behind it did not run
+again. ``make released-compare RELEASED_DEFS=...`` against the final DEFs of the build of 7075999 (r35) then
+ended with ``released: PASS all 6 layouts equal the earlier build's``.
