@@ -502,28 +502,13 @@ class Block:
             if index == self.at["allocate"]:
                 moved |= self._issue_insertions(edge)
             token = self.stage[index]
-            if token is None or self.done[index] is None or self.done[index] > edge:
-                continue
-            name = self.stages[index]
-            if name == "refracture":
-                self._leave_refracture(token, edge)
-                self.stage[index] = None
-                moved = True
-                continue
-            if name == "level8" and isinstance(token, Insertion):
+            finished = token is not None and self.done[index] is not None and self.done[index] <= edge
+            if finished and self.stages[index] == "level8" and isinstance(token, Insertion):
                 self.tree.passed_level8(token.slot)
                 self.stage[index] = None
                 moved = True
                 continue
-            if self.stage[index + 1] is not None:
-                continue
-            if name == "test":
-                self._leave_lookup(token)
-            if name == "dose":
-                self._decide(token)
-            self.stage[index] = None
-            self._enter(index + 1, token, edge)
-            moved = True
+            moved |= self._step(index, edge)
         return moved
 
     def _step(self, index, edge):
