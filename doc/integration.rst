@@ -1159,6 +1159,12 @@ Differences from the derivative:
   place; the static drop is 0.093% on VDD and 0.103% on VSS.
 - Power on the workload is 101.9 mW at the typical corner against 95.2 mW.
 
+.. image:: images/rev2_trial_east_edge.png
+   :alt: The second stepping's trial top along the block's east edge, with the shot output pins and their wires
+
+The picture shows the trial top along the second stepping's east edge, drawn by ``make trial-rev2`` in run
+r39 (``build/trial/rev2/trial_east_edge.png``, copied here).
+
 Known limits and open items
 ---------------------------
 

@@ -1400,7 +1400,7 @@ Layout of the second stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The second stepping is laid out with the derivative's rules (``flow/derivative.mk``) and a settings file of
-its own, ``flow/rev2_settings.tcl``, which reads the derivative's values and changes those below. ``make
+its own, ``flow/rev2_settings.tcl``, which holds the derivative's values with the changes below. ``make
 rev2`` builds it from synthesis at 8.0 ns, the REVISION tie cells with the values of ``eco/rev2_settings.tcl``,
 the derivative's core, macros, pins, spares and margins, and the last ECO stage with its port buffers.
 

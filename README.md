@@ -20,7 +20,8 @@ pclk tree in green.
 The released revisions' columns come from run r35, `make signoff` on a clean checkout of commit 7075999, which rebuilt
 and signed off all six released layouts (`runs/r35_clean_signoff_six.rst`). The 125 MHz column gives the range
 over `aquifer_dcf_eco125`, `_fix125`, `_spare125` and `_metal125`. The second stepping `aquifer_dcf_rev2_125`
-comes from runs r38 and r39 on commits aed9489 and 59fec04, and is not signed off. Each limit is the
+comes from runs r38 and r39 on commits aed9489 and 59fec04, its coverage and mutants from a scratch run on
+84d803a (r39), and it is not signed off. Each limit is the
 specification's.
 
 | Target | Limit | `aquifer_dcf` 120 MHz | 125 MHz revisions | `_compact125` | `_rev2_125` |
