@@ -6,16 +6,8 @@ HANDOFF_DATABASE_aquifer_dcf := $(FLOW_BUILD)
 HANDOFF_PERIOD_aquifer_dcf := 8.333
 HANDOFF_DATABASE_aquifer_dcf_eco125 := $(BUILD)/eco
 HANDOFF_PERIOD_aquifer_dcf_eco125 := 8.0
-HANDOFF_DATABASE_aquifer_dcf_fix125 := $(FIX125_LAYOUT)
-HANDOFF_PERIOD_aquifer_dcf_fix125 := 8.0
-HANDOFF_DATABASE_aquifer_dcf_spare125 := $(SPARE125_LAYOUT)
-HANDOFF_PERIOD_aquifer_dcf_spare125 := 8.0
-HANDOFF_DATABASE_aquifer_dcf_metal125 := $(METAL125_LAYOUT)
-HANDOFF_PERIOD_aquifer_dcf_metal125 := 8.0
 HANDOFF_DATABASE_aquifer_dcf_compact125 = $(COMPACT125_FINAL)
 HANDOFF_PERIOD_aquifer_dcf_compact125 := 8.0
-HANDOFF_DATABASE_aquifer_dcf_rev2_125 = $(REV2_FINAL)
-HANDOFF_PERIOD_aquifer_dcf_rev2_125 := 8.0
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
@@ -185,13 +177,11 @@ handoff-check: $(subst %,$(HANDOFF_REVISION),$(HANDOFF_VIEWS) $(HANDOFF_NETLIST_
 
 # Plant each bad view of tests/cases in turn, and see the check fail on it. The obstruction over the west
 # pins runs the height of the released outline, so the derivative plants one of its own height, and the
-# derivative's pins that leave their layer through a via at once get a fault of their own. The second
-# stepping has the derivative's outline and pins, and its faults.
+# derivative's pins that leave their layer through a via at once get a fault of their own.
 HANDOFF_FAULTS = $(HANDOFF)/$(HANDOFF_REVISION)/faults
 HANDOFF_LEF_FAULTS_RELEASED := $(sort $(filter-out tests/cases/handoff_lef_compact125_%,$(wildcard tests/cases/handoff_lef_*.sed)))
 HANDOFF_LEF_FAULTS_aquifer_dcf_compact125 := $(sort $(filter-out tests/cases/handoff_lef_obstruction_over_pins.sed,$(HANDOFF_LEF_FAULTS_RELEASED)) \
 	$(wildcard tests/cases/handoff_lef_compact125_*.sed))
-HANDOFF_LEF_FAULTS_aquifer_dcf_rev2_125 = $(HANDOFF_LEF_FAULTS_aquifer_dcf_compact125)
 HANDOFF_LEF_FAULTS = $(or $(HANDOFF_LEF_FAULTS_$(HANDOFF_REVISION)),$(HANDOFF_LEF_FAULTS_RELEASED))
 HANDOFF_SLOW = $(firstword $(HANDOFF_CORNER_NAMES))
 HANDOFF_FAST = $(lastword $(HANDOFF_CORNER_NAMES))
@@ -241,17 +231,16 @@ handoff-check-faults: $(subst %,$(HANDOFF_REVISION),$(HANDOFF_VIEWS) $(HANDOFF_N
 	    echo "handoff_check: a missing abstract passed"; exit 1; fi; \
 	  echo "handoff_check: missing abstract caught, $$(grep -m1 'FAIL' $$faults/missing_lef.log)"
 
-# Every view of every revision, each checked, and the ECO scripts and counts beside the views of each
-# revision built by ECO. A revision that fails leaves the others to go on, and fails the target at the end.
-HANDOFF_REVISIONS := aquifer_dcf aquifer_dcf_eco125 aquifer_dcf_fix125 aquifer_dcf_spare125 aquifer_dcf_metal125 aquifer_dcf_compact125 \
-	aquifer_dcf_rev2_125
+# Every view of every revision, each checked, and the ECO rounds' scripts and counts beside the views of the
+# 125 MHz revision. A revision that fails leaves the others to go on, and fails the target at the end.
+HANDOFF_REVISIONS := aquifer_dcf aquifer_dcf_eco125 aquifer_dcf_compact125
 .PHONY: handoff-all
 handoff-all:
 	@failed=""; \
 	  for revision in $(HANDOFF_REVISIONS); do \
 	    $(MAKE) --no-print-directory handoff handoff-check HANDOFF_REVISION=$$revision || failed="$$failed $$revision"; \
 	  done; \
-	  $(MAKE) --no-print-directory eco-handoff fix125-handoff spare125-handoff metal125-handoff || failed="$$failed ECO"; \
+	  $(MAKE) --no-print-directory eco-handoff || failed="$$failed ECO"; \
 	  test -z "$$failed" || { echo "handoff: FAIL the views of$$failed"; exit 1; }
 
 # The planted bad views of every revision
