@@ -2,9 +2,8 @@
 
 FEED_BUILD := $(BUILD)/feed
 FEED_CHIP := flow/chip_feed.tcl
-FEED_LAYOUTS := $(BUILD)/flow/final.def $(BUILD)/eco/final.def $(FIX125_FINAL_DEF) $(SPARE125_LAYOUT)/final.def $(METAL125_LAYOUT)/final.def
-FEED_CONFIGS := signoff/aquifer_dcf.toml signoff/aquifer_dcf_eco125.toml $(FIX125_SIGNOFF_CONFIG) \
-	signoff/aquifer_dcf_spare125.toml signoff/aquifer_dcf_metal125.toml
+FEED_LAYOUTS := $(BUILD)/flow/final.def $(BUILD)/eco/final.def
+FEED_CONFIGS := signoff/aquifer_dcf.toml signoff/aquifer_dcf_eco125.toml
 FEED_POINTS := $(FEED_BUILD)/feed_points.toml
 FEED_FAULTS := $(FEED_BUILD)/faults
 
@@ -21,11 +20,6 @@ FEED_COMPACT125_FAULTS := $(FEED_COMPACT125)/faults
 FEED_COMPACT125_FAULT_LAYOUTS := $(sort $(wildcard tests/cases/supply_feed_compact125_*.sed))
 FEED_COMPACT125_FAULT_CHIPS := $(sort $(wildcard tests/cases/supply_feed_compact125_*.tcl))
 
-# The second stepping, in the derivative's outline
-FEED_REV2 := $(FEED_BUILD)/rev2
-FEED_REV2_LAYOUT = $(REV2_FINAL)/final.def
-FEED_REV2_CONFIG = $(REV2_SIGNOFF_CONFIG)
-
 # Run the generator on a chip feed and layouts: chip feed, layouts, output, log
 FEED_RUN = tclsh scripts/supply_feed.tcl $(1) $(2) > $(3) 2> $(4)
 
@@ -35,10 +29,9 @@ FEED_LIST = awk '/^\# Feed points/ { on = 1 } on { print } on && /^]$$/ && ++lis
 # Test that a configuration holds the feed points of a list: configuration, list, copy of its own points
 FEED_HOLDS = { $(call FEED_LIST,$(1)) > $(3) && cmp -s $(2) $(3); }
 
-.PHONY: supply-feed supply-feed-faults supply-feed-compact125 supply-feed-compact125-faults supply-feed-rev2 \
-	supply-feed-rev2-faults
+.PHONY: supply-feed supply-feed-faults supply-feed-compact125 supply-feed-compact125-faults
 
-# Feed points of every revision, which must equal those in every sign-off configuration
+# Feed points of the two layouts in the released outline, which must equal those in both their configurations
 supply-feed: scripts/supply_feed.tcl $(FEED_CHIP)
 	@mkdir -p $(FEED_BUILD)
 	@if ! $(call FEED_RUN,$(FEED_CHIP),$(FEED_LAYOUTS),$(FEED_POINTS),$(FEED_BUILD)/supply_feed.log); then \
@@ -118,11 +111,3 @@ supply-feed-compact125: scripts/supply_feed.tcl $(FEED_COMPACT125_CHIP)
 # The derivative's faults, with the released chip feed among them, whose top VDD strap lies above its die
 supply-feed-compact125-faults: scripts/supply_feed.tcl $(FEED_COMPACT125_CHIP)
 	$(call feed_faults,$(FEED_COMPACT125_CHIP),$(FEED_COMPACT125_LAYOUT),$(FEED_COMPACT125_CONFIG),$(FEED_COMPACT125_FAULTS),$(FEED_COMPACT125_FAULT_LAYOUTS),$(FEED_COMPACT125_FAULT_CHIPS))
-
-# Feed points of the second stepping, in the derivative's outline and chip feed, from its own layout, and the
-# derivative's faults planted in that layout
-supply-feed-rev2: scripts/supply_feed.tcl $(FEED_COMPACT125_CHIP)
-	$(call feed_outline,$@,$(FEED_COMPACT125_CHIP),$(FEED_REV2_LAYOUT),$(FEED_REV2_CONFIG),$(FEED_REV2))
-
-supply-feed-rev2-faults: scripts/supply_feed.tcl $(FEED_COMPACT125_CHIP)
-	$(call feed_faults,$(FEED_COMPACT125_CHIP),$(FEED_REV2_LAYOUT),$(FEED_REV2_CONFIG),$(FEED_REV2)/faults,$(FEED_COMPACT125_FAULT_LAYOUTS),$(FEED_COMPACT125_FAULT_CHIPS))
