@@ -34,11 +34,6 @@ TRIAL_BLOCK_GDS_compact125 := $(HANDOFF)/aquifer_dcf_compact125/$(TOP).gds
 TRIAL_DATABASE_compact125 = $(HANDOFF_DATABASE_aquifer_dcf_compact125)/final.odb
 TRIAL_CHIP_FEED_compact125 := flow/chip_feed_compact125.tcl
 
-# The second stepping, as the variant rev2, in the derivative's outline and chip feed
-TRIAL_LEF_rev2 := $(HANDOFF)/aquifer_dcf_rev2_125/$(TOP).lef
-TRIAL_BLOCK_GDS_rev2 := $(HANDOFF)/aquifer_dcf_rev2_125/$(TOP).gds
-TRIAL_DATABASE_rev2 = $(HANDOFF_DATABASE_aquifer_dcf_rev2_125)/final.odb
-TRIAL_CHIP_FEED_rev2 := flow/chip_feed_compact125.tcl
 trial_block_gds = $(or $(TRIAL_BLOCK_GDS_$(1)),$(TRIAL_BLOCK_GDS))
 trial_database = $(or $(TRIAL_DATABASE_$(1)),$(TRIAL_DATABASE))
 
@@ -248,17 +243,11 @@ $(TRIAL)/%/trial_east_edge.png: $(TRIAL)/%/route.def flow/trial_picture.tcl
 	  || { tail -20 $(TRIAL)/$*/picture.log; exit 1; }
 	@grep -h "^trial: " $(TRIAL)/$*/picture.log
 
-# The trials of the derivative and of the second stepping, each in its own folder with its picture there; then
-# with both decks side by side, as make signoff runs them
-.PHONY: trial-compact125 trial-compact125-all trial-rev2 trial-rev2-all
+# The trial of the derivative in its own folder, with its picture there; then with both decks side by side, as
+# make signoff runs it
+.PHONY: trial-compact125 trial-compact125-all
 trial-compact125: $(call TRIAL_RESULTS,compact125) $(TRIAL)/compact125/trial_east_edge.png
 	$(call trial_verdict,compact125,$(TRIAL_CRITERIA))
 
 trial-compact125-all:
 	@$(MAKE) --no-print-directory -j 2 trial-compact125
-
-trial-rev2: $(call TRIAL_RESULTS,rev2) $(TRIAL)/rev2/trial_east_edge.png
-	$(call trial_verdict,rev2,$(TRIAL_CRITERIA))
-
-trial-rev2-all:
-	@$(MAKE) --no-print-directory -j 2 trial-rev2
