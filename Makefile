@@ -15,40 +15,30 @@ help:
 	@echo "make placed-def the placed DEF, for the early sign-off run"
 	@echo "make check-floorplan         floorplan and scan check of the placed design"
 	@echo "make check-floorplan-faults  the same check on planted faults, each of which must fail"
-	@echo "make signoff    every stage of all seven revisions to GDS from a clean checkout, then each revision's whole"
-	@echo "                sign-off run and own checks, SIGNOFF_PARALLEL runs at a time, beside the feed points,"
-	@echo "                the hand-off views and the routing trial"
+	@echo "make signoff    every stage of aquifer_dcf, aquifer_dcf_eco125 and aquifer_dcf_compact125 to GDS from a clean"
+	@echo "                checkout, then each revision's whole sign-off run and own checks, SIGNOFF_PARALLEL runs at a"
+	@echo "                time, beside the feed points, the hand-off views and the routing trials"
 	@echo "make signoff-chains  the same runs and checks on the layouts already built"
 	@echo "make eco        the 125 MHz revision: ECO rounds on the routed layout, each proved equal to the RTL"
 	@echo "make eco-signoff  the whole sign-off run of the 125 MHz revision and its own checks"
-	@echo "make fix125-bench  every bench run on the patched RTL of the fixed 125 MHz revision"
-	@echo "make fix125-shows-fault  the fixed revision's new cases on release 1.0, each of which must fail"
-	@echo "make fix125     the fixed 125 MHz revision: functional patch and timing round on the 125 MHz layout, each proved"
-	@echo "make fix125-equiv-release  the fixed revision's netlist against release 1.0, which must differ at the fix alone"
-	@echo "make fix125-signoff  the whole sign-off run of the fixed 125 MHz revision, its own checks and its cases on release 1.0"
-	@echo "make spare125   the spare-cell revision: spare cell groups on the fixed revision's routed layout, proved"
-	@echo "make spare125-signoff  the whole sign-off run of the spare-cell revision and its own checks"
-	@echo "make metal125   the metal-only revision: the REVISION register from spare cells on the spare-cell layout, proved"
-	@echo "make metal125-signoff  the whole sign-off run of the metal-only revision and its own checks"
+	@echo "make metal125-copy  the patched copy of the RTL and the bench that the derivative is built from"
+	@echo "make metal125-bench  every bench run on that copy, the four-state run after them"
 	@echo "make compact125  the derivative in a smaller outline: synthesis at 8.0 ns, REVISION tie cells, the flow in its fixed"
 	@echo "                core with spare cells, and its last ECO stage, each netlist proved"
 	@echo "make compact125-own  the derivative's own checks"
 	@echo "make compact125-signoff  the whole sign-off run of the derivative and its own checks"
-	@echo "make rev2       the second stepping: its patched RTL synthesized at 8.0 ns and laid out in the derivative's"
-	@echo "                outline, with REVISION tie cells and the last ECO stage, each netlist proved"
-	@echo "make rev2-bench  every bench run on the second stepping's patched RTL"
-	@echo "make rev2-own   the second stepping's own checks"
-	@echo "make rev2-signoff  the whole sign-off run of the second stepping and its own checks"
 	@echo "make model      reference model runs"
 	@echo "make units      every unit bench, with its listed misses"
-	@echo "make handoff    hand-off views of HANDOFF_REVISION under build/handoff: aquifer_dcf, aquifer_dcf_eco125,"
-	@echo "                aquifer_dcf_fix125, aquifer_dcf_spare125 or aquifer_dcf_metal125"
-	@echo "make handoff-all  the views of every revision, each checked, with the ECO scripts and touched counts"
+	@echo "make handoff    hand-off views of HANDOFF_REVISION under build/handoff: aquifer_dcf, aquifer_dcf_eco125 or"
+	@echo "                aquifer_dcf_compact125"
+	@echo "make handoff-all  the views of all three revisions, each checked, with the ECO rounds' scripts and touched counts"
 	@echo "make handoff-check         own check of those views"
 	@echo "make handoff-check-faults  the same check on planted bad views, each of which must fail"
 	@echo "make trial      routing trial of the 125 MHz abstract at a small top, with both antenna decks"
 	@echo "make trial-fault  the trial on the release 1.0 abstract and on planted cases, each of which must fail"
-	@echo "make supply-feed  the sign-off feed points at the chip's TopMetal2 crossings, against every configuration"
+	@echo "make trial-compact125  routing trial of the derivative's abstract in its own outline and chip feed"
+	@echo "make supply-feed  the sign-off feed points at the chip's TopMetal2 crossings, against both configurations of the"
+	@echo "                released outline; make supply-feed-compact125 those of the derivative"
 
 include tools/tools.mk
 include $(wildcard flow/flow.mk eco/eco.mk eco/fix125.mk eco/fix125_layout.mk eco/spare125.mk eco/metal125.mk eco/metal125_layout.mk eco/rev2.mk eco/stepping_checks.mk flow/derivative.mk flow/compact125.mk flow/rev2.mk flow/handoff.mk flow/trial.mk flow/feed.mk tb/bench.mk tb/unit/*.mk tb/probes/*.mk model/model.mk)
@@ -66,17 +56,17 @@ signoff-function:
 signoff-early: $(BUILD)/flow/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
 
-# Whole sign-off: every stage to GDS, the ECO rounds, the fixed revision's functional ECO and both revisions
-# of the next stepping, then for each revision a chain of the sign-off command in both modes and the project's
-# own checks. The sign-off chains run side by side, at most SIGNOFF_PARALLEL at a time. Beside them run two
-# chains that need only the built layouts: the feed points, the hand-off views of every revision with their
-# planted faults and the routing trial of the 125 MHz abstract, and the fixed revision's cases on release 1.0,
-# whose netlist run takes about 40 minutes. Each chain's log is printed when it ends.
+# Whole sign-off: every stage to GDS, the ECO rounds and the derivative, then for each of the three revisions a
+# chain of the sign-off command in both modes and the project's own checks. The sign-off chains run side by
+# side, at most SIGNOFF_PARALLEL at a time. Beside them run two chains that need only the built layouts: the
+# views chain, with the feed points, the hand-off views of every revision with their planted faults and the
+# routing trials of the 125 MHz and the derivative's abstracts, and the release chain of SIGNOFF_RELEASE_STEPS,
+# which is empty for these three revisions. Each chain's log is printed when it ends.
 # The command's verdict is its last line; SIGNOFF OPEN exits 0 while every miss is listed in signoff/pending.
 SIGNOFF_OWN_CHECKS ?= check-floorplan check-floorplan-final check-clock-tree scan-check-final xcheck xcheck-final
-SIGNOFF_VIEW_STEPS ?= supply-feed supply-feed-faults supply-feed-compact125 supply-feed-compact125-faults supply-feed-rev2 \
-	supply-feed-rev2-faults handoff-all handoff-check-faults-all trial-all trial-compact125-all trial-rev2-all
-SIGNOFF_RELEASE_STEPS ?= fix125-shows-fault
+SIGNOFF_VIEW_STEPS ?= supply-feed supply-feed-faults supply-feed-compact125 supply-feed-compact125-faults handoff-all \
+	handoff-check-faults-all trial-all trial-compact125-all
+SIGNOFF_RELEASE_STEPS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 SIGNOFF_COMMAND := signoff
 
@@ -93,30 +83,22 @@ SIGNOFF_POLL ?= 10
 # they do not meet there.
 SIGNOFF_STAGGER ?= 1500
 
-# The view and release chains hold 8 to 13 GB for their first 80 minutes (the netlist builds, then the routing
-# trial's two antenna decks), and two runs beside them reached 46 GB, so one was killed: while either of them
-# runs, they take one of the slots. A run also starts only while the machine has this many GB available.
+# The views chain holds up to 13 GB while the routing trials' antenna decks run (11.1 GB for the derivative's
+# kit deck in r35), and two runs beside the view and release chains reached 46 GB, so one was killed: while
+# either chain runs, the two take one of the slots. A run also starts only while the machine has this many GB
+# available.
 SIGNOFF_START_MEMORY ?= 24
 
 # Chains of the revisions: configuration, and the steps after the run, each step once. SIGNOFF_FLAGS_NAME
 # gives one run more options, such as --record for a revision that has no figures in runs/signoff.csv yet.
-# The second stepping, the derivative and the revisions of the next stepping go first, then the fixed revision, whose steps take
-# longest.
-SIGNOFF_CHAINS := rev2 compact125 spare125 metal125 fix125 full eco125
-SIGNOFF_CHAIN_CONFIG_rev2 = $(REV2_SIGNOFF_CONFIG)
-SIGNOFF_CHAIN_STEPS_rev2 = $(REV2_OWN_CHECKS)
+# The derivative goes first, since its steps take longest.
+SIGNOFF_CHAINS := compact125 full eco125
 SIGNOFF_CHAIN_CONFIG_compact125 = $(COMPACT125_SIGNOFF_CONFIG)
 SIGNOFF_CHAIN_STEPS_compact125 = $(COMPACT125_OWN_CHECKS)
 SIGNOFF_CHAIN_CONFIG_full = $(SIGNOFF_CONFIG)
 SIGNOFF_CHAIN_STEPS_full = $(SIGNOFF_OWN_CHECKS)
 SIGNOFF_CHAIN_CONFIG_eco125 = $(ECO_SIGNOFF_CONFIG)
 SIGNOFF_CHAIN_STEPS_eco125 = $(ECO_OWN_CHECKS)
-SIGNOFF_CHAIN_CONFIG_fix125 = $(FIX125_SIGNOFF_CONFIG)
-SIGNOFF_CHAIN_STEPS_fix125 = $(filter-out $(SIGNOFF_RELEASE_STEPS),$(FIX125_SIGNOFF_STEPS))
-SIGNOFF_CHAIN_CONFIG_spare125 = signoff/aquifer_dcf_spare125.toml
-SIGNOFF_CHAIN_STEPS_spare125 = $(SPARE125_OWN_CHECKS) $(filter-out $(SPARE125_OWN_CHECKS),$(SPARE125_SIGNOFF_STEPS))
-SIGNOFF_CHAIN_CONFIG_metal125 = signoff/aquifer_dcf_metal125.toml
-SIGNOFF_CHAIN_STEPS_metal125 = $(METAL125_OWN_CHECKS) $(filter-out $(METAL125_OWN_CHECKS),$(METAL125_SIGNOFF_STEPS))
 
 # One revision's chain: the sign-off run, then its steps, which run even when the run fails. make signoff
 # runs the two parts apart, so that a slot is free again once the run has ended.
@@ -145,7 +127,7 @@ SIGNOFF_START := $(if $(filter signoff signoff-chains,$(MAKECMDGOALS)),$(shell d
 # A job writes its exit status and seconds to NAME.status when it ends. Jobs in the background ignore an
 # interrupt, so an interrupt stops the whole process group.
 .PHONY: signoff signoff-chains signoff-own
-signoff: gds routed-picture eco fix125 spare125 metal125 compact125 compact125-pictures rev2 rev2-pictures
+signoff: gds routed-picture eco compact125 compact125-pictures
 signoff signoff-chains:
 	@start=$(or $(SIGNOFF_START),$$(date +%s)); logs=$(SIGNOFF_LOGS); \
 	  test $(SIGNOFF_PARALLEL) -ge 1 || { echo "signoff: SIGNOFF_PARALLEL must be at least 1"; exit 1; }; \
@@ -205,14 +187,10 @@ signoff signoff-chains:
 signoff-own:
 	scripts/ci_steps.sh $(SIGNOFF_OWN_CHECKS)
 
-# Whole sign-off of the metal-only revision, the derivative or the second stepping, alone
-.PHONY: metal125-signoff compact125-signoff rev2-signoff
-metal125-signoff: metal125
-	@$(MAKE) --no-print-directory signoff-chain-metal125
+# Whole sign-off of the derivative alone
+.PHONY: compact125-signoff
 compact125-signoff: compact125
 	@$(MAKE) --no-print-directory signoff-chain-compact125
-rev2-signoff: rev2
-	@$(MAKE) --no-print-directory signoff-chain-rev2
 
 # Continuous integration, step by step
 CI_STEPS ?= signoff-function model-test units xcheck place check-floorplan check-floorplan-faults stage-check-faults equiv equiv-fault-caught scan-check check-faults-caught eco-touched-fault signoff-early
@@ -229,10 +207,9 @@ equiv-fault-caught:
 	  || { cat $(BUILD)/equiv/fault-caught.log; echo "equiv: the faulty netlist did not fail by a disproof"; exit 1; }
 	@echo "equiv: the swapped gate was caught"
 
-# The six released layouts against the final DEFs of an earlier build, one file a layout named as below in
+# The three layouts against the final DEFs of an earlier build, one file a layout named as below in
 # RELEASED_DEFS; the lines before the die area, which name the writer, may differ
-RELEASED_LAYOUTS = aquifer_dcf:$(FINAL_DEF) aquifer_dcf_eco125:$(ECO_FINAL_DEF) aquifer_dcf_fix125:$(FIX125_FINAL_DEF) \
-	aquifer_dcf_spare125:$(SPARE125_FINAL_DEF) aquifer_dcf_metal125:$(METAL125_FINAL_DEF) aquifer_dcf_compact125:$(COMPACT125_FINAL_DEF)
+RELEASED_LAYOUTS = aquifer_dcf:$(FINAL_DEF) aquifer_dcf_eco125:$(ECO_FINAL_DEF) aquifer_dcf_compact125:$(COMPACT125_FINAL_DEF)
 .PHONY: released-compare
 released-compare:
 	@test -d "$(RELEASED_DEFS)" || { echo "released: FAIL RELEASED_DEFS names no folder"; exit 1; }
