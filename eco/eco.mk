@@ -26,6 +26,9 @@ ECO_COMMON := eco/common.tcl eco/settings.tcl flow/load_corners.tcl flow/checks.
 ECO_INPUT_round1 := $(FLOW_BUILD)/final.odb
 INPUTS_eco_round1 := $(ECO_INPUT_round1) $(foreach corner,$(ECO_CORNERS),$(FLOW_BUILD)/final_$(corner).spef) eco/round1.tcl $(ECO_COMMON)
 
+# The finish stage writes the extraction rules with its database
+$(foreach corner,slow typical fast,$(FLOW_BUILD)/final_$(corner).rules): $(FLOW_BUILD)/final.odb
+
 .PRECIOUS: $(ECO_SUMS)/%.sum $(ECO_BUILD)/%.odb
 $(ECO_SUMS)/%.sum: $$(INPUTS_eco_$$*) FORCE
 	@mkdir -p $(@D)
@@ -57,7 +60,7 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/$(ECO_LAST).odb
 	@cp $(ECO_BUILD)/$(ECO_LAST).v $(ECO_BUILD)/final.v
 	@for corner in $(ECO_CORNERS); do cp $(ECO_BUILD)/$(ECO_LAST)_$$corner.spef $(ECO_BUILD)/final_$$corner.spef; done
 	@echo "eco: final layout is $(ECO_LAST)"
-$(ECO_FINAL_DEF): $(ECO_BUILD)/final.odb
+$(ECO_FINAL_DEF) $(foreach corner,$(ECO_CORNERS),$(ECO_BUILD)/final_$(corner).spef): $(ECO_BUILD)/final.odb
 
 $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) $(ECO_BUILD)/final.odb flow/gds.tcl flow/merge_gds.py flow/settings.tcl
 	@echo "eco: gds started"
