@@ -1,5 +1,8 @@
 # Layouts in the derivative's outline
 
+# Planted fault of the routed layout: one spare flop's clock pin on a clock net
+DERIVATIVE_SPARE_FAULT := tests/cases/floorplan_spare_flop_clocked.awk
+
 # Rules of one revision laid out in the derivative's outline at 125 MHz: synthesis of its patched RTL, the
 # REVISION tie cells, the flow in the fixed core with spare cells, the last ECO stage, the proofs, the own
 # checks and the pictures. The revision's file sets PREFIX_BUILD, PREFIX_SETTINGS, PREFIX_SIGNOFF_CONFIG,
@@ -121,10 +124,10 @@ check-floorplan-$(1)-final: $$($(2)_FINAL_DEF)
 	@$$(call FLOORPLAN_CHECK_RUN,$$($(2)_FINAL_DEF),$$($(2)_FINAL)/check_floorplan_final.log,routed,$$($(2)_SETTINGS))
 
 # Must fail: the placed layout in the released die, and the routed layout with a spare flop on a clock net
-check-floorplan-$(1)-faults: $$($(2)_PLACED_DEF) $$($(2)_FINAL_DEF) tests/cases/compact125_floorplan_released_die.sed $$(STEPPING_SPARE_FAULT)
+check-floorplan-$(1)-faults: $$($(2)_PLACED_DEF) $$($(2)_FINAL_DEF) tests/cases/compact125_floorplan_released_die.sed $$(DERIVATIVE_SPARE_FAULT)
 	@mkdir -p $$($(2)_FINAL)/faults
 	@sed -f tests/cases/compact125_floorplan_released_die.sed $$($(2)_PLACED_DEF) > $$($(2)_FINAL)/faults/released_die.def
-	@awk -f $$(STEPPING_SPARE_FAULT) $$($(2)_FINAL_DEF) > $$($(2)_FINAL)/faults/spare_flop_clocked.def
+	@awk -f $$(DERIVATIVE_SPARE_FAULT) $$($(2)_FINAL_DEF) > $$($(2)_FINAL)/faults/spare_flop_clocked.def
 	@for name in released_die spare_flop_clocked; do \
 	  layout=$$$$( [ $$$$name = released_die ] && echo placed || echo routed ); \
 	  if cmp -s $$($(2)_FINAL)/faults/$$$$name.def $$$$( [ $$$$name = released_die ] && echo $$($(2)_PLACED_DEF) || echo $$($(2)_FINAL_DEF) ); then \
