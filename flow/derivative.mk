@@ -53,6 +53,14 @@ $(2)_FLOW = $$(MAKE) --no-print-directory FLOW_BUILD=$$($(2)_LAYOUT) NETLIST=$$(
 $(1)-layout: $$($(2)_NETLIST) $$($(2)_PIN_ORDER)
 	@$$($(2)_FLOW) gds
 
+# Files of the layout that the later rules read. The flow's own make writes them, so make -n, which writes
+# nothing, needs them named to go on past the layout. That make has its own rules for its folder.
+ifneq ($$(FLOW_BUILD),$$($(2)_LAYOUT))
+$$($(2)_LAYOUT)/final.odb $$($(2)_LAYOUT)/placed.def $$($(2)_LAYOUT)/routed.def $$($(2)_LAYOUT)/reports/congestion.rpt \
+	$$(foreach corner,$$(ECO_CORNERS),$$($(2)_LAYOUT)/final_$$(corner).spef) \
+	$$(foreach corner,slow typical fast,$$($(2)_LAYOUT)/final_$$(corner).rules): ;
+endif
+
 # Last ECO stage on the routed layout: a buffer beside each input port whose wire runs farther than the
 # flow's longest wire, then sizing and buffering on its extracted wires, as in the 125 MHz revision's round,
 # to the margin that the flow aims at after routing
