@@ -41,7 +41,7 @@ help:
 	@echo "                released outline; make supply-feed-compact125 those of the derivative"
 
 include tools/tools.mk
-include $(wildcard flow/flow.mk eco/eco.mk eco/fix125.mk eco/metal125.mk flow/derivative.mk flow/compact125.mk flow/handoff.mk flow/trial.mk flow/feed.mk tb/bench.mk tb/unit/*.mk model/model.mk)
+include $(wildcard flow/flow.mk eco/eco.mk eco/fix125.mk eco/metal125.mk flow/derivative.mk flow/compact125.mk flow/handoff.mk flow/trial.mk flow/feed.mk tb/bench.mk tb/probes/probes.mk tb/unit/*.mk model/model.mk)
 
 # Sign-off command groups used while working
 SIGNOFF_CONFIG := signoff/aquifer_dcf.toml
