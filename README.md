@@ -5,10 +5,9 @@ writer. It takes shots sorted by x from the fracture-and-sort stage, checks each
 overlap it, cuts overdosed overlaps out of the later shot, splits shots wider than the aperture, and hands
 the result to the shot formatter. What it cannot repair it reports on a 32-bit violation stream. It is one
 flat block in IHP SG13G2 with eight single-port SRAMs, signed off at 120 MHz and raised to 125 MHz by a
-timing ECO. `aquifer_dcf_fix125` fixes a window manager fault by a functional ECO. `aquifer_dcf_spare125`
-adds spare cells, and `aquifer_dcf_metal125` builds a REVISION register at 0x024 from them, metal only.
-`aquifer_dcf_compact125` is the function of `aquifer_dcf_metal125` at 125 MHz in an outline 11% smaller,
-and `aquifer_dcf_rev2_125`, in the same outline, reads cache misses ahead of new shots' window writes.
+timing ECO. The derivative `aquifer_dcf_compact125` is laid out at 125 MHz in an outline 11% smaller, from
+the RTL with two patches: the first piece of a cut takes the tag of its own far x edge, and a read-only
+REVISION register at 0x024 reads 1.
 
 ![Routed layout](doc/images/routed.png)
 
@@ -81,12 +80,16 @@ sign-off command `signoff`, which judges the design. Only its verdict SIGNOFF PA
 | `make ci` | every check of continuous integration (`.ci/run` calls it) |
 | `make test` | bench, coverage and mutants through the sign-off command |
 | `make bench`, `make units`, `make model` | the testbench, the unit benches, the reference model |
-| `make gds`, `make eco`, `make fix125`, `make spare125`, `make metal125`, `make compact125`, `make rev2` | each layout, every stage saved under `build/` |
-| `make fix125-signoff`, `make compact125-signoff`, `make rev2-signoff` | one revision's whole sign-off and own checks |
-| `make signoff` | every layout from a clean checkout, then the sign-off, own checks and views of all seven |
-| `make handoff-all`, `make trial`, `make trial-rev2` | the hand-off views of every revision, the routing trials |
+| `make gds`, `make eco`, `make compact125` | each layout, every stage saved under `build/` |
+| `make eco-signoff`, `make compact125-signoff` | one revision's whole sign-off and own checks |
+| `make signoff` | every layout from a clean checkout, then the sign-off, own checks and views of all three |
+| `make handoff-all`, `make trial`, `make trial-compact125` | the hand-off views of every revision, the routing trials |
 
 `make help` lists more targets. A stage reruns when the content of its inputs changes.
+
+The functional ECO `aquifer_dcf_fix125`, the spare-cell revision `aquifer_dcf_spare125`, the metal-only
+revision `aquifer_dcf_metal125` and the second stepping `aquifer_dcf_rev2_125` are not built by this tree.
+Their scripts, patches and configurations are kept, and they run at commit d21a9d9.
 
 ## Documents
 
