@@ -3,11 +3,13 @@ Aquifer-DCF plan
 
 Aquifer-DCF checks and repairs the dose of every shot on its way from the fracture-and-sort stage to the shot
 formatter of a variable-shaped-beam mask writer. It is one flat block in IHP SG13G2 with eight single-port
-SRAMs, signed off at 120 MHz and then raised to 125 MHz by a timing ECO on the routed database. A third
-revision fixes the expiry of a cut's first piece by a functional ECO on the 125 MHz layout (see `Tag of the
-first piece`_). Two further revisions prepare the next stepping: ``aquifer_dcf_spare125`` adds spare cells to
-that layout, and ``aquifer_dcf_metal125`` builds a REVISION register from them by a metal-only change (see
-`Spare cells`_). This plan is the specification of the block's inside. What the ports and registers show, and
+SRAMs, signed off at 120 MHz and then raised to 125 MHz by a timing ECO on the routed database. The
+derivative ``aquifer_dcf_compact125`` is laid out at 125 MHz in a smaller outline from the RTL with two
+patches, which give the first piece of a cut the tag of its own far x edge (see `Tag of the first piece`_)
+and add a REVISION register (see `REVISION tie cells`_). The functional ECO ``aquifer_dcf_fix125``, the
+spare-cell and metal-only revisions ``aquifer_dcf_spare125`` and ``aquifer_dcf_metal125`` and the second
+stepping ``aquifer_dcf_rev2_125`` are not built by this tree. Their scripts and patches are kept, and they run
+at commit d21a9d9. This plan is the specification of the block's inside. What the ports and registers show, and
 the rules by which a shot is checked, cut and split, are in the interface specification, which you should
 read first.
 
@@ -52,8 +54,8 @@ a unit that needs more cycles for one shot holds the units behind it.
      - Queues violation records toward the north link.
    * - ``apb_registers``, ``config_crossing``
      - Limit registers in the ``pclk`` domain, and the handshakes that carry limits in and status out. In
-       ``aquifer_dcf_metal125`` the slave also answers the read-only REVISION register at 0x024, which is
-       built from spare cells (see `Spare cells`_).
+       ``aquifer_dcf_compact125`` the slave also answers the read-only REVISION register at 0x024 (see
+       `REVISION tie cells`_).
 
 The nominal timeline of a shot whose neighbors all hit the cache and fit in one lane beat is below. Ages
 count ``clk`` cycles from the edge that accepted the shot, and each age is the edge at which the shot moves
@@ -277,15 +279,14 @@ value of the cut mark at the moment its own tree operation was issued.
 Tag of the first piece
 ~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.0 the tag port of the expiry scanner is written only at an allocation, with the far edge of the
+In ``rtl/`` the tag port of the expiry scanner is written only at an allocation, with the far edge of the
 shot or of the piece that takes the new slot. The rewrite of the shot's slot with the first piece therefore
 leaves the shot's tag in place. Where the first piece is the part left of the overlap, its far x edge can lie
 a column left of the shot's, and the slot then expires only when the sweep passes the shot's column, well
-after the interface specification's 32 cycles (design review, row 53). Both revisions of release 1.0,
-aquifer_dcf at 120 MHz and aquifer_dcf_eco125 at 125 MHz, are built from ``rtl/`` as it stands and keep
-this fault.
+after the interface specification's 32 cycles (design review, row 53). aquifer_dcf at 120 MHz and
+aquifer_dcf_eco125 at 125 MHz are built from ``rtl/`` and keep this fault.
 
-The fixed revision, aquifer_dcf_fix125, gives the first piece the tag of its own far x edge. The adder that
+The patch ``eco/fix125_rtl.patch`` gives the first piece the tag of its own far x edge. The adder that
 computes a placed piece's far edge from its x and width takes piece 1, piece 2 or, in the cycle that writes
 the first piece, piece 0. The tag value follows the adder in every store step (``store_step``), not only
 while a further piece is placed, and follows the shot's own far edge otherwise. The write of the first piece
@@ -295,27 +296,11 @@ shot's only where the piece ends in an earlier column, so every other cut is sto
 added: the tag port's registers (``write_pending``, ``write_slot`` and ``write_value`` of the expiry
 scanner) take the second write through their input logic.
 
-The RTL change is the patch ``eco/fix125_rtl.patch``, which touches the window manager alone, and its bench
-cases are the patch ``eco/fix125_tests.patch``. ``make fix125-copy`` applies both to a copy of the RTL, the
-bench and the design description under ``build/fix125/``, so ``rtl/`` stays that of release 1.0 and make
-still rebuilds the release's layouts from it. The RTL of aquifer_dcf and aquifer_dcf_eco125 is ``rtl/``,
-and that of aquifer_dcf_fix125 is the patched copy.
-
-The fixed revision is a functional ECO on the routed 125 MHz layout (``make fix125``). A patch stage finds
-the cells by query and adds, without a flop, a multiplexer on each of the 32 bits of x and width at the
-adder's piece input, a new select of the tag value that leaves the allocator on the old one, a multiplexer on
-each of the nine bits of the tag slot, an OR on the tag write, and buffers that keep the new selects within a
-fanout of eight. It legalizes the new cells with every other cell locked and routes the changed nets again. A
-timing round then sizes and buffers on the slow corner's wires for setup and the fast corner's for hold, as
-the rounds of the clock raise do. It then sizes up the gates of the worst path into the allocator's slot
-marks wherever the larger cell fits in its place, gains on those paths, leaves the block's worst setup slack
-no worse and keeps the worst hold slack no lower than 0.05 ns, or than its earlier value where that was
-lower. Each stage is proved equal to the patched RTL. The two stages together may touch at most 1% of the
-base layout's 112,002 standard cells, counted from the 125 MHz layout, and all ECO work since the 120 MHz
-layout stays within the 4% of the clock raise. The clock tree, the ports, the pins with their order and the
-outline are held to the 125 MHz layout, and the limits are the 125 MHz ones. ``make fix125-equiv-release``
-checks that the final netlist differs from the 125 MHz netlist of release 1.0 at the 20 registers of the tag
-port alone.
+The patch touches the window manager alone, and its bench cases are the patch ``eco/fix125_tests.patch``.
+``make metal125-copy`` applies both, and then ``eco/metal125_rtl.patch`` and ``eco/metal125_tests.patch``,
+which add the REVISION register and its bench case, to a copy of the RTL, the bench and the design
+description under ``build/metal125/``. So ``rtl/`` stays as it is, make still rebuilds
+aquifer_dcf and aquifer_dcf_eco125 from it, and the copy is the RTL of aquifer_dcf_compact125.
 
 The interval tree
 -----------------
@@ -571,12 +556,6 @@ With the limit of ten, the reference model's workload run keeps every first reco
      - 29, so that the pair enters its lane at 30, merges at 32 and the shot leaves at 36
    * - Store request of a cut that waits for its answer
      - 32, or 31 with three pieces, so that the answer and the first record follow by 36
-   * - Allocation write of a new shot, in the second stepping only
-     - No deadline. The write waits at most seven cycles, four lost to reads or piece writes and then at
-       most three piece writes. The shots behind it wait in turn, each write up to seven cycles more, and no
-       step ahead of the tree has a deadline, so the age at which a shot enters the tree is bounded, as for
-       a held tree, only by the limit of ten shots ahead of the lookup. The bench measures the bound (see
-       `Second stepping`_)
 
 Clocks, resets and modes
 ------------------------
@@ -657,8 +636,8 @@ Scan
 ~~~~
 
 Every functional flip-flop is a scan flop (sg13g2_sdfrbpq_1) in one of eight chains: chains 0 to 6 on ``clk``
-and chain 7 on ``pclk``, so no chain crosses a clock domain. The spare flops of the next stepping are on no
-chain (see `Spare cells`_). The scan ports are in the RTL, with ``scan_out`` tied low
+and chain 7 on ``pclk``, so no chain crosses a clock domain. The derivative's spare flops are on no chain (see
+`Spare cells`_). The scan ports are in the RTL, with ``scan_out`` tied low
 until the flow stitches the chains by location after the first global placement. No chain ends on the first
 stage of a synchronizer. Memory enables are held off while ``scan_en`` is high.
 
@@ -888,172 +867,14 @@ check, so that a cell that was resized and moved counts twice. Counted once each
 (``eco/touched.py``). The remaining worst paths run through the dose checker's
 key comparison, a chain of about 40 complex gates that the library has in one size only.
 
-Spare cells
------------
-
-The fixed revision, aquifer_dcf_fix125, is the layout of the next stepping. Its base layers are released
-before its metal layers, so that wafers can start, and a fix found after that can change wiring only. The
-revision aquifer_dcf_spare125 therefore adds idle spare cells to the routed fixed layout by an all-layer ECO
-(``make spare125``, script ``eco/spare125_place.tcl``, settings ``eco/spare125_settings.tcl``). It adds no
-function, and its netlist is proved equal to the fixed revision's patched RTL. The metal-only revision
-aquifer_dcf_metal125 then builds the REVISION register from these spares (the interface specification,
-section Registers). The spare revision's metal layers are never made alone. The next stepping is the spare
-revision's base layers with the metal-only revision's metal layers. The figures in this section are those of
-run r29.
-
-Pitch
-~~~~~
-
-A late fix should find a group of spares within about 150 um of any logic cell, so that its new wires stay
-short. The stage divides the core, 2,650.56 x 1,659.42 um, into equal columns and rows no wider than a target
-pitch of 200 um. That gives 14 columns of 189.3 um and 9 rows of 184.4 um, and a group goes to the middle of
-each grid cell. A logic cell then lies at most half a grid cell's diagonal from its group. The diagonal of
-189.3 by 184.4 um is 264.3 um, so that distance is 132 um. A square pitch of 212 um would give exactly 150 um.
-The target of 200 um leaves about 18 um for grid points that must move off a keep-out area and for the
-legalization of the spares.
-
-Of the 126 grid points, 103 lie outside the macros and channels and get a group. A point in the keep-out area
-of a critical cell (see `Keep-out near critical paths`_) moves to the nearest free point. Seven more groups
-stand beside the registers of the units where a late fix is likeliest, 40 um apart around the mean place of
-each unit's registers: three beside the APB registers (``u_registers``, 115 registers), two beside the slot
-allocator (``u_window.u_allocator``, 1,089) and two beside the window manager as a whole (``u_window``,
-7,491). The stage then finds the logic cell farthest from any group and adds a group beside it while that cell
-is more than 150 um away. Five groups were added so.
-
-The spares were legalized into free sites with every other cell locked, and the farthest went 50.6 um from
-its group's point. Measured afterwards in a straight line from each logic cell's center to the center of its
-nearest group (the mean of the group's cell centers), the farthest logic cell outside the channels is
-144.4 um from a group.
-
-The channels between facing SRAMs are the exception. The tree paths and the SRAM pins' wires squeeze through
-them, so no spare may stand there. They hold 4,726 logic cells, and the farthest of these, in the middle of
-the channel between the tree's level-7 and level-8 SRAMs, is 332.7 um from a group. A fix in a channel therefore needs a longer wire, or a spare
-buffer to drive it, than a fix elsewhere.
-
-.. figure:: images/spare_map.svg
-   :width: 680
-
-   The spare groups of run r29, north up. SRAMs are red and named, the four channels are hatched, grid
-   groups are blue, the groups beside the registers orange and the added groups green. The four ringed
-   groups gave the spares of the REVISION register. Drawn by ``scripts/spare_map.py`` from the final DEF and
-   the group list of ``make spare125``.
-
-You redraw the picture with the SRAM views of the kit (``PDK_ROOT`` and ``FLOW_HOME`` set) by::
-
-   python3 scripts/spare_map.py build/spare125/layout/final.def build/spare125/layout/spare_groups.txt \
-       doc/images/spare_map.svg --ring spare_g104 spare_g103 spare_g105 spare_g083
-
-Mix
-~~~
-
-Each group holds 15 cells. The mix follows what a late fix needs: a few gates that together make any small
-function, a cell that selects, one that drives, a flop, and the means to hold all of them idle and to mend
-an antenna without a new cell.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 8 68
-
-   * - Cell
-     - Count
-     - Use in a late fix
-   * - sg13g2_nand2_1
-     - 2
-     - Any small function together with the NOR gates and inverters. The REVISION change decodes its address
-       with them.
-   * - sg13g2_nor2_1
-     - 2
-     - As the NAND gates
-   * - sg13g2_inv_1
-     - 2
-     - A polarity fix, or the inversion that a gate lacks
-   * - sg13g2_a21oi_1
-     - 1
-     - Forcing or gating a signal, as each REVISION bit does: the AND of a select and a constant, ORed with
-       the old value, inverted
-   * - sg13g2_o21ai_1
-     - 1
-     - The dual of the a21oi, the OR of two inputs ANDed with a third and inverted
-   * - sg13g2_mux2_1
-     - 1
-     - A choice between an old and a new value
-   * - sg13g2_buf_2
-     - 1
-     - A long new wire, a net that a new load would take past the fanout limit of 8, or a timing miss, which
-       a metal-only change can mend only with a spare buffer or wiring
-   * - sg13g2_sdfrbpq_1
-     - 1
-     - A fix that needs state, such as a cycle of delay or a sticky bit. It is the design's own scan flop,
-       the one flop of the design.
-   * - sg13g2_antennanp
-     - 2
-     - An antenna on a new wire, since a metal-only change can add no diode
-   * - sg13g2_tielo
-     - 1
-     - Holds the group idle, and gives a constant 0 to a change
-   * - sg13g2_tiehi
-     - 1
-     - A constant 1 for a change. Its output drives a net of its own with no load until a change uses it, so
-       that sign-off counts it as a cell of the spare layout and the change adds none.
-
-The group's tie-low cell drives one tie net with 27 loads: the 25 inputs of the group's spares, the flop's
-clock and reset among them, and both diodes. Every spare output stays open. An idle gate thus has a fixed
-output and draws leakage alone. The spare flop sits in reset with its clock low, so it never toggles and loads
-no clock tree. Because every group has a tie-low and a tie-high of its own, each bit of a constant that a
-metal change builds can come from a tie cell of its own, and a later change can set one bit by moving one
-wire. The 115 tie nets were routed with no router violation and no antenna net.
-
-Every instance name of a spare starts with ``spare_``, then the group (``spare_g000`` to ``spare_g114``) and
-the cell's place in it (``nand2_0``, ``flop``, ``tiehi``). The group list of ``make spare125`` gives each
-group's kind and center.
-
-Count
-~~~~~
-
-The layout has 103 grid groups, 7 groups beside registers and 5 added groups, 115 in all, so 1,725 spares.
-They are 1.54% of the base layout's 112,002 standard cells and fill 20,031 um\ :sup:`2` of sites that fill
-took before. The goal ``spare_cells_percent`` in ``signoff/aquifer_dcf_spare125.limits.toml`` holds them
-between 1% and 2%. A reach of 100 um gave 4,548 spares, 4.1% of the base (the design review, row 59), which
-is why the reach is 150 um. Spares are not counted as logic cells.
-
-Keep-out near critical paths
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The fixed revision meets 8.0 ns with little setup margin, and a tie wire routed beside a critical net, or a
-critical net that the router moves aside for it, can take that margin (the design review, row 55). The stage
-therefore reads the setup slack of every logic cell's output at the slow corner on the fixed layout's
-extracted wires, and keeps every spare 10 um clear of each cell whose output has less than 0.10 ns of slack at
-8.0 ns. That was 662 cells. With the flow's own extraction, the worst setup slack at the slow corner was
-0.015 ns before the spares and after them, and the worst hold slack stayed at 0.243 ns at the slow corner and
-0.097 ns at the fast corner. The sign-off figures of run r29 are in its record.
-
-The spare revision may take one sizing and buffering round at 8.0 ns, within 1% of the fixed layout's cells
-with spares left out. Run r29 needed none. ``eco/touched.py --leave-out spare_`` counts no cell of the fixed
-layout added, removed, resized or moved, and 236 cells (0.21%, against the 4% of the clock raise) from the
-120 MHz layout, all of them the work of the earlier ECOs. The metal-only revision adds, removes, resizes and
-moves no cell at all.
-
-Scan and checks
-~~~~~~~~~~~~~~~
-
-Every functional flop stays on a scan chain, as `Scan`_ says. The spare flops join no chain and no clock
-tree. The project's scan and floorplan check exempts a flop named ``spare_*`` whose clock pin is tied, counts
-the idle spares out of the utilization, and states both counts. On the spare layout of run r29 it printed::
-
-   check_floorplan: exempt 1725 idle spare cells, 20031 um2, from the cell area, inputs tied and outputs open
-   check_floorplan: exempt 115 spare flops, clock pins tied
-   check_floorplan: ok   every one of 20757 functional flops is on a chain
-
-A spare flop with its clock pin on a clock net fails the check (``make check-floorplan-spare125-fault``, with
-the planted fault ``tests/cases/floorplan_spare_flop_clocked.awk``).
-
 Derivative in a smaller outline
 -------------------------------
 
 A cost-reduced chip takes the block into a slot of at most 4,000,000 um\ :sup:`2`, 11% below the
-4,492,420 um\ :sup:`2` of the released layouts. The derivative aquifer_dcf_compact125 has the function of the
-next stepping (the metal-only revision's patched RTL, REVISION reads 1), the same eight macros, ports, pin
-edges and pin order, clocks and modes, and every limit of the fixed revision but two. It has no touched-cell
+4,492,420 um\ :sup:`2` of the released layouts. The derivative aquifer_dcf_compact125 is laid out from the
+patched copy of `Tag of the first piece`_, so the first piece of a cut takes its own tag and REVISION reads 1.
+It has the same eight macros, ports, pin edges and pin order, clocks and modes as the released layouts, and
+every limit of aquifer_dcf_eco125 but two. It has no touched-cell
 goal, since every layer is new, and its die holds at most 4,000,000 um\ :sup:`2`. ``make compact125`` builds
 it from synthesis at 8.0 ns with the released flow and settings of its own, ``flow/compact125_settings.tcl``,
 which read ``flow/settings.tcl`` and change the values below. The figures in this section are those of run
@@ -1146,29 +967,116 @@ Sign-off compares the ports and the pin order on each edge with the released pla
 REVISION tie cells
 ~~~~~~~~~~~~~~~~~~
 
-Synthesis folds the constant REVISION value: bits 1 to 3 leave no gate and bit 0 becomes a term of the address
-decode. A netlist step after synthesis (``scripts/revision_ties.tcl``) therefore decodes a read of word 9 in a
-capture cycle once, with the 13 gates that the metal-only change built from spares, and gives each bit its own
+The patch ``eco/metal125_rtl.patch`` adds the read-only REVISION register at word 9 (0x024), whose STEPPING
+field in bits 3 to 0 reads 1 (the interface specification, section Registers). Synthesis folds the constant
+value: bits 1 to 3 leave no gate and bit 0 becomes a term of the address decode. A netlist step after
+synthesis (``scripts/revision_ties.tcl``) therefore decodes a read of word 9 in a capture cycle once, with 13
+gates, and gives each bit its own
 tie cell (``revision_bitN_tie``, a tie-high for bit 0 and tie-lows for bits 1 to 3) and its own multiplexer
 (``revision_bitN_mux``) in front of ``u_registers.read_data[N]``. The multiplexer passes the old data input
 except in that read, where it passes the tie cell. A later metal-only change sets any bit by moving one wire
 to a spare tie cell of the other kind. The floorplan holds the 21 cells named ``revision_*`` from every repair,
 and the step's netlist and the routed one are proved equal to the patched RTL. The netlist has 84,979 logic
-cells (88,978 in all) and 20,757 flip-flops, against 84,962 from synthesis at 8.0 ns and the metal-only
-revision's 85,197 from synthesis at 8.333 ns.
+cells (88,978 in all) and 20,757 flip-flops, against 84,962 from synthesis at 8.0 ns.
 
 Spare cells
 ~~~~~~~~~~~
 
-The derivative takes the groups, mix, names and tie scheme of aquifer_dcf_spare125 (see `Spare cells`_).
-They go in after the scan chains are stitched and before detailed placement, in the spare stage
-(``flow/spares.tcl``), so that no chain and no clock tree takes them, and are fixed in place. The grid has 13
-columns of 192.4 um by 8 rows of 195.1 um, and 82 of its points lie outside the macros and channels. With the
-7 groups beside registers and 10 added groups, 99 groups hold 1,485 spares, 1.67% of the 88,970 standard cells
-of the stitched netlist. The farthest logic cell outside the channels is 144.5 um from a group, and the
-farthest in a channel 260.3 um. The flow's constraint check, which stops a stage on an untimed register, leaves
-out a ``spare_*`` flop whose clock pin a tie cell holds and states the count (``check: 99 spare flops left
-untimed``). A spare flop on a clock net still stops it.
+The derivative carries idle spare cells, so that a fix found after its base layers are released can be made
+in the metal layers alone. The spare stage of the flow (``flow/spares.tcl``, with ``eco/spare_groups.tcl`` and
+the settings ``eco/spare125_settings.tcl``) adds them after the scan chains are stitched and before detailed
+placement, so that no chain and no clock tree takes them. It legalizes them into free sites with every other
+cell locked and fixes them in place. They add no function.
+
+A late fix should find a group of spares within about 150 um of any logic cell, so that its new wires stay
+short. The stage divides the core into equal columns and rows no wider than a target pitch of 200 um and puts
+a group at the middle of each grid cell. In the derivative's core that gives 13 columns of 192.4 um by 8 rows
+of 195.1 um. A logic cell then lies at most half a grid cell's diagonal, 137 um, from its group. A square
+pitch of 212 um would give exactly 150 um, and the target of 200 um leaves room for points that must move off
+a keep-out area and for the legalization of the spares. A point inside a macro or a channel gets no group, and
+82 of the 104 points get one.
+
+Seven more groups stand beside the registers of the units where a late fix is likeliest, 40 um apart around
+the mean place of each unit's registers: three beside the APB registers (``u_registers``), two beside the slot
+allocator (``u_window.u_allocator``) and two beside the window manager as a whole (``u_window``). The stage
+then finds the logic cell farthest from any group and adds a group beside it while that cell is more than
+150 um away. Ten groups were added so, which makes 99 groups and 1,485 spares. Measured in a straight line
+from each logic cell's center to the center of its nearest group, the farthest logic cell outside the
+channels is 144.5 um from a group.
+
+The channels between facing SRAMs are the exception. The tree paths and the SRAM pins' wires squeeze through
+them, so no spare may stand there, and a logic cell in a channel can be 260.3 um from a group. A fix in a
+channel therefore needs a longer wire, or a spare buffer to drive it, than a fix elsewhere.
+
+Each group holds 15 cells. The mix follows what a late fix needs: a few gates that together make any small
+function, a cell that selects, one that drives, a flop, and the means to hold all of them idle and to mend
+an antenna without a new cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Cell
+     - Count
+     - Use in a late fix
+   * - sg13g2_nand2_1
+     - 2
+     - Any small function together with the NOR gates and inverters
+   * - sg13g2_nor2_1
+     - 2
+     - As the NAND gates
+   * - sg13g2_inv_1
+     - 2
+     - A polarity fix, or the inversion that a gate lacks
+   * - sg13g2_a21oi_1
+     - 1
+     - Forcing or gating a signal: the AND of a select and a constant, ORed with the old value, inverted
+   * - sg13g2_o21ai_1
+     - 1
+     - The dual of the a21oi, the OR of two inputs ANDed with a third and inverted
+   * - sg13g2_mux2_1
+     - 1
+     - A choice between an old and a new value
+   * - sg13g2_buf_2
+     - 1
+     - A long new wire, a net that a new load would take past the fanout limit of 8, or a timing miss, which
+       a metal-only change can mend only with a spare buffer or wiring
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - A fix that needs state, such as a cycle of delay or a sticky bit. It is the design's own scan flop,
+       the one flop of the design.
+   * - sg13g2_antennanp
+     - 2
+     - An antenna on a new wire, since a metal-only change can add no diode
+   * - sg13g2_tielo
+     - 1
+     - Holds the group idle, and gives a constant 0 to a change
+   * - sg13g2_tiehi
+     - 1
+     - A constant 1 for a change. Its output drives a net of its own with no load until a change uses it, so
+       that the spare cell is in the layout already and the change adds none.
+
+The group's tie-low cell drives one tie net with 27 loads: the 25 inputs of the group's spares, the flop's
+clock and reset among them, and both diodes. Every spare output stays open. An idle gate thus has a fixed
+output and draws leakage alone. The spare flop sits in reset with its clock low, so it never toggles and loads
+no clock tree. Because every group has a tie-low and a tie-high of its own, each bit of a constant that a
+metal change builds can come from a tie cell of its own, and a later change can set one bit by moving one
+wire.
+
+Every instance name of a spare starts with ``spare_``, then the group (``spare_g000`` to ``spare_g098``) and
+the cell's place in it (``nand2_0``, ``flop``, ``tiehi``). The stage writes each group's kind and center to
+``spare_groups.txt`` in the layout's reports folder.
+
+The 1,485 spares are 1.67% of the 88,970 standard cells of the stitched netlist, and the stage stops if the
+spares would fall outside 1% to 2% of them. The reach is 150 um, because a reach of 100 um needed about 4% of
+the base's cells (the design review, row 59). Spares are not counted as logic cells.
+
+Every functional flop stays on a scan chain, as `Scan`_ says. The project's scan and floorplan check exempts
+a flop named ``spare_*`` whose clock pin is tied, counts the idle spares out of the utilization, and states
+both counts. A spare flop with its clock pin on a clock net fails it (``make check-floorplan-compact125-faults``,
+with the planted fault ``tests/cases/floorplan_spare_flop_clocked.awk``). The flow's constraint check, which
+stops a stage on an untimed register, leaves out a ``spare_*`` flop whose clock pin a tie cell holds and states
+the count (``check: 99 spare flops left untimed``). A spare flop on a clock net still stops it.
 
 Margins and the last ECO stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1323,111 +1231,6 @@ decoder and the next-state logic, about 24 cells against about 38 now in the exp
 allocator together. That is 6,000 to 7,000 cells fewer. The unit bench compares the valid bits cycle by cycle,
 so its model would have to follow the arming and the waits. The block meets its ceiling without this change,
 so it is not made.
-
-Second stepping
----------------
-
-The second stepping aquifer_dcf_rev2_125 changes the order in which the window port serves its requests, and
-nothing else of the function. On the sustained workload the released order leaves 50 of 4,000 shots LATE
-(run r18), 47 of them at the window read deadline. A shot write goes first there, and at the full input rate
-every second cycle carries one, so the miss reads of a shot in the lookup wait, the shots behind it fill the
-tree's transfer queue, and many reach the lookup too old to start a read. REVISION reads 2 in this stepping.
-
-Its RTL is the patch ``eco/rev2_rtl.patch`` on the metal-only revision's patched copy, and its bench cases are
-the patch ``eco/rev2_tests.patch``. ``make rev2-copy`` applies both under ``build/rev2/``, so ``rtl/`` and the
-six released revisions stay as they are. It is laid out in the derivative's outline at 125 MHz (see
-`Derivative in a smaller outline`_).
-
-Window port order
-~~~~~~~~~~~~~~~~~
-
-The port serves one request a cycle, in this order:
-
-#. the writes of a cut's pieces, whose store answer the dose checker waits for and whose shot is the older
-   one;
-#. a miss read of the neighbor cache;
-#. the allocation write of a newly accepted shot;
-#. the read-back of a queued piece for its tree insertion, in a cycle that no write and no read needs.
-
-Once a shot write has lost the port for four cycles, to miss reads or to piece writes, it goes ahead of miss
-reads, and no new store is taken until it is written. Piece writes still go first, but at most three of them
-remain, those of the store in progress, so a shot write waits at most seven cycles. Counting only the cycles
-lost to reads would not bound the wait, because cut stores in a row can put six or more piece writes ahead of
-it (run r36). The arbiter grants from registered requests only. The cache's lookup therefore reaches
-``in_ready`` through no new path, and reaches the macros' address and enable through one multiplexer level
-at most.
-
-A shot takes its slot and its right-edge tag from the allocator as it enters the window manager's shot
-register, in a cycle in which no store step has the allocator, so the slot is never given twice. It asks for
-its window write from the shot register in its first cycle there, and the request moves with the shot into
-the op register. Only the older of the two shots asks. The write then has a cycle before the op is due, so a
-write that loses one cycle to a read delays nothing. The op register offers the shot to the tree from the
-cycle in which its record is written, so no search can name the slot before the window holds it. A write
-that waits longer holds the op register, and the shots behind it wait at the input through the ``in_ready``
-rules of the interface specification. The valid bit set at allocation keeps the tree's occupancy as before.
-The slot cannot expire while its write waits, because its tag is written at allocation and the sweep never
-passes a shot in flight (see `Expiry`_).
-
-Write sources
-~~~~~~~~~~~~~
-
-Piece writes have a port source of their own, the released write register, so a store taken while a shot
-write waits never overwrites the waiting record. A shot is written from the shot register or the op
-register, which hold its record anyway. The store is taken and answered as in the released order,
-and its pieces are written in the next cycles ahead of the waiting shot. The cache's write update and the
-forwarding compare of a read in flight follow whichever source is granted, so a read of a slot that is
-written while the read is on its way still returns the written record. Piece writes go ahead of reads, so a
-read of a slot whose piece write waits is served after that write and returns the piece. A read and a piece
-write of one slot requested in one cycle are served write first.
-
-Hand-over in the lookup
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The new order alone leaves too many shots LATE, because the lookup stage hands over from one shot to the next
-three cycles after the last read of the shot ahead. The lookup stage still holds one shot. When the shot in
-lookup has issued its last read, which is on its way, and has nothing else left, it is sure to leave at the
-next edge. The cache then compares the candidates of the shot waiting at the tree's output with its entries a
-cycle before it takes that shot, and asks for that shot's first miss read at once. The read goes to the port
-in the cycle in which the shot is taken, two cycles after the last read of the shot ahead.
-
-A candidate that an entry holds, that the shot ahead reads in this cycle or the next, or that is the shot
-ahead's own slot, which it installs as it leaves, is not read early, and the usual compare at the take
-decides it, so no slot is ever cached twice. The early read reserves its entry as any read does, and it
-keeps the first lookup cycle's read limit at its own age, so the candidate count stays off it as well. A
-shot whose early read cannot go to the port before that limit is LATE.
-
-Layout of the second stepping
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The second stepping is laid out with the derivative's rules (``flow/derivative.mk``) and a settings file of
-its own, ``flow/rev2_settings.tcl``, which holds the derivative's values with the changes below. ``make
-rev2`` builds it from synthesis at 8.0 ns, the REVISION tie cells with the values of ``eco/rev2_settings.tcl``,
-the derivative's core, macros, pins, spares and margins, and the last ECO stage with its port buffers.
-
-Most of the derivative's overflow came from the repair behind the clock tree (run r37). Global placement ran
-with ``-skip_io``, which also leaves the placer's timing and routability aims off, so the core reached the
-tree stage crowded, and the repair there placed the whole core again. Cells then landed on both sides of the
-inner tree SRAMs, whose nets ran round the SRAMs' ends through the 10 um margin at the die edge. The second
-stepping's settings therefore place with the ports (``place_skip_io``), legalize after global placement,
-hold the tree channels to three quarters of the placement density while placing, and give the router 200
-rounds against overflow. With the placer's aims on, the REVISION address gates reach the clock tree stage on
-the APB input nets, so that stage lets the held cells go while it buffers the ports.
-
-Global routing is not free of overflow. The three attempts of r37 took the derivative's netlist from 894
-tracks to 95. The second stepping's own netlist ends its first global route 273 tracks over, with free
-tracks on every edge: about 100 in the open core west of its centre, 70 along the east core edge beside
-levels 5 and 6, 60 around the output side SRAM and 39 at the north-east channel. Detailed routing ends with
-no violation (r39).
-
-.. figure:: images/rev2_congestion.png
-   :width: 560
-
-   Global routing congestion of the second stepping in run r39, drawn as for the derivative above
-   (``make rev2-pictures``).
- Along the east edge the limit is the 10 um
-margin between the stacked SRAMs' outer ends and the die edge, which the floorplan keeps, since every macro
-touches its core edge. The cluster in the open core was not analysed. The figure moves with the netlist: a draft of the RTL gave 1,044 tracks, where the repair
-behind the tree placed the core again because its front-end path missed by 0.23 ns there.
 
 Verification
 ------------
