@@ -315,15 +315,14 @@ flight (or, with none in flight, of the shot waiting at the input). So a piece s
 units beyond its far edge, and for up to 32 cycles more. The window is full only when 512 pieces are stored
 by that rule.
 
-In the two revisions of release 1.0, ``aquifer_dcf`` (120 MHz) and ``aquifer_dcf_eco125`` (125 MHz), the
-first piece of a cut is an exception to this rule: its slot is freed by the far x edge of its whole shot
-instead of its own. The two edges can lie in different 1,024-unit columns only where the first piece is the
-part left of the overlap. Where they do, the slot stays taken, and no later shot or piece can have it, until
-bits 19 to 10 of the x of the oldest shot in flight pass those of the shot's far x edge, which can be long
-after the 32 cycles. A shot or piece can therefore find no free slot, and be reported as WINDOW_FULL, while
-fewer than 512 pieces are stored by the rule, one slot early for each such cut. In ``aquifer_dcf_fix125`` the
-first piece is freed by its own far x edge like every other piece, so every piece frees its slot within the
-32 cycles.
+In ``aquifer_dcf`` (120 MHz) and ``aquifer_dcf_eco125`` (125 MHz), the first piece of a cut is an exception to
+this rule: its slot is freed by the far x edge of its whole shot instead of its own. The two edges can lie in
+different 1,024-unit columns only where the first piece is the part left of the overlap. Where they do, the
+slot stays taken, and no later shot or piece can have it, until bits 19 to 10 of the x of the oldest shot in
+flight pass those of the shot's far x edge, which can be long after the 32 cycles. A shot or piece can
+therefore find no free slot, and be reported as WINDOW_FULL, while fewer than 512 pieces are stored by the
+rule, one slot early for each such cut. In ``aquifer_dcf_compact125`` the first piece is freed by its own far
+x edge like every other piece, so every piece frees its slot within the 32 cycles.
 
 Record order and timing
 -----------------------
@@ -343,13 +342,6 @@ cycles after the edge that accepted it. The block keeps this bound by dropping t
 would miss it, and reports such a shot as LATE. On the sustained workload of the plan 50 shots in 4,000 are
 LATE (12.5 in a thousand, run r18), most of them shots whose missed neighbors could not all be read from the
 window in time.
-
-The second stepping ``aquifer_dcf_rev2_125`` reads the window for a shot's missed neighbors ahead of a new
-shot's window write, and starts the next shot's reads a cycle sooner. On the same workload 7 shots in 4,000
-are LATE (run r38), and it takes 2,290 cycles per 1,000 shots against 2,467. The ordering rules of this
-section hold for it unchanged. The bound of 36 cycles is open: behind a cut that reached its store deadline, a
-shot was seen to leave at 37 (the design review, row 73). Records can leave at other cycles than in the earlier revisions, and a
-given shot can be LATE in one and checked in the other.
 
 The block accepts one shot every two cycles at most. In steady state with every neighbor cached it takes one
 shot every two cycles. ``in_ready`` is low:
@@ -438,8 +430,8 @@ and ignore writes.
      - REVISION
      - RO
      - 0x00000001
-     - [3:0] STEPPING: 1 in ``aquifer_dcf_metal125`` and ``aquifer_dcf_compact125``, 2 in
-       ``aquifer_dcf_rev2_125``. Unmapped in the earlier revisions (see below)
+     - [3:0] STEPPING: 1 in ``aquifer_dcf_compact125``. Unmapped in ``aquifer_dcf`` and
+       ``aquifer_dcf_eco125`` (see below)
 
 CONTROL to MIN_OVERLAP are the limits. STATUS, SHOT_COUNT and VIOLATION_COUNT come from the core. They are
 copied into the ``pclk`` domain continually, so a read returns a value that is a few cycles old. While
@@ -447,17 +439,15 @@ copied into the ``pclk`` domain continually, so a read returns a value that is a
 the reset crosses to the ``pclk`` domain, so this starts up to three ``pclk`` cycles after ``rst_n`` falls
 and ends a few cycles after its release.
 
-REVISION lets software tell the next stepping from the earlier revisions. It exists in
-``aquifer_dcf_metal125``, where it reads 0x00000001. STEPPING, bits 3 to 0, is 1, and bits 31 to 4 read 0.
-The derivative ``aquifer_dcf_compact125`` reads 1 as well, and the second stepping ``aquifer_dcf_rev2_125``
-reads 0x00000002. The
-value is wired in the layout and held in no flop, so the reset value is the value and neither reset changes
-it. In ``aquifer_dcf``, ``aquifer_dcf_eco125``, ``aquifer_dcf_fix125`` and ``aquifer_dcf_spare125`` the word
-is unmapped, so an access to 0x024 answers with ``apb_pslverr`` and a read returns 0. A write to REVISION
-answers with ``apb_pslverr`` and changes nothing, as a write to any read-only register does. REVISION does
-not come from the core, so a read of it answers without an error while ``rst_n`` is asserted. An access that
-starts in the first ``pclk`` cycle after ``presetn`` is released waits for ``apb_pready``, as an access to any
-register does, and then returns the value. The words from 0x028 up stay unmapped in every revision.
+REVISION lets software tell the derivative from the other revisions. It exists in ``aquifer_dcf_compact125``,
+where it reads 0x00000001. STEPPING, bits 3 to 0, is 1, and bits 31 to 4 read 0. The value is wired in the
+layout and held in no flop, so the reset value is the value and neither reset changes it. In ``aquifer_dcf``
+and ``aquifer_dcf_eco125`` the word is unmapped, so an access to 0x024 answers with ``apb_pslverr`` and a read
+returns 0. A write to REVISION answers with ``apb_pslverr`` and changes nothing, as a write to any read-only
+register does. REVISION does not come from the core, so a read of it answers without an error while ``rst_n``
+is asserted. An access that starts in the first ``pclk`` cycle after ``presetn`` is released waits for
+``apb_pready``, as an access to any register does, and then returns the value. The words from 0x028 up stay
+unmapped in every revision.
 
 Limit updates
 ~~~~~~~~~~~~~
