@@ -6,21 +6,18 @@ and the shot formatter, with its APB slave and violation stream toward the north
 SRAMs and 112,004 placed cells, routes its signals on Metal1 to Metal5, and brings its supplies up to straps
 on TopMetal1. TopMetal2 is left to the chip. The base revision runs at 120 MHz and is signed off. A second
 revision, raised to 125 MHz by a timing ECO on the same layout, is signed off too (run r20). These two make up
-release 1.0. A third revision, ``aquifer_dcf_fix125``, is the 125 MHz layout with a fault of the window
-manager fixed by a functional ECO (see `The fixed 125 MHz revision`_), signed off in run r27 and again in run
-r28, the rebuild of all three revisions from a clean checkout for release 1.1. Release 1.2 adds two more
-revisions for the next stepping, five in all. ``aquifer_dcf_spare125`` adds spare cells to the fixed layout,
-and ``aquifer_dcf_metal125`` is a metal-only change on those spares that adds a REVISION register (see `Next
-stepping`_). Release 1.3 adds ``aquifer_dcf_compact125``, the next stepping's function in a smaller outline
-for a cost-reduced chip (see `Derivative in a smaller outline`_).
+release 1.0. A third revision, ``aquifer_dcf_compact125``, is the block in a smaller outline for a
+cost-reduced chip, with a fix of the window manager and a REVISION register (see `Derivative in a smaller
+outline`_). The fixed, spare-cell, metal-only and second stepping revisions (``aquifer_dcf_fix125``,
+``aquifer_dcf_spare125``, ``aquifer_dcf_metal125`` and ``aquifer_dcf_rev2_125``) are not built by this tree.
+Their scripts and patches are kept, and they run at commit d21a9d9.
 
 The figures on this page come from run r16, the routed layout signed off at 120 MHz, from run r17, which
 repeated the whole sign-off on that layout with the final bench, and from run r20, the 125 MHz revision. Run
 r23, a rebuild of both revisions from a clean checkout of release 1.0, gave the same figures, and so did run
 r26, the rebuild for release 1.0.1, apart from the static drop, which it measured with the chip's feed as run
-r24 did. They are all figures of release 1.0, apart from those of the fixed revision, from runs r27 and r28,
-and those of the next stepping, from run r29. What the ports do, cycle by cycle, is in the interface
-specification. The inside of the block is in the plan.
+r24 did. They are all figures of release 1.0, apart from those of the derivative, which name their own runs.
+What the ports do, cycle by cycle, is in the interface specification. The inside of the block is in the plan.
 
 .. figure:: images/routed.png
    :width: 560
@@ -62,12 +59,10 @@ Outline
 Place the block unrotated, so that the shot input faces the sorter on the west and the shot output faces
 the formatter on the east. You can route over the block on TopMetal2 only.
 
-``make handoff-all`` builds the views of all six revisions under ``build/handoff/``: GDS, abstract (LEF),
+``make handoff-all`` builds the views of all three revisions under ``build/handoff/``: GDS, abstract (LEF),
 timing models (Liberty) at the three corners, netlists, parasitics and stand-alone constraints for each mode
 and corner, and checks them against the layout, as the document Hand-off views describes. Beside the views
-of each ECO revision it puts the ECO scripts and the touched-cell counts, beside those of
-``aquifer_dcf_fix125`` and ``aquifer_dcf_metal125`` also their RTL patches, and beside those of
-``aquifer_dcf_spare125`` the list of spare groups.
+of ``aquifer_dcf_eco125`` it puts the ECO scripts and the touched-cell counts.
 
 Pins
 ----
@@ -601,7 +596,7 @@ Test mode and scan
    * - ``func``
      - 0
      - 0
-     - 8.333 ns (120 MHz), 8.000 ns (125 MHz) in the two ECO revisions
+     - 8.333 ns (120 MHz), 8.000 ns (125 MHz) in ``aquifer_dcf_eco125`` and ``aquifer_dcf_compact125``
      - 20 ns (50 MHz), asynchronous to ``clk``
    * - ``shift``
      - 1
@@ -617,7 +612,7 @@ clock gates and bypasses both reset synchronizers. Keep ``rst_n`` and ``presetn`
 because in test mode they clear the flops directly.
 
 Every one of the 20,757 functional flops is a scan flop (sg13g2_sdfrbpq_1) that shifts on the rising edge of
-its clock. The 115 spare flops of the next stepping are on no chain (see `Spare cells`_).
+its clock. The derivative's 99 spare flops are on no chain (see `Differences from the 125 MHz revision`_).
 There are eight chains, stitched by location after the first global placement. No chain crosses a clock
 domain, none ends on the first stage of a synchronizer, and none inverts, so a pattern comes out unchanged.
 
@@ -701,36 +696,42 @@ Revisions and clock rates
      - 8.000 ns (125 MHz)
      - 20 ns
      - SIGNOFF PASS in r20
-   * - ``aquifer_dcf_fix125``
-     - its own, with the 125 MHz limits
-     - 8.000 ns (125 MHz)
-     - 20 ns
-     - SIGNOFF PASS in r27 and r28
-   * - ``aquifer_dcf_spare125``
-     - its own, with the 125 MHz limits and a spare-cell goal
-     - 8.000 ns (125 MHz)
-     - 20 ns
-     - SIGNOFF PASS in r30 and r31
-   * - ``aquifer_dcf_metal125``
-     - its own, with the 125 MHz limits and no cell changed
-     - 8.000 ns (125 MHz)
-     - 20 ns
-     - SIGNOFF PASS in r30, r31 and r35
    * - ``aquifer_dcf_compact125``
      - its own, with the 125 MHz limits in a die of at most 4,000,000 um\ :sup:`2`
      - 8.000 ns (125 MHz)
      - 20 ns
      - SIGNOFF PASS in r32 and r35
 
-The two revisions of release 1.0 free the window slot of a cut's first piece late in some cases (see `Known
-limits and open items`_), and ``aquifer_dcf_fix125`` and the two revisions of release 1.2 do not. The ID
-register reads the same in all six revisions, because no ECO changes it. Only the REVISION register at
-0x024, which the next stepping adds, tells revisions apart (see `Telling the revisions apart`_).
+``aquifer_dcf`` and ``aquifer_dcf_eco125`` free the window slot of a cut's first piece late in some cases
+(see `Known limits and open items`_), and ``aquifer_dcf_compact125`` does not. The ID register reads the same
+in all three revisions. Only the REVISION register at 0x024, which the derivative adds, tells them apart.
 
 The writer allows 2.5 ``clk`` cycles a shot at both rates, that is 48 Mshot/s at 120 MHz and 50 Mshot/s at
 125 MHz. On the sustained workload the block takes 2,467 cycles for every 1,000 shots, and the first record
 of a shot leaves at most 36 cycles after it was accepted (r17). The bound of 36 cycles is 300 ns at 120 MHz
 and 288 ns at 125 MHz.
+
+Telling the revisions apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read ID at 0x000 first. It reads 0x41444346 in every revision and tells you that the block is Aquifer-DCF.
+Then read 0x024.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Read of 0x024
+     - Revision
+     - First-piece fix
+   * - ``apb_pslverr``, data 0
+     - ``aquifer_dcf`` or ``aquifer_dcf_eco125``
+     - absent
+   * - 0x00000001, no error
+     - ``aquifer_dcf_compact125``, STEPPING 1
+     - present
+
+The register's access rules are in the interface specification, section Registers.
 
 The 125 MHz revision
 ~~~~~~~~~~~~~~~~~~~~
@@ -782,199 +783,6 @@ revision, and the 125 MHz port budgets count from them as the 120 MHz ones do. T
 0.020 ns is thin, which matters if you take the block's timing model at a corner or derate other than the
 sign-off's.
 
-The fixed 125 MHz revision
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``aquifer_dcf_fix125`` is the routed 125 MHz layout after a functional ECO and one timing round. Its RTL is
-that of release 1.0 with the patch ``eco/fix125_rtl.patch``, which changes the window manager alone (the
-plan, section Tag of the first piece). The first piece of a cut then frees its window slot by its own far x
-edge like every other piece, so the early WINDOW_FULL of release 1.0 that `Known limits and open items`_
-lists does not arise (the interface specification, section What happens to a shot). Each stage of the ECO
-is proved equivalent to the patched RTL, and ``make fix125-equiv-release`` checks that the final netlist
-differs from the 125 MHz netlist of release 1.0 only at the 20 registers of the expiry scanner's tag port.
-
-Its sign-off configuration names the routed 125 MHz layout as frozen and holds the clock tree, the ports, the
-pins, their order and the outline to it. The logic is not held, since the function changes. Its limits are
-those of the 125 MHz revision, with ``clk`` at 8.000 ns under the same insertion cap of 2.7 ns and skew limit
-of 0.6 ns, and the functional ECO and its timing round together may add, remove, resize or move at most 1% of
-the base database's 112,002 standard cells, counted from the 125 MHz layout. Its supply is fed at the same
-TopMetal2 crossings as the other two revisions.
-
-So the fixed revision drops into the same place as the 125 MHz revision, with the same outline, pins, supply
-straps and clock tree, and the 125 MHz column of the port budgets applies to it. ``make handoff-all`` builds
-and checks its views under ``build/handoff/aquifer_dcf_fix125/`` and puts the scripts of the patch and the
-timing round, the RTL patch and both stages' touched-cell counts in its ``eco/`` folder.
-
-In run r27 its sign-off ended SIGNOFF PASS with +0.023 ns of setup slack at slow and +0.076 ns of hold at
-fast, against +0.020 ns and +0.076 ns for the 125 MHz revision. The ECO added 52 cells and resized one, 0.05%
-of the cells counted from the 125 MHz layout, and moved none. The static drop at the chip's feed is 0.073% on
-VDD and 0.077% on VSS, the workload draws 97.6 mW at the typical corner, and the clock insertion and skew at
-slow are 2.251 ns and 0.438 ns. Run r28 repeated every one of these figures. ``make fix125-signoff`` runs its
-sign-off with its own checks, and ``make signoff`` runs it after the two revisions of release 1.0.
-
-Next stepping
--------------
-
-The next stepping is made from two revisions of release 1.2. Its base layers are those of
-``aquifer_dcf_spare125``, the fixed 125 MHz layout with spare cells added, and its metal layers are those of
-``aquifer_dcf_metal125``, a metal-only change on those spares that adds the REVISION register at 0x024. The
-spare revision's metal layers are never made alone. Both revisions keep the outline, the pins and their
-order, the supply straps and the clock tree of ``aquifer_dcf_fix125``, with its 8.000 ns clock and every
-limit but the touched-cell goals. They drop into the same place, and the 125 MHz column of the port budgets
-applies to them. The logic of the next stepping is that of the fixed revision with REVISION added, so it has
-the first-piece fix. The figures below come from run r29 (``make spare125`` and ``make metal125``). Runs r30
-and r31 signed both revisions off, with setup +0.0085 ns at slow and hold +0.076 ns at fast.
-
-Spare cells
-~~~~~~~~~~~
-
-.. figure:: images/spare_map.svg
-   :width: 680
-
-   The spare groups of run r29, north up. SRAMs are red and named, the four channels are hatched, grid
-   groups are blue, the groups beside the registers orange and the added groups green. The four ringed
-   groups gave the spares of the REVISION register. Drawn by ``scripts/spare_map.py`` from the final DEF and
-   the group list of ``make spare125``.
-
-The spare revision holds 115 groups of 15 spare cells, 1,725 in all, which is 1.54% of the base layout's
-112,002 standard cells. The groups stand on a grid of 189.3 by 184.4 um. Seven more stand beside the APB
-registers, the slot allocator and the window manager, and five were added where a logic cell was still more
-than 150 um from a group. Outside the four channels between facing SRAMs, every logic cell lies within
-144.4 um of a group center. The channels hold no spares, and a cell there can be up to 332.7 um from one. The
-plan derives the pitch and the mix (section Spare cells).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 20 30
-
-   * - Cell
-     - In a group
-     - In the layout
-     - Held
-   * - sg13g2_nand2_1
-     - 2
-     - 230
-     - inputs low
-   * - sg13g2_nor2_1
-     - 2
-     - 230
-     - inputs low
-   * - sg13g2_inv_1
-     - 2
-     - 230
-     - input low
-   * - sg13g2_a21oi_1
-     - 1
-     - 115
-     - inputs low
-   * - sg13g2_o21ai_1
-     - 1
-     - 115
-     - inputs low
-   * - sg13g2_mux2_1
-     - 1
-     - 115
-     - inputs low
-   * - sg13g2_buf_2
-     - 1
-     - 115
-     - input low
-   * - sg13g2_sdfrbpq_1
-     - 1
-     - 115
-     - in reset, clock low
-   * - sg13g2_antennanp
-     - 2
-     - 230
-     - on the tie net
-   * - sg13g2_tielo
-     - 1
-     - 115
-     - drives the group's tie net
-   * - sg13g2_tiehi
-     - 1
-     - 115
-     - drives a net of its own with no load
-
-Every spare output is open. The spare flops are on no scan chain and no clock tree, so the chains and their
-lengths are those of `Test mode and scan`_. Every spare instance name starts with ``spare_`` and then names
-its group, from ``spare_g000`` to ``spare_g114``. The group list, with each group's kind and center in um,
-goes with the spare revision's hand-off views in its ``eco/`` folder.
-
-The spares touched no cell of the fixed layout, and the metal-only change touched no cell of the spare
-layout. The metal-only change took 28 spares from the four groups nearest the APB read logic: ``spare_g104``
-(55.1 um away), ``spare_g103`` (68.0 um), ``spare_g105`` (88.6 um) and ``spare_g083`` (90.5 um). It routed
-48 nets again with no router violation and no antenna net. Its netlist is proved equal to its patched RTL,
-and against the spare revision's netlist exactly two registers differ, ``u_registers.read_data[0]`` and
-``u_registers.slave_error``. With the flow's own extraction the worst setup slack at the slow corner stayed at
-0.015 ns, the worst hold slack at the slow corner went from 0.243 ns to 0.241 ns, and at the fast corner it
-stayed at 0.097 ns.
-
-Telling the revisions apart
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Read ID at 0x000 first. It reads 0x41444346 in every revision and tells you that the block is Aquifer-DCF.
-Then read 0x024.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 40 30
-
-   * - Read of 0x024
-     - Revision
-     - First-piece fix
-   * - ``apb_pslverr``, data 0
-     - ``aquifer_dcf`` or ``aquifer_dcf_eco125`` of release 1.0, or ``aquifer_dcf_fix125`` of release 1.1
-     - unknown
-   * - 0x00000001, no error
-     - the next stepping, STEPPING 1
-     - present
-
-The revisions of release 1.0 and the one of release 1.1 all answer with ``apb_pslverr`` at 0x024 and read the
-same ID. No register therefore tells release 1.0 from release 1.1, or shows whether the first-piece fault of
-release 1.0 is present. If that matters to your software, take a part that answers with ``apb_pslverr`` to
-have the fault (see `Known limits and open items`_). ``aquifer_dcf_spare125`` also answers with
-``apb_pslverr``, but its metal layers are never made, so no part of it exists. A STEPPING of 1 means the next
-stepping, whose logic has the first-piece fix. Each STEPPING bit comes from a tie cell of its own, so a later
-metal-only change can set another value by moving one wire for each bit that changes. The register's access
-rules are in the interface specification, section Registers.
-
-A further metal-only change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A further metal-only change starts from the layout of ``aquifer_dcf_metal125`` and takes the steps that
-``make metal125`` takes for REVISION. The files named below are those of that change.
-
-#. Write the RTL change as a patch in ``eco/`` (``eco/metal125_rtl.patch``). make applies it after the
-   patches before it to a copy of the RTL, the bench and the design description under ``build/``
-   (``make metal125-copy``), so ``rtl/`` and the earlier revisions' builds stay as they are.
-#. Write the bench change as a test patch (``eco/metal125_tests.patch``), with a case that passes on the
-   patched RTL beside every other bench run (``make metal125-bench``) and fails on the RTL of every earlier
-   revision (``make metal125-shows-fault``, which keeps the failure lines).
-#. Synthesize the patched copy, the reference of the proof and of sign-off (``make metal125-synth``).
-#. Write a stage script that runs on the previous revision's routed database
-   (``eco/metal125_revision.tcl``). It finds the registers, ports and nets that the change reaches by query,
-   takes the spare groups nearest that logic and from them free spares of the kinds it needs, and moves
-   their pins from the tie nets onto the nets of the change. A spare buffer feeds a source net whose new
-   loads would pass the fanout limit of 8, and each constant bit comes from a tie cell of its own group.
-#. Destroy the wires of every net that the change touched, and route those nets again with an incremental
-   global route and a detailed route on Metal2 to Metal5, over the same cells and fill. A router violation
-   fails the stage.
-#. Check antennas, and mend a broken net only by joining a spare diode of the groups to it and routing it
-   again, for at most three rounds. A metal-only change can add no diode.
-#. Write the round with the fill unchanged, and count the touched cells against the previous layout with a
-   limit of 0 (``eco/touched.py``), so that no cell is added, removed, resized or moved.
-#. Prove the netlist equal to the patched RTL (part of ``make metal125``), and compare its registers with the
-   previous revision's netlist (``make metal125-equiv-spare``). Only the registers that the change reaches
-   may differ. A netlist with one NAND gate made a NOR must fail that comparison
-   (``make metal125-equiv-spare-fault``).
-#. Sign off with a configuration of its own (``signoff/aquifer_dcf_metal125.toml``). Its ``[frozen]`` table
-   starts from the previous revision's final DEF and keeps ``base_layers``, the clock tree, the ports, the
-   pins, the pin order and the outline, and its limits allow no cell added, removed, resized or moved.
-
-A timing miss in such a change can be mended only by a spare buffer or by wiring. Give STEPPING a new value
-in the same change, so that software can tell the new stepping apart.
-
 LATE shots
 ----------
 
@@ -1011,9 +819,9 @@ Derivative in a smaller outline
 -------------------------------
 
 ``aquifer_dcf_compact125`` is the block for the cost-reduced chip, in a slot of at most
-4,000,000 um\ :sup:`2`. Its function is that of the next stepping: the fixed revision's logic with the
-REVISION register, which reads 1 as in ``aquifer_dcf_metal125``, so the two dies are told apart by the chip's
-own identification. It runs ``clk`` at 8.000 ns with every limit of the 125 MHz revisions, and its ports,
+4,000,000 um\ :sup:`2`. Its logic is that of the RTL with two patches, which make the first piece of a cut
+free its slot by its own far x edge and add the REVISION register, which reads 1 (the plan, section Tag of
+the first piece). It runs ``clk`` at 8.000 ns with every limit of the 125 MHz revision, and its ports,
 their edges and their order on each edge are those of the released layouts. Every layer is new, laid out
 from synthesis in its own outline (the plan, section Derivative in a smaller outline). The figures below come
 from run r32 and again from r35, on the layout with the input port buffers.
@@ -1044,14 +852,14 @@ from run r32 and again from r35, on the layout with the input port buffers.
      - +0.092 ns at slow, +0.083 ns hold at fast
      - r32, r35
    * - Clock insertion and skew, slow
-     - 1.623 ns and 0.286 ns (sign-off), against 2.251 ns and 0.438 ns in the released 125 MHz layouts
+     - 1.623 ns and 0.286 ns (sign-off), against 2.250 ns and 0.438 ns in the 125 MHz revision
      - r32, r35
    * - Power on the sustained workload, typical
      - 95.2 mW with the input port buffers, 95.0 mW without them
      - r35, r32
 
-Pins
-~~~~
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
 
 The pins have the shapes, layers and spacing rules of `Pins`_. On the west, north and south edges the
 derivative is shorter or narrower between its macros, so the pins there keep their order at closer
@@ -1090,8 +898,8 @@ spacing. The east pins keep their released places. The positions below are pin c
 ``make handoff HANDOFF_REVISION=aquifer_dcf_compact125`` writes the derivative's views, and its abstract
 gives each pin's place.
 
-Supply
-~~~~~~
+Supply of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The TopMetal1 straps keep their width, pitch and offsets over the smaller core: 33 VDD straps from x
 61.48 um to 2,480.68 um and 33 VSS straps from x 23.68 um to 2,442.88 um, every 75.6 um. Your TopMetal2 straps
@@ -1102,24 +910,26 @@ The crossings give 264 VDD and 231 VSS feed points, which ``signoff/aquifer_dcf_
 ``make supply-feed-compact125`` writes from ``flow/chip_feed_compact125.tcl``. With these, sign-off finds a
 static drop of 0.073% on VDD and 0.099% on VSS.
 
-Differences from the next stepping
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Differences from the 125 MHz revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Same function and the same REVISION value, 1. Registers, bench and port timing are those of
-  ``aquifer_dcf_metal125``.
+- The first piece of a cut frees its slot by its own far x edge (the interface specification, section What
+  happens to a shot), and REVISION at 0x024 reads 1 (section Registers).
 - The clock tree is shorter, so the port budgets of the hand-off constraints count from a mean ``clk``
-  arrival of 1.546 ns at the slow corner, where the metal-only revision's count from 2.125 ns. Take the
+  arrival of 1.546 ns at the slow corner, where the 125 MHz revision's count from 2.124 ns. Take the
   derivative's own constraints and timing models.
 - Each REVISION bit comes from a tie cell of its own (``revision_bit0_tie`` to ``revision_bit3_tie``) through a
   multiplexer of its own, so a later metal-only change sets any bit by moving one wire to a tie cell of the
   other kind.
 - Each input port whose first gate would lie more than 400 um inside drives a buffer (``port_buffer*``,
   ``sg13g2_buf_4``) just inside the core instead, 92 of the 144 input ports, so an input pin's load is one
-  gate and a short wire. The metal-only revision's input pins keep wires of up to 1.3 mm. Take the pin
-  capacitances from the derivative's own timing models (the plan, section Input port buffers).
-- The derivative holds 99 spare groups of the next stepping's mix (1,485 spares), fixed in place before
-  detailed placement. A logic cell outside the channels has a group within 144.5 um, and one in a channel
-  within 260.3 um.
+  gate and a short wire. The 125 MHz revision keeps its port wires. Take the pin capacitances from the
+  derivative's own timing models (the plan, section Input port buffers).
+- The derivative holds 99 groups of 15 spare cells (1,485 spares), fixed in place before detailed
+  placement, with every spare input tied and every output open. The 99 spare flops are on no scan chain and
+  no clock tree, so the chains and their lengths are those of `Test mode and scan`_. Every spare instance
+  name starts with ``spare_`` and then names its group. A logic cell outside the channels has a group within
+  144.5 um, and one in a channel within 260.3 um (the plan, section Spare cells).
 
 Routing trial of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1137,40 +947,11 @@ repair), and 0 markers from the kit's antenna deck and from its stricter copy.
 The picture shows the trial top along the derivative's east edge (shaded), where the 82 shot output pins keep
 their released places, drawn by ``make trial-compact125`` in run r35.
 
-Second stepping
----------------
-
-``aquifer_dcf_rev2_125`` is the derivative's outline with a window port that serves cache misses ahead of new
-shots' writes (the plan, section Second stepping). It is not released. Its outline, pins, pin order, supply
-pins and chip feed are the derivative's, so the placement, supply and routing notes of `Derivative in a
-smaller outline`_ hold for it, and its abstract passed the same routing trial (``make trial-rev2``, run r39).
-
-Differences from the derivative:
-
-- REVISION reads 2 (0x00000002), each bit from its own tie cell as in the derivative.
-- On the sustained workload 7 shots in 4,000 are LATE against 50, and the block takes 2,290 cycles per
-  1,000 shots against 2,467 (run r38). Records can leave at other cycles than in the derivative.
-- The first record of a shot was seen to leave at 37 cycles behind a cut that reached its store deadline,
-  one over the bound, with a bench seed outside the sign-off runs (the design review, row 73).
-- Its own layout: only 15 input ports drive a port buffer (``port_buffer*``), and the hand-off constraints
-  count from a mean ``clk`` arrival of 1.871 ns at the slow corner, where the derivative's count from
-  1.546 ns. Take its own constraints and timing models (``make handoff HANDOFF_REVISION=aquifer_dcf_rev2_125``).
-- Its feed points are those of its own layout, 264 on VDD and 231 on VSS, the derivative's in number and
-  place; the static drop is 0.093% on VDD and 0.103% on VSS.
-- Power on the workload is 101.9 mW at the typical corner against 95.2 mW.
-
-.. image:: images/rev2_trial_east_edge.png
-   :alt: The second stepping's trial top along the block's east edge, with the shot output pins and their wires
-
-The picture shows the trial top along the second stepping's east edge, drawn by ``make trial-rev2`` in run
-r39 (``build/trial/rev2/trial_east_edge.png``, copied here).
-
 Known limits and open items
 ---------------------------
 
 - The routing trials used the 125 MHz abstract and the derivative's. The 120 MHz abstract has the same
   outline, pins and obstructions as the 125 MHz one, and its view check passes, but it was not routed to.
-  The abstracts of the fixed, spare and metal-only revisions were not routed to either.
 - The drop along your TopMetal2 straps and across TopVia2 is worked out by hand from the sign-off
   analysis' crossing currents, not measured. Metal1 to Metal4 and their vias were not checked against
   their current limits.
@@ -1179,12 +960,11 @@ Known limits and open items
 - At the fast corner the SRAMs are timed with the kit's 1.32 V, -55 C views, the nearest to the cells'
   -40 C corner.
 - Capture cycles in test mode are not timed, and no test patterns exist.
-- In both revisions of release 1.0, ``aquifer_dcf`` and ``aquifer_dcf_eco125``, the first piece of a cut
-  keeps the right-edge tag of its whole shot. Where that piece is the part left of the overlap, its window
-  slot can stay taken longer than the interface's 32 cycles, and WINDOW_FULL can come one slot early for
-  each such cut (the design review, row 53). No run of the release 1.0 bench reaches it.
-  ``aquifer_dcf_fix125`` has the fix, and its bench adds the cases that reach it (see `The fixed 125 MHz
-  revision`_).
+- In ``aquifer_dcf`` and ``aquifer_dcf_eco125`` the first piece of a cut keeps the right-edge tag of its
+  whole shot. Where that piece is the part left of the overlap, its window slot can stay taken longer than
+  the interface's 32 cycles, and WINDOW_FULL can come one slot early for each such cut (the design review,
+  row 53). No run of their bench reaches it. ``aquifer_dcf_compact125`` has the fix, and its bench adds the
+  cases that reach it (the plan, section Tag of the first piece).
 - DRC ran without the extra rule sets of the kit's deck.
 - Five mutants survive the mutation check, three of the whole block's 30 and two of the control draw's 20.
   By reasoning that was not proved, none can change what the ports show within the latency bound (the
@@ -1194,16 +974,8 @@ Known limits and open items
   checker's proofs of the placed and the ECO netlists are complete.
 - Some directed cases of the top bench accept LATE where the search reads extra words (the design review,
   rows 5 and 28).
-- No register tells release 1.0 from release 1.1, and so none shows whether the first-piece fault is
-  present in a part that answers with ``apb_pslverr`` at 0x024 (see `Telling the revisions apart`_).
-- In the four channels between facing SRAMs a logic cell can lie up to 332.7 um from the nearest spare
-  group, so a metal-only fix there needs a longer wire than elsewhere.
+- In the derivative's four channels between facing SRAMs a logic cell can lie up to 260.3 um from the
+  nearest spare group, so a metal-only fix there needs a longer wire than elsewhere.
 - In the derivative, global routing leaves 894 tracks over the router's adjusted capacity, in the two north
   tree channels and along the core edges beside those SRAM stacks, every gcell edge with free tracks left.
-  Detailed routing clears them, and the routing and DRC checks pass (run r32). The second stepping leaves
-  273 (run r39).
-- The second stepping is not signed off. The locked ``window`` bench run fails on one probe that its faster
-  hand-over makes LATE, which also stops sign-off's coverage, mutant and gate-level checks (runs r38, r39).
-- The spare revision meets setup at 8.0 ns by 0.0085 ns at the slow corner, against 0.023 ns in the fixed
-  revision. The tie net of one spare group couples onto a net of the allocator's worst path (run r29). The
-  metal-only change does not touch that path.
+  Detailed routing clears them, and the routing and DRC checks pass (run r32).
