@@ -2,13 +2,13 @@ Hand-off views
 ==============
 
 Chip integration takes the block as a set of views that make builds from the final layout of each revision.
-They are written under ``build/handoff/REVISION/`` and are never committed. There are six revisions:
-``aquifer_dcf`` at 120 MHz and ``aquifer_dcf_eco125`` at 125 MHz, which make up release 1.0,
-``aquifer_dcf_fix125``, the 125 MHz layout with the window manager's fix of the first piece's slot (the plan,
-section Tag of the first piece), the next stepping's ``aquifer_dcf_spare125`` and ``aquifer_dcf_metal125``,
-and ``aquifer_dcf_compact125``, the derivative in a smaller outline (the integration notes, section
-Derivative in a smaller outline). The cell is named ``aquifer_dcf`` in every revision, and each Liberty
-library is named after its revision and corner (for example ``aquifer_dcf_eco125_fast_1p32V_m40C``).
+They are written under ``build/handoff/REVISION/`` and are never committed. There are three revisions:
+``aquifer_dcf`` at 120 MHz and ``aquifer_dcf_eco125`` at 125 MHz, which make up release 1.0, and
+``aquifer_dcf_compact125``, the derivative in a smaller outline (the integration notes, section Derivative in
+a smaller outline). The fixed, spare-cell, metal-only and second stepping revisions are not built by this
+tree, and their views are built at commit d21a9d9. The cell is named ``aquifer_dcf`` in every revision, and
+each Liberty library is named after its revision and corner (for example
+``aquifer_dcf_eco125_fast_1p32V_m40C``).
 
 .. list-table::
    :header-rows: 1
@@ -37,29 +37,16 @@ library is named after its revision and corner (for example ``aquifer_dcf_eco125
 Building the views
 ------------------
 
-``make handoff-all`` builds and checks the views of all six revisions, and puts the scripts and
-touched-cell counts of each ECO beside the views of its revision. It builds a revision's layout first where
-it is missing. You build one revision with ``make handoff``, the 120 MHz one from ``build/flow`` by default,
-the 125 MHz one from ``build/eco`` with ``make handoff HANDOFF_REVISION=aquifer_dcf_eco125`` and the fixed
-one from ``build/fix125/layout`` with ``make handoff HANDOFF_REVISION=aquifer_dcf_fix125``. A revision is
-defined in ``flow/handoff.mk`` by its layout folder and its ``clk`` period alone (8.333 ns for the 120 MHz
-revision, 8.0 ns for the other two), and the constraints take the setup uncertainty from the period.
-``make handoff-check`` checks the views of the same revision, and ``make handoff-check-faults`` shows that
-check failing on planted bad views.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - Folder
-     - ECO files beside the views
-   * - ``build/handoff/aquifer_dcf_eco125/eco/``
-     - The timing round's script, the common ECO settings and procedures, the repair hook, and the
-       round's touched-cell count against the 120 MHz layout
-   * - ``build/handoff/aquifer_dcf_fix125/eco/``
-     - The scripts of the functional patch and of its timing round, the common ECO settings and
-       procedures with the fixed revision's own, the repair hook, the RTL patch ``fix125_rtl.patch``, and
-       each stage's touched-cell count against the 125 MHz and the 120 MHz layouts
+``make handoff-all`` builds and checks the views of all three revisions. It builds a revision's layout first
+where it is missing, and puts the timing round's script, the common ECO settings and procedures, the repair
+hook and the round's touched-cell count against the 120 MHz layout in
+``build/handoff/aquifer_dcf_eco125/eco/``. You build one revision with ``make handoff``, the 120 MHz one from
+``build/flow`` by default, the 125 MHz one from ``build/eco`` with
+``make handoff HANDOFF_REVISION=aquifer_dcf_eco125`` and the derivative from ``build/compact125/eco`` with
+``make handoff HANDOFF_REVISION=aquifer_dcf_compact125``. A revision is defined in ``flow/handoff.mk`` by its layout folder
+and its ``clk`` period alone (8.333 ns for the 120 MHz revision, 8.0 ns for the other two), and the
+constraints take the setup uncertainty from the period. ``make handoff-check`` checks the views of the same
+revision, and ``make handoff-check-faults`` shows that check failing on planted bad views.
 
 Each timing model is written in a run of its own with only its corner loaded, from the ``func``
 constraints without ``set_driving_cell``, so that the drive of the clock port is not counted into every arc.
@@ -253,13 +240,12 @@ Not covered
 -----------
 
 The figures above are the 120 MHz revision's. The check of the 125 MHz views passed with the same tolerances
-(``make handoff-all`` at commit 90e1662), with the reset inputs again its only listed misses. The views of the
-fixed revision are built and checked by the same targets. Their check passed in runs r27 and r28 and failed on
-each of its 11 planted views, with the same listed misses. The netlist without physical-only cells is not
-timed, because the parasitics name the two antenna diodes that it leaves out.
+(``make handoff-all`` at commit 90e1662), with the reset inputs again its only listed misses. The netlist
+without physical-only cells is not timed, because the parasitics name the two antenna diodes that it leaves
+out.
 
-``make signoff`` builds and checks the views of all six revisions, with the planted views of each, in its
-view chain (run r35). The derivative's first views failed the model check at the slow corner (run r33): a
-1.2 mm wire between the pin ``in_data[25]`` and its first gate put the model's input arcs 0.051 ns from the
-netlist's. The derivative now buffers such ports just inside the core (the plan, section Input port buffers),
-and its largest gap is 0.034 ns (run r34).
+``make signoff`` builds and checks the views of all three revisions, with the planted views of each, in its
+view chain, and they passed in run r35. The derivative's first views failed the model check at the slow corner
+(run r33): a 1.2 mm wire between the pin ``in_data[25]`` and its first gate put the model's input arcs 0.051
+ns from the netlist's. The derivative now buffers such ports just inside the core (the plan, section Input
+port buffers), and its largest gap is 0.034 ns (run r34).
