@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and
 reviewed again each time it was revised. Changes to the architecture made while the RTL was built are
 reviewed the same way in the table Changes while building the RTL, and the plans for the next stepping, for
-the derivative in a smaller outline and for the second stepping in the last three tables. Each row gives a failing case, its severity,
-the fix, and the test or run that covers it with its status today.
+the derivative in a smaller outline and for the second stepping in the last three tables. Each row gives a
+failing case, its severity, the fix, and the test or run that covers it with its status today. The fixed
+revision of row 53 and the spare-cell, metal-only and second stepping revisions of the last tables are not
+built by this tree. Their scripts and patches are kept, and they run at commit d21a9d9.
 
 Runs of the top-level testbench are named by their ``+test`` argument (``make bench``). Their status is that
 of ``make bench-runs`` with ``BENCH_QUICK=1`` on the RTL of commit 5b8d582 with three lanes and the bench of
@@ -509,8 +511,8 @@ control draw.
      - None, since the RTL is frozen. Each LATE shot is passed on unchanged and reported, and the rate and
        latency targets are met. The interface specification, which gave a few in a thousand as an estimate,
        now states the measured 12.5 in a thousand.
-     - ``make late-causes`` and the model's report, which count the LATE shots by step (r18). The model's
-       listed miss ``test_late_rate_three_lanes`` fails as expected.
+     - ``make late-causes`` at commit 73d71fd and the model's report, which count the LATE shots by step
+       (r18). The model's listed miss ``test_late_rate_three_lanes`` fails as expected.
    * - 47
      - No run filled the window while a slot freed by expiry was the last free one, so a slot whose
        right-edge tag is never written, and which stays taken, went unseen (mutant on the tag of slot 387).
@@ -568,28 +570,28 @@ control draw.
        rule frees the piece, so WINDOW_FULL can come one slot early for each such cut.
      - low
      - None in release 1.0, whose RTL is frozen, so both of its revisions, ``aquifer_dcf`` and
-       ``aquifer_dcf_eco125``, keep the fault as a listed miss against the interface's 32-cycle hold, and
-       the integration notes list it among the known limits. The revision ``aquifer_dcf_fix125`` fixes it by
-       a functional ECO on the routed 125 MHz layout with the RTL patch ``eco/fix125_rtl.patch``. The store
-       step selects the tag value, so the first piece's write takes the tag of its own far x edge, and the
-       expiry scanner's tag port gets a second write, into the shot's slot, as that piece is stored. No flop
-       is added (the plan, section Tag of the first piece).
-     - No run of the release 1.0 bench reaches it, because the sweep passes both columns at once in every
-       case that leaves such a part. In a scratch copy of the bench, this cut followed by a shot every 30
-       units with 10 idle cycles between them failed the slot check of row 34, with slot 11 not free 32
-       cycles after the sweep passed column 20. The fixed revision's bench patch,
-       ``eco/fix125_tests.patch``, adds that case as ``first_piece``, judged by the slot check of row 34,
-       and ``first_piece_full``, in which the same cut is followed by a full window and two later shots must
-       each find a slot once the piece is freed, judged at the ports. ``make fix125-shows-fault`` passes
-       only when ``first_piece`` fails through the slot check on the 1.0 RTL and ``first_piece_full`` fails
-       at the ports on the 1.0 RTL and on the 1.0 125 MHz netlist, and it keeps the failure lines. In run r27
-       it passed: ``first_piece`` left slot 50 taken at cycle 240, more than 32 cycles after the sweep
-       passed column 20, and ``first_piece_full`` saw shot 513 reported WINDOW_FULL with at most 511 pieces
-       held, on the 1.0 RTL and on the 1.0 netlist. Both cases pass on the patched RTL with the other eleven
-       runs (``make fix125-bench``, r27), and ``first_piece_full`` passes on the fixed revision's synthesized
-       and final netlists in its sign-off bench (r27). Run r28, the clean-checkout rebuild for release 1.1,
-       repeated all of these results. ``first_piece`` runs only in ``make fix125-bench``,
-       because the sign-off bench cannot hold the slot check.
+       ``aquifer_dcf_eco125``, keep the fault as a listed miss against the interface's 32-cycle hold, and the
+       integration notes list it among the known limits. The RTL patch ``eco/fix125_rtl.patch`` fixes it, and
+       ``aquifer_dcf_compact125`` is laid out from the RTL with that patch. The store step selects the tag
+       value, so the first piece's write takes the tag of its own far x edge, and the expiry scanner's tag
+       port gets a second write, into the shot's slot, as that piece is stored. No flop is added (the plan,
+       section Tag of the first piece).
+     - No run of the release 1.0 bench reaches it, because the sweep passes both columns at once in every case
+       that leaves such a part. In a scratch copy of the bench, this cut followed by a shot every 30 units
+       with 10 idle cycles between them failed the slot check of row 34, with slot 11 not free 32 cycles after
+       the sweep passed column 20. The bench patch ``eco/fix125_tests.patch`` adds that case as
+       ``first_piece``, judged by the slot check of row 34, and ``first_piece_full``, in which the same cut is
+       followed by a full window and two later shots must each find a slot once the piece is freed, judged at
+       the ports. ``make fix125-shows-fault`` passes only when ``first_piece`` fails through the slot check on
+       the 1.0 RTL and ``first_piece_full`` fails at the ports on the 1.0 RTL and on the 1.0 125 MHz netlist,
+       and it keeps the failure lines. In run r27 it passed: ``first_piece`` left slot 50 taken at cycle 240,
+       more than 32 cycles after the sweep passed column 20, and ``first_piece_full`` saw shot 513 reported
+       WINDOW_FULL with at most 511 pieces held, on the 1.0 RTL and on the 1.0 netlist. Both cases pass on the
+       patched RTL with the other eleven runs (``make fix125-bench``, r27), and ``first_piece_full`` passes on
+       the fixed revision's synthesized and final netlists in its sign-off bench (r27). Run r28, the
+       clean-checkout rebuild for release 1.1, repeated all of these results. Both cases pass in the
+       derivative's sign-off on its RTL and netlists, ``first_piece`` in the extra bench with the slot check
+       (r35).
    * - 54
      - The README's layout picture showed signal wire over the whole core, so that cells, macros, channels
        and pins could not be told apart, and a second picture showed the placement of run r06, long
@@ -605,8 +607,8 @@ Review of the next stepping
 ---------------------------
 
 These findings concern the plan for spare cells and a metal-only change (the plan, section Spare cells, and
-the integration notes, section Next stepping). Run r29 built both revisions, and runs r30 and r31 signed them
-off, r31 within ``make signoff`` of all five revisions.
+the integration notes, section Next stepping, at commit d21a9d9). Run r29 built both revisions, and runs r30
+and r31 signed them off, r31 within ``make signoff`` of all five revisions at commit dc3f532.
 
 .. list-table::
    :header-rows: 1
@@ -658,12 +660,14 @@ off, r31 within ``make signoff`` of all five revisions.
        exempts a ``spare_*`` flop whose clock pin is tied and states the count. The plan's scan section says
        that every functional flop is on a chain.
      - The check on the spare and metal-only layouts (``make check-floorplan-spare125`` and
-       ``make check-floorplan-metal125``). On the spare layout of run r29 it exempts 115 spare flops with
-       tied clock pins and finds all 20,757 functional flops on chains. The planted fault
-       ``tests/cases/floorplan_spare_flop_clocked.awk`` puts one spare flop's clock pin on a clock net, and
-       ``make check-floorplan-spare125-fault`` passes only when the check fails on that finding alone. On
-       that layout it failed with ``FAIL spare flop spare_g000_flop has its clock pin on the clock net
-       clknet_leaf_0__000503_ of pclk, not tied``.
+       ``make check-floorplan-metal125``, last run in r35 at commit 7075999). On the spare layout of run r29
+       it exempts 115 spare flops with tied clock pins and finds all 20,757 functional flops on chains. The
+       planted fault ``tests/cases/floorplan_spare_flop_clocked.awk`` puts one spare flop's clock pin on a
+       clock net, and ``make check-floorplan-spare125-fault`` (at the same commit) passes only when the check
+       fails on that finding alone. On that layout it failed with ``FAIL spare flop spare_g000_flop has its
+       clock pin on the clock net clknet_leaf_0__000503_ of pclk, not tied``.
+       ``make check-floorplan-compact125-faults`` plants the same fault in the derivative's routed layout and
+       fails on it (r35).
    * - 58
      - The top bench expects ``apb_pslverr`` for every word above 8 and lists 0x024 as unmapped in its
        register run, so the metal-only revision would fail its own sign-off bench, and the plan named no test
@@ -775,14 +779,15 @@ smaller outline), reviewed before its first script.
        whose models lie within 0.038 ns, keep their port wires.
      - The view check failed on the derivative in r33. In r34 the stage added 92 buffers and stopped on no
        port left beyond 400 um, and ``make handoff-check HANDOFF_REVISION=aquifer_dcf_compact125`` passed with
-       its largest gap 0.034 ns. ``make signoff`` builds and checks the views of all six revisions (r35).
+       its largest gap 0.034 ns. ``make signoff`` built and checked the views of all six revisions in r35, at
+       commit 7075999.
 
 Review of the second stepping
 -----------------------------
 
-These findings concern the plan for the second stepping aquifer_dcf_rev2_125 (the plan, section Second
-stepping), reviewed before its first script, and those found later in its runs. Bench runs are those of
-``make rev2-bench-runs BENCH_QUICK=1`` on commit aed9489 (r38).
+These findings concern the plan for the second stepping aquifer_dcf_rev2_125 (the plan at commit d21a9d9,
+section Second stepping), reviewed before its first script, and those found later in its runs. Bench runs are
+those of ``make rev2-bench-runs BENCH_QUICK=1`` on commit aed9489 (r38).
 
 .. list-table::
    :header-rows: 1
