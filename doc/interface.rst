@@ -187,14 +187,15 @@ stored inclusive.
      - Passed through unchanged
    * - 2
      - reported
-     - Output only: a violation record was issued for this shot (set on its first record)
+     - Output only: a violation record was issued for this shot. Set only on the shot's first record, and 0
+       on deferred records
    * - 1
      - piece
      - Output only: a deferred record, that is a further piece of a cut or split shot
    * - 0
      - more
-     - Output only: further pieces of this shot follow (set on the first record of a shot with more than
-       one piece)
+     - Output only: further pieces of this shot follow. Set only on the first record of a shot with more
+       than one piece, and 0 on deferred records
 
 The block ignores bits 2 to 0 of an input record and takes them as zero.
 
@@ -266,7 +267,8 @@ records leave in the order in which their shots were accepted.
    * - 30
      - LATE
      - the dose check, or the storing of a cut, could not finish within the latency bound; the shot was
-       passed on as it came and was not dose-checked
+       passed on as it came and was not dose-checked. A rectangle over the aperture is still split, as in
+       rule 3
    * - 31
      - (none)
      - Always 0
@@ -310,10 +312,11 @@ Every piece of a shot carries the shot's dose and flags, and shape 0 (rectangle)
 leaves a shot with no record.
 
 Expiry cannot change this outcome, because a stored piece is freed only once no current or later shot can
-overlap it: when bits 19 to 10 of its far x edge are below bits 19 to 10 of the x of the oldest shot in
-flight (or, with none in flight, of the shot waiting at the input). So a piece stays stored for up to 1,024
-units beyond its far edge, and for up to 32 cycles more. The window is full only when 512 pieces are stored
-by that rule.
+overlap it: when bits 19 to 10 of its far x edge are below bits 19 to 10 of the x of the oldest shot in flight
+(or, with none in flight, of the shot waiting at the input). So a piece stays stored for up to 1,024 units
+beyond its far edge, and for up to 32 cycles more. The window is full only when 512 pieces are stored by that
+rule. A shot is in flight from the edge that accepts it until the re-fracture unit has handed on its last
+record and its violation record, which is never later than they leave the block.
 
 In ``aquifer_dcf`` (120 MHz) and ``aquifer_dcf_eco125`` (125 MHz), the first piece of a cut is an exception to
 this rule: its slot is freed by the far x edge of its whole shot instead of its own. The two edges can lie in
