@@ -187,14 +187,15 @@ stored inclusive.
      - Passed through unchanged
    * - 2
      - reported
-     - Output only: a violation record was issued for this shot (set on its first record)
+     - Output only: a violation record was issued for this shot. Set only on the shot's first record, and 0
+       on deferred records
    * - 1
      - piece
      - Output only: a deferred record, that is a further piece of a cut or split shot
    * - 0
      - more
-     - Output only: further pieces of this shot follow (set on the first record of a shot with more than
-       one piece)
+     - Output only: further pieces of this shot follow. Set only on the first record of a shot with more
+       than one piece, and 0 on deferred records
 
 The block ignores bits 2 to 0 of an input record and takes them as zero.
 
@@ -266,7 +267,8 @@ records leave in the order in which their shots were accepted.
    * - 30
      - LATE
      - the dose check, or the storing of a cut, could not finish within the latency bound; the shot was
-       passed on as it came and was not dose-checked
+       passed on as it came and was not dose-checked. A rectangle over the aperture is still split, as in
+       rule 3
    * - 31
      - (none)
      - Always 0
@@ -310,20 +312,20 @@ Every piece of a shot carries the shot's dose and flags, and shape 0 (rectangle)
 leaves a shot with no record.
 
 Expiry cannot change this outcome, because a stored piece is freed only once no current or later shot can
-overlap it: when bits 19 to 10 of its far x edge are below bits 19 to 10 of the x of the oldest shot in
-flight (or, with none in flight, of the shot waiting at the input). So a piece stays stored for up to 1,024
-units beyond its far edge, and for up to 32 cycles more. The window is full only when 512 pieces are stored
-by that rule.
+overlap it: when bits 19 to 10 of its far x edge are below bits 19 to 10 of the x of the oldest shot in flight
+(or, with none in flight, of the shot waiting at the input). So a piece stays stored for up to 1,024 units
+beyond its far edge, and for up to 32 cycles more. The window is full only when 512 pieces are stored by that
+rule. A shot is in flight from the edge that accepts it until the re-fracture unit has handed on its last
+record and its violation record, which is never later than they leave the block.
 
-In the two revisions of release 1.0, ``aquifer_dcf`` (120 MHz) and ``aquifer_dcf_eco125`` (125 MHz), the
-first piece of a cut is an exception to this rule: its slot is freed by the far x edge of its whole shot
-instead of its own. The two edges can lie in different 1,024-unit columns only where the first piece is the
-part left of the overlap. Where they do, the slot stays taken, and no later shot or piece can have it, until
-bits 19 to 10 of the x of the oldest shot in flight pass those of the shot's far x edge, which can be long
-after the 32 cycles. A shot or piece can therefore find no free slot, and be reported as WINDOW_FULL, while
-fewer than 512 pieces are stored by the rule, one slot early for each such cut. In ``aquifer_dcf_fix125`` the
-first piece is freed by its own far x edge like every other piece, so every piece frees its slot within the
-32 cycles.
+In ``aquifer_dcf`` (120 MHz) and ``aquifer_dcf_eco125`` (125 MHz), the first piece of a cut is an exception to
+this rule: its slot is freed by the far x edge of its whole shot instead of its own. The two edges can lie in
+different 1,024-unit columns only where the first piece is the part left of the overlap. Where they do, the
+slot stays taken, and no later shot or piece can have it, until bits 19 to 10 of the x of the oldest shot in
+flight pass those of the shot's far x edge, which can be long after the 32 cycles. A shot or piece can
+therefore find no free slot, and be reported as WINDOW_FULL, while fewer than 512 pieces are stored by the
+rule, one slot early for each such cut. In ``aquifer_dcf_compact125`` the first piece is freed by its own far
+x edge like every other piece, so every piece frees its slot within the 32 cycles.
 
 Record order and timing
 -----------------------
@@ -343,13 +345,6 @@ cycles after the edge that accepted it. The block keeps this bound by dropping t
 would miss it, and reports such a shot as LATE. On the sustained workload of the plan 50 shots in 4,000 are
 LATE (12.5 in a thousand, run r18), most of them shots whose missed neighbors could not all be read from the
 window in time.
-
-The second stepping ``aquifer_dcf_rev2_125`` reads the window for a shot's missed neighbors ahead of a new
-shot's window write, and starts the next shot's reads a cycle sooner. On the same workload 7 shots in 4,000
-are LATE (run r38), and it takes 2,290 cycles per 1,000 shots against 2,467. The ordering rules of this
-section hold for it unchanged. The bound of 36 cycles is open: behind a cut that reached its store deadline, a
-shot was seen to leave at 37 (the design review, row 73). Records can leave at other cycles than in the earlier revisions, and a
-given shot can be LATE in one and checked in the other.
 
 The block accepts one shot every two cycles at most. In steady state with every neighbor cached it takes one
 shot every two cycles. ``in_ready`` is low:
@@ -438,8 +433,8 @@ and ignore writes.
      - REVISION
      - RO
      - 0x00000001
-     - [3:0] STEPPING: 1 in ``aquifer_dcf_metal125`` and ``aquifer_dcf_compact125``, 2 in
-       ``aquifer_dcf_rev2_125``. Unmapped in the earlier revisions (see below)
+     - [3:0] STEPPING: 1 in ``aquifer_dcf_compact125``. Unmapped in ``aquifer_dcf`` and
+       ``aquifer_dcf_eco125`` (see below)
 
 CONTROL to MIN_OVERLAP are the limits. STATUS, SHOT_COUNT and VIOLATION_COUNT come from the core. They are
 copied into the ``pclk`` domain continually, so a read returns a value that is a few cycles old. While
@@ -447,17 +442,15 @@ copied into the ``pclk`` domain continually, so a read returns a value that is a
 the reset crosses to the ``pclk`` domain, so this starts up to three ``pclk`` cycles after ``rst_n`` falls
 and ends a few cycles after its release.
 
-REVISION lets software tell the next stepping from the earlier revisions. It exists in
-``aquifer_dcf_metal125``, where it reads 0x00000001. STEPPING, bits 3 to 0, is 1, and bits 31 to 4 read 0.
-The derivative ``aquifer_dcf_compact125`` reads 1 as well, and the second stepping ``aquifer_dcf_rev2_125``
-reads 0x00000002. The
-value is wired in the layout and held in no flop, so the reset value is the value and neither reset changes
-it. In ``aquifer_dcf``, ``aquifer_dcf_eco125``, ``aquifer_dcf_fix125`` and ``aquifer_dcf_spare125`` the word
-is unmapped, so an access to 0x024 answers with ``apb_pslverr`` and a read returns 0. A write to REVISION
-answers with ``apb_pslverr`` and changes nothing, as a write to any read-only register does. REVISION does
-not come from the core, so a read of it answers without an error while ``rst_n`` is asserted. An access that
-starts in the first ``pclk`` cycle after ``presetn`` is released waits for ``apb_pready``, as an access to any
-register does, and then returns the value. The words from 0x028 up stay unmapped in every revision.
+REVISION lets software tell the derivative from the other revisions. It exists in ``aquifer_dcf_compact125``,
+where it reads 0x00000001. STEPPING, bits 3 to 0, is 1, and bits 31 to 4 read 0. The value is wired in the
+layout and held in no flop, so the reset value is the value and neither reset changes it. In ``aquifer_dcf``
+and ``aquifer_dcf_eco125`` the word is unmapped, so an access to 0x024 answers with ``apb_pslverr`` and a read
+returns 0. A write to REVISION answers with ``apb_pslverr`` and changes nothing, as a write to any read-only
+register does. REVISION does not come from the core, so a read of it answers without an error while ``rst_n``
+is asserted. An access that starts in the first ``pclk`` cycle after ``presetn`` is released waits for
+``apb_pready``, as an access to any register does, and then returns the value. The words from 0x028 up stay
+unmapped in every revision.
 
 Limit updates
 ~~~~~~~~~~~~~
