@@ -41,6 +41,7 @@ help:
 	@echo "make rev2-signoff  the whole sign-off run of the second stepping and its own checks"
 	@echo "make model      reference model runs"
 	@echo "make units      every unit bench, with its listed misses"
+	@echo "make directed   the directed bench, one run for each fault case, on DIRECTED_DESIGN (the RTL by default)"
 	@echo "make handoff    hand-off views of HANDOFF_REVISION under build/handoff: aquifer_dcf, aquifer_dcf_eco125,"
 	@echo "                aquifer_dcf_fix125, aquifer_dcf_spare125 or aquifer_dcf_metal125"
 	@echo "make handoff-all  the views of every revision, each checked, with the ECO scripts and touched counts"
@@ -51,7 +52,7 @@ help:
 	@echo "make supply-feed  the sign-off feed points at the chip's TopMetal2 crossings, against every configuration"
 
 include tools/tools.mk
-include $(wildcard flow/flow.mk eco/eco.mk eco/fix125.mk eco/fix125_layout.mk eco/spare125.mk eco/metal125.mk eco/metal125_layout.mk eco/rev2.mk eco/stepping_checks.mk flow/derivative.mk flow/compact125.mk flow/rev2.mk flow/handoff.mk flow/trial.mk flow/feed.mk tb/bench.mk tb/unit/*.mk tb/probes/*.mk model/model.mk)
+include $(wildcard flow/flow.mk eco/eco.mk eco/fix125.mk eco/fix125_layout.mk eco/spare125.mk eco/metal125.mk eco/metal125_layout.mk eco/rev2.mk eco/stepping_checks.mk flow/derivative.mk flow/compact125.mk flow/rev2.mk flow/handoff.mk flow/trial.mk flow/feed.mk tb/bench.mk tb/directed.mk tb/unit/*.mk tb/probes/*.mk model/model.mk)
 
 # Sign-off command groups used while working
 SIGNOFF_CONFIG := signoff/aquifer_dcf.toml
