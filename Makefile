@@ -29,6 +29,7 @@ help:
 	@echo "make compact125-signoff  the whole sign-off run of the derivative and its own checks"
 	@echo "make model      reference model runs"
 	@echo "make units      every unit bench, with its listed misses"
+	@echo "make directed   the directed bench, one run for each fault case, on DIRECTED_DESIGN (the RTL by default)"
 	@echo "make handoff    hand-off views of HANDOFF_REVISION under build/handoff: aquifer_dcf, aquifer_dcf_eco125 or"
 	@echo "                aquifer_dcf_compact125"
 	@echo "make handoff-all  the views of all three revisions, each checked, with the ECO rounds' scripts and touched counts"
@@ -41,7 +42,7 @@ help:
 	@echo "                released outline; make supply-feed-compact125 those of the derivative"
 
 include tools/tools.mk
-include $(wildcard flow/flow.mk eco/eco.mk eco/fix125.mk eco/metal125.mk flow/derivative.mk flow/compact125.mk flow/handoff.mk flow/trial.mk flow/feed.mk tb/bench.mk tb/probes/probes.mk tb/unit/*.mk model/model.mk)
+include $(wildcard flow/flow.mk eco/eco.mk eco/fix125.mk eco/metal125.mk flow/derivative.mk flow/compact125.mk flow/handoff.mk flow/trial.mk flow/feed.mk tb/bench.mk tb/directed.mk tb/probes/probes.mk tb/unit/*.mk model/model.mk)
 
 # Sign-off command groups used while working
 SIGNOFF_CONFIG := signoff/aquifer_dcf.toml
