@@ -313,14 +313,16 @@ module dose_checker #(
                        & ~dc_split_rows;
     wire handover = dc_valid & dc_ready;
 
-    // Keep the cut box of the shot handed over for a cut until its store answer writes the entry. A store
-    // runs to its answer before the next shot with a cut is taken.
+    // Keep the cut box of the shot handed over for a cut until its store answer writes the entry. Only a
+    // hand-over while no store is unanswered can start a store. A shot taken while a store runs behind has
+    // its cut given up, and loading its box would give the running store's entry the wrong overlap.
+    wire store_may_start = ~table_wait;
     reg [47:0] store_cut;
     wire store_cut_clock;
 
     clock_gate u_store_cut_gate (
         .clk(clk),
-        .enable(handover & dc_cut_valid),
+        .enable(handover & dc_cut_valid & store_may_start),
         .test_enable(scan_en),
         .gated_clk(store_cut_clock)
     );
