@@ -567,7 +567,7 @@ module dose_checker #(
     wire merge_correction = c2_valid;
 
     // suspect seen by this beat
-    wire beat_suspect_active = b_first ? (dec_valid & cut_candidate) : suspect_active;
+    wire beat_suspect_active = b_first ? (dec_valid & cut_candidate & store_may_start) : suspect_active;
     wire [8:0] beat_suspect_slot = b_first ? dec_slot : suspect_slot;
 
     // candidate pairs
@@ -729,7 +729,8 @@ module dose_checker #(
         end
     end
 
-    // held shot control
+    // Held shot control. A suspect is handed over while no store runs, so the next table write is its own
+    // answer.
     wire resolved = suspect_active & (table_write | ~table_wait);
 
     always @(posedge clk or negedge rst_n) begin
@@ -745,7 +746,7 @@ module dose_checker #(
             dec_complete <= b_last;
             dec_late_local <= expired_beat & ~b_context[18] & ~b_context[1] & ~b_context[0];
             done_pieces <= {(ENTRIES * 3){1'b0}};
-            suspect_active <= dec_valid & cut_candidate;
+            suspect_active <= dec_valid & cut_candidate & store_may_start;
             suspect_captured <= |suspect_match;
         end else begin
             if (handover) begin
