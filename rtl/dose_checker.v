@@ -552,7 +552,10 @@ module dose_checker #(
     // A new shot starts as the shot ahead is handed over, or once that shot's store has settled the
     // table. A shot that starts later may have looked up the window after that store began, so a hand-over
     // while a store runs in the background waits for its answer as well. A shot that is not checked, or
-    // whose box misses the cut shot's box, needs no entry and goes on.
+    // whose box misses the cut shot's box, needs no entry and goes on. A shot that could no longer start a
+    // correction gains nothing by waiting, so it goes on as LATE, which keeps its record within the bound.
+    wire [5:0] b_age = cycle_count - b_context[146:141];
+    wire b_overdue = b_age >= (DEADLINE - 6'd1);
     wire [19:0] b_x = b_context[140:121];
     wire [19:0] b_y = b_context[120:101];
     wire [19:0] b_x_far = b_context[60:41];
@@ -560,7 +563,8 @@ module dose_checker #(
     wire b_unchecked = b_context[18] | b_context[1] | b_context[0];
     wire b_meets_cut = (b_x <= table_x_far) & (table_x <= b_x_far) & (b_y <= table_y_far) & (table_y <= b_y_far);
     wire b_free = b_unchecked | ~b_meets_cut;
-    assign beat_take = b_valid & (~b_first | ((~dec_valid | handover) & (~table_wait | b_free)));
+    wire b_passes_store = table_wait & ~b_free;
+    assign beat_take = b_valid & (~b_first | ((~dec_valid | handover) & (~b_passes_store | b_overdue)));
     wire fresh = beat_take & b_first;
 
     // one correction pair merges instead of a beat
@@ -744,7 +748,7 @@ module dose_checker #(
         end else if (fresh) begin
             dec_valid <= 1'b1;
             dec_complete <= b_last;
-            dec_late_local <= expired_beat & ~b_context[18] & ~b_context[1] & ~b_context[0];
+            dec_late_local <= (expired_beat | b_passes_store) & ~b_context[18] & ~b_context[1] & ~b_context[0];
             done_pieces <= {(ENTRIES * 3){1'b0}};
             suspect_active <= dec_valid & cut_candidate & store_may_start;
             suspect_captured <= |suspect_match;
