@@ -362,7 +362,9 @@ module config_crossing (
     end
 
     // Report readiness only when the core holds the current set
-    assign status_ready = core_valid_seen & core_current & ~(limit_request & ~limit_acknowledge_seen);
+    // A write clears core_current an edge after its access phase, but the next transfer registers its read
+    // data at the edge that ends the write, so the write flag itself holds READY low in between.
+    assign status_ready = core_valid_seen & core_current & ~limits_written & ~(limit_request & ~limit_acknowledge_seen);
     assign status_window_full_seen = status_visible[64];
     assign status_shot_count = status_visible[63:32];
     assign status_violation_count = status_visible[31:0];
