@@ -57,6 +57,7 @@ module config_crossing (
     reg                limit_request;
     reg                core_current;
     wire               limit_acknowledge_seen;
+    wire               reset_news_seen;
     wire               core_valid_seen;
     wire               send_idle;
     wire               send_start;
@@ -70,6 +71,8 @@ module config_crossing (
     reg                receive_dropped;
     reg                limit_acknowledge;
     reg                set_valid;
+    reg                request_low_seen;
+    reg                reset_news;
     wire               limit_request_seen;
     wire               presetn_seen;
     wire               transfer_live;
@@ -136,6 +139,13 @@ module config_crossing (
         .q     (core_in_reset)
     );
 
+    sync_bit u_reset_news_sync (
+        .clk   (pclk),
+        .rst_n (preset_n),
+        .d     (reset_news),
+        .q     (reset_news_seen)
+    );
+
     // Synchronize into clk
     sync_bit u_limit_request_sync (
         .clk   (clk),
@@ -162,16 +172,17 @@ module config_crossing (
     // A core without a set is seen from its valid level, so a core reset too short for
     // the pclk synchronizer still gets the limits again.
     // No set is sent while the core is in reset, and a request still up then is dropped, because the core
-    // would take its set, which may predate a write made meanwhile, as its first set after release
+    // would take its set, which may predate a write made meanwhile, as its first set after release. The same
+    // holds while the core reports a request that it found up after a reset too short to be seen here.
     assign send_idle = ~limit_request & ~limit_acknowledge_seen;
-    assign send_start = send_idle & ~core_in_reset & (~core_current | ~core_valid_seen);
+    assign send_start = send_idle & ~core_in_reset & ~reset_news_seen & (~core_current | ~core_valid_seen);
 
     always @(posedge pclk or negedge preset_n) begin
         if (!preset_n) begin
             limit_request <= 1'b0;
         end else if (send_start) begin
             limit_request <= 1'b1;
-        end else if (limit_acknowledge_seen | core_in_reset) begin
+        end else if (limit_acknowledge_seen | core_in_reset | reset_news_seen) begin
             limit_request <= 1'b0;
         end
     end
@@ -201,8 +212,24 @@ module config_crossing (
         end
     end
 
-    // Take a set only while the APB side is out of reset
-    assign transfer_live = limit_request_seen & presetn_seen;
+    // Take a set only after the request was seen down since the core reset
+    // A request found up at the first look after a reset may carry a set older than a write made meanwhile,
+    // so the core reports it instead, and the APB side drops it and sends the current set afresh. The look is
+    // taken once presetn_seen is up, since the request synchronizer reads 0 for two edges after the release.
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            request_low_seen <= 1'b0;
+            reset_news <= 1'b0;
+        end else begin
+            if (presetn_seen & ~limit_request_seen) begin
+                request_low_seen <= 1'b1;
+            end
+            reset_news <= ~request_low_seen & presetn_seen & limit_request_seen;
+        end
+    end
+
+    // Take a set only while the APB side is out of reset, and only from a request raised since the core reset
+    assign transfer_live = limit_request_seen & presetn_seen & request_low_seen;
     assign receive_start = transfer_live & ~receive_qualifying & ~receive_pending & ~limit_acknowledge;
     assign commit = receive_pending & update_grant;
 

@@ -240,6 +240,11 @@ scheme = "reset"
 from = ["u_core_reset.u_release.stage_second"]
 reason = "the APB side sees the core reset through a two-stage sync_bit and sends no set while it is high"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.reset_news"]
+reason = "the core reports a request that it found up at its first look after a reset through a two-stage sync_bit, and the APB side drops that request and sends no set while the report is seen, so that a core reset too short to be seen through the reset synchronizer still gets the current set"
+
 # The bench again with the check of the expiry hold at the window slots, which binds into the window manager
 # and so cannot join the bench of the design's JSON
 [[extra_bench]]
