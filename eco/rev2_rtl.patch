@@ -248,7 +248,7 @@ copy.
      wire fetch_issue;
      reg fetch_pending;
      reg fetch_arrived;
-@@ -143,10 +147,20 @@
+@@ -144,10 +148,20 @@
      wire scan_round;
      wire [63:0] scan_expired;
  
@@ -272,7 +272,7 @@ copy.
      wire [8:0] port_address;
      wire read_issue;
      reg read_pending;
-@@ -159,22 +173,26 @@
+@@ -160,22 +174,26 @@
      wire read_written;
      wire [63:0] main_read_data;
      wire [15:0] side_read_data;
@@ -304,7 +304,7 @@ copy.
      end
  
      // Clock the shot register only when it takes a shot
-@@ -198,6 +216,8 @@
+@@ -199,6 +217,8 @@
          shot_malformed <= rule_malformed;
          shot_split_columns <= rule_split_columns;
          shot_split_rows <= rule_split_rows;
@@ -313,7 +313,7 @@ copy.
      end
  
      //--------------------------------------------------------------------------------------------------------
-@@ -207,8 +227,9 @@
+@@ -208,8 +228,9 @@
      // early, then piece 0 rewrites the shot's own slot. These steps go ahead of a new shot's allocation,
      // because the cut shot is old and re-fracture waits for the answer. A store waits for room in the
      // insertion queue, never for the tree: the tree takes the queued insertions only once the shots ahead
@@ -325,7 +325,7 @@ copy.
      assign store_accept = store_valid & store_ready;
      assign placing_piece1 = store_accept & store_count[1];
      assign placing_piece2 = place_piece2;
-@@ -280,8 +301,9 @@
+@@ -281,8 +302,9 @@
  
      // Read a piece back from the window once no shot waits for the op register, in a port cycle that neither
      // a write nor a cache read needs; pieces_waiting keeps further shots out meanwhile
@@ -337,7 +337,7 @@ copy.
      assign queue_pop = head_mark | fetch_issue;
      assign queue_count_next = queue_count + {4'd0, queue_push} - {4'd0, queue_pop};
  
-@@ -337,7 +359,7 @@
+@@ -338,7 +360,7 @@
  
      assign op_mark = cut_mark;
      assign pieces_waiting = place_piece2 | (queue_count != 5'd0) | fetch_pending | fetch_arrived
@@ -346,8 +346,13 @@ copy.
      assign idle = ~store_active & ~pieces_waiting;
  
      //--------------------------------------------------------------------------------------------------------
-@@ -346,7 +368,7 @@
+@@ -347,11 +369,11 @@
      assign alloc_enable = placing_piece1 | placing_piece2 | shot_allocating;
+ 
+     // A shot of zero width at x 0 ends left of the field, so its slot expires at the first visit
+-    assign tag_left_of_field = ~store_step & (shot_data[79:60] == 20'd0) & (shot_data[39:28] == 12'd0);
++    assign tag_left_of_field = ~store_step & (rule_data[79:60] == 20'd0) & (rule_data[39:28] == 12'd0);
+ 
      assign alloc_home = placing_piece1 ? store_piece1[43:35]
                        : placing_piece2 ? piece2[43:35]
 -                      : shot_data[59:51];
@@ -355,7 +360,7 @@ copy.
  
      // Tag each piece by its own far x edge. Piece 0 rewrites its shot's tag, because the part left of a cut
      // can end a column left of the shot.
-@@ -354,7 +376,7 @@
+@@ -359,7 +381,7 @@
                          : placing_piece2 ? piece2
                          : piece0;
      assign placed_x_far = placed_piece[63:44] + {8'd0, placed_piece[23:12]} - 20'd1;
@@ -364,7 +369,7 @@ copy.
  
      slot_allocator u_allocator (
          .clk(clk),
-@@ -398,28 +420,31 @@
+@@ -404,28 +426,31 @@
      //--------------------------------------------------------------------------------------------------------
      // Tree operations
  
@@ -402,16 +407,16 @@ copy.
          end
      end
  
-@@ -451,7 +476,7 @@
-             op_x_far <= read_main[63:44] + {8'd0, read_main[23:12]} - 20'd1;
-             op_y_far <= read_main[43:24] + {8'd0, read_main[11:0]} - 20'd1;
+@@ -462,7 +487,7 @@
+             op_x_far <= read_x_end[19:0] - {19'd0, read_x_end != 21'd0};
+             op_y_far <= read_y_end[19:0] - {19'd0, read_y_end != 21'd0};
          end else begin
 -            op_slot <= alloc_slot;
 +            op_slot <= shot_slot;
              op_box <= shot_data[79:16];
              op_x_far <= shot_x_far;
              op_y_far <= shot_y_far;
-@@ -474,58 +499,108 @@
+@@ -485,58 +510,108 @@
      assign op_y = op_data[59:40];
  
      //--------------------------------------------------------------------------------------------------------

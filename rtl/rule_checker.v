@@ -45,6 +45,9 @@ module rule_checker (
     wire take;
 
     // Far edges, exclusive and inclusive
+    // A zero size at coordinate 0 would put the inclusive edge at -1, which wraps to the top of the field and
+    // widens every tree node above the slot. It is kept at 0 instead, and the window manager tags the slot by
+    // the true edge.
     assign x_end = {1'b0, x} + {9'd0, width};
     assign y_end = {1'b0, y} + {9'd0, height};
 
@@ -88,8 +91,8 @@ module rule_checker (
         rule_data <= shot_data;
         rule_seq <= shot_seq;
         rule_stamp <= shot_stamp;
-        rule_x_far <= x_end[19:0] - 20'd1;
-        rule_y_far <= y_end[19:0] - 20'd1;
+        rule_x_far <= x_end[19:0] - {19'd0, x_end != 21'd0};
+        rule_y_far <= y_end[19:0] - {19'd0, y_end != 21'd0};
         rule_undersize <= undersize & ~malformed;
         rule_oversize <= oversize & ~malformed;
         rule_malformed <= malformed;
