@@ -234,12 +234,25 @@ scheme = "reset"
 from = ["u_core_reset.u_release.stage_second"]
 reason = "the APB side sees the core reset through a two-stage sync_bit and sends no set while it is high"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.reset_news"]
+reason = "the core reports a request that it found up at its first look after a reset through a two-stage sync_bit, and the APB side drops that request and sends no set while the report is seen, so that a core reset too short to be seen through the reset synchronizer still gets the current set"
+
 # The patched bench again with the check of the expiry hold at the window slots, which binds into the window
 # manager and so cannot join the bench of the design's JSON; first_piece is judged by that check alone
 [[extra_bench]]
 top = "aquifer_dcf_tb"
 files = ["$build/metal125/tb/aquifer_dcf_tb_pkg.sv", "$build/metal125/tb/aquifer_dcf_tb.sv", "$build/metal125/tb/expiry_hold_check.sv"]
 plusargs = ["+test=workload", "+test=window", "+test=random +seed=2", "+test=first_piece", "+test=revision"]
+
+# Directed cases of faults seen at the ports: cut table entries, held pairs, dense shots, waits past the
+# latency bound, zero-width shots, STATUS.READY after a write and a short core reset
+[[extra_bench]]
+top = "directed_tb"
+files = ["tb/aquifer_dcf_tb_pkg.sv", "tb/directed_tb.sv"]
+plusargs = ["+test=store_cut_entry", "+test=suspect_pair", "+test=dense_alone", "+test=dense_cached", "+test=store_wait",
+    "+test=lane_wait", "+test=bank_wait", "+test=zero_width", "+test=status_ready", "+test=short_core_reset"]
 
 # A drained slot held one scan round too long breaks the expiry hold by less than a shot's latency. Only the
 # slot check sees it, and the sign-off bench cannot hold that check, so the project's own bench target runs it
