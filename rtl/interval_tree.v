@@ -444,6 +444,10 @@ module interval_tree (
     end
 
     // SRAM levels 5 to 8
+    wire [31:0] keep5;
+    wire [63:0] keep6;
+    wire [127:0] keep7;
+    wire [511:0] slot_inserted;
     wire level5_insert;
     wire level5_search;
     wire level5_overflow;
@@ -523,11 +527,14 @@ module interval_tree (
     wire level7_parent_pending;
     wire level7_parent_more;
 
+    wire level8_insert;
     wire level8_search;
+    wire [8:0] level8_path_slot;
     wire level8_overflow;
     wire level8_late;
     wire level8_wants;
     wire level8_moved;
+    wire level8_landing;
     wire level8_take;
     wire level8_append_valid;
     wire level8_append_moved;
@@ -575,7 +582,7 @@ module interval_tree (
         .parent_take(level5_take),
         .extras_allowed(extras_allowed),
         .extras_allowed_next(extras_allowed_next),
-        .keep_occupied(node_valid5),
+        .keep_occupied(keep5),
         .ram_enable(level5_ram_enable),
         .ram_write(level5_ram_write),
         .ram_address(level5_ram_address),
@@ -593,13 +600,15 @@ module interval_tree (
         .path_live(level5_path_live),
         .wants_extra(level5_wants),
         .in_flight_moved(),
+        .last_compare_moved(),
         .compare_moved(level5_compare_moved),
         .append_valid(level5_append_valid),
         .append_lost(level5_append_lost),
         .append_moved(level5_append_moved),
         .append_two(level5_append_two),
         .append_first(level5_append_first),
-        .append_second(level5_append_second)
+        .append_second(level5_append_second),
+        .inserted_slots()
     );
 
     tree_node_list #(.ENTRY_BITS(5)) u_level6_parents (
@@ -615,6 +624,9 @@ module interval_tree (
         .entries(),
         .count(),
         .over(),
+        .entries_next(),
+        .count_next(),
+        .over_next(),
         .parents(level6_parent_total),
         .read_entry(level6_parent_word),
         .pending(level6_parent_pending),
@@ -652,7 +664,7 @@ module interval_tree (
         .parent_take(level6_take),
         .extras_allowed(extras_allowed),
         .extras_allowed_next(extras_allowed_next),
-        .keep_occupied(node_valid6),
+        .keep_occupied(keep6),
         .ram_enable(level6_ram_enable),
         .ram_write(level6_ram_write),
         .ram_address(level6_ram_address),
@@ -670,13 +682,15 @@ module interval_tree (
         .path_live(level6_path_live),
         .wants_extra(level6_wants),
         .in_flight_moved(),
+        .last_compare_moved(),
         .compare_moved(level6_compare_moved),
         .append_valid(level6_append_valid),
         .append_lost(level6_append_lost),
         .append_moved(level6_append_moved),
         .append_two(level6_append_two),
         .append_first(level6_append_first),
-        .append_second(level6_append_second)
+        .append_second(level6_append_second),
+        .inserted_slots()
     );
 
     tree_node_list #(.ENTRY_BITS(6)) u_level7_parents (
@@ -692,6 +706,9 @@ module interval_tree (
         .entries(),
         .count(),
         .over(),
+        .entries_next(),
+        .count_next(),
+        .over_next(),
         .parents(level7_parent_total),
         .read_entry(level7_parent_word),
         .pending(level7_parent_pending),
@@ -729,7 +746,7 @@ module interval_tree (
         .parent_take(level7_take),
         .extras_allowed(extras_allowed),
         .extras_allowed_next(extras_allowed_next),
-        .keep_occupied(node_valid7),
+        .keep_occupied(keep7),
         .ram_enable(level7_ram_enable),
         .ram_write(level7_ram_write),
         .ram_address(level7_ram_address),
@@ -747,13 +764,15 @@ module interval_tree (
         .path_live(level7_path_live),
         .wants_extra(level7_wants),
         .in_flight_moved(),
+        .last_compare_moved(),
         .compare_moved(level7_compare_moved),
         .append_valid(level7_append_valid),
         .append_lost(level7_append_lost),
         .append_moved(level7_append_moved),
         .append_two(level7_append_two),
         .append_first(level7_append_first),
-        .append_second(level7_append_second)
+        .append_second(level7_append_second),
+        .inserted_slots()
     );
 
     tree_node_list #(.ENTRY_BITS(7)) u_level8_parents (
@@ -769,6 +788,9 @@ module interval_tree (
         .entries(),
         .count(),
         .over(),
+        .entries_next(),
+        .count_next(),
+        .over_next(),
         .parents(level8_parent_total),
         .read_entry(level8_parent_word),
         .pending(level8_parent_pending),
@@ -813,24 +835,26 @@ module interval_tree (
         .ram_write_data(level8_ram_write_data),
         .ram_read_data(level8_ram_read_data),
         .out_valid(level8_valid),
-        .out_insert(),
+        .out_insert(level8_insert),
         .out_search(level8_search),
         .out_overflow(level8_overflow),
         .out_late(level8_late),
-        .out_path_slot(),
+        .out_path_slot(level8_path_slot),
         .out_x_block(),
         .out_x_far_block(),
         .out_y_far_block(),
         .path_live(),
         .wants_extra(level8_wants),
         .in_flight_moved(level8_moved),
+        .last_compare_moved(level8_landing),
         .compare_moved(),
         .append_valid(level8_append_valid),
         .append_lost(),
         .append_moved(level8_append_moved),
         .append_two(level8_append_two),
         .append_first(level8_append_first),
-        .append_second(level8_append_second)
+        .append_second(level8_append_second),
+        .inserted_slots(slot_inserted)
     );
 
     // Tree macros
@@ -878,6 +902,9 @@ module interval_tree (
     wire [79:0] candidate_entries;
     wire [3:0] candidate_count;
     wire candidate_over;
+    wire [79:0] landing_entries;
+    wire [3:0] landing_count;
+    wire landing_over;
 
     tree_node_list #(.ENTRY_BITS(10)) u_candidates (
         .clk(clk),
@@ -892,6 +919,9 @@ module interval_tree (
         .entries(candidate_entries),
         .count(candidate_count),
         .over(candidate_over),
+        .entries_next(landing_entries),
+        .count_next(landing_count),
+        .over_next(landing_over),
         .parents(),
         .read_entry(),
         .pending(),
@@ -900,7 +930,10 @@ module interval_tree (
 
     // Output stage, held until the last level-8 word is compared and the transfer queue has room. A level-8
     // parent that the last compare of level 7 finds after the shot has left level 8 makes the shot late.
+    // The stage also leaves in the cycle of its last compare, into the queue with that compare's nodes, so
+    // that a word read in level 8's write slot holds no beat.
     reg result_valid;
+    reg result_insert;
     reg result_search;
     reg result_overflow;
     reg result_late;
@@ -909,17 +942,20 @@ module interval_tree (
     wire result_late_now = result_late | result_lost;
     wire result_piece = result_context[CONTEXT_BITS-1];
     wire result_complete = ~level8_moved;
-    wire result_leave = result_valid & result_complete & (result_piece | (transfer_count != 2'd2));
+    wire result_done = result_complete | level8_landing;
+    wire result_leave = result_valid & result_done & (result_piece | (transfer_count != 2'd2));
     wire advance_ready = ~result_valid | result_leave;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
+            result_insert <= 1'b0;
             result_search <= 1'b0;
             result_overflow <= 1'b0;
             result_late <= 1'b0;
         end else if (advance) begin
             result_valid <= level8_valid;
+            result_insert <= level8_insert;
             result_search <= level8_search;
             result_overflow <= level8_overflow;
             result_late <= level8_late;
@@ -932,6 +968,51 @@ module interval_tree (
             end
         end
     end
+
+    // Occupancy of levels 5 to 7, kept by the slots that hold inserted pieces and by the insertions that
+    // have passed the level and not yet level 8. Each level keeps the nodes of its own pending write. A
+    // slot that is taken but not yet inserted keeps no node, so a node whose pieces have all expired is
+    // written fresh by the next insertion below it, even when a new shot took a slot below it in the
+    // cycle that the last piece left.
+    wire [255:0] inserted8;
+    wire [127:0] inserted7;
+    wire [63:0] inserted6;
+    wire [31:0] inserted5;
+
+    generate
+        for (index = 0; index < 256; index = index + 1) begin : g_inserted8
+            assign inserted8[index] = slot_inserted[2*index] | slot_inserted[2*index+1];
+        end
+        for (index = 0; index < 128; index = index + 1) begin : g_inserted7
+            assign inserted7[index] = inserted8[2*index] | inserted8[2*index+1];
+        end
+        for (index = 0; index < 64; index = index + 1) begin : g_inserted6
+            assign inserted6[index] = inserted7[2*index] | inserted7[2*index+1];
+        end
+        for (index = 0; index < 32; index = index + 1) begin : g_inserted5
+            assign inserted5[index] = inserted6[2*index] | inserted6[2*index+1];
+        end
+    endgenerate
+
+    // Insertions on their way, by the stage that holds them
+    wire level6_inserting = level6_valid & level6_insert;
+    wire level7_inserting = level7_valid & level7_insert;
+    wire level8_inserting = level8_valid & level8_insert;
+    wire result_inserting = result_valid & result_insert;
+    wire [8:0] result_slot = result_context[12:4];
+
+    assign keep5 = inserted5
+        | ({31'd0, level6_inserting} << level6_path_slot[8:4])
+        | ({31'd0, level7_inserting} << level7_path_slot[8:4])
+        | ({31'd0, level8_inserting} << level8_path_slot[8:4])
+        | ({31'd0, result_inserting} << result_slot[8:4]);
+    assign keep6 = inserted6
+        | ({63'd0, level7_inserting} << level7_path_slot[8:3])
+        | ({63'd0, level8_inserting} << level8_path_slot[8:3])
+        | ({63'd0, result_inserting} << result_slot[8:3]);
+    assign keep7 = inserted7
+        | ({127'd0, level8_inserting} << level8_path_slot[8:2])
+        | ({127'd0, result_inserting} << result_slot[8:2]);
 
     // A beat ends after its write slot, or with its last extra read. All ops then move down one level
     // together.
@@ -966,6 +1047,19 @@ module interval_tree (
         end
     endgenerate
 
+    // The same with this cycle's compare, for the queue only, since the cache's ready comes from far away
+    wire landing_dropped = result_overflow | landing_over | result_late_now;
+    wire [63:0] landing_nodes;
+    wire [15:0] landing_mask;
+
+    generate
+        for (index = 0; index < 8; index = index + 1) begin : g_landing
+            assign landing_nodes[index*8 +: 8] = landing_entries[index*10 +: 8];
+            assign landing_mask[2*index +: 2] = {2{(landing_count > index) & ~landing_dropped}}
+                & landing_entries[index*10 + 8 +: 2];
+        end
+    endgenerate
+
     // Transfer queue of two shots toward the cache, across the core. The output stage leaves whenever the
     // queue has room, so the tree never waits on the cache's ready within a cycle; an empty queue passes
     // the shot straight on.
@@ -982,6 +1076,9 @@ module interval_tree (
     wire [TRANSFER_BITS-1:0] result_word = {
         result_context[CONTEXT_BITS-2:0], result_nodes, result_mask, result_overflow | candidate_over, result_late_now
     };
+    wire [TRANSFER_BITS-1:0] push_word = {
+        result_context[CONTEXT_BITS-2:0], landing_nodes, landing_mask, result_overflow | landing_over, result_late_now
+    };
     wire [TRANSFER_BITS-1:0] transfer_word_head = transfer_head ? transfer_second : transfer_first;
 
     // Far edges of the output stage's shot from its record, ahead of the queue so that the adders stay off
@@ -995,7 +1092,8 @@ module interval_tree (
     wire [39:0] transfer_far_head = transfer_head ? transfer_second_far : transfer_first_far;
     wire [TRANSFER_BITS-1:0] cand_word = transfer_empty ? result_word : transfer_word_head;
     wire cand_take = cand_valid & cand_ready;
-    wire transfer_push = result_shot & (transfer_count != 2'd2) & ~(transfer_empty & cand_ready);
+    wire transfer_push = result_valid & result_done & ~result_piece & (transfer_count != 2'd2)
+        & ~(transfer_empty & cand_ready & result_complete);
     wire transfer_pop = cand_take & ~transfer_empty;
 
     // Clock each entry only when the shot goes into it
@@ -1014,12 +1112,12 @@ module interval_tree (
     );
 
     always @(posedge transfer_first_clk) begin
-        transfer_first <= result_word;
+        transfer_first <= push_word;
         transfer_first_far <= result_far;
     end
 
     always @(posedge transfer_second_clk) begin
-        transfer_second <= result_word;
+        transfer_second <= push_word;
         transfer_second_far <= result_far;
     end
 

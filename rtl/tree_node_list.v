@@ -14,6 +14,9 @@ module tree_node_list #(
     output [8*ENTRY_BITS-1:0] entries,
     output [3:0] count,
     output over,
+    output [8*ENTRY_BITS-1:0] entries_next,
+    output [3:0] count_next,
+    output over_next,
     output [4:0] parents,
     output [ENTRY_BITS-1:0] read_entry,
     output pending,
@@ -109,12 +112,16 @@ module tree_node_list #(
             end
 
             assign entries[index*ENTRY_BITS +: ENTRY_BITS] = current_entry;
+            assign entries_next[index*ENTRY_BITS +: ENTRY_BITS] = current_entry_next;
         end
     endgenerate
 
-    // Held list for the candidate stream, and the count with this cycle's append for the read check
+    // Held list for the candidate stream, with and without this cycle's append, and the count with it for
+    // the read check
     assign count = current_count;
     assign over = current_over;
+    assign count_next = current_count_next;
+    assign over_next = current_over_next;
     assign parents = {1'b0, current_count_next} + {4'd0, current_over_next};
     assign pending = read_pointer < current_count_next;
     assign more = read_pointer + 4'd1 < current_count_next;

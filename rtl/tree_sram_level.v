@@ -53,13 +53,15 @@ module tree_sram_level #(
     output reg path_live,
     output wants_extra,
     output in_flight_moved,
+    output last_compare_moved,
     output compare_moved,
     output append_valid,
     output append_lost,
     output append_moved,
     output append_two,
     output [ENTRY_BITS-1:0] append_first,
-    output [ENTRY_BITS-1:0] append_second
+    output [ENTRY_BITS-1:0] append_second,
+    output [511:0] inserted_slots
 );
 
     // A node in a word holds the far x block (modulo 4096) in 31:20, low y block in 19:10 and far y block in 9:0
@@ -172,11 +174,17 @@ module tree_sram_level #(
     wire searching_op = stage_valid & search_now;
     wire parents_left = searching_op & parent_pending;
     wire parent_coming = searching_op & parent_arriving;
-    wire extra_read = extra_cycle & parents_left & in_time;
+
+    // At level 8 a write slot with no write to make reads the op's last parent when no other can still
+    // arrive. The compare lands after the op has moved to the output stage, which waits for it, so the
+    // second word holds no op and needs no age limit.
+    wire slot_read = (LEVEL == 8) & write_cycle & ~write_pending & parents_left & ~parent_more
+                   & ~parent_coming;
+    wire extra_read = (extra_cycle & parents_left & in_time) | slot_read;
     wire parents_after = extra_read ? parent_more : parent_pending;
-    assign wants_extra = write_cycle ? (parents_left | parent_coming) & in_time_next
+    assign wants_extra = write_cycle ? ((parents_left & ~slot_read) | parent_coming) & in_time_next
                                      : extra_cycle & searching_op & parents_after & in_time_next;
-    wire too_late = (write_cycle & parents_left & ~in_time_next)
+    wire too_late = (write_cycle & parents_left & ~slot_read & ~in_time_next)
                   | (extra_cycle & parents_left & (~in_time | (parent_more & ~in_time_next)));
     assign parent_take = extra_read;
 
@@ -250,7 +258,7 @@ module tree_sram_level #(
 
     assign ram_enable = read_now | write_now;
     assign ram_write = write_now;
-    assign ram_address = write_cycle ? write_address : (read_cycle ? path_word : parent_word);
+    assign ram_address = write_now ? write_address : (read_cycle ? path_word : parent_word);
     assign ram_write_data = write_data;
 
     // Take the op's operands in its write slot, after the last compare of the op ahead
@@ -403,6 +411,8 @@ module tree_sram_level #(
                 compute_slots <= inserted[lookup_word*4 +: 4];
             end
 
+            assign inserted_slots = inserted;
+
             // Both nodes of the word are candidates, the path node included
             assign node_occupied = {|compute_slots[3:2], |compute_slots[1:0]};
             assign append_low = low_live;
@@ -414,10 +424,16 @@ module tree_sram_level #(
             reg [1:0] compute_occupied;
             wire [LEVEL-1:0] path_node = {compute_word, path_high};
             wire [KEEP_BITS-1:0] occupied_now;
+            wire [KEEP_BITS-1:0] writing;
+            wire [KEEP_BITS-1:0] occupied_next;
 
             for (index = 0; index < KEEP_BITS; index = index + 1) begin : g_set
                 assign occupied_now[index] = write_load & (path_node == index);
+                assign writing[index] = write_pending & (write_address == index / 2);
             end
+
+            // The node word waiting for its write keeps its nodes until the op has reached the level below
+            assign occupied_next = (occupied & (keep_occupied | writing)) | occupied_now;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -425,13 +441,17 @@ module tree_sram_level #(
                 end else if (field_clear) begin
                     occupied <= {KEEP_BITS{1'b0}};
                 end else begin
-                    occupied <= (occupied & keep_occupied) | occupied_now;
+                    occupied <= occupied_next;
                 end
             end
 
+            // Take the occupancy that this edge leaves, so that a node emptied in the cycle of the read is
+            // written fresh
             always @(posedge clk) begin
-                compute_occupied <= occupied[lookup_word*2 +: 2];
+                compute_occupied <= occupied_next[lookup_word*2 +: 2];
             end
+
+            assign inserted_slots = 512'd0;
 
             // The path child goes down as the path, so only its sibling joins the list
             assign node_occupied = compute_occupied;
@@ -491,6 +511,7 @@ module tree_sram_level #(
     endgenerate
 
     assign in_flight_moved = (lookup_valid & lookup_moved) | (compute_valid & compute_moved);
+    assign last_compare_moved = ~(lookup_valid & lookup_moved) & compute_valid & compute_moved;
     assign compare_moved = compute_valid & compute_moved & compute_search;
 
 endmodule
