@@ -1084,8 +1084,11 @@ module interval_tree (
     // Far edges of the output stage's shot from its record, ahead of the queue so that the adders stay off
     // the queue's select
     wire [79:0] result_data = result_context[DATA_LOW +: 80];
-    wire [19:0] result_x_far = result_data[79:60] + {8'd0, result_data[39:28]} - 20'd1;
-    wire [19:0] result_y_far = result_data[59:40] + {8'd0, result_data[27:16]} - 20'd1;
+    // A zero size at coordinate 0 keeps its far edge at 0 instead of wrapping
+    wire [20:0] result_x_end = {1'b0, result_data[79:60]} + {9'd0, result_data[39:28]};
+    wire [20:0] result_y_end = {1'b0, result_data[59:40]} + {9'd0, result_data[27:16]};
+    wire [19:0] result_x_far = result_x_end[19:0] - {19'd0, result_x_end != 21'd0};
+    wire [19:0] result_y_far = result_y_end[19:0] - {19'd0, result_y_end != 21'd0};
     wire [39:0] result_far = {result_x_far, result_y_far};
     reg [39:0] transfer_first_far;
     reg [39:0] transfer_second_far;
