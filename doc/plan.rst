@@ -93,9 +93,9 @@ the RTL of commit c657592.
      - 1
 
 Each further lane beat adds a cycle. That leaves 14 of the 36 cycles for the window reads of missed
-neighbors, the extra reads of the search, a second and third lane beat, corrections and the wait of a cut for
-its store answer. A miss read started at age r lets the first record leave at r + 8 plus one cycle for each
-lane beat, so the last read starts at 28 less the most beats that the shot's candidates can fill (see
+neighbors, the extra reads of the search, a second and third lane beat, corrections, and the waits for store
+answers, of a cut at hand-over and of a later shot at the dose checker. A miss read started at age r lets the
+first record leave at r + 8 plus one cycle for each lane beat, so the last read starts at 28 less the most beats that the shot's candidates can fill (see
 `Latency bound`_). When the tree is not held, reads can start from age 15, but the window port serves them
 only in cycles that no write needs. At the full input rate every second cycle carries the window write of a
 later shot, so about five reads fit before the deadline, and every extra read of the search moves the lookup
@@ -429,8 +429,10 @@ the shot, which spans less than 4,096 units, so each of its edges is the shot's 
 one where the low bits have wrapped. An entry takes 176 flops, where one that kept its pieces took 321.
 
 The dose checker keeps the overlap of the shot that it hands over for a cut until the store answer, and the
-re-fracture unit writes the rest of the entry with the answer, so every slot is known from the start. No
-other shot with a cut is handed over in between. A cut of a shot that was not stored writes no entry.
+re-fracture unit writes the rest of the entry with the answer, so every slot is known from the start. Only a
+hand-over while no store is unanswered can start a store, and only then is the overlap kept. A shot with a cut
+that is handed over while a store runs behind has its cut given up, so the answer always writes the overlap of
+its own shot. A cut of a shot that was not stored writes no entry.
 
 A shot whose own cut mark is below an entry's mark was searched before that cut's pieces were in the window.
 If the shot's box also overlaps the entry's shot box, the dose checker drops every pair with a slot of that
@@ -440,12 +442,14 @@ neighbor count that decides NEIGHBORS in the dose checker is taken after the cor
 has a correction to issue after its deadline (see `Latency bound`_) is offered to the re-fracture unit as
 LATE in that same cycle, so giving up costs no cycle.
 
-The shot right behind a shot that may be cut starts its beats as that shot is handed to the re-fracture
-unit, before any entry exists. Its pair with the slot of the shot ahead is held aside. When the store answer
-comes, that pair is dropped and the shot is corrected with the new entry. When the shot ahead is not cut
-after all, the held pair goes through the correction lane unchanged. Any other shot that reaches the dose
-checker while a store is unanswered waits for the answer, unless it cannot need the new entry: a shot that is
-malformed, LATE or reported as NEIGHBORS, or whose box misses the box of the cut shot, goes on.
+When a shot that may be cut is handed to the re-fracture unit while no store is unanswered, the shot right
+behind it starts its beats at that hand-over, before any entry exists. Its pair with the slot of the shot
+ahead is held aside, and the next store answer is that shot's own. When the answer comes, the held pair is
+dropped and the shot is corrected with the new entry. When the shot ahead is not cut after all, the held pair
+goes through the correction lane unchanged. Any other shot that reaches the dose checker while a store is
+unanswered waits for the answer, unless it cannot need the new entry: a shot that is malformed, LATE or
+reported as NEIGHBORS, or whose box misses the box of the cut shot, goes on. A waiting shot that reaches its
+deadline (see `Latency bound`_) goes on as LATE.
 
 An entry leaves the table when a shot whose mark is at or above the entry's mark passes the decision
 register. An entry is therefore needed from its store answer until the first shot issued to the tree after
@@ -524,10 +528,10 @@ more than four of them are taken, so every shot in flight finds an entry for its
 Latency bound
 ~~~~~~~~~~~~~
 
-Four steps take a varying number of cycles: the extra reads of the search, the window reads of cache misses,
-the corrections of the dose checker and the wait of a cut for its store. Each of them gives up on a
-shot whose age has passed its own deadline, after which the rest of the pipeline takes a fixed number of
-cycles. The shot is then passed on without a dose check and reported as LATE.
+Five steps take a varying number of cycles: the extra reads of the search, the window reads of cache misses,
+the wait of a shot for a store answer at the dose checker, the corrections of the dose checker and the wait of
+a cut for its store. Each of them gives up on a shot whose age has passed its own deadline, after which the
+rest of the pipeline takes a fixed number of cycles. The shot is then passed on without a dose check and reported as LATE.
 
 Deadlines alone do not bound the wait ahead of the tree. At the full input rate, every stall of the tree
 would leave the shots in front of it older, and the backlog would never drain. ``in_ready`` is therefore low
@@ -552,6 +556,9 @@ With the limit of ten, the reference model's workload run keeps every first reco
        three candidates, 26 for up to six and 25 for more. With four lanes it is 27 for up to four
        candidates and 26 for more. The limits above 25 (26 with four lanes) apply from the shot's second
        cycle in the lookup, so that the candidate count stays off the first read request.
+   * - Wait of a shot for a store answer at the dose checker
+     - 28. A shot still waiting at 29 goes on as LATE, because from there it could no longer start a
+       correction.
    * - Correction of a pair
      - 29, so that the pair enters its lane at 30, merges at 32 and the shot leaves at 36
    * - Store request of a cut that waits for its answer
