@@ -416,9 +416,9 @@ and ignore writes.
      - STATUS
      - RO
      - 0x00000000
-     - [0] READY: the core holds the current limits; 0 from a limit write until the core has taken that
-       set. [1] WINDOW_FULL_SEEN: a shot or piece found the window
-       full since ``rst_n`` was released
+     - [0] READY: the core holds the current limits. It reads 0 from a limit write until the core has
+       taken that set, in a read that follows the write at once as well. [1] WINDOW_FULL_SEEN: a shot or
+       piece found the window full since ``rst_n`` was released
    * - 0x01C
      - SHOT_COUNT
      - RO
