@@ -314,9 +314,10 @@ leaves a shot with no record.
 Expiry cannot change this outcome, because a stored piece is freed only once no current or later shot can
 overlap it: when bits 19 to 10 of its far x edge are below bits 19 to 10 of the x of the oldest shot in flight
 (or, with none in flight, of the shot waiting at the input). So a piece stays stored for up to 1,024 units
-beyond its far edge, and for up to 32 cycles more. The window is full only when 512 pieces are stored by that
-rule. A shot is in flight from the edge that accepts it until the re-fracture unit has handed on its last
-record and its violation record, which is never later than they leave the block.
+beyond its far edge, and for up to 32 cycles more. A shot of zero width at x = 0 has its far x edge at -1,
+left of every x, so its slot is freed as if the sweep had already passed it. The window is full only when 512
+pieces are stored by that rule. A shot is in flight from the edge that accepts it until the re-fracture unit
+has handed on its last record and its violation record, which is never later than they leave the block.
 
 In ``aquifer_dcf`` (120 MHz) and ``aquifer_dcf_eco125`` (125 MHz), the first piece of a cut is an exception to
 this rule: its slot is freed by the far x edge of its whole shot instead of its own. The two edges can lie in

@@ -92,18 +92,18 @@ the RTL of commit c657592.
      - 21 to 22
      - 1
 
-Each further lane beat adds a cycle. That leaves 14 of the 36 cycles for the window reads of missed
-neighbors, the extra reads of the search, a second and third lane beat, corrections, and the waits for store
-answers, of a cut at hand-over and of a later shot at the dose checker. A miss read started at age r lets the
-first record leave at r + 8 plus one cycle for each lane beat, so the last read starts at 28 less the most beats that the shot's candidates can fill (see
-`Latency bound`_). When the tree is not held, reads can start from age 15, but the window port serves them
-only in cycles that no write needs. At the full input rate every second cycle carries the window write of a
-later shot, so about five reads fit before the deadline, and every extra read of the search moves the lookup
-a cycle later. A shot is therefore
-LATE by design when its extra search reads and its misses together need more cycles than that. Examples are
-a shot with eight uncached neighbors, which sit in nine adjacent slots under several level-6 and level-7
-nodes and cost three extra reads (the listed misses ``test_eight_uncached_neighbors_three_lanes`` and
-``_four_lanes`` of the model), and a shot whose neighbors lie in far-apart subtrees.
+Each further lane beat adds a cycle. That leaves 14 of the 36 cycles for the window reads of missed neighbors,
+the extra reads of the search, a second and third lane beat, corrections, and the waits for store answers, of
+a cut at hand-over and of a later shot at the dose checker. A miss read started at age r lets the first record
+leave at r + 8 plus one cycle for each lane beat, so the last read starts at 28 less the most beats that the
+shot's candidates can fill (see `Latency bound`_). When the tree is not held, reads can start from age 15, but
+the window port serves them only in cycles that no write needs. At the full input rate every second cycle
+carries the window write of a later shot, so about five reads fit before the deadline, and every extra read of
+the search moves the lookup a cycle later. A shot is therefore LATE by design when its extra search reads and
+its misses together need more cycles than that. Examples are a shot with eight uncached neighbors, which sit
+in nine adjacent slots under several level-6 and level-7 nodes and cost three extra reads (the listed misses
+``test_eight_uncached_neighbors_three_lanes`` and ``_four_lanes`` of the model), and a shot whose neighbors
+lie in far-apart subtrees.
 
 The reference model counts its cycles on the timeline of the first plan, in which the same shot leaves at
 26, mainly because the flop levels take a cycle each there. It keeps the same deadlines, so its figures for
@@ -145,7 +145,10 @@ No node keeps a smallest x. Shots arrive in x order, so every stored piece start
 being searched, and the largest far x edge alone decides overlap in x.
 
 Levels 0 to 4 (31 nodes) are flops, 60 bits a node: the largest far x edge in bits 59:40, the smallest y in
-39:20 and the largest far y edge in 19:0, all exact.
+39:20 and the largest far y edge in 19:0, all exact. A far edge that would be -1, from a zero width at x = 0
+or a zero height at y = 0, is kept at 0 wherever the block forms it for the tree or the cache. Such a piece
+then widens a node no more than a piece of size 1 at the same place, and the candidates that it adds are
+rejected by the cache.
 
 Levels 5 to 8 are in the macros. Each macro word holds the two children of one node of the level above, 32
 bits each, so that one read gives both nodes that a live parent leads to. Word p of the level-L macro holds
@@ -200,14 +203,15 @@ valid bit is set at allocation, together with the window write and the right-edg
 Expiry
 ~~~~~~
 
-Each slot keeps a right-edge tag in flops: bits 19 to 10 of the far x edge of its piece. The sweep is the x of
-the oldest shot that was accepted and has not yet left the re-fracture unit, or, when there is none, the x of
-the shot that waits at the input. A slot expires when its tag is below bits 19 to 10 of the sweep, that is
-when its far x edge lies left of the sweep's 1024-unit column. The window manager keeps the columns of the
-shots in flight in a queue of 32 entries in acceptance order, and the sweep register follows its head. At most
-20 shots are in flight, so the queue never fills. With no shot in flight and none offered, the sweep keeps its
-last value. The window manager compares 64 tags a cycle with the sweep, so every slot is looked at once every
-eight cycles. An expiry changes flops only: no macro is written.
+Each slot keeps a right-edge tag in flops: bits 19 to 10 of the far x edge of its piece, and a bit that is set
+when that edge is -1, as for a shot of zero width at x = 0. Such a slot expires at its first visit. The sweep
+is the x of the oldest shot that was accepted and has not yet left the re-fracture unit, or, when there is
+none, the x of the shot that waits at the input. A slot expires when its tag is below bits 19 to 10 of the
+sweep, that is when its far x edge lies left of the sweep's 1024-unit column. The window manager keeps the
+columns of the shots in flight in a queue of 32 entries in acceptance order, and the sweep register follows
+its head. At most 20 shots are in flight, so the queue never fills. With no shot in flight and none offered,
+the sweep keeps its last value. The window manager compares 64 tags a cycle with the sweep, so every slot is
+looked at once every eight cycles. An expiry changes flops only: no macro is written.
 
 An expired slot first drains: its valid bit clears, so no later search finds it, and its draining bit is
 set, so no allocation takes it yet. The draining bit keeps the parity of the scan round in which the slot
@@ -229,9 +233,11 @@ piece itself lies left of the sweep, so no search needs it.
 
 The sweep never passes a shot that still needs its neighbors, its own slot or its cut. A piece whose far x
 edge is left of the oldest shot in flight can overlap no shot in flight and no later shot. So expiry never
-changes a result: it only makes room.
+changes a result: it only makes room. The one exception is a shot of zero width at a column start, x = 0
+included. Its far x edge lies left of its own column, so its slot can expire while the shot is in flight,
+but such a shot overlaps nothing.
 
-The tags cost 5,120 flops and the draining bits 512. Scanning the window in the spare port cycles, as first
+The tags cost 5,632 flops and the draining bits 512. Scanning the window in the spare port cycles, as first
 planned, would find an expired piece about 256 shots late on average, and a window holding 300 live shots
 would then need about 550 slots. Tags of 4096-unit columns kept the window about twice as full as needed,
 and left subtrees occupied, and so live, long after their pieces could overlap anything.
@@ -531,7 +537,8 @@ Latency bound
 Five steps take a varying number of cycles: the extra reads of the search, the window reads of cache misses,
 the wait of a shot for a store answer at the dose checker, the corrections of the dose checker and the wait of
 a cut for its store. Each of them gives up on a shot whose age has passed its own deadline, after which the
-rest of the pipeline takes a fixed number of cycles. The shot is then passed on without a dose check and reported as LATE.
+rest of the pipeline takes a fixed number of cycles. The shot is then passed on without a dose check and
+reported as LATE.
 
 Deadlines alone do not bound the wait ahead of the tree. At the full input rate, every stall of the tree
 would leave the shots in front of it older, and the backlog would never drain. ``in_ready`` is therefore low
@@ -1214,7 +1221,7 @@ sign-off counts the same 84,706 against the ceiling of 93,000 (r16).
 Smaller tags
 ~~~~~~~~~~~~
 
-The tags are the main cost of the expiry scanner: 5,120 flops, 512 clock gates and a 3,500-cell multiplexer
+The tags are the main cost of the expiry scanner: 5,632 flops, 512 clock gates and a 3,500-cell multiplexer
 that brings 64 of them to the compares. A tag of fewer bits alone would alias after a jump in x, because the
 shots in flight may lie any distance apart. An exact scheme with three bits a slot rests on these facts:
 
