@@ -974,6 +974,9 @@ Known limits and open items
   checker's proofs of the placed and the ECO netlists are complete.
 - Some directed cases of the top bench accept LATE where the search reads extra words (the design review,
   rows 5 and 28).
+- Dense shots that lie close together in y without overlapping, within one or two 2,048-unit bands of y, are
+  mostly passed on as LATE or NEIGHBORS, because the macro levels of the neighbor search cannot tell them
+  apart (the plan, section Search).
 - In the derivative's four channels between facing SRAMs a logic cell can lie up to 260.3 um from the
   nearest spare group, so a metal-only fix there needs a longer wire than elsewhere.
 - In the derivative, global routing leaves 894 tracks over the router's adjusted capacity, in the two north

@@ -348,7 +348,9 @@ LATE (12.5 in a thousand, run r18), most of them shots whose missed neighbors co
 window in time.
 
 The block accepts one shot every two cycles at most. In steady state with every neighbor cached it takes one
-shot every two cycles. ``in_ready`` is low:
+shot every two cycles. Each further word that the neighbor search of a shot reads in the tree costs a cycle,
+except a level-8 word read in a free write slot (the plan, section Search). With three lanes a shot with seven
+or eight neighbors also costs a cycle more. ``in_ready`` is low:
 
 - while ``rst_n`` is asserted, and after its release until the core holds the current limits;
 - while a limit update is being taken (see `Limit updates`_);

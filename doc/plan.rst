@@ -183,9 +183,15 @@ a true overlap is never missed. A node whose last insertion lies more than 32,76
 by wrap-around. The cut bits and wrap-around only add candidates, which the cache then tests exactly against
 the window records. The macros hold the bounds more coarsely than a 64-bit node would, for half the reads.
 
-Each node also has an occupancy bit in flops: set when a piece is inserted under it, cleared in the cycle
-after every slot under it has lost its valid bit. A node whose occupancy bit is clear is empty, and its bounds are
-never read.
+Each node of levels 0 to 7 also has an occupancy bit in flops, set when a piece is inserted under it. At
+levels 0 to 4 the bit clears in the cycle after every slot under the node has lost its valid bit. At levels 5
+to 7 it clears in the cycle after no slot under the node holds an inserted piece, no insertion under it is in
+a lower level or the output stage, and no write of the node's word is pending. A slot that is allocated but
+not yet inserted therefore keeps no node at these levels, so a node whose pieces have all expired is written
+fresh by the next insertion. A read at levels 5 to 7 takes the occupancy as it stands after the edge that
+captures the read data, so that a node emptied in that cycle is written fresh. A level-8 node is occupied
+while either of its slots holds an inserted piece (see `Search`_). A node that is not occupied is empty, and
+its bounds are never read.
 
 Stored pieces and slots
 -----------------------
@@ -317,7 +323,8 @@ Insertion
 An insertion of a piece into slot s passes levels 0 to 8 in order and updates the node on the path to s at
 each level. If the node is empty, its bounds are written fresh from the piece. Otherwise they are widened to
 take in the piece. The node's occupancy bit is then set. Bounds are never narrowed: after an expiry they stay
-as wide as they were until the subtree empties and a new insertion rewrites them.
+as wide as they were until the node is no longer occupied (see `Tree nodes`_) and a new insertion rewrites
+them.
 
 In a macro node, x_far holds only bits 15 to 4 and is widened with care. Distances are measured from the x
 of the newest shot issued to the tree, not from the piece, because a cut's further pieces are inserted
@@ -340,15 +347,16 @@ the tree's critical path.
 Search
 ~~~~~~
 
-A node is live for a shot when it is occupied and its bounds overlap the shot: x_far is at least the shot's
-x, y_low is at most the shot's far y edge, and y_far is at least the shot's y. The search finds the live
-nodes of each level among the occupied children of the live nodes of the level above. Levels 0 to 4 are
-searched from the flops. At each SRAM level the search reads the word of every live parent, which holds both
-children. The insertion reads and writes the word of its path parent. When the path parent is live, as it
-usually is because neighbors in y sit in nearby slots, one read serves both, and the shot costs one read and
-one write a level: one shot every two cycles. Each further word costs one more read cycle at that level.
-All levels move on together at the end of a beat, so an extra read holds every operation in the tree, and it
-is made only while every shot in the tree can still afford the wait (see `Latency bound`_).
+A node is live for a shot when it is occupied and its bounds overlap the shot: x_far is at least the shot's x,
+y_low is at most the shot's far y edge, and y_far is at least the shot's y. The search finds the live nodes of
+each level among the occupied children of the live nodes of the level above. Levels 0 to 4 are searched from
+the flops. At each SRAM level the search reads the word of every live parent, which holds both children. The
+insertion reads and writes the word of its path parent. When the path parent is live, as it usually is because
+neighbors in y sit in nearby slots, one read serves both, and the shot costs one read and one write a level:
+one shot every two cycles. Each further word costs one more read cycle at that level, except a level-8 word
+read in the write slot. All levels move on together at the end of a beat, so an extra read holds every
+operation in the tree, and it is made only while every shot in the tree can still afford the wait (see
+`Latency bound`_).
 
 A beat has a read cycle for the path word, the write slot, and one extra cycle for each further word, and it
 ends with its last read. A compare comes two cycles after its read and reaches the list of the level below one
@@ -358,6 +366,16 @@ once. That cycle is lost when the compare finds no live node and no other level 
 the tree can wait for it, the beat ends without it, and a live node that the compare then finds makes its shot
 LATE, since the shot has already left the level that had to read it. The count of live parents is checked
 again when the late compare arrives.
+
+At level 8 the write slot serves as a read cycle when it has no write to make, that is when the operation one
+beat ahead inserted nothing there, as a shot that was not stored does. It reads the operation's parent when
+exactly one is left in the list and no compare of level 7 for the operation lands in that cycle. The read
+holds no beat and has no deadline. Its compare comes three cycles after the path read, while the shot waits in
+the output stage, so the shot reaches the lookup one cycle later than a shot with one word. For example, a
+shot that was not stored, whose path runs through slot 48 and whose neighbors sit in slots 48 to 52, finds
+nodes 12 and 13 live in word 6 of level 7. Behind another such shot, level 8 reads word 12, the path word, in
+its read cycle and word 13 in its write slot, so the second word costs no cycle. Levels 5 to 7 read further
+words only in extra cycles.
 
 A search reads at most eight words at each SRAM level. A shot with more live parents at some level stops its
 search there and is reported as NEIGHBORS. The candidate slots of a shot are the slots under its live
@@ -373,17 +391,30 @@ and the forwarding mux covers the one that is still being written.
 Search and insertion take the same pass. A piece insertion from a cut does no search. A shot that was not
 stored (malformed, or window full) searches without inserting. A malformed shot neither searches nor inserts.
 
+The macro levels cannot tell apart shots that lie close together in y without overlapping. Take 200 shots of
+4 x 4 in a band 1,400 units high, with x rising by one unit every 20 shots. They share one or two home slots,
+so they fill slots in arrival order with y out of order, and under the macro levels' bounds of 1,024 units in
+y and 16 units in x every node near them is live. Each shot then has up to 16 candidates, which miss the
+cache, and needs extra search reads, so most such shots are LATE or NEIGHBORS (184 of 200 LATE when offered
+back to back, in the simulator on commit bf51a1c). The reference model's tree with no deadlines completes the
+search within eight words at each level for 41 of the 200 shots with the slot order and bounds as built, 87
+with exact bounds, 142 with slots sorted by y and the bounds as built, and all 200 with both. Exact bounds
+would need macro words wider than the 64 bits that hold two nodes, and y order within a home group would need
+pieces moved between slots. Neither fits the block's memories, so the block cannot check such traffic in time.
+
 Transfer to the cache
 ~~~~~~~~~~~~~~~~~~~~~
 
 The tree's output stage hands each shot with its candidate slots to a queue of two shots, which crosses the
 core from the tree corner to the cache. The output stage leaves whenever the queue has room, so within a cycle
-the tree never waits on the cache's ready, which comes from the far side of the core. An empty queue passes
-the shot straight on, and a piece insertion leaves the output stage without entering the queue. The far edges
-of a shot are formed again from its record in the output stage, so the levels do not carry them. Two entries
-let the tree go on for four cycles, two shots at the full rate, while the cache finishes a shot with misses.
-After that the output stage and every level behind it wait. Shots in the queue count toward the admission
-limit of `Latency bound`_, and their age runs on there.
+the tree never waits on the cache's ready, which comes from the far side of the core. It can leave in the
+cycle of the shot's last level-8 compare, and the shot then enters the queue with the candidate list as that
+compare leaves it. An empty queue passes a shot straight on only when all its compares have landed, so that
+the cache takes every list from a register. A piece insertion leaves the output stage without entering the
+queue. The far edges of a shot are formed again from its record in the output stage, so the levels do not
+carry them. Two entries let the tree go on for four cycles, two shots at the full rate, while the cache
+finishes a shot with misses. After that the output stage and every level behind it wait. Shots in the queue
+count toward the admission limit of `Latency bound`_, and their age runs on there.
 
 Neighbor cache and lanes
 ------------------------
@@ -556,7 +587,9 @@ With the limit of ten, the reference model's workload run keeps every first reco
    * - Extra candidate read at an SRAM level
      - 19 for the shot's own search, and only while every other shot in the tree is within the last age of
        its stage (17 at the entry, and 19, 21, 23 and 25 at levels 5 to 8). A shot at level L reaches the cache
-       2 x (8 - L) + 2 cycles after its beat ends, so a held shot is looked up by age 28.
+       2 x (8 - L) + 2 cycles after its beat ends, so a held shot is looked up by age 28. A read in level 8's
+       write slot has no deadline and adds one cycle before the lookup, so a held shot whose search makes
+       one is looked up by age 29.
    * - Window read of a cache miss
      - 28 less the most lane beats that the shot's candidates can fill, because a read started at age r
        lets the first record leave at r + 8 plus one cycle a beat. With three lanes that is 27 for up to
