@@ -639,13 +639,13 @@ an APB reset during a transfer never loads cleared limits. Four cycles cover two
 cycle of path delay under the 8.0 ns bound. The APB side sends all limits whenever the core reports that it
 holds none and no transfer is in flight. It sends no set while it sees the core in reset, and drops a request
 that is still up then. A core reset can be too short for ``pclk`` to see, so after each reset the core takes a
-set only from a request that it has seen low since the reset. It looks once the synchronized ``presetn`` is
-high, because the request's synchronizer is reset with the core and reads 0 for two edges after the release.
-While it finds the request high before it has seen it low, the core reports this through ``sync_bit``
-(``reset_news``). The APB side then drops the request and sends no set, and once the report has cleared it
-sends the current limits afresh. So the core's first set after its release carries every write made
-meanwhile. A release with the request low, as at start-up, takes no extra cycle. The core then drains its
-pipeline and commits, as the interface specification describes.
+set only from a request that it has seen low since the reset. It starts to watch the request once the
+synchronized ``presetn`` is high, because the request's synchronizer is reset with the core and reads 0 for
+two edges after the release. While it finds the request high before it has seen it low, the core reports this
+through ``sync_bit`` (``reset_news``). The APB side then drops the request and sends no set, and once the
+report has cleared it sends the current limits afresh. So the core's first set after its release carries every
+write made meanwhile. A release with the request low, as at start-up, takes no extra cycle. The core then
+drains its pipeline and commits, as the interface specification describes.
 
 STATUS.READY is formed on the APB side, and is also held low while the flag of a limit write
 (``limits_written``) is up. The flag is high in the cycle after the write and clears ``core_current`` at the
