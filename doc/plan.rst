@@ -389,7 +389,7 @@ The search of each shot sees every insertion issued before it, because operation
 and the forwarding mux covers the one that is still being written.
 
 Search and insertion take the same pass. A piece insertion from a cut does no search. A shot that was not
-stored (malformed, or window full) searches without inserting. A malformed shot neither searches nor inserts.
+stored because the window is full searches without inserting. A malformed shot neither searches nor inserts.
 
 The macro levels cannot tell apart shots that lie close together in y without overlapping. Take 200 shots of
 4 x 4 in a band 1,400 units high, with x rising by one unit every 20 shots. They share one or two home slots,
