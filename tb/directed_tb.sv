@@ -101,6 +101,7 @@ module directed_tb;
   int        firsts = 0;
   bit [79:0] shot_record [MAX_SHOTS];
   longint    accept_cycle [MAX_SHOTS];
+  longint    leave_cycle [MAX_SHOTS];
   int        piece_count [MAX_SHOTS];
   bit [79:0] piece_data [MAX_SHOTS][MAX_PIECES];
   bit        has_violation [MAX_SHOTS];
@@ -166,6 +167,7 @@ module directed_tb;
     end
     piece_data[index][0] = r;
     piece_count[index] = 1;
+    leave_cycle[index] = cycle;
     firsts++;
     if (r[0]) open_shots.push_back(index);
     latency = int'(cycle - accept_cycle[index]);
@@ -456,13 +458,31 @@ module directed_tb;
                                  high - low + 1));
   endtask
 
-  // cycles between the acceptances of the first and the last shot of a run, per shot
+  // cycles a shot between acceptances, over the whole run and in steady state
   task automatic expect_rate(int low, int high, real bound, string what);
-    real rate = real'(accept_cycle[high] - accept_cycle[low]) / real'(high - low);
-    $display("PROGRESS %s: %s: %s: %0.3f cycles a shot over shots %0d to %0d", test_name, case_name, what,
-             rate, low, high);
+    int steady = low + 1;
+    real whole;
+    real rate;
+    if (low >= firsts) begin
+      fail($sformatf("%s: %s: shot %0d never left, so no steady state can be measured", case_name, what, low));
+      return;
+    end
+    whole = real'(accept_cycle[high] - accept_cycle[low]) / real'(high - low);
+
+    // Start the steady state at the first shot accepted after the run's first shot has left. That shot's
+    // lookup and window reads are over by then, so every neighbor of the run is cached.
+    while (steady < high && accept_cycle[steady] <= leave_cycle[low]) steady++;
+    if (2 * (high - steady) < high - low) begin
+      fail($sformatf("%s: %s: steady state from shot %0d, less than half of shots %0d to %0d", case_name, what,
+                     steady, low, high));
+      return;
+    end
+    rate = real'(accept_cycle[high] - accept_cycle[steady]) / real'(high - steady);
+    $display("PROGRESS %s: %s: %s: %0.3f cycles a shot over shots %0d to %0d, %0.3f in steady state over shots %0d to %0d",
+             test_name, case_name, what, whole, low, high, rate, steady, high);
     if (rate > bound)
-      fail($sformatf("%s: %s: %0.3f cycles a shot, expected at most %0.1f", case_name, what, rate, bound));
+      fail($sformatf("%s: %s: %0.3f cycles a shot in steady state, expected at most %0.1f", case_name, what, rate,
+                     bound));
   endtask
 
   // first records of a case within the latency bound
