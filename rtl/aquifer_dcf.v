@@ -75,6 +75,8 @@ module aquifer_dcf #(
     reg [3:0] in_lookup;
     wire looked_up;
     wire lookup_leaving;
+    wire lanes_three_beats;
+    wire [3:0] lookup_limit_now;
     wire lookup_room;
     reg [31:0] shot_count;
     reg [31:0] violation_count;
@@ -337,8 +339,11 @@ module aquifer_dcf #(
     assign update_grant = update_pending & pipeline_idle;
 
     // Count a shot as gone from lookup from the cycle before it leaves. The shot that this lets in is taken
-    // at the edge after the count falls, since in_ready is a register.
-    assign lookup_room = (in_lookup != LOOKUP_LIMIT) | looked_up | lookup_leaving;
+    // at the edge after the count falls, since in_ready is a register. While the lanes take three beats a
+    // shot they pass one shot every three cycles, and the limit is one lower, so that the shots ahead of
+    // the lanes still reach them young enough for all their beats.
+    assign lookup_limit_now = LOOKUP_LIMIT - {3'd0, lanes_three_beats};
+    assign lookup_room = (in_lookup < lookup_limit_now) | ((looked_up | lookup_leaving) & (in_lookup == lookup_limit_now));
 
     // Every in_ready condition but the look-ahead cycle, the field start and the input register
     assign take_enable = limits_valid & ~update_pending & ~pieces_waiting & ~queue_busy & ~output_space_low & ~violation_space_low & ~table_full & (in_flight != IN_FLIGHT_LIMIT) & lookup_room;
@@ -574,7 +579,8 @@ module aquifer_dcf #(
         .nb_late(nb_late),
         .nb_overflow(nb_overflow),
         .looked_up(looked_up),
-        .lookup_leaving(lookup_leaving)
+        .lookup_leaving(lookup_leaving),
+        .lanes_three_beats(lanes_three_beats)
     );
 
     dose_checker #(

@@ -83,6 +83,9 @@ module dose_checker #(
     // merges at the end of age 32, so the shot is handed over at edge 34 and leaves at 36.
     localparam [5:0] DEADLINE = 6'd30;
 
+    // Last age at which the last beat of a shot may merge, so that it is handed over at 34
+    localparam [5:0] LAST_MERGE_AGE = 6'd33;
+
     // shot context: seq, stamp, data, x_far, y_far, six rule and store flags, slot, mark, late, overflow
     localparam CONTEXT = 159;
 
@@ -567,6 +570,14 @@ module dose_checker #(
     assign beat_take = b_valid & (~b_first | ((~dec_valid | handover) & (~b_passes_store | b_overdue)));
     wire fresh = beat_take & b_first;
 
+    // A first beat that waited for the shot ahead and whose further beats would merge too late takes the
+    // shot as LATE and complete. Its further beats, already in the lane stage and stage A, then merge into a
+    // decision that is no longer checked, or into an empty register that the next shot clears.
+    wire [5:0] b_age_next = b_age + 6'd1;
+    wire b_three_beats = ~b_last & ~a_last;
+    wire b_beats_late = ~b_last & (b_three_beats ? (b_age_next > LAST_MERGE_AGE - 6'd2)
+                                                 : (b_age_next > LAST_MERGE_AGE - 6'd1));
+
     // one correction pair merges instead of a beat
     wire merge_correction = c2_valid;
 
@@ -747,8 +758,9 @@ module dose_checker #(
             done_pieces <= {(ENTRIES * 3){1'b0}};
         end else if (fresh) begin
             dec_valid <= 1'b1;
-            dec_complete <= b_last;
-            dec_late_local <= (expired_beat | b_passes_store) & ~b_context[18] & ~b_context[1] & ~b_context[0];
+            dec_complete <= b_last | b_beats_late;
+            dec_late_local <= (expired_beat | b_passes_store | b_beats_late) & ~b_context[18] & ~b_context[1]
+                            & ~b_context[0];
             done_pieces <= {(ENTRIES * 3){1'b0}};
             suspect_active <= dec_valid & cut_candidate & store_may_start;
             suspect_captured <= |suspect_match;

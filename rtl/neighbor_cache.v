@@ -65,7 +65,8 @@ module neighbor_cache #(
     output reg nb_late,
     output reg nb_overflow,
     output reg looked_up,
-    output lookup_leaving
+    output lookup_leaving,
+    output reg lanes_three_beats
 );
 
     // Last age for a window read. After a read at age a the first record leaves at a + 8 plus one cycle for
@@ -76,6 +77,11 @@ module neighbor_cache #(
     localparam [5:0] MOST_AGE = (LANES >= 4) ? 6'd26 : 6'd25;
     localparam [4:0] ONE_BEAT = LANES;
     localparam [4:0] TWO_BEATS = 2 * LANES;
+
+    // Last sum of the age at the hand-over to the lanes and the beats, since a shot moved at age m with b
+    // beats leaves at m + b + 5
+    localparam [5:0] LAST_LANE_AGE = 6'd31;
+    localparam [3:0] TWO_LANE_COUNT = 2 * LANES;
 
     // Entries: slot tag and window record without its zero low bits
     reg [7:0] entry_valid;
@@ -410,6 +416,17 @@ module neighbor_cache #(
                                        lookup_x_far, lookup_y_far, lookup_nonempty);
 
     assign kept_before = kept | hit_neighbors;
+
+    // Count the kept neighbors, so that only the arriving record's keep is added late
+    reg [3:0] kept_before_count;
+
+    always @(*) begin : kept_counting
+        integer entry;
+        kept_before_count = 4'd0;
+        for (entry = 0; entry < 8; entry = entry + 1)
+            kept_before_count = kept_before_count + {3'd0, kept_before[entry]};
+    end
+
     assign kept_full = &kept_before;
     assign arrival_keep = read_data_valid & arrival_overlaps & ~lookup_overflow & ~kept_full;
     assign arrival_overflow = read_data_valid & arrival_overlaps & ~lookup_overflow & kept_full;
@@ -562,8 +579,25 @@ module neighbor_cache #(
     assign beat_transfer = lane_valid & nb_ready;
     assign lane_free = ~lane_valid | (nb_ready & nb_last);
     assign move = lookup_done & lane_free;
+
+    // A shot whose beats would leave its record past the bound, most often after a wait for the lanes, goes
+    // on as LATE with one empty beat when that beat still leaves in time. The ages come from registers, and
+    // the count is judged both ways ahead of the arriving record's overlap test, which then only picks one.
+    wire [5:0] move_age = cycle_count + 6'd1 - lookup_stamp;
+    wire age_fits_one = move_age <= LAST_LANE_AGE - 6'd1;
+    wire [3:0] kept_more_count = kept_before_count + 4'd1;
+    wire age_past_two = move_age > LAST_LANE_AGE - 6'd2;
+    wire age_past_three = move_age > LAST_LANE_AGE - 6'd3;
+    wire before_three_beats = kept_before_count > TWO_LANE_COUNT;
+    wire more_three_beats = kept_more_count > TWO_LANE_COUNT;
+    wire before_too_late = before_three_beats ? age_past_three : (kept_before_count > LANE_COUNT) & age_past_two;
+    wire more_too_late = more_three_beats ? age_past_three : (kept_more_count > LANE_COUNT) & age_past_two;
+    wire move_three_beats = arrival_keep ? more_three_beats : before_three_beats;
+    wire lanes_too_late = arrival_keep ? more_too_late : before_too_late;
+    wire lane_late = ~lookup_skip & ~overflow_next & age_fits_one & lanes_too_late;
+
     // Split the beats before the flags are known, and drop them at the register
-    assign move_empty = lookup_skip | overflow_next | late_next;
+    assign move_empty = lookup_skip | overflow_next | late_next | lane_late;
     assign move_mask = move_empty ? 8'd0 : kept_next;
     // Split both ways ahead of the arriving record's overlap test, which then only picks one
     assign move_beat = arrival_keep ? beat_of(kept_before | arrival_entry) : beat_of(kept_before);
@@ -758,6 +792,14 @@ module neighbor_cache #(
             looked_up <= move;
     end
 
+    // Tell the input side that the last shot handed to the lanes takes three beats
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            lanes_three_beats <= 1'b0;
+        else if (move)
+            lanes_three_beats <= move_three_beats & ~move_empty;
+    end
+
     //--------------------------------------------------------------------------------------------------------
     // Lane stage: neighbors leave LANES a beat and stay held until the last beat is taken
 
@@ -824,7 +866,7 @@ module neighbor_cache #(
         nb_stored <= lookup_stored;
         nb_slot <= lookup_slot;
         nb_mark <= lookup_mark;
-        nb_late <= lookup_tree_late | (~lookup_skip & ~overflow_next & late_next);
+        nb_late <= lookup_tree_late | (~lookup_skip & ~overflow_next & (late_next | lane_late));
         nb_overflow <= lookup_tree_overflow | (~lookup_skip & overflow_next);
     end
 
