@@ -89,6 +89,9 @@ module refracture (
     // comes a cycle after the request is taken, or two with three pieces, and the record two cycles after it.
     localparam [5:0] LAST_REQUEST = 6'd32;
 
+    // Last age of a hand-over whose first record leaves by 36
+    localparam [5:0] LAST_HANDOVER = 6'd34;
+
     localparam [2:0] IDLE = 3'd0;
     localparam [2:0] WAIT_TABLE = 3'd1;
     localparam [2:0] REQUEST = 3'd2;
@@ -143,7 +146,12 @@ module refracture (
     wire deferred_fits = bank_free | (cut_count == 2'd1);
     wire store_at_once = cut_store & store_room & store_ready & ~table_full & deferred_fits;
     wire cut_busy = cut_store & (state != IDLE);
-    wire cut_dropped = (cut_store & ~store_at_once & ~request_in_time) | cut_busy;
+
+    // A cut of a shot that is not stored needs a bank for its pieces but no store. It waits for one only up
+    // to its last hand-over age, and is then given up.
+    wire bank_wait_in_time = request_age < LAST_HANDOVER;
+    wire unstored_cut_late = dc_cut_valid & ~dc_stored & ~bank_free & ~bank_wait_in_time & (cut_count != 2'd1);
+    wire cut_dropped = (cut_store & ~store_at_once & ~request_in_time) | cut_busy | (cut_planned & unstored_cut_late);
     wire cut_waits = cut_store & ~store_at_once & request_in_time;
     wire cut = cut_planned & ~cut_dropped;
 
@@ -152,7 +160,7 @@ module refracture (
 
     // reason bits 24 to 30 of the violation record; a dropped cut leaves the shot whole and unchecked
     wire [6:0] checked_reasons = {dc_late, window_full, dc_neighbors, overdose, dc_malformed, dc_oversize, dc_undersize};
-    wire [6:0] reasons = cut_dropped ? {1'b1, 4'd0, dc_oversize, dc_undersize} : checked_reasons;
+    wire [6:0] reasons = cut_dropped ? {1'b1, window_full, 3'd0, dc_oversize, dc_undersize} : checked_reasons;
     wire [3:0] neighbor_field = (dc_checked & ~cut_dropped) ? dc_neighbor_count : 4'd15;
     wire [7:0] dose_field = (dc_checked & ~cut_dropped) ? dc_max_dose : 8'd0;
 
@@ -228,7 +236,7 @@ module refracture (
     // A store whose records have left runs on in the background. Only a shot that may be cut waits for it,
     // and only while its own request could still be in time. Later it is taken with its cut given up.
     reg background;
-    wire maybe_deferred = dc_split_columns | dc_split_rows | (dc_cut_valid & ~dc_stored);
+    wire maybe_deferred = dc_split_columns | dc_split_rows | (dc_cut_valid & ~dc_stored & bank_wait_in_time);
     wire taking = (state == IDLE) | (background & (~dc_cut_valid | ~request_in_time));
     assign dc_ready = taking & first_free & violation_free & (bank_free | ~maybe_deferred);
     wire handover = dc_valid & dc_ready;
@@ -249,7 +257,9 @@ module refracture (
     wire store_handshake = store_valid & store_ready;
     wire store_answer = (state == WAIT_DONE) & store_done;
 
-    assign store_valid = state == REQUEST;
+    // A waiting cut requests its store only while a bank is free for its further pieces. No other shot is
+    // handed over before its answer, so the bank is still free when its records load.
+    assign store_valid = (state == REQUEST) & (background | bank_free | (store_count == 2'd1));
     assign store_side = {3'd0, saved_record[9:2], 5'd0};
     assign table_wait = (state == WAIT_TABLE) | (state == REQUEST) | (state == WAIT_DONE);
 
