@@ -45,7 +45,7 @@ copy.
      wire [7:0] hit_entry;
      wire [7:0] hit_neighbors;
      wire [15:0] missing;
-@@ -378,8 +386,28 @@
+@@ -381,8 +389,28 @@
      assign cand_take = cand_valid & cand_ready;
      assign overlap_take = cand_take & lookup_valid;
      assign cand_skip = cand_malformed | cand_overflow | cand_late;
@@ -75,7 +75,7 @@ copy.
  
      // Test the hits for overlap in the first cycle of the shot
      always @(*) begin : hit_tests
-@@ -456,7 +484,8 @@
+@@ -459,7 +487,8 @@
      assign install_evicts = install_new ? victim : 8'd0;
  
      // A read reserved as a shot comes in takes an entry that is neither one of its hits nor the install's
@@ -85,7 +85,7 @@ copy.
                                & ~(overlap_take ? install_evicts : 8'd0);
      assign victim_available = |reserve_candidates;
  
-@@ -524,35 +553,41 @@
+@@ -527,35 +556,41 @@
      wire [LANES*8+7:0] move_beat;
      wire [LANES*8+7:0] next_beat;
  
@@ -137,7 +137,7 @@ copy.
      assign lookup_done = lookup_valid
                         & (lookup_skip | (~reads_in_flight & (~work_left | lookup_overflow | late_next)));
  
-@@ -571,7 +606,7 @@
+@@ -574,7 +609,7 @@
  
      // Take the next shot at the edge where the one in lookup is sure to leave: no read is left to start or
      // on its way, and the lane stage is empty. Known a cycle ahead, so the tree sees a register.
@@ -146,7 +146,7 @@ copy.
      assign lane_empty_next = ~move & lane_free;
      assign move_certain_next = (cand_take | (lookup_valid & ~move)) & ~issue_now & ~request_valid_after
                               & ~|pending_next & lane_empty_next;
-@@ -595,12 +630,14 @@
+@@ -598,12 +633,14 @@
              lookup_late <= 1'b0;
              may_read <= 1'b0;
              request_valid <= 1'b0;
@@ -162,7 +162,7 @@ copy.
              move_certain <= move_certain_next;
              if (cand_take) begin
                  lookup_valid <= 1'b1;
-@@ -610,9 +647,10 @@
+@@ -613,9 +650,10 @@
                              : (incoming_hit_entry | ((|incoming_install_candidate) ? install_target : 8'd0)
                                 | ((|incoming_arrival_candidate) ? arrival_fill : 8'd0));
                  kept <= 8'd0;
@@ -175,7 +175,7 @@ copy.
              end else begin
                  lookup_first <= 1'b0;
                  pending <= pending_next;
-@@ -626,7 +664,7 @@
+@@ -629,7 +667,7 @@
                      kept <= kept_next;
                      reserved <= (reserved & ~(read_data_valid ? arrival_entry : 8'd0)
                                            & ~(request_cancel ? request_entry : 8'd0))
@@ -184,7 +184,7 @@ copy.
                  end
              end
          end
-@@ -671,11 +709,12 @@
+@@ -674,11 +712,12 @@
      wire [3:0] request_index = index_of_16(request_pick);
  
      always @(posedge clk) begin
@@ -201,7 +201,7 @@ copy.
          end
          flight_entry <= request_entry;
          arrival_entry <= flight_valid ? flight_entry : 8'd0;
-@@ -699,7 +738,7 @@
+@@ -702,7 +741,7 @@
              entry_valid <= 8'd0;
          end else begin
              for (entry = 0; entry < 8; entry = entry + 1) begin
@@ -369,7 +369,7 @@ copy.
  
      slot_allocator u_allocator (
          .clk(clk),
-@@ -404,28 +426,31 @@
+@@ -404,6 +426,9 @@
      //--------------------------------------------------------------------------------------------------------
      // Tree operations
  
@@ -377,6 +377,9 @@ copy.
 +    // slot before the window holds it
 +    assign op_valid = op_full & (~op_unwritten | shot_write_grant);
      assign op_transfer = op_valid & op_ready;
+ 
+     // A piece of zero width or height overlaps nothing, so it keeps its slot but stays out of the tree. A
+@@ -413,24 +438,24 @@
  
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
@@ -390,14 +393,14 @@ copy.
 -            op_valid <= 1'b1;
 +            op_full <= 1'b1;
              op_search <= 1'b0;
-             op_insert <= 1'b1;
+             op_insert <= ~read_empty;
              op_piece <= 1'b1;
          end else if (shot_leaving) begin
 -            op_valid <= 1'b1;
 +            op_full <= 1'b1;
              op_search <= ~shot_malformed;
--            op_insert <= shot_allocating & alloc_found;
-+            op_insert <= shot_stored;
+-            op_insert <= shot_allocating & alloc_found & ~shot_empty;
++            op_insert <= shot_stored & ~shot_empty;
              op_piece <= 1'b0;
 -            op_stored <= shot_allocating & alloc_found;
 +            op_stored <= shot_stored;
@@ -407,7 +410,7 @@ copy.
          end
      end
  
-@@ -462,7 +487,7 @@
+@@ -467,7 +492,7 @@
              op_x_far <= read_x_end[19:0] - {19'd0, read_x_end != 21'd0};
              op_y_far <= read_y_end[19:0] - {19'd0, read_y_end != 21'd0};
          end else begin
@@ -416,7 +419,7 @@ copy.
              op_box <= shot_data[79:16];
              op_x_far <= shot_x_far;
              op_y_far <= shot_y_far;
-@@ -485,58 +510,108 @@
+@@ -490,58 +515,108 @@
      assign op_y = op_data[59:40];
  
      //--------------------------------------------------------------------------------------------------------

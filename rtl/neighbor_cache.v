@@ -319,6 +319,9 @@ module neighbor_cache #(
             install_match[entry] = entry_valid[entry] & (entry_slot[entry] == lookup_slot);
     end
 
+    // A stored shot of zero width or height is not in the tree, so its record stays out of the cache
+    wire lookup_installs = lookup_stored & lookup_nonempty;
+
     // Entries whose record a shot coming in may count as a hit
     wire [7:0] entry_usable;
     reg [127:0] incoming_match;
@@ -357,7 +360,7 @@ module neighbor_cache #(
     always @(*) begin : incoming_installs
         integer candidate;
         for (candidate = 0; candidate < 16; candidate = candidate + 1) begin
-            incoming_install_candidate[candidate] = overlap_take & lookup_stored & install_room
+            incoming_install_candidate[candidate] = overlap_take & lookup_installs & install_room
                                                   & incoming_pending[candidate]
                                                   & (cand_slots[9 * candidate +: 9] == lookup_slot);
             incoming_arrival_candidate[candidate] = overlap_take & (|arrival_fill) & incoming_pending[candidate]
@@ -452,7 +455,7 @@ module neighbor_cache #(
 
     // The record of a stored shot leaving lookup goes to the victim unless its slot is cached already; a
     // shot coming in at that edge does not count that victim's old record as a hit
-    assign install_new = lookup_valid & lookup_stored & ~|install_match;
+    assign install_new = lookup_valid & lookup_installs & ~|install_match;
     assign install_evicts = install_new ? victim : 8'd0;
 
     // A read reserved as a shot comes in takes an entry that is neither one of its hits nor the install's
@@ -686,7 +689,7 @@ module neighbor_cache #(
 
     wire [7:0] entry_use;
 
-    assign install = move & lookup_stored;
+    assign install = move & lookup_installs;
     assign install_target = (|install_match) ? install_match : victim;
     assign install_entry = install ? install_target : 8'd0;
 

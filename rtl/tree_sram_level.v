@@ -403,7 +403,9 @@ module tree_sram_level #(
                 end else if (field_clear) begin
                     inserted <= 512'd0;
                 end else begin
-                    inserted <= (inserted & keep_occupied) | inserted_now;
+                    // Mask the set with the valid bits too. An insertion that passes after its slot has expired
+                    // must leave no bit that a later owner of the slot would inherit.
+                    inserted <= (inserted | inserted_now) & keep_occupied;
                 end
             end
 

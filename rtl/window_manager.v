@@ -401,6 +401,11 @@ module window_manager (
 
     assign op_transfer = op_valid & op_ready;
 
+    // A piece of zero width or height overlaps nothing, so it keeps its slot but stays out of the tree. A
+    // zero-width shot at a column start can expire before its insertion passes level 8.
+    wire shot_empty = (shot_data[39:28] == 12'd0) | (shot_data[27:16] == 12'd0);
+    wire read_empty = (read_main[23:12] == 12'd0) | (read_main[11:0] == 12'd0);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             op_valid <= 1'b0;
@@ -411,12 +416,12 @@ module window_manager (
         end else if (fetch_arrived) begin
             op_valid <= 1'b1;
             op_search <= 1'b0;
-            op_insert <= 1'b1;
+            op_insert <= ~read_empty;
             op_piece <= 1'b1;
         end else if (shot_leaving) begin
             op_valid <= 1'b1;
             op_search <= ~shot_malformed;
-            op_insert <= shot_allocating & alloc_found;
+            op_insert <= shot_allocating & alloc_found & ~shot_empty;
             op_piece <= 1'b0;
             op_stored <= shot_allocating & alloc_found;
         end else if (op_transfer) begin
