@@ -377,6 +377,16 @@ nodes 12 and 13 live in word 6 of level 7. Behind another such shot, level 8 rea
 its read cycle and word 13 in its write slot, so the second word costs no cycle. Levels 5 to 7 read further
 words only in extra cycles.
 
+In stored traffic every shot inserts at level 8, so the write slot is never free there, and a shot whose
+cached neighbor lies in another level-8 word than its own path word still costs a further read cycle. Take
+four lanes of shots 200 units high and 300 units apart in y, all in one home group, where each shot overlaps
+only the shot four places back in its lane. The slots fill in arrival order, so every neighbor sits in the
+level-8 word before the shot's own and every shot reads a further word at level 8. A shot with eight
+neighbors covers nine slots with its own, more than the eight under one level-7 word, so a stored shot with
+eight neighbors reads at least one further word at level 7 and two at level 8. A stored shot with seven
+neighbors reads only one further word, at level 8, when all eight slots lie under one level-7 word, and
+more otherwise.
+
 A search reads at most eight words at each SRAM level. A shot with more live parents at some level stops its
 search there and is reported as NEIGHBORS. The candidate slots of a shot are the slots under its live
 level-8 nodes that are inserted, other than its own slot. The tree keeps an inserted bit for each slot, set
@@ -446,7 +456,8 @@ eight neighbors or fewer would remain after the correction. The interface specif
 The cache then sends the neighbors to the lanes, LANES a cycle. Each lane computes the overlap box, its width
 and height (at most 4,095 each), the area through a 12x12 multiplier, and the summed dose. With four lanes a
 shot with up to eight neighbors takes two beats. With three lanes, a shot with seven or eight neighbors takes
-a third beat.
+a third beat. A shot whose beats would leave its first record past the bound is handed to the lanes as LATE
+with one empty beat, if that beat still leaves in time (see `Latency bound`_).
 
 Dose check and correction
 -------------------------
@@ -527,7 +538,9 @@ and the cut table are free, and a bank of deferred pieces is free. Every piece t
 only an allocation takes a slot, one a cycle, and a store places its pieces within four allocations. The
 store runs behind, and the answer writes the cut-table entry. Otherwise the records wait for the answer, two
 cycles after the request or three with three pieces, so that the first record can show whether a piece
-found no slot. A cut that could not have its request taken by age 32 (31 with three pieces) is given up,
+found no slot. The request is made only while a bank of deferred pieces is free, unless the cut leaves a
+single piece, and no other shot is handed over before the answer, so the records load at the answer. A cut
+that could not have its request taken by age 32 (31 with three pieces) is given up,
 passed on whole and reported as LATE. A shot that may be cut waits at hand-over while a store runs behind
 only as long as its own request could still be taken in time. After that it is taken with its cut given up.
 
@@ -538,7 +551,10 @@ two earlier shots still hold pieces. A four-piece split keeps the head bank for 
 them passes the unit at one shot every three cycles. Shots that follow each other closely were accepted at
 least two cycles apart, so after a four-piece split handed over at age 34 the next two shots with pieces
 are still handed over by age 34. With a single bank the first of them would wait until age 35. A longer
-run of four-piece splits that all reach the unit at age 34 would fall behind by one cycle a shot.
+run of four-piece splits that all reach the unit at age 34 would fall behind by one cycle a shot, so the
+input admits only a few split pieces into flight (see `Latency bound`_). A cut of a shot that was not stored
+needs a bank but no store, and waits for one only until its hand-over at age 34. It is then given up, and the
+shot leaves whole as LATE. A cut that leaves a single piece needs no bank and is kept.
 
 The output buffer sends a first record at once when the link is free. Deferred pieces go out in cycles that
 no first record needs, and only after every first record taken before them has left. The SRAM pair holds
@@ -553,9 +569,11 @@ cycles, so each is clocked through a clock gate only when it loads.
 A run of split shots brings more than one piece a cycle, and every shot behind the run would leave a cycle
 later than the one before it. The output buffer therefore lowers ``in_ready`` once deferred pieces have
 been offered to it in four cycles in a row, more than the three pieces of one shot can fill, and keeps it
-low until a cycle without an offer. The shots already in flight then pass at one every three cycles. In
-the bench's cuts case, whose 20 four-piece splits are offered back to back, every first record leaves
-within 32 cycles (commit 3bf859f).
+low until a cycle without an offer. In a scratch copy of the directed bench in the simulator (commit
+eec38ff), 30 four-piece splits offered back to back pass at about one shot every 14 cycles, and 30 two-piece
+splits at about one every 7.5, because the admission limit on split pieces holds the input. In the bench's
+cuts case, whose 20 four-piece splits are offered back to back, every first record left within 32 cycles
+on commit 3bf859f, before that limit.
 
 At most 20 shots are in flight, each with at most three deferred pieces and one violation record.
 ``in_ready`` is low while more than 64 deferred pieces are queued, which leaves room for the 60 that the
@@ -565,17 +583,30 @@ more than four of them are taken, so every shot in flight finds an entry for its
 Latency bound
 ~~~~~~~~~~~~~
 
-Five steps take a varying number of cycles: the extra reads of the search, the window reads of cache misses,
-the wait of a shot for a store answer at the dose checker, the corrections of the dose checker and the wait of
-a cut for its store. Each of them gives up on a shot whose age has passed its own deadline, after which the
-rest of the pipeline takes a fixed number of cycles. The shot is then passed on without a dose check and
-reported as LATE.
+Eight steps take a varying number of cycles: the extra reads of the search, the window reads of cache
+misses, the wait for the lanes, the wait of a shot for a store answer at the dose checker, the wait of a
+first beat for the decision register, the corrections of the dose checker, the wait of a cut for its store
+and the wait of a cut of a shot that was not stored for a bank. Each of them gives up on a shot whose age
+has passed its own deadline, after which the rest of the pipeline takes a fixed number of cycles. The shot
+is then passed on without a dose check and reported as LATE. A split cannot be given up, so its wait for a
+bank is kept short by the admission limit on split pieces below.
 
 Deadlines alone do not bound the wait ahead of the tree. At the full input rate, every stall of the tree
 would leave the shots in front of it older, and the backlog would never drain. ``in_ready`` is therefore low
 while ten shots are between acceptance and the end of their cache lookup, and while 20 shots are in flight.
 A shot counts as gone from the lookup from the cycle before it leaves, which the cache knows a cycle ahead,
-so the next shot is taken as soon as the count allows.
+so the next shot is taken as soon as the count allows. While the last shot handed to the lanes takes three
+beats, the lookup limit is nine, because the lanes then pass one shot every three cycles and with ten shots
+ahead a shot would reach the lanes at age 29, past the 28 that its three beats allow. One flop in the cache
+(``lanes_three_beats``) tells the input side.
+
+The head bank of the re-fracture unit hands one piece a cycle to the output buffer, so split pieces can
+arrive faster than they leave. ``in_ready`` is therefore also low while the split shots from the rule check
+to their hand-over to the re-fracture unit, together with the shots in the rule checker and the input
+register, hold more than three further pieces. A four-piece split counts three and a two-piece split one, so
+with the next shot at most six further pieces are in flight. The shot in the input register is judged by
+its size against MAX_WIDTH and MAX_HEIGHT alone, so a malformed rectangle over the aperture counts there as
+a split.
 With the limit of ten, the reference model's workload run keeps every first record within 36 cycles (r03).
 
 .. list-table::
@@ -589,20 +620,30 @@ With the limit of ten, the reference model's workload run keeps every first reco
        its stage (17 at the entry, and 19, 21, 23 and 25 at levels 5 to 8). A shot at level L reaches the cache
        2 x (8 - L) + 2 cycles after its beat ends, so a held shot is looked up by age 28. A read in level 8's
        write slot has no deadline and adds one cycle before the lookup, so a held shot whose search makes
-       one is looked up by age 29.
+       one is looked up by age 29, and the deadline of its hand-over to the lanes keeps its first record
+       within 36.
    * - Window read of a cache miss
      - 28 less the most lane beats that the shot's candidates can fill, because a read started at age r
        lets the first record leave at r + 8 plus one cycle a beat. With three lanes that is 27 for up to
        three candidates, 26 for up to six and 25 for more. With four lanes it is 27 for up to four
        candidates and 26 for more. The limits above 25 (26 with four lanes) apply from the shot's second
        cycle in the lookup, so that the candidate count stays off the first read request.
+   * - Hand-over of a shot with two or three beats to the lanes
+     - 31 less its beats, because a shot handed over at age m with b beats leaves at m + b + 5. A later
+       shot goes on as LATE with one empty beat if it is handed over by 30.
    * - Wait of a shot for a store answer at the dose checker
      - 28. A shot still waiting at 29 goes on as LATE, because from there it could no longer start a
        correction.
+   * - Merge of the last beat of a shot with two or three beats in the decision register
+     - 33, so that the shot is handed over at 34. A shot whose first beat is taken too late for that, after
+       a wait for the shot ahead, is taken as LATE at its first beat, and its further beats are not checked.
    * - Correction of a pair
      - 29, so that the pair enters its lane at 30, merges at 32 and the shot leaves at 36
    * - Store request of a cut that waits for its answer
-     - 32, or 31 with three pieces, so that the answer and the first record follow by 36
+     - 32, or 31 with three pieces, so that the answer and the first record follow by 36, and only while a
+       bank is free for its further pieces
+   * - Hand-over of a cut of a shot that was not stored, waiting for a bank
+     - 34. A cut that would wait longer is given up, and the shot leaves whole as LATE.
 
 Clocks, resets and modes
 ------------------------
