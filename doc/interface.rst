@@ -266,9 +266,9 @@ records leave in the order in which their shots were accepted.
      - the shot, or one of its cut pieces, found no free slot and was not stored
    * - 30
      - LATE
-     - the dose check, or the storing of a cut, could not finish within the latency bound; the shot was
-       passed on as it came and was not dose-checked. A rectangle over the aperture is still split, as in
-       rule 3
+     - the dose check, or the storing or output of a cut, could not finish within the latency bound; the
+       shot was passed on as it came and was not dose-checked. A rectangle over the aperture is still split,
+       as in rule 3. A LATE shot that was not stored is also reported as WINDOW_FULL
    * - 31
      - (none)
      - Always 0
@@ -347,10 +347,12 @@ would miss it, and reports such a shot as LATE. On the sustained workload of the
 LATE (12.5 in a thousand, run r18), most of them shots whose missed neighbors could not all be read from the
 window in time.
 
-The block accepts one shot every two cycles at most. In steady state with every neighbor cached it takes one
-shot every two cycles. Each further word that the neighbor search of a shot reads in the tree costs a cycle,
-except a level-8 word read in a free write slot (the plan, section Search). With three lanes a shot with seven
-or eight neighbors also costs a cycle more. ``in_ready`` is low:
+The block accepts one shot every two cycles at most. With every neighbor cached it takes one shot every two
+cycles while the neighbors of each shot lie under the words of its own search path, and under one further
+level-8 word when the shot ahead was not stored. Each further word that the search reads in the tree costs a
+cycle, and in stored traffic a shot with eight neighbors always reads at least three further words (the
+plan, section Search). With three lanes a shot with seven or eight neighbors takes a third cycle for its lane beats.
+``in_ready`` is low:
 
 - while ``rst_n`` is asserted, and after its release until the core holds the current limits;
 - while a limit update is being taken (see `Limit updates`_);
@@ -358,7 +360,11 @@ or eight neighbors also costs a cycle more. ``in_ready`` is low:
 - in the cycle after each accepted shot, and while no shot has been offered for a full cycle (the block looks
   at each offered shot for one cycle before it takes it);
 - while the output queue holds any record, that is after ``out_ready`` was low, until the queue is empty;
-- while ten shots are between acceptance and the end of their neighbor lookup;
+- while ten shots are between acceptance and the end of their neighbor lookup, or nine while the last shot
+  handed to the lanes takes three beats;
+- while the accepted rectangles over the aperture that have not yet been handed to the re-fracture unit hold
+  more than three further pieces, three for a split into four and one for a split into two (a malformed one
+  counts only until its rule check);
 - while 20 shots are in flight;
 - while six cuts wait for the shots that were looked up before their pieces reached the window;
 - while the insertions of a cut's further pieces wait for the tree;
