@@ -977,6 +977,9 @@ Known limits and open items
 - Dense shots that lie close together in y without overlapping, within one or two 2,048-unit bands of y, are
   mostly passed on as LATE or NEIGHBORS, because the macro levels of the neighbor search cannot tell them
   apart (the plan, section Search).
+- A run of split shots is slowed by the admission limit on split pieces. In a run of four-piece splits you
+  see about one split every 14 cycles, and in a run of two-piece splits about one every 7.5 (a scratch copy
+  of the directed bench in the simulator, commit eec38ff). The plan, section Latency bound, gives the limit.
 - In the derivative's four channels between facing SRAMs a logic cell can lie up to 260.3 um from the
   nearest spare group, so a metal-only fix there needs a longer wire than elsewhere.
 - In the derivative, global routing leaves 894 tracks over the router's adjusted capacity, in the two north
