@@ -251,8 +251,9 @@ plusargs = ["+test=workload", "+test=window", "+test=random +seed=2", "+test=fir
 [[extra_bench]]
 top = "directed_tb"
 files = ["tb/aquifer_dcf_tb_pkg.sv", "tb/directed_tb.sv"]
-plusargs = ["+test=store_cut_entry", "+test=suspect_pair", "+test=dense_alone", "+test=dense_cached", "+test=store_wait",
-    "+test=lane_wait", "+test=bank_wait", "+test=zero_width", "+test=status_ready", "+test=short_core_reset"]
+plusargs = ["+test=store_cut_entry", "+test=suspect_pair", "+test=suspect_pair_late_ahead", "+test=dense_alone",
+    "+test=dense_cached", "+test=store_wait", "+test=lane_wait", "+test=bank_wait", "+test=zero_width",
+    "+test=status_ready", "+test=short_core_reset"]
 
 # A drained slot held one scan round too long breaks the expiry hold by less than a shot's latency. Only the
 # slot check sees it, and the sign-off bench cannot hold that check, so the project's own bench target runs it

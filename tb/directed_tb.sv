@@ -557,6 +557,47 @@ module directed_tb;
     expect_shot(6, "P", '{9812, 790047, 142, 26, 9832, 789875, 122, 172}, REASON_OVERDOSE, 2, 255);
     expect_checked(6, 6, "P");
 
+    // Each cut shot waits for the store of the one ahead, so the ages grow along the row. B's cut is given up
+    // while the store of the shot ahead runs, so B leaves LATE and is stored whole. P, just behind B, holds
+    // its pair with B aside until that store answers.
+    fresh_start("P inside B, whose cut is given up behind a running store");
+    set_limit(DOSE_LIMIT, 200);
+
+    // bases of the cut shots, A last
+    offer(1000, 10100, 100, 100, 150);
+    offer(1000, 20100, 100, 100, 150);
+    offer(1000, 30100, 100, 100, 150);
+    offer(1000, 40100, 100, 100, 150);
+    offer(1000, 50100, 100, 100, 150);
+    offer(1000, 60100, 100, 100, 150);
+    offer(1000, 70100, 100, 100, 150);
+    offer(1000, 80100, 100, 100, 150);
+    offer(1000, 90100, 100, 100, 150);
+    offer(1000, 100100, 100, 100, 150);
+
+    // shots cut against their bases, B last
+    offer(1050, 10100, 100, 100, 100, 20);
+    offer(1050, 20100, 100, 100, 100, 1);
+    offer(1050, 30100, 100, 100, 100, 2);
+    offer(1050, 40150, 100, 100, 100);
+    offer(1050, 50000, 100, 300, 100);
+    offer(1050, 60100, 100, 100, 100);
+    offer(1050, 70000, 100, 300, 100, 2);
+    offer(1050, 80100, 100, 100, 100);
+    offer(1050, 90000, 100, 300, 100);
+    offer(1050, 100100, 100, 100, 100);
+    offer(1090, 100150, 30, 30, 150, 4);
+    wait_left("P");
+    $display("PROGRESS %s: %s: B reported %s", test_name, case_name,
+             has_violation[19] ? violation_text(violation[19]) : "nothing");
+    expect_shot(20, "P", '{1090, 100150, 30, 30}, REASON_OVERDOSE, 2, 255);
+    expect_checked(20, 20, "P");
+  endtask
+
+  // Suspect pair, first input with a LATE shot ahead. B is checked here and cut into three pieces once the
+  // store ahead has answered, and B's answer comes at P's age 30, the correction deadline, so P leaves LATE.
+  // One store at a time and two cycles for a three-piece answer force that, and the specification allows it.
+  task automatic run_suspect_pair_late_ahead();
     fresh_start("P inside a LATE shot");
     set_limit(APERTURE, 32'h0A000C00);
     set_limit(DOSE_LIMIT, 200);
@@ -828,6 +869,7 @@ module directed_tb;
     case (test_name)
       "store_cut_entry": run_store_cut_entry();
       "suspect_pair": run_suspect_pair();
+      "suspect_pair_late_ahead": run_suspect_pair_late_ahead();
       "dense_alone": run_dense_alone();
       "dense_cached": run_dense_cached();
       "store_wait": run_store_wait();
