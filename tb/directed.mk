@@ -8,14 +8,17 @@ DIRECTED_PERIOD_NS ?= 8.333
 DIRECTED_QUICK ?= $(BENCH_QUICK)
 DIRECTED_OPT = $(if $(DIRECTED_QUICK),-MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0)
 
-DIRECTED_RUNS ?= store_cut_entry suspect_pair suspect_pair_late_ahead dense_alone dense_cached store_wait lane_wait \
-	bank_wait zero_width status_ready short_core_reset
+DIRECTED_RUNS ?= store_cut_entry suspect_pair suspect_pair_late_ahead dense_alone dense_cached dense_cached_eight store_wait \
+	lane_wait bank_wait zero_width status_ready short_core_reset
 
 # Listed misses: runs that fail on the RTL as it stands, each with its reason
 #   dense_alone: the tree cannot check close but disjoint shots in time (the plan, Search)
 #   suspect_pair_late_ahead: B is cut into three pieces behind the store ahead and answers at P's correction
 #     deadline, so P leaves LATE, which one store at a time forces and the specification allows
-DIRECTED_MISSES ?= dense_alone suspect_pair_late_ahead
+#   dense_cached_eight: the run's first shot reads its eight uncached neighbors and reaches the lanes near age
+#     28, and the shots admitted behind it each take three lane beats while they came two cycles apart, so a
+#     few of them pass the lane deadline and leave LATE before the admission limit of nine catches up
+DIRECTED_MISSES ?= dense_alone suspect_pair_late_ahead dense_cached_eight
 
 # The design's files as design.json names them, or another RTL list such as a patched copy
 DIRECTED_DESIGN ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

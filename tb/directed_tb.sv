@@ -666,10 +666,8 @@ module directed_tb;
 
   // Dense shots over cached neighbors only: two cycles a shot (three with seven or eight), each checked. The
   // shots of the run are 1 x 1, under the reset MIN_SIZE, so UNDERSIZE joins WINDOW_FULL.
-  task automatic run_dense_cached();
-    int sizes[2] = '{5, 8};
-    foreach (sizes[k]) begin
-      int n = sizes[k];
+  task automatic run_dense_cached(int n);
+    begin
       int first;
       int wrong = 0;
       int late = 0;
@@ -871,7 +869,8 @@ module directed_tb;
       "suspect_pair": run_suspect_pair();
       "suspect_pair_late_ahead": run_suspect_pair_late_ahead();
       "dense_alone": run_dense_alone();
-      "dense_cached": run_dense_cached();
+      "dense_cached": run_dense_cached(5);
+      "dense_cached_eight": run_dense_cached(8);
       "store_wait": run_store_wait();
       "lane_wait": run_lane_wait();
       "bank_wait": run_bank_wait();
