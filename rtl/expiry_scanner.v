@@ -11,14 +11,12 @@ module expiry_scanner (
     input tag_write,
     input [8:0] tag_slot,
     input [9:0] tag_value,
-    input tag_left_of_field,
     output [7:0] scan_group,
     output reg scan_round,
     output [63:0] scan_expired
 );
 
     wire [5119:0] tag;
-    wire [511:0] left_of_field;
     wire [319:0] flight_columns;
     reg [4:0] flight_write_pointer;
     reg [4:0] flight_read_pointer;
@@ -27,11 +25,9 @@ module expiry_scanner (
     reg [9:0] sweep_column;
     reg [7:0] scan_pointer;
     reg [9:0] scanned_tag [0:63];
-    reg [63:0] scanned_left_of_field;
     reg write_pending;
     reg [8:0] write_slot;
     reg [9:0] write_value;
-    reg write_left_of_field;
     wire [63:0] scanned_written;
     integer position;
     integer group;
@@ -48,16 +44,14 @@ module expiry_scanner (
     always @(posedge clk) begin
         write_slot <= tag_slot;
         write_value <= tag_value;
-        write_left_of_field <= tag_left_of_field;
     end
 
-    // Clock each slot's tag only when it is written, instead of a load mux on each of the 5,632 flops
+    // Clock each slot's tag only when it is written, instead of a load mux on each of the 5,120 flops
     genvar gate;
     generate
         for (gate = 0; gate < 512; gate = gate + 1) begin : g_tag
             wire tag_clock;
             reg [9:0] column;
-            reg edge_left_of_field;
 
             clock_gate u_gate (
                 .clk(clk),
@@ -66,13 +60,10 @@ module expiry_scanner (
                 .gated_clk(tag_clock)
             );
 
-            always @(posedge tag_clock) begin
+            always @(posedge tag_clock)
                 column <= write_value;
-                edge_left_of_field <= write_left_of_field;
-            end
 
             assign tag[10 * gate +: 10] = column;
-            assign left_of_field[gate] = edge_left_of_field;
         end
     endgenerate
 
@@ -145,13 +136,9 @@ module expiry_scanner (
     always @(*) begin
         for (position = 0; position < 64; position = position + 1) begin
             scanned_tag[position] = 10'd0;
-            scanned_left_of_field[position] = 1'b0;
-            for (group = 0; group < 8; group = group + 1) begin
+            for (group = 0; group < 8; group = group + 1)
                 scanned_tag[position] = scanned_tag[position]
                                       | ({10{scan_pointer[group]}} & tag[10 * (64 * group + position) +: 10]);
-                scanned_left_of_field[position] = scanned_left_of_field[position]
-                                                | (scan_pointer[group] & left_of_field[64 * group + position]);
-            end
         end
     end
 
@@ -161,8 +148,7 @@ module expiry_scanner (
     genvar lane;
     generate
         for (lane = 0; lane < 64; lane = lane + 1) begin : g_compare
-            assign scan_expired[lane] = (scanned_left_of_field[lane] | (scanned_tag[lane] < sweep_column))
-                                      & ~scanned_written[lane];
+            assign scan_expired[lane] = (scanned_tag[lane] < sweep_column) & ~scanned_written[lane];
         end
     endgenerate
 

@@ -325,7 +325,8 @@ module neighbor_cache #(
             install_match[entry] = entry_valid[entry] & (entry_slot[entry] == lookup_slot);
     end
 
-    // A stored shot of zero width or height is not in the tree, so its record stays out of the cache
+    // A shot of zero width or height takes no slot, though it counts as stored when it found one free, so it
+    // installs no record
     wire lookup_installs = lookup_stored & lookup_nonempty;
 
     // Entries whose record a shot coming in may count as a hit

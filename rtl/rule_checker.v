@@ -46,8 +46,7 @@ module rule_checker (
 
     // Far edges, exclusive and inclusive
     // A zero size at coordinate 0 would put the inclusive edge at -1, which wraps to the top of the field and
-    // widens every tree node above the slot. It is kept at 0 instead, and the window manager tags the slot by
-    // the true edge.
+    // stretches the shot's search box over every live node. It is kept at 0 instead.
     assign x_end = {1'b0, x} + {9'd0, width};
     assign y_end = {1'b0, y} + {9'd0, height};
 

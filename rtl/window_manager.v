@@ -139,7 +139,6 @@ module window_manager (
     wire alloc_found;
     wire [8:0] alloc_slot;
     wire [9:0] tag_value;
-    wire tag_left_of_field;
     wire [7:0] scan_group;
     wire scan_round;
     wire [63:0] scan_expired;
@@ -344,10 +343,11 @@ module window_manager (
     //--------------------------------------------------------------------------------------------------------
     // Slots, tags and expiry
 
-    assign alloc_enable = placing_piece1 | placing_piece2 | shot_allocating;
+    // A shot of zero width or height overlaps nothing, so it takes no slot. It still looks for one, so that it
+    // finds the window full exactly when another shot would.
+    wire shot_empty = (shot_data[39:28] == 12'd0) | (shot_data[27:16] == 12'd0);
 
-    // A shot of zero width at x 0 ends left of the field, so its slot expires at the first visit
-    assign tag_left_of_field = ~store_step & (shot_data[79:60] == 20'd0) & (shot_data[39:28] == 12'd0);
+    assign alloc_enable = placing_piece1 | placing_piece2 | (shot_allocating & ~shot_empty);
 
     assign alloc_home = placing_piece1 ? store_piece1[43:35]
                       : placing_piece2 ? piece2[43:35]
@@ -385,14 +385,13 @@ module window_manager (
         .tag_value(tag_value),
         .scan_group(scan_group),
         .scan_round(scan_round),
-        .scan_expired(scan_expired),
-        .tag_left_of_field(tag_left_of_field)
+        .scan_expired(scan_expired)
     );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             window_full_seen <= 1'b0;
-        else if (alloc_enable & ~alloc_found)
+        else if ((alloc_enable | shot_allocating) & ~alloc_found)
             window_full_seen <= 1'b1;
     end
 
@@ -400,11 +399,6 @@ module window_manager (
     // Tree operations
 
     assign op_transfer = op_valid & op_ready;
-
-    // A piece of zero width or height overlaps nothing, so it keeps its slot but stays out of the tree. A
-    // zero-width shot at a column start can expire before its insertion passes level 8.
-    wire shot_empty = (shot_data[39:28] == 12'd0) | (shot_data[27:16] == 12'd0);
-    wire read_empty = (read_main[23:12] == 12'd0) | (read_main[11:0] == 12'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -416,7 +410,7 @@ module window_manager (
         end else if (fetch_arrived) begin
             op_valid <= 1'b1;
             op_search <= 1'b0;
-            op_insert <= ~read_empty;
+            op_insert <= 1'b1;
             op_piece <= 1'b1;
         end else if (shot_leaving) begin
             op_valid <= 1'b1;
@@ -450,17 +444,12 @@ module window_manager (
         .gated_clk(op_shot_clock)
     );
 
-    // Far edges of a record read back, kept at 0 for a zero size at coordinate 0 as in the rule checker. The
-    // record can be that of a new shot that took the slot of an expired piece.
-    wire [20:0] read_x_end = {1'b0, read_main[63:44]} + {9'd0, read_main[23:12]};
-    wire [20:0] read_y_end = {1'b0, read_main[43:24]} + {9'd0, read_main[11:0]};
-
     always @(posedge op_box_clock) begin
         if (fetch_arrived) begin
             op_slot <= fetch_slot;
             op_box <= read_main;
-            op_x_far <= read_x_end[19:0] - {19'd0, read_x_end != 21'd0};
-            op_y_far <= read_y_end[19:0] - {19'd0, read_y_end != 21'd0};
+            op_x_far <= read_main[63:44] + {8'd0, read_main[23:12]} - 20'd1;
+            op_y_far <= read_main[43:24] + {8'd0, read_main[11:0]} - 20'd1;
         end else begin
             op_slot <= alloc_slot;
             op_box <= shot_data[79:16];

@@ -699,7 +699,7 @@ module directed_tb;
     latency_summary();
   endtask
 
-  // Zero-width shots at x = 0 free their slots
+  // Zero-width shots at x = 0 free their slots, and a zero-area shot takes no slot but finds a full window full
   task automatic run_zero_width();
     int full = 0;
     fresh_start("520 zero-width shots and four at x 2048");
@@ -721,6 +721,36 @@ module directed_tb;
     expect_shot(519, "520th zero-width shot", '{0, 1038000, 0, 100}, REASON_UNDERSIZE, 0, 0);
     for (int i = 0; i < 4; i++)
       expect_shot(520 + i, $sformatf("shot %0d at x 2048", i), '{2048, 2000 * i + 500, 100, 100}, 0);
+
+    // Fill 511 slots with shots that the sweep never passes, then offer zero-area shots and plain ones. The
+    // zero-area shots leave the last slot to the plain shot behind them.
+    fresh_start("511 stored shots, then zero-area shots around the last free slot");
+    for (int i = 0; i < 511; i++) offer(0, 2000 * i, 100, 100, 20);
+    offer(0, 1024000, 0, 100, 20);
+    offer(0, 1026000, 100, 0, 20);
+    offer(0, 1028000, 100, 100, 20);
+    offer(0, 1030000, 0, 100, 20);
+    offer(0, 1032000, 100, 0, 20);
+    offer(0, 1034000, 100, 100, 20);
+    wait_left("shots around the last free slot");
+    full = 0;
+    for (int i = 0; i < 511 && i < accepted; i++) begin
+      if (has_violation[i]) begin
+        full++;
+        if (full <= SHOWN)
+          fail($sformatf("%s: shot %0d %s reported %s, expected no violation record", case_name, i,
+                         box_text(shot_record[i]), violation_text(violation[i])));
+      end
+    end
+    if (full > 0) fail($sformatf("%s: %0d of the 511 filling shots reported, expected none", case_name, full));
+    expect_shot(511, "zero-width shot with one slot free", '{0, 1024000, 0, 100}, REASON_UNDERSIZE, 0, 0);
+    expect_shot(512, "zero-height shot with one slot free", '{0, 1026000, 100, 0}, REASON_UNDERSIZE, 0, 0);
+    expect_shot(513, "shot that takes the last slot", '{0, 1028000, 100, 100}, 0);
+    expect_shot(514, "zero-width shot in the full window", '{0, 1030000, 0, 100},
+                REASON_UNDERSIZE | REASON_WINDOW_FULL, 0, 0);
+    expect_shot(515, "zero-height shot in the full window", '{0, 1032000, 100, 0},
+                REASON_UNDERSIZE | REASON_WINDOW_FULL, 0, 0);
+    expect_shot(516, "shot in the full window", '{0, 1034000, 100, 100}, REASON_WINDOW_FULL, 0, 0);
   endtask
 
   // READY reads 0 in a STATUS read whose setup phase starts at the edge that ends a limit write
