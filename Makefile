@@ -51,7 +51,7 @@ SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: test signoff-function signoff-early ci
 test: signoff-function
 
-signoff-function:
+signoff-function: $(FIX125_COPY)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
 signoff-early: $(BUILD)/flow/placed.def

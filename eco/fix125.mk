@@ -1,7 +1,9 @@
-# Fixed 125 MHz revision: patched RTL and bench
+# Copy of the RTL and bench with the bench cases of the first piece's tag
 
+# The RTL holds the tag fix of the first piece itself, so only the bench cases are patched in. The ECO's RTL
+# patch, eco/fix125_rtl.patch, is kept as the record of the functional ECO and is no longer applied.
 FIX125_BUILD := $(BUILD)/fix125
-FIX125_PATCHES := eco/fix125_rtl.patch eco/fix125_tests.patch
+FIX125_PATCHES := eco/fix125_tests.patch
 FIX125_BENCH_SOURCES := tb/aquifer_dcf_tb_pkg.sv tb/aquifer_dcf_tb.sv tb/expiry_hold_check.sv
 FIX125_INPUTS := $(FIX125_PATCHES) eco/fix125.mk $(wildcard rtl/*.v) $(FIX125_BENCH_SOURCES) design.json
 FIX125_COPY := $(FIX125_BUILD)/copy.done

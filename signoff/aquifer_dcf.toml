@@ -252,6 +252,13 @@ top = "aquifer_dcf_tb"
 files = ["tb/aquifer_dcf_tb_pkg.sv", "tb/aquifer_dcf_tb.sv", "tb/expiry_hold_check.sv"]
 plusargs = ["+test=workload", "+test=window", "+test=random +seed=2"]
 
+# The first piece's tag: the bench cases of the functional ECO, patched into the copy that make fix125-copy
+# builds. first_piece is judged by the slot check, first_piece_full at the ports.
+[[extra_bench]]
+top = "aquifer_dcf_tb"
+files = ["$build/fix125/tb/aquifer_dcf_tb_pkg.sv", "$build/fix125/tb/aquifer_dcf_tb.sv", "$build/fix125/tb/expiry_hold_check.sv"]
+plusargs = ["+test=first_piece", "+test=first_piece_full"]
+
 # Directed cases of faults seen at the ports: cut table entries, held pairs, dense shots, waits past the
 # latency bound, zero-width shots, STATUS.READY after a write and a short core reset. The two listed misses of
 # make directed, dense_alone and suspect_pair_late_ahead, are left out here, because the mutant and coverage
