@@ -9,7 +9,7 @@ DIRECTED_QUICK ?= $(BENCH_QUICK)
 DIRECTED_OPT = $(if $(DIRECTED_QUICK),-MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0)
 
 DIRECTED_RUNS ?= store_cut_entry suspect_pair dense_alone dense_cached store_wait lane_wait bank_wait zero_width \
-	status_ready short_core_reset
+	status_ready short_core_reset piece_slot_reuse
 
 # The design's files as design.json names them, or another RTL list such as a patched copy
 DIRECTED_DESIGN ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -819,6 +819,38 @@ module directed_tb;
     end
   endtask
 
+  // A cut's further piece P whose slot expires and is given to a later shot N while P's insertion waits in
+  // the tree must not make N a candidate of the shot M ahead of N
+  task automatic run_piece_slot_reuse();
+    fresh_start("M ahead of N, which takes the slot of a piece still in the tree");
+
+    // eight pieces to miss in the cache for each of three shots, then shots that push them out of it
+    for (int g = 0; g < 3; g++)
+      for (int j = 0; j < 8; j++) offer(0, 409600 + 40960 * g + 10 * j, 4000, 500, 1);
+    for (int i = 0; i < 8; i++) offer(5, 614400 + 20480 * i, 4, 4, 1);
+    wait_after_left("background", 20);
+
+    // L in slot 51, F in 49 and E in 47, then C in 48, cut by E, whose strip above the overlap (P) takes 50
+    offer(10, 104496, 4000, 100, 1);
+    offer(20, 100400, 10, 10, 1);
+    offer(150, 97500, 400, 500, 150);
+    offer(200, 97000, 300, 1500, 150);
+
+    // Shots of the next column move the sweep past P as C leaves, and their misses hold the tree. The gaps
+    // put N's allocation into slot 50 one cycle ahead of P's level-8 compare, which moves with any change
+    // of the pipeline's timing.
+    for (int g = 0; g < 3; g++) offer(1100, 409900 + 40960 * g, 4, 4, 1, g == 0 ? 19 : 0);
+
+    // M takes slot 52 and N slot 50. The pair overlaps and is overdosed, so only N is cut.
+    offer(1200, 100000, 200, 2500, 150, 16);
+    offer(1300, 102400, 50, 200, 150);
+    wait_left("M and N");
+    expect_shot(35, "C", '{200, 97000, 300, 500, 200, 98000, 300, 500}, 0);
+    expect_shot(39, "M", '{1200, 100000, 200, 2500}, 0);
+    expect_shot(40, "N", '{1300, 102500, 50, 100}, 0);
+    expect_checked(39, 40, "M and N");
+  endtask
+
   // run selection
   initial begin : main
     string period_text;
@@ -836,6 +868,7 @@ module directed_tb;
       "zero_width": run_zero_width();
       "status_ready": run_status_ready();
       "short_core_reset": run_short_core_reset();
+      "piece_slot_reuse": run_piece_slot_reuse();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("PROGRESS %s: done at cycle %0d, %0d errors", test_name, cycle_count, errors);
