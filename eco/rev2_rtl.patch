@@ -248,7 +248,7 @@ copy.
      wire fetch_issue;
      reg fetch_pending;
      reg fetch_arrived;
-@@ -144,10 +148,20 @@
+@@ -145,10 +149,20 @@
      wire scan_round;
      wire [63:0] scan_expired;
  
@@ -272,7 +272,7 @@ copy.
      wire [8:0] port_address;
      wire read_issue;
      reg read_pending;
-@@ -160,22 +174,26 @@
+@@ -161,22 +175,26 @@
      wire read_written;
      wire [63:0] main_read_data;
      wire [15:0] side_read_data;
@@ -304,7 +304,7 @@ copy.
      end
  
      // Clock the shot register only when it takes a shot
-@@ -199,6 +217,8 @@
+@@ -200,6 +218,8 @@
          shot_malformed <= rule_malformed;
          shot_split_columns <= rule_split_columns;
          shot_split_rows <= rule_split_rows;
@@ -313,7 +313,7 @@ copy.
      end
  
      //--------------------------------------------------------------------------------------------------------
-@@ -208,8 +228,9 @@
+@@ -209,8 +229,9 @@
      // early, then piece 0 rewrites the shot's own slot. These steps go ahead of a new shot's allocation,
      // because the cut shot is old and re-fracture waits for the answer. A store waits for room in the
      // insertion queue, never for the tree: the tree takes the queued insertions only once the shots ahead
@@ -325,7 +325,7 @@ copy.
      assign store_accept = store_valid & store_ready;
      assign placing_piece1 = store_accept & store_count[1];
      assign placing_piece2 = place_piece2;
-@@ -281,8 +302,9 @@
+@@ -282,8 +303,9 @@
  
      // Read a piece back from the window once no shot waits for the op register, in a port cycle that neither
      // a write nor a cache read needs; pieces_waiting keeps further shots out meanwhile
@@ -337,7 +337,7 @@ copy.
      assign queue_pop = head_mark | fetch_issue;
      assign queue_count_next = queue_count + {4'd0, queue_push} - {4'd0, queue_pop};
  
-@@ -338,7 +360,7 @@
+@@ -345,7 +367,7 @@
  
      assign op_mark = cut_mark;
      assign pieces_waiting = place_piece2 | (queue_count != 5'd0) | fetch_pending | fetch_arrived
@@ -346,7 +346,7 @@ copy.
      assign idle = ~store_active & ~pieces_waiting;
  
      //--------------------------------------------------------------------------------------------------------
-@@ -347,11 +369,11 @@
+@@ -354,11 +376,11 @@
      assign alloc_enable = placing_piece1 | placing_piece2 | shot_allocating;
  
      // A shot of zero width at x 0 ends left of the field, so its slot expires at the first visit
@@ -360,7 +360,7 @@ copy.
  
      // Tag each piece by its own far x edge. Piece 0 rewrites its shot's tag, because the part left of a cut
      // can end a column left of the shot.
-@@ -359,7 +381,7 @@
+@@ -366,7 +388,7 @@
                          : placing_piece2 ? piece2
                          : piece0;
      assign placed_x_far = placed_piece[63:44] + {8'd0, placed_piece[23:12]} - 20'd1;
@@ -369,7 +369,7 @@ copy.
  
      slot_allocator u_allocator (
          .clk(clk),
-@@ -404,6 +426,9 @@
+@@ -411,6 +433,9 @@
      //--------------------------------------------------------------------------------------------------------
      // Tree operations
  
@@ -379,7 +379,7 @@ copy.
      assign op_transfer = op_valid & op_ready;
  
      // A piece of zero width or height overlaps nothing, so it keeps its slot but stays out of the tree. A
-@@ -413,24 +438,24 @@
+@@ -421,24 +446,24 @@
  
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
@@ -393,7 +393,7 @@ copy.
 -            op_valid <= 1'b1;
 +            op_full <= 1'b1;
              op_search <= 1'b0;
-             op_insert <= ~read_empty;
+             op_insert <= ~read_empty & ~fetch_void & ~fetch_overwritten;
              op_piece <= 1'b1;
          end else if (shot_leaving) begin
 -            op_valid <= 1'b1;
@@ -407,10 +407,10 @@ copy.
          end else if (op_transfer) begin
 -            op_valid <= 1'b0;
 +            op_full <= 1'b0;
+         end else if (op_overwritten) begin
+             op_insert <= 1'b0;
          end
-     end
- 
-@@ -467,7 +492,7 @@
+@@ -477,7 +502,7 @@
              op_x_far <= read_x_end[19:0] - {19'd0, read_x_end != 21'd0};
              op_y_far <= read_y_end[19:0] - {19'd0, read_y_end != 21'd0};
          end else begin
@@ -419,7 +419,7 @@ copy.
              op_box <= shot_data[79:16];
              op_x_far <= shot_x_far;
              op_y_far <= shot_y_far;
-@@ -490,58 +515,108 @@
+@@ -500,58 +525,108 @@
      assign op_y = op_data[59:40];
  
      //--------------------------------------------------------------------------------------------------------

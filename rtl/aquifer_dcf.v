@@ -520,6 +520,8 @@ module aquifer_dcf #(
         .field_clear(field_clear),
         .cycle_count(cycle_count),
         .slot_valid(slot_valid),
+        .window_write(write_valid),
+        .window_write_slot(write_slot),
         .op_valid(op_valid),
         .op_ready(op_ready),
         .op_search(op_search),

@@ -7,6 +7,8 @@ module interval_tree (
     input field_clear,
     input [5:0] cycle_count,
     input [511:0] slot_valid,
+    input window_write,
+    input [8:0] window_write_slot,
     input op_valid,
     output op_ready,
     input op_search,
@@ -163,7 +165,6 @@ module interval_tree (
     // Take the path slot, the op's own slot or else the home slot of its y, decoded per flop level
     always @(posedge entry_clk) begin
         entry_search <= op_search;
-        entry_insert <= op_insert;
         entry_path_slot <= op_path_slot;
         entry_select1 <= 2'd1 << op_path_slot[8];
         entry_select2 <= 4'd1 << op_path_slot[8:7];
@@ -182,6 +183,21 @@ module interval_tree (
             entry_valid <= 1'b1;
         end else if (advance) begin
             entry_valid <= 1'b0;
+        end
+    end
+
+    // A piece whose slot is written again after its read-back has expired, and the slot has a later owner, so
+    // the piece's insertion is dropped before it sets the slot's inserted bit at level 8
+    wire op_overwritten = op_piece & window_write & (window_write_slot == op_slot);
+    wire entry_overwritten = entry_context[CONTEXT_BITS-1] & window_write & (window_write_slot == entry_path_slot);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_insert <= 1'b0;
+        end else if (op_take) begin
+            entry_insert <= op_insert & ~op_overwritten;
+        end else if (entry_overwritten) begin
+            entry_insert <= 1'b0;
         end
     end
 
@@ -562,7 +578,7 @@ module interval_tree (
         .extra_cycle(extra_cycle),
         .advance(advance),
         .in_valid(entry_valid),
-        .in_insert(entry_insert),
+        .in_insert(entry_insert & ~entry_overwritten),
         .in_search(entry_search),
         .in_overflow(1'b0),
         .in_late(1'b0),
@@ -572,6 +588,9 @@ module interval_tree (
         .in_x_far_block(entry_x_far[15:4]),
         .in_y_far_block(entry_y_far[19:10]),
         .stamp(level5_context[STAMP_LOW +: 6]),
+        .piece(level5_context[CONTEXT_BITS-1]),
+        .window_write(window_write),
+        .window_write_slot(window_write_slot),
         .parent_live(level4_path_live_read),
         .parent_count(level5_count),
         .parent_pending(|level5_parents),
@@ -654,6 +673,9 @@ module interval_tree (
         .in_x_far_block(level5_x_far_block),
         .in_y_far_block(level5_y_far_block),
         .stamp(level6_context[STAMP_LOW +: 6]),
+        .piece(level6_context[CONTEXT_BITS-1]),
+        .window_write(window_write),
+        .window_write_slot(window_write_slot),
         .parent_live(level5_path_live),
         .parent_count(level6_parent_total),
         .parent_pending(level6_parent_pending),
@@ -736,6 +758,9 @@ module interval_tree (
         .in_x_far_block(level6_x_far_block),
         .in_y_far_block(level6_y_far_block),
         .stamp(level7_context[STAMP_LOW +: 6]),
+        .piece(level7_context[CONTEXT_BITS-1]),
+        .window_write(window_write),
+        .window_write_slot(window_write_slot),
         .parent_live(level6_path_live),
         .parent_count(level7_parent_total),
         .parent_pending(level7_parent_pending),
@@ -818,6 +843,9 @@ module interval_tree (
         .in_x_far_block(level7_x_far_block),
         .in_y_far_block(level7_y_far_block),
         .stamp(level8_context[STAMP_LOW +: 6]),
+        .piece(level8_context[CONTEXT_BITS-1]),
+        .window_write(window_write),
+        .window_write_slot(window_write_slot),
         .parent_live(level7_path_live),
         .parent_count(level8_parent_total),
         .parent_pending(level8_parent_pending),

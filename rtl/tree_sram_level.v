@@ -25,6 +25,9 @@ module tree_sram_level #(
     input [11:0] in_x_far_block,
     input [9:0] in_y_far_block,
     input [5:0] stamp,
+    input piece,
+    input window_write,
+    input [8:0] window_write_slot,
     input parent_live,
     input [4:0] parent_count,
     input parent_pending,
@@ -201,16 +204,28 @@ module tree_sram_level #(
         end
     end
 
+    // Drop the insertion of a piece whose slot is written again, since the slot then has a later owner
+    wire overwritten = piece & window_write & (window_write_slot == stage_path_slot);
+    wire inserting = stage_insert & ~overwritten;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_insert <= 1'b0;
+        end else if (advance) begin
+            stage_insert <= in_insert;
+        end else if (overwritten) begin
+            stage_insert <= 1'b0;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_valid <= 1'b0;
-            stage_insert <= 1'b0;
             stage_search <= 1'b0;
             stage_overflow <= 1'b0;
             stage_late <= 1'b0;
         end else if (advance) begin
             stage_valid <= in_valid;
-            stage_insert <= in_insert;
             stage_search <= in_search;
             stage_overflow <= in_overflow;
             stage_late <= in_late;
@@ -240,7 +255,7 @@ module tree_sram_level #(
     end
 
     assign out_valid = stage_valid;
-    assign out_insert = stage_insert;
+    assign out_insert = inserting;
     // A shot found late as its beat ends goes down late
     assign out_search = search_now & ~too_late;
     assign out_overflow = stage_overflow | overflow_now;
@@ -273,7 +288,7 @@ module tree_sram_level #(
     );
 
     always @(posedge operand_clk) begin
-        compute_insert <= stage_valid & stage_insert;
+        compute_insert <= stage_valid & inserting;
         compute_search <= stage_valid & stage_search;
         compute_path_slot <= stage_path_slot;
         compute_x_back <= 12'd0 - stage_x_block;
@@ -391,10 +406,19 @@ module tree_sram_level #(
             // A slot counts once its piece has passed this level, until the slot is freed
             reg [511:0] inserted;
             reg [3:0] compute_slots;
+            reg compute_piece;
             wire [511:0] inserted_now;
 
+            // A write of the slot in the cycle before the compare still drops a piece
+            always @(posedge operand_clk) begin
+                compute_piece <= piece;
+            end
+
+            wire compute_overwritten = compute_piece & window_write & (window_write_slot == compute_path_slot);
+            wire inserting_slot = write_load & ~compute_overwritten;
+
             for (index = 0; index < 512; index = index + 1) begin : g_set
-                assign inserted_now[index] = write_load & (compute_path_slot == index);
+                assign inserted_now[index] = inserting_slot & (compute_path_slot == index);
             end
 
             always @(posedge clk or negedge rst_n) begin

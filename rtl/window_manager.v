@@ -130,6 +130,7 @@ module window_manager (
     reg fetch_pending;
     reg fetch_arrived;
     reg [8:0] fetch_slot;
+    reg fetch_void;
 
     // allocation
     wire alloc_enable;
@@ -313,6 +314,10 @@ module window_manager (
             fetch_slot <= queue_first[8:0];
     end
 
+    // A slot written after its piece was read back has a later owner, and the piece has expired, so its
+    // insertion is dropped. The tree does the same for the pieces that it holds.
+    wire fetch_overwritten = write_valid & (write_slot == fetch_slot);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_head <= 4'd0;
@@ -321,6 +326,7 @@ module window_manager (
             queue_room <= 1'b1;
             fetch_pending <= 1'b0;
             fetch_arrived <= 1'b0;
+            fetch_void <= 1'b0;
             cut_mark <= 4'd0;
         end else begin
             if (queue_push)
@@ -331,6 +337,7 @@ module window_manager (
             queue_room <= queue_count_next <= 5'd13;
             fetch_pending <= fetch_issue;
             fetch_arrived <= fetch_pending;
+            fetch_void <= fetch_pending & fetch_overwritten;
             if (head_mark)
                 cut_mark <= cut_mark + 4'd1;
         end
@@ -405,6 +412,7 @@ module window_manager (
     // zero-width shot at a column start can expire before its insertion passes level 8.
     wire shot_empty = (shot_data[39:28] == 12'd0) | (shot_data[27:16] == 12'd0);
     wire read_empty = (read_main[23:12] == 12'd0) | (read_main[11:0] == 12'd0);
+    wire op_overwritten = op_piece & write_valid & (write_slot == op_slot);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -416,7 +424,7 @@ module window_manager (
         end else if (fetch_arrived) begin
             op_valid <= 1'b1;
             op_search <= 1'b0;
-            op_insert <= ~read_empty;
+            op_insert <= ~read_empty & ~fetch_void & ~fetch_overwritten;
             op_piece <= 1'b1;
         end else if (shot_leaving) begin
             op_valid <= 1'b1;
@@ -426,6 +434,8 @@ module window_manager (
             op_stored <= shot_allocating & alloc_found;
         end else if (op_transfer) begin
             op_valid <= 1'b0;
+        end else if (op_overwritten) begin
+            op_insert <= 1'b0;
         end
     end
 
