@@ -267,7 +267,7 @@ plusargs = ["+test=first_piece", "+test=first_piece_full"]
 top = "directed_tb"
 files = ["tb/aquifer_dcf_tb_pkg.sv", "tb/directed_tb.sv"]
 plusargs = ["+test=store_cut_entry", "+test=suspect_pair", "+test=dense_cached", "+test=store_wait",
-    "+test=lane_wait", "+test=bank_wait", "+test=zero_width", "+test=status_ready", "+test=short_core_reset"]
+    "+test=lane_wait", "+test=bank_wait", "+test=zero_width", "+test=status_ready", "+test=short_core_reset", "+test=piece_slot_reuse"]
 
 # A drained slot held one scan round too long breaks the expiry hold by less than a shot's latency. Only the
 # slot check sees it, and the sign-off bench cannot hold that check, so the project's own bench target runs it.
