@@ -887,3 +887,116 @@ those of ``make rev2-bench-runs BENCH_QUICK=1`` on commit aed9489 (r38).
      - medium
      - Open. Each needs a case that tells its mutant from the design.
      - A scratch run without the locked window run, with 90% and 85% caught (r39).
+
+Review of the mended pipeline
+-----------------------------
+
+These findings concern the plan as changed for the mended RTL (the plan, sections Tree nodes, Search,
+Transfer to the cache, Dose check and correction, Latency bound and Clocks, resets and modes), reviewed by a
+reviewer who had no part in the change and got the requirements, the plan and the interface specification
+alone, and those found in the runs that followed. Directed runs are those of ``make directed`` on commit
+fd1ccea (r40).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 77
+     - A shot held at level 7 until age 23 reads a second level-8 word in the write slot, which has no
+       deadline, and reaches the lookup at 29. With seven cached neighbors on three lanes its first record
+       would leave at 37 or 38.
+     - high
+     - A shot whose age at the hand-over to the lanes plus its beats passes 31 goes on as LATE with one empty
+       beat, and a first beat that waits for the decision register has a deadline of 33.
+     - ``lane_wait`` passes, the worst first record at 36 (r40).
+   * - 78
+     - A zero-width shot at a column start expires at its first visit, before its insertion passes level 8,
+       and a cut's piece can expire while its insertion is on its way. The inserted bit is then set on a slot
+       that is no longer valid, or that a later shot has taken, so an earlier shot names the later shot's slot
+       and reads its record. A zero-area shot can also put its record into the cache under a slot that a new
+       shot has taken.
+     - high
+     - The inserted bit is set only while the slot is valid. A shot of zero width or height takes no slot and
+       enters neither the tree nor the cache. A piece insertion whose slot is written again after the
+       piece's read-back is dropped at every stage up to level 8.
+     - ``piece_slot_reuse`` fails without the drop and passes with it; ``zero_width`` covers the shots that
+       take no slot (r40).
+   * - 79
+     - Occupancy at levels 5 to 7 could clear between an insertion's read and its pass, so a later shot would
+       find the node empty and miss the insertion.
+     - high
+     - None needed. A set wins over a clear at the same edge, and an insertion keeps its node from its compare
+       through its pending write; the plan now says so.
+     - Worked cycle by cycle in the RTL; ``tree`` and ``window`` pass (r40).
+   * - 80
+     - The shot behind a cut shot that was not stored could be held aside waiting for a store answer that
+       never comes.
+     - medium
+     - None needed. A shot that was not stored is not in the window, so no pair with its slot exists to hold
+       aside, and a shot waiting behind an unanswered store goes on as LATE at age 29.
+     - ``store_wait`` and ``suspect_pair`` pass (r40).
+   * - 81
+     - A core request synchronizer reset with the core could read "down" at the first look after a short
+       reset, so the core would take a superseded set.
+     - medium
+     - None needed. The core looks only once ``presetn_seen`` is up, which refills at the same edge as the
+       request synchronizer.
+     - ``short_core_reset`` passes at four pulse timings (r40).
+   * - 82
+     - A stored shot with eight neighbors covers nine slots, which never fit under one level-7 word, so it
+       reads further words and takes more than the three cycles that the plan gave.
+     - medium
+     - The plan and the interface specification now give the words such a shot reads, and state that each
+       further word costs a cycle.
+     - Not measured by a bench run.
+   * - 83
+     - In stored traffic every shot writes level 8, so the level-8 write slot never serves a further read.
+       Four y lanes with every shot overlapping the shot four back in its lane, all in one home group, take
+       about three cycles a shot with every neighbor cached.
+     - medium
+     - Open. The two cycles a shot hold where a shot's cached neighbors lie under its own search path; the
+       plan, Search, states the limit.
+     - Not measured by a bench run. ``dense_cached`` covers the case of shots that are not stored.
+   * - 84
+     - The output stage's entry into the transfer queue in the cycle of the last level-8 compare sits beside
+       the tree's critical path.
+     - medium
+     - None in the design. The layout times it.
+     - Sign-off timing of all three revisions (r41).
+   * - 85
+     - The plan held ``rtl/`` frozen with 20,757 flops, while the mends change it.
+     - medium
+     - The RTL is frozen again at the mended design, and all three revisions are laid out anew from it.
+     - ``make signoff`` of r41.
+   * - 86
+     - Found in the directed runs: close but disjoint small shots (200 of 4 x 4 in a band 1,400 units high)
+       share one or two home slots in arrival order, and the macro levels' coarse bounds make every node near
+       them live.
+     - high
+     - Open. Exact bounds need macro words wider than 64 bits and y order needs pieces moved between slots,
+       and neither fits the block's memories.
+     - ``dense_alone``, a listed miss: 184 of 200 LATE at 3.19 cycles a shot (r40).
+   * - 87
+     - Found in the directed runs: over eight pieces that the run's first shot must read from the window, the
+       shots admitted behind it each need three lane beats, so a few pass the lane deadline.
+     - low
+     - Open. The admission limit of nine acts only once a three-beat shot has reached the lanes.
+     - ``dense_cached_eight``, a listed miss: 5 of 300 LATE, all at the start of the run (r40).
+   * - 88
+     - Found in the directed runs: with the faster tree the shot ahead of a shot held aside is checked and cut
+       instead of LATE, and its three-piece store answers after the held shot's correction deadline.
+     - low
+     - None. One store at a time and the correction deadline force the LATE, which the interface
+       specification allows. ``suspect_pair`` holds a case of the same cause with a LATE shot ahead.
+     - ``suspect_pair_late_ahead``, a listed miss (r40).
+   * - 89
+     - Found in the runs: with the split-piece admission limit a run of four-piece splits back to back passes
+       at about one shot every 14 cycles, where the link would take one every four.
+     - medium
+     - Open. A third bank of deferred pieces would allow twice the pieces in flight.
+     - A scratch copy of the directed bench on commit eec38ff (r40).
