@@ -4,9 +4,8 @@ Aquifer-DCF plan
 Aquifer-DCF checks and repairs the dose of every shot on its way from the fracture-and-sort stage to the shot
 formatter of a variable-shaped-beam mask writer. It is one flat block in IHP SG13G2 with eight single-port
 SRAMs, signed off at 120 MHz and then raised to 125 MHz by a timing ECO on the routed database. The
-derivative ``aquifer_dcf_compact125`` is laid out at 125 MHz in a smaller outline from the RTL with two
-patches, which give the first piece of a cut the tag of its own far x edge (see `Tag of the first piece`_)
-and add a REVISION register (see `REVISION tie cells`_). The functional ECO ``aquifer_dcf_fix125``, the
+derivative ``aquifer_dcf_compact125`` is laid out at 125 MHz in a smaller outline from the RTL with a patch
+that adds a REVISION register (see `REVISION tie cells`_). The functional ECO ``aquifer_dcf_fix125``, the
 spare-cell and metal-only revisions ``aquifer_dcf_spare125`` and ``aquifer_dcf_metal125`` and the second
 stepping ``aquifer_dcf_rev2_125`` are not built by this tree. Their scripts and patches are kept, and they run
 at commit d21a9d9. This plan is the specification of the block's inside. What the ports and registers show, and
@@ -145,10 +144,10 @@ No node keeps a smallest x. Shots arrive in x order, so every stored piece start
 being searched, and the largest far x edge alone decides overlap in x.
 
 Levels 0 to 4 (31 nodes) are flops, 60 bits a node: the largest far x edge in bits 59:40, the smallest y in
-39:20 and the largest far y edge in 19:0, all exact. A far edge that would be -1, from a zero width at x = 0
-or a zero height at y = 0, is kept at 0 wherever the block forms it for the tree or the cache. Such a piece
-then widens a node no more than a piece of size 1 at the same place, and the candidates that it adds are
-rejected by the cache.
+39:20 and the largest far y edge in 19:0, all exact. A shot of zero width at x = 0 or zero height at y = 0
+would have a far edge of -1, which wraps to the top of the field. The rule checker and the tree's output stage
+keep that edge at 0, so that the shot's search box and the cache's compares do not wrap. No piece in the
+tree has a zero size (see `Allocation in y order`_), so its far edges never need this.
 
 Levels 5 to 8 are in the macros. Each macro word holds the two children of one node of the level above, 32
 bits each, so that one read gives both nodes that a live parent leads to. Word p of the level-L macro holds
@@ -190,8 +189,9 @@ a lower level or the output stage, and no write of the node's word is pending. A
 not yet inserted therefore keeps no node at these levels, so a node whose pieces have all expired is written
 fresh by the next insertion. A read at levels 5 to 7 takes the occupancy as it stands after the edge that
 captures the read data, so that a node emptied in that cycle is written fresh. A level-8 node is occupied
-while either of its slots holds an inserted piece (see `Search`_). A node that is not occupied is empty, and
-its bounds are never read.
+while either of its slots holds an inserted piece (see `Search`_). An insertion that is dropped on its way
+(see `Cuts`_) keeps no node occupied from the level where it is dropped. A node that is not occupied is
+empty, and its bounds are never read.
 
 Stored pieces and slots
 -----------------------
@@ -206,18 +206,23 @@ search uses the group summary of the cycle before, so a slot freed in the last c
 later there. A slot is free when its valid bit and its draining bit (see `Expiry`_) are both clear. The
 valid bit is set at allocation, together with the window write and the right-edge tag.
 
+A shot of zero width or height overlaps nothing, so it takes no slot. It still looks for one, and is reported
+as WINDOW_FULL exactly when none is free, as any other shot would be. It sets no valid bit, makes no window
+write, tag write or tree insertion, and installs nothing in the cache. Its own search runs as for any other
+shot. A cut's pieces are never empty, because a cut keeps only the non-empty rectangles of a shot that
+has an overlap.
+
 Expiry
 ~~~~~~
 
-Each slot keeps a right-edge tag in flops: bits 19 to 10 of the far x edge of its piece, and a bit that is set
-when that edge is -1, as for a shot of zero width at x = 0. Such a slot expires at its first visit. The sweep
-is the x of the oldest shot that was accepted and has not yet left the re-fracture unit, or, when there is
-none, the x of the shot that waits at the input. A slot expires when its tag is below bits 19 to 10 of the
-sweep, that is when its far x edge lies left of the sweep's 1024-unit column. The window manager keeps the
-columns of the shots in flight in a queue of 32 entries in acceptance order, and the sweep register follows
-its head. At most 20 shots are in flight, so the queue never fills. With no shot in flight and none offered,
-the sweep keeps its last value. The window manager compares 64 tags a cycle with the sweep, so every slot is
-looked at once every eight cycles. An expiry changes flops only: no macro is written.
+Each slot keeps a right-edge tag in flops: bits 19 to 10 of the far x edge of its piece. The sweep is the x of
+the oldest shot that was accepted and has not yet left the re-fracture unit, or, when there is none, the x of
+the shot that waits at the input. A slot expires when its tag is below bits 19 to 10 of the sweep, that is
+when its far x edge lies left of the sweep's 1024-unit column. The window manager keeps the columns of the
+shots in flight in a queue of 32 entries in acceptance order, and the sweep register follows its head. At most
+20 shots are in flight, so the queue never fills. With no shot in flight and none offered, the sweep keeps its
+last value. The window manager compares 64 tags a cycle with the sweep, so every slot is looked at once every
+eight cycles. An expiry changes flops only: no macro is written.
 
 An expired slot first drains: its valid bit clears, so no later search finds it, and its draining bit is
 set, so no allocation takes it yet. The draining bit keeps the parity of the scan round in which the slot
@@ -235,15 +240,14 @@ the slot one cycle later, through the group summary.
 
 A cut's piece whose slot expires, drains and is taken by a new shot before the piece is read back for its
 tree insertion is read back as the new shot's record. The insertion then repeats the new shot's own, and the
-piece itself lies left of the sweep, so no search needs it.
+piece itself lies left of the sweep, so no search needs it. A slot taken after the read-back drops the
+insertion (see `Cuts`_).
 
 The sweep never passes a shot that still needs its neighbors, its own slot or its cut. A piece whose far x
 edge is left of the oldest shot in flight can overlap no shot in flight and no later shot. So expiry never
-changes a result: it only makes room. The one exception is a shot of zero width at a column start, x = 0
-included. Its far x edge lies left of its own column, so its slot can expire while the shot is in flight,
-but such a shot overlaps nothing.
+changes a result: it only makes room.
 
-The tags cost 5,632 flops and the draining bits 512. Scanning the window in the spare port cycles, as first
+The tags cost 5,120 flops and the draining bits 512. Scanning the window in the spare port cycles, as first
 planned, would find an expired piece about 256 shots late on average, and a window holding 300 live shots
 would then need about 550 slots. Tags of 4096-unit columns kept the window about twice as full as needed,
 and left subtrees occupied, and so live, long after their pieces could overlap anything.
@@ -284,6 +288,15 @@ has a cycle that no write and no cache read needs. Its piece is then read back f
 tree as an insertion without a search. ``in_ready`` is low from the request until the last insertion of the
 store has entered the tree, so that the gap comes soon, and shots already accepted go ahead of the pieces.
 
+The piece's slot can expire, drain and be given to a new shot or piece while the insertion is still on its
+way to level 8, for example while the tree waits for the cache. Every stage from the read-back to level 8
+therefore compares the slot of a piece that it holds with the slot of each window write, and a write after the
+read-back drops the insertion. A dropped insertion sets no inserted bit and widens no node at the levels still
+ahead of it. The piece lies left of the sweep by then, so no search needs it. Level 8 compares once more in
+the cycle of the compare that sets the inserted bit. A write one cycle later belongs to an allocation made in
+that cycle, while the slot's valid bit was still clear, so the valid bit keeps the set out (see `Search`_).
+These compares cost two flops and nine 9-bit comparators, and they lie off the read-compare-forward path.
+
 A counter, the cut mark, counts the mark entries that have left the queue, that is the store requests whose
 insertions have all been issued to the tree. It is 4 bits wide and compared modulo 16. Each shot carries the
 value of the cut mark at the moment its own tree operation was issued.
@@ -291,28 +304,25 @@ value of the cut mark at the moment its own tree operation was issued.
 Tag of the first piece
 ~~~~~~~~~~~~~~~~~~~~~~
 
-In ``rtl/`` the tag port of the expiry scanner is written only at an allocation, with the far edge of the
-shot or of the piece that takes the new slot. The rewrite of the shot's slot with the first piece therefore
-leaves the shot's tag in place. Where the first piece is the part left of the overlap, its far x edge can lie
-a column left of the shot's, and the slot then expires only when the sweep passes the shot's column, well
-after the interface specification's 32 cycles (design review, row 53). aquifer_dcf at 120 MHz and
-aquifer_dcf_eco125 at 125 MHz are built from ``rtl/`` and keep this fault.
+The rewrite of the shot's slot with the first piece also rewrites the slot's tag. Where the first piece is the
+part left of the overlap, its far x edge can lie a column left of the shot's. With the shot's tag, the slot
+would then be held until the sweep passes the shot's column, well after the interface specification's 32
+cycles (design review, row 53).
 
-The patch ``eco/fix125_rtl.patch`` gives the first piece the tag of its own far x edge. The adder that
-computes a placed piece's far edge from its x and width takes piece 1, piece 2 or, in the cycle that writes
-the first piece, piece 0. The tag value follows the adder in every store step (``store_step``), not only
-while a further piece is placed, and follows the shot's own far edge otherwise. The write of the first piece
-then writes the tag port a second time, into the shot's slot (``store_slot0``). That write never meets an
-allocation's, because no shot is allocated during a store step. The first piece's tag differs from the
-shot's only where the piece ends in an earlier column, so every other cut is stored as before. No flop is
-added: the tag port's registers (``write_pending``, ``write_slot`` and ``write_value`` of the expiry
-scanner) take the second write through their input logic.
+The adder that computes a placed piece's far edge from its x and width takes piece 1, piece 2 or, in the
+cycle that writes the first piece, piece 0. The tag value follows the adder in every store step
+(``store_step``) and the shot's own far edge otherwise. The write of the first piece thus writes the tag port
+a second time, into the shot's slot (``store_slot0``). That write never meets an allocation's, because the
+store steps come one a cycle and no shot is allocated during a store step. The first piece's tag differs from
+the shot's only where the piece ends in an earlier column. The second write needs no flop of its own: the tag
+port's registers (``write_pending``, ``write_slot`` and ``write_value`` of the expiry scanner) take it through
+their input logic.
 
-The patch touches the window manager alone, and its bench cases are the patch ``eco/fix125_tests.patch``.
-``make metal125-copy`` applies both, and then ``eco/metal125_rtl.patch`` and ``eco/metal125_tests.patch``,
-which add the REVISION register and its bench case, to a copy of the RTL, the bench and the design
-description under ``build/metal125/``. So ``rtl/`` stays as it is, make still rebuilds
-aquifer_dcf and aquifer_dcf_eco125 from it, and the copy is the RTL of aquifer_dcf_compact125.
+Every revision that this tree builds has this tag. The same change, as the patch ``eco/fix125_rtl.patch``, is
+the functional ECO ``aquifer_dcf_fix125``, and make applies it nowhere. Its bench cases ``first_piece`` and
+``first_piece_full`` come from the patch ``eco/fix125_tests.patch``, which ``make fix125-copy`` applies to a
+copy of the RTL, the bench and the design description under ``build/fix125/``. The sign-off of every revision
+runs both cases.
 
 The interval tree
 -----------------
@@ -389,17 +399,19 @@ more otherwise.
 
 A search reads at most eight words at each SRAM level. A shot with more live parents at some level stops its
 search there and is reported as NEIGHBORS. The candidate slots of a shot are the slots under its live
-level-8 nodes that are inserted, other than its own slot. The tree keeps an inserted bit for each slot, set
-when the slot's insertion passes level 8 and cleared when the slot's valid bit clears. Operations pass level 8
-in order, so a slot allocated by a later shot, whose valid bit may already be set, is never a candidate, and
-neither is the shot's own slot. With more than eight live level-8 nodes the shot is reported as NEIGHBORS, so
+level-8 nodes that are inserted, other than its own slot. The tree keeps an inserted bit for each slot. It is
+set when the slot's insertion passes level 8 while the slot is valid, and cleared when the slot's valid bit
+clears. Operations pass level 8 in order, and a piece's insertion whose slot was written again after the
+read-back sets no bit (see `Cuts`_). So a slot allocated by a later shot, whose valid bit may already be set,
+is never a candidate, and neither is the shot's own slot. With more than eight live level-8 nodes the shot is reported as NEIGHBORS, so
 there are at most 16 candidate slots.
 
 The search of each shot sees every insertion issued before it, because operations pass the levels in order
 and the forwarding mux covers the one that is still being written.
 
 Search and insertion take the same pass. A piece insertion from a cut does no search. A shot that was not
-stored because the window is full searches without inserting. A malformed shot neither searches nor inserts.
+stored because the window is full, or that has zero width or height, searches without inserting. A malformed
+shot neither searches nor inserts.
 
 The macro levels cannot tell apart shots that lie close together in y without overlapping. Take 200 shots of
 4 x 4 in a band 1,400 units high, with x rising by one unit every 20 shots. They share one or two home slots,
@@ -970,7 +982,7 @@ Derivative in a smaller outline
 
 A cost-reduced chip takes the block into a slot of at most 4,000,000 um\ :sup:`2`, 11% below the
 4,492,420 um\ :sup:`2` of the released layouts. The derivative aquifer_dcf_compact125 is laid out from the
-patched copy of `Tag of the first piece`_, so the first piece of a cut takes its own tag and REVISION reads 1.
+copy of the RTL with the REVISION register, which reads 1 (see `REVISION tie cells`_).
 It has the same eight macros, ports, pin edges and pin order, clocks and modes as the released layouts, and
 every limit of aquifer_dcf_eco125 but two. It has no touched-cell
 goal, since every layer is new, and its die holds at most 4,000,000 um\ :sup:`2`. ``make compact125`` builds
@@ -1066,7 +1078,10 @@ REVISION tie cells
 ~~~~~~~~~~~~~~~~~~
 
 The patch ``eco/metal125_rtl.patch`` adds the read-only REVISION register at word 9 (0x024), whose STEPPING
-field in bits 3 to 0 reads 1 (the interface specification, section Registers). Synthesis folds the constant
+field in bits 3 to 0 reads 1 (the interface specification, section Registers). ``make metal125-copy`` applies
+it, with the bench patches ``eco/fix125_tests.patch`` and ``eco/metal125_tests.patch``, to a copy of the RTL,
+the bench and the design description under ``build/metal125/``, which is the RTL of aquifer_dcf_compact125.
+Synthesis folds the constant
 value: bits 1 to 3 leave no gate and bit 0 becomes a term of the address decode. A netlist step after
 synthesis (``scripts/revision_ties.tcl``) therefore decodes a read of word 9 in a capture cycle once, with 13
 gates, and gives each bit its own
@@ -1295,12 +1310,12 @@ sign-off counts the same 84,706 against the ceiling of 93,000 (r16).
 Smaller tags
 ~~~~~~~~~~~~
 
-The tags are the main cost of the expiry scanner: 5,632 flops, 512 clock gates and a 3,500-cell multiplexer
+The tags are the main cost of the expiry scanner: 5,120 flops, 512 clock gates and a 3,500-cell multiplexer
 that brings 64 of them to the compares. A tag of fewer bits alone would alias after a jump in x, because the
 shots in flight may lie any distance apart. An exact scheme with three bits a slot rests on these facts:
 
-- A piece's far column is at most four columns right of its shot's column (a width is below 4,096), and at
-  most one column left of it (a zero width at a column start).
+- A stored piece's far column is its shot's column or at most four columns right of it, because its width
+  is at least 1 and below 4,096.
 - Within a field the sweep only moves forward, and it takes the column of every shot that becomes the oldest
   in flight, for at least one cycle.
 - Once the sweep has reached a shot's column, each of that shot's pieces lies at most four columns right of
@@ -1311,9 +1326,7 @@ From the sweep's last and new value, one 8-bit vector for the whole window gives
 the cycle: those up to three columns behind the last sweep, those that the step passed, and all of them for a
 step of five columns or more. A slot written while its far column lies more than four columns right of the
 sweep is unarmed. It must be armed in the cycle in which the sweep register holds its shot's column. The
-shot's own slot can wait in the shot's flight queue entry and be armed from there, one a cycle. A zero-width
-shot at a column start must instead expire in that cycle, which needs a direct expiry through the arming
-decoder.
+shot's own slot can wait in the shot's flight queue entry and be armed from there, one a cycle.
 
 The pieces of a cut are the hard case. A store can come while its shot is in flight and far ahead of the
 sweep, and the sweep register holds that shot's column for one cycle only when it and the shot before it
