@@ -268,7 +268,7 @@ records leave in the order in which their shots were accepted.
      - LATE
      - the dose check, or the storing or output of a cut, could not finish within the latency bound; the
        shot was passed on as it came and was not dose-checked. A rectangle over the aperture is still split,
-       as in rule 3. A LATE shot that was not stored is also reported as WINDOW_FULL
+       as in rule 3. A LATE shot that found no free slot is also reported as WINDOW_FULL
    * - 31
      - (none)
      - Always 0
@@ -281,12 +281,14 @@ for that shot (see `Limit updates`_).
 
 #. A malformed shot is passed on unchanged, is not stored and is not dose-checked. It is reported as
    MALFORMED alone, with neighbors 15 and dose 0.
-#. An undersize shot is reported and otherwise handled like any other shot.
+#. An undersize shot is reported and otherwise handled like any other shot, except for a zero size (rule 4).
 #. A rectangle wider than MAX_WIDTH is split into two columns, the left one ceil(width/2) wide and the right
    one floor(width/2). A rectangle taller than MAX_HEIGHT is split into two rows in the same way, the lower
    one ceil(height/2) high. Because the aperture is at least 2048, each piece fits. The pieces leave column by
    column, the lower piece first. A triangle over the aperture is passed on whole and reported as OVERSIZE.
-#. The shot is stored in the window, whole, unless the window is full (WINDOW_FULL).
+#. The shot is stored in the window, whole, unless the window is full (WINDOW_FULL). A shot of zero width or
+   height overlaps nothing and is never stored, but it is still reported as WINDOW_FULL when the window is
+   full.
 #. The shot is dose-checked against the stored pieces that overlap it. A stored piece is what an earlier shot
    of the same field left in the window: a whole shot, or the pieces of a cut. A triangle counts as its
    bounding box. The overlap of two boxes is the box of the cells that both cover, and its area is
@@ -314,19 +316,9 @@ leaves a shot with no record.
 Expiry cannot change this outcome, because a stored piece is freed only once no current or later shot can
 overlap it: when bits 19 to 10 of its far x edge are below bits 19 to 10 of the x of the oldest shot in flight
 (or, with none in flight, of the shot waiting at the input). So a piece stays stored for up to 1,024 units
-beyond its far edge, and for up to 32 cycles more. A shot of zero width at x = 0 has its far x edge at -1,
-left of every x, so its slot is freed as if the sweep had already passed it. The window is full only when 512
-pieces are stored by that rule. A shot is in flight from the edge that accepts it until the re-fracture unit
-has handed on its last record and its violation record, which is never later than they leave the block.
-
-In ``aquifer_dcf`` (120 MHz) and ``aquifer_dcf_eco125`` (125 MHz), the first piece of a cut is an exception to
-this rule: its slot is freed by the far x edge of its whole shot instead of its own. The two edges can lie in
-different 1,024-unit columns only where the first piece is the part left of the overlap. Where they do, the
-slot stays taken, and no later shot or piece can have it, until bits 19 to 10 of the x of the oldest shot in
-flight pass those of the shot's far x edge, which can be long after the 32 cycles. A shot or piece can
-therefore find no free slot, and be reported as WINDOW_FULL, while fewer than 512 pieces are stored by the
-rule, one slot early for each such cut. In ``aquifer_dcf_compact125`` the first piece is freed by its own far
-x edge like every other piece, so every piece frees its slot within the 32 cycles.
+beyond its far edge, and for up to 32 cycles more. The window is full only when 512 pieces are stored by that
+rule. A shot is in flight from the edge that accepts it until the re-fracture unit has handed on its last
+record and its violation record, which is never later than they leave the block.
 
 Record order and timing
 -----------------------
