@@ -7,8 +7,7 @@ SRAMs and 112,004 placed cells, routes its signals on Metal1 to Metal5, and brin
 on TopMetal1. TopMetal2 is left to the chip. The base revision runs at 120 MHz and is signed off. A second
 revision, raised to 125 MHz by a timing ECO on the same layout, is signed off too (run r20). These two make up
 release 1.0. A third revision, ``aquifer_dcf_compact125``, is the block in a smaller outline for a
-cost-reduced chip, with a fix of the window manager and a REVISION register (see `Derivative in a smaller
-outline`_). The fixed, spare-cell, metal-only and second stepping revisions (``aquifer_dcf_fix125``,
+cost-reduced chip, with a REVISION register (see `Derivative in a smaller outline`_). The fixed, spare-cell, metal-only and second stepping revisions (``aquifer_dcf_fix125``,
 ``aquifer_dcf_spare125``, ``aquifer_dcf_metal125`` and ``aquifer_dcf_rev2_125``) are not built by this tree.
 Their scripts and patches are kept, and they run at commit d21a9d9.
 
@@ -702,10 +701,6 @@ Revisions and clock rates
      - 20 ns
      - SIGNOFF PASS in r32 and r35
 
-``aquifer_dcf`` and ``aquifer_dcf_eco125`` free the window slot of a cut's first piece late in some cases
-(see `Known limits and open items`_), and ``aquifer_dcf_compact125`` does not. The ID register reads the same
-in all three revisions. Only the REVISION register at 0x024, which the derivative adds, tells them apart.
-
 The writer allows 2.5 ``clk`` cycles a shot at both rates, that is 48 Mshot/s at 120 MHz and 50 Mshot/s at
 125 MHz. On the sustained workload the block takes 2,467 cycles for every 1,000 shots, and the first record
 of a shot leaves at most 36 cycles after it was accepted (r17). The bound of 36 cycles is 300 ns at 120 MHz
@@ -719,17 +714,14 @@ Then read 0x024.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 40 60
 
    * - Read of 0x024
      - Revision
-     - First-piece fix
    * - ``apb_pslverr``, data 0
      - ``aquifer_dcf`` or ``aquifer_dcf_eco125``
-     - absent
    * - 0x00000001, no error
      - ``aquifer_dcf_compact125``, STEPPING 1
-     - present
 
 The register's access rules are in the interface specification, section Registers.
 
@@ -819,10 +811,9 @@ Derivative in a smaller outline
 -------------------------------
 
 ``aquifer_dcf_compact125`` is the block for the cost-reduced chip, in a slot of at most
-4,000,000 um\ :sup:`2`. Its logic is that of the RTL with two patches, which make the first piece of a cut
-free its slot by its own far x edge and add the REVISION register, which reads 1 (the plan, section Tag of
-the first piece). It runs ``clk`` at 8.000 ns with every limit of the 125 MHz revision, and its ports,
-their edges and their order on each edge are those of the released layouts. Every layer is new, laid out
+4,000,000 um\ :sup:`2`. Its logic is that of the RTL with the REVISION register added (the plan, section
+REVISION tie cells). It runs ``clk`` at 8.000 ns with every limit of the 125 MHz revision, and its ports, their
+edges and their order on each edge are those of the released layouts. Every layer is new, laid out
 from synthesis in its own outline (the plan, section Derivative in a smaller outline). The figures below come
 from run r32 and again from r35, on the layout with the input port buffers.
 
@@ -913,8 +904,7 @@ static drop of 0.073% on VDD and 0.099% on VSS.
 Differences from the 125 MHz revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The first piece of a cut frees its slot by its own far x edge (the interface specification, section What
-  happens to a shot), and REVISION at 0x024 reads 1 (section Registers).
+- REVISION at 0x024 reads 1 (the interface specification, section Registers).
 - The clock tree is shorter, so the port budgets of the hand-off constraints count from a mean ``clk``
   arrival of 1.546 ns at the slow corner, where the 125 MHz revision's count from 2.124 ns. Take the
   derivative's own constraints and timing models.
@@ -960,11 +950,12 @@ Known limits and open items
 - At the fast corner the SRAMs are timed with the kit's 1.32 V, -55 C views, the nearest to the cells'
   -40 C corner.
 - Capture cycles in test mode are not timed, and no test patterns exist.
-- In ``aquifer_dcf`` and ``aquifer_dcf_eco125`` the first piece of a cut keeps the right-edge tag of its
-  whole shot. Where that piece is the part left of the overlap, its window slot can stay taken longer than
-  the interface's 32 cycles, and WINDOW_FULL can come one slot early for each such cut (the design review,
-  row 53). No run of their bench reaches it. ``aquifer_dcf_compact125`` has the fix, and its bench adds the
-  cases that reach it (the plan, section Tag of the first piece).
+- Parts of ``aquifer_dcf`` and ``aquifer_dcf_eco125`` made from the layouts of release 1.0, which later
+  releases keep, give the first piece of a cut the right-edge tag of its whole shot. Where that piece is the
+  part left of the overlap, its window slot can stay taken longer than the interface's 32 cycles, and
+  WINDOW_FULL can come one slot early for each such cut (the design review, row 53). Software cannot tell
+  such a part from one built from this tree's RTL, which gives every piece its own tag, because their
+  registers read the same.
 - DRC ran without the extra rule sets of the kit's deck.
 - Five mutants survive the mutation check, three of the whole block's 30 and two of the control draw's 20.
   By reasoning that was not proved, none can change what the ports show within the latency bound (the
