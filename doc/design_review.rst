@@ -569,29 +569,24 @@ control draw.
        the tag names column 21. The slot is then taken far longer than the 32 cycles after the interface's
        rule frees the piece, so WINDOW_FULL can come one slot early for each such cut.
      - low
-     - None in release 1.0, whose RTL is frozen, so both of its revisions, ``aquifer_dcf`` and
-       ``aquifer_dcf_eco125``, keep the fault as a listed miss against the interface's 32-cycle hold, and the
-       integration notes list it among the known limits. The RTL patch ``eco/fix125_rtl.patch`` fixes it, and
-       ``aquifer_dcf_compact125`` is laid out from the RTL with that patch. The store step selects the tag
-       value, so the first piece's write takes the tag of its own far x edge, and the expiry scanner's tag
-       port gets a second write, into the shot's slot, as that piece is stored. No flop is added (the plan,
-       section Tag of the first piece).
-     - No run of the release 1.0 bench reaches it, because the sweep passes both columns at once in every case
-       that leaves such a part. In a scratch copy of the bench, this cut followed by a shot every 30 units
-       with 10 idle cycles between them failed the slot check of row 34, with slot 11 not free 32 cycles after
-       the sweep passed column 20. The bench patch ``eco/fix125_tests.patch`` adds that case as
-       ``first_piece``, judged by the slot check of row 34, and ``first_piece_full``, in which the same cut is
-       followed by a full window and two later shots must each find a slot once the piece is freed, judged at
-       the ports. ``make fix125-shows-fault`` passes only when ``first_piece`` fails through the slot check on
-       the 1.0 RTL and ``first_piece_full`` fails at the ports on the 1.0 RTL and on the 1.0 125 MHz netlist,
-       and it keeps the failure lines. In run r27 it passed: ``first_piece`` left slot 50 taken at cycle 240,
-       more than 32 cycles after the sweep passed column 20, and ``first_piece_full`` saw shot 513 reported
-       WINDOW_FULL with at most 511 pieces held, on the 1.0 RTL and on the 1.0 netlist. Both cases pass on the
-       patched RTL with the other eleven runs (``make fix125-bench``, r27), and ``first_piece_full`` passes on
-       the fixed revision's synthesized and final netlists in its sign-off bench (r27). Run r28, the
-       clean-checkout rebuild for release 1.1, repeated all of these results. Both cases pass in the
-       derivative's sign-off on its RTL and netlists, ``first_piece`` in the extra bench with the slot check
-       (r35).
+     - The store step selects the tag value, so the first piece's write takes the tag of its own far x edge,
+       and the expiry scanner's tag port gets a second write, into the shot's slot, as that piece is stored.
+       No flop is needed (the plan, section Tag of the first piece). The fix is in the RTL of all three
+       revisions. Parts made from the layouts of release 1.0 keep the fault, and the integration notes list
+       it among the known limits.
+     - The bench patch ``eco/fix125_tests.patch`` adds ``first_piece``, this cut followed by a shot every 30
+       units with 10 idle cycles between them, judged by the slot check of row 34, and ``first_piece_full``,
+       in which the same cut is followed by a full window and two later shots must each find a slot once the
+       piece is freed, judged at the ports. In run r27 (``make fix125-shows-fault``) both failed on the RTL of
+       release 1.0: ``first_piece`` left slot 50 taken at cycle 240, more than 32 cycles after the sweep
+       passed column 20, and ``first_piece_full`` saw shot 513 reported WINDOW_FULL with at most 511 pieces
+       held, on the RTL and on the 125 MHz netlist. On the RTL of commit 5ac01c3, which lacks the fix,
+       ``random`` with seed 2 fails the slot check too, with slot 58, and on commit f129d86, with the fix, every
+       run of ``make bench-runs BENCH_QUICK=1`` passes. Both cases run in the sign-off of every revision,
+       ``first_piece`` with the slot check. On the RTL of commit fd1ccea both pass (``make fix125-bench-runs
+       BENCH_QUICK=1 FIX125_BENCH_RUNS="first_piece first_piece_full"``), and they pass in the derivative's
+       sign-off on its RTL and netlists (r35). No sign-off of ``aquifer_dcf`` or ``aquifer_dcf_eco125`` with
+       them is recorded.
    * - 54
      - The README's layout picture showed signal wire over the whole core, so that cells, macros, channels
        and pins could not be told apart, and a second picture showed the placement of run r06, long
