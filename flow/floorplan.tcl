@@ -236,12 +236,29 @@ proc place_pins_in_order {edge names low high} {
         set size {0.2 0.72}
     }
     set die [[ord::get_db_block] getDieArea]
+
+    # Keep two tracks between pins, first pushing crowded pins up the edge, then back from its end
+    set tracks {}
     set previous -1e9
     foreach entry $along {
-        lassign $entry name position
-        set place [expr {max(round(($start + ($position - $first) * $scale) / $pitch), $previous + 2)}]
-        set previous $place
-        set place [expr {$place * $pitch}]
+        set track [expr {max(round(($start + ([lindex $entry 1] - $first) * $scale) / $pitch), $previous + 2)}]
+        lappend tracks $track
+        set previous $track
+    }
+    set next [expr {int(floor($high / $pitch)) + 2}]
+    for {set index [expr {[llength $tracks] - 1}]} {$index >= 0} {incr index -1} {
+        set track [expr {min([lindex $tracks $index], $next - 2)}]
+        lset tracks $index $track
+        set next $track
+    }
+    if {[lindex $tracks 0] * $pitch < $low - $pitch} {
+        error [format "floorplan: the %s pins need %.2f um from %.2f um, past %.2f um" $edge \
+            [expr {([lindex $tracks end] - [lindex $tracks 0]) * $pitch}] $low $high]
+    }
+
+    foreach entry $along track $tracks {
+        set name [lindex $entry 0]
+        set place [expr {$track * $pitch}]
         switch $edge {
             west {set location [list 0.0 $place]}
             east {set location [list [expr {[$die xMax] / double($dbu)}] $place]}
@@ -250,11 +267,8 @@ proc place_pins_in_order {edge names low high} {
         }
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary -placed_status
     }
-    if {$place > $high + $pitch} {
-        error [format "floorplan: the %s pins run to %.2f um, past %.2f um" $edge $place $high]
-    }
     puts [format "floorplan: %d pins on the %s edge from %.1f to %.1f um, in their order, spacing scaled by %.3f" \
-        [llength $names] $edge [expr {$start}] $place $scale]
+        [llength $names] $edge [expr {[lindex $tracks 0] * $pitch}] $place $scale]
 }
 
 # Place the pins by edge, between the macros of that edge
