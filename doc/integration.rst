@@ -702,9 +702,9 @@ Revisions and clock rates
      - SIGNOFF PASS in r32 and r35
 
 The writer allows 2.5 ``clk`` cycles a shot at both rates, that is 48 Mshot/s at 120 MHz and 50 Mshot/s at
-125 MHz. On the sustained workload the block takes 2,467 cycles for every 1,000 shots, and the first record
-of a shot leaves at most 36 cycles after it was accepted (r17). The bound of 36 cycles is 300 ns at 120 MHz
-and 288 ns at 125 MHz.
+125 MHz. The interface specification, section Record order and timing, gives the block's cycles per 1,000
+shots on the sustained workload and its bound of 36 cycles from acceptance to the first record, which is
+300 ns at 120 MHz and 288 ns at 125 MHz.
 
 Telling the revisions apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -258,9 +258,14 @@ records leave in the order in which their shots were accepted.
      - at least one overdosed overlap was left in the output (see the rules below)
    * - 28
      - NEIGHBORS
-     - the shot overlaps more than eight stored pieces, or its search met more candidates than the search
-       can hold, or its lookup met more than eight window records that overlap it (a shot just behind a cut
-       can meet the whole cut shot there); the shot was not dose-checked
+     - the search met more than it can hold: more than eight tree words at one of the four SRAM levels,
+       more than eight live level-8 nodes (16 candidate slots), or more than eight window records that
+       overlap the shot in its lookup (a shot just behind a cut can meet the whole cut shot there); the shot
+       was not dose-checked. The SRAM levels keep bounds in 1,024-unit y blocks and 16-unit x blocks, so a
+       shot can meet this with no stored piece overlapping it when stored pieces lie close to it in y. It can
+       come with LATE, when the search has already found more than 16 candidate slots and runs out of time
+       before it has read every tree word that it needs. A lookup that meets more than eight overlapping
+       records sets NEIGHBORS alone
    * - 29
      - WINDOW_FULL
      - the shot, or one of its cut pieces, found no free slot and was not stored
@@ -294,8 +299,9 @@ for that shot (see `Limit updates`_).
    bounding box. The overlap of two boxes is the box of the cells that both cover, and its area is
    its width times its height. A pair is overdosed when dose + neighbor's dose exceeds DOSE_LIMIT and the
    overlap area is at least MIN_OVERLAP.
-#. If more than eight stored pieces overlap the shot, the shot is not dose-checked (NEIGHBORS). It is
-   treated as if the check had found nothing, and is still split if it is over the aperture.
+#. If more than eight stored pieces overlap the shot, the shot is not dose-checked. It is reported as
+   NEIGHBORS, or as LATE when its search runs out of time first. It is treated as if the check had found
+   nothing, and is still split if it is over the aperture.
 #. If no pair is overdosed, the shot leaves as it came (or as its split pieces).
 #. Otherwise the overlap to cut is that of the overdosed pair with the largest area. Ties go to the
    neighbor with the smaller x, then the smaller y, then the smaller width, then the smaller height. The
@@ -335,9 +341,15 @@ records, marked with the piece bit.
 
 While ``out_ready`` and ``viol_ready`` are high, the first record of each shot leaves at most 36 ``clk``
 cycles after the edge that accepted it. The block keeps this bound by dropping the dose check of a shot that
-would miss it, and reports such a shot as LATE. On the sustained workload of the plan 50 shots in 4,000 are
-LATE (12.5 in a thousand, run r18), most of them shots whose missed neighbors could not all be read from the
-window in time.
+would miss it, and reports such a shot as LATE. The bound holds for every shot during whose life, from
+acceptance to its first record, both readies stay high, however recently an earlier stall ended.
+
+A shot can be LATE when stored pieces lie near it, or near one of the 20 shots accepted before it, in the
+tree's coarse bounds (1,024-unit y blocks and 16-unit x blocks), even when none of them overlaps it, and when
+one of those shots was cut or split. On the sustained workload of the plan 53 or 54 shots in 4,000 are LATE,
+and 1,000 shots take 2,476.6 to 2,479.1 cycles, depending on the cycle after the release of ``rst_n`` at
+which the first shot arrives (run r40). Most of them are shots whose missed neighbors could not all be read
+from the window in time.
 
 The block accepts one shot every two cycles at most. With every neighbor cached it takes one shot every two
 cycles while the neighbors of each shot lie under the words of its own search path, and under one further
@@ -438,7 +450,7 @@ and ignore writes.
        ``aquifer_dcf_eco125`` (see below)
 
 CONTROL to MIN_OVERLAP are the limits. STATUS, SHOT_COUNT and VIOLATION_COUNT come from the core. They are
-copied into the ``pclk`` domain continually, so a read returns a value that is a few cycles old. While
+copied into the ``pclk`` domain continually, so a read returns a value at most 24 ``pclk`` cycles old. While
 ``rst_n`` is asserted, a read of any of these three answers with ``apb_pslverr`` and returns 0. The news of
 the reset crosses to the ``pclk`` domain, so this starts up to three ``pclk`` cycles after ``rst_n`` falls
 and ends a few cycles after its release.
@@ -509,7 +521,7 @@ Requests that meet
    * - Two writes to limits in quick succession
      - The core ends up with the values of the last write. It may or may not take the first set on its own.
    * - An APB read of SHOT_COUNT while shots are accepted
-     - Returns a count between the values before and after the read, a few cycles old.
+     - Returns a count between the values before and after the read.
    * - A slot freed by expiry and given to a new shot while the slot is cached
      - The new shot's window write replaces the cached copy at once, so no later shot sees the old shot.
    * - Two shots in a row that insert into the same tree node
