@@ -1385,5 +1385,4 @@ less one, and the largest latency of a first record. Some shots on this workload
 three quarters of the neighbors miss the cache and the lookup stage reads the misses of one shot at a time,
 so the shots behind a shot with several misses reach it too late for their own reads. The reference model
 gives 10.5 LATE shots in a thousand with three lanes and 6.0 with four (``make model`` on commit ff0e6b4).
-The bench gives 50 in 4,000 on the RTL of commit 5b8d582 with three lanes, 47 of them at the window read
-deadline (run r18).
+The bench's figures are given once, in the interface specification, section Record order and timing.
