@@ -351,3 +351,12 @@ routed design. Each record names the commit it ran on.
      - 273 first route, 253 after repair
      - 0 router; DRC clean
      - 3,992,747 um2, 71.7% routed
+   * - r40
+     - `The mended RTL, its directed bench and review <r40_mended_rtl.rst>`_
+     - simulation: 13 directed runs, 3 listed misses; locked bench passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
