@@ -995,3 +995,14 @@ fd1ccea (r40).
      - medium
      - Open. A third bank of deferred pieces would allow twice the pieces in flight.
      - A scratch copy of the directed bench on commit eec38ff (r40).
+   * - 90
+     - Found by the sign-off command's mutant check on commit fd1ccea: survivors 6 (level 8's parent count, bit 4
+       stuck at 0), 25 (entry 5 of the level-7 list, a constant bit inverted), 94 (level 5's ``in_time``
+       stuck at 0 in its late test), 100 (``cut_count == 2'd1`` of the re-fracture unit's deferred banks) and
+       108 (level 3's path write of node 6 inverted).
+     - medium
+     - 6 and 108 change nothing at the ports: the parent count never exceeds 9, and the late write of node 6
+       only widens a node that no search samples in that cycle. 94 changes nothing while no shot in the
+       tree is 64 cycles old. 25 and 100 are open and need cases: a level-6 search with three parents whose
+       children are all live, and a one-piece cut decided while the second bank is busy near age 32.
+     - Reasoned from the RTL, not proved. The bars pass with 28 of 30 and 17 of 20 caught (CI on fd1ccea).
