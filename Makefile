@@ -128,7 +128,7 @@ SIGNOFF_START := $(if $(filter signoff signoff-chains,$(MAKECMDGOALS)),$(shell d
 # A job writes its exit status and seconds to NAME.status when it ends. Jobs in the background ignore an
 # interrupt, so an interrupt stops the whole process group.
 .PHONY: signoff signoff-chains signoff-own
-signoff: gds routed-picture eco compact125 compact125-pictures
+signoff: gds routed-picture eco compact125 compact125-pictures $(FIX125_COPY)
 signoff signoff-chains:
 	@start=$(or $(SIGNOFF_START),$$(date +%s)); logs=$(SIGNOFF_LOGS); \
 	  test $(SIGNOFF_PARALLEL) -ge 1 || { echo "signoff: SIGNOFF_PARALLEL must be at least 1"; exit 1; }; \
