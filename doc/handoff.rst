@@ -3,7 +3,7 @@ Hand-off views
 
 Chip integration takes the block as a set of views that make builds from the final layout of each revision.
 They are written under ``build/handoff/REVISION/`` and are never committed. There are three revisions:
-``aquifer_dcf`` at 120 MHz and ``aquifer_dcf_eco125`` at 125 MHz, which make up release 1.0, and
+``aquifer_dcf`` at 120 MHz, ``aquifer_dcf_eco125`` at 125 MHz and
 ``aquifer_dcf_compact125``, the derivative in a smaller outline (the integration notes, section Derivative in
 a smaller outline). The fixed, spare-cell, metal-only and second stepping revisions are not built by this
 tree, and their views are built at commit d21a9d9. The cell is named ``aquifer_dcf`` in every revision, and
@@ -52,8 +52,8 @@ Each timing model is written in a run of its own with only its corner loaded, fr
 constraints without ``set_driving_cell``, so that the drive of the clock port is not counted into every arc.
 The ``shift`` mode has constraints but no timing model.
 
-With ``THREADS=4`` on the layout that ``make gds`` builds at commit 78095ac (166 s), the targets took these
-times at commit da07430.
+In run r41 (``make signoff`` on a clean checkout of commit bcb2534) the view chain took these times for all
+three revisions, beside two sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -61,12 +61,10 @@ times at commit da07430.
 
    * - Command
      - Time
-   * - ``make handoff``
-     - 21 s
-   * - ``make handoff-check``
-     - 129 s
-   * - ``make handoff-check-faults``
-     - 4 s
+   * - ``make handoff-all``, views and checks
+     - 1,366 s
+   * - ``make handoff-check-faults-all``
+     - 28 s
 
 Pin access and antenna figures
 ------------------------------
@@ -103,9 +101,8 @@ arrival for setup and less the late arrival for hold.
 
 The budgets therefore assume these latencies from the clock port to the registers. You state them to the
 top, whose clock tree must reach the block's clock port this much earlier than the registers at the other
-end of each link for the budgets to hold. Both modes gave the same figures, from ``make handoff`` at commit
-da07430, and the 125 MHz revision, whose clock tree is frozen, gave the same figures again
-(``make handoff-all`` at commit 90e1662).
+end of each link for the budgets to hold. Both modes gave the same figures in run r41, and so did the 125 MHz revision,
+whose clock tree is frozen. The derivative's own figures are in its constraints.
 
 .. list-table::
    :header-rows: 1
@@ -117,27 +114,26 @@ da07430, and the 125 MHz revision, whose clock tree is frozen, gave the same fig
      - ``pclk`` mean
      - ``pclk`` early to late
    * - slow_1p08V_125C
-     - 2.124 ns
-     - 2.018 to 2.230 ns
-     - 1.136 ns
-     - 1.079 to 1.192 ns
+     - 2.014 ns
+     - 1.913 to 2.115 ns
+     - 1.014 ns
+     - 0.964 to 1.065 ns
    * - typ_1p20V_25C
-     - 1.310 ns
-     - 1.245 to 1.376 ns
-     - 0.717 ns
-     - 0.681 to 0.753 ns
+     - 1.252 ns
+     - 1.189 to 1.314 ns
+     - 0.638 ns
+     - 0.606 to 0.670 ns
    * - fast_1p32V_m40C
-     - 0.844 ns
-     - 0.802 to 0.886 ns
-     - 0.484 ns
-     - 0.459 to 0.508 ns
+     - 0.820 ns
+     - 0.779 to 0.861 ns
+     - 0.427 ns
+     - 0.406 to 0.448 ns
 
 Checking the views
 ------------------
 
-The check compares each view with the layout it came from. Its figures are from ``make handoff-check`` at
-commit da07430, and those of the pin access and antenna rows from run r26 (commit beb8920), in which the check
-passed on both revisions and failed on each of its 11 planted views.
+The check compares each view with the layout it came from. Its figures are those of the 120 MHz revision in
+run r41, in which the check passed on all three revisions and failed on each of its planted views.
 
 .. list-table::
    :header-rows: 1
@@ -170,12 +166,12 @@ passed on both revisions and failed on each of its 11 planted views.
      - Worst setup and hold slack at each port with the hand-off constraints against the block's own, on
        ``final.odb`` with the corner's parasitics, in both modes
      - 0.15 ns below, 0.005 ns above
-     - 0.118 ns below (slow, ``scan_out[1]``), 0.002 ns above (fast)
+     - 0.112 ns below (slow, ``in_ready``), 0.002 ns above (fast)
    * - Timing models
      - Worst setup and hold slack at each port and the clock-to-output of each output, each model in a
        wrapper against ``aquifer_dcf_physical.v`` with the corner's parasitics, with the same constraints
      - 0.05 ns
-     - 0.037 ns (slow hold, ``apb_paddr[4]``)
+     - 0.040 ns (slow hold, ``apb_paddr[3]``)
 
 The hand-off budgets may show less slack than the block's own, because from the clock port they lose the
 clock reconvergence credit that a path gets for the tree it shares with the reference register. They show
@@ -191,22 +187,22 @@ The models carry each corner's own clock-to-output.
      - Model
      - Routed netlist
    * - slow_1p08V_125C
-     - 2.265 to 4.972 ns
-     - 2.264 to 4.968 ns
+     - 1.547 to 5.223 ns
+     - 1.545 to 5.219 ns
    * - typ_1p20V_25C
-     - 1.377 to 2.967 ns
-     - 1.376 to 2.964 ns
+     - 0.957 to 3.129 ns
+     - 0.957 to 3.126 ns
    * - fast_1p32V_m40C
-     - 0.895 to 1.825 ns
-     - 0.895 to 1.823 ns
+     - 0.631 to 1.947 ns
+     - 0.630 to 1.944 ns
 
 ``rst_n`` and ``presetn`` are listed misses of the model check. A model folds the clock tree into the setup
 of these inputs, while their ``set_max_delay -ignore_clock_latency`` gives the netlist no such credit, so the
-model shows 1.90 ns (``rst_n``) and 1.03 ns (``presetn``) more slack than the netlist at slow. Take the reset
+model shows 1.81 ns (``rst_n``) and 0.92 ns (``presetn``) more slack than the netlist at slow. Take the reset
 inputs' 8.0 ns bound from the netlist and parasitics, not from the model.
 
 ``make handoff-check-faults`` plants nine bad views from ``tests/cases/`` and two missing ones, and each
-is caught.
+is caught. The derivative gets one bad view more, an abstract without the partial metal areas of its pins.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +211,7 @@ is caught.
    * - Planted view
      - Failure
    * - Abstract turned by 90 degrees
-     - size 1682.100 x 2670.720 um against a die of 2670.720 x 1682.100 um
+     - size 1685.880 x 2678.400 um against a die of 2678.400 x 1685.880 um
    * - ``in_valid`` on Metal4
      - pin ``in_valid`` lacks its Metal3 shape
    * - VSS pin left out
@@ -224,28 +220,42 @@ is caught.
      - pin ``in_data[0]`` on Metal3 has an obstruction within 0.210 um of it or of its way to the edge
    * - ``in_valid`` without its antenna figures
      - pin ``in_valid`` lacks its Metal3 metal area, its cumulative ratio and the layout's gate area of
-       0.7254 um2
+       0.1807 um2
    * - Constraints that source the sign-off budget procedures
      - ``source`` is no plain constraint
    * - Reset bound without its reason
      - ``set_max_delay`` has no written reason above it
    * - Shot input budget without the clock latency
-     - ``in_data[10]`` setup slack 5.348 ns against 3.118 ns with the block's own constraints
+     - ``in_data[10]`` setup slack 5.068 ns against 2.953 ns with the block's own constraints
    * - Slow model given as the fast one
-     - clock-to-output 2.216 to 4.890 ns against 0.895 to 1.823 ns, 285 ports outside 0.05 ns
+     - clock-to-output 1.492 to 5.143 ns against 0.630 to 1.944 ns, 285 ports outside 0.05 ns
    * - Missing model, missing abstract
      - cannot read the file
 
 Not covered
 -----------
 
-The figures above are the 120 MHz revision's. The check of the 125 MHz views passed with the same tolerances
-(``make handoff-all`` at commit 90e1662), with the reset inputs again its only listed misses. The netlist
-without physical-only cells is not timed, because the parasitics name the two antenna diodes that it leaves
-out.
+The figures above are the 120 MHz revision's. In run r41 the views of the other two revisions passed the same
+check with the same tolerances, with the reset inputs again their only listed misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Revision
+     - Budgets, largest gap
+     - Timing models, largest gap
+   * - ``aquifer_dcf_eco125``
+     - 0.116 ns below (slow, ``scan_out[6]``), 0.002 ns above (fast)
+     - 0.040 ns (slow hold, ``apb_paddr[3]``)
+   * - ``aquifer_dcf_compact125``
+     - 0.089 ns below (slow, ``scan_out[0]``), none above
+     - 0.044 ns (slow hold, ``apb_psel``)
+
+The netlist without physical-only cells is not timed, because the parasitics name the antenna diodes that it
+leaves out (one in the 120 and 125 MHz layouts, 231 in the derivative).
 
 ``make signoff`` builds and checks the views of all three revisions, with the planted views of each, in its
-view chain, and they passed in run r35. The derivative's first views failed the model check at the slow corner
-(run r33): a 1.2 mm wire between the pin ``in_data[25]`` and its first gate put the model's input arcs 0.051
-ns from the netlist's. The derivative now buffers such ports just inside the core (the plan, section Input
-port buffers), and its largest gap is 0.034 ns (run r34).
+view chain. The derivative buffers each input port whose first gate lies far inside its core (the plan,
+section Input port buffers), because a timing model gives such a pin the whole capacitance of its wire and
+drifts from the routed netlist by more than the tolerance.
