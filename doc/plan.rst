@@ -981,14 +981,14 @@ Derivative in a smaller outline
 -------------------------------
 
 A cost-reduced chip takes the block into a slot of at most 4,000,000 um\ :sup:`2`, 11% below the
-4,492,420 um\ :sup:`2` of the released layouts. The derivative aquifer_dcf_compact125 is laid out from the
+4,515,461 um\ :sup:`2` of the released layouts. The derivative aquifer_dcf_compact125 is laid out from the
 copy of the RTL with the REVISION register, which reads 1 (see `REVISION tie cells`_).
 It has the same eight macros, ports, pin edges and pin order, clocks and modes as the released layouts, and
 every limit of aquifer_dcf_eco125 but two. It has no touched-cell
 goal, since every layer is new, and its die holds at most 4,000,000 um\ :sup:`2`. ``make compact125`` builds
 it from synthesis at 8.0 ns with the released flow and settings of its own, ``flow/compact125_settings.tcl``,
 which read ``flow/settings.tcl`` and change the values below. The figures in this section are those of run
-r32.
+r41.
 
 Outline
 ~~~~~~~
@@ -1007,30 +1007,30 @@ this size only where a settings file sets ``core_size``, so the released floorpl
      - Derivative
      - Change
    * - Core, um
-     - 2,650.56 x 1,659.42
+     - 2,658.24 x 1,663.20
      - 2,500.80 x 1,561.14
-     - -149.76 x -98.28
+     - -157.44 x -102.06
    * - Core area, um\ :sup:`2`
-     - 4,398,392
+     - 4,421,185
      - 3,904,099
-     - -494,293
+     - -517,086
    * - Die area, um\ :sup:`2`
-     - 4,492,420
+     - 4,515,461
      - 3,992,747
-     - -11.1%
+     - -11.6%
    * - Middle gap between the macro columns, um
-     - 1,081.60
+     - 1,089.28
      - 931.84
-     - -149.76
+     - -157.44
    * - Cells of the scan netlist, share of the core outside the macros
      - 51.9%
-     - 59.6%
-     - +7.7 points
+     - 60.1%
+     - +8.2 points
 
 The macros cover 604,059 um\ :sup:`2` in both, so all of the area comes out of the open core between the
 corners, where the cache, lanes, dose checker and re-fracture sit. The width comes out of the middle gap, and
 the height out of the space between the north and south macro stacks. The derivative's starting utilization,
-59.6% with 1,968,341 um\ :sup:`2` of scan-netlist cells, replaces the 52% of the released revisions, and the
+60.1% with 1,983,395 um\ :sup:`2` of scan-netlist cells, replaces the 52% of the released revisions, and the
 floorplan stops with a message if the cells would fill more than 61% of the core outside the macros, since
 synthesis at 8.0 ns can add cells. The project's floorplan check holds the derivative to its fixed core, a die
 of at most 4,000,000 um\ :sup:`2`, a utilization of at least 58.7% at placement and the aspect ratio between
@@ -1056,20 +1056,20 @@ old place where the edge leaves room, else from the low end with the spacing sca
      - Spacing against the released layout
    * - West
      - 82
-     - 479.8 to 1,246.1
-     - 0.889
+     - 480.1 to 1,052.1
+     - unchanged
    * - East
      - 82
-     - 335.6 to 403.6
+     - 385.1 to 655.6
      - unchanged
    * - North
      - 117
-     - 799.6 to 1,721.8
-     - 0.866
+     - 799.7 to 1,721.3
+     - 0.855
    * - South
      - 20
-     - 799.6 to 1,721.3
-     - 0.861
+     - 799.7 to 1,721.3
+     - 0.855
 
 Sign-off compares the ports and the pin order on each edge with the released placed layout (its
 ``[frozen]`` table keeps ``ports`` and ``pin_order``).
@@ -1089,8 +1089,8 @@ tie cell (``revision_bitN_tie``, a tie-high for bit 0 and tie-lows for bits 1 to
 (``revision_bitN_mux``) in front of ``u_registers.read_data[N]``. The multiplexer passes the old data input
 except in that read, where it passes the tie cell. A later metal-only change sets any bit by moving one wire
 to a spare tie cell of the other kind. The floorplan holds the 21 cells named ``revision_*`` from every repair,
-and the step's netlist and the routed one are proved equal to the patched RTL. The netlist has 84,979 logic
-cells (88,978 in all) and 20,757 flip-flops, against 84,962 from synthesis at 8.0 ns.
+and the step's netlist and the routed one are proved equal to the patched RTL. The netlist has 87,010 logic
+cells (90,609 in all) and 20,768 flip-flops, against 86,993 from synthesis at 8.0 ns.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1113,12 +1113,12 @@ Seven more groups stand beside the registers of the units where a late fix is li
 the mean place of each unit's registers: three beside the APB registers (``u_registers``), two beside the slot
 allocator (``u_window.u_allocator``) and two beside the window manager as a whole (``u_window``). The stage
 then finds the logic cell farthest from any group and adds a group beside it while that cell is more than
-150 um away. Ten groups were added so, which makes 99 groups and 1,485 spares. Measured in a straight line
+150 um away. Eleven groups were added so, which makes 100 groups and 1,500 spares. Measured in a straight line
 from each logic cell's center to the center of its nearest group, the farthest logic cell outside the
-channels is 144.5 um from a group.
+channels is 141.8 um from a group.
 
 The channels between facing SRAMs are the exception. The tree paths and the SRAM pins' wires squeeze through
-them, so no spare may stand there, and a logic cell in a channel can be 260.3 um from a group. A fix in a
+them, so no spare may stand there, and a logic cell in a channel can be 244.1 um from a group. A fix in a
 channel therefore needs a longer wire, or a spare buffer to drive it, than a fix elsewhere.
 
 Each group holds 15 cells. The mix follows what a late fix needs: a few gates that together make any small
@@ -1176,11 +1176,11 @@ no clock tree. Because every group has a tie-low and a tie-high of its own, each
 metal change builds can come from a tie cell of its own, and a later change can set one bit by moving one
 wire.
 
-Every instance name of a spare starts with ``spare_``, then the group (``spare_g000`` to ``spare_g098``) and
+Every instance name of a spare starts with ``spare_``, then the group (``spare_g000`` to ``spare_g099``) and
 the cell's place in it (``nand2_0``, ``flop``, ``tiehi``). The stage writes each group's kind and center to
 ``spare_groups.txt`` in the layout's reports folder.
 
-The 1,485 spares are 1.67% of the 88,970 standard cells of the stitched netlist, and the stage stops if the
+The 1,500 spares are 1.66% of the 90,601 standard cells of the stitched netlist, and the stage stops if the
 spares would fall outside 1% to 2% of them. The reach is 150 um, because a reach of 100 um needed about 4% of
 the base's cells (the design review, row 59). Spares are not counted as logic cells.
 
@@ -1189,7 +1189,7 @@ a flop named ``spare_*`` whose clock pin is tied, counts the idle spares out of 
 both counts. A spare flop with its clock pin on a clock net fails it (``make check-floorplan-compact125-faults``,
 with the planted fault ``tests/cases/floorplan_spare_flop_clocked.awk``). The flow's constraint check, which
 stops a stage on an untimed register, leaves out a ``spare_*`` flop whose clock pin a tie cell holds and states
-the count (``check: 99 spare flops left untimed``). A spare flop on a clock net still stops it.
+the count (``check: 100 spare flops left untimed``). A spare flop on a clock net still stops it.
 
 Margins and the last ECO stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1198,26 +1198,24 @@ The released design never met 8.0 ns from the flow alone, and sign-off extracted
 0.055 ns worse than the flow. The derivative's repair therefore keeps 0.05 ns of setup margin at placement,
 at the clock tree and on the global routes, and 0.10 ns on the extracted wires. A last ECO stage on the routed
 database (``eco/compact125_round.tcl``) sizes and buffers the paths left below 0.10 ns on each corner's
-extracted wires, as the 125 MHz revision's round does. In run r32 the flow ended at +0.054 ns of setup slack
-at the slow corner, the ECO stage found three endpoints below its margin and took its one repair back as a
-loss, and sign-off read +0.092 ns.
+extracted wires, as the 125 MHz revision's round does. In run r41 the flow ended at +0.121 ns of setup slack
+at the slow corner, the ECO stage found no endpoint below its margin after placing the port buffers below, and
+sign-off read +0.129 ns.
 
 Input port buffers
 ~~~~~~~~~~~~~~~~~~
 
-In the smaller outline the placer puts many input registers far from their pins, up to 2.2 mm, and the flow's
-repair, which holds each input port on one buffer, places that buffer along the wire. In run r32, 92 of the
-144 input ports had a load more than 400 um, the flow's longest wire, from the pin, on wires of up to 1.3 mm
-and 0.27 pF. A timing model can only give such a pin the wire's whole capacitance, so its input arcs drift
-from the routed netlist: at ``in_data[25]`` by 0.051 ns at the slow corner, over the hand-off views'
-tolerance of 0.05 ns, and in the direction that shows a top 50 ps of hold that the block does not have
-(run r33). Before its repair, the last ECO stage (``eco/compact125_ports.tcl``) therefore puts an
+In the smaller outline the placer puts many input registers far from their pins, and the flow's repair, which
+holds each input port on one buffer, places that buffer along the wire. In run r41, 104 of the 144 input ports
+had a load more than 400 um, the flow's longest wire, from the pin, the farthest 1,418 um away. A timing model
+can only give such a pin the wire's whole capacitance, so its input arcs drift from the routed netlist as the
+wire grows, toward the hand-off views' tolerance of 0.05 ns, and in the direction that shows a top hold margin
+that the block does not have. Before its repair, the last ECO stage (``eco/compact125_ports.tcl``) therefore puts an
 ``sg13g2_buf_4`` just inside the core beside each input port whose farthest load lies beyond 400 um, holds the
 short port wire from repair as the flow does, legalizes the new buffers with every other cell held, and routes
-the changed nets again. The repair then times them on extracted wires. In run r34 it added 92 buffers, the
-farthest 47.1 um from the pin, and the model's largest gap fell to 0.034 ns. Each buffer lies within 136 um of
-a spare group, the reach that the spares keep. The released layouts keep their port wires, whose models lie
-within 0.038 ns.
+the changed nets again. The repair then times them on extracted wires. In run r41 it added 104 buffers, each
+legalized within 35.2 um of its place, and the models' largest gap is 0.044 ns. The released layouts keep
+their port wires, whose models lie within 0.040 ns.
 
 Congestion
 ~~~~~~~~~~
@@ -1229,16 +1227,15 @@ stage, by region.
 .. figure:: images/compact125_congestion.png
    :width: 560
 
-   Global routing congestion of run r32, north up: SRAMs in red, and the gcell edges over the router's
+   Global routing congestion of run r41, north up: SRAMs in red, and the gcell edges over the router's
    adjusted capacity in yellow (one track), orange (two or three) and magenta (four or more). Drawn by
    ``flow/congestion_picture.py`` (``make compact125-pictures``).
 
-The global route ends with 894 tracks over the adjusted capacity on 483 gcell edges, every one of them with
-free tracks left, and 0.1% of the die is above what detailed routing can fill. Almost all of it lies in the two
-north tree channels, where the pin edges of two SRAMs face each other and their pins take the vertical
-Metal2 tracks, and beside those stacks along the west and east core edges, where the SRAMs sit flush with the
-core and only the 10 um margin to the die edge is left. The released layout has 198 such tracks. The detailed
-router cleared every violation in eight passes. The channels keep their minimum height, because a wider
+The global route ends with 100 tracks over the adjusted capacity on 59 gcell edges, every one of them with
+free tracks left, and 0.8% of the die is above what detailed routing can fill. Half of it lies along the east
+core edge beside the level 5 SRAM, where the SRAMs sit flush with the core and only the 10 um margin to the die
+edge is left, and most of the rest in the open core and the north-east tree channel. The released layout has
+183 such tracks. The detailed router cleared every violation by its sixth pass. The channels keep their minimum height, because a wider
 channel takes its height from the open core that the outline is short of.
 
 Supply
