@@ -825,7 +825,8 @@ Clock raise to 125 MHz
 The 125 MHz revision, aquifer_dcf_eco125, is the routed 120 MHz layout after timing ECO rounds. A round may
 only resize standard cells and add or remove buffers, hold delay cells included. The RTL, the macros, the
 flip-flops, the clock tree and the pins stay as they are, and all rounds together may add, remove, resize or
-move at most 4% of the base layout's standard cells (112,002 of them, fill and antenna diodes aside). Every
+move at most 4% of the base layout's standard cells (114,540 of them in run r41, fill and antenna diodes
+aside). Every
 round is proved equal to the RTL and signed off on its own limits, which are the base limits with ``clk`` at
 8.0 ns and a setup uncertainty of 0.24 ns. The port budgets scale with the period, to 3.2 ns on shot inputs,
 3.6 ns on shot outputs and 4.4 ns on the violation stream.
@@ -838,7 +839,7 @@ the logic and wire between the launch output and the capture pin, and what they 
 launch clock arrival from the frozen tree, the clock-to-output of the frozen flop or macro with the 5% derate,
 the capture register's setup, the 0.24 ns uncertainty and the capture clock arrival. Its sum is the floor,
 the period that the path would need with no logic and no wire. The table lists the SRAM reads and the
-classes that missed at 8.0 ns, at the slow corner on the base layout (run r19, ``make eco-floors``).
+classes that miss at 8.0 ns, at the slow corner on the base layout of run r41 (``make eco-floors``).
 
 .. list-table::
    :header-rows: 1
@@ -854,94 +855,86 @@ classes that missed at 8.0 ns, at the slow corner on the base layout (run r19, `
      - Slack at 8.0 ns
      - Worst endpoint
    * - Window main SRAM read
-     - 2.193
-     - 6.800
-     - 0.350
-     - 2.078
-     - 7.506
-     - 0.357
-     - +0.137
-     - read_main[13]
-   * - Window side SRAM read
-     - 2.195
-     - 6.607
-     - 0.388
-     - 2.102
-     - 7.329
-     - 0.340
-     - +0.332
-     - read_side[1]
-   * - Output main SRAM read
-     - 1.903
-     - 5.504
-     - 0.502
      - 2.066
-     - 6.083
-     - 0.590
-     - +1.327
-     - capture_data[39]
-   * - Tree level 5 to 8 SRAM reads
-     - 1.914 to 1.971
-     - 5.472 to 5.533
-     - 0.323 to 0.554
-     - 2.078 to 2.122
-     - 5.829 to 6.162
-     - 0.000 to 0.836
-     - +1.003 or more
-     - captured
-   * - Tree registers
-     - 2.263
-     - 0.461
-     - 0.383
-     - 2.263
-     - 1.083
-     - 7.079
-     - -0.162
-     - u_level7.write_data[24]
-   * - Dose checker registers
-     - 2.262
-     - 0.334
-     - 0.334
-     - 2.238
-     - 0.932
-     - 7.165
-     - -0.097
-     - b_key_before[1]
-   * - Cache registers
-     - 2.315
-     - 0.564
-     - 0.342
+     - 6.797
+     - 0.417
      - 2.012
-     - 1.449
-     - 6.628
-     - -0.077
-     - read_slot[6]
-   * - Window registers
-     - 2.212
-     - 0.371
-     - 0.330
-     - 2.090
-     - 1.064
-     - 6.967
-     - -0.031
-     - u_allocator.slot_mark[185]
+     - 7.509
+     - 0.560
+     - -0.069
+     - read_main[11]
+   * - Window side SRAM read
+     - 2.088
+     - 6.625
+     - 0.445
+     - 1.971
+     - 7.427
+     - 0.432
+     - +0.141
+     - read_side[6]
+   * - Output main SRAM read
+     - 1.821
+     - 5.524
+     - 0.533
+     - 2.091
+     - 6.027
+     - 0.749
+     - +1.223
+     - capture_data[31]
+   * - Tree level 5 to 8 SRAM reads
+     - 1.782 to 1.917
+     - 5.466 to 5.525
+     - 0.316 to 0.577
+     - 1.945 to 2.069
+     - 5.821 to 6.055
+     - 0.000 to 0.965
+     - +0.980 or more
+     - captured
+   * - Dose checker registers
+     - 2.181
+     - 0.394
+     - 0.355
+     - 2.068
+     - 1.101
+     - 7.105
+     - -0.207
+     - c0_record[69]
+   * - Re-fracture registers
+     - 2.116
+     - 0.336
+     - 0.368
+     - 2.051
+     - 1.009
+     - 7.065
+     - -0.073
+     - first_data[77]
+   * - Cache registers
+     - 2.181
+     - 0.399
+     - 0.332
+     - 2.034
+     - 1.118
+     - 6.885
+     - -0.003
+     - reserved[5]
    * - Shot input ports
      - 0.000
-     - 5.485
-     - 0.350
-     - 1.986
-     - 4.089
-     - 3.891
-     - +0.019
-     - shot_count[30]
+     - 5.321
+     - 0.322
+     - 1.874
+     - 4.009
+     - 3.872
+     - +0.119
+     - in_ready
 
-The window's main SRAM is the tightest read. Its slow clock-to-output of 6.800 ns, launched at 2.193 ns and
-captured at 2.078 ns with 0.350 ns of setup and 0.240 ns of uncertainty, needs 7.506 ns, which leaves
-0.494 ns for the wire to the capture flops, of which 0.357 ns is used. For the shot inputs the launch is the
-3.2 ns budget counted from the mean clock arrival. No class has a floor above 8.0 ns, and the classes that
-miss do so by 0.162 ns at most with over 6.6 ns of logic and wire, so sizing and buffering can close every
-one of them. On the base layout at 8.0 ns, sign-off counted 30 failing endpoints and a worst slack of
--0.130 ns (run r19).
+The window's main SRAM is the tightest read, and its path is also the window registers' worst. Its slow
+clock-to-output of 6.797 ns, launched at 2.066 ns and captured at 2.012 ns with 0.417 ns of setup and
+0.240 ns of uncertainty, needs 7.509 ns, which leaves 0.491 ns for the wire and buffers to the capture flops,
+where the base layout uses 0.560 ns. For the shot inputs the launch is the 3.2 ns budget counted from the mean
+clock arrival. No class has a floor above 8.0 ns. The register classes that miss do so by 0.207 ns at most
+with over 6.8 ns of logic and wire, and the main read by 0.069 ns on its wire, so sizing and buffering can
+close every one of them. At the start of round 1 the flow's own timing of the base layout at 8.0 ns gives a
+worst slack of -0.207 ns and a total of -2.173 ns (run r41).
 
 Rounds
 ~~~~~~
@@ -965,17 +958,17 @@ downwards, for 0.007 ns, and touched 4.21% of the base, over the limit.
      - Setup, slow (ns)
      - Hold, fast (ns)
    * - 1
-     - 12
-     - 55
-     - 140
-     - 207 (0.18%)
-     - +0.020
-     - +0.076
+     - 0
+     - 115
+     - 34
+     - 140 (0.12%)
+     - +0.064
+     - +0.059
 
-The figures of round 1 are sign-off's (run r20). Its touched count adds the four figures of the frozen
-check, so that a cell that was resized and moved counts twice. Counted once each, round 1 touched 183 cells
-(``eco/touched.py``). The remaining worst paths run through the dose checker's
-key comparison, a chain of about 40 complex gates that the library has in one size only.
+The figures of round 1 are those of run r41: the counts of ``eco/touched.py``, which counts a cell that was
+resized and moved once, and the slacks of the round's own timing on the flow's extraction. Sign-off's figures
+of the revision are in the integration notes, section The 125 MHz revision. The remaining worst paths are
+the window's main SRAM reads.
 
 Derivative in a smaller outline
 -------------------------------
