@@ -3,25 +3,22 @@ Aquifer-DCF integration notes
 
 Aquifer-DCF is a flat hard block in IHP SG13G2 that sits in the shot path between the fracture-and-sort stage
 and the shot formatter, with its APB slave and violation stream toward the north. It holds eight single-port
-SRAMs and 112,004 placed cells, routes its signals on Metal1 to Metal5, and brings its supplies up to straps
-on TopMetal1. TopMetal2 is left to the chip. The base revision runs at 120 MHz and is signed off. A second
-revision, raised to 125 MHz by a timing ECO on the same layout, is signed off too (run r20). These two make up
-release 1.0. A third revision, ``aquifer_dcf_compact125``, is the block in a smaller outline for a
+SRAMs and 114,541 placed cells, routes its signals on Metal1 to Metal5, and brings its supplies up to straps
+on TopMetal1. TopMetal2 is left to the chip. The base revision, ``aquifer_dcf``, runs at 120 MHz. A second
+revision, ``aquifer_dcf_eco125``, is raised to 125 MHz by a timing ECO on the same layout. A third revision,
+``aquifer_dcf_compact125``, is the block in a smaller outline for a
 cost-reduced chip, with a REVISION register (see `Derivative in a smaller outline`_). The fixed, spare-cell, metal-only and second stepping revisions (``aquifer_dcf_fix125``,
 ``aquifer_dcf_spare125``, ``aquifer_dcf_metal125`` and ``aquifer_dcf_rev2_125``) are not built by this tree.
 Their scripts and patches are kept, and they run at commit d21a9d9.
 
-The figures on this page come from run r16, the routed layout signed off at 120 MHz, from run r17, which
-repeated the whole sign-off on that layout with the final bench, and from run r20, the 125 MHz revision. Run
-r23, a rebuild of both revisions from a clean checkout of release 1.0, gave the same figures, and so did run
-r26, the rebuild for release 1.0.1, apart from the static drop, which it measured with the chip's feed as run
-r24 did. They are all figures of release 1.0, apart from those of the derivative, which name their own runs.
+The figures on this page come from run r41, ``make signoff`` on a clean checkout of commit bcb2534, which
+lays out all three revisions from the RTL and signs them off, unless they name another run.
 What the ports do, cycle by cycle, is in the interface specification. The inside of the block is in the plan.
 
 .. figure:: images/routed.png
    :width: 560
 
-   The routed layout of run r16, north up. The SRAMs are red and named by unit, the standard cells are
+   The routed layout of run r41, north up. The SRAMs are red and named by unit, the standard cells are
    shaded by placement density (dark where sparse), the clk tree is drawn in cyan and the pclk tree in green
    from their pins down to their last buffers, and every signal pin is marked in yellow on its edge. Signal
    wires are not drawn.
@@ -37,20 +34,20 @@ Outline
      - Value
      - Run
    * - Die
-     - 2,670.72 x 1,682.10 um (4.492 mm\ :sup:`2`), origin at the lower left corner
-     - r16
+     - 2,678.40 x 1,685.88 um (4.515 mm\ :sup:`2`), origin at the lower left corner
+     - r41
    * - Core (the rows)
-     - 2,650.56 x 1,659.42 um, from (10.08, 11.34) um
-     - r16
+     - 2,658.24 x 1,663.20 um, from (10.08, 11.34) um
+     - r41
    * - Utilization
-     - 51.9% at the floorplan, 63.5% after routing
-     - r16
+     - 51.9% at the floorplan, 63.4% after routing
+     - r41
    * - Signal routing
      - Metal1 to Metal5, with the pins on Metal3 and Metal4
-     - r16
+     - r41
    * - Supply straps and pins
      - TopMetal1
-     - r16
+     - r41
    * - Free for the chip over the block
      - TopMetal2
      -
@@ -87,119 +84,119 @@ pins within a range follows the logic behind them, so take each pin's own positi
      - 80
      - Metal3
      - 480.06
-     - 1,341.90
+     - 1,052.10
    * - west
      - ``in_ready``, ``in_valid``
      - 2
      - Metal3
-     - 839.58
-     - 840.42
+     - 834.54
+     - 835.38
    * - east
      - ``out_data[79:0]``
      - 80
      - Metal3
-     - 335.58
-     - 401.94
+     - 385.14
+     - 655.62
    * - east
      - ``out_ready``, ``out_valid``
      - 2
      - Metal3
-     - 402.78
-     - 403.62
+     - 577.50
+     - 578.34
    * - north
      - ``apb_pwdata[31:0]``
      - 32
      - Metal4
      - 800.16
-     - 1,333.92
+     - 1,843.68
    * - north
      - ``apb_prdata[31:0]``
      - 32
      - Metal4
-     - 1,266.72
-     - 1,349.28
+     - 1,846.56
+     - 1,876.32
    * - north
      - ``apb_paddr[11:0]``
      - 12
      - Metal4
-     - 1,308.96
-     - 1,864.80
+     - 804.00
+     - 1,878.24
    * - north
      - ``apb_pwrite``, ``apb_penable``, ``apb_psel``, ``apb_pready``, ``apb_pslverr``
      - 5
      - Metal4
-     - 1,325.28
-     - 1,332.96
+     - 1,811.04
+     - 1,845.60
    * - north
      - ``viol_data[31:0]``
      - 32
      - Metal4
-     - 1,090.08
-     - 1,404.96
+     - 1,327.20
+     - 1,808.16
    * - north
      - ``viol_ready``, ``viol_valid``
      - 2
      - Metal4
-     - 1,285.92
-     - 1,287.84
+     - 1,773.60
+     - 1,774.56
    * - north
      - ``pclk``
      - 1
      - Metal4
-     - 1,291.68
+     - 1,810.08
      - 
    * - north
      - ``presetn``
      - 1
      - Metal4
-     - 1,399.20
+     - 1,809.12
      - 
    * - south
      - ``clk``
      - 1
      - Metal4
-     - 1,482.72
+     - 1,082.40
      - 
    * - south
      - ``rst_n``
      - 1
      - Metal4
-     - 1,389.60
+     - 1,878.24
      - 
    * - south
      - ``test_mode``
      - 1
      - Metal4
-     - 1,025.76
+     - 1,310.88
      - 
    * - south
      - ``scan_en``
      - 1
      - Metal4
-     - 1,870.56
+     - 800.16
      - 
    * - south
      - ``scan_in[3:0]``
      - 4
      - Metal4
-     - 800.16
-     - 803.04
+     - 801.12
+     - 807.84
    * - south
      - ``scan_in[7:4]``
      - 4
      - Metal4
-     - 1,863.84
-     - 1,866.72
+     - 804.00
+     - 806.88
    * - south
      - ``scan_out[7:0]``
      - 8
      - Metal4
-     - 1,255.20
-     - 1,356.00
+     - 1,329.12
+     - 1,343.52
 
 That makes 82 pins on the west edge, 82 on the east, 117 on the north and 20 on the south, all from the
-final DEF of r16. Note that the 82 shot output pins fill only 68 um of the east edge, just above the
-output-side SRAM, so the formatter's bus arrives there at a pitch of 0.84 um.
+final DEF of r41, which the 125 MHz revision keeps. The 82 shot output pins take 270 um of the east edge,
+above the output-side SRAMs.
 
 Your router reaches each pin from outside the block on the pin's own layer. The abstract closes Metal1 to
 Metal5 over the whole outline but for one channel at each signal pin, the pin's rectangle widened by
@@ -219,7 +216,7 @@ Routing trial
 ~~~~~~~~~~~~~
 
 ``make trial`` places the 125 MHz abstract in a small top and routes to every signal pin, as a chip's router
-would. The top is 3,170.88 x 2,182.74 um, with the block fixed at (250.08, 250.32) um, so there are 250 um on
+would. The top is 3,178.56 x 2,186.52 um, with the block fixed at (250.08, 250.32) um, so there are 250 um on
 every side. Each of the 301 signal ports has a top pin on the die edge that faces its block pin, at the
 same position along the edge and on the same layer, and a cell of the top beside that pin, an
 ``sg13g2_buf_2`` driving each block input and an ``sg13g2_buf_1`` as the load of each block output. The top's
@@ -234,17 +231,17 @@ without them, so it does not show whether your top needs them. Your TopMetal2 st
    :widths: 50 50
 
    * - Criterion
-     - Result (run r25)
+     - Result (run r41)
    * - Global routing
      - no overflow
    * - Detailed routing
-     - 0 violations, 76,494 um of wire, 2,341 vias
+     - 0 violations, 76,391 um of wire, 2,244 vias
    * - Every block pin connected to its top pin, traced on the routed top
      - 301 of 301
    * - No top wire, via or pin within a layer's minimum spacing of the abstract's obstructions
      - 0 places
    * - Router's antenna check with the abstract's figures
-     - 0 violations, with 303 diodes (301 placed, 2 added by antenna repair)
+     - 0 violations, with 302 diodes (301 placed, 1 added by antenna repair)
    * - Kit's antenna deck on the top's GDS merged with the block's
      - 0 markers
    * - Stricter copy of the deck, which counts a diode only where the layers built so far join it, a ratio
@@ -263,7 +260,8 @@ covers a pin in the same way before you trust its violation count on a closed ab
    :alt: The trial top along the block's east edge, with the shot output pins, their wires and loads
 
 The picture shows the top along the block's east edge (shaded), where the 82 shot output pins lie 0.84 um
-apart, with their wires across the margin to the loads and diodes beside the top pins.
+apart or more, with their wires across the margin to the loads and diodes beside the top pins, drawn by
+``make trial`` in run r41.
 
 Supply
 ------
@@ -285,12 +283,12 @@ pitch of 75.6 um for each net, with an offset of 13.6 um. The places below are t
      - 35
      - 2.2 um
      - 61.48 um + n x 75.6 um, n = 0 to 34, the last at 2,631.88 um
-     - 11.12 to 1,670.98 um, some to 1,671.39 um
+     - 11.12 to 1,674.76 um
    * - VSS
      - 35
      - 2.2 um
      - 23.68 um + n x 75.6 um, n = 0 to 34, the last at 2,594.08 um
-     - 11.12 to 1,670.98 um, some from 10.71 um
+     - 11.12 to 1,674.76 um, some from 10.71 to 1,675.17 um
 
 The block takes its supplies only where your TopMetal2 straps cross these straps. Run your straps east to
 west across the whole block, feed each of them from your grid at both ends, on the block's west and east
@@ -325,76 +323,63 @@ block.
      - 5 cuts of 0.9 um in one column
      - 5 cuts of 0.9 um in one column
 
-Both sets are centered on the block's height, with VSS half a pitch above VDD, and every strap crosses the
-TopMetal1 straps, which run from y = 11.12 um to 1,670.98 um. ``flow/chip_feed.tcl`` holds these figures, and
-``make supply-feed`` writes the sign-off feed points from them and the routed layouts.
+Both sets lie symmetrically about y = 841.05 um, 1.89 um below the middle of the block's height, with VSS half
+a pitch above VDD, and every strap crosses the TopMetal1 straps, which run from y = 11.12 um to 1,674.76 um.
+``flow/chip_feed.tcl`` holds these figures, and ``make supply-feed`` writes the sign-off feed points from them
+and the routed layouts.
 
-The pitch and width follow from the current of the 125 MHz revision, the larger of the two: 97.5 mW on the
-sustained workload at the typical corner, so 81.3 mA in each rail at 1.2 V. Shared evenly, each of the nine
-VDD straps carries 9.0 mA and each of the eight VSS straps 10.2 mA. A 10 um strap across the block has
-0.0145 ohm/sq x 2,670.72 um / 10 um = 3.87 ohm, and fed at both ends with its load spread evenly it drops
-I x R / 8 at its middle, 4.4 mV (0.36%) on VDD and 4.9 mV (0.41%) on VSS. A crossing of a 2.2 um TopMetal1
-strap and a 10 um strap takes one column of five TopVia2 cuts (0.5 um enclosure, 1.06 um cut spacing), good
-for 50 mA, against at most 0.3 mA that an even crossing carries. At the kit's minimum TopMetal2 width of
-2 um a crossing holds one cut and a strap drops five times as much, about 2% on VSS, which would leave the
-chip almost nothing of the 3%. Each strap end carries about 5 mA against the 160 mA that TopMetal2 allows at
-10 um.
+The pitch and width follow from the rail current: 94.9 mW on the sustained workload at the typical corner at
+120 MHz, so 79.1 mA in each rail at 1.2 V. Shared evenly, each of the nine VDD straps carries 8.8 mA and each
+of the eight VSS straps 9.9 mA. A 10 um strap across the block has 0.0145 ohm/sq x 2,678.40 um / 10 um =
+3.88 ohm, and fed at both ends with its load spread evenly it drops I x R / 8 at its middle, 4.3 mV (0.36%)
+on VDD and 4.8 mV (0.40%) on VSS. A crossing of a 2.2 um TopMetal1 strap and a 10 um strap takes one column of
+five TopVia2 cuts (0.5 um enclosure, 1.06 um cut spacing), good for 50 mA, against at most 0.3 mA that an
+even crossing carries. At the kit's minimum TopMetal2 width of 2 um a crossing holds one cut and a strap drops
+five times as much, about 2% on VSS, which would leave the chip almost nothing of the 3%. Each strap end
+carries about 5 mA against the 160 mA that TopMetal2 allows at 10 um. The 125 MHz revision should draw about
+4% more, by the ratio of the clocks, which these margins cover.
 
 The static drop may reach 3% of the supply on each rail, 36 mV at 1.2 V, for the block and the chip
 together, since their drops add. The block's share was measured by the sign-off command's static IR
 analysis at the power of the sustained workload in the functional mode at the typical corner, with each
-rail held at its supply at the crossings above and nowhere else (run r24). The drop along the TopMetal1
-straps between your crossings is part of these figures. The whole-strap figures of release 1.0, with every
-TopMetal1 strap held at its supply along its whole length, are given beside them.
+rail held at its supply at the crossings above and nowhere else (run r41). The drop along the TopMetal1
+straps between your crossings is part of these figures. The table gives the 120 MHz revision. The 125 MHz
+revision's drop is in `The 125 MHz revision`_.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 40 30 30
 
    * - Figure
-     - 120 MHz, VDD
-     - 120 MHz, VSS
-     - 125 MHz, VDD
-     - 125 MHz, VSS
-   * - Block drop, fed at the crossings (r24)
-     - 0.844 mV (0.070%)
-     - 0.884 mV (0.074%)
-     - 0.878 mV (0.073%)
-     - 0.920 mV (0.077%)
-   * - Block drop, whole straps at the supply (r16, r20)
-     - 0.763 mV (0.064%)
-     - 0.780 mV (0.065%)
-     - 0.794 mV (0.066%)
-     - 0.812 mV (0.068%)
-   * - Current a crossing (r24)
-     - 0.009 to 0.59 mA
-     - 0.015 to 0.74 mA
-     - 0.009 to 0.61 mA
-     - 0.015 to 0.77 mA
+     - VDD
+     - VSS
+   * - Block drop, fed at the crossings
+     - 0.986 mV (0.082%)
+     - 0.804 mV (0.067%)
+   * - Current a crossing
+     - 0.008 to 0.57 mA
+     - 0.016 to 0.77 mA
    * - Most loaded chip strap, at y
-     - 15.1 mA, 1,441.05 um
-     - 19.8 mA, 1,541.05 um
-     - 15.7 mA, 1,441.05 um
-     - 20.6 mA, 1,541.05 um
+     - 14.8 mA, 1,441.05 um
+     - 19.4 mA, 1,541.05 um
    * - Its drop along TopMetal2, fed at both ends
-     - 7.5 mV (0.62%)
-     - 9.0 mV (0.75%)
-     - 7.8 mV (0.65%)
-     - 9.4 mV (0.78%)
+     - 7.2 mV (0.60%)
+     - 8.6 mV (0.72%)
 
 The load is not even. The band along the north edge draws the most, and the top VSS strap, which also serves
-the 130 um of TopMetal1 above it, carries twice the mean current. The block's worst points lie there too,
-near (545, 1,482) um on VDD and (1,108, 1,493) um on VSS. The strap drops in the table are worked out by hand
-from the current that the analysis gave each crossing, treated as point loads on a strap fed at both ends;
-the sign-off analysis does not contain TopMetal2 or TopVia2. The largest crossing current, 0.77 mA, drops
-0.34 mV across its five cuts, and the TopMetal1 and TopVia1 shapes next to the crossings carry at most
-0.44 mA and 0.16 mA, far below their limits. Metal1 to Metal4 and their vias were not checked against their
+the 134 um of TopMetal1 above it, carries twice the mean current. The block's worst points lie in that band
+too, near (2,416, 1,542) um on VDD and (801, 1,471) um on VSS. The strap drops in the table are worked out by
+hand from the current that the analysis gave each crossing, treated as point loads on a strap fed at both
+ends. The sign-off analysis does not contain TopMetal2 or TopVia2. The largest crossing current, 0.77 mA,
+drops 0.34 mV across its five cuts, and the TopMetal1 and TopVia1 shapes next to the crossings carry at most
+0.44 mA and 0.07 mA, far below their limits. Metal1 to Metal4 and their vias were not checked against their
 current limits.
 
-Taking the worst of each part at 125 MHz, the block and your straps over it use 0.92 mV + 9.4 mV + 0.34 mV,
-about 10.7 mV or 0.89% of the supply. That leaves about 25.3 mV (2.1%) on each rail for your grid from the
-pads to the block's west and east edges and for the TopVia2 of your own straps elsewhere. Of the 3% the
-block's own grid takes 0.077% at most, so 2.92% a rail is left for the chip's grid and TopVia2 as a whole.
+Taking the worst of each part, the block and your straps over it use 0.99 mV + 8.6 mV + 0.34 mV, about 9.9 mV
+or 0.83% of the supply, and about 10.3 mV at 125 MHz if the currents rise with the clock. That leaves about
+25.7 mV (2.1%) on each rail for your grid from the pads to the block's west and east edges and for the TopVia2
+of your own straps elsewhere. Of the 3% the block's own grid takes 0.082% at 120 MHz, so about 2.9% a rail is
+left for the chip's grid and TopVia2 as a whole.
 
 Clocks
 ------
@@ -417,37 +402,37 @@ all three.
      - ``pclk`` mean at registers
      - Run
    * - slow_1p08V_125C
-     - 2.249 ns
-     - 1.812 ns
-     - 0.437 ns
-     - 2.197 ns
-     - 1.169 ns
-     - r16
+     - 2.132 ns
+     - 1.697 ns
+     - 0.435 ns
+     - 2.082 ns
+     - 1.038 ns
+     - r41
    * - typ_1p20V_25C
-     - 1.379 ns
-     - 1.119 ns
-     - 0.259 ns
-     - 1.387 ns
-     - 0.752 ns
-     - r16
+     - 1.317 ns
+     - 1.069 ns
+     - 0.248 ns
+     - 1.329 ns
+     - 0.663 ns
+     - r41
    * - fast_1p32V_m40C
-     - 0.886 ns
-     - 0.727 ns
-     - 0.159 ns
-     - 0.924 ns
-     - 0.518 ns
-     - r16
+     - 0.867 ns
+     - 0.699 ns
+     - 0.168 ns
+     - 0.897 ns
+     - 0.453 ns
+     - r41
 
 The latest and earliest arrivals and the skew come from the project's own clock check (``make
-check-clock-tree``), over all 20,424 ``clk`` sinks with the eight SRAM clock pins, each arrival taken midway
+check-clock-tree``), over all 20,433 ``clk`` sinks with the eight SRAM clock pins, each arrival taken midway
 between its early and late value on the flow's extracted wires. The earliest sink at every corner is an SRAM
 clock pin, which is clocked early on purpose (the plan, section Clock tree). The mean arrivals come from the
 sign-off command, over the registers alone, without SRAMs and clock gates. The ports' registers lie within
-0.090 ns of the ``clk`` mean and within 0.017 ns of the ``pclk`` mean at every corner.
+0.078 ns of the ``clk`` mean and within 0.006 ns of the ``pclk`` mean at every corner.
 
 The two sources use different extractions. At the typical and fast corners the sign-off command places some
-port registers later than the own check's latest sink (1.458 against 1.379 ns, and 0.981 against 0.886 ns),
-so the own check's arrivals at those corners read low by up to about 0.1 ns.
+port registers later than the own check's latest sink (1.393 against 1.317 ns, and 0.955 against 0.867 ns),
+so the own check's arrivals at those corners read low by up to about 0.09 ns.
 
 To balance the three blocks, deliver ``clk`` to this block's pin earlier than to the neighbors' registers
 by the block's mean arrival at the corner that you balance at. Whatever offset remains between that mean
@@ -465,10 +450,10 @@ assume that every input is driven by sg13g2_buf_2 and that every output drives 1
 the clocks' drives exactly one buffer inside the block.
 
 The hand-off constraints give the same budgets as plain delays from the clock pins. They assume a mean
-``clk`` latency from the pin to the registers of 2.124 ns at slow, 1.310 ns at typical and 0.844 ns at fast,
-and a ``pclk`` latency of 1.136, 0.717 and 0.484 ns, in both revisions of release 1.0 (Hand-off views,
+``clk`` latency from the pin to the registers of 2.014 ns at slow, 1.252 ns at typical and 0.820 ns at fast,
+and a ``pclk`` latency of 1.014, 0.638 and 0.427 ns, in the 120 MHz and the 125 MHz revision (Hand-off views,
 section Port budgets and clock latency). These come from the flow's extraction, which reads the ``clk`` mean
-about 0.07 ns earlier than the sign-off command's at each corner, and the check of the views holds every
+0.07 to 0.08 ns earlier than the sign-off command's at each corner, and the check of the views holds every
 port's slack with them within 0.15 ns below and 0.005 ns above the block's own.
 
 .. list-table::
@@ -538,10 +523,9 @@ held at 0 in the functional mode and are not timed in it. The reset inputs have 
 the scan shift mode every port, the resets, ``scan_en`` and ``test_mode`` included, has 16.0 ns each way, 40%
 of 40 ns, against ``clk`` or ``pclk``.
 
-In r16 the block meets every budget at every corner in both modes. Its worst functional setup slack over all
-paths is +0.193 ns at the slow corner, and its worst hold slack +0.076 ns at the fast corner. In r20 the
-125 MHz revision meets the 125 MHz column with a worst setup slack of +0.020 ns at the slow corner and the
-same hold slack of +0.076 ns at the fast corner.
+In r41 the 120 MHz revision meets every budget at every corner in both modes. Its worst functional setup slack
+over all paths is +0.198 ns at the slow corner, and its worst hold slack +0.049 ns at the fast corner. The
+125 MHz revision's slacks against the 125 MHz column are in `The 125 MHz revision`_.
 
 Resets
 ------
@@ -610,8 +594,8 @@ and the SRAM enables are held off, so a shift never writes a memory. ``test_mode
 clock gates and bypasses both reset synchronizers. Keep ``rst_n`` and ``presetn`` high while you shift,
 because in test mode they clear the flops directly.
 
-Every one of the 20,757 functional flops is a scan flop (sg13g2_sdfrbpq_1) that shifts on the rising edge of
-its clock. The derivative's 99 spare flops are on no chain (see `Differences from the 125 MHz revision`_).
+Every one of the 20,768 functional flops is a scan flop (sg13g2_sdfrbpq_1) that shifts on the rising edge of
+its clock. The derivative's 100 spare flops are on no chain (see `Differences from the 125 MHz revision`_).
 There are eight chains, stitched by location after the first global placement. No chain crosses a clock
 domain, none ends on the first stage of a synchronizer, and none inverts, so a pattern comes out unchanged.
 
@@ -626,49 +610,49 @@ domain, none ends on the first stage of a synchronizer, and none inverts, so a p
      - Output
    * - 0
      - ``clk``
-     - 2,916
+     - 2,917
      - ``scan_in[0]``
      - ``scan_out[0]``
    * - 1
      - ``clk``
-     - 2,917
+     - 2,918
      - ``scan_in[1]``
      - ``scan_out[1]``
    * - 2
      - ``clk``
-     - 2,916
+     - 2,918
      - ``scan_in[2]``
      - ``scan_out[2]``
    * - 3
      - ``clk``
-     - 2,917
+     - 2,918
      - ``scan_in[3]``
      - ``scan_out[3]``
    * - 4
      - ``clk``
-     - 2,916
+     - 2,918
      - ``scan_in[4]``
      - ``scan_out[4]``
    * - 5
      - ``clk``
-     - 2,917
+     - 2,918
      - ``scan_in[5]``
      - ``scan_out[5]``
    * - 6
      - ``clk``
-     - 2,917
+     - 2,918
      - ``scan_in[6]``
      - ``scan_out[6]``
    * - 7
      - ``pclk``
-     - 341
+     - 343
      - ``scan_in[7]``
      - ``scan_out[7]``
 
-The lengths are those of the stitch report of r16, and the project's own scan check traced the same lengths
-in the final netlist and shifted a pattern through every chain, with both clocks at 40 ns on the same edges
-(r16). A full load therefore takes 2,917 shift cycles, 116.7 us at 25 MHz. The shift mode met its timing in
-r16 with a setup slack of +7.100 ns at the slow corner and a hold slack of +0.076 ns at the fast corner.
+The lengths are those of the stitch report of r41, and the project's own scan check traced the same lengths
+in the final netlist and shifted a pattern through every chain, with both clocks at 40 ns on the same edges.
+A full load therefore takes 2,918 shift cycles, 116.7 us at 25 MHz. The shift mode met its timing
+in r41 with a setup slack of +7.017 ns at the slow corner and a hold slack of +0.086 ns at the fast corner.
 
 Only the shift is a timed mode. A capture cycle, with ``scan_en`` low and ``test_mode`` high, is in neither
 mode's constraints, so its timing has not been checked, and the project has generated no test patterns.
@@ -689,17 +673,17 @@ Revisions and clock rates
      - ``signoff/aquifer_dcf.toml``
      - 8.333 ns (120 MHz)
      - 20 ns
-     - SIGNOFF PASS in r16 and r17
+     - SIGNOFF FAIL in r41: the coverage and mutant checks could not run, every other check passed
    * - ``aquifer_dcf_eco125``
      - its own, with the base limits at 8.000 ns
      - 8.000 ns (125 MHz)
      - 20 ns
-     - SIGNOFF PASS in r20
+     - see `The 125 MHz revision`_
    * - ``aquifer_dcf_compact125``
      - its own, with the 125 MHz limits in a die of at most 4,000,000 um\ :sup:`2`
      - 8.000 ns (125 MHz)
      - 20 ns
-     - SIGNOFF PASS in r32 and r35
+     - SIGNOFF PASS in r41
 
 The writer allows 2.5 ``clk`` cycles a shot at both rates, that is 48 Mshot/s at 120 MHz and 50 Mshot/s at
 125 MHz. The interface specification, section Record order and timing, gives the block's cycles per 1,000
@@ -746,34 +730,45 @@ the time per cycle changes. One round made it (the plan, section Clock raise to 
    :widths: 52 24 24
 
    * - Figure
-     - 125 MHz (r20)
-     - 120 MHz (r16)
+     - 125 MHz (r41)
+     - 120 MHz (r41)
+   * - Sign-off verdict
+     - r41, not yet recorded
+     - see `Revisions and clock rates`_
    * - Worst setup slack, func, slow
-     - +0.020 ns
-     - +0.193 ns
+     - r41, not yet recorded
+     - +0.198 ns
    * - Worst hold slack, func, fast and slow
-     - +0.076 ns, +0.257 ns
-     - +0.076 ns, +0.257 ns
+     - r41, not yet recorded
+     - +0.049 ns, +0.233 ns
    * - ``clk`` insertion at slow, skew at slow, typical, fast (own check)
-     - 2.250 ns, 0.438, 0.260, 0.160 ns
-     - 2.249 ns, 0.437, 0.259, 0.159 ns
+     - r41, not yet recorded
+     - 2.132 ns, 0.435, 0.248, 0.168 ns
    * - ``clk`` mean arrival at the registers, slow, typical, fast
-     - 2.197, 1.387, 0.924 ns
-     - 2.197, 1.387, 0.924 ns
+     - r41, not yet recorded
+     - 2.082, 1.329, 0.897 ns
    * - Power on the sustained workload, typical
-     - 97.5 mW
-     - 93.7 mW
+     - r41, not yet recorded
+     - 94.9 mW
    * - Static IR drop, VDD and VSS
-     - 0.066%, 0.068%
-     - 0.064%, 0.065%
-   * - Standard cells added, resized, moved since the base
-     - 12, 55, 140 (0.18% of 112,002)
+     - r41, not yet recorded
+     - 0.082%, 0.067%
+   * - Compare points left to random simulation in the comparison with the RTL
+     - r41, not yet recorded
+     - 76 of 64,321
+   * - Standard cells added, resized, moved since the base, by the round's own count
+     - 0, 115, 34, so 140 cells (0.12% of 114,540)
      - 
 
-The mean arrivals are the sign-off command's. The clock tree is frozen, so they are those of the base
-revision, and the 125 MHz port budgets count from them as the 120 MHz ones do. The setup margin of
-0.020 ns is thin, which matters if you take the block's timing model at a corner or derate other than the
-sign-off's.
+The mean arrivals are the sign-off command's. The clock tree is frozen, so the 125 MHz port budgets count
+from the same arrivals as the 120 MHz ones do. The setup margin is thin (the plan, section Rounds), which
+matters if you take the block's timing model at a corner or derate other than the sign-off's.
+
+.. note::
+
+   The sign-off of the 125 MHz revision in run r41 had not ended when this table was filled in, so its
+   figures are marked "r41, not yet recorded". They are the only figures of these notes that are still
+   missing for that revision.
 
 LATE shots
 ----------
@@ -798,9 +793,9 @@ reach the lookup late, and LATE shots come in runs (run r18).
      - Run
    * - Sustained workload of the plan, both readies high
      - 4,000
-     - 50
-     - 1.25%
-     - r16, r17, r18
+     - 54
+     - 1.35%
+     - r41
 
 A LATE shot is not checked against its neighbors, so an overdose in it is neither cut nor reported as
 OVERDOSE. When the
@@ -815,12 +810,12 @@ Derivative in a smaller outline
 REVISION tie cells). It runs ``clk`` at 8.000 ns with every limit of the 125 MHz revision, and its ports, their
 edges and their order on each edge are those of the released layouts. Every layer is new, laid out
 from synthesis in its own outline (the plan, section Derivative in a smaller outline). The figures below come
-from run r32 and again from r35, on the layout with the input port buffers.
+from run r41.
 
 .. figure:: images/compact125_routed.png
    :width: 560
 
-   The routed derivative of run r35, with its input port buffers, drawn as the released layout above. Its
+   The routed derivative of run r41, with its input port buffers, drawn as the released layout above. Its
    SRAMs keep their corners and orientations in the smaller core.
 
 .. list-table::
@@ -832,29 +827,29 @@ from run r32 and again from r35, on the layout with the input port buffers.
      - Run
    * - Die
      - 2,520.96 x 1,583.82 um (3.993 mm\ :sup:`2`), origin at the lower left corner
-     - r32
+     - r41
    * - Core (the rows)
      - 2,500.80 x 1,561.14 um, from (10.08, 11.34) um
-     - r32
+     - r41
    * - Utilization
-     - 59.6% at the floorplan, 71.5% after routing
-     - r32, r35
+     - 60.1% at the floorplan, 72.3% after routing
+     - r41
    * - Setup and hold slack at 8.000 ns
-     - +0.092 ns at slow, +0.083 ns hold at fast
-     - r32, r35
-   * - Clock insertion and skew, slow
-     - 1.623 ns and 0.286 ns (sign-off), against 2.250 ns and 0.438 ns in the 125 MHz revision
-     - r32, r35
+     - +0.129 ns at slow, +0.062 ns hold at fast
+     - r41
+   * - ``clk`` insertion and skew, slow (own check)
+     - 2.143 ns and 0.455 ns, against 2.132 ns and 0.435 ns in the 120 MHz revision
+     - r41
    * - Power on the sustained workload, typical
-     - 95.2 mW with the input port buffers, 95.0 mW without them
-     - r35, r32
+     - 98.4 mW
+     - r41
 
 Pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The pins have the shapes, layers and spacing rules of `Pins`_. On the west, north and south edges the
-derivative is shorter or narrower between its macros, so the pins there keep their order at closer
-spacing. The east pins keep their released places. The positions below are pin centers along their edge.
+The pins have the shapes, layers and spacing rules of `Pins`_. On the north and south edges the derivative is
+narrower between its macros, so the pins there keep their order at closer spacing. The west and east pins
+keep their released places. The positions below are pin centers along their edge.
 
 .. list-table::
    :header-rows: 1
@@ -868,18 +863,18 @@ spacing. The east pins keep their released places. The positions below are pin c
    * - west
      - ``in_data[79:0]``, ``in_ready``, ``in_valid``
      - 82
-     - 479.64
-     - 1,246.14
+     - 480.06
+     - 1,052.10
    * - east
      - ``out_data[79:0]``, ``out_ready``, ``out_valid``
      - 82
-     - 335.58
-     - 403.62
+     - 385.14
+     - 655.62
    * - north
      - APB, violation stream, ``pclk``, ``presetn``
      - 117
      - 799.68
-     - 1,721.76
+     - 1,721.28
    * - south
      - ``clk``, ``rst_n``, scan ports, ``test_mode``
      - 20
@@ -899,43 +894,44 @@ at y 91.91 um + n x 200 um for VDD (n = 0 to 7) and at y 191.91 um + n x 200 um 
 net then has one strap less than over the released outline, since the next one would lie outside the die.
 The crossings give 264 VDD and 231 VSS feed points, which ``signoff/aquifer_dcf_compact125.toml`` lists and
 ``make supply-feed-compact125`` writes from ``flow/chip_feed_compact125.tcl``. With these, sign-off finds a
-static drop of 0.073% on VDD and 0.099% on VSS.
+static drop of 1.05 mV (0.087%) on VDD and 1.14 mV (0.095%) on VSS.
 
 Differences from the 125 MHz revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - REVISION at 0x024 reads 1 (the interface specification, section Registers).
-- The clock tree is shorter, so the port budgets of the hand-off constraints count from a mean ``clk``
-  arrival of 1.546 ns at the slow corner, where the 125 MHz revision's count from 2.124 ns. Take the
+- The clock tree is its own, so the port budgets of the hand-off constraints count from a mean ``clk``
+  arrival of 1.987 ns at the slow corner, where the 125 MHz revision's count from 2.014 ns. Take the
   derivative's own constraints and timing models.
 - Each REVISION bit comes from a tie cell of its own (``revision_bit0_tie`` to ``revision_bit3_tie``) through a
   multiplexer of its own, so a later metal-only change sets any bit by moving one wire to a tie cell of the
   other kind.
 - Each input port whose first gate would lie more than 400 um inside drives a buffer (``port_buffer*``,
-  ``sg13g2_buf_4``) just inside the core instead, 92 of the 144 input ports, so an input pin's load is one
+  ``sg13g2_buf_4``) just inside the core instead, 104 of the 144 input ports, so an input pin's load is one
   gate and a short wire. The 125 MHz revision keeps its port wires. Take the pin capacitances from the
   derivative's own timing models (the plan, section Input port buffers).
-- The derivative holds 99 groups of 15 spare cells (1,485 spares), fixed in place before detailed
-  placement, with every spare input tied and every output open. The 99 spare flops are on no scan chain and
+- The derivative holds 100 groups of 15 spare cells (1,500 spares), fixed in place before detailed
+  placement, with every spare input tied and every output open. The 100 spare flops are on no scan chain and
   no clock tree, so the chains and their lengths are those of `Test mode and scan`_. Every spare instance
   name starts with ``spare_`` and then names its group. A logic cell outside the channels has a group within
-  144.5 um, and one in a channel within 260.3 um (the plan, section Spare cells).
+  141.8 um, and one in a channel within 244.1 um (the plan, section Spare cells).
 
 Routing trial of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make trial-compact125`` runs the trial of `Routing trial`_ on the derivative's abstract: a top of
 3,021.12 x 2,084.46 um with the block at (250.08, 250.32) um, the derivative's own TopMetal2 straps (264 VDD
-and 231 VSS vias onto its pins), and a cell and a diode beside each of the 301 top pins. In run r35 it passed
-every criterion: global routing without overflow, detailed routing with 0 violations, 301 of 301 block pins
-reached, 0 places within spacing of the obstructions, the router's antenna check with 304 diodes (3 added by
-repair), and 0 markers from the kit's antenna deck and from its stricter copy.
+and 231 VSS vias onto its pins), and a cell and a diode beside each of the 301 top pins. In run r41 it passed
+every criterion that had ended: global routing without overflow, detailed routing with 0 violations, 301 of
+301 block pins reached, 0 places within spacing of the obstructions, and the router's antenna check with the
+301 placed diodes, none added by repair. The kit's antenna deck and its stricter copy were still running at
+10:25 UTC, so their markers are not recorded.
 
 .. image:: images/compact125_trial_east_edge.png
    :alt: The derivative's trial top along the block's east edge, with the shot output pins and their wires
 
 The picture shows the trial top along the derivative's east edge (shaded), where the 82 shot output pins keep
-their released places, drawn by ``make trial-compact125`` in run r35.
+their released places, drawn by ``make trial-compact125`` in run r41.
 
 Known limits and open items
 ---------------------------
@@ -946,7 +942,7 @@ Known limits and open items
   analysis' crossing currents, not measured. Metal1 to Metal4 and their vias were not checked against
   their current limits.
 - The own clock check and the sign-off command disagree at the typical and fast corners by up to about
-  0.1 ns, as described under `Clocks`_.
+  0.09 ns, as described under `Clocks`_.
 - At the fast corner the SRAMs are timed with the kit's 1.32 V, -55 C views, the nearest to the cells'
   -40 C corner.
 - Capture cycles in test mode are not timed, and no test patterns exist.
@@ -957,12 +953,15 @@ Known limits and open items
   such a part from one built from this tree's RTL, which gives every piece its own tag, because their
   registers read the same.
 - DRC ran without the extra rule sets of the kit's deck.
-- Five mutants survive the mutation check, three of the whole block's 30 and two of the control draw's 20.
-  By reasoning that was not proved, none can change what the ports show within the latency bound (the
-  design review, rows 42 to 44, 51 and 52).
-- The 125 MHz revision meets setup by 0.020 ns at the slow corner. Sign-off's comparison of the final
-  netlist with the RTL leaves 76 of 64,288 compare points to random simulation, while the equivalence
-  checker's proofs of the placed and the ECO netlists are complete.
+- In run r41 the sign-off of ``aquifer_dcf`` could not run its coverage and mutant checks, because its
+  configuration adds a bench file of the fixed revision, which this tree does not build. The derivative's
+  sign-off ran both on the same RTL and passed.
+- Five mutants survive the mutation check of the derivative's sign-off in run r41, two of the whole block's
+  30 and three of the control draw's 20. By reasoning that was not proved, three of them cannot change what
+  the ports show, and the other two need cases that the bench does not have yet (the design review, row 90).
+- Sign-off's comparison of the final netlist with the RTL leaves some compare points to random simulation
+  (`The 125 MHz revision`_), while the equivalence checker's proofs of the placed and the ECO netlists are
+  complete.
 - Some directed cases of the top bench accept LATE where the search reads extra words (the design review,
   rows 5 and 28).
 - Dense shots that lie close together in y without overlapping, within one or two 2,048-unit bands of y, are
@@ -971,8 +970,8 @@ Known limits and open items
 - A run of split shots is slowed by the admission limit on split pieces. In a run of four-piece splits you
   see about one split every 14 cycles, and in a run of two-piece splits about one every 7.5 (a scratch copy
   of the directed bench in the simulator, commit eec38ff). The plan, section Latency bound, gives the limit.
-- In the derivative's four channels between facing SRAMs a logic cell can lie up to 260.3 um from the
+- In the derivative's four channels between facing SRAMs a logic cell can lie up to 244.1 um from the
   nearest spare group, so a metal-only fix there needs a longer wire than elsewhere.
-- In the derivative, global routing leaves 894 tracks over the router's adjusted capacity, in the two north
-  tree channels and along the core edges beside those SRAM stacks, every gcell edge with free tracks left.
-  Detailed routing clears them, and the routing and DRC checks pass (run r32).
+- In the derivative, global routing leaves 100 tracks over the router's adjusted capacity on 59 gcell edges,
+  half of them along the east core edge beside the level 5 SRAM, every gcell edge with free tracks left.
+  Detailed routing clears them, and the routing and DRC checks pass (run r41).
