@@ -955,7 +955,7 @@ Known limits and open items
 - DRC ran without the extra rule sets of the kit's deck.
 - In run r41 the sign-off of ``aquifer_dcf`` could not run its coverage and mutant checks, because its
   configuration adds a bench file of the fixed revision, which this tree does not build. The derivative's
-  sign-off ran both on the same RTL and passed.
+  sign-off takes its extra bench from its own copy of the RTL and bench, and ran both checks and passed.
 - Five mutants survive the mutation check of the derivative's sign-off in run r41, two of the whole block's
   30 and three of the control draw's 20. By reasoning that was not proved, three of them cannot change what
   the ports show, and the other two need cases that the bench does not have yet (the design review, row 90).
