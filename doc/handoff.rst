@@ -53,7 +53,7 @@ constraints without ``set_driving_cell``, so that the drive of the clock port is
 The ``shift`` mode has constraints but no timing model.
 
 In run r41 (``make signoff`` on a clean checkout of commit bcb2534) the view chain took these times for all
-three revisions, beside two sign-off runs.
+three revisions, beside the sign-off runs.
 
 .. list-table::
    :header-rows: 1
