@@ -101,8 +101,8 @@ arrival for setup and less the late arrival for hold.
 
 The budgets therefore assume these latencies from the clock port to the registers. You state them to the
 top, whose clock tree must reach the block's clock port this much earlier than the registers at the other
-end of each link for the budgets to hold. Both modes gave the same figures in run r41, and so did the 125 MHz revision,
-whose clock tree is frozen. The derivative's own figures are in its constraints.
+end of each link for the budgets to hold. Both modes gave the same figures in run r41, and so did the 125 MHz
+revision, whose clock tree is frozen. The derivative's own figures are in its constraints.
 
 .. list-table::
    :header-rows: 1
@@ -257,5 +257,5 @@ leaves out (one in the 120 and 125 MHz layouts, 231 in the derivative).
 
 ``make signoff`` builds and checks the views of all three revisions, with the planted views of each, in its
 view chain. The derivative buffers each input port whose first gate lies far inside its core (the plan,
-section Input port buffers), because a timing model gives such a pin the whole capacitance of its wire and
-drifts from the routed netlist by more than the tolerance.
+section Input port buffers), because a timing model gives such a pin the whole capacitance of its wire, and
+its arcs drift from the routed netlist as the wire grows.
