@@ -924,8 +924,8 @@ Routing trial of the derivative
 and 231 VSS vias onto its pins), and a cell and a diode beside each of the 301 top pins. In run r41 it passed
 every criterion that had ended: global routing without overflow, detailed routing with 0 violations, 301 of
 301 block pins reached, 0 places within spacing of the obstructions, and the router's antenna check with the
-301 placed diodes, none added by repair. The kit's antenna deck and its stricter copy were still running at
-10:25 UTC, so their markers are not recorded.
+301 placed diodes, none added by repair. The kit's antenna deck and its stricter copy had not ended in run
+r41 when these notes were filled in, so their markers are not recorded.
 
 .. image:: images/compact125_trial_east_edge.png
    :alt: The derivative's trial top along the block's east edge, with the shot output pins and their wires
