@@ -673,7 +673,8 @@ Revisions and clock rates
      - ``signoff/aquifer_dcf.toml``
      - 8.333 ns (120 MHz)
      - 20 ns
-     - SIGNOFF FAIL in r41: the coverage and mutant checks could not run, every other check passed
+     - SIGNOFF FAIL in r41: the coverage and mutant checks could not start, and passed in a run of their own;
+       every other check passed
    * - ``aquifer_dcf_eco125``
      - its own, with the base limits at 8.000 ns
      - 8.000 ns (125 MHz)
@@ -733,28 +734,28 @@ the time per cycle changes. One round made it (the plan, section Clock raise to 
      - 125 MHz (r41)
      - 120 MHz (r41)
    * - Sign-off verdict
-     - r41, not yet recorded
+     - FAIL, 28 checks passed; coverage and mutants passed in a run of their own
      - see `Revisions and clock rates`_
    * - Worst setup slack, func, slow
-     - r41, not yet recorded
+     - +0.052 ns
      - +0.198 ns
    * - Worst hold slack, func, fast and slow
-     - r41, not yet recorded
+     - +0.049 ns, +0.229 ns
      - +0.049 ns, +0.233 ns
    * - ``clk`` insertion at slow, skew at slow, typical, fast (own check)
-     - r41, not yet recorded
+     - the 120 MHz tree, unchanged
      - 2.132 ns, 0.435, 0.248, 0.168 ns
    * - ``clk`` mean arrival at the registers, slow, typical, fast
-     - r41, not yet recorded
+     - 2.082, 1.330, 0.897 ns
      - 2.082, 1.329, 0.897 ns
    * - Power on the sustained workload, typical
-     - r41, not yet recorded
+     - 98.8 mW
      - 94.9 mW
    * - Static IR drop, VDD and VSS
-     - r41, not yet recorded
+     - 0.086%, 0.070%
      - 0.082%, 0.067%
    * - Compare points left to random simulation in the comparison with the RTL
-     - r41, not yet recorded
+     - none; every output and register proved equal
      - 76 of 64,321
    * - Standard cells added, resized, moved since the base, by the round's own count
      - 0, 115, 34, so 140 cells (0.12% of 114,540)
@@ -763,12 +764,6 @@ the time per cycle changes. One round made it (the plan, section Clock raise to 
 The mean arrivals are the sign-off command's. The clock tree is frozen, so the 125 MHz port budgets count
 from the same arrivals as the 120 MHz ones do. The setup margin is thin (the plan, section Rounds), which
 matters if you take the block's timing model at a corner or derate other than the sign-off's.
-
-.. note::
-
-   The sign-off of the 125 MHz revision in run r41 had not ended when this table was filled in, so its
-   figures are marked "r41, not yet recorded". They are the only figures of these notes that are still
-   missing for that revision.
 
 LATE shots
 ----------
