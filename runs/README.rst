@@ -360,3 +360,12 @@ routed design. Each record names the commit it ran on.
      - 
      - 
      - 
+   * - r41
+     - `make signoff of the three revisions of the mended RTL <r41_clean_signoff_three.rst>`_
+     - sign-off: compact125 PASS; 120 and 125 MHz FAIL on coverage and mutants that could not start, both passed on rerun
+     - +0.198 (120 MHz), +0.052 (125 MHz), +0.129 (derivative)
+     - 0.000
+     - +0.049, +0.049, +0.062 (fast)
+     - 183 and 100 at the last global route
+     - 0 router; DRC clean
+     - 4,515,461 um2 (63.4% routed); 3,992,747 um2 (72.3%)
