@@ -50,11 +50,11 @@ its testbench, the directed bench of `tb/directed_tb.sv` and the unit benches; r
 Open:
 
 - Sign-off (r41): `aquifer_dcf_compact125` gives SIGNOFF PASS. The whole runs of `aquifer_dcf` and
-  `aquifer_dcf_eco125` ended SIGNOFF FAIL, with 27 and 28 checks passed and coverage and mutants unable to start, because `make signoff` did not build the copy
-  with the first piece's bench cases that their coverage and mutant checks read; both checks passed in runs
+  `aquifer_dcf_eco125` ended SIGNOFF FAIL, with 27 and 28 checks passed and coverage and mutants unable to
+  start, because `make signoff` did not build the copy with the first piece's bench cases that their coverage and mutant checks read; both checks passed in runs
   of their own on the same build, and commit ed9cd6c makes `make signoff` build the copy. A whole
   `make signoff` of the three on that commit has not been run, so no release is made.
-- The three layouts made from synthesis end global routing over the adjusted capacity (183 and 100 tracks,
+- The two layouts made from synthesis, 120 MHz and the derivative, end global routing over the adjusted capacity (183 and 100 tracks,
   r41); detailed routing ends clean.
 - Close but disjoint small shots in a narrow band of y, which share one or two home slots in arrival order,
   are mostly LATE (184 of 200 back to back), because the macro levels' coarse bounds make every tree node
