@@ -69,6 +69,7 @@ module directed_tb;
   localparam bit [7:0] REASON_UNDERSIZE = 8'h01;
   localparam bit [7:0] REASON_OVERDOSE = 8'h08;
   localparam bit [7:0] REASON_WINDOW_FULL = 8'h20;
+  localparam bit [7:0] REASON_LATE = 8'h40;
 
   localparam int MAX_SHOTS = 1024;
   localparam int MAX_PIECES = 8;
@@ -920,6 +921,46 @@ module directed_tb;
     expect_checked(39, 40, "M and N");
   endtask
 
+  // A cut that leaves one piece needs no bank of deferred pieces. The east link is held while a split and
+  // three cuts fill both banks, so K's two-piece cut waits for a bank until its request is too late, and K
+  // leaves LATE. C is handed over as K gives up, at request age 33, and its records leave at once.
+  task automatic run_single_piece_cut();
+    int y[5];
+    fresh_start("C cut into one piece while both banks are held");
+    set_limit(APERTURE, 32'h08000800);
+
+    // one neighbor for each cut shot
+    for (int i = 0; i < 5; i++) begin
+      y[i] = 100000 + 40000 * i;
+      offer(1000, y[i], 200, 100, 150);
+    end
+    wait_after_left("neighbors", 20);
+
+    // a four-piece split, three cuts into three pieces, K and C, back to back
+    offer(1100, 600000, 3000, 3000, 20);
+    for (int i = 0; i < 3; i++) offer(1100, y[i] - 50, 200, 200, 150);
+    offer(1100, y[3], 200, 200, 150);
+    offer(1100, y[4], 100, 200, 150);
+
+    // Hold the east link from the last acceptance, ahead of the split's first record, until long after C's
+    // hand-over. The output buffer then keeps the pieces that have not been released, and both banks fill.
+    while (offers.size() > 0 || presenting) @(posedge clk);
+    @(negedge clk);
+    out_ready = 0;
+    cycles(100);
+    @(negedge clk);
+    out_ready = 1;
+    wait_left("C");
+
+    expect_shot(5, "split", '{1100, 600000, 1500, 1500, 1100, 601500, 1500, 1500, 2600, 600000, 1500, 1500,
+                              2600, 601500, 1500, 1500}, 0);
+    for (int i = 0; i < 3; i++)
+      expect_shot(6 + i, $sformatf("cut %0d", i), '{1100, y[i] - 50, 200, 50, 1100, y[i] + 100, 200, 50,
+                                                    1200, y[i], 100, 100}, 0);
+    expect_shot(9, "K", '{1100, y[3], 200, 200}, REASON_LATE, 15, 0);
+    expect_shot(10, "C", '{1100, y[4] + 100, 100, 100}, 0);
+  endtask
+
   // run selection
   initial begin : main
     string period_text;
@@ -940,6 +981,7 @@ module directed_tb;
       "status_ready": run_status_ready();
       "short_core_reset": run_short_core_reset();
       "piece_slot_reuse": run_piece_slot_reuse();
+      "single_piece_cut": run_single_piece_cut();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("PROGRESS %s: done at cycle %0d, %0d errors", test_name, cycle_count, errors);
