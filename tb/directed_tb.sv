@@ -961,6 +961,27 @@ module directed_tb;
     expect_shot(10, "C", '{1100, y[4] + 100, 100, 100}, 0);
   endtask
 
+  // P ends in column 1 and R, written after it, in column 0. Each tag write must touch only its own slot, so
+  // P's tag stays at column 1 while a zero-width shot in column 1 moves the sweep there, and S inside P still
+  // meets P.
+  task automatic run_tag_column();
+    fresh_start("S inside P, which ends one column beyond the piece written after it");
+    offer(1000, 100000, 100, 100, 150);
+    offer(1001, 300000, 10, 10, 20);
+    wait_after_left("P and R", 20);
+
+    // The zero-width shot takes no slot and writes no tag. The wait covers several scan rounds.
+    offer(1030, 500000, 0, 100, 20);
+    wait_after_left("the zero-width shot", 40);
+
+    offer(1050, 100020, 20, 20, 150);
+    wait_left("S");
+    expect_shot(0, "P", '{1000, 100000, 100, 100}, 0);
+    expect_shot(1, "R", '{1001, 300000, 10, 10}, 0);
+    expect_shot(2, "zero-width shot", '{1030, 500000, 0, 100}, REASON_UNDERSIZE, 0, 0);
+    expect_shot(3, "S", '{1050, 100020, 20, 20}, REASON_OVERDOSE, 1, 255);
+  endtask
+
   // run selection
   initial begin : main
     string period_text;
@@ -982,6 +1003,7 @@ module directed_tb;
       "short_core_reset": run_short_core_reset();
       "piece_slot_reuse": run_piece_slot_reuse();
       "single_piece_cut": run_single_piece_cut();
+      "tag_column": run_tag_column();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("PROGRESS %s: done at cycle %0d, %0d errors", test_name, cycle_count, errors);
