@@ -880,8 +880,10 @@ those of ``make rev2-bench-runs BENCH_QUICK=1`` on commit aed9489 (r38).
        compare of the new hand-over, and mutant 95 of the control draw, ``write_slot == gate`` inverted in the
        expiry scanner.
      - medium
-     - Open. Each needs a case that tells its mutant from the design.
-     - A scratch run without the locked window run, with 90% and 85% caught (r39).
+     - 95: a case whose tag write in one column must leave the tag of an earlier piece in the next column
+       alone. 27 lies in the second stepping's patch, which this tree no longer builds, and stays open there.
+     - ``tag_column`` passes on the design and fails on mutant 95 (``make directed`` on commit f65ed9d). A
+       scratch run without the locked window run, with 90% and 85% caught (r39).
 
 Review of the mended pipeline
 -----------------------------
@@ -1003,6 +1005,13 @@ fd1ccea (r40).
      - medium
      - 6 and 108 change nothing at the ports: the parent count never exceeds 9, and the late write of node 6
        only widens a node that no search samples in that cycle. 94 changes nothing while no shot in the
-       tree is 64 cycles old. 25 and 100 are open and need cases: a level-6 search with three parents whose
-       children are all live, and a one-piece cut decided while the second bank is busy near age 32.
-     - Reasoned from the RTL, not proved. The bars pass with 28 of 30 and 17 of 20 caught (CI on fd1ccea).
+       tree is 64 cycles old. 25 changes entry 5 of the level-7 list only after a two-entry append at a
+       count of four into the list of a shot that has moved on, and entry 5 is then read only by the sixth
+       extra read at level 7, which falls at age 20 at the earliest, past the last extra read at age 19.
+       A shot that reached the tree 64 cycles late would look young again to both 25 and 94, and no
+       stimulus was found that holds a shot that long ahead of level 6. 100 needs a one-piece cut handed
+       over while the next bank is busy: ``single_piece_cut``.
+     - 6, 25, 94 and 108 are reasoned from the RTL, not proved; for 25 a scratch probe of that search read
+       the same entries and gave the same records with and without the mutant. ``single_piece_cut`` passes
+       on the design and fails on mutant 100 (``make directed`` on commit 8af5785). The bars pass with 28
+       of 30 and 17 of 20 caught (CI on fd1ccea).

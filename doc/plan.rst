@@ -543,18 +543,18 @@ Re-fracture and output
 ----------------------
 
 The re-fracture unit applies the rules of the interface specification: split, cut, or pass. It issues the
-first record to the output buffer at once, the further pieces to the deferred path, and at most one
-violation record. For a cut of a stored shot it also sends the store request to the window manager. The
-records of such a cut leave at hand-over when at least eight slot groups of 16 have a free slot, the store
-and the cut table are free, and a bank of deferred pieces is free. Every piece then finds a slot, because
-only an allocation takes a slot, one a cycle, and a store places its pieces within four allocations. The
-store runs behind, and the answer writes the cut-table entry. Otherwise the records wait for the answer, two
-cycles after the request or three with three pieces, so that the first record can show whether a piece
-found no slot. The request is made only while a bank of deferred pieces is free, unless the cut leaves a
-single piece, and no other shot is handed over before the answer, so the records load at the answer. A cut
-that could not have its request taken by age 32 (31 with three pieces) is given up,
-passed on whole and reported as LATE. A shot that may be cut waits at hand-over while a store runs behind
-only as long as its own request could still be taken in time. After that it is taken with its cut given up.
+first record to the output buffer at once, the further pieces to the deferred path, and at most one violation
+record. For a cut of a stored shot it also sends the store request to the window manager. The records of such
+a cut leave at hand-over when at least eight slot groups of 16 have a free slot, the store and the cut table
+are free, and a bank of deferred pieces is free or the cut leaves a single piece. Every piece then finds a
+slot, because only an allocation takes a slot, one a cycle, and a store places its pieces within four
+allocations. The store runs behind, and the answer writes the cut-table entry. Otherwise the records wait for
+the answer, two cycles after the request or three with three pieces, so that the first record can show whether
+a piece found no slot. The request is made only while a bank of deferred pieces is free, unless the cut leaves
+a single piece, and no other shot is handed over before the answer, so the records load at the answer. A cut
+that could not have its request taken by age 32 (31 with three pieces) is given up, passed on whole and
+reported as LATE. A shot that may be cut waits at hand-over while a store runs behind only as long as its own
+request could still be taken in time. After that it is taken with its cut given up.
 
 The further pieces wait in two banks of three. The head bank hands one piece a cycle to the output buffer,
 from the edge that takes its own first record on, and takes the next bank's pieces at the edge where its
