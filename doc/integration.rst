@@ -12,7 +12,8 @@ cost-reduced chip, with a REVISION register (see `Derivative in a smaller outlin
 Their scripts and patches are kept, and they run at commit d21a9d9.
 
 The figures on this page come from run r41, ``make signoff`` on a clean checkout of commit bcb2534, which
-lays out all three revisions from the RTL and signs them off, unless they name another run.
+lays out all three revisions from the RTL and signs them off, unless they name another run. Run r42, the
+same on commit 9a59c51 (release 1.4), rebuilt the same layouts and signed all three off with SIGNOFF PASS.
 What the ports do, cycle by cycle, is in the interface specification. The inside of the block is in the plan.
 
 .. figure:: images/routed.png
@@ -673,8 +674,7 @@ Revisions and clock rates
      - ``signoff/aquifer_dcf.toml``
      - 8.333 ns (120 MHz)
      - 20 ns
-     - SIGNOFF FAIL in r41: the coverage and mutant checks could not start, and passed in a run of their own;
-       every other check passed
+     - SIGNOFF PASS in r42 (release 1.4)
    * - ``aquifer_dcf_eco125``
      - its own, with the base limits at 8.000 ns
      - 8.000 ns (125 MHz)
@@ -684,7 +684,7 @@ Revisions and clock rates
      - its own, with the 125 MHz limits in a die of at most 4,000,000 um\ :sup:`2`
      - 8.000 ns (125 MHz)
      - 20 ns
-     - SIGNOFF PASS in r41
+     - SIGNOFF PASS in r41 and r42 (release 1.4)
 
 The writer allows 2.5 ``clk`` cycles a shot at both rates, that is 48 Mshot/s at 120 MHz and 50 Mshot/s at
 125 MHz. The interface specification, section Record order and timing, gives the block's cycles per 1,000
@@ -731,10 +731,10 @@ the time per cycle changes. One round made it (the plan, section Clock raise to 
    :widths: 52 24 24
 
    * - Figure
-     - 125 MHz (r41)
-     - 120 MHz (r41)
+     - 125 MHz (r41, r42)
+     - 120 MHz (r41, r42)
    * - Sign-off verdict
-     - FAIL, 28 checks passed; coverage and mutants passed in a run of their own
+     - SIGNOFF PASS in r42, 31 checks
      - see `Revisions and clock rates`_
    * - Worst setup slack, func, slow
      - +0.052 ns
@@ -948,12 +948,10 @@ Known limits and open items
   such a part from one built from this tree's RTL, which gives every piece its own tag, because their
   registers read the same.
 - DRC ran without the extra rule sets of the kit's deck.
-- In run r41 the sign-off of ``aquifer_dcf`` could not run its coverage and mutant checks, because its
-  configuration adds a bench file of the fixed revision, which this tree does not build. The derivative's
-  sign-off takes its extra bench from its own copy of the RTL and bench, and ran both checks and passed.
-- Five mutants survive the mutation check of the derivative's sign-off in run r41, two of the whole block's
-  30 and three of the control draw's 20. By reasoning that was not proved, three of them cannot change what
-  the ports show, and the other two need cases that the bench does not have yet (the design review, row 90).
+- Five mutants survive the mutation check of every revision's sign-off in runs r41 and r42, two of the whole
+  block's 30 and three of the control draw's 20. By reasoning that was not proved, four of them cannot change
+  what the ports show. The fifth, mutant 100, is caught by the directed run ``single_piece_cut``, which the
+  three configurations run from commit 063c7cb on, after release 1.4 (the design review, row 90).
 - Sign-off's comparison of the final netlist with the RTL leaves some compare points to random simulation
   (`The 125 MHz revision`_), while the equivalence checker's proofs of the placed and the ECO netlists are
   complete.

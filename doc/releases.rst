@@ -14,6 +14,10 @@ README gives the current ones against each target.
      - Commit
      - Revisions
      - Runs
+   * - 1.4
+     - 9a59c51
+     - ``aquifer_dcf``, ``aquifer_dcf_eco125``, ``aquifer_dcf_compact125``, laid out anew from the mended RTL
+     - r40, r41, r42
    * - 1.3
      - 7075999
      - ``aquifer_dcf_compact125``, and the five of release 1.2
@@ -34,6 +38,60 @@ README gives the current ones against each target.
      - 81a4ae6
      - ``aquifer_dcf``, ``aquifer_dcf_eco125``
      - r16, r17, r18, r20, r22, r23
+
+Release 1.4
+-----------
+
+Release 1.4 carries the mended RTL (commit fd1ccea, run r40) into all three revisions. The RTL mends the
+faults of the dose check behind running cut stores, the waits past the 36-cycle bound, the dense shots with
+cached neighbors, the far edges of zero-size shots, STATUS.READY after a limit write and a short core reset;
+the directed bench ``tb/directed_tb.sv`` holds a run for each, and the design review (rows 77 to 90) covers
+the changed plan. The first piece's tag fix, until now the patch of the functional ECO, is part of ``rtl/``.
+``aquifer_dcf`` and ``aquifer_dcf_compact125`` were laid out anew from synthesis, and ``aquifer_dcf_eco125``
+is a new timing ECO round on the 120 MHz layout. The functional ECO, spare-cell, metal-only and second
+stepping revisions of releases 1.1 to 1.3 are not rebuilt; their scripts run at commit d21a9d9.
+
+Release 1.4 is commit 9a59c51. Run r42 is ``make signoff`` on a fresh clone of it with an empty build folder.
+It rebuilt the three layouts byte for byte as r41 had, signed each off with SIGNOFF PASS, passed every own
+check, feed check, view check and both routing trials, and every record check found the figures of r41
+again. It took 196 minutes and peaked at 38 GB of memory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure (r41, r42)
+     - ``aquifer_dcf``
+     - ``aquifer_dcf_eco125``
+     - ``aquifer_dcf_compact125``
+   * - Sign-off verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+   * - Setup slack at slow; hold slack at slow and fast
+     - +0.198; +0.233, +0.049 ns
+     - +0.052; +0.229, +0.049 ns
+     - +0.129; +0.289, +0.062 ns
+   * - Die; utilization at the floorplan and routed
+     - 4,515,461 um\ :sup:`2`; 51.9%, 63.4%
+     - as 120 MHz
+     - 3,992,747 um\ :sup:`2`; 60.1%, 72.3%
+   * - Cells touched by the last ECO stage
+     - 
+     - 0.133% by the sign-off command's count
+     - 104 port buffers
+   * - Workload: cycles per 1,000 shots, latency, LATE
+     - 2,477, 36, 54
+     - 2,477, 36, 54
+     - 2,477, 36, 54
+
+Three runs of ``make directed`` fail as listed misses, each also in ``signoff/pending``: close but disjoint
+small shots in a narrow band of y (``dense_alone``), the warm-up of a run over eight cached pieces
+(``dense_cached_eight``) and a held pair behind a checked three-piece cut (``suspect_pair_late_ahead``).
+Global routing ends 183 and 100 tracks over the adjusted capacity in the two layouts made from synthesis,
+and detailed routing ends clean. The commits after 9a59c51 add the directed runs ``single_piece_cut`` and
+``tag_column`` to the bench and to the three sign-off configurations (r44), and change documents and run
+records.
 
 Release 1.3
 -----------

@@ -369,3 +369,30 @@ routed design. Each record names the commit it ran on.
      - 183 and 100 at the last global route
      - 0 router; DRC clean
      - 4,515,461 um2 (63.4% routed); 3,992,747 um2 (72.3%)
+   * - r42
+     - `make signoff from a clean checkout, release 1.4 <r42_clean_signoff_release.rst>`_
+     - sign-off: all three SIGNOFF PASS, every own check and view step passed
+     - +0.198 (120 MHz), +0.052 (125 MHz), +0.129 (derivative)
+     - 0.000
+     - +0.049, +0.049, +0.062 (fast)
+     - 183 and 100, as r41
+     - 0 router; DRC clean
+     - as r41
+   * - r43
+     - `Global routing trials on the 120 MHz layout <r43_global_route_120.rst>`_
+     - first global route, six trials
+     - -1.484 to -0.196 on the global routes, before repair
+     - 
+     - 
+     - 67 to 228; none at 0
+     - not run
+     - as r41
+   * - r44
+     - `Directed cases for the surviving mutants <r44_mutant_cases.rst>`_
+     - simulation: 15 directed runs, 3 listed misses; mutants 100 and 95 caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

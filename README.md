@@ -15,10 +15,11 @@ pclk tree in green.
 
 ## Targets and results
 
-Every column comes from run r41, `make signoff` on a fresh clone of commit bcb2534, which laid out all three
-revisions anew from the RTL of fd1ccea and signed them off (`runs/r41_clean_signoff_three.rst`); bench figures
-come from the sign-off's own runs, the LATE and cycle figures also from r40. Each limit is the
-specification's.
+Every column comes from run r41, `make signoff` on a fresh clone of commit bcb2534, and again from run r42,
+`make signoff` on a fresh clone of commit 9a59c51 (release 1.4), which rebuilt the same three layouts and
+signed each off with SIGNOFF PASS (`runs/r42_clean_signoff_release.rst`). The RTL is that of fd1ccea; bench
+figures come from the sign-off's own runs, the LATE and cycle figures also from r40. Each limit is the
+specification's. The commits after 9a59c51 add two directed runs (r44), run records and documents.
 
 | Target | Limit | `aquifer_dcf` 120 MHz | `aquifer_dcf_eco125` | `aquifer_dcf_compact125` |
 | --- | --- | --- | --- | --- |
@@ -36,26 +37,25 @@ specification's.
 | LATE shots in 4,000 | no goal | 54 | 54 | 54 |
 | Logic cells, flops | 93,000 cells | 86,580, 20,768 | 86,580, 20,768 | 87,010, 20,768 |
 | DRC, LVS, antenna, equivalence | clean, proved | clean, proved | clean, proved | clean, proved |
-| Line, branch coverage | 90% | 99.5%, 98.8% (rerun) | 99.5%, 98.8% (rerun) | 99.5%, 98.8% |
-| Mutants caught, block, control | 85%, 70% | 93%, 85% (rerun) | 93%, 85% (rerun) | 93%, 85% |
+| Line, branch coverage | 90% | 99.5%, 98.8% | 99.5%, 98.8% | 99.5%, 98.8% |
+| Mutants caught, block, control | 85%, 70% | 93%, 85% | 93%, 85% | 93%, 85% |
 | Power on the workload, typical | none | 94.9 mW | 98.8 mW | 98.4 mW |
-| Sign-off | SIGNOFF PASS | FAIL (see below) | FAIL (see below) | PASS |
+| Sign-off (r42) | SIGNOFF PASS | PASS | PASS | PASS |
 
 ## What is closed and what is open
 
 Closed: the specification, the review table (`doc/design_review.rst`), the RTL (frozen at commit fd1ccea),
-its testbench, the directed bench of `tb/directed_tb.sv` and the unit benches; releases 1.0 to 1.3
-(`doc/releases.rst`).
+its testbench, the directed bench of `tb/directed_tb.sv` and the unit benches; sign-off of all three
+revisions in one `make signoff` from a clean checkout (r42), with every own check, view check and routing
+trial; releases 1.0 to 1.4 (`doc/releases.rst`).
 
 Open:
 
-- Sign-off (r41): `aquifer_dcf_compact125` gives SIGNOFF PASS. The whole runs of `aquifer_dcf` and
-  `aquifer_dcf_eco125` ended SIGNOFF FAIL, with 27 and 28 checks passed and coverage and mutants unable to
-  start, because `make signoff` did not build the copy with the first piece's bench cases that their coverage and mutant checks read; both checks passed in runs
-  of their own on the same build, and commit ed9cd6c makes `make signoff` build the copy. A whole
-  `make signoff` of the three on that commit has not been run, so no release is made.
-- The two layouts made from synthesis, 120 MHz and the derivative, end global routing over the adjusted capacity (183 and 100 tracks,
-  r41); detailed routing ends clean.
+- The two layouts made from synthesis, 120 MHz and the derivative, end global routing over the adjusted
+  capacity (183 and 100 tracks, r41); detailed routing ends clean. The overflow lies beside the north-east
+  tree stack and in the middle of the core. Layer adjustments, placement with the ports and held tree
+  channels each left 67 to 228 tracks on the 120 MHz layout (r43, and r37 on the derivative's outline), so it
+  needs a floorplan change.
 - Close but disjoint small shots in a narrow band of y, which share one or two home slots in arrival order,
   are mostly LATE (184 of 200 back to back), because the macro levels' coarse bounds make every tree node
   near them live. No mend fits the block's memories (the plan, Search; review row 86; the listed miss
@@ -66,7 +66,10 @@ Open:
 - Two more listed misses of `make directed`: over eight uncached pieces, 5 of 300 shots are LATE at the start
   of a dense run (row 87), and a shot behind a checked three-piece cut can be LATE where a LATE shot ahead
   let it be checked (row 88).
-- Mutants 25 and 100 survive the benches and need cases (row 90).
+- Mutant 25 of the sign-off command's draw survives every bench. It changes an entry of the level-7 list
+  that no extra read reaches before the search's last read at age 19, which is reasoned from the RTL and
+  seen in a probe, not proved (row 90). Mutants 100 and 95 are caught by the directed runs
+  `single_piece_cut` and `tag_column` (r44).
 - The reference model keeps the earlier timeline: it has neither the level-8 read in the write slot nor the
   new deadlines and admission limits, so its LATE and cycle figures are not the RTL's.
 - Further limits are in `doc/integration.rst`, Known limits and open items.
