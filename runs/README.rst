@@ -380,7 +380,7 @@ routed design. Each record names the commit it ran on.
      - as r41
    * - r43
      - `Global routing trials on the 120 MHz layout <r43_global_route_120.rst>`_
-     - first global route, six trials
+     - first global route, eight trials
      - -1.484 to -0.196 on the global routes, before repair
      - 
      - 

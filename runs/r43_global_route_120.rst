@@ -7,8 +7,9 @@ derivative's outline, to see whether any of them brings the 120 MHz layout to no
 only the first global route of ``flow/route.tcl`` (layers, adjustments and rounds as the settings give
 them, then ``global_route`` and the slack on the global routes) from a scratch script, on 4 threads. The
 first four trials read r41's clocked database, which the flow of commit 9a59c51 rebuilds unchanged. The
-last two ran the flow of 9a59c51 from synthesis to the clock tree with the settings changed as listed, in
-scratch clones. Nothing here changed the committed flow.
+io, channels and margin trials ran the flow of 9a59c51 from synthesis to the clock tree with the settings
+changed as listed, in scratch clones, and the last trial read the margin trial's clocked database; the
+margin trials ran on 6 threads. Nothing here changed the committed flow.
 
 Cause
 -----
@@ -63,6 +64,17 @@ Trials
      - 196 on 122 edges
      - north-east stack, middle
      - -1.435 ns
+   * - margin
+     - ``core_space_x 20.16`` for 10.08, the flow rebuilt to the clock tree; die 2,698.56 x 1,685.88 um,
+       4,549,448 um\ :sup:`2`
+     - 138 on 125 edges
+     - middle (5 tracks left at the north-east stack)
+     - -0.061 ns
+   * - margin, m3_45
+     - as margin, with the Metal3 adjustment 0.45
+     - 115 on 107 edges
+     - middle (5 tracks left at the north-east stack)
+     - -0.059 ns
 
 Freeing more tracks for the router only shrinks the overflow, and the trial that frees the most (``all``)
 still leaves 67 tracks, in the same two places, while it takes away the room that the adjustments keep for
@@ -77,8 +89,10 @@ Outcome
 -------
 
 None of the settings brings the first global route to no overflow, so none goes into the flow, and the
-released settings stay. The north-east stack needs a floorplan change: a margin of about 20 um more between
-the stack's outer end and the die edge, which the die area limit of 4,550,000 um\ :sup:`2` allows
-(4,515,461 um\ :sup:`2` now, 1,685.88 um high), or pins of levels 5 and 6 reached only through the
-channel's west mouth. The middle needs the window allocator's and slot logic's cells spread further. Neither
-was tried. Detailed routing still ends clean on the released settings (r41, r42).
+released settings stay. A margin of 20 um between the tree stacks' outer ends and the die edge, on both
+sides, takes the north-east stack from about 66 tracks over to 5, and fits under the die area limit of
+4,550,000 um\ :sup:`2` with 552 um\ :sup:`2` to spare. The middle of the core then carries nearly all of
+the rest, between x = 800 and 1,000 um and y = 900 and 1,060 um, where the window allocator's and the level-8
+slot logic's cells sit. It needs those cells spread further, which was not tried. A layout with the wider
+margin is a new layout of all three revisions and was not run to the end. Detailed routing still ends clean
+on the released settings (r41, r42).

@@ -54,8 +54,9 @@ Open:
 - The two layouts made from synthesis, 120 MHz and the derivative, end global routing over the adjusted
   capacity (183 and 100 tracks, r41); detailed routing ends clean. The overflow lies beside the north-east
   tree stack and in the middle of the core. Layer adjustments, placement with the ports and held tree
-  channels each left 67 to 228 tracks on the 120 MHz layout (r43, and r37 on the derivative's outline), so it
-  needs a floorplan change.
+  channels each left 67 to 228 tracks on the 120 MHz layout (r43, and r37 on the derivative's outline). A
+  20 um margin beside the stacks cleared the stack's share in a trial, and the middle needs the window
+  allocator's and slot logic's cells spread further (r43).
 - Close but disjoint small shots in a narrow band of y, which share one or two home slots in arrival order,
   are mostly LATE (184 of 200 back to back), because the macro levels' coarse bounds make every tree node
   near them live. No mend fits the block's memories (the plan, Search; review row 86; the listed miss
