@@ -982,8 +982,12 @@ fd1ccea (r40).
      - Found in the directed runs: over eight pieces that the run's first shot must read from the window, the
        shots admitted behind it each need three lane beats, so a few pass the lane deadline.
      - low
-     - Open. The admission limit of nine acts only once a three-beat shot has reached the lanes.
-     - ``dense_cached_eight``, a listed miss: 5 of 300 LATE, all at the start of the run (r40).
+     - None. The third three-beat shot behind a shot with eight uncached neighbors is let in as that shot
+       enters the tree, before any of its candidates is known, so only an input of one shot every three
+       cycles for all traffic would hold it (the plan, Latency bound). Lowering the lookup limit as the
+       cache takes a shot with more than six candidates saved one of the five in a scratch copy.
+     - ``dense_cached_eight``, a listed miss: 5 of 300 LATE (shots 516, 517, 519, 520 and 522), all at the
+       start of the run (r40, and r44 on commit fc2d422).
    * - 88
      - Found in the directed runs: with the faster tree the shot ahead of a shot held aside is checked and cut
        instead of LATE, and its three-piece store answers after the held shot's correction deadline.

@@ -612,6 +612,15 @@ beats, the lookup limit is nine, because the lanes then pass one shot every thre
 ahead a shot would reach the lanes at age 29, past the 28 that its three beats allow. One flop in the cache
 (``lanes_three_beats``) tells the input side.
 
+The limit cannot hold the shots right behind a shot that its misses delay. A shot with eight uncached
+neighbors reads them at ages 16 to 23 at the earliest and reaches the lanes at 26, and each three-beat shot
+behind it, accepted two cycles after the one before, reaches them a cycle older. The third of them would reach
+the lanes at 29, so it goes on as LATE, and so do some of the later ones until the limit of nine takes over.
+The input lets the third one in as the first one enters the tree, before the search has found any candidate of
+the first one, so only an input slowed to one shot every three cycles for all traffic would hold it. In the
+directed run ``dense_cached_eight`` (``make directed`` on commit fc2d422, r44), 5 of 300 shots leave LATE in
+this way, all at the start of the run.
+
 The head bank of the re-fracture unit hands one piece a cycle to the output buffer, so split pieces can
 arrive faster than they leave. ``in_ready`` is therefore also low while the split shots from the rule check
 to their hand-over to the re-fracture unit, together with the shots in the rule checker and the input

@@ -16,9 +16,10 @@ DIRECTED_RUNS ?= store_cut_entry suspect_pair suspect_pair_late_ahead dense_alon
 #   dense_alone: the tree cannot check close but disjoint shots in time (the plan, Search)
 #   suspect_pair_late_ahead: B is cut into three pieces behind the store ahead and answers at P's correction
 #     deadline, so P leaves LATE, which one store at a time forces and the specification allows
-#   dense_cached_eight: the run's first shot reads its eight uncached neighbors and reaches the lanes near age
-#     28, and the shots admitted behind it each take three lane beats while they came two cycles apart, so a
-#     few of them pass the lane deadline and leave LATE before the admission limit of nine catches up
+#   dense_cached_eight: the run's first shot reads its eight uncached neighbors and reaches the lanes at age 26,
+#     and each three-beat shot behind it, accepted two cycles apart, reaches them a cycle older, so from the
+#     third one on some pass the lane deadline of 28 and leave LATE. The third one is accepted before the
+#     first one's search starts, so only a slower input for every run could hold it
 DIRECTED_MISSES ?= dense_alone suspect_pair_late_ahead dense_cached_eight
 
 # The design's files as design.json names them, or another RTL list such as a patched copy
