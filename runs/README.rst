@@ -389,7 +389,7 @@ routed design. Each record names the commit it ran on.
      - as r41
    * - r44
      - `Directed cases for the surviving mutants <r44_mutant_cases.rst>`_
-     - simulation: 15 directed runs, 3 listed misses; mutants 100 and 95 caught
+     - simulation: 15 directed runs, 3 listed misses; mutants 100 and 95 caught; CI 28 of 30, 18 of 20
      - 
      - 
      - 

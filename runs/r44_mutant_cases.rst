@@ -58,5 +58,9 @@ If the pipeline's timing moves C to 32, the run still passes on the design but n
 if K no longer waits for a bank, its LATE expectation fails instead. Its expectations hold with
 ``out_ready`` low, where the latency bound does not apply. The argument for 25, like that for 94, assumes
 that no shot reaches level 6 64 or more cycles after acceptance, when its 6-bit stamp would make it look
-young again. No stimulus was found that holds a shot that long, and none was proved impossible. The sign-off
-mutant check was not rerun for this record.
+young again. No stimulus was found that holds a shot that long, and none was proved impossible.
+
+CI (``.ci/run`` on a clean clone of commit 59a3c89 with an empty home folder, 14 steps passed in 17m45s) ran
+the sign-off command's function checks with the new runs in the bench: mutants 28 of 30 and 18 of 20
+caught, 100 no longer among the survivors (6, 25, 94 and 108 remain), and coverage 99.7% of lines and 99.1%
+of branches. Mutant 95 of the earlier draw is not in this draw, so only the hand-made copy shows it caught.

@@ -70,7 +70,7 @@ Open:
 - Mutant 25 of the sign-off command's draw survives every bench. It changes an entry of the level-7 list
   that no extra read reaches before the search's last read at age 19, which is reasoned from the RTL and
   seen in a probe, not proved (row 90). Mutants 100 and 95 are caught by the directed runs
-  `single_piece_cut` and `tag_column` (r44).
+  `single_piece_cut` and `tag_column` (r44); with them, CI on commit 59a3c89 caught 28 of 30 and 18 of 20.
 - The reference model keeps the earlier timeline: it has neither the level-8 read in the write slot nor the
   new deadlines and admission limits, so its LATE and cycle figures are not the RTL's.
 - Further limits are in `doc/integration.rst`, Known limits and open items.
