@@ -93,6 +93,18 @@ released settings stay. A margin of 20 um between the tree stacks' outer ends an
 sides, takes the north-east stack from about 66 tracks over to 5, and fits under the die area limit of
 4,550,000 um\ :sup:`2` with 552 um\ :sup:`2` to spare. The middle of the core then carries nearly all of
 the rest, between x = 800 and 1,000 um and y = 900 and 1,060 um, where the window allocator's and the level-8
-slot logic's cells sit. It needs those cells spread further, which was not tried. A layout with the wider
-margin is a new layout of all three revisions and was not run to the end. Detailed routing still ends clean
-on the released settings (r41, r42).
+slot logic's cells sit. It needs those cells spread further, which was not tried.
+
+The margin trial was also run to the end, ``make gds THREADS=8`` in a scratch clone of commit b01a308 with
+only ``core_space_x`` changed. Its route stage ended global routing 138 tracks over, and detailed routing and
+the antenna check with no violation. The flow's own timing at the finish stage:
+
+.. code-block:: text
+
+   timing: slow setup worst 0.116      (r42's flow: 0.116)
+   timing: fast hold worst 0.105       (r42's flow: 0.059)
+   timing: shift_fast hold worst 0.105 (r42's flow: 0.096)
+
+That layout was not signed off, and the ECO round and the derivative were not run on it. The derivative's
+die is fixed by its slot and cannot take the margin. Detailed routing still ends clean on the released
+settings (r41, r42).
