@@ -13,7 +13,9 @@ Their scripts and patches are kept, and they run at commit d21a9d9.
 
 The figures on this page come from run r41, ``make signoff`` on a clean checkout of commit bcb2534, which
 lays out all three revisions from the RTL and signs them off, unless they name another run. Run r42, the
-same on commit 9a59c51 (release 1.4), rebuilt the same layouts and signed all three off with SIGNOFF PASS.
+same on commit 9a59c51 (release 1.4), rebuilt the same layouts and gave SIGNOFF PASS for all three. The
+design is not signed off, because three failing directed runs are left out of the sign-off's bench (see Known
+limits and open items).
 What the ports do, cycle by cycle, is in the interface specification. The inside of the block is in the plan.
 
 .. figure:: images/routed.png
@@ -674,7 +676,7 @@ Revisions and clock rates
      - ``signoff/aquifer_dcf.toml``
      - 8.333 ns (120 MHz)
      - 20 ns
-     - SIGNOFF PASS in r42 (release 1.4)
+     - SIGNOFF PASS in r42 (release 1.4), not signed off while three directed runs fail
    * - ``aquifer_dcf_eco125``
      - its own, with the base limits at 8.000 ns
      - 8.000 ns (125 MHz)
@@ -684,7 +686,7 @@ Revisions and clock rates
      - its own, with the 125 MHz limits in a die of at most 4,000,000 um\ :sup:`2`
      - 8.000 ns (125 MHz)
      - 20 ns
-     - SIGNOFF PASS in r41 and r42 (release 1.4)
+     - SIGNOFF PASS in r41 and r42 (release 1.4), not signed off while three directed runs fail
 
 The writer allows 2.5 ``clk`` cycles a shot at both rates, that is 48 Mshot/s at 120 MHz and 50 Mshot/s at
 125 MHz. The interface specification, section Record order and timing, gives the block's cycles per 1,000
@@ -931,6 +933,10 @@ their released places, drawn by ``make trial-compact125`` in run r41.
 Known limits and open items
 ---------------------------
 
+- The design is not signed off. The directed runs ``dense_alone``, ``dense_cached_eight`` and
+  ``suspect_pair_late_ahead`` fail, and the sign-off configurations leave them out of their bench because
+  the mutant and coverage checks need every run to pass. ``dense_alone`` shows close small shots that are
+  not dose-checked.
 - The routing trials used the 125 MHz abstract and the derivative's. The 120 MHz abstract has the same
   outline, pins and obstructions as the 125 MHz one, and its view check passes, but it was not routed to.
 - The drop along your TopMetal2 straps and across TopVia2 is worked out by hand from the sign-off

@@ -1,9 +1,10 @@
 Releases
 ========
 
-Aquifer-DCF is released as a set of revisions of one block, each signed off with its own configuration in
-``signoff/``. Each release below names its commit and the runs that signed it off, the last of them a
-``make signoff`` from a clean checkout. The figures of each run are in its record under ``runs/``, and the
+Aquifer-DCF is released as a set of revisions of one block, each judged by the sign-off command with its own
+configuration in ``signoff/``. Each release below names its commit and the runs that judged it, the last of
+them a ``make signoff`` from a clean checkout. No release is signed off while a directed run fails: the
+configurations leave the failing runs out of their bench, and the RTL of every release has their faults. The figures of each run are in its record under ``runs/``, and the
 README gives the current ones against each target.
 
 .. list-table::
@@ -85,9 +86,12 @@ again. It took 196 minutes and peaked at 38 GB of memory.
      - 2,477, 36, 54
      - 2,477, 36, 54
 
-Three runs of ``make directed`` fail as listed misses, each also in ``signoff/pending``: close but disjoint
-small shots in a narrow band of y (``dense_alone``), the warm-up of a run over eight cached pieces
-(``dense_cached_eight``) and a held pair behind a checked three-piece cut (``suspect_pair_late_ahead``).
+Release 1.4 is not signed off. Three runs of ``make directed`` fail as listed misses, each also in
+``signoff/pending``: close but disjoint small shots in a narrow band of y (``dense_alone``), the warm-up of a
+run over eight cached pieces (``dense_cached_eight``) and a held pair behind a checked three-piece cut
+(``suspect_pair_late_ahead``). The three sign-off configurations leave them out of their bench, because the
+mutant and coverage checks need every run to pass, so the verdicts above do not cover them, and
+``dense_alone`` fails on an open fault of the dose check.
 Global routing ends 183 and 100 tracks over the adjusted capacity in the two layouts made from synthesis,
 and detailed routing ends clean. The commits after 9a59c51 add the directed runs ``single_piece_cut`` and
 ``tag_column`` to the bench and to the three sign-off configurations (r44), and change documents and run

@@ -4,7 +4,7 @@ Aquifer-DCF is the shot-dose rule checker and fixer in the data path of a variab
 writer. It takes shots sorted by x from the fracture-and-sort stage, checks each against the shots that
 overlap it, cuts overdosed overlaps out of the later shot, splits shots wider than the aperture, and hands
 the result to the shot formatter. What it cannot repair it reports on a 32-bit violation stream. It is one
-flat block in IHP SG13G2 with eight single-port SRAMs, signed off at 120 MHz and raised to 125 MHz by a
+flat block in IHP SG13G2 with eight single-port SRAMs, laid out for 120 MHz and raised to 125 MHz by a
 timing ECO. The derivative `aquifer_dcf_compact125` is laid out at 125 MHz in an outline 11% smaller, from
 the RTL with one patch, which adds a read-only REVISION register at 0x024 that reads 1.
 
@@ -17,7 +17,7 @@ pclk tree in green.
 
 Every column comes from run r41, `make signoff` on a fresh clone of commit bcb2534, and again from run r42,
 `make signoff` on a fresh clone of commit 9a59c51 (release 1.4), which rebuilt the same three layouts and
-signed each off with SIGNOFF PASS (`runs/r42_clean_signoff_release.rst`). The RTL is that of fd1ccea; bench
+gave SIGNOFF PASS for each (`runs/r42_clean_signoff_release.rst`). The RTL is that of fd1ccea; bench
 figures come from the sign-off's own runs, the LATE and cycle figures also from r40. Each limit is the
 specification's. The commits after 9a59c51 add two directed runs (r44), run records and documents.
 
@@ -40,17 +40,24 @@ specification's. The commits after 9a59c51 add two directed runs (r44), run reco
 | Line, branch coverage | 90% | 99.5%, 98.8% | 99.5%, 98.8% | 99.5%, 98.8% |
 | Mutants caught, block, control | 85%, 70% | 93%, 85% | 93%, 85% | 93%, 85% |
 | Power on the workload, typical | none | 94.9 mW | 98.8 mW | 98.4 mW |
-| Sign-off (r42) | SIGNOFF PASS | PASS | PASS | PASS |
+| Sign-off (r42) | SIGNOFF PASS with every directed run in the bench | not signed off: PASS with three failing runs left out | as 120 MHz | as 120 MHz |
 
 ## What is closed and what is open
 
-Closed: the specification, the review table (`doc/design_review.rst`), the RTL (frozen at commit fd1ccea),
-its testbench, the directed bench of `tb/directed_tb.sv` and the unit benches; sign-off of all three
-revisions in one `make signoff` from a clean checkout (r42), with every own check, view check and routing
-trial; releases 1.0 to 1.4 (`doc/releases.rst`).
+The design is not signed off. The sign-off command gave SIGNOFF PASS for all three revisions in r42, but
+their configurations leave the failing directed runs `dense_alone`, `dense_cached_eight` and
+`suspect_pair_late_ahead` out of the bench, because the mutant and coverage checks need every run to pass,
+and `dense_alone` fails on an open fault of the function (close small shots left unchecked, below).
+
+Closed: the specification, the review table (`doc/design_review.rst`), the unit benches, the layouts of the
+three revisions at their clock targets with every own check, view check and routing trial of r42, and
+releases 1.0 to 1.4 (`doc/releases.rst`) as built and checked. The RTL of every release has the faults
+that those runs show.
 
 Open:
 
+- The three failing directed runs, each in `signoff/pending` with its figure. Once they pass they go back
+  into the directed bench of each sign-off configuration.
 - The two layouts made from synthesis, 120 MHz and the derivative, end global routing over the adjusted
   capacity (183 and 100 tracks, r41); detailed routing ends clean. The overflow lies beside the north-east
   tree stack and in the middle of the core. Layer adjustments, placement with the ports and held tree
