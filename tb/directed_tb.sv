@@ -695,6 +695,51 @@ module directed_tb;
     end
   endtask
 
+  // Stored shots over cached pieces: n pieces, then 120 small shots that each overlap all n and no other shot.
+  // The window has room, so every shot is stored and writes its tree path. The shots are 1 x 1, under the
+  // reset MIN_SIZE, so each is reported UNDERSIZE with its n neighbors and their summed dose of 40.
+  task automatic stored_cached_run(int n);
+    int x0 = 1000 + 30000 * n;
+    int first;
+    int steady;
+    int wrong = 0;
+    int late = 0;
+    for (int i = 0; i < n; i++) offer(x0, 100000 + 3 * i, 4000, 3000, 20, 2);
+    wait_after_left($sformatf("%0d pieces", n), 20);
+    first = accepted;
+    for (int i = 0; i < 120; i++) offer(x0 + 10 + 32 * i, 100100 + (811 * i) % 2800, 1, 1, 20);
+    wait_left($sformatf("run over %0d pieces", n));
+
+    // Count from the first shot accepted after the run's first shot has left, when every piece is cached
+    steady = first + 1;
+    while (steady < first + 119 && accept_cycle[steady] <= leave_cycle[first]) steady++;
+    for (int i = first; i < first + 120 && i < accepted; i++) begin
+      bit [31:0] v = violation[i];
+      if (has_violation[i] && v[LATE] && i >= steady) late++;
+      if (!has_violation[i] || v[31:24] != REASON_UNDERSIZE || int'(v[11:8]) != n || int'(v[7:0]) != 40) begin
+        wrong++;
+        if (wrong <= SHOWN)
+          fail($sformatf("%s: shot %0d %s over %0d pieces reported %s, expected UNDERSIZE with neighbors %0d dose 40",
+                         case_name, i, box_text(shot_record[i]), n,
+                         has_violation[i] ? violation_text(v) : "nothing", n));
+      end
+    end
+    $display("PROGRESS %s: %s: over %0d pieces, %0d of %0d shots LATE after shot %0d left", test_name, case_name,
+             n, late, first + 120 - steady, first);
+    if (wrong > 0)
+      fail($sformatf("%s: %0d of 120 shots over %0d pieces not reported as UNDERSIZE with neighbors %0d dose 40",
+                     case_name, wrong, n, n));
+    expect_checked(steady, first + 119, $sformatf("run over %0d pieces", n));
+    expect_rate(first, first + 119, n >= 7 ? 3.0 : 2.0, $sformatf("run over %0d pieces", n));
+  endtask
+
+  task automatic run_stored_cached();
+    fresh_start("stored shots over 2, 5 and 8 cached pieces");
+    stored_cached_run(2);
+    stored_cached_run(5);
+    stored_cached_run(8);
+  endtask
+
   // First records within 36 cycles behind a cut whose store is unanswered
   task automatic run_store_wait();
     check_latency = 1;
@@ -982,6 +1027,35 @@ module directed_tb;
     expect_shot(3, "S", '{1050, 100020, 20, 20}, REASON_OVERDOSE, 1, 255);
   endtask
 
+  // Runs of splits back to back near the east link's rate, every first record within 36 cycles. The link
+  // takes one record a cycle, so a four-piece split needs four cycles and a two-piece split two, which is
+  // also the input's rate. The bounds allow one cycle a shot more.
+  task automatic run_split_run();
+    int x[60];
+    int y[60];
+    check_latency = 1;
+    fresh_start("30 four-piece splits, then 30 two-piece splits");
+    set_limit(APERTURE, 32'h08000800);
+
+    // Each shot starts right of the one before, so none overlaps another
+    for (int i = 0; i < 60; i++) begin
+      x[i] = 1000 + 3100 * i;
+      y[i] = 100000 + 4000 * i;
+      offer(x[i], y[i], 3000, i < 30 ? 3000 : 1000, 20);
+    end
+    wait_left("splits");
+    latency_summary();
+
+    for (int i = 0; i < 30; i++)
+      expect_shot(i, $sformatf("four-piece split %0d", i), '{x[i], y[i], 1500, 1500, x[i], y[i] + 1500, 1500, 1500,
+                                                            x[i] + 1500, y[i], 1500, 1500,
+                                                            x[i] + 1500, y[i] + 1500, 1500, 1500}, 0);
+    for (int i = 30; i < 60; i++)
+      expect_shot(i, $sformatf("two-piece split %0d", i), '{x[i], y[i], 1500, 1000, x[i] + 1500, y[i], 1500, 1000}, 0);
+    expect_rate(0, 29, 5.0, "four-piece splits");
+    expect_rate(30, 59, 3.0, "two-piece splits");
+  endtask
+
   // run selection
   initial begin : main
     string period_text;
@@ -1004,6 +1078,8 @@ module directed_tb;
       "piece_slot_reuse": run_piece_slot_reuse();
       "single_piece_cut": run_single_piece_cut();
       "tag_column": run_tag_column();
+      "split_run": run_split_run();
+      "stored_cached": run_stored_cached();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("PROGRESS %s: done at cycle %0d, %0d errors", test_name, cycle_count, errors);
