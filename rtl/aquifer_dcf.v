@@ -36,11 +36,9 @@ module aquifer_dcf #(
     // read stops the input instead of queueing shots that would then miss the latency bound
     localparam [3:0] LOOKUP_LIMIT = 4'd10;
 
-    // Most further pieces of split shots between the rule check and the hand-over to re-fracture. The head
-    // bank hands one piece a cycle to the output buffer, so more split pieces in flight could wait for the
-    // banks after the last deadline of their shots. Room for a four-piece split is kept for the next shot.
-    localparam [3:0] SPLIT_PIECE_LIMIT = 4'd6;
-    localparam [3:0] MOST_SPLIT_PIECES = 4'd3;
+    // Most split backlog after the next edge for a shot to be let in. The shot is accepted an edge later,
+    // at a backlog of one or none, and is then handed to re-fracture by age 34 with a bank free.
+    localparam [2:0] SPLIT_BACKLOG_LIMIT = 3'd2;
 
     // Resets
     wire core_rst_n;
@@ -84,11 +82,10 @@ module aquifer_dcf #(
     wire lanes_three_beats;
     wire [3:0] lookup_limit_now;
     wire lookup_room;
-    reg [2:0] split_pieces_ahead;
-    wire [2:0] passed_pieces;
-    wire [2:0] handed_over_pieces;
-    wire [2:0] rule_pieces;
-    wire [2:0] input_pieces;
+    reg [2:0] split_backlog;
+    wire [2:0] backlog_drained;
+    wire [2:0] input_backlog;
+    wire input_leaving;
     wire split_room;
     reg [31:0] shot_count;
     reg [31:0] violation_count;
@@ -331,24 +328,24 @@ module aquifer_dcf #(
         end
     end
 
-    // Further pieces of a split: three for four pieces, one for two
-    function [2:0] split_pieces;
-        input columns;
-        input rows;
-        begin
-            split_pieces = (columns & rows) ? 3'd3 : {2'd0, columns | rows};
-        end
-    endfunction
+    // Share of the shot in the input register: four for a split into four, one more than its pieces so that
+    // a run keeps to the east link's rate, and two for any other shot, enough for a split into two or a cut
+    // into three. The shot is judged by its size alone, so a malformed rectangle over the aperture counts.
+    assign input_backlog = ((shot_data[15:13] == 3'd0) & (shot_data[39:28] > core_max_width)
+                           & (shot_data[27:16] > core_max_height)) ? 3'd4 : 3'd2;
+    assign input_leaving = shot_valid & shot_ready;
 
-    // Count the further pieces of split shots from the rule check to their hand-over
-    assign passed_pieces = (rule_valid & rule_ready) ? split_pieces(rule_split_columns, rule_split_rows) : 3'd0;
-    assign handed_over_pieces = (dc_valid & dc_ready) ? split_pieces(dc_split_columns, dc_split_rows) : 3'd0;
+    // Model the head bank as if every shot reached re-fracture at age 34. Each shot adds its share as it
+    // leaves the input register, and one piece drains a cycle.
+    assign backlog_drained = (split_backlog == 3'd0) ? 3'd0 : split_backlog - 3'd1;
 
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            split_pieces_ahead <= 3'd0;
+            split_backlog <= 3'd0;
+        end else if (input_leaving) begin
+            split_backlog <= backlog_drained + input_backlog;
         end else begin
-            split_pieces_ahead <= split_pieces_ahead + passed_pieces - handed_over_pieces;
+            split_backlog <= backlog_drained;
         end
     end
 
@@ -378,13 +375,9 @@ module aquifer_dcf #(
     assign lookup_limit_now = LOOKUP_LIMIT - {3'd0, lanes_three_beats};
     assign lookup_room = (in_lookup < lookup_limit_now) | ((looked_up | lookup_leaving) & (in_lookup == lookup_limit_now));
 
-    // Count the split pieces of the shots in the rule checker and in the input register as well. The input
-    // register's shot is judged by its size alone, so a malformed shot may count as a split.
-    assign rule_pieces = rule_valid ? split_pieces(rule_split_columns, rule_split_rows) : 3'd0;
-    assign input_pieces = (shot_valid & (shot_data[15:13] == 3'd0))
-                        ? split_pieces(shot_data[39:28] > core_max_width, shot_data[27:16] > core_max_height) : 3'd0;
-    assign split_room = {1'b0, split_pieces_ahead} + {1'b0, rule_pieces} + {1'b0, input_pieces}
-                      <= SPLIT_PIECE_LIMIT - MOST_SPLIT_PIECES;
+    // Count the shot in the input register, which leaves at the next edge whenever one is let in. The
+    // backlog then never passes four.
+    assign split_room = backlog_drained + (shot_valid ? input_backlog : 3'd0) <= SPLIT_BACKLOG_LIMIT;
 
     // Every in_ready condition but the look-ahead cycle, the field start and the input register
     assign take_enable = limits_valid & ~update_pending & ~pieces_waiting & ~queue_busy & ~output_space_low & ~violation_space_low & ~table_full & (in_flight != IN_FLIGHT_LIMIT) & lookup_room & split_room;
