@@ -997,10 +997,14 @@ fd1ccea (r40).
      - ``suspect_pair_late_ahead``, a listed miss (r40).
    * - 89
      - Found in the runs: with the split-piece admission limit a run of four-piece splits back to back passes
-       at about one shot every 14 cycles, where the link would take one every four.
+       at about one shot every 14 cycles, where the link would take one every four (commit eec38ff, r40).
      - medium
-     - Open. A third bank of deferred pieces would allow twice the pieces in flight.
-     - A scratch copy of the directed bench on commit eec38ff (r40).
+     - The input lets a shot in at a backlog of one or none in a model of the head bank, to which a
+       four-piece split adds four and any other shot two, so a run of splits keeps to the link's rate and
+       every hand-over stays within age 34 (the plan, Latency bound).
+     - ``split_run``: 30 four-piece splits at 4.0 cycles a shot and 30 two-piece splits at 2.0, every first
+       record within 22 cycles (``make directed`` on commit 0bcba38, against 11.0 and 5.5 on the RTL of
+       fd1ccea).
    * - 90
      - Found by the sign-off command's mutant check on commit fd1ccea: survivors 6 (level 8's parent count, bit 4
        stuck at 0), 25 (entry 5 of the level-7 list, a constant bit inverted), 94 (level 5's ``in_time``
@@ -1019,3 +1023,11 @@ fd1ccea (r40).
        the same entries and gave the same records with and without the mutant. ``single_piece_cut`` passes
        on the design and fails on mutant 100 (``make directed`` on commit 8af5785). The bars pass with 28
        of 30 and 17 of 20 caught (CI on fd1ccea).
+   * - 91
+     - Found in a scratch trial: a dense mix of overlapping splits and cuts offered at the full input rate
+       gives more LATE shots with the mend of row 89, because the input takes split shots about 2.2 times as
+       fast (375 of 400 against 294 in one seed).
+     - low
+     - None. The input rate is the writer's, and the interface specification lets such shots leave LATE.
+       Holding split shots back again would give up the rate of row 89.
+     - A scratch trial on commit 0bcba38 only, not in the bench.

@@ -966,9 +966,12 @@ Known limits and open items
 - Dense shots that lie close together in y without overlapping, within one or two 2,048-unit bands of y, are
   mostly passed on as LATE or NEIGHBORS, because the macro levels of the neighbor search cannot tell them
   apart (the plan, section Search).
-- A run of split shots is slowed by the admission limit on split pieces. In a run of four-piece splits you
-  see about one split every 14 cycles, and in a run of two-piece splits about one every 7.5 (a scratch copy
-  of the directed bench in the simulator, commit eec38ff). The plan, section Latency bound, gives the limit.
+- This tree's RTL takes a four-piece split every four cycles and a two-piece split every two, the east link's
+  rate (the plan, section Latency bound). Parts of release 1.4, built from the RTL of commit fd1ccea, take
+  them at 11.0 and 5.5 cycles a shot in the directed run ``split_run``. In a dense mix of overlapping splits
+  and cuts offered at the full input rate, this tree's RTL can therefore give more LATE shots. In a scratch
+  trial in the simulator, one seed gave 375 of 400 shots LATE on the RTL of commit 0bcba38 and 294 on that of
+  fd1ccea. No committed test runs such a mix.
 - In the derivative's four channels between facing SRAMs a logic cell can lie up to 244.1 um from the
   nearest spare group, so a metal-only fix there needs a longer wire than elsewhere.
 - In the derivative, global routing leaves 100 tracks over the router's adjusted capacity on 59 gcell edges,

@@ -366,9 +366,10 @@ plan, section Search). With three lanes a shot with seven or eight neighbors tak
 - while the output queue holds any record, that is after ``out_ready`` was low, until the queue is empty;
 - while ten shots are between acceptance and the end of their neighbor lookup, or nine while the last shot
   handed to the lanes takes three beats;
-- while the accepted rectangles over the aperture that have not yet been handed to the re-fracture unit hold
-  more than three further pieces, three for a split into four and one for a split into two (a malformed one
-  counts only until its rule check);
+- in the three cycles after the edge that accepts a rectangle wider than MAX_WIDTH and taller than
+  MAX_HEIGHT, malformed or not, so that the next shot is accepted four cycles later at the earliest (if the
+  pipeline holds that rectangle at the input, the next shot is accepted no sooner than three cycles after the
+  edge at which it moves on);
 - while 20 shots are in flight;
 - while six cuts wait for the shots that were looked up before their pieces reached the window;
 - while the insertions of a cut's further pieces wait for the tree;

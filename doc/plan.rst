@@ -564,9 +564,9 @@ them passes the unit at one shot every three cycles. Shots that follow each othe
 least two cycles apart, so after a four-piece split handed over at age 34 the next two shots with pieces
 are still handed over by age 34. With a single bank the first of them would wait until age 35. A longer
 run of four-piece splits that all reach the unit at age 34 would fall behind by one cycle a shot, so the
-input admits only a few split pieces into flight (see `Latency bound`_). A cut of a shot that was not stored
-needs a bank but no store, and waits for one only until its hand-over at age 34. It is then given up, and the
-shot leaves whole as LATE. A cut that leaves a single piece needs no bank and is kept.
+input spaces split shots by a model of the head bank's backlog (see `Latency bound`_). A cut of a shot that
+was not stored needs a bank but no store, and waits for one only until its hand-over at age 34. It is then
+given up, and the shot leaves whole as LATE. A cut that leaves a single piece needs no bank and is kept.
 
 The output buffer sends a first record at once when the link is free. Deferred pieces go out in cycles that
 no first record needs, and only after every first record taken before them has left. The SRAM pair holds
@@ -578,14 +578,13 @@ takes a piece every cycle during a run of splits and sends the pieces later. The
 (the two held records, the prefetch pair, the four deferred entries and the skid register) load in few
 cycles, so each is clocked through a clock gate only when it loads.
 
-A run of split shots brings more than one piece a cycle, and every shot behind the run would leave a cycle
-later than the one before it. The output buffer therefore lowers ``in_ready`` once deferred pieces have
-been offered to it in four cycles in a row, more than the three pieces of one shot can fill, and keeps it
-low until a cycle without an offer. In a scratch copy of the directed bench in the simulator (commit
-eec38ff), 30 four-piece splits offered back to back pass at about one shot every 14 cycles, and 30 two-piece
-splits at about one every 7.5, because the admission limit on split pieces holds the input. In the bench's
-cuts case, whose 20 four-piece splits are offered back to back, every first record left within 32 cycles
-on commit 3bf859f, before that limit.
+A run of shots with further pieces can bring more than one record a cycle, and every shot behind the run
+would leave a cycle later than the one before it. The output buffer therefore lowers ``in_ready`` once
+deferred pieces have been offered to it in four cycles in a row, more than the three pieces of one shot can
+fill, and keeps it low until a cycle without an offer. A run of splits stays within the east link's rate of
+one record a cycle, because the input spaces them by the split backlog of `Latency bound`_. In the directed
+run ``split_run`` (``make directed`` on commit 0bcba38), 30 four-piece splits offered back to back pass at
+4.0 cycles a shot and 30 two-piece splits at 2.0, and every first record leaves within 22 cycles.
 
 At most 20 shots are in flight, each with at most three deferred pieces and one violation record.
 ``in_ready`` is low while more than 64 deferred pieces are queued, which leaves room for the 60 that the
@@ -600,8 +599,8 @@ misses, the wait for the lanes, the wait of a shot for a store answer at the dos
 first beat for the decision register, the corrections of the dose checker, the wait of a cut for its store
 and the wait of a cut of a shot that was not stored for a bank. Each of them gives up on a shot whose age
 has passed its own deadline, after which the rest of the pipeline takes a fixed number of cycles. The shot
-is then passed on without a dose check and reported as LATE. A split cannot be given up, so its wait for a
-bank is kept short by the admission limit on split pieces below.
+is then passed on without a dose check and reported as LATE. A split cannot be given up, so the split
+backlog below keeps its wait for a bank short.
 
 Deadlines alone do not bound the wait ahead of the tree. At the full input rate, every stall of the tree
 would leave the shots in front of it older, and the backlog would never drain. ``in_ready`` is therefore low
@@ -611,6 +610,7 @@ so the next shot is taken as soon as the count allows. While the last shot hande
 beats, the lookup limit is nine, because the lanes then pass one shot every three cycles and with ten shots
 ahead a shot would reach the lanes at age 29, past the 28 that its three beats allow. One flop in the cache
 (``lanes_three_beats``) tells the input side.
+With the limit of ten, the reference model's workload run keeps every first record within 36 cycles (r03).
 
 The limit cannot hold the shots right behind a shot that its misses delay. A shot with eight uncached
 neighbors reads them at ages 16 to 23 at the earliest and reaches the lanes at 26, and each three-beat shot
@@ -622,13 +622,23 @@ directed run ``dense_cached_eight`` (``make directed`` on commit fc2d422, r44), 
 this way, all at the start of the run.
 
 The head bank of the re-fracture unit hands one piece a cycle to the output buffer, so split pieces can
-arrive faster than they leave. ``in_ready`` is therefore also low while the split shots from the rule check
-to their hand-over to the re-fracture unit, together with the shots in the rule checker and the input
-register, hold more than three further pieces. A four-piece split counts three and a two-piece split one, so
-with the next shot at most six further pieces are in flight. The shot in the input register is judged by
-its size against MAX_WIDTH and MAX_HEIGHT alone, so a malformed rectangle over the aperture counts there as
-a split.
-With the limit of ten, the reference model's workload run keeps every first record within 36 cycles (r03).
+arrive faster than they leave. The input therefore keeps a 3-bit model of the head bank's backlog
+(``split_backlog``), as if every shot reached the re-fracture unit at age 34. Each shot adds its share as it
+leaves the input register, and the backlog falls by one a cycle. A rectangle wider than MAX_WIDTH and taller
+than MAX_HEIGHT adds four, and any other shot two. The share is judged by size alone, so a malformed
+rectangle over both limits adds four too. ``in_ready`` is low while the backlog after the next edge, together
+with the share of the shot in the input register, is more than two (``SPLIT_BACKLOG_LIMIT``). The next shot
+is therefore accepted at a backlog of one or none, and the backlog never passes four.
+
+A share is at least the number of cycles for which the shot holds the head bank: three for a split into four,
+two for a cut into three and one for a split into two. A split into four counts one more than that, so that a
+run of them keeps to the east link's rate of one record a cycle. Cuts are not known at the input, so every
+other shot counts two, which is the input's own spacing and holds nothing else back. A shot is accepted only
+once the backlog has drained to one or none, so it is accepted at least as many cycles after the shot ahead as
+that shot's share, and reaches age 34 that much later. If the shot ahead reached the head bank by its own age
+34, it has therefore handed on its last piece by the later shot's age 34. The next bank is then free, the
+later shot is handed over, and it reaches the head bank by age 34 in turn. Every shot with further pieces is
+thus handed over by age 34, and its first record leaves by 36.
 
 .. list-table::
    :header-rows: 1

@@ -69,8 +69,10 @@ Open:
   near them live. No mend fits the block's memories (the plan, Search; review row 86; the listed miss
   `dense_alone` of `make directed`, also in `signoff/pending`).
 - In stored traffic whose cached neighbors sit under a neighboring level-8 word, each further word costs a
-  cycle, so such a stream can take about three cycles a shot (review rows 82 and 83). A run of four-piece
-  splits back to back passes at about one shot every 14 cycles (row 89).
+  cycle, so such a stream can take about three cycles a shot (review rows 82 and 83).
+- The RTL from commit 0bcba38 on mends the split throughput of row 89, and `split_run` passes on it at 4.0
+  cycles a shot over four-piece splits and 2.0 over two-piece splits. That RTL is not yet laid out or signed
+  off.
 - Two more listed misses of `make directed`: over eight uncached pieces, 5 of 300 shots are LATE at the start
   of a dense run (row 87), and a shot behind a checked three-piece cut can be LATE where a LATE shot ahead
   let it be checked (row 88).
