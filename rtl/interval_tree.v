@@ -304,11 +304,25 @@ module interval_tree (
     reg level4_path_live_read;
     wire [15:0] level5_lowest = level5_parents & (~level5_parents + 16'd1);
     wire level5_take;
+    wire level5_take_two;
     wire [3:0] level5_word = {
         |(level5_lowest & 16'hFF00),
         |(level5_lowest & 16'hF0F0),
         |(level5_lowest & 16'hCCCC),
         |(level5_lowest & 16'hAAAA)
+    };
+
+    // The parent after the lowest, for a second cached word
+    wire [15:0] level5_rest = level5_parents & ~level5_lowest;
+    wire [15:0] level5_next = level5_rest & (~level5_rest + 16'd1);
+    wire [15:0] level5_after_two = level5_rest & ~level5_next;
+    wire level5_next_present = |level5_rest;
+    wire level5_more_after_two = |level5_after_two;
+    wire [3:0] level5_next_word = {
+        |(level5_next & 16'hFF00),
+        |(level5_next & 16'hF0F0),
+        |(level5_next & 16'hCCCC),
+        |(level5_next & 16'hAAAA)
     };
     reg [4:0] level5_ones;
     reg [4:0] level5_count;
@@ -332,7 +346,7 @@ module interval_tree (
         end else if (advance) begin
             level5_parents <= live4 & ~entry_select4;
         end else if (level5_take) begin
-            level5_parents <= level5_parents & ~level5_lowest;
+            level5_parents <= level5_take_two ? level5_after_two : level5_rest;
         end
     end
 
@@ -481,6 +495,15 @@ module interval_tree (
     wire level5_append_two;
     wire [4:0] level5_append_first;
     wire [4:0] level5_append_second;
+    wire level5_cached_valid;
+    wire level5_cached_moved;
+    wire level5_cached_two;
+    wire [4:0] level5_cached_first;
+    wire [4:0] level5_cached_second;
+    wire level5_also_valid;
+    wire level5_also_two;
+    wire [4:0] level5_also_first;
+    wire [4:0] level5_also_second;
     wire level5_ram_enable;
     wire level5_ram_write;
     wire [3:0] level5_ram_address;
@@ -505,6 +528,15 @@ module interval_tree (
     wire level6_append_two;
     wire [5:0] level6_append_first;
     wire [5:0] level6_append_second;
+    wire level6_cached_valid;
+    wire level6_cached_moved;
+    wire level6_cached_two;
+    wire [5:0] level6_cached_first;
+    wire [5:0] level6_cached_second;
+    wire level6_also_valid;
+    wire level6_also_two;
+    wire [5:0] level6_also_first;
+    wire [5:0] level6_also_second;
     wire level6_ram_enable;
     wire level6_ram_write;
     wire [4:0] level6_ram_address;
@@ -512,6 +544,10 @@ module interval_tree (
     wire [63:0] level6_ram_read_data;
     wire [4:0] level6_parent_total;
     wire [4:0] level6_parent_word;
+    wire [4:0] level6_parent_next_word;
+    wire level6_parent_next_present;
+    wire level6_parent_more_after_two;
+    wire level6_take_two;
     wire level6_parent_pending;
     wire level6_parent_more;
 
@@ -533,6 +569,15 @@ module interval_tree (
     wire level7_append_two;
     wire [6:0] level7_append_first;
     wire [6:0] level7_append_second;
+    wire level7_cached_valid;
+    wire level7_cached_moved;
+    wire level7_cached_two;
+    wire [6:0] level7_cached_first;
+    wire [6:0] level7_cached_second;
+    wire level7_also_valid;
+    wire level7_also_two;
+    wire [6:0] level7_also_first;
+    wire [6:0] level7_also_second;
     wire level7_ram_enable;
     wire level7_ram_write;
     wire [5:0] level7_ram_address;
@@ -540,6 +585,10 @@ module interval_tree (
     wire [63:0] level7_ram_read_data;
     wire [4:0] level7_parent_total;
     wire [5:0] level7_parent_word;
+    wire [5:0] level7_parent_next_word;
+    wire level7_parent_next_present;
+    wire level7_parent_more_after_two;
+    wire level7_take_two;
     wire level7_parent_pending;
     wire level7_parent_more;
 
@@ -557,6 +606,15 @@ module interval_tree (
     wire level8_append_two;
     wire [9:0] level8_append_first;
     wire [9:0] level8_append_second;
+    wire level8_cached_valid;
+    wire level8_cached_moved;
+    wire level8_cached_two;
+    wire [9:0] level8_cached_first;
+    wire [9:0] level8_cached_second;
+    wire level8_also_valid;
+    wire level8_also_two;
+    wire [9:0] level8_also_first;
+    wire [9:0] level8_also_second;
     wire level8_ram_enable;
     wire level8_ram_write;
     wire [6:0] level8_ram_address;
@@ -564,6 +622,10 @@ module interval_tree (
     wire [63:0] level8_ram_read_data;
     wire [4:0] level8_parent_total;
     wire [6:0] level8_parent_word;
+    wire [6:0] level8_parent_next_word;
+    wire level8_parent_next_present;
+    wire level8_parent_more_after_two;
+    wire level8_take_two;
     wire level8_parent_pending;
     wire level8_parent_more;
 
@@ -598,7 +660,11 @@ module interval_tree (
         .parent_arriving(1'b0),
         .parent_lost(1'b0),
         .parent_word(level5_word),
+        .parent_next_word(level5_next_word),
+        .parent_next_present(level5_next_present),
+        .parent_more_after_two(level5_more_after_two),
         .parent_take(level5_take),
+        .parent_take_two(level5_take_two),
         .extras_allowed(extras_allowed),
         .extras_allowed_next(extras_allowed_next),
         .keep_occupied(keep5),
@@ -627,6 +693,15 @@ module interval_tree (
         .append_two(level5_append_two),
         .append_first(level5_append_first),
         .append_second(level5_append_second),
+        .cached_valid(level5_cached_valid),
+        .cached_moved(level5_cached_moved),
+        .cached_two(level5_cached_two),
+        .cached_first(level5_cached_first),
+        .cached_second(level5_cached_second),
+        .also_valid(level5_also_valid),
+        .also_two(level5_also_two),
+        .also_first(level5_also_first),
+        .also_second(level5_also_second),
         .inserted_slots()
     );
 
@@ -639,7 +714,17 @@ module interval_tree (
         .append_two(level5_append_two),
         .append_first(level5_append_first),
         .append_second(level5_append_second),
+        .cached_valid(level5_cached_valid),
+        .cached_moved(level5_cached_moved),
+        .cached_two(level5_cached_two),
+        .cached_first(level5_cached_first),
+        .cached_second(level5_cached_second),
+        .also_valid(level5_also_valid),
+        .also_two(level5_also_two),
+        .also_first(level5_also_first),
+        .also_second(level5_also_second),
         .consume(level6_take),
+        .consume_two(level6_take_two),
         .entries(),
         .count(),
         .over(),
@@ -649,7 +734,10 @@ module interval_tree (
         .parents(level6_parent_total),
         .read_entry(level6_parent_word),
         .pending(level6_parent_pending),
-        .more(level6_parent_more)
+        .more(level6_parent_more),
+        .next_entry(level6_parent_next_word),
+        .next_present(level6_parent_next_present),
+        .more_after_two(level6_parent_more_after_two)
     );
 
     tree_sram_level #(.LEVEL(6)) u_level6 (
@@ -683,7 +771,11 @@ module interval_tree (
         .parent_arriving(level5_compare_moved),
         .parent_lost(1'b0),
         .parent_word(level6_parent_word),
+        .parent_next_word(level6_parent_next_word),
+        .parent_next_present(level6_parent_next_present),
+        .parent_more_after_two(level6_parent_more_after_two),
         .parent_take(level6_take),
+        .parent_take_two(level6_take_two),
         .extras_allowed(extras_allowed),
         .extras_allowed_next(extras_allowed_next),
         .keep_occupied(keep6),
@@ -712,6 +804,15 @@ module interval_tree (
         .append_two(level6_append_two),
         .append_first(level6_append_first),
         .append_second(level6_append_second),
+        .cached_valid(level6_cached_valid),
+        .cached_moved(level6_cached_moved),
+        .cached_two(level6_cached_two),
+        .cached_first(level6_cached_first),
+        .cached_second(level6_cached_second),
+        .also_valid(level6_also_valid),
+        .also_two(level6_also_two),
+        .also_first(level6_also_first),
+        .also_second(level6_also_second),
         .inserted_slots()
     );
 
@@ -724,7 +825,17 @@ module interval_tree (
         .append_two(level6_append_two),
         .append_first(level6_append_first),
         .append_second(level6_append_second),
+        .cached_valid(level6_cached_valid),
+        .cached_moved(level6_cached_moved),
+        .cached_two(level6_cached_two),
+        .cached_first(level6_cached_first),
+        .cached_second(level6_cached_second),
+        .also_valid(level6_also_valid),
+        .also_two(level6_also_two),
+        .also_first(level6_also_first),
+        .also_second(level6_also_second),
         .consume(level7_take),
+        .consume_two(level7_take_two),
         .entries(),
         .count(),
         .over(),
@@ -734,7 +845,10 @@ module interval_tree (
         .parents(level7_parent_total),
         .read_entry(level7_parent_word),
         .pending(level7_parent_pending),
-        .more(level7_parent_more)
+        .more(level7_parent_more),
+        .next_entry(level7_parent_next_word),
+        .next_present(level7_parent_next_present),
+        .more_after_two(level7_parent_more_after_two)
     );
 
     tree_sram_level #(.LEVEL(7)) u_level7 (
@@ -768,7 +882,11 @@ module interval_tree (
         .parent_arriving(level6_compare_moved),
         .parent_lost(level5_append_lost),
         .parent_word(level7_parent_word),
+        .parent_next_word(level7_parent_next_word),
+        .parent_next_present(level7_parent_next_present),
+        .parent_more_after_two(level7_parent_more_after_two),
         .parent_take(level7_take),
+        .parent_take_two(level7_take_two),
         .extras_allowed(extras_allowed),
         .extras_allowed_next(extras_allowed_next),
         .keep_occupied(keep7),
@@ -797,6 +915,15 @@ module interval_tree (
         .append_two(level7_append_two),
         .append_first(level7_append_first),
         .append_second(level7_append_second),
+        .cached_valid(level7_cached_valid),
+        .cached_moved(level7_cached_moved),
+        .cached_two(level7_cached_two),
+        .cached_first(level7_cached_first),
+        .cached_second(level7_cached_second),
+        .also_valid(level7_also_valid),
+        .also_two(level7_also_two),
+        .also_first(level7_also_first),
+        .also_second(level7_also_second),
         .inserted_slots()
     );
 
@@ -809,7 +936,17 @@ module interval_tree (
         .append_two(level7_append_two),
         .append_first(level7_append_first),
         .append_second(level7_append_second),
+        .cached_valid(level7_cached_valid),
+        .cached_moved(level7_cached_moved),
+        .cached_two(level7_cached_two),
+        .cached_first(level7_cached_first),
+        .cached_second(level7_cached_second),
+        .also_valid(level7_also_valid),
+        .also_two(level7_also_two),
+        .also_first(level7_also_first),
+        .also_second(level7_also_second),
         .consume(level8_take),
+        .consume_two(level8_take_two),
         .entries(),
         .count(),
         .over(),
@@ -819,7 +956,10 @@ module interval_tree (
         .parents(level8_parent_total),
         .read_entry(level8_parent_word),
         .pending(level8_parent_pending),
-        .more(level8_parent_more)
+        .more(level8_parent_more),
+        .next_entry(level8_parent_next_word),
+        .next_present(level8_parent_next_present),
+        .more_after_two(level8_parent_more_after_two)
     );
 
     tree_sram_level #(.LEVEL(8)) u_level8 (
@@ -853,7 +993,11 @@ module interval_tree (
         .parent_arriving(level7_compare_moved),
         .parent_lost(level6_append_lost),
         .parent_word(level8_parent_word),
+        .parent_next_word(level8_parent_next_word),
+        .parent_next_present(level8_parent_next_present),
+        .parent_more_after_two(level8_parent_more_after_two),
         .parent_take(level8_take),
+        .parent_take_two(level8_take_two),
         .extras_allowed(extras_allowed),
         .extras_allowed_next(extras_allowed_next),
         .keep_occupied(slot_valid),
@@ -882,6 +1026,15 @@ module interval_tree (
         .append_two(level8_append_two),
         .append_first(level8_append_first),
         .append_second(level8_append_second),
+        .cached_valid(level8_cached_valid),
+        .cached_moved(level8_cached_moved),
+        .cached_two(level8_cached_two),
+        .cached_first(level8_cached_first),
+        .cached_second(level8_cached_second),
+        .also_valid(level8_also_valid),
+        .also_two(level8_also_two),
+        .also_first(level8_also_first),
+        .also_second(level8_also_second),
         .inserted_slots(slot_inserted)
     );
 
@@ -943,7 +1096,17 @@ module interval_tree (
         .append_two(level8_append_two),
         .append_first(level8_append_first),
         .append_second(level8_append_second),
+        .cached_valid(level8_cached_valid),
+        .cached_moved(level8_cached_moved),
+        .cached_two(level8_cached_two),
+        .cached_first(level8_cached_first),
+        .cached_second(level8_cached_second),
+        .also_valid(level8_also_valid),
+        .also_two(level8_also_two),
+        .also_first(level8_also_first),
+        .also_second(level8_also_second),
         .consume(1'b0),
+        .consume_two(1'b0),
         .entries(candidate_entries),
         .count(candidate_count),
         .over(candidate_over),
@@ -953,7 +1116,10 @@ module interval_tree (
         .parents(),
         .read_entry(),
         .pending(),
-        .more()
+        .more(),
+        .next_entry(),
+        .next_present(),
+        .more_after_two()
     );
 
     // Output stage, held until the last level-8 word is compared and the transfer queue has room. A level-8

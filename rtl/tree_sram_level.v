@@ -3,7 +3,8 @@ module tree_sram_level #(
     parameter LEVEL = 5,
     parameter WORD_BITS = LEVEL - 1,
     parameter ENTRY_BITS = (LEVEL == 8) ? LEVEL + 2 : LEVEL,
-    parameter KEEP_BITS = (LEVEL == 8) ? 512 : 1 << LEVEL
+    parameter KEEP_BITS = (LEVEL == 8) ? 512 : 1 << LEVEL,
+    parameter CACHED_WORDS = 4
 ) (
     input clk,
     input rst_n,
@@ -35,7 +36,11 @@ module tree_sram_level #(
     input parent_arriving,
     input parent_lost,
     input [WORD_BITS-1:0] parent_word,
+    input [WORD_BITS-1:0] parent_next_word,
+    input parent_next_present,
+    input parent_more_after_two,
     output parent_take,
+    output parent_take_two,
     input extras_allowed,
     input extras_allowed_next,
     input [KEEP_BITS-1:0] keep_occupied,
@@ -64,6 +69,15 @@ module tree_sram_level #(
     output append_two,
     output [ENTRY_BITS-1:0] append_first,
     output [ENTRY_BITS-1:0] append_second,
+    output cached_valid,
+    output cached_moved,
+    output cached_two,
+    output [ENTRY_BITS-1:0] cached_first,
+    output [ENTRY_BITS-1:0] cached_second,
+    output also_valid,
+    output also_two,
+    output [ENTRY_BITS-1:0] also_first,
+    output [ENTRY_BITS-1:0] also_second,
     output [511:0] inserted_slots
 );
 
@@ -145,6 +159,7 @@ module tree_sram_level #(
     reg parent_live_held;
 
     // Node word waiting for its write slot
+    wire write_load;
     reg [63:0] write_data;
     reg [WORD_BITS-1:0] write_address;
     reg write_pending;
@@ -178,18 +193,40 @@ module tree_sram_level #(
     wire parents_left = searching_op & parent_pending;
     wire parent_coming = searching_op & parent_arriving;
 
+    // A parent whose word is held in the level's word cache is compared from there in any cycle of the
+    // beat, beside the macro's own access, and costs no read cycle. A word that the compare of the op ahead
+    // is widening in this cycle is taken a cycle later, once its copy holds the widened word.
+    wire [CACHED_WORDS-1:0] word_match;
+    wire [CACHED_WORDS-1:0] next_match;
+    wire head_cached = |word_match;
+    // The write register holds the last widened word, so it serves as one more copy
+    reg written_valid;
+    reg widen_pending;
+    wire head_written = written_valid & (write_address == parent_word);
+    wire next_written = written_valid & (write_address == parent_next_word);
+    wire widening_head = write_load & (compute_word == parent_word);
+    wire widening_next = write_load & (compute_word == parent_next_word);
+    wire cached_take = parents_left & (head_cached | head_written) & ~widening_head;
+
+    // The parent behind it is compared beside it when its word is cached too
+    wire also_take = cached_take & parent_next_present & ((|next_match) | next_written) & ~widening_next;
+
     // At level 8 a write slot with no write to make reads the op's last parent when no other can still
     // arrive. The compare lands after the op has moved to the output stage, which waits for it, so the
     // second word holds no op and needs no age limit.
+    wire head_held = head_cached | head_written;
     wire slot_read = (LEVEL == 8) & write_cycle & ~write_pending & parents_left & ~parent_more
-                   & ~parent_coming;
-    wire extra_read = (extra_cycle & parents_left & in_time) | slot_read;
-    wire parents_after = extra_read ? parent_more : parent_pending;
-    assign wants_extra = write_cycle ? ((parents_left & ~slot_read) | parent_coming) & in_time_next
-                                     : extra_cycle & searching_op & parents_after & in_time_next;
-    wire too_late = (write_cycle & parents_left & ~slot_read & ~in_time_next)
-                  | (extra_cycle & parents_left & (~in_time | (parent_more & ~in_time_next)));
-    assign parent_take = extra_read;
+                   & ~parent_coming & ~head_held;
+    wire extra_read = (extra_cycle & parents_left & in_time & ~head_held) | slot_read;
+    wire take_now = extra_read | cached_take;
+    wire parents_after = searching_op & (also_take ? parent_more_after_two
+                                       : take_now ? parent_more : parent_pending);
+    assign wants_extra = write_cycle ? (parents_after | parent_coming) & in_time_next
+                                     : extra_cycle & parents_after & in_time_next;
+    wire too_late = (write_cycle & parents_after & ~in_time_next)
+                  | (extra_cycle & parents_left & ((~head_held & ~in_time) | (parents_after & ~in_time_next)));
+    assign parent_take = take_now;
+    assign parent_take_two = also_take;
 
     // A parent that a compare two levels up finds after the op has left the level between comes too late
     // to be read, and makes the op late
@@ -364,7 +401,7 @@ module tree_sram_level #(
     wire [31:0] high_widened = node_widened(high_node, node_occupied[1], compute_x_window, compute_far_back,
         compute_far_in_window, compute_x_far_block, compute_y_block, compute_y_far_block);
     wire [63:0] next_write_data = path_high ? {high_widened, low_node} : {high_node, low_widened};
-    wire write_load = compute_valid & compute_first & compute_insert;
+    assign write_load = compute_valid & compute_first & compute_insert;
     wire write_clk;
 
     clock_gate u_write_gate (
@@ -395,6 +432,14 @@ module tree_sram_level #(
     end
 
     // Occupancy and the live children to hand down
+    wire [1:0] head_occupied;
+    wire [3:0] head_slots;
+    wire [ENTRY_BITS-1:0] cached_low_entry;
+    wire [ENTRY_BITS-1:0] cached_high_entry;
+    wire [1:0] next_occupied;
+    wire [3:0] next_slots;
+    wire [ENTRY_BITS-1:0] also_low_entry;
+    wire [ENTRY_BITS-1:0] also_high_entry;
     wire append_low;
     wire append_high;
     wire [ENTRY_BITS-1:0] low_entry;
@@ -438,6 +483,14 @@ module tree_sram_level #(
             end
 
             assign inserted_slots = inserted;
+            assign head_slots = inserted[parent_word*4 +: 4];
+            assign head_occupied = {|head_slots[3:2], |head_slots[1:0]};
+            assign cached_low_entry = {head_slots[1:0], parent_word, 1'b0};
+            assign cached_high_entry = {head_slots[3:2], parent_word, 1'b1};
+            assign next_slots = inserted[parent_next_word*4 +: 4];
+            assign next_occupied = {|next_slots[3:2], |next_slots[1:0]};
+            assign also_low_entry = {next_slots[1:0], parent_next_word, 1'b0};
+            assign also_high_entry = {next_slots[3:2], parent_next_word, 1'b1};
 
             // Both nodes of the word are candidates, the path node included
             assign node_occupied = {|compute_slots[3:2], |compute_slots[1:0]};
@@ -478,6 +531,14 @@ module tree_sram_level #(
             end
 
             assign inserted_slots = 512'd0;
+            assign head_slots = 4'd0;
+            assign head_occupied = occupied[parent_word*2 +: 2];
+            assign cached_low_entry = {parent_word, 1'b0};
+            assign cached_high_entry = {parent_word, 1'b1};
+            assign next_slots = 4'd0;
+            assign next_occupied = occupied[parent_next_word*2 +: 2];
+            assign also_low_entry = {parent_next_word, 1'b0};
+            assign also_high_entry = {parent_next_word, 1'b1};
 
             // The path child goes down as the path, so only its sibling joins the list
             assign node_occupied = compute_occupied;
@@ -536,8 +597,144 @@ module tree_sram_level #(
         end
     endgenerate
 
-    assign in_flight_moved = (lookup_valid & lookup_moved) | (compute_valid & compute_moved);
-    assign last_compare_moved = ~(lookup_valid & lookup_moved) & compute_valid & compute_moved;
+    // Word cache: copies of the words that extra reads brought in. A copy is widened from the write register
+    // in the cycle after an insertion's compare, which keeps the copies off the compare path. In that cycle
+    // the write register itself serves the word.
+    reg [CACHED_WORDS-1:0] word_valid;
+    reg [WORD_BITS-1:0] word_address [0:CACHED_WORDS-1];
+    reg [63:0] word_data [0:CACHED_WORDS-1];
+    reg [1:0] word_victim;
+    wire [CACHED_WORDS-1:0] word_filled;
+    wire [CACHED_WORDS-1:0] word_fill;
+    wire [CACHED_WORDS-1:0] word_widen;
+    wire fill_now = compute_valid & ~compute_first;
+    wire refill = |word_filled;
+    wire [63:0] cached_word;
+
+    genvar word;
+    generate
+        for (word = 0; word < CACHED_WORDS; word = word + 1) begin : g_word
+            wire word_clk;
+
+            assign word_match[word] = word_valid[word] & (word_address[word] == parent_word);
+            assign next_match[word] = word_valid[word] & (word_address[word] == parent_next_word);
+            assign word_filled[word] = word_valid[word] & (word_address[word] == compute_word);
+            assign word_fill[word] = fill_now & (refill ? word_filled[word] : (word_victim == word));
+            assign word_widen[word] = widen_pending & word_valid[word] & (word_address[word] == write_address);
+
+            clock_gate u_word_gate (
+                .clk(clk),
+                .enable(word_fill[word] | word_widen[word]),
+                .test_enable(test_mode),
+                .gated_clk(word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                word_address[word] <= word_fill[word] ? compute_word : write_address;
+                word_data[word] <= word_fill[word] ? captured : write_data;
+            end
+        end
+    endgenerate
+
+    integer select;
+    reg [63:0] cached_select;
+    reg [63:0] next_select;
+
+    always @(*) begin
+        cached_select = 64'd0;
+        next_select = 64'd0;
+        for (select = 0; select < CACHED_WORDS; select = select + 1) begin
+            cached_select = cached_select | ({64{word_match[select]}} & word_data[select]);
+            next_select = next_select | ({64{next_match[select]}} & word_data[select]);
+        end
+    end
+
+    assign cached_word = head_written ? write_data : cached_select;
+    wire [63:0] next_word = next_written ? write_data : next_select;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            widen_pending <= 1'b0;
+            written_valid <= 1'b0;
+        end else begin
+            widen_pending <= write_load;
+            written_valid <= written_valid | write_load;
+        end
+    end
+
+    // Fill in turn, or the copy of the same word
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_valid <= {CACHED_WORDS{1'b0}};
+            word_victim <= 2'd0;
+        end else if (field_clear) begin
+            word_valid <= {CACHED_WORDS{1'b0}};
+            word_victim <= 2'd0;
+        end else begin
+            word_valid <= word_valid | word_fill;
+            if (fill_now & ~refill) begin
+                word_victim <= word_victim + 2'd1;
+            end
+        end
+    end
+
+    // Compare of the cached word against the op at this level
+    wire [11:0] stage_x_back = 12'd0 - stage_x_block;
+    wire cached_low_live = cached_take & head_occupied[0]
+        & node_overlaps(cached_word[31:0], stage_x_back, y_block, stage_y_far_block);
+    wire cached_high_live = cached_take & head_occupied[1]
+        & node_overlaps(cached_word[63:32], stage_x_back, y_block, stage_y_far_block);
+    wire also_low_live = also_take & next_occupied[0]
+        & node_overlaps(next_word[31:0], stage_x_back, y_block, stage_y_far_block);
+    wire also_high_live = also_take & next_occupied[1]
+        & node_overlaps(next_word[63:32], stage_x_back, y_block, stage_y_far_block);
+    reg also_found;
+    reg also_found_two;
+    reg [ENTRY_BITS-1:0] also_found_first;
+    reg [ENTRY_BITS-1:0] also_found_second;
+    reg cached_flight;
+    reg cached_flight_moved;
+    reg cached_found;
+    reg cached_found_two;
+    reg [ENTRY_BITS-1:0] cached_found_first;
+    reg [ENTRY_BITS-1:0] cached_found_second;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cached_flight <= 1'b0;
+            cached_found <= 1'b0;
+            also_found <= 1'b0;
+        end else begin
+            cached_flight <= cached_take;
+            cached_found <= cached_low_live | cached_high_live;
+            also_found <= also_low_live | also_high_live;
+        end
+    end
+
+    always @(posedge clk) begin
+        cached_flight_moved <= advance;
+        cached_found_two <= cached_low_live & cached_high_live;
+        cached_found_first <= cached_low_live ? cached_low_entry : cached_high_entry;
+        cached_found_second <= cached_high_entry;
+        also_found_two <= also_low_live & also_high_live;
+        also_found_first <= also_low_live ? also_low_entry : also_high_entry;
+        also_found_second <= also_high_entry;
+    end
+
+    assign cached_valid = cached_found;
+    assign cached_moved = cached_flight_moved;
+    assign cached_two = cached_found_two;
+    assign cached_first = cached_found_first;
+    assign cached_second = cached_found_second;
+    assign also_valid = also_found;
+    assign also_two = also_found_two;
+    assign also_first = also_found_first;
+    assign also_second = also_found_second;
+
+    // A cached compare lands a cycle after its take, at the latest beside the compare of a read
+    wire cached_landing = cached_flight & cached_flight_moved;
+    assign in_flight_moved = (lookup_valid & lookup_moved) | (compute_valid & compute_moved) | cached_landing;
+    assign last_compare_moved = ~(lookup_valid & lookup_moved) & ((compute_valid & compute_moved) | cached_landing);
     assign compare_moved = compute_valid & compute_moved & compute_search;
 
 endmodule
