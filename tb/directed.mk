@@ -10,7 +10,7 @@ DIRECTED_OPT = $(if $(DIRECTED_QUICK),-MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLO
 
 DIRECTED_RUNS ?= store_cut_entry suspect_pair suspect_pair_late_ahead dense_alone dense_cached dense_cached_eight store_wait \
 	lane_wait bank_wait zero_width status_ready short_core_reset piece_slot_reuse single_piece_cut \
-	tag_column split_run stored_cached
+	tag_column split_run stored_cached stored_cached_five
 
 # Listed misses: runs that fail on the RTL as it stands, each with its reason
 #   dense_alone: the tree cannot check close but disjoint shots in time (the plan, Search)
@@ -20,8 +20,9 @@ DIRECTED_RUNS ?= store_cut_entry suspect_pair suspect_pair_late_ahead dense_alon
 #     and each three-beat shot behind it, accepted two cycles apart, reaches them a cycle older, so from the
 #     third one on some pass the lane deadline of 28 and leave LATE. The third one is accepted before the
 #     first one's search starts, so only a slower input for every run could hold it
-#   stored_cached: every shot of the run is stored and writes its tree path, so the words of its cached
-#     neighbors, off that path, cost a read cycle each at every macro level and most shots pass their deadlines
+#   stored_cached: over eight pieces two of each shot's candidates are earlier small shots that share a level-8
+#     node with a piece. The eight pieces fill the cache, so both are read from the window, and behind the
+#     lanes' three cycles a shot the shots reach the lookup past the last age for a read and leave LATE
 DIRECTED_MISSES ?= dense_alone suspect_pair_late_ahead dense_cached_eight stored_cached
 
 # The design's files as design.json names them, or another RTL list such as a patched copy
