@@ -349,13 +349,18 @@ module aquifer_dcf #(
         end
     end
 
-    // Count shots and violation records for the status registers
+    // Count shots and violation records for the status registers. A shot is counted a cycle after its
+    // acceptance, which keeps the count's carry chain off the path from in_valid.
+    reg shot_counted;
+
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
+            shot_counted <= 1'b0;
             shot_count <= 32'd0;
             violation_count <= 32'd0;
         end else begin
-            if (accepted) begin
+            shot_counted <= accepted;
+            if (shot_counted) begin
                 shot_count <= shot_count + 32'd1;
             end
             if (violation_issued) begin
