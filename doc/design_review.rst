@@ -949,16 +949,16 @@ fd1ccea (r40).
        reads further words and takes more than the three cycles that the plan gave.
      - medium
      - The plan and the interface specification now give the words such a shot reads, and state that each
-       further word costs a cycle.
+       further word costs a cycle. Since the word cache (row 92) a word that an earlier shot read costs none.
      - Not measured by a bench run.
    * - 83
      - In stored traffic every shot writes level 8, so the level-8 write slot never serves a further read.
        Four y lanes with every shot overlapping the shot four back in its lane, all in one home group, take
        about three cycles a shot with every neighbor cached.
      - medium
-     - Open. The two cycles a shot hold where a shot's cached neighbors lie under its own search path; the
-       plan, Search, states the limit.
-     - Not measured by a bench run. ``dense_cached`` covers the case of shots that are not stored.
+     - The word cache (row 92) holds the words of the neighbors that the shots ahead read, so only the first
+       shot that needs a word reads it.
+     - ``stored_cached_five`` (row 92). ``dense_cached`` covers the case of shots that are not stored.
    * - 84
      - The output stage's entry into the transfer queue in the cycle of the last level-8 compare sits beside
        the tree's critical path.
@@ -1031,3 +1031,78 @@ fd1ccea (r40).
      - None. The input rate is the writer's, and the interface specification lets such shots leave LATE.
        Holding split shots back again would give up the rate of row 89.
      - A scratch trial on commit 0bcba38 only, not in the bench.
+
+Review of the word cache
+------------------------
+
+These findings concern the word cache of the interval tree and the changed search (the plan, sections Search
+and Word cache), reviewed by a reviewer who had no part in the change and got the requirements and the plan
+alone, and those found in the runs that followed. Directed runs are those of ``make directed`` on the RTL of
+this change (r45).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 92
+     - Found in the runs: 120 stored 1 x 1 shots, each over the same two, five or eight large pieces, leave
+       84, 106 and 109 LATE at 2.9 to 3.0 cycles a shot, because each shot writes its own path and the words
+       of its neighbors, off that path, cost a read cycle each at every SRAM level.
+     - high
+     - Each SRAM level keeps copies of four words that extra reads brought in, and its write register serves
+       the last widened word. A parent whose word is held is compared from there, up to two a cycle, with no
+       read cycle (the plan, Word cache).
+     - ``stored_cached_five`` passes: no shot LATE at 2.00 cycles a shot over two and five pieces, which fails
+       on the RTL of fd1ccea with 84 and 106 LATE. Over eight pieces see row 99.
+   * - 93
+     - A second parent whose word the compare of the operation ahead widens in the read cycle would be compared
+       from the copy before it takes the widening, so the slot of the operation ahead would be missed.
+     - high
+     - None needed in the RTL, where a widening word holds back the first and the second parent alike. The
+       plan said it only of the first, and now says it of both.
+     - Read in the RTL. The unit bench ``interval_tree`` checks every shot's candidates against its model in
+       four random phases, and passes.
+   * - 94
+     - The children that a compare from a copy finds reach the list below a cycle later, while the operation
+       ahead is still at that level, so one list would hold entries of two operations.
+     - high
+     - None needed. Each list keeps the parents found for the operation one level up apart from those of its
+       own operation and hands them over as the beat ends. The plan now says so.
+     - Read in the RTL. ``interval_tree`` and the directed runs pass.
+   * - 95
+     - Widening a copy in the cycle of the insertion's compare puts the copies on the read-compare-forward
+       path, with four times the load of the write register.
+     - medium
+     - A copy takes the widened word from the write register a cycle later, and in that cycle the write
+       register serves the word itself.
+     - Timing of the layouts (r46).
+   * - 96
+     - The plan's flop count of about 1,100 leaves out the valid bits and fill pointers.
+     - low
+     - The plan gives about 1,140 flops, and synthesis counts them.
+     - Synthesis (r45).
+   * - 97
+     - Two sentences of the plan were wrong: a compare from a copy does take the current occupancy, and in
+       ``stored_cached`` the pieces' words at levels 5 and 6 lie on the path of the shots below slot 64.
+     - low
+     - Both corrected.
+     - None needed.
+   * - 98
+     - Whether a beat needs an extra cycle now also depends on the compare of two word numbers with four
+       copies at each level, and the plan gives that path no budget.
+     - low
+     - The plan names the path, and the layout times it.
+     - Timing of the layouts (r46).
+   * - 99
+     - Found in the runs: over eight pieces two of each stored shot's candidates are earlier small shots that
+       share a level-8 node with a piece. The eight pieces fill the cache, so both are read from the window,
+       and behind the lanes' three cycles a shot the shots reach the lookup past the last age for a read.
+     - medium
+     - Open. A lower lookup limit while the lanes take three beats did not help in a scratch copy (64 and 72
+       LATE with limits of seven and eight), since LATE shots take one beat and lift the limit again.
+     - ``stored_cached``, a listed miss: 67 of 109 LATE at 3.15 cycles a shot over eight pieces (r45).

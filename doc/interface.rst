@@ -345,17 +345,18 @@ would miss it, and reports such a shot as LATE. The bound holds for every shot d
 acceptance to its first record, both readies stay high, however recently an earlier stall ended.
 
 A shot can be LATE when stored pieces lie near it, or near one of the 20 shots accepted before it, in the
-tree's coarse bounds (1,024-unit y blocks and 16-unit x blocks), even when none of them overlaps it, and when
-one of those shots was cut or split. On the sustained workload of the plan 53 or 54 shots in 4,000 are LATE,
+tree's coarse bounds (1,024-unit y blocks and 16-unit x blocks), even when none of them overlaps it, when one
+of those shots was cut or split, and when the shots ahead of it take three lane beats each while some of its
+candidates are not cached. On the sustained workload of the plan 53 or 54 shots in 4,000 are LATE,
 and 1,000 shots take 2,476.6 to 2,479.1 cycles, depending on the cycle after the release of ``rst_n`` at
 which the first shot arrives (run r40). Most of them are shots whose missed neighbors could not all be read
 from the window in time.
 
 The block accepts one shot every two cycles at most. With every neighbor cached it takes one shot every two
-cycles while the neighbors of each shot lie under the words of its own search path, and under one further
-level-8 word when the shot ahead was not stored. Each further word that the search reads in the tree costs a
-cycle, and in stored traffic a shot with eight neighbors always reads at least three further words (the
-plan, section Search). With three lanes a shot with seven or eight neighbors takes a third cycle for its lane beats.
+cycles, and with three lanes a shot with seven or eight neighbors takes a third cycle for its lane beats. The
+search of the first shot that meets a group of stored pieces reads their tree words at a cycle each, and the
+tree holds up to four such words at each of its four SRAM levels, so the shots behind it that meet the same
+pieces compare them within their two cycles (the plan, sections Search and Word cache).
 ``in_ready`` is low:
 
 - while ``rst_n`` is asserted, and after its release until the core holds the current limits;
@@ -451,7 +452,8 @@ and ignore writes.
        ``aquifer_dcf_eco125`` (see below)
 
 CONTROL to MIN_OVERLAP are the limits. STATUS, SHOT_COUNT and VIOLATION_COUNT come from the core. They are
-copied into the ``pclk`` domain continually, so a read returns a value at most 24 ``pclk`` cycles old. While
+copied into the ``pclk`` domain continually, so a read returns a value at most 24 ``pclk`` cycles old.
+SHOT_COUNT counts a shot one ``clk`` cycle after the edge that accepted it. While
 ``rst_n`` is asserted, a read of any of these three answers with ``apb_pslverr`` and returns 0. The news of
 the reset crosses to the ``pclk`` domain, so this starts up to three ``pclk`` cycles after ``rst_n`` falls
 and ends a few cycles after its release.

@@ -363,10 +363,10 @@ each level among the occupied children of the live nodes of the level above. Lev
 the flops. At each SRAM level the search reads the word of every live parent, which holds both children. The
 insertion reads and writes the word of its path parent. When the path parent is live, as it usually is because
 neighbors in y sit in nearby slots, one read serves both, and the shot costs one read and one write a level:
-one shot every two cycles. Each further word costs one more read cycle at that level, except a level-8 word
-read in the write slot. All levels move on together at the end of a beat, so an extra read holds every
-operation in the tree, and it is made only while every shot in the tree can still afford the wait (see
-`Latency bound`_).
+one shot every two cycles. Each further word costs one more read cycle at that level, unless the level holds
+a copy of it (see `Word cache`_) or it is a level-8 word read in the write slot. All levels move on together
+at the end of a beat, so an extra read holds every operation in the tree, and it is made only while every shot
+in the tree can still afford the wait (see `Latency bound`_).
 
 A beat has a read cycle for the path word, the write slot, and one extra cycle for each further word, and it
 ends with its last read. A compare comes two cycles after its read and reaches the list of the level below one
@@ -387,15 +387,13 @@ nodes 12 and 13 live in word 6 of level 7. Behind another such shot, level 8 rea
 its read cycle and word 13 in its write slot, so the second word costs no cycle. Levels 5 to 7 read further
 words only in extra cycles.
 
-In stored traffic every shot inserts at level 8, so the write slot is never free there, and a shot whose
-cached neighbor lies in another level-8 word than its own path word still costs a further read cycle. Take
-four lanes of shots 200 units high and 300 units apart in y, all in one home group, where each shot overlaps
-only the shot four places back in its lane. The slots fill in arrival order, so every neighbor sits in the
-level-8 word before the shot's own and every shot reads a further word at level 8. A shot with eight
-neighbors covers nine slots with its own, more than the eight under one level-7 word, so a stored shot with
-eight neighbors reads at least one further word at level 7 and two at level 8. A stored shot with seven
-neighbors reads only one further word, at level 8, when all eight slots lie under one level-7 word, and
-more otherwise.
+In stored traffic every shot inserts at level 8, so the write slot is never free there. The words of a shot's
+neighbors that lie off its own path are then read in extra cycles by the first shot that needs them, and the
+shots behind it that meet the same pieces find them in the word cache. Take 120 small shots, each stored and
+each over the same two, five or eight large pieces in slots 48 to 55, with the small shots in the slots above
+them in arrival order (the directed run ``stored_cached``). The first small shot reads the pieces' words at
+levels 7 and 8, and the first one in a slot above 63 reads them at levels 5 and 6, where they lie on the
+path of the shots below. Each later shot compares them from the copies within its two-cycle beat.
 
 A search reads at most eight words at each SRAM level. A shot with more live parents at some level stops its
 search there and is reported as NEIGHBORS. The candidate slots of a shot are the slots under its live
@@ -423,6 +421,39 @@ search within eight words at each level for 41 of the 200 shots with the slot or
 with exact bounds, 142 with slots sorted by y and the bounds as built, and all 200 with both. Exact bounds
 would need macro words wider than the 64 bits that hold two nodes, and y order within a home group would need
 pieces moved between slots. Neither fits the block's memories, so the block cannot check such traffic in time.
+
+Word cache
+~~~~~~~~~~
+
+Each SRAM level keeps copies of four of its macro words in flops, with their word numbers and a valid bit
+each. The compare of an extra read copies its word from the macro's captured data, into the copies in turn, or
+over the copy of the same word if there is one. In the cycle after an insertion's compare, the copy of its
+word, if there is one, takes the widened word from the write register, so that the copies stay off the
+read-compare-forward path. A copy thus equals its macro word with any write that is still pending, except
+in the cycle of that compare and the next one, in which no parent of the word is compared from the copy. A
+new field clears the valid bits.
+
+A parent whose word is copied is compared from the copy in any cycle of the beat, beside the macro's own
+access, and costs no read cycle. Each cycle takes the first parent of the list, and the second one with it
+when its word is copied too and it was in the list at the start of the cycle. Their live children enter the
+list of the level below a cycle later. Each list keeps the parents found for the operation one level up apart
+from those of the operation at its own level, and hands them over as the beat ends, so a compare made from a
+copy before the end of the beat gives its children to its own operation. One beat of two cycles thus
+compares the path word and up to four copied words at each level. A parent whose word is not copied is read
+in an extra cycle as before, and a copied parent behind it waits for the next cycle.
+
+The copies cannot go stale. An extra read never reads its own operation's path word, because the path
+parent goes down as the path and never joins the list, and the write of the operation ahead lands in the
+write slot, before any extra cycle. The compare of the operation ahead, which can land in the read cycle,
+makes every parent of its word wait two cycles, the first and the second of the list alike. A compare from a
+copy takes the occupancy and inserted bits of its own cycle, as a compare of a read takes those of the cycle
+after the read.
+
+The copies add 4 x 4 x 64 data flops, 4 x 4 word numbers of 4 to 7 bits, 16 valid bits, four 2-bit fill
+pointers and a widen flag a level, about 1,140 flops. Each level has two compares of a word pair beside the
+one of the macro. Whether a beat needs an extra cycle now also depends on the compare of the first two
+parents' word numbers with the four copies at each level, which lengthens the path to the beat's end by the
+tag compares. Both paths are timed in the layout runs.
 
 Transfer to the cache
 ~~~~~~~~~~~~~~~~~~~~~
