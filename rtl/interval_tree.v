@@ -304,7 +304,6 @@ module interval_tree (
     reg level4_path_live_read;
     wire [15:0] level5_lowest = level5_parents & (~level5_parents + 16'd1);
     wire level5_take;
-    wire level5_take_two;
     wire [3:0] level5_word = {
         |(level5_lowest & 16'hFF00),
         |(level5_lowest & 16'hF0F0),
@@ -312,18 +311,6 @@ module interval_tree (
         |(level5_lowest & 16'hAAAA)
     };
 
-    // The parent after the lowest, for a second cached word
-    wire [15:0] level5_rest = level5_parents & ~level5_lowest;
-    wire [15:0] level5_next = level5_rest & (~level5_rest + 16'd1);
-    wire [15:0] level5_after_two = level5_rest & ~level5_next;
-    wire level5_next_present = |level5_rest;
-    wire level5_more_after_two = |level5_after_two;
-    wire [3:0] level5_next_word = {
-        |(level5_next & 16'hFF00),
-        |(level5_next & 16'hF0F0),
-        |(level5_next & 16'hCCCC),
-        |(level5_next & 16'hAAAA)
-    };
     reg [4:0] level5_ones;
     reg [4:0] level5_count;
     integer bit_index;
@@ -346,7 +333,7 @@ module interval_tree (
         end else if (advance) begin
             level5_parents <= live4 & ~entry_select4;
         end else if (level5_take) begin
-            level5_parents <= level5_take_two ? level5_after_two : level5_rest;
+            level5_parents <= level5_parents & ~level5_lowest;
         end
     end
 
@@ -500,10 +487,6 @@ module interval_tree (
     wire level5_cached_two;
     wire [4:0] level5_cached_first;
     wire [4:0] level5_cached_second;
-    wire level5_also_valid;
-    wire level5_also_two;
-    wire [4:0] level5_also_first;
-    wire [4:0] level5_also_second;
     wire level5_ram_enable;
     wire level5_ram_write;
     wire [3:0] level5_ram_address;
@@ -533,10 +516,6 @@ module interval_tree (
     wire level6_cached_two;
     wire [5:0] level6_cached_first;
     wire [5:0] level6_cached_second;
-    wire level6_also_valid;
-    wire level6_also_two;
-    wire [5:0] level6_also_first;
-    wire [5:0] level6_also_second;
     wire level6_ram_enable;
     wire level6_ram_write;
     wire [4:0] level6_ram_address;
@@ -544,10 +523,6 @@ module interval_tree (
     wire [63:0] level6_ram_read_data;
     wire [4:0] level6_parent_total;
     wire [4:0] level6_parent_word;
-    wire [4:0] level6_parent_next_word;
-    wire level6_parent_next_present;
-    wire level6_parent_more_after_two;
-    wire level6_take_two;
     wire level6_parent_pending;
     wire level6_parent_more;
 
@@ -574,10 +549,6 @@ module interval_tree (
     wire level7_cached_two;
     wire [6:0] level7_cached_first;
     wire [6:0] level7_cached_second;
-    wire level7_also_valid;
-    wire level7_also_two;
-    wire [6:0] level7_also_first;
-    wire [6:0] level7_also_second;
     wire level7_ram_enable;
     wire level7_ram_write;
     wire [5:0] level7_ram_address;
@@ -585,10 +556,6 @@ module interval_tree (
     wire [63:0] level7_ram_read_data;
     wire [4:0] level7_parent_total;
     wire [5:0] level7_parent_word;
-    wire [5:0] level7_parent_next_word;
-    wire level7_parent_next_present;
-    wire level7_parent_more_after_two;
-    wire level7_take_two;
     wire level7_parent_pending;
     wire level7_parent_more;
 
@@ -611,10 +578,6 @@ module interval_tree (
     wire level8_cached_two;
     wire [9:0] level8_cached_first;
     wire [9:0] level8_cached_second;
-    wire level8_also_valid;
-    wire level8_also_two;
-    wire [9:0] level8_also_first;
-    wire [9:0] level8_also_second;
     wire level8_ram_enable;
     wire level8_ram_write;
     wire [6:0] level8_ram_address;
@@ -622,10 +585,6 @@ module interval_tree (
     wire [63:0] level8_ram_read_data;
     wire [4:0] level8_parent_total;
     wire [6:0] level8_parent_word;
-    wire [6:0] level8_parent_next_word;
-    wire level8_parent_next_present;
-    wire level8_parent_more_after_two;
-    wire level8_take_two;
     wire level8_parent_pending;
     wire level8_parent_more;
 
@@ -660,11 +619,7 @@ module interval_tree (
         .parent_arriving(1'b0),
         .parent_lost(1'b0),
         .parent_word(level5_word),
-        .parent_next_word(level5_next_word),
-        .parent_next_present(level5_next_present),
-        .parent_more_after_two(level5_more_after_two),
         .parent_take(level5_take),
-        .parent_take_two(level5_take_two),
         .extras_allowed(extras_allowed),
         .extras_allowed_next(extras_allowed_next),
         .keep_occupied(keep5),
@@ -698,10 +653,6 @@ module interval_tree (
         .cached_two(level5_cached_two),
         .cached_first(level5_cached_first),
         .cached_second(level5_cached_second),
-        .also_valid(level5_also_valid),
-        .also_two(level5_also_two),
-        .also_first(level5_also_first),
-        .also_second(level5_also_second),
         .inserted_slots()
     );
 
@@ -719,12 +670,7 @@ module interval_tree (
         .cached_two(level5_cached_two),
         .cached_first(level5_cached_first),
         .cached_second(level5_cached_second),
-        .also_valid(level5_also_valid),
-        .also_two(level5_also_two),
-        .also_first(level5_also_first),
-        .also_second(level5_also_second),
         .consume(level6_take),
-        .consume_two(level6_take_two),
         .entries(),
         .count(),
         .over(),
@@ -734,10 +680,7 @@ module interval_tree (
         .parents(level6_parent_total),
         .read_entry(level6_parent_word),
         .pending(level6_parent_pending),
-        .more(level6_parent_more),
-        .next_entry(level6_parent_next_word),
-        .next_present(level6_parent_next_present),
-        .more_after_two(level6_parent_more_after_two)
+        .more(level6_parent_more)
     );
 
     tree_sram_level #(.LEVEL(6)) u_level6 (
@@ -771,11 +714,7 @@ module interval_tree (
         .parent_arriving(level5_compare_moved),
         .parent_lost(1'b0),
         .parent_word(level6_parent_word),
-        .parent_next_word(level6_parent_next_word),
-        .parent_next_present(level6_parent_next_present),
-        .parent_more_after_two(level6_parent_more_after_two),
         .parent_take(level6_take),
-        .parent_take_two(level6_take_two),
         .extras_allowed(extras_allowed),
         .extras_allowed_next(extras_allowed_next),
         .keep_occupied(keep6),
@@ -809,10 +748,6 @@ module interval_tree (
         .cached_two(level6_cached_two),
         .cached_first(level6_cached_first),
         .cached_second(level6_cached_second),
-        .also_valid(level6_also_valid),
-        .also_two(level6_also_two),
-        .also_first(level6_also_first),
-        .also_second(level6_also_second),
         .inserted_slots()
     );
 
@@ -830,12 +765,7 @@ module interval_tree (
         .cached_two(level6_cached_two),
         .cached_first(level6_cached_first),
         .cached_second(level6_cached_second),
-        .also_valid(level6_also_valid),
-        .also_two(level6_also_two),
-        .also_first(level6_also_first),
-        .also_second(level6_also_second),
         .consume(level7_take),
-        .consume_two(level7_take_two),
         .entries(),
         .count(),
         .over(),
@@ -845,10 +775,7 @@ module interval_tree (
         .parents(level7_parent_total),
         .read_entry(level7_parent_word),
         .pending(level7_parent_pending),
-        .more(level7_parent_more),
-        .next_entry(level7_parent_next_word),
-        .next_present(level7_parent_next_present),
-        .more_after_two(level7_parent_more_after_two)
+        .more(level7_parent_more)
     );
 
     tree_sram_level #(.LEVEL(7)) u_level7 (
@@ -882,11 +809,7 @@ module interval_tree (
         .parent_arriving(level6_compare_moved),
         .parent_lost(level5_append_lost),
         .parent_word(level7_parent_word),
-        .parent_next_word(level7_parent_next_word),
-        .parent_next_present(level7_parent_next_present),
-        .parent_more_after_two(level7_parent_more_after_two),
         .parent_take(level7_take),
-        .parent_take_two(level7_take_two),
         .extras_allowed(extras_allowed),
         .extras_allowed_next(extras_allowed_next),
         .keep_occupied(keep7),
@@ -920,10 +843,6 @@ module interval_tree (
         .cached_two(level7_cached_two),
         .cached_first(level7_cached_first),
         .cached_second(level7_cached_second),
-        .also_valid(level7_also_valid),
-        .also_two(level7_also_two),
-        .also_first(level7_also_first),
-        .also_second(level7_also_second),
         .inserted_slots()
     );
 
@@ -941,12 +860,7 @@ module interval_tree (
         .cached_two(level7_cached_two),
         .cached_first(level7_cached_first),
         .cached_second(level7_cached_second),
-        .also_valid(level7_also_valid),
-        .also_two(level7_also_two),
-        .also_first(level7_also_first),
-        .also_second(level7_also_second),
         .consume(level8_take),
-        .consume_two(level8_take_two),
         .entries(),
         .count(),
         .over(),
@@ -956,10 +870,7 @@ module interval_tree (
         .parents(level8_parent_total),
         .read_entry(level8_parent_word),
         .pending(level8_parent_pending),
-        .more(level8_parent_more),
-        .next_entry(level8_parent_next_word),
-        .next_present(level8_parent_next_present),
-        .more_after_two(level8_parent_more_after_two)
+        .more(level8_parent_more)
     );
 
     tree_sram_level #(.LEVEL(8)) u_level8 (
@@ -993,11 +904,7 @@ module interval_tree (
         .parent_arriving(level7_compare_moved),
         .parent_lost(level6_append_lost),
         .parent_word(level8_parent_word),
-        .parent_next_word(level8_parent_next_word),
-        .parent_next_present(level8_parent_next_present),
-        .parent_more_after_two(level8_parent_more_after_two),
         .parent_take(level8_take),
-        .parent_take_two(level8_take_two),
         .extras_allowed(extras_allowed),
         .extras_allowed_next(extras_allowed_next),
         .keep_occupied(slot_valid),
@@ -1031,10 +938,6 @@ module interval_tree (
         .cached_two(level8_cached_two),
         .cached_first(level8_cached_first),
         .cached_second(level8_cached_second),
-        .also_valid(level8_also_valid),
-        .also_two(level8_also_two),
-        .also_first(level8_also_first),
-        .also_second(level8_also_second),
         .inserted_slots(slot_inserted)
     );
 
@@ -1101,12 +1004,7 @@ module interval_tree (
         .cached_two(level8_cached_two),
         .cached_first(level8_cached_first),
         .cached_second(level8_cached_second),
-        .also_valid(level8_also_valid),
-        .also_two(level8_also_two),
-        .also_first(level8_also_first),
-        .also_second(level8_also_second),
         .consume(1'b0),
-        .consume_two(1'b0),
         .entries(candidate_entries),
         .count(candidate_count),
         .over(candidate_over),
@@ -1116,10 +1014,7 @@ module interval_tree (
         .parents(),
         .read_entry(),
         .pending(),
-        .more(),
-        .next_entry(),
-        .next_present(),
-        .more_after_two()
+        .more()
     );
 
     // Output stage, held until the last level-8 word is compared and the transfer queue has room. A level-8

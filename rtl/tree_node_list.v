@@ -15,12 +15,7 @@ module tree_node_list #(
     input cached_two,
     input [ENTRY_BITS-1:0] cached_first,
     input [ENTRY_BITS-1:0] cached_second,
-    input also_valid,
-    input also_two,
-    input [ENTRY_BITS-1:0] also_first,
-    input [ENTRY_BITS-1:0] also_second,
     input consume,
-    input consume_two,
     output [8*ENTRY_BITS-1:0] entries,
     output [3:0] count,
     output over,
@@ -29,11 +24,8 @@ module tree_node_list #(
     output over_next,
     output [4:0] parents,
     output [ENTRY_BITS-1:0] read_entry,
-    output [ENTRY_BITS-1:0] next_entry,
-    output next_present,
     output pending,
-    output more,
-    output more_after_two
+    output more
 );
 
     // List being built for the op above, and list of the op at this level
@@ -44,28 +36,22 @@ module tree_node_list #(
     reg [3:0] read_pointer;
 
     // An append whose op has not moved down goes to the upper list, otherwise to the current one. The
-    // compares of cached words append behind the compare of a read word, the second cached word with the
-    // first one's move.
+    // compare of a cached word appends behind the compare of a read word.
     wire upper_append = append_valid & ~append_moved;
     wire current_append = append_valid & append_moved;
     wire upper_cached = cached_valid & ~cached_moved;
     wire current_cached = cached_valid & cached_moved;
-    wire upper_also = also_valid & ~cached_moved;
-    wire current_also = also_valid & cached_moved;
     wire [4:0] added = append_two ? 5'd2 : 5'd1;
     wire [4:0] cached_added = cached_two ? 5'd2 : 5'd1;
-    wire [4:0] also_added = also_two ? 5'd2 : 5'd1;
 
     // Keep eight entries and flag any more
     wire [4:0] upper_base = upper_append ? {1'b0, upper_count} + added : {1'b0, upper_count};
-    wire [4:0] upper_also_base = upper_cached ? upper_base + cached_added : upper_base;
-    wire [4:0] upper_sum = upper_also ? upper_also_base + also_added : upper_also_base;
+    wire [4:0] upper_sum = upper_cached ? upper_base + cached_added : upper_base;
     wire upper_full = upper_sum > 5'd8;
     wire [3:0] upper_count_next = upper_full ? 4'd8 : upper_sum[3:0];
     wire upper_over_next = upper_over | upper_full;
     wire [4:0] current_base = current_append ? {1'b0, current_count} + added : {1'b0, current_count};
-    wire [4:0] current_also_base = current_cached ? current_base + cached_added : current_base;
-    wire [4:0] current_sum = current_also ? current_also_base + also_added : current_also_base;
+    wire [4:0] current_sum = current_cached ? current_base + cached_added : current_base;
     wire current_full = current_sum > 5'd8;
     wire [3:0] current_count_next = current_full ? 4'd8 : current_sum[3:0];
     wire current_over_next = current_over | current_full;
@@ -98,7 +84,7 @@ module tree_node_list #(
         end else if (advance) begin
             read_pointer <= 4'd0;
         end else if (consume) begin
-            read_pointer <= read_pointer + (consume_two ? 4'd2 : 4'd1);
+            read_pointer <= read_pointer + 4'd1;
         end
     end
 
@@ -120,10 +106,6 @@ module tree_node_list #(
                     upper_entry_next = cached_first;
                 end else if (upper_cached & cached_two & (upper_base == index - 1)) begin
                     upper_entry_next = cached_second;
-                end else if (upper_also & (upper_also_base == index)) begin
-                    upper_entry_next = also_first;
-                end else if (upper_also & also_two & (upper_also_base == index - 1)) begin
-                    upper_entry_next = also_second;
                 end else begin
                     upper_entry_next = upper_entry;
                 end
@@ -138,10 +120,6 @@ module tree_node_list #(
                     current_entry_next = cached_first;
                 end else if (current_cached & cached_two & (current_base == index - 1)) begin
                     current_entry_next = cached_second;
-                end else if (current_also & (current_also_base == index)) begin
-                    current_entry_next = also_first;
-                end else if (current_also & also_two & (current_also_base == index - 1)) begin
-                    current_entry_next = also_second;
                 end else begin
                     current_entry_next = current_entry;
                 end
@@ -166,21 +144,13 @@ module tree_node_list #(
     assign parents = {1'b0, current_count_next} + {4'd0, current_over_next};
     assign pending = read_pointer < current_count_next;
     assign more = read_pointer + 4'd1 < current_count_next;
-    assign more_after_two = read_pointer + 4'd2 < current_count_next;
 
     // Read an entry appended in this cycle straight from the append, since the last compare of the level
     // above may land in the first extra cycle
     wire read_append = current_append & (read_pointer == current_count);
     wire read_cached = current_cached & ({1'b0, read_pointer} == current_base);
-    wire read_also = current_also & ({1'b0, read_pointer} == current_also_base);
     assign read_entry = read_append ? append_first
                       : read_cached ? cached_first
-                      : read_also ? also_first
                       : entries[read_pointer[2:0]*ENTRY_BITS +: ENTRY_BITS];
-
-    // The entry after it, only once it is held
-    wire [3:0] next_pointer = read_pointer + 4'd1;
-    assign next_present = next_pointer < current_count;
-    assign next_entry = entries[next_pointer[2:0]*ENTRY_BITS +: ENTRY_BITS];
 
 endmodule

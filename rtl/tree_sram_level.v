@@ -3,8 +3,7 @@ module tree_sram_level #(
     parameter LEVEL = 5,
     parameter WORD_BITS = LEVEL - 1,
     parameter ENTRY_BITS = (LEVEL == 8) ? LEVEL + 2 : LEVEL,
-    parameter KEEP_BITS = (LEVEL == 8) ? 512 : 1 << LEVEL,
-    parameter CACHED_WORDS = 4
+    parameter KEEP_BITS = (LEVEL == 8) ? 512 : 1 << LEVEL
 ) (
     input clk,
     input rst_n,
@@ -36,11 +35,7 @@ module tree_sram_level #(
     input parent_arriving,
     input parent_lost,
     input [WORD_BITS-1:0] parent_word,
-    input [WORD_BITS-1:0] parent_next_word,
-    input parent_next_present,
-    input parent_more_after_two,
     output parent_take,
-    output parent_take_two,
     input extras_allowed,
     input extras_allowed_next,
     input [KEEP_BITS-1:0] keep_occupied,
@@ -74,10 +69,6 @@ module tree_sram_level #(
     output cached_two,
     output [ENTRY_BITS-1:0] cached_first,
     output [ENTRY_BITS-1:0] cached_second,
-    output also_valid,
-    output also_two,
-    output [ENTRY_BITS-1:0] also_first,
-    output [ENTRY_BITS-1:0] also_second,
     output [511:0] inserted_slots
 );
 
@@ -193,23 +184,20 @@ module tree_sram_level #(
     wire parents_left = searching_op & parent_pending;
     wire parent_coming = searching_op & parent_arriving;
 
+    // Copies in the word cache, filled in turn by a 1-bit pointer
+    localparam CACHED_WORDS = 2;
+
     // A parent whose word is held in the level's word cache is compared from there in any cycle of the
     // beat, beside the macro's own access, and costs no read cycle. A word that the compare of the op ahead
     // is widening in this cycle is taken a cycle later, once its copy holds the widened word.
     wire [CACHED_WORDS-1:0] word_match;
-    wire [CACHED_WORDS-1:0] next_match;
     wire head_cached = |word_match;
     // The write register holds the last widened word, so it serves as one more copy
     reg written_valid;
     reg widen_pending;
     wire head_written = written_valid & (write_address == parent_word);
-    wire next_written = written_valid & (write_address == parent_next_word);
     wire widening_head = write_load & (compute_word == parent_word);
-    wire widening_next = write_load & (compute_word == parent_next_word);
     wire cached_take = parents_left & (head_cached | head_written) & ~widening_head;
-
-    // The parent behind it is compared beside it when its word is cached too
-    wire also_take = cached_take & parent_next_present & ((|next_match) | next_written) & ~widening_next;
 
     // At level 8 a write slot with no write to make reads the op's last parent when no other can still
     // arrive. The compare lands after the op has moved to the output stage, which waits for it, so the
@@ -219,14 +207,12 @@ module tree_sram_level #(
                    & ~parent_coming & ~head_held;
     wire extra_read = (extra_cycle & parents_left & in_time & ~head_held) | slot_read;
     wire take_now = extra_read | cached_take;
-    wire parents_after = searching_op & (also_take ? parent_more_after_two
-                                       : take_now ? parent_more : parent_pending);
+    wire parents_after = searching_op & (take_now ? parent_more : parent_pending);
     assign wants_extra = write_cycle ? (parents_after | parent_coming) & in_time_next
                                      : extra_cycle & parents_after & in_time_next;
     wire too_late = (write_cycle & parents_after & ~in_time_next)
                   | (extra_cycle & parents_left & ((~head_held & ~in_time) | (parents_after & ~in_time_next)));
     assign parent_take = take_now;
-    assign parent_take_two = also_take;
 
     // A parent that a compare two levels up finds after the op has left the level between comes too late
     // to be read, and makes the op late
@@ -436,10 +422,6 @@ module tree_sram_level #(
     wire [3:0] head_slots;
     wire [ENTRY_BITS-1:0] cached_low_entry;
     wire [ENTRY_BITS-1:0] cached_high_entry;
-    wire [1:0] next_occupied;
-    wire [3:0] next_slots;
-    wire [ENTRY_BITS-1:0] also_low_entry;
-    wire [ENTRY_BITS-1:0] also_high_entry;
     wire append_low;
     wire append_high;
     wire [ENTRY_BITS-1:0] low_entry;
@@ -487,10 +469,6 @@ module tree_sram_level #(
             assign head_occupied = {|head_slots[3:2], |head_slots[1:0]};
             assign cached_low_entry = {head_slots[1:0], parent_word, 1'b0};
             assign cached_high_entry = {head_slots[3:2], parent_word, 1'b1};
-            assign next_slots = inserted[parent_next_word*4 +: 4];
-            assign next_occupied = {|next_slots[3:2], |next_slots[1:0]};
-            assign also_low_entry = {next_slots[1:0], parent_next_word, 1'b0};
-            assign also_high_entry = {next_slots[3:2], parent_next_word, 1'b1};
 
             // Both nodes of the word are candidates, the path node included
             assign node_occupied = {|compute_slots[3:2], |compute_slots[1:0]};
@@ -535,10 +513,6 @@ module tree_sram_level #(
             assign head_occupied = occupied[parent_word*2 +: 2];
             assign cached_low_entry = {parent_word, 1'b0};
             assign cached_high_entry = {parent_word, 1'b1};
-            assign next_slots = 4'd0;
-            assign next_occupied = occupied[parent_next_word*2 +: 2];
-            assign also_low_entry = {parent_next_word, 1'b0};
-            assign also_high_entry = {parent_next_word, 1'b1};
 
             // The path child goes down as the path, so only its sibling joins the list
             assign node_occupied = compute_occupied;
@@ -603,7 +577,7 @@ module tree_sram_level #(
     reg [CACHED_WORDS-1:0] word_valid;
     reg [WORD_BITS-1:0] word_address [0:CACHED_WORDS-1];
     reg [63:0] word_data [0:CACHED_WORDS-1];
-    reg [1:0] word_victim;
+    reg word_victim;
     wire [CACHED_WORDS-1:0] word_filled;
     wire [CACHED_WORDS-1:0] word_fill;
     wire [CACHED_WORDS-1:0] word_widen;
@@ -617,7 +591,6 @@ module tree_sram_level #(
             wire word_clk;
 
             assign word_match[word] = word_valid[word] & (word_address[word] == parent_word);
-            assign next_match[word] = word_valid[word] & (word_address[word] == parent_next_word);
             assign word_filled[word] = word_valid[word] & (word_address[word] == compute_word);
             assign word_fill[word] = fill_now & (refill ? word_filled[word] : (word_victim == word));
             assign word_widen[word] = widen_pending & word_valid[word] & (word_address[word] == write_address);
@@ -638,19 +611,15 @@ module tree_sram_level #(
 
     integer select;
     reg [63:0] cached_select;
-    reg [63:0] next_select;
 
     always @(*) begin
         cached_select = 64'd0;
-        next_select = 64'd0;
         for (select = 0; select < CACHED_WORDS; select = select + 1) begin
             cached_select = cached_select | ({64{word_match[select]}} & word_data[select]);
-            next_select = next_select | ({64{next_match[select]}} & word_data[select]);
         end
     end
 
     assign cached_word = head_written ? write_data : cached_select;
-    wire [63:0] next_word = next_written ? write_data : next_select;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -666,14 +635,14 @@ module tree_sram_level #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_valid <= {CACHED_WORDS{1'b0}};
-            word_victim <= 2'd0;
+            word_victim <= 1'b0;
         end else if (field_clear) begin
             word_valid <= {CACHED_WORDS{1'b0}};
-            word_victim <= 2'd0;
+            word_victim <= 1'b0;
         end else begin
             word_valid <= word_valid | word_fill;
             if (fill_now & ~refill) begin
-                word_victim <= word_victim + 2'd1;
+                word_victim <= ~word_victim;
             end
         end
     end
@@ -684,14 +653,6 @@ module tree_sram_level #(
         & node_overlaps(cached_word[31:0], stage_x_back, y_block, stage_y_far_block);
     wire cached_high_live = cached_take & head_occupied[1]
         & node_overlaps(cached_word[63:32], stage_x_back, y_block, stage_y_far_block);
-    wire also_low_live = also_take & next_occupied[0]
-        & node_overlaps(next_word[31:0], stage_x_back, y_block, stage_y_far_block);
-    wire also_high_live = also_take & next_occupied[1]
-        & node_overlaps(next_word[63:32], stage_x_back, y_block, stage_y_far_block);
-    reg also_found;
-    reg also_found_two;
-    reg [ENTRY_BITS-1:0] also_found_first;
-    reg [ENTRY_BITS-1:0] also_found_second;
     reg cached_flight;
     reg cached_flight_moved;
     reg cached_found;
@@ -703,11 +664,9 @@ module tree_sram_level #(
         if (!rst_n) begin
             cached_flight <= 1'b0;
             cached_found <= 1'b0;
-            also_found <= 1'b0;
         end else begin
             cached_flight <= cached_take;
             cached_found <= cached_low_live | cached_high_live;
-            also_found <= also_low_live | also_high_live;
         end
     end
 
@@ -716,9 +675,6 @@ module tree_sram_level #(
         cached_found_two <= cached_low_live & cached_high_live;
         cached_found_first <= cached_low_live ? cached_low_entry : cached_high_entry;
         cached_found_second <= cached_high_entry;
-        also_found_two <= also_low_live & also_high_live;
-        also_found_first <= also_low_live ? also_low_entry : also_high_entry;
-        also_found_second <= also_high_entry;
     end
 
     assign cached_valid = cached_found;
@@ -726,10 +682,6 @@ module tree_sram_level #(
     assign cached_two = cached_found_two;
     assign cached_first = cached_found_first;
     assign cached_second = cached_found_second;
-    assign also_valid = also_found;
-    assign also_two = also_found_two;
-    assign also_first = also_found_first;
-    assign also_second = also_found_second;
 
     // A cached compare lands a cycle after its take, at the latest beside the compare of a read
     wire cached_landing = cached_flight & cached_flight_moved;
