@@ -1054,17 +1054,17 @@ this change (r45).
        84, 106 and 109 LATE at 2.9 to 3.0 cycles a shot, because each shot writes its own path and the words
        of its neighbors, off that path, cost a read cycle each at every SRAM level.
      - high
-     - Each SRAM level keeps copies of four words that extra reads brought in, and its write register serves
-       the last widened word. A parent whose word is held is compared from there, up to two a cycle, with no
-       read cycle (the plan, Word cache).
+     - Each SRAM level keeps copies of two words that extra reads brought in, and its write register serves
+       the last widened word. A parent whose word is held is compared from there in any cycle of the beat,
+       with no read cycle (the plan, Word cache).
      - ``stored_cached_five`` passes: no shot LATE at 2.00 cycles a shot over two and five pieces, which fails
        on the RTL of fd1ccea with 84 and 106 LATE. Over eight pieces see row 99.
    * - 93
      - A second parent whose word the compare of the operation ahead widens in the read cycle would be compared
        from the copy before it takes the widening, so the slot of the operation ahead would be missed.
      - high
-     - None needed in the RTL, where a widening word holds back the first and the second parent alike. The
-       plan said it only of the first, and now says it of both.
+     - The RTL held back the first and the second parent alike. The second compare a cycle was then dropped
+       for area (row 100), so a parent of a widening word is at the head of the list whenever it is taken.
      - Read in the RTL. The unit bench ``interval_tree`` checks every shot's candidates against its model in
        four random phases, and passes.
    * - 94
@@ -1084,7 +1084,7 @@ this change (r45).
    * - 96
      - The plan's flop count of about 1,100 leaves out the valid bits and fill pointers.
      - low
-     - The plan gives about 1,140 flops, and synthesis counts them.
+     - The plan gives the count of the two-copy cache of row 100, and synthesis counts it.
      - Synthesis (r45).
    * - 97
      - Two sentences of the plan were wrong: a compare from a copy does take the current occupancy, and in
@@ -1093,8 +1093,8 @@ this change (r45).
      - Both corrected.
      - None needed.
    * - 98
-     - Whether a beat needs an extra cycle now also depends on the compare of two word numbers with four
-       copies at each level, and the plan gives that path no budget.
+     - Whether a beat needs an extra cycle now also depends on the compare of word numbers with the copies at
+       each level, and the plan gives that path no budget.
      - low
      - The plan names the path, and the layout times it.
      - Timing of the layouts (r46).
@@ -1105,4 +1105,13 @@ this change (r45).
      - medium
      - Open. A lower lookup limit while the lanes take three beats did not help in a scratch copy (64 and 72
        LATE with limits of seven and eight), since LATE shots take one beat and lift the limit again.
-     - ``stored_cached``, a listed miss: 67 of 109 LATE at 3.15 cycles a shot over eight pieces (r45).
+     - ``stored_cached``, a listed miss over eight pieces (r45).
+   * - 100
+     - Found in the layout: the cache with four copies and two compares a level added 12,615 cells and
+       190,022 um2 of cell area, so the outline at the starting utilization of 52% grew to 4,886,281 um2, over
+       the die limit of 4,550,000.
+     - high
+     - Two copies and one compare a level, beside the write register: 5,250 cells and 87,789 um2. The outline
+       at 52% is still 4,682,948 um2. At a starting utilization of 54% it is 4,536,129 um2, within the limit,
+       and the derivative's fixed outline rises from 60.1% to about 62.8%.
+     - Open. The floorplans at 52% of r45 and a trial at 54% (r45); no layout of this RTL is signed off.

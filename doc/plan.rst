@@ -425,35 +425,34 @@ pieces moved between slots. Neither fits the block's memories, so the block cann
 Word cache
 ~~~~~~~~~~
 
-Each SRAM level keeps copies of four of its macro words in flops, with their word numbers and a valid bit
-each. The compare of an extra read copies its word from the macro's captured data, into the copies in turn, or
-over the copy of the same word if there is one. In the cycle after an insertion's compare, the copy of its
+Each SRAM level keeps copies of two of its macro words in flops, with their word numbers and a valid bit
+each. The compare of an extra read copies its word from the macro's captured data, into the copies in turn,
+or over the copy of the same word if there is one. In the cycle after an insertion's compare, the copy of its
 word, if there is one, takes the widened word from the write register, so that the copies stay off the
-read-compare-forward path. A copy thus equals its macro word with any write that is still pending, except
-in the cycle of that compare and the next one, in which no parent of the word is compared from the copy. A
-new field clears the valid bits.
+read-compare-forward path. The write register itself holds the last widened word and serves it as a third
+copy. A new field clears the valid bits. The macro words are not cleared, so the write register stays valid.
 
-A parent whose word is copied is compared from the copy in any cycle of the beat, beside the macro's own
-access, and costs no read cycle. Each cycle takes the first parent of the list, and the second one with it
-when its word is copied too and it was in the list at the start of the cycle. Their live children enter the
-list of the level below a cycle later. Each list keeps the parents found for the operation one level up apart
-from those of the operation at its own level, and hands them over as the beat ends, so a compare made from a
-copy before the end of the beat gives its children to its own operation. One beat of two cycles thus
-compares the path word and up to four copied words at each level. A parent whose word is not copied is read
-in an extra cycle as before, and a copied parent behind it waits for the next cycle.
+A parent whose word is held is compared from the copy or the write register in any cycle of the beat, beside
+the macro's own access, and costs no read cycle. Each cycle takes the first parent of the list. Its live
+children enter the list of the level below a cycle later. Each list keeps the parents found for the
+operation one level up apart from those of the operation at its own level, and hands them over as the beat
+ends, so a compare made from a copy before the end of the beat gives its children to its own operation. One
+beat of two cycles thus compares the path word and up to two held words at each level. A parent whose word
+is not held is read in an extra cycle as before, and a held parent behind it waits for the next cycle.
 
 The copies cannot go stale. An extra read never reads its own operation's path word, because the path
 parent goes down as the path and never joins the list, and the write of the operation ahead lands in the
 write slot, before any extra cycle. The compare of the operation ahead, which can land in the read cycle,
-makes every parent of its word wait two cycles, the first and the second of the list alike. A compare from a
-copy takes the occupancy and inserted bits of its own cycle, as a compare of a read takes those of the cycle
-after the read.
+loads the write register and the copies only at the end of that cycle, so a parent of that word waits one
+cycle. A compare from a copy takes the occupancy and inserted bits of its own cycle, as a compare of a read
+takes those of the cycle after the read.
 
-The copies add 4 x 4 x 64 data flops, 4 x 4 word numbers of 4 to 7 bits, 16 valid bits, four 2-bit fill
-pointers and a widen flag a level, about 1,140 flops. Each level has two compares of a word pair beside the
-one of the macro. Whether a beat needs an extra cycle now also depends on the compare of the first two
-parents' word numbers with the four copies at each level, which lengthens the path to the beat's end by the
-tag compares. Both paths are timed in the layout runs.
+The copies add 4 x 2 x 64 data flops, 4 x 2 word numbers of 4 to 7 bits, 8 valid bits, three flags a level
+and the registers of the compare's result, about 650 flops. Synthesis counts 21,414 flops and 95,918 cells,
+646 flops and 5,250 cells more than for the RTL of fd1ccea (20,768 and 90,668), and 87,789 um2 more cell
+area (run r45). Whether a beat needs an
+extra cycle now also depends on the compare of the list head's word number with the copies at each level,
+which lengthens the path to the beat's end, and the layout times it.
 
 Transfer to the cache
 ~~~~~~~~~~~~~~~~~~~~~
