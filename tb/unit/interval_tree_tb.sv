@@ -190,16 +190,16 @@ module interval_tree_tb;
         return op.insert ? op.slot : (op.y >> 11);
     endfunction
 
-    // Words of levels 5 to 8 that extra reads brought into each level's word cache, four a level, filled
+    // Words of levels 5 to 8 that extra reads brought into each level's word cache, two a level, filled
     // in turn. A cached word is compared without a read cycle.
-    int cached_words [9][4];
+    int cached_words [9][2];
     int cached_next [9];
     int written_word [9] = '{default: -1};
 
     // The write register of each level holds the word of the last insertion, and serves as one more copy
     function automatic bit word_cached(int level, int word);
         if (written_word[level] == word) return 1'b1;
-        for (int entry = 0; entry < 4; entry++) begin
+        for (int entry = 0; entry < 2; entry++) begin
             if (cached_words[level][entry] == word) return 1'b1;
         end
         return 1'b0;
@@ -207,7 +207,7 @@ module interval_tree_tb;
 
     function automatic void cache_word(int level, int word);
         cached_words[level][cached_next[level]] = word;
-        cached_next[level] = (cached_next[level] + 1) % 4;
+        cached_next[level] = (cached_next[level] + 1) % 2;
     endfunction
 
     // Search before insertion, as the tree does for each op
@@ -349,7 +349,7 @@ module interval_tree_tb;
     function automatic void model_clear();
         for (int level = 0; level < 9; level++) begin
             cached_next[level] = 0;
-            for (int entry = 0; entry < 4; entry++) begin
+            for (int entry = 0; entry < 2; entry++) begin
                 cached_words[level][entry] = -1;
             end
         end
