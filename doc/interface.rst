@@ -355,7 +355,7 @@ from the window in time.
 The block accepts one shot every two cycles at most. With every neighbor cached it takes one shot every two
 cycles, and with three lanes a shot with seven or eight neighbors takes a third cycle for its lane beats. The
 search of the first shot that meets a group of stored pieces reads their tree words at a cycle each, and the
-tree holds up to four such words at each of its four SRAM levels, so the shots behind it that meet the same
+tree holds two such words at each of its four SRAM levels, so the shots behind it that meet the same
 pieces compare them within their two cycles (the plan, sections Search and Word cache).
 ``in_ready`` is low:
 
