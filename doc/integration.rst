@@ -966,6 +966,10 @@ Known limits and open items
 - Dense shots that lie close together in y without overlapping, within one or two 2,048-unit bands of y, are
   mostly passed on as LATE or NEIGHBORS, because the macro levels of the neighbor search cannot tell them
   apart (the plan, section Search).
+- This tree's RTL is not yet laid out, and the views and figures on this page are those of release 1.4. Its
+  word cache in the tree (the plan, Word cache) adds 5,250 cells, so its outline at the starting utilization
+  of 52% would be 4,682,948 um2, over the 4,550,000 that this page gives (run r45). Stored shots over eight
+  cached pieces are still mostly LATE with it (the directed run ``stored_cached``).
 - This tree's RTL takes a four-piece split every four cycles and a two-piece split every two, the east link's
   rate (the plan, section Latency bound). Parts of release 1.4, built from the RTL of commit fd1ccea, take
   them at 11.0 and 5.5 cycles a shot in the directed run ``split_run``. In a dense mix of overlapping splits

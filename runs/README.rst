@@ -396,3 +396,12 @@ routed design. Each record names the commit it ran on.
      - 
      - 
      - 
+   * - r45
+     - `Split admission and word cache in the RTL <r45_word_cache.rst>`_
+     - simulation: 18 directed runs, 4 listed misses; floorplans; a layout trial at 54% to GDS
+     - +0.303 placed (52%, 280194d); +0.195 at GDS in the 54% trial
+     - 0.000
+     - +0.100 (fast, 54% trial)
+     - 1,066 (54% trial)
+     - 0 router (54% trial)
+     - 4,682,948 um2 at 52%; 4,536,129 um2 at 54%

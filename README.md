@@ -19,7 +19,8 @@ Every column comes from run r41, `make signoff` on a fresh clone of commit bcb25
 `make signoff` on a fresh clone of commit 9a59c51 (release 1.4), which rebuilt the same three layouts and
 gave SIGNOFF PASS for each (`runs/r42_clean_signoff_release.rst`). The RTL is that of fd1ccea; bench
 figures come from the sign-off's own runs, the LATE and cycle figures also from r40. Each limit is the
-specification's. The commits after 9a59c51 add two directed runs (r44), run records and documents.
+specification's. The commits after 9a59c51 add directed runs (r44, r45), change the RTL (r45, not yet laid
+out) and add run records and documents.
 
 | Target | Limit | `aquifer_dcf` 120 MHz | `aquifer_dcf_eco125` | `aquifer_dcf_compact125` |
 | --- | --- | --- | --- | --- |
@@ -45,8 +46,8 @@ specification's. The commits after 9a59c51 add two directed runs (r44), run reco
 ## What is closed and what is open
 
 The design is not signed off. The sign-off command gave SIGNOFF PASS for all three revisions in r42, but
-their configurations leave the failing directed runs `dense_alone`, `dense_cached_eight` and
-`suspect_pair_late_ahead` out of the bench, because the mutant and coverage checks need every run to pass,
+their configurations leave the failing directed runs `dense_alone`, `dense_cached_eight`,
+`suspect_pair_late_ahead` and `stored_cached` out of the bench, because the mutant and coverage checks need every run to pass,
 and `dense_alone` fails on an open fault of the function (close small shots left unchecked, below).
 
 Closed: the specification, the review table (`doc/design_review.rst`), the unit benches, the layouts of the
@@ -56,7 +57,16 @@ that those runs show.
 
 Open:
 
-- The three failing directed runs, each in `signoff/pending` with its figure. Once they pass they go back
+- The RTL at the head of this tree is not laid out or signed off, and the figures above are those of the
+  RTL of fd1ccea. It adds the split admission by the head bank's backlog (row 89: `split_run` at 4.0 cycles
+  a shot over four-piece splits and 2.0 over two-piece splits, against 11.0 and 5.5), a word cache in the
+  tree (row 92: `stored_cached_five`, stored shots over two and five cached pieces, none LATE at 2.00 cycles
+  a shot, against 84 and 106 LATE), and SHOT_COUNT a cycle after acceptance (r45).
+- The word cache adds 5,250 cells, so the outline at the starting utilization of 52% is 4,682,948 um2, over
+  the die limit of 4,550,000. A trial at 54% fits in 4,536,129 um2 and routes clean at 120 MHz with +0.195 ns
+  of setup slack, but ends global routing 1,066 tracks over (review row 100, r45). Which target gives way is
+  open, and the settings keep 52%.
+- The four failing directed runs, each in `signoff/pending` with its figure. Once they pass they go back
   into the directed bench of each sign-off configuration.
 - The two layouts made from synthesis, 120 MHz and the derivative, end global routing over the adjusted
   capacity (183 and 100 tracks, r41); detailed routing ends clean. The overflow lies beside the north-east
@@ -65,14 +75,12 @@ Open:
   20 um margin beside the stacks cleared the stack's share in a trial, and the middle needs the window
   allocator's and slot logic's cells spread further (r43).
 - Close but disjoint small shots in a narrow band of y, which share one or two home slots in arrival order,
-  are mostly LATE (184 of 200 back to back), because the macro levels' coarse bounds make every tree node
-  near them live. No mend fits the block's memories (the plan, Search; review row 86; the listed miss
-  `dense_alone` of `make directed`, also in `signoff/pending`).
-- In stored traffic whose cached neighbors sit under a neighboring level-8 word, each further word costs a
-  cycle, so such a stream can take about three cycles a shot (review rows 82 and 83).
-- The RTL from commit 0bcba38 on mends the split throughput of row 89, and `split_run` passes on it at 4.0
-  cycles a shot over four-piece splits and 2.0 over two-piece splits. That RTL is not yet laid out or signed
-  off.
+  are mostly LATE (88 of 200 back to back with the word cache, r45), because the macro levels' coarse bounds
+  make every tree node near them live. No mend fits the block's memories (the plan, Search; review row 86;
+  the listed miss `dense_alone` of `make directed`, also in `signoff/pending`).
+- Stored shots over eight cached pieces are mostly LATE (67 of 109 in `stored_cached`, a listed miss),
+  because two candidates of each are earlier small shots beside a piece, which the full cache must read
+  from the window too late behind the lanes' three cycles a shot (review row 99).
 - Two more listed misses of `make directed`: over eight uncached pieces, 5 of 300 shots are LATE at the start
   of a dense run (row 87), and a shot behind a checked three-piece cut can be LATE where a LATE shot ahead
   let it be checked (row 88).
