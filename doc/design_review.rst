@@ -1113,5 +1113,5 @@ this change (r45).
      - high
      - Two copies and one compare a level, beside the write register: 5,250 cells and 87,789 um2. The outline
        at 52% is still 4,682,948 um2. At a starting utilization of 54% it is 4,536,129 um2, within the limit,
-       and the derivative's fixed outline rises from 60.1% to about 62.8%.
+       and the derivative's fixed outline rises from 60.1% to 62.8%, over the 61.0% its flow allows.
      - Open. The floorplans at 52% of r45 and a trial at 54% (r45); no layout of this RTL is signed off.

@@ -99,5 +99,19 @@ GDS at 120 MHz on 6 threads. Detailed routing ended with 0 violations, and the f
 slack of +0.195 ns at slow and hold slack of +0.100 ns at fast, but global routing ended 1,066 tracks over
 the adjusted capacity (183 at 52% in r41), the
 tightest area at (2649.6, 1497.6) um beside the north-east SRAM stack, where the cache of levels 5 and 6
-sits. Neither that layout's sign-off nor the derivative or the 125 MHz ECO of the new RTL was run, so no
-layout of it is signed off, and the settings keep 52%.
+sits. The 125 MHz ECO round on that layout took setup slack from -0.121 to +0.068 ns at 8.0 ns, touching
+347 cells (0.29%). The derivative's flow stopped at its floorplan, since the new cells fill 62.8% of its fixed
+core outside the macros, over the 61.0% that its settings allow.
+
+.. code-block:: text
+
+   eco: held 27303 cells and 5184 clock nets
+   timing: slow setup worst 0.068
+   touched: PASS 347 cells touched, 0.29% of the base against 4.00%
+   floorplan: cells 2073306 um2 as scan cells, macros 604059 um2, core 2500.80 x 1561.14 um, aspect 1.602, utilization 62.8%
+   Error: floorplan.tcl, 99 floorplan: cells fill 62.8% of the core outside the macros, more than 61.0%
+
+No sign-off of the new RTL was run, so no layout of it is signed off, and the settings keep 52%.
+
+The sign-off command's function check in CI on commit a44b967 (bench, coverage and mutants) passed, with the
+workload at 2,476 cycles per 1,000 shots, latency 36 and 52 LATE (54 on fd1ccea).
