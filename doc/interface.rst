@@ -347,10 +347,9 @@ acceptance to its first record, both readies stay high, however recently an earl
 A shot can be LATE when stored pieces lie near it, or near one of the 20 shots accepted before it, in the
 tree's coarse bounds (1,024-unit y blocks and 16-unit x blocks), even when none of them overlaps it, when one
 of those shots was cut or split, and when the shots ahead of it take three lane beats each while some of its
-candidates are not cached. On the sustained workload of the plan 53 or 54 shots in 4,000 are LATE,
-and 1,000 shots take 2,476.6 to 2,479.1 cycles, depending on the cycle after the release of ``rst_n`` at
-which the first shot arrives (run r40). Most of them are shots whose missed neighbors could not all be read
-from the window in time.
+candidates are not cached. On the sustained workload of the plan 52 shots in 4,000 are LATE, and 1,000
+shots take 2,476 cycles (run r45). Most of them are shots whose missed neighbors could not all be read from
+the window in time.
 
 The block accepts one shot every two cycles at most. With every neighbor cached it takes one shot every two
 cycles, and with three lanes a shot with seven or eight neighbors takes a third cycle for its lane beats. The

@@ -61,11 +61,13 @@ Open:
   RTL of fd1ccea. It adds the split admission by the head bank's backlog (row 89: `split_run` at 4.0 cycles
   a shot over four-piece splits and 2.0 over two-piece splits, against 11.0 and 5.5), a word cache in the
   tree (row 92: `stored_cached_five`, stored shots over two and five cached pieces, none LATE at 2.00 cycles
-  a shot, against 84 and 106 LATE), and SHOT_COUNT a cycle after acceptance (r45).
+  a shot, against 84 and 106 LATE), and SHOT_COUNT a cycle after acceptance (r45). On it the workload takes
+  2,476 cycles per 1,000 shots with latency 36 and 52 LATE (the sign-off command's bench in CI, r45).
 - The word cache adds 5,250 cells, so the outline at the starting utilization of 52% is 4,682,948 um2, over
   the die limit of 4,550,000. A trial at 54% fits in 4,536,129 um2 and routes clean at 120 MHz with +0.195 ns
-  of setup slack, but ends global routing 1,066 tracks over (review row 100, r45). Which target gives way is
-  open, and the settings keep 52%.
+  of setup slack, but ends global routing 1,066 tracks over, and the derivative's fixed outline would be
+  62.8% full, over the 61.0% that its flow allows (review row 100, r45). Which target gives way is open, and
+  the settings keep 52%.
 - The four failing directed runs, each in `signoff/pending` with its figure. Once they pass they go back
   into the directed bench of each sign-off configuration.
 - The two layouts made from synthesis, 120 MHz and the derivative, end global routing over the adjusted
