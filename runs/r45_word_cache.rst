@@ -111,6 +111,11 @@ core outside the macros, over the 61.0% that its settings allow.
    floorplan: cells 2073306 um2 as scan cells, macros 604059 um2, core 2500.80 x 1561.14 um, aspect 1.602, utilization 62.8%
    Error: floorplan.tcl, 99 floorplan: cells fill 62.8% of the core outside the macros, more than 61.0%
 
+A second scratch clone at 54.5% with the 20 um margin of r43 (die 4,531,981 um2) ended global routing 1,130
+tracks over. Its congestion report puts the worst gcells beside the north-west stack, at x 785 um and y
+1,476 to 1,541 um, on nets of the level-7 and level-8 write registers, captured words and copies, so the
+cache's copies add to the channel beside the tree macros that r43 found full.
+
 No sign-off of the new RTL was run, so no layout of it is signed off, and the settings keep 52%.
 
 The sign-off command's function check in CI on commit a44b967 (bench, coverage and mutants) passed, with the
