@@ -66,8 +66,8 @@ Open:
 - The word cache adds 5,250 cells, so the outline at the starting utilization of 52% is 4,682,948 um2, over
   the die limit of 4,550,000. A trial at 54% fits in 4,536,129 um2 and routes clean at 120 MHz with +0.195 ns
   of setup slack, but ends global routing 1,066 tracks over, and the derivative's fixed outline would be
-  62.8% full, over the 61.0% that its flow allows (review row 100, r45). Which target gives way is open, and
-  the settings keep 52%.
+  62.8% full, over the 61.0% that its flow allows (review row 100, r45). Which target gives way is open. The
+  settings keep 52%, so `make signoff` of this tree would fail the die limit.
 - The four failing directed runs, each in `signoff/pending` with its figure. Once they pass they go back
   into the directed bench of each sign-off configuration.
 - The two layouts made from synthesis, 120 MHz and the derivative, end global routing over the adjusted
