@@ -29,10 +29,13 @@ equiv-synth: $(EQUIV_REFERENCE) $(EQUIV_SYNTH_NETLIST)
 equiv-place: $(EQUIV_REFERENCE) $(EQUIV_PLACED_NETLIST)
 	$(call equiv_run,place,$(EQUIV_PLACED_NETLIST))
 
-# Must fail: the synthesized netlist with its first two-input NAND made a NOR
+# Must fail: the synthesized netlist with a two-input NAND made a NOR. The NAND is the first one with an APB
+# address bit at an input, so that the fault shows at the ports within a few cycles. The first NAND of the
+# netlist can lie deep in the pipeline, where the disproof's search can run out of budget and give no verdict.
 equiv-fault: $(EQUIV_REFERENCE) $(EQUIV_SYNTH_NETLIST)
 	@mkdir -p $(EQUIV_BUILD)
-	@sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' $(EQUIV_SYNTH_NETLIST) > $(EQUIV_SWAPPED_NETLIST)
+	@awk '{ line[NR] = $$0 } END { for (i = 1; i <= NR; i++) { if (!done && line[i] ~ /^  sg13g2_nand2_1 / && (line[i + 2] line[i + 3]) ~ /\(apb_paddr\[/) { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1", line[i]); done = 1 } print line[i] } }' \
+		$(EQUIV_SYNTH_NETLIST) > $(EQUIV_SWAPPED_NETLIST)
 	@if cmp -s $(EQUIV_SYNTH_NETLIST) $(EQUIV_SWAPPED_NETLIST); then echo "equiv: FAIL fault: no gate was swapped"; exit 1; fi
 	@echo "equiv: fault: instance $$(diff $(EQUIV_SYNTH_NETLIST) $(EQUIV_SWAPPED_NETLIST) | awk '/^>/ { print $$3 }') is sg13g2_nor2_1 in place of sg13g2_nand2_1"
 	$(call equiv_run,fault,$(EQUIV_SWAPPED_NETLIST))
