@@ -119,4 +119,10 @@ cache's copies add to the channel beside the tree macros that r43 found full.
 No sign-off of the new RTL was run, so no layout of it is signed off, and the settings keep 52%.
 
 The sign-off command's function check in CI on commit a44b967 (bench, coverage and mutants) passed, with the
-workload at 2,476 cycles per 1,000 shots, latency 36 and 52 LATE (54 on fd1ccea).
+workload at 2,476 cycles per 1,000 shots, latency 36 and 52 LATE (54 on fd1ccea). ``make bench-runs`` passes
+all eleven runs on the RTL of 6ff7424 with the same workload figures.
+
+The same CI run failed one step. Its planted equivalence fault, the netlist's first NAND made a NOR, now lay in
+the dose checker's correction lane, and the disproof ran out of its budget after 744 s with no verdict
+("INCONCLUSIVE (exit 2): budget-exhausted"), which the step rightly counts as a failure. Commit b472b29 plants
+the fault at the first NAND with an APB address bit at an input instead, which the run disproves in 119 s.
