@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and
 reviewed again each time it was revised. Changes to the architecture made while the RTL was built are
-reviewed the same way in the table Changes while building the RTL, and the plans for the next stepping, for
-the derivative in a smaller outline and for the second stepping in the last three tables. Each row gives a
+reviewed the same way in the table Changes while building the RTL, the plans for the next stepping, for
+the derivative in a smaller outline and for the second stepping in tables of their own, and so are the
+mended pipeline and the word cache of the interval tree. Each row gives a
 failing case, its severity, the fix, and the test or run that covers it with its status today. The fixed
 revision of row 53 and the spare-cell, metal-only and second stepping revisions of the last tables are not
 built by this tree. Their scripts and patches are kept, and they run at commit d21a9d9.
