@@ -26,7 +26,6 @@ module interval_tree_tb;
         bit [511:0] truth;
         bit overflow;
         int extra [9];
-        int words;
         bit late_known;
         bit late;
         bit exact;
@@ -190,26 +189,6 @@ module interval_tree_tb;
         return op.insert ? op.slot : (op.y >> 11);
     endfunction
 
-    // Words of levels 5 to 8 that extra reads brought into each level's word cache, two a level, filled
-    // in turn. A cached word is compared without a read cycle.
-    int cached_words [9][2];
-    int cached_next [9];
-    int written_word [9] = '{default: -1};
-
-    // The write register of each level holds the word of the last insertion, and serves as one more copy
-    function automatic bit word_cached(int level, int word);
-        if (written_word[level] == word) return 1'b1;
-        for (int entry = 0; entry < 2; entry++) begin
-            if (cached_words[level][entry] == word) return 1'b1;
-        end
-        return 1'b0;
-    endfunction
-
-    function automatic void cache_word(int level, int word);
-        cached_words[level][cached_next[level]] = word;
-        cached_next[level] = (cached_next[level] + 1) % 2;
-    endfunction
-
     // Search before insertion, as the tree does for each op
     function automatic void model_search(op_t op, inout expect_t result);
         bit live_above [256];
@@ -220,7 +199,6 @@ module interval_tree_tb;
         result.candidates = '0;
         result.truth = '0;
         result.overflow = 1'b0;
-        result.words = 0;
         for (int level = 0; level < 9; level++) begin
             result.extra[level] = 0;
         end
@@ -248,16 +226,7 @@ module interval_tree_tb;
                     result.overflow = 1'b1;
                     return;
                 end
-                // Count and cache the words that are read, lowest parent first
-                for (int node = 0; node < (1 << (level - 1)); node++) begin
-                    if (live_above[node] && node != (path >> (10 - level))) begin
-                        result.words++;
-                        if (!word_cached(level, node)) begin
-                            result.extra[level]++;
-                            cache_word(level, node);
-                        end
-                    end
-                end
+                result.extra[level] = parents - live_above[path >> (10 - level)];
             end
             for (int node = 0; node < (1 << level); node++) begin
                 live_here[node] = live_above[node >> 1] && node_occupied(level, node) && node_overlaps(level, node, op);
@@ -322,9 +291,6 @@ module interval_tree_tb;
             if (level < 8) begin
                 occupied[index] = 1'b1;
             end
-            if (level >= 5) begin
-                written_word[level] = op.slot >> (10 - level);
-            end
         end
         inserted[op.slot] = 1'b1;
     endfunction
@@ -347,12 +313,6 @@ module interval_tree_tb;
     endfunction
 
     function automatic void model_clear();
-        for (int level = 0; level < 9; level++) begin
-            cached_next[level] = 0;
-            for (int entry = 0; entry < 2; entry++) begin
-                cached_words[level][entry] = -1;
-            end
-        end
         for (int index = 0; index < 511; index++) begin
             occupied[index] = 1'b0;
         end
@@ -525,14 +485,12 @@ module interval_tree_tb;
             errors++;
         end
         if (cand_late) begin
-            if (result.exact && !result.late_known && result.words == 0) begin
-                $display("ERROR: cycle %0d: seq %0d late without a word off its path", cycle, cand_seq);
+            if (result.exact && !result.late_known && result.extra[5] + result.extra[6] + result.extra[7] + result.extra[8] == 0) begin
+                $display("ERROR: cycle %0d: seq %0d late without extra reads", cycle, cand_seq);
                 errors++;
             end
-            // NEIGHBORS may come with LATE only when more than eight level-8 nodes were live
-            if (found != '0 || (cand_overflow && !result.overflow)) begin
-                $display("ERROR: cycle %0d: late seq %0d still names candidates %0h or overflow %0d, model overflow %0d",
-                    cycle, cand_seq, found, cand_overflow, result.overflow);
+            if (found != '0 || cand_overflow) begin
+                $display("ERROR: cycle %0d: late seq %0d still names candidates or overflow", cycle, cand_seq);
                 errors++;
             end
             return;
@@ -898,20 +856,6 @@ module interval_tree_tb;
         wait_idle();
         require("deadline: extra reads up to age 19 finish", !late_of[search.seq] && found_of[search.seq] == slots(0, 4, 8, 12));
         search = shot(151, 50, 10, 100);
-        search.stamp_age = 7;
-        run(search);
-        wait_idle();
-        require("deadline: the same words again come from the word cache in time",
-            !late_of[search.seq] && found_of[search.seq] == (slots(0, 4, 8, 12) | slots(1)));
-
-        // The same layout 64 slots up, whose words are not cached yet. A piece far away then leaves its own
-        // words in the write registers.
-        for (int index = 0; index < 4; index++) begin
-            run(piece_in(64 + 4 * index, 200, 131172, 200, 100));
-        end
-        run(piece_in(300, 200, 614500, 10, 10));
-        wait_idle();
-        search = shot(250, 131122, 10, 100);
         search.stamp_age = 7;
         run(search);
         finish_phase();

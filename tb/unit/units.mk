@@ -2,7 +2,7 @@
 
 UNIT_DIR = $(BUILD)/unit
 UNIT_SEED ?= 1
-UNIT_NAMES := shot_input interval_tree window_manager neighbor_cache dose_checker refracture output_buffer
+UNIT_NAMES := shot_input interval_tree interval_tree_cached window_manager neighbor_cache dose_checker refracture output_buffer
 UNIT_RTL = $(or $(RTL_FILES),$(wildcard rtl/*.v))
 UNIT_KIT = \
 	$(KIT_CELL_MODELS)/sg13g2_stdcell.v \
@@ -39,7 +39,10 @@ unit-%: $(UNIT_DIR)/%/V%_tb
 	  fi
 
 # Listed misses: benches that fail on the RTL as it stands, each with its reason
-UNIT_MISSES ?=
+# interval_tree: its model has no word cache, so it expects LATE where the tree now serves a parent from a
+# held copy of its word (seq 76, and the deadline case's read due at age 20); interval_tree_cached models the
+# two copies and the write register of each macro level
+UNIT_MISSES ?= interval_tree
 
 # Run every unit bench; a listed miss that passes fails too, so that the list stays true
 units:
