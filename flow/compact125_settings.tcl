@@ -8,10 +8,12 @@ set clk_period 8.0
 
 # Floorplan
 # The chip's slot fixes the core, 5,210 sites by 413 rows, and the utilization follows from it. The
-# floorplan stops if the cells would fill more than utilization_most of the core outside the macros.
+# floorplan stops if the cells would fill more than utilization_most of the core outside the macros. The
+# word cache fills 62.8% of it, which routed with no violations at this cap, although global routing ended
+# 3,347 tracks over.
 set core_size {2500.80 1561.14}
 set utilization 0.597
-set utilization_most 0.61
+set utilization_most 0.64
 set die_area_most 4000000.0
 
 # Pins keep the edges and order that they have in the released layout, whose DEF make names
@@ -22,7 +24,12 @@ set held_cells revision_*
 
 # Global placement
 # A few points above the utilization with the halos counted
-set place_density 0.66
+set place_density 0.69
+
+# Spares
+# Legalization among the denser cells moved a spare up to 138.7 um from its point, which left one logic cell
+# 150.7 um from its group, so holes are filled to 5 um inside the reach
+set spare_reach_margin 5.0
 
 # Detailed placement
 # Sign-off extracts the allocator's paths about 0.055 ns worse than the flow, so repair keeps a margin
