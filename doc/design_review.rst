@@ -16,7 +16,9 @@ commit 73d71fd and of the tests of commit e87a461, merged, where all eleven runs
 and mutant checks pass with that bench in the release run r22, where its gate-level check passes too. Model
 tests are those of ``make model-test``, which passes 51 tests and fails its four listed misses as expected.
 The unit benches in ``tb/unit`` run with ``make units``, and all eight of
-them pass on that commit, the crossing's (``make unit-config``) among them.
+them pass on that commit, the crossing's (``make unit-config``) among them. Since the word cache, on commit
+92ce215, nine run. ``interval_tree``, whose model has no word cache, fails as a listed miss, and
+``interval_tree_cached``, the same bench with the cache in its model, passes with the other seven.
 
 First review
 ------------
@@ -146,7 +148,7 @@ Second review
        children. Each extra word costs a read cycle. More than eight words at a level, or more than eight
        live level-8 nodes, gives NEIGHBORS.
      - ``neighbors`` (four old shots in far-apart slots and one tall shot) and
-       ``tb/unit/interval_tree_tb.sv`` (four subtrees), which passes, and so does ``neighbors``. The bench
+       ``tb/unit/interval_tree_tb.sv`` (four subtrees), whose case passes, and so does ``neighbors``. The bench
        accepts the tall shot LATE, as the model gives it, so the run does not show the four neighbors found.
    * - 13
      - Expiry by the x of the waiting shot frees a neighbor that an accepted shot still needs, and can give
@@ -224,8 +226,8 @@ against it before the RTL was complete (r03).
      - high
      - The tree keeps an inserted bit for each slot, set as its insertion passes level 8, and a shot's own
        slot is never its candidate.
-     - ``workload`` and ``random`` against the scoreboard, and ``tb/unit/interval_tree_tb.sv``, which
-       passes. Model tests ``test_candidates_are_earlier_shots`` and ``test_later_slot_is_not_a_candidate``
+     - ``workload`` and ``random`` against the scoreboard, and the random phases of
+       ``tb/unit/interval_tree_tb.sv``, which pass. Model tests ``test_candidates_are_earlier_shots`` and ``test_later_slot_is_not_a_candidate``
        pass, and so do both runs.
    * - 20
      - Bounds that never narrow, with 4096-unit tags, keep two level-4 nodes live for a band's shots, and
@@ -383,7 +385,9 @@ Changes while building the RTL
      - medium
      - An extra read is made only while every other shot in the tree is within the last age of its stage
        (17 at the entry, 19 to 25 at levels 5 to 8), so a held shot is looked up by age 28.
-     - ``neighbors`` and ``tb/unit/interval_tree_tb.sv`` (deadline), which both pass.
+     - ``neighbors`` and the deadline case of ``tb/unit/interval_tree_cached_tb.sv``, which both pass. The
+       same case of ``tb/unit/interval_tree_tb.sv`` expects LATE where the word cache now serves the read,
+       and fails as a listed miss.
    * - 37
      - The tree's output stage waited within a cycle on the cache's ready, which comes from the far side of
        the core, and a cache busy with misses stopped the tree at once.
@@ -1066,15 +1070,15 @@ this change (r45).
      - high
      - The RTL held back the first and the second parent alike. The second compare a cycle was then dropped
        for area (row 100), so a parent of a widening word is at the head of the list whenever it is taken.
-     - Read in the RTL. The unit bench ``interval_tree`` checks every shot's candidates against its model in
-       four random phases, and passes.
+     - Read in the RTL. The unit bench ``interval_tree_cached`` checks every shot's candidates against its
+       model in four random phases, and passes.
    * - 94
      - The children that a compare from a copy finds reach the list below a cycle later, while the operation
        ahead is still at that level, so one list would hold entries of two operations.
      - high
      - None needed. Each list keeps the parents found for the operation one level up apart from those of its
        own operation and hands them over as the beat ends. The plan now says so.
-     - Read in the RTL. ``interval_tree`` and the directed runs pass.
+     - Read in the RTL. ``interval_tree_cached`` and the directed runs pass.
    * - 95
      - Widening a copy in the cycle of the insertion's compare puts the copies on the read-compare-forward
        path, with four times the load of the write register.
