@@ -53,34 +53,35 @@ sources.VDD = [
     ["TopMetal1", 1573.48, 41.05], ["TopMetal1", 1649.08, 41.05], ["TopMetal1", 1724.68, 41.05], ["TopMetal1", 1800.28, 41.05], ["TopMetal1", 1875.88, 41.05],
     ["TopMetal1", 1951.48, 41.05], ["TopMetal1", 2027.08, 41.05], ["TopMetal1", 2102.68, 41.05], ["TopMetal1", 2178.28, 41.05], ["TopMetal1", 2253.88, 41.05],
     ["TopMetal1", 2329.48, 41.05], ["TopMetal1", 2405.08, 41.05], ["TopMetal1", 2480.68, 41.05], ["TopMetal1", 2556.28, 41.05], ["TopMetal1", 2631.88, 41.05],
-    ["TopMetal1", 61.48, 241.05], ["TopMetal1", 137.08, 241.05], ["TopMetal1", 212.68, 241.05], ["TopMetal1", 288.28, 241.05], ["TopMetal1", 363.88, 241.05],
-    ["TopMetal1", 439.48, 241.05], ["TopMetal1", 515.08, 241.05], ["TopMetal1", 590.68, 241.05], ["TopMetal1", 666.28, 241.05], ["TopMetal1", 741.88, 241.05],
-    ["TopMetal1", 817.48, 241.05], ["TopMetal1", 893.08, 241.05], ["TopMetal1", 968.68, 241.05], ["TopMetal1", 1044.28, 241.05], ["TopMetal1", 1119.88, 241.05],
-    ["TopMetal1", 1195.48, 241.05], ["TopMetal1", 1271.08, 241.05], ["TopMetal1", 1346.68, 241.05], ["TopMetal1", 1422.28, 241.05], ["TopMetal1", 1497.88, 241.05],
-    ["TopMetal1", 1573.48, 241.05], ["TopMetal1", 1649.08, 241.05], ["TopMetal1", 1724.68, 241.05], ["TopMetal1", 1800.28, 241.05], ["TopMetal1", 1875.88, 241.05],
-    ["TopMetal1", 1951.48, 241.05], ["TopMetal1", 2027.08, 241.05], ["TopMetal1", 2102.68, 241.05], ["TopMetal1", 2178.28, 241.05], ["TopMetal1", 2253.88, 241.05],
-    ["TopMetal1", 2329.48, 241.05], ["TopMetal1", 2405.08, 241.05], ["TopMetal1", 2480.68, 241.05], ["TopMetal1", 2556.28, 241.05], ["TopMetal1", 2631.88, 241.05],
-    ["TopMetal1", 61.48, 441.05], ["TopMetal1", 137.08, 441.05], ["TopMetal1", 212.68, 441.05], ["TopMetal1", 288.28, 441.05], ["TopMetal1", 363.88, 441.05],
-    ["TopMetal1", 439.48, 441.05], ["TopMetal1", 515.08, 441.05], ["TopMetal1", 590.68, 441.05], ["TopMetal1", 666.28, 441.05], ["TopMetal1", 741.88, 441.05],
-    ["TopMetal1", 817.48, 441.05], ["TopMetal1", 893.08, 441.05], ["TopMetal1", 968.68, 441.05], ["TopMetal1", 1044.28, 441.05], ["TopMetal1", 1119.88, 441.05],
-    ["TopMetal1", 1195.48, 441.05], ["TopMetal1", 1271.08, 441.05], ["TopMetal1", 1346.68, 441.05], ["TopMetal1", 1422.28, 441.05], ["TopMetal1", 1497.88, 441.05],
-    ["TopMetal1", 1573.48, 441.05], ["TopMetal1", 1649.08, 441.05], ["TopMetal1", 1724.68, 441.05], ["TopMetal1", 1800.28, 441.05], ["TopMetal1", 1875.88, 441.05],
-    ["TopMetal1", 1951.48, 441.05], ["TopMetal1", 2027.08, 441.05], ["TopMetal1", 2102.68, 441.05], ["TopMetal1", 2178.28, 441.05], ["TopMetal1", 2253.88, 441.05],
-    ["TopMetal1", 2329.48, 441.05], ["TopMetal1", 2405.08, 441.05], ["TopMetal1", 2480.68, 441.05], ["TopMetal1", 2556.28, 441.05], ["TopMetal1", 2631.88, 441.05],
-    ["TopMetal1", 61.48, 641.05], ["TopMetal1", 137.08, 641.05], ["TopMetal1", 212.68, 641.05], ["TopMetal1", 288.28, 641.05], ["TopMetal1", 363.88, 641.05],
-    ["TopMetal1", 439.48, 641.05], ["TopMetal1", 515.08, 641.05], ["TopMetal1", 590.68, 641.05], ["TopMetal1", 666.28, 641.05], ["TopMetal1", 741.88, 641.05],
-    ["TopMetal1", 817.48, 641.05], ["TopMetal1", 893.08, 641.05], ["TopMetal1", 968.68, 641.05], ["TopMetal1", 1044.28, 641.05], ["TopMetal1", 1119.88, 641.05],
-    ["TopMetal1", 1195.48, 641.05], ["TopMetal1", 1271.08, 641.05], ["TopMetal1", 1346.68, 641.05], ["TopMetal1", 1422.28, 641.05], ["TopMetal1", 1497.88, 641.05],
-    ["TopMetal1", 1573.48, 641.05], ["TopMetal1", 1649.08, 641.05], ["TopMetal1", 1724.68, 641.05], ["TopMetal1", 1800.28, 641.05], ["TopMetal1", 1875.88, 641.05],
-    ["TopMetal1", 1951.48, 641.05], ["TopMetal1", 2027.08, 641.05], ["TopMetal1", 2102.68, 641.05], ["TopMetal1", 2178.28, 641.05], ["TopMetal1", 2253.88, 641.05],
-    ["TopMetal1", 2329.48, 641.05], ["TopMetal1", 2405.08, 641.05], ["TopMetal1", 2480.68, 641.05], ["TopMetal1", 2556.28, 641.05], ["TopMetal1", 2631.88, 641.05],
-    ["TopMetal1", 61.48, 841.05], ["TopMetal1", 137.08, 841.05], ["TopMetal1", 212.68, 841.05], ["TopMetal1", 288.28, 841.05], ["TopMetal1", 363.88, 841.05],
-    ["TopMetal1", 439.48, 841.05], ["TopMetal1", 515.08, 841.05], ["TopMetal1", 590.68, 841.05], ["TopMetal1", 666.28, 841.05], ["TopMetal1", 741.88, 841.05],
-    ["TopMetal1", 817.48, 841.05], ["TopMetal1", 893.08, 841.05], ["TopMetal1", 968.68, 841.05], ["TopMetal1", 1044.28, 841.05], ["TopMetal1", 1119.88, 841.05],
-    ["TopMetal1", 1195.48, 841.05], ["TopMetal1", 1271.08, 841.05], ["TopMetal1", 1346.68, 841.05], ["TopMetal1", 1422.28, 841.05], ["TopMetal1", 1497.88, 841.05],
-    ["TopMetal1", 1573.48, 841.05], ["TopMetal1", 1649.08, 841.05], ["TopMetal1", 1724.68, 841.05], ["TopMetal1", 1800.28, 841.05], ["TopMetal1", 1875.88, 841.05],
-    ["TopMetal1", 1951.48, 841.05], ["TopMetal1", 2027.08, 841.05], ["TopMetal1", 2102.68, 841.05], ["TopMetal1", 2178.28, 841.05], ["TopMetal1", 2253.88, 841.05],
-    ["TopMetal1", 2329.48, 841.05], ["TopMetal1", 2405.08, 841.05], ["TopMetal1", 2480.68, 841.05], ["TopMetal1", 2556.28, 841.05], ["TopMetal1", 2631.88, 841.05],
+    ["TopMetal1", 2707.48, 41.05], ["TopMetal1", 61.48, 241.05], ["TopMetal1", 137.08, 241.05], ["TopMetal1", 212.68, 241.05], ["TopMetal1", 288.28, 241.05],
+    ["TopMetal1", 363.88, 241.05], ["TopMetal1", 439.48, 241.05], ["TopMetal1", 515.08, 241.05], ["TopMetal1", 590.68, 241.05], ["TopMetal1", 666.28, 241.05],
+    ["TopMetal1", 741.88, 241.05], ["TopMetal1", 817.48, 241.05], ["TopMetal1", 893.08, 241.05], ["TopMetal1", 968.68, 241.05], ["TopMetal1", 1044.28, 241.05],
+    ["TopMetal1", 1119.88, 241.05], ["TopMetal1", 1195.48, 241.05], ["TopMetal1", 1271.08, 241.05], ["TopMetal1", 1346.68, 241.05], ["TopMetal1", 1422.28, 241.05],
+    ["TopMetal1", 1497.88, 241.05], ["TopMetal1", 1573.48, 241.05], ["TopMetal1", 1649.08, 241.05], ["TopMetal1", 1724.68, 241.05], ["TopMetal1", 1800.28, 241.05],
+    ["TopMetal1", 1875.88, 241.05], ["TopMetal1", 1951.48, 241.05], ["TopMetal1", 2027.08, 241.05], ["TopMetal1", 2102.68, 241.05], ["TopMetal1", 2178.28, 241.05],
+    ["TopMetal1", 2253.88, 241.05], ["TopMetal1", 2329.48, 241.05], ["TopMetal1", 2405.08, 241.05], ["TopMetal1", 2480.68, 241.05], ["TopMetal1", 2556.28, 241.05],
+    ["TopMetal1", 2631.88, 241.05], ["TopMetal1", 2707.48, 241.05], ["TopMetal1", 61.48, 441.05], ["TopMetal1", 137.08, 441.05], ["TopMetal1", 212.68, 441.05],
+    ["TopMetal1", 288.28, 441.05], ["TopMetal1", 363.88, 441.05], ["TopMetal1", 439.48, 441.05], ["TopMetal1", 515.08, 441.05], ["TopMetal1", 590.68, 441.05],
+    ["TopMetal1", 666.28, 441.05], ["TopMetal1", 741.88, 441.05], ["TopMetal1", 817.48, 441.05], ["TopMetal1", 893.08, 441.05], ["TopMetal1", 968.68, 441.05],
+    ["TopMetal1", 1044.28, 441.05], ["TopMetal1", 1119.88, 441.05], ["TopMetal1", 1195.48, 441.05], ["TopMetal1", 1271.08, 441.05], ["TopMetal1", 1346.68, 441.05],
+    ["TopMetal1", 1422.28, 441.05], ["TopMetal1", 1497.88, 441.05], ["TopMetal1", 1573.48, 441.05], ["TopMetal1", 1649.08, 441.05], ["TopMetal1", 1724.68, 441.05],
+    ["TopMetal1", 1800.28, 441.05], ["TopMetal1", 1875.88, 441.05], ["TopMetal1", 1951.48, 441.05], ["TopMetal1", 2027.08, 441.05], ["TopMetal1", 2102.68, 441.05],
+    ["TopMetal1", 2178.28, 441.05], ["TopMetal1", 2253.88, 441.05], ["TopMetal1", 2329.48, 441.05], ["TopMetal1", 2405.08, 441.05], ["TopMetal1", 2480.68, 441.05],
+    ["TopMetal1", 2556.28, 441.05], ["TopMetal1", 2631.88, 441.05], ["TopMetal1", 2707.48, 441.05], ["TopMetal1", 61.48, 641.05], ["TopMetal1", 137.08, 641.05],
+    ["TopMetal1", 212.68, 641.05], ["TopMetal1", 288.28, 641.05], ["TopMetal1", 363.88, 641.05], ["TopMetal1", 439.48, 641.05], ["TopMetal1", 515.08, 641.05],
+    ["TopMetal1", 590.68, 641.05], ["TopMetal1", 666.28, 641.05], ["TopMetal1", 741.88, 641.05], ["TopMetal1", 817.48, 641.05], ["TopMetal1", 893.08, 641.05],
+    ["TopMetal1", 968.68, 641.05], ["TopMetal1", 1044.28, 641.05], ["TopMetal1", 1119.88, 641.05], ["TopMetal1", 1195.48, 641.05], ["TopMetal1", 1271.08, 641.05],
+    ["TopMetal1", 1346.68, 641.05], ["TopMetal1", 1422.28, 641.05], ["TopMetal1", 1497.88, 641.05], ["TopMetal1", 1573.48, 641.05], ["TopMetal1", 1649.08, 641.05],
+    ["TopMetal1", 1724.68, 641.05], ["TopMetal1", 1800.28, 641.05], ["TopMetal1", 1875.88, 641.05], ["TopMetal1", 1951.48, 641.05], ["TopMetal1", 2027.08, 641.05],
+    ["TopMetal1", 2102.68, 641.05], ["TopMetal1", 2178.28, 641.05], ["TopMetal1", 2253.88, 641.05], ["TopMetal1", 2329.48, 641.05], ["TopMetal1", 2405.08, 641.05],
+    ["TopMetal1", 2480.68, 641.05], ["TopMetal1", 2556.28, 641.05], ["TopMetal1", 2631.88, 641.05], ["TopMetal1", 2707.48, 641.05], ["TopMetal1", 61.48, 841.05],
+    ["TopMetal1", 137.08, 841.05], ["TopMetal1", 212.68, 841.05], ["TopMetal1", 288.28, 841.05], ["TopMetal1", 363.88, 841.05], ["TopMetal1", 439.48, 841.05],
+    ["TopMetal1", 515.08, 841.05], ["TopMetal1", 590.68, 841.05], ["TopMetal1", 666.28, 841.05], ["TopMetal1", 741.88, 841.05], ["TopMetal1", 817.48, 841.05],
+    ["TopMetal1", 893.08, 841.05], ["TopMetal1", 968.68, 841.05], ["TopMetal1", 1044.28, 841.05], ["TopMetal1", 1119.88, 841.05], ["TopMetal1", 1195.48, 841.05],
+    ["TopMetal1", 1271.08, 841.05], ["TopMetal1", 1346.68, 841.05], ["TopMetal1", 1422.28, 841.05], ["TopMetal1", 1497.88, 841.05], ["TopMetal1", 1573.48, 841.05],
+    ["TopMetal1", 1649.08, 841.05], ["TopMetal1", 1724.68, 841.05], ["TopMetal1", 1800.28, 841.05], ["TopMetal1", 1875.88, 841.05], ["TopMetal1", 1951.48, 841.05],
+    ["TopMetal1", 2027.08, 841.05], ["TopMetal1", 2102.68, 841.05], ["TopMetal1", 2178.28, 841.05], ["TopMetal1", 2253.88, 841.05], ["TopMetal1", 2329.48, 841.05],
+    ["TopMetal1", 2405.08, 841.05], ["TopMetal1", 2480.68, 841.05], ["TopMetal1", 2556.28, 841.05], ["TopMetal1", 2631.88, 841.05], ["TopMetal1", 2707.48, 841.05],
     ["TopMetal1", 61.48, 1041.05], ["TopMetal1", 137.08, 1041.05], ["TopMetal1", 212.68, 1041.05], ["TopMetal1", 288.28, 1041.05], ["TopMetal1", 363.88, 1041.05],
     ["TopMetal1", 439.48, 1041.05], ["TopMetal1", 515.08, 1041.05], ["TopMetal1", 590.68, 1041.05], ["TopMetal1", 666.28, 1041.05], ["TopMetal1", 741.88, 1041.05],
     ["TopMetal1", 817.48, 1041.05], ["TopMetal1", 893.08, 1041.05], ["TopMetal1", 968.68, 1041.05], ["TopMetal1", 1044.28, 1041.05], ["TopMetal1", 1119.88, 1041.05],
@@ -88,27 +89,28 @@ sources.VDD = [
     ["TopMetal1", 1573.48, 1041.05], ["TopMetal1", 1649.08, 1041.05], ["TopMetal1", 1724.68, 1041.05], ["TopMetal1", 1800.28, 1041.05], ["TopMetal1", 1875.88, 1041.05],
     ["TopMetal1", 1951.48, 1041.05], ["TopMetal1", 2027.08, 1041.05], ["TopMetal1", 2102.68, 1041.05], ["TopMetal1", 2178.28, 1041.05], ["TopMetal1", 2253.88, 1041.05],
     ["TopMetal1", 2329.48, 1041.05], ["TopMetal1", 2405.08, 1041.05], ["TopMetal1", 2480.68, 1041.05], ["TopMetal1", 2556.28, 1041.05], ["TopMetal1", 2631.88, 1041.05],
-    ["TopMetal1", 61.48, 1241.05], ["TopMetal1", 137.08, 1241.05], ["TopMetal1", 212.68, 1241.05], ["TopMetal1", 288.28, 1241.05], ["TopMetal1", 363.88, 1241.05],
-    ["TopMetal1", 439.48, 1241.05], ["TopMetal1", 515.08, 1241.05], ["TopMetal1", 590.68, 1241.05], ["TopMetal1", 666.28, 1241.05], ["TopMetal1", 741.88, 1241.05],
-    ["TopMetal1", 817.48, 1241.05], ["TopMetal1", 893.08, 1241.05], ["TopMetal1", 968.68, 1241.05], ["TopMetal1", 1044.28, 1241.05], ["TopMetal1", 1119.88, 1241.05],
-    ["TopMetal1", 1195.48, 1241.05], ["TopMetal1", 1271.08, 1241.05], ["TopMetal1", 1346.68, 1241.05], ["TopMetal1", 1422.28, 1241.05], ["TopMetal1", 1497.88, 1241.05],
-    ["TopMetal1", 1573.48, 1241.05], ["TopMetal1", 1649.08, 1241.05], ["TopMetal1", 1724.68, 1241.05], ["TopMetal1", 1800.28, 1241.05], ["TopMetal1", 1875.88, 1241.05],
-    ["TopMetal1", 1951.48, 1241.05], ["TopMetal1", 2027.08, 1241.05], ["TopMetal1", 2102.68, 1241.05], ["TopMetal1", 2178.28, 1241.05], ["TopMetal1", 2253.88, 1241.05],
-    ["TopMetal1", 2329.48, 1241.05], ["TopMetal1", 2405.08, 1241.05], ["TopMetal1", 2480.68, 1241.05], ["TopMetal1", 2556.28, 1241.05], ["TopMetal1", 2631.88, 1241.05],
-    ["TopMetal1", 61.48, 1441.05], ["TopMetal1", 137.08, 1441.05], ["TopMetal1", 212.68, 1441.05], ["TopMetal1", 288.28, 1441.05], ["TopMetal1", 363.88, 1441.05],
-    ["TopMetal1", 439.48, 1441.05], ["TopMetal1", 515.08, 1441.05], ["TopMetal1", 590.68, 1441.05], ["TopMetal1", 666.28, 1441.05], ["TopMetal1", 741.88, 1441.05],
-    ["TopMetal1", 817.48, 1441.05], ["TopMetal1", 893.08, 1441.05], ["TopMetal1", 968.68, 1441.05], ["TopMetal1", 1044.28, 1441.05], ["TopMetal1", 1119.88, 1441.05],
-    ["TopMetal1", 1195.48, 1441.05], ["TopMetal1", 1271.08, 1441.05], ["TopMetal1", 1346.68, 1441.05], ["TopMetal1", 1422.28, 1441.05], ["TopMetal1", 1497.88, 1441.05],
-    ["TopMetal1", 1573.48, 1441.05], ["TopMetal1", 1649.08, 1441.05], ["TopMetal1", 1724.68, 1441.05], ["TopMetal1", 1800.28, 1441.05], ["TopMetal1", 1875.88, 1441.05],
-    ["TopMetal1", 1951.48, 1441.05], ["TopMetal1", 2027.08, 1441.05], ["TopMetal1", 2102.68, 1441.05], ["TopMetal1", 2178.28, 1441.05], ["TopMetal1", 2253.88, 1441.05],
-    ["TopMetal1", 2329.48, 1441.05], ["TopMetal1", 2405.08, 1441.05], ["TopMetal1", 2480.68, 1441.05], ["TopMetal1", 2556.28, 1441.05], ["TopMetal1", 2631.88, 1441.05],
-    ["TopMetal1", 61.48, 1641.05], ["TopMetal1", 137.08, 1641.05], ["TopMetal1", 212.68, 1641.05], ["TopMetal1", 288.28, 1641.05], ["TopMetal1", 363.88, 1641.05],
-    ["TopMetal1", 439.48, 1641.05], ["TopMetal1", 515.08, 1641.05], ["TopMetal1", 590.68, 1641.05], ["TopMetal1", 666.28, 1641.05], ["TopMetal1", 741.88, 1641.05],
-    ["TopMetal1", 817.48, 1641.05], ["TopMetal1", 893.08, 1641.05], ["TopMetal1", 968.68, 1641.05], ["TopMetal1", 1044.28, 1641.05], ["TopMetal1", 1119.88, 1641.05],
-    ["TopMetal1", 1195.48, 1641.05], ["TopMetal1", 1271.08, 1641.05], ["TopMetal1", 1346.68, 1641.05], ["TopMetal1", 1422.28, 1641.05], ["TopMetal1", 1497.88, 1641.05],
-    ["TopMetal1", 1573.48, 1641.05], ["TopMetal1", 1649.08, 1641.05], ["TopMetal1", 1724.68, 1641.05], ["TopMetal1", 1800.28, 1641.05], ["TopMetal1", 1875.88, 1641.05],
-    ["TopMetal1", 1951.48, 1641.05], ["TopMetal1", 2027.08, 1641.05], ["TopMetal1", 2102.68, 1641.05], ["TopMetal1", 2178.28, 1641.05], ["TopMetal1", 2253.88, 1641.05],
-    ["TopMetal1", 2329.48, 1641.05], ["TopMetal1", 2405.08, 1641.05], ["TopMetal1", 2480.68, 1641.05], ["TopMetal1", 2556.28, 1641.05], ["TopMetal1", 2631.88, 1641.05]
+    ["TopMetal1", 2707.48, 1041.05], ["TopMetal1", 61.48, 1241.05], ["TopMetal1", 137.08, 1241.05], ["TopMetal1", 212.68, 1241.05], ["TopMetal1", 288.28, 1241.05],
+    ["TopMetal1", 363.88, 1241.05], ["TopMetal1", 439.48, 1241.05], ["TopMetal1", 515.08, 1241.05], ["TopMetal1", 590.68, 1241.05], ["TopMetal1", 666.28, 1241.05],
+    ["TopMetal1", 741.88, 1241.05], ["TopMetal1", 817.48, 1241.05], ["TopMetal1", 893.08, 1241.05], ["TopMetal1", 968.68, 1241.05], ["TopMetal1", 1044.28, 1241.05],
+    ["TopMetal1", 1119.88, 1241.05], ["TopMetal1", 1195.48, 1241.05], ["TopMetal1", 1271.08, 1241.05], ["TopMetal1", 1346.68, 1241.05], ["TopMetal1", 1422.28, 1241.05],
+    ["TopMetal1", 1497.88, 1241.05], ["TopMetal1", 1573.48, 1241.05], ["TopMetal1", 1649.08, 1241.05], ["TopMetal1", 1724.68, 1241.05], ["TopMetal1", 1800.28, 1241.05],
+    ["TopMetal1", 1875.88, 1241.05], ["TopMetal1", 1951.48, 1241.05], ["TopMetal1", 2027.08, 1241.05], ["TopMetal1", 2102.68, 1241.05], ["TopMetal1", 2178.28, 1241.05],
+    ["TopMetal1", 2253.88, 1241.05], ["TopMetal1", 2329.48, 1241.05], ["TopMetal1", 2405.08, 1241.05], ["TopMetal1", 2480.68, 1241.05], ["TopMetal1", 2556.28, 1241.05],
+    ["TopMetal1", 2631.88, 1241.05], ["TopMetal1", 2707.48, 1241.05], ["TopMetal1", 61.48, 1441.05], ["TopMetal1", 137.08, 1441.05], ["TopMetal1", 212.68, 1441.05],
+    ["TopMetal1", 288.28, 1441.05], ["TopMetal1", 363.88, 1441.05], ["TopMetal1", 439.48, 1441.05], ["TopMetal1", 515.08, 1441.05], ["TopMetal1", 590.68, 1441.05],
+    ["TopMetal1", 666.28, 1441.05], ["TopMetal1", 741.88, 1441.05], ["TopMetal1", 817.48, 1441.05], ["TopMetal1", 893.08, 1441.05], ["TopMetal1", 968.68, 1441.05],
+    ["TopMetal1", 1044.28, 1441.05], ["TopMetal1", 1119.88, 1441.05], ["TopMetal1", 1195.48, 1441.05], ["TopMetal1", 1271.08, 1441.05], ["TopMetal1", 1346.68, 1441.05],
+    ["TopMetal1", 1422.28, 1441.05], ["TopMetal1", 1497.88, 1441.05], ["TopMetal1", 1573.48, 1441.05], ["TopMetal1", 1649.08, 1441.05], ["TopMetal1", 1724.68, 1441.05],
+    ["TopMetal1", 1800.28, 1441.05], ["TopMetal1", 1875.88, 1441.05], ["TopMetal1", 1951.48, 1441.05], ["TopMetal1", 2027.08, 1441.05], ["TopMetal1", 2102.68, 1441.05],
+    ["TopMetal1", 2178.28, 1441.05], ["TopMetal1", 2253.88, 1441.05], ["TopMetal1", 2329.48, 1441.05], ["TopMetal1", 2405.08, 1441.05], ["TopMetal1", 2480.68, 1441.05],
+    ["TopMetal1", 2556.28, 1441.05], ["TopMetal1", 2631.88, 1441.05], ["TopMetal1", 2707.48, 1441.05], ["TopMetal1", 61.48, 1641.05], ["TopMetal1", 137.08, 1641.05],
+    ["TopMetal1", 212.68, 1641.05], ["TopMetal1", 288.28, 1641.05], ["TopMetal1", 363.88, 1641.05], ["TopMetal1", 439.48, 1641.05], ["TopMetal1", 515.08, 1641.05],
+    ["TopMetal1", 590.68, 1641.05], ["TopMetal1", 666.28, 1641.05], ["TopMetal1", 741.88, 1641.05], ["TopMetal1", 817.48, 1641.05], ["TopMetal1", 893.08, 1641.05],
+    ["TopMetal1", 968.68, 1641.05], ["TopMetal1", 1044.28, 1641.05], ["TopMetal1", 1119.88, 1641.05], ["TopMetal1", 1195.48, 1641.05], ["TopMetal1", 1271.08, 1641.05],
+    ["TopMetal1", 1346.68, 1641.05], ["TopMetal1", 1422.28, 1641.05], ["TopMetal1", 1497.88, 1641.05], ["TopMetal1", 1573.48, 1641.05], ["TopMetal1", 1649.08, 1641.05],
+    ["TopMetal1", 1724.68, 1641.05], ["TopMetal1", 1800.28, 1641.05], ["TopMetal1", 1875.88, 1641.05], ["TopMetal1", 1951.48, 1641.05], ["TopMetal1", 2027.08, 1641.05],
+    ["TopMetal1", 2102.68, 1641.05], ["TopMetal1", 2178.28, 1641.05], ["TopMetal1", 2253.88, 1641.05], ["TopMetal1", 2329.48, 1641.05], ["TopMetal1", 2405.08, 1641.05],
+    ["TopMetal1", 2480.68, 1641.05], ["TopMetal1", 2556.28, 1641.05], ["TopMetal1", 2631.88, 1641.05], ["TopMetal1", 2707.48, 1641.05]
 ]
 sources.VSS = [
     ["TopMetal1", 23.68, 141.05], ["TopMetal1", 99.28, 141.05], ["TopMetal1", 174.88, 141.05], ["TopMetal1", 250.48, 141.05], ["TopMetal1", 326.08, 141.05],
@@ -118,34 +120,35 @@ sources.VSS = [
     ["TopMetal1", 1535.68, 141.05], ["TopMetal1", 1611.28, 141.05], ["TopMetal1", 1686.88, 141.05], ["TopMetal1", 1762.48, 141.05], ["TopMetal1", 1838.08, 141.05],
     ["TopMetal1", 1913.68, 141.05], ["TopMetal1", 1989.28, 141.05], ["TopMetal1", 2064.88, 141.05], ["TopMetal1", 2140.48, 141.05], ["TopMetal1", 2216.08, 141.05],
     ["TopMetal1", 2291.68, 141.05], ["TopMetal1", 2367.28, 141.05], ["TopMetal1", 2442.88, 141.05], ["TopMetal1", 2518.48, 141.05], ["TopMetal1", 2594.08, 141.05],
-    ["TopMetal1", 23.68, 341.05], ["TopMetal1", 99.28, 341.05], ["TopMetal1", 174.88, 341.05], ["TopMetal1", 250.48, 341.05], ["TopMetal1", 326.08, 341.05],
-    ["TopMetal1", 401.68, 341.05], ["TopMetal1", 477.28, 341.05], ["TopMetal1", 552.88, 341.05], ["TopMetal1", 628.48, 341.05], ["TopMetal1", 704.08, 341.05],
-    ["TopMetal1", 779.68, 341.05], ["TopMetal1", 855.28, 341.05], ["TopMetal1", 930.88, 341.05], ["TopMetal1", 1006.48, 341.05], ["TopMetal1", 1082.08, 341.05],
-    ["TopMetal1", 1157.68, 341.05], ["TopMetal1", 1233.28, 341.05], ["TopMetal1", 1308.88, 341.05], ["TopMetal1", 1384.48, 341.05], ["TopMetal1", 1460.08, 341.05],
-    ["TopMetal1", 1535.68, 341.05], ["TopMetal1", 1611.28, 341.05], ["TopMetal1", 1686.88, 341.05], ["TopMetal1", 1762.48, 341.05], ["TopMetal1", 1838.08, 341.05],
-    ["TopMetal1", 1913.68, 341.05], ["TopMetal1", 1989.28, 341.05], ["TopMetal1", 2064.88, 341.05], ["TopMetal1", 2140.48, 341.05], ["TopMetal1", 2216.08, 341.05],
-    ["TopMetal1", 2291.68, 341.05], ["TopMetal1", 2367.28, 341.05], ["TopMetal1", 2442.88, 341.05], ["TopMetal1", 2518.48, 341.05], ["TopMetal1", 2594.08, 341.05],
-    ["TopMetal1", 23.68, 541.05], ["TopMetal1", 99.28, 541.05], ["TopMetal1", 174.88, 541.05], ["TopMetal1", 250.48, 541.05], ["TopMetal1", 326.08, 541.05],
-    ["TopMetal1", 401.68, 541.05], ["TopMetal1", 477.28, 541.05], ["TopMetal1", 552.88, 541.05], ["TopMetal1", 628.48, 541.05], ["TopMetal1", 704.08, 541.05],
-    ["TopMetal1", 779.68, 541.05], ["TopMetal1", 855.28, 541.05], ["TopMetal1", 930.88, 541.05], ["TopMetal1", 1006.48, 541.05], ["TopMetal1", 1082.08, 541.05],
-    ["TopMetal1", 1157.68, 541.05], ["TopMetal1", 1233.28, 541.05], ["TopMetal1", 1308.88, 541.05], ["TopMetal1", 1384.48, 541.05], ["TopMetal1", 1460.08, 541.05],
-    ["TopMetal1", 1535.68, 541.05], ["TopMetal1", 1611.28, 541.05], ["TopMetal1", 1686.88, 541.05], ["TopMetal1", 1762.48, 541.05], ["TopMetal1", 1838.08, 541.05],
-    ["TopMetal1", 1913.68, 541.05], ["TopMetal1", 1989.28, 541.05], ["TopMetal1", 2064.88, 541.05], ["TopMetal1", 2140.48, 541.05], ["TopMetal1", 2216.08, 541.05],
-    ["TopMetal1", 2291.68, 541.05], ["TopMetal1", 2367.28, 541.05], ["TopMetal1", 2442.88, 541.05], ["TopMetal1", 2518.48, 541.05], ["TopMetal1", 2594.08, 541.05],
-    ["TopMetal1", 23.68, 741.05], ["TopMetal1", 99.28, 741.05], ["TopMetal1", 174.88, 741.05], ["TopMetal1", 250.48, 741.05], ["TopMetal1", 326.08, 741.05],
-    ["TopMetal1", 401.68, 741.05], ["TopMetal1", 477.28, 741.05], ["TopMetal1", 552.88, 741.05], ["TopMetal1", 628.48, 741.05], ["TopMetal1", 704.08, 741.05],
-    ["TopMetal1", 779.68, 741.05], ["TopMetal1", 855.28, 741.05], ["TopMetal1", 930.88, 741.05], ["TopMetal1", 1006.48, 741.05], ["TopMetal1", 1082.08, 741.05],
-    ["TopMetal1", 1157.68, 741.05], ["TopMetal1", 1233.28, 741.05], ["TopMetal1", 1308.88, 741.05], ["TopMetal1", 1384.48, 741.05], ["TopMetal1", 1460.08, 741.05],
-    ["TopMetal1", 1535.68, 741.05], ["TopMetal1", 1611.28, 741.05], ["TopMetal1", 1686.88, 741.05], ["TopMetal1", 1762.48, 741.05], ["TopMetal1", 1838.08, 741.05],
-    ["TopMetal1", 1913.68, 741.05], ["TopMetal1", 1989.28, 741.05], ["TopMetal1", 2064.88, 741.05], ["TopMetal1", 2140.48, 741.05], ["TopMetal1", 2216.08, 741.05],
-    ["TopMetal1", 2291.68, 741.05], ["TopMetal1", 2367.28, 741.05], ["TopMetal1", 2442.88, 741.05], ["TopMetal1", 2518.48, 741.05], ["TopMetal1", 2594.08, 741.05],
-    ["TopMetal1", 23.68, 941.05], ["TopMetal1", 99.28, 941.05], ["TopMetal1", 174.88, 941.05], ["TopMetal1", 250.48, 941.05], ["TopMetal1", 326.08, 941.05],
-    ["TopMetal1", 401.68, 941.05], ["TopMetal1", 477.28, 941.05], ["TopMetal1", 552.88, 941.05], ["TopMetal1", 628.48, 941.05], ["TopMetal1", 704.08, 941.05],
-    ["TopMetal1", 779.68, 941.05], ["TopMetal1", 855.28, 941.05], ["TopMetal1", 930.88, 941.05], ["TopMetal1", 1006.48, 941.05], ["TopMetal1", 1082.08, 941.05],
-    ["TopMetal1", 1157.68, 941.05], ["TopMetal1", 1233.28, 941.05], ["TopMetal1", 1308.88, 941.05], ["TopMetal1", 1384.48, 941.05], ["TopMetal1", 1460.08, 941.05],
-    ["TopMetal1", 1535.68, 941.05], ["TopMetal1", 1611.28, 941.05], ["TopMetal1", 1686.88, 941.05], ["TopMetal1", 1762.48, 941.05], ["TopMetal1", 1838.08, 941.05],
-    ["TopMetal1", 1913.68, 941.05], ["TopMetal1", 1989.28, 941.05], ["TopMetal1", 2064.88, 941.05], ["TopMetal1", 2140.48, 941.05], ["TopMetal1", 2216.08, 941.05],
-    ["TopMetal1", 2291.68, 941.05], ["TopMetal1", 2367.28, 941.05], ["TopMetal1", 2442.88, 941.05], ["TopMetal1", 2518.48, 941.05], ["TopMetal1", 2594.08, 941.05],
+    ["TopMetal1", 2669.68, 141.05], ["TopMetal1", 23.68, 341.05], ["TopMetal1", 99.28, 341.05], ["TopMetal1", 174.88, 341.05], ["TopMetal1", 250.48, 341.05],
+    ["TopMetal1", 326.08, 341.05], ["TopMetal1", 401.68, 341.05], ["TopMetal1", 477.28, 341.05], ["TopMetal1", 552.88, 341.05], ["TopMetal1", 628.48, 341.05],
+    ["TopMetal1", 704.08, 341.05], ["TopMetal1", 779.68, 341.05], ["TopMetal1", 855.28, 341.05], ["TopMetal1", 930.88, 341.05], ["TopMetal1", 1006.48, 341.05],
+    ["TopMetal1", 1082.08, 341.05], ["TopMetal1", 1157.68, 341.05], ["TopMetal1", 1233.28, 341.05], ["TopMetal1", 1308.88, 341.05], ["TopMetal1", 1384.48, 341.05],
+    ["TopMetal1", 1460.08, 341.05], ["TopMetal1", 1535.68, 341.05], ["TopMetal1", 1611.28, 341.05], ["TopMetal1", 1686.88, 341.05], ["TopMetal1", 1762.48, 341.05],
+    ["TopMetal1", 1838.08, 341.05], ["TopMetal1", 1913.68, 341.05], ["TopMetal1", 1989.28, 341.05], ["TopMetal1", 2064.88, 341.05], ["TopMetal1", 2140.48, 341.05],
+    ["TopMetal1", 2216.08, 341.05], ["TopMetal1", 2291.68, 341.05], ["TopMetal1", 2367.28, 341.05], ["TopMetal1", 2442.88, 341.05], ["TopMetal1", 2518.48, 341.05],
+    ["TopMetal1", 2594.08, 341.05], ["TopMetal1", 2669.68, 341.05], ["TopMetal1", 23.68, 541.05], ["TopMetal1", 99.28, 541.05], ["TopMetal1", 174.88, 541.05],
+    ["TopMetal1", 250.48, 541.05], ["TopMetal1", 326.08, 541.05], ["TopMetal1", 401.68, 541.05], ["TopMetal1", 477.28, 541.05], ["TopMetal1", 552.88, 541.05],
+    ["TopMetal1", 628.48, 541.05], ["TopMetal1", 704.08, 541.05], ["TopMetal1", 779.68, 541.05], ["TopMetal1", 855.28, 541.05], ["TopMetal1", 930.88, 541.05],
+    ["TopMetal1", 1006.48, 541.05], ["TopMetal1", 1082.08, 541.05], ["TopMetal1", 1157.68, 541.05], ["TopMetal1", 1233.28, 541.05], ["TopMetal1", 1308.88, 541.05],
+    ["TopMetal1", 1384.48, 541.05], ["TopMetal1", 1460.08, 541.05], ["TopMetal1", 1535.68, 541.05], ["TopMetal1", 1611.28, 541.05], ["TopMetal1", 1686.88, 541.05],
+    ["TopMetal1", 1762.48, 541.05], ["TopMetal1", 1838.08, 541.05], ["TopMetal1", 1913.68, 541.05], ["TopMetal1", 1989.28, 541.05], ["TopMetal1", 2064.88, 541.05],
+    ["TopMetal1", 2140.48, 541.05], ["TopMetal1", 2216.08, 541.05], ["TopMetal1", 2291.68, 541.05], ["TopMetal1", 2367.28, 541.05], ["TopMetal1", 2442.88, 541.05],
+    ["TopMetal1", 2518.48, 541.05], ["TopMetal1", 2594.08, 541.05], ["TopMetal1", 2669.68, 541.05], ["TopMetal1", 23.68, 741.05], ["TopMetal1", 99.28, 741.05],
+    ["TopMetal1", 174.88, 741.05], ["TopMetal1", 250.48, 741.05], ["TopMetal1", 326.08, 741.05], ["TopMetal1", 401.68, 741.05], ["TopMetal1", 477.28, 741.05],
+    ["TopMetal1", 552.88, 741.05], ["TopMetal1", 628.48, 741.05], ["TopMetal1", 704.08, 741.05], ["TopMetal1", 779.68, 741.05], ["TopMetal1", 855.28, 741.05],
+    ["TopMetal1", 930.88, 741.05], ["TopMetal1", 1006.48, 741.05], ["TopMetal1", 1082.08, 741.05], ["TopMetal1", 1157.68, 741.05], ["TopMetal1", 1233.28, 741.05],
+    ["TopMetal1", 1308.88, 741.05], ["TopMetal1", 1384.48, 741.05], ["TopMetal1", 1460.08, 741.05], ["TopMetal1", 1535.68, 741.05], ["TopMetal1", 1611.28, 741.05],
+    ["TopMetal1", 1686.88, 741.05], ["TopMetal1", 1762.48, 741.05], ["TopMetal1", 1838.08, 741.05], ["TopMetal1", 1913.68, 741.05], ["TopMetal1", 1989.28, 741.05],
+    ["TopMetal1", 2064.88, 741.05], ["TopMetal1", 2140.48, 741.05], ["TopMetal1", 2216.08, 741.05], ["TopMetal1", 2291.68, 741.05], ["TopMetal1", 2367.28, 741.05],
+    ["TopMetal1", 2442.88, 741.05], ["TopMetal1", 2518.48, 741.05], ["TopMetal1", 2594.08, 741.05], ["TopMetal1", 2669.68, 741.05], ["TopMetal1", 23.68, 941.05],
+    ["TopMetal1", 99.28, 941.05], ["TopMetal1", 174.88, 941.05], ["TopMetal1", 250.48, 941.05], ["TopMetal1", 326.08, 941.05], ["TopMetal1", 401.68, 941.05],
+    ["TopMetal1", 477.28, 941.05], ["TopMetal1", 552.88, 941.05], ["TopMetal1", 628.48, 941.05], ["TopMetal1", 704.08, 941.05], ["TopMetal1", 779.68, 941.05],
+    ["TopMetal1", 855.28, 941.05], ["TopMetal1", 930.88, 941.05], ["TopMetal1", 1006.48, 941.05], ["TopMetal1", 1082.08, 941.05], ["TopMetal1", 1157.68, 941.05],
+    ["TopMetal1", 1233.28, 941.05], ["TopMetal1", 1308.88, 941.05], ["TopMetal1", 1384.48, 941.05], ["TopMetal1", 1460.08, 941.05], ["TopMetal1", 1535.68, 941.05],
+    ["TopMetal1", 1611.28, 941.05], ["TopMetal1", 1686.88, 941.05], ["TopMetal1", 1762.48, 941.05], ["TopMetal1", 1838.08, 941.05], ["TopMetal1", 1913.68, 941.05],
+    ["TopMetal1", 1989.28, 941.05], ["TopMetal1", 2064.88, 941.05], ["TopMetal1", 2140.48, 941.05], ["TopMetal1", 2216.08, 941.05], ["TopMetal1", 2291.68, 941.05],
+    ["TopMetal1", 2367.28, 941.05], ["TopMetal1", 2442.88, 941.05], ["TopMetal1", 2518.48, 941.05], ["TopMetal1", 2594.08, 941.05], ["TopMetal1", 2669.68, 941.05],
     ["TopMetal1", 23.68, 1141.05], ["TopMetal1", 99.28, 1141.05], ["TopMetal1", 174.88, 1141.05], ["TopMetal1", 250.48, 1141.05], ["TopMetal1", 326.08, 1141.05],
     ["TopMetal1", 401.68, 1141.05], ["TopMetal1", 477.28, 1141.05], ["TopMetal1", 552.88, 1141.05], ["TopMetal1", 628.48, 1141.05], ["TopMetal1", 704.08, 1141.05],
     ["TopMetal1", 779.68, 1141.05], ["TopMetal1", 855.28, 1141.05], ["TopMetal1", 930.88, 1141.05], ["TopMetal1", 1006.48, 1141.05], ["TopMetal1", 1082.08, 1141.05],
@@ -153,20 +156,21 @@ sources.VSS = [
     ["TopMetal1", 1535.68, 1141.05], ["TopMetal1", 1611.28, 1141.05], ["TopMetal1", 1686.88, 1141.05], ["TopMetal1", 1762.48, 1141.05], ["TopMetal1", 1838.08, 1141.05],
     ["TopMetal1", 1913.68, 1141.05], ["TopMetal1", 1989.28, 1141.05], ["TopMetal1", 2064.88, 1141.05], ["TopMetal1", 2140.48, 1141.05], ["TopMetal1", 2216.08, 1141.05],
     ["TopMetal1", 2291.68, 1141.05], ["TopMetal1", 2367.28, 1141.05], ["TopMetal1", 2442.88, 1141.05], ["TopMetal1", 2518.48, 1141.05], ["TopMetal1", 2594.08, 1141.05],
-    ["TopMetal1", 23.68, 1341.05], ["TopMetal1", 99.28, 1341.05], ["TopMetal1", 174.88, 1341.05], ["TopMetal1", 250.48, 1341.05], ["TopMetal1", 326.08, 1341.05],
-    ["TopMetal1", 401.68, 1341.05], ["TopMetal1", 477.28, 1341.05], ["TopMetal1", 552.88, 1341.05], ["TopMetal1", 628.48, 1341.05], ["TopMetal1", 704.08, 1341.05],
-    ["TopMetal1", 779.68, 1341.05], ["TopMetal1", 855.28, 1341.05], ["TopMetal1", 930.88, 1341.05], ["TopMetal1", 1006.48, 1341.05], ["TopMetal1", 1082.08, 1341.05],
-    ["TopMetal1", 1157.68, 1341.05], ["TopMetal1", 1233.28, 1341.05], ["TopMetal1", 1308.88, 1341.05], ["TopMetal1", 1384.48, 1341.05], ["TopMetal1", 1460.08, 1341.05],
-    ["TopMetal1", 1535.68, 1341.05], ["TopMetal1", 1611.28, 1341.05], ["TopMetal1", 1686.88, 1341.05], ["TopMetal1", 1762.48, 1341.05], ["TopMetal1", 1838.08, 1341.05],
-    ["TopMetal1", 1913.68, 1341.05], ["TopMetal1", 1989.28, 1341.05], ["TopMetal1", 2064.88, 1341.05], ["TopMetal1", 2140.48, 1341.05], ["TopMetal1", 2216.08, 1341.05],
-    ["TopMetal1", 2291.68, 1341.05], ["TopMetal1", 2367.28, 1341.05], ["TopMetal1", 2442.88, 1341.05], ["TopMetal1", 2518.48, 1341.05], ["TopMetal1", 2594.08, 1341.05],
-    ["TopMetal1", 23.68, 1541.05], ["TopMetal1", 99.28, 1541.05], ["TopMetal1", 174.88, 1541.05], ["TopMetal1", 250.48, 1541.05], ["TopMetal1", 326.08, 1541.05],
-    ["TopMetal1", 401.68, 1541.05], ["TopMetal1", 477.28, 1541.05], ["TopMetal1", 552.88, 1541.05], ["TopMetal1", 628.48, 1541.05], ["TopMetal1", 704.08, 1541.05],
-    ["TopMetal1", 779.68, 1541.05], ["TopMetal1", 855.28, 1541.05], ["TopMetal1", 930.88, 1541.05], ["TopMetal1", 1006.48, 1541.05], ["TopMetal1", 1082.08, 1541.05],
-    ["TopMetal1", 1157.68, 1541.05], ["TopMetal1", 1233.28, 1541.05], ["TopMetal1", 1308.88, 1541.05], ["TopMetal1", 1384.48, 1541.05], ["TopMetal1", 1460.08, 1541.05],
-    ["TopMetal1", 1535.68, 1541.05], ["TopMetal1", 1611.28, 1541.05], ["TopMetal1", 1686.88, 1541.05], ["TopMetal1", 1762.48, 1541.05], ["TopMetal1", 1838.08, 1541.05],
-    ["TopMetal1", 1913.68, 1541.05], ["TopMetal1", 1989.28, 1541.05], ["TopMetal1", 2064.88, 1541.05], ["TopMetal1", 2140.48, 1541.05], ["TopMetal1", 2216.08, 1541.05],
-    ["TopMetal1", 2291.68, 1541.05], ["TopMetal1", 2367.28, 1541.05], ["TopMetal1", 2442.88, 1541.05], ["TopMetal1", 2518.48, 1541.05], ["TopMetal1", 2594.08, 1541.05]
+    ["TopMetal1", 2669.68, 1141.05], ["TopMetal1", 23.68, 1341.05], ["TopMetal1", 99.28, 1341.05], ["TopMetal1", 174.88, 1341.05], ["TopMetal1", 250.48, 1341.05],
+    ["TopMetal1", 326.08, 1341.05], ["TopMetal1", 401.68, 1341.05], ["TopMetal1", 477.28, 1341.05], ["TopMetal1", 552.88, 1341.05], ["TopMetal1", 628.48, 1341.05],
+    ["TopMetal1", 704.08, 1341.05], ["TopMetal1", 779.68, 1341.05], ["TopMetal1", 855.28, 1341.05], ["TopMetal1", 930.88, 1341.05], ["TopMetal1", 1006.48, 1341.05],
+    ["TopMetal1", 1082.08, 1341.05], ["TopMetal1", 1157.68, 1341.05], ["TopMetal1", 1233.28, 1341.05], ["TopMetal1", 1308.88, 1341.05], ["TopMetal1", 1384.48, 1341.05],
+    ["TopMetal1", 1460.08, 1341.05], ["TopMetal1", 1535.68, 1341.05], ["TopMetal1", 1611.28, 1341.05], ["TopMetal1", 1686.88, 1341.05], ["TopMetal1", 1762.48, 1341.05],
+    ["TopMetal1", 1838.08, 1341.05], ["TopMetal1", 1913.68, 1341.05], ["TopMetal1", 1989.28, 1341.05], ["TopMetal1", 2064.88, 1341.05], ["TopMetal1", 2140.48, 1341.05],
+    ["TopMetal1", 2216.08, 1341.05], ["TopMetal1", 2291.68, 1341.05], ["TopMetal1", 2367.28, 1341.05], ["TopMetal1", 2442.88, 1341.05], ["TopMetal1", 2518.48, 1341.05],
+    ["TopMetal1", 2594.08, 1341.05], ["TopMetal1", 2669.68, 1341.05], ["TopMetal1", 23.68, 1541.05], ["TopMetal1", 99.28, 1541.05], ["TopMetal1", 174.88, 1541.05],
+    ["TopMetal1", 250.48, 1541.05], ["TopMetal1", 326.08, 1541.05], ["TopMetal1", 401.68, 1541.05], ["TopMetal1", 477.28, 1541.05], ["TopMetal1", 552.88, 1541.05],
+    ["TopMetal1", 628.48, 1541.05], ["TopMetal1", 704.08, 1541.05], ["TopMetal1", 779.68, 1541.05], ["TopMetal1", 855.28, 1541.05], ["TopMetal1", 930.88, 1541.05],
+    ["TopMetal1", 1006.48, 1541.05], ["TopMetal1", 1082.08, 1541.05], ["TopMetal1", 1157.68, 1541.05], ["TopMetal1", 1233.28, 1541.05], ["TopMetal1", 1308.88, 1541.05],
+    ["TopMetal1", 1384.48, 1541.05], ["TopMetal1", 1460.08, 1541.05], ["TopMetal1", 1535.68, 1541.05], ["TopMetal1", 1611.28, 1541.05], ["TopMetal1", 1686.88, 1541.05],
+    ["TopMetal1", 1762.48, 1541.05], ["TopMetal1", 1838.08, 1541.05], ["TopMetal1", 1913.68, 1541.05], ["TopMetal1", 1989.28, 1541.05], ["TopMetal1", 2064.88, 1541.05],
+    ["TopMetal1", 2140.48, 1541.05], ["TopMetal1", 2216.08, 1541.05], ["TopMetal1", 2291.68, 1541.05], ["TopMetal1", 2367.28, 1541.05], ["TopMetal1", 2442.88, 1541.05],
+    ["TopMetal1", 2518.48, 1541.05], ["TopMetal1", 2594.08, 1541.05], ["TopMetal1", 2669.68, 1541.05]
 ]
 
 # scan ports in functional mode: held by the chains' ends, timed like the shot links
