@@ -10,7 +10,7 @@ set clk_period 8.0
 # The chip's slot fixes the core, 5,210 sites by 413 rows, and the utilization follows from it. The
 # floorplan stops if the cells would fill more than utilization_most of the core outside the macros. The
 # word cache fills 62.8% of it, which routed with no violations at this cap, although global routing ended
-# 801 tracks over.
+# 1,018 tracks over.
 set core_size {2500.80 1561.14}
 set utilization 0.597
 set utilization_most 0.64
