@@ -1102,7 +1102,8 @@ this change (r45).
        each level, and the plan gives that path no budget.
      - low
      - The plan names the path, and the layout times it.
-     - Timing of the layouts (r46).
+     - Timing of the layouts (r46). It meets 120 MHz. At 125 MHz it was the worst path before ECO round 1
+       (``cached_found_two`` of level 6, -0.228 ns), and the round repaired it.
    * - 99
      - Found in the runs: over eight pieces two of each stored shot's candidates are earlier small shots that
        share a level-8 node with a piece. The eight pieces fill the cache, so both are read from the window,
