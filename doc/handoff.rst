@@ -52,8 +52,10 @@ Each timing model is written in a run of its own with only its corner loaded, fr
 constraints without ``set_driving_cell``, so that the drive of the clock port is not counted into every arc.
 The ``shift`` mode has constraints but no timing model.
 
-In run r41 (``make signoff`` on a clean checkout of commit bcb2534) the view chain took these times for all
-three revisions, beside the sign-off runs.
+In run r46 (``make signoff`` on a clean checkout of commit 55981d6) the view chain took these times for all
+three revisions, beside the sign-off runs. The chain's two supply-feed steps failed in r46, because the 120
+and 125 MHz configurations still held the feed points of the earlier outline. They passed when run again on
+the layouts of r46 after commit 7f4ef31.
 
 .. list-table::
    :header-rows: 1
@@ -62,9 +64,9 @@ three revisions, beside the sign-off runs.
    * - Command
      - Time
    * - ``make handoff-all``, views and checks
-     - 1,366 s
+     - 1,606 s
    * - ``make handoff-check-faults-all``
-     - 28 s
+     - 39 s
 
 Pin access and antenna figures
 ------------------------------
@@ -101,7 +103,7 @@ arrival for setup and less the late arrival for hold.
 
 The budgets therefore assume these latencies from the clock port to the registers. You state them to the
 top, whose clock tree must reach the block's clock port this much earlier than the registers at the other
-end of each link for the budgets to hold. Both modes gave the same figures in run r41, and so did the 125 MHz
+end of each link for the budgets to hold. Both modes gave the same figures in run r46, and so did the 125 MHz
 revision, whose clock tree is frozen. The derivative's own figures are in its constraints.
 
 .. list-table::
@@ -114,26 +116,26 @@ revision, whose clock tree is frozen. The derivative's own figures are in its co
      - ``pclk`` mean
      - ``pclk`` early to late
    * - slow_1p08V_125C
-     - 2.014 ns
-     - 1.913 to 2.115 ns
-     - 1.014 ns
-     - 0.964 to 1.065 ns
+     - 1.951 ns
+     - 1.854 to 2.049 ns
+     - 0.940 ns
+     - 0.893 to 0.987 ns
    * - typ_1p20V_25C
-     - 1.252 ns
-     - 1.189 to 1.314 ns
-     - 0.638 ns
-     - 0.606 to 0.670 ns
+     - 1.217 ns
+     - 1.156 to 1.278 ns
+     - 0.588 ns
+     - 0.559 to 0.617 ns
    * - fast_1p32V_m40C
-     - 0.820 ns
-     - 0.779 to 0.861 ns
-     - 0.427 ns
-     - 0.406 to 0.448 ns
+     - 0.797 ns
+     - 0.758 to 0.837 ns
+     - 0.388 ns
+     - 0.368 to 0.407 ns
 
 Checking the views
 ------------------
 
 The check compares each view with the layout it came from. Its figures are those of the 120 MHz revision in
-run r41, in which the check passed on all three revisions and failed on each of its planted views.
+run r46, in which the check passed on all three revisions and failed on each of its planted views.
 
 .. list-table::
    :header-rows: 1
@@ -166,12 +168,12 @@ run r41, in which the check passed on all three revisions and failed on each of 
      - Worst setup and hold slack at each port with the hand-off constraints against the block's own, on
        ``final.odb`` with the corner's parasitics, in both modes
      - 0.15 ns below, 0.005 ns above
-     - 0.112 ns below (slow, ``in_ready``), 0.002 ns above (fast)
+     - 0.090 ns below (slow, ``out_data[7]``), 0.001 ns above (typical and fast)
    * - Timing models
      - Worst setup and hold slack at each port and the clock-to-output of each output, each model in a
        wrapper against ``aquifer_dcf_physical.v`` with the corner's parasitics, with the same constraints
      - 0.05 ns
-     - 0.040 ns (slow hold, ``apb_paddr[3]``)
+     - 0.033 ns (slow hold, ``apb_paddr[2]``)
 
 The hand-off budgets may show less slack than the block's own, because from the clock port they lose the
 clock reconvergence credit that a path gets for the tree it shares with the reference register. They show
@@ -187,18 +189,18 @@ The models carry each corner's own clock-to-output.
      - Model
      - Routed netlist
    * - slow_1p08V_125C
-     - 1.547 to 5.223 ns
-     - 1.545 to 5.219 ns
+     - 1.861 to 4.544 ns
+     - 1.859 to 4.540 ns
    * - typ_1p20V_25C
-     - 0.957 to 3.129 ns
-     - 0.957 to 3.126 ns
+     - 1.124 to 2.745 ns
+     - 1.123 to 2.742 ns
    * - fast_1p32V_m40C
-     - 0.631 to 1.947 ns
-     - 0.630 to 1.944 ns
+     - 0.722 to 1.728 ns
+     - 0.722 to 1.725 ns
 
 ``rst_n`` and ``presetn`` are listed misses of the model check. A model folds the clock tree into the setup
 of these inputs, while their ``set_max_delay -ignore_clock_latency`` gives the netlist no such credit, so the
-model shows 1.81 ns (``rst_n``) and 0.92 ns (``presetn``) more slack than the netlist at slow. Take the reset
+model shows 1.65 ns (``rst_n``) and 0.87 ns (``presetn``) more slack than the netlist at slow. Take the reset
 inputs' 8.0 ns bound from the netlist and parasitics, not from the model.
 
 ``make handoff-check-faults`` plants nine bad views from ``tests/cases/`` and two missing ones, and each
@@ -211,7 +213,7 @@ is caught. The derivative gets one bad view more, an abstract without the partia
    * - Planted view
      - Failure
    * - Abstract turned by 90 degrees
-     - size 1685.880 x 2678.400 um against a die of 2678.400 x 1685.880 um
+     - size 1716.120 x 2728.800 um against a die of 2728.800 x 1716.120 um
    * - ``in_valid`` on Metal4
      - pin ``in_valid`` lacks its Metal3 shape
    * - VSS pin left out
@@ -220,22 +222,22 @@ is caught. The derivative gets one bad view more, an abstract without the partia
      - pin ``in_data[0]`` on Metal3 has an obstruction within 0.210 um of it or of its way to the edge
    * - ``in_valid`` without its antenna figures
      - pin ``in_valid`` lacks its Metal3 metal area, its cumulative ratio and the layout's gate area of
-       0.1807 um2
+       0.3146 um2
    * - Constraints that source the sign-off budget procedures
      - ``source`` is no plain constraint
    * - Reset bound without its reason
      - ``set_max_delay`` has no written reason above it
    * - Shot input budget without the clock latency
-     - ``in_data[10]`` setup slack 5.068 ns against 2.953 ns with the block's own constraints
+     - ``in_data[10]`` setup slack 5.119 ns against 3.070 ns with the block's own constraints
    * - Slow model given as the fast one
-     - clock-to-output 1.492 to 5.143 ns against 0.630 to 1.944 ns, 285 ports outside 0.05 ns
+     - clock-to-output 1.828 to 4.451 ns against 0.722 to 1.725 ns, 285 ports outside 0.05 ns
    * - Missing model, missing abstract
      - cannot read the file
 
 Not covered
 -----------
 
-The figures above are the 120 MHz revision's. In run r41 the views of the other two revisions passed the same
+The figures above are the 120 MHz revision's. In run r46 the views of the other two revisions passed the same
 check with the same tolerances, with the reset inputs again their only listed misses.
 
 .. list-table::
@@ -246,14 +248,14 @@ check with the same tolerances, with the reset inputs again their only listed mi
      - Budgets, largest gap
      - Timing models, largest gap
    * - ``aquifer_dcf_eco125``
-     - 0.116 ns below (slow, ``scan_out[6]``), 0.002 ns above (fast)
-     - 0.040 ns (slow hold, ``apb_paddr[3]``)
+     - 0.100 ns below (slow, ``in_ready``), 0.001 ns above (typical and fast)
+     - 0.033 ns (slow hold, ``apb_paddr[2]``)
    * - ``aquifer_dcf_compact125``
-     - 0.089 ns below (slow, ``scan_out[0]``), none above
-     - 0.044 ns (slow hold, ``apb_psel``)
+     - 0.117 ns below (slow, ``scan_out[7]``), none above
+     - 0.034 ns (slow hold, ``apb_paddr[4]``)
 
 The netlist without physical-only cells is not timed, because the parasitics name the antenna diodes that it
-leaves out (one in the 120 and 125 MHz layouts, 231 in the derivative).
+leaves out (seven in the 120 and 125 MHz layouts, 203 in the derivative).
 
 ``make signoff`` builds and checks the views of all three revisions, with the planted views of each, in its
 view chain. The derivative buffers each input port whose first gate lies far inside its core (the plan,

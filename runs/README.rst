@@ -405,3 +405,12 @@ routed design. Each record names the commit it ran on.
      - 1,066 (54% trial)
      - 0 router (54% trial)
      - 4,682,948 um2 at 52%; 4,536,129 um2 at 54%
+   * - r46
+     - `make signoff of the word cache RTL <r46_word_cache_layout.rst>`_
+     - sign-off: compact125 PASS; 120 MHz OPEN on the die limit; 125 MHz OPEN on the die limit
+     - +0.131 (120 MHz), +0.058 (125 MHz), +0.001 (derivative)
+     - 0.000
+     - +0.077, +0.077, +0.084 (fast)
+     - 1,034 and 1,018 at the first global route
+     - 0 router; DRC clean
+     - 4,682,948 um2 (63.0% routed); 3,992,747 um2 (75.0%)

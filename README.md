@@ -5,77 +5,75 @@ writer. It takes shots sorted by x from the fracture-and-sort stage, checks each
 overlap it, cuts overdosed overlaps out of the later shot, splits shots wider than the aperture, and hands
 the result to the shot formatter. What it cannot repair it reports on a 32-bit violation stream. It is one
 flat block in IHP SG13G2 with eight single-port SRAMs, laid out for 120 MHz and raised to 125 MHz by a
-timing ECO. The derivative `aquifer_dcf_compact125` is laid out at 125 MHz in an outline 11% smaller, from
+timing ECO. The derivative `aquifer_dcf_compact125` is laid out at 125 MHz in an outline 14% smaller, from
 the RTL with one patch, which adds a read-only REVISION register at 0x024 that reads 1.
 
 ![Routed layout](doc/images/routed.png)
 
-The routed layout of run r41: SRAMs in the corners, cells as a density shade, the clk tree in cyan and the
+The routed layout of run r46: SRAMs in the corners, cells as a density shade, the clk tree in cyan and the
 pclk tree in green.
 
 ## Targets and results
 
-Every column comes from run r41, `make signoff` on a fresh clone of commit bcb2534, and again from run r42,
-`make signoff` on a fresh clone of commit 9a59c51 (release 1.4), which rebuilt the same three layouts and
-gave SIGNOFF PASS for each (`runs/r42_clean_signoff_release.rst`). The RTL is that of fd1ccea; bench
-figures come from the sign-off's own runs, the LATE and cycle figures also from r40. Each limit is the
-specification's. The commits after 9a59c51 add directed runs (r44, r45), change the RTL (r45, not yet laid
-out) and add run records and documents.
+Every column comes from run r46, `make signoff` on a fresh clone of commit 55981d6, which laid out the RTL
+of 6ff7424 in all three revisions (`runs/r46_word_cache_layout.rst`). Commit 7f4ef31 then gave the 120 and
+125 MHz configurations the supply feed points of the larger outline, and r46 ran their sign-off with them.
+Each limit is the specification's. The commits after 7f4ef31 change documents and comments only.
 
 | Target | Limit | `aquifer_dcf` 120 MHz | `aquifer_dcf_eco125` | `aquifer_dcf_compact125` |
 | --- | --- | --- | --- | --- |
-| Setup slack, slow, 5% OCV | 0 ns | +0.198 ns | +0.052 ns | +0.129 ns |
-| Hold slack, slow and fast | 0 ns | +0.233, +0.049 ns | +0.229, +0.049 ns | +0.289, +0.062 ns |
-| Scan shift setup, hold | 0 ns at 40 ns | +7.017, +0.086 ns | +7.017, +0.086 ns | +7.009, +0.062 ns |
-| Clock insertion, skew, slow (own check) | 2.7 ns, 0.6 ns | 2.132, 0.435 ns | tree of the 120 MHz layout | 2.143, 0.455 ns |
-| Static IR drop, VDD, VSS | 3% a rail | 0.082%, 0.067% | 0.086%, 0.070% | 0.087%, 0.095% |
-| Die area, um2 | 4,550,000; 4,000,000 | 4,515,461 | 4,515,461 | 3,992,747 |
-| Utilization, floorplan (routed) | 52%; about 59.7% | 51.9% (63.4%) | as 120 MHz | 60.1% (72.3%) |
-| Global route overflow, tracks | none | 183 | as 120 MHz | 100 |
-| Cells touched by ECO | 4% | | 140 (0.12%) | 104 port buffers |
-| Spare cells | 1% to 2% | | | 1,500 (1.30%) |
-| Cycles per 1,000 shots; latency | 2,500; 36 | 2,477; 36 | 2,477; 36 | 2,477; 36 |
-| LATE shots in 4,000 | no goal | 54 | 54 | 54 |
-| Logic cells, flops | 93,000 cells | 86,580, 20,768 | 86,580, 20,768 | 87,010, 20,768 |
+| Setup slack, slow, 5% OCV | 0 ns | +0.131 ns | +0.058 ns | +0.001 ns |
+| Hold slack, slow and fast | 0 ns | +0.274, +0.077 ns | +0.274, +0.077 ns | +0.272, +0.084 ns |
+| Scan shift setup, hold | 0 ns at 40 ns | +6.630, +0.077 ns | +6.629, +0.077 ns | +6.854, +0.084 ns |
+| Clock insertion, skew, slow (own check) | 2.7 ns, 0.6 ns | 2.128, 0.415 ns | tree of the 120 MHz layout | 2.131, 0.463 ns |
+| Static IR drop, VDD, VSS | 3% a rail | 0.067%, 0.074% | 0.069%, 0.077% | 0.075%, 0.083% |
+| Die area, um2 | 4,550,000; 4,000,000 | 4,682,948, over the limit | 4,682,948, over the limit | 3,992,747 |
+| Utilization, floorplan (routed) | 52%; about 59.7% | 52.0% (63.0%) | as 120 MHz | 62.8% (75.0%) |
+| Global route overflow, tracks | none | 1,034 | as 120 MHz | 1,018 |
+| Cells touched by ECO | 4% | | 193 (0.16%), 0.194% by the sign-off count | 108 port buffers |
+| Spare cells | 1% to 2% | | | 1,455 (1.52% of the netlist) |
+| Cycles per 1,000 shots; latency | 2,500; 36 | 2,476; 36 | 2,476; 36 | 2,476; 36 |
+| LATE shots in 4,000 | no goal | 52 | 52 | 52 |
+| Logic cells, flops | 93,000 cells | 91,420, 21,414 | 91,420, 21,414 | 91,335, 21,414 |
 | DRC, LVS, antenna, equivalence | clean, proved | clean, proved | clean, proved | clean, proved |
-| Line, branch coverage | 90% | 99.5%, 98.8% | 99.5%, 98.8% | 99.5%, 98.8% |
-| Mutants caught, block, control | 85%, 70% | 93%, 85% | 93%, 85% | 93%, 85% |
-| Power on the workload, typical | none | 94.9 mW | 98.8 mW | 98.4 mW |
-| Sign-off (r42) | SIGNOFF PASS with every directed run in the bench | not signed off: PASS with three failing runs left out | as 120 MHz | as 120 MHz |
+| Line, branch coverage | 90% | 99.7%, 99.0% | 99.7%, 99.0% | 99.7%, 99.0% |
+| Mutants caught, block, control | 85%, 70% | 93%, 90% | 93%, 90% | 93%, 90% |
+| Power on the workload, typical | none | 95.4 mW | 99.3 mW | 99.6 mW |
+| Sign-off | SIGNOFF PASS with every directed run in the bench | not signed off: OPEN on the die, failing runs left out | not signed off: OPEN on the die, failing runs left out | not signed off: PASS with failing runs left out |
 
 ## What is closed and what is open
 
-The design is not signed off. The sign-off command gave SIGNOFF PASS for all three revisions in r42, but
-their configurations leave the failing directed runs `dense_alone`, `dense_cached_eight`,
-`suspect_pair_late_ahead` and `stored_cached` out of the bench, because the mutant and coverage checks need every run to pass,
-and `dense_alone` fails on an open fault of the function (close small shots left unchecked, below).
+The design is not signed off. In r46 the sign-off command gave SIGNOFF PASS for the derivative and SIGNOFF
+OPEN for the 120 and 125 MHz revisions, whose one open item is the die limit. All three configurations leave
+the failing directed runs `dense_alone`, `dense_cached_eight`, `suspect_pair_late_ahead` and
+`stored_cached` out of the bench, because the mutant and coverage checks need every run to pass, and
+`dense_alone` fails on an open fault of the function (close small shots left unchecked, below).
 
-Closed: the specification, the review table (`doc/design_review.rst`), the unit benches, the layouts of the
-three revisions at their clock targets with every own check, view check and routing trial of r42, and
-releases 1.0 to 1.4 (`doc/releases.rst`) as built and checked. The RTL of every release has the faults
-that those runs show.
+Closed: the specification, the review table (`doc/design_review.rst`), the layouts of the three revisions at
+their clock targets with every own check of r46, and releases 1.0 to 1.4 (`doc/releases.rst`) as built and
+checked. This tree's RTL adds the split admission by the head bank's backlog (review row 89: `split_run` at
+4.0 cycles a shot over four-piece splits and 2.0 over two-piece splits), a word cache in the tree (row 92:
+`stored_cached_five`, stored shots over two and five cached pieces, none LATE at 2.00 cycles a shot), and
+SHOT_COUNT a cycle after acceptance (r45). The RTL of every release has the faults that the listed misses
+show.
 
 Open:
 
-- The RTL at the head of this tree is not laid out or signed off, and the figures above are those of the
-  RTL of fd1ccea. It adds the split admission by the head bank's backlog (row 89: `split_run` at 4.0 cycles
-  a shot over four-piece splits and 2.0 over two-piece splits, against 11.0 and 5.5), a word cache in the
-  tree (row 92: `stored_cached_five`, stored shots over two and five cached pieces, none LATE at 2.00 cycles
-  a shot, against 84 and 106 LATE), and SHOT_COUNT a cycle after acceptance (r45). On it the workload takes
-  2,476 cycles per 1,000 shots with latency 36 and 52 LATE (the sign-off command's bench in CI, r45).
-- The word cache adds 5,250 cells, so the outline at the starting utilization of 52% is 4,682,948 um2, over
-  the die limit of 4,550,000. A trial at 54% fits in 4,536,129 um2 and routes clean at 120 MHz with +0.195 ns
-  of setup slack, but ends global routing 1,066 tracks over, and the derivative's fixed outline would be
-  62.8% full, over the 61.0% that its flow allows (review row 100, r45). Which target gives way is open. The
-  settings keep 52%, so `make signoff` of this tree would fail the die limit.
+- The die. The word cache adds 5,250 cells, so the outline at the specification's 52% starting
+  utilization is 4,682,948 um2, over the die limit of 4,550,000 that was set at RTL freeze for the RTL before
+  the cache (review row 100, `signoff/pending`). The limit no longer describes the outline at 52%, and waits
+  for the outline to be set again. The derivative's fixed core is 62.8% full, and its floorplan allows up to
+  64%.
 - The four failing directed runs, each in `signoff/pending` with its figure. Once they pass they go back
   into the directed bench of each sign-off configuration.
-- The two layouts made from synthesis, 120 MHz and the derivative, end global routing over the adjusted
-  capacity (183 and 100 tracks, r41); detailed routing ends clean. The overflow lies beside the north-east
-  tree stack and in the middle of the core. Layer adjustments, placement with the ports and held tree
-  channels each left 67 to 228 tracks on the 120 MHz layout (r43, and r37 on the derivative's outline). A
-  20 um margin beside the stacks cleared the stack's share in a trial, and the middle needs the window
-  allocator's and slot logic's cells spread further (r43).
+- The unit bench `interval_tree` fails its deadline case as a listed miss of `make units`, because its model
+  has no word cache. `interval_tree_cached` runs the same cases with the cache in its model and passes.
+- Global routing ends 1,034 tracks over the adjusted capacity on the 120 MHz layout and 1,018 on the
+  derivative (r46), against 183 and 100 before the word cache (r41). Most of it lies in the tree channels,
+  525 and 273 tracks in the north-east and north-west channels of the 120 MHz layout, where the macro levels'
+  write, capture and copy nets run. Detailed routing ends clean in both.
+- The derivative meets 125 MHz by 0.001 ns at sign-off. Its last ECO stage found 104 endpoints below its
+  0.10 ns margin and could not repair them, most in the window allocator.
 - Close but disjoint small shots in a narrow band of y, which share one or two home slots in arrival order,
   are mostly LATE (88 of 200 back to back with the word cache, r45), because the macro levels' coarse bounds
   make every tree node near them live. No mend fits the block's memories (the plan, Search; review row 86;
@@ -86,12 +84,12 @@ Open:
 - Two more listed misses of `make directed`: over eight uncached pieces, 5 of 300 shots are LATE at the start
   of a dense run (row 87), and a shot behind a checked three-piece cut can be LATE where a LATE shot ahead
   let it be checked (row 88).
-- Mutant 25 of the sign-off command's draw survives every bench. It changes an entry of the level-7 list
-  that no extra read reaches before the search's last read at age 19, which is reasoned from the RTL and
-  seen in a probe, not proved (row 90). Mutants 100 and 95 are caught by the directed runs
-  `single_piece_cut` and `tag_column` (r44); with them, CI on commit 59a3c89 caught 28 of 30 and 18 of 20.
+- Four mutants of the sign-off command's draw survive every bench in r46, all in the tree: 5 and 7 of the
+  whole block's 30, and 96 and 106 of the control draw's 20. The first three make the changes of the earlier
+  survivors 6, 25 and 94 (review row 90). Mutant 106 is new: it changes how an entry of the level-7 list
+  takes the second child of a parent compared from the word cache. No test has been written for it yet.
 - The reference model keeps the earlier timeline: it has neither the level-8 read in the write slot nor the
-  new deadlines and admission limits, so its LATE and cycle figures are not the RTL's.
+  word cache, the new deadlines and admission limits, so its LATE and cycle figures are not the RTL's.
 - Further limits are in `doc/integration.rst`, Known limits and open items.
 
 ## Using it
