@@ -15,6 +15,10 @@ README gives the current ones against each target.
      - Commit
      - Revisions
      - Runs
+   * - 1.5
+     - 439a8ec, built from 55981d6
+     - ``aquifer_dcf``, ``aquifer_dcf_eco125``, ``aquifer_dcf_compact125``, laid out anew with the word cache
+     - r45, r46
    * - 1.4
      - 9a59c51
      - ``aquifer_dcf``, ``aquifer_dcf_eco125``, ``aquifer_dcf_compact125``, laid out anew from the mended RTL
@@ -39,6 +43,57 @@ README gives the current ones against each target.
      - 81a4ae6
      - ``aquifer_dcf``, ``aquifer_dcf_eco125``
      - r16, r17, r18, r20, r22, r23
+
+Release 1.5
+-----------
+
+Release 1.5 carries the RTL of commit 6ff7424 (run r45) into all three revisions. It admits split shots by
+the head bank's backlog, so that runs of four-piece and two-piece splits pass at four and two cycles a shot,
+keeps two copies of macro words in each SRAM level of the tree, so that stored shots over two to five cached
+pieces are checked at two cycles a shot, and counts SHOT_COUNT a cycle after acceptance. The design review
+(rows 89 and 92 to 100) covers the changed plan. All three layouts were laid out anew from synthesis.
+
+Release 1.5 is 439a8ec. Run r46 is ``make signoff`` on a fresh clone of commit 55981d6 with an empty
+build folder. Commit 7f4ef31 gave the 120 and 125 MHz configurations the feed points of the larger outline,
+and their sign-off ran with them. Later commits change documents and comments only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure (r46)
+     - ``aquifer_dcf``
+     - ``aquifer_dcf_eco125``
+     - ``aquifer_dcf_compact125``
+   * - Sign-off verdict
+     - SIGNOFF OPEN, 28 checks passed, the die open
+     - SIGNOFF OPEN, 29 checks passed, the die open
+     - SIGNOFF PASS, 30 checks
+   * - Setup slack at slow; hold slack at slow and fast
+     - +0.131; +0.274, +0.077 ns
+     - +0.058; +0.274, +0.077 ns
+     - +0.001; +0.272, +0.084 ns
+   * - Die; utilization at the floorplan and routed
+     - 4,682,948 um\ :sup:`2`; 52.0%, 63.0%
+     - as 120 MHz
+     - 3,992,747 um\ :sup:`2`; 62.8%, 75.0%
+   * - Cells touched by the last ECO stage
+     - 
+     - 0.194% by the sign-off command's count
+     - 108 port buffers
+   * - Workload: cycles per 1,000 shots, latency, LATE
+     - 2,476, 36, 52
+     - 2,476, 36, 52
+     - 2,476, 36, 52
+
+Release 1.5 is not signed off. The die of the 120 and 125 MHz revisions, 4,682,948 um\ :sup:`2` at the
+specification's 52% starting utilization, is over the limit of 4,550,000 um\ :sup:`2` that was set for the
+RTL before the word cache, and that limit stands in ``signoff/pending``. Four runs of ``make directed`` fail
+as listed misses, each also in ``signoff/pending``: ``dense_alone``, ``dense_cached_eight``,
+``suspect_pair_late_ahead`` and ``stored_cached`` over eight pieces. The configurations leave them out of
+their bench, so the verdicts above do not cover them. The unit bench ``interval_tree`` is a listed miss of
+``make units``, since its model has no word cache. Global routing ends 1,034 and 1,018 tracks over the
+adjusted capacity in the two layouts made from synthesis, and detailed routing ends clean.
 
 Release 1.4
 -----------
