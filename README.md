@@ -50,7 +50,7 @@ the failing directed runs `dense_alone`, `dense_cached_eight`, `suspect_pair_lat
 `dense_alone` fails on an open fault of the function (close small shots left unchecked, below).
 
 Closed: the specification, the review table (`doc/design_review.rst`), the layouts of the three revisions at
-their clock targets with every own check of r46, and releases 1.0 to 1.4 (`doc/releases.rst`) as built and
+their clock targets with every own check of r46, and releases 1.0 to 1.5 (`doc/releases.rst`) as built and
 checked. This tree's RTL adds the split admission by the head bank's backlog (review row 89: `split_run` at
 4.0 cycles a shot over four-piece splits and 2.0 over two-piece splits), a word cache in the tree (row 92:
 `stored_cached_five`, stored shots over two and five cached pieces, none LATE at 2.00 cycles a shot), and
