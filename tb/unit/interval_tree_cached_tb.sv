@@ -1,6 +1,8 @@
 // Interval tree unit bench, word cache model
 `timescale 1ns / 1ps
 
+// This is a copy of interval_tree_tb.sv, which is held as it was locked. Only its model of held words, the
+// deadline case and the check of NEIGHBORS with LATE differ, so keep the shared cases of the two in step.
 module interval_tree_cached_tb;
 
     localparam TIMEOUT_CYCLES = 400000;
