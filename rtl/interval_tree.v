@@ -873,7 +873,9 @@ module interval_tree (
         .more(level8_parent_more)
     );
 
-    tree_sram_level #(.LEVEL(8)) u_level8 (
+    // Level 8 holds three words: the eight pieces beside a run of stored shots can lie under three level-8
+    // words off the shots' paths
+    tree_sram_level #(.LEVEL(8), .CACHED_WORDS(3)) u_level8 (
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(test_mode),

@@ -375,6 +375,100 @@ module neighbor_cache #(
         end
     end
 
+    // Passed slots. Shots come in x order within a field, so a stored record whose far x edge lies left of
+    // a shot overlaps neither that shot nor any later one until a window write gives its slot a new record.
+    // Such a slot is kept in a list of four when a read brings its record, and the stored shot that left
+    // lookup last is kept with its far x edge. A candidate in the list, or that shot when it lies left of the
+    // shot coming in, is no neighbor and is not read. A shot whose x is smaller than that of the shot before
+    // it, as the first shot of a new field, empties the list and uses none of it.
+    localparam PASSED = 4;
+
+    reg [PASSED-1:0] passed_valid;
+    reg [8:0] passed_slot [0:PASSED-1];
+    reg [1:0] passed_pointer;
+    reg [PASSED-1:0] passed_written;
+    reg [PASSED-1:0] passed_arrival_known;
+    reg [PASSED-1:0] passed_last_known;
+    reg [15:0] incoming_list_passed;
+    reg [15:0] incoming_last_passed;
+    reg last_valid;
+    reg [8:0] last_slot;
+    reg [19:0] last_x_far;
+
+    // The shot leaving lookup at this edge counts as the last one for the shot coming in
+    wire [8:0] last_now_slot = overlap_take & lookup_installs ? lookup_slot : last_slot;
+    wire [19:0] last_now_x_far = overlap_take & lookup_installs ? lookup_x_far : last_x_far;
+    wire last_now_valid = (overlap_take & lookup_installs) | last_valid;
+    wire last_left = cand_take & last_now_valid & ~at_most(cand_data[79:60], last_now_x_far);
+
+    // The shot coming in lies left of the shot taken before it, whose record lookup_data still holds once
+    // a shot has been taken since the reset
+    reg shot_taken;
+    wire went_back = cand_take & shot_taken & ~at_most(lookup_data[79:60], cand_data[79:60]);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            shot_taken <= 1'b0;
+        else if (cand_take)
+            shot_taken <= 1'b1;
+    end
+
+    always @(*) begin : passed_compares
+        integer entry;
+        integer candidate;
+        for (candidate = 0; candidate < 16; candidate = candidate + 1) begin
+            incoming_last_passed[candidate] = last_left & (cand_slots[9 * candidate +: 9] == last_now_slot);
+            incoming_list_passed[candidate] = 1'b0;
+            for (entry = 0; entry < PASSED; entry = entry + 1)
+                incoming_list_passed[candidate] = incoming_list_passed[candidate]
+                    | (passed_valid[entry] & (passed_slot[entry] == cand_slots[9 * candidate +: 9]));
+        end
+        for (entry = 0; entry < PASSED; entry = entry + 1) begin
+            passed_written[entry] = write_valid & (passed_slot[entry] == write_slot);
+            passed_arrival_known[entry] = passed_valid[entry] & (passed_slot[entry] == read_data_slot);
+            passed_last_known[entry] = passed_valid[entry] & (passed_slot[entry] == last_now_slot);
+        end
+    end
+
+    wire [15:0] incoming_passed = (went_back ? 16'd0 : incoming_list_passed) | incoming_last_passed;
+
+    // A read record left of the shot in lookup joins the list, unless its slot is written in that cycle.
+    // Otherwise the last shot joins it once a shot coming in finds it passed.
+    wire arrival_passed = read_data_valid & ~below_end(lookup_data[79:60], read_data[79:60], read_data[39:28])
+                        & ~(write_valid & (write_slot == read_data_slot)) & ~|passed_arrival_known;
+    wire last_joins = (|incoming_last_passed) & ~arrival_passed & ~|passed_last_known
+                    & ~(write_valid & (write_slot == last_now_slot));
+    wire passed_insert = (arrival_passed | last_joins) & ~went_back;
+    wire [8:0] passed_insert_slot = arrival_passed ? read_data_slot : last_now_slot;
+    wire [PASSED-1:0] passed_free = ~passed_valid;
+    wire [PASSED-1:0] passed_target = (|passed_free) ? (passed_free & ~(passed_free << 1) & ~(passed_free << 2)
+                                                        & ~(passed_free << 3))
+                                                     : (4'd1 << passed_pointer);
+
+    always @(posedge clk or negedge rst_n) begin : passed_list
+        integer entry;
+        if (!rst_n) begin
+            passed_valid <= {PASSED{1'b0}};
+            passed_pointer <= 2'd0;
+        end else begin
+            for (entry = 0; entry < PASSED; entry = entry + 1) begin
+                if (went_back | passed_written[entry])
+                    passed_valid[entry] <= 1'b0;
+                else if (passed_insert & passed_target[entry])
+                    passed_valid[entry] <= 1'b1;
+            end
+            if (passed_insert & ~|passed_free)
+                passed_pointer <= passed_pointer + 2'd1;
+        end
+    end
+
+    always @(posedge clk) begin : passed_slots
+        integer entry;
+        for (entry = 0; entry < PASSED; entry = entry + 1)
+            if (passed_insert & passed_target[entry])
+                passed_slot[entry] <= passed_insert_slot;
+    end
+
     // Count the candidates, which bound the lane beats
     reg [4:0] candidate_count;
 
@@ -389,7 +483,7 @@ module neighbor_cache #(
     assign overlap_take = cand_take & lookup_valid;
     assign cand_skip = cand_malformed | cand_overflow | cand_late;
     assign incoming_missing = incoming_pending & ~incoming_hit_candidate & ~incoming_install_candidate
-                            & ~incoming_arrival_candidate;
+                            & ~incoming_arrival_candidate & ~incoming_passed;
 
     // Test the hits for overlap in the first cycle of the shot
     always @(*) begin : hit_tests
@@ -785,6 +879,24 @@ module neighbor_cache #(
                 for (other = entry + 1; other < 8; other = other + 1)
                     if (entry_use[entry] != entry_use[other])
                         entry_newer[entry * (15 - entry) / 2 + other - entry - 1] <= entry_use[entry];
+        end
+    end
+
+    // The last stored shot that left lookup, with its far x edge, for the passed slots. A window write to
+    // its slot clears it.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            last_valid <= 1'b0;
+        else if (move & lookup_installs)
+            last_valid <= 1'b1;
+        else if (write_valid & (write_slot == last_slot))
+            last_valid <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (move & lookup_installs) begin
+            last_slot <= lookup_slot;
+            last_x_far <= lookup_x_far;
         end
     end
 

@@ -3,7 +3,9 @@ module tree_sram_level #(
     parameter LEVEL = 5,
     parameter WORD_BITS = LEVEL - 1,
     parameter ENTRY_BITS = (LEVEL == 8) ? LEVEL + 2 : LEVEL,
-    parameter KEEP_BITS = (LEVEL == 8) ? 512 : 1 << LEVEL
+    parameter KEEP_BITS = (LEVEL == 8) ? 512 : 1 << LEVEL,
+    // Copies in the level's word cache, two to four
+    parameter CACHED_WORDS = 2
 ) (
     input clk,
     input rst_n,
@@ -183,9 +185,6 @@ module tree_sram_level #(
     wire searching_op = stage_valid & search_now;
     wire parents_left = searching_op & parent_pending;
     wire parent_coming = searching_op & parent_arriving;
-
-    // Copies in the word cache, filled in turn by a 1-bit pointer
-    localparam CACHED_WORDS = 2;
 
     // A parent whose word is held in the level's word cache is compared from there in any cycle of the
     // beat, beside the macro's own access, and costs no read cycle. A word that the compare of the op ahead
@@ -573,11 +572,11 @@ module tree_sram_level #(
 
     // Word cache: copies of the words that extra reads brought in. A copy is widened from the write register
     // in the cycle after an insertion's compare, which keeps the copies off the compare path. In that cycle
-    // the write register itself serves the word.
+    // the write register itself serves the word. New words fill the copies in turn.
     reg [CACHED_WORDS-1:0] word_valid;
     reg [WORD_BITS-1:0] word_address [0:CACHED_WORDS-1];
     reg [63:0] word_data [0:CACHED_WORDS-1];
-    reg word_victim;
+    reg [1:0] word_victim;
     wire [CACHED_WORDS-1:0] word_filled;
     wire [CACHED_WORDS-1:0] word_fill;
     wire [CACHED_WORDS-1:0] word_widen;
@@ -635,14 +634,14 @@ module tree_sram_level #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_valid <= {CACHED_WORDS{1'b0}};
-            word_victim <= 1'b0;
+            word_victim <= 2'd0;
         end else if (field_clear) begin
             word_valid <= {CACHED_WORDS{1'b0}};
-            word_victim <= 1'b0;
+            word_victim <= 2'd0;
         end else begin
             word_valid <= word_valid | word_fill;
             if (fill_now & ~refill) begin
-                word_victim <= ~word_victim;
+                word_victim <= (word_victim == CACHED_WORDS - 1) ? 2'd0 : word_victim + 2'd1;
             end
         end
     end

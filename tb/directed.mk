@@ -20,10 +20,7 @@ DIRECTED_RUNS ?= store_cut_entry suspect_pair suspect_pair_late_ahead dense_alon
 #     and each three-beat shot behind it, accepted two cycles apart, reaches them a cycle older, so from the
 #     third one on some pass the lane deadline of 28 and leave LATE. The third one is accepted before the
 #     first one's search starts, so only a slower input for every run could hold it
-#   stored_cached: over eight pieces two of each shot's candidates are earlier small shots that share a level-8
-#     node with a piece. The eight pieces fill the cache, so both are read from the window, and behind the
-#     lanes' three cycles a shot the shots reach the lookup past the last age for a read and leave LATE
-DIRECTED_MISSES ?= dense_alone suspect_pair_late_ahead dense_cached_eight stored_cached
+DIRECTED_MISSES ?= dense_alone suspect_pair_late_ahead dense_cached_eight
 
 # The design's files as design.json names them, or another RTL list such as a patched copy
 DIRECTED_DESIGN ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
