@@ -10,7 +10,7 @@ DIRECTED_OPT = $(if $(DIRECTED_QUICK),-MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLO
 
 DIRECTED_RUNS ?= store_cut_entry suspect_pair suspect_pair_late_ahead dense_alone dense_cached dense_cached_eight store_wait \
 	lane_wait bank_wait zero_width status_ready short_core_reset piece_slot_reuse single_piece_cut \
-	tag_column split_run stored_cached stored_cached_five
+	tag_column split_run stored_cached stored_cached_five passed_slot_rewritten
 
 # Listed misses: runs that fail on the RTL as it stands, each with its reason
 #   dense_alone: the tree cannot check close but disjoint shots in time (the plan, Search)

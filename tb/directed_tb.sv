@@ -746,6 +746,33 @@ module directed_tb;
     stored_cached_run(5);
   endtask
 
+  // A slot that the cache passed over, since its record lies left of the shots, is read again once a window
+  // write gives it a new record. P is a large piece in slot 48 and A a small shot beside it in slot 49, which
+  // B passes over. A expires behind B, and C, which overlaps D, takes slot 49. Nine shots far away in y push P
+  // and C out of the neighbor cache, so D reads both and overlaps both.
+  task automatic run_passed_slot_rewritten();
+    int d;
+    bit [31:0] v;
+    fresh_start("D over P and over C, which took the slot of a passed shot");
+    offer(0, 100000, 4000, 3000, 20);
+    wait_after_left("P", 20);
+    offer(1000, 100100, 1, 1, 20);
+    wait_after_left("A", 20);
+    offer(1100, 100200, 1, 1, 20);
+    wait_after_left("B", 60);
+    offer(1200, 100300, 200, 200, 20);
+    for (int i = 0; i < 9; i++) offer(1250, 300000 + 20000 * i, 1, 1, 20, i == 0 ? 20 : 2);
+    wait_after_left("C and the nine", 20);
+    d = accepted;
+    offer(1300, 100400, 1, 1, 20);
+    wait_left("D");
+    v = violation[d];
+    if (!has_violation[d] || v[31:24] != REASON_UNDERSIZE || int'(v[11:8]) != 2 || int'(v[7:0]) != 40)
+      fail($sformatf("%s: D reported %s, expected UNDERSIZE with neighbors 2 dose 40", case_name,
+                     has_violation[d] ? violation_text(v) : "nothing"));
+    expect_checked(d, d, "D");
+  endtask
+
   // First records within 36 cycles behind a cut whose store is unanswered
   task automatic run_store_wait();
     check_latency = 1;
@@ -1087,6 +1114,7 @@ module directed_tb;
       "split_run": run_split_run();
       "stored_cached": run_stored_cached();
       "stored_cached_five": run_stored_cached_five();
+      "passed_slot_rewritten": run_passed_slot_rewritten();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("PROGRESS %s: done at cycle %0d, %0d errors", test_name, cycle_count, errors);
