@@ -266,16 +266,17 @@ plusargs = ["+test=first_piece", "+test=first_piece_full"]
 # Directed cases of faults seen at the ports: cut table entries, held pairs, dense shots, waits past the
 # latency bound, zero-width shots, STATUS.READY after a write, a short core reset, a piece's slot taken again,
 # a one-piece cut while both deferred banks are held, a tag write beside a wider piece, runs of split
-# shots, and stored shots over two and five cached pieces. The four listed misses of make directed, dense_alone, suspect_pair_late_ahead, dense_cached_eight
-# and stored_cached, are left out here, because the mutant and coverage checks need every run to pass; they
-# stand in signoff/pending under their own keys.
+# shots, stored shots over two, five and eight cached pieces, and a passed slot that a new record takes. The
+# three listed misses of make directed, dense_alone, suspect_pair_late_ahead and dense_cached_eight, are left
+# out here, because the mutant and coverage checks need every run to pass; they stand in signoff/pending under
+# their own keys.
 [[extra_bench]]
 top = "directed_tb"
 files = ["tb/aquifer_dcf_tb_pkg.sv", "tb/directed_tb.sv"]
 plusargs = ["+test=store_cut_entry", "+test=suspect_pair", "+test=dense_cached", "+test=store_wait",
     "+test=lane_wait", "+test=bank_wait", "+test=zero_width", "+test=status_ready", "+test=short_core_reset", "+test=piece_slot_reuse",
     "+test=single_piece_cut", "+test=tag_column", "+test=split_run",
-    "+test=stored_cached_five"]
+    "+test=stored_cached", "+test=passed_slot_rewritten"]
 
 # A drained slot held one scan round too long breaks the expiry hold by less than a shot's latency. Only the
 # slot check sees it, and the sign-off bench cannot hold that check, so the project's own bench target runs it.
