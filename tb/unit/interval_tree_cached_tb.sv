@@ -192,16 +192,20 @@ module interval_tree_cached_tb;
         return op.insert ? op.slot : (op.y >> 11);
     endfunction
 
-    // Words of levels 5 to 8 that extra reads brought into each level's word cache, two a level, filled
-    // in turn. A cached word is compared without a read cycle.
-    int cached_words [9][2];
+    // Words of levels 5 to 8 that extra reads brought into each level's word cache, two a level and three at
+    // level 8, filled in turn. A cached word is compared without a read cycle.
+    int cached_words [9][3];
     int cached_next [9];
+
+    function automatic int copies_of(int level);
+        return level == 8 ? 3 : 2;
+    endfunction
     int written_word [9] = '{default: -1};
 
     // The write register of each level holds the word of the last insertion, and serves as one more copy
     function automatic bit word_cached(int level, int word);
         if (written_word[level] == word) return 1'b1;
-        for (int entry = 0; entry < 2; entry++) begin
+        for (int entry = 0; entry < copies_of(level); entry++) begin
             if (cached_words[level][entry] == word) return 1'b1;
         end
         return 1'b0;
@@ -209,7 +213,7 @@ module interval_tree_cached_tb;
 
     function automatic void cache_word(int level, int word);
         cached_words[level][cached_next[level]] = word;
-        cached_next[level] = (cached_next[level] + 1) % 2;
+        cached_next[level] = (cached_next[level] + 1) % copies_of(level);
     endfunction
 
     // Search before insertion, as the tree does for each op
@@ -351,7 +355,7 @@ module interval_tree_cached_tb;
     function automatic void model_clear();
         for (int level = 0; level < 9; level++) begin
             cached_next[level] = 0;
-            for (int entry = 0; entry < 2; entry++) begin
+            for (int entry = 0; entry < 3; entry++) begin
                 cached_words[level][entry] = -1;
             end
         end
