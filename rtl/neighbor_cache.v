@@ -395,16 +395,19 @@ module neighbor_cache #(
     reg [8:0] last_slot;
     reg [19:0] last_x_far;
 
-    // The shot leaving lookup at this edge counts as the last one for the shot coming in
-    wire [8:0] last_now_slot = overlap_take & lookup_installs ? lookup_slot : last_slot;
-    wire [19:0] last_now_x_far = overlap_take & lookup_installs ? lookup_x_far : last_x_far;
-    wire last_now_valid = (overlap_take & lookup_installs) | last_valid;
-    wire last_left = cand_take & last_now_valid & ~at_most(cand_data[79:60], last_now_x_far);
+    // A shot in lookup leaves as the next one comes in, so it counts as the last one for that shot. The
+    // compares below hold for a shot coming in, and only registers choose between the two.
+    wire leaving_installs = lookup_valid & lookup_installs;
+    wire [8:0] last_now_slot = leaving_installs ? lookup_slot : last_slot;
+    wire [19:0] last_now_x_far = leaving_installs ? lookup_x_far : last_x_far;
+    wire last_now_valid = leaving_installs | last_valid;
+    wire last_left = last_now_valid & ~at_most(cand_data[79:60], last_now_x_far);
 
     // The shot coming in lies left of the shot taken before it, whose record lookup_data still holds once
     // a shot has been taken since the reset
     reg shot_taken;
-    wire went_back = cand_take & shot_taken & ~at_most(lookup_data[79:60], cand_data[79:60]);
+    wire left_of_last = shot_taken & ~at_most(lookup_data[79:60], cand_data[79:60]);
+    wire went_back = cand_take & left_of_last;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -430,13 +433,13 @@ module neighbor_cache #(
         end
     end
 
-    wire [15:0] incoming_passed = (went_back ? 16'd0 : incoming_list_passed) | incoming_last_passed;
+    wire [15:0] incoming_passed = (left_of_last ? 16'd0 : incoming_list_passed) | incoming_last_passed;
 
     // A read record left of the shot in lookup joins the list, unless its slot is written in that cycle.
     // Otherwise the last shot joins it once a shot coming in finds it passed.
     wire arrival_passed = read_data_valid & ~below_end(lookup_data[79:60], read_data[79:60], read_data[39:28])
                         & ~(write_valid & (write_slot == read_data_slot)) & ~|passed_arrival_known;
-    wire last_joins = (|incoming_last_passed) & ~arrival_passed & ~|passed_last_known
+    wire last_joins = cand_take & (|incoming_last_passed) & ~arrival_passed & ~|passed_last_known
                     & ~(write_valid & (write_slot == last_now_slot));
     wire passed_insert = (arrival_passed | last_joins) & ~went_back;
     wire [8:0] passed_insert_slot = arrival_passed ? read_data_slot : last_now_slot;
