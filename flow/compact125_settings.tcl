@@ -9,8 +9,7 @@ set clk_period 8.0
 # Floorplan
 # The chip's slot fixes the core, 5,210 sites by 413 rows, and the utilization follows from it. The
 # floorplan stops if the cells would fill more than utilization_most of the core outside the macros. The
-# word cache fills 62.8% of it, which routed with no violations at this cap, although global routing ended
-# 1,018 tracks over.
+# word cache and the passed slots fill 63.4% of it.
 set core_size {2500.80 1561.14}
 set utilization 0.597
 set utilization_most 0.64
@@ -23,12 +22,14 @@ set pin_order_layout [expr {[info exists ::env(PIN_ORDER_LAYOUT)] ? $::env(PIN_O
 set held_cells revision_*
 
 # Global placement
-# A few points above the utilization with the halos counted
-set place_density 0.69
+# A few points above the utilization with the halos counted. At 63.4% a density of 0.69 left the allocator's
+# spare group no room within the reach, and 0.67 spreads the cells enough.
+set place_density 0.67
 
 # Spares
-# Legalization among the denser cells moved a spare up to 138.7 um from its point, which left one logic cell
-# 150.7 um from its group, so holes are filled to 5 um inside the reach
+# Legalization among the dense cells moves a spare up to 150 um from its point and leaves a logic cell up to
+# 142 um from its group, so holes are filled to 5 um inside the reach. At 10 um or more inside, the hole
+# filling finds no place for its last groups.
 set spare_reach_margin 5.0
 
 # Detailed placement
