@@ -377,15 +377,15 @@ module neighbor_cache #(
 
     // Passed slots. Shots come in x order within a field, so a stored record whose far x edge lies left of
     // a shot overlaps neither that shot nor any later one until a window write gives its slot a new record.
-    // Such a slot is kept in a list of four when a read brings its record, and the stored shot that left
+    // Such a slot is kept in a list of two when a read brings its record, and the stored shot that left
     // lookup last is kept with its far x edge. A candidate in the list, or that shot when it lies left of the
     // shot coming in, is no neighbor and is not read. A shot whose x is smaller than that of the shot before
     // it, as the first shot of a new field, empties the list and uses none of it.
-    localparam PASSED = 4;
+    localparam PASSED = 2;
 
     reg [PASSED-1:0] passed_valid;
     reg [8:0] passed_slot [0:PASSED-1];
-    reg [1:0] passed_pointer;
+    reg passed_pointer;
     reg [PASSED-1:0] passed_written;
     reg [PASSED-1:0] passed_arrival_known;
     reg [PASSED-1:0] passed_last_known;
@@ -444,15 +444,14 @@ module neighbor_cache #(
     wire passed_insert = (arrival_passed | last_joins) & ~went_back;
     wire [8:0] passed_insert_slot = arrival_passed ? read_data_slot : last_now_slot;
     wire [PASSED-1:0] passed_free = ~passed_valid;
-    wire [PASSED-1:0] passed_target = (|passed_free) ? (passed_free & ~(passed_free << 1) & ~(passed_free << 2)
-                                                        & ~(passed_free << 3))
-                                                     : (4'd1 << passed_pointer);
+    wire [PASSED-1:0] passed_target = passed_free[0] ? 2'b01 : passed_free[1] ? 2'b10
+                                    : (passed_pointer ? 2'b10 : 2'b01);
 
     always @(posedge clk or negedge rst_n) begin : passed_list
         integer entry;
         if (!rst_n) begin
             passed_valid <= {PASSED{1'b0}};
-            passed_pointer <= 2'd0;
+            passed_pointer <= 1'b0;
         end else begin
             for (entry = 0; entry < PASSED; entry = entry + 1) begin
                 if (went_back | passed_written[entry])
@@ -461,7 +460,7 @@ module neighbor_cache #(
                     passed_valid[entry] <= 1'b1;
             end
             if (passed_insert & ~|passed_free)
-                passed_pointer <= passed_pointer + 2'd1;
+                passed_pointer <= ~passed_pointer;
         end
     end
 

@@ -576,7 +576,8 @@ module tree_sram_level #(
     reg [CACHED_WORDS-1:0] word_valid;
     reg [WORD_BITS-1:0] word_address [0:CACHED_WORDS-1];
     reg [63:0] word_data [0:CACHED_WORDS-1];
-    reg [1:0] word_victim;
+    localparam VICTIM_BITS = (CACHED_WORDS > 2) ? 2 : 1;
+    reg [VICTIM_BITS-1:0] word_victim;
     wire [CACHED_WORDS-1:0] word_filled;
     wire [CACHED_WORDS-1:0] word_fill;
     wire [CACHED_WORDS-1:0] word_widen;
@@ -634,14 +635,14 @@ module tree_sram_level #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_valid <= {CACHED_WORDS{1'b0}};
-            word_victim <= 2'd0;
+            word_victim <= {VICTIM_BITS{1'b0}};
         end else if (field_clear) begin
             word_valid <= {CACHED_WORDS{1'b0}};
-            word_victim <= 2'd0;
+            word_victim <= {VICTIM_BITS{1'b0}};
         end else begin
             word_valid <= word_valid | word_fill;
             if (fill_now & ~refill) begin
-                word_victim <= (word_victim == CACHED_WORDS - 1) ? 2'd0 : word_victim + 2'd1;
+                word_victim <= (word_victim == CACHED_WORDS - 1) ? {VICTIM_BITS{1'b0}} : word_victim + 1'b1;
             end
         end
     end
