@@ -982,7 +982,8 @@ fd1ccea (r40).
      - high
      - Open. Exact bounds need macro words wider than 64 bits and y order needs pieces moved between slots,
        and neither fits the block's memories.
-     - ``dense_alone``, a listed miss: 184 of 200 LATE at 3.19 cycles a shot (r40).
+     - ``dense_alone``, a listed miss: 179 of 200 LATE at 3.12 cycles a shot (r47), 184 at 3.19 before the
+       word cache (r40).
    * - 87
      - Found in the directed runs: over eight pieces that the run's first shot must read from the window, the
        shots admitted behind it each need three lane beats, so a few pass the lane deadline.
@@ -1109,9 +1110,12 @@ this change (r45).
        share a level-8 node with a piece. The eight pieces fill the cache, so both are read from the window,
        and behind the lanes' three cycles a shot the shots reach the lookup past the last age for a read.
      - medium
-     - Open. A lower lookup limit while the lanes take three beats did not help in a scratch copy (64 and 72
-       LATE with limits of seven and eight), since LATE shots take one beat and lift the limit again.
-     - ``stored_cached``, a listed miss over eight pieces (r45).
+     - The neighbor cache passes over slots whose record ends left of the shots, and level 8 holds three
+       words (the plan, Passed slots and Word cache). A lower lookup limit while the lanes take three beats
+       did not help (34 to 98 LATE in scratch copies, r47).
+     - ``stored_cached`` passes over two, five and eight pieces, none LATE, at 3.00 cycles a shot over eight,
+       which fails on the RTL of 065aea3 with 108 of 109 LATE (r47). With the passed slots and two copies at
+       level 8, 80 are LATE.
    * - 100
      - Found in the layout: the cache with four copies and two compares a level added 12,615 cells and
        190,022 um2 of cell area, so the outline at the starting utilization of 52% grew to 4,886,281 um2, over
@@ -1122,5 +1126,69 @@ this change (r45).
        asks for 52%, so the floorplan keeps 52% and the die limit, set at RTL freeze for the RTL before the
        cache, stands in ``signoff/pending``. The derivative's fixed core is 62.8% full, so its floorplan cap
        rises from 61% to 64% and its placement density from 0.66 to 0.69.
-     - Open for the die limit. The layouts of r46 at 52% and in the derivative's slot route with no violations,
-       and the derivative gives SIGNOFF PASS (r46).
+     - Open for the die limit. The cut also gave up most of the cache's gain in ``dense_alone``: 179 of 200
+       LATE with two copies, against 88 with four copies and two compares (r47, r45).
+
+Review of the passed slots
+--------------------------
+
+These findings concern the passed slots of the neighbor cache and the third word at level 8 (the plan,
+Passed slots and Word cache). A reviewer who had no part in the change read the requirements, the plan and
+the RTL of commit 5020c6e and ran the directed runs, the bench and the cache's unit bench on it, with faults
+planted in a scratch copy. The rest were found in the runs of r47.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 101
+     - Found by the cache's unit bench, which offers shots in random x order: a slot passed over for one shot
+       was passed over for a later shot to the left of it, which it overlaps (``seq 771 gave 1 neighbors,
+       expected 2 to 2``).
+     - high
+     - A shot left of the shot taken before it empties the list and uses none of it.
+     - The unit bench ``neighbor_cache`` passes (r47). With the check taken out every directed and bench run
+       passes, so only the unit bench holds it.
+   * - 102
+     - A slot in the list that a new record takes would still be passed over, although the new record can
+       overlap later shots.
+     - high
+     - A window write to a slot in the list clears it, and one to the last shot's slot clears that.
+     - ``passed_slot_rewritten`` fails with the clearing of the list taken out (D reported with one neighbor
+       instead of two) and passes on the design (r47). Taking out the clearing of the last shot is caught by no
+       run: that slot is written again only by the shot's own first piece, which lies inside it, or after the
+       sweep has passed it, when a newer stored shot is the last one.
+   * - 103
+     - Found in the reviewer's synthesis: the change took the derivative's netlist to 93,417 logic cells,
+       over the ceiling of 93,000, and the 120 MHz netlist to 92,987.
+     - high
+     - The list holds two slots instead of four, which ``stored_cached`` needs, and the victim pointers of
+       the word cache have the width of their copies. Synthesis of commit 40984cc counts 91,988 logic cells
+       in the derivative and 92,595 at 120 MHz. The counts move by some hundreds with small
+       changes of the RTL at 8.0 ns (93,169 and 93,377 for two other variants), so the margin is kept in view.
+     - The size check of each sign-off configuration (r47).
+   * - 104
+     - Found in the layout trials: at the derivative's 63.4% the allocator's spare group went 160.9 um from its
+       point at a placement density of 0.69, past the reach of 150 um.
+     - medium
+     - Placement density 0.67 in the derivative's settings.
+     - The derivative's spare step and own checks (r47).
+   * - 105
+     - The compares of the passed slots sit in the cycle that takes a shot into lookup, on the path to the
+       request of the first miss read and to ``move_certain``. A trial of the derivative ended 0.091 ns short
+       there.
+     - medium
+     - Registers alone choose the last shot, and the take gates only the list's updates.
+     - Timing of the layouts (r47).
+   * - 106
+     - The plan's text had loose figures: the flop count of the list, the write register as a third copy at
+       level 8 where it is a fourth, and the compares against write and read slots left out. The interface
+       said that any piece an earlier shot read costs no read.
+     - low
+     - Both corrected.
+     - None needed.

@@ -354,8 +354,11 @@ the window in time.
 The block accepts one shot every two cycles at most. With every neighbor cached it takes one shot every two
 cycles, and with three lanes a shot with seven or eight neighbors takes a third cycle for its lane beats. The
 search of the first shot that meets a group of stored pieces reads their tree words at a cycle each, and the
-tree holds two such words at each of its four SRAM levels, so the shots behind it that meet the same
-pieces compare them within their two cycles (the plan, sections Search and Word cache).
+tree holds two such words at each of its first three SRAM levels and three at the last, so the shots behind
+it that meet the same pieces compare them within their two cycles, or the three of seven or eight neighbors.
+A stored piece that ends left of a shot can cost it no window read: the block keeps up to two such pieces
+that earlier shots of the field read, and the stored shot just before it (the plan, sections Search, Word
+cache and Passed slots).
 ``in_ready`` is low:
 
 - while ``rst_n`` is asserted, and after its release until the core holds the current limits;

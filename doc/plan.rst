@@ -390,10 +390,14 @@ words only in extra cycles.
 In stored traffic every shot inserts at level 8, so the write slot is never free there. The words of a shot's
 neighbors that lie off its own path are then read in extra cycles by the first shot that needs them, and the
 shots behind it that meet the same pieces find them in the word cache. Take 120 small shots, each stored and
-each over the same two, five or eight large pieces in slots 48 to 55, with the small shots in the slots above
+each over the same two, five or eight large pieces in slots 48 to 56, with the small shots in the slots above
 them in arrival order (the directed run ``stored_cached``). The first small shot reads the pieces' words at
 levels 7 and 8, and the first one in a slot above 63 reads them at levels 5 and 6, where they lie on the
-path of the shots below. Each later shot compares them from the copies within its two-cycle beat.
+path of the shots below. Each later shot compares them from the copies, within its two-cycle beat over two
+and five pieces. Eight pieces lie under three level-8 words, which level 8 holds, and the third compare takes
+a third cycle in the beat, which the lanes' three beats for eight neighbors need anyway. The first two small
+shots sit in slots beside the pieces, so every later shot names them as candidates too. They lie left of it,
+and the neighbor cache passes over them without a read (see `Passed slots`_).
 
 A search reads at most eight words at each SRAM level. A shot with more live parents at some level stops its
 search there and is reported as NEIGHBORS. The candidate slots of a shot are the slots under its live
@@ -425,11 +429,11 @@ pieces moved between slots. Neither fits the block's memories, so the block cann
 Word cache
 ~~~~~~~~~~
 
-Each SRAM level keeps copies of two of its macro words in flops, with their word numbers and a valid bit
-each. The compare of an extra read copies its word from the macro's captured data, into the copies in turn,
+Levels 5 to 7 keep copies of two of their macro words in flops, and level 8 of three, each with its word
+number and a valid bit. The compare of an extra read copies its word from the macro's captured data, into the copies in turn,
 or over the copy of the same word if there is one. In the cycle after an insertion's compare, the copy of its
 word, if there is one, takes the widened word from the write register, so that the copies stay off the
-read-compare-forward path. The write register itself holds the last widened word and serves it as a third
+read-compare-forward path. The write register itself holds the last widened word and serves it as one more
 copy. A new field clears the valid bits. The macro words are not cleared, so the write register stays valid.
 
 A parent whose word is held is compared from the copy or the write register in any cycle of the beat, beside
@@ -447,12 +451,13 @@ loads the write register and the copies only at the end of that cycle, so a pare
 cycle. A compare from a copy takes the occupancy and inserted bits of its own cycle, as a compare of a read
 takes those of the cycle after the read.
 
-The copies add 4 x 2 x 64 data flops, 4 x 2 word numbers of 4 to 7 bits, 8 valid bits, three flags a level
-and the registers of the compare's result, about 650 flops. Synthesis counts 21,414 flops and 95,918 cells,
-646 flops and 5,250 cells more than for the RTL of fd1ccea (20,768 and 90,668), and 87,789 um2 more cell
-area (run r45). Whether a beat needs an
-extra cycle now also depends on the compare of the list head's word number with the copies at each level,
-which lengthens the path to the beat's end, and the layout times it.
+The copies add 9 x 64 data flops, nine word numbers of 4 to 7 bits, 9 valid bits, three flags a level and
+the registers of the compare's result, about 720 flops. With two copies at every level synthesis counted
+21,414 flops and 95,918 cells, 646 flops and 5,250 cells more than for the RTL of fd1ccea (20,768 and
+90,668), and 87,789 um2 more cell area (run r45). The third copy at level 8 and the passed slots of the
+neighbor cache bring it to 21,539 flops and 97,211 cells, 92,595 of them logic cells, and 19,628 um2 more
+cell area (synthesis of commit 40984cc, r47). Whether a beat needs an extra cycle now also depends on the compare of the list head's word number
+with the copies at each level, which lengthens the path to the beat's end, and the layout times it.
 
 Transfer to the cache
 ~~~~~~~~~~~~~~~~~~~~~
@@ -500,6 +505,39 @@ and height (at most 4,095 each), the area through a 12x12 multiplier, and the su
 shot with up to eight neighbors takes two beats. With three lanes, a shot with seven or eight neighbors takes
 a third beat. A shot whose beats would leave its first record past the bound is handed to the lanes as LATE
 with one empty beat, if that beat still leaves in time (see `Latency bound`_).
+
+Passed slots
+~~~~~~~~~~~~
+
+Shots come in x order within a field, so a stored record whose far x edge lies left of a shot overlaps neither
+that shot nor any later shot of the field, until a window write gives its slot a new record. The cache keeps a
+list of two such slots, and the last stored shot to leave lookup with its slot and far x edge. A stored shot
+still in lookup as the next one comes in counts as the last one for it. A read whose record ends left of the
+shot in lookup puts its slot in the list, the first empty place or else the places in turn. When the last
+shot ends left of a shot coming in, that shot does not count it as a miss either, and the last shot's slot
+joins the list, unless a read result joins in the same cycle. A candidate in the list is then no miss for any
+later shot: it is not read, and it is no neighbor, which it could not be. A window write to a slot in the
+list or to the last shot's slot clears it.
+
+A shot coming in whose x is smaller than that of the shot taken before it empties the list and uses none of
+it. Within the block only the first shot of a new field does so, and it waits until every earlier shot has
+left, so the list holds nothing that a later shot could need. The check keeps the cache correct for shots in
+any order, such as the unit bench's. A window write in the cycle that takes a shot clears the list only at
+the next edge, so that shot could still pass over the written slot; in the block no slot that a shot names
+is written then (a new shot's slot has drained for 16 cycles, and a cut's first piece lies inside its shot).
+
+Without the list a shot over eight cached pieces whose candidates include two earlier small shots beside the
+pieces read both from the window, because the eight pieces fill the eight entries and no room is left to keep
+them. Each read took a cycle of the window port, and the shots reached the lookup past their last age for a
+read: in ``stored_cached`` 108 of 109 shots over eight pieces were LATE on the RTL of commit 065aea3, and none
+is on that of 5020c6e. A small shot that takes a slot beside the pieces as an earlier one expires is the last
+shot when the next one comes in, so it is passed over without a read as well.
+
+The list and the last shot add 52 flops and 48 compares of slot numbers against the candidates of the shot
+coming in, in the cycle that takes it, beside the compares with the entries, and a few against the slots of
+window writes and read results. These compares and the two
+of x start from registers: the candidate record at the head of the transfer queue, the list, and the last
+shot, which registers alone choose. The take of the shot gates only the list's updates.
 
 Dose check and correction
 -------------------------
