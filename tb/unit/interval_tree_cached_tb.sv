@@ -924,6 +924,32 @@ module interval_tree_cached_tb;
         require("deadline: a read due at age 20 makes the shot late", late_of[search.seq] && found_of[search.seq] == '0);
     endtask
 
+    // Three held level-6 words whose two live nodes each join the level-7 list beside the live sibling of the
+    // path's node, and a fourth word that is read: the last held pair lands at the list's sixth and seventh
+    // entries as the path's compare lands. The insertion into slot 96 comes last and leaves level-5 word 3 and
+    // level-6 word 6 in the write registers. A search over the pieces of slots 64 to 95 alone leaves level-5
+    // word 2 and level-6 words 4 and 5 in the copies. The last search's path runs through slot 0, whose
+    // level-6 sibling holds slot 8.
+    task automatic test_held_pair_sixth();
+        op_t search;
+        int upper [4] = '{64, 72, 80, 88};
+        start_phase("held pair at the sixth entry", 1'b1, 1'b0);
+        run(piece_in(8, 100, 100, 200, 100));
+        foreach (upper[index]) run(piece_in(upper[index], 100, 1100, 200, 100));
+        run(piece_in(112, 100, 100, 200, 100));
+        run(piece_in(104, 100, 100, 200, 100));
+        run(piece_in(96, 100, 100, 200, 100));
+        wait_idle();
+        search = search_only(150, 1100, 10, 10);
+        run(search);
+        wait_idle();
+        search = search_only(151, 100, 10, 1100);
+        run(search);
+        finish_phase();
+        require("held pair at the sixth entry: all eight pieces found",
+            found_of[search.seq] == (slots(8, 64, 72, 80) | slots(88, 96, 104, 112)));
+    endtask
+
     // A new field clears every occupancy bit, so old bounds are never read again
     task automatic test_field_clear();
         op_t search;
@@ -1114,6 +1140,7 @@ module interval_tree_cached_tb;
         test_piece_after_jump();
         test_overflow();
         test_deadline();
+        test_held_pair_sixth();
         test_field_clear();
         test_throughput();
         test_random("random", 3000, 1'b1, 1'b0, 1'b0);
