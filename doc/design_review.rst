@@ -1192,3 +1192,14 @@ planted in a scratch copy. The rest were found in the runs of r47.
      - low
      - Both corrected.
      - None needed.
+   * - 107
+     - Found by the sign-off command's mutant check (r46, r47): survivor 106 of the control draw keeps entry 6
+       of the level-7 list for the operation one level up stale when a parent compared from the word cache
+       brings two children at entries 6 and 7.
+     - medium
+     - None needed in the RTL. A test that reaches the case was missing.
+     - The unit bench ``interval_tree_cached``, case "held pair at the sixth entry" (commit 300c34e): three held
+       level-6 words and a read one, the last held pair landing as the path's compare lands. It passes on the
+       design and fails with the mutant planted in a scratch copy, where the tree names slot 88 twice and
+       loses slot 104. The sign-off's check runs only the block's benches, so it still counts 106 as
+       surviving.

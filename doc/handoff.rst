@@ -52,10 +52,8 @@ Each timing model is written in a run of its own with only its corner loaded, fr
 constraints without ``set_driving_cell``, so that the drive of the clock port is not counted into every arc.
 The ``shift`` mode has constraints but no timing model.
 
-In run r46 (``make signoff`` on a clean checkout of commit 55981d6) the view chain took these times for all
-three revisions, beside the sign-off runs. The chain's two supply-feed steps failed in r46, because the 120
-and 125 MHz configurations still held the feed points of the earlier outline. They passed when run again on
-the layouts of r46 after commit 7f4ef31.
+In run r47 (``make signoff`` on a clean checkout of commit 40984cc) the view chain took these times for all
+three revisions, beside the sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -64,9 +62,9 @@ the layouts of r46 after commit 7f4ef31.
    * - Command
      - Time
    * - ``make handoff-all``, views and checks
-     - 1,606 s
+     - 1,321 s
    * - ``make handoff-check-faults-all``
-     - 39 s
+     - 27 s
 
 Pin access and antenna figures
 ------------------------------
@@ -103,7 +101,7 @@ arrival for setup and less the late arrival for hold.
 
 The budgets therefore assume these latencies from the clock port to the registers. You state them to the
 top, whose clock tree must reach the block's clock port this much earlier than the registers at the other
-end of each link for the budgets to hold. Both modes gave the same figures in run r46, and so did the 125 MHz
+end of each link for the budgets to hold. Both modes gave the same figures in run r47, and so did the 125 MHz
 revision, whose clock tree is frozen. The derivative's own figures are in its constraints.
 
 .. list-table::
@@ -116,26 +114,26 @@ revision, whose clock tree is frozen. The derivative's own figures are in its co
      - ``pclk`` mean
      - ``pclk`` early to late
    * - slow_1p08V_125C
-     - 1.951 ns
-     - 1.854 to 2.049 ns
-     - 0.940 ns
-     - 0.893 to 0.987 ns
+     - 1.983 ns
+     - 1.884 to 2.082 ns
+     - 0.958 ns
+     - 0.910 to 1.006 ns
    * - typ_1p20V_25C
-     - 1.217 ns
-     - 1.156 to 1.278 ns
-     - 0.588 ns
-     - 0.559 to 0.617 ns
+     - 1.235 ns
+     - 1.173 to 1.297 ns
+     - 0.610 ns
+     - 0.580 to 0.641 ns
    * - fast_1p32V_m40C
-     - 0.797 ns
-     - 0.758 to 0.837 ns
-     - 0.388 ns
-     - 0.368 to 0.407 ns
+     - 0.807 ns
+     - 0.767 to 0.847 ns
+     - 0.410 ns
+     - 0.390 to 0.431 ns
 
 Checking the views
 ------------------
 
 The check compares each view with the layout it came from. Its figures are those of the 120 MHz revision in
-run r46, in which the check passed on all three revisions and failed on each of its planted views.
+run r47, in which the check passed on all three revisions and failed on each of its planted views.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +166,7 @@ run r46, in which the check passed on all three revisions and failed on each of 
      - Worst setup and hold slack at each port with the hand-off constraints against the block's own, on
        ``final.odb`` with the corner's parasitics, in both modes
      - 0.15 ns below, 0.005 ns above
-     - 0.090 ns below (slow, ``out_data[7]``), 0.001 ns above (typical and fast)
+     - 0.094 ns below (slow, ``in_ready`` and ``scan_out[1]``), 0.001 ns above (fast)
    * - Timing models
      - Worst setup and hold slack at each port and the clock-to-output of each output, each model in a
        wrapper against ``aquifer_dcf_physical.v`` with the corner's parasitics, with the same constraints
@@ -189,18 +187,18 @@ The models carry each corner's own clock-to-output.
      - Model
      - Routed netlist
    * - slow_1p08V_125C
-     - 1.861 to 4.544 ns
-     - 1.859 to 4.540 ns
+     - 1.989 to 5.035 ns
+     - 1.988 to 5.030 ns
    * - typ_1p20V_25C
-     - 1.124 to 2.745 ns
-     - 1.123 to 2.742 ns
+     - 1.206 to 3.007 ns
+     - 1.205 to 3.004 ns
    * - fast_1p32V_m40C
-     - 0.722 to 1.728 ns
-     - 0.722 to 1.725 ns
+     - 0.779 to 1.859 ns
+     - 0.779 to 1.855 ns
 
 ``rst_n`` and ``presetn`` are listed misses of the model check. A model folds the clock tree into the setup
 of these inputs, while their ``set_max_delay -ignore_clock_latency`` gives the netlist no such credit, so the
-model shows 1.65 ns (``rst_n``) and 0.87 ns (``presetn``) more slack than the netlist at slow. Take the reset
+model shows 1.79 ns (``rst_n``) and 0.86 ns (``presetn``) more slack than the netlist at slow. Take the reset
 inputs' 8.0 ns bound from the netlist and parasitics, not from the model.
 
 ``make handoff-check-faults`` plants nine bad views from ``tests/cases/`` and two missing ones, and each
@@ -213,7 +211,7 @@ is caught. The derivative gets one bad view more, an abstract without the partia
    * - Planted view
      - Failure
    * - Abstract turned by 90 degrees
-     - size 1716.120 x 2728.800 um against a die of 2728.800 x 1716.120 um
+     - size 1723.680 x 2740.800 um against a die of 2740.800 x 1723.680 um
    * - ``in_valid`` on Metal4
      - pin ``in_valid`` lacks its Metal3 shape
    * - VSS pin left out
@@ -228,16 +226,16 @@ is caught. The derivative gets one bad view more, an abstract without the partia
    * - Reset bound without its reason
      - ``set_max_delay`` has no written reason above it
    * - Shot input budget without the clock latency
-     - ``in_data[10]`` setup slack 5.119 ns against 3.070 ns with the block's own constraints
+     - ``in_data[10]`` setup slack 5.207 ns against 3.125 ns with the block's own constraints
    * - Slow model given as the fast one
-     - clock-to-output 1.828 to 4.451 ns against 0.722 to 1.725 ns, 285 ports outside 0.05 ns
+     - clock-to-output 1.937 to 4.938 ns against 0.779 to 1.855 ns, 285 ports outside 0.05 ns
    * - Missing model, missing abstract
      - cannot read the file
 
 Not covered
 -----------
 
-The figures above are the 120 MHz revision's. In run r46 the views of the other two revisions passed the same
+The figures above are the 120 MHz revision's. In run r47 the views of the other two revisions passed the same
 check with the same tolerances, with the reset inputs again their only listed misses.
 
 .. list-table::
@@ -248,14 +246,14 @@ check with the same tolerances, with the reset inputs again their only listed mi
      - Budgets, largest gap
      - Timing models, largest gap
    * - ``aquifer_dcf_eco125``
-     - 0.100 ns below (slow, ``in_ready``), 0.001 ns above (typical and fast)
+     - 0.093 ns below (slow, ``out_data[0]``), 0.001 ns above (fast)
      - 0.033 ns (slow hold, ``apb_paddr[2]``)
    * - ``aquifer_dcf_compact125``
-     - 0.117 ns below (slow, ``scan_out[7]``), none above
-     - 0.034 ns (slow hold, ``apb_paddr[4]``)
+     - 0.086 ns below (typical, ``apb_prdata[14]``), none above
+     - 0.041 ns (slow hold, ``apb_paddr[7]``)
 
 The netlist without physical-only cells is not timed, because the parasitics name the antenna diodes that it
-leaves out (seven in the 120 and 125 MHz layouts, 203 in the derivative).
+leaves out (five in the 120 and 125 MHz layouts, 234 in the derivative).
 
 ``make signoff`` builds and checks the views of all three revisions, with the planted views of each, in its
 view chain. The derivative buffers each input port whose first gate lies far inside its core (the plan,

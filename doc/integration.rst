@@ -3,7 +3,7 @@ Aquifer-DCF integration notes
 
 Aquifer-DCF is a flat hard block in IHP SG13G2 that sits in the shot path between the fracture-and-sort stage
 and the shot formatter, with its APB slave and violation stream toward the north. It holds eight single-port
-SRAMs and 119,403 placed cells, routes its signals on Metal1 to Metal5, and brings its supplies up to straps
+SRAMs and 121,802 placed cells, routes its signals on Metal1 to Metal5, and brings its supplies up to straps
 on TopMetal1. TopMetal2 is left to the chip. The base revision, ``aquifer_dcf``, runs at 120 MHz. A second
 revision, ``aquifer_dcf_eco125``, is raised to 125 MHz by a timing ECO on the same layout. A third revision,
 ``aquifer_dcf_compact125``, is the block in a smaller outline for a
@@ -11,18 +11,18 @@ cost-reduced chip, with a REVISION register (see `Derivative in a smaller outlin
 ``aquifer_dcf_spare125``, ``aquifer_dcf_metal125`` and ``aquifer_dcf_rev2_125``) are not built by this tree.
 Their scripts and patches are kept, and they run at commit d21a9d9.
 
-The figures on this page come from run r46, ``make signoff`` on a clean checkout of commit 55981d6, which
-lays out all three revisions from the RTL and signs them off, unless they name another run. Release 1.4 (run
-r42 on commit 9a59c51) was laid out from the RTL of commit fd1ccea, before the word cache, and its layouts
-are not the ones described here. The design is not signed off. Four failing directed runs are left out of
-the sign-off's bench, one unit bench fails, and the die of the 120 MHz and 125 MHz revisions is larger than
-its limit (see Known limits and open items).
+The figures on this page come from run r47, ``make signoff`` on a clean checkout of commit 40984cc, which
+lays out all three revisions from the RTL and signs them off, unless they name another run. Releases 1.4 and
+1.5 (runs r42 and r46) were laid out from earlier RTL, and their layouts are not the ones described here. The
+design is not signed off. Three failing directed runs are left out of the sign-off's bench, one unit bench
+fails, the die of the 120 MHz and 125 MHz revisions is larger than its limit, and the derivative's clock
+skew is over its limit (see Known limits and open items).
 What the ports do, cycle by cycle, is in the interface specification. The inside of the block is in the plan.
 
 .. figure:: images/routed.png
    :width: 560
 
-   The routed layout of run r46, north up. The SRAMs are red and named
+   The routed layout of run r47, north up. The SRAMs are red and named
    by unit, the standard cells are shaded by placement density (dark where sparse), the clk tree is drawn in
    cyan and the pclk tree in green from their pins down to their last buffers, and every signal pin is
    marked in yellow on its edge. Signal wires are not drawn.
@@ -38,20 +38,20 @@ Outline
      - Value
      - Run
    * - Die
-     - 2,728.80 x 1,716.12 um (4.683 mm\ :sup:`2`), origin at the lower left corner
-     - r46
+     - 2,740.80 x 1,723.68 um (4.724 mm\ :sup:`2`), origin at the lower left corner
+     - r47
    * - Core (the rows)
-     - 2,708.64 x 1,693.44 um, from (10.08, 11.34) um
-     - r46
+     - 2,720.64 x 1,701.00 um, from (10.08, 11.34) um
+     - r47
    * - Utilization
      - 52.0% at the floorplan, 63.0% after routing
-     - r46
+     - r47
    * - Signal routing
      - Metal1 to Metal5, with the pins on Metal3 and Metal4
-     - r46
+     - r47
    * - Supply straps and pins
      - TopMetal1
-     - r46
+     - r47
    * - Free for the chip over the block
      - TopMetal2
      -
@@ -88,90 +88,90 @@ pins within a range follows the logic behind them, so take each pin's own positi
      - 80
      - Metal3
      - 480.06
-     - 1,375.50
+     - 1,385.58
    * - west
      - ``in_ready``, ``in_valid``
      - 2
      - Metal3
-     - 773.22
-     - 774.06
+     - 753.06
+     - 753.90
    * - east
      - ``out_data[79:0]``
      - 80
      - Metal3
-     - 352.38
-     - 580.86
+     - 342.30
+     - 544.74
    * - east
      - ``out_ready``, ``out_valid``
      - 2
      - Metal3
-     - 527.94
-     - 530.46
+     - 460.74
+     - 464.10
    * - north
      - ``apb_pwdata[31:0]``
      - 32
      - Metal4
      - 800.16
-     - 1,890.72
+     - 1,902.24
    * - north
      - ``apb_prdata[31:0]``
      - 32
      - Metal4
-     - 1,894.56
-     - 1,925.28
+     - 1,907.04
+     - 1,936.80
    * - north
      - ``apb_paddr[11:0]``
      - 12
      - Metal4
      - 804.00
-     - 1,929.12
+     - 1,940.64
    * - north
      - ``apb_pwrite``, ``apb_penable``, ``apb_psel``, ``apb_pready``, ``apb_pslverr``
      - 5
      - Metal4
-     - 1,863.84
-     - 1,896.48
+     - 1,875.36
+     - 1,906.08
    * - north
      - ``viol_data[31:0]``
      - 32
      - Metal4
-     - 1,413.60
-     - 1,860.96
+     - 1,405.92
+     - 1,872.48
    * - north
      - ``viol_ready``, ``viol_valid``
      - 2
      - Metal4
-     - 1,824.48
-     - 1,825.44
+     - 1,836.00
+     - 1,836.96
    * - north
      - ``pclk``
      - 1
      - Metal4
-     - 1,862.88
+     - 1,874.40
      - 
    * - north
      - ``presetn``
      - 1
      - Metal4
-     - 1,861.92
+     - 1,873.44
      - 
    * - south
      - ``clk``
      - 1
      - Metal4
-     - 1,163.04
+     - 1,172.64
      - 
    * - south
      - ``rst_n``
      - 1
      - Metal4
-     - 1,912.80
+     - 1,940.64
      - 
    * - south
      - ``test_mode``
      - 1
      - Metal4
-     - 1,594.08
+     - 1,488.48
      - 
    * - south
      - ``scan_en``
@@ -195,11 +195,11 @@ pins within a range follows the logic behind them, so take each pin's own positi
      - ``scan_out[7:0]``
      - 8
      - Metal4
-     - 1,308.00
-     - 1,318.56
+     - 1,294.56
+     - 1,304.16
 
 That makes 82 pins on the west edge, 82 on the east, 117 on the north and 20 on the south, all from the
-final DEF of r46, which the 125 MHz revision keeps. The 82 shot output pins take 228 um of the east edge,
+final DEF of r47, which the 125 MHz revision keeps. The 82 shot output pins take 202 um of the east edge,
 above the output-side SRAMs.
 
 Your router reaches each pin from outside the block on the pin's own layer. The abstract closes Metal1 to
@@ -220,7 +220,7 @@ Routing trial
 ~~~~~~~~~~~~~
 
 ``make trial`` places the 125 MHz abstract in a small top and routes to every signal pin, as a chip's router
-would. The top is 3,228.96 x 2,216.76 um, with the block fixed at (250.08, 250.32) um, so there are 250 um on
+would. The top is 3,240.96 x 2,224.32 um, with the block fixed at (250.08, 250.32) um, so there are 250 um on
 every side. Each of the 301 signal ports has a top pin on the die edge that faces its block pin, at the
 same position along the edge and on the same layer, and a cell of the top beside that pin, an
 ``sg13g2_buf_2`` driving each block input and an ``sg13g2_buf_1`` as the load of each block output. The top's
@@ -235,7 +235,7 @@ without them, so it does not show whether your top needs them. Your TopMetal2 st
    :widths: 50 50
 
    * - Criterion
-     - Result (run r46)
+     - Result (run r47)
    * - Global routing
      - no overflow
    * - Detailed routing
@@ -265,7 +265,7 @@ covers a pin in the same way before you trust its violation count on a closed ab
 
 The picture shows the top along the block's east edge (shaded), where the 82 shot output pins lie 0.84 um
 apart or more, with their wires across the margin to the loads and diodes beside the top pins, drawn by
-``make trial`` in run r46.
+``make trial`` in run r47.
 
 Supply
 ------
@@ -287,12 +287,12 @@ pitch of 75.6 um for each net, with an offset of 13.6 um. The places below are t
      - 36
      - 2.2 um
      - 61.48 um + n x 75.6 um, n = 0 to 35, the last at 2,707.48 um
-     - 11.12 to 1,705.00 um
+     - 11.12 to 1,712.56 um
    * - VSS
      - 36
      - 2.2 um
      - 23.68 um + n x 75.6 um, n = 0 to 35, the last at 2,669.68 um
-     - 11.12 to 1,705.00 um, some from 10.71 to 1,705.41 um
+     - 11.12 to 1,712.56 um, some from 10.71 to 1,712.97 um
 
 The block takes its supplies only where your TopMetal2 straps cross these straps. Run your straps east to
 west across the whole block, feed each of them from your grid at both ends, on the block's west and east
@@ -327,16 +327,16 @@ block.
      - 5 cuts of 0.9 um in one column
      - 5 cuts of 0.9 um in one column
 
-Both sets lie symmetrically about y = 841.05 um, 17.01 um below the middle of the block's height, with VSS half
-a pitch above VDD, and every strap crosses the TopMetal1 straps, which run from y = 11.12 um to 1,705.00 um.
+Both sets lie symmetrically about y = 841.05 um, 20.79 um below the middle of the block's height, with VSS half
+a pitch above VDD, and every strap crosses the TopMetal1 straps, which run from y = 11.12 um to 1,712.56 um.
 ``flow/chip_feed.tcl`` holds these figures, and ``make supply-feed`` writes the sign-off feed points from them
 and the routed layouts.
 
-The pitch and width follow from the rail current: 95.4 mW on the sustained workload at the typical corner at
-120 MHz, so 79.5 mA in each rail at 1.2 V. Shared evenly, each of the nine VDD straps carries 8.8 mA and each
-of the eight VSS straps 9.9 mA. A 10 um strap across the block has 0.0145 ohm/sq x 2,728.80 um / 10 um =
-3.96 ohm, and fed at both ends with its load spread evenly it drops I x R / 8 at its middle, 4.4 mV (0.36%)
-on VDD and 4.9 mV (0.41%) on VSS. A crossing of a 2.2 um TopMetal1 strap and a 10 um strap takes one column of
+The pitch and width follow from the rail current: 97.6 mW on the sustained workload at the typical corner at
+120 MHz, so 81.3 mA in each rail at 1.2 V. Shared evenly, each of the nine VDD straps carries 9.0 mA and each
+of the eight VSS straps 10.2 mA. A 10 um strap across the block has 0.0145 ohm/sq x 2,740.80 um / 10 um =
+3.97 ohm, and fed at both ends with its load spread evenly it drops I x R / 8 at its middle, 4.5 mV (0.37%)
+on VDD and 5.0 mV (0.42%) on VSS. A crossing of a 2.2 um TopMetal1 strap and a 10 um strap takes one column of
 five TopVia2 cuts (0.5 um enclosure, 1.06 um cut spacing), good for 50 mA, against at most 0.3 mA that an
 even crossing carries. At the kit's minimum TopMetal2 width of 2 um a crossing holds one cut and a strap drops
 five times as much, about 2% on VSS, which would leave the chip almost nothing of the 3%. Each strap end
@@ -346,7 +346,7 @@ carries about 5 mA against the 160 mA that TopMetal2 allows at 10 um. The 125 MH
 The static drop may reach 3% of the supply on each rail, 36 mV at 1.2 V, for the block and the chip together,
 since their drops add. The block's share was measured by the sign-off command's static IR analysis at the
 power of the sustained workload in the functional mode at the typical corner, with each rail held at its
-supply at the crossings above and nowhere else (run r46). The drop along the TopMetal1 straps between your
+supply at the crossings above and nowhere else (run r47). The drop along the TopMetal1 straps between your
 crossings is part of these figures. The table gives the 120 MHz revision. The 125 MHz revision's drop is in
 `The 125 MHz revision`_.
 
@@ -358,31 +358,31 @@ crossings is part of these figures. The table gives the 120 MHz revision. The 12
      - VDD
      - VSS
    * - Block drop, fed at the crossings
-     - 0.799 mV (0.067%)
-     - 0.887 mV (0.074%)
+     - 0.834 mV (0.070%)
+     - 1.030 mV (0.086%)
    * - Current a crossing
-     - 0.008 to 0.52 mA
-     - 0.025 to 0.80 mA
+     - 0.004 to 0.53 mA
+     - 0.035 to 0.81 mA
    * - Most loaded chip strap, at y
      - 13.7 mA, 1,441.05 um
-     - 21.1 mA, 1,541.05 um
+     - 20.9 mA, 1,541.05 um
    * - Its drop along TopMetal2, fed at both ends
      - 7.1 mV (0.59%)
-     - 9.6 mV (0.80%)
+     - 9.2 mV (0.77%)
 
 The load is not even. The band along the north edge draws the most, and the top VSS strap, which also serves
-the 164 um of TopMetal1 above it, carries twice the mean current. The block's worst points lie in that band
-too, near (1,157, 1,489) um on VDD and (1,346, 1,441) um on VSS. The strap drops in the table are worked out by
+the 172 um of TopMetal1 above it, carries twice the mean current. The block's worst points lie in that band
+too, near (1,093, 1,504) um on VDD and (812, 1,509) um on VSS. The strap drops in the table are worked out by
 hand from the current that the analysis gave each crossing, treated as point loads on a strap fed at both
-ends. The sign-off analysis does not contain TopMetal2 or TopVia2. The largest crossing current, 0.80 mA,
-drops 0.35 mV across its five cuts, and the TopMetal1 and TopVia1 shapes next to the crossings carry at most
-0.51 mA and 0.06 mA, far below their limits. Metal1 to Metal4 and their vias were not checked against their
+ends. The sign-off analysis does not contain TopMetal2 or TopVia2. The largest crossing current, 0.81 mA,
+drops 0.36 mV across its five cuts, and the TopMetal1 and TopVia1 shapes next to the crossings carry at most
+0.49 mA and 0.08 mA, far below their limits. Metal1 to Metal4 and their vias were not checked against their
 current limits.
 
-Taking the worst of each part, the block and your straps over it use 0.89 mV + 9.6 mV + 0.35 mV, about 10.8 mV
-or 0.90% of the supply, and about 11.3 mV at 125 MHz if the currents rise with the clock. That leaves about
-24.7 mV (2.1%) on each rail for your grid from the pads to the block's west and east edges and for the TopVia2
-of your own straps elsewhere. Of the 3% the block's own grid takes 0.074% at 120 MHz, so about 2.9% a rail is
+Taking the worst of each part, the block and your straps over it use 1.03 mV + 9.2 mV + 0.36 mV, about 10.6 mV
+or 0.88% of the supply, and about 11.0 mV at 125 MHz if the currents rise with the clock. That leaves about
+25.0 mV (2.1%) on each rail for your grid from the pads to the block's west and east edges and for the TopVia2
+of your own straps elsewhere. Of the 3% the block's own grid takes 0.086% at 120 MHz, so about 2.9% a rail is
 left for the chip's grid and TopVia2 as a whole.
 
 Clocks
@@ -406,37 +406,37 @@ all three.
      - ``pclk`` mean at registers
      - Run
    * - slow_1p08V_125C
-     - 2.128 ns
-     - 1.713 ns
-     - 0.415 ns
-     - 2.022 ns
-     - 0.960 ns
-     - r46
+     - 2.227 ns
+     - 1.657 ns
+     - 0.570 ns
+     - 2.059 ns
+     - 0.988 ns
+     - r47
    * - typ_1p20V_25C
-     - 1.337 ns
-     - 1.071 ns
-     - 0.266 ns
-     - 1.298 ns
-     - 0.610 ns
-     - r46
+     - 1.417 ns
+     - 1.035 ns
+     - 0.382 ns
+     - 1.322 ns
+     - 0.642 ns
+     - r47
    * - fast_1p32V_m40C
-     - 0.883 ns
-     - 0.696 ns
-     - 0.187 ns
-     - 0.878 ns
-     - 0.410 ns
-     - r46
+     - 0.950 ns
+     - 0.682 ns
+     - 0.268 ns
+     - 0.897 ns
+     - 0.441 ns
+     - r47
 
 The latest and earliest arrivals and the skew come from the project's own clock check (``make
-check-clock-tree``), over all 21,079 ``clk`` sinks with the eight SRAM clock pins, each arrival taken midway
+check-clock-tree``), over all 21,204 ``clk`` sinks with the eight SRAM clock pins, each arrival taken midway
 between its early and late value on the flow's extracted wires. The earliest sink at every corner is an SRAM
 clock pin, which is clocked early on purpose (the plan, section Clock tree). The mean arrivals come from the
 sign-off command, over the registers alone, without SRAMs and clock gates. The ports' registers lie within
-0.080 ns of the ``clk`` mean and within 0.018 ns of the ``pclk`` mean at every corner.
+0.265 ns of the ``clk`` mean and within 0.009 ns of the ``pclk`` mean at every corner.
 
 The two sources use different extractions. At the typical and fast corners the sign-off command places some
-port registers later than the own check's latest sink (1.359 against 1.337 ns, and 0.921 against 0.883 ns),
-so the own check's arrivals at those corners read low by up to about 0.04 ns.
+port registers later than the own check's latest sink (1.531 against 1.417 ns, and 1.072 against 0.950 ns),
+so the own check's arrivals at those corners read low by up to about 0.12 ns.
 
 To balance the three blocks, deliver ``clk`` to this block's pin earlier than to the neighbors' registers
 by the block's mean arrival at the corner that you balance at. Whatever offset remains between that mean
@@ -454,10 +454,10 @@ assume that every input is driven by sg13g2_buf_2 and that every output drives 1
 the clocks' drives exactly one buffer inside the block.
 
 The hand-off constraints give the same budgets as plain delays from the clock pins. They assume a mean
-``clk`` latency from the pin to the registers of 1.951 ns at slow, 1.217 ns at typical and 0.797 ns at fast,
-and a ``pclk`` latency of 0.940, 0.588 and 0.388 ns, in the 120 MHz and the 125 MHz revision (Hand-off views,
+``clk`` latency from the pin to the registers of 1.983 ns at slow, 1.235 ns at typical and 0.807 ns at fast,
+and a ``pclk`` latency of 0.958, 0.610 and 0.410 ns, in the 120 MHz and the 125 MHz revision (Hand-off views,
 section Port budgets and clock latency). These come from the flow's extraction, which reads the ``clk`` mean
-0.07 to 0.08 ns earlier than the sign-off command's at each corner, and the check of the views holds every
+0.08 to 0.09 ns earlier than the sign-off command's at each corner, and the check of the views holds every
 port's slack with them within 0.15 ns below and 0.005 ns above the block's own.
 
 .. list-table::
@@ -527,8 +527,8 @@ held at 0 in the functional mode and are not timed in it. The reset inputs have 
 the scan shift mode every port, the resets, ``scan_en`` and ``test_mode`` included, has 16.0 ns each way, 40%
 of 40 ns, against ``clk`` or ``pclk``.
 
-In r46 the 120 MHz revision meets every budget at every corner in both modes. Its worst functional setup slack
-over all paths is +0.131 ns at the slow corner, and its worst hold slack +0.077 ns at the fast corner. The
+In r47 the 120 MHz revision meets every budget at every corner in both modes. Its worst functional setup slack
+over all paths is +0.100 ns at the slow corner, and its worst hold slack +0.082 ns at the fast corner. The
 125 MHz revision's slacks against the 125 MHz column are in `The 125 MHz revision`_.
 
 Resets
@@ -598,8 +598,8 @@ and the SRAM enables are held off, so a shift never writes a memory. ``test_mode
 clock gates and bypasses both reset synchronizers. Keep ``rst_n`` and ``presetn`` high while you shift,
 because in test mode they clear the flops directly.
 
-Every one of the 21,414 functional flops is a scan flop (sg13g2_sdfrbpq_1) that shifts on the rising edge of
-its clock. The derivative's 97 spare flops are on no chain (see `Differences from the 125 MHz revision`_).
+Every one of the 21,539 functional flops is a scan flop (sg13g2_sdfrbpq_1) that shifts on the rising edge of
+its clock. The derivative's 100 spare flops are on no chain (see `Differences from the 125 MHz revision`_).
 There are eight chains, stitched by location after the first global placement. No chain crosses a clock
 domain, none ends on the first stage of a synchronizer, and none inverts, so a pattern comes out unchanged.
 
@@ -614,37 +614,37 @@ domain, none ends on the first stage of a synchronizer, and none inverts, so a p
      - Output
    * - 0
      - ``clk``
-     - 3,010
+     - 3,028
      - ``scan_in[0]``
      - ``scan_out[0]``
    * - 1
      - ``clk``
-     - 3,010
+     - 3,028
      - ``scan_in[1]``
      - ``scan_out[1]``
    * - 2
      - ``clk``
-     - 3,010
+     - 3,028
      - ``scan_in[2]``
      - ``scan_out[2]``
    * - 3
      - ``clk``
-     - 3,010
+     - 3,028
      - ``scan_in[3]``
      - ``scan_out[3]``
    * - 4
      - ``clk``
-     - 3,010
+     - 3,028
      - ``scan_in[4]``
      - ``scan_out[4]``
    * - 5
      - ``clk``
-     - 3,010
+     - 3,028
      - ``scan_in[5]``
      - ``scan_out[5]``
    * - 6
      - ``clk``
-     - 3,011
+     - 3,028
      - ``scan_in[6]``
      - ``scan_out[6]``
    * - 7
@@ -653,10 +653,10 @@ domain, none ends on the first stage of a synchronizer, and none inverts, so a p
      - ``scan_in[7]``
      - ``scan_out[7]``
 
-The lengths are those of the stitch report of r46, and the project's own scan check traced the same lengths
+The lengths are those of the stitch report of r47, and the project's own scan check traced the same lengths
 in the final netlist and shifted a pattern through every chain, with both clocks at 40 ns on the same edges.
-A full load therefore takes 3,011 shift cycles, 120.4 us at 25 MHz. The shift mode met its timing
-in r46 with a setup slack of +6.630 ns at the slow corner and a hold slack of +0.077 ns at the fast corner.
+A full load therefore takes 3,028 shift cycles, 121.1 us at 25 MHz. The shift mode met its timing
+in r47 with a setup slack of +7.083 ns at the slow corner and a hold slack of +0.083 ns at the fast corner.
 
 Only the shift is a timed mode. A capture cycle, with ``scan_en`` low and ``test_mode`` high, is in neither
 mode's constraints, so its timing has not been checked, and the project has generated no test patterns.
@@ -677,19 +677,20 @@ Revisions and clock rates
      - ``signoff/aquifer_dcf.toml``
      - 8.333 ns (120 MHz)
      - 20 ns
-     - SIGNOFF OPEN in r46 on the die limit, which is pending. Not signed off, also because the failing
+     - SIGNOFF OPEN in r47 on the die limit, which is pending. Not signed off, also because the failing
        directed runs are left out of its bench
    * - ``aquifer_dcf_eco125``
      - its own, with the base limits at 8.000 ns
      - 8.000 ns (125 MHz)
      - 20 ns
-     - SIGNOFF OPEN in r46 on the die limit, which is pending. Not signed off, also because the failing
-       directed runs are left out of its bench
+     - SIGNOFF FAIL in r47 on setup slack and on three clock buffers that its ECO round moved, and OPEN on
+       the die limit, which is pending
    * - ``aquifer_dcf_compact125``
      - its own, with the 125 MHz limits in a die of at most 4,000,000 um\ :sup:`2`
      - 8.000 ns (125 MHz)
      - 20 ns
-     - SIGNOFF PASS in r46. Not signed off while the failing directed runs are left out of its bench
+     - SIGNOFF PASS in r47. Not signed off while the failing directed runs are left out of its bench and
+       its own clock check fails on skew
 
 The writer allows 2.5 ``clk`` cycles a shot at both rates, that is 48 Mshot/s at 120 MHz and 50 Mshot/s at
 125 MHz. The interface specification, section Record order and timing, gives the block's cycles per 1,000
@@ -729,46 +730,47 @@ ports, the pins and the outline to it.
 
 So the ECO revision drops into the same place as the base revision, with the same outline, the same pins and
 the same clock tree. Its logic is proved equal to the same RTL, so it behaves the same in cycles, and only
-the time per cycle changes. One round made it (the plan, section Clock raise to 125 MHz).
+the time per cycle changes. One round makes it (the plan, section Clock raise to 125 MHz). In r47 that round
+does not close: sign-off finds 30 endpoints short by up to 0.058 ns, and three clock buffers of gated clocks
+that the round's legalization moved, so the revision ends SIGNOFF FAIL and is not for use from this run.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - Figure
-     - 125 MHz (r46)
-     - 120 MHz (r46)
+     - 125 MHz (r47)
+     - 120 MHz (r47)
    * - Sign-off verdict
-     - SIGNOFF OPEN, 29 checks passed, the die limit pending
+     - SIGNOFF FAIL, 27 checks passed: setup slack and the frozen clock tree fail, the die limit pending
      - see `Revisions and clock rates`_
    * - Worst setup slack, func, slow
-     - +0.058 ns
-     - +0.131 ns
+     - -0.058 ns
+     - +0.100 ns
    * - Worst hold slack, func, fast and slow
-     - +0.077 ns, +0.274 ns
-     - +0.077 ns, +0.274 ns
+     - +0.082 ns, +0.276 ns
+     - +0.082 ns, +0.275 ns
    * - ``clk`` insertion at slow, skew at slow, typical, fast (own check)
-     - the 120 MHz tree, unchanged
-     - 2.128 ns, 0.415, 0.266, 0.187 ns
+     - the 120 MHz tree, with three buffers moved by 0.48 to 1.44 um
+     - 2.227 ns, 0.570, 0.382, 0.268 ns
    * - ``clk`` mean arrival at the registers, slow, typical, fast
-     - 2.022, 1.298, 0.879 ns
-     - 2.022, 1.298, 0.878 ns
+     - 2.060, 1.322, 0.897 ns
+     - 2.059, 1.322, 0.897 ns
    * - Power on the sustained workload, typical
-     - 99.3 mW
-     - 95.4 mW
+     - 101.6 mW
+     - 97.6 mW
    * - Static IR drop, VDD and VSS
-     - 0.069%, 0.077%
-     - 0.067%, 0.074%
+     - 0.072%, 0.090%
+     - 0.070%, 0.086%
    * - Compare points left to random simulation in the comparison with the RTL
-     - 75 of 66,259
-     - 75 of 66,259
+     - 73 of 66,634
+     - 73 of 66,634
    * - Standard cells added, resized, moved since the base, by the round's own count
-     - 0, 109, 108, so 193 cells (0.16% of 119,396)
+     - 107, 528, 961, so 1,443 cells (1.18% of 121,797)
      - 
 
-The mean arrivals are the sign-off command's. The clock tree is frozen, so the 125 MHz port budgets count from
-the same arrivals as the 120 MHz ones do. The setup margin is thin (the plan, section Rounds), which matters
-if you take the block's timing model at a corner or derate other than the sign-off's.
+The mean arrivals are the sign-off command's. The clock tree is frozen but for the three moved buffers, so
+the 125 MHz port budgets count from the same arrivals as the 120 MHz ones do.
 
 LATE shots
 ----------
@@ -793,9 +795,9 @@ reach the lookup late, and LATE shots come in runs (run r18).
      - Run
    * - Sustained workload of the plan, both readies high
      - 4,000
-     - 52
-     - 1.30%
-     - r46
+     - 44
+     - 1.10%
+     - r47
 
 A LATE shot is not checked against its neighbors, so an overdose in it is neither cut nor reported as
 OVERDOSE. When the
@@ -810,12 +812,12 @@ Derivative in a smaller outline
 REVISION tie cells). It runs ``clk`` at 8.000 ns with every limit of the 125 MHz revision, and its ports, their
 edges and their order on each edge are those of the 120 MHz and 125 MHz layouts. Every layer is new, laid out
 from synthesis in its own outline (the plan, section Derivative in a smaller outline). The figures below come
-from run r46.
+from run r47.
 
 .. figure:: images/compact125_routed.png
    :width: 560
 
-   The routed derivative of run r46, with its input port buffers, drawn
+   The routed derivative of run r47, with its input port buffers, drawn
    as the layout above. Its SRAMs keep their corners and orientations in the smaller core.
 
 .. list-table::
@@ -827,25 +829,28 @@ from run r46.
      - Run
    * - Die
      - 2,520.96 x 1,583.82 um (3.993 mm\ :sup:`2`), origin at the lower left corner
-     - r46
+     - r47
    * - Core (the rows)
      - 2,500.80 x 1,561.14 um, from (10.08, 11.34) um
-     - r46
+     - r47
    * - Utilization
-     - 62.8% at the floorplan, 75.0% after routing
-     - r46
+     - 63.3% at the floorplan, 75.4% after routing
+     - r47
    * - Setup and hold slack at 8.000 ns
-     - +0.001 ns at slow, +0.084 ns hold at fast
-     - r46
+     - +0.093 ns at slow, +0.064 ns hold at fast
+     - r47
    * - ``clk`` insertion and skew, slow (own check)
-     - 2.131 ns and 0.463 ns, against 2.128 ns and 0.415 ns in the 120 MHz revision
-     - r46
+     - 2.488 ns and 0.733 ns, over the skew limit of 0.6 ns, against 2.227 ns and 0.570 ns in the 120 MHz
+       revision
+     - r47
    * - Power on the sustained workload, typical
-     - 99.6 mW
-     - r46
+     - 101.0 mW
+     - r47
 
-The setup margin at the slow corner is +0.001 ns, so a timing model of the derivative taken at a corner or
-derate other than the sign-off's can show a violation.
+The derivative's skew at the slow corner comes from twelve capture flops of tree level 8
+(``u_tree.u_level8.captured``), which sit behind one leaf buffer of the clock tree at 2.483 to 2.488 ns. Every
+other sink arrives by 2.355 ns, 0.600 ns after the earliest. The timing checks of the sign-off command, which
+times the propagated clocks, pass.
 
 Pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -871,8 +876,8 @@ their places of the 120 MHz layout. The positions below are pin centers along th
    * - east
      - ``out_data[79:0]``, ``out_ready``, ``out_valid``
      - 82
-     - 352.38
-     - 580.86
+     - 342.30
+     - 544.74
    * - north
      - APB, violation stream, ``pclk``, ``presetn``
      - 117
@@ -897,34 +902,34 @@ at y 91.91 um + n x 200 um for VDD (n = 0 to 7) and at y 191.91 um + n x 200 um 
 net then has one strap less than over the 120 MHz outline, since the next one would lie outside the die.
 The crossings give 264 VDD and 231 VSS feed points, which ``signoff/aquifer_dcf_compact125.toml`` lists and
 ``make supply-feed-compact125`` writes from ``flow/chip_feed_compact125.tcl``. With these, sign-off finds a
-static drop of 0.91 mV (0.075%) on VDD and 1.00 mV (0.083%) on VSS.
+static drop of 1.30 mV (0.108%) on VDD and 0.98 mV (0.082%) on VSS.
 
 Differences from the 125 MHz revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - REVISION at 0x024 reads 1 (the interface specification, section Registers).
 - The clock tree is its own, so the port budgets of the hand-off constraints count from a mean ``clk``
-  arrival of 1.997 ns at the slow corner, where the 125 MHz revision's count from 1.951 ns. Take the
+  arrival of 2.058 ns at the slow corner, where the 125 MHz revision's count from 1.983 ns. Take the
   derivative's own constraints and timing models.
 - Each REVISION bit comes from a tie cell of its own (``revision_bit0_tie`` to ``revision_bit3_tie``) through a
   multiplexer of its own, so a later metal-only change sets any bit by moving one wire to a tie cell of the
   other kind.
 - Each input port whose first gate would lie more than 400 um inside drives a buffer (``port_buffer*``,
-  ``sg13g2_buf_4``) just inside the core instead, 108 of the 144 input ports, so an input pin's load is one
+  ``sg13g2_buf_4``) just inside the core instead, 103 of the 144 input ports, so an input pin's load is one
   gate and a short wire. The 125 MHz revision keeps its port wires. Take the pin capacitances from the
   derivative's own timing models (the plan, section Input port buffers).
-- The derivative holds 97 groups of 15 spare cells (1,455 spares), fixed in place before detailed
-  placement, with every spare input tied and every output open. The 97 spare flops are on no scan chain and
+- The derivative holds 100 groups of 15 spare cells (1,500 spares), fixed in place before detailed
+  placement, with every spare input tied and every output open. The 100 spare flops are on no scan chain and
   no clock tree, so the chains and their lengths are those of `Test mode and scan`_. Every spare instance
   name starts with ``spare_`` and then names its group. A logic cell outside the channels has a group within
-  144.3 um, and one in a channel within 246.0 um (the plan, section Spare cells).
+  140.4 um, and one in a channel within 235.5 um (the plan, section Spare cells).
 
 Routing trial of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make trial-compact125`` runs the trial of `Routing trial`_ on the derivative's abstract: a top of 3,021.12 x
 2,084.46 um with the block at (250.08, 250.32) um, the derivative's own TopMetal2 straps (264 VDD and 231 VSS
-vias onto its pins), and a cell and a diode beside each of the 301 top pins. In run r46 it passed every
+vias onto its pins), and a cell and a diode beside each of the 301 top pins. In run r47 it passed every
 criterion: global routing without overflow, detailed routing with 0 violations, 301 of 301 block pins reached,
 0 places within spacing of the obstructions, the router's antenna check with 303 diodes, the 301 placed ones
 and 2 added by repair, and 0 markers in both the kit's antenna deck and its stricter copy.
@@ -933,29 +938,34 @@ and 2 added by repair, and 0 markers in both the kit's antenna deck and its stri
    :alt: The derivative's trial top along the block's east edge, with the shot output pins and their wires
 
 The picture shows the trial top along the derivative's east edge (shaded), where the 82 shot output pins keep
-the places of the full-size layout, drawn by ``make trial-compact125`` in run r46.
+the places of the full-size layout, drawn by ``make trial-compact125`` in run r47.
 
 Known limits and open items
 ---------------------------
 
-- The design is not signed off. The directed runs ``dense_alone``, ``dense_cached_eight``, ``stored_cached``
-  and ``suspect_pair_late_ahead`` fail, and the sign-off configurations leave them out of their bench because
+- The design is not signed off. The directed runs ``dense_alone``, ``dense_cached_eight`` and
+  ``suspect_pair_late_ahead`` fail, and the sign-off configurations leave them out of their bench because
   the mutant and coverage checks need every run to pass. ``dense_alone`` shows close small shots that are not
-  dose-checked, and ``stored_cached`` shows that stored shots over eight cached pieces are still mostly LATE.
-  The unit bench ``interval_tree`` of ``make units`` fails too, because its model has no word cache. Its
-  variant with the cache in the model, ``interval_tree_cached``, passes.
-- The die of the 120 MHz and 125 MHz revisions is 4,682,948 um\ :sup:`2` at the specification's starting
+  dose-checked. The unit bench ``interval_tree`` of ``make units`` fails too, because its model has no word
+  cache. Its variant with the cache in the model, ``interval_tree_cached``, passes.
+- The die of the 120 MHz and 125 MHz revisions is 4,724,262 um\ :sup:`2` at the specification's starting
   utilization of 52%, over the die limit of 4,550,000 um\ :sup:`2`. That limit was set at RTL freeze from the
-  outline at 52% of the RTL before the word cache (the plan, section Word cache), which adds 5,250 cells (run
-  r45). The limit is listed as pending until the outline is set again, so both revisions end SIGNOFF OPEN in
-  run r46, and neither is signed off.
+  outline at 52% of the RTL before the word cache (the plan, section Word cache). The word cache and the
+  passed slots add 6,543 cells (run r47). The limit is listed as pending until the outline is set again, so
+  the 120 MHz revision ends SIGNOFF OPEN in run r47, and it is not signed off.
+- The 125 MHz revision ends SIGNOFF FAIL in run r47: its ECO round leaves 30 endpoints short by up to
+  0.058 ns and moved three buffers of gated clocks, which the frozen clock tree forbids. It is not for use
+  from that run (`The 125 MHz revision`_).
+- The derivative's own clock check fails in run r47: twelve capture flops of tree level 8 arrive 0.733 ns
+  after the earliest sink at the slow corner, over the skew limit of 0.6 ns (`Derivative in a smaller
+  outline`_).
 - The routing trials used the 125 MHz abstract and the derivative's. The 120 MHz abstract has the same
   outline, pins and obstructions as the 125 MHz one, and its view check passes, but it was not routed to.
 - The drop along your TopMetal2 straps and across TopVia2 is worked out by hand from the sign-off
   analysis' crossing currents, not measured. Metal1 to Metal4 and their vias were not checked against
   their current limits.
 - The own clock check and the sign-off command disagree at the typical and fast corners by up to about
-  0.04 ns, as described under `Clocks`_.
+  0.12 ns, as described under `Clocks`_.
 - At the fast corner the SRAMs are timed with the kit's 1.32 V, -55 C views, the nearest to the cells'
   -40 C corner.
 - Capture cycles in test mode are not timed, and no test patterns exist.
@@ -966,14 +976,16 @@ Known limits and open items
   such a part from one built from this tree's RTL, which gives every piece its own tag, because their
   registers read the same.
 - DRC ran without the extra rule sets of the kit's deck.
-- Four mutants survive the mutation check of every revision's sign-off in run r46, mutants 5 and 7 of the
+- Four mutants survive the mutation check of every revision's sign-off in run r47, mutants 5 and 7 of the
   whole block's 30 and mutants 96 and 106 of the control draw's 20. The first three make the same changes as
   survivors 6, 25 and 94 of the design review, row 90, which were reasoned, not proved, to leave the ports
   unchanged on the RTL before the word cache. Mutant 106 inverts a compare of the level-7 parent list for
-  cached words, and whether it can change what the ports show has not been worked out.
+  cached words. The unit bench ``interval_tree_cached`` fails on it in its case "held pair at the sixth
+  entry", where the tree names one parent twice and loses another, but the sign-off's mutation check runs
+  only the block's benches, and no run at the block's ports has shown it.
 - Sign-off's comparison of the final netlist with the RTL leaves some compare points to random simulation in
   every revision (`The 125 MHz revision`_). Only the equivalence checker's separate proofs of the ECO round's
-  netlist and of the derivative's final netlist are complete (run r46).
+  netlist and of the derivative's final netlist are complete (run r47).
 - Some directed cases of the top bench accept LATE where the search reads extra words (the design review,
   rows 5 and 28).
 - Dense shots that lie close together in y without overlapping, within one or two 2,048-unit bands of y, are
@@ -985,9 +997,9 @@ Known limits and open items
   and cuts offered at the full input rate, this tree's RTL can therefore give more LATE shots. In a scratch
   trial in the simulator, one seed gave 375 of 400 shots LATE on the RTL of commit 0bcba38 and 294 on that of
   fd1ccea. No committed test runs such a mix.
-- In the derivative's four channels between facing SRAMs a logic cell can lie up to 246.0 um from the
+- In the derivative's four channels between facing SRAMs a logic cell can lie up to 235.5 um from the
   nearest spare group, so a metal-only fix there needs a longer wire than elsewhere.
-- Global routing leaves 1,034 tracks over the router's adjusted capacity on 546 gcell edges in the 120 MHz
-  layout, about half of them between the north-east tree SRAMs, and 1,018 tracks on 638 gcell edges in the
+- Global routing leaves 1,476 tracks over the router's adjusted capacity on 794 gcell edges in the 120 MHz
+  layout, about half of them between the north-east tree SRAMs, and 1,435 tracks on 882 gcell edges in the
   derivative, more than half of them between the north-west tree SRAMs. Every gcell edge has free tracks left.
-  Detailed routing clears them, and the routing and DRC checks pass (run r46).
+  Detailed routing clears them, and the routing and DRC checks pass (run r47).

@@ -346,10 +346,10 @@ acceptance to its first record, both readies stay high, however recently an earl
 
 A shot can be LATE when stored pieces lie near it, or near one of the 20 shots accepted before it, in the
 tree's coarse bounds (1,024-unit y blocks and 16-unit x blocks), even when none of them overlaps it, when one
-of those shots was cut or split, and when the shots ahead of it take three lane beats each while some of its
-candidates are not cached. On the sustained workload of the plan 52 shots in 4,000 are LATE, and 1,000
-shots take 2,476 cycles (run r45). Most of them are shots whose missed neighbors could not all be read from
-the window in time.
+of those shots was cut or split, and, with three lanes, when the shots ahead of it each overlap seven or eight
+stored pieces while it meets stored pieces that the shots just before it did not meet. On the sustained
+workload of the plan 44 shots in 4,000 are LATE, and 1,000 shots take 2,471 cycles (run r47). In 42 of them
+the missed neighbors could not all be read from the window in time.
 
 The block accepts one shot every two cycles at most. With every neighbor cached it takes one shot every two
 cycles, and with three lanes a shot with seven or eight neighbors takes a third cycle for its lane beats. The

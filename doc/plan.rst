@@ -881,8 +881,8 @@ Sizes and margins
 The eight macros cover 604,059 um\ :sup:`2`. Two 784.48 um macros side by side with a 130 um gap need
 1,699 um of width. The core is sized so that the standard cells of the scan netlist fill 52% of the core area
 outside the macros, with the width held at least at 1,700 um and the aspect ratio between 1.55 and 1.65. In
-run r46 the scan netlist's 2,069,702 um\ :sup:`2` of cells give a core of 2,708.64 x 1,693.44 um (aspect
-1.599) inside a die of 2,728.80 x 1,716.12 um, that is 4,682,948 um\ :sup:`2`. This outline is over the
+run r47 the scan netlist's 2,091,156 um\ :sup:`2` of cells give a core of 2,720.64 x 1,701.00 um (aspect
+1.599) inside a die of 2,740.80 x 1,723.68 um, that is 4,724,262 um\ :sup:`2`. This outline is over the
 specification's die limit of 4,550,000 um\ :sup:`2`, which was set at RTL freeze from the outline at 52% of
 the RTL before the word cache. The limit is pending until the outline is set again. The figures of the first
 synthesis are in the run records.
@@ -916,7 +916,7 @@ Clock raise to 125 MHz
 The 125 MHz revision, aquifer_dcf_eco125, is the routed 120 MHz layout after timing ECO rounds. A round may
 only resize standard cells and add or remove buffers, hold delay cells included. The RTL, the macros, the
 flip-flops, the clock tree and the pins stay as they are, and all rounds together may add, remove, resize or
-move at most 4% of the base layout's standard cells (119,396 of them in run r46, fill and antenna diodes
+move at most 4% of the base layout's standard cells (121,797 of them in run r47, fill and antenna diodes
 aside). Every
 round is proved equal to the RTL and signed off on its own limits, which are the base limits with ``clk`` at
 8.0 ns and a setup uncertainty of 0.24 ns. The port budgets scale with the period, to 3.2 ns on shot inputs,
@@ -1024,8 +1024,8 @@ clock-to-output of 6.797 ns, launched at 2.066 ns and captured at 2.012 ns with 
 where the base layout uses 0.560 ns. For the shot inputs the launch is the 3.2 ns budget counted from the mean
 clock arrival. No class has a floor above 8.0 ns. The register classes that miss do so by 0.207 ns at most
 with over 6.8 ns of logic and wire, and the main read by 0.069 ns on its wire, so sizing and buffering can
-close every one of them. At the start of round 1 in run r46, the flow's own timing of that run's base layout
-at 8.0 ns gives a worst slack of -0.227 ns and a total of -0.986 ns.
+close every one of them. At the start of round 1 in run r47, the flow's own timing of that run's base layout
+at 8.0 ns gives a worst slack of -0.214 ns and a total of -18.503 ns.
 
 Rounds
 ~~~~~~
@@ -1049,30 +1049,32 @@ downwards, for 0.007 ns, and touched 4.21% of the base, over the limit.
      - Setup, slow (ns)
      - Hold, fast (ns)
    * - 1
-     - 0
-     - 109
-     - 108
-     - 193 (0.16%)
-     - +0.026
-     - +0.101
+     - 107
+     - 528
+     - 961
+     - 1,443 (1.18%)
+     - -0.027
+     - +0.088
 
-The figures of round 1 are those of run r46: the counts of ``eco/touched.py``, which counts a cell that was
+The figures of round 1 are those of run r47: the counts of ``eco/touched.py``, which counts a cell that was
 resized and moved once, and the slacks of the round's own timing on the flow's extraction. Sign-off's figures
-of the revision are in the integration notes, section The 125 MHz revision. The remaining worst paths are
-the window's main SRAM reads.
+of the revision are in the integration notes, section The 125 MHz revision. In r47 the round does not close:
+one path into the dose checker stays 0.027 ns short in the flow's timing, sign-off finds 30 endpoints short
+by up to 0.058 ns, most in the window allocator, and the round's legalization moved three buffers of gated
+clocks, which the frozen clock tree forbids. A second round, and holding every clock buffer, are open.
 
 Derivative in a smaller outline
 -------------------------------
 
-A cost-reduced chip takes the block into a slot of at most 4,000,000 um\ :sup:`2`, 14.6% below the
-4,682,948 um\ :sup:`2` of the released layouts. The derivative aquifer_dcf_compact125 is laid out from the
+A cost-reduced chip takes the block into a slot of at most 4,000,000 um\ :sup:`2`, 15.3% below the
+4,724,262 um\ :sup:`2` of the released layouts. The derivative aquifer_dcf_compact125 is laid out from the
 copy of the RTL with the REVISION register, which reads 1 (see `REVISION tie cells`_).
 It has the same eight macros, ports, pin edges and pin order, clocks and modes as the released layouts, and
 every limit of aquifer_dcf_eco125 but two. It has no touched-cell
 goal, since every layer is new, and its die holds at most 4,000,000 um\ :sup:`2`. ``make compact125`` builds
 it from synthesis at 8.0 ns with the released flow and settings of its own, ``flow/compact125_settings.tcl``,
 which read ``flow/settings.tcl`` and change the values below. The figures in this section are those of run
-r46.
+r47.
 
 Outline
 ~~~~~~~
@@ -1091,30 +1093,30 @@ this size only where a settings file sets ``core_size``, so the released floorpl
      - Derivative
      - Change
    * - Core, um
-     - 2,708.64 x 1,693.44
+     - 2,720.64 x 1,701.00
      - 2,500.80 x 1,561.14
-     - -207.84 x -132.30
+     - -219.84 x -139.86
    * - Core area, um\ :sup:`2`
-     - 4,586,919
+     - 4,627,809
      - 3,904,099
-     - -682,820
+     - -723,710
    * - Die area, um\ :sup:`2`
-     - 4,682,948
+     - 4,724,262
      - 3,992,747
-     - -14.7%
+     - -15.5%
    * - Middle gap between the macro columns, um
-     - 1,139.68
+     - 1,151.68
      - 931.84
-     - -207.84
+     - -219.84
    * - Cells of the scan netlist, share of the core outside the macros
      - 52.0%
-     - 62.8%
-     - +10.8 points
+     - 63.3%
+     - +11.3 points
 
 The macros cover 604,059 um\ :sup:`2` in both, so all of the area comes out of the open core between the
 corners, where the cache, lanes, dose checker and re-fracture sit. The width comes out of the middle gap, and
 the height out of the space between the north and south macro stacks. The derivative's starting utilization,
-62.8% with 2,073,306 um\ :sup:`2` of scan-netlist cells, replaces the 52% of the released revisions, and the
+63.3% with 2,088,044 um\ :sup:`2` of scan-netlist cells, replaces the 52% of the released revisions, and the
 floorplan stops with a message if the cells would fill more than 64% of the core outside the macros, since
 synthesis at 8.0 ns can add cells. The project's floorplan check holds the derivative to its fixed core, a die
 of at most 4,000,000 um\ :sup:`2`, a utilization of at least 58.7% at placement and the aspect ratio between
@@ -1141,19 +1143,19 @@ old place where the edge leaves room, else from the low end with the spacing sca
    * - West
      - 82
      - 479.6 to 1,246.1
-     - 0.856
+     - 0.846
    * - East
      - 82
-     - 352.4 to 580.9
+     - 342.3 to 544.7
      - unchanged
    * - North
      - 117
      - 799.7 to 1,721.3
-     - 0.817
+     - 0.808
    * - South
      - 20
      - 799.7 to 1,721.3
-     - 0.817
+     - 0.808
 
 Sign-off compares the ports and the pin order on each edge with the released placed layout (its
 ``[frozen]`` table keeps ``ports`` and ``pin_order``).
@@ -1173,8 +1175,8 @@ tie cell (``revision_bitN_tie``, a tie-high for bit 0 and tie-lows for bits 1 to
 (``revision_bitN_mux``) in front of ``u_registers.read_data[N]``. The multiplexer passes the old data input
 except in that read, where it passes the tie cell. A later metal-only change sets any bit by moving one wire
 to a spare tie cell of the other kind. The floorplan holds the 21 cells named ``revision_*`` from every repair,
-and the step's netlist and the routed one are proved equal to the patched RTL. The netlist has 91,335 logic
-cells (95,921 in all) and 21,414 flip-flops, against 91,318 from synthesis at 8.0 ns.
+and the step's netlist and the routed one are proved equal to the patched RTL. The netlist has 92,005 logic
+cells (96,684 in all) and 21,539 flip-flops, against 91,988 from synthesis at 8.0 ns.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1198,13 +1200,13 @@ the mean place of each unit's registers: three beside the APB registers (``u_reg
 allocator (``u_window.u_allocator``) and two beside the window manager as a whole (``u_window``). The stage
 then finds the logic cell farthest from any group and adds a group beside it while that cell is more than
 145 um away, 5 um inside the reach (``spare_reach_margin``). The margin is needed because legalization among
-the dense cells moves a spare up to 138.7 um from its point, which can take a logic cell that was within
-150 um of the point out of its group's reach. Eight groups were added so, which makes 97 groups and 1,455
+the dense cells moves a spare up to 145.2 um from its point, which can take a logic cell that was within
+150 um of the point out of its group's reach. Eleven groups were added so, which makes 100 groups and 1,500
 spares. Measured in a straight line from each logic cell's center to the center of its nearest group, the
-farthest logic cell outside the channels is 144.3 um from a group.
+farthest logic cell outside the channels is 140.4 um from a group.
 
 The channels between facing SRAMs are the exception. The tree paths and the SRAM pins' wires squeeze through
-them, so no spare may stand there, and a logic cell in a channel can be 246.0 um from a group. A fix in a
+them, so no spare may stand there, and a logic cell in a channel can be 235.5 um from a group. A fix in a
 channel therefore needs a longer wire, or a spare buffer to drive it, than a fix elsewhere.
 
 Each group holds 15 cells. The mix follows what a late fix needs: a few gates that together make any small
@@ -1266,7 +1268,7 @@ Every instance name of a spare starts with ``spare_``, then the group (``spare_g
 the cell's place in it (``nand2_0``, ``flop``, ``tiehi``). The stage writes each group's kind and center to
 ``spare_groups.txt`` in the layout's reports folder.
 
-The 1,455 spares are 1.52% of the 95,913 standard cells of the stitched netlist, and the stage stops if the
+The 1,500 spares are 1.55% of the 96,676 standard cells of the stitched netlist, and the stage stops if the
 spares would fall outside 1% to 2% of them. The reach is 150 um, because a reach of 100 um needed about 4% of
 the base's cells (the design review, row 59). Spares are not counted as logic cells.
 
@@ -1275,7 +1277,7 @@ a flop named ``spare_*`` whose clock pin is tied, counts the idle spares out of 
 both counts. A spare flop with its clock pin on a clock net fails it (``make check-floorplan-compact125-faults``,
 with the planted fault ``tests/cases/floorplan_spare_flop_clocked.awk``). The flow's constraint check, which
 stops a stage on an untimed register, leaves out a ``spare_*`` flop whose clock pin a tie cell holds and states
-the count (``check: 97 spare flops left untimed``). A spare flop on a clock net still stops it.
+the count (``check: 100 spare flops left untimed``). A spare flop on a clock net still stops it.
 
 Margins and the last ECO stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1284,24 +1286,23 @@ The released design never met 8.0 ns from the flow alone, and sign-off extracted
 0.055 ns worse than the flow. The derivative's repair therefore keeps 0.05 ns of setup margin at placement,
 at the clock tree and on the global routes, and 0.10 ns on the extracted wires. A last ECO stage on the routed
 database (``eco/compact125_round.tcl``) sizes and buffers the paths left below 0.10 ns on each corner's
-extracted wires, as the 125 MHz revision's round does. In run r46 the flow ended at +0.030 ns of setup slack
-at the slow corner. After placing the port buffers below, the ECO stage found 104 endpoints below its margin.
-Its repair was taken back, because timed in full it ended worse than it began, and the stage added the port
-buffers alone. Sign-off read +0.001 ns.
+extracted wires, as the 125 MHz revision's round does. In run r47 the flow ended at +0.128 ns of setup slack
+at the slow corner, above the stage's margin, so the stage added the port buffers below alone. Sign-off read
++0.093 ns.
 
 Input port buffers
 ~~~~~~~~~~~~~~~~~~
 
 In the smaller outline the placer puts many input registers far from their pins, and the flow's repair, which
-holds each input port on one buffer, places that buffer along the wire. In run r46, 108 of the 144 input ports
-had a load more than 400 um, the flow's longest wire, from the pin, the farthest 1,424 um away. A timing model
+holds each input port on one buffer, places that buffer along the wire. In run r47, 103 of the 144 input ports
+had a load more than 400 um, the flow's longest wire, from the pin, the farthest 1,270 um away. A timing model
 can only give such a pin the wire's whole capacitance, so its input arcs drift from the routed netlist as the
 wire grows, toward the hand-off views' tolerance of 0.05 ns, and in the direction that shows a top hold margin
 that the block does not have. Before its repair, the last ECO stage (``eco/compact125_ports.tcl``) therefore puts an
 ``sg13g2_buf_4`` just inside the core beside each input port whose farthest load lies beyond 400 um, holds the
 short port wire from repair as the flow does, legalizes the new buffers with every other cell held, and routes
-the changed nets again. The repair then times them on extracted wires. In run r46 it added 108 buffers, each
-legalized within 30.5 um of its place, and the models' largest gap is 0.034 ns. The released layouts keep
+the changed nets again. The repair then times them on extracted wires. In run r47 it added 103 buffers, each
+legalized within 31.5 um of its place, and the models' largest gap is 0.041 ns. The released layouts keep
 their port wires, whose models lie within 0.033 ns.
 
 Congestion
@@ -1314,18 +1315,18 @@ stage, by region.
 .. figure:: images/compact125_congestion.png
    :width: 560
 
-   Global routing congestion of run r46, north up: SRAMs in red, and the gcell edges over the router's
+   Global routing congestion of run r47, north up: SRAMs in red, and the gcell edges over the router's
    adjusted capacity in yellow (one track), orange (two or three) and magenta (four or more). Drawn by
    ``flow/congestion_picture.py`` (``make compact125-pictures``).
 
-The global route ends with 1,018 tracks over the adjusted capacity on 638 gcell edges, every one of them with
-free tracks left, and 1.0% of the die is above what detailed routing can fill. More than half of the overflow,
-552 tracks, lies in the north-west tree channel between the level 7 and level 8 SRAMs. Another 141 tracks lie
-along the east core edge beside the level 5 SRAM, where the SRAMs sit flush with the core and only the 10 um
-margin to the die edge is left. The rest is spread over the north-east tree channel, the open core and the
-core beside the north macro stacks. The released layout has 1,034 such tracks. The detailed router cleared
-every violation by its sixth pass. The channels keep their minimum height, because a wider channel takes its
-height from the open core that the outline is short of.
+The global route ends with 1,435 tracks over the adjusted capacity on 882 gcell edges, every one of them with
+free tracks left, and 0.7% of the die is above what detailed routing can fill. More than half of the overflow,
+763 tracks, lies in the north-west tree channel between the level 7 and level 8 SRAMs. Another 197 tracks lie
+along the west core edge beside the level 7 SRAM and 141 along the east core edge beside the level 5 SRAM,
+where the SRAMs sit flush with the core and only the 10 um margin to the die edge is left. The rest is spread
+over the open core, the north-east tree channel and the core beside the north macro stacks. The released
+layout has 1,476 such tracks. Detailed routing ends with no violations. The channels keep their minimum
+height, because a wider channel takes its height from the open core that the outline is short of.
 
 Supply
 ~~~~~~

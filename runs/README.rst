@@ -414,3 +414,13 @@ routed design. Each record names the commit it ran on.
      - 1,034 and 1,018 at the first global route
      - 0 router; DRC clean
      - 4,682,948 um2 (63.0% routed); 3,992,747 um2 (75.0%)
+   * - r47
+     - `Passed slots and a third word at level 8 <r47_passed_slots.rst>`_
+     - sign-off: compact125 PASS; 120 MHz OPEN on the die limit; 125 MHz FAIL on setup and 3 moved clock
+       buffers
+     - +0.100 (120 MHz), -0.058 (125 MHz), +0.093 (derivative)
+     - -0.653 (125 MHz)
+     - +0.082, +0.082, +0.064 (fast)
+     - 1,476 and 1,435 at the first global route
+     - 0 router; DRC clean
+     - 4,724,262 um2 (63.0% routed); 3,992,747 um2 (75.4%)

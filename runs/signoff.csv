@@ -1,53 +1,53 @@
 name,figure,value
-aquifer_dcf,bench_cycles_per_kshot,2476
-aquifer_dcf,bench_late_shots,52
+aquifer_dcf,bench_cycles_per_kshot,2471
+aquifer_dcf,bench_late_shots,44
 aquifer_dcf,bench_latency_cycles,36
-aquifer_dcf,cell_area_um2,2.28792e+06
-aquifer_dcf,core_area_um2,4.58692e+06
-aquifer_dcf,die_area_um2,4.68295e+06
+aquifer_dcf,cell_area_um2,2.31264e+06
+aquifer_dcf,core_area_um2,4.62781e+06
+aquifer_dcf,die_area_um2,4.72426e+06
 aquifer_dcf,excepted_endpoints,624
 aquifer_dcf,exceptions,14
-aquifer_dcf,hold_slack_ns,0.076835
+aquifer_dcf,hold_slack_ns,0.082434
 aquifer_dcf,max_delays_ns,8
 aquifer_dcf,period_ns,8.333
-aquifer_dcf,power_mw,95.405
-aquifer_dcf,setup_slack_ns,0.131087
-aquifer_dcf,synth_cells,95910
-aquifer_dcf,timed_endpoints,94005
-aquifer_dcf,wire_length_um,8.02046e+06
-aquifer_dcf_compact125,bench_cycles_per_kshot,2476
-aquifer_dcf_compact125,bench_late_shots,52
+aquifer_dcf,power_mw,97.5501
+aquifer_dcf,setup_slack_ns,0.099519
+aquifer_dcf,synth_cells,97203
+aquifer_dcf,timed_endpoints,94521
+aquifer_dcf,wire_length_um,8.39327e+06
+aquifer_dcf_compact125,bench_cycles_per_kshot,2471
+aquifer_dcf_compact125,bench_late_shots,44
 aquifer_dcf_compact125,bench_latency_cycles,36
-aquifer_dcf_compact125,cell_area_um2,2.32263e+06
+aquifer_dcf_compact125,cell_area_um2,2.34141e+06
 aquifer_dcf_compact125,core_area_um2,3.9041e+06
 aquifer_dcf_compact125,die_area_um2,3.99275e+06
 aquifer_dcf_compact125,excepted_endpoints,624
 aquifer_dcf_compact125,exceptions,14
-aquifer_dcf_compact125,hold_slack_ns,0.084254
+aquifer_dcf_compact125,hold_slack_ns,0.064333
 aquifer_dcf_compact125,max_delays_ns,8
 aquifer_dcf_compact125,period_ns,8
-aquifer_dcf_compact125,power_mw,99.5772
-aquifer_dcf_compact125,setup_slack_ns,0.001298
-aquifer_dcf_compact125,synth_cells,95921
-aquifer_dcf_compact125,timed_endpoints,94005
-aquifer_dcf_compact125,wire_length_um,7.80202e+06
-aquifer_dcf_eco125,bench_cycles_per_kshot,2476
-aquifer_dcf_eco125,bench_late_shots,52
+aquifer_dcf_compact125,power_mw,101.032
+aquifer_dcf_compact125,setup_slack_ns,0.093148
+aquifer_dcf_compact125,synth_cells,96684
+aquifer_dcf_compact125,timed_endpoints,94521
+aquifer_dcf_compact125,wire_length_um,8.05126e+06
+aquifer_dcf_eco125,bench_cycles_per_kshot,2471
+aquifer_dcf_eco125,bench_late_shots,44
 aquifer_dcf_eco125,bench_latency_cycles,36
-aquifer_dcf_eco125,cell_area_um2,2.2884e+06
-aquifer_dcf_eco125,core_area_um2,4.58692e+06
-aquifer_dcf_eco125,die_area_um2,4.68295e+06
-aquifer_dcf_eco125,eco_touched_percent,0.193747
+aquifer_dcf_eco125,cell_area_um2,2.31623e+06
+aquifer_dcf_eco125,core_area_um2,4.62781e+06
+aquifer_dcf_eco125,die_area_um2,4.72426e+06
+aquifer_dcf_eco125,eco_touched_percent,1.42497
 aquifer_dcf_eco125,excepted_endpoints,624
 aquifer_dcf_eco125,exceptions,14
-aquifer_dcf_eco125,hold_slack_ns,0.076837
+aquifer_dcf_eco125,hold_slack_ns,0.082422
 aquifer_dcf_eco125,max_delays_ns,8
 aquifer_dcf_eco125,period_ns,8
-aquifer_dcf_eco125,power_mw,99.3419
-aquifer_dcf_eco125,setup_slack_ns,0.05775
-aquifer_dcf_eco125,synth_cells,95910
-aquifer_dcf_eco125,timed_endpoints,94005
-aquifer_dcf_eco125,wire_length_um,8.02134e+06
+aquifer_dcf_eco125,power_mw,101.588
+aquifer_dcf_eco125,setup_slack_ns,-0.058209
+aquifer_dcf_eco125,synth_cells,97203
+aquifer_dcf_eco125,timed_endpoints,94521
+aquifer_dcf_eco125,wire_length_um,8.40048e+06
 aquifer_dcf_fix125,bench_cycles_per_kshot,2467
 aquifer_dcf_fix125,bench_late_shots,50
 aquifer_dcf_fix125,bench_latency_cycles,36

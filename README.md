@@ -5,91 +5,98 @@ writer. It takes shots sorted by x from the fracture-and-sort stage, checks each
 overlap it, cuts overdosed overlaps out of the later shot, splits shots wider than the aperture, and hands
 the result to the shot formatter. What it cannot repair it reports on a 32-bit violation stream. It is one
 flat block in IHP SG13G2 with eight single-port SRAMs, laid out for 120 MHz and raised to 125 MHz by a
-timing ECO. The derivative `aquifer_dcf_compact125` is laid out at 125 MHz in an outline 14% smaller, from
+timing ECO. The derivative `aquifer_dcf_compact125` is laid out at 125 MHz in an outline 15% smaller, from
 the RTL with one patch, which adds a read-only REVISION register at 0x024 that reads 1.
 
 ![Routed layout](doc/images/routed.png)
 
-The routed layout of run r46: SRAMs in the corners, cells as a density shade, the clk tree in cyan and the
+The routed layout of run r47: SRAMs in the corners, cells as a density shade, the clk tree in cyan and the
 pclk tree in green.
 
 ## Targets and results
 
-Every column comes from run r46, `make signoff` on a fresh clone of commit 55981d6, which laid out the RTL
-of 6ff7424 in all three revisions (`runs/r46_word_cache_layout.rst`). Commit 7f4ef31 then gave the 120 and
-125 MHz configurations the supply feed points of the larger outline, and r46 ran their sign-off with them.
-Each limit is the specification's. The commits after 7f4ef31 change documents and comments only.
+Every column comes from run r47, `make signoff` on a fresh clone of commit 40984cc, which laid out the RTL
+of that commit in all three revisions (`runs/r47_passed_slots.rst`). Each limit is the specification's. The
+commits after 40984cc change documents, comments and a unit bench only.
 
 | Target | Limit | `aquifer_dcf` 120 MHz | `aquifer_dcf_eco125` | `aquifer_dcf_compact125` |
 | --- | --- | --- | --- | --- |
-| Setup slack, slow, 5% OCV | 0 ns | +0.131 ns | +0.058 ns | +0.001 ns |
-| Hold slack, slow and fast | 0 ns | +0.274, +0.077 ns | +0.274, +0.077 ns | +0.272, +0.084 ns |
-| Scan shift setup, hold | 0 ns at 40 ns | +6.630, +0.077 ns | +6.629, +0.077 ns | +6.854, +0.084 ns |
-| Clock insertion, skew, slow (own check) | 2.7 ns, 0.6 ns | 2.128, 0.415 ns | tree of the 120 MHz layout | 2.131, 0.463 ns |
-| Static IR drop, VDD, VSS | 3% a rail | 0.067%, 0.074% | 0.069%, 0.077% | 0.075%, 0.083% |
-| Die area, um2 | 4,550,000; 4,000,000 | 4,682,948, over the limit | 4,682,948, over the limit | 3,992,747 |
-| Utilization, floorplan (routed) | 52%; about 59.7% | 52.0% (63.0%) | as 120 MHz | 62.8% (75.0%) |
-| Global route overflow, tracks | none | 1,034 | as 120 MHz | 1,018 |
-| Cells touched by ECO | 4% | | 193 (0.16%), 0.194% by the sign-off count | 108 port buffers |
-| Spare cells | 1% to 2% | | | 1,455 (1.52% of the netlist) |
-| Cycles per 1,000 shots; latency | 2,500; 36 | 2,476; 36 | 2,476; 36 | 2,476; 36 |
-| LATE shots in 4,000 | no goal | 52 | 52 | 52 |
-| Logic cells, flops | 93,000 cells | 91,420, 21,414 | 91,420, 21,414 | 91,335, 21,414 |
+| Setup slack, slow, 5% OCV | 0 ns | +0.100 ns | -0.058 ns, 30 endpoints miss | +0.093 ns |
+| Hold slack, slow and fast | 0 ns | +0.275, +0.082 ns | +0.276, +0.082 ns | +0.235, +0.064 ns |
+| Scan shift setup, hold | 0 ns at 40 ns | +7.083, +0.083 ns | +7.083, +0.082 ns | +7.067, +0.064 ns |
+| Clock insertion, skew, slow (own check) | 2.7 ns, 0.6 ns | 2.227, 0.570 ns | the 120 MHz tree, but the ECO round moved 3 of its buffers | 2.488, 0.733 ns, skew over the limit |
+| Static IR drop, VDD, VSS | 3% a rail | 0.070%, 0.086% | 0.072%, 0.090% | 0.108%, 0.082% |
+| Die area, um2 | 4,550,000; 4,000,000 | 4,724,262, over the limit | 4,724,262, over the limit | 3,992,747 |
+| Utilization, floorplan (routed) | 52%; about 59.7% | 52.0% (63.0%) | 52.0% (63.1%) | 63.3% (75.4%) |
+| Global route overflow, tracks | none | 1,476 | as 120 MHz | 1,435 |
+| Cells touched by ECO | 4% | | 1,443 (1.18%), 1.425% by the sign-off count | 103 port buffers |
+| Spare cells | 1% to 2% | | | 1,500 (1.55% of the netlist) |
+| Cycles per 1,000 shots; latency | 2,500; 36 | 2,471; 36 | 2,471; 36 | 2,471; 36 |
+| LATE shots in 4,000 | no goal | 44 | 44 | 44 |
+| Logic cells, flops | 93,000 cells | 92,595, 21,539 | 92,595, 21,539 | 92,005, 21,539 |
 | DRC, LVS, antenna, equivalence | clean, proved | clean, proved | clean, proved | clean, proved |
-| Line, branch coverage | 90% | 99.7%, 99.0% | 99.7%, 99.0% | 99.7%, 99.0% |
+| Line, branch coverage | 90% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% |
 | Mutants caught, block, control | 85%, 70% | 93%, 90% | 93%, 90% | 93%, 90% |
-| Power on the workload, typical | none | 95.4 mW | 99.3 mW | 99.6 mW |
-| Sign-off | SIGNOFF PASS with every directed run in the bench | not signed off: OPEN on the die, failing runs left out | not signed off: OPEN on the die, failing runs left out | not signed off: PASS with failing runs left out |
+| Power on the workload, typical | none | 97.6 mW | 101.6 mW | 101.0 mW |
+| Sign-off | SIGNOFF PASS with every directed run in the bench | not signed off: OPEN on the die, failing runs left out | not signed off: FAIL on setup and on 3 moved clock buffers, OPEN on the die | not signed off: PASS with failing runs left out, own clock check fails |
 
 ## What is closed and what is open
 
-The design is not signed off. In r46 the sign-off command gave SIGNOFF PASS for the derivative and SIGNOFF
-OPEN for the 120 and 125 MHz revisions, whose one open item is the die limit. All three configurations leave
-the failing directed runs `dense_alone`, `dense_cached_eight`, `suspect_pair_late_ahead` and
-`stored_cached` out of the bench, because the mutant and coverage checks need every run to pass, and
-`dense_alone` fails on an open fault of the function (close small shots left unchecked, below).
+The design is not signed off. In r47 the sign-off command gave SIGNOFF PASS for the derivative, SIGNOFF OPEN
+for the 120 MHz revision, whose one open item is the die limit, and SIGNOFF FAIL for the 125 MHz revision,
+on setup slack and on three clock buffers that its ECO round moved. All three configurations leave
+the failing directed runs `dense_alone`, `dense_cached_eight` and `suspect_pair_late_ahead` out of the bench,
+because the mutant and coverage checks need every run to pass, and `dense_alone` fails on an open fault of
+the function (close small shots left unchecked, below).
 
-Closed: the specification, the review table (`doc/design_review.rst`), the layouts of the three revisions at
-their clock targets with every own check of r46, and releases 1.0 to 1.5 (`doc/releases.rst`) as built and
-checked. This tree's RTL adds the split admission by the head bank's backlog (review row 89: `split_run` at
-4.0 cycles a shot over four-piece splits and 2.0 over two-piece splits), a word cache in the tree (row 92:
-`stored_cached_five`, stored shots over two and five cached pieces, none LATE at 2.00 cycles a shot), and
-SHOT_COUNT a cycle after acceptance (r45). The RTL of every release has the faults that the listed misses
-show.
+Closed: the specification, the review table (`doc/design_review.rst`), the layouts of the 120 MHz revision and
+the derivative at their clock targets, every own check of r47 but the derivative's clock check, and releases
+1.0 to 1.6 (`doc/releases.rst`) as built and checked. This tree's RTL adds the split admission by the head
+bank's backlog (review row 89: `split_run` at 4.0 cycles a shot over four-piece splits and 2.0 over two-piece
+splits), a word cache in the tree with three words at level 8 and passed slots in the neighbor cache (rows 92
+and 99: `stored_cached`, stored shots over two, five and eight cached pieces, none LATE, at 2.00, 2.00 and
+3.00 cycles a shot), and SHOT_COUNT a cycle after acceptance. The RTL of every release has the faults that the
+listed misses show.
 
 Open:
 
-- The die. The word cache adds 5,250 cells, so the outline at the specification's 52% starting
-  utilization is 4,682,948 um2, over the die limit of 4,550,000 that was set at RTL freeze for the RTL before
-  the cache (review row 100, `signoff/pending`). The limit no longer describes the outline at 52%, and waits
-  for the outline to be set again. The derivative's fixed core is 62.8% full, and its floorplan allows up to
-  64%.
-- The four failing directed runs, each in `signoff/pending` with its figure. Once they pass they go back
+- The die. The word cache and the passed slots add 6,543 cells to the RTL before the cache, so the outline
+  at the specification's 52% starting utilization is 4,724,262 um2, over the die limit of 4,550,000 that was
+  set at RTL freeze for the RTL before the cache (review row 100, `signoff/pending`). The limit no longer
+  describes the outline at 52%, and waits for the outline to be set again. The derivative's fixed core is
+  63.3% full, and its floorplan allows up to 64%.
+- The three failing directed runs, each in `signoff/pending` with its figure. Once they pass they go back
   into the directed bench of each sign-off configuration.
 - The unit bench `interval_tree` fails its deadline case as a listed miss of `make units`, because its model
   has no word cache. `interval_tree_cached` runs the same cases with the cache in its model and passes.
-- Global routing ends 1,034 tracks over the adjusted capacity on the 120 MHz layout and 1,018 on the
-  derivative (r46), against 183 and 100 before the word cache (r41). Most of it lies in the tree channels,
-  525 and 273 tracks in the north-east and north-west channels of the 120 MHz layout, where the macro levels'
-  write, capture and copy nets run. Detailed routing ends clean in both.
-- The derivative meets 125 MHz by 0.001 ns at sign-off. Its last ECO stage found 104 endpoints below its
-  0.10 ns margin and could not repair them, most in the window allocator.
+- Global routing ends 1,476 tracks over the adjusted capacity on the 120 MHz layout and 1,435 on the
+  derivative (r47), against 1,034 and 1,018 in r46 and 183 and 100 before the word cache (r41). On the 120 MHz
+  layout 733 tracks lie in the north-east tree channel and 175 in the north-west one. Detailed routing ends
+  clean in both.
+- The derivative's own clock check fails at the slow corner: twelve capture flops of tree level 8 sit
+  behind one late leaf buffer at 2.488 ns, so the skew is 0.733 ns, over the 0.6 ns limit (r47). Every other
+  sink arrives within 0.600 ns of the earliest. The sign-off command's timing checks pass.
+- The 125 MHz revision does not close. Its ECO round touched 1,443 cells (1.18%), against 193 in r46, and
+  ended 0.027 ns short in the flow's own timing. Sign-off finds 30 endpoints short by up to 0.058 ns, most in
+  the window allocator, and three clock buffers of gated clocks that the round's legalization
+  moved by 0.48 to 1.44 um, which the frozen check forbids (r47).
 - Close but disjoint small shots in a narrow band of y, which share one or two home slots in arrival order,
-  are mostly LATE (88 of 200 back to back with the word cache, r45), because the macro levels' coarse bounds
-  make every tree node near them live. No mend fits the block's memories (the plan, Search; review row 86;
-  the listed miss `dense_alone` of `make directed`, also in `signoff/pending`).
-- Stored shots over eight cached pieces are mostly LATE (67 of 109 in `stored_cached`, a listed miss),
-  because two candidates of each are earlier small shots beside a piece, which the full cache must read
-  from the window too late behind the lanes' three cycles a shot (review row 99).
+  are mostly LATE (179 of 200 back to back, r47), because the macro levels' coarse bounds make every tree
+  node near them live. The cache of four copies and two compares a level gave 88 (r45), but was cut for area
+  (review row 100). No mend fits the block's memories (the plan, Search; review row 86; the listed miss
+  `dense_alone` of `make directed`, also in `signoff/pending`).
 - Two more listed misses of `make directed`: over eight uncached pieces, 5 of 300 shots are LATE at the start
   of a dense run (row 87), and a shot behind a checked three-piece cut can be LATE where a LATE shot ahead
   let it be checked (row 88).
-- Four mutants of the sign-off command's draw survive every bench in r46, all in the tree: 5 and 7 of the
-  whole block's 30, and 96 and 106 of the control draw's 20. The first three make the changes of the earlier
-  survivors 6, 25 and 94 (review row 90). Mutant 106 is new: it changes how an entry of the level-7 list
-  takes the second child of a parent compared from the word cache. No test has been written for it yet.
+- Four mutants survive the mutation check of every sign-off in r47, all in the tree: 5 and 7 of the whole
+  block's 30, and 96 and 106 of the control draw's 20. The first three make the changes of the earlier
+  survivors 6, 25 and 94 (review row 90). The unit bench `interval_tree_cached` fails on mutant 106 in its
+  case "held pair at the sixth entry", which the sign-off's check does not run.
+- The logic cells are 92,595 at 120 MHz and 92,005 in the derivative, against the ceiling of 93,000 (review
+  row 103).
 - The reference model keeps the earlier timeline: it has neither the level-8 read in the write slot nor the
-  word cache, the new deadlines and admission limits, so its LATE and cycle figures are not the RTL's.
+  word cache, the passed slots, the new deadlines and admission limits, so its LATE and cycle figures are
+  not the RTL's.
 - Further limits are in `doc/integration.rst`, Known limits and open items.
 
 ## Using it
