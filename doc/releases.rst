@@ -15,6 +15,10 @@ README gives the current ones against each target.
      - Commit
      - Revisions
      - Runs
+   * - 1.6
+     - 60de0b4, built from 40984cc
+     - ``aquifer_dcf``, ``aquifer_dcf_eco125``, ``aquifer_dcf_compact125``, laid out anew with the passed slots
+     - r47
    * - 1.5
      - 439a8ec, built from 55981d6
      - ``aquifer_dcf``, ``aquifer_dcf_eco125``, ``aquifer_dcf_compact125``, laid out anew with the word cache
@@ -43,6 +47,59 @@ README gives the current ones against each target.
      - 81a4ae6
      - ``aquifer_dcf``, ``aquifer_dcf_eco125``
      - r16, r17, r18, r20, r22, r23
+
+Release 1.6
+-----------
+
+Release 1.6 carries the RTL of commit 40984cc (run r47) into all three revisions. The neighbor cache passes
+over slots whose record ends left of the shots, and level 8 of the tree holds three words, so that stored
+shots over eight cached pieces are checked at three cycles a shot with none LATE. The design review (rows 99
+and 101 to 107) covers the changed plan. The derivative places at a density of 0.67. All three layouts were
+laid out anew from synthesis.
+
+Release 1.6 is 60de0b4. Run r47 is ``make signoff`` on a fresh clone of commit 40984cc. Its first start
+stopped when the disk filled at the derivative's ECO stage, and the same command ran again in the same
+folder once space was freed. Later commits change documents, comments and a unit bench only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure (r47)
+     - ``aquifer_dcf``
+     - ``aquifer_dcf_eco125``
+     - ``aquifer_dcf_compact125``
+   * - Sign-off verdict
+     - SIGNOFF OPEN, 28 checks passed, the die open
+     - SIGNOFF FAIL, 27 checks passed: setup slack and the frozen clock tree fail, the die open
+     - SIGNOFF PASS, 30 checks
+   * - Setup slack at slow; hold slack at slow and fast
+     - +0.100; +0.275, +0.082 ns
+     - -0.058; +0.276, +0.082 ns
+     - +0.093; +0.235, +0.064 ns
+   * - Die; utilization at the floorplan and routed
+     - 4,724,262 um\ :sup:`2`; 52.0%, 63.0%
+     - as 120 MHz
+     - 3,992,747 um\ :sup:`2`; 63.3%, 75.4%
+   * - Cells touched by the last ECO stage
+     - 
+     - 1,443 (1.18%); 1.425% by the sign-off command's count
+     - 103 port buffers
+   * - Workload: cycles per 1,000 shots, latency, LATE
+     - 2,471, 36, 44
+     - 2,471, 36, 44
+     - 2,471, 36, 44
+
+Release 1.6 is not signed off. The die of the 120 and 125 MHz revisions, 4,724,262 um\ :sup:`2` at the
+specification's 52% starting utilization, is over the limit of 4,550,000 um\ :sup:`2` that was set for the
+RTL before the word cache, and that limit stands in ``signoff/pending``. The 125 MHz revision fails: its ECO
+round leaves 30 endpoints short by up to 0.058 ns and moved three clock buffers of gated clocks, so it is not
+for use. The derivative's own clock check fails on a skew of 0.733 ns at the slow corner, over the limit of
+0.6 ns. Three runs of ``make directed`` fail as listed misses, each also in ``signoff/pending``:
+``dense_alone``, ``dense_cached_eight`` and ``suspect_pair_late_ahead``. The configurations leave them out of
+their bench, so the verdicts above do not cover them. The unit bench ``interval_tree`` is a listed miss of
+``make units``, since its model has no word cache. Global routing ends 1,476 and 1,435 tracks over the
+adjusted capacity, and detailed routing ends clean.
 
 Release 1.5
 -----------
