@@ -160,15 +160,22 @@ logic cells in both starts, and the 120 MHz one 92,595.
 
 .. code-block:: text
 
-   signoff: ==== compact125 ended after 2891 s with exit 0
-   signoff: ==== full ended after 2753 s with exit 0
-   signoff: ==== eco125 ended after 2829 s with exit 2
+   signoff: views PASS in 9600 s
+   signoff: compact125 PASS in 2891 s
+   signoff: compact125-steps FAIL in 580 s
+   signoff: full PASS in 2753 s
+   signoff: full-steps PASS in 449 s
+   signoff: eco125 FAIL in 2829 s
+   signoff: eco125-steps PASS in 464 s
+   signoff: make signoff took 9700 s
    SIGNOFF PASS aquifer_dcf_compact125: 30 passed; not applicable: lock, rebuilt, levels, record
    SIGNOFF OPEN aquifer_dcf (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, record
    SIGNOFF FAIL aquifer_dcf_eco125 (not signed off): 27 passed; failed: frozen, slack; open: goals; not applicable: lock, rebuilt, levels, record
 
 The lock check is not applicable in a clone outside the project's own folder, so the limits were not
-compared with the locked copies here. CI compares them.
+compared with the locked copies here. CI compares them. The second start took 9,700 s (162 minutes), and
+the first had run 15 minutes. The view chain passed every step: the feed points of both outlines and their
+faults, the hand-off views of all three revisions with their planted faults, and both routing trials.
 
 .. list-table::
    :header-rows: 1
