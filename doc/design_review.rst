@@ -1177,14 +1177,15 @@ planted in a scratch copy. The rest were found in the runs of r47.
        point at a placement density of 0.69, past the reach of 150 um.
      - medium
      - Placement density 0.67 in the derivative's settings.
-     - The derivative's spare step and own checks (r47).
+     - The derivative's spare step (r47), with a logic cell at most 140.4 um from a group.
    * - 105
      - The compares of the passed slots sit in the cycle that takes a shot into lookup, on the path to the
        request of the first miss read and to ``move_certain``. A trial of the derivative ended 0.091 ns short
        there.
      - medium
      - Registers alone choose the last shot, and the take gates only the list's updates.
-     - Timing of the layouts (r47).
+     - Timing of the layouts (r47): the derivative meets 125 MHz by 0.093 ns, and the 125 MHz revision's
+       failing endpoints lie in the window allocator and the registers, not on these compares.
    * - 106
      - The plan's text had loose figures: the flop count of the list, the write register as a third copy at
        level 8 where it is a fourth, and the compares against write and read slots left out. The interface
