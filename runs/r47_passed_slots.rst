@@ -255,3 +255,9 @@ derivative 763 lie in the north-west channel. Detailed routing ended clean on bo
 
 The survivors of the mutation checks are those of r46: 5 and 7 of the block's draw and 96 and 106 of the
 control draw. The unit bench ``interval_tree_cached`` now fails on mutant 106 (commit 300c34e).
+
+After the sign-off had ended, a scratch trial in the same folder set every cell that drives a clock net to
+FIRM in the 125 MHz round's hold (``eco/common.tcl``, not committed). All 4,962 clock buffers of the base
+layout then kept their places and orientations in the round's DEF. The round touched 1,453 cells and still
+ended 0.027 ns short in the flow's timing, so the revision also needs a second round. Neither change is in
+this tree yet, and the sign-off of the 125 MHz revision was not run on the trial.
