@@ -26,6 +26,7 @@ module interval_tree_tb;
         bit [511:0] truth;
         bit overflow;
         int extra [9];
+        int words;
         bit late_known;
         bit late;
         bit exact;
@@ -189,6 +190,30 @@ module interval_tree_tb;
         return op.insert ? op.slot : (op.y >> 11);
     endfunction
 
+    // Words of levels 5 to 8 that extra reads brought into each level's word cache, two a level and three at
+    // level 8, filled in turn. A cached word is compared without a read cycle.
+    int cached_words [9][3];
+    int cached_next [9];
+
+    function automatic int copies_of(int level);
+        return level == 8 ? 3 : 2;
+    endfunction
+    int written_word [9] = '{default: -1};
+
+    // The write register of each level holds the word of the last insertion, and serves as one more copy
+    function automatic bit word_cached(int level, int word);
+        if (written_word[level] == word) return 1'b1;
+        for (int entry = 0; entry < copies_of(level); entry++) begin
+            if (cached_words[level][entry] == word) return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+    function automatic void cache_word(int level, int word);
+        cached_words[level][cached_next[level]] = word;
+        cached_next[level] = (cached_next[level] + 1) % copies_of(level);
+    endfunction
+
     // Search before insertion, as the tree does for each op
     function automatic void model_search(op_t op, inout expect_t result);
         bit live_above [256];
@@ -199,6 +224,7 @@ module interval_tree_tb;
         result.candidates = '0;
         result.truth = '0;
         result.overflow = 1'b0;
+        result.words = 0;
         for (int level = 0; level < 9; level++) begin
             result.extra[level] = 0;
         end
@@ -226,7 +252,16 @@ module interval_tree_tb;
                     result.overflow = 1'b1;
                     return;
                 end
-                result.extra[level] = parents - live_above[path >> (10 - level)];
+                // Count and cache the words that are read, lowest parent first
+                for (int node = 0; node < (1 << (level - 1)); node++) begin
+                    if (live_above[node] && node != (path >> (10 - level))) begin
+                        result.words++;
+                        if (!word_cached(level, node)) begin
+                            result.extra[level]++;
+                            cache_word(level, node);
+                        end
+                    end
+                end
             end
             for (int node = 0; node < (1 << level); node++) begin
                 live_here[node] = live_above[node >> 1] && node_occupied(level, node) && node_overlaps(level, node, op);
@@ -291,6 +326,9 @@ module interval_tree_tb;
             if (level < 8) begin
                 occupied[index] = 1'b1;
             end
+            if (level >= 5) begin
+                written_word[level] = op.slot >> (10 - level);
+            end
         end
         inserted[op.slot] = 1'b1;
     endfunction
@@ -313,6 +351,12 @@ module interval_tree_tb;
     endfunction
 
     function automatic void model_clear();
+        for (int level = 0; level < 9; level++) begin
+            cached_next[level] = 0;
+            for (int entry = 0; entry < 3; entry++) begin
+                cached_words[level][entry] = -1;
+            end
+        end
         for (int index = 0; index < 511; index++) begin
             occupied[index] = 1'b0;
         end
@@ -485,12 +529,14 @@ module interval_tree_tb;
             errors++;
         end
         if (cand_late) begin
-            if (result.exact && !result.late_known && result.extra[5] + result.extra[6] + result.extra[7] + result.extra[8] == 0) begin
-                $display("ERROR: cycle %0d: seq %0d late without extra reads", cycle, cand_seq);
+            if (result.exact && !result.late_known && result.words == 0) begin
+                $display("ERROR: cycle %0d: seq %0d late without a word off its path", cycle, cand_seq);
                 errors++;
             end
-            if (found != '0 || cand_overflow) begin
-                $display("ERROR: cycle %0d: late seq %0d still names candidates or overflow", cycle, cand_seq);
+            // NEIGHBORS may come with LATE only when more than eight level-8 nodes were live
+            if (found != '0 || (cand_overflow && !result.overflow)) begin
+                $display("ERROR: cycle %0d: late seq %0d still names candidates %0h or overflow %0d, model overflow %0d",
+                    cycle, cand_seq, found, cand_overflow, result.overflow);
                 errors++;
             end
             return;
@@ -858,8 +904,48 @@ module interval_tree_tb;
         search = shot(151, 50, 10, 100);
         search.stamp_age = 7;
         run(search);
+        wait_idle();
+        require("deadline: the same words again come from the word cache in time",
+            !late_of[search.seq] && found_of[search.seq] == (slots(0, 4, 8, 12) | slots(1)));
+
+        // The same layout 64 slots up, whose words are not cached yet. A piece far away then leaves its own
+        // words in the write registers.
+        for (int index = 0; index < 4; index++) begin
+            run(piece_in(64 + 4 * index, 200, 131172, 200, 100));
+        end
+        run(piece_in(300, 200, 614500, 10, 10));
+        wait_idle();
+        search = shot(250, 131122, 10, 100);
+        search.stamp_age = 7;
+        run(search);
         finish_phase();
         require("deadline: a read due at age 20 makes the shot late", late_of[search.seq] && found_of[search.seq] == '0);
+    endtask
+
+    // Three held level-6 words whose two live nodes each join the level-7 list beside the live sibling of the
+    // path's node, and a fourth word that is read: the last held pair lands at the list's sixth and seventh
+    // entries as the path's compare lands. The insertion into slot 96 comes last and leaves level-5 word 3 and
+    // level-6 word 6 in the write registers. A search over the pieces of slots 64 to 95 alone leaves level-5
+    // word 2 and level-6 words 4 and 5 in the copies. The last search's path runs through slot 0, whose
+    // level-6 sibling holds slot 8.
+    task automatic test_held_pair_sixth();
+        op_t search;
+        int upper [4] = '{64, 72, 80, 88};
+        start_phase("held pair at the sixth entry", 1'b1, 1'b0);
+        run(piece_in(8, 100, 100, 200, 100));
+        foreach (upper[index]) run(piece_in(upper[index], 100, 1100, 200, 100));
+        run(piece_in(112, 100, 100, 200, 100));
+        run(piece_in(104, 100, 100, 200, 100));
+        run(piece_in(96, 100, 100, 200, 100));
+        wait_idle();
+        search = search_only(150, 1100, 10, 10);
+        run(search);
+        wait_idle();
+        search = search_only(151, 100, 10, 1100);
+        run(search);
+        finish_phase();
+        require("held pair at the sixth entry: all eight pieces found",
+            found_of[search.seq] == (slots(8, 64, 72, 80) | slots(88, 96, 104, 112)));
     endtask
 
     // A new field clears every occupancy bit, so old bounds are never read again
@@ -1052,6 +1138,7 @@ module interval_tree_tb;
         test_piece_after_jump();
         test_overflow();
         test_deadline();
+        test_held_pair_sixth();
         test_field_clear();
         test_throughput();
         test_random("random", 3000, 1'b1, 1'b0, 1'b0);

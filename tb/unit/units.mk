@@ -2,7 +2,7 @@
 
 UNIT_DIR = $(BUILD)/unit
 UNIT_SEED ?= 1
-UNIT_NAMES := shot_input interval_tree interval_tree_cached window_manager neighbor_cache dose_checker refracture output_buffer
+UNIT_NAMES := shot_input interval_tree window_manager neighbor_cache dose_checker refracture output_buffer
 UNIT_RTL = $(or $(RTL_FILES),$(wildcard rtl/*.v))
 UNIT_KIT = \
 	$(KIT_CELL_MODELS)/sg13g2_stdcell.v \
@@ -38,11 +38,8 @@ unit-%: $(UNIT_DIR)/%/V%_tb
 	    echo "unit: FAIL $*: exit $$status, see $(UNIT_DIR)/$*/run.log"; exit 1; \
 	  fi
 
-# Listed misses: benches that fail on the RTL as it stands, each with its reason
-# interval_tree: its model has no word cache, so it expects LATE where the tree now serves a parent from a
-# held copy of its word (seq 76, and the deadline case's read due at age 20); interval_tree_cached models the
-# two copies and the write register of each macro level
-UNIT_MISSES ?= interval_tree
+# Listed misses: benches that fail on the RTL as it stands, each with its reason (none at present)
+UNIT_MISSES ?=
 
 # Run every unit bench; a listed miss that passes fails too, so that the list stays true
 units:
