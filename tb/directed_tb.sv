@@ -698,14 +698,13 @@ module directed_tb;
   // Stored shots over cached pieces: n pieces, then 120 small shots that each overlap all n and no other shot.
   // The window has room, so every shot is stored and writes its tree path. The shots are 1 x 1, under the
   // reset MIN_SIZE, so each is reported UNDERSIZE with its n neighbors and their summed dose of 40.
-  task automatic stored_cached_run(int n);
-    int x0 = 1000 + 30000 * n;
+  task automatic stored_cached_run(int n, int x0 = 1000 + 30000 * n, int idle = 20);
     int first;
     int steady;
     int wrong = 0;
     int late = 0;
     for (int i = 0; i < n; i++) offer(x0, 100000 + 3 * i, 4000, 3000, 20, 2);
-    wait_after_left($sformatf("%0d pieces", n), 20);
+    wait_after_left($sformatf("%0d pieces", n), idle);
     first = accepted;
     for (int i = 0; i < 120; i++) offer(x0 + 10 + 32 * i, 100100 + (811 * i) % 2800, 1, 1, 20);
     wait_left($sformatf("run over %0d pieces", n));
@@ -738,6 +737,34 @@ module directed_tb;
     stored_cached_run(2);
     stored_cached_run(5);
     stored_cached_run(8);
+  endtask
+
+  // A second stack of eight pieces 30,000 units right of the first, whose pieces take the slots that the first
+  // stack's shots leave as they expire, and so lie under other tree words than the first stack's
+  task automatic run_stored_cached_second_stack();
+    fresh_start("stored shots over a first and a second stack of eight cached pieces");
+    stored_cached_run(8, 1000);
+    stored_cached_run(8, 31000);
+    fresh_start("the second stack with 21 idle cycles before its shots");
+    stored_cached_run(8, 1000);
+    stored_cached_run(8, 31000, 21);
+    fresh_start("the second stack with 26 idle cycles before its shots");
+    stored_cached_run(8, 1000);
+    stored_cached_run(8, 31000, 26);
+    fresh_start("stored shots over a first and a second stack of five cached pieces");
+    stored_cached_run(5, 1000);
+    stored_cached_run(5, 31000);
+  endtask
+
+  // The runs over two, five and eight pieces, started one to 24 cycles later after the release of the resets
+  task automatic run_stored_cached_offsets();
+    for (int delay = 1; delay <= 24; delay++) begin
+      fresh_start($sformatf("stored shots over 2, 5 and 8 cached pieces, %0d cycles later", delay));
+      cycles(delay);
+      stored_cached_run(2);
+      stored_cached_run(5);
+      stored_cached_run(8);
+    end
   endtask
 
   task automatic run_stored_cached_five();
@@ -1114,6 +1141,8 @@ module directed_tb;
       "split_run": run_split_run();
       "stored_cached": run_stored_cached();
       "stored_cached_five": run_stored_cached_five();
+      "stored_cached_second_stack": run_stored_cached_second_stack();
+      "stored_cached_offsets": run_stored_cached_offsets();
       "passed_slot_rewritten": run_passed_slot_rewritten();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
