@@ -80,3 +80,28 @@ bench-four-state: $(BENCH_FILES)
 		test $$status -eq 0 && [ "$$(grep -v '^- ' $(BENCH_DIR)/four-state.log | grep -v '^\s*$$' | tail -n 1)" = "BENCH PASS" ]
 
 -include tools/bench.mk
+
+# The sustained workload with its first shot at other cycles after the release of rst_n, at 22 clock periods.
+# The clock period moves the core clock's edges against the register clock's, so the status wait after the
+# releases, and with it the cycle of the first shot, ends at another core cycle; the block counts in core
+# cycles alone. Prints
+# the LATE count and the cycles for 1,000 shots of each run, then their ranges. A run that does not pass, or
+# whose figures are missing, fails the target.
+BENCH_START_PERIODS ?= 8.333 7.5 7.6 7.7 7.8 7.9 8.0 8.1 8.2 8.3 8.4 8.5 8.6 8.7 8.8 8.9 9.0 9.1 9.2 9.3 9.4 9.5
+.PHONY: bench-workload-starts
+bench-workload-starts: $(BENCH_BINARY)
+	@failed=0; rm -f $(BENCH_DIR)/workload-starts.txt; \
+	for period in $(BENCH_START_PERIODS); do \
+		log=$(BENCH_DIR)/workload-start-$$period.log; \
+		$(BENCH_BINARY) +test=workload +seed=1 +period_ns=$$period > $$log 2>&1; status=$$?; \
+		cycles=$$(sed -n 's/^PROGRESS workload: \([0-9]*\) cycles from the first acceptance to the last.*/\1/p' $$log); \
+		late=$$(sed -n 's/^FIGURE late_shots \([0-9]*\)$$/\1/p' $$log); \
+		if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ] || [ -z "$$cycles" ] || [ -z "$$late" ]; then \
+			echo "workload at $$period ns: FAIL, see $$log"; failed=$$((failed + 1)); continue; fi; \
+		kshot=$$(awk -v cycles=$$cycles 'BEGIN { printf "%.1f", cycles * 1000 / 3999 }'); \
+		echo "workload at $$period ns: $$late LATE, $$cycles cycles from the first acceptance to the last, $$kshot cycles for 1,000 shots"; \
+		echo "$$late $$kshot" >> $(BENCH_DIR)/workload-starts.txt; \
+	done; \
+	test $$failed -eq 0 || { echo "bench: $$failed workload runs failed"; exit 1; }; \
+	sort -n $(BENCH_DIR)/workload-starts.txt | awk 'NR == 1 { lo = $$1 } { hi = $$1 } END { printf "workload: %s to %s LATE shots in 4,000\n", lo, hi }'; \
+	sort -n -k2 $(BENCH_DIR)/workload-starts.txt | awk 'NR == 1 { lo = $$2 } { hi = $$2 } END { printf "workload: %s to %s cycles for 1,000 shots\n", lo, hi }'
