@@ -346,16 +346,23 @@ acceptance to its first record, both readies stay high, however recently an earl
 
 A shot can be LATE when stored pieces lie near it, or near one of the 20 shots accepted before it, in the
 tree's coarse bounds (1,024-unit y blocks and 16-unit x blocks), even when none of them overlaps it, when one
-of those shots was cut or split, and, with three lanes, when the shots ahead of it each overlap seven or eight
-stored pieces while it meets stored pieces that the shots just before it did not meet. On the sustained
-workload of the plan 44 shots in 4,000 are LATE, and 1,000 shots take 2,471 cycles (run r47). In 42 of them
-the missed neighbors could not all be read from the window in time.
+of those shots was cut or split, with three lanes, when the shots ahead of it each overlap seven or eight
+stored pieces while it meets stored pieces that the shots just before it did not meet, and when the stored
+pieces that it and the shots before it meet took slots under more tree words at one level than the tree
+holds, which depends on what the window held when they arrived. On the sustained
+workload of the plan 43 or 44 shots in 4,000 are LATE, and 1,000 shots take 2,469.9 to 2,470.6 cycles,
+depending on the cycle after the release of ``rst_n`` at which the first shot arrives (22 starting cycles,
+``make bench-workload-starts``, r48). In 42 of the 44 the missed neighbors could not all be read from the
+window in time (r47).
 
 The block accepts one shot every two cycles at most. With every neighbor cached it takes one shot every two
-cycles, and with three lanes a shot with seven or eight neighbors takes a third cycle for its lane beats. The
-search of the first shot that meets a group of stored pieces reads their tree words at a cycle each, and the
-tree holds two such words at each of its first three SRAM levels and three at the last, so the shots behind
-it that meet the same pieces compare them within their two cycles, or the three of seven or eight neighbors.
+cycles, and with three lanes a shot with seven or eight neighbors takes a third cycle for its lane beats, where
+the neighbors' tree words fit the tree's copies. The search of the first shot that meets a group of stored
+pieces reads their tree words at a cycle each, and the tree holds two such words at each of its first three
+SRAM levels and three at the last, so the shots behind it that meet the same pieces compare them within their
+two cycles, or the three of seven or eight neighbors. Where the pieces lie under more words at one level than
+it holds, every such shot reads a word in an extra cycle, and most of them leave LATE: over eight pieces whose
+slots lie under three level-7 words, 81 of 108 shots (the plan, Word cache).
 A stored piece that ends left of a shot can cost it no window read: the block keeps up to two such pieces
 that earlier shots of the field read, and the stored shot just before it (the plan, sections Search, Word
 cache and Passed slots).

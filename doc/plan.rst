@@ -459,6 +459,24 @@ neighbor cache bring it to 21,539 flops and 97,211 cells, 92,595 of them logic c
 cell area (synthesis of commit 40984cc, r47). Whether a beat needs an extra cycle now also depends on the compare of the list head's word number
 with the copies at each level, which lengthens the path to the beat's end, and the layout times it.
 
+The copies hold the rate only where the words of the pieces that a run of shots meets fit them at every level.
+Cached neighbors are found only through the search, and which slots the pieces take depends on what the
+window holds when they arrive, which the ports do not control. In the directed run
+``stored_cached_second_stack`` a second stack of eight pieces, 30,000 units right of the first, arrives while
+the first stack's shots expire, and takes slots 62 to 66 and 48 to 50. They lie under three level-7 words
+(slots 48 to 55, 56 to 63 and 64 to 71) and three level-8 words. Level 7 holds two, so each shot reads the third
+word in an extra cycle, which replaces one of the other copies, every beat takes three cycles, the searches
+pass their deadlines, and 81 of the 108 shots after the first one leave LATE at 3.01 cycles a shot (r48). The
+first stack, in slots 48 to 55, gives none. Eight pieces can lie under eight words at each of the four macro
+levels, and holding the rate for them would take eight copies a level with all their compares in one beat.
+Two copies at every level cost 5,250 cells, and the block has 92,595 of its 93,000 logic cells (see `Size`_),
+so the block keeps the two-cycle rate with every neighbor cached only for the slot layouts that its copies
+hold. A lower admission limit keeps such shots checked at a lower rate: in trials of r48 a fixed limit of eight
+shots (seven while the lanes take three beats) left none of the second stack LATE, but took 2.25 cycles a shot
+over two cached pieces. Limits lowered by one to five shots after beats with extra cycles, in six variants,
+left up to 93 of the about 110 shots of the second stack LATE, and each variant left LATE shots at one or
+more of 20, 21 and 26 idle cycles before the shots.
+
 Transfer to the cache
 ~~~~~~~~~~~~~~~~~~~~~
 
