@@ -15,7 +15,13 @@ proc read_input_parasitics {} {
     }
 }
 
-# Hold what the ECO must not change: registers, clock gates, macros, and the clock tree's nets and drivers
+# Hold what the ECO must not change: registers, clock gates, macros, and the clock tree's nets and drivers.
+# set_dont_touch stops sizing only, and the legalization of new and resized cells moved clock buffers, so each
+# clock-net driver that is PLACED is also made FIRM for the round. write_round gives them their status back,
+# so that the written layout differs from the base only where the ECO changed it. Registers are not made FIRM:
+# in the crowded allocator that took 0.065 ns of setup slack at sign-off, and the legalizer slides a few of
+# them along their rows, which the frozen comparison allows.
+set firm_cells {}
 proc hold_frozen_cells {} {
     set held_cells 0
     set held_nets 0
@@ -34,16 +40,27 @@ proc hold_frozen_cells {} {
         incr held_nets
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
-                set_dont_touch [get_cells [[$iterm getInst] getName]]
+                set driver [$iterm getInst]
+                set_dont_touch [get_cells [$driver getName]]
+                if {[$driver getPlacementStatus] eq "PLACED"} {
+                    $driver setPlacementStatus FIRM
+                    lappend ::firm_cells $driver
+                }
                 incr held_cells
             }
         }
     }
-    puts "eco: held $held_cells cells and $held_nets clock nets"
+    puts "eco: held $held_cells cells and $held_nets clock nets, [llength $::firm_cells] cells FIRM in place"
 }
 
-# Fill the rows again, save the round, and time it on each corner's extracted wires
+# Give the held cells their status back, fill the rows again, save the round, and time it on each corner's
+# extracted wires
 proc write_round {output} {
+    foreach inst $::firm_cells {
+        $inst setPlacementStatus PLACED
+    }
+    set ::firm_cells {}
+
     add_shift_mode
     filler_placement $::fill_cells
     global_connect
