@@ -44,3 +44,9 @@ set route_setup_margin 0.05
 
 # Finish
 set routed_setup_margin 0.10
+
+# Even out the routed clock tree on extracted wires, to this skew. The tree is built on estimates that cross
+# the SRAMs, but the router takes a clock net from one side of a macro to the other round the macro's end.
+# Nets from the channel between the level-7 and level-8 SRAMs ran 1.4 to 2.3 mm round the level-7 SRAM's
+# east end, and 12 flops came 0.13 ns after all others, 0.73 ns of skew at the slow corner.
+set routed_clock_max_skew 0.3
