@@ -1239,8 +1239,9 @@ and from the directed runs and trials of r48 on the same RTL.
      - None in this RTL. The list holds two slots (row 103).
      - ``stored_cached_offsets``, a listed miss of ``make directed``, starts the runs 1 to 24 cycles later. No
        shot leaves LATE at any of them, so the case is not reproduced there, but at 9 of the 24 starts the run
-       over five pieces takes 2.01 or 2.02 cycles a shot instead of 2.00, with no window read; that cause is
-       not traced (r48).
+       over five pieces takes 2.01 or 2.02 cycles a shot instead of 2.00, with no window read. A trace at one
+       such start shows two beats that took a third cycle in which no level read: a level kept it for a
+       compare of the beat before, which found no live node, the lost cycle of the plan's Search (r48).
    * - 110
      - The die limit of 4,550,000 um2 was the outline at 52% of the RTL before the word cache; the RTL of r47
        needs 4,724,262 um2 at 52%.

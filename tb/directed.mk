@@ -25,7 +25,8 @@ DIRECTED_RUNS ?= store_cut_entry suspect_pair suspect_pair_late_ahead dense_alon
 #     holds two, so every shot reads one word in an extra cycle, the searches pass their deadlines and most
 #     shots leave LATE (the plan, Word cache); over five pieces the rate is 2.02 cycles a shot
 #   stored_cached_offsets: started at some cycles after the release of the resets, the run over five pieces
-#     takes 2.01 or 2.02 cycles a shot instead of 2.00, with no window read; its cause is not traced
+#     takes 2.01 or 2.02 cycles a shot instead of 2.00: once or twice a run a beat of the tree keeps a cycle for
+#     a compare of the beat before that finds no live node, the lost cycle of the plan's Search
 DIRECTED_MISSES ?= dense_alone suspect_pair_late_ahead dense_cached_eight stored_cached_second_stack stored_cached_offsets
 
 # The design's files as design.json names them, or another RTL list such as a patched copy
