@@ -52,7 +52,7 @@ Each timing model is written in a run of its own with only its corner loaded, fr
 constraints without ``set_driving_cell``, so that the drive of the clock port is not counted into every arc.
 The ``shift`` mode has constraints but no timing model.
 
-In run r47 (``make signoff`` on a clean checkout of commit 40984cc) the view chain took these times for all
+In run r48 (``make signoff`` on a clean checkout of commit 5df6fa7) the view chain took these times for all
 three revisions, beside the sign-off runs.
 
 .. list-table::
@@ -62,9 +62,9 @@ three revisions, beside the sign-off runs.
    * - Command
      - Time
    * - ``make handoff-all``, views and checks
-     - 1,321 s
+     - 1,331 s
    * - ``make handoff-check-faults-all``
-     - 27 s
+     - 30 s
 
 Pin access and antenna figures
 ------------------------------
@@ -101,7 +101,7 @@ arrival for setup and less the late arrival for hold.
 
 The budgets therefore assume these latencies from the clock port to the registers. You state them to the
 top, whose clock tree must reach the block's clock port this much earlier than the registers at the other
-end of each link for the budgets to hold. Both modes gave the same figures in run r47, and so did the 125 MHz
+end of each link for the budgets to hold. Both modes gave the same figures in run r48, and so did the 125 MHz
 revision, whose clock tree is frozen. The derivative's own figures are in its constraints.
 
 .. list-table::
@@ -133,7 +133,8 @@ Checking the views
 ------------------
 
 The check compares each view with the layout it came from. Its figures are those of the 120 MHz revision in
-run r47, in which the check passed on all three revisions and failed on each of its planted views.
+run r48, in which the check passed on the 120 and 125 MHz revisions, failed on the derivative (see `Not
+covered`_) and failed on each of its planted views.
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +236,15 @@ is caught. The derivative gets one bad view more, an abstract without the partia
 Not covered
 -----------
 
-The figures above are the 120 MHz revision's. In run r47 the views of the other two revisions passed the same
-check with the same tolerances, with the reset inputs again their only listed misses.
+The figures above are the 120 MHz revision's. In run r48 the views of the 125 MHz revision passed the same
+check with the same tolerances, with the reset inputs again their only listed misses. The derivative's views
+fail it on one port: at the slow corner the hand-off constraints give ``scan_out[3]`` 0.165 ns less setup and
+hold slack than the block's own constraints, in both modes, past the check's 0.15 ns. The hand-off figure is
+the lower one, so the top would time that port pessimistically. The hand-off constraints assume a mean
+``clk`` latency of 2.421 ns at slow. The finish stage now evens out the derivative's routed clock tree (the
+plan, section Clock tree of the derivative), which moved its clock arrivals; in r47 the derivative's largest
+gap was 0.086 ns. Which arrival sets the gap at this port was not traced. Every other port and every timing model of the derivative is within the
+tolerances.
 
 .. list-table::
    :header-rows: 1
@@ -246,11 +254,11 @@ check with the same tolerances, with the reset inputs again their only listed mi
      - Budgets, largest gap
      - Timing models, largest gap
    * - ``aquifer_dcf_eco125``
-     - 0.093 ns below (slow, ``out_data[0]``), 0.001 ns above (fast)
+     - 0.111 ns below (slow, ``out_data[0]``), 0.001 ns above (fast)
      - 0.033 ns (slow hold, ``apb_paddr[2]``)
    * - ``aquifer_dcf_compact125``
-     - 0.086 ns below (typical, ``apb_prdata[14]``), none above
-     - 0.041 ns (slow hold, ``apb_paddr[7]``)
+     - 0.165 ns below (slow, ``scan_out[3]``), over the check's 0.15 ns, none above
+     - 0.041 ns (slow hold, ``apb_paddr[8]``)
 
 The netlist without physical-only cells is not timed, because the parasitics name the antenna diodes that it
 leaves out (five in the 120 and 125 MHz layouts, 234 in the derivative).

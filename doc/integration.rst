@@ -11,12 +11,12 @@ cost-reduced chip, with a REVISION register (see `Derivative in a smaller outlin
 ``aquifer_dcf_spare125``, ``aquifer_dcf_metal125`` and ``aquifer_dcf_rev2_125``) are not built by this tree.
 Their scripts and patches are kept, and they run at commit d21a9d9.
 
-The figures on this page come from run r47, ``make signoff`` on a clean checkout of commit 40984cc, which
-lays out all three revisions from the RTL and signs them off, unless they name another run. Releases 1.4 and
-1.5 (runs r42 and r46) were laid out from earlier RTL, and their layouts are not the ones described here. The
-design is not signed off. Three failing directed runs are left out of the sign-off's bench, one unit bench
-fails, the die of the 120 MHz and 125 MHz revisions is larger than its limit, and the derivative's clock
-skew is over its limit (see Known limits and open items).
+The figures on this page come from run r48, ``make signoff`` on a clean checkout of commit 5df6fa7, which
+lays out all three revisions from the RTL of commit 40984cc and signs them off, or from run r47 on the same
+RTL, whose 120 MHz layout r48 built again the same to the byte. Releases 1.4 and 1.5 (runs r42 and r46) were
+laid out from earlier RTL, and their layouts are not the ones described here. The design is not signed off.
+Five failing directed runs are left out of the sign-off's bench, and the derivative's hand-off
+views fail their own check on one port (see Known limits and open items).
 What the ports do, cycle by cycle, is in the interface specification. The inside of the block is in the plan.
 
 .. figure:: images/routed.png
@@ -677,20 +677,18 @@ Revisions and clock rates
      - ``signoff/aquifer_dcf.toml``
      - 8.333 ns (120 MHz)
      - 20 ns
-     - SIGNOFF OPEN in r47 on the die limit, which is pending. Not signed off, also because the failing
-       directed runs are left out of its bench
+     - SIGNOFF PASS in r48. Not signed off while the failing directed runs are left out of its bench
    * - ``aquifer_dcf_eco125``
      - its own, with the base limits at 8.000 ns
      - 8.000 ns (125 MHz)
      - 20 ns
-     - SIGNOFF FAIL in r47 on setup slack and on three clock buffers that its ECO round moved, and OPEN on
-       the die limit, which is pending
+     - SIGNOFF PASS in r48. Not signed off while the failing directed runs are left out of its bench
    * - ``aquifer_dcf_compact125``
      - its own, with the 125 MHz limits in a die of at most 4,000,000 um\ :sup:`2`
      - 8.000 ns (125 MHz)
      - 20 ns
-     - SIGNOFF PASS in r47. Not signed off while the failing directed runs are left out of its bench and
-       its own clock check fails on skew
+     - SIGNOFF PASS in r48. Not signed off while the failing directed runs are left out of its bench and
+       its hand-off views fail their own check on one port
 
 The writer allows 2.5 ``clk`` cycles a shot at both rates, that is 48 Mshot/s at 120 MHz and 50 Mshot/s at
 125 MHz. The interface specification, section Record order and timing, gives the block's cycles per 1,000
@@ -730,47 +728,42 @@ ports, the pins and the outline to it.
 
 So the ECO revision drops into the same place as the base revision, with the same outline, the same pins and
 the same clock tree. Its logic is proved equal to the same RTL, so it behaves the same in cycles, and only
-the time per cycle changes. One round makes it (the plan, section Clock raise to 125 MHz). In r47 that round
-does not close: sign-off finds 30 endpoints short by up to 0.058 ns, and three clock buffers of gated clocks
-that the round's legalization moved, so the revision ends SIGNOFF FAIL and is not for use from this run.
+the time per cycle changes. One round makes it (the plan, section Clock raise to 125 MHz). In r48 the
+revision ends SIGNOFF PASS, with 0.018 ns of setup slack at the slow corner and the clock tree unchanged.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - Figure
-     - 125 MHz (r47)
-     - 120 MHz (r47)
+     - 125 MHz (r48)
+     - 120 MHz (r48)
    * - Sign-off verdict
-     - SIGNOFF FAIL, 27 checks passed: setup slack and the frozen clock tree fail, the die limit pending
+     - SIGNOFF PASS, 30 checks
      - see `Revisions and clock rates`_
    * - Worst setup slack, func, slow
-     - -0.058 ns
+     - +0.018 ns
      - +0.100 ns
    * - Worst hold slack, func, fast and slow
      - +0.082 ns, +0.276 ns
      - +0.082 ns, +0.275 ns
    * - ``clk`` insertion at slow, skew at slow, typical, fast (own check)
-     - the 120 MHz tree, with three buffers moved by 0.48 to 1.44 um
+     - 2.235 ns, 0.577, 0.387, 0.272 ns
      - 2.227 ns, 0.570, 0.382, 0.268 ns
-   * - ``clk`` mean arrival at the registers, slow, typical, fast
-     - 2.060, 1.322, 0.897 ns
-     - 2.059, 1.322, 0.897 ns
    * - Power on the sustained workload, typical
      - 101.6 mW
      - 97.6 mW
    * - Static IR drop, VDD and VSS
-     - 0.072%, 0.090%
+     - 0.073%, 0.090%
      - 0.070%, 0.086%
    * - Compare points left to random simulation in the comparison with the RTL
      - 73 of 66,634
      - 73 of 66,634
    * - Standard cells added, resized, moved since the base, by the round's own count
-     - 107, 528, 961, so 1,443 cells (1.18% of 121,797)
+     - 105, 539, 967, so 1,453 cells (1.19% of 121,797); 1.438% by the sign-off command's count
      - 
 
-The mean arrivals are the sign-off command's. The clock tree is frozen but for the three moved buffers, so
-the 125 MHz port budgets count from the same arrivals as the 120 MHz ones do.
+The clock tree is frozen, so the 125 MHz port budgets count from the same arrivals as the 120 MHz ones do.
 
 LATE shots
 ----------
@@ -812,12 +805,12 @@ Derivative in a smaller outline
 REVISION tie cells). It runs ``clk`` at 8.000 ns with every limit of the 125 MHz revision, and its ports, their
 edges and their order on each edge are those of the 120 MHz and 125 MHz layouts. Every layer is new, laid out
 from synthesis in its own outline (the plan, section Derivative in a smaller outline). The figures below come
-from run r47.
+from run r48.
 
 .. figure:: images/compact125_routed.png
    :width: 560
 
-   The routed derivative of run r47, with its input port buffers, drawn
+   The routed derivative of run r48, with its input port buffers, drawn
    as the layout above. Its SRAMs keep their corners and orientations in the smaller core.
 
 .. list-table::
@@ -829,28 +822,32 @@ from run r47.
      - Run
    * - Die
      - 2,520.96 x 1,583.82 um (3.993 mm\ :sup:`2`), origin at the lower left corner
-     - r47
+     - r48
    * - Core (the rows)
      - 2,500.80 x 1,561.14 um, from (10.08, 11.34) um
-     - r47
+     - r48
    * - Utilization
      - 63.3% at the floorplan, 75.4% after routing
-     - r47
+     - r48
    * - Setup and hold slack at 8.000 ns
-     - +0.093 ns at slow, +0.064 ns hold at fast
-     - r47
+     - +0.070 ns at slow, +0.048 ns hold at fast
+     - r48
    * - ``clk`` insertion and skew, slow (own check)
-     - 2.488 ns and 0.733 ns, over the skew limit of 0.6 ns, against 2.227 ns and 0.570 ns in the 120 MHz
-       revision
-     - r47
+     - 2.577 ns and 0.415 ns, against 2.227 ns and 0.570 ns in the 120 MHz revision
+     - r48
    * - Power on the sustained workload, typical
-     - 101.0 mW
-     - r47
+     - 99.4 mW
+     - r48
 
-The derivative's skew at the slow corner comes from twelve capture flops of tree level 8
-(``u_tree.u_level8.captured``), which sit behind one leaf buffer of the clock tree at 2.483 to 2.488 ns. Every
-other sink arrives by 2.355 ns, 0.600 ns after the earliest. The timing checks of the sign-off command, which
-times the propagated clocks, pass.
+The derivative's level-7 SRAM starts at the core's west edge, and the channel above it is open only at its
+east end, so a clock net from that channel to sinks south of the SRAM is routed round the SRAM's end. The
+clock tree is built on estimates across the SRAMs, and such nets ran 1.4 to 2.3 mm, which put twelve capture
+flops of tree level 8 0.13 ns after every other sink: 0.733 ns of skew at the slow corner in r47. The finish
+stage therefore evens out the routed clock tree on the slow corner's extracted wires to a skew of 0.3 ns,
+and gives the two buffers that every sink shares their built sizes back, which keeps the insertion delay
+under its cap. The skew is then 0.415 ns at slow, 0.253 ns at typical and 0.155 ns at fast (r48). Two clock
+nets still pass round the SRAM's end, and the tree arrives later than before: its earliest sink at 2.162 ns
+against 1.755 ns, so the insertion delay keeps 0.123 ns of its cap.
 
 Pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -943,22 +940,18 @@ the places of the full-size layout, drawn by ``make trial-compact125`` in run r4
 Known limits and open items
 ---------------------------
 
-- The design is not signed off. The directed runs ``dense_alone``, ``dense_cached_eight`` and
-  ``suspect_pair_late_ahead`` fail, and the sign-off configurations leave them out of their bench because
-  the mutant and coverage checks need every run to pass. ``dense_alone`` shows close small shots that are not
-  dose-checked. The unit bench ``interval_tree`` of ``make units`` fails too, because its model has no word
-  cache. Its variant with the cache in the model, ``interval_tree_cached``, passes.
-- The die of the 120 MHz and 125 MHz revisions is 4,724,262 um\ :sup:`2` at the specification's starting
-  utilization of 52%, over the die limit of 4,550,000 um\ :sup:`2`. That limit was set at RTL freeze from the
-  outline at 52% of the RTL before the word cache (the plan, section Word cache). The word cache and the
-  passed slots add 6,543 cells (run r47). The limit is listed as pending until the outline is set again, so
-  the 120 MHz revision ends SIGNOFF OPEN in run r47, and it is not signed off.
-- The 125 MHz revision ends SIGNOFF FAIL in run r47: its ECO round leaves 30 endpoints short by up to
-  0.058 ns and moved three buffers of gated clocks, which the frozen clock tree forbids. It is not for use
-  from that run (`The 125 MHz revision`_).
-- The derivative's own clock check fails in run r47: twelve capture flops of tree level 8 arrive 0.733 ns
-  after the earliest sink at the slow corner, over the skew limit of 0.6 ns (`Derivative in a smaller
-  outline`_).
+- The design is not signed off. The directed runs ``dense_alone``, ``dense_cached_eight``,
+  ``suspect_pair_late_ahead``, ``stored_cached_second_stack`` and ``stored_cached_offsets`` fail, and the
+  sign-off configurations leave them out of their bench because the mutant and coverage checks need every run
+  to pass. ``dense_alone`` shows close small shots that are not dose-checked, and
+  ``stored_cached_second_stack`` stored shots over eight cached pieces whose slots lie under more tree words
+  than the tree holds, most of them LATE (the plan, section Word cache).
+- The derivative's hand-off views fail their own check in run r48: at the slow corner the hand-off
+  constraints give ``scan_out[3]`` 0.165 ns less setup and hold slack than the block's own, past the check's
+  0.15 ns (the hand-off notes, section Not covered). Every other port is within it.
+- The 125 MHz revision closes by 0.018 ns of setup slack at sign-off in run r48, on the window registers
+  behind the re-fracture state register, which sign-off times up to 0.10 ns worse than the flow's own
+  extraction (`The 125 MHz revision`_).
 - The routing trials used the 125 MHz abstract and the derivative's. The 120 MHz abstract has the same
   outline, pins and obstructions as the 125 MHz one, and its view check passes, but it was not routed to.
 - The drop along your TopMetal2 straps and across TopVia2 is worked out by hand from the sign-off
@@ -976,16 +969,16 @@ Known limits and open items
   such a part from one built from this tree's RTL, which gives every piece its own tag, because their
   registers read the same.
 - DRC ran without the extra rule sets of the kit's deck.
-- Four mutants survive the mutation check of every revision's sign-off in run r47, mutants 5 and 7 of the
+- Four mutants survive the mutation check of every revision's sign-off in runs r47 and r48, mutants 5 and 7 of the
   whole block's 30 and mutants 96 and 106 of the control draw's 20. The first three make the same changes as
   survivors 6, 25 and 94 of the design review, row 90, which were reasoned, not proved, to leave the ports
   unchanged on the RTL before the word cache. Mutant 106 inverts a compare of the level-7 parent list for
-  cached words. The unit bench ``interval_tree_cached`` fails on it in its case "held pair at the sixth
+  cached words. The unit bench ``interval_tree`` fails on it in its case "held pair at the sixth
   entry", where the tree names one parent twice and loses another, but the sign-off's mutation check runs
   only the block's benches, and no run at the block's ports has shown it.
 - Sign-off's comparison of the final netlist with the RTL leaves some compare points to random simulation in
   every revision (`The 125 MHz revision`_). Only the equivalence checker's separate proofs of the ECO round's
-  netlist and of the derivative's final netlist are complete (run r47).
+  netlist and of the derivative's final netlist are complete (runs r47 and r48).
 - Some directed cases of the top bench accept LATE where the search reads extra words (the design review,
   rows 5 and 28).
 - Dense shots that lie close together in y without overlapping, within one or two 2,048-unit bands of y, are

@@ -1067,19 +1067,27 @@ downwards, for 0.007 ns, and touched 4.21% of the base, over the limit.
      - Setup, slow (ns)
      - Hold, fast (ns)
    * - 1
-     - 107
-     - 528
-     - 961
-     - 1,443 (1.18%)
+     - 105
+     - 539
+     - 967
+     - 1,453 (1.19%)
      - -0.027
      - +0.088
 
-The figures of round 1 are those of run r47: the counts of ``eco/touched.py``, which counts a cell that was
+The figures of round 1 are those of run r48: the counts of ``eco/touched.py``, which counts a cell that was
 resized and moved once, and the slacks of the round's own timing on the flow's extraction. Sign-off's figures
-of the revision are in the integration notes, section The 125 MHz revision. In r47 the round does not close:
-one path into the dose checker stays 0.027 ns short in the flow's timing, sign-off finds 30 endpoints short
-by up to 0.058 ns, most in the window allocator, and the round's legalization moved three buffers of gated
-clocks, which the frozen clock tree forbids. A second round, and holding every clock buffer, are open.
+of the revision are in the integration notes, section The 125 MHz revision.
+
+The round holds the registers, clock gates, macros and every driver of a clock net with ``set_dont_touch``,
+which stops sizing but not legalization, so it also gives every clock-net driver the placement status FIRM for
+the round and its old status back before the layout is written (5,662 cells in r48). In r47, without that,
+the legalization of new and resized cells moved three buffers of gated clocks, which the frozen clock tree
+forbids. Registers are not held in place: the frozen check allows a register to slide along its row, and a
+trial that held them too lost 0.065 ns of setup at sign-off in the crowded allocator, where the repair then
+found no room. One path into the dose checker stays 0.027 ns short in the flow's timing, which sign-off times
+0.06 to 0.08 ns better, while sign-off times the window registers behind the re-fracture state register up to
+0.10 ns worse than the flow (r47, r48). In r48 sign-off reads +0.018 ns of setup slack at the slow corner,
+on one of those registers, and the revision ends SIGNOFF PASS.
 
 Derivative in a smaller outline
 -------------------------------
@@ -1304,9 +1312,24 @@ The released design never met 8.0 ns from the flow alone, and sign-off extracted
 0.055 ns worse than the flow. The derivative's repair therefore keeps 0.05 ns of setup margin at placement,
 at the clock tree and on the global routes, and 0.10 ns on the extracted wires. A last ECO stage on the routed
 database (``eco/compact125_round.tcl``) sizes and buffers the paths left below 0.10 ns on each corner's
-extracted wires, as the 125 MHz revision's round does. In run r47 the flow ended at +0.128 ns of setup slack
+extracted wires, as the 125 MHz revision's round does. In run r48 the flow ended at +0.120 ns of setup slack
 at the slow corner, above the stage's margin, so the stage added the port buffers below alone. Sign-off read
-+0.093 ns.
++0.070 ns.
+
+Clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level-7 SRAM starts at the core's west edge, and the channel above it, towards the level-8 SRAM, is open
+only at its east end. The SRAMs block Metal2 to Metal4, so a clock net from that channel to sinks south of the
+SRAM is routed round the SRAM's east end. The clock tree is built on estimates across the SRAMs and does not
+see that. In r47 such nets ran 1.4 to 2.3 mm, and twelve capture flops of tree level 8 came 0.13 ns after every
+other sink, 0.733 ns of skew at the slow corner. The derivative's finish stage therefore evens out the routed
+clock tree on the slow corner's extracted wires to a skew of 0.3 ns (``routed_clock_max_skew``) before its
+setup and hold repair. The rounds of that repair move sinks off the long nets and size the clock buffers, and
+take down the two buffers from the clock port to the first branch, which every sink shares, so these get their
+built sizes back, which keeps the insertion delay under its cap. In r48 the own clock check reads 0.415 ns of
+skew and 2.577 ns of insertion delay at slow, and 0.253 ns and 0.155 ns of skew at typical and fast. Two
+clock nets still pass round the SRAM's end.
 
 Input port buffers
 ~~~~~~~~~~~~~~~~~~

@@ -424,3 +424,12 @@ routed design. Each record names the commit it ran on.
      - 1,476 and 1,435 at the first global route
      - 0 router; DRC clean
      - 4,724,262 um2 (63.0% routed); 3,992,747 um2 (75.4%)
+   * - r48
+     - `Slot layouts of cached pieces, the ECO hold and the derivative's clock tree <r48_cached_slots_eco_clock.rst>`_
+     - sign-off: all three SIGNOFF PASS; the derivative's hand-off view check fails on one port
+     - +0.100 (120 MHz), +0.018 (125 MHz), +0.070 (derivative)
+     - 0.000
+     - +0.082, +0.082, +0.048 (fast)
+     - 1,476 and 1,435 at the first global route
+     - 0 router; DRC clean
+     - 4,724,262 um2 (63.0% routed); 3,992,747 um2 (75.4%)

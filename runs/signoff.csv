@@ -18,36 +18,36 @@ aquifer_dcf,wire_length_um,8.39327e+06
 aquifer_dcf_compact125,bench_cycles_per_kshot,2471
 aquifer_dcf_compact125,bench_late_shots,44
 aquifer_dcf_compact125,bench_latency_cycles,36
-aquifer_dcf_compact125,cell_area_um2,2.34141e+06
+aquifer_dcf_compact125,cell_area_um2,2.34006e+06
 aquifer_dcf_compact125,core_area_um2,3.9041e+06
 aquifer_dcf_compact125,die_area_um2,3.99275e+06
 aquifer_dcf_compact125,excepted_endpoints,624
 aquifer_dcf_compact125,exceptions,14
-aquifer_dcf_compact125,hold_slack_ns,0.064333
+aquifer_dcf_compact125,hold_slack_ns,0.048323
 aquifer_dcf_compact125,max_delays_ns,8
 aquifer_dcf_compact125,period_ns,8
-aquifer_dcf_compact125,power_mw,101.032
-aquifer_dcf_compact125,setup_slack_ns,0.093148
+aquifer_dcf_compact125,power_mw,99.4088
+aquifer_dcf_compact125,setup_slack_ns,0.069913
 aquifer_dcf_compact125,synth_cells,96684
 aquifer_dcf_compact125,timed_endpoints,94521
-aquifer_dcf_compact125,wire_length_um,8.05126e+06
+aquifer_dcf_compact125,wire_length_um,8.07359e+06
 aquifer_dcf_eco125,bench_cycles_per_kshot,2471
 aquifer_dcf_eco125,bench_late_shots,44
 aquifer_dcf_eco125,bench_latency_cycles,36
-aquifer_dcf_eco125,cell_area_um2,2.31623e+06
+aquifer_dcf_eco125,cell_area_um2,2.31626e+06
 aquifer_dcf_eco125,core_area_um2,4.62781e+06
 aquifer_dcf_eco125,die_area_um2,4.72426e+06
-aquifer_dcf_eco125,eco_touched_percent,1.42497
+aquifer_dcf_eco125,eco_touched_percent,1.43837
 aquifer_dcf_eco125,excepted_endpoints,624
 aquifer_dcf_eco125,exceptions,14
-aquifer_dcf_eco125,hold_slack_ns,0.082422
+aquifer_dcf_eco125,hold_slack_ns,0.082429
 aquifer_dcf_eco125,max_delays_ns,8
 aquifer_dcf_eco125,period_ns,8
-aquifer_dcf_eco125,power_mw,101.588
-aquifer_dcf_eco125,setup_slack_ns,-0.058209
+aquifer_dcf_eco125,power_mw,101.591
+aquifer_dcf_eco125,setup_slack_ns,0.017752
 aquifer_dcf_eco125,synth_cells,97203
 aquifer_dcf_eco125,timed_endpoints,94521
-aquifer_dcf_eco125,wire_length_um,8.40048e+06
+aquifer_dcf_eco125,wire_length_um,8.40027e+06
 aquifer_dcf_fix125,bench_cycles_per_kshot,2467
 aquifer_dcf_fix125,bench_late_shots,50
 aquifer_dcf_fix125,bench_latency_cycles,36
