@@ -15,6 +15,11 @@ README gives the current ones against each target.
      - Commit
      - Revisions
      - Runs
+   * - 1.7
+     - 91f0774, built from 5df6fa7
+     - ``aquifer_dcf``, ``aquifer_dcf_eco125``, ``aquifer_dcf_compact125``, laid out anew with the ECO hold and
+       the derivative's routed clock repair
+     - r48
    * - 1.6
      - 60de0b4, built from 40984cc
      - ``aquifer_dcf``, ``aquifer_dcf_eco125``, ``aquifer_dcf_compact125``, laid out anew with the passed slots
@@ -47,6 +52,54 @@ README gives the current ones against each target.
      - 81a4ae6
      - ``aquifer_dcf``, ``aquifer_dcf_eco125``
      - r16, r17, r18, r20, r22, r23
+
+Release 1.7
+-----------
+
+Release 1.7 carries the RTL of commit 40984cc, as release 1.6 did, into all three revisions, with the die
+limit of both released revisions set to the outline at 52% of that RTL, the 125 MHz ECO round holding every
+clock-net driver in place, and the derivative's routed clock tree evened out in its finish stage. The design
+review (rows 108 to 111) covers the slot layouts of cached pieces, which this release does not mend.
+
+Release 1.7 is 91f0774, built from 5df6fa7. Run r48 is ``make signoff`` on a fresh clone of commit
+5df6fa7; it laid out all three revisions from synthesis. Later commits change documents and the text of
+listed misses only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure (r48)
+     - ``aquifer_dcf``
+     - ``aquifer_dcf_eco125``
+     - ``aquifer_dcf_compact125``
+   * - Sign-off verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+   * - Setup slack at slow; hold slack at slow and fast
+     - +0.100; +0.275, +0.082 ns
+     - +0.018; +0.276, +0.082 ns
+     - +0.070; +0.267, +0.048 ns
+   * - Die; utilization at the floorplan and routed
+     - 4,724,262 um\ :sup:`2`; 52.0%, 63.0%
+     - as 120 MHz
+     - 3,992,747 um\ :sup:`2`; 63.3%, 75.4%
+   * - Cells touched by the last ECO stage
+     - 
+     - 1,453 (1.19%); 1.438% by the sign-off command's count
+     - 103 port buffers
+   * - Workload: cycles per 1,000 shots, latency, LATE
+     - 2,471, 36, 44
+     - 2,471, 36, 44
+     - 2,471, 36, 44
+
+Release 1.7 is not signed off. Five runs of ``make directed`` fail as listed misses, each also in
+``signoff/pending``: ``dense_alone``, ``dense_cached_eight``, ``suspect_pair_late_ahead``,
+``stored_cached_second_stack`` and ``stored_cached_offsets``. The configurations leave them out of their
+bench, so the verdicts above do not cover them. The derivative's hand-off views fail their own check on
+``scan_out[3]`` by 0.015 ns past its tolerance, so the view chain of r48 fails. Global routing ends 1,476 and
+1,435 tracks over the adjusted capacity, and detailed routing ends clean.
 
 Release 1.6
 -----------
