@@ -926,7 +926,7 @@ Routing trial of the derivative
 
 ``make trial-compact125`` runs the trial of `Routing trial`_ on the derivative's abstract: a top of 3,021.12 x
 2,084.46 um with the block at (250.08, 250.32) um, the derivative's own TopMetal2 straps (264 VDD and 231 VSS
-vias onto its pins), and a cell and a diode beside each of the 301 top pins. In run r47 it passed every
+vias onto its pins), and a cell and a diode beside each of the 301 top pins. In run r48 it passed every
 criterion: global routing without overflow, detailed routing with 0 violations, 301 of 301 block pins reached,
 0 places within spacing of the obstructions, the router's antenna check with 303 diodes, the 301 placed ones
 and 2 added by repair, and 0 markers in both the kit's antenna deck and its stricter copy.

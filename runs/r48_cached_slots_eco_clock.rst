@@ -192,4 +192,19 @@ routed DEF before its finish stage.
 The view chain built and checked the views of all three revisions. Those of the 120 and 125 MHz revisions
 passed, and the derivative's failed on one port: at the slow corner its hand-off constraints give
 ``scan_out[3]`` 0.165 ns less setup and hold slack than the block's own, in both modes, past the check's
-0.15 ns. The planted views all failed as they should, and the routing trial of the 125 MHz abstract passed.
+0.15 ns. The planted views all failed as they should. The routing trials of the 125 MHz and the derivative's
+abstracts passed every criterion: global routing without overflow, detailed routing with 0 violations, 301
+of 301 block pins reached, 0 places within spacing of the obstructions, and 0 markers in the kit's antenna
+deck and its stricter copy. The view chain took 11,007 s and ends FAIL on the derivative's views alone, so
+``make signoff`` ends FAIL; it took 11,947 s in all.
+
+.. code-block:: text
+
+   signoff: views FAIL in 11007 s
+   signoff: compact125 PASS in 3262 s, SIGNOFF PASS aquifer_dcf_compact125: 30 passed; not applicable: lock, rebuilt, levels, record
+   signoff: compact125-steps PASS in 671 s
+   signoff: full PASS in 3145 s, SIGNOFF PASS aquifer_dcf: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+   signoff: full-steps PASS in 493 s
+   signoff: eco125 PASS in 3110 s, SIGNOFF PASS aquifer_dcf_eco125: 30 passed; not applicable: lock, rebuilt, levels, record
+   signoff: eco125-steps PASS in 592 s
+   signoff: make signoff took 11947 s
