@@ -208,3 +208,34 @@ deck and its stricter copy. The view chain took 11,007 s and ends FAIL on the de
    signoff: eco125 PASS in 3110 s, SIGNOFF PASS aquifer_dcf_eco125: 30 passed; not applicable: lock, rebuilt, levels, record
    signoff: eco125-steps PASS in 592 s
    signoff: make signoff took 11947 s
+
+Excerpts of the sign-off reports (``build/signoff/<revision>/report.json``, the items as the command wrote
+them) and of the own clock checks (``build/signoff/logs/*-steps.log``, slow corner):
+
+.. code-block:: text
+
+   aquifer_dcf:
+     setup/func/slow_1p08V_125C  0.099519 ns (at least 0), u_refracture.state[0]$_DFFE_PP0P_/Q to u_window.write_slot[8]$_DFFE_PP_/D
+     hold/func/fast_1p32V_m40C   0.082434 ns (at least 0), u_outbuf.first_write_pointer[4]$_DFFE_PP0P_/Q to u_outbuf.u_side_ram.g_256x16.u_macro/A_ADDR[4]
+     goals/die_area_um2  4.7243e+06 (at most 4.725e+06)
+   aquifer_dcf_eco125:
+     setup/func/slow_1p08V_125C  0.017752 ns (at least 0), u_refracture.state[0]$_DFFE_PP0P_/Q to u_window.u_allocator.slot_mark[332]$_DFF_PP0_/D
+     hold/func/fast_1p32V_m40C   0.082429 ns (at least 0), u_tree.level6_context[113]$_DFF_P_/Q to u_dose.dec_context[152]$_DFF_P_/SCD
+     goals/die_area_um2  4.7243e+06 (at most 4.725e+06)
+     frozen/logic  0 changes
+     frozen/clock_tree  0 changes
+     frozen/ports  0 changes
+     frozen/pins  0 changes
+     frozen/outline  0 changes
+   aquifer_dcf_compact125:
+     setup/func/slow_1p08V_125C  0.069913 ns (at least 0), u_window.queue_room$_DFF_PP1_/Q to u_window.u_allocator.slot_mark[12]$_DFF_PP0_/D
+     hold/func/fast_1p32V_m40C   0.048335 ns (at least 0), u_tree.u_level7.write_data[7]$_DFF_P_/Q to u_tree.u_level7.captured[14]$_DFF_P_/SCD
+     goals/die_area_um2  3.9927e+06 (at most 4e+06)
+
+   aquifer_dcf_compact125:  clock_check: ok   slow: insertion 2.577 ns within 2.700 ns
+   aquifer_dcf_compact125:  clock_check: ok   slow: skew 0.415 ns within 0.600 ns
+   aquifer_dcf_eco125:      clock_check: ok   slow: insertion 2.235 ns within 2.700 ns
+   aquifer_dcf_eco125:      clock_check: ok   slow: skew 0.577 ns within 0.600 ns
+   aquifer_dcf:             clock_check: ok   slow: insertion 2.227 ns within 2.700 ns
+   aquifer_dcf:             clock_check: ok   slow: skew 0.570 ns within 0.600 ns
+
