@@ -84,9 +84,8 @@ bench-four-state: $(BENCH_FILES)
 # The sustained workload with its first shot at other cycles after the release of rst_n, at 22 clock periods.
 # The clock period moves the core clock's edges against the register clock's, so the status wait after the
 # releases, and with it the cycle of the first shot, ends at another core cycle; the block counts in core
-# cycles alone. Prints
-# the LATE count and the cycles for 1,000 shots of each run, then their ranges. A run that does not pass, or
-# whose figures are missing, fails the target.
+# cycles alone. Prints the LATE count and the cycles for 1,000 shots of each run, then their ranges. A run
+# that does not pass, or whose figures are missing, fails the target.
 BENCH_START_PERIODS ?= 8.333 7.5 7.6 7.7 7.8 7.9 8.0 8.1 8.2 8.3 8.4 8.5 8.6 8.7 8.8 8.9 9.0 9.1 9.2 9.3 9.4 9.5
 .PHONY: bench-workload-starts
 bench-workload-starts: $(BENCH_BINARY)
