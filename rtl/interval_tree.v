@@ -588,7 +588,9 @@ module interval_tree (
     wire level8_parent_pending;
     wire level8_parent_more;
 
-    tree_sram_level #(.LEVEL(5)) u_level5 (
+    // A level-5 word covers 32 slots, so the pieces beside a run of shots seldom lie under more than one
+    // word off the shots' paths
+    tree_sram_level #(.LEVEL(5), .CACHED_WORDS(1)) u_level5 (
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(test_mode),
@@ -778,7 +780,9 @@ module interval_tree (
         .more(level7_parent_more)
     );
 
-    tree_sram_level #(.LEVEL(7)) u_level7 (
+    // Levels 7 and 8 hold three words each: eight pieces beside a run of stored shots can lie under three
+    // words off the shots' paths at both levels
+    tree_sram_level #(.LEVEL(7), .CACHED_WORDS(3)) u_level7 (
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(test_mode),
@@ -873,8 +877,6 @@ module interval_tree (
         .more(level8_parent_more)
     );
 
-    // Level 8 holds three words: the eight pieces beside a run of stored shots can lie under three level-8
-    // words off the shots' paths
     tree_sram_level #(.LEVEL(8), .CACHED_WORDS(3)) u_level8 (
         .clk(clk),
         .rst_n(rst_n),

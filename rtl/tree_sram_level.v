@@ -4,7 +4,7 @@ module tree_sram_level #(
     parameter WORD_BITS = LEVEL - 1,
     parameter ENTRY_BITS = (LEVEL == 8) ? LEVEL + 2 : LEVEL,
     parameter KEEP_BITS = (LEVEL == 8) ? 512 : 1 << LEVEL,
-    // Copies in the level's word cache, two to four
+    // Copies in the level's word cache, one to four
     parameter CACHED_WORDS = 2
 ) (
     input clk,
@@ -165,14 +165,16 @@ module tree_sram_level #(
     wire overflow_now = count_cycle & stage_valid & stage_search & (live_parents > 5'd8);
     wire search_now = stage_search & ~overflow_now;
     // Own age limit for this cycle and the next, taken a cycle early: the op stays in place from its
-    // write slot to the end of its beat
+    // write slot to the end of its beat. The limit is the age up to which the level may hold a shot, since a
+    // shot that reads by then reaches the cache as soon as a held one.
+    localparam [5:0] LAST_READ_AGE = 6'd19 + 6'd2 * (LEVEL - 5);
     wire [5:0] age_next = cycle_count + 6'd1 - stamp;
     reg young_now;
     reg young_next;
 
     always @(posedge clk) begin
-        young_now <= age_next <= 6'd19;
-        young_next <= age_next <= 6'd18;
+        young_now <= age_next <= LAST_READ_AGE;
+        young_next <= age_next <= LAST_READ_AGE - 6'd1;
     end
 
     wire in_time = young_now & extras_allowed;

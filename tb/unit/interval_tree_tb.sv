@@ -190,19 +190,24 @@ module interval_tree_tb;
         return op.insert ? op.slot : (op.y >> 11);
     endfunction
 
-    // Words of levels 5 to 8 that extra reads brought into each level's word cache, two a level and three at
-    // level 8, filled in turn. A cached word is compared without a read cycle.
+    // Words of levels 5 to 8 that extra reads brought into each level's word cache, one at level 5, two at
+    // level 6 and three at levels 7 and 8, filled in turn. A cached word is compared without a read cycle.
     int cached_words [9][3];
     int cached_next [9];
 
     function automatic int copies_of(int level);
-        return level == 8 ? 3 : 2;
+        case (level)
+            5: return 1;
+            6: return 2;
+            default: return 3;
+        endcase
     endfunction
     int written_word [9] = '{default: -1};
 
-    // The write register of each level holds the word of the last insertion, and serves as one more copy
-    function automatic bit word_cached(int level, int word);
-        if (written_word[level] == word) return 1'b1;
+    // The write register of each level holds the word of the last insertion, and serves as one more copy.
+    // An op that inserts writes its own path word there in its write slot, ahead of its extra reads.
+    function automatic bit word_cached(int level, int word, bit own_write);
+        if (!own_write && written_word[level] == word) return 1'b1;
         for (int entry = 0; entry < copies_of(level); entry++) begin
             if (cached_words[level][entry] == word) return 1'b1;
         end
@@ -256,7 +261,7 @@ module interval_tree_tb;
                 for (int node = 0; node < (1 << (level - 1)); node++) begin
                     if (live_above[node] && node != (path >> (10 - level))) begin
                         result.words++;
-                        if (!word_cached(level, node)) begin
+                        if (!word_cached(level, node, op.insert)) begin
                             result.extra[level]++;
                             cache_word(level, node);
                         end
@@ -367,16 +372,21 @@ module interval_tree_tb;
     endfunction
 
     // Lateness of an op alone in the tree. Level 5 reads its path word two cycles after acceptance, and
-    // each extra read adds a cycle. A level without extra reads below one with them waits one cycle for the
-    // last compare above, when a read could still start then.
+    // each extra read adds a cycle. Level L reads up to age 19 + 2 (L - 5). A level without extra reads below
+    // one with them waits one cycle for the last compare above, when a read could still start then.
+    function automatic int last_read_age(int level);
+        return 19 + 2 * (level - 5);
+    endfunction
+
     function automatic bit alone_late(int accept_age, expect_t result);
         int read_age = accept_age + 2;
         for (int level = 5; level < 9; level++) begin
             for (int extra = 0; extra < result.extra[level]; extra++) begin
-                if (read_age + 2 + extra > 19) return 1'b1;
+                if (read_age + 2 + extra > last_read_age(level)) return 1'b1;
             end
             read_age += 2 + result.extra[level];
-            if (level > 5 && result.extra[level - 1] > 0 && result.extra[level] == 0 && read_age <= 19) begin
+            if (level > 5 && result.extra[level - 1] > 0 && result.extra[level] == 0
+                && read_age <= last_read_age(level)) begin
                 read_age += 1;
             end
         end
@@ -888,7 +898,7 @@ module interval_tree_tb;
             !overflow_of[search.seq] && found_of[search.seq] == {496'd0, 16'hFFFF});
     endtask
 
-    // One extra read at level 7 and three at level 8, the last one at age 19 or at age 20
+    // One extra read at level 7 and three at level 8, the last one at age 25 or at age 26
     task automatic test_deadline();
         op_t search;
         start_phase("search deadline", 1'b0, 1'b0);
@@ -897,10 +907,10 @@ module interval_tree_tb;
         end
         wait_idle();
         search = shot(150, 50, 10, 100);
-        search.stamp_age = 6;
+        search.stamp_age = 12;
         run(search);
         wait_idle();
-        require("deadline: extra reads up to age 19 finish", !late_of[search.seq] && found_of[search.seq] == slots(0, 4, 8, 12));
+        require("deadline: extra reads up to age 25 at level 8 finish", !late_of[search.seq] && found_of[search.seq] == slots(0, 4, 8, 12));
         search = shot(151, 50, 10, 100);
         search.stamp_age = 7;
         run(search);
@@ -916,10 +926,11 @@ module interval_tree_tb;
         run(piece_in(300, 200, 614500, 10, 10));
         wait_idle();
         search = shot(250, 131122, 10, 100);
-        search.stamp_age = 7;
+        search.stamp_age = 13;
         run(search);
         finish_phase();
-        require("deadline: a read due at age 20 makes the shot late", late_of[search.seq] && found_of[search.seq] == '0);
+        require("deadline: a read due at age 26 at level 8 makes the shot late",
+            late_of[search.seq] && found_of[search.seq] == '0);
     endtask
 
     // Three held level-6 words whose two live nodes each join the level-7 list beside the live sibling of the
