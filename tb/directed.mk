@@ -11,7 +11,7 @@ DIRECTED_OPT = $(if $(DIRECTED_QUICK),-MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLO
 DIRECTED_RUNS ?= store_cut_entry suspect_pair suspect_pair_late_ahead dense_alone dense_cached dense_cached_eight store_wait \
 	lane_wait bank_wait zero_width status_ready short_core_reset piece_slot_reuse single_piece_cut \
 	tag_column split_run stored_cached stored_cached_five passed_slot_rewritten stored_cached_second_stack \
-	stored_cached_offsets
+	stored_cached_offsets stored_cached_spread
 
 # Listed misses: runs that fail on the RTL as it stands, each with its reason
 #   dense_alone: the tree cannot check close but disjoint shots in time (the plan, Search)
@@ -21,13 +21,16 @@ DIRECTED_RUNS ?= store_cut_entry suspect_pair suspect_pair_late_ahead dense_alon
 #     and each three-beat shot behind it, accepted two cycles apart, reaches them a cycle older, so from the
 #     third one on some pass the lane deadline of 28 and leave LATE. The third one is accepted before the
 #     first one's search starts, so only a slower input for every run could hold it
-#   stored_cached_second_stack: the second stack's eight pieces take slots under three level-7 words, and level 7
-#     holds two, so every shot reads one word in an extra cycle, the searches pass their deadlines and most
-#     shots leave LATE (the plan, Word cache); over five pieces the rate is 2.02 cycles a shot
+#   stored_cached_second_stack: over the second stack of five pieces the rate is 2.02 cycles a shot, where a beat
+#     of the tree keeps a cycle for a compare of the beat before that finds no live node, the lost cycle of the
+#     plan's Search; the runs over eight pieces pass
 #   stored_cached_offsets: started at some cycles after the release of the resets, the run over five pieces
-#     takes 2.01 or 2.02 cycles a shot instead of 2.00: once or twice a run a beat of the tree keeps a cycle for
-#     a compare of the beat before that finds no live node, the lost cycle of the plan's Search
-DIRECTED_MISSES ?= dense_alone suspect_pair_late_ahead dense_cached_eight stored_cached_second_stack stored_cached_offsets
+#     takes 2.01 or 2.02 cycles a shot instead of 2.00, for the same lost cycle
+#   stored_cached_spread: the eight pieces lie under four words at each of levels 7 and 8 and two at level 5,
+#     more than the word cache holds, so every shot reads words in extra cycles, the searches pass their
+#     deadlines and the shots leave LATE (the plan, Word cache)
+DIRECTED_MISSES ?= dense_alone suspect_pair_late_ahead dense_cached_eight stored_cached_second_stack stored_cached_offsets \
+	stored_cached_spread
 
 # The design's files as design.json names them, or another RTL list such as a patched copy
 DIRECTED_DESIGN ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

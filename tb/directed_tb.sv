@@ -265,7 +265,8 @@ module directed_tb;
 
   // watchdog
   initial begin : watchdog
-    #(real'(run_limit_ns));
+    #1;
+    #(real'(run_limit_ns) - 1.0);
     fail($sformatf("watchdog: %s did not finish within %0d ns, case %s, %0d shots accepted, %0d first records",
                    test_name, run_limit_ns, case_name, accepted, firsts));
     finish_run();
@@ -756,6 +757,25 @@ module directed_tb;
     stored_cached_run(5, 31000);
   endtask
 
+  // Pieces in slots spread under more tree words than the word cache holds. 64 shots one unit high fill slots 48
+  // to 111 below the pieces' y band. The pairs in slots 48 and 49, 56 and 57, and so on end far left of the
+  // pieces and expire once a shot at the pieces' column moves the sweep, and the others reach that column and
+  // stay. The eight pieces take the first four free pairs, under two level-5 words, four level-7 words and
+  // four level-8 words, and the run's first eight shots the other four pairs. The later shots lie in slots
+  // from 112 up, off all of those words.
+  task automatic run_stored_cached_spread();
+    int x0 = 5000;
+    fresh_start("stored shots over eight cached pieces in spread slots");
+    for (int k = 0; k < 64; k++) begin
+      if (k % 8 < 2) offer(x0 - 3000, 98304 + k, 1, 1, 20);
+      else offer(x0 - 3000, 98304 + k, 3000, 1, 20);
+    end
+    wait_after_left("64 shots in slots 48 to 111", 20);
+    offer(x0 - 1, 300000, 1, 1, 20);
+    wait_after_left("the shot that moves the sweep", 60);
+    stored_cached_run(8, x0);
+  endtask
+
   // The runs over two, five and eight pieces, started one to 24 cycles later after the release of the resets
   task automatic run_stored_cached_offsets();
     for (int delay = 1; delay <= 24; delay++) begin
@@ -1122,6 +1142,9 @@ module directed_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if ($value$plusargs("period_ns=%s", period_text)) clk_half = period_text.atoreal() / 2.0;
     $display("PROGRESS %s: clk period %0.3f ns", test_name, clk_half * 2.0);
+
+    // Allow the 72 runs of the offsets case about three times the cycles that they take
+    if (test_name == "stored_cached_offsets") run_limit_ns = 800000;
     case (test_name)
       "store_cut_entry": run_store_cut_entry();
       "suspect_pair": run_suspect_pair();
@@ -1143,6 +1166,7 @@ module directed_tb;
       "stored_cached_five": run_stored_cached_five();
       "stored_cached_second_stack": run_stored_cached_second_stack();
       "stored_cached_offsets": run_stored_cached_offsets();
+      "stored_cached_spread": run_stored_cached_spread();
       "passed_slot_rewritten": run_passed_slot_rewritten();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
