@@ -165,9 +165,11 @@ module tree_sram_level #(
     wire overflow_now = count_cycle & stage_valid & stage_search & (live_parents > 5'd8);
     wire search_now = stage_search & ~overflow_now;
     // Own age limit for this cycle and the next, taken a cycle early: the op stays in place from its
-    // write slot to the end of its beat. The limit is the age up to which the level may hold a shot, since a
-    // shot that reads by then reaches the cache as soon as a held one.
-    localparam [5:0] LAST_READ_AGE = 6'd19 + 6'd2 * (LEVEL - 5);
+    // write slot to the end of its beat. Up to level 7 the limit is the age up to which the level may hold a
+    // shot, since a parent that a late read finds is refused by the level below. Level 8 stops a cycle
+    // earlier, because the output stage waits for its last compare, so that its shots reach the cache as
+    // soon as held ones.
+    localparam [5:0] LAST_READ_AGE = 6'd19 + 6'd2 * (LEVEL - 5) - ((LEVEL == 8) ? 6'd1 : 6'd0);
     wire [5:0] age_next = cycle_count + 6'd1 - stamp;
     reg young_now;
     reg young_next;

@@ -372,10 +372,11 @@ module interval_tree_tb;
     endfunction
 
     // Lateness of an op alone in the tree. Level 5 reads its path word two cycles after acceptance, and
-    // each extra read adds a cycle. Level L reads up to age 19 + 2 (L - 5). A level without extra reads below
-    // one with them waits one cycle for the last compare above, when a read could still start then.
+    // each extra read adds a cycle. Levels 5 to 7 read up to age 19 + 2 (L - 5), and level 8 up to 24. A
+    // level without extra reads below one with them waits one cycle for the last compare above, when a read
+    // could still start then.
     function automatic int last_read_age(int level);
-        return 19 + 2 * (level - 5);
+        return level == 8 ? 24 : 19 + 2 * (level - 5);
     endfunction
 
     function automatic bit alone_late(int accept_age, expect_t result);
@@ -898,7 +899,7 @@ module interval_tree_tb;
             !overflow_of[search.seq] && found_of[search.seq] == {496'd0, 16'hFFFF});
     endtask
 
-    // One extra read at level 7 and three at level 8, the last one at age 25 or at age 26
+    // One extra read at level 7 and three at level 8, the last one at age 24 or at age 25
     task automatic test_deadline();
         op_t search;
         start_phase("search deadline", 1'b0, 1'b0);
@@ -907,10 +908,10 @@ module interval_tree_tb;
         end
         wait_idle();
         search = shot(150, 50, 10, 100);
-        search.stamp_age = 12;
+        search.stamp_age = 11;
         run(search);
         wait_idle();
-        require("deadline: extra reads up to age 25 at level 8 finish", !late_of[search.seq] && found_of[search.seq] == slots(0, 4, 8, 12));
+        require("deadline: extra reads up to age 24 at level 8 finish", !late_of[search.seq] && found_of[search.seq] == slots(0, 4, 8, 12));
         search = shot(151, 50, 10, 100);
         search.stamp_age = 7;
         run(search);
@@ -926,10 +927,10 @@ module interval_tree_tb;
         run(piece_in(300, 200, 614500, 10, 10));
         wait_idle();
         search = shot(250, 131122, 10, 100);
-        search.stamp_age = 13;
+        search.stamp_age = 12;
         run(search);
         finish_phase();
-        require("deadline: a read due at age 26 at level 8 makes the shot late",
+        require("deadline: a read due at age 25 at level 8 makes the shot late",
             late_of[search.seq] && found_of[search.seq] == '0);
     endtask
 
