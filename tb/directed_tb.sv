@@ -776,6 +776,23 @@ module directed_tb;
     stored_cached_run(8, x0);
   endtask
 
+  // Four pieces on either side of the boundary between level-5 words 1 and 2, in slots 62 to 65, with the shots
+  // far above them. 64 shots one unit high fill slots 48 to 111 below the pieces' y band, and all but those in
+  // slots 62 to 65 reach past the run's last shot, so they stay. The shot that moves the sweep to the pieces'
+  // column frees the four slots, and the shots of the run take slots from 112 up, off both level-5 words.
+  task automatic run_stored_cached_boundary();
+    int x0 = 5120;
+    fresh_start("stored shots over four cached pieces across a level-5 word boundary");
+    for (int k = 0; k < 64; k++) begin
+      if (k >= 14 && k <= 17) offer(x0 - 200, 98304 + k, 1, 1, 20);
+      else offer(x0 - 200, 98304 + k, 4095, 1, 20);
+    end
+    wait_after_left("64 shots in slots 48 to 111", 20);
+    offer(x0, 300000, 1, 1, 20);
+    wait_after_left("the shot that moves the sweep", 60);
+    stored_cached_run(4, x0);
+  endtask
+
   // The runs over two, five and eight pieces, started one to 24 cycles later after the release of the resets
   task automatic run_stored_cached_offsets();
     for (int delay = 1; delay <= 24; delay++) begin
@@ -1167,6 +1184,7 @@ module directed_tb;
       "stored_cached_second_stack": run_stored_cached_second_stack();
       "stored_cached_offsets": run_stored_cached_offsets();
       "stored_cached_spread": run_stored_cached_spread();
+      "stored_cached_boundary": run_stored_cached_boundary();
       "passed_slot_rewritten": run_passed_slot_rewritten();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
