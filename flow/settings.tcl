@@ -183,7 +183,10 @@ set cts_cluster_size 8
 # The tree may spend skew on timing unless it is bounded. Half of the 0.6 ns limit stays for routing and repair.
 set cts_max_skew 0.3
 set cts_ndr half
-set cts_repair_setup_margin 0.0
+
+# The 120 MHz layout is the base of the 125 MHz ECO, which may only size and buffer, so the tree and route
+# stages repair setup 0.3 ns past the period, nearly the 0.333 ns that the raise takes
+set cts_repair_setup_margin 0.3
 
 # Hold into this kit's SRAMs has needed 0.1 ns of margin, which then holds at every endpoint
 set cts_hold_margin 0.1
@@ -193,7 +196,7 @@ set cts_hold_margin 0.1
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
-set route_setup_margin 0.0
+set route_setup_margin 0.3
 set route_hold_margin 0.05
 set route_time_limit 3600
 
