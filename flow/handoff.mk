@@ -21,8 +21,11 @@ HANDOFF_TOOL_INPUTS := $(HANDOFF_LOAD) flow/settings.tcl $(TOOL_FILES)
 # The model's port slacks must lie within this many ns of the routed netlist's at every corner
 HANDOFF_TOLERANCE := 0.05
 
-# The hand-off constraints must give every port at most the block's own slack, and this many ns less at most
-HANDOFF_BUDGET_TOLERANCE := 0.15
+# The hand-off constraints must give every port at most the block's own slack, and this many ns less at most.
+# Taken from the clock port, they lose the credit for the clock path that a port's register shares with the
+# reference register, which is the spread of the early and late derates (0.10) times that shared path, and
+# the path is at most the insertion delay cap of 2.7 ns.
+HANDOFF_BUDGET_TOLERANCE := 0.27
 
 # Listed misses of the model check. The model folds the clock tree into the reset inputs' setup, while
 # their set_max_delay with -ignore_clock_latency gives the netlist no credit for it, so the model is
