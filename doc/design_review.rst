@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 reviewed again each time it was revised. Changes to the architecture made while the RTL was built are
 reviewed the same way in the table Changes while building the RTL, the plans for the next stepping, for
 the derivative in a smaller outline and for the second stepping in tables of their own, and so are the
-mended pipeline and the word cache of the interval tree. Each row gives a
+mended pipeline, the word cache of the interval tree and its later word copies and search deadlines. Each row gives a
 failing case, its severity, the fix, and the test or run that covers it with its status today. The fixed
 revision of row 53 and the spare-cell, metal-only and second stepping revisions of the last tables are not
 built by this tree. Their scripts and patches are kept, and they run at commit d21a9d9.
@@ -979,8 +979,8 @@ fd1ccea (r40).
      - high
      - Open. Exact bounds need macro words wider than 64 bits and y order needs pieces moved between slots,
        and neither fits the block's memories.
-     - ``dense_alone``, a listed miss: 179 of 200 LATE at 3.12 cycles a shot (r47), 184 at 3.19 before the
-       word cache (r40).
+     - ``dense_alone``, a listed miss: 171 of 200 LATE at 3.11 cycles a shot (r49), 179 at 3.12 before the
+       word copies of row 108 (r47), 184 at 3.19 before the word cache (r40).
    * - 87
      - Found in the directed runs: over eight pieces that the run's first shot must read from the window, the
        shots admitted behind it each need three lane beats, so a few pass the lane deadline.
@@ -1223,12 +1223,13 @@ and from the directed runs and trials of r48 on the same RTL.
        the first stack's expiring shots, under three level-7 words, and level 7 holds two. Each shot reads the
        third word in an extra cycle, and 81 of its 108 shots leave LATE, against none over the first stack.
      - high
-     - None in this RTL. Cached neighbors are found only through the search, and the word cache holds a fixed
-       number of words, so the rate holds only for slot layouts that fit the copies. Copies and compares for
-       eight words at each of the four levels do not fit the cell ceiling (the plan, Word cache). Trials of a
-       lower admission limit either slowed every run (2.25 cycles a shot over two pieces) or left LATE shots.
-     - ``stored_cached_second_stack``, a listed miss of ``make directed``: 81, 81 and 76 of 108 LATE with 20,
-       21 and 26 idle cycles before the shots, and over five pieces none LATE at 2.02 cycles a shot (r48).
+     - Level 7 holds three copies and level 5 one, and level 8's own search reads go on to age 24. Copies for
+       every slot layout do not fit the cell ceiling (rows 114 and 118). Trials of a lower admission limit
+       either slowed every run (2.25 cycles a shot over two pieces) or left LATE shots, and so did holding
+       the input while the shot at the tree's entry was old (the plan, Word cache).
+     - ``stored_cached_second_stack``: over eight pieces no shot LATE at 3.00 cycles a shot with 20, 21 and 26
+       idle cycles before the shots (r49, was 81, 81 and 76 of 108 LATE in r48). The run stays a listed miss
+       of ``make directed`` for its five-piece part, 2.023 cycles a shot (row 109).
    * - 109
      - Reported from simulation at the ports: the runs over two, five and eight pieces of ``stored_cached``,
        started at other cycles after the release of ``rst_n``, leave 2 of the 120 shots over eight pieces
@@ -1238,16 +1239,18 @@ and from the directed runs and trials of r48 on the same RTL.
      - medium
      - None in this RTL. The list holds two slots (row 103).
      - ``stored_cached_offsets``, a listed miss of ``make directed``, starts the runs 1 to 24 cycles later. No
-       shot leaves LATE at any of them, so the case is not reproduced there, but at 9 of the 24 starts the run
-       over five pieces takes 2.01 or 2.02 cycles a shot instead of 2.00, with no window read. A trace at one
+       shot leaves LATE at any of them, so the case is not reproduced there, but at 13 of the 24 starts the
+       run over five pieces takes 2.012 or 2.023 cycles a shot instead of 2.0, with no window read (r49; the
+       count of 9 in r48 came from a run that the bench's watchdog stopped at its 20th start). A trace at one
        such start shows two beats that took a third cycle in which no level read: a level kept it for a
        compare of the beat before, which found no live node, the lost cycle of the plan's Search (r48).
    * - 110
      - The die limit of 4,550,000 um2 was the outline at 52% of the RTL before the word cache; the RTL of r47
        needs 4,724,262 um2 at 52%.
      - medium
-     - The limit of both released revisions is 4,725,000 um2, the outline at 52% of this RTL.
-     - The goals check of both released revisions (r48).
+     - The limit of both released revisions is 4,725,000 um2, the outline at 52% of the RTL of r47. The word
+       copies of row 108 take one more site column, 4,725,090 um2, so the die goal is pending again.
+     - The goals check of both released revisions: met in r48, open in r49 by 90 um2.
    * - 111
      - The tree's unit bench ``interval_tree`` had no word cache in its model and failed as a listed miss.
      - low
@@ -1255,3 +1258,79 @@ and from the directed runs and trials of r48 on the same RTL.
        check that a LATE shot made a read allows a word off its path, and NEIGHBORS may come with LATE only
        when more than eight level-8 nodes were live. Every case is kept.
      - ``make units``: all eight unit benches pass, with no listed miss (r48).
+
+Word copies and search deadlines
+--------------------------------
+
+Level 5 keeps one word copy, level 6 two and levels 7 and 8 three each, and a shot's own search reads go on
+until age 19, 21 and 23 at levels 5 to 7 and 24 at level 8. The plan with this change was reviewed by working
+cases through its sections Search, Word cache and Latency bound. The runs named below are those of r49 on the
+RTL of commit ac71a3c, where the latency check of every directed run was also switched on in a scratch copy
+of the directed bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 112
+     - A shot at level 8 reads its path word at 17 and eight further words at 19 to 25. The compare of the
+       read at 25 comes at 27, after the beat, so the shot is looked up at 29 and handed to the lanes at 31,
+       too late to leave by 36.
+     - medium
+     - Level 8 ends a shot's own reads at 24, a cycle before its last held age, so such a shot is looked up by
+       28 as a held one is.
+     - The unit bench ``interval_tree``: reads up to 24 at level 8 finish and a read due at 25 makes the shot
+       LATE. With the latency check switched on, no directed run has a first record past 36 cycles, but for
+       ``single_piece_cut``, whose case holds ``out_ready`` low, as on the RTL before the change.
+   * - 113
+     - A read at levels 5 to 7 at the last age finds a parent that the level below would compare one age past
+       its own limit, so the shot goes LATE after holding every shot in the tree for that read.
+     - low
+     - None. The level below refuses the parent, so the shot's lookup stays within the bound, and the held
+       shots keep their own deadlines.
+     - The unit bench case ``four subtrees at age 4`` and the latency checks of row 112.
+   * - 114
+     - Four pieces in slots 62 to 65 across the boundary of level-5 words 1 and 2, with the shots in slots
+       from 112 up, off both words. Level 5 holds one copy, so each shot reads one of the two words in an
+       extra cycle, which replaces the other in the copy.
+     - medium
+     - None. Two copies at level 5 with three at levels 7 and 8 counted 93,012 logic cells, over the ceiling
+       of 93,000. The copies follow the common case, in which the shots take the slots just above their
+       pieces.
+     - ``stored_cached_boundary``, a listed miss of ``make directed``: 103 of 108 shots LATE at 3.22 cycles a
+       shot, against 41 on the RTL of commit 40984cc, where two copies at level 5 did not hold the run either.
+   * - 115
+     - Over the second stack of ``stored_cached_second_stack``, a shot that also names an uncached small shot
+       in a gap slot now reads its word at level 8 at ages 20 to 24 instead of giving up at 19. The read
+       replaces one of the three copies, so the shots behind it read a word again and can pass their own
+       deadlines.
+     - medium
+     - None. The longer search checks more shots than it loses on every run measured.
+     - The sustained workload: 42 LATE in 4,000 against 44 in r48, at 2,471 cycles per 1,000 shots.
+       ``dense_alone``: 171 of 200 LATE against 179. No second-stack shot LATE.
+   * - 116
+     - A third compare from the copies at level 7 takes a third cycle in the beat, and the plan gave a
+       deadline only for extra reads, so a held shot could be held past its last age.
+     - low
+     - The plan's table gives both kinds of extra cycle the same deadlines; the tree asks for any extra
+       cycle of the beat under them.
+     - No run drives a third compare at level 7 past a deadline; the second-stack runs make third compares
+       at levels 7 and 8 at every shot, with none LATE.
+   * - 117
+     - The plan gave 21,539 flip-flops for the derivative's netlist and r47's outline under Sizes and margins,
+       figures of the RTL before the change.
+     - low
+     - Both figures come from r49.
+     - The plan, sections REVISION tie cells and Sizes and margins.
+   * - 118
+     - Eight pieces in slots 48, 49, 56, 57, 64, 65, 72 and 73, left free between shots still in reach, lie
+       under two level-5 words and four words at each of levels 7 and 8, off the shots' paths.
+     - high
+     - None. Copies for eight words at every level do not fit the cell ceiling (the plan, Word cache).
+     - ``stored_cached_spread``, a listed miss of ``make directed``: all 109 shots after the first LATE at 3.17
+       cycles a shot, and all 108 on the RTL of commit 40984cc.

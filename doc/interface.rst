@@ -350,19 +350,20 @@ of those shots was cut or split, with three lanes, when the shots ahead of it ea
 stored pieces while it meets stored pieces that the shots just before it did not meet, and when the stored
 pieces that it and the shots before it meet took slots under more tree words at one level than the tree
 holds, which depends on what the window held when they arrived. On the sustained
-workload of the plan 43 or 44 shots in 4,000 are LATE, and 1,000 shots take 2,469.9 to 2,470.6 cycles,
+workload of the plan 42 or 43 shots in 4,000 are LATE, and 1,000 shots take 2,469.9 to 2,470.6 cycles,
 depending on the cycle after the release of ``rst_n`` at which the first shot arrives (22 starting cycles,
-``make bench-workload-starts``, r48). In 42 of the 44 the missed neighbors could not all be read from the
-window in time (r47).
+``make bench-workload-starts``, r49). In 41 of the 42 LATE shots of the first start the missed neighbors could
+not all be read from the window in time (r49).
 
 The block accepts one shot every two cycles at most. With every neighbor cached it takes one shot every two
 cycles, and with three lanes a shot with seven or eight neighbors takes a third cycle for its lane beats, where
 the neighbors' tree words fit the tree's copies. The search of the first shot that meets a group of stored
-pieces reads their tree words at a cycle each, and the tree holds two such words at each of its first three
-SRAM levels and three at the last, so the shots behind it that meet the same pieces compare them within their
-two cycles, or the three of seven or eight neighbors. Where the pieces lie under more words at one level than
-it holds, every such shot reads a word in an extra cycle, and most of them leave LATE: over eight pieces whose
-slots lie under three level-7 words, 81 of 108 shots (the plan, Word cache).
+pieces reads their tree words at a cycle each. The tree holds one such word at its first SRAM level, two at
+the second and three at each of the last two, so the shots behind it that meet the same pieces compare them
+within their two cycles, or the three of seven or eight neighbors. A third word at one of the last two levels
+takes a third cycle. Where the pieces lie under more words at one level than it holds, every such shot reads
+a word in an extra cycle, and most of them leave LATE: over eight pieces whose slots lie under four words at
+each of the last two levels, all 109 shots after the first one (the plan, Word cache).
 A stored piece that ends left of a shot can cost it no window read: the block keeps up to two such pieces
 that earlier shots of the field read, and the stored shot just before it (the plan, sections Search, Word
 cache and Passed slots).

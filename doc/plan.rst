@@ -429,9 +429,11 @@ pieces moved between slots. Neither fits the block's memories, so the block cann
 Word cache
 ~~~~~~~~~~
 
-Levels 5 to 7 keep copies of two of their macro words in flops, and level 8 of three, each with its word
-number and a valid bit. The compare of an extra read copies its word from the macro's captured data, into the copies in turn,
-or over the copy of the same word if there is one. In the cycle after an insertion's compare, the copy of its
+Level 5 keeps a copy of one of its macro words in flops, level 6 of two, and levels 7 and 8 of three each,
+each copy with its word number and a valid bit. A level-5 word covers 32 slots and a level-8 word four, so the
+pieces that a run of shots meets lie under more words at each deeper level, and the copies follow that. The
+compare of an extra read copies its word from the macro's captured data, into the copies in turn, or over the
+copy of the same word if there is one. In the cycle after an insertion's compare, the copy of its
 word, if there is one, takes the widened word from the write register, so that the copies stay off the
 read-compare-forward path. The write register itself holds the last widened word and serves it as one more
 copy. A new field clears the valid bits. The macro words are not cleared, so the write register stays valid.
@@ -441,8 +443,9 @@ the macro's own access, and costs no read cycle. Each cycle takes the first pare
 children enter the list of the level below a cycle later. Each list keeps the parents found for the
 operation one level up apart from those of the operation at its own level, and hands them over as the beat
 ends, so a compare made from a copy before the end of the beat gives its children to its own operation. One
-beat of two cycles thus compares the path word and up to two held words at each level. A parent whose word
-is not held is read in an extra cycle as before, and a held parent behind it waits for the next cycle.
+beat of two cycles thus compares the path word and up to two held words at each level, and a third held
+word at level 7 or 8 takes a third cycle. A parent whose word is not held is read in an extra cycle as
+before, and a held parent behind it waits for the next cycle.
 
 The copies cannot go stale. An extra read never reads its own operation's path word, because the path
 parent goes down as the path and never joins the list, and the write of the operation ahead lands in the
@@ -456,26 +459,46 @@ the registers of the compare's result, about 720 flops. With two copies at every
 21,414 flops and 95,918 cells, 646 flops and 5,250 cells more than for the RTL of fd1ccea (20,768 and
 90,668), and 87,789 um2 more cell area (run r45). The third copy at level 8 and the passed slots of the
 neighbor cache bring it to 21,539 flops and 97,211 cells, 92,595 of them logic cells, and 19,628 um2 more
-cell area (synthesis of commit 40984cc, r47). Whether a beat needs an extra cycle now also depends on the compare of the list head's word number
-with the copies at each level, which lengthens the path to the beat's end, and the layout times it.
+cell area (synthesis of commit 40984cc, r47). One copy at level 5 and three at level 7, in place of two at
+each, give 21,542 flops and 97,226 cells, 92,530 of them logic cells, and 741 um2 more cell area
+(synthesis of commit ac71a3c, r49). Whether a beat needs an extra cycle now also depends on the compare of the
+list head's word number with the copies at each level, which lengthens the path to the beat's end, and the
+layout times it.
 
 The copies hold the rate only where the words of the pieces that a run of shots meets fit them at every level.
 Cached neighbors are found only through the search, and which slots the pieces take depends on what the
 window holds when they arrive, which the ports do not control. In the directed run
 ``stored_cached_second_stack`` a second stack of eight pieces, 30,000 units right of the first, arrives while
-the first stack's shots expire, and takes slots 62 to 66 and 48 to 50. They lie under three level-7 words
-(slots 48 to 55, 56 to 63 and 64 to 71) and three level-8 words. Level 7 holds two, so each shot reads the third
-word in an extra cycle, which replaces one of the other copies, every beat takes three cycles, the searches
-pass their deadlines, and 81 of the 108 shots after the first one leave LATE at 3.01 cycles a shot (r48). The
-first stack, in slots 48 to 55, gives none. Eight pieces can lie under eight words at each of the four macro
-levels, and holding the rate for them would take eight copies a level with all their compares in one beat.
-Two copies at every level cost 5,250 cells, and the block has 92,595 of its 93,000 logic cells (see `Size`_),
-so the block keeps the two-cycle rate with every neighbor cached only for the slot layouts that its copies
-hold. A lower admission limit keeps such shots checked at a lower rate: in trials of r48 a fixed limit of eight
-shots (seven while the lanes take three beats) left none of the second stack LATE, but took 2.25 cycles a shot
-over two cached pieces. Limits lowered by one to five shots after beats with extra cycles, in six variants,
-left up to 93 of the about 110 shots of the second stack LATE, and each variant left LATE shots at one or
-more of 20, 21 and 26 idle cycles before the shots.
+the first stack's shots expire, and takes slots 62 to 66 and 48 to 50. They lie under two level-5 words, one
+of them on the shots' paths, and under three words at each of levels 7 and 8 (slots 48 to 55, 56 to 63 and 64
+to 71 at level 7), which the copies hold. Every shot of the run is checked, at three cycles a shot (r49). With
+two copies at level 7 each shot read the third word in an extra cycle, which replaced one of the other
+copies, and 81 of the 108 shots after the first one left LATE (r48).
+
+In ``stored_cached_spread`` the eight pieces take slots 48, 49, 56, 57, 64, 65, 72 and 73, left free between
+shots that are still in reach. They lie under two level-5 words and four words at each of levels 7 and 8, off
+the paths of the later shots. Each shot then reads one word at level 5, one at level 7 and one at level 8 in
+extra cycles, and all 109 shots after the first one leave LATE (r49). One copy at level 5 also loses layouts
+that two copies held. In ``stored_cached_boundary`` four pieces in slots 62 to 65 lie across the boundary of
+level-5 words 1 and 2, and the shots lie in slots from 112 up, off both words. Each shot reads one of the two
+words in an extra cycle, which replaces the other in the copy, and 103 of 108 shots leave LATE, against 41 with
+two copies at level 5 (r49). The long shots that keep the slots around the pieces taken also keep further
+nodes live, which is why two copies did not hold that run either. Two copies at level 5 and three at levels 7
+and 8 counted 93,012 logic cells, over the ceiling. Eight pieces can lie under eight words at each of the four
+macro levels, and holding the rate for them would take eight copies a level with all their compares in one
+beat. Two copies at every level cost 5,250 cells, and the block has 92,530 of its 93,000 logic cells (see
+`Size`_), so the block keeps the two-cycle rate with every neighbor cached only for the slot layouts that its
+copies hold. The copies follow the common case, in which the shots of a run take the slots just above their
+pieces, under the same level-5 word as the pieces' upper part.
+
+A lower admission limit keeps such shots checked at a lower rate. In trials of r48 on the RTL of commit
+40984cc, with two copies at level 7, a fixed limit of eight shots (seven while the lanes take three beats) left
+none of the second stack LATE, but took 2.25 cycles a shot over two cached pieces. Limits lowered by one to
+five shots after beats with extra cycles, in six variants, left up to 93 of the about 110 shots of the second
+stack LATE, and each variant left LATE shots at one or more of 20, 21 and 26 idle cycles before the shots. In
+trials of r49 on the same RTL, holding the input while the shot at the tree's entry was older than 6, 8 or 10
+cycles left 58 to 86 of them LATE, because the tree's beats then took three cycles on average, as long as the
+lanes' three beats, and the shots still waited in front of the tree.
 
 Transfer to the cache
 ~~~~~~~~~~~~~~~~~~~~~
@@ -732,13 +755,18 @@ thus handed over by age 34, and its first record leaves by 36.
 
    * - Step
      - Last age at which it may start a cycle of work for a shot
-   * - Extra candidate read at an SRAM level
-     - 19 for the shot's own search, and only while every other shot in the tree is within the last age of
-       its stage (17 at the entry, and 19, 21, 23 and 25 at levels 5 to 8). A shot at level L reaches the cache
-       2 x (8 - L) + 2 cycles after its beat ends, so a held shot is looked up by age 28. A read in level 8's
+   * - Extra cycle of a search at an SRAM level, for a read or for a third compare from the copies
+     - 19, 21 and 23 at levels 5 to 7 and 24 at level 8 for the shot's own search, and only while every other
+       shot in the tree is within the last age of its stage (17 at the entry, and 19, 21, 23 and 25 at levels 5
+       to 8). A shot at level L reaches the cache 2 x (8 - L) + 2 cycles after its beat ends, so a held shot
+       is looked up by age 28. A read in level 8's
        write slot has no deadline and adds one cycle before the lookup, so a held shot whose search makes
        one is looked up by age 29, and the deadline of its hand-over to the lanes keeps its first record
-       within 36.
+       within 36. Level 8 ends a shot's own reads a cycle before its last held age, because the output stage
+       waits for the compare of the last read, so such a shot is looked up by age 28 as a held one is. At
+       levels 5 to 7 a parent that a read at the last age finds comes to the level below past that level's
+       own limit, so the shot goes on as LATE there. A shot whose search ends late can reach the cache past
+       its last age for a window read, and then leaves LATE there if it misses a neighbor.
    * - Window read of a cache miss
      - 28 less the most lane beats that the shot's candidates can fill, because a read started at age r
        lets the first record leave at r + 8 plus one cycle a beat. With three lanes that is 27 for up to
@@ -899,11 +927,11 @@ Sizes and margins
 The eight macros cover 604,059 um\ :sup:`2`. Two 784.48 um macros side by side with a 130 um gap need
 1,699 um of width. The core is sized so that the standard cells of the scan netlist fill 52% of the core area
 outside the macros, with the width held at least at 1,700 um and the aspect ratio between 1.55 and 1.65. In
-run r47 the scan netlist's 2,091,156 um\ :sup:`2` of cells give a core of 2,720.64 x 1,701.00 um (aspect
-1.599) inside a die of 2,740.80 x 1,723.68 um, that is 4,724,262 um\ :sup:`2`. This outline is over the
-specification's die limit of 4,550,000 um\ :sup:`2`, which was set at RTL freeze from the outline at 52% of
-the RTL before the word cache. The limit is pending until the outline is set again. The figures of the first
-synthesis are in the run records.
+run r49 the scan netlist's 2,091,952 um\ :sup:`2` of cells give a core of 2,721.12 x 1,701.00 um (aspect
+1.600) inside a die of 2,741.28 x 1,723.68 um, that is 4,725,090 um\ :sup:`2`. This outline is 90
+um\ :sup:`2` over the specification's die limit of 4,725,000 um\ :sup:`2`, the outline at 52% of the RTL
+of run r47, because the word copies of this RTL take one more site column. The limit is pending until the
+outline is set again. The figures of the first synthesis are in the run records.
 
 A channel that two pin edges face is at least 80 um high. The SRAM data pins need hold repair of about
 1.05 ns on A_DIN and 0.85 ns on A_ADDR at the slow corner, so about 420 delay cells are reserved in the
@@ -1045,6 +1073,19 @@ with over 6.8 ns of logic and wire, and the main read by 0.069 ns on its wire, s
 close every one of them. At the start of round 1 in run r47, the flow's own timing of that run's base layout
 at 8.0 ns gives a worst slack of -0.214 ns and a total of -18.503 ns.
 
+Margin of the base layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sizing and buffering alone reach only so far on a path of some 60 cells, so the base layout is made with the
+raise in view. Its clock-tree and route stages repair setup 0.3 ns past the 120 MHz period, nearly the
+0.333 ns that the raise takes, while the finish stage keeps its margin of 0.05 ns at 120 MHz. In run r49,
+without that margin, the round started at -0.186 ns and ended at -0.099 ns on the flow's extraction. Its worst
+path ran from the re-fracture unit's ``next_count`` register through 60 cells to the allocator's slot marks,
+captured 0.149 ns earlier than launched, and the repair found no step that gained more than it cost. Allowed
+more area for each step of slack, it ended at -0.085 and -0.075 ns. With the margin the base layout finishes at
++0.124 ns at 120 MHz, and the round starts at 8.0 ns from -0.199 ns with a total of -10.4 ns, against
+-22.0 ns without it.
+
 Rounds
 ~~~~~~
 
@@ -1067,20 +1108,20 @@ downwards, for 0.007 ns, and touched 4.21% of the base, over the limit.
      - Setup, slow (ns)
      - Hold, fast (ns)
    * - 1
-     - 105
-     - 539
-     - 967
-     - 1,453 (1.19%)
-     - -0.027
-     - +0.088
+     - 56
+     - 222
+     - 713
+     - 880 (0.71%)
+     - -0.004
+     - +0.101
 
-The figures of round 1 are those of run r48: the counts of ``eco/touched.py``, which counts a cell that was
+The figures of round 1 are those of run r49: the counts of ``eco/touched.py``, which counts a cell that was
 resized and moved once, and the slacks of the round's own timing on the flow's extraction. Sign-off's figures
 of the revision are in the integration notes, section The 125 MHz revision.
 
 The round holds the registers, clock gates, macros and every driver of a clock net with ``set_dont_touch``,
 which stops sizing but not legalization, so it also gives every clock-net driver the placement status FIRM for
-the round and its old status back before the layout is written (5,662 cells in r48). In r47, without that,
+the round and its old status back before the layout is written (6,111 cells in r49). In r47, without that,
 the legalization of new and resized cells moved three buffers of gated clocks, which the frozen clock tree
 forbids. Registers are not held in place: the frozen check allows a register to slide along its row, and a
 trial that held them too lost 0.065 ns of setup at sign-off in the crowded allocator, where the repair then
@@ -1093,7 +1134,7 @@ Derivative in a smaller outline
 -------------------------------
 
 A cost-reduced chip takes the block into a slot of at most 4,000,000 um\ :sup:`2`, 15.3% below the
-4,724,262 um\ :sup:`2` of the released layouts. The derivative aquifer_dcf_compact125 is laid out from the
+4,725,090 um\ :sup:`2` of the released layouts. The derivative aquifer_dcf_compact125 is laid out from the
 copy of the RTL with the REVISION register, which reads 1 (see `REVISION tie cells`_).
 It has the same eight macros, ports, pin edges and pin order, clocks and modes as the released layouts, and
 every limit of aquifer_dcf_eco125 but two. It has no touched-cell
@@ -1119,15 +1160,15 @@ this size only where a settings file sets ``core_size``, so the released floorpl
      - Derivative
      - Change
    * - Core, um
-     - 2,720.64 x 1,701.00
+     - 2,721.12 x 1,701.00
      - 2,500.80 x 1,561.14
-     - -219.84 x -139.86
+     - -220.32 x -139.86
    * - Core area, um\ :sup:`2`
-     - 4,627,809
+     - 4,628,625
      - 3,904,099
-     - -723,710
+     - -724,526
    * - Die area, um\ :sup:`2`
-     - 4,724,262
+     - 4,725,090
      - 3,992,747
      - -15.5%
    * - Middle gap between the macro columns, um
