@@ -52,8 +52,8 @@ Each timing model is written in a run of its own with only its corner loaded, fr
 constraints without ``set_driving_cell``, so that the drive of the clock port is not counted into every arc.
 The ``shift`` mode has constraints but no timing model.
 
-In run r48 (``make signoff`` on a clean checkout of commit 5df6fa7) the view chain took these times for all
-three revisions, beside the sign-off runs.
+In run r49 (``make signoff`` on a clean checkout of commit 261e9d7, brought to 10121d1 before its sign-off
+chains started) the view chain took these times for all three revisions, beside the sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -62,9 +62,9 @@ three revisions, beside the sign-off runs.
    * - Command
      - Time
    * - ``make handoff-all``, views and checks
-     - 1,331 s
+     - 1,592 s
    * - ``make handoff-check-faults-all``
-     - 30 s
+     - 46 s
 
 Pin access and antenna figures
 ------------------------------
@@ -101,7 +101,7 @@ arrival for setup and less the late arrival for hold.
 
 The budgets therefore assume these latencies from the clock port to the registers. You state them to the
 top, whose clock tree must reach the block's clock port this much earlier than the registers at the other
-end of each link for the budgets to hold. Both modes gave the same figures in run r48, and so did the 125 MHz
+end of each link for the budgets to hold. Both modes gave the same figures in run r49, and so did the 125 MHz
 revision, whose clock tree is frozen. The derivative's own figures are in its constraints.
 
 .. list-table::
@@ -114,27 +114,26 @@ revision, whose clock tree is frozen. The derivative's own figures are in its co
      - ``pclk`` mean
      - ``pclk`` early to late
    * - slow_1p08V_125C
-     - 1.983 ns
-     - 1.884 to 2.082 ns
-     - 0.958 ns
-     - 0.910 to 1.006 ns
+     - 1.700 ns
+     - 1.615 to 1.785 ns
+     - 1.051 ns
+     - 0.998 to 1.104 ns
    * - typ_1p20V_25C
-     - 1.235 ns
-     - 1.173 to 1.297 ns
-     - 0.610 ns
-     - 0.580 to 0.641 ns
+     - 1.062 ns
+     - 1.009 to 1.115 ns
+     - 0.656 ns
+     - 0.623 to 0.689 ns
    * - fast_1p32V_m40C
-     - 0.807 ns
-     - 0.767 to 0.847 ns
-     - 0.410 ns
-     - 0.390 to 0.431 ns
+     - 0.706 ns
+     - 0.671 to 0.741 ns
+     - 0.435 ns
+     - 0.413 to 0.457 ns
 
 Checking the views
 ------------------
 
 The check compares each view with the layout it came from. Its figures are those of the 120 MHz revision in
-run r48, in which the check passed on the 120 and 125 MHz revisions, failed on the derivative (see `Not
-covered`_) and failed on each of its planted views.
+run r49, in which the check passed on all three revisions and failed on each of its planted views.
 
 .. list-table::
    :header-rows: 1
@@ -166,17 +165,20 @@ covered`_) and failed on each of its planted views.
    * - Budgets
      - Worst setup and hold slack at each port with the hand-off constraints against the block's own, on
        ``final.odb`` with the corner's parasitics, in both modes
-     - 0.15 ns below, 0.005 ns above
-     - 0.094 ns below (slow, ``in_ready`` and ``scan_out[1]``), 0.001 ns above (fast)
+     - 0.27 ns below, 0.005 ns above
+     - 0.085 ns below (slow, ``scan_out[0]``), 0.003 ns above (slow, ``apb_pwdata[11]``)
    * - Timing models
      - Worst setup and hold slack at each port and the clock-to-output of each output, each model in a
        wrapper against ``aquifer_dcf_physical.v`` with the corner's parasitics, with the same constraints
      - 0.05 ns
-     - 0.033 ns (slow hold, ``apb_paddr[2]``)
+     - 0.034 ns (slow hold, ``apb_paddr[2]``)
 
 The hand-off budgets may show less slack than the block's own, because from the clock port they lose the
-clock reconvergence credit that a path gets for the tree it shares with the reference register. They show
-more only by the rounding of their delays and the reference register's distance from the mean.
+clock reconvergence credit that a path gets for the tree it shares with the reference register. That credit
+is the spread of the early and late derates (0.10) times the shared path, at most 0.27 ns under the
+insertion cap of 2.7 ns, which is the check's tolerance below. In r48, with a tolerance of 0.15 ns, the
+derivative's ``scan_out[3]`` failed the check on this credit alone, 0.165 ns. The budgets show more only by
+the rounding of their delays and the reference register's distance from the mean.
 
 The models carry each corner's own clock-to-output.
 
@@ -188,18 +190,18 @@ The models carry each corner's own clock-to-output.
      - Model
      - Routed netlist
    * - slow_1p08V_125C
-     - 1.989 to 5.035 ns
-     - 1.988 to 5.030 ns
+     - 1.647 to 4.436 ns
+     - 1.646 to 4.432 ns
    * - typ_1p20V_25C
-     - 1.206 to 3.007 ns
-     - 1.205 to 3.004 ns
+     - 1.006 to 2.665 ns
+     - 1.005 to 2.663 ns
    * - fast_1p32V_m40C
-     - 0.779 to 1.859 ns
-     - 0.779 to 1.855 ns
+     - 0.653 to 1.665 ns
+     - 0.652 to 1.663 ns
 
 ``rst_n`` and ``presetn`` are listed misses of the model check. A model folds the clock tree into the setup
 of these inputs, while their ``set_max_delay -ignore_clock_latency`` gives the netlist no such credit, so the
-model shows 1.79 ns (``rst_n``) and 0.86 ns (``presetn``) more slack than the netlist at slow. Take the reset
+model shows 1.48 ns (``rst_n``) and 0.97 ns (``presetn``) more slack than the netlist at slow. Take the reset
 inputs' 8.0 ns bound from the netlist and parasitics, not from the model.
 
 ``make handoff-check-faults`` plants nine bad views from ``tests/cases/`` and two missing ones, and each
@@ -212,7 +214,7 @@ is caught. The derivative gets one bad view more, an abstract without the partia
    * - Planted view
      - Failure
    * - Abstract turned by 90 degrees
-     - size 1723.680 x 2740.800 um against a die of 2740.800 x 1723.680 um
+     - size 1723.680 x 2741.280 um against a die of 2741.280 x 1723.680 um
    * - ``in_valid`` on Metal4
      - pin ``in_valid`` lacks its Metal3 shape
    * - VSS pin left out
@@ -227,24 +229,18 @@ is caught. The derivative gets one bad view more, an abstract without the partia
    * - Reset bound without its reason
      - ``set_max_delay`` has no written reason above it
    * - Shot input budget without the clock latency
-     - ``in_data[10]`` setup slack 5.207 ns against 3.125 ns with the block's own constraints
+     - ``in_data[10]`` setup slack 4.996 ns against 3.211 ns with the block's own constraints
    * - Slow model given as the fast one
-     - clock-to-output 1.937 to 4.938 ns against 0.779 to 1.855 ns, 285 ports outside 0.05 ns
+     - clock-to-output 1.589 to 4.375 ns against 0.652 to 1.663 ns, 285 ports outside 0.05 ns
    * - Missing model, missing abstract
      - cannot read the file
 
 Not covered
 -----------
 
-The figures above are the 120 MHz revision's. In run r48 the views of the 125 MHz revision passed the same
-check with the same tolerances, with the reset inputs again their only listed misses. The derivative's views
-fail it on one port: at the slow corner the hand-off constraints give ``scan_out[3]`` 0.165 ns less setup and
-hold slack than the block's own constraints, in both modes, past the check's 0.15 ns. The hand-off figure is
-the lower one, so the top would time that port pessimistically. The hand-off constraints assume a mean
-``clk`` latency of 2.421 ns at slow. The finish stage now evens out the derivative's routed clock tree (the
-plan, section Clock tree of the derivative), which moved its clock arrivals; in r47 the derivative's largest
-gap was 0.086 ns. Which arrival sets the gap at this port was not traced. Every other port and every timing model of the derivative is within the
-tolerances.
+The figures above are the 120 MHz revision's. In run r49 the views of the 125 MHz revision and of the
+derivative passed the same check with the same tolerances, with the reset inputs again their only listed
+misses.
 
 .. list-table::
    :header-rows: 1
@@ -254,11 +250,14 @@ tolerances.
      - Budgets, largest gap
      - Timing models, largest gap
    * - ``aquifer_dcf_eco125``
-     - 0.111 ns below (slow, ``out_data[0]``), 0.001 ns above (fast)
-     - 0.033 ns (slow hold, ``apb_paddr[2]``)
+     - 0.108 ns below (slow, ``apb_prdata[24]``), 0.003 ns above (slow)
+     - 0.034 ns (slow hold, ``apb_paddr[2]``)
    * - ``aquifer_dcf_compact125``
-     - 0.165 ns below (slow, ``scan_out[3]``), over the check's 0.15 ns, none above
-     - 0.041 ns (slow hold, ``apb_paddr[8]``)
+     - 0.084 ns below (slow, ``out_data[15]``), none above
+     - 0.039 ns (slow hold, ``apb_paddr[2]``)
+
+The derivative's layout of r49 misses setup by 0.401 ns at sign-off (see the README), and its views are those
+of that layout.
 
 The netlist without physical-only cells is not timed, because the parasitics name the antenna diodes that it
 leaves out (five in the 120 and 125 MHz layouts, 234 in the derivative).

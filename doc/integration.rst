@@ -11,12 +11,12 @@ cost-reduced chip, with a REVISION register (see `Derivative in a smaller outlin
 ``aquifer_dcf_spare125``, ``aquifer_dcf_metal125`` and ``aquifer_dcf_rev2_125``) are not built by this tree.
 Their scripts and patches are kept, and they run at commit d21a9d9.
 
-The figures on this page come from run r48, ``make signoff`` on a clean checkout of commit 5df6fa7, which
-lays out all three revisions from the RTL of commit 40984cc and signs them off, or from run r47 on the same
-RTL, whose 120 MHz layout r48 built again the same to the byte. Releases 1.4 and 1.5 (runs r42 and r46) were
-laid out from earlier RTL, and their layouts are not the ones described here. The design is not signed off.
-Five failing directed runs are left out of the sign-off's bench, and the derivative's hand-off
-views fail their own check on one port (see Known limits and open items).
+The figures on this page come from run r49, ``make signoff`` on a clean checkout of commit 261e9d7, brought to
+10121d1 before its sign-off chains started, which lays out all three revisions from the RTL of commit ac71a3c
+and signs them off. Releases 1.4 to 1.7 (runs r42, r46, r47 and r48) were laid out from earlier RTL, and their
+layouts are not the ones described here. The design is not signed off. Seven failing directed runs are left
+out of the sign-off's bench, the die of the 120 and 125 MHz revisions is 90 um\ :sup:`2` over its limit, and
+the derivative misses setup and its cell ceiling (see Known limits and open items).
 What the ports do, cycle by cycle, is in the interface specification. The inside of the block is in the plan.
 
 .. figure:: images/routed.png
@@ -677,18 +677,18 @@ Revisions and clock rates
      - ``signoff/aquifer_dcf.toml``
      - 8.333 ns (120 MHz)
      - 20 ns
-     - SIGNOFF PASS in r48. Not signed off while the failing directed runs are left out of its bench
+     - SIGNOFF OPEN in r49, on the die goal. Not signed off while the failing directed runs are left out of its
+       bench
    * - ``aquifer_dcf_eco125``
      - its own, with the base limits at 8.000 ns
      - 8.000 ns (125 MHz)
      - 20 ns
-     - SIGNOFF PASS in r48. Not signed off while the failing directed runs are left out of its bench
+     - SIGNOFF FAIL in r49, on setup slack at one endpoint
    * - ``aquifer_dcf_compact125``
      - its own, with the 125 MHz limits in a die of at most 4,000,000 um\ :sup:`2`
      - 8.000 ns (125 MHz)
      - 20 ns
-     - SIGNOFF PASS in r48. Not signed off while the failing directed runs are left out of its bench and
-       its hand-off views fail their own check on one port
+     - SIGNOFF FAIL in r49, on setup slack and its cell count
 
 The writer allows 2.5 ``clk`` cycles a shot at both rates, that is 48 Mshot/s at 120 MHz and 50 Mshot/s at
 125 MHz. The interface specification, section Record order and timing, gives the block's cycles per 1,000
@@ -728,39 +728,40 @@ ports, the pins and the outline to it.
 
 So the ECO revision drops into the same place as the base revision, with the same outline, the same pins and
 the same clock tree. Its logic is proved equal to the same RTL, so it behaves the same in cycles, and only
-the time per cycle changes. One round makes it (the plan, section Clock raise to 125 MHz). In r48 the
-revision ends SIGNOFF PASS, with 0.018 ns of setup slack at the slow corner and the clock tree unchanged.
+the time per cycle changes. One round makes it (the plan, section Clock raise to 125 MHz). In r49 the
+revision ends SIGNOFF FAIL: it misses setup by 0.008 ns at one endpoint at the slow corner, with the clock
+tree unchanged.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - Figure
-     - 125 MHz (r48)
-     - 120 MHz (r48)
+     - 125 MHz (r49)
+     - 120 MHz (r49)
    * - Sign-off verdict
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF FAIL, on setup slack
      - see `Revisions and clock rates`_
    * - Worst setup slack, func, slow
-     - +0.018 ns
-     - +0.100 ns
+     - -0.008 ns, at one endpoint
+     - +0.118 ns
    * - Worst hold slack, func, fast and slow
-     - +0.082 ns, +0.276 ns
-     - +0.082 ns, +0.275 ns
+     - +0.075 ns, +0.278 ns
+     - +0.077 ns, +0.278 ns
    * - ``clk`` insertion at slow, skew at slow, typical, fast (own check)
-     - 2.235 ns, 0.577, 0.387, 0.272 ns
-     - 2.227 ns, 0.570, 0.382, 0.268 ns
+     - 2.009 ns, 0.550, 0.342, 0.221 ns
+     - 2.008 ns, 0.550, 0.342, 0.221 ns
    * - Power on the sustained workload, typical
-     - 101.6 mW
-     - 97.6 mW
+     - 100.0 mW
+     - 96.0 mW
    * - Static IR drop, VDD and VSS
-     - 0.073%, 0.090%
-     - 0.070%, 0.086%
+     - 0.064%, 0.071%
+     - 0.062%, 0.068%
    * - Compare points left to random simulation in the comparison with the RTL
-     - 73 of 66,634
-     - 73 of 66,634
+     - 76 of 66,642
+     - 76 of 66,642
    * - Standard cells added, resized, moved since the base, by the round's own count
-     - 105, 539, 967, so 1,453 cells (1.19% of 121,797); 1.438% by the sign-off command's count
+     - 56, 222, 713, so 880 cells (0.71% of 123,149); 0.885% by the sign-off command's count
      - 
 
 The clock tree is frozen, so the 125 MHz port budgets count from the same arrivals as the 120 MHz ones do.
@@ -788,9 +789,9 @@ reach the lookup late, and LATE shots come in runs (run r18).
      - Run
    * - Sustained workload of the plan, both readies high
      - 4,000
-     - 44
-     - 1.10%
-     - r47
+     - 42
+     - 1.05%
+     - r49
 
 A LATE shot is not checked against its neighbors, so an overdose in it is neither cut nor reported as
 OVERDOSE. When the
@@ -805,12 +806,13 @@ Derivative in a smaller outline
 REVISION tie cells). It runs ``clk`` at 8.000 ns with every limit of the 125 MHz revision, and its ports, their
 edges and their order on each edge are those of the 120 MHz and 125 MHz layouts. Every layer is new, laid out
 from synthesis in its own outline (the plan, section Derivative in a smaller outline). The figures below come
-from run r48.
+from run r49, whose derivative misses setup at the slow corner and the cell ceiling (see Known limits and
+open items).
 
 .. figure:: images/compact125_routed.png
    :width: 560
 
-   The routed derivative of run r48, with its input port buffers, drawn
+   The routed derivative of run r49, with its input port buffers, drawn
    as the layout above. Its SRAMs keep their corners and orientations in the smaller core.
 
 .. list-table::
@@ -822,22 +824,22 @@ from run r48.
      - Run
    * - Die
      - 2,520.96 x 1,583.82 um (3.993 mm\ :sup:`2`), origin at the lower left corner
-     - r48
+     - r49
    * - Core (the rows)
      - 2,500.80 x 1,561.14 um, from (10.08, 11.34) um
-     - r48
+     - r49
    * - Utilization
-     - 63.3% at the floorplan, 75.4% after routing
-     - r48
+     - 63.2% at the floorplan, 74.9% after routing
+     - r49
    * - Setup and hold slack at 8.000 ns
-     - +0.070 ns at slow, +0.048 ns hold at fast
-     - r48
+     - -0.401 ns at slow, a miss; +0.078 ns hold at fast
+     - r49
    * - ``clk`` insertion and skew, slow (own check)
-     - 2.577 ns and 0.415 ns, against 2.227 ns and 0.570 ns in the 120 MHz revision
-     - r48
+     - 2.112 ns and 0.524 ns, against 2.008 ns and 0.550 ns in the 120 MHz revision
+     - r49
    * - Power on the sustained workload, typical
-     - 99.4 mW
-     - r48
+     - 100.3 mW
+     - r49
 
 The derivative's level-7 SRAM starts at the core's west edge, and the channel above it is open only at its
 east end, so a clock net from that channel to sinks south of the SRAM is routed round the SRAM's end. The
@@ -845,9 +847,10 @@ clock tree is built on estimates across the SRAMs, and such nets ran 1.4 to 2.3 
 flops of tree level 8 0.13 ns after every other sink: 0.733 ns of skew at the slow corner in r47. The finish
 stage therefore evens out the routed clock tree on the slow corner's extracted wires to a skew of 0.3 ns,
 and gives the two buffers that every sink shares their built sizes back, which keeps the insertion delay
-under its cap. The skew is then 0.415 ns at slow, 0.253 ns at typical and 0.155 ns at fast (r48). Two clock
-nets still pass round the SRAM's end, and the tree arrives later than before: its earliest sink at 2.162 ns
-against 1.755 ns, so the insertion delay keeps 0.123 ns of its cap.
+under its cap. In r48 that brought the skew at slow from 0.733 ns to 0.415 ns. In r49 the routed tree
+measured 0.493 ns, under the limit though over the aim, and the one round of evening that the stage tried
+made it 0.565 ns and was undone. The own check reads 0.524 ns at slow, 0.308 ns at typical and 0.186 ns at
+fast, with an insertion delay of 2.112 ns.
 
 Pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -926,7 +929,7 @@ Routing trial of the derivative
 
 ``make trial-compact125`` runs the trial of `Routing trial`_ on the derivative's abstract: a top of 3,021.12 x
 2,084.46 um with the block at (250.08, 250.32) um, the derivative's own TopMetal2 straps (264 VDD and 231 VSS
-vias onto its pins), and a cell and a diode beside each of the 301 top pins. In run r48 it passed every
+vias onto its pins), and a cell and a diode beside each of the 301 top pins. In run r49 it passed every
 criterion: global routing without overflow, detailed routing with 0 violations, 301 of 301 block pins reached,
 0 places within spacing of the obstructions, the router's antenna check with 303 diodes, the 301 placed ones
 and 2 added by repair, and 0 markers in both the kit's antenna deck and its stricter copy.
@@ -941,17 +944,22 @@ Known limits and open items
 ---------------------------
 
 - The design is not signed off. The directed runs ``dense_alone``, ``dense_cached_eight``,
-  ``suspect_pair_late_ahead``, ``stored_cached_second_stack`` and ``stored_cached_offsets`` fail, and the
-  sign-off configurations leave them out of their bench because the mutant and coverage checks need every run
-  to pass. ``dense_alone`` shows close small shots that are not dose-checked, and
-  ``stored_cached_second_stack`` stored shots over eight cached pieces whose slots lie under more tree words
-  than the tree holds, most of them LATE (the plan, section Word cache).
-- The derivative's hand-off views fail their own check in run r48: at the slow corner the hand-off
-  constraints give ``scan_out[3]`` 0.165 ns less setup and hold slack than the block's own, past the check's
-  0.15 ns (the hand-off notes, section Not covered). Every other port is within it.
-- The 125 MHz revision closes by 0.018 ns of setup slack at sign-off in run r48, on the window registers
-  behind the re-fracture state register, which sign-off times up to 0.10 ns worse than the flow's own
-  extraction (`The 125 MHz revision`_).
+  ``suspect_pair_late_ahead``, ``stored_cached_second_stack``, ``stored_cached_offsets``,
+  ``stored_cached_spread`` and ``stored_cached_boundary`` fail, and the sign-off configurations leave them
+  out of their bench because the mutant and coverage checks need every run to pass. ``dense_alone`` shows
+  close small shots that are not dose-checked, and ``stored_cached_spread`` and ``stored_cached_boundary``
+  stored shots over cached pieces whose slots lie under more tree words than the tree holds, most of them
+  LATE (the plan, section Word cache).
+- The derivative of run r49 misses setup by 0.401 ns at the slow corner, from ``in_data[60]`` to
+  ``u_input.in_ready``, because global placement, which leaves the ports out, put the input unit's compare
+  of a new field 2.3 mm from the shot input pins. Its netlist, synthesized at 8.0 ns, has 93,254 logic cells
+  against the ceiling of 93,000.
+- The die of the 120 and 125 MHz revisions is 4,725,090 um\ :sup:`2` at the specification's 52%, 90
+  um\ :sup:`2` over its limit of 4,725,000 um\ :sup:`2`, the outline at 52% of the RTL of run r47.
+- The 125 MHz revision misses setup by 0.008 ns at sign-off in run r49, at one endpoint, from
+  ``u_refracture.state[2]`` to ``u_window.u_allocator.slot_mark[291]``. Its round ends at -0.004 ns on the
+  flow's extraction, and sign-off times the window registers behind the re-fracture state register worse than
+  the flow does (`The 125 MHz revision`_).
 - The routing trials used the 125 MHz abstract and the derivative's. The 120 MHz abstract has the same
   outline, pins and obstructions as the 125 MHz one, and its view check passes, but it was not routed to.
 - The drop along your TopMetal2 straps and across TopVia2 is worked out by hand from the sign-off
@@ -969,7 +977,7 @@ Known limits and open items
   such a part from one built from this tree's RTL, which gives every piece its own tag, because their
   registers read the same.
 - DRC ran without the extra rule sets of the kit's deck.
-- Four mutants survive the mutation check of every revision's sign-off in runs r47 and r48, mutants 5 and 7 of the
+- Four mutants survive the mutation check of every revision's sign-off in runs r47 to r49, mutants 5 and 7 of the
   whole block's 30 and mutants 96 and 106 of the control draw's 20. The first three make the same changes as
   survivors 6, 25 and 94 of the design review, row 90, which were reasoned, not proved, to leave the ports
   unchanged on the RTL before the word cache. Mutant 106 inverts a compare of the level-7 parent list for
@@ -978,7 +986,7 @@ Known limits and open items
   only the block's benches, and no run at the block's ports has shown it.
 - Sign-off's comparison of the final netlist with the RTL leaves some compare points to random simulation in
   every revision (`The 125 MHz revision`_). Only the equivalence checker's separate proofs of the ECO round's
-  netlist and of the derivative's final netlist are complete (runs r47 and r48).
+  netlist and of the derivative's final netlist are complete (runs r47 to r49).
 - Some directed cases of the top bench accept LATE where the search reads extra words (the design review,
   rows 5 and 28).
 - Dense shots that lie close together in y without overlapping, within one or two 2,048-unit bands of y, are

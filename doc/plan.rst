@@ -1127,8 +1127,9 @@ forbids. Registers are not held in place: the frozen check allows a register to 
 trial that held them too lost 0.065 ns of setup at sign-off in the crowded allocator, where the repair then
 found no room. One path into the dose checker stays 0.027 ns short in the flow's timing, which sign-off times
 0.06 to 0.08 ns better, while sign-off times the window registers behind the re-fracture state register up to
-0.10 ns worse than the flow (r47, r48). In r48 sign-off reads +0.018 ns of setup slack at the slow corner,
-on one of those registers, and the revision ends SIGNOFF PASS.
+0.10 ns worse than the flow (r47, r48). In r49, from the base layout with its margin, the round ends at
+-0.004 ns on the flow's extraction, and sign-off reads -0.008 ns at one endpoint behind the re-fracture state
+register, so the revision ends SIGNOFF FAIL. A second round on sign-off's own parasitics is not written yet.
 
 Derivative in a smaller outline
 -------------------------------
@@ -1140,8 +1141,7 @@ It has the same eight macros, ports, pin edges and pin order, clocks and modes a
 every limit of aquifer_dcf_eco125 but two. It has no touched-cell
 goal, since every layer is new, and its die holds at most 4,000,000 um\ :sup:`2`. ``make compact125`` builds
 it from synthesis at 8.0 ns with the released flow and settings of its own, ``flow/compact125_settings.tcl``,
-which read ``flow/settings.tcl`` and change the values below. The figures in this section are those of run
-r47.
+which read ``flow/settings.tcl`` and change the values below. Each figure in this section names its run.
 
 Outline
 ~~~~~~~
@@ -1172,22 +1172,22 @@ this size only where a settings file sets ``core_size``, so the released floorpl
      - 3,992,747
      - -15.5%
    * - Middle gap between the macro columns, um
-     - 1,151.68
+     - 1,152.16
      - 931.84
-     - -219.84
+     - -220.32
    * - Cells of the scan netlist, share of the core outside the macros
      - 52.0%
-     - 63.3%
-     - +11.3 points
+     - 63.2%
+     - +11.2 points
 
 The macros cover 604,059 um\ :sup:`2` in both, so all of the area comes out of the open core between the
 corners, where the cache, lanes, dose checker and re-fracture sit. The width comes out of the middle gap, and
 the height out of the space between the north and south macro stacks. The derivative's starting utilization,
-63.3% with 2,088,044 um\ :sup:`2` of scan-netlist cells, replaces the 52% of the released revisions, and the
+63.2% with 2,086,975 um\ :sup:`2` of scan-netlist cells in r49, replaces the 52% of the released revisions, and the
 floorplan stops with a message if the cells would fill more than 64% of the core outside the macros, since
 synthesis at 8.0 ns can add cells. The project's floorplan check holds the derivative to its fixed core, a die
 of at most 4,000,000 um\ :sup:`2`, a utilization of at least 58.7% at placement and the aspect ratio between
-1.55 and 1.65. Global placement runs at a target density of 0.69, a few points above the utilization once the
+1.55 and 1.65. Global placement runs at a target density of 0.67, a few points above the utilization once the
 macro halos are counted.
 
 Floorplan and pins
@@ -1242,8 +1242,9 @@ tie cell (``revision_bitN_tie``, a tie-high for bit 0 and tie-lows for bits 1 to
 (``revision_bitN_mux``) in front of ``u_registers.read_data[N]``. The multiplexer passes the old data input
 except in that read, where it passes the tie cell. A later metal-only change sets any bit by moving one wire
 to a spare tie cell of the other kind. The floorplan holds the 21 cells named ``revision_*`` from every repair,
-and the step's netlist and the routed one are proved equal to the patched RTL. The netlist has 92,005 logic
-cells (96,684 in all) and 21,539 flip-flops, against 91,988 from synthesis at 8.0 ns.
+and the step's netlist and the routed one are proved equal to the patched RTL. In run r49 the netlist has
+93,254 logic cells (97,113 in all) and 21,542 flip-flops, against 93,237 from synthesis at 8.0 ns, over the
+ceiling of 93,000; the same RTL synthesized at 8.333 ns for the released revisions gives 92,530.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1335,7 +1336,7 @@ Every instance name of a spare starts with ``spare_``, then the group (``spare_g
 the cell's place in it (``nand2_0``, ``flop``, ``tiehi``). The stage writes each group's kind and center to
 ``spare_groups.txt`` in the layout's reports folder.
 
-The 1,500 spares are 1.55% of the 96,676 standard cells of the stitched netlist, and the stage stops if the
+In r49 the 1,455 spares are 1.50% of the 97,105 standard cells of the stitched netlist, and the stage stops if the
 spares would fall outside 1% to 2% of them. The reach is 150 um, because a reach of 100 um needed about 4% of
 the base's cells (the design review, row 59). Spares are not counted as logic cells.
 
@@ -1355,7 +1356,12 @@ at the clock tree and on the global routes, and 0.10 ns on the extracted wires. 
 database (``eco/compact125_round.tcl``) sizes and buffers the paths left below 0.10 ns on each corner's
 extracted wires, as the 125 MHz revision's round does. In run r48 the flow ended at +0.120 ns of setup slack
 at the slow corner, above the stage's margin, so the stage added the port buffers below alone. Sign-off read
-+0.070 ns.
++0.070 ns. In run r49 the placement left the input unit's compare of a new field 2.3 mm from the shot input
+pins, since global placement leaves the ports out, and the path from ``in_data[60]`` to
+``u_input.in_ready`` was 1.110 ns short at placement. The flow ended at -0.325 ns, the last stage at -0.264 ns,
+and sign-off read -0.401 ns. Placing with the ports, and a placement region that held the input unit's
+registers beside its pins, each stopped the spare stage, whose hole filling then found no room for its last
+groups; neither is in the flow.
 
 Clock tree of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1368,9 +1374,10 @@ other sink, 0.733 ns of skew at the slow corner. The derivative's finish stage t
 clock tree on the slow corner's extracted wires to a skew of 0.3 ns (``routed_clock_max_skew``) before its
 setup and hold repair. The rounds of that repair move sinks off the long nets and size the clock buffers, and
 take down the two buffers from the clock port to the first branch, which every sink shares, so these get their
-built sizes back, which keeps the insertion delay under its cap. In r48 the own clock check reads 0.415 ns of
-skew and 2.577 ns of insertion delay at slow, and 0.253 ns and 0.155 ns of skew at typical and fast. Two
-clock nets still pass round the SRAM's end.
+built sizes back, which keeps the insertion delay under its cap. In r48 the own clock check read 0.415 ns of
+skew and 2.577 ns of insertion delay at slow. In r49 the routed tree measured 0.493 ns, and the one round of
+evening that the stage tried made it 0.565 ns and was undone, so the own check reads 0.524 ns of skew and
+2.112 ns of insertion delay at slow, and 0.308 ns and 0.186 ns of skew at typical and fast.
 
 Input port buffers
 ~~~~~~~~~~~~~~~~~~
@@ -1384,8 +1391,9 @@ that the block does not have. Before its repair, the last ECO stage (``eco/compa
 ``sg13g2_buf_4`` just inside the core beside each input port whose farthest load lies beyond 400 um, holds the
 short port wire from repair as the flow does, legalizes the new buffers with every other cell held, and routes
 the changed nets again. The repair then times them on extracted wires. In run r47 it added 103 buffers, each
-legalized within 31.5 um of its place, and the models' largest gap is 0.041 ns. The released layouts keep
-their port wires, whose models lie within 0.033 ns.
+legalized within 31.5 um of its place, and the models' largest gap is 0.041 ns. In run r49 it added 94, the
+farthest 62.1 um from its place, and the models' largest gap is 0.039 ns. The released layouts keep their port
+wires, whose models lie within 0.034 ns (r49).
 
 Congestion
 ~~~~~~~~~~

@@ -433,3 +433,12 @@ routed design. Each record names the commit it ran on.
      - 1,476 and 1,435 at the first global route
      - 0 router; DRC clean
      - 4,724,262 um2 (63.0% routed); 3,992,747 um2 (75.4%)
+   * - r49
+     - `Word copies and search deadlines, the base layout's margin for the raise, the hand-off budget tolerance <r49_word_copies_base_margin.rst>`_
+     - sign-off: 120 MHz SIGNOFF OPEN on the die goal; 125 MHz SIGNOFF FAIL by 0.008 ns at one endpoint; derivative SIGNOFF FAIL on setup and cells
+     - +0.118 (120 MHz), -0.008 (125 MHz), -0.401 (derivative)
+     - 0.000, -0.008, -13.17
+     - +0.077, +0.075, +0.078 (fast)
+     - 1,412 and 1,771 at the first global route
+     - 0 router; DRC clean
+     - 4,725,090 um2 (63.2% routed); 3,992,747 um2 (74.9%)

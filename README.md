@@ -10,82 +10,89 @@ the RTL with one patch, which adds a read-only REVISION register at 0x024 that r
 
 ![Routed layout](doc/images/routed.png)
 
-The routed layout of run r48: SRAMs in the corners, cells as a density shade, the clk tree in cyan and the
+The routed layout of run r49: SRAMs in the corners, cells as a density shade, the clk tree in cyan and the
 pclk tree in green.
 
 ## Targets and results
 
-Every column comes from run r48, `make signoff` on a fresh clone of commit 5df6fa7, which laid out the RTL
-of commit 40984cc in all three revisions (`runs/r48_cached_slots_eco_clock.rst`). Each limit is the
-specification's. The commits after 5df6fa7 change documents, comments and the text of listed misses only.
+Every column comes from run r49, `make signoff` on a fresh clone of commit 261e9d7, brought to 10121d1 (the
+hand-off budget tolerance) before its sign-off chains started, which laid out the RTL of commit ac71a3c in
+all three revisions (`runs/r49_word_copies_base_margin.rst`). Each limit is the specification's. The commits
+after 10121d1 change documents, the pending list and the record only.
 
 | Target | Limit | `aquifer_dcf` 120 MHz | `aquifer_dcf_eco125` | `aquifer_dcf_compact125` |
 | --- | --- | --- | --- | --- |
-| Setup slack, slow, 5% OCV | 0 ns | +0.100 ns | +0.018 ns | +0.070 ns |
-| Hold slack, slow and fast | 0 ns | +0.275, +0.082 ns | +0.276, +0.082 ns | +0.267, +0.048 ns |
-| Scan shift setup, hold | 0 ns at 40 ns | +7.083, +0.083 ns | +7.083, +0.082 ns | +7.062, +0.048 ns |
-| Clock insertion, skew, slow (own check) | 2.7 ns, 0.6 ns | 2.227, 0.570 ns | 2.235, 0.577 ns | 2.577, 0.415 ns |
-| Static IR drop, VDD, VSS | 3% a rail | 0.070%, 0.086% | 0.073%, 0.090% | 0.107%, 0.079% |
-| Die area, um2 | 4,725,000; 4,000,000 | 4,724,262 | 4,724,262 | 3,992,747 |
-| Utilization, floorplan (routed) | 52%; about 59.7% | 52.0% (63.0%) | 52.0% (63.1%) | 63.3% (75.4%) |
-| Global route overflow, tracks | none | 1,476, a miss | as 120 MHz | 1,435, a miss |
-| Cells touched by ECO | 4% | | 1,453 (1.19%), 1.438% by the sign-off count | 103 port buffers |
-| Spare cells | 1% to 2% | | | 1,500 (1.55% of the netlist) |
+| Setup slack, slow, 5% OCV | 0 ns | +0.118 ns | -0.008 ns, a miss | -0.401 ns, a miss |
+| Hold slack, slow and fast | 0 ns | +0.278, +0.077 ns | +0.278, +0.075 ns | +0.300, +0.078 ns |
+| Scan shift setup, hold | 0 ns at 40 ns | +6.552, +0.077 ns | +6.555, +0.075 ns | +7.161, +0.078 ns |
+| Clock insertion, skew, slow (own check) | 2.7 ns, 0.6 ns | 2.008, 0.550 ns | 2.009, 0.550 ns | 2.112, 0.524 ns |
+| Static IR drop, VDD, VSS | 3% a rail | 0.062%, 0.068% | 0.064%, 0.071% | 0.093%, 0.082% |
+| Die area, um2 | 4,725,000; 4,000,000 | 4,725,090, a miss by 90 | 4,725,090, a miss by 90 | 3,992,747 |
+| Utilization, floorplan (routed) | 52%; about 59.7% | 52.0% (63.2%) | 52.0% (63.2%) | 63.2% (74.9%) |
+| Global route overflow, tracks | none | 1,412, a miss | as 120 MHz | 1,771, a miss |
+| Cells touched by ECO | 4% | | 880 (0.71%), 0.885% by the sign-off count | 94 port buffers |
+| Spare cells | 1% to 2% | | | 1,455 (1.50% of the netlist) |
 | Cycles per 1,000 shots; latency | 2,500; 36 | 2,471; 36 | 2,471; 36 | 2,471; 36 |
-| LATE shots in 4,000 | no goal | 44 | 44 | 44 |
-| Logic cells, flops | 93,000 cells | 92,595, 21,539 | 92,595, 21,539 | 92,005, 21,539 |
+| LATE shots in 4,000 | no goal | 42 | 42 | 42 |
+| Logic cells, flops | 93,000 cells | 92,530, 21,542 | 92,530, 21,542 | 93,254, a miss; 21,542 |
 | DRC, LVS, antenna, equivalence | clean, proved | clean, proved | clean, proved | clean, proved |
 | Line, branch coverage | 90% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% |
 | Mutants caught, block, control | 85%, 70% | 93%, 90% | 93%, 90% | 93%, 90% |
-| Power on the workload, typical | none | 97.6 mW | 101.6 mW | 99.4 mW |
-| Sign-off | SIGNOFF PASS with every directed run in the bench | SIGNOFF PASS, failing runs left out | SIGNOFF PASS, failing runs left out | SIGNOFF PASS, failing runs left out |
+| Power on the workload, typical | none | 96.0 mW | 100.0 mW | 100.3 mW |
+| Sign-off | SIGNOFF PASS with every directed run in the bench | SIGNOFF OPEN (die goal pending) | SIGNOFF FAIL on setup slack | SIGNOFF FAIL on setup slack and cells |
 
 ## What is closed and what is open
 
-The design is not signed off. In r48 the sign-off command gave SIGNOFF PASS for all three revisions. All
-three configurations leave the five failing directed runs out of their bench, because the mutant and coverage
-checks need every run to pass, and two of them fail on open faults of the function (below). The derivative's
-hand-off views fail their own check on one port.
+The design is not signed off. In r49 the sign-off command gave SIGNOFF OPEN for the 120 MHz revision, whose
+one miss is the listed die goal, and SIGNOFF FAIL for the 125 MHz revision, on setup slack at one endpoint,
+and for the derivative, on setup slack and its cell count. All three configurations leave
+the seven failing directed runs out of their bench, because the mutant and coverage checks need every run to
+pass, and three of them leave shots unchecked (below).
 
-Closed: the specification, the review table (`doc/design_review.rst`), the layouts of all three revisions at
-their clock targets, every own check of r48 but the derivative's hand-off view check, the die at the
-specification's 52% starting utilization (4,724,262 um2 against the limit of 4,725,000), the unit benches
-(`make units`, eight of eight), and releases 1.0 to 1.7 (`doc/releases.rst`) as built and checked. In r48 the
-125 MHz round holds every clock-net driver in place, and the derivative's finish stage evens out its routed
-clock tree (skew 0.733 ns in r47, 0.415 ns now).
+Closed: the specification, the review table (`doc/design_review.rst`), the layout of the 120 MHz revision
+at its clock target, the hand-off views of all three revisions with their own check, the unit
+benches (`make units`, eight of eight), and releases 1.0 to 1.7 (`doc/releases.rst`) as built and checked.
+Stored shots over a second stack of eight cached pieces, whose slots lie under three words at levels 7 and
+8 of the tree, are now checked at three cycles a shot with none LATE (`stored_cached_second_stack`, r49; 81
+of 108 were LATE in r48). The 125 MHz round starts from a base layout repaired 0.3 ns past the 120 MHz
+period and touches 880 cells (0.71%).
 
 Open:
 
-- Stored shots over cached pieces whose slots lie under more tree words at one level than the tree holds
-  (two at levels 5 to 7, three at level 8) are mostly LATE. Over a second stack of eight pieces, 81 of 108
-  shots leave LATE in the listed miss `stored_cached_second_stack` of `make directed` (r48), where the first
-  stack gives none. Cached neighbors are found only through the search, and copies for every slot layout do
-  not fit the cell ceiling; trials of a lower admission limit either slowed every run or left LATE shots
-  (the plan, Word cache; review row 108).
+- The 125 MHz revision misses setup by 0.008 ns at sign-off, at one of 44,254 endpoints, from
+  `u_refracture.state[2]` to `u_window.u_allocator.slot_mark[291]`. Its round ends at -0.004 ns on the
+  flow's extraction, which times the window registers behind the re-fracture state register better than
+  sign-off does. A second round on sign-off's own parasitics is the next step; it stands in `signoff/pending`.
+- The derivative misses setup by 0.401 ns at the slow corner, from `in_data[60]` to `u_input.in_ready`
+  (221 endpoints), and its netlist, synthesized at 8.0 ns, has 93,254 logic cells against the ceiling of
+  93,000 (92,005 in r48). Global placement leaves the ports out, and it put the input unit's compare of a
+  new field 2.3 mm from the shot input pins. Placing with the ports, and a placement region for the input
+  unit's registers, both stopped the derivative's spare stage, whose hole filling found no room (r49). Both
+  misses stand in `signoff/pending`.
+- The die of the 120 and 125 MHz revisions is 4,725,090 um2 at the specification's 52%, 90 um2 over the limit
+  of 4,725,000, the outline at 52% of the RTL of r47. The new word copies take one more site column.
+- Stored shots over cached pieces whose slots lie under more tree words at one level than the tree holds (one
+  at level 5, two at level 6, three at levels 7 and 8) are mostly LATE. Over eight pieces under four words at
+  levels 7 and 8 all 109 shots leave LATE (`stored_cached_spread`), and over four pieces across two level-5
+  words 103 of 108 (`stored_cached_boundary`, 41 with two copies at level 5). Cached neighbors are found only
+  through the search, and copies for every slot layout do not fit the cell ceiling (the plan, Word cache;
+  review rows 114 and 118).
 - Close but disjoint small shots in a narrow band of y, which share one or two home slots in arrival order,
-  are mostly LATE (179 of 200 back to back, r47), because the macro levels' coarse bounds make every tree
+  are mostly LATE (171 of 200 back to back, r49), because the macro levels' coarse bounds make every tree
   node near them live. No mend fits the block's memories (the plan, Search; review row 86; the listed miss
   `dense_alone`).
-- Three more listed misses of `make directed`: over eight uncached pieces, 5 of 300 shots are LATE at the start
+- Four more listed misses of `make directed`: over eight uncached pieces, 5 of 300 shots are LATE at the start
   of a dense run (row 87); a shot behind a checked three-piece cut can be LATE where a LATE shot ahead let it
-  be checked (row 88); and at 9 of 24 starting cycles stored shots over five cached pieces take 2.01 or 2.02
-  cycles a shot instead of 2.00, where a beat of the tree keeps a cycle for a compare that finds nothing
-  (`stored_cached_offsets`, row 109). Each is in `signoff/pending` with its figure; once they pass they go
-  back into the directed bench of each sign-off configuration.
-- Global routing ends 1,476 tracks over the adjusted capacity on the 120 MHz layout and 1,435 on the
-  derivative (r47, unchanged in r48), against 183 and 100 before the word cache (r41). On the 120 MHz layout
-  733 tracks lie in the north-east tree channel and 175 in the north-west one. Detailed routing ends clean
-  in both.
-- The derivative's hand-off views fail their own check on one port: at the slow corner the hand-off
-  constraints give `scan_out[3]` 0.165 ns less setup and hold slack than the block's own, past the check's
-  0.15 ns, so the view chain of `make signoff` fails (`doc/handoff.rst`, Not covered). The hand-off figure is
-  the lower one. Which clock arrival sets the gap was not traced.
-- The 125 MHz revision closes by 0.018 ns at sign-off, on the window registers behind the re-fracture state
-  register, which sign-off times up to 0.10 ns worse than the flow's own extraction.
-- Margins are thin: the derivative's clock insertion delay is 2.577 ns against 2.7 ns, and two of its clock
-  nets still pass round the level-7 SRAM's end; the 120 MHz skew is 0.570 ns against 0.6 ns; the logic cells
-  are 92,595 at 120 MHz against the ceiling of 93,000 (review row 103).
-- Four mutants survive the mutation check of every sign-off in r48, all in the tree: 5 and 7 of the whole
+  be checked (row 88); and stored shots over five cached pieces take 2.012 or 2.023 cycles a shot instead of
+  2.0 at 13 of 24 starting cycles and over the second stack, where a beat of the tree keeps a cycle for a
+  compare that finds nothing (`stored_cached_offsets` and `stored_cached_second_stack`, row 109). Each is in
+  `signoff/pending` with its figure; once they pass they go back into the directed bench of each sign-off
+  configuration.
+- Global routing ends 1,412 tracks over the adjusted capacity on the 120 MHz layout and 1,771 on the
+  derivative (r49), against 183 and 100 before the word cache (r41). Detailed routing ends clean in both.
+- Margins are thin: the 120 MHz skew is 0.550 ns against 0.6 ns; the logic cells of the 120 MHz netlist are
+  92,530 against the ceiling of 93,000 (review row 103).
+- Four mutants survive the mutation check of every sign-off in r49, all in the tree: 5 and 7 of the whole
   block's 30, and 96 and 106 of the control draw's 20. The first three make the changes of the earlier
   survivors 6, 25 and 94 (review row 90). The unit bench `interval_tree` fails on mutant 106 in its case
   "held pair at the sixth entry", which the sign-off's check does not run.
