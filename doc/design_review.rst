@@ -464,7 +464,9 @@ control draw.
      - None.
      - No bench case reaches it. A scratch probe counted 117 cycles in which the level-7 list took two
        parents at count four, where the mutant loses the sixth, and no read of that sixth entry, since
-       extra reads at every macro level stop at age 19. The mutant on this entry survives (r18).
+       extra reads at every macro level stopped at age 19. The mutant on this entry survives (r18). Since
+       level 7 reads up to age 23 (row 112), a sixth extra read there can fall within the limit, so this
+       reasoning no longer holds; no run has been made to reach that entry.
    * - 44
      - The dose checker reports as LATE a shot that reaches it with a mark below that of a cut entry that
        has timed out. The guard does act, but such a shot was looked up after the cut's pieces were in the
@@ -1018,7 +1020,9 @@ fd1ccea (r40).
        only widens a node that no search samples in that cycle. 94 changes nothing while no shot in the
        tree is 64 cycles old. 25 changes entry 5 of the level-7 list only after a two-entry append at a
        count of four into the list of a shot that has moved on, and entry 5 is then read only by the sixth
-       extra read at level 7, which falls at age 20 at the earliest, past the last extra read at age 19.
+       extra read at level 7, which falls at age 20 at the earliest, past the last extra read at age 19 of
+       that RTL. Level 7 now reads up to age 23 (row 112), so for 25, which survives as mutant 7 in r49, that
+       argument no longer holds, and no stimulus has been tried against the present deadlines.
        A shot that reached the tree 64 cycles late would look young again to both 25 and 94, and no
        stimulus was found that holds a shot that long ahead of level 6. 100 needs a one-piece cut handed
        over while the next bank is busy: ``single_piece_cut``.

@@ -980,7 +980,8 @@ Known limits and open items
 - Four mutants survive the mutation check of every revision's sign-off in runs r47 to r49, mutants 5 and 7 of the
   whole block's 30 and mutants 96 and 106 of the control draw's 20. The first three make the same changes as
   survivors 6, 25 and 94 of the design review, row 90, which were reasoned, not proved, to leave the ports
-  unchanged on the RTL before the word cache. Mutant 106 inverts a compare of the level-7 parent list for
+  unchanged on the RTL before the word cache. For 25 (mutant 7) that reasoning rested on level 7's last read
+  at age 19, which is now 23, so it no longer holds. Mutant 106 inverts a compare of the level-7 parent list for
   cached words. The unit bench ``interval_tree`` fails on it in its case "held pair at the sixth
   entry", where the tree names one parent twice and loses another, but the sign-off's mutation check runs
   only the block's benches, and no run at the block's ports has shown it.

@@ -94,7 +94,9 @@ Open:
   92,530 against the ceiling of 93,000 (review row 103).
 - Four mutants survive the mutation check of every sign-off in r49, all in the tree: 5 and 7 of the whole
   block's 30, and 96 and 106 of the control draw's 20. The first three make the changes of the earlier
-  survivors 6, 25 and 94 (review row 90). The unit bench `interval_tree` fails on mutant 106 in its case
+  survivors 6, 25 and 94 (review row 90). The reasoning that 25 (now mutant 7) cannot change the ports
+  rested on level 7's last read at age 19, which is now 23, so it no longer holds and is untested. The unit
+  bench `interval_tree` fails on mutant 106 in its case
   "held pair at the sixth entry", which the sign-off's check does not run.
 - The reference model keeps the earlier timeline: it has neither the level-8 read in the write slot nor the
   word cache, the passed slots, the new deadlines and admission limits, so its LATE and cycle figures are
