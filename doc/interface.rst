@@ -348,12 +348,14 @@ A shot can be LATE when stored pieces lie near it, or near one of the 20 shots a
 tree's coarse bounds (1,024-unit y blocks and 16-unit x blocks), even when none of them overlaps it, when one
 of those shots was cut or split, with three lanes, when the shots ahead of it each overlap seven or eight
 stored pieces while it meets stored pieces that the shots just before it did not meet, and when the stored
-pieces that it and the shots before it meet took slots under more tree words at one level than the tree
-holds, which depends on what the window held when they arrived. On the sustained
-workload of the plan 42 or 43 shots in 4,000 are LATE, and 1,000 shots take 2,469.9 to 2,470.6 cycles,
-depending on the cycle after the release of ``rst_n`` at which the first shot arrives (22 starting cycles,
-``make bench-workload-starts``, r49). In 41 of the 42 LATE shots of the first start the missed neighbors could
-not all be read from the window in time (r49).
+pieces that it and the shots before it meet took slots under more tree words at one level than the tree holds,
+which depends on what the window held when they arrived. On the sustained workload of the plan 42 or 43 shots
+in 4,000 are LATE, and 1,000 shots take 2,469.6 to 2,471.4 cycles, depending on the cycle after the release of
+``rst_n`` at which the first shot is accepted. The figures repeat every eight cycles of that start, the round
+of the expiry scan, and the range is that of every start from the 15th cycle after the release, the bench's
+earliest, to the 151st, which take each phase of that round 17 times (``make workload-start-cycles``, r50). In
+41 of the 42 LATE shots of the first start the missed neighbors could not all be read from the window in time
+(r49).
 
 The block accepts one shot every two cycles at most. With every neighbor cached it takes one shot every two
 cycles, and with three lanes a shot with seven or eight neighbors takes a third cycle for its lane beats, where
