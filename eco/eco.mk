@@ -3,7 +3,7 @@
 ECO_BUILD := $(BUILD)/eco
 ECO_SUMS := $(ECO_BUILD)/sums
 ECO_REPORTS := $(ECO_BUILD)/reports
-ECO_ROUNDS := round1
+ECO_ROUNDS := round1 round2
 ECO_LAST := $(lastword $(ECO_ROUNDS))
 ECO_FINAL_DEF := $(ECO_BUILD)/final.def
 ECO_FINAL_GDS := $(ECO_BUILD)/final.gds
@@ -25,6 +25,9 @@ ECO_COMMON := eco/common.tcl eco/settings.tcl flow/load_corners.tcl flow/checks.
 	$(FLOW_BUILD)/final_slow.rules $(FLOW_BUILD)/final_typical.rules $(FLOW_BUILD)/final_fast.rules
 ECO_INPUT_round1 := $(FLOW_BUILD)/final.odb
 INPUTS_eco_round1 := $(ECO_INPUT_round1) $(foreach corner,$(ECO_CORNERS),$(FLOW_BUILD)/final_$(corner).spef) eco/round1.tcl $(ECO_COMMON)
+ECO_INPUT_round2 := $(ECO_BUILD)/round1.odb
+INPUTS_eco_round2 := $(ECO_INPUT_round2) $(foreach corner,$(ECO_CORNERS),$(ECO_BUILD)/round1_$(corner).spef) eco/round2.tcl $(ECO_COMMON)
+$(foreach corner,$(ECO_CORNERS),$(ECO_BUILD)/round1_$(corner).spef): $(ECO_BUILD)/round1.odb
 
 # The finish stage writes the extraction rules with its database
 $(foreach corner,slow typical fast,$(FLOW_BUILD)/final_$(corner).rules): $(FLOW_BUILD)/final.odb
