@@ -420,7 +420,8 @@ module neighbor_cache #(
         integer entry;
         integer candidate;
         for (candidate = 0; candidate < 16; candidate = candidate + 1) begin
-            incoming_last_passed[candidate] = last_left & (cand_slots[9 * candidate +: 9] == last_now_slot);
+            incoming_last_passed[candidate] = cand_mask[candidate] & last_left
+                                            & (cand_slots[9 * candidate +: 9] == last_now_slot);
             incoming_list_passed[candidate] = 1'b0;
             for (entry = 0; entry < PASSED; entry = entry + 1)
                 incoming_list_passed[candidate] = incoming_list_passed[candidate]
