@@ -11,7 +11,7 @@ DIRECTED_OPT = $(if $(DIRECTED_QUICK),-MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLO
 DIRECTED_RUNS ?= store_cut_entry suspect_pair suspect_pair_late_ahead dense_alone dense_cached dense_cached_eight store_wait \
 	lane_wait bank_wait zero_width status_ready short_core_reset piece_slot_reuse single_piece_cut \
 	tag_column split_run stored_cached stored_cached_five passed_slot_rewritten stored_cached_second_stack \
-	stored_cached_offsets stored_cached_spread stored_cached_boundary
+	stored_cached_offsets stored_cached_spread stored_cached_boundary stored_cached_beside
 
 # Listed misses: runs that fail on the RTL as it stands, each with its reason
 #   dense_alone: the tree cannot check close but disjoint shots in time (the plan, Search)
@@ -32,8 +32,11 @@ DIRECTED_RUNS ?= store_cut_entry suspect_pair suspect_pair_late_ahead dense_alon
 #   stored_cached_boundary: four pieces across the boundary of two level-5 words, both off the shots' paths,
 #     where level 5 holds one copy, and the long shots beside them keep more nodes live, so the shots read words
 #     in extra cycles and most leave LATE (the plan, Word cache)
+#   stored_cached_beside: the runs over two, five and eight pieces with the first piece at 41 starting cycles
+#     after the release of rst_n leave no shot LATE, but the run over five pieces takes 2.012 or 2.023 cycles a
+#     shot at some starts, for the lost cycle of stored_cached_offsets
 DIRECTED_MISSES ?= dense_alone suspect_pair_late_ahead dense_cached_eight stored_cached_second_stack stored_cached_offsets \
-	stored_cached_spread stored_cached_boundary
+	stored_cached_spread stored_cached_boundary stored_cached_beside
 
 # The design's files as design.json names them, or another RTL list such as a patched copy
 DIRECTED_DESIGN ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

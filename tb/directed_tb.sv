@@ -111,6 +111,7 @@ module directed_tb;
   int        latency_misses = 0;
   int        latency_worst = 0;
   longint    cycle_count = 0;
+  longint    release_cycle = 0;
   longint    last_transfer = 0;
 
   function automatic void fail(string text);
@@ -307,6 +308,21 @@ module directed_tb;
     end
   endtask
 
+  // every offered shot taken and every record out, then the given cycles after the last record left, without
+  // the 16 quiet cycles of wait_left
+  task automatic wait_records_left(string what, int gap);
+    longint start = cycle_count;
+    while (offers.size() > 0 || presenting || firsts < accepted || out_valid === 1'b1 || viol_valid === 1'b1) begin
+      @(posedge clk);
+      if (cycle_count - start > 5000) begin
+        fail($sformatf("%s: %s: still waiting after 5000 cycles, %0d offers left, %0d accepted, %0d first records",
+                       case_name, what, offers.size(), accepted, firsts));
+        finish_run();
+      end
+    end
+    while (cycle_count < last_transfer + gap) @(posedge clk);
+  endtask
+
   // the given cycles after the last record left
   task automatic wait_after_left(string what, int gap);
     wait_left(what);
@@ -384,7 +400,7 @@ module directed_tb;
   endtask
 
   // both resets, limits at their reset values, tables cleared
-  task automatic fresh_start(string name);
+  task automatic fresh_start(string name, bit wait_ready = 1);
     case_name = name;
     offers.delete();
     @(negedge clk);
@@ -401,7 +417,8 @@ module directed_tb;
     cycles(8);
     @(negedge clk);
     rst_n = 1;
-    wait_status_ready("release of both resets");
+    release_cycle = cycle_count;
+    if (wait_ready) wait_status_ready("release of both resets");
     $display("PROGRESS %s: %s starts at cycle %0d", test_name, case_name, cycle_count);
   endtask
 
@@ -699,16 +716,23 @@ module directed_tb;
   // Stored shots over cached pieces: n pieces, then 120 small shots that each overlap all n and no other shot.
   // The window has room, so every shot is stored and writes its tree path. The shots are 1 x 1, under the
   // reset MIN_SIZE, so each is reported UNDERSIZE with its n neighbors and their summed dose of 40.
-  task automatic stored_cached_run(int n, int x0 = 1000 + 30000 * n, int idle = 20);
+  // With after at 0 or more, the task returns that many cycles after the run's last record left, instead of
+  // after 16 quiet cycles.
+  task automatic stored_cached_run(int n, int x0 = 1000 + 30000 * n, int idle = 20, int after = -1);
     int first;
     int steady;
     int wrong = 0;
     int late = 0;
+    int first_piece = accepted;
     for (int i = 0; i < n; i++) offer(x0, 100000 + 3 * i, 4000, 3000, 20, 2);
     wait_after_left($sformatf("%0d pieces", n), idle);
     first = accepted;
     for (int i = 0; i < 120; i++) offer(x0 + 10 + 32 * i, 100100 + (811 * i) % 2800, 1, 1, 20);
-    wait_left($sformatf("run over %0d pieces", n));
+    if (after < 0) wait_left($sformatf("run over %0d pieces", n));
+    else wait_records_left($sformatf("run over %0d pieces", n), after);
+    $display("PROGRESS %s: %s: first piece of %0d accepted %0d cycles after the release of rst_n, first shot %0d",
+             test_name, case_name, n, accept_cycle[first_piece] - release_cycle - 1,
+             accept_cycle[first] - release_cycle - 1);
 
     // Count from the first shot accepted after the run's first shot has left, when every piece is cached
     steady = first + 1;
@@ -801,6 +825,25 @@ module directed_tb;
       stored_cached_run(2);
       stored_cached_run(5);
       stored_cached_run(8);
+    end
+  endtask
+
+  // The runs over two, five and eight pieces in one field, each run's shots offered 25 cycles after its
+  // pieces' last record and the next stack 5 cycles after the run's last record, with the first piece queued
+  // 0 to 40 cycles after the release of rst_n, since the limits keep their reset values and no register access
+  // is needed. Queued 24 cycles after the release, the first pieces are accepted 27, 357 and 699 cycles after
+  // it and the first shots 80, 423 and 781, the timeline of a case in which two shots of the run over eight
+  // pieces were reported LATE: a small shot of a run that took a slot beside the pieces as an earlier one
+  // expired was then neither one of the cache's two passed slots nor the last stored shot when the shots
+  // behind it came in, so each of them read its record from the window.
+  task automatic run_stored_cached_beside();
+    for (int delay = 0; delay <= 40; delay++) begin
+      fresh_start($sformatf("stored shots over 2, 5 and 8 cached pieces, first piece queued %0d cycles after the release",
+                            delay), 0);
+      cycles(delay);
+      stored_cached_run(2, 1000 + 30000 * 2, 25, 5);
+      stored_cached_run(5, 1000 + 30000 * 5, 25, 5);
+      stored_cached_run(8, 1000 + 30000 * 8, 25, 5);
     end
   endtask
 
@@ -1162,6 +1205,7 @@ module directed_tb;
 
     // Allow the 72 runs of the offsets case about three times the cycles that they take
     if (test_name == "stored_cached_offsets") run_limit_ns = 800000;
+    if (test_name == "stored_cached_beside") run_limit_ns = 1000000;
     case (test_name)
       "store_cut_entry": run_store_cut_entry();
       "suspect_pair": run_suspect_pair();
@@ -1185,6 +1229,7 @@ module directed_tb;
       "stored_cached_offsets": run_stored_cached_offsets();
       "stored_cached_spread": run_stored_cached_spread();
       "stored_cached_boundary": run_stored_cached_boundary();
+      "stored_cached_beside": run_stored_cached_beside();
       "passed_slot_rewritten": run_passed_slot_rewritten();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
