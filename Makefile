@@ -194,7 +194,7 @@ compact125-signoff: compact125
 	@$(MAKE) --no-print-directory signoff-chain-compact125
 
 # Continuous integration, step by step
-CI_STEPS ?= signoff-function model-test units xcheck place check-floorplan check-floorplan-faults stage-check-faults equiv equiv-fault-caught scan-check check-faults-caught eco-touched-fault signoff-early
+CI_STEPS ?= signoff-function model-test units directed-powerup xcheck place check-floorplan check-floorplan-faults stage-check-faults equiv equiv-fault-caught scan-check check-faults-caught eco-touched-fault signoff-early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

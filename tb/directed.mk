@@ -98,3 +98,32 @@ directed: $(DIRECTED_BINARY)
 	printf 'directed: %s of %s runs failed, %s listed misses, %.2f s in all\n' $$failed $(words $(DIRECTED_RUNS)) \
 		$$missed $$total; \
 	test $$failed -eq 0
+
+# Runs of the directed bench from random power-up contents of the flops that no reset sets, in the units that
+# find and read a shot's neighbors. Such contents must change no record and no LATE count: each run must end
+# BENCH PASS at every seed. Simulated in two states, since the reset then clears every flop with a reset as it
+# would on the chip.
+DIRECTED_POWERUP_RUNS ?= stored_cached
+DIRECTED_POWERUP_SEEDS ?= 1 2 3 4 5 6 7 8
+DIRECTED_POWERUP_MODULES ?= interval_tree tree_node_list tree_sram_level tree_flop_level neighbor_cache window_manager
+DIRECTED_POWERUP_DIR ?= $(DIRECTED_DIR)/powerup
+
+.PHONY: directed-powerup
+directed-powerup:
+	@test -n "$(DIRECTED_POWERUP_SIM)" || { echo "no simulator command for power-up runs (tools/bench.mk)"; exit 1; }
+	@test -n "$(DIRECTED_DESIGN_FILES)" || { echo "no design to test"; exit 1; }
+	@mkdir -p $(DIRECTED_POWERUP_DIR)
+	@printf '%s\n' $(DIRECTED_SOURCES) $(DIRECTED_DESIGN_FILES) $(BENCH_KIT) > $(DIRECTED_POWERUP_DIR)/files.f
+	@failed=0; \
+	for name in $(DIRECTED_POWERUP_RUNS); do for seed in $(DIRECTED_POWERUP_SEEDS); do \
+		log=$(DIRECTED_POWERUP_DIR)/$$name-$$seed.log; \
+		$(call DIRECTED_POWERUP_SIM,$(DIRECTED_POWERUP_DIR)/files.f,$(DIRECTED_TOP),$$seed,$(DIRECTED_POWERUP_MODULES)) \
+			+test=$$name +period_ns=$(DIRECTED_PERIOD_NS) > $$log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
+			&& ! grep -q 'BENCH FAIL' $$log; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		printf 'directed-powerup: %-24s seed %-3s %s\n' $$name $$seed $$verdict; \
+		if [ $$verdict = FAIL ]; then grep -m 4 '^ERROR' $$log | cut -c 1-240; fi; \
+	done; done; \
+	printf 'directed-powerup: %s runs failed\n' $$failed; \
+	test $$failed -eq 0
