@@ -102,7 +102,8 @@ directed: $(DIRECTED_BINARY)
 # Runs of the directed bench from random power-up contents of the flops that no reset sets, in the units that
 # find and read a shot's neighbors. Such contents must change no record and no LATE count: each run must end
 # BENCH PASS at every seed. Simulated in two states, since the reset then clears every flop with a reset as it
-# would on the chip.
+# would on the chip. The simulator's timing checks in the kit's SRAM models warn after the closing line, so a run
+# passes on a BENCH PASS line with no ERROR line.
 DIRECTED_POWERUP_RUNS ?= stored_cached
 DIRECTED_POWERUP_SEEDS ?= 1 2 3 4 5 6 7 8
 DIRECTED_POWERUP_MODULES ?= interval_tree tree_node_list tree_sram_level tree_flop_level neighbor_cache window_manager
@@ -120,8 +121,8 @@ directed-powerup:
 		$(call DIRECTED_POWERUP_SIM,$(DIRECTED_POWERUP_DIR)/files.f,$(DIRECTED_TOP),$$seed,$(DIRECTED_POWERUP_MODULES)) \
 			+test=$$name +period_ns=$(DIRECTED_PERIOD_NS) > $$log 2>&1; \
 		status=$$?; \
-		if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
-			&& ! grep -q 'BENCH FAIL' $$log; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL\|^ERROR' $$log; \
+			then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
 		printf 'directed-powerup: %-24s seed %-3s %s\n' $$name $$seed $$verdict; \
 		if [ $$verdict = FAIL ]; then grep -m 4 '^ERROR' $$log | cut -c 1-240; fi; \
 	done; done; \
