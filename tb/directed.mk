@@ -33,8 +33,8 @@ DIRECTED_RUNS ?= store_cut_entry suspect_pair suspect_pair_late_ahead dense_alon
 #     where level 5 holds one copy, and the long shots beside them keep more nodes live, so the shots read words
 #     in extra cycles and most leave LATE (the plan, Word cache)
 #   stored_cached_beside: the runs over two, five and eight pieces with the first piece at 41 starting cycles
-#     after the release of rst_n leave no shot LATE, but the run over five pieces takes 2.012 or 2.023 cycles a
-#     shot at some starts, for the lost cycle of stored_cached_offsets
+#     after the release of rst_n leave no shot LATE, but at 26 starts the run over five pieces takes 2.012 or
+#     2.023 cycles a shot, for the lost cycle of stored_cached_offsets
 DIRECTED_MISSES ?= dense_alone suspect_pair_late_ahead dense_cached_eight stored_cached_second_stack stored_cached_offsets \
 	stored_cached_spread stored_cached_boundary stored_cached_beside
 
