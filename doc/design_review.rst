@@ -1338,3 +1338,41 @@ of the directed bench.
      - None. Copies for eight words at every level do not fit the cell ceiling (the plan, Word cache).
      - ``stored_cached_spread``, a listed miss of ``make directed``: all 109 shots after the first LATE at 3.17
        cycles a shot, and all 108 on the RTL of commit 40984cc.
+
+Power-up state and the passed list
+----------------------------------
+
+These findings come from simulation at the ports of the RTL of commit ac71a3c, in the directed bench, with the
+runs named in each row, and the fix was checked by the runs of r50 on the RTL of commit 577048d.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 119
+     - The flops of the tree, the neighbor cache and the window manager that no reset sets start from random
+       values. In ``stored_cached``, two of eight such starts leave 11 and 12 of 108 shots over eight cached
+       pieces LATE, where the bench's own start leaves none. The tree hands over all eight entries of its
+       level-8 list, and the neighbor cache compared the last stored shot's slot with every entry, not only
+       with those under the shot's count, so a stale entry made the last shot join the passed list and push out
+       a slot that later shots then read from the window.
+     - medium
+     - The compare with the last shot's slot takes only the candidates that the tree's mask marks (the plan,
+       Passed slots).
+     - ``make directed-powerup``: ``stored_cached`` from random power-up contents at eight seeds, all BENCH
+       PASS; on the RTL before the fix seeds 2 and 5 fail. CI runs it.
+   * - 120
+     - Over two, five and eight pieces in one field, with the first piece accepted 27 cycles after the release
+       of ``rst_n``, each run's shots 24 cycles after its pieces' last record and the next stack 4 cycles after
+       the run, two shots of the run over eight pieces were reported LATE.
+     - medium
+     - Not reproduced with the bench's power-up state: no shot of any run is LATE at any of 41 starts, among
+       them the case's timeline. The one way found by which the start state changes such a run is the passed
+       list's compare of row 119, which is fixed; whether it was the case's cause is not shown.
+     - ``stored_cached_beside``, a listed miss of ``make directed`` only for the lost cycle of row 109 over
+       five pieces (2.012 or 2.023 cycles a shot at 26 of 41 starts).

@@ -353,9 +353,9 @@ which depends on what the window held when they arrived. On the sustained worklo
 in 4,000 are LATE, and 1,000 shots take 2,469.6 to 2,471.4 cycles, depending on the cycle after the release of
 ``rst_n`` at which the first shot is accepted. The figures repeat every eight cycles of that start, the round
 of the expiry scan, and the range is that of every start from the 15th cycle after the release, the bench's
-earliest, to the 151st, which take each phase of that round 17 times (``make workload-start-cycles``, r50). In
-41 of the 42 LATE shots of the first start the missed neighbors could not all be read from the window in time
-(r49).
+earliest, to the 151st, which take each phase of that round 17 times (``make workload-start-cycles``, r50, on
+the RTL of commit 577048d). In 41 of the 42 LATE shots of the first start the missed neighbors could not all
+be read from the window in time (r49).
 
 The block accepts one shot every two cycles at most. With every neighbor cached it takes one shot every two
 cycles, and with three lanes a shot with seven or eight neighbors takes a third cycle for its lane beats, where

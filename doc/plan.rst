@@ -555,10 +555,16 @@ that shot nor any later shot of the field, until a window write gives its slot a
 list of two such slots, and the last stored shot to leave lookup with its slot and far x edge. A stored shot
 still in lookup as the next one comes in counts as the last one for it. A read whose record ends left of the
 shot in lookup puts its slot in the list, the first empty place or else the places in turn. When the last
-shot ends left of a shot coming in, that shot does not count it as a miss either, and the last shot's slot
-joins the list, unless a read result joins in the same cycle. A candidate in the list is then no miss for any
-later shot: it is not read, and it is no neighbor, which it could not be. A window write to a slot in the
-list or to the last shot's slot clears it.
+shot is one of the candidates of a shot coming in and ends left of it, that shot does not count it as a miss
+either, and the last shot's slot joins the list, unless a read result joins in the same cycle. A candidate in
+the list is then no miss for any later shot: it is not read, and it is no neighbor, which it could not be. A
+window write to a slot in the list or to the last shot's slot clears it.
+
+Only the candidates that the tree's mask marks take part in these compares. The tree hands over the eight
+entries of its level-8 list whatever its count, and the entries past the count keep the nodes of an earlier
+shot, or at power-up any value, so they must change nothing. ``make directed-powerup`` runs ``stored_cached``
+with the flops of the tree, the neighbor cache and the window manager that no reset sets starting from random
+values at eight seeds, and every run must end as it does from the bench's own start.
 
 A shot coming in whose x is smaller than that of the shot taken before it empties the list and uses none of
 it. Within the block only the first shot of a new field does so, and it waits until every earlier shot has
@@ -1093,14 +1099,21 @@ Each round runs on the previous round's database with the flow's own extraction 
 fill out, repairs setup on the slow corner's wires and then hold on the fast corner's, routes the changed nets
 again, fills the rows, and writes its database, DEF, netlist and SPEF. Registers, clock gates, macros and
 every clock net with its drivers are held untouched. The repair only sizes up and buffers a few cells at a
-time. A first trial that let it rebuffer in bulk added 684 buffers and resized 1,995 cells, 988 of them
-downwards, for 0.007 ns, and touched 4.21% of the base, over the limit.
+time, and in round 2 it may also swap the inputs of a gate that are logically alike. A first trial that let it
+rebuffer in bulk added 684 buffers and resized 1,995 cells, 988 of them downwards, for 0.007 ns, and touched
+4.21% of the base, over the limit. Each round's netlist is proved equal to the RTL.
+
+Round 1 aims at 0.05 ns of setup slack. On the path class that limits it, from the re-fracture unit's state
+register through some 60 cells to the allocator's slot marks, it stops at -0.004 ns, because no further step
+of sizing or buffering gains more than it costs. Round 2 starts from round 1's layout and extraction and aims
+at 0.10 ns, since sign-off times that path class up to 0.004 ns worse than the flow. With pin swaps it reaches
++0.088 ns; without them it stopped at -0.004 ns with that aim and at -0.001 ns with 0.05 ns.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 14 14 14 14 16 16
 
-   * - Round
+   * - After round
      - Added
      - Resized
      - Moved
@@ -1114,22 +1127,25 @@ downwards, for 0.007 ns, and touched 4.21% of the base, over the limit.
      - 880 (0.71%)
      - -0.004
      - +0.101
+   * - 2
+     - 63
+     - 299
+     - 1,105
+     - 1,297 (1.05%)
+     - +0.088
+     - +0.101
 
-The figures of round 1 are those of run r49: the counts of ``eco/touched.py``, which counts a cell that was
-resized and moved once, and the slacks of the round's own timing on the flow's extraction. Sign-off's figures
-of the revision are in the integration notes, section The 125 MHz revision.
+The figures are those of run r50: the counts of ``eco/touched.py`` since the base layout, which count a cell
+that was resized and moved once, and the slacks of each round's own timing on the flow's extraction. Sign-off's
+figures of the revision are in the integration notes, section The 125 MHz revision.
 
-The round holds the registers, clock gates, macros and every driver of a clock net with ``set_dont_touch``,
-which stops sizing but not legalization, so it also gives every clock-net driver the placement status FIRM for
-the round and its old status back before the layout is written (6,111 cells in r49). In r47, without that,
+The rounds hold the registers, clock gates, macros and every driver of a clock net with ``set_dont_touch``,
+which stops sizing but not legalization, so they also give every clock-net driver the placement status FIRM
+for the round and its old status back before the layout is written (6,111 cells in r50). In r47, without that,
 the legalization of new and resized cells moved three buffers of gated clocks, which the frozen clock tree
 forbids. Registers are not held in place: the frozen check allows a register to slide along its row, and a
 trial that held them too lost 0.065 ns of setup at sign-off in the crowded allocator, where the repair then
-found no room. One path into the dose checker stays 0.027 ns short in the flow's timing, which sign-off times
-0.06 to 0.08 ns better, while sign-off times the window registers behind the re-fracture state register up to
-0.10 ns worse than the flow (r47, r48). In r49, from the base layout with its margin, the round ends at
--0.004 ns on the flow's extraction, and sign-off reads -0.008 ns at one endpoint behind the re-fracture state
-register, so the revision ends SIGNOFF FAIL. A second round on sign-off's own parasitics is not written yet.
+found no room.
 
 Derivative in a smaller outline
 -------------------------------
