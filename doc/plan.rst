@@ -1083,14 +1083,15 @@ Margin of the base layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sizing and buffering alone reach only so far on a path of some 60 cells, so the base layout is made with the
-raise in view. Its clock-tree and route stages repair setup 0.3 ns past the 120 MHz period, nearly the
-0.333 ns that the raise takes, while the finish stage keeps its margin of 0.05 ns at 120 MHz. In run r49,
-without that margin, the round started at -0.186 ns and ended at -0.099 ns on the flow's extraction. Its worst
-path ran from the re-fracture unit's ``next_count`` register through 60 cells to the allocator's slot marks,
+raise in view. Its clock-tree and route stages repair setup 0.3 ns past the 120 MHz period, nearly the 0.333
+ns that the raise takes, while the finish stage keeps its margin of 0.05 ns at 120 MHz. In run r49, without
+that margin, the round started at -0.186 ns and ended at -0.099 ns on the flow's extraction. Its worst path
+ran from the re-fracture unit's ``next_count`` register through 60 cells to the allocator's slot marks,
 captured 0.149 ns earlier than launched, and the repair found no step that gained more than it cost. Allowed
-more area for each step of slack, it ended at -0.085 and -0.075 ns. With the margin the base layout finishes at
-+0.124 ns at 120 MHz, and the round starts at 8.0 ns from -0.199 ns with a total of -10.4 ns, against
--22.0 ns without it.
+more area for each step of slack, it ended at -0.085 and -0.075 ns. With the margin the base layout of r49
+finished at +0.124 ns at 120 MHz, and the round started at 8.0 ns from -0.199 ns with a total of -10.4 ns,
+against -22.0 ns without it. The base layout of r50 finishes at +0.094 ns, and round 1 starts from -0.229 ns
+with a total of -25.2 ns.
 
 Rounds
 ~~~~~~
@@ -1103,11 +1104,13 @@ time, and in round 2 it may also swap the inputs of a gate that are logically al
 rebuffer in bulk added 684 buffers and resized 1,995 cells, 988 of them downwards, for 0.007 ns, and touched
 4.21% of the base, over the limit. Each round's netlist is proved equal to the RTL.
 
-Round 1 aims at 0.05 ns of setup slack. On the path class that limits it, from the re-fracture unit's state
-register through some 60 cells to the allocator's slot marks, it stops at -0.004 ns, because no further step
-of sizing or buffering gains more than it costs. Round 2 starts from round 1's layout and extraction and aims
-at 0.10 ns, since sign-off times that path class up to 0.004 ns worse than the flow. With pin swaps it reaches
-+0.088 ns; without them it stopped at -0.004 ns with that aim and at -0.001 ns with 0.05 ns.
+Round 1 aims at 0.05 ns of setup slack. Round 2 starts from round 1's layout and extraction, aims at 0.10 ns,
+and may swap pins. On the layout of the RTL of commit ac71a3c, round 1 stopped at -0.004 ns on the path class
+from the re-fracture unit's state register through some 60 cells to the allocator's slot marks, where no
+further step of sizing or buffering gained more than it cost, and sign-off read -0.008 ns there. A second
+round of sizing and buffering alone stopped at -0.001 ns with an aim of 0.05 ns and at -0.004 ns with 0.10 ns;
+with pin swaps it reached +0.088 ns, and sign-off +0.063 ns (trials of r50). On the layout of run r50 the
+rounds give:
 
 .. list-table::
    :header-rows: 1
@@ -1121,27 +1124,27 @@ at 0.10 ns, since sign-off times that path class up to 0.004 ns worse than the f
      - Setup, slow (ns)
      - Hold, fast (ns)
    * - 1
-     - 56
-     - 222
-     - 713
-     - 880 (0.71%)
-     - -0.004
-     - +0.101
+     - 25
+     - 455
+     - 490
+     - 844 (0.68%)
+     - +0.058
+     - +0.102
    * - 2
-     - 63
-     - 299
-     - 1,105
-     - 1,297 (1.05%)
-     - +0.088
-     - +0.101
+     - 25
+     - 508
+     - 558
+     - 947 (0.77%)
+     - +0.103
+     - +0.102
 
-The figures are those of run r50: the counts of ``eco/touched.py`` since the base layout, which count a cell
-that was resized and moved once, and the slacks of each round's own timing on the flow's extraction. Sign-off's
-figures of the revision are in the integration notes, section The 125 MHz revision.
+Round 1 starts from -0.229 ns. The figures are the counts of ``eco/touched.py`` since the base layout, which
+count a cell that was resized and moved once, and the slacks of each round's own timing on the flow's
+extraction. Sign-off's figures of the revision are in the integration notes, section The 125 MHz revision.
 
 The rounds hold the registers, clock gates, macros and every driver of a clock net with ``set_dont_touch``,
 which stops sizing but not legalization, so they also give every clock-net driver the placement status FIRM
-for the round and its old status back before the layout is written (6,111 cells in r50). In r47, without that,
+for the round and its old status back before the layout is written (6,247 cells in r50). In r47, without that,
 the legalization of new and resized cells moved three buffers of gated clocks, which the frozen clock tree
 forbids. Registers are not held in place: the frozen check allows a register to slide along its row, and a
 trial that held them too lost 0.065 ns of setup at sign-off in the crowded allocator, where the repair then
