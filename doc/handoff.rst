@@ -238,9 +238,9 @@ is caught. The derivative gets one bad view more, an abstract without the partia
 Not covered
 -----------
 
-The figures above are the 120 MHz revision's. In run r49 the views of the 125 MHz revision and of the
-derivative passed the same check with the same tolerances, with the reset inputs again their only listed
-misses.
+The figures above are the 120 MHz revision's, of run r49. In run r50 the views of all three revisions passed
+the same check with the same tolerances, with the reset inputs again their only listed misses, and the table
+gives r50's largest gaps of the 125 MHz revision and the derivative.
 
 .. list-table::
    :header-rows: 1
@@ -250,14 +250,13 @@ misses.
      - Budgets, largest gap
      - Timing models, largest gap
    * - ``aquifer_dcf_eco125``
-     - 0.108 ns below (slow, ``apb_prdata[24]``), 0.003 ns above (slow)
-     - 0.034 ns (slow hold, ``apb_paddr[2]``)
+     - 0.089 ns below (slow, ``apb_prdata[0]``), 0.001 ns above (slow)
+     - 0.041 ns (slow hold, ``apb_paddr[4]``)
    * - ``aquifer_dcf_compact125``
-     - 0.084 ns below (slow, ``out_data[15]``), none above
-     - 0.039 ns (slow hold, ``apb_paddr[2]``)
+     - 0.096 ns below (slow, ``scan_out[7]``), 0.001 ns above (slow)
+     - 0.038 ns (slow hold, ``apb_penable``)
 
-The derivative's layout of r49 misses setup by 0.401 ns at sign-off (see the README), and its views are those
-of that layout.
+The derivative's views are those of its layout of r50, which meets setup at sign-off by 0.036 ns.
 
 The netlist without physical-only cells is not timed, because the parasitics name the antenna diodes that it
 leaves out (five in the 120 and 125 MHz layouts, 234 in the derivative).

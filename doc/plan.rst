@@ -933,11 +933,10 @@ Sizes and margins
 The eight macros cover 604,059 um\ :sup:`2`. Two 784.48 um macros side by side with a 130 um gap need
 1,699 um of width. The core is sized so that the standard cells of the scan netlist fill 52% of the core area
 outside the macros, with the width held at least at 1,700 um and the aspect ratio between 1.55 and 1.65. In
-run r49 the scan netlist's 2,091,952 um\ :sup:`2` of cells give a core of 2,721.12 x 1,701.00 um (aspect
-1.600) inside a die of 2,741.28 x 1,723.68 um, that is 4,725,090 um\ :sup:`2`. This outline is 90
-um\ :sup:`2` over the specification's die limit of 4,725,000 um\ :sup:`2`, the outline at 52% of the RTL
-of run r47, because the word copies of this RTL take one more site column. The limit is pending until the
-outline is set again. The figures of the first synthesis are in the run records.
+run r50 the scan netlist's 2,087,605 um\ :sup:`2` of cells give a core of 2,718.72 x 1,701.00 um (aspect
+1.598) inside a die of 2,738.88 x 1,723.68 um, that is 4,720,953 um\ :sup:`2`, under the specification's die
+limit of 4,725,090 um\ :sup:`2`, the outline at 52% of the RTL of commit ac71a3c in run r49. The figures of
+the first synthesis are in the run records.
 
 A channel that two pin edges face is at least 80 um high. The SRAM data pins need hold repair of about
 1.05 ns on A_DIN and 0.85 ns on A_ADDR at the slow corner, so about 420 delay cells are reserved in the
@@ -1154,7 +1153,7 @@ Derivative in a smaller outline
 -------------------------------
 
 A cost-reduced chip takes the block into a slot of at most 4,000,000 um\ :sup:`2`, 15.3% below the
-4,725,090 um\ :sup:`2` of the released layouts. The derivative aquifer_dcf_compact125 is laid out from the
+4,720,953 um\ :sup:`2` of the released layouts (r50). The derivative aquifer_dcf_compact125 is laid out from the
 copy of the RTL with the REVISION register, which reads 1 (see `REVISION tie cells`_).
 It has the same eight macros, ports, pin edges and pin order, clocks and modes as the released layouts, and
 every limit of aquifer_dcf_eco125 but two. It has no touched-cell
@@ -1179,21 +1178,21 @@ this size only where a settings file sets ``core_size``, so the released floorpl
      - Derivative
      - Change
    * - Core, um
-     - 2,721.12 x 1,701.00
+     - 2,718.72 x 1,701.00
      - 2,500.80 x 1,561.14
-     - -220.32 x -139.86
+     - -217.92 x -139.86
    * - Core area, um\ :sup:`2`
-     - 4,628,625
+     - 4,624,543
      - 3,904,099
-     - -724,526
+     - -720,444
    * - Die area, um\ :sup:`2`
-     - 4,725,090
+     - 4,720,953
      - 3,992,747
-     - -15.5%
+     - -15.4%
    * - Middle gap between the macro columns, um
-     - 1,152.16
+     - 1,149.76
      - 931.84
-     - -220.32
+     - -217.92
    * - Cells of the scan netlist, share of the core outside the macros
      - 52.0%
      - 63.2%
@@ -1202,7 +1201,7 @@ this size only where a settings file sets ``core_size``, so the released floorpl
 The macros cover 604,059 um\ :sup:`2` in both, so all of the area comes out of the open core between the
 corners, where the cache, lanes, dose checker and re-fracture sit. The width comes out of the middle gap, and
 the height out of the space between the north and south macro stacks. The derivative's starting utilization,
-63.2% with 2,086,975 um\ :sup:`2` of scan-netlist cells in r49, replaces the 52% of the released revisions, and the
+63.2% with 2,086,988 um\ :sup:`2` of scan-netlist cells in r50, replaces the 52% of the released revisions, and the
 floorplan stops with a message if the cells would fill more than 64% of the core outside the macros, since
 synthesis at 8.0 ns can add cells. The project's floorplan check holds the derivative to its fixed core, a die
 of at most 4,000,000 um\ :sup:`2`, a utilization of at least 58.7% at placement and the aspect ratio between
@@ -1261,9 +1260,10 @@ tie cell (``revision_bitN_tie``, a tie-high for bit 0 and tie-lows for bits 1 to
 (``revision_bitN_mux``) in front of ``u_registers.read_data[N]``. The multiplexer passes the old data input
 except in that read, where it passes the tie cell. A later metal-only change sets any bit by moving one wire
 to a spare tie cell of the other kind. The floorplan holds the 21 cells named ``revision_*`` from every repair,
-and the step's netlist and the routed one are proved equal to the patched RTL. In run r49 the netlist has
-93,254 logic cells (97,113 in all) and 21,542 flip-flops, against 93,237 from synthesis at 8.0 ns, over the
-ceiling of 93,000; the same RTL synthesized at 8.333 ns for the released revisions gives 92,530.
+and the step's netlist and the routed one are proved equal to the patched RTL. In run r50 the netlist has
+93,689 logic cells, buffers and ties aside (97,344 in all), and 21,542 flip-flops, over the ceiling of 93,000.
+In a trial of r50 the same patched RTL synthesized at 8.333 ns gave 92,013 logic cells, but its layout ended
+0.044 ns worse in setup on the flow's extraction (see `Margins and the last ECO stage`_).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1355,7 +1355,7 @@ Every instance name of a spare starts with ``spare_``, then the group (``spare_g
 the cell's place in it (``nand2_0``, ``flop``, ``tiehi``). The stage writes each group's kind and center to
 ``spare_groups.txt`` in the layout's reports folder.
 
-In r49 the 1,455 spares are 1.50% of the 97,105 standard cells of the stitched netlist, and the stage stops if the
+In r50 the 1,500 spares are 1.54% of the 97,328 standard cells of the stitched netlist, and the stage stops if the
 spares would fall outside 1% to 2% of them. The reach is 150 um, because a reach of 100 um needed about 4% of
 the base's cells (the design review, row 59). Spares are not counted as logic cells.
 
@@ -1375,12 +1375,14 @@ at the clock tree and on the global routes, and 0.10 ns on the extracted wires. 
 database (``eco/compact125_round.tcl``) sizes and buffers the paths left below 0.10 ns on each corner's
 extracted wires, as the 125 MHz revision's round does. In run r48 the flow ended at +0.120 ns of setup slack
 at the slow corner, above the stage's margin, so the stage added the port buffers below alone. Sign-off read
-+0.070 ns. In run r49 the placement left the input unit's compare of a new field 2.3 mm from the shot input
-pins, since global placement leaves the ports out, and the path from ``in_data[60]`` to
-``u_input.in_ready`` was 1.110 ns short at placement. The flow ended at -0.325 ns, the last stage at -0.264 ns,
-and sign-off read -0.401 ns. Placing with the ports, and a placement region that held the input unit's
-registers beside its pins, each stopped the spare stage, whose hole filling then found no room for its last
-groups; neither is in the flow.
++0.070 ns. Global placement leaves the ports out, and in run r49 it left the input unit's compare of a new
+field 2.3 mm from the shot input pins: the flow ended at -0.325 ns, the last stage at -0.264 ns, and sign-off
+read -0.401 ns, from ``in_data[60]`` to ``u_input.in_ready``. Placing with the ports, and a placement region
+that held the input unit's registers beside its pins, each stopped the spare stage, whose hole filling then
+found no room for its last groups, and neither is in the flow. In run r50, from a new synthesis of the RTL of
+commit 577048d, the flow ends at +0.050 ns, the last stage at +0.071 ns, and sign-off reads +0.036 ns. The
+placement is not held to its pins, so another synthesis can bring the far compare back. A trial synthesis at
+8.333 ns, for fewer cells, ended at +0.027 ns after the last stage.
 
 Clock tree of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1394,9 +1396,9 @@ clock tree on the slow corner's extracted wires to a skew of 0.3 ns (``routed_cl
 setup and hold repair. The rounds of that repair move sinks off the long nets and size the clock buffers, and
 take down the two buffers from the clock port to the first branch, which every sink shares, so these get their
 built sizes back, which keeps the insertion delay under its cap. In r48 the own clock check read 0.415 ns of
-skew and 2.577 ns of insertion delay at slow. In r49 the routed tree measured 0.493 ns, and the one round of
-evening that the stage tried made it 0.565 ns and was undone, so the own check reads 0.524 ns of skew and
-2.112 ns of insertion delay at slow, and 0.308 ns and 0.186 ns of skew at typical and fast.
+skew and 2.577 ns of insertion delay at slow. In r50 the routed tree measured 0.412 ns, the first round of
+evening brought it to 0.349 ns and was kept, and the next two were undone, so the own check reads 0.350 ns of
+skew and 2.277 ns of insertion delay at slow, and 0.236 ns and 0.168 ns of skew at typical and fast.
 
 Input port buffers
 ~~~~~~~~~~~~~~~~~~
@@ -1410,9 +1412,9 @@ that the block does not have. Before its repair, the last ECO stage (``eco/compa
 ``sg13g2_buf_4`` just inside the core beside each input port whose farthest load lies beyond 400 um, holds the
 short port wire from repair as the flow does, legalizes the new buffers with every other cell held, and routes
 the changed nets again. The repair then times them on extracted wires. In run r47 it added 103 buffers, each
-legalized within 31.5 um of its place, and the models' largest gap is 0.041 ns. In run r49 it added 94, the
-farthest 62.1 um from its place, and the models' largest gap is 0.039 ns. The released layouts keep their port
-wires, whose models lie within 0.034 ns (r49).
+legalized within 31.5 um of its place, and the models' largest gap is 0.041 ns. In run r50 it added 99, the
+farthest 50.9 um from its place, and the models' largest gap is 0.038 ns. The released layouts keep
+their port wires, whose models lie within 0.041 ns (r50).
 
 Congestion
 ~~~~~~~~~~
