@@ -3,7 +3,7 @@ Aquifer-DCF integration notes
 
 Aquifer-DCF is a flat hard block in IHP SG13G2 that sits in the shot path between the fracture-and-sort stage
 and the shot formatter, with its APB slave and violation stream toward the north. It holds eight single-port
-SRAMs and 121,802 placed cells, routes its signals on Metal1 to Metal5, and brings its supplies up to straps
+SRAMs and 123,769 placed cells (run r50), routes its signals on Metal1 to Metal5, and brings its supplies up to straps
 on TopMetal1. TopMetal2 is left to the chip. The base revision, ``aquifer_dcf``, runs at 120 MHz. A second
 revision, ``aquifer_dcf_eco125``, is raised to 125 MHz by a timing ECO on the same layout. A third revision,
 ``aquifer_dcf_compact125``, is the block in a smaller outline for a
@@ -11,18 +11,17 @@ cost-reduced chip, with a REVISION register (see `Derivative in a smaller outlin
 ``aquifer_dcf_spare125``, ``aquifer_dcf_metal125`` and ``aquifer_dcf_rev2_125``) are not built by this tree.
 Their scripts and patches are kept, and they run at commit d21a9d9.
 
-The figures on this page come from run r49, ``make signoff`` on a clean checkout of commit 261e9d7, brought to
-10121d1 before its sign-off chains started, which lays out all three revisions from the RTL of commit ac71a3c
-and signs them off. Releases 1.4 to 1.7 (runs r42, r46, r47 and r48) were laid out from earlier RTL, and their
-layouts are not the ones described here. The design is not signed off. Seven failing directed runs are left
-out of the sign-off's bench, the die of the 120 and 125 MHz revisions is 90 um\ :sup:`2` over its limit, and
-the derivative misses setup and its cell ceiling (see Known limits and open items).
+The figures on this page come from run r50, ``make signoff`` on a clean checkout of commit 160ea8c, which lays
+out all three revisions from the RTL of commit 577048d and signs them off. Releases 1.4 to 1.7 (runs r42, r46,
+r47 and r48) were laid out from earlier RTL, and their layouts are not the ones described here. The design is
+not signed off. Eight failing directed runs are left out of the sign-off's bench, and the netlists of all
+three revisions are over the cell ceiling (see Known limits and open items).
 What the ports do, cycle by cycle, is in the interface specification. The inside of the block is in the plan.
 
 .. figure:: images/routed.png
    :width: 560
 
-   The routed layout of run r47, north up. The SRAMs are red and named
+   The routed layout of run r50, north up. The SRAMs are red and named
    by unit, the standard cells are shaded by placement density (dark where sparse), the clk tree is drawn in
    cyan and the pclk tree in green from their pins down to their last buffers, and every signal pin is
    marked in yellow on its edge. Signal wires are not drawn.
@@ -38,20 +37,20 @@ Outline
      - Value
      - Run
    * - Die
-     - 2,740.80 x 1,723.68 um (4.724 mm\ :sup:`2`), origin at the lower left corner
-     - r47
+     - 2,738.88 x 1,723.68 um (4.721 mm\ :sup:`2`), origin at the lower left corner
+     - r50
    * - Core (the rows)
-     - 2,720.64 x 1,701.00 um, from (10.08, 11.34) um
-     - r47
+     - 2,718.72 x 1,701.00 um, from (10.08, 11.34) um
+     - r50
    * - Utilization
-     - 52.0% at the floorplan, 63.0% after routing
-     - r47
+     - 51.9% at the floorplan, 63.2% after routing
+     - r50
    * - Signal routing
      - Metal1 to Metal5, with the pins on Metal3 and Metal4
-     - r47
+     - r50
    * - Supply straps and pins
      - TopMetal1
-     - r47
+     - r50
    * - Free for the chip over the block
      - TopMetal2
      -
@@ -93,85 +92,85 @@ pins within a range follows the logic behind them, so take each pin's own positi
      - ``in_ready``, ``in_valid``
      - 2
      - Metal3
-     - 753.06
-     - 753.90
+     - 782.46
+     - 784.14
    * - east
      - ``out_data[79:0]``
      - 80
      - Metal3
-     - 342.30
-     - 544.74
+     - 361.62
+     - 600.18
    * - east
      - ``out_ready``, ``out_valid``
      - 2
      - Metal3
-     - 460.74
-     - 464.10
+     - 601.02
+     - 607.74
    * - north
      - ``apb_pwdata[31:0]``
      - 32
      - Metal4
      - 800.16
-     - 1,902.24
+     - 1,932.00
    * - north
      - ``apb_prdata[31:0]``
      - 32
      - Metal4
-     - 1,907.04
-     - 1,936.80
+     - 1,866.72
+     - 1,938.72
    * - north
      - ``apb_paddr[11:0]``
      - 12
      - Metal4
      - 804.00
-     - 1,940.64
+     - 1,884.00
    * - north
      - ``apb_pwrite``, ``apb_penable``, ``apb_psel``, ``apb_pready``, ``apb_pslverr``
      - 5
      - Metal4
-     - 1,875.36
-     - 1,906.08
+     - 1,860.96
+     - 1,871.52
    * - north
      - ``viol_data[31:0]``
      - 32
      - Metal4
-     - 1,405.92
-     - 1,872.48
+     - 1,549.92
+     - 1,903.20
    * - north
      - ``viol_ready``, ``viol_valid``
      - 2
      - Metal4
-     - 1,836.00
-     - 1,836.96
+     - 1,834.08
+     - 1,835.04
    * - north
      - ``pclk``
      - 1
      - Metal4
-     - 1,874.40
+     - 1,848.48
      - 
    * - north
      - ``presetn``
      - 1
      - Metal4
-     - 1,873.44
+     - 1,847.52
      - 
    * - south
      - ``clk``
      - 1
      - Metal4
-     - 1,172.64
+     - 1,166.88
      - 
    * - south
      - ``rst_n``
      - 1
      - Metal4
-     - 1,940.64
+     - 1,838.88
      - 
    * - south
      - ``test_mode``
      - 1
      - Metal4
-     - 1,488.48
+     - 1,415.52
      - 
    * - south
      - ``scan_en``
@@ -184,22 +183,22 @@ pins within a range follows the logic behind them, so take each pin's own positi
      - 6
      - Metal4
      - 801.12
-     - 805.92
+     - 1,934.88
    * - south
      - ``scan_in[7:6]``
      - 2
      - Metal4
-     - 1,928.16
-     - 1,929.12
+     - 1,937.76
+     - 1,938.72
    * - south
      - ``scan_out[7:0]``
      - 8
      - Metal4
-     - 1,294.56
-     - 1,304.16
+     - 1,274.40
+     - 1,284.96
 
 That makes 82 pins on the west edge, 82 on the east, 117 on the north and 20 on the south, all from the
-final DEF of r47, which the 125 MHz revision keeps. The 82 shot output pins take 202 um of the east edge,
+final DEF of r50, which the 125 MHz revision keeps. The 82 shot output pins take 246 um of the east edge,
 above the output-side SRAMs.
 
 Your router reaches each pin from outside the block on the pin's own layer. The abstract closes Metal1 to
@@ -406,37 +405,36 @@ all three.
      - ``pclk`` mean at registers
      - Run
    * - slow_1p08V_125C
-     - 2.227 ns
-     - 1.657 ns
-     - 0.570 ns
-     - 2.059 ns
-     - 0.988 ns
-     - r47
+     - 2.002 ns
+     - 1.605 ns
+     - 0.396 ns
+     - 1.921 ns
+     - 0.924 ns
+     - r50
    * - typ_1p20V_25C
-     - 1.417 ns
-     - 1.035 ns
-     - 0.382 ns
-     - 1.322 ns
-     - 0.642 ns
-     - r47
+     - 1.305 ns
+     - 1.006 ns
+     - 0.299 ns
+     - 1.259 ns
+     - 0.598 ns
+     - r50
    * - fast_1p32V_m40C
-     - 0.950 ns
-     - 0.682 ns
-     - 0.268 ns
-     - 0.897 ns
-     - 0.441 ns
-     - r47
+     - 0.915 ns
+     - 0.677 ns
+     - 0.238 ns
+     - 0.885 ns
+     - 0.415 ns
+     - r50
 
 The latest and earliest arrivals and the skew come from the project's own clock check (``make
-check-clock-tree``), over all 21,204 ``clk`` sinks with the eight SRAM clock pins, each arrival taken midway
+check-clock-tree``), over all 21,207 ``clk`` sinks with the eight SRAM clock pins, each arrival taken midway
 between its early and late value on the flow's extracted wires. The earliest sink at every corner is an SRAM
 clock pin, which is clocked early on purpose (the plan, section Clock tree). The mean arrivals come from the
-sign-off command, over the registers alone, without SRAMs and clock gates. The ports' registers lie within
-0.265 ns of the ``clk`` mean and within 0.009 ns of the ``pclk`` mean at every corner.
-
-The two sources use different extractions. At the typical and fast corners the sign-off command places some
-port registers later than the own check's latest sink (1.531 against 1.417 ns, and 1.072 against 0.950 ns),
-so the own check's arrivals at those corners read low by up to about 0.12 ns.
+sign-off command, over the registers alone, without SRAMs and clock gates (r50). How far the ports' registers
+lie from the means, and how far the two sources' extractions differ, was measured on r47's layout: within
+0.265 ns of the ``clk`` mean and 0.009 ns of the ``pclk`` mean at every corner, and at the typical and fast
+corners the sign-off command placed some port registers up to about 0.12 ns later than the own check's
+latest sink. Neither was measured again on r50's layout.
 
 To balance the three blocks, deliver ``clk`` to this block's pin earlier than to the neighbors' registers
 by the block's mean arrival at the corner that you balance at. Whatever offset remains between that mean
@@ -527,8 +525,8 @@ held at 0 in the functional mode and are not timed in it. The reset inputs have 
 the scan shift mode every port, the resets, ``scan_en`` and ``test_mode`` included, has 16.0 ns each way, 40%
 of 40 ns, against ``clk`` or ``pclk``.
 
-In r47 the 120 MHz revision meets every budget at every corner in both modes. Its worst functional setup slack
-over all paths is +0.100 ns at the slow corner, and its worst hold slack +0.082 ns at the fast corner. The
+In r50 the 120 MHz revision meets every budget at every corner in both modes. Its worst functional setup slack
+over all paths is +0.091 ns at the slow corner, and its worst hold slack +0.082 ns at the fast corner. The
 125 MHz revision's slacks against the 125 MHz column are in `The 125 MHz revision`_.
 
 Resets
@@ -677,18 +675,19 @@ Revisions and clock rates
      - ``signoff/aquifer_dcf.toml``
      - 8.333 ns (120 MHz)
      - 20 ns
-     - SIGNOFF OPEN in r49, on the die goal. Not signed off while the failing directed runs are left out of its
-       bench
+     - SIGNOFF FAIL in r50, on its cell count alone. Not signed off while the failing directed runs are left
+       out of its bench
    * - ``aquifer_dcf_eco125``
      - its own, with the base limits at 8.000 ns
      - 8.000 ns (125 MHz)
      - 20 ns
-     - SIGNOFF FAIL in r49, on setup slack at one endpoint
+     - SIGNOFF FAIL in r50, on its cell count alone (the 120 MHz netlist)
    * - ``aquifer_dcf_compact125``
      - its own, with the 125 MHz limits in a die of at most 4,000,000 um\ :sup:`2`
      - 8.000 ns (125 MHz)
      - 20 ns
-     - SIGNOFF FAIL in r49, on setup slack and its cell count
+     - SIGNOFF FAIL in r50 only on a pending row of its setup slack, which it meets (+0.036 ns), since
+       removed; its cell count is over the ceiling, an open item
 
 The writer allows 2.5 ``clk`` cycles a shot at both rates, that is 48 Mshot/s at 120 MHz and 50 Mshot/s at
 125 MHz. The interface specification, section Record order and timing, gives the block's cycles per 1,000
@@ -728,40 +727,40 @@ ports, the pins and the outline to it.
 
 So the ECO revision drops into the same place as the base revision, with the same outline, the same pins and
 the same clock tree. Its logic is proved equal to the same RTL, so it behaves the same in cycles, and only
-the time per cycle changes. One round makes it (the plan, section Clock raise to 125 MHz). In r49 the
-revision ends SIGNOFF FAIL: it misses setup by 0.008 ns at one endpoint at the slow corner, with the clock
-tree unchanged.
+the time per cycle changes. Two rounds make it (the plan, section Rounds). In r50 the revision meets every
+timing, layout and frozen check with the clock tree unchanged, and ends SIGNOFF FAIL on the cell count of its
+netlist, which is the 120 MHz one (see Known limits and open items).
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - Figure
-     - 125 MHz (r49)
-     - 120 MHz (r49)
+     - 125 MHz (r50)
+     - 120 MHz (r50)
    * - Sign-off verdict
-     - SIGNOFF FAIL, on setup slack
+     - SIGNOFF FAIL, on the cell count
      - see `Revisions and clock rates`_
    * - Worst setup slack, func, slow
-     - -0.008 ns, at one endpoint
-     - +0.118 ns
+     - +0.058 ns
+     - +0.091 ns
    * - Worst hold slack, func, fast and slow
-     - +0.075 ns, +0.278 ns
-     - +0.077 ns, +0.278 ns
+     - +0.080 ns, +0.303 ns
+     - +0.082 ns, +0.303 ns
    * - ``clk`` insertion at slow, skew at slow, typical, fast (own check)
-     - 2.009 ns, 0.550, 0.342, 0.221 ns
-     - 2.008 ns, 0.550, 0.342, 0.221 ns
+     - 2.002 ns, 0.396, 0.299, 0.238 ns
+     - 2.002 ns, 0.396, 0.299, 0.238 ns
    * - Power on the sustained workload, typical
-     - 100.0 mW
-     - 96.0 mW
+     - 100.8 mW
+     - 96.8 mW
    * - Static IR drop, VDD and VSS
-     - 0.064%, 0.071%
-     - 0.062%, 0.068%
+     - 0.095%, 0.089%
+     - 0.092%, 0.086%
    * - Compare points left to random simulation in the comparison with the RTL
      - 76 of 66,642
-     - 76 of 66,642
-   * - Standard cells added, resized, moved since the base, by the round's own count
-     - 56, 222, 713, so 880 cells (0.71% of 123,149); 0.885% by the sign-off command's count
+     - 75 of 66,642
+   * - Standard cells added, resized, moved since the base, by the rounds' own count
+     - 25, 508, 558, so 947 cells (0.77% of 123,766); 0.974% by the sign-off command's count
      - 
 
 The clock tree is frozen, so the 125 MHz port budgets count from the same arrivals as the 120 MHz ones do.
@@ -791,7 +790,7 @@ reach the lookup late, and LATE shots come in runs (run r18).
      - 4,000
      - 42
      - 1.05%
-     - r49
+     - r50
 
 A LATE shot is not checked against its neighbors, so an overdose in it is neither cut nor reported as
 OVERDOSE. When the
@@ -806,13 +805,12 @@ Derivative in a smaller outline
 REVISION tie cells). It runs ``clk`` at 8.000 ns with every limit of the 125 MHz revision, and its ports, their
 edges and their order on each edge are those of the 120 MHz and 125 MHz layouts. Every layer is new, laid out
 from synthesis in its own outline (the plan, section Derivative in a smaller outline). The figures below come
-from run r49, whose derivative misses setup at the slow corner and the cell ceiling (see Known limits and
-open items).
+from run r50, whose derivative meets setup and misses the cell ceiling (see Known limits and open items).
 
 .. figure:: images/compact125_routed.png
    :width: 560
 
-   The routed derivative of run r49, with its input port buffers, drawn
+   The routed derivative of run r50, with its input port buffers, drawn
    as the layout above. Its SRAMs keep their corners and orientations in the smaller core.
 
 .. list-table::
@@ -824,22 +822,22 @@ open items).
      - Run
    * - Die
      - 2,520.96 x 1,583.82 um (3.993 mm\ :sup:`2`), origin at the lower left corner
-     - r49
+     - r50
    * - Core (the rows)
      - 2,500.80 x 1,561.14 um, from (10.08, 11.34) um
-     - r49
+     - r50
    * - Utilization
-     - 63.2% at the floorplan, 74.9% after routing
-     - r49
+     - 63.2% at the floorplan, 75.1% after routing
+     - r50
    * - Setup and hold slack at 8.000 ns
-     - -0.401 ns at slow, a miss; +0.078 ns hold at fast
-     - r49
+     - +0.036 ns at slow; +0.011 ns hold at fast
+     - r50
    * - ``clk`` insertion and skew, slow (own check)
-     - 2.112 ns and 0.524 ns, against 2.008 ns and 0.550 ns in the 120 MHz revision
-     - r49
+     - 2.277 ns and 0.350 ns, against 2.002 ns and 0.396 ns in the 120 MHz revision
+     - r50
    * - Power on the sustained workload, typical
-     - 100.3 mW
-     - r49
+     - 99.5 mW
+     - r50
 
 The derivative's level-7 SRAM starts at the core's west edge, and the channel above it is open only at its
 east end, so a clock net from that channel to sinks south of the SRAM is routed round the SRAM's end. The
@@ -847,17 +845,18 @@ clock tree is built on estimates across the SRAMs, and such nets ran 1.4 to 2.3 
 flops of tree level 8 0.13 ns after every other sink: 0.733 ns of skew at the slow corner in r47. The finish
 stage therefore evens out the routed clock tree on the slow corner's extracted wires to a skew of 0.3 ns,
 and gives the two buffers that every sink shares their built sizes back, which keeps the insertion delay
-under its cap. In r48 that brought the skew at slow from 0.733 ns to 0.415 ns. In r49 the routed tree
-measured 0.493 ns, under the limit though over the aim, and the one round of evening that the stage tried
-made it 0.565 ns and was undone. The own check reads 0.524 ns at slow, 0.308 ns at typical and 0.186 ns at
-fast, with an insertion delay of 2.112 ns.
+under its cap. In r48 that brought the skew at slow from 0.733 ns to 0.415 ns. In r50 the routed tree
+measured 0.412 ns; the first round of evening brought it to 0.349 ns and was kept, and the second and third
+were undone. The own check reads 0.350 ns at slow, 0.236 ns at typical and 0.168 ns at fast, with an
+insertion delay of 2.277 ns.
 
 Pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The pins have the shapes, layers and spacing rules of `Pins`_. The derivative's west, north and south edges are
 shorter between its macros, so the pins there keep their order at closer spacing. The east pins keep
-their places of the 120 MHz layout. The positions below are pin centers along their edge.
+their places of the 120 MHz layout. The positions below are pin centers along their edge, from the final DEF
+of r50.
 
 .. list-table::
    :header-rows: 1
@@ -876,8 +875,8 @@ their places of the 120 MHz layout. The positions below are pin centers along th
    * - east
      - ``out_data[79:0]``, ``out_ready``, ``out_valid``
      - 82
-     - 342.30
-     - 544.74
+     - 361.62
+     - 607.74
    * - north
      - APB, violation stream, ``pclk``, ``presetn``
      - 117
@@ -929,10 +928,10 @@ Routing trial of the derivative
 
 ``make trial-compact125`` runs the trial of `Routing trial`_ on the derivative's abstract: a top of 3,021.12 x
 2,084.46 um with the block at (250.08, 250.32) um, the derivative's own TopMetal2 straps (264 VDD and 231 VSS
-vias onto its pins), and a cell and a diode beside each of the 301 top pins. In run r49 it passed every
+vias onto its pins), and a cell and a diode beside each of the 301 top pins. In run r50 it passed every
 criterion: global routing without overflow, detailed routing with 0 violations, 301 of 301 block pins reached,
-0 places within spacing of the obstructions, the router's antenna check with 303 diodes, the 301 placed ones
-and 2 added by repair, and 0 markers in both the kit's antenna deck and its stricter copy.
+0 places within spacing of the obstructions, the router's antenna check with 305 diodes, the 301 placed ones
+and 4 added by repair, and 0 markers in both the kit's antenna deck and its stricter copy.
 
 .. image:: images/compact125_trial_east_edge.png
    :alt: The derivative's trial top along the block's east edge, with the shot output pins and their wires
@@ -945,21 +944,16 @@ Known limits and open items
 
 - The design is not signed off. The directed runs ``dense_alone``, ``dense_cached_eight``,
   ``suspect_pair_late_ahead``, ``stored_cached_second_stack``, ``stored_cached_offsets``,
-  ``stored_cached_spread`` and ``stored_cached_boundary`` fail, and the sign-off configurations leave them
+  ``stored_cached_spread``, ``stored_cached_boundary`` and ``stored_cached_beside`` fail, and the sign-off configurations leave them
   out of their bench because the mutant and coverage checks need every run to pass. ``dense_alone`` shows
   close small shots that are not dose-checked, and ``stored_cached_spread`` and ``stored_cached_boundary``
   stored shots over cached pieces whose slots lie under more tree words than the tree holds, most of them
   LATE (the plan, section Word cache).
-- The derivative of run r49 misses setup by 0.401 ns at the slow corner, from ``in_data[60]`` to
-  ``u_input.in_ready``, because global placement, which leaves the ports out, put the input unit's compare
-  of a new field 2.3 mm from the shot input pins. Its netlist, synthesized at 8.0 ns, has 93,254 logic cells
-  against the ceiling of 93,000.
-- The die of the 120 and 125 MHz revisions is 4,725,090 um\ :sup:`2` at the specification's 52%, 90
-  um\ :sup:`2` over its limit of 4,725,000 um\ :sup:`2`, the outline at 52% of the RTL of run r47.
-- The 125 MHz revision misses setup by 0.008 ns at sign-off in run r49, at one endpoint, from
-  ``u_refracture.state[2]`` to ``u_window.u_allocator.slot_mark[291]``. Its round ends at -0.004 ns on the
-  flow's extraction, and sign-off times the window registers behind the re-fracture state register worse than
-  the flow does (`The 125 MHz revision`_).
+- The netlists of run r50 have more logic cells than the ceiling of 93,000: 93,137 in the 120 and 125 MHz
+  revisions and 93,689 in the derivative, synthesized at 8.0 ns.
+- The derivative of run r50 meets setup by 0.036 ns and hold at the fast corner by 0.011 ns. Global
+  placement leaves the ports out and does not hold the input unit to its pins, and in run r49 it put the
+  input unit's compare of a new field 2.3 mm from the shot input pins, 0.401 ns short at the slow corner.
 - The routing trials used the 125 MHz abstract and the derivative's. The 120 MHz abstract has the same
   outline, pins and obstructions as the 125 MHz one, and its view check passes, but it was not routed to.
 - The drop along your TopMetal2 straps and across TopVia2 is worked out by hand from the sign-off
@@ -977,7 +971,7 @@ Known limits and open items
   such a part from one built from this tree's RTL, which gives every piece its own tag, because their
   registers read the same.
 - DRC ran without the extra rule sets of the kit's deck.
-- Four mutants survive the mutation check of every revision's sign-off in runs r47 to r49, mutants 5 and 7 of the
+- Four mutants survive the mutation check of every revision's sign-off in runs r47 to r50, mutants 5 and 7 of the
   whole block's 30 and mutants 96 and 106 of the control draw's 20. The first three make the same changes as
   survivors 6, 25 and 94 of the design review, row 90, which were reasoned, not proved, to leave the ports
   unchanged on the RTL before the word cache. For 25 (mutant 7) that reasoning rested on level 7's last read
@@ -987,7 +981,7 @@ Known limits and open items
   only the block's benches, and no run at the block's ports has shown it.
 - Sign-off's comparison of the final netlist with the RTL leaves some compare points to random simulation in
   every revision (`The 125 MHz revision`_). Only the equivalence checker's separate proofs of the ECO round's
-  netlist and of the derivative's final netlist are complete (runs r47 to r49).
+  netlist and of the derivative's final netlist are complete (runs r47 to r50).
 - Some directed cases of the top bench accept LATE where the search reads extra words (the design review,
   rows 5 and 28).
 - Dense shots that lie close together in y without overlapping, within one or two 2,048-unit bands of y, are
@@ -1001,7 +995,6 @@ Known limits and open items
   fd1ccea. No committed test runs such a mix.
 - In the derivative's four channels between facing SRAMs a logic cell can lie up to 235.5 um from the
   nearest spare group, so a metal-only fix there needs a longer wire than elsewhere.
-- Global routing leaves 1,476 tracks over the router's adjusted capacity on 794 gcell edges in the 120 MHz
-  layout, about half of them between the north-east tree SRAMs, and 1,435 tracks on 882 gcell edges in the
-  derivative, more than half of them between the north-west tree SRAMs. Every gcell edge has free tracks left.
-  Detailed routing clears them, and the routing and DRC checks pass (run r47).
+- Global routing leaves 1,269 tracks over the router's adjusted capacity on 668 gcell edges in the 120 MHz
+  layout and 502 tracks on 345 gcell edges in the derivative at its first pass (run r50). Detailed routing
+  clears them, and the routing and DRC checks pass.

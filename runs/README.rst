@@ -442,3 +442,12 @@ routed design. Each record names the commit it ran on.
      - 1,412 and 1,771 at the first global route
      - 0 router; DRC clean
      - 4,725,090 um2 (63.2% routed); 3,992,747 um2 (74.9%)
+   * - r50
+     - `The second 125 MHz ECO round, the passed list's candidate mask, power-up runs and the workload's start phases <r50_eco_round2_passed_mask.rst>`_
+     - sign-off: all three SIGNOFF FAIL; 120 and 125 MHz on the cell ceiling alone, the derivative on a stale pending row (setup met) with its cell ceiling open
+     - +0.091 (120 MHz), +0.058 (125 MHz), +0.036 (derivative)
+     - 0.000, 0.000, 0.000
+     - +0.082, +0.080, +0.011 (fast)
+     - 1,269 and 502 at the first global route
+     - 0 router; DRC clean
+     - 4,720,953 um2 (63.2% routed); 3,992,747 um2 (75.1%)

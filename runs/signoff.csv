@@ -2,52 +2,52 @@ name,figure,value
 aquifer_dcf,bench_cycles_per_kshot,2471
 aquifer_dcf,bench_late_shots,42
 aquifer_dcf,bench_latency_cycles,36
-aquifer_dcf,cell_area_um2,2.32101e+06
-aquifer_dcf,core_area_um2,4.62863e+06
-aquifer_dcf,die_area_um2,4.72509e+06
+aquifer_dcf,cell_area_um2,2.32078e+06
+aquifer_dcf,core_area_um2,4.62454e+06
+aquifer_dcf,die_area_um2,4.72095e+06
 aquifer_dcf,excepted_endpoints,624
 aquifer_dcf,exceptions,14
-aquifer_dcf,hold_slack_ns,0.076817
+aquifer_dcf,hold_slack_ns,0.082433
 aquifer_dcf,max_delays_ns,8
 aquifer_dcf,period_ns,8.333
-aquifer_dcf,power_mw,96.0223
-aquifer_dcf,setup_slack_ns,0.11785
-aquifer_dcf,synth_cells,97226
+aquifer_dcf,power_mw,96.793
+aquifer_dcf,setup_slack_ns,0.091301
+aquifer_dcf,synth_cells,97152
 aquifer_dcf,timed_endpoints,94535
-aquifer_dcf,wire_length_um,8.32868e+06
+aquifer_dcf,wire_length_um,8.53156e+06
 aquifer_dcf_compact125,bench_cycles_per_kshot,2471
 aquifer_dcf_compact125,bench_late_shots,42
 aquifer_dcf_compact125,bench_latency_cycles,36
-aquifer_dcf_compact125,cell_area_um2,2.31845e+06
+aquifer_dcf_compact125,cell_area_um2,2.32892e+06
 aquifer_dcf_compact125,core_area_um2,3.9041e+06
 aquifer_dcf_compact125,die_area_um2,3.99275e+06
 aquifer_dcf_compact125,excepted_endpoints,624
 aquifer_dcf_compact125,exceptions,14
-aquifer_dcf_compact125,hold_slack_ns,0.077766
+aquifer_dcf_compact125,hold_slack_ns,0.011052
 aquifer_dcf_compact125,max_delays_ns,8
 aquifer_dcf_compact125,period_ns,8
-aquifer_dcf_compact125,power_mw,100.272
-aquifer_dcf_compact125,setup_slack_ns,-0.401263
-aquifer_dcf_compact125,synth_cells,97113
+aquifer_dcf_compact125,power_mw,99.4819
+aquifer_dcf_compact125,setup_slack_ns,0.036226
+aquifer_dcf_compact125,synth_cells,97336
 aquifer_dcf_compact125,timed_endpoints,94535
-aquifer_dcf_compact125,wire_length_um,7.72882e+06
+aquifer_dcf_compact125,wire_length_um,7.77154e+06
 aquifer_dcf_eco125,bench_cycles_per_kshot,2471
 aquifer_dcf_eco125,bench_late_shots,42
 aquifer_dcf_eco125,bench_latency_cycles,36
-aquifer_dcf_eco125,cell_area_um2,2.32287e+06
-aquifer_dcf_eco125,core_area_um2,4.62863e+06
-aquifer_dcf_eco125,die_area_um2,4.72509e+06
-aquifer_dcf_eco125,eco_touched_percent,0.884806
+aquifer_dcf_eco125,cell_area_um2,2.32359e+06
+aquifer_dcf_eco125,core_area_um2,4.62454e+06
+aquifer_dcf_eco125,die_area_um2,4.72095e+06
+aquifer_dcf_eco125,eco_touched_percent,0.97409
 aquifer_dcf_eco125,excepted_endpoints,624
 aquifer_dcf_eco125,exceptions,14
-aquifer_dcf_eco125,hold_slack_ns,0.074788
+aquifer_dcf_eco125,hold_slack_ns,0.08044
 aquifer_dcf_eco125,max_delays_ns,8
 aquifer_dcf_eco125,period_ns,8
-aquifer_dcf_eco125,power_mw,100.014
-aquifer_dcf_eco125,setup_slack_ns,-0.007594
-aquifer_dcf_eco125,synth_cells,97226
+aquifer_dcf_eco125,power_mw,100.816
+aquifer_dcf_eco125,setup_slack_ns,0.05782
+aquifer_dcf_eco125,synth_cells,97152
 aquifer_dcf_eco125,timed_endpoints,94535
-aquifer_dcf_eco125,wire_length_um,8.3354e+06
+aquifer_dcf_eco125,wire_length_um,8.53913e+06
 aquifer_dcf_fix125,bench_cycles_per_kshot,2467
 aquifer_dcf_fix125,bench_late_shots,50
 aquifer_dcf_fix125,bench_latency_cycles,36

@@ -10,89 +10,90 @@ the RTL with one patch, which adds a read-only REVISION register at 0x024 that r
 
 ![Routed layout](doc/images/routed.png)
 
-The routed layout of run r49: SRAMs in the corners, cells as a density shade, the clk tree in cyan and the
+The routed layout of run r50: SRAMs in the corners, cells as a density shade, the clk tree in cyan and the
 pclk tree in green.
 
 ## Targets and results
 
-Every column comes from run r49, `make signoff` on a fresh clone of commit 261e9d7, brought to 10121d1 (the
-hand-off budget tolerance) before its sign-off chains started, which laid out the RTL of commit ac71a3c in
-all three revisions (`runs/r49_word_copies_base_margin.rst`). Each limit is the specification's. The commits
-after 10121d1 change documents, the pending list and the record only.
+Every column comes from run r50, `make signoff` on a fresh clone of commit 160ea8c, which laid out the RTL of
+commit 577048d in all three revisions (`runs/r50_eco_round2_passed_mask.rst`). Each limit is the
+specification's. The commits after 160ea8c add the power-up runs of the directed bench to CI and change
+documents, the pending list and the record; they change no RTL, constraint or layout script.
 
 | Target | Limit | `aquifer_dcf` 120 MHz | `aquifer_dcf_eco125` | `aquifer_dcf_compact125` |
 | --- | --- | --- | --- | --- |
-| Setup slack, slow, 5% OCV | 0 ns | +0.118 ns | -0.008 ns, a miss | -0.401 ns, a miss |
-| Hold slack, slow and fast | 0 ns | +0.278, +0.077 ns | +0.278, +0.075 ns | +0.300, +0.078 ns |
-| Scan shift setup, hold | 0 ns at 40 ns | +6.552, +0.077 ns | +6.555, +0.075 ns | +7.161, +0.078 ns |
-| Clock insertion, skew, slow (own check) | 2.7 ns, 0.6 ns | 2.008, 0.550 ns | 2.009, 0.550 ns | 2.112, 0.524 ns |
-| Static IR drop, VDD, VSS | 3% a rail | 0.062%, 0.068% | 0.064%, 0.071% | 0.093%, 0.082% |
-| Die area, um2 | 4,725,000; 4,000,000 | 4,725,090, a miss by 90 | 4,725,090, a miss by 90 | 3,992,747 |
-| Utilization, floorplan (routed) | 52%; about 59.7% | 52.0% (63.2%) | 52.0% (63.2%) | 63.2% (74.9%) |
-| Global route overflow, tracks | none | 1,412, a miss | as 120 MHz | 1,771, a miss |
-| Cells touched by ECO | 4% | | 880 (0.71%), 0.885% by the sign-off count | 94 port buffers |
-| Spare cells | 1% to 2% | | | 1,455 (1.50% of the netlist) |
+| Setup slack, slow, 5% OCV | 0 ns | +0.091 ns | +0.058 ns | +0.036 ns |
+| Hold slack, slow and fast | 0 ns | +0.303, +0.082 ns | +0.303, +0.080 ns | +0.293, +0.011 ns |
+| Scan shift setup, hold | 0 ns at 40 ns | +6.708, +0.082 ns | +6.712, +0.080 ns | +7.145, +0.082 ns |
+| Clock insertion, skew, slow (own check) | 2.7 ns, 0.6 ns | 2.002, 0.396 ns | 2.002, 0.396 ns | 2.277, 0.350 ns |
+| Static IR drop, VDD, VSS | 3% a rail | 0.092%, 0.086% | 0.095%, 0.089% | 0.090%, 0.092% |
+| Die area, um2 | 4,725,090; 4,000,000 | 4,720,953 | 4,720,953 | 3,992,747 |
+| Utilization, floorplan (routed) | 52%; about 59.7% | 51.9% (63.2%) | 51.9% (63.2%) | 63.2% (75.1%) |
+| Global route overflow, tracks | none | 1,269, a miss | as 120 MHz | 502, a miss |
+| Cells touched by ECO | 4% | | 947 (0.77%), 0.974% by the sign-off count | 99 port buffers |
+| Spare cells | 1% to 2% | | | 1,500 (1.54% of the netlist) |
 | Cycles per 1,000 shots; latency | 2,500; 36 | 2,471; 36 | 2,471; 36 | 2,471; 36 |
 | LATE shots in 4,000 | no goal | 42 | 42 | 42 |
-| Logic cells, flops | 93,000 cells | 92,530, 21,542 | 92,530, 21,542 | 93,254, a miss; 21,542 |
+| Logic cells, flops | 93,000 cells | 93,137, a miss; 21,542 | 93,137, a miss; 21,542 | 93,689, a miss; 21,542 |
 | DRC, LVS, antenna, equivalence | clean, proved | clean, proved | clean, proved | clean, proved |
 | Line, branch coverage | 90% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% |
 | Mutants caught, block, control | 85%, 70% | 93%, 90% | 93%, 90% | 93%, 90% |
-| Power on the workload, typical | none | 96.0 mW | 100.0 mW | 100.3 mW |
-| Sign-off | SIGNOFF PASS with every directed run in the bench | SIGNOFF OPEN (die goal pending) | SIGNOFF FAIL on setup slack | SIGNOFF FAIL on setup slack and cells |
+| Power on the workload, typical | none | 96.8 mW | 100.8 mW | 99.5 mW |
+| Sign-off | SIGNOFF PASS with every directed run in the bench | SIGNOFF FAIL on cells | SIGNOFF FAIL on cells | SIGNOFF FAIL on a pending row that no longer fails; cells open |
 
 ## What is closed and what is open
 
-The design is not signed off. In r49 the sign-off command gave SIGNOFF OPEN for the 120 MHz revision, whose
-one miss is the listed die goal, and SIGNOFF FAIL for the 125 MHz revision, on setup slack at one endpoint,
-and for the derivative, on setup slack and its cell count. All three configurations leave
-the seven failing directed runs out of their bench, because the mutant and coverage checks need every run to
-pass, and three of them leave shots unchecked (below).
+The design is not signed off. In r50 every timing, layout, power and function check of all three revisions
+passed but one: the logic cells of each netlist are over the ceiling of 93,000. The 120 MHz revision misses
+it by 137 cells, and so does the 125 MHz revision, whose netlist is the same (SIGNOFF FAIL); the derivative
+misses it by 689, a listed item, and its run failed also because the pending row of its setup slack, which it
+now meets, was still listed (removed since). All three configurations leave the eight failing directed runs
+out of their bench, because the mutant and coverage checks need every run to pass, and three of them leave
+shots unchecked (below).
 
-Closed: the specification, the review table (`doc/design_review.rst`), the layout of the 120 MHz revision
-at its clock target, the hand-off views of all three revisions with their own check, the unit
-benches (`make units`, eight of eight), and releases 1.0 to 1.7 (`doc/releases.rst`) as built and checked.
-Stored shots over a second stack of eight cached pieces, whose slots lie under three words at levels 7 and
-8 of the tree, are now checked at three cycles a shot with none LATE (`stored_cached_second_stack`, r49; 81
-of 108 were LATE in r48). The 125 MHz round starts from a base layout repaired 0.3 ns past the 120 MHz
-period and touches 880 cells (0.71%).
+Closed: the specification, the review table (`doc/design_review.rst`), the layouts of all three revisions at
+their clock targets, the hand-off views of all three revisions with their own check, the unit benches (`make
+units`, eight of eight), and releases 1.0 to 1.7 (`doc/releases.rst`) as built and checked. The 125 MHz
+revision now takes two ECO rounds, the second with pin swaps, and meets setup at sign-off by 0.058 ns
+(947 cells touched). The die of the 120 and 125 MHz revisions, 4,720,953 um2 at the specification's 52%, is
+within its limit. The neighbor cache no longer lets a tree list entry past a shot's candidate count decide
+which slots it passes over; from random power-up contents that entry had left up to 12 of 108 stored shots
+over eight cached pieces LATE, and `make directed-powerup`, which CI runs, now passes at every seed (review
+row 119). The workload's range of 2,469.6 to 2,471.4 cycles for 1,000 shots holds for a first shot at any
+cycle after the release of `rst_n` (`make workload-start-cycles`).
 
 Open:
 
-- The 125 MHz revision misses setup by 0.008 ns at sign-off, at one of 44,254 endpoints, from
-  `u_refracture.state[2]` to `u_window.u_allocator.slot_mark[291]`. Its round ends at -0.004 ns on the
-  flow's extraction, which times the window registers behind the re-fracture state register better than
-  sign-off does. A second round on sign-off's own parasitics is the next step; it stands in `signoff/pending`.
-- The derivative misses setup by 0.401 ns at the slow corner, from `in_data[60]` to `u_input.in_ready`
-  (221 endpoints), and its netlist, synthesized at 8.0 ns, has 93,254 logic cells against the ceiling of
-  93,000 (92,005 in r48). Global placement leaves the ports out, and it put the input unit's compare of a
-  new field 2.3 mm from the shot input pins. Placing with the ports, and a placement region for the input
-  unit's registers, both stopped the derivative's spare stage, whose hole filling found no room (r49). Both
-  misses stand in `signoff/pending`.
-- The die of the 120 and 125 MHz revisions is 4,725,090 um2 at the specification's 52%, 90 um2 over the limit
-  of 4,725,000, the outline at 52% of the RTL of r47. The new word copies take one more site column.
+- The logic cells of the 120 and 125 MHz netlists are 93,137 against the ceiling of 93,000 (92,530 before the
+  passed list's candidate mask, whose 16 gates moved synthesis by 607 cells). The same mask written with the
+  candidates that the lookup already counts as pending synthesized to 92,667 in a trial and is not laid out.
+  The derivative's netlist, synthesized at 8.0 ns, has 93,689; at 8.333 ns it gave 92,013 in a trial whose
+  layout ended 0.044 ns worse in setup on the flow's extraction. All three stand in `signoff/pending`.
 - Stored shots over cached pieces whose slots lie under more tree words at one level than the tree holds (one
   at level 5, two at level 6, three at levels 7 and 8) are mostly LATE. Over eight pieces under four words at
   levels 7 and 8 all 109 shots leave LATE (`stored_cached_spread`), and over four pieces across two level-5
-  words 103 of 108 (`stored_cached_boundary`, 41 with two copies at level 5). Cached neighbors are found only
-  through the search, and copies for every slot layout do not fit the cell ceiling (the plan, Word cache;
-  review rows 114 and 118).
+  words 103 of 108 (`stored_cached_boundary`). Cached neighbors are found only through the search, and copies
+  for every slot layout do not fit the cell ceiling (the plan, Word cache; review rows 114 and 118). Holding
+  the rate for any slot layout needs a change of architecture, which is not designed or reviewed yet.
 - Close but disjoint small shots in a narrow band of y, which share one or two home slots in arrival order,
-  are mostly LATE (171 of 200 back to back, r49), because the macro levels' coarse bounds make every tree
-  node near them live. No mend fits the block's memories (the plan, Search; review row 86; the listed miss
-  `dense_alone`).
-- Four more listed misses of `make directed`: over eight uncached pieces, 5 of 300 shots are LATE at the start
+  are mostly LATE (171 of 200 back to back, r50), because the macro levels' coarse bounds make every tree
+  node near them live. No mend fits the block's memories as they are used (the plan, Search; review row 86;
+  the listed miss `dense_alone`).
+- Five more listed misses of `make directed`: over eight uncached pieces, 5 of 300 shots are LATE at the start
   of a dense run (row 87); a shot behind a checked three-piece cut can be LATE where a LATE shot ahead let it
   be checked (row 88); and stored shots over five cached pieces take 2.012 or 2.023 cycles a shot instead of
-  2.0 at 13 of 24 starting cycles and over the second stack, where a beat of the tree keeps a cycle for a
-  compare that finds nothing (`stored_cached_offsets` and `stored_cached_second_stack`, row 109). Each is in
-  `signoff/pending` with its figure; once they pass they go back into the directed bench of each sign-off
-  configuration.
-- Global routing ends 1,412 tracks over the adjusted capacity on the 120 MHz layout and 1,771 on the
-  derivative (r49), against 183 and 100 before the word cache (r41). Detailed routing ends clean in both.
-- Margins are thin: the 120 MHz skew is 0.550 ns against 0.6 ns; the logic cells of the 120 MHz netlist are
-  92,530 against the ceiling of 93,000 (review row 103).
-- Four mutants survive the mutation check of every sign-off in r49, all in the tree: 5 and 7 of the whole
+  2.0 at 13 of 24 starting cycles, at 26 of 41 in a field with runs over two and eight pieces, and over the
+  second stack, where a beat of the tree keeps a cycle for a compare that finds nothing
+  (`stored_cached_offsets`, `stored_cached_beside` and `stored_cached_second_stack`, row 109). No shot of
+  `stored_cached_beside` is LATE at any of its 41 starts; a reported case of two LATE shots there was not
+  reproduced (row 120). Each is in `signoff/pending` with its figure; once they pass they go back into the
+  directed bench of each sign-off configuration.
+- Global routing ends 1,269 tracks over the adjusted capacity on the 120 MHz layout and 502 on the
+  derivative (r50), against 183 and 100 before the word cache (r41). Detailed routing ends clean in both.
+- Margins are thin: the derivative's hold slack at the fast corner is +0.011 ns, and its setup slack
+  +0.036 ns; its placement is not held to the input pins, so another synthesis can put the input unit's
+  compare of a new field far from them again, as in r49 (-0.401 ns).
+- Four mutants survive the mutation check of every sign-off in r50, all in the tree: 5 and 7 of the whole
   block's 30, and 96 and 106 of the control draw's 20. The first three make the changes of the earlier
   survivors 6, 25 and 94 (review row 90). The reasoning that 25 (now mutant 7) cannot change the ports
   rested on level 7's last read at age 19, which is now 23, so it no longer holds and is untested. The unit
@@ -114,6 +115,7 @@ sign-off command `signoff`, which judges the design. Only its verdict SIGNOFF PA
 | `make ci` | every check of continuous integration (`.ci/run` calls it) |
 | `make test` | bench, coverage and mutants through the sign-off command |
 | `make bench`, `make directed`, `make units`, `make model` | the testbench, the directed bench, the unit benches, the reference model |
+| `make directed-powerup`, `make workload-start-cycles` | directed runs from random power-up contents; the workload at every start cycle |
 | `make gds`, `make eco`, `make compact125` | each layout, every stage saved under `build/` |
 | `make eco-signoff`, `make compact125-signoff` | one revision's whole sign-off and own checks |
 | `make signoff` | every layout from a clean checkout, then the sign-off, own checks and views of all three |
