@@ -59,8 +59,9 @@ revision now takes two ECO rounds, the second with pin swaps, and meets setup at
 within its limit. The neighbor cache no longer lets a tree list entry past a shot's candidate count decide
 which slots it passes over; from random power-up contents that entry had left up to 12 of 108 stored shots
 over eight cached pieces LATE, and `make directed-powerup`, which CI runs, now passes at every seed (review
-row 119). The workload's range of 2,469.6 to 2,471.4 cycles for 1,000 shots holds for a first shot at any
-cycle after the release of `rst_n` (`make workload-start-cycles`).
+row 119). The workload takes 2,469.6 to 2,471.4 cycles for 1,000 shots with its first shot at each cycle from
+the 15th to the 151st after the release of `rst_n`, figures that repeat every eight cycles (`make
+workload-start-cycles`).
 
 Open:
 
