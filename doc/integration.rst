@@ -686,8 +686,7 @@ Revisions and clock rates
      - its own, with the 125 MHz limits in a die of at most 4,000,000 um\ :sup:`2`
      - 8.000 ns (125 MHz)
      - 20 ns
-     - SIGNOFF FAIL in r50 only on a pending row of its setup slack, which it meets (+0.036 ns), since
-       removed; its cell count is over the ceiling, an open item
+     - SIGNOFF OPEN in r51 (the sign-off run again on r50's layout), on its cell count alone, a pending item
 
 The writer allows 2.5 ``clk`` cycles a shot at both rates, that is 48 Mshot/s at 120 MHz and 50 Mshot/s at
 125 MHz. The interface specification, section Record order and timing, gives the block's cycles per 1,000

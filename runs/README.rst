@@ -451,3 +451,12 @@ routed design. Each record names the commit it ran on.
      - 1,269 and 502 at the first global route
      - 0 router; DRC clean
      - 4,720,953 um2 (63.2% routed); 3,992,747 um2 (75.1%)
+   * - r51
+     - The derivative's sign-off run again on r50's layout with the pending list of ea6408a (in the record of r50)
+     - sign-off: compact125 SIGNOFF OPEN on its cell count alone
+     - +0.036 (derivative)
+     - 0.000
+     - +0.011 (fast)
+     - as r50
+     - as r50
+     - as r50

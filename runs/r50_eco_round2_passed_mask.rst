@@ -203,8 +203,10 @@ Not run or not met
 
 - The cell ceiling in all three revisions (93,137 and 93,689 logic cells against 93,000), in
   ``signoff/pending``.
-- The derivative's verdict with the pending list as it now stands: its run failed on the row of its setup
-  slack, which r50 meets and which was removed after the run; no sign-off of the derivative ran since.
+- The derivative's verdict with the pending list as it now stands is run r51: ``signoff run
+  signoff/aquifer_dcf_compact125.toml -j 14`` on r50's layout, in the same clone, with ``signoff/pending`` of
+  commit ea6408a, gave the same figures and ``SIGNOFF OPEN aquifer_dcf_compact125 (not signed off): 30
+  passed; open: size``. Its own checks were not run again; they passed in r50 on the same layout.
 - The eight listed misses of ``make directed`` and the slot layouts and dense shots of the plan's Word cache
   and Search; no mend of those was tried in this run.
 - The trials of this record (second ECO round variants, the derivative's pin swaps and its synthesis at

@@ -18,7 +18,8 @@ pclk tree in green.
 Every column comes from run r50, `make signoff` on a fresh clone of commit 160ea8c, which laid out the RTL of
 commit 577048d in all three revisions (`runs/r50_eco_round2_passed_mask.rst`). Each limit is the
 specification's. The commits after 160ea8c add the power-up runs of the directed bench to CI and change
-documents, the pending list and the record; they change no RTL, constraint or layout script.
+documents, the pending list and the record; they change no RTL, constraint or layout script. Run r51 is the
+derivative's sign-off run again on the layout of r50, with the pending list of commit ea6408a.
 
 | Target | Limit | `aquifer_dcf` 120 MHz | `aquifer_dcf_eco125` | `aquifer_dcf_compact125` |
 | --- | --- | --- | --- | --- |
@@ -39,15 +40,15 @@ documents, the pending list and the record; they change no RTL, constraint or la
 | Line, branch coverage | 90% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% |
 | Mutants caught, block, control | 85%, 70% | 93%, 90% | 93%, 90% | 93%, 90% |
 | Power on the workload, typical | none | 96.8 mW | 100.8 mW | 99.5 mW |
-| Sign-off | SIGNOFF PASS with every directed run in the bench | SIGNOFF FAIL on cells | SIGNOFF FAIL on cells | SIGNOFF FAIL on a pending row that no longer fails; cells open |
+| Sign-off | SIGNOFF PASS with every directed run in the bench | SIGNOFF FAIL on cells | SIGNOFF FAIL on cells | SIGNOFF OPEN, cells pending (r51) |
 
 ## What is closed and what is open
 
 The design is not signed off. In r50 every timing, layout, power and function check of all three revisions
 passed but one: the logic cells of each netlist are over the ceiling of 93,000. The 120 MHz revision misses
 it by 137 cells, and so does the 125 MHz revision, whose netlist is the same (SIGNOFF FAIL); the derivative
-misses it by 689, a listed item, and its run failed also because the pending row of its setup slack, which it
-now meets, was still listed (removed since). All three configurations leave the eight failing directed runs
+misses it by 689, a listed item (SIGNOFF OPEN in r51; in r50 its run failed also on the pending row of its
+setup slack, which it now meets, and which was removed after the run). All three configurations leave the eight failing directed runs
 out of their bench, because the mutant and coverage checks need every run to pass, and three of them leave
 shots unchecked (below).
 
